@@ -1,0 +1,216 @@
+Phase demodulator interface
+===========================
+
+This is what the block's users see at its ports and registers. The arithmetic behind
+the output words is in the specification (doc/specification.rst), and the reference
+model implements both.
+
+Ports
+-----
+
+===================== ===== ====== ======= ===================================================
+port                  dir   width  clock   function
+===================== ===== ====== ======= ===================================================
+``clk``               in    1              core clock, 133.33 MHz, forwarded with the samples
+``rst_n``             in    1      async   core reset, active low
+``fe_valid``          in    1      clk     a sample is on ``fe_*`` this cycle
+``fe_frame_start``    in    1      clk     the sample is the first of a frame
+``fe_sensor``         in    8      clk     sensor index
+``fe_sample0..2``     in    16     clk     coupler outputs, unsigned codes
+``m_axis_tvalid``     out   1      clk     output word valid
+``m_axis_tready``     in    1      clk     the receiver takes the word
+``m_axis_tdata``      out   48     clk     output word (below)
+``pclk``              in    1              APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``           in    1      async   APB reset, active low
+``apb_sel``           in    1      pclk    APB PSEL
+``apb_enable``        in    1      pclk    APB PENABLE
+``apb_write``         in    1      pclk    APB PWRITE
+``apb_addr``          in    8      pclk    byte address; bits 1:0 are ignored
+``apb_wdata``         in    32     pclk    write data
+``apb_rdata``         out   32     pclk    read data
+``apb_ready``         out   1      pclk    APB PREADY
+``apb_slverr``        out   1      pclk    APB PSLVERR
+``test_mode``         in    1      static  0 in functional use
+``scan_en``           in    1      both    scan shift enable, 0 in functional use
+``scan_in``           in    9      both    chain inputs; bit 8 is the ``pclk`` chain
+``scan_out``          out   9      both    chain outputs
+===================== ===== ====== ======= ===================================================
+
+Sample input
+------------
+
+The front-end drives ``fe_*`` with no back-pressure, one sample per cycle at most.
+A frame is a run of samples with indices 0, 1, ..., L - 1 in consecutive accepted
+samples (idle cycles with ``fe_valid`` low may fall between them), the first with
+``fe_frame_start`` high. L is the frame length register, from 6 to 256.
+
+A sample is accepted only when all of these hold:
+
+- the core is out of reset and no memory clear runs or waits;
+- it is a frame start with index 0 and ``CTRL.RUN`` is 1, or it has the next index of
+  a frame in progress;
+- sensor index 0 was not accepted in any of the previous five cycles (for a frame
+  start).
+
+Every other sample with ``fe_valid`` high is dropped and counted in ``DROPPED``. A
+frame start with a nonzero index, a frame start that the five-cycle guard rejects,
+a sample with a wrong index, a sample past the frame's last index, and a frame start
+accepted before the previous frame was complete each count one ``FRAME_ERRORS``. After
+any of these but the last the block drops samples until the next frame start.
+
+Changes of ``FRAME_LEN`` take effect at the next accepted frame start. A frame start
+seen while ``CTRL.RUN`` is 0 stops the block, so a stop always falls on a frame
+boundary; it starts again at the first frame start after ``CTRL.RUN`` is set.
+
+Output stream
+-------------
+
+================ ==============================================================
+``m_axis_tdata``  content
+================ ==============================================================
+31:0              phase, 32-bit modular, in units of pi/2^21
+39:32             sensor index
+40                overflow: one or more earlier outputs were lost to a full FIFO
+41                settling: the word is a filter transient (below)
+47:42             zero
+================ ==============================================================
+
+The stream follows AXI4-Stream: once ``m_axis_tvalid`` is high, the word stays and
+valid stays high until a cycle with ``m_axis_tready`` high. Words leave in the order
+in which their samples were accepted. ``m_axis_tvalid`` is low while the core is in
+reset.
+
+Each sensor produces one word for every eighth accepted sample, namely the samples
+with ``(f + s) mod 8 == 7``, where ``s`` is the sensor index and ``f`` is the frame
+number. ``f`` is 0 after a core reset, increments at each accepted frame start, and
+wraps at 256. The first frame after reset is frame 1.
+
+The settling bit is set on the two words of a sensor that follow a discontinuity of
+its samples, counting a word produced by the discontinuous sample itself. A
+discontinuity is any of:
+
+- the sensor's first sample in a frame whose gap bit is set. A frame's gap bit is set
+  when the frame before it was not complete (a lost, malformed or out-of-order sample,
+  a missing frame start, a stop, a reset or a memory clear came between), or when the
+  frame length changed at its start;
+- a signed overflow of the sensor's 26-bit running phase;
+- the first sample after a memory clear.
+
+Such a word is not 64 times the running phase. Other words equal the CIC output of
+the specification exactly.
+
+When a result finds the 8-entry FIFO full, it is lost and counted in ``LOST``, and the
+next word written carries the overflow bit.
+
+Registers
+---------
+
+Registers are 32 bits wide. APB accesses complete in the access phase with no wait
+states, except while the APB side is in reset and for up to three ``pclk`` cycles
+after ``presetn`` rises, when ``apb_ready`` is low. Bits 1:0 of the address are ignored.
+
+===== ================== ====== ============ ============================================
+addr  name               access reset        fields
+===== ================== ====== ============ ============================================
+0x00  ``CTRL``           RW     0x00000000   0 ``RUN``; 3:1 ``OFFSET_EN`` (one bit per
+                                             slice); 6:4 ``GAIN_EN`` (one bit per slice)
+0x04  ``FRAME_LEN``      RW     0x00000100   8:0 frame length, 6 to 256
+0x08  ``SHIFTS``         RW     0x00000A08   3:0 ``OFFSET_SHIFT``; 11:8 ``GAIN_SHIFT``
+0x0C  ``INIT``           RW     0x10008000   15:0 ``OFFSET_INIT``; 31:16 ``GAIN_INIT``
+0x10  ``CMD``            W      n/a          0 ``CLEAR``; 1 ``SNAPSHOT`` (write 1)
+0x14  ``STATUS``         R      see below    0 ``RUNNING``; 1 ``CLEARING``; 2
+                                             ``CFG_BUSY``; 3 ``SNAP_BUSY``; 4
+                                             ``CORE_RESET``
+0x20  ``ACCEPTED``       R      0            accepted samples
+0x24  ``DROPPED``        R      0            dropped samples
+0x28  ``FRAME_ERRORS``   R      0            frame errors
+0x2C  ``OUTPUTS``        R      0            words written to the FIFO
+0x30  ``LOST``           R      0            results lost to a full FIFO
+0x34  ``SATURATIONS``    R      0            accepted samples in which any slice
+                                             saturated
+===== ================== ====== ============ ============================================
+
+- Reserved bits read as zero and ignore writes.
+- A write to ``FRAME_LEN`` outside 6 to 256 completes with ``apb_slverr`` high and
+  leaves the register unchanged.
+- A read of ``CMD`` returns zero. A write to ``STATUS`` or a counter, and any access to
+  an address not in the table, completes with ``apb_slverr`` high, changes nothing and
+  reads zero.
+- ``RUNNING`` is high while the checker accepts frames. ``CLEARING`` is high from a
+  clear request reaching the core until the clear ends. Both cross from the core
+  through synchronizers and lag it by up to three ``pclk`` cycles.
+- ``CFG_BUSY`` is high while the register image is on its way to the core, and
+  ``SNAP_BUSY`` while a snapshot is. ``CORE_RESET`` is high while the core is in reset,
+  as seen through its synchronizer. ``STATUS`` reads 0x00000014 while ``rst_n`` is low.
+- ``OFFSET_INIT`` and ``GAIN_INIT`` are the values that a memory clear writes to every
+  sensor's offset and gain.
+
+Counters
+~~~~~~~~
+
+The six counters are 32-bit and wrap. They run in the core and are cleared by the core
+reset. APB reads return copies taken by the last snapshot: write 1 to
+``CMD.SNAPSHOT``, wait for ``STATUS.SNAP_BUSY`` to fall, then read. A snapshot takes
+all six counters in one core cycle. Each counter's copy keeps its value through a core
+reset and is cleared by ``presetn``. A read never waits for the core.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every write to ``CTRL``, ``FRAME_LEN``, ``SHIFTS``, ``INIT`` or ``CMD.CLEAR`` sends the
+whole register image to the core. A write made while an image is on its way is sent
+in a second transfer once the first ends, so the core always ends with the last
+value written. The core applies an image in one cycle. Frame length then waits for
+the next accepted frame start. Shifts and enables apply to the samples that enter
+the normalizer from the next cycle, so a sample already in the normalizer may use the
+old value of one field and the new value of another; the order is free within the
+normalizer's seven cycles.
+
+``CMD.CLEAR`` travels with the next image. ``CMD.SNAPSHOT`` waits until any image in
+flight has reached the core, so a snapshot requested after a write sees the new
+configuration in force. Writing both bits at once makes the snapshot follow the
+clear request; the counters then show the state at the start of the clear.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and must be held for at least 4 ``pclk``
+cycles (80 ns) with both clocks running. They may be asserted in any order and at any
+time.
+
+============================ =============================================================
+event                        effect
+============================ =============================================================
+``rst_n`` alone              The core data path, counters and the core's copy of the
+                             configuration return to their reset values, the output
+                             stream empties and ``m_axis_tvalid`` falls. No sample is
+                             accepted during the reset. On release the core runs a memory
+                             clear (256 cycles and the drain), while the APB side sends
+                             its register image again, so the core takes up the
+                             registers that APB reads back. The APB registers and the
+                             snapshot copies keep their values, and APB accesses complete
+                             throughout.
+``presetn`` alone            The APB registers and the snapshot copies return to their
+                             defaults and ``apb_ready`` is low until up to three
+                             cycles after release. The core keeps running with its last configuration
+                             until the defaults arrive after release. ``CTRL.RUN`` is then
+                             0, so the core stops at the next frame start. The memories
+                             are not cleared.
+both                         as both rows above; the memory clear runs once.
+============================ =============================================================
+
+A transfer on a handshake that either reset interrupts is abandoned at both ends, and
+the image is sent again once both resets have ended. A clear request that has not
+reached the core when a reset asserts is dropped, and a snapshot request that has not
+completed waits for the resent image and then completes.
+
+Where requests meet
+-------------------
+
+- An APB write and a core update never meet on one register: the core never writes
+  an APB register, and the snapshot copies change only on the snapshot's own
+  acknowledge.
+- A clear request during a clear merges with it.
+- Samples that arrive during a clear are dropped and counted.
+- A read of a counter while its snapshot is in flight returns the old copy, or the new
+  one from the cycle that ``SNAP_BUSY`` falls.

@@ -1,0 +1,508 @@
+Phase demodulator block specification
+=====================================
+
+The ``demod`` block demodulates the phase of a time-interleaved array of up to 256
+interferometric sensors read through 3x3 couplers. Every core clock cycle it can take
+one sensor's three coupler outputs from the ADC front-end. It normalizes them with
+tracked offsets and gains, forms an I/Q pair, converts the pair to a phase with a
+pipelined CORDIC, unwraps the phase per sensor, decimates it by 8 in a second-order
+CIC filter and streams the result out on AXI4-Stream. Per-sensor state lives in eight
+SRAM macros. The block is hardened as one flat level in IHP SG13G2 at 7.5 ns.
+
+Ports, registers and the observable behaviour are given in the interface description
+(doc/interface.rst). This document gives the arithmetic, the pipeline, the clocking,
+the floorplan and the budgets. The reference model in ``model/`` implements the
+arithmetic below bit for bit.
+
+Throughput is one sample per cycle: 520.8 kS/s per sensor at 256 sensors and
+133.33 MHz, and one output per eight cycles on average.
+
+Data path
+---------
+
+Every accepted sample carries its sensor index ``s``, its three coupler outputs
+``x0``, ``x1``, ``x2`` (unsigned 16-bit codes) and three bits of context set by the
+frame checker: ``fire``, ``force`` and the dither word ``r``. All arithmetic below is
+exact integer arithmetic. ``a >>> k`` is an arithmetic right shift, so it rounds
+toward minus infinity, and ``clamp(v, lo, hi)`` limits ``v`` to the range.
+
+Normalizer
+~~~~~~~~~~
+
+Each of the three slices keeps, per sensor, an offset ``o`` (16-bit unsigned code)
+and a gain ``g`` (16-bit unsigned, Q4.12, so 4096 is a gain of 1.0). For one slice:
+
+.. code-block:: none
+
+   d = x - o                                  17-bit signed
+   p = d * g                                  34-bit signed
+   n = clamp((p + 2048) >>> 12, -32768, 32767)  signed Q1.15
+
+``n`` is rounded half up. A sample saturates when the clamp changes the value in any
+slice.
+
+Trackers
+~~~~~~~~
+
+After each sample the slice updates the sensor's offset and gain:
+
+.. code-block:: none
+
+   r_o = r & (2^offset_shift - 1)
+   r_g = bitreverse16(r) & (2^gain_shift - 1)
+   o'  = clamp(o + ((d + r_o) >>> offset_shift), 0, 65535)     if offset tracking is on
+   a   = |n|                                                   17-bit, so |-32768| = 32768
+   g'  = clamp(g + ((A_REF - a + r_g) >>> gain_shift), 0, 65535) if gain tracking is on
+
+with ``A_REF = 12288`` (0x3000). A slice whose tracking is off writes back its old
+value. For a sinusoidal input the mean of ``|n|`` settles at ``A_REF``, so the
+normalized amplitude settles at pi/2 times ``A_REF``, about 19,300 codes (0.59 of
+full scale). This leaves headroom for the combiner.
+
+The dither ``r`` is added before each shift. A plain arithmetic shift always rounds
+down, so an offset would drift low by up to one step per update and a gain could
+never rise at large shifts. With ``r`` drawn uniformly from ``0`` to
+``2^shift - 1`` the update is an unbiased stochastic rounding of ``d / 2^shift``.
+
+``r`` is a 16-bit Fibonacci LFSR with the polynomial x^16 + x^15 + x^13 + x^4 + 1:
+
+.. code-block:: none
+
+   feedback = L[15] ^ L[14] ^ L[12] ^ L[3]
+   L_next   = {L[14:0], feedback}
+
+``L`` is 0xACE1 after a core reset. Every accepted sample takes the current ``L`` as
+its ``r``, and ``L`` then steps once. A memory clear does not change ``L``. The three
+slices share ``r`` for a sample.
+
+Combiner
+~~~~~~~~
+
+.. code-block:: none
+
+   si = 2*n0 - n1 - n2                 19-bit signed
+   sq = n1 - n2                        18-bit signed
+   I  = (si * 21845 + 32768) >>> 16    17-bit signed, 21845 = round(2^16 / 3)
+   Q  = (sq * 37837 + 32768) >>> 16    17-bit signed, 37837 = round(2^16 / sqrt(3))
+
+CORDIC
+~~~~~~
+
+The CORDIC works in vectoring mode on 20-bit signed ``x`` and ``y`` with two guard
+bits, and accumulates a 16-bit phase ``z`` in which pi is 2^15. ``z`` wraps modulo
+2^16. The quadrant fold brings the vector into the right half plane:
+
+.. code-block:: none
+
+   if I < 0:  x = -I * 4,  y = -Q * 4,  z = 0x8000
+   else:      x =  I * 4,  y =  Q * 4,  z = 0
+
+Then for ``i = 0 .. CORDIC_ITERATIONS - 1``:
+
+.. code-block:: none
+
+   if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - atan_i
+   else:      x, y, z = x + (y >>> i), y - (x >>> i), z + atan_i
+
+with ``atan_i = floor(atan(2^-i) * 2^15 / pi + 0.5)``. The phase is the final ``z``.
+``CORDIC_ITERATIONS`` is 16. The requirements allow 14 to 18, and the value may move
+within that range to bring the block to its planned size (see Budgets).
+
+Unwrapper
+~~~~~~~~~
+
+Per sensor the unwrapper keeps the previous phase ``prev`` (16 bits), the running
+phase ``R`` (26-bit signed) and a settling count ``c`` (2 bits):
+
+.. code-block:: none
+
+   delta = (phase - prev) mod 2^16, read as signed          in -32768 .. 32767
+   R'    = (R + delta) mod 2^26, read as signed
+   ovf   = R and delta have the same sign and R' has the other
+   prev' = phase
+
+``R`` is signed and is sign-extended to 32 bits on its way into the CIC. A signed
+overflow of ``R`` moves the CIC input by 2^26. Because the CIC gain is 64, that step
+vanishes modulo 2^32 once it has left the filter window, but the outputs whose window
+holds it are wrong. The settling count marks them.
+
+Settling count and flag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each sample:
+
+.. code-block:: none
+
+   c1   = 2                  if force or ovf
+          c                  otherwise
+   flag = fire and c1 != 0
+   c'   = c1 - 1             if flag
+          c1                 otherwise
+
+``force`` is the frame gap bit of the sample's frame (see Frame handling). The output
+that the sample produces (when ``fire``) carries ``flag`` as its settling bit. A CIC
+output depends on the last 15 samples of its sensor, so a discontinuity reaches
+exactly the two outputs after it, including one produced by the sample itself.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Each sensor has two integrators and two comb delays, all 32-bit modular:
+
+.. code-block:: none
+
+   v    = sign_extend_32(R')
+   i1'  = i1 + v
+   i2'  = i2 + i1'
+   if fire:
+       c1  = i2' - z1
+       y   = c1 - z2
+       z1' = i2'
+       z2' = c1
+
+The output ``y`` is the phase in units of pi/2^21: the running phase times the CIC gain
+of 64.
+
+A sample fires when ``(f + s) mod 8 == 7``, where ``f`` is the frame number (below).
+The decimation phase is therefore staggered by sensor, and with a fixed frame length
+at most two outputs fall in any eight cycles.
+
+Memory clear values
+~~~~~~~~~~~~~~~~~~~
+
+A memory clear writes every one of the 256 entries:
+
+========================== ===========================================
+memory                      value after a clear
+========================== ===========================================
+``u_mem_norm0..2``          gain ``GAIN_INIT``, offset ``OFFSET_INIT``
+``u_mem_prev``              0
+``u_mem_run``               ``R`` = 0, ``c`` = 2
+``u_mem_integ1``, ``_2``    0
+``u_mem_comb``              0
+========================== ===========================================
+
+Frame handling
+--------------
+
+The frame checker sits behind the pin registers. It keeps the active frame length
+``L`` (6 to 256), a synchronized flag, the next expected index, the frame number ``f``
+(8 bits, 0 after a core reset) and the sensor indices accepted in the previous five
+cycles. A cycle with ``fe_valid`` high is one sample, handled in this order:
+
+#. While the memory clear runs or waits to run, the sample is dropped.
+#. A sample with ``fe_frame_start`` high is a frame start.
+
+   - An index other than 0 is a frame error. The sample is dropped and the checker
+     loses synchronization.
+   - Index 0 accepted in any of the previous five cycles is a frame error (guard),
+     handled the same way.
+   - While ``CTRL.RUN`` is 0 the sample is dropped and the checker loses
+     synchronization. This is how the block stops, so a stop always falls on a frame
+     boundary.
+   - Otherwise the frame start is accepted. If the checker was synchronized but the
+     previous frame was not complete, that is also a frame error (early frame start).
+     The new frame's gap bit is set when the previous frame was not complete
+     (including after a loss of synchronization, a stop, a reset or a clear), or when
+     ``FRAME_LEN`` differs from ``L``. ``L`` then takes ``FRAME_LEN``, ``f``
+     increments, and the checker expects index 1.
+
+#. Any other sample is dropped while the checker is not synchronized. While it is
+   synchronized, an index other than the expected one, or any sample after the
+   frame's last index ``L - 1``, is a frame error: the sample is dropped and the
+   checker loses synchronization. A sample with the expected index is accepted.
+
+Every sample of a frame whose gap bit is set carries ``force``, which sets its
+sensor's settling count to 2. The gap bit covers every way a sensor can miss a frame:
+a lost or malformed sample, a missing frame start, a stop, a change of frame length
+(which also covers sensors that return after any number of frames at a shorter
+length), a reset and a clear. A frame whose gap bit is clear follows a complete frame
+of the same length, in which every sensor of the frame was accepted exactly once.
+
+The guard keeps the same sensor at least six cycles apart on entry to the pipeline.
+With legal frames this follows from the minimum frame length. The guard makes the
+tracker loop safe for every input pattern.
+
+Pipeline
+--------
+
+Latencies are counted in core clock cycles from the pin register.
+
+=============================== ============ =====================================
+unit                            cycles       notes
+=============================== ============ =====================================
+input (pin register, checker)   2            ``u_input``
+normalizer and trackers         7            ``u_norm0``, ``u_norm1``, ``u_norm2``
+combiner                        3            ``u_comb``
+CORDIC                          N + 2        ``u_cordic``
+unwrapper                       6            ``u_unwrap``, with ``u_mem_prev``, ``u_mem_run``
+CIC integrators                 6            ``u_cic``, with ``u_mem_integ1``, ``u_mem_integ2``
+comb queue and comb             3 per job    ``u_cic``, with ``u_mem_comb``
+output FIFO                     1            ``u_fifo``, 8 entries of 48 bits
+=============================== ============ =====================================
+
+Every read-modify-write unit (normalizer slices, unwrapper, integrators) follows one
+pattern. The read address goes to port A from a register. Read data is captured in a
+register at the macro edge with no logic in front of it, because the read leaves
+only about 1.3 ns of the period (see Budgets). The update is written through port B
+from the unit's update register. A read and a write of one address in the same cycle
+have no defined order in the macro, so every unit keeps each update, tagged with its
+sensor, for three cycles after it leaves the update register. A later sample of the
+same sensor takes the newest matching entry in place of the memory data. The sensor
+compare is registered a cycle ahead, so the bypass itself is one mux level. The
+guard's six-cycle spacing and the three held entries together cover every case in
+which a read edge comes before or with the write of the previous update.
+
+The tracker loop
+~~~~~~~~~~~~~~~~
+
+The loop sets the clock. For one slice, with cycle 0 the checker's output register:
+
+===== ================================================================================
+cycle work
+===== ================================================================================
+1     SRAM read, address from the checker register; ``x + r_o`` and ``A_REF + r_g``
+2     capture register at the macro edge, bypass compare
+3     bypass mux, operand register (``o``, ``g``)
+4     ``d = x - o`` and ``dd = (x + r_o) - o``, two subtractors side by side
+5     ``o'`` from ``dd >>> offset_shift``, add and clamp; partial products of ``d * g``
+      with the rounding constant folded in
+6     final add of the product
+7     saturate to ``n``; ``e = (A_REF + r_g) - |n|``, formed as ``A_REF + r_g - n`` or
+      ``A_REF + r_g + n`` by the sign of ``n`` and a mux
+8     ``g'`` from ``e >>> gain_shift``, add and clamp; update register
+9     write through port B
+===== ================================================================================
+
+The loop runs from the operand register (cycle 3) through cycles 4 to 8 and back
+through the bypass mux: six cycles. No cycle holds more than one carry chain and a
+mux level, apart from the shifters in cycles 5 and 8, which are four mux levels in
+front of the adder. The dither adds are taken out of the loop, because ``x + r_o``
+and ``A_REF + r_g`` do not depend on the loop state.
+
+Every register on the loop has a name that starts with ``trk_``. The constraints
+collect their register-to-register paths in the path group ``tracker_loop``, which
+is reported on its own at the slow corner.
+
+Comb queue
+~~~~~~~~~~
+
+The single-port comb memory serves a job in three cycles: read, capture, then
+compute and write. With a fixed frame length at most two jobs arrive in eight cycles.
+A change of frame length can bring three in eight cycles (11 sensors changed to 6
+can bring jobs at cycles 10, 12 and 17 of one stretch), so the queue holds two jobs
+besides the one in service. An assertion in the
+RTL checks that the queue never overflows, and the testbench drives the worst case.
+
+Output FIFO
+~~~~~~~~~~~
+
+Each comb result enters the 8-entry output FIFO. When the FIFO is full the result is
+lost and counted, and the next result written carries the overflow bit. The FIFO
+drives ``m_axis_*`` straight from registers.
+
+Memory clear
+~~~~~~~~~~~~
+
+A clear runs after every core reset and on request (``CMD.CLEAR``). It stops
+acceptance at once, waits until every unit and the comb queue are idle, invalidates
+the held bypass entries, then writes all 256 entries of all eight memories in 256
+cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A clear
+request that arrives while a clear runs is merged with it.
+
+Clocks, resets and modes
+------------------------
+
+==================== ================ =====================================================
+clock                 period           use
+==================== ================ =====================================================
+``clk``               7.5 ns           core, forwarded with the samples by the front-end
+``pclk``              20 ns            APB, asynchronous to ``clk``
+both, mode shift      40 ns            scan shift
+==================== ================ =====================================================
+
+Setup uncertainty is 225 ps on ``clk`` and 600 ps on ``pclk``, and hold uncertainty is
+50 ps on both.
+
+Each reset pin is asserted asynchronously and released through a two-flop reset
+synchronizer in every domain that it resets. There are four synchronizers:
+
+============== ========== ============================= ================================
+instance        clock      input                         resets
+============== ========== ============================= ================================
+``u_rst_core``  ``clk``    ``rst_n``                     the core data path, counters, core copy of the configuration
+``u_rst_apb``   ``pclk``   ``presetn``                   the APB registers and snapshot copies
+``u_rst_hsc``   ``clk``    ``rst_n`` and ``presetn``     the core end of both handshakes
+``u_rst_hsa``   ``pclk``   ``rst_n`` and ``presetn``     the APB end of both handshakes
+============== ========== ============================= ================================
+
+Either reset therefore holds both ends of every handshake. Once both are released,
+the APB side sends its whole register image once, so the core copy always equals what
+APB reads back. The held configuration and snapshot words have no reset. They are
+loaded only while their handshake is idle, and the other side copies them only on a
+synchronized request, so a reset can never change a word while it is being captured.
+
+Each reset must be held low for at least 4 cycles of ``pclk`` (80 ns) with both clocks
+running. That covers the two-stage synchronizers in both domains with margin.
+
+Modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, both
+clocks at 25 MHz). In test mode every synchronized reset is bypassed by its reset pin,
+every clock gate is open while ``scan_en`` is high, and the SRAM enables are held off.
+
+Crossings
+~~~~~~~~~
+
+====================== ============ ================================================
+crossing                scheme       notes
+====================== ============ ================================================
+configuration image     handshake    request toggle through ``demod_sync``, held word
+counter snapshot        handshake    request toggle, held word of six counters
+status (running,        synchronizer level signals through ``demod_sync``
+clearing)
+resets                  reset sync   four ``demod_reset_sync`` instances
+====================== ============ ================================================
+
+Test and clock gating
+---------------------
+
+Full scan uses the ``sg13g2_sdfrbp_1`` family. Flops are swapped after the floorplan
+and stitched by location after a first global placement. There are eight chains on
+``clk`` and one on ``pclk``, so no chain crosses a domain, and no chain ends on a
+synchronizer's first stage.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``demod_clock_gate``, with the test
+enable on ``scan_en``. They gate the combiner and CORDIC stages on valid, the comb
+memory's data registers and the FIFO entries on their write enables, and the APB
+registers on their write strobes.
+
+Synchronizers are two flops behind ``demod_sync``. Reset synchronizers are behind
+``demod_reset_sync``.
+
+Memories
+--------
+
+=================== ================================== ========================= ==================
+instance            macro                              content                    ports
+=================== ================================== ========================= ==================
+``u_mem_norm0..2``  RM_IHPSG13_2P_256x32_c2_bm_bist    gain 31:16, offset 15:0    A read, B write
+``u_mem_prev``      RM_IHPSG13_2P_256x32_c2_bm_bist    previous phase 15:0        A read, B write
+``u_mem_run``       RM_IHPSG13_2P_256x32_c2_bm_bist    ``c`` 27:26, ``R`` 25:0    A read, B write
+``u_mem_integ1``    RM_IHPSG13_2P_256x32_c2_bm_bist    ``i1``                     A read, B write
+``u_mem_integ2``    RM_IHPSG13_2P_256x32_c2_bm_bist    ``i2``                     A read, B write
+``u_mem_comb``      RM_IHPSG13_1P_256x64_c2_bm_bist    ``z2`` 63:32, ``z1`` 31:0  read, then write
+=================== ================================== ========================= ==================
+
+Each instance is a wrapper (``demod_sram_2p``, ``demod_sram_1p``) around the macro,
+whose instance is ``u_macro``. The wrapper ties the BIST inputs off, ``A_DLY`` and
+``B_DLY`` to 1 and the bit masks to all ones, and holds the enables off in test mode.
+Unused bits are written as zero.
+
+An earlier version of the plan kept an 8-bit frame stamp per sensor in the spare bits
+of ``u_mem_prev``. The frame gap bit makes it redundant: a frame with its gap bit
+clear follows a complete frame of the same length, so every stamp it reads is the
+previous frame. The stamp was removed (see the design review, C2).
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.5 to 1. It is fixed at RTL freeze so
+that the standard cells of the scan netlist before placement repair, ties included,
+plus the macros fill 53% of the core, keep-out included. The estimate before the
+first synthesis is a core of about 1925 um by 1283 um.
+
+The north-east corner, a fifth of the core width by a third of its height, is kept
+out for the SoC's process and temperature monitor. It holds no cells, macros, routing
+or grid, and is blocked for placement and routing on every layer.
+
+The SRAMs are strips 702.83 um wide (the single-port one 784.48 um) with every signal
+pin on one long edge and Metal1 to Metal4 blocked. They stand in four rows with their
+pin edges facing a logic region:
+
+===== ============================= ============= =================
+slot   row                           orientation   memory
+===== ============================= ============= =================
+1W     top edge                      R0            ``u_mem_norm0``
+1E     top edge                      R0            ``u_mem_prev``
+2W     upper middle                  MX            ``u_mem_norm1``
+2E     upper middle                  MX            ``u_mem_run``
+3W     lower middle, back to back    R0            ``u_mem_norm2``
+3E     lower middle                  R0            ``u_mem_integ1``
+4W     bottom edge                   MX            ``u_mem_comb``
+4E     bottom edge                   MX            ``u_mem_integ2``
+===== ============================= ============= =================
+
+This leaves a north region between rows 1 and 2 and a south region between rows 3
+and 4, and three passages through the middle rows: at the west edge, in the centre
+and at the east edge under the keep-out. The floorplan script derives every slot from
+the outline, the passage widths and the macro halo.
+
+The data flow follows the regions. Sample pins are on the west edge at the west
+passage, where the input registers feed the normalizer slices at ``u_mem_norm0`` and
+``u_mem_norm1`` (north-west) and ``u_mem_norm2`` (south-west). The combiner sits at
+the west mouth of the centre passage, and the CORDIC runs through the passage into
+the north-middle region. The unwrapper works at ``u_mem_prev`` and ``u_mem_run``. The
+integrators take the east passage down to ``u_mem_integ1`` and ``u_mem_integ2``, and
+the comb runs at ``u_mem_comb``. The FIFO and the AXI4-Stream registers sit at the
+east edge between rows 3 and 4, and the APB block and test pins in the south-west.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal stripes
+and TopMetal1 vertical stripes, which are the block's supply pins. Each SRAM gets
+Metal5 stripes over its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. TopMetal2
+belongs to the chip.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+- Sample inputs arrive 3.0 ns after the clock at the pin, which leaves 4.5 ns less
+  225 ps of uncertainty. They are registered at the pins.
+- Stream outputs leave 3.75 ns before the next edge, counted from the mean register
+  clock, so they come straight from registers at the east edge.
+- APB inputs and outputs have 9 ns of the 20 ns period at each end.
+- An SRAM read takes 5.33 ns from clock to data at the slow corner. With 5% derate
+  (0.27 ns), 225 ps uncertainty and about 0.4 ns of capture setup and wire, about
+  1.3 ns is left, so the capture register takes the data with nothing in front of it.
+- The SRAM inputs need about 0.85 ns (address) and 1.03 ns (data) of hold at the slow
+  corner and 0.4 ns at the fast corner. Hold is repaired at both corners with every
+  macro view loaded, which we expect to cost about 900 delay cells at the pin edges.
+
+Size
+~~~~
+
+The planned size is about 31,000 placed cells: about 500 cells per CORDIC iteration,
+about 1,500 per normalizer multiplier, about 2,000 macro tie cells and about 900 hold
+delay cells. ``CORDIC_ITERATIONS`` is set within 14 to 18 after the first synthesis
+to come nearest that size. Cell counts per unit are recorded in the run records.
+
+Throughput
+~~~~~~~~~~
+
+The workload test at 256 sensors, with valid every cycle and ``m_axis_tready`` high,
+prints ``FIGURE samples_per_kcycle`` (accepted samples per 1,000 cycles, at least
+1,000) and ``FIGURE outputs_per_kcycle`` (outputs per 1,000 cycles over whole
+decimation periods, at least 125).
+
+Verification plan
+-----------------
+
+The self-checking testbench is written from this document and the interface
+description. It compares every output word with the reference model. Its runs:
+
+- six sensors, bit for bit, with tracking on (the block's target);
+- 7, 8 and 9 sensors, bit for bit (bypass at every read-to-write distance);
+- frame length 11 changed to 6 in mid-traffic, with the comb queue occupancy asserted;
+- the 256-sensor workload with valid every cycle (throughput figures, activity for
+  power);
+- each reset alone in mid-traffic after an odd and an even number of register
+  writes, both together, at the minimum length, from a random start state, in each
+  cycle of a crossing handshake, and an access in the first cycle after each reset;
+- a ramp of the running phase through +2^25 with the settling flag on exactly the
+  affected outputs;
+- a dropped sample at 256 sensors, a raised frame length, a stop and restart, and a
+  clear in mid-traffic, all against the model;
+- full-scale negative input with gain tracking on;
+- back-pressure that overflows the FIFO;
+- malformed input: wrong index, early frame start, the same sensor within five
+  cycles.
