@@ -22,8 +22,10 @@ filled in from the run that gave it.
        holding the next sensor, so it uses state from two visits back. Length 8 fails
        the same way.
      - serious
-     - Every read-modify-write unit holds three tagged updates after the update
-       register, and the sensor compare is registered a cycle ahead.
+     - Each normalizer slice holds three tagged updates after its update register,
+       with the sensor compare registered a cycle ahead. The unwrapper and the
+       integrators write within four cycles, before any later read of the sensor,
+       and assert that spacing.
      - Bit-exact cases ``six``, ``len7``, ``len8``, ``len9``
    * - R2
      - Configuration crossed by a bare toggle. An enable write then a frame length

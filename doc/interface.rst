@@ -99,14 +99,16 @@ discontinuity is any of:
 Such a word is not 64 times the running phase. Other words equal the CIC output of
 the specification exactly.
 
-When a result finds the 8-entry FIFO full, it is lost and counted in ``LOST``, and the
-next word written carries the overflow bit.
+The FIFO holds eight words, counting the one on the stream. When a result finds it
+full and no word leaves in the same cycle, the result is lost and counted in
+``LOST``, and the next word written carries the overflow bit. A word that leaves in
+the same cycle makes room for the result.
 
 Registers
 ---------
 
 Registers are 32 bits wide. APB accesses complete in the access phase with no wait
-states, except while the APB side is in reset and for up to three ``pclk`` cycles
+states, except while the APB side is in reset and for up to four ``pclk`` cycles
 after ``presetn`` rises, when ``apb_ready`` is low. Bits 1:0 of the address are ignored.
 
 ===== ================== ====== ============ ============================================
@@ -131,8 +133,8 @@ addr  name               access reset        fields
 ===== ================== ====== ============ ============================================
 
 - Reserved bits read as zero and ignore writes.
-- A write to ``FRAME_LEN`` outside 6 to 256 completes with ``apb_slverr`` high and
-  leaves the register unchanged.
+- A write to ``FRAME_LEN`` whose whole 32-bit word is outside 6 to 256 completes with
+  ``apb_slverr`` high and leaves the register unchanged.
 - A read of ``CMD`` returns zero. A write to ``STATUS`` or a counter, and any access to
   an address not in the table, completes with ``apb_slverr`` high, changes nothing and
   reads zero.
@@ -141,7 +143,9 @@ addr  name               access reset        fields
   through synchronizers and lag it by up to three ``pclk`` cycles.
 - ``CFG_BUSY`` is high while the register image is on its way to the core, and
   ``SNAP_BUSY`` while a snapshot is. ``CORE_RESET`` is high while the core is in reset,
-  as seen through its synchronizer. ``STATUS`` reads 0x00000014 while ``rst_n`` is low.
+  as seen through its synchronizer. While ``rst_n`` is low ``STATUS`` reads 0x00000014,
+  or 0x0000001C with a snapshot pending, since a pending snapshot survives a core
+  reset.
 - ``OFFSET_INIT`` and ``GAIN_INIT`` are the values that a memory clear writes to every
   sensor's offset and gain.
 
@@ -185,13 +189,15 @@ event                        effect
                              configuration return to their reset values, the output
                              stream empties and ``m_axis_tvalid`` falls. No sample is
                              accepted during the reset. On release the core runs a memory
-                             clear (256 cycles and the drain), while the APB side sends
-                             its register image again, so the core takes up the
-                             registers that APB reads back. The APB registers and the
+                             clear (256 cycles), while the APB side sends its register
+                             image again, so the core takes up the registers that APB
+                             reads back. The clear runs before the image arrives, so it
+                             writes the reset values of ``OFFSET_INIT`` and
+                             ``GAIN_INIT``; a ``CMD.CLEAR`` applies programmed ones. The APB registers and the
                              snapshot copies keep their values, and APB accesses complete
                              throughout.
 ``presetn`` alone            The APB registers and the snapshot copies return to their
-                             defaults and ``apb_ready`` is low until up to three
+                             defaults and ``apb_ready`` is low until up to four
                              cycles after release. The core keeps running with its last configuration
                              until the defaults arrive after release. ``CTRL.RUN`` is then
                              0, so the core stops at the next frame start. The memories
@@ -210,7 +216,11 @@ Where requests meet
 - An APB write and a core update never meet on one register: the core never writes
   an APB register, and the snapshot copies change only on the snapshot's own
   acknowledge.
-- A clear request during a clear merges with it.
+- A clear request while a clear waits for the pipeline to drain is absorbed by it. One
+  that arrives during the 256-cycle sweep restarts the sweep at sensor 0, so every
+  entry gets the newest ``INIT``.
+- A snapshot request while another is in flight is queued, and ``SNAP_BUSY`` stays high
+  until the second snapshot has been copied.
 - Samples that arrive during a clear are dropped and counted.
 - A read of a counter while its snapshot is in flight returns the old copy, or the new
   one from the cycle that ``SNAP_BUSY`` falls.

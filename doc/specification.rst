@@ -235,10 +235,10 @@ input (pin register, checker)   2            ``u_input``
 normalizer and trackers         7            ``u_norm0``, ``u_norm1``, ``u_norm2``
 combiner                        3            ``u_comb``
 CORDIC                          N + 2        ``u_cordic``
-unwrapper                       6            ``u_unwrap``, with ``u_mem_prev``, ``u_mem_run``
-CIC integrators                 6            ``u_cic``, with ``u_mem_integ1``, ``u_mem_integ2``
-comb queue and comb             3 per job    ``u_cic``, with ``u_mem_comb``
-output FIFO                     1            ``u_fifo``, 8 entries of 48 bits
+unwrapper                       5            ``u_unwrap``, with ``u_mem_prev``, ``u_mem_run``
+CIC integrators and comb        10           ``u_cic``, with ``u_mem_integ1``, ``u_mem_integ2``,
+                                             ``u_mem_comb``; 3 more per waiting comb job
+output FIFO                     2            ``u_fifo``, 8 entries of 48 bits
 =============================== ============ =====================================
 
 Every read-modify-write unit (normalizer slices, unwrapper, integrators) follows one
@@ -246,12 +246,19 @@ pattern. The read address goes to port A from a register. Read data is captured 
 register at the macro edge with no logic in front of it, because the read leaves
 only about 1.3 ns of the period (see Budgets). The update is written through port B
 from the unit's update register. A read and a write of one address in the same cycle
-have no defined order in the macro, so every unit keeps each update, tagged with its
-sensor, for three cycles after it leaves the update register. A later sample of the
-same sensor takes the newest matching entry in place of the memory data. The sensor
-compare is registered a cycle ahead, so the bypass itself is one mux level. The
-guard's six-cycle spacing and the three held entries together cover every case in
-which a read edge comes before or with the write of the previous update.
+have no defined order in the macro, so a later sample of the same sensor must never
+read before the write of the previous update has landed.
+
+- The normalizer slices write their update nine cycles after the checker register,
+  so a sample of the same sensor six, seven or eight cycles later reads too early.
+  Each slice keeps every update, tagged with its sensor, for three cycles after it
+  leaves the update register, and the later sample takes the newest matching entry
+  in place of the memory data. The sensor compare is registered a cycle ahead, so
+  the bypass itself is one mux level.
+- The unwrapper and the integrators write at most four cycles after their own input
+  register. With the guard's six-cycle spacing every later read follows the write,
+  so they hold no update. An assertion in each unit checks that the same sensor
+  never occupies its first three stages at once.
 
 The tracker loop
 ~~~~~~~~~~~~~~~~
@@ -297,8 +304,9 @@ RTL checks that the queue never overflows, and the testbench drives the worst ca
 Output FIFO
 ~~~~~~~~~~~
 
-Each comb result enters the 8-entry output FIFO. When the FIFO is full the result is
-lost and counted, and the next result written carries the overflow bit. The FIFO
+Each comb result enters the 8-entry output FIFO, whose count includes the word on
+the stream. A result is lost and counted only when the FIFO is full and no word
+leaves in the same cycle, and the next result written carries the overflow bit. The FIFO
 drives ``m_axis_*`` straight from registers.
 
 Memory clear
@@ -307,8 +315,10 @@ Memory clear
 A clear runs after every core reset and on request (``CMD.CLEAR``). It stops
 acceptance at once, waits until every unit and the comb queue are idle, invalidates
 the held bypass entries, then writes all 256 entries of all eight memories in 256
-cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A clear
-request that arrives while a clear runs is merged with it.
+cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A request
+that arrives while the clear waits is absorbed, and one that arrives during the sweep
+restarts it at sensor 0. The clear after a core reset runs before the register image
+arrives and writes the reset values of ``OFFSET_INIT`` and ``GAIN_INIT``.
 
 Clocks, resets and modes
 ------------------------
@@ -372,8 +382,11 @@ synchronizer's first stage.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``demod_clock_gate``, with the test
 enable on ``scan_en``. They gate the combiner and CORDIC stages on valid, the comb
-memory's data registers and the FIFO entries on their write enables, and the APB
-registers on their write strobes.
+memory's data registers and the FIFO entries on their write enables, the APB
+registers and counter copies on their write strobes, and the held crossing words and
+the core's copy of the configuration on their loads. A gate is held open while its
+domain is in reset. A reset that is low from time zero gives a simulator no edge, so
+a flop behind a closed gate would keep a random start value in RTL simulation.
 
 Synchronizers are two flops behind ``demod_sync``. Reset synchronizers are behind
 ``demod_reset_sync``.
