@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTH_THREADS := 8
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# PLACE AND ROUTE
+PNR_THREADS := 8
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+# Warnings by which the timer tells of a constraint that names nothing.
+export FLOW_UNMATCHED := STA-[0-9]+\].*(not found|does nothing)
+
+# EQUIVALENCE
+EQUIV_JOB := tools/eqcheck.yaml
+EQUIV_RUN := tools/eqcheck.sh
+
+# SIMULATION
+SIM = poppy sim
