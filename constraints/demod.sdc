@@ -1,0 +1,149 @@
+# Sign-off runs name the mode. Without one the layout flow gets the
+# functional clocks with test_mode and scan_en left free, so that shift
+# paths are repaired too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} else {
+    set sdc_mode flow
+}
+
+# CLOCKS
+if {$sdc_mode eq "shift"} {
+    set clk_period 40.0
+    set pclk_period 40.0
+} else {
+    set clk_period 7.5
+    set pclk_period 20.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# MODES
+if {$sdc_mode eq "func"} {
+    # Functional mode: scan and the test bypasses are off.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: scan flops take their functional data.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode: resets bypass their synchronizers and SRAM enables are held off.
+    set_case_analysis 1 [get_ports test_mode]
+    # Shift mode: every scan flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {$sdc_mode eq "shift"} {
+    set_load 0.010 [all_outputs]
+} else {
+    set_load 0.020 [get_ports m_axis_*]
+    set_load 0.010 [get_ports {apb_* scan_out*}]
+}
+
+# Port budgets from the mean register clock need the layout's latencies.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+if {$sdc_mode eq "shift"} {
+    # SHIFT PORTS
+    set_input_delay {*}$core_clock -max 8.0 [get_ports {fe_* m_axis_tready rst_n}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {fe_* m_axis_tready rst_n}]
+    set_output_delay {*}$core_clock -max 8.0 [get_ports {m_axis_tvalid m_axis_tdata*}]
+    set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tvalid m_axis_tdata*}]
+    set_input_delay {*}$apb_clock -max 8.0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* presetn}]
+    set_input_delay {*}$apb_clock -min 0.0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* presetn}]
+    set_output_delay {*}$apb_clock -max 8.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+    set_output_delay {*}$apb_clock -min 0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+    set test_max 8.0
+} else {
+    # CORE CLOCK INTERFACES
+    # The front-end abuts and forwards clk with the samples, so these are timed
+    # against the clock at the pin.
+    set_input_delay -clock clk -max 3.0 [get_ports fe_*]
+    set_input_delay -clock clk -min 0.0 [get_ports fe_*]
+
+    set_input_delay {*}$core_clock -max 3.75 [get_ports m_axis_tready]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
+    set_output_delay {*}$core_clock -max 3.75 [get_ports {m_axis_tvalid m_axis_tdata*}]
+    set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tvalid m_axis_tdata*}]
+
+    set_input_delay {*}$core_clock -max 3.75 [get_ports rst_n]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+
+    # APB CLOCK INTERFACE
+    set_input_delay {*}$apb_clock -max 9.0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+    set_input_delay {*}$apb_clock -min 0.0 [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+    set_output_delay {*}$apb_clock -max 9.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+    set_output_delay {*}$apb_clock -min 0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+
+    set_input_delay {*}$apb_clock -max 9.0 [get_ports presetn]
+    set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
+
+    # Test ports carry no data outside shift. They get half a core period on
+    # either clock, so that every endpoint stays timed.
+    set test_max 3.75
+}
+
+# TEST PORTS
+set_input_delay {*}$core_clock -max $test_max [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$apb_clock -max $test_max -add_delay [get_ports {test_mode scan_en}]
+set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+
+# Chains 0 to 7 run on clk and chain 8 on pclk.
+set_input_delay {*}$core_clock -max $test_max $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max $test_max $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$apb_clock -max $test_max [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_clock -max $test_max [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
+
+# RESETS
+# rst_n asserts asynchronously and its release is synchronized, so it is
+# bounded to one core period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous to every register that it clears, so it has no hold.
+set_false_path -hold -from [get_ports rst_n]
+# presetn asserts asynchronously and its release is synchronized, so it is
+# bounded to one APB period.
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+# presetn is asynchronous to every register that it clears, so it has no hold.
+set_false_path -hold -from [get_ports presetn]
+
+# CROSSINGS
+# clk and pclk are asynchronous. Every crossing is a held-data handshake or
+# a two-flop synchronizer, so each path is bounded to one core period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold between asynchronous clocks has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The crossings into the core are bounded alike.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PATH GROUPS
+set tracker_registers {}
+foreach register [all_registers -cells] {
+    if {[string match {u_norm[012].trk_*} [get_full_name $register]]} {
+        lappend tracker_registers $register
+    }
+}
+# The tracker loop sets the core period and is reported on its own.
+group_path -name tracker_loop -from $tracker_registers -to $tracker_registers

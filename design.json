@@ -1,0 +1,35 @@
+{
+  "top": "demod",
+  "files": [
+    "rtl/demod_sync.sv",
+    "rtl/demod_reset_sync.sv",
+    "rtl/demod_clock_gate.sv",
+    "rtl/demod_sram_2p.sv",
+    "rtl/demod_sram_1p.sv",
+    "rtl/demod_input.sv",
+    "rtl/demod_norm_slice.sv",
+    "rtl/demod_combiner.sv",
+    "rtl/demod_cordic.sv",
+    "rtl/demod_unwrap.sv",
+    "rtl/demod_cic.sv",
+    "rtl/demod_out_fifo.sv",
+    "rtl/demod_apb_regs.sv",
+    "rtl/demod_core_ctrl.sv",
+    "rtl/demod.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/demod_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/demod/setup.tcl", "sdc": ["constraints/demod.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,38 @@
+source flow/demod/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/checks.tcl
+
+load_stage scan_stitch
+
+add_macro_hold_margin
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# The scan enable reaches every flop and must have a buffer tree by now.
+set enable_loads [[[[ord::get_db_block] findBTerm $scan_enable] getNet] getITermCount]
+if {$enable_loads > $fanout_limit} {
+    flow_fail "$scan_enable drives $enable_loads pins unbuffered"
+}
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0.0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set dir [stage_dir place]
+file mkdir $dir
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $dir/setup_slow.rpt
+report_checks -corner slow -path_delay min -group_path_count 5 > $dir/hold_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 > $dir/hold_fast.rpt
+report_checks -corner slow -path_group tracker_loop -group_path_count 5 > $dir/tracker_loop.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+
+save_stage place
+report_stage place
+
+check_macros
+check_supply_pins

@@ -1,0 +1,128 @@
+set design_top demod
+
+# KIT
+if {![info exists ::env(PDK_ROOT)]} { set ::env(PDK_ROOT) /opt/pdk }
+if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script $platform_dir/setRC.tcl
+
+# The platform's copy of the single-port macro's Liberty gives its outputs a
+# capacitance limit of 6.4e-14 pF, a slip of units, where the kit's copy has
+# 0.064 pF. Both macros therefore take the kit's views.
+set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_1p RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lefs [list $sram_dir/lef/$sram_2p.lef $sram_dir/lef/$sram_1p.lef]
+
+# CORNERS
+set corners {slow fast}
+set corner_libs(slow) [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_2p}_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_1p}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_2p}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${sram_1p}_fast_1p32V_m55C.lib]
+
+# CELLS
+# Scan flops stay out of synthesis and are swapped in after the floorplan.
+# Delay cells are kept for hold repair.
+set dont_use_cells {
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1
+    sg13g2_dlygate4sd*
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set fanout_limit 8
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+set clock_gate_instances *.u_cell
+set scan_flops {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# FLOORPLAN
+# Scan netlist before repair, ties included. Set at RTL freeze.
+set cell_area_um2 540000
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin 10.0
+set site CoreSite
+
+# North-east corner kept out for the chip's monitor.
+set keepout_width_share 0.2
+set keepout_height_share [expr {1.0 / 3.0}]
+
+# Slots, sizes in um. Rows 2 and 3 stand back to back between equal north
+# and south regions, row 1 on the north edge and row 4 on the south edge.
+set macro_halo 40.0
+set west_passage 100.0
+set east_passage 100.0
+set south_west_corner 290.0
+set macro_keepoff 4.0
+set macro_slots {
+    u_mem_norm0.u_macro  1W R0
+    u_mem_prev.u_macro   1E R0
+    u_mem_norm1.u_macro  2W MX
+    u_mem_run.u_macro    2E MX
+    u_mem_norm2.u_macro  3W R0
+    u_mem_integ1.u_macro 3E R0
+    u_mem_comb.u_macro   4W MX
+    u_mem_integ2.u_macro 4E MX
+}
+
+# PINS
+set pin_sides {
+    west  {clk rst_n fe_*}
+    east  {m_axis_*}
+    south {pclk presetn apb_* test_mode scan_en scan_in* scan_out*}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_edge_margin 20.0
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set metal5_width 1.2
+set metal5_pitch 75.6
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set macro_metal5_width 2.0
+set macro_metal5_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+set macro_instances *.u_macro
+set hold_uncertainty 0.05
+set macro_hold_margin 0.1
+
+# CLOCK TREE
+# The cells' fanout limit binds the tree's leaves too.
+set cts_cluster_size $fanout_limit
+set cts_max_skew 0.15
+
+# FILL
+# Decap cells break Metal1 spacing once routed, so fill is filler cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SCAN
+set scan_chains {clk 8 pclk 1}
+set scan_enable scan_en

@@ -1,0 +1,29 @@
+#!/bin/bash
+set -uo pipefail
+: "${BUILD:?}" "${PNR:?}"
+good=$BUILD/scan_stitch/demod.def
+faults=$BUILD/check_floorplan_faults
+mkdir -p "$faults"
+
+GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/faults.tcl > "$faults/faults.log" 2>&1 \
+    || { tail -20 "$faults/faults.log"; exit 1; }
+
+passed=0
+failed=0
+expect() {
+    local def=$1 status=$2 line=$3
+    CHECK_DEF=$def $PNR scripts/check_floorplan.tcl > "$def.log" 2>&1
+    local got=$?
+    if [ "$got" -eq "$status" ] && grep -q "$line" "$def.log"; then
+        echo "pass: $(basename "$def") exits $got with '$line'"
+        passed=$((passed + 1))
+    else
+        echo "FAIL: $(basename "$def") exits $got, wanted $status with '$line'"
+        failed=$((failed + 1))
+    fi
+}
+expect "$good" 0 "check_floorplan: all checks pass"
+expect "$faults/macro_flipped.def" 1 "FAIL: macro_orientation"
+expect "$faults/cell_in_keepout.def" 1 "FAIL: keepout_instances"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
