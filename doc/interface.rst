@@ -49,12 +49,11 @@ A sample is accepted only when all of these hold:
 - the core is out of reset and no memory clear runs or waits;
 - it is a frame start with index 0 and ``CTRL.RUN`` is 1, or it has the next index of
   a frame in progress;
-- sensor index 0 was not accepted in any of the previous five cycles (for a frame
-  start).
+- its sensor index was not accepted in any of the previous five cycles.
 
 Every other sample with ``fe_valid`` high is dropped and counted in ``DROPPED``. A
-frame start with a nonzero index, a frame start that the five-cycle guard rejects,
-a sample with a wrong index, a sample past the frame's last index, and a frame start
+frame start with a nonzero index, a sample that the five-cycle guard rejects while
+the block is synchronized or at a frame start, a sample with a wrong index, a sample past the frame's last index, and a frame start
 accepted before the previous frame was complete each count one ``FRAME_ERRORS``. After
 any of these but the last the block drops samples until the next frame start.
 
@@ -80,8 +79,8 @@ valid stays high until a cycle with ``m_axis_tready`` high. Words leave in the o
 in which their samples were accepted. ``m_axis_tvalid`` is low while the core is in
 reset.
 
-Each sensor produces one word for every eighth accepted sample, namely the samples
-with ``(f + s) mod 8 == 7``, where ``s`` is the sensor index and ``f`` is the frame
+Each sensor produces a word for each of its accepted samples with
+``(f + s) mod 8 == 7``, which in steady running is every eighth sample, where ``s`` is the sensor index and ``f`` is the frame
 number. ``f`` is 0 after a core reset, increments at each accepted frame start, and
 wraps at 256. The first frame after reset is frame 1.
 
@@ -96,8 +95,9 @@ discontinuity is any of:
 - a signed overflow of the sensor's 26-bit running phase;
 - the first sample after a memory clear.
 
-Such a word is not 64 times the running phase. Other words equal the CIC output of
-the specification exactly.
+Such a word may differ from 64 times the running phase, and the settling bit marks
+both words after a discontinuity even when the second happens to be exact. Every
+word equals the CIC output of the specification exactly.
 
 The FIFO holds eight words, counting the one on the stream. When a result finds it
 full and no word leaves in the same cycle, the result is lost and counted in

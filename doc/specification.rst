@@ -89,12 +89,12 @@ CORDIC
 ~~~~~~
 
 The CORDIC works in vectoring mode on 20-bit signed ``x`` and ``y`` with two guard
-bits, and accumulates a 16-bit phase ``z`` in which pi is 2^15. ``z`` wraps modulo
-2^16. The quadrant fold brings the vector into the right half plane:
+bits, and accumulates a 20-bit angle ``z`` in which pi is 2^19. ``z`` wraps modulo
+2^20. The quadrant fold brings the vector into the right half plane:
 
 .. code-block:: none
 
-   if I < 0:  x = -I * 4,  y = -Q * 4,  z = 0x8000
+   if I < 0:  x = -I * 4,  y = -Q * 4,  z = 0x80000
    else:      x =  I * 4,  y =  Q * 4,  z = 0
 
 Then for ``i = 0 .. CORDIC_ITERATIONS - 1``:
@@ -104,9 +104,18 @@ Then for ``i = 0 .. CORDIC_ITERATIONS - 1``:
    if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - atan_i
    else:      x, y, z = x + (y >>> i), y - (x >>> i), z + atan_i
 
-with ``atan_i = floor(atan(2^-i) * 2^15 / pi + 0.5)``. The phase is the final ``z``.
-``CORDIC_ITERATIONS`` is 16. The requirements allow 14 to 18, and the value may move
-within that range to bring the block to its planned size (see Budgets).
+with ``atan_i = floor(atan(2^-i) * 2^19 / pi + 0.5)``. The phase is the final angle
+rounded half up to 16 bits, ``phase = ((z + 8) >> 4) mod 2^16``, so pi is 2^15.
+
+The four guard bits of the angle keep the rounding of the angle steps below the
+output's resolution. Without them ``atan_i`` would round to zero from iteration 15 on,
+and iterations beyond 15 would change nothing. With them every iteration up to 18
+moves the angle, and the error against an exact arctangent is about one LSB for
+vectors of useful size.
+
+``CORDIC_ITERATIONS`` was 16 in the plan. The requirements allow 14 to 18. The first
+synthesis placed about 25,100 cells, below the planned 31,000, so it is 18, the
+value nearest the planned size (see Budgets).
 
 Unwrapper
 ~~~~~~~~~
@@ -208,9 +217,10 @@ cycles. A cycle with ``fe_valid`` high is one sample, handled in this order:
      increments, and the checker expects index 1.
 
 #. Any other sample is dropped while the checker is not synchronized. While it is
-   synchronized, an index other than the expected one, or any sample after the
-   frame's last index ``L - 1``, is a frame error: the sample is dropped and the
-   checker loses synchronization. A sample with the expected index is accepted.
+   synchronized, an index other than the expected one, a sensor accepted in any of
+   the previous five cycles, or any sample after the frame's last index ``L - 1``, is
+   a frame error: the sample is dropped and the checker loses synchronization. A
+   sample with the expected index is accepted.
 
 Every sample of a frame whose gap bit is set carries ``force``, which sets its
 sensor's settling count to 2. The gap bit covers every way a sensor can miss a frame:
@@ -220,7 +230,10 @@ length), a reset and a clear. A frame whose gap bit is clear follows a complete 
 of the same length, in which every sensor of the frame was accepted exactly once.
 
 The guard keeps the same sensor at least six cycles apart on entry to the pipeline.
-With legal frames this follows from the minimum frame length. The guard makes the
+With legal frames this follows from the minimum frame length. The guard looks at
+every sample, not only at frame starts, because an early frame start after a short
+frame can bring an index back within five cycles (frame start at cycle 0, index 1 at
+cycle 4, an early frame start at cycle 6, index 1 again at cycle 7). It makes the
 tracker loop safe for every input pattern.
 
 Pipeline
@@ -234,7 +247,7 @@ unit                            cycles       notes
 input (pin register, checker)   2            ``u_input``
 normalizer and trackers         7            ``u_norm0``, ``u_norm1``, ``u_norm2``
 combiner                        3            ``u_comb``
-CORDIC                          N + 2        ``u_cordic``
+CORDIC                          N + 2        ``u_cordic``, N = ``CORDIC_ITERATIONS``
 unwrapper                       5            ``u_unwrap``, with ``u_mem_prev``, ``u_mem_run``
 CIC integrators and comb        10           ``u_cic``, with ``u_mem_integ1``, ``u_mem_integ2``,
                                              ``u_mem_comb``; 3 more per waiting comb job

@@ -4,7 +4,7 @@ import math
 import sys
 from collections import namedtuple
 
-CORDIC_ITERATIONS = 16
+CORDIC_ITERATIONS = 18
 A_REF = 0x3000
 LFSR_RESET = 0xACE1
 SENSORS = 256
@@ -91,12 +91,12 @@ def combine(n0, n1, n2):
 
 
 def atan_table(iterations):
-    return [math.floor(math.atan(2.0 ** -k) * 32768 / math.pi + 0.5) for k in range(iterations)]
+    return [math.floor(math.atan(2.0 ** -k) * 2 ** 19 / math.pi + 0.5) for k in range(iterations)]
 
 
 def cordic_phase(i, q, table):
     if i < 0:
-        x, y, z = -i * 4, -q * 4, 0x8000
+        x, y, z = -i * 4, -q * 4, 0x80000
     else:
         x, y, z = i * 4, q * 4, 0
     for k, angle in enumerate(table):
@@ -106,7 +106,8 @@ def cordic_phase(i, q, table):
             x, y, z = x + (y >> k), y - (x >> k), z + angle
         if not (-(1 << 19) <= x < (1 << 19) and -(1 << 19) <= y < (1 << 19)):
             raise ArithmeticError("CORDIC vector leaves 20 bits at iteration %d" % k)
-    return z & 0xFFFF
+    # The angle keeps four guard bits, rounded off half up at the end.
+    return ((z + 8) >> 4) & 0xFFFF
 
 
 def unwrap(previous, running, phase):
@@ -191,7 +192,7 @@ class Demod:
         self.length = 256
         self.expected = 0
         self.gap = True
-        self.zero_cycle = None
+        self.accepted_at = {}
         self.counters = dict.fromkeys(COUNTERS, 0)
         # The clear after a core reset runs before the APB image arrives, so it
         # writes the reset value of INIT.
@@ -222,8 +223,8 @@ class Demod:
         return False
 
     # frame checker
-    def _guarded(self):
-        return self.zero_cycle is not None and self.cycle - self.zero_cycle <= 5
+    def _guarded(self, sensor):
+        return self.cycle - self.accepted_at.get(sensor, -100) <= 5
 
     def _frame_error(self):
         self.counters["frame_errors"] += 1
@@ -235,7 +236,7 @@ class Demod:
     def _check(self, frame_start, sensor):
         if frame_start:
             # index and guard come before RUN, so these count as frame errors when stopped
-            if sensor != 0 or self._guarded():
+            if sensor != 0 or self._guarded(sensor):
                 self._frame_error()
                 return False
             if not self.run:
@@ -249,15 +250,16 @@ class Demod:
             self.frame = (self.frame + 1) & 0xFF
             self.synchronized = True
             self.expected = 1
-            self.zero_cycle = self.cycle
+            self.accepted_at[sensor] = self.cycle
             return True
 
         if not self.synchronized:
             return False
-        if sensor != self.expected or self.expected == self.length:
+        if sensor != self.expected or self.expected == self.length or self._guarded(sensor):
             self._frame_error()
             return False
         self.expected += 1
+        self.accepted_at[sensor] = self.cycle
         return True
 
     # data path

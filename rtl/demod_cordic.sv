@@ -1,0 +1,166 @@
+// Pipelined vectoring CORDIC giving the phase of an I/Q pair.
+module demod_cordic #(
+    parameter int ITERATIONS = 16,
+    parameter int CTX_W      = 10
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+
+    input  logic               in_valid,
+    input  logic [CTX_W-1:0]   in_ctx,
+    input  logic signed [16:0] in_i,
+    input  logic signed [16:0] in_q,
+
+    output logic               out_valid,
+    output logic [CTX_W-1:0]   out_ctx,
+    output logic [15:0]        out_phase,
+    output logic               idle
+);
+
+    // The angle keeps four guard bits below the 16-bit phase, so that every
+    // step up to iteration 18 is nonzero.
+    function automatic logic [19:0] angle_step(input int iteration);
+        case (iteration)
+            0:       angle_step = 20'd131072;
+            1:       angle_step = 20'd77376;
+            2:       angle_step = 20'd40884;
+            3:       angle_step = 20'd20753;
+            4:       angle_step = 20'd10417;
+            5:       angle_step = 20'd5213;
+            6:       angle_step = 20'd2607;
+            7:       angle_step = 20'd1304;
+            8:       angle_step = 20'd652;
+            9:       angle_step = 20'd326;
+            10:      angle_step = 20'd163;
+            11:      angle_step = 20'd81;
+            12:      angle_step = 20'd41;
+            13:      angle_step = 20'd20;
+            14:      angle_step = 20'd10;
+            15:      angle_step = 20'd5;
+            16:      angle_step = 20'd3;
+            17:      angle_step = 20'd1;
+            default: angle_step = 20'd1;
+        endcase
+    endfunction
+
+    // STAGE VALIDS AND CLOCKS
+    // Stage 0 is the quadrant fold, stage k + 1 holds iteration k and the
+    // last stage rounds the angle.
+    localparam int LAST = ITERATIONS + 1;
+
+    logic [LAST:0] valid;
+    logic [LAST:0] stage_enable;
+    logic [LAST:0] stage_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= '0;
+        end else begin
+            valid <= {valid[LAST-1:0], in_valid};
+        end
+    end
+
+    assign stage_enable = {valid[LAST-1:0], in_valid};
+
+    for (genvar stage = 0; stage <= LAST; stage++) begin : g_gate
+        demod_clock_gate u_gate (
+            .clk_in      (clk),
+            .enable      (stage_enable[stage]),
+            .test_enable (scan_en),
+            .clk_out     (stage_clock[stage])
+        );
+    end
+
+    assign out_valid = valid[LAST];
+    assign idle      = !(|valid);
+
+    // CONTEXT
+    wire [CTX_W-1:0] ctx [0:LAST];
+
+    for (genvar stage = 0; stage <= LAST; stage++) begin : g_ctx
+        logic [CTX_W-1:0] held;
+
+        if (stage == 0) begin : g_first
+            always_ff @(posedge stage_clock[0]) begin
+                held <= in_ctx;
+            end
+        end else begin : g_next
+            always_ff @(posedge stage_clock[stage]) begin
+                held <= ctx[stage - 1];
+            end
+        end
+
+        assign ctx[stage] = held;
+    end
+
+    assign out_ctx = ctx[LAST];
+
+    // QUADRANT FOLD
+    // x = |4I| and y = +-4Q are kept without their two zero bits.
+    logic [16:0]        fold_x;
+    logic signed [17:0] fold_y;
+    logic               fold_half_turn;
+
+    always_ff @(posedge stage_clock[0]) begin
+        fold_x         <= in_i[16] ? 17'(-in_i) : 17'(in_i);
+        fold_y         <= in_i[16] ? -18'(in_q) : 18'(in_q);
+        fold_half_turn <= in_i[16];
+    end
+
+    // ITERATIONS
+    // x and y of the last stage are not used, and of the one before only the
+    // sign of y.
+    wire signed [19:0] x [0:ITERATIONS-2];
+    wire signed [19:0] y [0:ITERATIONS-2];
+    wire [19:0]        z [0:ITERATIONS];
+    logic              y_last_negative;
+
+    assign x[0] = $signed({1'b0, fold_x, 2'b00});
+    assign y[0] = $signed({fold_y, 2'b00});
+    assign z[0] = {fold_half_turn, 19'd0};
+
+    for (genvar step = 0; step < ITERATIONS; step++) begin : g_step
+        logic        negative;
+        logic [19:0] z_held;
+
+        if (step < ITERATIONS - 1) begin : g_sign
+            assign negative = y[step][19];
+        end else begin : g_sign_last
+            assign negative = y_last_negative;
+        end
+
+        always_ff @(posedge stage_clock[step + 1]) begin
+            z_held <= negative ? z[step] - angle_step(step) : z[step] + angle_step(step);
+        end
+
+        assign z[step + 1] = z_held;
+
+        if (step < ITERATIONS - 2) begin : g_rotate
+            logic signed [19:0] x_held;
+            logic signed [19:0] y_held;
+
+            always_ff @(posedge stage_clock[step + 1]) begin
+                x_held <= negative ? x[step] - (y[step] >>> step) : x[step] + (y[step] >>> step);
+                y_held <= negative ? y[step] + (x[step] >>> step) : y[step] - (x[step] >>> step);
+            end
+
+            assign x[step + 1] = x_held;
+            assign y[step + 1] = y_held;
+        end else if (step == ITERATIONS - 2) begin : g_rotate_last
+            logic signed [19:0] y_next;
+
+            assign y_next = negative ? y[step] + (x[step] >>> step) : y[step] - (x[step] >>> step);
+
+            always_ff @(posedge stage_clock[step + 1]) begin
+                y_last_negative <= y_next < 0;
+            end
+        end
+    end
+
+    // ROUNDING
+    always_ff @(posedge stage_clock[LAST]) begin
+        out_phase <= 16'((z[ITERATIONS] + 20'd8) >> 4);
+    end
+
+endmodule

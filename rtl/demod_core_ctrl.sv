@@ -1,0 +1,224 @@
+// Core end of the register handshakes, event counters and memory clear sequencer.
+module demod_core_ctrl (
+  input  logic         clk,
+  input  logic         rst_n,            // core configuration copy, counters, clear sequencer
+  input  logic         rst_hs_n,         // core end of both handshakes
+  input  logic         scan_en,
+
+  input  logic         cfg_req,
+  input  logic [56:0]  cfg_hold,
+  output logic         cfg_ack,
+
+  input  logic         snap_req,
+  output logic         snap_ack,
+  output logic [191:0] snap_hold,
+
+  output logic         cfg_run,
+  output logic [2:0]   cfg_offset_en,
+  output logic [2:0]   cfg_gain_en,
+  output logic [8:0]   cfg_frame_len,
+  output logic [3:0]   cfg_offset_shift,
+  output logic [3:0]   cfg_gain_shift,
+
+  input  logic         ev_accepted,
+  input  logic         ev_dropped,
+  input  logic         ev_frame_error,
+  input  logic         ev_output,
+  input  logic         ev_lost,
+  input  logic         sat_valid,
+  input  logic [2:0]   sat,
+
+  input  logic         sample_valid,
+  input  logic [6:0]   unit_idle,
+  output logic         accept_enable,
+  output logic         clearing,
+  output logic         clear_active,
+  output logic [7:0]   clear_addr,
+  output logic [31:0]  clear_word
+);
+
+  logic        cfg_req_sync;
+  logic        cfg_take;
+  logic        cfg_clk;
+  logic [6:0]  ctrl_q;
+  logic [31:0] init_q;
+  logic        clear_request;
+
+  logic        snap_req_sync;
+  logic        snap_take;
+  logic        snap_clk;
+
+  logic [5:0]  events_q;
+  logic [31:0] accepted_q;
+  logic [31:0] dropped_q;
+  logic [31:0] frame_errors_q;
+  logic [31:0] outputs_q;
+  logic [31:0] lost_q;
+  logic [31:0] saturations_q;
+
+  logic        clearing_q;
+  logic        active_q;
+  logic [7:0]  addr_q;
+  logic        drained_q;
+  logic        waiting;
+  logic        sweep_last;
+  logic        pipe_idle;
+
+  // CONFIGURATION HANDSHAKE
+  demod_sync u_cfg_req_sync (
+    .clk   (clk),
+    .rst_n (rst_hs_n),
+    .d     (cfg_req),
+    .q     (cfg_req_sync)
+  );
+
+  assign cfg_take = cfg_req_sync ^ cfg_ack;
+
+  always_ff @(posedge clk or negedge rst_hs_n) begin
+    if (!rst_hs_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_sync;
+    end
+  end
+
+  // CONFIGURATION COPY
+  // One clock gate takes every bit of the held image in the same cycle. The
+  // gate also opens during reset so that the copy is cleared in simulation
+  // even when the reset net starts low and never falls.
+  demod_clock_gate u_cfg_gate (
+    .clk_in      (clk),
+    .enable      (cfg_take | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_q <= 32'h1000_8000;
+      cfg_gain_shift <= 4'd10;
+      cfg_offset_shift <= 4'd8;
+      cfg_frame_len <= 9'd256;
+      ctrl_q <= 7'd0;
+    end else begin
+      {init_q, cfg_gain_shift, cfg_offset_shift, cfg_frame_len, ctrl_q} <= cfg_hold[56:1];
+    end
+  end
+
+  assign cfg_run = ctrl_q[0];
+  assign cfg_offset_en = ctrl_q[3:1];
+  assign cfg_gain_en = ctrl_q[6:4];
+  assign clear_word = init_q;
+  assign clear_request = cfg_take & cfg_hold[0];
+
+  // EVENT COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_q <= 6'd0;
+    end else begin
+      events_q <= {sat_valid & (|sat), ev_lost, ev_output, ev_frame_error, ev_dropped, ev_accepted};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_q <= 32'd0;
+      dropped_q <= 32'd0;
+      frame_errors_q <= 32'd0;
+      outputs_q <= 32'd0;
+      lost_q <= 32'd0;
+      saturations_q <= 32'd0;
+    end else begin
+      accepted_q <= accepted_q + {31'd0, events_q[0]};
+      dropped_q <= dropped_q + {31'd0, events_q[1]};
+      frame_errors_q <= frame_errors_q + {31'd0, events_q[2]};
+      outputs_q <= outputs_q + {31'd0, events_q[3]};
+      lost_q <= lost_q + {31'd0, events_q[4]};
+      saturations_q <= saturations_q + {31'd0, events_q[5]};
+    end
+  end
+
+  // SNAPSHOT HANDSHAKE
+  demod_sync u_snap_req_sync (
+    .clk   (clk),
+    .rst_n (rst_hs_n),
+    .d     (snap_req),
+    .q     (snap_req_sync)
+  );
+
+  assign snap_take = snap_req_sync ^ snap_ack;
+
+  always_ff @(posedge clk or negedge rst_hs_n) begin
+    if (!rst_hs_n) begin
+      snap_ack <= 1'b0;
+    end else begin
+      snap_ack <= snap_req_sync;
+    end
+  end
+
+  // The held snapshot has no reset for the same reason as the held image:
+  // APB copies it only on the synchronized acknowledge, and it changes only
+  // on the next request.
+  demod_clock_gate u_snap_gate (
+    .clk_in      (clk),
+    .enable      (snap_take),
+    .test_enable (scan_en),
+    .clk_out     (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_hold <= {saturations_q, lost_q, outputs_q, frame_errors_q, dropped_q, accepted_q};
+  end
+
+  // MEMORY CLEAR
+  // The sequencer leaves reset waiting to clear. A request that finds it
+  // waiting is absorbed, and one that finds it sweeping starts the sweep again
+  // at address 0, so every entry ends with the newest initial values.
+  assign waiting = clearing_q & ~active_q;
+  assign sweep_last = active_q & (addr_q == 8'd255) & ~clear_request;
+
+  assign pipe_idle = ~sample_valid & (&unit_idle);
+
+  // The drained flag is held low outside the wait, so its one-cycle lag never
+  // lets the sweep start on a view taken before acceptance stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained_q <= 1'b0;
+    end else begin
+      drained_q <= waiting & pipe_idle;
+    end
+  end
+
+  // The clearing flag crosses to APB straight from its flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_q <= 1'b1;
+      active_q <= 1'b0;
+      addr_q <= 8'd0;
+    end else begin
+      if (clear_request) begin
+        clearing_q <= 1'b1;
+      end else if (sweep_last) begin
+        clearing_q <= 1'b0;
+      end
+
+      if (waiting & drained_q) begin
+        active_q <= 1'b1;
+      end else if (sweep_last) begin
+        active_q <= 1'b0;
+      end
+
+      if (active_q & ~clear_request) begin
+        addr_q <= addr_q + 8'd1;
+      end else begin
+        addr_q <= 8'd0;
+      end
+    end
+  end
+
+  assign accept_enable = ~clearing_q;
+  assign clearing = clearing_q;
+  assign clear_active = active_q;
+  assign clear_addr = addr_q;
+
+endmodule
