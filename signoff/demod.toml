@@ -1,4 +1,4 @@
-include = "signoff/demod.limits.toml"
+include = ["signoff/demod.limits.toml", "signoff/demod.feeds.toml"]
 design = "design.json"
 
 [files]
@@ -66,3 +66,55 @@ name = "*clk"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# SUPPLY FEED
+# The feed points of the drop analysis are written from the final DEF by
+# make feeds, and the committed copy must match the layout.
+[[rebuilt]]
+committed = "signoff/demod.feeds.toml"
+built = "build/demod/views/demod.feeds.toml"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]"]
+reason = "bits 47:42 of the stream word are reserved and always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register access is a whole word, so the byte bits of the APB address are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in test mode the reset pins bypass their synchronizers and drive the flops directly, and the tester holds them static while scan shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_ctrl.cfg_ack", "u_regs.snap_req", "u_ctrl.snap_ack", "u_input.running", "u_ctrl.clearing_q"]
+reason = "request and acknowledge toggles of the two handshakes and the two status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold"]
+reason = "held configuration image with no reset, loaded only while its handshake is idle and copied by the core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.snap_hold"]
+reason = "held counter snapshot with no reset, loaded only while its handshake is idle and copied by the APB side on the synchronized acknowledge toggle"
