@@ -4,18 +4,20 @@ Design review
 The plan was reviewed before design work by reading it against the block's
 requirements and working concrete cases through it. A second review of the plan
 added cases C1 to C4. Each row gives the failing case as found, the fix that the
-specification now carries, and the test or run that covers it. The result column is
-filled in from the run that gave it.
+specification now carries, and the test or run that covers it. The result names the
+run that gave it. Testbench runs are numbered in the order of the bench's run list in
+the design description.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 32 8 27 16 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - Frame length 7, one sensor at cycles 0 and 7. The second read comes before the
        first write lands, and its bypass stage finds the update register already
@@ -27,6 +29,7 @@ filled in from the run that gave it.
        integrators write within four cycles, before any later read of the sensor,
        and assert that spacing.
      - Bit-exact cases ``six``, ``len7``, ``len8``, ``len9``
+     - passes, testbench run 1 (bench check at ff89752)
    * - R2
      - Configuration crossed by a bare toggle. An enable write then a frame length
        write leaves the toggle at 0, ``presetn`` alone resets the registers with no
@@ -39,6 +42,7 @@ filled in from the run that gave it.
      - Testbench reset runs: each reset alone after odd and even write counts, both
        together, at minimum length, in each cycle of a handshake, access in the first
        cycle after each reset
+     - passes, testbench runs ``reset_traffic`` and ``reset_sweep``
    * - R3
      - A running phase ramping through +2^25 wraps by 2^26. The outputs whose CIC
        window spans the wrap are off by a multiple of 2^26 that does not cancel
@@ -47,6 +51,7 @@ filled in from the run that gave it.
      - The running phase stays 26 bits. A wrap sets the sensor's settling count, and
        its next two outputs carry the settling bit.
      - Case ``ramp``
+     - passes, testbench run 2
    * - R4
      - At 256 sensors an index error drops sensors 100 to 255 for one frame while the
        frame number advances. Their decimation windows get seven samples and 312
@@ -55,6 +60,7 @@ filled in from the run that gave it.
      - Any frame that follows an incomplete frame, or starts a new frame length,
        forces the settling count of each of its samples (the frame gap bit, C2).
      - Cases ``drop256``, ``raise_len``, ``stop_restart``
+     - passes, testbench runs 4 and 6
    * - R5
      - Tracker cycle 8 held abs, a subtract, a shift, a 17-bit add and a clamp, about
        8.5 ns at the slow corner. Cycle 4 held a subtract, shift, add and clamp.
@@ -62,6 +68,7 @@ filled in from the run that gave it.
      - The loop is split over the same six cycles so that no cycle holds more than
        one carry chain and a mux level.
      - ``tracker_loop`` group slack at the slow corner, placed and at sign-off
+     - +0.70 ns placed (first placed run), sign-off in run 004
    * - R6
      - A clear requested at six sensors starts at once. Normalizer write-backs and
        integrator writes land after the clear has passed their addresses and compete
@@ -70,12 +77,14 @@ filled in from the run that gave it.
      - Stop acceptance, drain the pipeline and the comb queue, invalidate the bypass
        entries, then clear.
      - Case ``clear_mid``
+     - passes, testbench run 4
    * - R7
      - ``n = -32768`` has no positive 16-bit magnitude, so the gain rises while the
        signal clips and ratchets to its clamp.
      - moderate
      - ``|n|`` is taken in 17 bits.
      - Case ``negfull``
+     - passes, testbench run 2
    * - R8
      - 0.46 mm2 for 31,000 cells leaves 6.6 um2 per logic cell once scan flops and
        macro tie cells are counted.
@@ -83,6 +92,7 @@ filled in from the run that gave it.
      - Estimate raised to 0.54 mm2. The outline is computed from the first scan
        netlist at RTL freeze, and the macro slots follow it by parameters.
      - First synthesis area, outline at RTL freeze
+     - placed area in runs 001 to 004, outline at RTL freeze
    * - R9
      - After the 5.33 ns SRAM read, derate, uncertainty and setup leave 1.3 ns, not
        1.6 ns. The macro inputs need 0.85 to 1.03 ns of hold at the slow corner.
@@ -90,12 +100,14 @@ filled in from the run that gave it.
      - No logic in front of a capture register, hold delay cells budgeted at the
        macro pins, hold repaired at the slow corner too.
      - Placed and signed-off timing, setup and hold at both corners
+     - setup +0.146 ns, hold +0.064 ns at sign-off (run 004)
    * - R10
      - The comb read data is captured before use, so a job holds the single port for
        three cycles. A change from 11 to 6 sensors brings three jobs in eight cycles.
      - minor
      - Three-cycle service with a two-entry queue, and an assertion on the queue.
      - Case ``len11to6`` with the queue assertion
+     - passes, testbench run 2 with the queue assertion
    * - C1
      - A plain arithmetic shift rounds every tracker update down. At an offset shift
        of 12 an output swinging 3000 codes about its mean drives the offset 3000 codes
@@ -105,6 +117,7 @@ filled in from the run that gave it.
      - A dither word from a 16-bit LFSR is added before each shift, so the update is
        an unbiased stochastic rounding. The adds sit outside the loop.
      - Model checks of offset bias and gain recovery; case ``dither``
+     - model checks pass (42 of 42), testbench run 5
    * - C2
      - A stop and restart without a clear, or one lost frame start, leaves every
        stamp at the previous frame, so the outputs that span the gap carry no flag.
@@ -114,6 +127,7 @@ filled in from the run that gave it.
        frame length forces the settling count of every sample. It makes the stamp
        redundant, and the stamp was removed.
      - Case ``stop_restart`` with the 256-frame alias, model gap checks
+     - passes, testbench run 4 and model checks
    * - C3
      - A carry out of 26 bits is not a wrap of a signed running phase. ``0x1FFFFFF +
        1`` gives no carry but jumps by 2^26 once sign-extended, and ``5 - 1`` gives a
@@ -122,6 +136,7 @@ filled in from the run that gave it.
      - The running phase is signed and sign-extended into the CIC, and a signed
        overflow sets the settling count.
      - Case ``ramp`` (upward overflow flagged, downward zero crossing not flagged)
+     - passes, testbench run 2
    * - C4
      - ``presetn`` asserting just before the core copies the held configuration
        clears its bits at different times, so the core can store a torn image and
@@ -132,3 +147,4 @@ filled in from the run that gave it.
        copies of the counters keep their values through a core reset.
      - Crossing check (qualified held data), testbench resets in each cycle of both
        handshakes
+     - crossing entries in the sign-off configuration, testbench ``reset_sweep`` passes

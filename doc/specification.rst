@@ -32,7 +32,7 @@ Normalizer
 Each of the three slices keeps, per sensor, an offset ``o`` (16-bit unsigned code)
 and a gain ``g`` (16-bit unsigned, Q4.12, so 4096 is a gain of 1.0). For one slice:
 
-.. code-block:: none
+::
 
    d = x - o                                  17-bit signed
    p = d * g                                  34-bit signed
@@ -46,7 +46,7 @@ Trackers
 
 After each sample the slice updates the sensor's offset and gain:
 
-.. code-block:: none
+::
 
    r_o = r & (2^offset_shift - 1)
    r_g = bitreverse16(r) & (2^gain_shift - 1)
@@ -66,7 +66,7 @@ never rise at large shifts. With ``r`` drawn uniformly from ``0`` to
 
 ``r`` is a 16-bit Fibonacci LFSR with the polynomial x^16 + x^15 + x^13 + x^4 + 1:
 
-.. code-block:: none
+::
 
    feedback = L[15] ^ L[14] ^ L[12] ^ L[3]
    L_next   = {L[14:0], feedback}
@@ -78,7 +78,7 @@ slices share ``r`` for a sample.
 Combiner
 ~~~~~~~~
 
-.. code-block:: none
+::
 
    si = 2*n0 - n1 - n2                 19-bit signed
    sq = n1 - n2                        18-bit signed
@@ -92,14 +92,14 @@ The CORDIC works in vectoring mode on 20-bit signed ``x`` and ``y`` with two gua
 bits, and accumulates a 20-bit angle ``z`` in which pi is 2^19. ``z`` wraps modulo
 2^20. The quadrant fold brings the vector into the right half plane:
 
-.. code-block:: none
+::
 
    if I < 0:  x = -I * 4,  y = -Q * 4,  z = 0x80000
    else:      x =  I * 4,  y =  Q * 4,  z = 0
 
 Then for ``i = 0 .. CORDIC_ITERATIONS - 1``:
 
-.. code-block:: none
+::
 
    if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - atan_i
    else:      x, y, z = x + (y >>> i), y - (x >>> i), z + atan_i
@@ -123,7 +123,7 @@ Unwrapper
 Per sensor the unwrapper keeps the previous phase ``prev`` (16 bits), the running
 phase ``R`` (26-bit signed) and a settling count ``c`` (2 bits):
 
-.. code-block:: none
+::
 
    delta = (phase - prev) mod 2^16, read as signed          in -32768 .. 32767
    R'    = (R + delta) mod 2^26, read as signed
@@ -140,7 +140,7 @@ Settling count and flag
 
 For each sample:
 
-.. code-block:: none
+::
 
    c1   = 2                  if force or ovf
           c                  otherwise
@@ -158,7 +158,7 @@ CIC decimator
 
 Each sensor has two integrators and two comb delays, all 32-bit modular:
 
-.. code-block:: none
+::
 
    v    = sign_extend_32(R')
    i1'  = i1 + v
@@ -375,15 +375,14 @@ every clock gate is open while ``scan_en`` is high, and the SRAM enables are hel
 Crossings
 ~~~~~~~~~
 
-====================== ============ ================================================
-crossing                scheme       notes
-====================== ============ ================================================
-configuration image     handshake    request toggle through ``demod_sync``, held word
-counter snapshot        handshake    request toggle, held word of six counters
-status (running,        synchronizer level signals through ``demod_sync``
-clearing)
-resets                  reset sync   four ``demod_reset_sync`` instances
-====================== ============ ================================================
+========================= ============= ================================================
+crossing                  scheme        notes
+========================= ============= ================================================
+configuration image       handshake     request toggle through ``demod_sync``, held word
+counter snapshot          handshake     request toggle, held word of six counters
+status levels             synchronizer  running and clearing, through ``demod_sync``
+resets                    reset sync    four ``demod_reset_sync`` instances
+========================= ============= ================================================
 
 Test and clock gating
 ---------------------
