@@ -8,15 +8,19 @@ BUILD ?= build/$(DESIGN)
 SDC ?= constraints/$(DESIGN).sdc
 OPENROAD ?= openroad
 PYTHON ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock picture \
-        ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final gds picture \
+        views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
+        test-tracker-loop test-check-final test-check-gds \
+        ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
+        cases test-model function ci
 
-all: place picture tracker-loop
+all: views layout-checks
 
 # CONTENT STAMPS
 # A stamp changes only with the content of its file, so an edit that leaves
@@ -78,19 +82,141 @@ $(call stage_db,place): $(call stage_db,scan_stitch) $(call hashes,flow/demod/pl
 $(call stage_db,clock): $(call stage_db,place) $(call hashes,flow/demod/clock.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,clock)
 
-floorplan scan_swap pdn global_place scan_stitch place clock: %: $(BUILD)/%/$(DESIGN).odb
+$(call stage_db,global_route): $(call stage_db,clock) $(call hashes,flow/demod/global_route.tcl) $(LAYOUT_SETUP)
+	$(call run_stage,global_route)
+
+$(call stage_db,route): $(call stage_db,global_route) $(call hashes,flow/demod/route.tcl) $(LAYOUT_SETUP)
+	$(call run_stage,route)
+
+# An ECO round runs on the routed database when ECO names a script of
+# edits, and the final stage then starts from it.
+ECO ?=
+export FLOW_ECO_SCRIPT := $(ECO)
+export FLOW_FINAL_FROM := $(if $(ECO),eco,route)
+
+$(call stage_db,eco): $(call stage_db,route) $(call hashes,flow/demod/eco.tcl $(ECO)) $(LAYOUT_SETUP)
+	$(call run_stage,eco)
+
+$(call stage_db,final): $(call stage_db,$(FLOW_FINAL_FROM)) $(call hashes,flow/demod/final.tcl) $(LAYOUT_SETUP)
+	$(call run_stage,final)
+
+floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final: %: $(BUILD)/%/$(DESIGN).odb
+
+# GDS
+# The open layout viewer merges the cells' and SRAMs' layouts into the final
+# DEF.
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+setting = $(shell echo 'source flow/demod/setup.tcl; puts "$$$(1)"' | tclsh)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(call stage_db,final) $(call hashes,scripts/stream_gds.py)
+	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --out $@ --top $(DESIGN) \
+	    --map $(call setting,layer_map) \
+	    --lef $(call setting,tech_lef) $(call setting,cell_lef) $(call setting,sram_lefs) \
+	    --gds $(call setting,cell_gds) $(call setting,sram_gds) \
+	    > $(BUILD)/logs/gds.log 2>&1 || { grep -v BLK $(BUILD)/logs/gds.log | tail -20; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
 
 # Layout pictures come from the open tool's renderer, which reads the DEF.
 picture: $(BUILD)/place/$(DESIGN).png
 
-$(BUILD)/place/$(DESIGN).png: $(call stage_db,place) $(call hashes,scripts/layout_picture.tcl)
-	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+define draw_picture
+	PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+endef
 
-tracker-loop: $(call stage_db,place)
+$(BUILD)/place/$(DESIGN).png: $(call stage_db,place) $(call hashes,scripts/layout_picture.tcl)
+	$(call draw_picture,$(BUILD)/place/$(DESIGN).def)
+
+# HAND-OFF VIEWS
+# The abstract, each corner's timing model and each mode's constraints are
+# written in sessions of their own on the final layout. The netlist and the
+# parasitics are the final stage's.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .shift.sdc .v .slow.spef .fast.spef .png)
+
+views: $(VIEW_FILES) feeds
+
+define run_view
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) FLOW_THREADS=$(PNR_THREADS) $(2) \
+	    $(PNR) flow/demod/$(1).tcl > $(BUILD)/logs/$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(3).log; exit 1; }
+endef
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins &: $(call stage_db,final) $(call hashes,flow/demod/views_abstract.tcl)
+	$(call run_view,views_abstract,,views_abstract)
+
+$(VIEWS)/$(DESIGN).%.lib: $(call stage_db,final) $(call hashes,flow/demod/views_liberty.tcl)
+	$(call run_view,views_liberty,FLOW_CORNER=$*,views_liberty_$*)
+
+$(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
+	$(call run_view,views_sdc,FLOW_MODE=$*,views_sdc_$*)
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).slow.spef $(VIEWS)/$(DESIGN).fast.spef: $(VIEWS)/%: $(call stage_db,final)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$* $@
+
+$(VIEWS)/$(DESIGN).png: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
+	@mkdir -p $(@D)
+	$(call draw_picture,$(FINAL_DEF))
+
+# The feed points for the drop analysis are committed with sign-off's
+# configuration, which holds them to the copy built here.
+FEEDS := signoff/$(DESIGN).feeds.toml
+
+feeds: $(VIEWS)/$(DESIGN).feeds.toml
+
+$(VIEWS)/$(DESIGN).feeds.toml: $(call stage_db,final) $(call hashes,scripts/feed_points.tcl)
+	@mkdir -p $(@D)
+	FEED_DEF=$(FINAL_DEF) FEED_TOML=$@ $(PNR) scripts/feed_points.tcl > $(BUILD)/logs/feeds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/feeds.log; exit 1; }
+	@grep "^feed_points" $(BUILD)/logs/feeds.log
+
+update-feeds: $(VIEWS)/$(DESIGN).feeds.toml
+	cp $< $(FEEDS)
+
+# The flow's own guess at the drop, with every net at one toggle rate.
+ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
+	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) FEED_TOML=$< $(PNR) scripts/ir_estimate.tcl 2>&1 | tee $(BUILD)/logs/ir_estimate.log | grep -E "^(ir_estimate|FLOW FAIL)"; \
+	    exit $${PIPESTATUS[0]}
+
+# LAYOUT CHECKS
+# Targets on the final layout that sign-off does not measure, each with a
+# test that plants faults in copies and wants every one found.
+layout-checks: tracker-loop check-final check-gds
+
+test-layout-checks: test-tracker-loop test-check-final test-check-gds
+
+tracker-loop: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(tracker_loop slack|FLOW FAIL)"; \
 	    exit $${PIPESTATUS[0]}
+
+check-final: $(call stage_db,final)
+	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
+	    exit $${PIPESTATUS[0]}
+
+KEEPOUT_SHARES = $(call setting,keepout_width_share) $(call setting,keepout_height_share)
+
+check-gds: $(FINAL_GDS)
+	$(LAYOUT_PYTHON) scripts/check_gds.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
+	    --keepout-width-share $(call setting,keepout_width_share) --keepout-height-share $(call setting,keepout_height_share)
+
+test-tracker-loop: $(call stage_db,final)
+	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/tracker_loop/run.sh
+
+test-check-final: $(call stage_db,final)
+	BUILD=$(BUILD) PNR="$(PNR)" STAGE=final tests/cases/check_floorplan/run.sh
+
+test-check-gds: $(FINAL_GDS)
+	BUILD=$(BUILD) LAYOUT_PYTHON=$(LAYOUT_PYTHON) KEEPOUT_SHARES="$(KEEPOUT_SHARES)" tests/cases/check_gds/run.sh
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement and scan stitching. The stages stop on
@@ -134,4 +260,29 @@ test-ci-checks: $(call stage_db,scan_stitch)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/ci_checks/run.sh
 
 clean-layout:
-	rm -rf $(foreach stage,floorplan scan_swap pdn global_place scan_stitch place clock equivalence,$(BUILD)/$(stage))
+	rm -rf $(foreach stage,floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final views equivalence,$(BUILD)/$(stage))
+
+# VERIFICATION
+CASES := $(wildcard tests/cases/*.stim tests/cases/*.exp)
+SIGNOFF_OUT := build/signoff
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+test-model:
+	$(PYTHON) tests/test_model.py
+
+# The testbench, coverage and mutants on the RTL, in an out folder of their own.
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Landing checks, in the order that fails fastest.
+ci:
+	scripts/ci_steps.sh \
+	    "lock=signoff lock" \
+	    "model=$(PYTHON) tests/test_model.py" \
+	    "cases=$(PYTHON) model/gen_cases.py --check" \
+	    "function=$(MAKE) --no-print-directory function" \
+	    "layout=$(MAKE) --no-print-directory ci-flow" \
+	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck"
+include mk/checks.mk

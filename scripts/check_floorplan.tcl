@@ -43,8 +43,13 @@ set aspect [expr {$width / $height}]
 result outline [expr {abs($aspect - $core_aspect) < 0.01 * $core_aspect && abs($width * $height - $planned) < 0.01 * $planned}] \
     [format "core %.2f x %.2f um, aspect %.3f, area %.0f um2 against %.0f planned" $width $height $aspect [expr {$width * $height}] $planned]
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
-result utilization [expr {$utilization <= $core_utilization + 0.02}] \
-    [format "%.1f%% of the core in cells and macros, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * ($core_utilization + 0.02)}]]
+if {[flow_env CHECK_STAGE placed] eq "final"} {
+    set utilization_limit $final_utilization_limit
+} else {
+    set utilization_limit [expr {$core_utilization + 0.02}]
+}
+result utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% of the core in cells and macros, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 
 # KEEP-OUT
 set keepout_x0 [expr {[$core xMax] - [ord::microns_to_dbu [expr {$width * $keepout_width_share}]]}]
@@ -67,7 +72,7 @@ if {$nets_start >= 0} {
     foreach {match layer points} [regexp -all -inline {(?:ROUTED|NEW) (\S+)((?: \( [-0-9*]+ [-0-9*]+(?: [-0-9]+)? \))+)} [string range $text $nets_start $nets_end]] {
         set x ""
         set y ""
-        foreach {px py} [regexp -all -inline {\( ([-0-9*]+) ([-0-9*]+)} $points] {
+        foreach {point px py} [regexp -all -inline {\( ([-0-9*]+) ([-0-9*]+)} $points] {
             lassign [list [expr {$px eq "*" ? $x : $px}] [expr {$py eq "*" ? $y : $py}]] nx ny
             if {$x ne ""} {
                 lappend segments [list $layer [expr {min($x, $nx)}] [expr {min($y, $ny)}] [expr {max($x, $nx)}] [expr {max($y, $ny)}]]
@@ -159,8 +164,8 @@ foreach inst [$block getInsts] {
         dict set domain_of [$inst getName] [clock_source [[$inst findITerm CLK] getNet]]
     }
 }
-# The next scan flop or scan port behind a net, through the buffers and
-# delay cells that repair puts into a chain.
+# The next scan flop or scan port behind a net, through the buffers, delay
+# cells and inverter pairs that repair puts into a chain.
 proc chain_load {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -177,7 +182,7 @@ proc chain_load {net depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
             set found [chain_load [[$inst getFirstOutput] getNet] [expr {$depth - 1}]]
             if {[lindex $found 0] ne "none"} {
                 return $found

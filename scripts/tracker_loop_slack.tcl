@@ -1,8 +1,25 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 
-load_stage [flow_env TRACKER_STAGE place]
-estimate_parasitics -placement
+# On a stage after the clock tree the latencies are the tree's, and on the
+# final layout the wires are the extracted slow-corner ones.
+set stage [flow_env TRACKER_STAGE final]
+if {$stage ni {floorplan scan_swap pdn global_place scan_stitch place}} {
+    set ::clock_tree_built 1
+}
+load_stage $stage
+set spef [stage_dir $stage]/$design_top.slow.spef
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+if {$stage eq "final"} {
+    if {![file exists $spef]} {
+        flow_fail "no slow-corner parasitics $spef"
+    }
+    read_spef -corner slow $spef
+} else {
+    estimate_parasitics -placement
+}
 
 if {![sta::is_path_group_name tracker_loop]} {
     flow_fail "the constraints define no path group tracker_loop"

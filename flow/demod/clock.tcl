@@ -17,6 +17,24 @@ foreach clock {clk pclk} {
     }
 }
 
+# Leaves and branches keep to the cells' fanout limit.
+set wide {}
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    incr clock_nets
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    if {$loads > $fanout_limit} {
+        lappend wide "[$net getName] ($loads)"
+    }
+}
+if {$clock_nets == 0 || [llength $wide]} {
+    flow_fail "clock nets over the fanout limit of $fanout_limit among $clock_nets: [lrange $wide 0 9]"
+}
+puts "clock: $clock_nets clock nets within a fanout of $fanout_limit"
+
 # Port budgets are taken from the mean register clock once the tree stands.
 set ::clock_tree_built 1
 read_constraints

@@ -2,7 +2,7 @@ source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 
-# An ECO round on a routed database. The edits come from a script that make
+# An ECO round on the routed database. The edits come from a script that make
 # names, which may add, resize or reconnect cells and appends every net whose
 # pins it changed to eco_nets.
 set from [flow_env FLOW_ECO_FROM route]
@@ -11,14 +11,15 @@ if {$edits eq ""} {
     flow_fail "no ECO script given"
 }
 
-load_stage $from
 set ::clock_tree_built 1
-read_constraints
+load_stage $from
 set_propagated_clock [all_clocks]
 add_macro_hold_margin
 foreach corner $corners {
     read_spef -corner $corner [stage_dir $from]/$design_top.$corner.spef
 }
+set dir [stage_dir eco]
+file mkdir $dir
 
 remove_fillers
 global_route -start_incremental
@@ -35,8 +36,6 @@ foreach inst [$block getInsts] {
 
 set eco_nets {}
 source $edits
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.0
 detailed_placement
 foreach name $locked {
     set inst [$block findInst $name]
@@ -53,12 +52,19 @@ foreach name [lsort -unique $eco_nets] {
     }
 }
 global_route -end_incremental
-file mkdir [stage_dir eco]
-detailed_route -output_drc [stage_dir eco]/drc.rpt
-filler_placement $fill_cells
-global_connect
+detailed_route -output_drc $dir/drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -verbose 1
+set violations [check_antennas -report_file $dir/antennas.rpt]
+puts "eco: $violations antenna violations"
 
 save_stage eco
+
+extract_corners $dir
+report_timing_summary $dir/extracted
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $dir/setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $dir/hold_fast.rpt
 report_stage eco
+
 check_macros
 check_supply_pins

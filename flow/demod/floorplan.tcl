@@ -105,7 +105,7 @@ foreach {name slot orient} $macro_slots {
 }
 set row4_top [expr {max($height(4W), $height(4E))}]
 set row1_bottom [expr {$core_height - max($height(1W), $height(1E))}]
-set stack [expr {$height(2W) + $height(3W)}]
+set stack [expr {$height(2W) + $middle_row_gap + $height(3W)}]
 set row3_y [snap [expr {$row4_top + ($row1_bottom - $row4_top - $stack) / 2.0}] $row_height]
 
 set slot_x(1W) 0.0
@@ -120,7 +120,7 @@ foreach slot {1W 1E} {
     set slot_y($slot) [snap [expr {$core_height - $height($slot)}] $row_height]
 }
 foreach slot {2W 2E} {
-    set slot_y($slot) [expr {$row3_y + $height(3W)}]
+    set slot_y($slot) [expr {$row3_y + $height(3W) + $middle_row_gap}]
 }
 foreach slot {3W 3E} {
     set slot_y($slot) $row3_y
@@ -149,6 +149,18 @@ check_macros
 # Cells keep clear of the macro edges by a little more than a row.
 cut_rows -halo_width_x $macro_keepoff -halo_width_y $macro_keepoff
 
+# PASSAGE MOUTHS
+# Vertical wires crowd where the centre passage opens past the corners of
+# rows 2 and 3, so soft blockages keep the placer's logic out of both ends.
+set passage_x0 [expr {$core_x0 + [snap $slot_x(2W) $site_width] + $width(2W)}]
+set passage_x1 [expr {$core_x0 + [snap $slot_x(2E) $site_width]}]
+set row2_top [expr {$core_y0 + $slot_y(2W) + $height(2W)}]
+set row3_bottom [expr {$core_y0 + $slot_y(3W)}]
+foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] $row2_top $row3_bottom [expr {$row3_bottom + $mouth_depth}]] {
+    set mouth [odb::dbBlockage_create $block [um $passage_x0] [um $y0] [um $passage_x1] [um $y1]]
+    $mouth setSoft
+}
+
 # PINS
 foreach {side patterns} $pin_sides {
     set names {}
@@ -161,6 +173,10 @@ foreach {side patterns} $pin_sides {
     if {$side eq "east"} {
         # Output stream pins stay below the keep-out.
         set region "$edge:[expr {$core_y0 + $pin_edge_margin}]-[expr {$keepout_y0 - $pin_edge_margin}]"
+    } elseif {$side eq "south"} {
+        # APB and test pins stay in the south-west corner. Pins under row 4
+        # would have only the strip below the macros to reach their logic.
+        set region "$edge:[expr {$core_x0 + $pin_edge_margin}]-[expr {$core_x0 + $slot_x(4W) - $pin_edge_margin}]"
     } else {
         set region "$edge:*"
     }

@@ -6,6 +6,11 @@ load_stage scan_stitch
 
 add_macro_hold_margin
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own at its pin, so the chip sees
+# one known load and drive on each.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -9,6 +9,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
 # The platform's copy of the single-port macro's Liberty gives its outputs a
 # capacitance limit of 6.4e-14 pF, a slip of units, where the kit's copy has
@@ -16,6 +17,11 @@ set rc_script $platform_dir/setRC.tcl
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_1p RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lefs [list $sram_dir/lef/$sram_2p.lef $sram_dir/lef/$sram_1p.lef]
+
+# Layouts for the GDS, with the platform's map of LEF and DEF layers.
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds [list $sram_dir/gds/$sram_2p.gds $sram_dir/gds/$sram_1p.gds]
+set layer_map $platform_dir/sg13g2.map
 
 # CORNERS
 set corners {slow fast}
@@ -27,6 +33,14 @@ set corner_libs(fast) [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_2p}_fast_1p32V_m55C.lib \
     $sram_dir/lib/${sram_1p}_fast_1p32V_m55C.lib]
+set corner_capacitance(slow) 1.12
+set corner_capacitance(fast) 0.88
+
+# The typical corner serves only the estimate of the supply drop.
+set corner_libs(typ) [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_2p}_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_1p}_typ_1p20V_25C.lib]
 
 # CELLS
 # Scan flops stay out of synthesis and are swapped in after the floorplan.
@@ -63,11 +77,19 @@ set site CoreSite
 set keepout_width_share 0.2
 set keepout_height_share [expr {1.0 / 3.0}]
 
+# The clock tree, hold cells and repair add about two points on the final
+# layout. The limit leaves room for ECO cells.
+set final_utilization_limit 0.58
+
 # Slots, sizes in um. Rows 2 and 3 stand back to back between equal north
 # and south regions, row 1 on the north edge and row 4 on the south edge.
 set macro_halo 40.0
+# The SRAMs' wells and Metal2 come within 0.03 um of their edges, so rows 2
+# and 3 stand one row apart to keep the well spacing of 1.8 um between them.
+set middle_row_gap 3.78
 set west_passage 100.0
 set east_passage 100.0
+set mouth_depth 20.0
 set south_west_corner 290.0
 set macro_keepoff 4.0
 set macro_slots {
@@ -95,6 +117,12 @@ set pin_edge_margin 20.0
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_floor -0.075
+
+# ANTENNAS
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set diode_pin_distance 4.0
 
 # POWER GRID
 set power_net VDD
@@ -106,6 +134,17 @@ set topmetal1_width 2.2
 set topmetal1_pitch 75.6
 set macro_metal5_width 2.0
 set macro_metal5_pitch 20.0
+
+# CHIP FEED
+# The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2
+# straps cross them every 150 um for each net, VDD and VSS alternating.
+set supply_pin_layer TopMetal1
+set strap_pitch 150.0
+set strap_offset(VDD) 37.5
+set strap_offset(VSS) 112.5
+set strap_width 10.0
+set supply_volts 1.2
+set ir_toggle_rate 0.1
 
 # PLACEMENT
 set place_density 0.60

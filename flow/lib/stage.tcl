@@ -107,6 +107,9 @@ proc report_stage {stage {timing 1}} {
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $size}]
@@ -133,4 +136,51 @@ proc report_stage {stage {timing 1}} {
     puts $summary [join $lines \n]
     close $summary
     puts [join $lines \n]
+}
+
+proc report_timing_summary {prefix} {
+    set lines {}
+    foreach corner $::corners {
+        lappend lines [format "setup_slack_%s_ns %.3f" $corner [worst_slack -max -corner $corner]]
+        lappend lines [format "setup_tns_%s_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
+        lappend lines [format "hold_slack_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
+        lappend lines [format "hold_tns_%s_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
+    }
+    set handle [open $prefix.txt w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts "[file tail $prefix]: [join $lines {, }]"
+}
+
+# EXTRACTION
+# The kit's rules are nominal. The slow corner takes their capacitance 12%
+# high and the fast corner 12% low, the spread of the kit's other rule sets.
+proc extract_corners {dir} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    set nominal $dir/$::design_top.spef
+    write_spef $nominal
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    foreach corner $::corners {
+        set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $::corner_capacitance($corner) PF"] $text]
+        if {$scaled eq $text} {
+            flow_fail "no capacitance unit in $nominal"
+        }
+        set file $dir/$::design_top.$corner.spef
+        set handle [open $file w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $file
+    }
+}
+
+proc count_markers {file} {
+    if {![file exists $file]} {
+        flow_fail "no violation report $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
 }

@@ -21,5 +21,19 @@ foreach inst [$block getInsts] {
         break
     }
 }
+set location [$inst getLocation]
 $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 20000}]
 write_def $::env(FAULT_DIR)/cell_in_keepout.def
+$inst setLocation {*}$location
+
+# A Metal3 wire of a net of its own, across the keep-out.
+set tech [ord::get_db_tech]
+set net [odb::dbNet_create $block keepout_probe]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [$tech findLayer Metal3] ROUTED
+$encoder addPoint [expr {[$die xMax] - 60000}] [expr {[$die yMax] - 30240}]
+$encoder addPoint [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 30240}]
+$encoder end
+write_def $::env(FAULT_DIR)/wire_in_keepout.def

@@ -1,9 +1,13 @@
 #!/bin/bash
 set -uo pipefail
 : "${BUILD:?}" "${PNR:?}"
-good=$BUILD/scan_stitch/demod.def
-faults=$BUILD/check_floorplan_faults
+stage=${STAGE:-scan_stitch}
+good=$BUILD/$stage/demod.def
+faults=$BUILD/check_floorplan_faults/$stage
 mkdir -p "$faults"
+if [ "$stage" = final ]; then
+    export CHECK_STAGE=final
+fi
 
 GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/faults.tcl > "$faults/faults.log" 2>&1 \
     || { tail -20 "$faults/faults.log"; exit 1; }
@@ -25,5 +29,6 @@ expect() {
 expect "$good" 0 "check_floorplan: all checks pass"
 expect "$faults/macro_flipped.def" 1 "FAIL: macro_orientation"
 expect "$faults/cell_in_keepout.def" 1 "FAIL: keepout_instances"
+expect "$faults/wire_in_keepout.def" 1 "FAIL: keepout_wires"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

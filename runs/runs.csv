@@ -1,0 +1,5 @@
+run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,DRC count,core area um2,placed cells,note
+001,2026-12-25,dcb9e69 with routing stages,global_route,0.335,0.000,0.033,178,,2464017,28385,south pins under row 4 overflow the strip below the macros; flow figures at global route
+002,2026-12-25,dcb9e69 with south pins in the corner,signoff,0.184,0.000,0.035,0,0,2464017,29920,first sign-off; port buffers missing; SRAM rows 2 and 3 abut (deck markers inside black boxes)
+003,2026-12-25,dcb9e69 with port buffers and row gap,global_route,0.122,0.000,0.070,3,,2464017,28511,centre passage mouths overflow by one track; soft blockages added
+004,2026-12-25,dcb9e69 with port buffers row gap and passage blockages,signoff,0.146,0.000,0.064,0,0,2464017,28395,layout checks all pass; testbench structure and crossing entries not yet configured

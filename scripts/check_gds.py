@@ -1,0 +1,103 @@
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--keepout-width-share", type=float, required=True)
+parser.add_argument("--keepout-height-share", type=float, required=True)
+args = parser.parse_args()
+
+TOPMETAL2 = 134
+BOUNDARY = (189, 4)
+WIDE = 5.0          # um, TM2.bR
+SPACE = 5.0         # um
+PARALLEL = 50.0     # um
+
+misses = 0
+
+
+def result(name, ok, text):
+    global misses
+    if ok:
+        print(f"check_gds: {name}: pass: {text}")
+    else:
+        print(f"FAIL: {name}: {text}")
+        misses += 1
+
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+if top is None:
+    print(f"FAIL: the GDS holds no cell {args.top}")
+    sys.exit(1)
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# KEEP-OUT
+# The core is the span of the DEF's rows, as the placer and the floorplan
+# check take it, and the keep-out is its north-east corner out to the die.
+with open(args.def_file) as handle:
+    text = handle.read()
+scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) / scale for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+if not rows:
+    print("FAIL: the DEF holds no rows")
+    sys.exit(1)
+starts = sorted({int(row[1]) for row in rows})
+row_height = min(upper - lower for lower, upper in zip(starts, starts[1:]))
+core = [min(int(row[0]) for row in rows) / scale, starts[0] / scale,
+        max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows) / scale, (starts[-1] + row_height) / scale]
+width = core[2] - core[0]
+height = core[3] - core[1]
+keepout = db.Box(um(core[2] - width * args.keepout_width_share), um(core[3] - height * args.keepout_height_share),
+                 um(die[2]), um(die[3]))
+
+inside = 0
+layers = []
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if (info.layer, info.datatype) == BOUNDARY:
+        continue
+    region = db.Region(top.begin_shapes_rec_overlapping(index, keepout))
+    found = (region & db.Region(keepout)).count()
+    if found:
+        inside += found
+        layers.append(f"{info.layer}/{info.datatype}")
+result("keepout", inside == 0,
+       f"{inside} shapes in the keep-out ({keepout.left * dbu:.2f}, {keepout.bottom * dbu:.2f}) to "
+       f"({keepout.right * dbu:.2f}, {keepout.top * dbu:.2f}) um {' '.join(layers[:8])}")
+
+# TOPMETAL2
+# The chip owns TopMetal2, so the block draws none on any datatype.
+topmetal2 = db.Region()
+for index in layout.layer_indexes():
+    if layout.get_info(index).layer == TOPMETAL2:
+        topmetal2.insert(top.begin_shapes_rec(index))
+topmetal2.merge()
+result("topmetal2", topmetal2.is_empty(), f"{topmetal2.count()} TopMetal2 polygons")
+
+# Wide TopMetal2 lines keep their spacing wherever they run side by side,
+# whether the block draws any or not.
+wide = topmetal2.interacting(topmetal2.sized(-um(WIDE / 2)))
+narrow = topmetal2.not_interacting(topmetal2.sized(-um(WIDE / 2)))
+projection = db.Region.Projection
+close = wide.space_check(um(SPACE), False, projection, None, um(PARALLEL)).count()
+close += wide.separation_check(narrow, um(SPACE), False, projection, None, um(PARALLEL)).count()
+result("tm2_spacing", close == 0,
+       f"{close} places where TopMetal2 wider than {WIDE} um runs closer than {SPACE} um to another line over {PARALLEL} um")
+
+if misses:
+    print(f"FAIL: {misses} checks missed")
+    sys.exit(1)
+print("check_gds: all checks pass")
