@@ -18,7 +18,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
-        cases test-model function ci
+        cases test-model function ci signoff
 
 all: views layout-checks
 
@@ -274,7 +274,15 @@ test-model:
 
 # The testbench, coverage and mutants on the RTL, in an out folder of their own.
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# SIGN-OFF
+# Every result from the committed files, then the whole sign-off and the
+# project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: views layout-checks scan-shift xcheck
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # Landing checks, in the order that fails fastest.
 ci:

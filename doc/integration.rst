@@ -47,9 +47,9 @@ ports                          edge      notes
 ``test_mode``, ``scan_*``      south
 ============================= ========= =================================================
 
-Signal pins are on Metal2 and Metal3. Signals inside the block use Metal1 to Metal5,
-so the top may route over it on TopMetal1 only between the block's supply stripes,
-and on TopMetal2 freely.
+Signal pins are on Metal2 and Metal3. The LEF abstract blocks Metal1 to Metal5 over
+the whole block outside the keep-out, so the top may route over it on TopMetal1
+between the block's supply stripes and on TopMetal2 freely.
 
 Clocks and budgets
 ------------------
@@ -75,9 +75,10 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 vertical stripes. The chip feeds them from
-its TopMetal2 straps where they cross. We assume straps at a pitch of 150 um in both
-supplies, and the block's static drop is measured with feed points at those
-crossings. The block's limit is 3% of the supply per rail. The chip's own grid
+its TopMetal2 straps where they cross. We assume horizontal straps 10 um wide at a
+pitch of 150 um for each supply, VDD at y = 37.5 um + 150 k and VSS at y = 112.5 um +
+150 k from the die's lower edge, and the block's static drop is measured with feed
+points at those crossings (``make feeds`` writes them from the layout). The block's limit is 3% of the supply per rail. The chip's own grid
 drop adds to the block's, so the chip must hold its share to the rest of its budget.
 
 Test

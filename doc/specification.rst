@@ -433,7 +433,10 @@ Floorplan
 The outline is a rectangle of width to height 1.5 to 1. It is fixed at RTL freeze so
 that the standard cells of the scan netlist before placement repair, ties included,
 plus the macros fill 53% of the core, keep-out included. The estimate before the
-first synthesis is a core of about 1925 um by 1283 um.
+first synthesis was a core of about 1925 um by 1283 um. At RTL freeze the stitched
+scan netlist holds 581,265 um2 of cells and ties and the macros 767,047 um2, so the
+core is 1,348,312 / 0.53 = 2,544,000 um2, about 1953 um by 1302 um (run 006 gives the
+exact outline on the placement grid).
 
 The north-east corner, a fifth of the core width by a third of its height, is kept
 out for the SoC's process and temperature monitor. It holds no cells, macros, routing
@@ -450,16 +453,36 @@ slot   row                           orientation   memory
 1E     top edge                      R0            ``u_mem_prev``
 2W     upper middle                  MX            ``u_mem_norm1``
 2E     upper middle                  MX            ``u_mem_run``
-3W     lower middle, back to back    R0            ``u_mem_norm2``
+3W     lower middle, under row 2     R0            ``u_mem_norm2``
 3E     lower middle                  R0            ``u_mem_integ1``
 4W     bottom edge                   MX            ``u_mem_comb``
 4E     bottom edge                   MX            ``u_mem_integ2``
 ===== ============================= ============= =================
 
 This leaves a north region between rows 1 and 2 and a south region between rows 3
-and 4, and three passages through the middle rows: at the west edge, in the centre
-and at the east edge under the keep-out. The floorplan script derives every slot from
-the outline, the passage widths and the macro halo.
+and 4, and three passages through the middle rows: at the west edge (100 um), in the
+centre and at the east edge under the keep-out (100 um). The floorplan script derives
+every slot from the outline, the passage widths and the macro halo (40 um).
+
+Three details came out of the layout runs:
+
+- Rows 2 and 3 stand one cell row (3.78 um) apart. Abutted, the two macros' Metal2
+  and well shapes come within 0.06 um of each other, which the kit's DRC deck flags
+  (M2.b, NW.b1) although each macro is clean on its own (run 002).
+- Soft placement blockages, 20 um deep, cover both ends of each passage, where the
+  wires that leave the passage for the north and south regions pass the macro
+  corners. Without them the global route overflowed there by one track, at the
+  centre passage in run 003 and at the west passage after the outline grew at RTL
+  freeze (run 006).
+- The rows stop at least 1 um short of the keep-out, because the cells' wells reach
+  0.24 um past their outlines (run 006).
+- The APB and test pins take the south edge west of slot 4W, next to the APB logic.
+  Spread along the whole edge they ran under row 4 and overflowed the strip below it
+  (run 001).
+
+The placement at RTL freeze fills 53% of the core. The clock tree, hold repair and
+port buffers add about two points, and the layout check holds the final utilization
+to at most 58%.
 
 The data flow follows the regions. Sample pins are on the west edge at the west
 passage, where the input registers feed the normalizer slices at ``u_mem_norm0`` and
@@ -508,6 +531,15 @@ The workload test at 256 sensors, with valid every cycle and ``m_axis_tready`` h
 prints ``FIGURE samples_per_kcycle`` (accepted samples per 1,000 cycles, at least
 1,000) and ``FIGURE outputs_per_kcycle`` (outputs per 1,000 cycles over whole
 decimation periods, at least 125).
+
+RTL freeze
+----------
+
+The RTL was frozen once the whole sign-off had passed on it (run 005). It is the RTL of
+commit dcb9e69, unchanged since, with ``CORDIC_ITERATIONS`` at 18. The outline was
+computed from its scan netlist at that point. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the testbench's coverage is
+part of every landing check.
 
 Verification plan
 -----------------

@@ -7,5 +7,11 @@ foreach lef $sram_lefs {
     read_lef $lef
 }
 read_def $def_file
-gui::set_display_controls "Nets/*" visible false
-save_image -width 1600 $png_file
+if {![info exists ::env(PICTURE_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+}
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $png_file

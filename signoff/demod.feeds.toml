@@ -226,6 +226,7 @@ sources.VSS = [
     ["TopMetal1", 1049.100, 1012.500],
     ["TopMetal1", 1049.100, 112.500],
     ["TopMetal1", 1049.100, 1162.500],
+    ["TopMetal1", 1049.100, 1312.500],
     ["TopMetal1", 1049.100, 262.500],
     ["TopMetal1", 1049.100, 412.500],
     ["TopMetal1", 1049.100, 562.500],
@@ -234,6 +235,7 @@ sources.VSS = [
     ["TopMetal1", 1124.700, 1012.500],
     ["TopMetal1", 1124.700, 112.500],
     ["TopMetal1", 1124.700, 1162.500],
+    ["TopMetal1", 1124.700, 1312.500],
     ["TopMetal1", 1124.700, 262.500],
     ["TopMetal1", 1124.700, 412.500],
     ["TopMetal1", 1124.700, 562.500],
@@ -242,6 +244,7 @@ sources.VSS = [
     ["TopMetal1", 1200.300, 1012.500],
     ["TopMetal1", 1200.300, 112.500],
     ["TopMetal1", 1200.300, 1162.500],
+    ["TopMetal1", 1200.300, 1312.500],
     ["TopMetal1", 1200.300, 262.500],
     ["TopMetal1", 1200.300, 412.500],
     ["TopMetal1", 1200.300, 562.500],
@@ -250,6 +253,7 @@ sources.VSS = [
     ["TopMetal1", 1275.900, 1012.500],
     ["TopMetal1", 1275.900, 112.500],
     ["TopMetal1", 1275.900, 1162.500],
+    ["TopMetal1", 1275.900, 1312.500],
     ["TopMetal1", 1275.900, 262.500],
     ["TopMetal1", 1275.900, 412.500],
     ["TopMetal1", 1275.900, 562.500],
@@ -258,6 +262,7 @@ sources.VSS = [
     ["TopMetal1", 1351.500, 1012.500],
     ["TopMetal1", 1351.500, 112.500],
     ["TopMetal1", 1351.500, 1162.500],
+    ["TopMetal1", 1351.500, 1312.500],
     ["TopMetal1", 1351.500, 262.500],
     ["TopMetal1", 1351.500, 412.500],
     ["TopMetal1", 1351.500, 562.500],
@@ -266,6 +271,7 @@ sources.VSS = [
     ["TopMetal1", 141.900, 1012.500],
     ["TopMetal1", 141.900, 112.500],
     ["TopMetal1", 141.900, 1162.500],
+    ["TopMetal1", 141.900, 1312.500],
     ["TopMetal1", 141.900, 262.500],
     ["TopMetal1", 141.900, 412.500],
     ["TopMetal1", 141.900, 562.500],
@@ -274,6 +280,7 @@ sources.VSS = [
     ["TopMetal1", 1427.100, 1012.500],
     ["TopMetal1", 1427.100, 112.500],
     ["TopMetal1", 1427.100, 1162.500],
+    ["TopMetal1", 1427.100, 1312.500],
     ["TopMetal1", 1427.100, 262.500],
     ["TopMetal1", 1427.100, 412.500],
     ["TopMetal1", 1427.100, 562.500],
@@ -282,6 +289,7 @@ sources.VSS = [
     ["TopMetal1", 1502.700, 1012.500],
     ["TopMetal1", 1502.700, 112.500],
     ["TopMetal1", 1502.700, 1162.500],
+    ["TopMetal1", 1502.700, 1312.500],
     ["TopMetal1", 1502.700, 262.500],
     ["TopMetal1", 1502.700, 412.500],
     ["TopMetal1", 1502.700, 562.500],
@@ -292,29 +300,41 @@ sources.VSS = [
     ["TopMetal1", 1578.300, 412.500],
     ["TopMetal1", 1578.300, 562.500],
     ["TopMetal1", 1578.300, 712.500],
+    ["TopMetal1", 1578.300, 862.500],
     ["TopMetal1", 1653.900, 112.500],
     ["TopMetal1", 1653.900, 262.500],
     ["TopMetal1", 1653.900, 412.500],
     ["TopMetal1", 1653.900, 562.500],
     ["TopMetal1", 1653.900, 712.500],
+    ["TopMetal1", 1653.900, 862.500],
     ["TopMetal1", 1729.500, 112.500],
     ["TopMetal1", 1729.500, 262.500],
     ["TopMetal1", 1729.500, 412.500],
     ["TopMetal1", 1729.500, 562.500],
     ["TopMetal1", 1729.500, 712.500],
+    ["TopMetal1", 1729.500, 862.500],
     ["TopMetal1", 1805.100, 112.500],
     ["TopMetal1", 1805.100, 262.500],
     ["TopMetal1", 1805.100, 412.500],
     ["TopMetal1", 1805.100, 562.500],
     ["TopMetal1", 1805.100, 712.500],
+    ["TopMetal1", 1805.100, 862.500],
     ["TopMetal1", 1880.700, 112.500],
     ["TopMetal1", 1880.700, 262.500],
     ["TopMetal1", 1880.700, 412.500],
     ["TopMetal1", 1880.700, 562.500],
     ["TopMetal1", 1880.700, 712.500],
+    ["TopMetal1", 1880.700, 862.500],
+    ["TopMetal1", 1956.300, 112.500],
+    ["TopMetal1", 1956.300, 262.500],
+    ["TopMetal1", 1956.300, 412.500],
+    ["TopMetal1", 1956.300, 562.500],
+    ["TopMetal1", 1956.300, 712.500],
+    ["TopMetal1", 1956.300, 862.500],
     ["TopMetal1", 217.500, 1012.500],
     ["TopMetal1", 217.500, 112.500],
     ["TopMetal1", 217.500, 1162.500],
+    ["TopMetal1", 217.500, 1312.500],
     ["TopMetal1", 217.500, 262.500],
     ["TopMetal1", 217.500, 412.500],
     ["TopMetal1", 217.500, 562.500],
@@ -323,6 +343,7 @@ sources.VSS = [
     ["TopMetal1", 293.100, 1012.500],
     ["TopMetal1", 293.100, 112.500],
     ["TopMetal1", 293.100, 1162.500],
+    ["TopMetal1", 293.100, 1312.500],
     ["TopMetal1", 293.100, 262.500],
     ["TopMetal1", 293.100, 412.500],
     ["TopMetal1", 293.100, 562.500],
@@ -331,6 +352,7 @@ sources.VSS = [
     ["TopMetal1", 368.700, 1012.500],
     ["TopMetal1", 368.700, 112.500],
     ["TopMetal1", 368.700, 1162.500],
+    ["TopMetal1", 368.700, 1312.500],
     ["TopMetal1", 368.700, 262.500],
     ["TopMetal1", 368.700, 412.500],
     ["TopMetal1", 368.700, 562.500],
@@ -339,6 +361,7 @@ sources.VSS = [
     ["TopMetal1", 444.300, 1012.500],
     ["TopMetal1", 444.300, 112.500],
     ["TopMetal1", 444.300, 1162.500],
+    ["TopMetal1", 444.300, 1312.500],
     ["TopMetal1", 444.300, 262.500],
     ["TopMetal1", 444.300, 412.500],
     ["TopMetal1", 444.300, 562.500],
@@ -347,6 +370,7 @@ sources.VSS = [
     ["TopMetal1", 519.900, 1012.500],
     ["TopMetal1", 519.900, 112.500],
     ["TopMetal1", 519.900, 1162.500],
+    ["TopMetal1", 519.900, 1312.500],
     ["TopMetal1", 519.900, 262.500],
     ["TopMetal1", 519.900, 412.500],
     ["TopMetal1", 519.900, 562.500],
@@ -355,6 +379,7 @@ sources.VSS = [
     ["TopMetal1", 595.500, 1012.500],
     ["TopMetal1", 595.500, 112.500],
     ["TopMetal1", 595.500, 1162.500],
+    ["TopMetal1", 595.500, 1312.500],
     ["TopMetal1", 595.500, 262.500],
     ["TopMetal1", 595.500, 412.500],
     ["TopMetal1", 595.500, 562.500],
@@ -363,6 +388,7 @@ sources.VSS = [
     ["TopMetal1", 66.300, 1012.500],
     ["TopMetal1", 66.300, 112.500],
     ["TopMetal1", 66.300, 1162.500],
+    ["TopMetal1", 66.300, 1312.500],
     ["TopMetal1", 66.300, 262.500],
     ["TopMetal1", 66.300, 412.500],
     ["TopMetal1", 66.300, 562.500],
@@ -371,6 +397,7 @@ sources.VSS = [
     ["TopMetal1", 671.100, 1012.500],
     ["TopMetal1", 671.100, 112.500],
     ["TopMetal1", 671.100, 1162.500],
+    ["TopMetal1", 671.100, 1312.500],
     ["TopMetal1", 671.100, 262.500],
     ["TopMetal1", 671.100, 412.500],
     ["TopMetal1", 671.100, 562.500],
@@ -379,6 +406,7 @@ sources.VSS = [
     ["TopMetal1", 746.700, 1012.500],
     ["TopMetal1", 746.700, 112.500],
     ["TopMetal1", 746.700, 1162.500],
+    ["TopMetal1", 746.700, 1312.500],
     ["TopMetal1", 746.700, 262.500],
     ["TopMetal1", 746.700, 412.500],
     ["TopMetal1", 746.700, 562.500],
@@ -387,6 +415,7 @@ sources.VSS = [
     ["TopMetal1", 822.300, 1012.500],
     ["TopMetal1", 822.300, 112.500],
     ["TopMetal1", 822.300, 1162.500],
+    ["TopMetal1", 822.300, 1312.500],
     ["TopMetal1", 822.300, 262.500],
     ["TopMetal1", 822.300, 412.500],
     ["TopMetal1", 822.300, 562.500],
@@ -395,6 +424,7 @@ sources.VSS = [
     ["TopMetal1", 897.900, 1012.500],
     ["TopMetal1", 897.900, 112.500],
     ["TopMetal1", 897.900, 1162.500],
+    ["TopMetal1", 897.900, 1312.500],
     ["TopMetal1", 897.900, 262.500],
     ["TopMetal1", 897.900, 412.500],
     ["TopMetal1", 897.900, 562.500],
@@ -403,6 +433,7 @@ sources.VSS = [
     ["TopMetal1", 973.500, 1012.500],
     ["TopMetal1", 973.500, 112.500],
     ["TopMetal1", 973.500, 1162.500],
+    ["TopMetal1", 973.500, 1312.500],
     ["TopMetal1", 973.500, 262.500],
     ["TopMetal1", 973.500, 412.500],
     ["TopMetal1", 973.500, 562.500],

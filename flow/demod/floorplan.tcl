@@ -59,8 +59,8 @@ apply_layout_settings
 # KEEP-OUT
 # It is rounded out to whole sites and rows, and reaches the die edge, so
 # that nothing of the block enters the corner.
-set keepout_x0 [expr {$core_x1 - [snap [expr {$core_width * $keepout_width_share + $site_width}] $site_width]}]
-set keepout_y0 [expr {$core_y1 - [snap [expr {$core_height * $keepout_height_share + $row_height}] $row_height]}]
+set keepout_x0 [expr {$core_x1 - ceil(($core_width * $keepout_width_share + $keepout_clearance) / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y1 - ceil(($core_height * $keepout_height_share + $keepout_clearance) / $row_height) * $row_height}]
 set die [$block getDieArea]
 set keepout [list [um $keepout_x0] [um $keepout_y0] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$keepout
@@ -150,15 +150,19 @@ check_macros
 cut_rows -halo_width_x $macro_keepoff -halo_width_y $macro_keepoff
 
 # PASSAGE MOUTHS
-# Vertical wires crowd where the centre passage opens past the corners of
-# rows 2 and 3, so soft blockages keep the placer's logic out of both ends.
-set passage_x0 [expr {$core_x0 + [snap $slot_x(2W) $site_width] + $width(2W)}]
-set passage_x1 [expr {$core_x0 + [snap $slot_x(2E) $site_width]}]
+# Vertical wires crowd where each passage opens past the corners of rows 2
+# and 3, so soft blockages keep the placer's logic out of both ends.
+set west_x1 [expr {$core_x0 + [snap $slot_x(2W) $site_width]}]
+set centre_x0 [expr {$west_x1 + $width(2W)}]
+set centre_x1 [expr {$core_x0 + [snap $slot_x(2E) $site_width]}]
+set east_x0 [expr {$centre_x1 + $width(2E)}]
 set row2_top [expr {$core_y0 + $slot_y(2W) + $height(2W)}]
 set row3_bottom [expr {$core_y0 + $slot_y(3W)}]
-foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] $row2_top $row3_bottom [expr {$row3_bottom + $mouth_depth}]] {
-    set mouth [odb::dbBlockage_create $block [um $passage_x0] [um $y0] [um $passage_x1] [um $y1]]
-    $mouth setSoft
+foreach {x0 x1} [list $core_x0 $west_x1 $centre_x0 $centre_x1 $east_x0 $core_x1] {
+    foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] $row2_top $row3_bottom [expr {$row3_bottom + $mouth_depth}]] {
+        set mouth [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+        $mouth setSoft
+    }
 }
 
 # PINS

@@ -66,8 +66,9 @@ set scan_flops {
 }
 
 # FLOORPLAN
-# Scan netlist before repair, ties included. Set at RTL freeze.
-set cell_area_um2 540000
+# Scan netlist before repair, ties included, as stitched at RTL freeze
+# (run 006). The outline follows from it and stays fixed from then on.
+set cell_area_um2 581265
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 10.0
@@ -76,6 +77,9 @@ set site CoreSite
 # North-east corner kept out for the chip's monitor.
 set keepout_width_share 0.2
 set keepout_height_share [expr {1.0 / 3.0}]
+# The cells' wells reach 0.24 um past their outlines, so the rows stop at
+# least this far short of the keep-out.
+set keepout_clearance 1.0
 
 # The clock tree, hold cells and repair add about two points on the final
 # layout. The limit leaves room for ECO cells.
