@@ -136,7 +136,7 @@ $(BUILD)/place/$(DESIGN).png: $(call stage_db,place) $(call hashes,scripts/layou
 # written in sessions of their own on the final layout. The netlist and the
 # parasitics are the final stage's.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .shift.sdc .v .slow.spef .fast.spef .png)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .shift.sdc .v .slow.spef .fast.spef .png .timing.txt)
 
 views: $(VIEW_FILES) feeds
 
@@ -163,6 +163,12 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).slow.spef $(VIEWS)/$(DESIGN).fast.spef: $(VIEWS)/%: $(call stage_db,final)
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$* $@
+
+# Timing summary of the final stage: slack and total negative slack per
+# corner, with the cell and area figures.
+$(VIEWS)/$(DESIGN).timing.txt: $(call stage_db,final)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/summary.txt $@
 
 $(VIEWS)/$(DESIGN).png: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
 	@mkdir -p $(@D)

@@ -21,6 +21,9 @@ Liberty, slow and fast               timing at the top level, each written in a
 netlist and SPEF per corner          flat timing and gate-level simulation
 SDC                                  the block's own constraints, by mode
 pin order                            port, edge, layer and position
+timing summary                       slack per corner from the flow's own extraction;
+                                     the sign-off figures of the committed run are in
+                                     runs/signoff.csv
 =================================== ==================================================
 
 Timing views rest on the SRAM vendors' Liberty at slow and fast. They are not
