@@ -68,7 +68,7 @@ the design description.
      - The loop is split over the same six cycles so that no cycle holds more than
        one carry chain and a mux level.
      - ``tracker_loop`` group slack at the slow corner, placed and at sign-off
-     - +0.70 ns placed (first placed run), sign-off in run 004
+     - +0.460 ns at the slow corner on the signed-off layout (run 006)
    * - R6
      - A clear requested at six sensors starts at once. Normalizer write-backs and
        integrator writes land after the clear has passed their addresses and compete
@@ -92,7 +92,7 @@ the design description.
      - Estimate raised to 0.54 mm2. The outline is computed from the first scan
        netlist at RTL freeze, and the macro slots follow it by parameters.
      - First synthesis area, outline at RTL freeze
-     - placed area in runs 001 to 004, outline at RTL freeze
+     - 581,265 um2 of scan netlist at RTL freeze, core 1953.12 x 1300.32 um (run 006)
    * - R9
      - After the 5.33 ns SRAM read, derate, uncertainty and setup leave 1.3 ns, not
        1.6 ns. The macro inputs need 0.85 to 1.03 ns of hold at the slow corner.
@@ -100,7 +100,7 @@ the design description.
      - No logic in front of a capture register, hold delay cells budgeted at the
        macro pins, hold repaired at the slow corner too.
      - Placed and signed-off timing, setup and hold at both corners
-     - setup +0.146 ns, hold +0.064 ns at sign-off (run 004)
+     - setup +0.414 ns, hold +0.050 ns at sign-off (run 006)
    * - R10
      - The comb read data is captured before use, so a job holds the single port for
        three cycles. A change from 11 to 6 sensors brings three jobs in eight cycles.
@@ -147,4 +147,4 @@ the design description.
        copies of the counters keep their values through a core reset.
      - Crossing check (qualified held data), testbench resets in each cycle of both
        handshakes
-     - crossing entries in the sign-off configuration, testbench ``reset_sweep`` passes
+     - crossings check passes (8 of 8, run 006), testbench ``reset_sweep`` passes

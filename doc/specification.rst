@@ -522,7 +522,10 @@ Size
 The planned size is about 31,000 placed cells: about 500 cells per CORDIC iteration,
 about 1,500 per normalizer multiplier, about 2,000 macro tie cells and about 900 hold
 delay cells. ``CORDIC_ITERATIONS`` is set within 14 to 18 after the first synthesis
-to come nearest that size. Cell counts per unit are recorded in the run records.
+to come nearest that size. At 18 iterations the signed-off layout has 28,750 placed
+cells (run 006): 20,617 logic cells after synthesis, with the macro tie cells, port
+buffers, clock tree and hold delay cells on top. The block stays about 7% under the
+planned size, and no logic is added to reach it.
 
 Throughput
 ~~~~~~~~~~
