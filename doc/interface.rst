@@ -108,8 +108,10 @@ Registers
 ---------
 
 Registers are 32 bits wide. APB accesses complete in the access phase with no wait
-states, except while the APB side is in reset and for up to four ``pclk`` cycles
-after ``presetn`` rises, when ``apb_ready`` is low. Bits 1:0 of the address are ignored.
+states, except while the APB side is in reset and after ``presetn`` rises, when
+``apb_ready`` is low. It stays low for at least the first two ``pclk`` edges after
+the release, while the two-flop reset synchronizer releases, and rises on the third
+or fourth edge. Bits 1:0 of the address are ignored.
 
 ===== ================== ====== ============ ============================================
 addr  name               access reset        fields

@@ -592,13 +592,18 @@ module demod_tb;
     end
   endtask
 
-  // Wait states are allowed only while presetn is low and in the four cycles after it rises.
+  // apb_ready stays low while presetn is low and for the first two pclk edges after it rises, and
+  // wait states end by the fourth.
   always @(negedge pclk) begin
     if (monitor_on) begin
       if (presetn === 1'b0) begin
         if (apb_ready !== 1'b0) begin
           fail("apb_ready is not low while presetn is low");
         end
+      end
+      else if (pclk_since_apb_release <= 2 && apb_ready !== 1'b0) begin
+        fail($sformatf("apb_ready is high %0d pclk edges after presetn rises, before the reset synchronizer can release",
+                       pclk_since_apb_release));
       end
       else if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1 && pclk_since_apb_release >= 4) begin
         fail($sformatf("wait state on an access to 0x%02h outside the APB reset window", apb_addr));

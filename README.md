@@ -34,12 +34,14 @@ Open items:
 
 - The block has 28,750 placed cells against the plan's 31,000. `CORDIC_ITERATIONS` is
   at 18, the top of its range, and no logic is added to reach a size.
-- Six mutants survive, within the bars (4 of the 30 drawn over all modules and 2 of
-  the 20 in control logic): a removed reset on the first stage of two synchronizers
-  and on two registers whose input holds its reset value through any reset of the
+- Five mutants survive, within the bars (3 of the 30 drawn over all modules and 2 of
+  the 20 in control logic): a removed reset on the first stage of a synchronizer and
+  on two registers whose input holds its reset value through any reset of the
   specified length, bit 19 of a CORDIC x register, which the specified input range
   never sets, and a select of the comb queue's second slot, which three-cycle service
-  never fills. We found no test from the specification that tells them apart.
+  never fills. We found no test from the specification that tells them apart. A sixth
+  survivor of run 006, a reset synchronizer that released one edge early, is now
+  caught by the testbench.
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off, taking the macros as black boxes, does not count. The layout keeps the
   macros apart, so nothing is flagged now.
@@ -54,7 +56,7 @@ Open items:
 | accepted samples per 1,000 cycles, 256 sensors | >= 1000 | 1000 | bench, 006 |
 | outputs per 1,000 cycles | >= 125 | 125 | bench, 006 |
 | lines and branches covered | >= 90% | 99.8%, 98.5% | 006 |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 006 |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at this commit |
 | utilization at RTL freeze, keep-out included | 53% | 53.0% planned, 53.4% signed off | 006 |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 006 |
 | placed cells | about 31,000 | 28,750 | 006 |
