@@ -56,7 +56,7 @@ Open items:
 | accepted samples per 1,000 cycles, 256 sensors | >= 1000 | 1000 | bench, 006 |
 | outputs per 1,000 cycles | >= 125 | 125 | bench, 006 |
 | lines and branches covered | >= 90% | 99.8%, 98.5% | 006 |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at this commit |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function check at 0bdcec2 |
 | utilization at RTL freeze, keep-out included | 53% | 53.0% planned, 53.4% signed off | 006 |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 006 |
 | placed cells | about 31,000 | 28,750 | 006 |
