@@ -18,10 +18,12 @@ has a record in runs/.
 
 ## Status
 
-The block is signed off. The whole sign-off of `make signoff` gave SIGNOFF PASS
-(30 checks passed; frozen, levels, faults and record not applicable) on the layout
-built from commit 4db31d4 (run 006; later commits change no input of it), whose figures are in the table and in runs/signoff.csv. The
-project's own checks passed on the same layout: the scan shift simulation through all
+The block is signed off. `make signoff` on a clean clone of commit f8b709c rebuilt
+every result and gave SIGNOFF PASS (31 checks passed, the record check among them;
+frozen, levels and faults not applicable). Its figures equal those of run 006, which
+was recorded in runs/signoff.csv from the same layout built at commit 4db31d4, and
+they are the figures of the table below. The project's own checks passed on the same
+layout: the scan shift simulation through all
 nine chains, the unknowns-after-reset simulation, the `tracker_loop` slack, the
 floorplan and keep-out check on the final layout, and the GDS check.
 
