@@ -5,3 +5,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 004,2026-12-25,dcb9e69 with port buffers row gap and passage blockages,signoff,0.146,0.000,0.064,0,0,2464017,28395,layout checks all pass; testbench structure and crossing entries not yet configured
 005,2026-12-25,10bdcca,signoff,0.146,0.000,0.064,0,0,2464017,28395,SIGNOFF PASS; drop 0.142%; tracker loop +0.572 ns; recorded in signoff.csv
 006,2026-12-25,4db31d4,signoff,0.414,0.000,0.050,0,0,2539681,28750,RTL freeze; outline at 53% of the frozen scan netlist; SIGNOFF PASS; drop 0.121%; tracker loop +0.460 ns; recorded in signoff.csv
+007,2026-12-25,f8b709c,signoff,0.414,0.000,0.050,0,0,2539681,28750,make signoff on a clean clone; same figures as 006; SIGNOFF PASS with the record check (31 passed)
