@@ -72,3 +72,10 @@ min = 1000
 [[goal]]
 figure = "bench_outputs_per_kcycle"
 min = 125
+
+# Outline fixed at RTL freeze: the stitched scan netlist and the macros at
+# 53% utilization, aspect 1.5 to 1, core 1953.12 x 1300.32 um in a
+# 1972.32 x 1315.44 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 2594469
