@@ -88,9 +88,9 @@ Combiner
 CORDIC
 ~~~~~~
 
-The CORDIC works in vectoring mode on 20-bit signed ``x`` and ``y`` with two guard
-bits, and accumulates a 20-bit angle ``z`` in which pi is 2^19. ``z`` wraps modulo
-2^20. The quadrant fold brings the vector into the right half plane:
+The CORDIC works in vectoring mode on ``x`` and ``y`` with two guard bits, formed as
+20-bit signed sums, and accumulates a 20-bit angle ``z`` in which pi is 2^19. ``z``
+wraps modulo 2^20. The quadrant fold brings the vector into the right half plane:
 
 ::
 
@@ -112,6 +112,29 @@ output's resolution. Without them ``atan_i`` would round to zero from iteration 
 and iterations beyond 15 would change nothing. With them every iteration up to 18
 moves the angle, and the error against an exact arctangent is about one LSB for
 vectors of useful size.
+
+The widths of ``x`` and ``y`` follow from the combiner's output range and the CORDIC
+gain. With every normalized output in -2^15 .. 2^15 - 1,
+
+::
+
+   I^2 + Q^2 = (2/9) * ((n0 - n1)^2 + (n0 - n2)^2 + (n1 - n2)^2)
+
+which is largest at a corner of that cube, where two outputs are at one end and the
+third at the other, so the vector is at most (2/3) * 65535 = 43,690 long. The
+combiner's outputs therefore stay within ``|I| <= 43,690`` and ``|Q| <= 37,837``, and
+the quadrant fold holds ``|I|`` on 16 bits and ``Q`` on 17 signed bits. With the
+guard bits the folded vector is at most 4 * 43,690 = 174,760 long, with ``x >= 0``.
+Each iteration lengthens it by sqrt(1 + 2^-2i), so ``x`` grows to at most the CORDIC
+gain, 1.64676, times that length, 287,794, and never falls below zero. ``y`` never
+exceeds the folded vector's length in magnitude, because each iteration leaves
+``|y|`` at the difference of ``|y|`` and ``x >>> i``, and neither exceeds that length. The registers therefore keep
+``x`` on 19 bits without a sign (up to 524,287) and ``y`` on 19 signed bits (+-262,143).
+The model raises an error wherever a vector leaves those registers, and the model's
+checks run every combiner output on the cube's edges through it (largest ``x``
+287,787 and ``|y|`` 174,756). The testbench asserts the same ranges on the CORDIC's
+sums in every run. Earlier RTL kept both on 20 signed bits, whose top bit no input in
+range could reach.
 
 ``CORDIC_ITERATIONS`` was 16 in the plan. The requirements allow 14 to 18. The first
 synthesis placed about 25,100 cells, below the planned 31,000, so it is 18, the

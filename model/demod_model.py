@@ -95,6 +95,8 @@ def atan_table(iterations):
 
 
 def cordic_phase(i, q, table):
+    if not (abs(i) < (1 << 16) and abs(q) < (1 << 16)):
+        raise ArithmeticError("CORDIC input leaves the quadrant fold's registers")
     if i < 0:
         x, y, z = -i * 4, -q * 4, 0x80000
     else:
@@ -104,8 +106,8 @@ def cordic_phase(i, q, table):
             x, y, z = x - (y >> k), y + (x >> k), z - angle
         else:
             x, y, z = x + (y >> k), y - (x >> k), z + angle
-        if not (-(1 << 19) <= x < (1 << 19) and -(1 << 19) <= y < (1 << 19)):
-            raise ArithmeticError("CORDIC vector leaves 20 bits at iteration %d" % k)
+        if not (0 <= x < (1 << 19) and -(1 << 18) <= y < (1 << 18)):
+            raise ArithmeticError("CORDIC vector leaves its registers at iteration %d" % k)
     # The angle keeps four guard bits, rounded off half up at the end.
     return ((z + 8) >> 4) & 0xFFFF
 

@@ -97,27 +97,31 @@ module demod_cordic #(
     assign out_ctx = ctx[LAST];
 
     // QUADRANT FOLD
-    // x = |4I| and y = +-4Q are kept without their two zero bits.
-    logic [16:0]        fold_x;
-    logic signed [17:0] fold_y;
+    // x = |4I| and y = +-4Q are kept without their two zero bits. The
+    // combiner's outputs stay within |I| <= 43,690 and |Q| <= 37,837, so 16
+    // bits hold |I| and 17 signed bits hold Q.
+    logic [15:0]        fold_x;
+    logic signed [16:0] fold_y;
     logic               fold_half_turn;
 
     always_ff @(posedge stage_clock[0]) begin
-        fold_x         <= in_i[16] ? 17'(-in_i) : 17'(in_i);
-        fold_y         <= in_i[16] ? -18'(in_q) : 18'(in_q);
+        fold_x         <= in_i[16] ? 16'(-in_i) : 16'(in_i);
+        fold_y         <= in_i[16] ? -17'(in_q) : 17'(in_q);
         fold_half_turn <= in_i[16];
     end
 
     // ITERATIONS
     // x and y of the last stage are not used, and of the one before only the
-    // sign of y.
+    // sign of y. Sums are formed on 20 bits. The registers keep x on 19 bits
+    // without sign and y on 19 signed bits, since x never leaves 0 to
+    // 287,794 and y never leaves +-174,760 for any input in range.
     wire signed [19:0] x [0:ITERATIONS-2];
     wire signed [19:0] y [0:ITERATIONS-2];
     wire [19:0]        z [0:ITERATIONS];
     logic              y_last_negative;
 
-    assign x[0] = $signed({1'b0, fold_x, 2'b00});
-    assign y[0] = $signed({fold_y, 2'b00});
+    assign x[0] = $signed({2'b00, fold_x, 2'b00});
+    assign y[0] = $signed({fold_y[16], fold_y, 2'b00});
     assign z[0] = {fold_half_turn, 19'd0};
 
     for (genvar step = 0; step < ITERATIONS; step++) begin : g_step
@@ -137,16 +141,21 @@ module demod_cordic #(
         assign z[step + 1] = z_held;
 
         if (step < ITERATIONS - 2) begin : g_rotate
-            logic signed [19:0] x_held;
-            logic signed [19:0] y_held;
+            logic signed [19:0] x_next;
+            logic signed [19:0] y_next;
+            logic [18:0]        x_held;
+            logic signed [18:0] y_held;
+
+            assign x_next = negative ? x[step] - (y[step] >>> step) : x[step] + (y[step] >>> step);
+            assign y_next = negative ? y[step] + (x[step] >>> step) : y[step] - (x[step] >>> step);
 
             always_ff @(posedge stage_clock[step + 1]) begin
-                x_held <= negative ? x[step] - (y[step] >>> step) : x[step] + (y[step] >>> step);
-                y_held <= negative ? y[step] + (x[step] >>> step) : y[step] - (x[step] >>> step);
+                x_held <= x_next[18:0];
+                y_held <= y_next[18:0];
             end
 
-            assign x[step + 1] = x_held;
-            assign y[step + 1] = y_held;
+            assign x[step + 1] = $signed({1'b0, x_held});
+            assign y[step + 1] = 20'(y_held);
         end else if (step == ITERATIONS - 2) begin : g_rotate_last
             logic signed [19:0] y_next;
 

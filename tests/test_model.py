@@ -41,12 +41,14 @@ def expect(name, check, good, broken, broken_note, patches=None):
         ok, detail = False, "raised %r" % error
     record(name, ok, detail)
 
+    # A broken copy that crashes tells nothing of the check, so it fails too.
     try:
         with patched(patches or {}):
             broken_ok, broken_detail = check(broken)
+        rejected = not broken_ok
     except Exception as error:
-        broken_ok, broken_detail = False, "raised %r" % error
-    record("%s rejects %s" % (name, broken_note), not broken_ok, broken_detail)
+        rejected, broken_detail = False, "the broken copy raised %r" % error
+    record("%s rejects %s" % (name, broken_note), rejected, broken_detail)
 
 
 # BROKEN COPIES
@@ -112,8 +114,8 @@ class GapOnIncompleteOnly(model.Demod):
 class StampedGap(model.Demod):
     """The earlier plan: an 8-bit frame stamp per sensor instead of the frame gap bit."""
 
-    def clear_memories(self):
-        super().clear_memories()
+    def clear_memories(self, init=None):
+        super().clear_memories(init)
         self.stamps = [None] * model.SENSORS
 
     def _process(self, sensor, samples):
@@ -124,13 +126,13 @@ class StampedGap(model.Demod):
 
 
 class ShortGuard(model.Demod):
-    def _guarded(self):
-        return self.zero_cycle is not None and self.cycle - self.zero_cycle <= 4
+    def _guarded(self, sensor):
+        return self.cycle - self.accepted_at.get(sensor, -100) <= 4
 
 
 class ClearResetsLfsr(model.Demod):
-    def clear_memories(self):
-        super().clear_memories()
+    def clear_memories(self, init=None):
+        super().clear_memories(init)
         self.lfsr = model.LFSR_RESET
 
 
@@ -335,15 +337,24 @@ def check_cordic(iterations):
     return worst <= 4, "largest error %.2f LSB against atan2 for magnitudes 5000 to 43000" % worst
 
 
-def check_cordic_range(limit):
+def check_cordic_range(scale):
+    # Every edge of the cube of normalized outputs, where the combined vector
+    # is longest, at a stride of 7 with both ends.
     table = model.atan_table(model.CORDIC_ITERATIONS)
-    for i in (-limit, limit):
-        for q in (-limit, limit):
-            try:
-                model.cordic_phase(i, q, table)
-            except ArithmeticError as error:
-                return False, "I = %d, Q = %d: %s" % (i, q, error)
-    return True, "no 20-bit overflow for |I|, |Q| up to %d" % limit
+    values = list(range(-32768, 32767, 7)) + [32767]
+    for free in range(3):
+        for first in (-32768, 32767):
+            for second in (-32768, 32767):
+                for value in values:
+                    n = [first, second]
+                    n.insert(free, value)
+                    i, q = model.combine(*n)
+                    i, q = int(i * scale), int(q * scale)
+                    try:
+                        model.cordic_phase(i, q, table)
+                    except ArithmeticError as error:
+                        return False, "n = %s, I = %d, Q = %d: %s" % (n, i, q, error)
+    return True, "x and y stay within their registers for every combiner output on the cube's edges"
 
 
 def check_cic_gain(step):
@@ -572,7 +583,7 @@ def main():
            model.normalize, normalize_truncated, "truncation")
     expect("dither LFSR", check_lfsr, model.lfsr_next, lfsr_three_taps, "a missing tap")
     expect("CORDIC phase against atan2", check_cordic, model.CORDIC_ITERATIONS, 8, "8 iterations")
-    expect("CORDIC 20-bit range", check_cordic_range, 43691, 1 << 17, "a vector beyond the combiner range")
+    expect("CORDIC register range", check_cordic_range, 1.0, 1.6, "vectors 1.6 times the combiner's longest")
     expect("CIC gain of 64", check_cic_gain, model.cic_step, cic_step_misrouted, "a misrouted second comb delay")
     expect("running phase overflow", check_unwrap, model.unwrap, unwrap_on_carry, "a flag on carry out")
     expect("settling flags on a ramp through +2^25", check_ramp_flags, model.Demod, model.Demod,
