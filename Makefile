@@ -16,6 +16,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final gds picture \
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
+        tracker-loop-signoff composition \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
         cases test-model function ci signoff
@@ -49,7 +50,7 @@ $(SYNTH_NETLIST): $(call hashes,$(RTL_FILES) $(SDC) $(DESIGN_JSON) tools/synth.t
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it, so a change reruns the flow from the stage it touches.
-LAYOUT_SETUP := $(call hashes,flow/demod/setup.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(SDC) tools/tools.mk)
+LAYOUT_SETUP := $(call hashes,flow/demod/setup.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/ties.tcl $(SDC) tools/tools.mk)
 stage_db = $(BUILD)/$(1)/$(DESIGN).odb
 
 define run_stage
@@ -202,8 +203,21 @@ layout-checks: tracker-loop check-final check-gds
 test-layout-checks: test-tracker-loop test-check-final test-check-gds
 
 tracker-loop: $(call stage_db,final)
-	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(tracker_loop slack|FLOW FAIL)"; \
+	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
 	    exit $${PIPESTATUS[0]}
+
+# The same group on the parasitics that sign-off extracted, once it has run.
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+
+tracker-loop-signoff: $(call stage_db,final)
+	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) TRACKER_SPEF=$(SIGNOFF_SPEF) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop_signoff.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
+	    exit $${PIPESTATUS[0]}
+
+# Placed cells of the final layout by class, with the tie cells' loads.
+composition: $(call stage_db,final)
+	COMPOSITION_DEF=$(FINAL_DEF) $(PNR) scripts/cell_composition.tcl > $(BUILD)/logs/composition.log 2>&1; \
+	    status=$$?; grep -E "^(class|ties|cell_composition|[a-zA-Z ,]+ +[0-9]+$$)" $(BUILD)/logs/composition.log | tee $(BUILD)/final/composition.txt; \
+	    exit $$status
 
 check-final: $(call stage_db,final)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
@@ -287,8 +301,9 @@ function:
 # project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: views layout-checks scan-shift xcheck
+signoff: views layout-checks scan-shift xcheck composition
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) --no-print-directory tracker-loop-signoff
 
 # Landing checks, in the order that fails fastest.
 ci:

@@ -8,7 +8,9 @@ if {$stage ni {floorplan scan_swap pdn global_place scan_stitch place}} {
     set ::clock_tree_built 1
 }
 load_stage $stage
-set spef [stage_dir $stage]/$design_top.slow.spef
+# TRACKER_SPEF names other slow-corner parasitics of the final layout, such
+# as those that sign-off extracted.
+set spef [flow_env TRACKER_SPEF [stage_dir $stage]/$design_top.slow.spef]
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
@@ -31,7 +33,8 @@ if {![regexp {\ntracker_loop\s+(-?[0-9.]+)} $text match slack]} {
     flow_fail "no slack reported for tracker_loop"
 }
 report_checks -corner slow -path_delay max -path_group tracker_loop -group_path_count 3 -format full_clock_expanded
-puts "tracker_loop slack at slow: $slack ns"
+puts "worst setup slack at slow: [format %.3f [worst_slack -max -corner slow]] ns"
+puts "tracker_loop slack at slow: $slack ns ($spef)"
 if {$slack <= 0} {
     flow_fail "tracker_loop misses by [expr {-$slack}] ns at the slow corner"
 }

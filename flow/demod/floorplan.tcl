@@ -191,7 +191,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 # TIE CELLS
 # Each tied pin gets its own tie cell, so that placement puts one beside
-# every load. Repair later lets close neighbours share one.
+# every load. Neighbours share them later in the flow.
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
 

@@ -1,6 +1,7 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/ties.tcl
 
 set ::clock_tree_built 1
 load_stage clock
@@ -45,6 +46,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.0
+
+# TIE CELLS
+# Repair shares ties between cells but gives every SRAM input its own, and
+# parts any tie shared there. Neighbouring SRAM pins share one from here on,
+# up to the library's fanout limit and within a short wire, since no later
+# step repairs the design again.
+share_ties {*}$tie_low $fanout_limit $tie_share_distance
+share_ties {*}$tie_high $fanout_limit $tie_share_distance
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
 

@@ -57,6 +57,7 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set fanout_limit 8
 set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
+set tie_share_distance 30.0
 set clock_gate_instances *.u_cell
 set scan_flops {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
