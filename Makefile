@@ -16,7 +16,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final gds picture \
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
-        tracker-loop-signoff composition \
+        tracker-loop-signoff composition test-composition \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
         cases test-model function ci signoff
@@ -200,7 +200,7 @@ ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
 # test that plants faults in copies and wants every one found.
 layout-checks: tracker-loop check-final check-gds
 
-test-layout-checks: test-tracker-loop test-check-final test-check-gds
+test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition
 
 tracker-loop: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
@@ -218,6 +218,9 @@ composition: $(call stage_db,final)
 	COMPOSITION_DEF=$(FINAL_DEF) $(PNR) scripts/cell_composition.tcl > $(BUILD)/logs/composition.log 2>&1; \
 	    status=$$?; grep -E "^(class|ties|cell_composition|[a-zA-Z ,]+ +[0-9]+$$)" $(BUILD)/logs/composition.log | tee $(BUILD)/final/composition.txt; \
 	    exit $$status
+
+test-composition: $(call stage_db,final)
+	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/cell_composition/run.sh
 
 check-final: $(call stage_db,final)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
