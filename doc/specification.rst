@@ -132,8 +132,10 @@ exceeds the folded vector's length in magnitude, because each iteration leaves
 ``x`` on 19 bits without a sign (up to 524,287) and ``y`` on 19 signed bits (+-262,143).
 The model raises an error wherever a vector leaves those registers, and the model's
 checks run every combiner output on the cube's edges through it (largest ``x``
-287,787 and ``|y|`` 174,756). The testbench asserts the same ranges on the CORDIC's
-sums in every run. Earlier RTL kept both on 20 signed bits, whose top bit no input in
+287,787 and ``|y|`` 174,756). A wrapper of the testbench asserts the same ranges on
+the combiner's outputs and on the CORDIC's sums in every cycle of every testbench run
+(``make cordic-range``). The testbench itself names no internal signal, since it also
+runs on the flat netlists. Earlier RTL kept both on 20 signed bits, whose top bit no input in
 range could reach.
 
 ``CORDIC_ITERATIONS`` was 16 in the plan. The requirements allow 14 to 18. The first
@@ -545,10 +547,44 @@ Size
 The planned size is about 31,000 placed cells: about 500 cells per CORDIC iteration,
 about 1,500 per normalizer multiplier, about 2,000 macro tie cells and about 900 hold
 delay cells. ``CORDIC_ITERATIONS`` is set within 14 to 18 after the first synthesis
-to come nearest that size. At 18 iterations the signed-off layout has 28,750 placed
-cells (run 006): 20,617 logic cells after synthesis, with the macro tie cells, port
-buffers, clock tree and hold delay cells on top. The block stays about 7% under the
-planned size, and no logic is added to reach it.
+to come nearest that size.
+
+Synthesis of the RTL gives 21,116 cells, of which 20,580 are logic cells, which leave
+out synthesis's buffers and tie cells (run 008). Both figures are sign-off's own:
+``synth_cells`` counts every cell of the netlist and ``logic_cells`` the logic alone.
+Before the CORDIC registers were narrowed to their derived widths they were 21,168
+and 20,617 (run 006). The signed-off layout of run 008 has 27,461 placed cells, by
+class as ``make composition`` reads them from the final layout:
+
+====================================== ========= =========
+class                                   run 006   run 008
+====================================== ========= =========
+combinational logic                      14,796    14,695
+scan flops                                5,697     5,663
+clock gates                                  44        44
+clock tree buffers and inverters          1,561     1,541
+hold delay cells and buffers              1,051     1,062
+tie cells                                 2,752     1,095
+port buffers                                199       197
+other repair buffers                      2,533     3,047
+antenna diodes                              117       117
+placed cells                             28,750    27,461
+====================================== ========= =========
+
+The floorplan gives every tied pin its own tie cell: the 2,004 tied SRAM inputs and
+about 4,900 cell inputs, nearly all of them the reset pins of flops without a reset,
+which are tied high. Placement
+repair then merges the ties of neighbouring cells up to the library's fanout limit
+of 8, but keeps one tie for each SRAM input and parts any tie that is shared there.
+In run 006 that left 2,752 ties, 2,004 of them on SRAM pins. Since run 008 the global
+route stage lets neighbouring SRAM pins share a tie after the last repair, up to 8
+pins within 30 um of the group's first pin, and removes the ties that the scan
+stitching left without a load. That leaves 358 ties on the SRAM pins (195 tie-low
+cells with 4 to 8 pins each and 163 tie-high cells with 1 to 4, since the mask pins
+lie 17.68 um apart) and 737 on cells, 1,095 in all.
+
+The block stays about 11% under the planned size, mostly because the ties are now
+shared, and no logic is added to reach it.
 
 Throughput
 ~~~~~~~~~~

@@ -78,3 +78,103 @@ test-scan-shift:
 test-xcheck:
 	MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" PYTHON=$(PYTHON) RTL_FILES="$(XCHECK_RTL)" NETLIST=$(XCHECK_NETLIST) \
 	    FAULT_DIR=$(CHECKS)/xcheck_faults tests/cases/xcheck/run.sh
+
+# CORDIC RANGE
+# The testbench runs inside a wrapper that watches the CORDIC's input and
+# sums through hierarchical names, once for each plusarg set of the design
+# description. The testbench itself stays free of them, since it also runs
+# on netlists.
+.PHONY: cordic-range test-cordic-range
+
+CORDIC_RANGE_DIR ?= $(CHECKS)/cordic_range
+CORDIC_RANGE_FAULT_DIR ?= $(CHECKS)/cordic_range_faults
+CORDIC_RANGE_JOBS := 4
+CORDIC_RANGE_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/demod_tb.sv tb/cordic_range_tb.sv
+CORDIC_RANGE_PLUSARGS = $(PYTHON) -c "import json; print('\\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"
+CORDIC_RANGE_RESULTS = $(patsubst %,$(CORDIC_RANGE_DIR)/run%.result,$(shell $(CORDIC_RANGE_PLUSARGS) | awk '{ print NR }'))
+
+# Each run takes one thread, so four side by side stay within four.
+cordic-range:
+	$(call file_list,cordic_range,$(CORDIC_RANGE_DIR)/files.f,$(CORDIC_RANGE_FILES))
+	@rm -f $(CORDIC_RANGE_DIR)/run*.log $(CORDIC_RANGE_DIR)/run*.result
+	@$(CORDIC_RANGE_PLUSARGS) > $(CORDIC_RANGE_DIR)/runs.txt || { echo "cordic_range: FAIL no plusargs in $(DESIGN_JSON)"; exit 1; }
+	@test -s $(CORDIC_RANGE_DIR)/runs.txt || { echo "cordic_range: FAIL no plusargs in $(DESIGN_JSON)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CORDIC_RANGE_JOBS) SIM_THREADS=1 \
+	    CORDIC_RANGE_DIR=$(CORDIC_RANGE_DIR) cordic-range-runs || exit 1; \
+	runs=$$(wc -l < $(CORDIC_RANGE_DIR)/runs.txt); \
+	passed=$$(cat $(CORDIC_RANGE_DIR)/run*.result | grep -c ": pass,"); \
+	echo "cordic_range: $$passed of $$runs runs passed in $$(( $$(date +%s) - start )) s"; \
+	test "$$passed" -eq "$$runs"
+
+.PHONY: cordic-range-runs
+cordic-range-runs: $(CORDIC_RANGE_RESULTS)
+
+# A run passes on its bench verdict, with no range message and with at least
+# one vector and one stage load judged. A run that judged nothing would pass
+# whatever the CORDIC did.
+$(CORDIC_RANGE_DIR)/run%.result: FORCE
+	@plusargs=$$(sed -n '$*p' $(CORDIC_RANGE_DIR)/runs.txt); \
+	log=$(CORDIC_RANGE_DIR)/run$*.log; \
+	start=$$EPOCHREALTIME; \
+	timeout $(CHECK_SECONDS) $(call sim_check,$(CORDIC_RANGE_DIR)/files.f,cordic_range_tb,$(CHECK_SEED)) $$plusargs > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%.1f", end - start }'); \
+	judged=$$(sed -n 's/^cordic_range_tb: \([0-9]*\) vectors and \([0-9]*\) stage loads judged$$/\1 \2/p' $$log); \
+	if [ "$$status" -eq 124 ]; then verdict="FAIL stopped after $(CHECK_SECONDS) s"; \
+	elif grep -q "cordic range: " $$log; then verdict="FAIL $$(grep -m 1 'cordic range: ' $$log)"; \
+	elif [ "$$status" -ne 0 ]; then verdict="FAIL simulator exit status $$status"; \
+	elif ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then verdict="FAIL no BENCH PASS"; \
+	elif [ -z "$$judged" ]; then verdict="FAIL no count of judged vectors"; \
+	elif [ "$${judged% *}" -eq 0 ] || [ "$${judged#* }" -eq 0 ]; then verdict="FAIL nothing judged"; \
+	else verdict=pass; fi; \
+	echo "cordic_range: run $* ($$plusargs): $$verdict, $${judged% *} vectors and $${judged#* } stage loads judged, $$seconds s, $$log" | tee $@
+
+# A good run must pass, and each planted fault must end its run with its own
+# message.
+test-cordic-range:
+	$(call file_list,cordic_range,$(CORDIC_RANGE_FAULT_DIR)/files.f,$(CORDIC_RANGE_FILES))
+	SIM_RUN="$(call sim_check,$(CORDIC_RANGE_FAULT_DIR)/files.f,cordic_range_tb,$(CHECK_SEED))" CHECK_SECONDS=$(CHECK_SECONDS) \
+	    FAULT_DIR=$(CORDIC_RANGE_FAULT_DIR) tests/cases/cordic_range/run.sh
+
+# HAND-OFF VIEWS
+# The pin order against the abstract and the layout, the timing summary of
+# a finished sign-off run, and the count of the SRAM inputs that test
+# cannot reach. None of them builds its inputs.
+.PHONY: check-pins test-check-pins timing-summary test-timing-summary macro-inputs
+
+VIEWS_CHECKS ?= build/views_checks
+PIN_FILE ?= $(BUILD)/views/$(DESIGN).pins
+PIN_LEF ?= $(BUILD)/views/$(DESIGN).lef
+PIN_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+check-pins:
+	$(PYTHON) scripts/check_pins.py --pins $(PIN_FILE) --lef $(PIN_LEF) --def $(PIN_DEF)
+
+test-check-pins:
+	PYTHON=$(PYTHON) PIN_FILE=$(PIN_FILE) PIN_LEF=$(PIN_LEF) PIN_DEF=$(PIN_DEF) \
+	    FAULT_DIR=$(VIEWS_CHECKS)/check_pins tests/cases/check_pins/run.sh
+
+# TIMING SUMMARY
+# Run after sign-off with RUN naming the run, for example RUN=008. The
+# commit gets -dirty when tracked files differ from it.
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)
+FLOW_SUMMARY ?= $(BUILD)/final/summary.txt
+TIMING_SUMMARY ?= $(BUILD)/views/$(DESIGN).timing.txt
+COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
+RUN ?=
+
+timing-summary:
+	@test -n "$(RUN)" || { echo "timing_summary: FAIL no RUN given"; exit 1; }
+	$(PYTHON) scripts/timing_summary.py --signoff $(SIGNOFF_DIR) --run $(RUN) --commit $(COMMIT) \
+	    --flow-summary $(FLOW_SUMMARY) --out $(TIMING_SUMMARY)
+
+test-timing-summary:
+	PYTHON=$(PYTHON) SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_SUMMARY=$(FLOW_SUMMARY) \
+	    FAULT_DIR=$(VIEWS_CHECKS)/timing_summary tests/cases/timing_summary/run.sh
+
+# SRAM INPUTS
+MACRO_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+macro-inputs:
+	$(PYTHON) scripts/macro_inputs.py --def $(MACRO_DEF) --lef $(call setting,cell_lef) $(call setting,sram_lefs)
