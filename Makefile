@@ -198,9 +198,9 @@ ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
 # LAYOUT CHECKS
 # Targets on the final layout that sign-off does not measure, each with a
 # test that plants faults in copies and wants every one found.
-layout-checks: tracker-loop check-final check-gds
+layout-checks: tracker-loop check-final check-gds check-pins
 
-test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition
+test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition test-check-pins
 
 tracker-loop: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
@@ -302,11 +302,15 @@ function:
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
 # project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_RUN names the run in the hand-off timing summary, which is written
+# from sign-off's own reports once it has passed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN ?= unnumbered
 
-signoff: views layout-checks scan-shift xcheck composition
+signoff: views layout-checks scan-shift xcheck cordic-range composition macro-inputs top
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) --no-print-directory tracker-loop-signoff
+	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN)
 
 # Landing checks, in the order that fails fastest.
 ci:
@@ -316,5 +320,7 @@ ci:
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory function" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
-	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck"
+	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck" \
+	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range"
 include mk/checks.mk
+include mk/top.mk

@@ -30,6 +30,17 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block $layer [$die xMin] $keepout_y0 $keepout_x0 [$die yMax]
 }
 
+# OUTLINE
+# The block is an L, not its bounding rectangle. Obstructions on the
+# technology's OVERLAP layer give the top's placer that outline, so the
+# monitor can be placed in the corner without an overlap fault.
+set overlap [[ord::get_db_tech] findLayer OVERLAP]
+if {$overlap eq "NULL" || [$overlap getType] ne "OVERLAP"} {
+    flow_fail "the technology has no layer of type OVERLAP"
+}
+odb::dbObstruction_create $block $overlap [$die xMin] [$die yMin] [$die xMax] $keepout_y0
+odb::dbObstruction_create $block $overlap [$die xMin] $keepout_y0 $keepout_x0 [$die yMax]
+
 # TopMetal1 holds only the supply stripes, which the abstract gives as pins,
 # so their wires leave no blockage there and the chip may route between them.
 foreach net [list $power_net $ground_net] {
@@ -41,7 +52,9 @@ foreach net [list $power_net $ground_net] {
         }
     }
 }
-write_abstract_lef $dir/$design_top.lef
+# Shapes are written as they are: grown to merge, the via pads along the
+# stripes would close TopMetal1 over the whole block.
+write_abstract_lef -bloat_factor 0 $dir/$design_top.lef
 
 # PIN ORDER
 # Ports by edge, each edge read from south to north or from west to east.

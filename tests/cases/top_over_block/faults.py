@@ -1,0 +1,37 @@
+import re
+import sys
+
+# Copies of the top DEF, each with one planted shape, named after what the
+# check must say of it.
+good, out = sys.argv[1], sys.argv[2]
+text = open(good).read()
+origin = re.search(r"- u_demod demod \+ \w+ \( (-?\d+) (-?\d+) \)", text)
+block_x, block_y = int(origin.group(1)), int(origin.group(2))
+routed = re.search(r"(    - clk \( PIN clk \).*?\n      \+ ROUTED [^\n]*?)( ;\n)", text, re.S)
+if not routed:
+    sys.exit("faults: no routed clk net")
+pin_end = re.search(r"\+ ROUTED Metal3 \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)", routed.group(1))
+if not pin_end:
+    sys.exit("faults: clk is no single Metal3 run")
+
+
+def plant(name, addition):
+    patched = text[:routed.end(1)] + "\n      " + addition + routed.group(2) + text[routed.end():]
+    with open(f"{out}/{name}.def", "w") as handle:
+        handle.write(patched)
+
+
+def at(x_um, y_um):
+    return block_x + int(x_um * 1000), block_y + int(y_um * 1000)
+
+
+x0, y0 = at(800, 400)
+x1, _ = at(900, 400)
+plant("metal4_over_block", f"NEW Metal4 ( {x0} {y0} ) ( {x1} * )")
+plant("via_over_block", f"NEW Metal2 ( {x0} {y0} ) Via2_YX")
+run_x, run_y = int(pin_end.group(3)), int(pin_end.group(2))
+plant("metal3_past_pin", f"NEW Metal3 ( {run_x} {run_y} ) ( {run_x + 2000} * )")
+x0, y0 = at(1700, 1100)
+x1, _ = at(1800, 1100)
+plant("metal4_in_corner", f"NEW Metal4 ( {x0} {y0} ) ( {x1} * )")
+print(f"faults: 4 copies in {out}")
