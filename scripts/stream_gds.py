@@ -73,5 +73,9 @@ labels = sum(1 for index in pin_layers.get(25, []) for shape in top.shapes(index
 if pins == 0 or labels == 0:
     fail(f"{pins} pin shapes and {labels} pin labels in the top cell")
 
-layout.write(args.out)
+# Without time stamps the same layout streams to the same bytes, so the
+# release can give a checksum that a rebuild repeats.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"stream_gds: {args.out}: {len(masters)} masters, {vias} vias, {pins} pin shapes, {labels} pin labels")
