@@ -16,7 +16,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final gds picture \
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
-        tracker-loop-signoff composition test-composition \
+        tracker-loop-signoff composition test-composition manifest \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
         cases test-model function ci signoff
@@ -311,6 +311,14 @@ signoff: views layout-checks scan-shift xcheck cordic-range composition macro-in
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) --no-print-directory tracker-loop-signoff
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN)
+	$(MAKE) --no-print-directory manifest
+
+# Size and checksum of every hand-off view, for the release notes.
+manifest:
+	@cd $(VIEWS) && for view in $(notdir $(VIEW_FILES)) $(DESIGN).feeds.toml; do \
+	    test -s $$view || { echo "manifest: FAIL $$view is missing or empty"; exit 1; }; \
+	    printf "%-20s %11d  %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1); \
+	done | tee $(DESIGN).manifest.txt
 
 # Landing checks, in the order that fails fastest.
 ci:

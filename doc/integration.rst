@@ -1,93 +1,329 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its own grid. These notes give what the
-chip's top level must provide and may assume. Ports and registers are in the
-interface description, and figures quoted here name the run that gave them.
+``demod`` is the phase demodulator of a fiber-optic sensor interrogator, delivered as one flat hard
+macro in IHP SG13G2 with its own power grid on Metal5 and TopMetal1. It runs its core
+on ``clk`` at 7.5 ns and its APB registers on ``pclk`` at 20 ns, and it holds eight
+SRAM macros. These notes give what the chip's top level must provide and what it may
+assume, for an integrator who has the hand-off views and nothing else. Ports and
+registers are described in the interface description, and the behaviour behind them
+in the specification.
+
+Every coordinate below is in the block's own frame, with the origin at the south-west
+corner of the die and the block placed in orientation N. Every figure names the layout
+run that produced it. The figures here are those of run 008, which passed the whole
+sign-off at the outline fixed at RTL freeze, and run 009, which placed the abstract
+at a top level of our own.
 
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout:
+``make views`` writes the views into one folder:
 
-=================================== ==================================================
-view                                 use
-=================================== ==================================================
-GDS                                  the macro's layout, with the SRAM and cell views
-                                     merged
-LEF abstract                         placement and routing at the top level
-Liberty, slow and fast               timing at the top level, each written in a
-                                     session with only its own corner loaded
-netlist and SPEF per corner          flat timing and gate-level simulation
-SDC                                  the block's own constraints, by mode
-pin order                            port, edge, layer and position
-timing summary                       slack per corner from the flow's own extraction;
-                                     the sign-off figures of the committed run are in
-                                     runs/signoff.csv
-=================================== ==================================================
+======================= ==============================================================
+file                     content
+======================= ==============================================================
+``demod.gds``            layout, with the cells' and the SRAMs' layouts merged in
+``demod.lef``            abstract: outline, signal and supply pins, obstructions
+``demod.slow.lib``       timing model at the slow corner (1.08 V, 125 C), mode ``func``
+``demod.fast.lib``       timing model at the fast corner (1.32 V, -40 C, SRAMs at
+                         -55 C), mode ``func``
+``demod.v``              final netlist with the scan chains, fill cells left out
+``demod.slow.spef``,     parasitics of the final layout at the slow and fast corners
+``demod.fast.spef``
+``demod.func.sdc``,      the block's constraints for each mode, as the timer reads
+``demod.shift.sdc``      them on the final layout
+``demod.pins``           every signal port with its edge, order, layer and position
+``demod.timing.txt``     the sign-off's setup and hold slack by mode, corner and path
+                         group, naming its run and commit
+``demod.feeds.toml``     the points at which the drop analysis fed the grid
+``demod.png``            picture of the final layout
+``demod.manifest.txt``   size and checksum of every view above, written by
+                         ``make signoff``
+======================= ==============================================================
 
-Timing views rest on the SRAM vendors' Liberty at slow and fast. They are not
-estimates, but they include no on-chip variation of the top's own wires.
+The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
+with the abstract and the final layout and reports every port whose name, edge, layer
+or position differs between them. On the views of run 008 the 209 signal ports agree.
 
 Outline and keep-out
 --------------------
 
-The outline is a rectangle of width to height 1.5 to 1. The north-east corner, a
-fifth of the core width by a third of its height and out to the die edge, holds no
-cell, macro, wire or grid of the block. It is left for the SoC's process and
-temperature monitor, whose wires may use every layer there.
+The die is 1972.32 um wide and 1315.44 um high (2,594,469 um2), with a core of 1953.12
+by 1300.32 um (run 008). The block is an L. Its north-east corner is kept out for the
+chip's process and temperature monitor, and the abstract declares the L-shaped outline
+with an OVERLAP obstruction. The keep-out is the rectangle from (1571.04, 873.18) um to
+the die's north-east corner at (1972.32, 1315.44) um, 401.28 um wide and 442.26 um
+high. It holds a fifth of the core's width and a third of its height, rounded out to
+the placement grid. The block itself covers 2,416,999 um2.
+
+The block has no cell, macro, wire, via or grid shape in the keep-out on any layer.
+The chip may place the monitor there and route its wires on every layer, TopMetal2
+included. The block's rows stop at least 1 um short of the keep-out, and the cells'
+wells reach 0.24 um past their outlines, so the block's wells end at least 0.76 um
+short of it.
+
+Outside the keep-out the abstract blocks Metal1 to Metal5 over the whole block. The
+block's only shapes on TopMetal1 are its supply stripes, which the abstract gives as
+pins, and the via pads on them, which it gives as obstructions, so the chip may route
+on TopMetal1 between the stripes. TopMetal2 is the chip's everywhere, and the block
+has no shape on it.
+
+The top-level run of run 009 placed the abstract beside a stand-in for the monitor in
+the corner. The router's placement check accepted the pair, and failed with the
+stand-in moved 1 um into the block or with the OVERLAP obstructions taken out of the
+abstract.
 
 Pins
 ----
 
-============================= ========= =================================================
-ports                          edge      notes
-============================= ========= =================================================
-``clk``, ``rst_n``, ``fe_*``   west      next to the abutting front-end
-``m_axis_*``                   east      below the keep-out
-``pclk``, ``presetn``,         south     with the APB block in the south-west
-``apb_*``
-``test_mode``, ``scan_*``      south
-============================= ========= =================================================
+The 209 signal pins lie on the west, south and east edges. Each pin is a rectangle
+0.2 um wide along the edge and 0.72 um deep, touching the die edge. The north edge and
+the keep-out carry no pin. Spans below run from the south-west corner, along y on the
+west and east edges and along x on the south edge, between pin centres (run 008).
 
-Signal pins are on Metal2 and Metal3. The LEF abstract blocks Metal1 to Metal5 over
-the whole block outside the keep-out, so the top may route over it on TopMetal1
-between the block's supply stripes and on TopMetal2 freely.
+======= ======================================= ======= ===================
+edge    ports                                    layer   span (um)
+======= ======================================= ======= ===================
+west    ``rst_n``                                Metal3  270.06
+west    ``fe_valid``, ``fe_frame_start``         Metal3  312.06 to 313.74
+west    ``fe_sensor[7:0]``                       Metal3  315.42 to 404.46
+west    ``fe_sample2[15:0]``                     Metal3  358.26 to 433.02
+west    ``fe_sample1[15:0]``                     Metal3  423.78 to 562.38
+west    ``clk``                                  Metal3  542.22
+west    ``fe_sample0[15:0]``                     Metal3  808.50 to 876.54
+south   ``apb_addr[7:0]``                        Metal2  30.24 to 243.36
+south   ``scan_in[8:0]``                         Metal2  32.16 to 39.84
+south   ``scan_out[8:0]``                        Metal2  167.52 to 193.44
+south   ``apb_rdata[31:0]``                      Metal2  203.04 to 276.00
+south   ``pclk``                                 Metal2  213.60
+south   ``apb_wdata[31:0]``                      Metal2  214.56 to 276.96
+south   ``apb_sel``, ``apb_enable``,             Metal2  225.12 to 246.24
+        ``apb_ready``, ``apb_write``,
+        ``apb_slverr``
+south   ``scan_en``, ``test_mode``, ``presetn``  Metal2  250.08 to 278.88
+east    ``m_axis_tdata[47:0]``                   Metal3  178.50 to 681.66
+east    ``m_axis_tvalid``, ``m_axis_tready``     Metal3  277.62 to 281.82
+======= ======================================= ======= ===================
 
-Clocks and budgets
-------------------
+Each pin was placed near the logic that it serves, so the bits of a bus are not in
+index order and the groups interleave. ``demod.pins`` gives the place of every
+bit. The west edge faces the abutting front-end, which also forwards ``clk``. The
+APB and test pins are grouped west of the bottom-left SRAM, and the stream pins sit
+below the keep-out.
 
-- ``clk`` comes with the samples from the front-end, which launches ``fe_*`` at most
-  3.0 ns after the clock edge at the block's ``clk`` pin. The block captures them in
-  pin registers.
-- ``m_axis_*`` leave from registers. The receiver must take them within 3.75 ns of
-  the block's mean register clock, and ``m_axis_tready`` must arrive 3.75 ns before
-  it.
-- APB inputs and outputs have 9 ns of the 20 ns period at each end.
-- ``clk`` and ``pclk`` are asynchronous. Every crossing is inside the block.
-
-Resets
+Supply
 ------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and each must be held for at
-least 80 ns (4 ``pclk`` cycles) with both clocks running. Either may be asserted alone.
-After ``rst_n`` the block clears its memories for about 260 cycles before it
-accepts samples.
+The block's supply pins are its TopMetal1 vertical stripes, 2.2 um wide. The first VDD
+stripe has its left edge at x = 27.4 um and the first VSS stripe at x = 65.2 um, and
+each net repeats at a pitch of 75.6 um, 26 stripes of each. The stripes run the full
+height of the die, except the five VDD and six VSS stripes under the keep-out, which
+stop at y = 871.54 um.
+
+The chip feeds the stripes from its own TopMetal2 straps where they cross. We assume
+horizontal straps 10 um wide at a pitch of 150 um for each net, with their centres at
+y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a via
+array at every crossing with a stripe of the same net. The block must therefore be
+placed so that the chip's straps fall at these offsets from its lower edge. The drop
+analysis fed the grid at exactly these crossings (``demod.feeds.toml``, 220 points on
+VDD and 216 on VSS in run 008).
+
+The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
+drop, from the strap crossings to its cells, is 0.123% on VDD (1.47 mV) and 0.137% on
+VSS (1.64 mV) in run 008, under 5% of the limit. The chip's drop up to the crossings
+adds to the block's, and it must stay within 2.877% on VDD and 2.863% on VSS. The
+top-level run (run 009) joined straps at these offsets to every stripe crossing, 219
+on VDD and 196 on VSS, each with a via.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical stripes. The chip feeds them from
-its TopMetal2 straps where they cross. We assume horizontal straps 10 um wide at a
-pitch of 150 um for each supply, VDD at y = 37.5 um + 150 k and VSS at y = 112.5 um +
-150 k from the die's lower edge, and the block's static drop is measured with feed
-points at those crossings (``make feeds`` writes them from the layout). The block's limit is 3% of the supply per rail. The chip's own grid
-drop adds to the block's, so the chip must hold its share to the rest of its budget.
+At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) the
+block draws 107.9 mW at the typical corner (1.20 V, 25 C) in mode ``func``, about
+90 mA from the 1.2 V supply (run 008). The SRAMs take 50.7 mW of it and the clock
+tree 11.3 mW, and leakage is below 0.01 mW.
+
+Clocks and budgets
+------------------
+
+``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them
+is inside the block. The block's constraints carry these budgets at its ports:
+
+======================================= ======== ======================== ======== ========
+ports                                   clock    reference                max (ns) min (ns)
+======================================= ======== ======================== ======== ========
+``fe_*`` in                             ``clk``  edge at the ``clk`` pin  3.0      0.0
+``m_axis_tvalid``, ``m_axis_tdata`` out ``clk``  mean register clock      3.75     0.0
+``m_axis_tready`` in                    ``clk``  mean register clock      3.75     0.0
+``rst_n`` in                            ``clk``  mean register clock      3.75     0.0
+APB inputs and ``presetn``              ``pclk`` mean register clock      9.0      0.0
+``apb_rdata``, ``apb_ready``,           ``pclk`` mean register clock      9.0      0.0
+``apb_slverr`` out
+``test_mode``, ``scan_en``,             both     mean register clock      3.75     0.0
+``scan_in``, ``scan_out`` in ``func``
+every port in ``shift``                 both     mean register clock      8.0      0.0
+======================================= ======== ======================== ======== ========
+
+An input budget is the time after the reference edge at which the chip's data may
+arrive at the pin. An output budget is the time before the next reference edge that
+the receiver needs, so the block delivers ``m_axis_*`` within 7.5 - 3.75 = 3.75 ns of
+its register clock. The front-end launches ``fe_*`` at most 3.0 ns after the ``clk``
+edge at the block's pin, which leaves 4.5 ns less 225 ps of uncertainty, and the
+block captures the samples in registers at the pins.
+
+The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block's
+registers. Its insertion delay from the pin is 1.485 ns at slow and 0.636 ns at fast
+for ``clk``, and 0.974 ns and 0.407 ns for ``pclk`` (run 008). The timing models already contain it, so
+a top that times with them needs no latency of its own for the block.
+
+The sign-off timed both modes at three corners with 5% on-chip variation. Its worst
+figures in run 008 are these (``demod.timing.txt`` gives them all):
+
+================= =========================== ================= =========================
+check             mode and corner             worst slack (ns)  total negative slack
+================= =========================== ================= =========================
+setup             ``func``, slow              +0.295            0
+hold              ``func`` and ``shift``,     +0.050            0
+                  fast
+``tracker_loop``  ``func``, slow              +0.469            0
+setup
+================= =========================== ================= =========================
+
+Timing models and modes
+-----------------------
+
+Both Liberty models stand for mode ``func`` (``test_mode`` and ``scan_en`` at 0). Each
+was written in a session with only its own corner loaded, from the final layout with
+its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
+timing arcs in them, so the models do not time scan shift.
+
+The top-level run (run 009) timed the ports through both models in sessions of their
+own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin and took every other
+port from the chip's registers on a tree balanced to the block's, as virtual clocks
+whose latency is the block's earliest and latest register clock from the model. Setup
+passed at slow with +0.947 ns (``m_axis_tready``) and hold at fast with +0.038 ns (the
+scan inputs). Counted from the top's clock ports with no chip tree, the same models
+miss hold on the scan and APB inputs, as the budgets predict.
+
+To time scan shift at the top, the chip reads ``demod.v`` with ``demod.slow.spef`` or
+``demod.fast.spef`` in place of the model and applies ``demod.shift.sdc`` to the
+block's instance. In shift both clocks run at 40 ns (25 MHz) and every port has the
+8.0 ns budget above.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low. Each is
+asserted asynchronously and released through a two-flop synchronizer in every domain
+that it resets. The interface description (Resets) gives the effect of each.
+
+================ ======================================= ===========================================
+reset            minimum assertion                        after release
+================ ======================================= ===========================================
+``rst_n``        4 ``pclk`` cycles (80 ns), both clocks  the memories are cleared in 256 ``clk``
+                 running                                 cycles, and samples are accepted again
+                                                         from the next frame start while
+                                                         ``CTRL.RUN`` is 1
+``presetn``      4 ``pclk`` cycles (80 ns), both clocks  ``apb_ready`` stays low for the first two
+                 running                                 ``pclk`` edges and rises on the third or
+                                                         fourth, the registers hold their reset
+                                                         values, and the core stops at the next
+                                                         frame start
+================ ======================================= ===========================================
+
+The resets may be asserted alone or together, in any order and at any time. In test
+mode every synchronized reset is bypassed by its reset pin.
 
 Test
 ----
 
-``test_mode`` is 0 in functional use. In scan shift (``test_mode`` and ``scan_en`` at
-1, both clocks at 25 MHz) there are eight chains on ``clk`` (``scan_in[7:0]`` to
-``scan_out[7:0]``) and one on ``pclk`` (``scan_in[8]`` to ``scan_out[8]``). The SRAMs
-are not in the chains, and their enables are held off in test mode.
+``test_mode`` is held at 0 in functional use and ``scan_en`` with it. For scan shift
+both are 1 and both clocks run at 40 ns. Every clock gate is then open, every
+synchronized reset follows its pin, and the SRAM enables are held off. The chains
+are:
+
+========= ================= ================== ======== =====
+chain     input             output             clock    flops
+========= ================= ================== ======== =====
+0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  663
+1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  663
+2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  663
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  663
+4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  663
+5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  663
+6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  663
+7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  664
+8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 358
+========= ================= ================== ======== =====
+
+The chains hold all 5,663 flops of the final netlist, and no chain crosses a clock
+domain. The lengths are those of the stitched netlist of run 008, and the scan shift
+simulation of that run flushed all nine through the final netlist with no wrong bit.
+
+The signed-off modes are ``func`` and ``shift``. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is not a mode of its own. It differs from ``func`` in the reset
+bypasses and the held SRAM enables. The layout flow timed it together with ``func``,
+with both test pins left free at the functional periods, but sign-off did not (see
+Open items).
+
+Memory test gap
+~~~~~~~~~~~~~~~
+
+The SRAMs' BIST ports are tied off, the macros are outside the chains with their
+enables held off in test mode, and no mode captures through them. The chip therefore
+has no access to test the eight macros, and the logic in front of their inputs is not
+observed by scan. Their outputs feed the capture registers at the macro edges. The
+macros are idle in test mode, so no pattern can set those outputs, and a pattern
+generator must treat them as unknown. A memory test at the chip level needs a change
+of the block.
+
+The count below takes every input pin of the eight macros in the final layout of run
+008, with the pin directions of the macros' LEF, and sorts it by what drives it
+(``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
+buffers.
+
+======================== ======== ========== =========== ========= =======
+macro                    inputs   tied BIST  tied other  logic     clock
+======================== ======== ========== =========== ========= =======
+``u_mem_norm0``          308      154        100         52        2
+``u_mem_norm1``          308      154        100         52        2
+``u_mem_norm2``          308      154        100         52        2
+``u_mem_prev``           308      154        116         36        2
+``u_mem_run``            308      154        104         48        2
+``u_mem_integ1``         308      154        100         52        2
+``u_mem_integ2``         308      154        100         52        2
+``u_mem_comb``           282      141        65          75        1
+total                    2,438    1,219      785         419       15
+======================== ======== ========== =========== ========= =======
+
+Of the 2,438 inputs, 2,004 are tied to constants: the BIST inputs, the bit masks,
+``A_DLY`` and ``B_DLY``, the write enable and write data of each two-port macro's read
+port, the read enable of its write port, and the data bits that a memory does not
+use. The 419 inputs driven by logic (address, write data and enables) end at the
+macros, and the logic cones that drive them are not observed by scan. The 15 clock pins are fed from the clock tree.
+
+Open items
+----------
+
+- The memories cannot be tested from the chip, and 419 functional SRAM inputs leave
+  their logic unobserved by scan (see Memory test gap).
+- Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no signed-off timing. Only
+  the layout flow timed it, with the test pins free (setup +0.190 ns at slow, hold
+  +0.055 ns at fast, run 008, the flow's own extraction).
+- The reset ports have setup (recovery) arcs in the Liberty views but no hold arcs,
+  since the block's constraints take hold off them, so a top does not check their
+  hold (run 009). ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs at all.
+- The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
+  not run on the top, and it had no drop analysis or clock tree of its own.
+- The block has 27,461 placed cells against the plan's 31,000 (run 008).
+  ``CORDIC_ITERATIONS`` is at 18, the top of its range, and no logic is added to reach
+  a size.
+- Four mutants of the RTL survive, within the bars of the verification plan (run
+  008). They are a removed reset on the first stage of a synchronizer and on two
+  registers whose input holds its reset value through any reset of the specified
+  length, and a select of the comb queue's second slot, which three-cycle service
+  never fills. No test from the specification tells them apart.
+- The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
+  sign-off does not count because it takes the macros as black boxes. The layout keeps
+  the macros apart, and nothing is flagged now.
