@@ -598,8 +598,10 @@ RTL freeze
 ----------
 
 The RTL was frozen once the whole sign-off had passed on it (run 005). It is the RTL of
-commit dcb9e69, unchanged since, with ``CORDIC_ITERATIONS`` at 18. The outline was
-computed from its scan netlist at that point. From then on an RTL change needs a
+commit dcb9e69 with ``CORDIC_ITERATIONS`` at 18, and the outline was computed from its
+scan netlist at that point. It has changed once since, in commit 9a338e2, which
+narrowed the CORDIC's x and y registers to the widths derived under CORDIC, because no
+input in range could set their top bit. The outline stayed as frozen (run 008). From then on an RTL change needs a
 reason from a report, a review or a failing test, and the testbench's coverage is
 part of every landing check.
 

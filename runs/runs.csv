@@ -8,3 +8,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 007,2026-12-25,f8b709c,signoff,0.414,0.000,0.050,0,0,2539681,28750,make signoff on a clean clone; same figures as 006; SIGNOFF PASS with the record check (31 passed)
 008,2026-12-25,2d9393d,signoff,0.295,0.000,0.050,0,0,2539681,27461,outline goal in force; CORDIC x and y registers at their derived widths; SRAM pins share ties; SIGNOFF PASS recorded in signoff.csv; drop 0.137%; tracker loop +0.469 ns on sign-off's parasitics
 009,2026-12-25,2d9393d views,top,0.947,0.000,0.038,0,0,,2,abstract at a top level: OVERLAP outline honoured; TopMetal2 straps joined; 209 nets routed clean; port timing through the Liberty views at slow and fast
+010,2026-12-25,9ec7d9e,signoff,0.295,0.000,0.050,0,0,2539681,27461,release 1.0: SIGNOFF PASS with the release bars and the record check (31 passed); views equal run 008's byte for byte

@@ -1,0 +1,97 @@
+Release 1.0
+===========
+
+Release 1.0 of ``demod`` is the hard macro of the 3x3-coupler phase demodulator in
+IHP SG13G2 at 7.5 ns, signed off within the outline fixed at RTL freeze, with the
+views that the chip's top level takes. It is commit 9ec7d9e. The release run
+(run 010) built every result from a clean checkout of that commit with ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=010``, and the sign-off's release bars
+gave, with nothing open in tb/pending or signoff/pending::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, levels, faults
+
+The run's figures equal those recorded in runs/signoff.csv from run 008, and the
+record check passed on them: setup +0.295 ns at slow, hold +0.050 ns at fast, static
+drop 0.137%, 27,461 placed cells, 107.9 mW at the workload. The project's own checks
+passed in the same run (scan shift through all nine chains, unknowns after reset,
+CORDIC range, tracker loop +0.469 ns on sign-off's parasitics, floorplan, GDS, pin
+order, top-level run).
+
+For a release of this size the sign-off's DRC leaves out the kit's extra rules. Run
+008 ran them on the same GDS, byte for byte, and passed. Neither run checked metal
+density, which the sign-off's DRC notes as not checked.
+
+Contents
+--------
+
+- The RTL (15 modules, ``CORDIC_ITERATIONS`` at 18), the testbench with its nine
+  runs, the CORDIC range wrapper, the reference model and its test cases.
+- The constraints by mode (``func``, ``shift``) and the top-level constraints of the
+  integration run.
+- The flow: synthesis, scan swap and stitching, floorplan, power grid, placement,
+  clock tree, global and detailed routing, the scripted ECO stage, the final stage
+  and the view writers, with the project's own checks.
+- The sign-off configuration with the locked limits, the outline goal among them.
+- The specification, the interface description, the design review, the integration
+  notes and the run records.
+
+Views
+-----
+
+``make views`` writes the views into build/demod/views, and ``make signoff`` renews
+the timing summary from the sign-off's own reports and lists every view with its size
+and checksum (``demod.manifest.txt``). From the release run:
+
+====================== =========== ==================================================================
+view                   bytes       SHA-256
+====================== =========== ==================================================================
+``demod.gds``           37,469,016 b303a393e88f6102f4793a3db0fd59559528f435154fd2b73caecf964dc34ee9
+``demod.lef``              382,766 d4d66221c3ae8e91db67749372a177b13265f1d6e8174e5511afa49823075bb6
+``demod.pins``              13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``         646,067 d15d294b181718b8d0ab46492c2259da7be70129cdbc73e02f346c6c7832cf75
+``demod.fast.lib``         648,916 d3c138b3c57cc3df13d3034adcac51083f1c7bf67153e00c9df3432e7ebeae44
+``demod.func.sdc``         219,935 b343817b60bfea13a6014ec783ba0482897ad6eb15d454d32334ea7ae71a4049
+``demod.shift.sdc``        224,990 f20a9bc1c559d4ab6979c4be690846b5d16771504a0da6d0207a2c0c6f6e1dc4
+``demod.v``              4,259,674 07b6c19ad88f33283abfa3ec397380a6b49d6c9775bbacefc9c3128e5faf50b9
+``demod.slow.spef``     35,345,226 106c09e883e2a37ece7a5cdf3d5d0ff2738fb7e2511bcdb0c1cb526598637c35
+``demod.fast.spef``     35,345,226 ca6cfb842a7cec0108c34b5f46f35a0ee9a065abcfb15fa75c8c154f05471c28
+``demod.png``            3,072,611 ba01fbac2969340eef4499b48897c069e8bb3069b04818d5a340d3b70bfe878a
+``demod.timing.txt``         3,657 f6dbdb10c180a95088ace64313d58d50595f58a6ccfc832a5ad64acee8bc0f99
+``demod.feeds.toml``        16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+====================== =========== ==================================================================
+
+Every view but the timing summary is built before sign-off and repeats from the same
+commit, byte for byte. The timing summary names the run that wrote it, so it differs
+between runs by that line.
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with the tools of tools/README.rst and
+the ``signoff`` command installed::
+
+   make signoff SIGNOFF_RUN=NNN
+
+rebuilds synthesis, the layout, the views, the project's own checks, the top-level
+run and the whole sign-off. With ``SIGNOFF_FLAGS=--release`` it applies the release
+bars, as run 010 did in 9 minutes on 15 cores. Without them the sign-off's DRC also
+runs the kit's extra rules, and the run takes about 25 minutes (run 008). ``make ci`` is the landing check and takes about 3 minutes.
+
+Known limits
+------------
+
+- The SRAMs cannot be tested from the chip: their BIST ports are tied off, and the
+  logic in front of their 419 functional inputs is not observed by scan.
+- Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode.
+- The Liberty views stand for ``func``. Scan shift is timed at a top with the netlist,
+  the SPEF and the ``shift`` constraints. The reset ports have no hold arcs.
+- The top-level run checked placement, supply connection, strap spacing, routing and
+  port timing, but merged no top GDS and ran no deck on the top.
+- 27,461 placed cells against the planned 31,000, and four mutant survivors within
+  the bars. The README lists every open item.

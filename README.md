@@ -12,8 +12,8 @@ length and the enables, and reads the counters.
 ![Layout of the block](doc/layout.png)
 
 The specification is in doc/specification.rst, the ports and registers in
-doc/interface.rst, the review of the plan in doc/design_review.rst and the notes for
-the chip's top level in doc/integration.rst. Each layout run that decided something
+doc/interface.rst, the review of the plan in doc/design_review.rst and the notes for the chip's top level in doc/integration.rst and the release notes in
+doc/release.rst. Each layout run that decided something
 has a record in runs/.
 
 ## Status
@@ -26,6 +26,15 @@ of the table below. The project's own checks passed on the same layout: the scan
 shift simulation through all nine chains, the unknowns-after-reset simulation, the
 CORDIC range check, the `tracker_loop` slack, the floorplan and keep-out check, the
 GDS check, the pin order check and the top-level run of the abstract (run 009).
+
+Release 1.0 is commit 9ec7d9e. `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of it (run 010) gave SIGNOFF PASS with the release bars and nothing open (31 checks
+passed, the record check among them). It repeated the figures of run 008, and every
+hand-off view but the timing summary, which names its run, came out byte for byte as
+in run 008. doc/release.rst lists the views with their sizes
+and checksums, how to rebuild them, and the known limits. What is closed is the
+sign-off of the block at its targets and outline, the hand-off views and their checks,
+and the top-level run of the abstract. What is open is the list below.
 
 The RTL was frozen at commit dcb9e69. It has changed once since, in commit 9a338e2:
 the CORDIC's x and y registers were narrowed to the widths that the specification
@@ -103,7 +112,8 @@ unknowns-after-reset simulation and the CORDIC range check.
 | `make signoff` | every result from a clean checkout, then the whole sign-off, the project's own checks and the hand-off timing summary from sign-off's reports |
 
 `make signoff SIGNOFF_RUN=NNN` names the run in the timing summary, and
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. doc/release.rst lists what release 1.0
+contains and how to rebuild it.
 
 The build folder is build/. Stages are redone when the content of their inputs
 changes.
