@@ -12,17 +12,17 @@ length and the enables, and reads the counters.
 ![Layout of the block](doc/layout.png)
 
 The specification is in doc/specification.rst, the ports and registers in
-doc/interface.rst, the review of the plan in doc/design_review.rst and the notes for the chip's top level in doc/integration.rst and the release notes in
-doc/release.rst. Each layout run that decided something
-has a record in runs/.
+doc/interface.rst, the review of the plan in doc/design_review.rst, the notes for the
+chip's top level in doc/integration.rst and the release notes in doc/release.rst. Each
+layout run that decided something has a record in runs/.
 
 ## Status
 
 The block is signed off within the outline fixed at RTL freeze. `make signoff` on a
 clean clone of commit 2d9393d (run 008) rebuilt every result and gave SIGNOFF PASS
 with the outline goal among the passed items (30 checks passed; frozen, levels,
-faults and record not applicable), and runs/signoff.csv was renewed from it. Its figures are those
-of the table below. The project's own checks passed on the same layout: the scan
+faults and record not applicable), and runs/signoff.csv was renewed from it. Its
+figures are those of the table below. The project's own checks passed on the same layout: the scan
 shift simulation through all nine chains, the unknowns-after-reset simulation, the
 CORDIC range check, the `tracker_loop` slack, the floorplan and keep-out check, the
 GDS check, the pin order check and the top-level run of the abstract (run 009).
