@@ -15,3 +15,8 @@ EQUIV_RUN := tools/eqcheck.sh
 
 # SIMULATION
 SIM = poppy sim
+
+# UNIT SIZES
+# Synthesis of one unit alone, for the size estimate of the specification.
+UNIT_SYNTH = gatesyn tools/unit_size.tcl
+UNIT_SUMMARY = sed -n "s/.*\[FLOW-040\] \([0-9]* cells, [0-9]* of them registers\).*/\1/p"
