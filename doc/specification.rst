@@ -544,10 +544,24 @@ Timing
 Size
 ~~~~
 
-The planned size is about 31,000 placed cells: about 500 cells per CORDIC iteration,
-about 1,500 per normalizer multiplier, about 2,000 macro tie cells and about 900 hold
-delay cells. ``CORDIC_ITERATIONS`` is set within 14 to 18 after the first synthesis
-to come nearest that size.
+The planned size is about 27,500 placed cells with ``CORDIC_ITERATIONS`` at 18, the
+top of its range, which is what the signed-off layout holds (27,461 in run 008 and
+27,502 with the memory clear change of release 1.1, run 011). The first estimate was
+about 31,000 at 16 iterations: about 500 cells per CORDIC iteration, about 1,500 per
+normalizer multiplier, about 2,000 macro tie cells and about 900 hold delay cells, with
+about 4,000 scan flops. ``CORDIC_ITERATIONS`` was set within 14 to 18 after the first
+synthesis to come nearest that size, and even at 18 the block stays 3,539 cells (11%)
+under it. At its own rate of 500 cells per iteration the estimate would have been
+about 32,000 at 18 iterations, so it was about 4,500 cells (14%) high.
+
+Two items of the estimate account for most of the difference. Synthesized alone, the
+CORDIC has 4,698 cells at 16 iterations and 5,308 at 18 (``make unit-size``), so an
+iteration costs about 305 cells, not 500. At 18 iterations that is about 3,500 cells
+fewer than planned. The SRAM ties are shared (below), so the block has 1,095 tie cells
+in all, against about 2,000 for the SRAM pins alone in the estimate. Against these,
+the block has 5,663 scan flops, where the estimate counted about 4,000, and 1,062 hold
+delay cells and buffers, where it counted about 900. A normalizer slice synthesized
+alone has 3,023 cells, 769 of them flops.
 
 Synthesis of the RTL gives 21,116 cells, of which 20,580 are logic cells, which leave
 out synthesis's buffers and tie cells (run 008). Both figures are sign-off's own:
@@ -583,8 +597,7 @@ stitching left without a load. That leaves 358 ties on the SRAM pins (195 tie-lo
 cells with 4 to 8 pins each and 163 tie-high cells with 1 to 4, since the mask pins
 lie 17.68 um apart) and 737 on cells, 1,095 in all.
 
-The block stays about 11% under the planned size, mostly because the ties are now
-shared, and no logic is added to reach it.
+No logic is added or removed to meet a size.
 
 Throughput
 ~~~~~~~~~~

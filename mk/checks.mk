@@ -178,3 +178,22 @@ MACRO_DEF ?= $(BUILD)/final/$(DESIGN).def
 
 macro-inputs:
 	$(PYTHON) scripts/macro_inputs.py --def $(MACRO_DEF) --lef $(call setting,cell_lef) $(call setting,sram_lefs)
+
+# UNIT SIZES
+# The CORDIC at 16 and 18 iterations and one normalizer slice, each
+# synthesized alone, give the cells per iteration and per slice that the
+# specification's size estimate compares with its plan.
+.PHONY: unit-size
+
+UNIT_DIR ?= build/unit_size
+UNIT_JOBS := cordic16:demod_cordic:ITERATIONS=16 cordic18:demod_cordic:ITERATIONS=18 slice:demod_norm_slice:CTX_W=10
+
+unit-size:
+	@mkdir -p $(UNIT_DIR)
+	@for job in $(UNIT_JOBS); do \
+	    IFS=: read name top parameter <<< "$$job"; \
+	    $(UNIT_SYNTH) $$top $$parameter > $(UNIT_DIR)/$$name.log 2>&1 || { tail -20 $(UNIT_DIR)/$$name.log; exit 1; }; \
+	    summary=$$($(UNIT_SUMMARY) $(UNIT_DIR)/$$name.log); \
+	    test -n "$$summary" || { echo "unit_size: FAIL no cell count for $$name"; exit 1; }; \
+	    echo "unit_size: $$name ($$top $$parameter): $$summary"; \
+	done
