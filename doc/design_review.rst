@@ -148,3 +148,82 @@ the design description.
      - Crossing check (qualified held data), testbench resets in each cycle of both
        handshakes
      - crossings check passes (8 of 8, run 006), testbench ``reset_sweep`` passes
+
+Memory clear change of release 1.1
+----------------------------------
+
+The change of release 1.1 (the memory clear after a core reset waits for the first
+register image, and the core takes ``INIT`` only from an image that starts a clear)
+was reviewed before its ECO was built, from the requirements, the interface
+description and the change alone. The review found no fault in the logic. Its rows
+concern verification and the interface description, which now carries each fix. The
+testbench runs named here are the ECO's (runs 10 to 12 of its design description),
+and each one fails on the release 1.0 RTL (``make eco1-contrast``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - ``INIT`` is programmed to 0x20007000, then ``rst_n`` alone. The release 1.1
+       core normalizes the first samples with 0x7000 and 0x2000, but a model that
+       follows release 1.0 expects 0x8000 and 0x1000, and the samples dropped in
+       the longer wait change ``DROPPED``. No model or testbench change was planned.
+     - moderate
+     - The model's core reset clears with the APB registers' ``INIT``, with a model
+       check against the release 1.0 rule. New testbench runs judge the words after
+       the reset bit for bit, and all are in the ECO's patch.
+     - Model check "clear after a core reset", runs ``reset_init``, ``clear_end``
+     - passes, run 011
+   * - E2
+     - In release 1.0 every image reloaded the core's ``INIT``. The resent image
+       arrived within the sweep, so only the first sensors got 0x8000 and 0x1000.
+       The description of release 1.0 said that every entry did.
+     - minor
+     - The description of release 1.0 gives the mix: the first seven to ten
+       sensors at the reset values, the rest at the programmed ones.
+     - Run ``reset_init`` on the release 1.0 RTL mismatches sensors 0 to 6 only
+     - seen, ``make eco1-contrast``
+   * - E3
+     - The handshake reset synchronizer releases on one of two ``pclk`` edges and
+       the request synchronizer adds up to a ``clk`` cycle, so the wait spans about
+       47 ns, not the 13 to 15 cycles first stated.
+     - minor
+     - The wait is given from the synchronizers' edges, with the measured range of
+       8 to 11 ``clk`` cycles and a first acceptance 266 to 269 cycles after the
+       reset. The first draft's figure failed run ``clear_wait``.
+     - Run ``clear_wait``, 16 phases of the two clocks
+     - passes, run 011
+   * - E4
+     - Both resets, ``presetn`` released first and ``INIT`` written while ``rst_n``
+       is still low. The first image carries the written value, and the clear writes
+       it, not the defaults that the row for both resets stated.
+     - minor
+     - The row says that the clear writes the defaults unless ``INIT`` was written
+       after ``presetn`` ended and before the image was sent.
+     - Run ``clear_init_write`` (``INIT`` written before the first image, after
+       ``rst_n`` alone). The order with both resets is not run.
+     - passes, run 011
+   * - E5
+     - ``INIT`` written while the first image after ``rst_n`` is in flight. The core
+       keeps the first image's values, so the memories differ from what APB reads
+       back, against the row for ``rst_n`` alone.
+     - minor
+     - The row says that the clear writes the values that APB held when it sent the
+       image, and the table of outcomes gives this case.
+     - Run ``clear_init_write``
+     - passes, run 011
+   * - E6
+     - An ``INIT`` write with no clear reaches the core, which keeps its old copy,
+       while the description said that the core applies every image.
+     - minor
+     - The configuration transfer and the row for ``presetn`` alone say that the
+       core takes ``INIT`` only from an image that starts a clear.
+     - Runs ``clear_init_write``, ``clear_apb_reset``
+     - passes, run 011

@@ -149,7 +149,7 @@ addr  name               access reset        fields
   or 0x0000001C with a snapshot pending, since a pending snapshot survives a core
   reset.
 - ``OFFSET_INIT`` and ``GAIN_INIT`` are the values that a memory clear writes to every
-  sensor's offset and gain.
+  sensor's offset and gain. The core takes them with the image that starts the clear.
 
 Counters
 ~~~~~~~~
@@ -166,7 +166,8 @@ Configuration transfer
 Every write to ``CTRL``, ``FRAME_LEN``, ``SHIFTS``, ``INIT`` or ``CMD.CLEAR`` sends the
 whole register image to the core. A write made while an image is on its way is sent
 in a second transfer once the first ends, so the core always ends with the last
-value written. The core applies an image in one cycle. Frame length then waits for
+value written. The core applies an image in one cycle, except that it takes ``INIT``
+only from an image that starts a clear (see Memory clear after a core reset). Frame length then waits for
 the next accepted frame start. Shifts and enables apply to the samples that enter
 the normalizer from the next cycle, so a sample already in the normalizer may use the
 old value of one field and the new value of another; the order is free within the
@@ -190,27 +191,104 @@ event                        effect
 ``rst_n`` alone              The core data path, counters and the core's copy of the
                              configuration return to their reset values, the output
                              stream empties and ``m_axis_tvalid`` falls. No sample is
-                             accepted during the reset. On release the core runs a memory
-                             clear (256 cycles), while the APB side sends its register
-                             image again, so the core takes up the registers that APB
-                             reads back. The clear runs before the image arrives, so it
-                             writes the reset values of ``OFFSET_INIT`` and
-                             ``GAIN_INIT``; a ``CMD.CLEAR`` applies programmed ones. The APB registers and the
-                             snapshot copies keep their values, and APB accesses complete
-                             throughout.
+                             accepted during the reset. On release the APB side sends its
+                             register image again, and the core runs a memory clear once
+                             that image has arrived, so the clear writes the
+                             ``OFFSET_INIT`` and ``GAIN_INIT`` that APB held when it sent
+                             the image. The APB registers and the snapshot copies keep
+                             their values, and APB accesses complete throughout.
 ``presetn`` alone            The APB registers and the snapshot copies return to their
                              defaults and ``apb_ready`` is low until up to four
                              cycles after release. The core keeps running with its last configuration
-                             until the defaults arrive after release. ``CTRL.RUN`` is then
+                             until the defaults arrive after release, and keeps its
+                             ``INIT`` until the next clear. ``CTRL.RUN`` is then
                              0, so the core stops at the next frame start. The memories
                              are not cleared.
-both                         as both rows above; the memory clear runs once.
+both                         as both rows above. The memory clear runs once, after both
+                             resets have ended. It writes the defaults, unless ``INIT``
+                             was written after ``presetn`` ended and before the image
+                             was sent.
 ============================ =============================================================
+
+In release 1.0 the clear after a core reset did not wait for the image, and every
+image reloaded the core's copy of ``INIT``. The entries swept before the image
+arrived, the first seven to ten sensors, got the reset values 0x8000 and 0x1000, and
+the later ones got the programmed values. The first frame start could then be
+accepted 260 cycles after the reset ended. At frame lengths up to about ten every sensor
+in use started from the reset values, so software had to write ``CMD.CLEAR`` after
+every core reset.
 
 A transfer on a handshake that either reset interrupts is abandoned at both ends, and
 the image is sent again once both resets have ended. A clear request that has not
 reached the core when a reset asserts is dropped, and a snapshot request that has not
 completed waits for the resent image and then completes.
+
+Memory clear after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear that follows a core reset has three steps. It waits for the first image to
+reach the core, then for the pipeline to drain (two ``clk`` cycles, since nothing was
+accepted during the reset), and then sweeps the 256 entries in 256 cycles. The image
+is sent at the first ``pclk`` edge after the handshake reset synchronizer releases,
+which is the third or fourth ``pclk`` edge after the later of the two resets ends, and the core
+takes it two or three ``clk`` cycles later. The length of the wait therefore depends
+on the phase of the two clocks. At their nominal rates it is 8 to 11 ``clk`` cycles
+from the end of the reset to the core's take, and the first frame start can be
+accepted 266 to 269 cycles after the reset ends. ``STATUS.CLEARING`` is high
+throughout, as seen through its synchronizer. The core takes the initial values only
+from an image that starts a clear, which is the first image after a core reset or an
+image that carries ``CMD.CLEAR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - event
+     - outcome
+     - release 1.0
+   * - ``rst_n`` during the wait or the sweep
+     - The clear stops and the core resets again. The image in flight is abandoned
+       and sent again after release, and one clear then runs with its values.
+     - the same, with the mix of reset and programmed values above
+   * - ``presetn`` during the wait for the image
+     - The image in flight is abandoned. After ``presetn`` ends the default image
+       arrives, and the clear writes the defaults, which APB then reads back.
+     - the clear did not wait, and the default image reloaded the same values
+   * - ``presetn`` after the image has arrived (drain or sweep)
+     - The sweep completes with the programmed values. The default image that
+       follows carries no clear request and leaves the core's initial values alone,
+       so the memories keep the programmed values, as after ``presetn`` alone.
+     - entries swept after the default image arrived got the defaults
+   * - ``CMD.CLEAR`` written during the reset or before the first image is sent
+     - The request is dropped, since the handshake is still held in reset (see
+       Resets). The first image starts a clear anyway, so one clear runs with its
+       values. A request written from the send edge on goes in a second image.
+     - dropped in the same way
+   * - ``CMD.CLEAR`` arriving during the drain
+     - absorbed by the clear, which writes the values of the image that carried it.
+       After a core reset this cannot happen, since the drain takes two cycles and
+       a second image takes longer.
+     - the same
+   * - ``CMD.CLEAR`` arriving during the sweep
+     - the sweep restarts at sensor 0 with the values of the image that carried it
+     - the same
+   * - a write to ``INIT`` without ``CMD.CLEAR`` arriving during a clear, the first
+       image after a core reset still in flight included
+     - The clear completes with the values that it started with, so the memories
+       differ from what APB reads back. The new values apply at the next
+       ``CMD.CLEAR`` or core reset.
+     - entries swept after the image arrived got the new values
+   * - samples before the clear ends
+     - dropped and counted in ``DROPPED``, so no word leaves the stream for them
+     - the same, over a wait that was shorter by the image's transfer
+   * - a sample in the first cycle after the clear ends
+     - accepted if it is a frame start with index 0 and ``CTRL.RUN`` is 1, and
+       processed with the cleared offset and gain
+     - the same
+
+The counters restart from zero at the core reset, and a snapshot taken during the
+clear shows the samples dropped so far. The output stream stays empty from the reset
+until the first word of a sample accepted after the clear.
 
 Where requests meet
 -------------------
@@ -218,9 +296,11 @@ Where requests meet
 - An APB write and a core update never meet on one register: the core never writes
   an APB register, and the snapshot copies change only on the snapshot's own
   acknowledge.
-- A clear request while a clear waits for the pipeline to drain is absorbed by it. One
-  that arrives during the 256-cycle sweep restarts the sweep at sensor 0, so every
-  entry gets the newest ``INIT``.
+- A clear request while a clear waits for its image or for the pipeline to drain is
+  absorbed by it. One that arrives during the 256-cycle sweep restarts the sweep at
+  sensor 0, so every entry gets the ``INIT`` of the newest request. Apart from the
+  first image after a core reset, which starts its clear, an image without a request
+  never changes the values of a clear.
 - A snapshot request while another is in flight is queued, and ``SNAP_BUSY`` stays high
   until the second snapshot has been copied.
 - Samples that arrive during a clear are dropped and counted.

@@ -355,8 +355,11 @@ acceptance at once, waits until every unit and the comb queue are idle, invalida
 the held bypass entries, then writes all 256 entries of all eight memories in 256
 cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A request
 that arrives while the clear waits is absorbed, and one that arrives during the sweep
-restarts it at sensor 0. The clear after a core reset runs before the register image
-arrives and writes the reset values of ``OFFSET_INIT`` and ``GAIN_INIT``.
+restarts it at sensor 0. The clear after a core reset also waits for the first
+register image to arrive, so it writes the ``OFFSET_INIT`` and ``GAIN_INIT`` that APB
+reads back. The core takes the initial values only from an image that starts a
+clear, so an image without a request never changes a clear under way. Release 1.0
+ran the clear after a core reset before the image arrived, with the reset values.
 
 Clocks, resets and modes
 ------------------------
