@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # CLASSES
 # The first rule that matches an instance gives its class: a pattern on the
 # master, or on the leaf of the instance name, which the repair and clock
-# tree steps begin with a word of their own. Cells of synthesis have names
+# tree steps begin with a word of their own, and a functional ECO's cells
+# with eco and its number. Cells of synthesis have names
 # from the RTL or numbers, and count as logic unless their master says
 # otherwise.
 set rules {
@@ -23,6 +24,7 @@ set rules {
     hold       name     {hold*}
     port       name     {input* output*}
     repair     name     {rebuffer* fanout* load_slew* max_cap* split* wire* max_length*}
+    eco        name     {eco[0-9]*}
     logic      name     {_* remap* *$* *.*}
 }
 set labels {
@@ -37,6 +39,7 @@ set labels {
     port       "port buffers"
     repair     "other repair buffers"
     diode      "antenna diodes"
+    eco        "cells of a functional ECO"
 }
 
 proc matches {value patterns} {
