@@ -155,7 +155,7 @@ eco1-checks: $(ECO1_VIEW_FILES) $(ECO1_GDS) $(ECO1_RTL)
 ECO1_SIGNOFF := $(SIGNOFF_OUT)/demod-eco1
 ECO1_RUN ?= $(SIGNOFF_RUN)
 
-eco1-signoff: eco1-views eco1-checks
+eco1-signoff: eco1-synth eco1-views eco1-checks
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
 	FLOW_BUILD_DIR=$(ECO1) FLOW_SDC=$(SDC) TRACKER_SPEF=$(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(ECO1)/logs/tracker_loop_signoff.log \
