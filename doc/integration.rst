@@ -11,9 +11,11 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. The figures here are those of run 008, which passed the whole
-sign-off at the outline fixed at RTL freeze, and run 009, which placed the abstract
-at a top level of our own.
+run that produced it. The figures here are those of release 1.0: run 008, which
+passed the whole sign-off at the outline fixed at RTL freeze, and run 009, which
+placed the abstract at a top level of our own. Release 1.1 changes the memory clear
+after a core reset by an ECO on release 1.0's layout, and the section Release 1.1
+gives what differs.
 
 Views
 -----
@@ -303,6 +305,31 @@ port, the read enable of its write port, and the data bits that a memory does no
 use. The 419 inputs driven by logic (address, write data and enables) end at the
 macros, and the logic cones that drive them are not observed by scan. The 15 clock pins are fed from the clock tree.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO. After ``rst_n`` the memory clear
+now waits for the first register image, 8 to 11 ``clk`` cycles, and writes the
+``OFFSET_INIT`` and ``GAIN_INIT`` that software programmed, so software no longer
+writes ``CMD.CLEAR`` after a core reset. The interface description (Memory clear after
+a core reset) gives every outcome, with release 1.0's beside it. The ECO stage edited
+release 1.0's routed database and left its outline, pins, clock tree and placement as
+they were (run 011):
+
+- The abstract and the pin order are those of release 1.0, byte for byte, so a top
+  that placed release 1.0 takes release 1.1 without a change to its floorplan or
+  routing. The top-level run of run 009 was repeated on release 1.1's views, with
+  the same port timing (setup +0.947 ns at slow, hold +0.038 ns at fast).
+- 41 cells were added in the free sites of the core controller's area (one scan flop,
+  four gates, 32 muxes and four buffers), and none was moved or removed. The block has
+  27,502 placed cells and 5,664 flops.
+- The new flop joined chain 1 after ``u_ctrl.cfg_ack``, so chain 1 holds 664 flops in
+  release 1.1. The other chains are as in the table above.
+- Timing, drop and power moved by less than a picosecond or a tenth of a percent:
+  setup +0.296 ns at slow, hold +0.051 ns at fast, drop 0.137% on VSS, 107.9 mW. The
+  Liberty views have the same pins and arcs as release 1.0's, and no value in them
+  moved by more than 0.006 (ns or pF).
+
 Open items
 ----------
 
@@ -316,9 +343,9 @@ Open items
   hold (run 009). ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs at all.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
-- The block has 27,461 placed cells against the plan's 31,000 (run 008).
-  ``CORDIC_ITERATIONS`` is at 18, the top of its range, and no logic is added to reach
-  a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. The specification's size
+  plan now follows the design (27,461 placed cells in release 1.0, 27,502 in release
+  1.1), and no logic was added or removed to meet a size.
 - Four mutants of the RTL survive, within the bars of the verification plan (run
   008). They are a removed reset on the first stage of a synchronizer and on two
   registers whose input holds its reset value through any reset of the specified

@@ -194,3 +194,10 @@ test-eco1-contrast: $(ECO1_SRC)/patched
 	    if [ $$status -ne 0 ] && grep -q "FAIL 3 of 6 outcomes wrong" $(ECO1_CONTRAST)_fault.log; then \
 	        echo "test-eco1-contrast: pass, the patched RTL on both sides fails the check"; \
 	    else echo "test-eco1-contrast: FAIL the check passed the patched RTL as the RTL before the change"; exit 1; fi
+
+# The README's picture is release 1.1's final layout at 700 pixels.
+.PHONY: eco1-doc-picture
+eco1-doc-picture: $(ECO1_FINAL) $(call hashes,scripts/layout_picture.tcl)
+	PICTURE_DEF=$(ECO1_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(ECO1)/logs/doc_picture.log 2>&1 \
+	    || { tail -20 $(ECO1)/logs/doc_picture.log; exit 1; }
