@@ -1,5 +1,77 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, and it is commit e1a0c63. After
+``rst_n`` the memory clear now waits for the first register image and writes the
+``OFFSET_INIT`` and ``GAIN_INIT`` that APB held when it sent that image, and the core
+takes ``INIT`` only from an image that starts a clear. In release 1.0 the clear ran
+before the image arrived, so the first seven to ten sensors restarted from the reset
+values 0x8000 and 0x1000 until software wrote ``CMD.CLEAR`` again. The interface
+description (Memory clear after a core reset) gives every outcome of the change,
+with release 1.0's beside it, and the design review gives the review of the
+change (rows E1 to E6).
+
+The change was made as an ECO on release 1.0's routed database: the patch
+eco/eco1.patch to a copy of the RTL, model and testbench, and the stage
+flow/demod/eco1.tcl, which added 41 cells and moved, removed or resized none. The
+release run (run 012) built both releases from a clean checkout of the commit with
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=012``, and the release bars gave,
+with nothing open::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod-eco1: 32 passed; not applicable: levels, faults
+
+Release 1.0 passed in the same run (31 checks, its views byte for byte those of run
+010 but the timing summary). The figures of release 1.1 equal those that run 011
+recorded: setup +0.296 ns at slow, hold +0.051 ns at fast, drop 0.137%, 27,502
+placed cells, 107.9 mW. The project's checks passed on the ECO layout in the same run,
+and the top-level run on release 1.1's views gave the port timing of release 1.0
+(setup +0.947 ns at slow, hold +0.038 ns at fast). As for release 1.0, the release
+run's DRC left out the kit's extra rules, which run 011 ran on the same GDS and
+passed, and neither checked metal density.
+
+``make eco1-views`` writes the views into build/eco1/views, and ``make signoff`` lists
+them in ``demod.manifest.txt`` there. The abstract, the pin order, both SDC files and
+the feed points are byte for byte release 1.0's, so a top that placed release 1.0
+takes release 1.1 without a change. The Liberty views have the same pins and arcs.
+From the release run:
+
+====================== =========== ==================================================================
+view                   bytes       SHA-256
+====================== =========== ==================================================================
+``demod.gds``           37,524,006 64d48fd7bbbe198bfdb4499836c6ec95a944dfe3fb3eb48b732cba2e32306c1b
+``demod.lef``              382,766 d4d66221c3ae8e91db67749372a177b13265f1d6e8174e5511afa49823075bb6
+``demod.pins``              13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``         646,120 d42eaad4ce62d0f686645e08f6947539ea9543d1dec44b7c1c93d5f705b15b6d
+``demod.fast.lib``         648,824 da6cd57156597b4ed0b80f95b764e581818bfdfb8d00b9d88ed2ce3c5035e983
+``demod.func.sdc``         219,935 b343817b60bfea13a6014ec783ba0482897ad6eb15d454d32334ea7ae71a4049
+``demod.shift.sdc``        224,990 f20a9bc1c559d4ab6979c4be690846b5d16771504a0da6d0207a2c0c6f6e1dc4
+``demod.v``              4,268,021 33c16c790845a24db33052aec4c1105226d61bfea40f6808232aa0ec68add41a
+``demod.slow.spef``     35,417,960 da2761908c41e457d3f9b283080e24fe20b786aa4f829c649b6e54bca4e9585b
+``demod.fast.spef``     35,417,960 d60b039f340ff482ef9807804e434505df9634da81dcae0169af2f4668dfeb09
+``demod.png``            3,072,875 6933854f583290380cbd2593bd10b5c74eedc836cd62963f24ce6194815702d5
+``demod.timing.txt``         3,661 a591586c7c4a62e88cfc1908c1541a435b3dd8dd7d8bf8d55a5a580b7602c08d
+``demod.feeds.toml``        16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+====================== =========== ==================================================================
+
+From a clean checkout of the release commit, ``make signoff SIGNOFF_RUN=NNN`` rebuilds
+release 1.0 and then the ECO, with the project's checks, the top-level run on each
+release's views and the sign-off of each. Run 012 took 16 minutes on 15 cores with
+the release bars, and run 011 43 minutes without them, since the DRC then runs the
+kit's extra rules on both GDS files. ``make ci`` takes about 6 minutes.
+
+Known limits are those of release 1.0, and the README lists what is open. The ECO's
+new testbench runs read one clear or two from polled ``STATUS.CLEARING``, and the
+case of both resets with ``INIT`` written between their ends is stated but not run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``demod`` is the hard macro of the 3x3-coupler phase demodulator in
 IHP SG13G2 at 7.5 ns, signed off within the outline fixed at RTL freeze, with the
@@ -28,7 +100,7 @@ For a release of this size the sign-off's DRC leaves out the kit's extra rules. 
 density, which the sign-off's DRC notes as not checked.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL (15 modules, ``CORDIC_ITERATIONS`` at 18), the testbench with its nine
   runs, the CORDIC range wrapper, the reference model and its test cases.
@@ -42,7 +114,7 @@ Contents
   notes and the run records.
 
 Views
------
+~~~~~
 
 ``make views`` writes the views into build/demod/views, and ``make signoff`` renews
 the timing summary from the sign-off's own reports and lists every view with its size
@@ -71,7 +143,7 @@ commit, byte for byte. The timing summary names the run that wrote it, so it dif
 between runs by that line.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of the release commit, with the tools of tools/README.rst and
 the ``signoff`` command installed::
@@ -84,7 +156,7 @@ bars, as run 010 did in 9 minutes on 15 cores. Without them the sign-off's DRC a
 runs the kit's extra rules, and the run takes about 25 minutes (run 008). ``make ci`` is the landing check and takes about 3 minutes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAMs cannot be tested from the chip: their BIST ports are tied off, and the
   logic in front of their 419 functional inputs is not observed by scan.

@@ -20,6 +20,12 @@ layout run that decided something has a record in runs/.
 
 The block is signed off within the outline fixed at RTL freeze, in two releases.
 
+Release 1.1 is commit e1a0c63, and release 1.0 is commit 9ec7d9e. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of e1a0c63 (run 012) gave SIGNOFF PASS for
+both with the release bars and nothing open (31 and 32 checks passed, the record
+check among them), with the figures of run 011 and every view of both releases but
+the timing summaries byte for byte as in run 011.
+
 Release 1.1 is release 1.0 with one functional ECO: after a core reset the memory
 clear now waits for the first register image and writes the programmed `OFFSET_INIT`
 and `GAIN_INIT`, where release 1.0 wrote the reset values to the first sensors. The
@@ -28,14 +34,14 @@ testbench, and a scripted stage (flow/demod/eco1.tcl) on release 1.0's routed
 database, with its own sign-off configuration (signoff/demod-eco1.toml, a `[frozen]`
 table and goals on the ECO's figures). `make signoff` on a clean clone of commit
 d4d139f (run 011) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for both (30
-and 31 checks passed), and runs/signoff.csv was renewed from it. The ECO added 41
+and 31 checks passed), and runs/signoff.csv gained the ECO's figures from it. The ECO added 41
 cells and moved, removed or resized none, rerouted 119 nets, and left the pins, the
 outline, the clock tree but for the new flop's clock pin, the abstract and the pin
 order as they were. The three new testbench runs fail on release 1.0's RTL and pass
 on the patched RTL (`make eco1-contrast`).
 
-Release 1.0 is commit 9ec7d9e. `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of it (run 010) gave SIGNOFF PASS with the release bars and nothing open (31 checks
+For release 1.0, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 9ec7d9e
+(run 010) gave SIGNOFF PASS with the release bars and nothing open (31 checks
 passed, the record check among them). It repeated the figures of run 008, and every
 hand-off view but the timing summary came out byte for byte as in run 008. `make`
 still rebuilds it byte for byte: run 011 gave the GDS checksum of the release notes.
