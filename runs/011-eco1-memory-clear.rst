@@ -62,8 +62,8 @@ netlist.
 Repair and ties
 ---------------
 
-After routing, the stage extracts the wires and runs repair on them with no cell
-moves, so the clock tree and placement stay. It first holds every tie cell and its
+After routing, the stage extracts the wires and runs repair on them with every
+standing cell locked, so the clock tree and placement stay. It first holds every tie cell and its
 net, because the repairs of release 1.0's placement and global route stages had
 given each SRAM pin its own tie again, and it fails if the tie counts move::
 
@@ -72,12 +72,12 @@ given each SRAM pin its own tie again, and it fails if the tie counts move::
    ties after repair: 1095 tie cells, 358 of them on 2004 SRAM pins
    eco1: repair added or resized 0 cells:
 
-Hold repair runs with a margin just under zero. At zero, laypnr's hold repair pads
-ends that meet hold narrowly, and it put 33 buffers on release 1.0's SRAM input
-paths (``RSZ-9495``, worst +0.044 ns on the flow's extraction), which the change does
-not touch and which sign-off passed at +0.050 ns. A probe on the ECO database ran
-``repair_design`` and a full ``repair_timing`` (setup margin 0.4 ns, hold margin 0.05
-ns, cell moves allowed), with and without the ties held: the ties stayed at 358 on
+Hold repair runs with a margin just under zero. At zero, the router's hold repair
+also pads ends that meet hold narrowly, and it put 33 buffers on release 1.0's SRAM
+input paths (worst +0.044 ns on the flow's extraction), which the change does not
+touch and which sign-off passed at +0.050 ns. A probe on the ECO database ran
+``repair_design`` and ``repair_timing`` (setup margin 0.4 ns, hold margin 0.05 ns),
+with and without the ties held: the ties stayed at 358 on
 2,004 SRAM pins either way, so on the routed database the hold guards against a
 parting that we no longer saw.
 

@@ -324,10 +324,12 @@ set antennas [check_antennas -report_file $dir/antennas.rpt]
 puts "eco1: [llength $eco_cells] cells added, [llength $eco_nets] nets wired again, $antennas antenna violations"
 
 # REPAIR
-# Repair runs on the extracted wires and moves no cell, so the clock tree
-# and the placement stay. The SRAM ties are held as the global route stage
-# shared them, since the repairs of placement and global routing gave each
-# SRAM pin its own tie again, and the stage fails if their count moves.
+# Repair runs on the extracted wires with every standing cell locked and
+# without the last steps of setup repair, which may touch the clock tree, so
+# the clock tree and the placement stay. The SRAM ties are held as the global
+# route stage shared them, since the repairs of placement and global routing
+# gave each SRAM pin its own tie again, and the stage fails if their count
+# moves.
 extract_corners $dir
 report_timing_summary $dir/edited
 foreach inst [$block getInsts] {
@@ -353,8 +355,8 @@ repair_design
 # A hold margin just under zero repairs only ends that miss. With zero the
 # repair also pads release 1.0's narrow SRAM input paths, which sign-off
 # passed at +0.050 ns and which the change does not touch.
-repair_timing -hold -hold_margin -0.001 -skip_cell_moves -skip_last_gasp -skip_placing_again -verbose
-repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_last_gasp -skip_placing_again -verbose
+repair_timing -hold -hold_margin -0.001 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -verbose
 set ties_after [report_ties "after repair"]
 if {[lrange $ties_after 1 2] ne [lrange $ties_before 1 2]} {
     flow_fail "repair changed the SRAM ties: [lrange $ties_before 1 2] before, [lrange $ties_after 1 2] after"
