@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with one functional ECO, and it is commit e1a0c63. After
+Release 1.1 is release 1.0 with one functional ECO, and it is commit a2cebb2. After
 ``rst_n`` the memory clear now waits for the first register image and writes the
 ``OFFSET_INIT`` and ``GAIN_INIT`` that APB held when it sent that image, and the core
 takes ``INIT`` only from an image that starts a clear. In release 1.0 the clear ran
@@ -17,8 +17,8 @@ change (rows E1 to E6).
 The change was made as an ECO on release 1.0's routed database: the patch
 eco/eco1.patch to a copy of the RTL, model and testbench, and the stage
 flow/demod/eco1.tcl, which added 41 cells and moved, removed or resized none. The
-release run (run 012) built both releases from a clean checkout of the commit with
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=012``, and the release bars gave,
+release run (run 013) built both releases from a clean checkout of the commit with
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=013``, and the release bars gave,
 with nothing open::
 
    PASS  frozen       7 of 7 items passed
@@ -28,7 +28,10 @@ with nothing open::
    SIGNOFF PASS demod-eco1: 32 passed; not applicable: levels, faults
 
 Release 1.0 passed in the same run (31 checks, its views byte for byte those of run
-010 but the timing summary). The figures of release 1.1 equal those that run 011
+010 but the timing summary). A first release run (run 012) on commit e1a0c63 gave the
+same verdicts and views. The commit after it took two options of timing repair that
+OpenROAD does not have out of the ECO stage, which left the ECO's database byte for
+byte as it was. The figures of release 1.1 equal those that run 011
 recorded: setup +0.296 ns at slow, hold +0.051 ns at fast, drop 0.137%, 27,502
 placed cells, 107.9 mW. The project's checks passed on the ECO layout in the same run,
 and the top-level run on release 1.1's views gave the port timing of release 1.0
@@ -56,13 +59,13 @@ view                   bytes       SHA-256
 ``demod.slow.spef``     35,417,960 da2761908c41e457d3f9b283080e24fe20b786aa4f829c649b6e54bca4e9585b
 ``demod.fast.spef``     35,417,960 d60b039f340ff482ef9807804e434505df9634da81dcae0169af2f4668dfeb09
 ``demod.png``            3,072,875 6933854f583290380cbd2593bd10b5c74eedc836cd62963f24ce6194815702d5
-``demod.timing.txt``         3,661 a591586c7c4a62e88cfc1908c1541a435b3dd8dd7d8bf8d55a5a580b7602c08d
+``demod.timing.txt``         3,661 2816e1c2deb15eb16dca8c4ba5f56c7cfe17aeb5c3c1dfc8d2108fa8ec81e589
 ``demod.feeds.toml``        16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
 ====================== =========== ==================================================================
 
 From a clean checkout of the release commit, ``make signoff SIGNOFF_RUN=NNN`` rebuilds
 release 1.0 and then the ECO, with the project's checks, the top-level run on each
-release's views and the sign-off of each. Run 012 took 16 minutes on 15 cores with
+release's views and the sign-off of each. Run 013 took 15 minutes on 15 cores with
 the release bars, and run 011 43 minutes without them, since the DRC then runs the
 kit's extra rules on both GDS files. ``make ci`` takes about 6 minutes.
 

@@ -1,5 +1,5 @@
-012: Release 1.1
-================
+012: First release run of 1.1
+=============================
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=012`` on a clean clone of commit
 e1a0c63 rebuilt release 1.0 and the ECO in 16 minutes and applied the release bars to
@@ -25,3 +25,7 @@ checked by neither run.
 The project's checks passed on both layouts, and the top-level run on release 1.1's
 views repeated run 009's figures (setup +0.947 ns at slow, hold +0.038 ns at fast).
 doc/release.rst lists release 1.1's views with their sizes and checksums.
+
+The ECO stage of this commit still named two repair options that OpenROAD does not
+have. Run 013 repeated this run, with the same views, on the commit that dropped
+them, and that commit is release 1.1.

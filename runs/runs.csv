@@ -11,3 +11,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 010,2026-12-25,9ec7d9e,signoff,0.295,0.000,0.050,0,0,2539681,27461,release 1.0: SIGNOFF PASS with the release bars and the record check (31 passed); views equal run 008's byte for byte
 011,2026-12-25,d4d139f,signoff,0.296,0.000,0.051,0,0,2539681,27502,ECO 1 on release 1.0's routed database (the clear after a core reset waits for the first image): 41 cells added; none moved or removed; 119 nets rerouted; both configurations SIGNOFF PASS and recorded; release 1.0 rebuilt byte for byte
 012,2026-12-25,e1a0c63,signoff,0.296,0.000,0.051,0,0,2539681,27502,release 1.1: both configurations SIGNOFF PASS with the release bars and the record check (31 and 32 passed); views equal run 011's byte for byte
+013,2026-12-25,a2cebb2,signoff,0.296,0.000,0.051,0,0,2539681,27502,release 1.1 after the ECO stage dropped two repair options that OpenROAD lacks: both configurations SIGNOFF PASS with the release bars (31 and 32 passed); views equal run 011's byte for byte

@@ -20,8 +20,8 @@ layout run that decided something has a record in runs/.
 
 The block is signed off within the outline fixed at RTL freeze, in two releases.
 
-Release 1.1 is commit e1a0c63, and release 1.0 is commit 9ec7d9e. `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of e1a0c63 (run 012) gave SIGNOFF PASS for
+Release 1.1 is commit a2cebb2, and release 1.0 is commit 9ec7d9e. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of a2cebb2 (run 013) gave SIGNOFF PASS for
 both with the release bars and nothing open (31 and 32 checks passed, the record
 check among them), with the figures of run 011 and every view of both releases but
 the timing summaries byte for byte as in run 011.
