@@ -73,9 +73,9 @@ Open items:
 - Capture with `test_mode` at 1 and `scan_en` at 0 is not a signed-off mode. Only the
   layout flow timed it, with the test pins free.
 - Four mutants survive, within the bars (2 of the 30 drawn over all modules and 2 of
-  the 20 in control logic, runs 008 and 011, the same in both releases): removed resets on `u_regs.u_snap_ack_sync.meta`,
-  `u_ctrl.cfg_ack` and `u_cic.read_valid`, whose inputs hold the reset value through
-  any reset of the specified length, and `!queue_head` stuck at 1 in the comb queue's
+  the 20 in control logic, runs 008 and 011, the same in both releases): removed
+  resets on `u_regs.u_snap_ack_sync.meta`, `u_ctrl.cfg_ack` and `u_cic.read_valid`,
+  whose inputs hold the reset value through any reset of the specified length, and `!queue_head` stuck at 1 in the comb queue's
   second slot, which three-cycle service never fills. We found no test from the
   specification that tells them apart.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
