@@ -230,9 +230,9 @@ The clear that follows a core reset has three steps. It waits for the first imag
 reach the core, then for the pipeline to drain (two ``clk`` cycles, since nothing was
 accepted during the reset), and then sweeps the 256 entries in 256 cycles. The image
 is sent at the first ``pclk`` edge after the handshake reset synchronizer releases,
-which is the third or fourth ``pclk`` edge after the later of the two resets ends, and the core
-takes it two or three ``clk`` cycles later. The length of the wait therefore depends
-on the phase of the two clocks. At their nominal rates it is 8 to 11 ``clk`` cycles
+which is the third or fourth ``pclk`` edge after the later of the two resets ends,
+and the core takes it two or three ``clk`` cycles later. The length of the wait
+therefore depends on the phase of the two clocks. At their nominal rates it is 8 to 11 ``clk`` cycles
 from the end of the reset to the core's take, and the first frame start can be
 accepted 266 to 269 cycles after the reset ends. ``STATUS.CLEARING`` is high
 throughout, as seen through its synchronizer. The core takes the initial values only
