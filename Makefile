@@ -301,8 +301,7 @@ function:
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
-# project's own checks, for release 1.0 and then for its ECO (mk/eco1.mk).
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # SIGNOFF_RUN names the run in the hand-off timing summary, which is written
 # from sign-off's own reports once it has passed.
 SIGNOFF_FLAGS ?=
@@ -313,7 +312,6 @@ signoff: views layout-checks scan-shift xcheck cordic-range composition macro-in
 	$(MAKE) --no-print-directory tracker-loop-signoff
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory manifest
-	$(MAKE) --no-print-directory eco1-signoff
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:
@@ -331,8 +329,6 @@ ci:
 	    "function=$(MAKE) --no-print-directory function" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck" \
-	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \
-	    "eco1=$(MAKE) --no-print-directory eco1-model eco1-function eco1-contrast test-eco1-contrast"
+	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range"
 include mk/checks.mk
 include mk/top.mk
-include mk/eco1.mk

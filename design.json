@@ -62,7 +62,10 @@
       "+test=registers,errors,frame_lengths",
       "+test=backpressure",
       "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_init,clear_end,clear_request,clear_init_write",
+      "+test=clear_core_reset,clear_apb_reset",
+      "+test=clear_wait"
     ]
   },
   "spec": "doc/specification.rst",

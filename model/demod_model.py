@@ -196,9 +196,9 @@ class Demod:
         self.gap = True
         self.accepted_at = {}
         self.counters = dict.fromkeys(COUNTERS, 0)
-        # The clear after a core reset runs before the APB image arrives, so it
-        # writes the reset value of INIT.
-        self.clear_memories(REGISTER_RESET[INIT])
+        # The clear after a core reset waits for the first image, which carries
+        # the APB registers, so it writes the INIT that APB reads back.
+        self.clear_memories()
 
     def reset_apb(self):
         self.registers = dict(REGISTER_RESET)

@@ -15,6 +15,7 @@ COMMAND = "python3 model/gen_cases.py"
 ALL_SLICES = 0b111
 CLEAR_IDLE = 600   # drain, 256 clear cycles and the CLEARING synchronizer, with margin
 RESET_IDLE = 120   # lets every word in flight leave before rst_n falls
+INIT_RESET = 0x0C007400
 
 
 # COUPLER SIGNALS
@@ -397,6 +398,18 @@ def case_resets():
     return stim
 
 
+def case_init(name, init):
+    # Both cases draw the same samples at the same times, so they differ only in the values of the clear.
+    stim = Stimulus(name, 2562, "256 sensors after a clear with INIT = 0x%08x" % init)
+    stim.couplers = mixed_couplers(stim.rng, 256, 256, fast_share=0.3)
+    stim.write(model.INIT, init)
+    stim.write(model.CMD, 1)
+    stim.idle(CLEAR_IDLE)
+    configure(stim, 256, 6, 8)
+    stim.frames(256, 9)
+    return stim
+
+
 CASES = [
     case_six,
     lambda: case_length(7, 7007, 6, 8),
@@ -413,6 +426,8 @@ CASES = [
     case_malformed,
     case_dither,
     case_resets,
+    lambda: case_init("init_reset", INIT_RESET),
+    lambda: case_init("init_default", model.REGISTER_RESET[model.INIT]),
 ]
 
 
@@ -516,6 +531,12 @@ def check_alias(trace):
     return "sensors 6 to 11 return in frame %d after 256 frames away, 2 settling words each" % returns[0]
 
 
+def check_init(trace):
+    fewest = min(len(trace.outputs_of(sensor)) for sensor in range(256))
+    require(fewest >= 1, "a sensor gives no word after the clear")
+    return "every sensor gives %d or more words" % fewest
+
+
 def check_dither(trace):
     gains = [gain for state in trace.model.sensors[:6] for gain in state.gain]
     require(min(gains) >= 4096 + 300, "dither gains rose only to %d" % min(gains))
@@ -541,6 +562,8 @@ CHECKS = {
     "ramp": check_ramp,
     "drop256": check_drop,
     "stop_restart": check_alias,
+    "init_reset": check_init,
+    "init_default": check_init,
 }
 
 

@@ -43,6 +43,7 @@ module demod_core_ctrl (
   logic [6:0]  ctrl_q;
   logic [31:0] init_q;
   logic        clear_request;
+  logic        init_load;
 
   logic        snap_req_sync;
   logic        snap_take;
@@ -60,6 +61,7 @@ module demod_core_ctrl (
   logic        active_q;
   logic [7:0]  addr_q;
   logic        drained_q;
+  logic        image_pending_q;
   logic        waiting;
   logic        sweep_last;
   logic        pipe_idle;
@@ -95,13 +97,36 @@ module demod_core_ctrl (
 
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_q <= 32'h1000_8000;
       cfg_gain_shift <= 4'd10;
       cfg_offset_shift <= 4'd8;
       cfg_frame_len <= 9'd256;
       ctrl_q <= 7'd0;
     end else begin
-      {init_q, cfg_gain_shift, cfg_offset_shift, cfg_frame_len, ctrl_q} <= cfg_hold[56:1];
+      {cfg_gain_shift, cfg_offset_shift, cfg_frame_len, ctrl_q} <= cfg_hold[24:1];
+    end
+  end
+
+  // The initial values are taken only from an image that starts a clear,
+  // which is one that carries a clear request or the first one after a core
+  // reset. A later image without a request then cannot change the values in
+  // the middle of a sweep.
+  assign init_load = cfg_hold[0] | image_pending_q;
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_q <= 32'h1000_8000;
+    end else if (init_load) begin
+      init_q <= cfg_hold[56:25];
+    end
+  end
+
+  // The clear that follows a core reset waits for the first image, so that it
+  // writes the initial values that APB reads back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      image_pending_q <= 1'b1;
+    end else if (cfg_take) begin
+      image_pending_q <= 1'b0;
     end
   end
 
@@ -180,12 +205,13 @@ module demod_core_ctrl (
   assign pipe_idle = ~sample_valid & (&unit_idle);
 
   // The drained flag is held low outside the wait, so its one-cycle lag never
-  // lets the sweep start on a view taken before acceptance stopped.
+  // lets the sweep start on a view taken before acceptance stopped. It also
+  // stays low until the first image after a core reset has been taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drained_q <= 1'b0;
     end else begin
-      drained_q <= waiting & pipe_idle;
+      drained_q <= waiting & pipe_idle & ~image_pending_q;
     end
   end
 

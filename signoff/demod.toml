@@ -118,3 +118,11 @@ reason = "held configuration image with no reset, loaded only while its handshak
 scheme = "qualified"
 from = ["u_ctrl.snap_hold"]
 reason = "held counter snapshot with no reset, loaded only while its handshake is idle and copied by the APB side on the synchronized acknowledge toggle"
+
+# PLANTED FAULTS
+# Release 1.0's memory clear after a core reset, which the testbench must
+# catch.
+[[fault]]
+patch = "tests/faults/clear_before_image.patch"
+fails = "bench"
+

@@ -136,6 +136,14 @@ class ClearResetsLfsr(model.Demod):
         self.lfsr = model.LFSR_RESET
 
 
+class ClearAtResetValues(model.Demod):
+    """Release 1.0: the clear after a core reset writes the reset value of INIT."""
+
+    def reset_core(self):
+        super().reset_core()
+        self.clear_memories(model.REGISTER_RESET[model.INIT])
+
+
 # TRAFFIC
 
 def coupler(phase):
@@ -551,6 +559,23 @@ def check_clear_and_resets(cls):
     return True, "clear values, reset values and register write rules"
 
 
+def check_core_reset_clear(cls):
+    traffic = Traffic(cls)
+    traffic.frames(6, 20)
+    demod = traffic.model
+    demod.write(model.INIT, 0x0E007C00)
+    demod.reset_core()
+    state = demod.sensors[5]
+    if (state.offset, state.gain) != ([0x7C00] * 3, [0x0E00] * 3):
+        return False, "clear after rst_n alone wrote offset %s gain %s" % (state.offset, state.gain)
+    demod.reset_apb()
+    demod.reset_core()
+    state = demod.sensors[5]
+    if (state.offset, state.gain) != ([0x8000] * 3, [0x1000] * 3):
+        return False, "clear after both resets wrote offset %s gain %s" % (state.offset, state.gain)
+    return True, "programmed INIT after rst_n alone, defaults after both resets"
+
+
 def check_stall_limit(outputs_wanted):
     demod = model.Demod()
     demod.write(model.FRAME_LEN, 6)
@@ -601,6 +626,8 @@ def main():
     expect("frame checker counters", check_checker, model.Demod, ShortGuard, "a four-cycle guard")
     expect("clear and reset values", check_clear_and_resets, model.Demod, ClearResetsLfsr,
            "a clear that reloads the LFSR")
+    expect("clear after a core reset", check_core_reset_clear, model.Demod, ClearAtResetValues,
+           "the clear at the reset value of INIT")
     expect("outputs during a stall", check_stall_limit, 3, 10, "ten outputs with m_axis_tready low")
 
     passed = results.count(True)
