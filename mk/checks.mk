@@ -79,6 +79,48 @@ test-xcheck:
 	MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" PYTHON=$(PYTHON) RTL_FILES="$(XCHECK_RTL)" NETLIST=$(XCHECK_NETLIST) \
 	    FAULT_DIR=$(CHECKS)/xcheck_faults tests/cases/xcheck/run.sh
 
+# RANDOM START
+# The testbench from a random start state of the whole design, with the
+# RTL's assertions on. The state holds until the testbench's first reset, so
+# an assertion that is not qualified by reset fires on it.
+.PHONY: random-start test-random-start
+
+RANDOM_START_DIR ?= $(CHECKS)/random_start
+RANDOM_START_RTL ?= $(RTL_FILES)
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+RANDOM_START_TEST := six
+
+random-start:
+	$(call file_list,random_start,$(RANDOM_START_DIR)/files.f,$(CELL_MODELS) $(SRAM_MODELS) $(RANDOM_START_RTL) tb/demod_tb.sv)
+	@failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START_DIR)/seed$$seed.log; \
+	    timeout $(CHECK_SECONDS) $(call sim_random_start,$(RANDOM_START_DIR)/files.f,demod_tb,$$seed,$(DESIGN),+test=$(RANDOM_START_TEST)) \
+	        > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 124 ]; then verdict="FAIL stopped after $(CHECK_SECONDS) s"; \
+	    elif [ $$status -ne 0 ]; then verdict="FAIL simulator exit status $$status: $$(grep -m 1 '\.sv:' $$log)"; \
+	    elif ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then verdict="FAIL no BENCH PASS"; \
+	    else verdict=pass; fi; \
+	    echo "random_start: seed $$seed: $$verdict, $$log"; \
+	    [ "$$verdict" = pass ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "random_start: FAIL $$failed of $(words $(RANDOM_START_SEEDS)) seeds"; exit 1; fi; \
+	echo "random_start: PASS $(words $(RANDOM_START_SEEDS)) seeds"
+
+# The check must fail on a copy of the RTL whose assertions are not
+# qualified by reset.
+test-random-start:
+	@rm -rf $(RANDOM_START_DIR)_fault && mkdir -p $(RANDOM_START_DIR)_fault
+	@cp -r rtl $(RANDOM_START_DIR)_fault/
+	patch -p1 -s -d $(RANDOM_START_DIR)_fault < tests/faults/unqualified_assertions.patch
+	@$(MAKE) --no-print-directory random-start RANDOM_START_DIR=$(RANDOM_START_DIR)_fault/out \
+	    RANDOM_START_RTL="$(patsubst rtl/%,$(RANDOM_START_DIR)_fault/rtl/%,$(RTL_FILES))" > $(RANDOM_START_DIR)_fault.log 2>&1; \
+	    status=$$?; tail -1 $(RANDOM_START_DIR)_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q "^random_start: FAIL" $(RANDOM_START_DIR)_fault.log; then \
+	        echo "test-random-start: pass, the check fails on assertions that are not qualified by reset"; \
+	    else echo "test-random-start: FAIL the check passed assertions that are not qualified by reset"; exit 1; fi
+
 # CORDIC RANGE
 # The testbench runs inside a wrapper that watches the CORDIC's input and
 # sums through hierarchical names, once for each plusarg set of the design

@@ -337,33 +337,45 @@ module demod_cic (
                   || slot0_full || slot1_full || service_read || service_capture || service_write);
 
   // CHECKS
+  // The checks start at the first reset, because until then every register
+  // holds its power-up value. Synthesis leaves them out.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Both integrators are written before a sample four or more cycles later
   // reads them, so no update is held for a bypass. The upstream guard keeps
   // one sensor six cycles apart, and this checks the three cycles that count.
   always_ff @(posedge clk) begin
-    if (sample_valid && read_valid) begin
+    if (checks_on && sample_valid && read_valid) begin
       assert (read_sensor != sample_sensor);
     end
-    if (sample_valid && capture_valid) begin
+    if (checks_on && sample_valid && capture_valid) begin
       assert (capture_sensor != sample_sensor);
     end
-    if (sample_valid && sum1_valid) begin
+    if (checks_on && sample_valid && sum1_valid) begin
       assert (sum1_sensor != sample_sensor);
     end
   end
 
   // A job that finds both slots taken would be lost.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (checks_on && queue_push) begin
       assert (!(slot0_full && slot1_full) || queue_pop);
     end
   end
 
   // The clear shares the write ports, so it may only run while the unit is empty.
   always_ff @(posedge clk) begin
-    if (clear_active) begin
+    if (checks_on && clear_active) begin
       assert (idle);
     end
   end
+`endif
 
 endmodule

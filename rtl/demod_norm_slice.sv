@@ -292,10 +292,21 @@ module demod_norm_slice #(
     assign idle = !(in_valid || (|valid) || update_valid || held_valid);
 
     // CHECKS
+    // The checks start at the first reset, because until then every register
+    // holds its power-up value. Synthesis leaves them out.
+`ifndef SYNTHESIS
+    logic checks_on = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // The held entries reach back eight cycles, which covers a sensor seen
     // again after six cycles or more.
     always_ff @(posedge clk) begin
-        if (in_valid) begin
+        if (checks_on && in_valid) begin
             for (int stage = 1; stage <= 5; stage++) begin
                 assert (!(valid[stage] && (sensor[stage] == in_sensor)));
             end
@@ -304,9 +315,10 @@ module demod_norm_slice #(
 
     // A clear never meets a pending update.
     always_ff @(posedge clk) begin
-        if (clear_active) begin
+        if (checks_on && clear_active) begin
             assert (!update_valid);
         end
     end
+`endif
 
 endmodule

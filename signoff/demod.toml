@@ -126,3 +126,9 @@ reason = "held counter snapshot with no reset, loaded only while its handshake i
 patch = "tests/faults/clear_before_image.patch"
 fails = "bench"
 
+# Assertions that fire on the power-up state, which the random-start check
+# must catch.
+[[fault]]
+patch = "tests/faults/unqualified_assertions.patch"
+command = "make random-start"
+says = "random_start: FAIL"
