@@ -74,6 +74,13 @@ load_ff = 10
 committed = "signoff/demod.feeds.toml"
 built = "build/demod/views/demod.feeds.toml"
 
+# PIN ORDER
+# The pins are frozen, and the pin order view must equal the committed
+# order of release 1.1 that the floorplan places them from.
+[[rebuilt]]
+committed = "flow/demod/pin_order.txt"
+built = "build/demod/views/demod.pins"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

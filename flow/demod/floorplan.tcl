@@ -70,6 +70,16 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# The gcells on the keep-out's edges lose the tracks that it covers, and
+# wires that turn round its corner crowd there, so soft blockages keep the
+# placer's logic a band away from both edges.
+set band_x0 [expr {$keepout_x0 - $keepout_band}]
+set band_y0 [expr {$keepout_y0 - $keepout_band}]
+foreach {x0 y0 x1 y1} [list $band_x0 $band_y0 $keepout_x0 $core_y1 $band_x0 $band_y0 $core_x1 $keepout_y0] {
+    set band [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+    $band setSoft
+}
+
 # Rows end at the keep-out, so that no rail is drawn into it. That takes in
 # the row just below, whose upper rail lies on the keep-out's edge.
 foreach row [$block getRows] {
@@ -151,7 +161,9 @@ cut_rows -halo_width_x $macro_keepoff -halo_width_y $macro_keepoff
 
 # PASSAGE MOUTHS
 # Vertical wires crowd where each passage opens past the corners of rows 2
-# and 3, so soft blockages keep the placer's logic out of both ends.
+# and 3, so soft blockages keep the placer's logic out of both ends. Each
+# reaches a mouth's depth past the macros' edges too, where the passage's
+# wires fan out round the macro corners.
 set west_x1 [expr {$core_x0 + [snap $slot_x(2W) $site_width]}]
 set centre_x0 [expr {$west_x1 + $width(2W)}]
 set centre_x1 [expr {$core_x0 + [snap $slot_x(2E) $site_width]}]
@@ -159,35 +171,49 @@ set east_x0 [expr {$centre_x1 + $width(2E)}]
 set row2_top [expr {$core_y0 + $slot_y(2W) + $height(2W)}]
 set row3_bottom [expr {$core_y0 + $slot_y(3W)}]
 foreach {x0 x1} [list $core_x0 $west_x1 $centre_x0 $centre_x1 $east_x0 $core_x1] {
-    foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] $row2_top $row3_bottom [expr {$row3_bottom + $mouth_depth}]] {
+    set x0 [expr {max($x0 - $mouth_depth, $core_x0)}]
+    set x1 [expr {min($x1 + $mouth_depth, $core_x1)}]
+    foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] [expr {$row2_top + $mouth_depth}] \
+                         [expr {$row3_bottom - $mouth_depth}] [expr {$row3_bottom + $mouth_depth}]] {
         set mouth [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
         $mouth setSoft
     }
 }
 
 # PINS
-foreach {side patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
-        }
+# Every port is placed from the frozen pin order, on its side's layer, and
+# the order must name every port once.
+set edge_layers [dict create west $pin_layer_horizontal east $pin_layer_horizontal \
+    south $pin_layer_vertical north $pin_layer_vertical]
+set pin_channel [open $pin_order_file]
+set pin_lines [lrange [split [string trim [read $pin_channel]] "\n"] 1 end]
+close $pin_channel
+
+set placed_ports {}
+foreach line $pin_lines {
+    lassign $line side order port layer x y
+    if {[get_ports -quiet $port] eq ""} {
+        flow_fail "pin order names $port, which the netlist does not have"
     }
-    set edge [dict get {west left east right south bottom north top} $side]
-    if {$side eq "east"} {
-        # Output stream pins stay below the keep-out.
-        set region "$edge:[expr {$core_y0 + $pin_edge_margin}]-[expr {$keepout_y0 - $pin_edge_margin}]"
-    } elseif {$side eq "south"} {
-        # APB and test pins stay in the south-west corner. Pins under row 4
-        # would have only the strip below the macros to reach their logic.
-        set region "$edge:[expr {$core_x0 + $pin_edge_margin}]-[expr {$core_x0 + $slot_x(4W) - $pin_edge_margin}]"
+    if {$layer ne [dict get $edge_layers $side]} {
+        flow_fail "pin order puts $port on $layer, not on the $side edge's layer"
+    }
+    if {$layer eq $pin_layer_horizontal} {
+        set size [list $pin_size_along $pin_size_across]
     } else {
-        set region "$edge:*"
+        set size [list $pin_size_across $pin_size_along]
     }
-    set_io_pin_constraint -pin_names $names -region $region
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -placed_status
+    lappend placed_ports $port
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_edge_margin -min_distance 2 -min_distance_in_tracks
+foreach port [get_ports *] {
+    if {[get_name $port] ni $placed_ports} {
+        flow_fail "port [get_name $port] has no place in $pin_order_file"
+    }
+}
+if {[llength [lsort -unique $placed_ports]] != [llength $placed_ports]} {
+    flow_fail "pin order names a port twice"
+}
 
 # TIE CELLS
 # Each tied pin gets its own tie cell, so that placement puts one beside

@@ -81,6 +81,9 @@ set keepout_height_share [expr {1.0 / 3.0}]
 # The cells' wells reach 0.24 um past their outlines, so the rows stop at
 # least this far short of the keep-out.
 set keepout_clearance 1.0
+# Two gcells along the keep-out's inner edges are kept free of the placer's
+# logic, since the edges cut those gcells' tracks.
+set keepout_band 15.0
 
 # The clock tree, hold cells and repair add about two points on the final
 # layout. The limit leaves room for ECO cells.
@@ -116,7 +119,14 @@ set pin_sides {
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set pin_edge_margin 20.0
+
+# The pins are frozen at release 1.0's places, since the chip's top level has
+# placed the abstract. pin_order.txt is release 1.1's pin order view, which
+# views_abstract.tcl wrote at that release, byte for byte. Each pin keeps
+# the size that the pin placer gave it then.
+set pin_order_file flow/demod/pin_order.txt
+set pin_size_along 0.72
+set pin_size_across 0.2
 
 # ROUTING
 set min_signal_layer Metal2
