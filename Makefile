@@ -132,6 +132,13 @@ endef
 $(BUILD)/place/$(DESIGN).png: $(call stage_db,place) $(call hashes,scripts/layout_picture.tcl)
 	$(call draw_picture,$(BUILD)/place/$(DESIGN).def)
 
+# The README's picture is the final layout at 700 pixels.
+.PHONY: doc-picture
+doc-picture: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/doc_picture.log; exit 1; }
+
 # HAND-OFF VIEWS
 # The abstract, each corner's timing model and each mode's constraints are
 # written in sessions of their own on the final layout. The netlist and the
@@ -295,9 +302,10 @@ cases:
 test-model:
 	$(PYTHON) tests/test_model.py
 
-# The testbench, coverage and mutants on the RTL, in an out folder of their own.
+# The testbench, coverage, mutants and planted faults on the RTL, in an out
+# folder of their own.
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/function
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
@@ -307,7 +315,7 @@ function:
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 
-signoff: views layout-checks scan-shift xcheck cordic-range composition macro-inputs top
+signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range composition macro-inputs top
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) --no-print-directory tracker-loop-signoff
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN)
@@ -328,7 +336,9 @@ ci:
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory function" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
-	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck" \
-	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range"
+	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
+	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \
+	    "periods=$(MAKE) --no-print-directory bench-periods"
 include mk/checks.mk
+include mk/bench.mk
 include mk/top.mk

@@ -11,22 +11,70 @@ module demod_tb;
   localparam real PCLK_START_NS = 3.3;
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam real TRAFFIC_DELAY_NS = 1.5;
+  localparam longint PCLK_PERIOD_PS = 20000;
+  localparam longint PCLK_FIRST_RISE_PS = 13300;
 
   real clk_period_ns = 7.5;
+  longint clk_period_ps = 7500;
+  longint clk_anchor_ps = 3750;   // a rising edge of the clk grid
+  bit clk_ready = 1'b0;
+  bit clk_realign = 1'b0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   longint clk_cycle = 0;
 
+  // The half period is rounded up to whole picoseconds, so the clock is never faster than asked, and every
+  // window of the bench is derived from the period as simulated. A request to realign stretches one low
+  // phase, so that the grid runs through clk_anchor_ps from then on.
   initial begin
+    longint half_ps;
+    longint fall_ps;
+    longint next_ps;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    half_ps = longint'($ceil(clk_period_ns * 500.0 - 1.0e-6));
+    clk_period_ps = 2 * half_ps;
+    clk_period_ns = real'(clk_period_ps) / 1000.0;
+    clk_anchor_ps = half_ps;
+    clk_ready = 1'b1;
+    forever begin
+      #(real'(half_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(half_ps) / 1000.0);
+      clk = 1'b0;
+      if (clk_realign) begin
+        clk_realign = 1'b0;
+        fall_ps = now_ps();
+        next_ps = next_clk_rise_ps(fall_ps + half_ps - 1);
+        if (next_ps > fall_ps + half_ps) #(real'(next_ps - fall_ps - half_ps) / 1000.0);
+      end
+    end
   end
 
-  // pclk starts 3.3 ns late, so no pclk edge ever meets a clk edge or a drive time
+  // pclk starts 3.3 ns late, so at 7.5 ns no pclk edge ever meets a clk edge or a drive time
   initial begin
     #(PCLK_START_NS);
     forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
+
+  // The time is copied before it is scaled, because Verilator takes a product of $realtime in whole ns.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // First rising edges strictly after a time, in picoseconds
+  function automatic longint next_clk_rise_ps(longint after_ps);
+    longint offset;
+    offset = after_ps - clk_anchor_ps;
+    if (offset < 0) return clk_anchor_ps - clk_period_ps * ((-offset - 1) / clk_period_ps);
+    return clk_anchor_ps + clk_period_ps * (offset / clk_period_ps + 1);
+  endfunction
+
+  function automatic longint next_pclk_rise_ps(longint after_ps);
+    if (after_ps < PCLK_FIRST_RISE_PS) return PCLK_FIRST_RISE_PS;
+    return PCLK_FIRST_RISE_PS + PCLK_PERIOD_PS * ((after_ps - PCLK_FIRST_RISE_PS) / PCLK_PERIOD_PS + 1);
+  endfunction
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
@@ -140,17 +188,13 @@ module demod_tb;
   localparam int STATUS_POLL_LIMIT = 2000;
   localparam int MAX_PRINTED_ERRORS = 40;
   localparam int MAX_PRINTED_MISMATCHES = 8;
-  localparam int SWEEP_STEP_LIMIT = 48;
+  localparam int HANDSHAKE_LIMIT_PCLK_CYCLES = 15;   // longest handshake that the reset sweep covers
 
   // clear after a core reset
   localparam logic [31:0] INIT_PROGRAMMED = 32'h0C00_7400;   // init_reset
   localparam logic [31:0] FIRST_FRAME_SAMPLES = 32'd256;
   localparam int CLEAR_DRAIN_CYCLES = 2;
   localparam int CLEAR_SWEEP_CYCLES = 256;
-  localparam int WAIT_MIN_CYCLES = 8;   // release to the core's take of the first image
-  localparam int WAIT_MAX_CYCLES = 11;
-  localparam int FIRST_ACCEPT_MIN_CYCLES = 266;
-  localparam int FIRST_ACCEPT_MAX_CYCLES = 269;
   localparam int IMAGE_SEND_EDGE = 3;   // first pclk edge after the two-flop handshake reset releases
   localparam int PROBE_FIRST = 200;
   localparam int PROBE_LAST = 400;
@@ -158,10 +202,10 @@ module demod_tb;
   localparam int SWITCH_TOLERANCE_CYCLES = 2;
   localparam int RELEASE_PHASES = 16;
   localparam real RELEASE_PHASE_FIRST_NS = 2.0;
-  localparam real RELEASE_PHASE_STEP_NS = 3.75;
+  localparam real RELEASE_PHASE_STEP_NS = 3.0 * PCLK_PERIOD_NS / real'(RELEASE_PHASES);
   localparam real EVENT_PHASE_NS = 1.0;
-  localparam real END_TOLERANCE_NS = 80.0;
-  localparam real REQUEST_LATE_NS = 2400.0;
+  localparam real CLK_ALIGN_NS = 2.95;   // clk rise after the pclk edge at which rst_n falls
+  localparam int DENSE_SWEEP_CYCLES = 23;   // start of the sweep that event runs step densely
   localparam int WATCH_QUIET_READS = 6;
   localparam int WATCH_READ_LIMIT = 2000;
   localparam int CLEAR_SAMPLES_FROM = 6;
@@ -170,6 +214,12 @@ module demod_tb;
   localparam int BURST_AFTER_RESET_CYCLES = 6;
   localparam int BURST_AFTER_REQUEST_CYCLES = 60;
   localparam int BURST_MARGIN_CYCLES = 40;
+
+  // clear behind a burst
+  localparam int CLEAR_BEHIND_SAMPLES = 72;
+  localparam int CLEAR_BEHIND_MIN = -1;   // at -3 the burst's last sample is dropped
+  localparam int CLEAR_BEHIND_MAX = 48;
+  localparam int CLEAR_BEHIND_REFERENCE = 200;
 
   // CODES
 
@@ -309,6 +359,7 @@ module demod_tb;
   bit     traffic_active = 1'b0;
   bit     traffic_stop_now = 1'b0;
   bit     traffic_stop_at_frame_end = 1'b0;
+  longint traffic_limit = 0;   // samples after which traffic stops, 0 for none
   int     traffic_frame_len = 6;
   int     traffic_index = 0;
   longint traffic_sent = 0;
@@ -371,6 +422,14 @@ module demod_tb;
   int          dropped_judged = 0;
   int          boundary_cycles = 0;
 
+  // windows derived from both periods
+  int  wait_min_cycles = 0;
+  int  wait_max_cycles = 0;
+  int  first_accept_min_cycles = 0;
+  int  first_accept_max_cycles = 0;
+  real end_tolerance_ns = 0.0;
+  real request_late_ns = 0.0;
+
   // main sequence
   int    test_running = TEST_NONE;
   string test_case = "";
@@ -405,6 +464,34 @@ module demod_tb;
     $display("demod_tb: run stopped after a hang");
     finish_run();
   endtask
+
+  // WINDOWS FROM THE PERIODS
+
+  // The wait after a core reset lies between floor((2 Tp + 2 Tc) / Tc) + 1 and ceil((3 Tp + 3 Tc) / Tc) clk
+  // cycles, and the first frame start can be accepted a drain and a sweep later.
+  function automatic void derive_windows();
+    wait_min_cycles = int'((2 * PCLK_PERIOD_PS + 2 * clk_period_ps) / clk_period_ps) + 1;
+    wait_max_cycles = int'((3 * PCLK_PERIOD_PS + 4 * clk_period_ps - 1) / clk_period_ps);
+    first_accept_min_cycles = wait_min_cycles + CLEAR_DRAIN_CYCLES + CLEAR_SWEEP_CYCLES;
+    first_accept_max_cycles = wait_max_cycles + CLEAR_DRAIN_CYCLES + CLEAR_SWEEP_CYCLES;
+
+    // A clear's end moves with the wait and with the release's phase in a clk cycle, and is seen through the
+    // STATUS synchronizer by reads two pclk cycles apart, for which 50 ns is allowed.
+    end_tolerance_ns = real'(wait_max_cycles - wait_min_cycles + 1) * clk_period_ns + 50.0;
+
+    // A request after the first image goes in a second image, which waits for the first handshake to end.
+    // Six clk and 21 pclk cycles are allowed for both transfers and for the reads beside the drain and the
+    // sweep.
+    request_late_ns = real'(CLEAR_DRAIN_CYCLES + CLEAR_SWEEP_CYCLES + 6) * clk_period_ns + 21.0 * PCLK_PERIOD_NS;
+
+    // drives before the falling edge
+    if (TRAFFIC_DELAY_NS >= clk_period_ns / 2.0) begin
+      fail($sformatf("clk period %0.3f ns leaves no time for the drives before the falling edge", clk_period_ns));
+    end
+    $display("demod_tb: wait after a core reset %0d to %0d clk cycles, first acceptance %0d to %0d, clear end within %0.1f ns, late request within %0.1f ns",
+             wait_min_cycles, wait_max_cycles, first_accept_min_cycles, first_accept_max_cycles, end_tolerance_ns,
+             request_late_ns);
+  endfunction
 
   // WATCHDOG
 
@@ -1048,12 +1135,14 @@ module demod_tb;
   always @(posedge clk) begin
     #(TRAFFIC_DELAY_NS);
     if (traffic_active) begin
-      if (traffic_stop_now || (traffic_stop_at_frame_end && traffic_index == 0)) begin
+      if (traffic_stop_now || (traffic_stop_at_frame_end && traffic_index == 0)
+          || (traffic_limit > 0 && traffic_sent >= traffic_limit)) begin
         fe_valid = 1'b0;
         fe_frame_start = 1'b0;
         traffic_active = 1'b0;
         traffic_stop_now = 1'b0;
         traffic_stop_at_frame_end = 1'b0;
+        traffic_limit = 0;
       end
       else begin
         fe_valid = 1'b1;
@@ -1074,6 +1163,7 @@ module demod_tb;
     traffic_sent = 0;
     traffic_stop_now = 1'b0;
     traffic_stop_at_frame_end = 1'b0;
+    traffic_limit = 0;
     traffic_active = 1'b1;
   endtask
 
@@ -1724,6 +1814,85 @@ module demod_tb;
     want[DROPPED] += 4200;
     check_counts("4200 samples while stopped");
     check_registers("end of the frame checker test");
+    test_clear_behind();
+  endtask
+
+  // CLEAR BEHIND THE LAST SAMPLES
+
+  // A burst of frames, then CMD.CLEAR taken by the core a given number of clk cycles after the burst's last
+  // sample, then frames after the clear. The samples repeat exactly from run to run.
+  task automatic clear_behind_burst(int behind, output int accepted);
+    longint call_ps;
+    longint take_ps;
+    longint first_ps;
+    restart();
+    reg_write(ADDR_FRAME_LEN, 32'd6);
+    reg_write(ADDR_CTRL, 32'h0000_0001);
+    wait_status_clear(STATUS_CFG_BUSY, "set-up");
+    recorded_words.delete();
+    stream_mode = STREAM_RECORD;
+    quiet_lfsr = 16'h5A5A;
+
+    // A write called just after pclk edge call_ps ends on the third edge after it, which sends the image,
+    // and the core takes it on the third clk edge after that. The burst ends behind cycles before the take.
+    // Acceptance stops a few cycles after the take, so a small negative behind still has every sample
+    // accepted.
+    call_ps = next_pclk_rise_ps(now_ps() + longint'(CLEAR_BEHIND_SAMPLES + behind + 8) * clk_period_ps);
+    take_ps = call_ps + 3 * PCLK_PERIOD_PS;
+    repeat (3) take_ps = next_clk_rise_ps(take_ps);
+    first_ps = take_ps - longint'(CLEAR_BEHIND_SAMPLES + behind - 1) * clk_period_ps;
+    #(real'(first_ps - clk_period_ps - now_ps()) / 1000.0 + DRIVE_DELAY_NS);
+    start_traffic(6);
+    traffic_limit = CLEAR_BEHIND_SAMPLES;
+    #(real'(call_ps - now_ps()) / 1000.0 + DRIVE_DELAY_NS);
+    reg_write(ADDR_CMD, CMD_CLEAR);
+    wait (!traffic_active);
+    wait_clear_done("clear behind a burst");
+
+    // eight frames after the clear, so that every sensor gives a word
+    send_frames(6, 8);
+    drive_idle(longint'(END_IDLE_CYCLES));
+    take_snapshot();
+    stream_mode = STREAM_FREE;
+    accepted = int'(counters[ACCEPTED]);
+    if (counters[DROPPED] != 0 || counters[FRAME_ERRORS] != 0 || counters[LOST] != 0
+        || counters[OUTPUTS] != 32'(recorded_words.size())) begin
+      fail($sformatf("clear %0d cycles behind a burst gives counters %s and %0d words", behind, counter_text(),
+                     recorded_words.size()));
+    end
+  endtask
+
+  // The clear must wait until every unit has finished the samples in flight, wherever it meets them, so each
+  // result equals that of a clear that comes long after the burst.
+  task automatic test_clear_behind();
+    logic [47:0] reference[$];
+    int accepted;
+    current_step = "clear behind the last samples";
+    arm_watchdog(real'(CLEAR_BEHIND_MAX + 2) * 2.0e4, current_step);
+    clear_behind_burst(CLEAR_BEHIND_REFERENCE, accepted);
+    reference = recorded_words;
+    if (accepted != CLEAR_BEHIND_SAMPLES + 48 || reference.size() == 0) begin
+      fail($sformatf("clear long after a burst: %0d samples accepted and %0d words", accepted, reference.size()));
+    end
+    for (int behind = CLEAR_BEHIND_MIN; behind <= CLEAR_BEHIND_MAX; behind++) begin
+      current_step = $sformatf("clear %0d clk cycles behind the last sample", behind);
+      clear_behind_burst(behind, accepted);
+      if (accepted != CLEAR_BEHIND_SAMPLES + 48) begin
+        fail($sformatf("%0d samples accepted, expected %0d", accepted, CLEAR_BEHIND_SAMPLES + 48));
+      end
+      if (recorded_words.size() != reference.size()) begin
+        fail($sformatf("%0d words, a late clear gives %0d", recorded_words.size(), reference.size()));
+      end
+      foreach (recorded_words[i]) begin
+        if (i < reference.size() && recorded_words[i] !== reference[i]) begin
+          fail($sformatf("word %0d is %s, a late clear gives %s", i, describe(recorded_words[i]),
+                         describe(reference[i])));
+          break;
+        end
+      end
+    end
+    $display("demod_tb: clear from %0d to %0d clk cycles behind a burst, %0d words each", CLEAR_BEHIND_MIN,
+             CLEAR_BEHIND_MAX, reference.size());
   endtask
 
   // FRAME LENGTH CHANGES
@@ -2154,12 +2323,12 @@ module demod_tb;
     for (int handshake = 0; handshake < 2; handshake++) begin
       arm_watchdog(1.0e6, "handshake measurement");
       measure_handshake(handshake, span_ns);
-      steps = int'((span_ns + 2.0 * PCLK_PERIOD_NS) / clk_period_ns) + 1;
-      if (steps > SWEEP_STEP_LIMIT) begin
+      if (span_ns > real'(HANDSHAKE_LIMIT_PCLK_CYCLES) * PCLK_PERIOD_NS) begin
         fail($sformatf("the %s handshake takes %0.1f ns, longer than the sweep covers",
                        handshake_name(handshake), span_ns));
-        steps = SWEEP_STEP_LIMIT;
+        span_ns = real'(HANDSHAKE_LIMIT_PCLK_CYCLES) * PCLK_PERIOD_NS;
       end
+      steps = int'((span_ns + 2.0 * PCLK_PERIOD_NS) / clk_period_ns) + 1;
       $display("demod_tb: %s handshake ends within %0.1f ns, sweeping %0d clk cycles",
                handshake_name(handshake), span_ns, steps);
       for (int kind = 0; kind < 3; kind++) begin
@@ -2211,17 +2380,24 @@ module demod_tb;
     wait_status_clear(STATUS_CFG_BUSY, "set-up writes");
   endtask
 
-  // rst_n falls just after a pclk edge that lies 3.3 ns into the 60 ns period shared by both clocks, and a
-  // separate process releases it phase_ns after the fourth pclk edge. The caller may use APB meanwhile.
+  // rst_n falls just after a pclk edge, and the clk grid is moved to rise CLK_ALIGN_NS after that edge. The
+  // periods share no short multiple, so this is what puts every reset into the same phase of both clocks and
+  // keeps repeated probes of one release phase alike. A separate process releases rst_n phase_ns after the
+  // fourth pclk edge, and the caller may use APB meanwhile.
   task automatic core_reset_at(real phase_ns);
+    longint release_ps;
     drive_idle(1);
-    @(posedge pclk);
-    while (longint'(($realtime - PCLK_START_NS) / PCLK_PERIOD_NS) % 3 != 0) @(posedge pclk);
-    #(DRIVE_DELAY_NS);
+    pclk_step();
     rst_n = 1'b0;
     monitor_on = 1'b1;
+    clk_anchor_ps = now_ps() + longint'((CLK_ALIGN_NS - DRIVE_DELAY_NS) * 1000.0);
+    clk_realign = 1'b1;
     release_edge_ns = $realtime - DRIVE_DELAY_NS + real'(RESET_PCLK_CYCLES) * PCLK_PERIOD_NS;
     release_at_ns = release_edge_ns + phase_ns;
+
+    // A release on a clk edge would race the reset synchronizer, so it moves 1 ps later.
+    release_ps = longint'(release_at_ns * 1000.0);
+    if (next_clk_rise_ps(release_ps - 1) == release_ps) release_at_ns += 0.001;
     last_release_ns = release_at_ns;
     stream_reset();
     release_armed = 1'b1;
@@ -2306,9 +2482,21 @@ module demod_tb;
 
   // Time of the given clk edge after the release of rst_n.
   function automatic real edge_time_ns(int edge_number);
-    real first;
-    first = clk_period_ns / 2.0 + clk_period_ns * $ceil((release_ns - clk_period_ns / 2.0) / clk_period_ns);
-    return first + real'(edge_number - 1) * clk_period_ns;
+    return real'(next_clk_rise_ps(longint'(release_ns * 1000.0)) + clk_period_ps * longint'(edge_number - 1)) / 1000.0;
+  endfunction
+
+  // The wait that the interface's rule gives for one release: the image leaves at the third pclk edge after
+  // it, and the core takes it at the third clk edge after that.
+  function automatic int rule_wait_cycles(real at_ns);
+    longint release_ps;
+    longint take_ps;
+    release_ps = longint'(at_ns * 1000.0);
+    take_ps = next_pclk_rise_ps(release_ps) + longint'(IMAGE_SEND_EDGE - 1) * PCLK_PERIOD_PS;
+    if (next_clk_rise_ps(take_ps - 1) == take_ps) begin
+      fail($sformatf("the image leaves on a clk edge at %0.3f ns, so the rule gives no single wait", real'(take_ps) / 1000.0));
+    end
+    repeat (3) take_ps = next_clk_rise_ps(take_ps);
+    return int'((take_ps - next_clk_rise_ps(release_ps)) / clk_period_ps) + 1;
   endfunction
 
   // The init_reset samples with their first frame start at the given clk edge after the release.
@@ -2366,11 +2554,15 @@ module demod_tb;
       if (boundary < shortest) shortest = boundary;
       if (boundary > longest) longest = boundary;
       if (figure) begin
-        if (boundary < FIRST_ACCEPT_MIN_CYCLES || boundary > FIRST_ACCEPT_MAX_CYCLES
-            || wait_cycles < WAIT_MIN_CYCLES || wait_cycles > WAIT_MAX_CYCLES) begin
+        if (boundary < first_accept_min_cycles || boundary > first_accept_max_cycles
+            || wait_cycles < wait_min_cycles || wait_cycles > wait_max_cycles) begin
           fail($sformatf("first frame start accepted at clk edge %0d after rst_n rises, not %0d to %0d, so the core took the image after %0d cycles, not %0d to %0d",
-                         boundary, FIRST_ACCEPT_MIN_CYCLES, FIRST_ACCEPT_MAX_CYCLES, wait_cycles, WAIT_MIN_CYCLES,
-                         WAIT_MAX_CYCLES));
+                         boundary, first_accept_min_cycles, first_accept_max_cycles, wait_cycles, wait_min_cycles,
+                         wait_max_cycles));
+        end
+        if (wait_cycles != rule_wait_cycles(release_ns)) begin
+          fail($sformatf("the core took the image after %0d cycles, but the third clk edge after the third pclk edge is edge %0d",
+                         wait_cycles, rule_wait_cycles(release_ns)));
         end
         continue;
       end
@@ -2611,14 +2803,14 @@ module demod_tb;
       EVENT_NONE: ;
       EVENT_CORE_RESET: begin
         if (rises != 1) fail($sformatf("%s: %0d clears after the second reset, expected one", what, rises));
-        if (end_after_ns < reference_ns - END_TOLERANCE_NS || end_after_ns > reference_ns + END_TOLERANCE_NS) begin
+        if (end_after_ns < reference_ns - end_tolerance_ns || end_after_ns > reference_ns + end_tolerance_ns) begin
           fail($sformatf("%s: clear ends %0.1f ns after the second reset, one clear ends %0.1f ns after a reset", what,
                          end_after_ns, reference_ns));
         end
       end
       EVENT_REQUEST: begin
         if (strobe_ns < first_image_ns) begin
-          if (rises != 1 || end_ns - release_ns > reference_ns + END_TOLERANCE_NS) begin
+          if (rises != 1 || end_ns - release_ns > reference_ns + end_tolerance_ns) begin
             fail($sformatf("%s: written before the first image, but %0d clears seen and the clear ends %0.1f ns after the release (one clear: %0.1f ns)",
                            what, rises, end_ns - release_ns, reference_ns));
           end
@@ -2628,7 +2820,7 @@ module demod_tb;
             fail($sformatf("%s: clear ends %0.1f ns after the request, shorter than a clear", what,
                            end_ns - strobe_ns));
           end
-          if (end_ns > strobe_ns + REQUEST_LATE_NS) begin
+          if (end_ns > strobe_ns + request_late_ns) begin
             fail($sformatf("%s: clear ends %0.1f ns after the request", what, end_ns - strobe_ns));
           end
           if (low_before && rises != 2) begin
@@ -2641,8 +2833,8 @@ module demod_tb;
         if (rises > 1) fail($sformatf("%s: %0d clears seen after presetn", what, rises));
       end
       EVENT_INIT_WRITE: begin
-        if (rises != 1 || end_after_ns < reference_ns - END_TOLERANCE_NS
-            || end_after_ns > reference_ns + END_TOLERANCE_NS) begin
+        if (rises != 1 || end_after_ns < reference_ns - end_tolerance_ns
+            || end_after_ns > reference_ns + end_tolerance_ns) begin
           fail($sformatf("%s: %0d clears seen, ending %0.1f ns after the release (one clear: %0.1f ns)", what, rises,
                          end_after_ns, reference_ns));
         end
@@ -2655,11 +2847,11 @@ module demod_tb;
       write_setup(1'b0);
       classify_segment(what, outcome);
       if (outcome == OUTCOME_DEFAULTS
-          && (end_after_ns < reference_ns - END_TOLERANCE_NS || end_after_ns > reference_ns + END_TOLERANCE_NS)) begin
+          && (end_after_ns < reference_ns - end_tolerance_ns || end_after_ns > reference_ns + end_tolerance_ns)) begin
         fail($sformatf("%s: the clear with the defaults ends %0.1f ns after presetn rises, one clear ends %0.1f ns after a reset",
                        what, end_after_ns, reference_ns));
       end
-      if (outcome == OUTCOME_PROGRAMMED && end_ns - release_ns > reference_ns + END_TOLERANCE_NS
+      if (outcome == OUTCOME_PROGRAMMED && end_ns - release_ns > reference_ns + end_tolerance_ns
           && end_ns > last_release_ns + 6.0 * PCLK_PERIOD_NS) begin
         fail($sformatf("%s: the clear with the programmed values ends %0.1f ns after rst_n rises, later than one clear",
                        what, end_ns - release_ns));
@@ -2692,6 +2884,7 @@ module demod_tb;
     int boundary;
     int last_step;
     int dense_from;
+    int dense_to;
     int outcome;
     int first_programmed;
     int steps[$];
@@ -2710,19 +2903,21 @@ module demod_tb;
     $display("demod_tb: with no event the clear ends %0d clk edges after rst_n rises and is seen to end in STATUS %0.1f ns after",
              boundary, reference_ns);
 
-    // every cycle through the wait, the drain and the start of the sweep, sparse through the sweep, every
-    // cycle through its last cycles and just past its end
+    // every cycle through the longest wait, the drain and the start of the sweep, sparse through the sweep,
+    // every cycle through its last cycles and just past its end
+    dense_to = wait_max_cycles + CLEAR_DRAIN_CYCLES + DENSE_SWEEP_CYCLES;
     if (kind == EVENT_REQUEST || kind == EVENT_INIT_WRITE) begin
       last_step = int'(real'(boundary) * clk_period_ns / PCLK_PERIOD_NS) + 4;
       dense_from = last_step - 10;
-      for (int step = kind == EVENT_REQUEST ? 0 : -2; step <= 14; step++) steps.push_back(step);
-      for (int step = 17; step < dense_from; step += 5) steps.push_back(step);
+      dense_to = int'((longint'(dense_to) * clk_period_ps + PCLK_PERIOD_PS - 1) / PCLK_PERIOD_PS);
+      for (int step = kind == EVENT_REQUEST ? 0 : -2; step <= dense_to; step++) steps.push_back(step);
+      for (int step = dense_to + 3; step < dense_from; step += 5) steps.push_back(step);
     end
     else begin
       last_step = boundary + 4;
       dense_from = boundary - 16;
-      for (int step = 1; step <= 36; step++) steps.push_back(step);
-      for (int step = 44; step < dense_from; step += 12) steps.push_back(step);
+      for (int step = 1; step <= dense_to; step++) steps.push_back(step);
+      for (int step = dense_to + 8; step < dense_from; step += 12) steps.push_back(step);
     end
     for (int step = dense_from; step <= last_step; step++) steps.push_back(step);
 
@@ -2922,7 +3117,9 @@ module demod_tb;
       end
     end
     if (item.len() > 0) names.push_back(item);
+    wait (clk_ready);
     $display("demod_tb: tests %s, clk period %0.3f ns", list, clk_period_ns);
+    derive_windows();
     foreach (names[i]) begin
       run_test(names[i]);
     end
