@@ -157,8 +157,9 @@ register image, and the core takes ``INIT`` only from an image that starts a cle
 was reviewed before its ECO was built, from the requirements, the interface
 description and the change alone. The review found no fault in the logic. Its rows
 concern verification and the interface description, which now carries each fix. The
-testbench runs named here are the ECO's (runs 10 to 12 of its design description),
-and each one fails on the release 1.0 RTL (``make eco1-contrast``).
+testbench runs named here are runs 10 to 12 of the design description. Each one
+failed on the release 1.0 RTL in run 011, and on the mainline the release 1.0
+behaviour is a planted fault that they must catch (row F1 below).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,7 @@ and each one fails on the release 1.0 RTL (``make eco1-contrast``).
      - The description of release 1.0 gives the mix: the first seven to ten
        sensors at the reset values, the rest at the programmed ones.
      - Run ``reset_init`` on the release 1.0 RTL mismatches sensors 0 to 6 only
-     - seen, ``make eco1-contrast``
+     - seen, run 011
    * - E3
      - The handshake reset synchronizer releases on one of two ``pclk`` edges and
        the request synchronizer adds up to a ``clk`` cycle, so the wait spans about
@@ -197,7 +198,8 @@ and each one fails on the release 1.0 RTL (``make eco1-contrast``).
      - minor
      - The wait is given from the synchronizers' edges, with the measured range of
        8 to 11 ``clk`` cycles and a first acceptance 266 to 269 cycles after the
-       reset. The first draft's figure failed run ``clear_wait``.
+       reset. The first draft's figure failed run ``clear_wait``. The description
+       now gives the wait as a rule of both periods (rows T1 and T2).
      - Run ``clear_wait``, 16 phases of the two clocks
      - passes, run 011
    * - E4
@@ -227,3 +229,77 @@ and each one fails on the release 1.0 RTL (``make eco1-contrast``).
        core takes ``INIT`` only from an image that starts a clear.
      - Runs ``clear_init_write``, ``clear_apb_reset``
      - passes, run 011
+
+Mainline after release 1.1
+--------------------------
+
+The mainline folds release 1.1's change into the RTL, model and testbench. Its
+testbench was reviewed for a faster core clock (6.667 ns, with ``pclk`` at 20 ns),
+since the next speed grade will take it unchanged. The result of each row is from
+run 015 (testbench at three periods) or run 016 (sign-off of the mainline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - The runs for the memory clear after a core reset assume that eight ``clk``
+       and three ``pclk`` cycles share one 60 ns period. At 6.667 ns the half
+       period rounds to 1 ps, so the clocks drift 2 to 4 ps per ``pclk`` period.
+       The boundary search of ``clear_end``, ``clear_wait`` and the four
+       ``clear_*`` event runs takes about 19 probes of about 3 us, over which the
+       phase moves one or two ``clk`` cycles, so its re-probe disagrees. The image
+       arrives about 8.7 cycles after the release, not 7.7, so the wait reaches 12
+       and the first acceptance 270, beyond the fixed 11 and 269. The testbench,
+       gate simulation and mutants would all fail at that period.
+     - moderate
+     - Every window is derived from the simulated periods: the wait by the rule of
+       the interface description, the first acceptance from it, the clear-end
+       tolerance and the late-request bound from the wait's range. Each core reset
+       moves the ``clk`` grid to a fixed phase of the ``pclk`` edge at which
+       ``rst_n`` falls, so every probe of a release phase meets both clocks alike.
+       ``clear_wait`` checks each wait against the rule's mechanism for that
+       release. A clear placed -1 to 48 cycles behind a burst was added, since a
+       mutant of the CIC's idle flag survived at 7.1 and 6.667 ns without it.
+     - ``make bench-periods``: all twelve runs at 7.5, 6.667 and 7.1 ns
+     - 12 of 12 at each period, run 015
+   * - T2
+     - The rule as first written gave ceil((2 *Tp* + 2 *Tc*) / *Tc*) as the least
+       wait. The take comes strictly later than 2 *Tp* + 2 *Tc*, so at exactly
+       150 MHz the least wait is 9, not 8. The figures for 6.667 ns also need a
+       period of at least 20/3 ns, since 6.666 ns gives a wait of 13.
+     - minor
+     - The lower bound is floor((2 *Tp* + 2 *Tc*) / *Tc*) + 1, and the description
+       states the condition on the period. The testbench rounds the half period
+       up, so 6.667 ns runs as 6.668 ns.
+     - ``clear_wait``, 48 releases at each period
+     - every wait inside the rule, run 015
+   * - F1
+     - With the change folded in, nothing in the mainline shows that the testbench
+       still tells release 1.1's clear from release 1.0's, which release 1.1's
+       build showed by running the new runs on both RTLs.
+     - minor
+     - Release 1.0's core controller is a planted fault
+       (tests/faults/clear_before_image.patch), which sign-off's faults check and
+       ``make bench-fault`` plant in a copy of the RTL.
+     - sign-off's faults check at 7.5 ns, ``make bench-fault`` at 7.5, 6.667 and
+       7.1 ns
+     - runs 10 to 12 fail at each period, run 015, and the faults check passes,
+       run 016
+   * - A1
+     - From a random start state the assertions of the normalizer, the unwrapper
+       and the CIC fire at the first ``clk`` edge, before the testbench's first
+       reset (6 of 8 seeds), so a random-start run with assertions on fails on a
+       correct design.
+     - minor
+     - Each unit's checks start at its first reset, through a flag that only
+       simulation builds. The netlist does not change.
+     - ``make random-start`` (8 seeds), its planted fault in sign-off and in
+       ``make test-random-start``
+     - 8 of 8 pass, and the fault fails 6 of 8, run 016

@@ -15,7 +15,9 @@ run that produced it. The figures here are those of release 1.0: run 008, which
 passed the whole sign-off at the outline fixed at RTL freeze, and run 009, which
 placed the abstract at a top level of our own. Release 1.1 changes the memory clear
 after a core reset by an ECO on release 1.0's layout, and the section Release 1.1
-gives what differs.
+gives what differs. The mainline after release 1.1 has the same function in a fresh
+layout with the same pins and pin order (run 014). It is not a release, and these
+notes keep the released figures.
 
 Views
 -----
@@ -309,7 +311,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO. After ``rst_n`` the memory clear
-now waits for the first register image, 8 to 11 ``clk`` cycles, and writes the
+now waits for the first register image (8 to 11 ``clk`` cycles at the nominal
+periods, by the rule of the interface description), and writes the
 ``OFFSET_INIT`` and ``GAIN_INIT`` that software programmed, so software no longer
 writes ``CMD.CLEAR`` after a core reset. The interface description (Memory clear after
 a core reset) gives every outcome, with release 1.0's beside it. The ECO stage edited

@@ -228,14 +228,38 @@ Memory clear after a core reset
 
 The clear that follows a core reset has three steps. It waits for the first image to
 reach the core, then for the pipeline to drain (two ``clk`` cycles, since nothing was
-accepted during the reset), and then sweeps the 256 entries in 256 cycles. The image
-is sent at the first ``pclk`` edge after the handshake reset synchronizer releases,
-which is the third or fourth ``pclk`` edge after the later of the two resets ends,
-and the core takes it two or three ``clk`` cycles later. The length of the wait
-therefore depends on the phase of the two clocks. At their nominal rates it is 8 to 11 ``clk`` cycles
-from the end of the reset to the core's take, and the first frame start can be
-accepted 266 to 269 cycles after the reset ends. ``STATUS.CLEARING`` is high
-throughout, as seen through its synchronizer. The core takes the initial values only
+accepted during the reset), and then sweeps the 256 entries in 256 cycles.
+``STATUS.CLEARING`` is high throughout, as seen through its synchronizer.
+
+The wait follows from the two synchronizers on the way. Let the later of the two
+resets end at time *t0*, and let *Tc* and *Tp* be the ``clk`` and ``pclk`` periods.
+The handshake reset synchronizer on the APB side releases at the second ``pclk``
+edge after *t0*, and the image is sent at the third. The request then passes a
+two-flop synchronizer in the core, which takes the image at the third ``clk`` edge
+after it was sent. The take therefore comes more than 2 *Tp* + 2 *Tc* and at most
+3 *Tp* + 3 *Tc* after *t0*, depending on the phase of the two clocks. Counted in
+``clk`` edges after *t0*, the take is edge *W* and the first frame start can be
+accepted at edge *W* + 258, with
+
+   floor((2 *Tp* + 2 *Tc*) / *Tc*) + 1 <= *W* <= ceil((3 *Tp* + 3 *Tc*) / *Tc*)
+
+The bounds hold at every phase of the two clocks, so they also hold where the two
+periods have no short common multiple and the phase drifts from one reset to the
+next. At the nominal periods and at the faster speed grade they give:
+
+============= =========== ===================== ==============================
+``clk``       ``pclk``    wait *W* (``clk``)    first acceptance (``clk``)
+============= =========== ===================== ==============================
+7.5 ns        20 ns       8 to 11               266 to 269
+7.1 ns        20 ns       8 to 12               266 to 270
+6.667 ns      20 ns       8 to 12               266 to 270
+============= =========== ===================== ==============================
+
+At exactly 150 MHz (*Tc* = 20/3 ns) the lower bound is 9. The upper bound of 12
+holds for a ``clk`` period of 20/3 ns or more, and a period just under it (6.666 ns)
+gives 13.
+
+The core takes the initial values only
 from an image that starts a clear, which is the first image after a core reset or an
 image that carries ``CMD.CLEAR``.
 

@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Each release is rebuilt from its own commit, since the mainline has moved on. The
+mainline after release 1.1 carries release 1.1's function in its RTL, as a fresh
+layout, and is not a release.
+
+============ ========= ============ ==========================================================
+release      commit    signed off   views that a rebuild repeats byte for byte
+============ ========= ============ ==========================================================
+1.1          a2cebb2   run 013      all of build/eco1/views but ``demod.timing.txt``
+1.0          9ec7d9e   run 010      all of build/demod/views but ``demod.timing.txt``
+============ ========= ============ ==========================================================
+
+To rebuild one, clone the repository, check out the release commit in a clean
+checkout, and run::
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=NNN
+
+with the tools of that commit's tools/README.rst and the ``signoff`` command. At
+a2cebb2 this builds release 1.0 first and then the ECO on its routed database, so it
+repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone. The
+timing summary names the run and the commit that wrote it, so it differs by that
+line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
+rebuilt release 1.1 with the checksums of its table.
+
 Release 1.1
 -----------
 
@@ -39,7 +62,7 @@ and the top-level run on release 1.1's views gave the port timing of release 1.0
 run's DRC left out the kit's extra rules, which run 011 ran on the same GDS and
 passed, and neither checked metal density.
 
-``make eco1-views`` writes the views into build/eco1/views, and ``make signoff`` lists
+At its commit, ``make eco1-views`` writes the views into build/eco1/views, and ``make signoff`` lists
 them in ``demod.manifest.txt`` there. The abstract, the pin order, both SDC files and
 the feed points are byte for byte release 1.0's, so a top that placed release 1.0
 takes release 1.1 without a change. The Liberty views have the same pins and arcs.

@@ -548,8 +548,10 @@ Size
 ~~~~
 
 The planned size is about 27,500 placed cells with ``CORDIC_ITERATIONS`` at 18, the
-top of its range, which is what the signed-off layout holds (27,461 in run 008 and
-27,502 with the memory clear change of release 1.1, run 011). The first estimate was
+top of its range, which is what the signed-off layouts hold (27,461 in run 008 and
+27,502 with the memory clear change of release 1.1, run 011). The mainline's fresh
+layout of release 1.1's function holds 26,297 (run 016), since its clock tree came out
+about 500 buffers smaller (run record 014). The first estimate was
 about 31,000 at 16 iterations: about 500 cells per CORDIC iteration, about 1,500 per
 normalizer multiplier, about 2,000 macro tie cells and about 900 hold delay cells, with
 about 4,000 scan flops. ``CORDIC_ITERATIONS`` was set within 14 to 18 after the first
