@@ -12,3 +12,6 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 011,2026-12-25,d4d139f,signoff,0.296,0.000,0.051,0,0,2539681,27502,ECO 1 on release 1.0's routed database (the clear after a core reset waits for the first image): 41 cells added; none moved or removed; 119 nets rerouted; both configurations SIGNOFF PASS and recorded; release 1.0 rebuilt byte for byte
 012,2026-12-25,e1a0c63,signoff,0.296,0.000,0.051,0,0,2539681,27502,release 1.1: both configurations SIGNOFF PASS with the release bars and the record check (31 and 32 passed); views equal run 011's byte for byte
 013,2026-12-25,a2cebb2,signoff,0.296,0.000,0.051,0,0,2539681,27502,release 1.1 after the ECO stage dropped two repair options that OpenROAD lacks: both configurations SIGNOFF PASS with the release bars (31 and 32 passed); views equal run 011's byte for byte
+014,2026-12-26,205d673,signoff without the testbench checks,0.252,0.000,0.060,0,0,2539681,26297,mainline: fresh layout of release 1.1's function; pins from release 1.1's pin order; global route overflow (3 edges) cleared by soft blockages at the keep-out and the passage mouths
+015,2026-12-26,739d232,testbench,,,,,,,,testbench at 7.5 and 6.667 and 7.1 ns: 12 of 12 runs pass at each; release 1.0's clear planted fails runs 10 to 12 at each
+016,2026-12-26,6ad9157,signoff,0.252,0.000,0.060,0,0,2539681,26297,mainline: SIGNOFF PASS (30 passed) from a clean clone with the project's checks; runs/signoff.csv renewed; not a release
