@@ -48,3 +48,9 @@ worst hold       +0.038 ns at fast    +0.079 ns at fast
 
 The worst setup is now ``m_axis_tready`` into the block and the worst hold the APB
 inputs at the fast corner. As before, the top run merged no top GDS and ran no deck.
+
+Run 017 repeated the whole run on a clean clone of commit 304711c, which holds the
+renewed figures, without ``--record``. It gave SIGNOFF PASS with 31 checks passed,
+the record check among them (17 of 17), in 23 minutes. Every view but the timing
+summary came out byte for byte as in run 016 (GDS 36,954,278 bytes, SHA-256
+494c415c...; pin order f7c5cd46..., which is release 1.1's).

@@ -15,3 +15,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 014,2026-12-26,205d673,signoff without the testbench checks,0.252,0.000,0.060,0,0,2539681,26297,mainline: fresh layout of release 1.1's function; pins from release 1.1's pin order; global route overflow (3 edges) cleared by soft blockages at the keep-out and the passage mouths
 015,2026-12-26,739d232,testbench,,,,,,,,testbench at 7.5 and 6.667 and 7.1 ns: 12 of 12 runs pass at each; release 1.0's clear planted fails runs 10 to 12 at each
 016,2026-12-26,6ad9157,signoff,0.252,0.000,0.060,0,0,2539681,26297,mainline: SIGNOFF PASS (30 passed) from a clean clone with the project's checks; runs/signoff.csv renewed; not a release
+017,2026-12-26,304711c,signoff,0.252,0.000,0.060,0,0,2539681,26297,mainline repeated from a clean clone: SIGNOFF PASS (31 passed) with the record check; views equal run 016's byte for byte

@@ -32,7 +32,9 @@ function, which release 1.1 had as a patch and an ECO on release 1.0's routed
 database. Its layout is a new one in the same outline, with the pins placed from
 release 1.1's pin order, and `make signoff` from a clean checkout of
 6ad9157 gave SIGNOFF PASS with the project's own checks (run 016, which
-renewed runs/signoff.csv). Its figures differ from release 1.1's where a fresh
+renewed runs/signoff.csv). Run 017 repeated it on a clean clone of 304711c with the
+record check passing (31 checks passed) and every view but the timing summary byte for
+byte as in run 016. Its figures differ from release 1.1's where a fresh
 layout differs from an ECO on an older one, and run record 014 gives the causes.
 Releases 1.0 and 1.1 are rebuilt from their own commits, as doc/release.rst says,
 with every view but the timing summary byte for byte.
@@ -81,8 +83,9 @@ Open items:
   `STATUS.CLEARING`, so a restart in the first eight cycles of a sweep looks like one
   clear, and the case of both resets with `INIT` written between their ends is stated
   in the interface description but not run.
-- The periods other than 7.5 ns were run on the RTL alone. Sign-off's gate simulation
-  and mutants run at 7.5 ns.
+- The checks at 6.667 and 7.1 ns run the testbench on the RTL. Gate simulation and
+  mutants at 6.667 ns were run once on a copy of the design description (run 015),
+  and sign-off and CI run them at 7.5 ns only.
 - The simulator starts the random-start run of the CORDIC range check from unknowns,
   not from random values (found by a probe).
 - The mainline has 26,297 placed cells, 4% under the planned 27,500, because its
@@ -96,7 +99,7 @@ Open items:
 | setup at slow (1.08 V, 125 C) with 5% OCV, both modes | >= 0 | +0.295 ns (008) | +0.296 ns (011) | +0.252 ns (016) |
 | hold at slow and fast, both modes | >= 0 | +0.050 ns fast, +0.223 ns slow (008) | +0.051 ns fast, +0.224 ns slow (011) | +0.060 ns fast, +0.218 ns slow (016) |
 | `tracker_loop` group slack at slow, sign-off's parasitics | > 0 | +0.469 ns (008) | +0.469 ns (011) | +0.391 ns (016) |
-| static IR drop per rail, fed at 150 um strap crossings | <= 3% | 0.137% VSS, 0.123% VDD (008) | 0.137% VSS (011) | 0.146% (016) |
+| static IR drop per rail, fed at 150 um strap crossings | <= 3% | 0.137% VSS, 0.123% VDD (008) | 0.137% VSS (011) | 0.146% VDD, 0.118% VSS (016) |
 | die area, outline fixed at RTL freeze | <= 2,594,469 um2 | 2,594,469 um2 (008) | 2,594,469 um2 (011) | 2,594,469 um2 (016) |
 | testbench at six sensors, bit for bit with the model | match | 250 of 250 words (008) | 250 of 250 words (011) | 250 of 250 words (016) |
 | accepted samples, outputs per 1,000 cycles | >= 1000, >= 125 | 1000, 125 (008) | 1000, 125 (011) | 1000, 125 (016) |
