@@ -121,7 +121,7 @@ mutants and planted faults through sign-off, and takes the block through synthes
 floorplan, power grid, global placement and scan stitching, with equivalence of that
 netlist to the RTL, the early sign-off of the constraints, the floorplan and scan
 target check, the unknowns-after-reset simulation, the random-start run, the CORDIC
-range check and the testbench at three core periods. It takes about 5 minutes.
+range check and the testbench at three core periods. It takes about 6 minutes.
 
 | target | result |
 |---|---|
