@@ -9,12 +9,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode flow
 }
 
+# GRADE
+# The layout is built for the 150 MHz grade. The 133 MHz grade is the same
+# layout timed at 7.5 ns, with every port delay unchanged in absolute time.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} elseif {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} else {
+    set core_period 6.667
+}
+
 # CLOCKS
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set pclk_period 40.0
 } else {
-    set clk_period 7.5
+    set clk_period $core_period
     set pclk_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -88,8 +99,8 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$apb_clock -max 9.0 [get_ports presetn]
     set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
 
-    # Test ports carry no data outside shift. They get half a core period on
-    # either clock, so that every endpoint stays timed.
+    # Test ports carry no data outside shift. They get 3.75 ns on either
+    # clock in both grades, so that every endpoint stays timed.
     set test_max 3.75
 }
 

@@ -1,0 +1,85 @@
+# Speed grade of demod at 150 MHz. Port delays outside the block stay as
+# the 133 MHz grade's, since they come from the front-end, the packetizer
+# and the wires between. The cell ceiling is twice the corrected plan of
+# about 27,500 placed cells.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 55000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_outputs_per_kcycle"
+min = 125
+
+# The 150 MHz grade keeps the outline fixed at RTL freeze, so that a top
+# that placed the 133 MHz grade takes it in place: core 1953.12 x 1300.32 um
+# in a 1972.32 x 1315.44 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 2594469

@@ -1,0 +1,12 @@
+include = ["signoff/demod150.limits.toml", "signoff/demod.feeds.toml", "signoff/demod.common.toml"]
+design = "design150.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
