@@ -7,15 +7,18 @@ one sensor's three coupler outputs from the ADC front-end. It normalizes them wi
 tracked offsets and gains, forms an I/Q pair, converts the pair to a phase with a
 pipelined CORDIC, unwraps the phase per sensor, decimates it by 8 in a second-order
 CIC filter and streams the result out on AXI4-Stream. Per-sensor state lives in eight
-SRAM macros. The block is hardened as one flat level in IHP SG13G2 at 7.5 ns.
+SRAM macros. The block is hardened as one flat level in IHP SG13G2. One layout
+serves two speed grades: it is built and signed off at 6.667 ns (150 MHz), and the
+same layout is signed off at 7.5 ns (133.33 MHz) for tops that run the front-end at
+the lower rate.
 
 Ports, registers and the observable behaviour are given in the interface description
 (doc/interface.rst). This document gives the arithmetic, the pipeline, the clocking,
 the floorplan and the budgets. The reference model in ``model/`` implements the
 arithmetic below bit for bit.
 
-Throughput is one sample per cycle: 520.8 kS/s per sensor at 256 sensors and
-133.33 MHz, and one output per eight cycles on average.
+Throughput is one sample per cycle: 585.9 kS/s per sensor at 256 sensors and
+150 MHz (520.8 kS/s at 133.33 MHz), and one output per eight cycles on average.
 
 Data path
 ---------
@@ -197,6 +200,15 @@ Each sensor has two integrators and two comb delays, all 32-bit modular:
 The output ``y`` is the phase in units of pi/2^21: the running phase times the CIC gain
 of 64.
 
+The comb memory does not hold ``z1`` and ``z2`` themselves. It holds ``p1`` and ``p2``,
+the values of ``i2'`` at the sensor's last two outputs, so that ``z1 = p1`` and
+``z2 = p1 - p2`` modulo 2^32. The RTL forms ``y = i2' - 2 p1 + p2`` and writes
+``p2' = p1``, ``p1' = i2'``. A clear writes zeros, which is the same state in both
+forms, and every fire keeps ``z2 = p1 - p2``, so ``y`` is the same word for every
+input sequence. This way the comb's write word comes straight from registers, like
+every other memory write, and the SRAM's hold delay cells have the cycle to
+themselves (see Timing at 150 MHz). Releases 1.0 and 1.1 stored ``z1`` and ``z2``.
+
 A sample fires when ``(f + s) mod 8 == 7``, where ``f`` is the frame number (below).
 The decimation phase is therefore staggered by sensor, and with a fixed frame length
 at most two outputs fall in any eight cycles.
@@ -282,7 +294,7 @@ output FIFO                     2            ``u_fifo``, 8 entries of 48 bits
 Every read-modify-write unit (normalizer slices, unwrapper, integrators) follows one
 pattern. The read address goes to port A from a register. Read data is captured in a
 register at the macro edge with no logic in front of it, because the read leaves
-only about 1.3 ns of the period (see Budgets). The update is written through port B
+only about 0.45 ns of the period at 150 MHz (see Budgets). The update is written through port B
 from the unit's update register. A read and a write of one address in the same cycle
 have no defined order in the macro, so a later sample of the same sensor must never
 read before the write of the previous update has landed.
@@ -333,7 +345,7 @@ Comb queue
 ~~~~~~~~~~
 
 The single-port comb memory serves a job in three cycles: read, capture, then
-compute and write. With a fixed frame length at most two jobs arrive in eight cycles.
+write the new ``p1`` and ``p2`` while ``y`` is computed. With a fixed frame length at most two jobs arrive in eight cycles.
 A change of frame length can bring three in eight cycles (11 sensors changed to 6
 can bring jobs at cycles 10, 12 and 17 of one stretch), so the queue holds two jobs
 besides the one in service. An assertion in the
@@ -367,7 +379,8 @@ Clocks, resets and modes
 ==================== ================ =====================================================
 clock                 period           use
 ==================== ================ =====================================================
-``clk``               7.5 ns           core, forwarded with the samples by the front-end
+``clk``               6.667 ns         core, forwarded with the samples by the front-end
+                                       (7.5 ns in the 133 MHz grade)
 ``pclk``              20 ns            APB, asynchronous to ``clk``
 both, mode shift      40 ns            scan shift
 ==================== ================ =====================================================
@@ -442,7 +455,7 @@ instance            macro                              content                  
 ``u_mem_run``       RM_IHPSG13_2P_256x32_c2_bm_bist    ``c`` 27:26, ``R`` 25:0    A read, B write
 ``u_mem_integ1``    RM_IHPSG13_2P_256x32_c2_bm_bist    ``i1``                     A read, B write
 ``u_mem_integ2``    RM_IHPSG13_2P_256x32_c2_bm_bist    ``i2``                     A read, B write
-``u_mem_comb``      RM_IHPSG13_1P_256x64_c2_bm_bist    ``z2`` 63:32, ``z1`` 31:0  read, then write
+``u_mem_comb``      RM_IHPSG13_1P_256x64_c2_bm_bist    ``p2`` 63:32, ``p1`` 31:0  read, then write
 =================== ================================== ========================= ==================
 
 Each instance is a wrapper (``demod_sram_2p``, ``demod_sram_1p``) around the macro,
@@ -532,17 +545,89 @@ Budgets
 Timing
 ~~~~~~
 
-- Sample inputs arrive 3.0 ns after the clock at the pin, which leaves 4.5 ns less
+The budgets are given at 6.667 ns. The port delays outside the block are the same
+absolute times in both grades, so every budget at 7.5 ns is 0.833 ns wider.
+
+- Sample inputs arrive 3.0 ns after the clock at the pin, which leaves 3.667 ns less
   225 ps of uncertainty. They are registered at the pins.
 - Stream outputs leave 3.75 ns before the next edge, counted from the mean register
-  clock, so they come straight from registers at the east edge.
+  clock, which leaves 2.92 ns less uncertainty. They come straight from registers at
+  the east edge.
 - APB inputs and outputs have 9 ns of the 20 ns period at each end.
 - An SRAM read takes 5.33 ns from clock to data at the slow corner. With 5% derate
   (0.27 ns), 225 ps uncertainty and about 0.4 ns of capture setup and wire, about
-  1.3 ns is left, so the capture register takes the data with nothing in front of it.
+  0.45 ns is left (1.3 ns at 7.5 ns), so the capture register takes the data with
+  nothing in front of it and sits at the macro's pin edge.
 - The SRAM inputs need about 0.85 ns (address) and 1.03 ns (data) of hold at the slow
   corner and 0.4 ns at the fast corner. Hold is repaired at both corners with every
-  macro view loaded, which we expect to cost about 900 delay cells at the pin edges.
+  macro view loaded, which costs about 1,000 delay cells and buffers at the pin edges.
+  Every SRAM input is therefore driven from a register with at most a clear mux in
+  front of it, so the delay cells have most of the cycle.
+- The macro clocks come from the register tree with no scheduled offset. Launching
+  the macros early would widen the read by the same amount as it narrows every SRAM
+  input's setup, and the read margin is positive without it.
+
+Timing at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The 150 MHz grade was planned from the signed-off reports of the 133 MHz mainline
+(run 016) and a trial of the same RTL synthesized and laid out at 6.667 ns (run 018).
+Cutting the period by 0.833 ns would leave every path of run 016 with less than
+0.833 ns of slack failing. Synthesis at the shorter target builds faster logic for
+most of them, so run 018 shows which classes of path the period really breaks. The
+figures are the worst setup slack of each class at the slow corner in sign-off's
+reports.
+
+==================================== ========= ========= =========================================
+class of path                        run 016   run 018   plan at 6.667 ns
+==================================== ========= ========= =========================================
+comb SRAM write data                 +0.252    -0.172    write word from registers (``p1``, ``p2``)
+tracker loop, cycle 5                +0.391    +0.252    synthesis at 6.667 ns
+SRAM read to capture register        +0.756    +0.457    capture at the pin edge, as planned
+saturation counter                   +0.442    +1.456    synthesis at 6.667 ns
+CIC integrators                      +0.466    +0.610    none
+CORDIC stages                        +0.754    +0.502    none
+combiner                             +0.955    +0.619    none
+unwrapper                            +0.983    +0.631    none
+normalizer outside the loop          +0.960    +0.656    none
+``m_axis_tready`` to FIFO gates      +1.337    +0.574    none
+stream outputs (``m_axis_tdata``)    +2.586    +1.781    none
+sample inputs (``fe_*``, at the pin) +2.510    +1.662    none
+SRAM address and enables             +2.256    +1.991    none
+scan outputs (3.75 ns outside)       +1.484    +0.712    none
+==================================== ========= ========= =========================================
+
+Only the comb's write word fails. It was the one SRAM input with arithmetic in front
+of it: a 32-bit subtract from the captured ``z1`` to the data pins, which synthesis
+builds as a ripple chain because the macro's data pins have a negative setup time,
+and hold repair then adds about 0.8 ns of delay cells behind it. Storing ``p1`` and
+``p2`` instead (see CIC decimator) moves the subtract behind the output register,
+where it has the whole cycle, and leaves the write word as two registers. No other
+unit changes, and no stated latency moves.
+
+The tracker loop keeps its six cycles, since the smallest frame is six sensors. Its
+worst cycle is cycle 5, where two 17 x 9 partial products of ``d * g`` are formed and
+summed with the rounding constant. At 7.5 ns synthesis had no reason to build them
+fast, and at 6.667 ns the same RTL closes with 0.25 ns to spare (run 018). The worst
+setup slack into each cycle's registers at the slow corner:
+
+===== ============================================== ========= =========
+cycle  work                                           run 016   run 018
+===== ============================================== ========= =========
+3      bypass mux, operand register                   +3.507    +3.085
+4      ``d = x - o``, offset step                     +1.109    +0.802
+5      partial products of ``d * g``, offset update   +0.391    +0.252
+6      final add of the product                       +1.097    +0.593
+7      saturate, gain error, gain step                +0.976    +0.599
+8      gain update and clamp                          +1.614    +1.222
+===== ============================================== ========= =========
+
+Should a later layout lose that margin, cycles 4 and 5 can share the multiply. Cycle
+4 has one subtract, so the recoding of the gain can move there without a new
+register on the loop.
+
+Hold is met at both corners in run 018 (+0.070 ns at fast, +0.242 ns at slow) with
+the same repair as at 7.5 ns, since hold does not depend on the period.
 
 Size
 ~~~~

@@ -273,8 +273,8 @@ module demod_cic (
 
   // COMB MEMORY CAPTURE
   logic        delay_clk;
-  logic [31:0] delay_z1;
-  logic [31:0] delay_z2;
+  logic [31:0] delay_p1;                // i2' of the previous output
+  logic [31:0] delay_p2;                // i2' of the one before
 
   demod_clock_gate u_gate_delay (
     .clk_in      (clk),
@@ -284,30 +284,32 @@ module demod_cic (
   );
 
   always_ff @(posedge delay_clk) begin
-    delay_z1 <= comb_rdata[31:0];
-    delay_z2 <= comb_rdata[63:32];
+    delay_p1 <= comb_rdata[31:0];
+    delay_p2 <= comb_rdata[63:32];
   end
 
   // COMB ARITHMETIC
-  // y = i2' - z1 - z2 is reduced to two terms in carry-save form first, so
-  // that it takes one carry chain beside c1. The +2 of the two negations is
-  // the low bit of the shifted carry and the carry in.
-  logic [31:0] comb_c1;
+  // The memory keeps the last two i2' values rather than the comb delays
+  // z1 = p1 and z2 = p1 - p2, so the write word comes straight from
+  // registers and leaves the SRAM's hold delay room in the cycle. Then
+  // y = i2' - 2 p1 + p2, reduced to two terms in carry-save form for one
+  // carry chain. The +1 of the two's complement of 2 p1 is the carry in.
+  logic [31:0] comb_twice;
   logic [31:0] comb_sum;
   logic [30:0] comb_carry;
   logic [31:0] comb_y;
 
-  assign comb_c1 = job_integ2 - delay_z1;
-  assign comb_sum = job_integ2 ^ ~delay_z1 ^ ~delay_z2;
-  assign comb_carry = (job_integ2[30:0] & ~delay_z1[30:0])
-                    | (job_integ2[30:0] & ~delay_z2[30:0])
-                    | (~delay_z1[30:0] & ~delay_z2[30:0]);
-  assign comb_y = comb_sum + {comb_carry, 1'b1} + 32'd1;
+  assign comb_twice = {delay_p1[30:0], 1'b0};
+  assign comb_sum = job_integ2 ^ ~comb_twice ^ delay_p2;
+  assign comb_carry = (job_integ2[30:0] & ~comb_twice[30:0])
+                    | (job_integ2[30:0] & delay_p2[30:0])
+                    | (~comb_twice[30:0] & delay_p2[30:0]);
+  assign comb_y = comb_sum + {comb_carry, 1'b0} + 32'd1;
 
   assign comb_en = service_read || service_write || clear_active;
   assign comb_we = service_write || clear_active;
   assign comb_addr = clear_active ? clear_addr : job_sensor;
-  assign comb_wdata = clear_active ? 64'd0 : {comb_c1, job_integ2};
+  assign comb_wdata = clear_active ? 64'd0 : {delay_p1, job_integ2};
 
   // OUTPUT REGISTER
   logic result_clk;
