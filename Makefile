@@ -4,6 +4,14 @@ include tools/tools.mk
 
 DESIGN := demod
 DESIGN_JSON ?= design.json
+
+# SPEED GRADES
+# One layout serves both grades. It is built and signed off at 150 MHz
+# (demod150, the constraints' default period), and the 133 MHz grade
+# (demod) is the same layout timed at 7.5 ns.
+GRADES := demod150 demod
+GRADE_PERIOD_demod150 := 6.667
+GRADE_PERIOD_demod := 7.5
 BUILD ?= build/$(DESIGN)
 SDC ?= constraints/$(DESIGN).sdc
 OPENROAD ?= openroad
@@ -144,7 +152,7 @@ doc-picture: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
 # written in sessions of their own on the final layout. The netlist and the
 # parasitics are the final stage's.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .shift.sdc .v .slow.spef .fast.spef .png .timing.txt)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .func133.sdc .shift.sdc .v .slow.spef .fast.spef .png .timing.txt)
 
 views: $(VIEW_FILES) feeds
 
@@ -163,6 +171,11 @@ $(VIEWS)/$(DESIGN).%.lib: $(call stage_db,final) $(call hashes,flow/demod/views_
 
 $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
 	$(call run_view,views_sdc,FLOW_MODE=$*,views_sdc_$*)
+
+# The 133 MHz grade differs only in its functional period. Scan shift runs
+# at 40 ns in both.
+$(VIEWS)/$(DESIGN).func133.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
+	$(call run_view,views_sdc,FLOW_MODE=func FLOW_SDC_VIEW=func133 CORE_PERIOD_NS=$(GRADE_PERIOD_demod),views_sdc_func133)
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -214,7 +227,7 @@ tracker-loop: $(call stage_db,final)
 	    exit $${PIPESTATUS[0]}
 
 # The same group on the parasitics that sign-off extracted, once it has run.
-SIGNOFF_SPEF = $(SIGNOFF_OUT)/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/demod150/parasitics/slow_1p08V_125C.spef
 
 tracker-loop-signoff: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) TRACKER_SPEF=$(SIGNOFF_SPEF) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop_signoff.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
@@ -271,7 +284,11 @@ $(EQ_DIR)/pass: $(call stage_db,scan_stitch) $(call hashes,$(RTL_FILES) $(EQUIV_
 EARLY_DEF ?= $(BUILD)/scan_stitch/$(DESIGN).def
 
 early: $(call stage_db,scan_stitch)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+	@status=0; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/$$grade.early || status=1; \
+	done; \
+	exit $$status
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_DEF ?= $(BUILD)/scan_stitch/$(DESIGN).def
@@ -302,10 +319,17 @@ cases:
 test-model:
 	$(PYTHON) tests/test_model.py
 
-# The testbench, coverage, mutants and planted faults on the RTL, in an out
-# folder of their own.
-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/function
+# The testbench, coverage and mutants on the RTL at each grade's period, and
+# the planted faults once, each in an out folder of its own.
+.PHONY: function-demod150 function-demod
+
+function: function-demod150 function-demod
+
+function-demod150:
+	signoff run signoff/demod150.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function150
+
+function-demod:
+	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/function
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
@@ -315,15 +339,22 @@ function:
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 
+# Both grades are judged even when the first fails.
 signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range composition macro-inputs top
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	@status=0; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	done; \
+	exit $$status
 	$(MAKE) --no-print-directory tracker-loop-signoff
-	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN)
+	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod150
+	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
+	    TIMING_SUMMARY=$(VIEWS)/$(DESIGN).timing133.txt
 	$(MAKE) --no-print-directory manifest
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:
-	@cd $(VIEWS) && for view in $(notdir $(VIEW_FILES)) $(DESIGN).feeds.toml; do \
+	@cd $(VIEWS) && for view in $(notdir $(VIEW_FILES)) $(DESIGN).timing133.txt $(DESIGN).feeds.toml; do \
 	    test -s $$view || { echo "manifest: FAIL $$view is missing or empty"; exit 1; }; \
 	    printf "%-20s %11d  %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1); \
 	done | tee $(DESIGN).manifest.txt

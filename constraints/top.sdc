@@ -1,5 +1,14 @@
+# GRADE
+# The top runs the block's 150 MHz grade unless CORE_PERIOD_NS says
+# otherwise.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 6.667
+}
+
 # CLOCKS
-create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [get_clocks {clk pclk}]
 
@@ -8,7 +17,7 @@ set_propagated_clock [get_clocks {clk pclk}]
 # budgets assume. They are virtual clocks with the block's insertion from
 # its timing model, earliest and latest register.
 source scripts/top_clock_latency.tcl
-create_clock -name clk_chip -period 7.5
+create_clock -name clk_chip -period $core_period
 create_clock -name pclk_chip -period 20.0
 foreach {clock pin} {clk_chip clk pclk_chip pclk} {
     set_clock_latency -source -early [model_clock_latency demod $pin min] [get_clocks $clock]
@@ -52,7 +61,7 @@ set_output_delay -clock pclk_chip -min 0.0 [get_ports {apb_rdata* apb_ready apb_
 
 # SCAN
 # Chains 0 to 7 run on clk and chain 8 on pclk. Outside shift they carry no
-# data, and get half a core period.
+# data, and get 3.75 ns in both grades.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock clk_chip -max 3.75 $core_scan_in

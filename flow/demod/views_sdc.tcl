@@ -14,4 +14,5 @@ foreach corner $corners {
 
 set dir $flow_build/views
 file mkdir $dir
-write_sdc -digits 4 $dir/$design_top.$mode.sdc
+set view [flow_env FLOW_SDC_VIEW $mode]
+write_sdc -digits 4 $dir/$design_top.$view.sdc
