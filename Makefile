@@ -12,6 +12,10 @@ DESIGN_JSON ?= design.json
 GRADES := demod150 demod
 GRADE_PERIOD_demod150 := 6.667
 GRADE_PERIOD_demod := 7.5
+
+# Synthesis and layout take the built grade's period whatever the shell
+# holds. Sign-off's configurations set their own.
+export CORE_PERIOD_NS := $(GRADE_PERIOD_demod150)
 BUILD ?= build/$(DESIGN)
 SDC ?= constraints/$(DESIGN).sdc
 OPENROAD ?= openroad
@@ -286,7 +290,7 @@ EARLY_DEF ?= $(BUILD)/scan_stitch/$(DESIGN).def
 early: $(call stage_db,scan_stitch)
 	@status=0; \
 	for grade in $(GRADES); do \
-	    signoff run signoff/$$grade.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/$$grade.early || status=1; \
+	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/$$grade.early || status=1; \
 	done; \
 	exit $$status
 
@@ -326,10 +330,10 @@ test-model:
 function: function-demod150 function-demod
 
 function-demod150:
-	signoff run signoff/demod150.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function150
+	env -u CORE_PERIOD_NS signoff run signoff/demod150.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function150
 
 function-demod:
-	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/function
+	env -u CORE_PERIOD_NS signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/function
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
@@ -343,7 +347,7 @@ SIGNOFF_RUN ?= unnumbered
 signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range composition macro-inputs top
 	@status=0; \
 	for grade in $(GRADES); do \
-	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
 	done; \
 	exit $$status
 	$(MAKE) --no-print-directory tracker-loop-signoff

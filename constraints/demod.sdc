@@ -12,10 +12,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # GRADE
 # The layout is built for the 150 MHz grade. The 133 MHz grade is the same
 # layout timed at 7.5 ns, with every port delay unchanged in absolute time.
-if {[info exists ::env(CORE_PERIOD_NS)]} {
-    set core_period $::env(CORE_PERIOD_NS)
-} elseif {[info exists ::CORE_PERIOD_NS]} {
+if {[info exists ::CORE_PERIOD_NS]} {
     set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
 } else {
     set core_period 6.667
 }

@@ -2,8 +2,8 @@ Phase demodulator interface
 ===========================
 
 This is what the block's users see at its ports and registers. The arithmetic behind
-the output words is in the specification (doc/specification.rst), and the reference
-model implements both.
+the output words is in the block specification, and the reference model implements
+both.
 
 Ports
 -----
@@ -11,7 +11,8 @@ Ports
 ===================== ===== ====== ======= ===================================================
 port                  dir   width  clock   function
 ===================== ===== ====== ======= ===================================================
-``clk``               in    1              core clock, 133.33 MHz, forwarded with the samples
+``clk``               in    1              core clock, 150 MHz or 133.33 MHz by grade,
+                                             forwarded with the samples
 ``rst_n``             in    1      async   core reset, active low
 ``fe_valid``          in    1      clk     a sample is on ``fe_*`` this cycle
 ``fe_frame_start``    in    1      clk     the sample is the first of a frame
@@ -253,11 +254,19 @@ next. At the nominal periods and at the faster speed grade they give:
 7.5 ns        20 ns       8 to 11               266 to 269
 7.1 ns        20 ns       8 to 12               266 to 270
 6.667 ns      20 ns       8 to 12               266 to 270
+6.666 ns      20 ns       8 to 13               266 to 271
 ============= =========== ===================== ==============================
 
 At exactly 150 MHz (*Tc* = 20/3 ns) the lower bound is 9. The upper bound of 12
 holds for a ``clk`` period of 20/3 ns or more, and a period just under it (6.666 ns)
 gives 13.
+
+The bounds take the actual periods, and the two clocks come from different
+oscillators. Where ``pclk`` runs up to 100 ppm slow against ``clk`` (which is the
+ratio of the 6.666 ns row), the 150 MHz grade waits 8 to 13 cycles and first accepts
+at edge 266 to 271, and the 133 MHz grade waits 8 to 12 cycles and first accepts at
+edge 266 to 270. A top that counts on the first acceptance must allow for the upper
+figure of its grade.
 
 The core takes the initial values only
 from an image that starts a clear, which is the first image after a core reset or an

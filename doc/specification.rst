@@ -12,8 +12,8 @@ serves two speed grades: it is built and signed off at 6.667 ns (150 MHz), and t
 same layout is signed off at 7.5 ns (133.33 MHz) for tops that run the front-end at
 the lower rate.
 
-Ports, registers and the observable behaviour are given in the interface description
-(doc/interface.rst). This document gives the arithmetic, the pipeline, the clocking,
+Ports, registers and the observable behaviour are given in the interface description.
+This document gives the arithmetic, the pipeline, the clocking,
 the floorplan and the budgets. The reference model in ``model/`` implements the
 arithmetic below bit for bit.
 
@@ -546,7 +546,8 @@ Timing
 ~~~~~~
 
 The budgets are given at 6.667 ns. The port delays outside the block are the same
-absolute times in both grades, so every budget at 7.5 ns is 0.833 ns wider.
+absolute times in both grades, so every ``clk`` setup budget is 0.833 ns wider at
+7.5 ns. APB, scan shift and hold budgets are the same in both grades.
 
 - Sample inputs arrive 3.0 ns after the clock at the pin, which leaves 3.667 ns less
   225 ps of uncertainty. They are registered at the pins.
@@ -561,8 +562,10 @@ absolute times in both grades, so every budget at 7.5 ns is 0.833 ns wider.
 - The SRAM inputs need about 0.85 ns (address) and 1.03 ns (data) of hold at the slow
   corner and 0.4 ns at the fast corner. Hold is repaired at both corners with every
   macro view loaded, which costs about 1,000 delay cells and buffers at the pin edges.
-  Every SRAM input is therefore driven from a register with at most a clear mux in
-  front of it, so the delay cells have most of the cycle.
+  Every SRAM address and data input is therefore driven from a register with at most
+  a clear mux in front of it, so the delay cells have most of the cycle. The enables
+  pass a few gates (the comb's read or write, the test-mode hold) and have more than
+  1 ns to spare.
 - The macro clocks come from the register tree with no scheduled offset. Launching
   the macros early would widen the read by the same amount as it narrows every SRAM
   input's setup, and the read margin is positive without it.
@@ -601,8 +604,9 @@ Only the comb's write word fails. It was the one SRAM input with arithmetic in f
 of it: a 32-bit subtract from the captured ``z1`` to the data pins, which synthesis
 builds as a ripple chain because the macro's data pins have a negative setup time,
 and hold repair then adds about 0.8 ns of delay cells behind it. Storing ``p1`` and
-``p2`` instead (see CIC decimator) moves the subtract behind the output register,
-where it has the whole cycle, and leaves the write word as two registers. No other
+``p2`` instead (see CIC decimator) takes the subtract off the SRAM's data pins. The
+output ``y`` is still formed in front of the output register, as before, and the
+write word is two registers. No other
 unit changes, and no stated latency moves.
 
 The tracker loop keeps its six cycles, since the smallest frame is six sensors. Its
@@ -623,8 +627,9 @@ cycle  work                                           run 016   run 018
 ===== ============================================== ========= =========
 
 Should a later layout lose that margin, cycles 4 and 5 can share the multiply. Cycle
-4 has one subtract, so the recoding of the gain can move there without a new
-register on the loop.
+4 holds two subtractors side by side and no carry chain after them, so the recoding
+of the gain can move there. That adds flops to cycle 4's registers, but no stage to
+the loop.
 
 Hold is met at both corners in run 018 (+0.070 ns at fast, +0.242 ns at slow) with
 the same repair as at 7.5 ns, since hold does not depend on the period.

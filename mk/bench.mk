@@ -8,7 +8,7 @@ BENCH_MK := $(lastword $(MAKEFILE_LIST))
 
 .PHONY: bench-period bench-fault bench-periods bench-set bench-runs
 
-BENCH_PERIODS := 7.5 6.667 7.1
+BENCH_PERIODS := 7.5 6.667 7.1 6.666
 BENCH_ROOT ?= build/bench_period
 BENCH_JOBS := 4
 BENCH_FAULT_PATCH := tests/faults/clear_before_image.patch

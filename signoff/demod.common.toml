@@ -1,7 +1,11 @@
+# The flow's build folder, which -D build=FOLDER points at a trial layout.
+[vars]
+build = "build/demod"
+
 [files]
-synth = "build/demod/synth/demod.v"
-def = "build/demod/final/demod.def"
-gds = "build/demod/final/demod.gds"
+synth = "$build/synth/demod.v"
+def = "$build/final/demod.def"
+gds = "$build/final/demod.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -62,14 +66,14 @@ load_ff = 10
 # make feeds, and the committed copy must match the layout.
 [[rebuilt]]
 committed = "signoff/demod.feeds.toml"
-built = "build/demod/views/demod.feeds.toml"
+built = "$build/views/demod.feeds.toml"
 
 # PIN ORDER
 # The pins are frozen, and the pin order view must equal the committed
 # order of release 1.1 that the floorplan places them from.
 [[rebuilt]]
 committed = "flow/demod/pin_order.txt"
-built = "build/demod/views/demod.pins"
+built = "$build/views/demod.pins"
 
 # STRUCTURE
 [[allow]]
