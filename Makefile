@@ -369,7 +369,8 @@ ci:
 	    "lock=signoff lock" \
 	    "model=$(PYTHON) tests/test_model.py" \
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
-	    "function=$(MAKE) --no-print-directory function" \
+	    "function=$(MAKE) --no-print-directory -j 2 function" \
+	    "cic=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \
@@ -377,3 +378,5 @@ ci:
 include mk/checks.mk
 include mk/bench.mk
 include mk/top.mk
+include mk/equivalence.mk
+#DENSITY_PENDING
