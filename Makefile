@@ -379,4 +379,4 @@ include mk/checks.mk
 include mk/bench.mk
 include mk/top.mk
 include mk/equivalence.mk
-#DENSITY_PENDING
+include mk/density.mk
