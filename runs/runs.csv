@@ -16,3 +16,5 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 015,2026-12-26,739d232,testbench,,,,,,,,testbench at 7.5 and 6.667 and 7.1 ns: 12 of 12 runs pass at each; release 1.0's clear planted fails runs 10 to 12 at each
 016,2026-12-26,6ad9157,signoff,0.252,0.000,0.060,0,0,2539681,26297,mainline: SIGNOFF PASS (30 passed) from a clean clone with the project's checks; runs/signoff.csv renewed; not a release
 017,2026-12-26,304711c,signoff,0.252,0.000,0.060,0,0,2539681,26297,mainline repeated from a clean clone: SIGNOFF PASS (31 passed) with the record check; views equal run 016's byte for byte
+018,2026-12-26,3b335df with clk at 6.667 ns,signoff timing only,-0.172,-0.295,0.065,0,0,2539681,27478,first layout at 150 MHz of the mainline RTL: only the comb SRAM's write word fails (subtract and hold delay cells); tracker loop +0.252 ns
+019,2026-12-26,bf07e7e,signoff timing only,0.226,0.000,0.066,0,0,2539681,27078,comb memory keeps the last two i2' values so its write word comes from registers; slack clocks and electrical pass at 6.667 ns; tracker loop +0.226 ns
