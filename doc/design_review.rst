@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the block's
 requirements and working concrete cases through it. A second review of the plan
-added cases C1 to C4. Each row gives the failing case as found, the fix that the
+added cases C1 to C4, and the timing plan of the 150 MHz grade had a review of its
+own, rows S1 to S8. Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
@@ -303,3 +304,70 @@ run 015 (testbench at three periods) or run 016 (sign-off of the mainline).
      - ``make random-start`` (8 seeds), its planted fault in sign-off and in
        ``make test-random-start``
      - 8 of 8 pass, and the fault fails 6 of 8, run 016
+   * - S1
+     - The wait after a core reset was stated for exact nominal periods. With
+       ``pclk`` 100 ppm slow against ``clk`` (20.002 ns at 6.667 ns) the rule gives
+       a wait of 13 and a first acceptance at edge 271 at 150 MHz, and 12 and 270 at
+       133 MHz, beyond the stated 12/270 and 11/269.
+     - moderate
+     - The interface description gives the bounds for ``pclk`` up to 100 ppm slow
+       (8 to 13 and 266 to 271 at 150 MHz, 8 to 12 and 266 to 270 at 133 MHz) and
+       adds a row for 6.666 ns, which has that ratio. The behaviour is unchanged.
+     - ``make bench-periods`` with 6.666 ns added, ``clear_wait``
+     - 12 of 12 runs at 7.5, 6.667, 7.1 and 6.666 ns, and the planted fault fails
+       runs 10 to 12 at each, run 020
+   * - S2
+     - The interface's port table gave ``clk`` as 133.33 MHz only.
+     - moderate
+     - The row gives both grades.
+     - reading
+     - fixed
+   * - S3
+     - The plan had no power or drop figure at 150 MHz. Dynamic current grows by
+       150 / 133.33 on the same grid, so a rail above 2.67% at 133 MHz would fail
+       the 3% limit.
+     - moderate
+     - The specification and the integration notes give the drop and the power of
+       both grades from their sign-off runs.
+     - sign-off's ir and power checks of both configurations
+     - drop 0.126% VDD and 0.121% VSS at 150 MHz, 0.112% and 0.108% at 133 MHz,
+       120.4 and 107.3 mW, run 020
+   * - S4
+     - The plan said every SRAM input has at most a clear mux in front of it. The
+       enables pass OR gates and the test-mode hold.
+     - minor
+     - The rule names address and data pins, and the enables' margin is given.
+     - sign-off's setup at slow
+     - SRAM enables and addresses +1.120 ns, data +1.166 ns at 150 MHz, run 020
+   * - S5
+     - The plan said the comb subtract moves behind the output register. ``y`` is
+       still formed in front of it, and only the write word changes.
+     - minor
+     - Reworded.
+     - reading
+     - fixed
+   * - S6
+     - The fallback for the tracker loop said cycle 4 has one subtract, and that
+       recoding the gain there adds no register. Cycle 4 has two subtractors side
+       by side, and the recoded gain needs flops.
+     - minor
+     - Reworded: no new stage, but more flops in cycle 4.
+     - reading
+     - fixed
+   * - S7
+     - "Every budget at 7.5 ns is 0.833 ns wider" also covered APB, scan shift and
+       hold budgets, which do not change.
+     - minor
+     - Only the ``clk`` setup budgets widen, and the text says so.
+     - reading
+     - fixed
+   * - S8
+     - The SDC took ``CORE_PERIOD_NS`` from the environment first, so a value left
+       in the shell could time the 150 MHz grade at 7.5 ns. The hand-off SDC per
+       grade was unstated.
+     - minor
+     - The SDC takes the configuration's variable first, make pins the built grade
+       and clears the variable for sign-off, and sign-off's sdc check fails a clock
+       longer than the grade's limit. The views hold one functional SDC per grade.
+     - sign-off's sdc check of both configurations
+     - 21 of 21 items in each grade, run 020

@@ -3,21 +3,19 @@ Integration notes
 
 ``demod`` is the phase demodulator of a fiber-optic sensor interrogator, delivered as one flat hard
 macro in IHP SG13G2 with its own power grid on Metal5 and TopMetal1. It runs its core
-on ``clk`` at 7.5 ns and its APB registers on ``pclk`` at 20 ns, and it holds eight
-SRAM macros. These notes give what the chip's top level must provide and what it may
+on ``clk`` at 6.667 ns (150 MHz) or 7.5 ns (133.33 MHz), and its APB registers on
+``pclk`` at 20 ns, and it holds eight SRAM macros. One layout serves both speed
+grades. These notes give what the chip's top level must provide and what it may
 assume, for an integrator who has the hand-off views and nothing else. Ports and
 registers are described in the interface description, and the behaviour behind them
 in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. The figures here are those of release 1.0: run 008, which
-passed the whole sign-off at the outline fixed at RTL freeze, and run 009, which
-placed the abstract at a top level of our own. Release 1.1 changes the memory clear
-after a core reset by an ECO on release 1.0's layout, and the section Release 1.1
-gives what differs. The mainline after release 1.1 has the same function in a fresh
-layout with the same pins and pin order (run 014). It is not a release, and these
-notes keep the released figures.
+run that produced it. The figures here are those of release 2.0, whose layout was
+signed off in both grades by run 020, which also placed the abstract at a top level
+of our own at 150 MHz. The section Speed grades gives what changes for a top that
+placed release 1.1.
 
 Views
 -----
@@ -36,10 +34,12 @@ file                     content
 ``demod.slow.spef``,     parasitics of the final layout at the slow and fast corners
 ``demod.fast.spef``
 ``demod.func.sdc``,      the block's constraints for each mode, as the timer reads
-``demod.shift.sdc``      them on the final layout
+``demod.shift.sdc``      them on the final layout, ``func`` at 150 MHz
+``demod.func133.sdc``    the constraints of mode ``func`` at 133 MHz
 ``demod.pins``           every signal port with its edge, order, layer and position
 ``demod.timing.txt``     the sign-off's setup and hold slack by mode, corner and path
-                         group, naming its run and commit
+                         group at 150 MHz, naming its run and commit
+``demod.timing133.txt``  the same at 133 MHz
 ``demod.feeds.toml``     the points at which the drop analysis fed the grid
 ``demod.png``            picture of the final layout
 ``demod.manifest.txt``   size and checksum of every view above, written by
@@ -48,13 +48,13 @@ file                     content
 
 The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
 with the abstract and the final layout and reports every port whose name, edge, layer
-or position differs between them. On the views of run 008 the 209 signal ports agree.
+or position differs between them. On the views of run 020 the 209 signal ports agree.
 
 Outline and keep-out
 --------------------
 
 The die is 1972.32 um wide and 1315.44 um high (2,594,469 um2), with a core of 1953.12
-by 1300.32 um (run 008). The block is an L. Its north-east corner is kept out for the
+by 1300.32 um, fixed at RTL freeze (run 008) and unchanged since. The block is an L. Its north-east corner is kept out for the
 chip's process and temperature monitor, and the abstract declares the L-shaped outline
 with an OVERLAP obstruction. The keep-out is the rectangle from (1571.04, 873.18) um to
 the die's north-east corner at (1972.32, 1315.44) um, 401.28 um wide and 442.26 um
@@ -131,28 +131,37 @@ y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a vi
 array at every crossing with a stripe of the same net. The block must therefore be
 placed so that the chip's straps fall at these offsets from its lower edge. The drop
 analysis fed the grid at exactly these crossings (``demod.feeds.toml``, 220 points on
-VDD and 216 on VSS in run 008).
+VDD and 216 on VSS in run 020).
 
 The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
-drop, from the strap crossings to its cells, is 0.123% on VDD (1.47 mV) and 0.137% on
-VSS (1.64 mV) in run 008, under 5% of the limit. The chip's drop up to the crossings
-adds to the block's, and it must stay within 2.877% on VDD and 2.863% on VSS. The
-top-level run (run 009) joined straps at these offsets to every stripe crossing, 219
-on VDD and 196 on VSS, each with a via.
+drop, from the strap crossings to its cells, at the workload at 150 MHz is 0.126% on
+VDD (1.51 mV) and 0.121% on VSS (1.45 mV) in run 020, about 4% of the limit. At
+133 MHz it is 0.112% on VDD (1.34 mV) and 0.108% on VSS (1.29 mV). The chip's drop up to the crossings adds to the block's, and
+it must stay within 2.874% on VDD and 2.879% on VSS. The top-level run of run 020
+joined straps at these offsets to every stripe crossing, 219 on VDD and 196 on VSS,
+each with a via.
 
 Power
 -----
 
-At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) the
-block draws 107.9 mW at the typical corner (1.20 V, 25 C) in mode ``func``, about
-90 mA from the 1.2 V supply (run 008). The SRAMs take 50.7 mW of it and the clock
-tree 11.3 mW, and leakage is below 0.01 mW.
+At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
+mode ``func`` at the typical corner (1.20 V, 25 C), run 020 gives:
+
+=============== ========== ========== ========== ==========
+grade           total      SRAMs      clock tree current
+=============== ========== ========== ========== ==========
+150 MHz         120.4 mW   56.6 mW    12.2 mW    100 mA
+133 MHz         107.3 mW   50.5 mW    10.9 mW    89 mA
+=============== ========== ========== ========== ==========
+
+Leakage is below 0.01 mW. Release 1.1 drew 107.9 mW at 133 MHz (run 011).
 
 Clocks and budgets
 ------------------
 
 ``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them
-is inside the block. The block's constraints carry these budgets at its ports:
+is inside the block. The block's constraints carry these budgets at its ports, the
+same absolute times in both grades:
 
 ======================================= ======== ======================== ======== ========
 ports                                   clock    reference                max (ns) min (ns)
@@ -171,28 +180,34 @@ every port in ``shift``                 both     mean register clock      8.0   
 
 An input budget is the time after the reference edge at which the chip's data may
 arrive at the pin. An output budget is the time before the next reference edge that
-the receiver needs, so the block delivers ``m_axis_*`` within 7.5 - 3.75 = 3.75 ns of
-its register clock. The front-end launches ``fe_*`` at most 3.0 ns after the ``clk``
-edge at the block's pin, which leaves 4.5 ns less 225 ps of uncertainty, and the
+the receiver needs, so at 150 MHz the block delivers ``m_axis_*`` within
+6.667 - 3.75 = 2.917 ns of its register clock (3.75 ns at 133 MHz). The front-end
+launches ``fe_*`` at most 3.0 ns after the ``clk`` edge at the block's pin, which
+leaves 3.667 ns less 225 ps of uncertainty at 150 MHz (4.5 ns at 133 MHz), and the
 block captures the samples in registers at the pins.
 
 The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block's
-registers. Its insertion delay from the pin is 1.485 ns at slow and 0.636 ns at fast
-for ``clk``, and 0.974 ns and 0.407 ns for ``pclk`` (run 008). The timing models already contain it, so
-a top that times with them needs no latency of its own for the block.
+registers. Its insertion delay from the pin is 1.485 ns at slow and 0.657 ns at fast
+for ``clk``, and 0.950 ns and 0.399 ns for ``pclk`` (run 020). The timing models
+already contain it, so a top that times with them needs no latency of its own for the
+block.
 
-The sign-off timed both modes at three corners with 5% on-chip variation. Its worst
-figures in run 008 are these (``demod.timing.txt`` gives them all):
+The sign-off timed both modes at three corners with 5% on-chip variation, once for
+each grade. Its worst figures in run 020 are these (``demod.timing.txt`` gives them
+all at 150 MHz and ``demod.timing133.txt`` at 133 MHz):
 
-================= =========================== ================= =========================
-check             mode and corner             worst slack (ns)  total negative slack
-================= =========================== ================= =========================
-setup             ``func``, slow              +0.295            0
-hold              ``func`` and ``shift``,     +0.050            0
+================= =========================== ================= =================
+check             mode and corner             150 MHz (ns)      133 MHz (ns)
+================= =========================== ================= =================
+setup             ``func``, slow              +0.226            +1.059
+hold              ``func`` and ``shift``,     +0.066            +0.066
                   fast
-``tracker_loop``  ``func``, slow              +0.469            0
+``tracker_loop``  ``func``, slow              +0.226            +1.059
 setup
-================= =========================== ================= =========================
+================= =========================== ================= =================
+
+No endpoint has negative slack in either grade. Hold does not depend on the period,
+so it is the same figure in both.
 
 Timing models and modes
 -----------------------
@@ -202,13 +217,14 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run (run 009) timed the ports through both models in sessions of their
-own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin and took every other
-port from the chip's registers on a tree balanced to the block's, as virtual clocks
-whose latency is the block's earliest and latest register clock from the model. Setup
-passed at slow with +0.947 ns (``m_axis_tready``) and hold at fast with +0.038 ns (the
-scan inputs). Counted from the top's clock ports with no chip tree, the same models
-miss hold on the scan and APB inputs, as the budgets predict.
+The top-level run of run 020 timed the ports at 150 MHz through both models in
+sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
+and took every other port from the chip's registers on a tree balanced to the
+block's, as virtual clocks whose latency is the block's earliest and latest register
+clock from the model. Setup passed at slow with +0.610 ns (``m_axis_tready``) and
+hold at fast with +0.083 ns (the APB inputs). Counted from the top's clock ports with
+no chip tree, the same models miss hold on the scan and APB inputs, as the budgets
+predict.
 
 To time scan shift at the top, the chip reads ``demod.v`` with ``demod.slow.spef`` or
 ``demod.fast.spef`` in place of the model and applies ``demod.shift.sdc`` to the
@@ -253,7 +269,7 @@ chain     input             output             clock    flops
 0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  663
 1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  663
 2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  663
-3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  663
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  664
 4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  663
 5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  663
 6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  663
@@ -261,8 +277,8 @@ chain     input             output             clock    flops
 8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 358
 ========= ================= ================== ======== =====
 
-The chains hold all 5,663 flops of the final netlist, and no chain crosses a clock
-domain. The lengths are those of the stitched netlist of run 008, and the scan shift
+The chains hold all 5,664 flops of the final netlist, and no chain crosses a clock
+domain. The lengths are those of the stitched netlist of run 020, and the scan shift
 simulation of that run flushed all nine through the final netlist with no wrong bit.
 
 The signed-off modes are ``func`` and ``shift``. Capture with ``test_mode`` at 1 and
@@ -283,7 +299,7 @@ generator must treat them as unknown. A memory test at the chip level needs a ch
 of the block.
 
 The count below takes every input pin of the eight macros in the final layout of run
-008, with the pin directions of the macros' LEF, and sorts it by what drives it
+020, with the pin directions of the macros' LEF, and sorts it by what drives it
 (``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
 buffers.
 
@@ -307,31 +323,49 @@ port, the read enable of its write port, and the data bits that a memory does no
 use. The 419 inputs driven by logic (address, write data and enables) end at the
 macros, and the logic cones that drive them are not observed by scan. The 15 clock pins are fed from the clock tree.
 
-Release 1.1
------------
+Speed grades
+------------
 
-Release 1.1 is release 1.0 with one functional ECO. After ``rst_n`` the memory clear
-now waits for the first register image (8 to 11 ``clk`` cycles at the nominal
-periods, by the rule of the interface description), and writes the
-``OFFSET_INIT`` and ``GAIN_INIT`` that software programmed, so software no longer
-writes ``CMD.CLEAR`` after a core reset. The interface description (Memory clear after
-a core reset) gives every outcome, with release 1.0's beside it. The ECO stage edited
-release 1.0's routed database and left its outline, pins, clock tree and placement as
-they were (run 011):
+Release 2.0 is one layout signed off at 150 MHz and again at 133.33 MHz. It keeps
+release 1.1's function, ports, outline and pin order, so a top that placed release
+1.1 takes it in place. What changes for such a top:
 
-- The abstract and the pin order are those of release 1.0, byte for byte, so a top
-  that placed release 1.0 takes release 1.1 without a change to its floorplan or
-  routing. The top-level run of run 009 was repeated on release 1.1's views, with
-  the same port timing (setup +0.947 ns at slow, hold +0.038 ns at fast).
-- 41 cells were added in the free sites of the core controller's area (one scan flop,
-  four gates, 32 muxes and four buffers), and none was moved or removed. The block has
-  27,502 placed cells and 5,664 flops.
-- The new flop joined chain 1 after ``u_ctrl.cfg_ack``, so chain 1 holds 664 flops in
-  release 1.1. The other chains are as in the table above.
-- Timing, drop and power moved by less than a picosecond or a tenth of a percent:
-  setup +0.296 ns at slow, hold +0.051 ns at fast, drop 0.137% on VSS, 107.9 mW. The
-  Liberty views have the same pins and arcs as release 1.0's, and no value in them
-  moved by more than 0.006 (ns or pF).
+- The core period may drop to 6.667 ns. ``demod.func.sdc`` holds the block's
+  functional constraints at 150 MHz and ``demod.func133.sdc`` at 133 MHz, and
+  ``demod.shift.sdc`` serves both, since shift runs at 40 ns.
+- The port budgets are the same absolute times, so the time left inside the block
+  shrinks by 0.833 ns on every ``clk`` port. The block meets them at 150 MHz in run
+  020 (top-level setup +0.610 ns at slow, hold +0.083 ns at fast).
+- The block draws 120.4 mW at 150 MHz at the workload (run 020), 12% more than the
+  107.3 mW at 133 MHz, with the drop given under Supply.
+- The pin order and the pins of the abstract are release 1.1's byte for byte. The
+  abstract differs from release 1.1's only in the antenna figures of the pins
+  (``ANTENNA*`` lines), which follow the new routing inside the block. A top's
+  antenna check must read release 2.0's abstract.
+- The comb memory holds another encoding of the same state (see the specification,
+  CIC decimator). Nothing at the ports shows it.
+- After a core reset the first acceptance can come one ``clk`` cycle later at 150 MHz
+  than at 133 MHz, by the rule of the interface description (Memory clear after a
+  core reset).
+
+Metal fill
+----------
+
+The block contains filler cells but no metal or active fill, and the chip's top level
+fills the block's area together with its own, to the kit's density rules. Over the
+whole chip Activ must lie between 35% and 55%, GatPoly must reach 15%, Metal1 to
+Metal5 must lie between 35% and 60%, and TopMetal1 and TopMetal2 between 25% and 70%.
+In every window of 800 by 800 um, Activ must lie between 25% and 65% and each of
+Metal1 to Metal5 between 25% and 75%. The abstract blocks Metal1 to Metal5 over the
+block, so the fill is drawn against the merged layout with the block's own shapes.
+
+We ran the kit's density deck once on release 2.0's GDS (``make density``, run 020),
+taking the die with its keep-out as the chip. The unfilled block is below the global
+minimum on Activ (32.11%), Metal1 (24.99%), Metal2 (14.90%), Metal3 (17.56%), Metal4
+(15.95%), Metal5 (10.39%), TopMetal1 (5.40%) and TopMetal2 (0%), and Metal2 to Metal5
+are below 25% in all 12 windows and Metal1 in 2 (worst 20.82%). No maximum or slit
+rule is violated, and GatPoly (22.41%) and Activ in every window meet their limits.
+These are figures for the top's fill, not a check of the block.
 
 Open items
 ----------
@@ -339,21 +373,24 @@ Open items
 - The memories cannot be tested from the chip, and 419 functional SRAM inputs leave
   their logic unobserved by scan (see Memory test gap).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no signed-off timing. Only
-  the layout flow timed it, with the test pins free (setup +0.190 ns at slow, hold
-  +0.055 ns at fast, run 008, the flow's own extraction).
+  the layout flow timed it, with the test pins free, and at 150 MHz its worst setup is
+  -0.061 ns at slow (``test_mode`` as data into the macros' enables, a pin that is
+  static in capture) and its hold +0.067 ns at fast (run 020, the flow's own
+  extraction).
 - The reset ports have setup (recovery) arcs in the Liberty views but no hold arcs,
   since the block's constraints take hold off them, so a top does not check their
-  hold (run 009). ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs at all.
+  hold. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs at all.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. The specification's size
-  plan now follows the design (27,461 placed cells in release 1.0, 27,502 in release
-  1.1), and no logic was added or removed to meet a size.
+- The block ships without metal fill (see Metal fill).
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 2.0 has 27,078
+  placed cells against the plan's 27,500, and no logic was added or removed to meet a
+  size.
 - Four mutants of the RTL survive, within the bars of the verification plan (run
-  008). They are a removed reset on the first stage of a synchronizer and on two
-  registers whose input holds its reset value through any reset of the specified
-  length, and a select of the comb queue's second slot, which three-cycle service
-  never fills. No test from the specification tells them apart.
+  020, in both grades). They are a removed reset on the first stage of a synchronizer
+  and on two registers whose input holds its reset value through any reset of the
+  specified length, and a select of the comb queue's second slot, which three-cycle
+  service never fills. No test from the specification tells them apart.
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.

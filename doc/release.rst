@@ -12,6 +12,13 @@ release      commit    signed off   views that a rebuild repeats byte for byte
 1.0          9ec7d9e   run 010      all of build/demod/views but ``demod.timing.txt``
 ============ ========= ============ ==========================================================
 
+The sign-off limits of the 150 MHz grade joined the locked limits after release 1.1.
+A checkout of 9ec7d9e, a2cebb2 or 3b335df (the mainline signed off by runs 016 and
+017) therefore fails sign-off's lock check wherever the locked limits are compared,
+as in CI, since it lacks the new file. Those commits stay judged by their own runs
+(010, 013, 016 and 017), and each still rebuilds its views byte for byte from its own
+commit.
+
 To rebuild one, clone the repository, check out the release commit in a clean
 checkout, and run::
 

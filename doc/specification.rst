@@ -634,6 +634,21 @@ the loop.
 Hold is met at both corners in run 018 (+0.070 ns at fast, +0.242 ns at slow) with
 the same repair as at 7.5 ns, since hold does not depend on the period.
 
+The grid is the one of the 133 MHz layouts. The dynamic current grows with the clock,
+so the static drop and the power grow by about the ratio of the periods. The signed-off
+layout of the 150 MHz grade (run 020) gives at the workload at the typical corner:
+
+========== ============ ============ ==========
+grade       drop, VDD    drop, VSS    power
+========== ============ ============ ==========
+150 MHz     0.126%       0.121%       120.4 mW
+133 MHz     0.112%       0.108%       107.3 mW
+========== ============ ============ ==========
+
+Both are far inside the 3% limit, so the grid needs no change. In the same run the
+worst setup slack at the slow corner is +0.226 ns at 150 MHz and +1.059 ns at 133 MHz,
+both in the tracker loop's cycle 5, and hold is +0.066 ns at fast in both grades.
+
 Size
 ~~~~
 
@@ -641,7 +656,8 @@ The planned size is about 27,500 placed cells with ``CORDIC_ITERATIONS`` at 18, 
 top of its range, which is what the signed-off layouts hold (27,461 in run 008 and
 27,502 with the memory clear change of release 1.1, run 011). The mainline's fresh
 layout of release 1.1's function holds 26,297 (run 016), since its clock tree came out
-about 500 buffers smaller (run record 014). The first estimate was
+about 500 buffers smaller (run record 014), and the 150 MHz layout holds 27,078
+(run 020). The first estimate was
 about 31,000 at 16 iterations: about 500 cells per CORDIC iteration, about 1,500 per
 normalizer multiplier, about 2,000 macro tie cells and about 900 hold delay cells, with
 about 4,000 scan flops. ``CORDIC_ITERATIONS`` was set within 14 to 18 after the first
