@@ -1,13 +1,13 @@
 Release notes
 =============
 
-Each release is rebuilt from its own commit, since the mainline has moved on. The
-mainline after release 1.1 carries release 1.1's function in its RTL, as a fresh
-layout, and is not a release.
+Each release is rebuilt from its own commit, since the mainline may move on. Release
+2.0 is the 150 MHz speed grade, one layout signed off at 150 and at 133.33 MHz.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+2.0          029659f   run 021      all of build/demod/views but the two timing summaries
 1.1          a2cebb2   run 013      all of build/eco1/views but ``demod.timing.txt``
 1.0          9ec7d9e   run 010      all of build/demod/views but ``demod.timing.txt``
 ============ ========= ============ ==========================================================
@@ -25,11 +25,88 @@ checkout, and run::
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=NNN
 
 with the tools of that commit's tools/README.rst and the ``signoff`` command. At
-a2cebb2 this builds release 1.0 first and then the ECO on its routed database, so it
+029659f this builds the 150 MHz layout and signs it off in both grades. At
+a2cebb2 it builds release 1.0 first and then the ECO on its routed database, so it
 repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone. The
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade at 150 MHz: release 1.1's function, ports, pin order
+and outline, in one fresh layout that is signed off with the core clock at 6.667 ns
+(configuration ``demod150``) and again at 7.5 ns (configuration ``demod``). A top that
+placed release 1.1 takes it in place at either rate. It is commit 029659f.
+
+What changed, and why:
+
+- The comb memory of the CIC keeps the last two ``i2'`` values instead of the comb
+  delays, so its write word comes from registers. The first layout at 6.667 ns (run
+  018) failed only there, by 0.172 ns, on a subtract and the SRAM's hold delay cells in
+  one cycle. The outputs are the same for every input sequence, and ``make
+  cic-equivalence`` proves the unit equal to release 1.1's at every output.
+- Synthesis and layout run at 6.667 ns. The constraints take the core period by grade
+  (``CORE_PERIOD_NS``), with every port delay outside the block unchanged in absolute
+  time, and the views hold a functional SDC and a timing summary for each grade.
+- The interface description gives the wait after a core reset for clocks up to
+  100 ppm apart, which at 150 MHz reaches 13 cycles (first acceptance at edge 271).
+  The behaviour is release 1.1's.
+
+The release run (run 021) built every result from a clean checkout of the commit
+with ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=021``, and the release bars
+gave, with nothing open::
+
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS demod: 31 passed; not applicable: lock, frozen, levels
+
+The figures equal those of run 020 that runs/signoff.csv holds: at 150 MHz setup
++0.226 ns at slow, ``tracker_loop`` +0.226 ns, hold +0.066 ns at fast, drop 0.126%,
+120.4 mW; at 133 MHz setup +1.059 ns, drop 0.112%, 107.3 mW; 27,078 placed cells.
+The project's own checks and the top-level run at 150 MHz (setup +0.610 ns at slow,
+hold +0.083 ns at fast) passed in the same run. For a release of this size the
+sign-off's DRC leaves out the kit's extra rules. Run 020 ran them on the same GDS, byte
+for byte, and passed. The kit's density deck ran once on that GDS for the top's
+information (integration notes, Metal fill).
+
+The pin order is release 1.1's byte for byte. The abstract differs from release
+1.1's only in the antenna figures of its pins, which follow the new routing inside.
+The views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            37,406,302 6b65a23f9781a327608993f14f67cac295789f6f8b344e39835fed93cd6442ab
+``demod.lef``               382,151 df65a50dcbd0a91ca6985e8137a2afe2f13d2a80eab45240edca97e8c7d35066
+``demod.pins``               13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``          645,502 8df2553f847c1f57a0efc4f6db131db42a08b3ef7f67a12f30bba4b54cc60995
+``demod.fast.lib``          649,769 88374d437c2823f5ed1106c15c4d7c256d9ae5afc0e7320b24f3b452b7451f78
+``demod.func.sdc``          219,115 f7e1ce43236da794d0d3fe1dd4c0f3b3949520d70fba8ea2d812794044eed2d7
+``demod.func133.sdc``       219,115 22d2f377f912897091870683c6c7919ed591523bb9033e428699018fb4cb4919
+``demod.shift.sdc``         224,170 8fcf291d85c73f17907a652514aceff3f0a1fd0150f887daf85375e5dcb50042
+``demod.v``               4,204,539 01161ab6329b42d026546443de9a58e301310cc7530cf6e4aab9d465eb5a15ba
+``demod.slow.spef``      35,321,648 5a0a834fb019941e3e137160881661efa57f42a93abd2514a5b884819d20debe
+``demod.fast.spef``      35,321,648 65c9ecc1c93eeb10b71c5a509eac1899ed6bd452b30113f06d5250e74d0c1b1c
+``demod.png``             3,058,505 e13d44ada490bf62e3c599d6ee9192c13bf6732609f09b69d8207a86549e17fa
+``demod.timing.txt``          3,660 06c22a3993e5b459fb44eee6f728ad438b43831827867166f27296bde1f77395
+``demod.timing133.txt``       3,657 061fea5d59db2a5d17969215f2114596ced4e2fd1159dbadae54916770bb53e0
+``demod.feeds.toml``         16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+======================= =========== ================================================================
+
+The release run took 18 minutes on 15 cores. Every view but the two timing summaries
+is byte for byte that of run 020. The lock check is not applicable in a clone that has
+no locked limits beside it, and CI compares them on every landing. ``make ci`` took
+7.5 minutes on a clean clone of the release commit with an empty HOME, beside the
+release run.
+Known limits are those of release 1.1, and the README lists what is open.
 
 Release 1.1
 -----------

@@ -723,11 +723,30 @@ RTL freeze
 
 The RTL was frozen once the whole sign-off had passed on it (run 005). It is the RTL of
 commit dcb9e69 with ``CORDIC_ITERATIONS`` at 18, and the outline was computed from its
-scan netlist at that point. It has changed once since, in commit 9a338e2, which
-narrowed the CORDIC's x and y registers to the widths derived under CORDIC, because no
-input in range could set their top bit. The outline stayed as frozen (run 008). From then on an RTL change needs a
-reason from a report, a review or a failing test, and the testbench's coverage is
-part of every landing check.
+scan netlist at that point. From then on an RTL change needs a reason from a report, a
+review or a failing test, and the testbench's coverage is part of every landing check.
+The changes since:
+
+============ ==================================================== ====================
+commit       change and reason                                    registers
+============ ==================================================== ====================
+9a338e2      CORDIC x and y registers narrowed to the widths       bits removed
+             derived under CORDIC, since no input in range could
+             set their top bit (run 008)
+e219140      memory clear after a core reset waits for the first   one register added
+             image (interface description, release 1.1)
+c6635dc      assertions qualified by reset (random-start probe)    none, netlist equal
+bf07e7e      comb memory keeps ``p1`` and ``p2`` so its write      none moved, two renamed
+             word comes from registers (run 018)
+============ ==================================================== ====================
+
+The last change keeps every register of the CIC unit. ``delay_z1`` and ``delay_z2``
+became ``delay_p1`` and ``delay_p2``, which hold ``z1`` and ``z1 - z2``, so the unit is
+not equal register for register, and the comb memory holds another encoding of the
+same state. ``make cic-equivalence`` proves the unit equal to the mainline unit at
+every output and memory port for every input sequence, by induction with the memory's
+read data free and mapped between the two encodings. No other unit changed. The
+outline stayed as frozen (runs 008 and 020).
 
 Verification plan
 -----------------

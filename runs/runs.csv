@@ -19,3 +19,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 018,2026-12-26,3b335df with clk at 6.667 ns,signoff timing only,-0.172,-0.295,0.065,0,0,2539681,27478,first layout at 150 MHz of the mainline RTL: only the comb SRAM's write word fails (subtract and hold delay cells); tracker loop +0.252 ns
 019,2026-12-26,bf07e7e,signoff timing only,0.226,0.000,0.066,0,0,2539681,27078,comb memory keeps the last two i2' values so its write word comes from registers; slack clocks and electrical pass at 6.667 ns; tracker loop +0.226 ns
 020,2026-12-26,85f70df,signoff,0.226,0.000,0.066,0,0,2539681,27078,150 MHz layout: demod150 SIGNOFF PASS (29 passed) at 6.667 ns and demod SIGNOFF PASS (30 passed) at 7.5 ns from a clean clone; tracker loop +0.226 ns; both recorded in signoff.csv; top-level run at 150 MHz
+021,2026-12-26,029659f,signoff,0.226,0.000,0.066,0,0,2539681,27078,release 2.0: demod150 and demod SIGNOFF PASS with the release bars and the record check (30 and 31 passed); views equal run 020's byte for byte but the timing summaries

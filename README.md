@@ -20,17 +20,20 @@ layout run that decided something has a record in runs/.
 ## Status
 
 The block is signed off at both speed grades on one layout, within the outline fixed
-at RTL freeze. `make signoff` on a clean checkout of 85f70df gave SIGNOFF PASS for the
-150 MHz configuration (`demod150`, 29 checks) and for the 133 MHz one (`demod`, 30
-checks), with the project's own checks and the top-level run at 150 MHz (run 020,
-which renewed runs/signoff.csv for both). The figures below name their runs.
+at RTL freeze, and that layout is release 2.0, commit 029659f. `make signoff` on a
+clean checkout of 85f70df gave SIGNOFF PASS for the 150 MHz configuration (`demod150`,
+29 checks) and for the 133 MHz one (`demod`, 30 checks), with the project's own checks
+and the top-level run at 150 MHz (run 020, which renewed runs/signoff.csv for both).
+The release run on a clean checkout of 029659f repeated it with the release bars and
+the record check, nothing open (run 021, 30 and 31 checks), and every view but the
+timing summaries byte for byte. The figures below name their runs.
 
 | | commit | function | layout | signed off by |
 |---|---|---|---|---|
 | release 1.0 | 9ec7d9e | as first specified | fresh, 133 MHz | run 010, `--release` |
 | release 1.1 | a2cebb2 | memory clear after a core reset writes the programmed `INIT` | release 1.0's with a functional ECO | run 013, `--release` |
 | mainline at 133 MHz | 6ad9157 | release 1.1's | fresh, with release 1.1's pins and pin order | runs 016 and 017 |
-| 150 MHz layout | 85f70df | release 1.1's | fresh, same outline, pins and pin order, 150 and 133 MHz | run 020 |
+| release 2.0 | 029659f | release 1.1's | fresh, same outline, pins and pin order, 150 and 133 MHz | run 021, `--release` (run 020 before it) |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, as doc/release.rst says,
 with every view but the timing summary byte for byte.
@@ -91,7 +94,7 @@ Open items:
   sign-off, taking the macros as black boxes, does not count. The layout keeps the
   macros apart, so nothing is flagged now.
 
-| target | limit | release 1.1 (7.5 ns) | mainline 1.1 function (7.5 ns) | 150 MHz layout at 6.667 ns | 150 MHz layout at 7.5 ns |
+| target | limit | release 1.1 (7.5 ns) | mainline 1.1 function (7.5 ns) | release 2.0 at 6.667 ns | release 2.0 at 7.5 ns |
 |---|---|---|---|---|---|
 | setup at slow (1.08 V, 125 C) with 5% OCV, both modes | >= 0 | +0.296 ns (011) | +0.252 ns (016) | +0.226 ns (020) | +1.059 ns (020) |
 | hold at slow and fast, both modes | >= 0 | +0.051 ns fast, +0.224 ns slow (011) | +0.060 ns fast, +0.218 ns slow (016) | +0.066 ns fast, +0.226 ns slow (020) | +0.066 ns fast, +0.226 ns slow (020) |
@@ -119,7 +122,8 @@ proves the CIC unit equal to the mainline's, and takes the block through synthes
 floorplan, power grid, global placement and scan stitching, with equivalence of that
 netlist to the RTL, the early sign-off of both grades, the floorplan and scan target
 check, the unknowns-after-reset simulation, the random-start run, the CORDIC range
-check and the testbench at four core periods.
+check and the testbench at four core periods. It took 7.5 minutes (451 s) on a clean
+clone of 029659f with an empty HOME.
 
 | target | result |
 |---|---|
