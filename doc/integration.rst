@@ -14,7 +14,7 @@ Every coordinate below is in the block's own frame, with the origin at the south
 corner of the die and the block placed in orientation N. Every figure names the layout
 run that produced it. The figures here are those of release 2.0, whose layout was
 signed off in both grades by run 020, which also placed the abstract at a top level
-of our own at 150 MHz. The section Speed grades gives what changes for a top that
+of our own at 150 MHz. The release run (run 021) repeated every figure and view. The section Speed grades gives what changes for a top that
 placed release 1.1.
 
 Views
