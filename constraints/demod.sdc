@@ -1,6 +1,6 @@
-# Sign-off runs name the mode. Without one the layout flow gets the
-# functional clocks with test_mode and scan_en left free, so that shift
-# paths are repaired too.
+# Sign-off runs name the mode: func, shift or capture. Without one the
+# layout flow gets the functional clocks with test_mode and scan_en left
+# free, so that shift and capture paths are repaired too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
@@ -20,8 +20,11 @@ if {[info exists ::CORE_PERIOD_NS]} {
     set core_period 6.667
 }
 
+# Shift and capture are the two modes of full scan, both on the scan clocks.
+set scan_mode [expr {$sdc_mode in {shift capture}}]
+
 # CLOCKS
-if {$sdc_mode eq "shift"} {
+if {$scan_mode} {
     set clk_period 40.0
     set pclk_period 40.0
 } else {
@@ -46,11 +49,16 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
     # Shift mode: every scan flop takes its scan input and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$sdc_mode eq "capture"} {
+    # Capture mode: resets bypass their synchronizers and SRAM enables are held off.
+    set_case_analysis 1 [get_ports test_mode]
+    # Capture mode: scan flops take their functional data and clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-if {$sdc_mode eq "shift"} {
+if {$scan_mode} {
     set_load 0.010 [all_outputs]
 } else {
     set_load 0.020 [get_ports m_axis_*]
@@ -64,8 +72,10 @@ set apb_clock [at_mean_arrival pclk]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-if {$sdc_mode eq "shift"} {
-    # SHIFT PORTS
+if {$scan_mode} {
+    # SCAN PORTS
+    # The tester drives and strobes every port within 8 ns of the scan clock
+    # in shift and capture alike.
     set_input_delay {*}$core_clock -max 8.0 [get_ports {fe_* m_axis_tready rst_n}]
     set_input_delay {*}$core_clock -min 0.0 [get_ports {fe_* m_axis_tready rst_n}]
     set_output_delay {*}$core_clock -max 8.0 [get_ports {m_axis_tvalid m_axis_tdata*}]
@@ -133,16 +143,22 @@ if {$sdc_mode eq "flow"} {
 }
 
 # RESETS
-# rst_n asserts asynchronously and its release is synchronized, so it is
-# bounded to one core period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous to every register that it clears, so it has no hold.
-set_false_path -hold -from [get_ports rst_n]
-# presetn asserts asynchronously and its release is synchronized, so it is
-# bounded to one APB period.
-set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
-# presetn is asynchronous to every register that it clears, so it has no hold.
-set_false_path -hold -from [get_ports presetn]
+# In capture mode the reset pins reach every register through the test
+# bypass of its synchronizer, and the tester releases them on the scan
+# clock, so their recovery and removal are timed against the port budgets
+# above with no exception.
+if {$sdc_mode ne "capture"} {
+    # rst_n asserts asynchronously and its release is synchronized, so it is
+    # bounded to one core period.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n is asynchronous to every register that it clears, so it has no hold.
+    set_false_path -hold -from [get_ports rst_n]
+    # presetn asserts asynchronously and its release is synchronized, so it is
+    # bounded to one APB period.
+    set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+    # presetn is asynchronous to every register that it clears, so it has no hold.
+    set_false_path -hold -from [get_ports presetn]
+}
 
 if {$sdc_mode eq "flow"} {
     # With test_mode free, the flow also sees rst_n and presetn reach every

@@ -25,6 +25,12 @@ the limits lacks. A checkout of 029659f therefore fails the lock check against t
 grown lock, and release 2.0 stays judged by runs 020 and 021 and rebuilt byte for
 byte from its own commit.
 
+After release 2.1 both locked limits files gained the capture mode of full scan
+(``clk`` and ``pclk`` at 40 ns, every port within 8 ns). A checkout of f956eeb lacks
+those entries in its copies, so it fails the lock check against the grown lock.
+Release 2.1 stays judged by runs 026 and 027 and is rebuilt byte for byte from its
+own commit.
+
 To rebuild one, clone the repository, check out the release commit in a clean
 checkout, and run::
 

@@ -101,9 +101,9 @@ reason = "asserted asynchronously and released through two-flop reset synchroniz
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_n", "presetn"]
-reason = "in test mode the reset pins bypass their synchronizers and drive the flops directly, and the tester holds them static while scan shifts"
+reason = "in test mode the reset pins bypass their synchronizers and drive the flops directly; the tester holds them static while scan shifts, and in capture releases them on the scan clock within the port budget, where their recovery and removal are timed"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -33,6 +33,23 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.6]
 
+# Capture of full scan (test_mode 1, scan_en 0) runs on the scan clock of
+# 25 MHz, as shift does. The entries are optional so that a configuration
+# without the capture mode still reads them.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+optional = true
+
+[[timing.clock]]
+name = "pclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+optional = true
+
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -64,6 +81,15 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+optional = true
 
 [[goal]]
 figure = "bench_samples_per_kcycle"

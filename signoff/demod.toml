@@ -12,6 +12,12 @@ name = "shift"
 sdc = ["constraints/demod.sdc"]
 vars = { CORE_PERIOD_NS = "7.5" }
 
+# Capture of full scan: test_mode high and scan_en low on the scan clocks.
+[[mode]]
+name = "capture"
+sdc = ["constraints/demod.sdc"]
+vars = { CORE_PERIOD_NS = "7.5" }
+
 # PLANTED FAULTS
 # Release 1.0's memory clear after a core reset, which the testbench must
 # catch.

@@ -10,3 +10,9 @@ vars = { CORE_PERIOD_NS = "6.667" }
 name = "shift"
 sdc = ["constraints/demod.sdc"]
 vars = { CORE_PERIOD_NS = "6.667" }
+
+# Capture of full scan: test_mode high and scan_en low on the scan clocks.
+[[mode]]
+name = "capture"
+sdc = ["constraints/demod.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
