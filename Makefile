@@ -26,7 +26,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final gds picture \
+.PHONY: all synth floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final gds picture \
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
         tracker-loop-signoff composition test-composition manifest \
         test-tracker-loop test-check-final test-check-gds \
@@ -62,7 +62,7 @@ $(SYNTH_NETLIST): $(call hashes,$(RTL_FILES) $(SDC) $(DESIGN_JSON) tools/synth.t
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it, so a change reruns the flow from the stage it touches.
-LAYOUT_SETUP := $(call hashes,flow/demod/setup.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/ties.tcl $(SDC) tools/tools.mk tools/layout_hooks.tcl)
+LAYOUT_SETUP := $(call hashes,flow/demod/setup.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/lib/spares.tcl $(SDC) tools/tools.mk tools/layout_hooks.tcl)
 stage_db = $(BUILD)/$(1)/$(DESIGN).odb
 
 define run_stage
@@ -86,7 +86,10 @@ $(call stage_db,pdn): $(call stage_db,scan_swap) $(call hashes,flow/demod/pdn.tc
 $(call stage_db,global_place): $(call stage_db,pdn) $(call hashes,flow/demod/global_place.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,global_place)
 
-$(call stage_db,scan_stitch): $(call stage_db,global_place) $(call hashes,flow/demod/scan_stitch.tcl) $(LAYOUT_SETUP)
+$(call stage_db,spares): $(call stage_db,global_place) $(call hashes,flow/demod/spares.tcl) $(LAYOUT_SETUP)
+	$(call run_stage,spares)
+
+$(call stage_db,scan_stitch): $(call stage_db,spares) $(call hashes,flow/demod/scan_stitch.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,scan_stitch)
 
 $(call stage_db,place): $(call stage_db,scan_stitch) $(call hashes,flow/demod/place.tcl) $(LAYOUT_SETUP)
@@ -113,7 +116,7 @@ $(call stage_db,eco): $(call stage_db,route) $(call hashes,flow/demod/eco.tcl $(
 $(call stage_db,final): $(call stage_db,$(FLOW_FINAL_FROM)) $(call hashes,flow/demod/final.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,final)
 
-floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final: %: $(BUILD)/%/$(DESIGN).odb
+floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final: %: $(BUILD)/%/$(DESIGN).odb
 
 # GDS
 # The open layout viewer merges the cells' and SRAMs' layouts into the final
@@ -312,7 +315,7 @@ test-ci-checks: $(call stage_db,scan_stitch)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/ci_checks/run.sh
 
 clean-layout:
-	rm -rf $(foreach stage,floorplan scan_swap pdn global_place scan_stitch place clock global_route route eco final views equivalence,$(BUILD)/$(stage))
+	rm -rf $(foreach stage,floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final views equivalence,$(BUILD)/$(stage))
 
 # VERIFICATION
 CASES := $(wildcard tests/cases/*.stim tests/cases/*.exp)

@@ -115,10 +115,23 @@ if {$scan_mode} {
 }
 
 # TEST PORTS
-set_input_delay {*}$core_clock -max $test_max [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$apb_clock -max $test_max -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+# test_mode is held by case analysis in every mode that sign-off times, and
+# the tester sets it before a test starts. Paths that start at the pin
+# (through the reset bypass into the APB read data, for one) are never
+# exercised, so the layout, where the pin is free, launches it at the clock
+# edge rather than repair them within the core period. Synthesis keeps the
+# 3.75 ns under which it built release 2.1's netlist, since with the pin at
+# the edge it built 4% more cells and the layout overflowed (run 029).
+set layout [info exists ::layout_constraints]
+set test_mode_max [expr {$sdc_mode eq "flow" && $layout ? 0.0 : $test_max}]
+set_input_delay {*}$core_clock -max $test_mode_max [get_ports test_mode]
+set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+set_input_delay {*}$apb_clock -max $test_mode_max -add_delay [get_ports test_mode]
+set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports test_mode]
+set_input_delay {*}$core_clock -max $test_max [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_clock -max $test_max -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # Chains 0 to 7 run on clk and chain 8 on pclk.
 set_input_delay {*}$core_clock -max $test_max $core_scan_in

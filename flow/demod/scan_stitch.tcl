@@ -3,7 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
-load_stage global_place
+load_stage spares
 
 set dir [stage_dir scan_stitch]
 file mkdir $dir

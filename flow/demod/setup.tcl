@@ -168,6 +168,48 @@ set macro_instances *.u_macro
 set hold_uncertainty 0.05
 set macro_hold_margin 0.1
 
+# SPARE CELLS
+# Groups of spares are placed so that every register of a region has one
+# within spare_reach um, counted along x and y, so the number of groups
+# follows the placement.
+set spare_reach 300.0
+set spare_regions {
+    control    {u_regs u_ctrl u_rst_apb u_rst_core u_rst_hsa u_rst_hsc}
+    normalizer {u_norm0 u_norm1 u_norm2 u_norm_ctrl}
+    cordic     {u_comb u_cordic}
+    backend    {u_unwrap u_cic u_fifo}
+    input      {u_input}
+}
+set spare_register sg13g2_sdfrbpq_1
+set spare_clock_gate sg13g2_slgcp_1
+set spare_diode sg13g2_antennanp
+set spare_diodes 2
+set spare_tie_fanout 8
+set spare_kit {
+    nand2  sg13g2_nand2_1  2
+    nor2   sg13g2_nor2_1   2
+    and2   sg13g2_and2_1   1
+    or2    sg13g2_or2_1    1
+    xor2   sg13g2_xor2_1   1
+    nand2b sg13g2_nand2b_1 1
+    mux2   sg13g2_mux2_1   2
+    inv    sg13g2_inv_2    1
+    buf    sg13g2_buf_4    1
+}
+# The control region's groups each hold a change of ECO 1's size.
+set spare_control_kit {
+    nand2  sg13g2_nand2_1  2
+    nor2   sg13g2_nor2_1   2
+    and2   sg13g2_and2_1   1
+    or2    sg13g2_or2_1    1
+    xor2   sg13g2_xor2_1   1
+    nand2b sg13g2_nand2b_1 1
+    mux2   sg13g2_mux2_1   32
+    inv    sg13g2_inv_2    1
+    buf    sg13g2_buf_4    1
+    buf2   sg13g2_buf_2    4
+}
+
 # CLOCK TREE
 # The cells' fanout limit binds the tree's leaves too.
 set cts_cluster_size $fanout_limit

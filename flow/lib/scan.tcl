@@ -145,7 +145,8 @@ proc stitch_scan_chains {pairs chain_counts enable report} {
     set masters [scan_flop_masters $pairs]
     set domain_of {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $masters} {
+        # Spare registers join a chain only when a change uses them.
+        if {[[$inst getMaster] getName] ni $masters || [string match spare_* [$inst getName]]} {
             continue
         }
         set clock [clock_source [[$inst findITerm CLK] getNet]]

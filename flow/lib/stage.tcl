@@ -57,6 +57,7 @@ proc read_constraints {} {
     if {$pattern eq ""} {
         flow_fail "FLOW_UNMATCHED gives no pattern for unmatched names"
     }
+    set ::layout_constraints 1
     utl::teeStringBegin
     read_sdc $::flow_sdc
     set text [utl::teeStringEnd]

@@ -2,14 +2,14 @@
 # takes the tie of its first load and every other load within
 # max_distance_um of that load, up to max_loads pins. Ties on ports and ties
 # that already drive several loads stay as they are, and ties that drive
-# nothing are removed.
+# nothing are removed. Spare cells keep their own ties.
 proc share_ties {master_name pin_name max_loads max_distance_um} {
     set block [ord::get_db_block]
     set limit [expr {round($max_distance_um * [$block getDbUnitsPerMicron])}]
     set entries {}
     set unused 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} {
+        if {[[$inst getMaster] getName] ne $master_name || [string match spare_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm $pin_name] getNet]
