@@ -400,7 +400,7 @@ clock                 period           use
 ``clk``               6.667 ns         core, forwarded with the samples by the front-end
                                        (7.5 ns in the 133 MHz grade)
 ``pclk``              20 ns            APB, asynchronous to ``clk``
-both, mode shift      40 ns            scan shift
+both, shift, capture  40 ns            scan shift and capture
 ==================== ================ =====================================================
 
 Setup uncertainty is 225 ps on ``clk`` and 600 ps on ``pclk``, and hold uncertainty is
@@ -427,9 +427,23 @@ synchronized request, so a reset can never change a word while it is being captu
 Each reset must be held low for at least 4 cycles of ``pclk`` (80 ns) with both clocks
 running. That covers the two-stage synchronizers in both domains with margin.
 
-Modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, both
-clocks at 25 MHz). In test mode every synchronized reset is bypassed by its reset pin,
-every clock gate is open while ``scan_en`` is high, and the SRAM enables are held off.
+There are three modes:
+
+========== ============= =========== =================================================
+mode        ``test_mode``  ``scan_en``  use
+========== ============= =========== =================================================
+func        0             0           normal operation at the grade's period
+shift       1             1           scan load and unload, both clocks at 25 MHz
+capture     1             0           stuck-at capture, both clocks at 25 MHz
+========== ============= =========== =================================================
+
+In test mode every synchronized reset is bypassed by its reset pin, every clock gate
+is open while ``scan_en`` is high, and the SRAM enables are held off. In capture the
+flops take their functional data and the clock gates follow their enables, so every
+functional path, the reset bypasses and the gates' enables are timed at 40 ns. The
+reset pins then drive the registers directly, and their recovery and removal are
+timed against the tester's 8 ns budget. ``test_mode`` is static in all three modes.
+It is set before a test starts and never launches a path.
 
 Crossings
 ~~~~~~~~~
@@ -567,6 +581,122 @@ and TopMetal1 vertical stripes, which are the block's supply pins. Each SRAM get
 Metal5 stripes over its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. TopMetal2
 belongs to the chip.
 
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a later change of function
+can be made in the metal and via masks alone. The spares are placed cells with no
+function. They add nothing to the RTL, and the synthesized netlist is the same with
+or without them. A change connects them by metal and becomes the new RTL's layout.
+
+What a change needs
+~~~~~~~~~~~~~~~~~~~
+
+We size the spares from two changes. ECO 1 of release 1.1 is the real one: one scan
+flop, 32 ``mux2``, one each of ``xor2``, ``or2``, ``and2`` and ``nand2b``, and four
+``buf_2``, beside the INIT registers and the clear sequencer. The other is a smaller
+change anywhere in the data path: one register and twelve gates of the block's usual
+mix. The mix follows the cells that synthesis uses most (inverters, ``nand2``,
+``nor2``, ``xnor2`` and ``xor2``, the AND-OR gates) and what a repair of a counter,
+a select or a flag needs. A metal change cannot add a buffer, so each group also
+holds a strong buffer and an inverter that can drive a new long net or mend a slow
+one.
+
+================ ======================= ====== ====== ========= ====================================
+role              cell                    data   control  area um2  use
+                                          group  group
+================ ======================= ====== ====== ========= ====================================
+register          ``sg13g2_sdfrbpq_1``    1      2      63.5      one per clock, behind its own gate
+clock gate        ``sg13g2_slgcp_1``      1      2      30.8      the register's clock
+``nand2``         ``sg13g2_nand2_1``      2      2      7.3
+``nor2``          ``sg13g2_nor2_1``       2      2      7.3
+``and2``          ``sg13g2_and2_1``       1      1      9.1
+``or2``           ``sg13g2_or2_1``        1      1      9.1
+``xor2``          ``sg13g2_xor2_1``       1      1      14.5
+``nand2b``        ``sg13g2_nand2b_1``     1      1      9.1
+``mux2``          ``sg13g2_mux2_1``       2      32     18.1      also a buffer with its select tied
+inverter          ``sg13g2_inv_2``        1      1      7.3       mends a slow net
+buffer            ``sg13g2_buf_4``        1      1      14.5      drives a new long net
+``buf_2``         ``sg13g2_buf_2``        none   4      9.1       ECO 1's buffers
+diode             ``sg13g2_antennanp``    2      2      5.4       unconnected
+high tie          ``sg13g2_tiehi``        1      1      7.3       output open
+low ties          ``sg13g2_tielo``        4      16     7.3       at most eight inputs each
+================ ======================= ====== ====== ========= ====================================
+
+A data group holds 21 cells in 270 um2, and a control group 69 cells in 1,032 um2.
+Each control group holds a whole change of ECO 1's size on its own, with a register
+on each clock, because the APB registers run on ``pclk`` and the core control on
+``clk``.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+The regions are those of the registers' units:
+
+=============== ============================================================ ========
+region           units                                                        groups
+=============== ============================================================ ========
+control          APB registers, core control, reset synchronizers             4
+normalizer       the three slices and their shared control (tracker loop)      8
+cordic           combiner and CORDIC                                           5
+backend          unwrapper, CIC and output FIFO                               10
+input            input stage                                                   5
+=============== ============================================================ ========
+
+A change should find its spares within 300 um of the registers that it touches,
+counted along x and y. That is about 60 fF of new wire, which a ``buf_4`` drives in
+well under a nanosecond at the slow corner, and it keeps the detour of a spliced net
+short against the 6.667 ns period. The spares stage, after the first global
+placement, covers each region's registers with a greedy choice of group sites: each
+new site is the register that brings the most uncovered registers within reach. The
+group counts above are those of the release layout (run 029). They follow the
+placement, and the floorplan check holds every register to a group of its own region
+within reach. The legalizer moves the cells of a group at most about 50 um from its
+site. The total is 32 groups and 864 cells, 3.4% of release 2.1's 25,385 placed cells,
+in 11,699 um2 (0.46% of the core).
+
+How a change reaches them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a spare gate is tied through a tie cell of its group, and each tie
+  drives at most eight inputs, the library's fanout limit. Using a gate means cutting
+  the wire from the tie to each input that it takes and routing the new net there.
+  The other loads of that tie keep their wire.
+- Outputs are open, so a spare drives nothing until a change connects it.
+- The spare register's clock and reset loads are in place from the start. Its clock
+  gate's ``CLK`` pin is a sink of the clock tree, which the tree builder balances
+  with the other gated branches. The register's ``RESET_B`` is on the reset net of
+  the nearest register of its domain that is reset from the domain's main reset, and
+  repair buffers that net with the spare counted. The tree and repair fill their nets
+  toward the fanout limit of 8, and a metal change cannot add a buffer, so these two
+  loads could not be added later.
+- The gate's enable is tied low, so the register is never clocked in ``func`` and in
+  capture, and draws no clock power. Its ``SCE`` is on ``scan_en``, so in shift the
+  gate opens and the register loads its tied scan input. It is in no scan chain and
+  holds its reset value until a change uses it. Its recovery and removal are not
+  timed while it has no clock, which sign-off notes for its 36 ``RESET_B`` pins.
+- To use a register, a change ties the gate's enable to the group's high tie (or to
+  a functional enable), connects ``D`` and ``Q``, and splices it into the nearest scan
+  chain by cutting one link: the previous flop's ``Q`` to the spare's ``SCD``, and the
+  spare's ``Q`` to the next flop's ``SCD``.
+- A new route that breaks an antenna ratio is mended in metal: a jump to a higher
+  layer near the gate, or one of the group's two diodes joined to the net.
+- Spare gates and ties are fixed against repair (``dont_touch``). The registers and
+  their gates stay free, since the tree builder stops on a register that it may not
+  touch.
+
+What they cost
+~~~~~~~~~~~~~~
+
+The release layout with the spares (run 029) draws 107.69 mW at 150 MHz, against
+release 2.1's 107.24 mW. The spare cells themselves draw 0.08 mW, nearly all of it in
+the 36 clock gates' clock pins. The tree grew by 22 buffers for their 36 sinks, and
+the clock tree and gates draw 0.27 mW more. With the CORDIC's glitch estimate of
+1.0 to 1.8 mW on top, the block draws 108.7 to 109.5 mW, under the 110 mW limit.
+The area is 0.46% of the core and raises the utilization from 50.1% to 50.8% with
+the tree. The 176 tie nets are short wires inside their groups, and the spares left
+global routing with no overflow.
+
 Budgets
 -------
 
@@ -598,10 +728,23 @@ absolute times in both grades, so every ``clk`` setup budget is 0.833 ns wider a
   the macros early would widen the read by the same amount as it narrows every SRAM
   input's setup, and the read margin is positive without it.
 
+The capture mode runs both clocks at the scan period of 40 ns, with the shift mode's
+uncertainty, and gives every port 8 ns of it at each end, counted from the mean
+register clock. Its constraints carry no exception of their own. The reset pins are
+timed like data inputs into every register's recovery and removal, since the
+synchronizers are bypassed. Between ``clk`` and ``pclk`` the crossings keep the
+bound of one period (40 ns) and no hold check, as in the other modes, so the test
+patterns must pulse the two capture clocks in separate cycles. Timed on release
+2.1's layout (run 028), every check passed in capture at all three corners. The
+tightest figures were the removal of ``rst_n`` at ``u_rst_core``'s own flop at the
+fast corner (+0.061 ns) and the hold of the tracker's scan path (+0.071 ns, the same
+path as in ``func``). Setup had more than 25 ns to spare. No test control needed a
+change.
+
 The layout flow times the block in a mode of its own, with the functional clocks and
-``test_mode`` and ``scan_en`` left free, so that shift paths are repaired too. Two
-settings apply to that mode alone, and sign-off's ``func`` and ``shift`` modes keep the
-budgets above:
+``test_mode`` and ``scan_en`` left free, so that shift paths are repaired too. Three
+settings apply to that mode alone, and sign-off's ``func``, ``shift`` and ``capture``
+modes keep the budgets above:
 
 - ``rst_n`` and ``presetn`` also reach every register through the reset
   synchronizers' test bypass, whose select is ``test_mode``. That path carries a
@@ -612,6 +755,13 @@ budgets above:
 - The test and APB inputs take a minimum input delay of -0.2 ns, so repair leaves
   their hold a margin for a top that launches them from the block's earliest register
   clock (run 024). This tightens the flow's checks and relaxes none.
+- ``test_mode`` launches at the clock edge in the layout stages. Its paths into the
+  APB read data and the resets' recovery through a bypass were the flow's worst
+  (-0.003 ns in run 026 and -0.45 ns once the spare cells moved the placement, run
+  029), yet no mode ever launches them, since the pin is static. Synthesis keeps the
+  3.75 ns budget, under which it builds release 2.1's netlist. With the pin at the
+  edge it built 783 more cells, and global routing overflowed by one track in the
+  centre passage (run 029).
 
 Timing at 150 MHz
 ~~~~~~~~~~~~~~~~~

@@ -29,6 +29,8 @@ UNIT_NAMES = {
 
 
 def cell_class(name, cell):
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("RM_IHPSG13"):
         return "SRAM macros"
     if cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
