@@ -28,7 +28,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final gds picture \
         views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
-        tracker-loop-signoff composition test-composition manifest \
+        tracker-loop-signoff reset-ports composition test-composition manifest \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
         cases test-model function ci signoff
@@ -160,7 +160,7 @@ doc-picture: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
 # written in sessions of their own on the final layout. The netlist and the
 # parasitics are the final stage's.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .func133.sdc .shift.sdc .v .slow.spef .fast.spef .png .timing.txt)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .func133.sdc .shift.sdc .capture.sdc .v .slow.spef .fast.spef .png .timing.txt)
 
 views: $(VIEW_FILES) feeds
 
@@ -177,11 +177,11 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins &: $(call stage_db,final) $(call 
 $(VIEWS)/$(DESIGN).%.lib: $(call stage_db,final) $(call hashes,flow/demod/views_liberty.tcl)
 	$(call run_view,views_liberty,FLOW_CORNER=$*,views_liberty_$*)
 
-$(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
+$(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc $(VIEWS)/$(DESIGN).capture.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
 	$(call run_view,views_sdc,FLOW_MODE=$*,views_sdc_$*)
 
-# The 133 MHz grade differs only in its functional period. Scan shift runs
-# at 40 ns in both.
+# The 133 MHz grade differs only in its functional period. Scan shift and
+# capture run at 40 ns in both.
 $(VIEWS)/$(DESIGN).func133.sdc: $(call stage_db,final) $(call hashes,flow/demod/views_sdc.tcl)
 	$(call run_view,views_sdc,FLOW_MODE=func FLOW_SDC_VIEW=func133 CORE_PERIOD_NS=$(GRADE_PERIOD_demod),views_sdc_func133)
 
@@ -226,13 +226,30 @@ ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
 # LAYOUT CHECKS
 # Targets on the final layout that sign-off does not measure, each with a
 # test that plants faults in copies and wants every one found.
-layout-checks: tracker-loop check-final check-gds check-pins
+layout-checks: tracker-loop reset-ports check-final check-gds check-pins
 
 test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition test-check-pins
 
 tracker-loop: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
 	    exit $${PIPESTATUS[0]}
+
+# Recovery and removal of the reset pins in each mode, for the integration
+# notes, since the Liberty views have no removal arcs.
+RESET_PORTS := $(BUILD)/final/reset_ports.txt
+
+reset-ports: $(RESET_PORTS)
+
+$(RESET_PORTS): $(call stage_db,final) $(call hashes,scripts/reset_ports.tcl)
+	@rm -f $@.new
+	@for mode in func shift capture; do \
+	    FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) FLOW_MODE=$$mode $(PNR) scripts/reset_ports.tcl > $(BUILD)/logs/reset_ports_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/logs/reset_ports_$$mode.log; exit 1; }; \
+	    grep "^reset_ports:" $(BUILD)/logs/reset_ports_$$mode.log >> $@.new; \
+	done
+	@test $$(grep -c "^reset_ports:" $@.new) -eq 12 || { echo "reset_ports: FAIL expected 12 lines"; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # The same group on the parasitics that sign-off extracted, once it has run.
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/demod150/parasitics/slow_1p08V_125C.spef

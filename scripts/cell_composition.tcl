@@ -9,10 +9,11 @@ set block [ord::get_db_block]
 # The first rule that matches an instance gives its class: a pattern on the
 # master, or on the leaf of the instance name, which the repair and clock
 # tree steps begin with a word of their own, and a functional ECO's cells
-# with eco and its number. Cells of synthesis have names
+# with eco and its number, and the spares with spare. Cells of synthesis have names
 # from the RTL or numbers, and count as logic unless their master says
 # otherwise.
 set rules {
+    spare      name     {spare_*}
     fill       master   {sg13g2_fill_* sg13g2_decap_*}
     tie        master   {sg13g2_tielo sg13g2_tiehi}
     diode      master   {sg13g2_antennanp}
@@ -40,6 +41,7 @@ set labels {
     repair     "other repair buffers"
     diode      "antenna diodes"
     eco        "cells of a functional ECO"
+    spare      "spare cells"
 }
 
 proc matches {value patterns} {
