@@ -26,3 +26,5 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 025,2026-12-26,278b751,glitch estimate,,,,,,,,,"CORDIC alone, release 2.0 and current, timed and zero-delay runs at the typical corner: two iterations a stage add 1.08 to 1.93 mW of glitch power at 150 MHz, about 1.0 to 1.8 mW over the workload"
 026,2026-12-26,a123768,signoff,0.273,0.000,0.071,0,0,2539681,25385,107.24,"power layout: demod150 SIGNOFF PASS (30 passed, lock passed) at 6.667 ns and demod SIGNOFF PASS (31) at 7.5 ns; 95.60 mW at 133 MHz; setup +1.106 ns at 7.5 ns; tracker loop +0.472 ns; drop 0.145%/0.148%; top-level run setup +0.491 ns slow, hold +0.135 ns fast; recorded in signoff.csv"
 027,2026-12-26,f956eeb,signoff,0.273,0.000,0.071,0,0,2539681,25385,107.24,"release 2.1: demod150 and demod SIGNOFF PASS with the release bars, the lock check and the record check (31 and 32 passed); views equal run 026's byte for byte but the timing summaries"
+028,2026-12-26,79fbc62 with the capture mode (8263ded),signoff timing and logic only,0.273,0.000,0.061,0,,2539681,25385,,"release 2.1's layout rebuilt byte for byte and timed in capture: every slack check passed in the three modes; capture's worst is the removal of rst_n at u_rst_core.held, +0.061 ns at fast; setup over 25 ns; no test-control change"
+029,2026-12-26,a2c5ee5,signoff timing logic power ir only,0.309,0.000,0.095,0,,2539681,27118,107.69,"first layout with 32 spare groups (864 cells): five tries (reset nets of the spare registers, test_mode launch in the flow, synthesis kept at release 2.1's netlist, spares out of the chains); tracker loop +0.307 ns on sign-off's parasitics; top-level run setup +0.514, hold +0.154"
