@@ -27,7 +27,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final gds picture \
-        views feeds update-feeds ir-estimate layout-checks test-layout-checks check-final check-gds \
+        views feeds update-feeds spares-list update-spares-list ir-estimate layout-checks test-layout-checks check-final check-gds \
         tracker-loop-signoff reset-ports composition test-composition manifest \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
@@ -162,7 +162,7 @@ doc-picture: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .pins .slow.lib .fast.lib .func.sdc .func133.sdc .shift.sdc .capture.sdc .v .slow.spef .fast.spef .png .timing.txt)
 
-views: $(VIEW_FILES) feeds
+views: $(VIEW_FILES) feeds spares-list
 
 define run_view
 	@mkdir -p $(VIEWS) $(BUILD)/logs
@@ -217,6 +217,21 @@ $(VIEWS)/$(DESIGN).feeds.toml: $(call stage_db,final) $(call hashes,scripts/feed
 
 update-feeds: $(VIEWS)/$(DESIGN).feeds.toml
 	cp $< $(FEEDS)
+
+# The spares of the final layout, for the next metal-only change, are
+# committed too and held to the built copy by sign-off.
+SPARES_LIST := flow/$(DESIGN)/spares.tsv
+
+spares-list: $(VIEWS)/$(DESIGN).spares.tsv
+
+$(VIEWS)/$(DESIGN).spares.tsv: $(call stage_db,final) $(call hashes,scripts/spares_list.tcl)
+	@mkdir -p $(@D)
+	SPARES_DB=$(call stage_db,final) SPARES_TSV=$@ $(PNR) scripts/spares_list.tcl > $(BUILD)/logs/spares_list.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/spares_list.log; exit 1; }
+	@grep "^spares_list" $(BUILD)/logs/spares_list.log
+
+update-spares-list: $(VIEWS)/$(DESIGN).spares.tsv
+	cp $< $(SPARES_LIST)
 
 # The flow's own guess at the drop, with every net at one toggle rate.
 ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
@@ -323,7 +338,9 @@ check-floorplan: $(call stage_db,scan_stitch)
 	    exit $${PIPESTATUS[0]}
 
 # The check must pass on the placed design and fail on copies of it with a
-# macro flipped and with a cell moved into the keep-out.
+# macro flipped, a cell or a wire in the keep-out, a spare group moved away
+# from its registers, a spare tie over its fanout, a spare register in a
+# chain and a spare gate missing.
 test-check-floorplan: $(call stage_db,scan_stitch)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/check_floorplan/run.sh
 

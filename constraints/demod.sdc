@@ -1,6 +1,6 @@
 # Sign-off runs name the mode: func, shift or capture. Without one the
 # layout flow gets the functional clocks with test_mode and scan_en left
-# free, so that shift and capture paths are repaired too.
+# free, so that shift paths and capture's functional paths are repaired too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
@@ -85,6 +85,15 @@ if {$scan_mode} {
     set_output_delay {*}$apb_clock -max 8.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
     set_output_delay {*}$apb_clock -min 0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
     set test_max 8.0
+
+    # In capture each reset pin clears registers of both domains through
+    # the bypasses, so the tester releases it within 8 ns of either clock.
+    if {$sdc_mode eq "capture"} {
+        set_input_delay {*}$apb_clock -max 8.0 -add_delay [get_ports rst_n]
+        set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports rst_n]
+        set_input_delay {*}$core_clock -max 8.0 -add_delay [get_ports presetn]
+        set_input_delay {*}$core_clock -min 0.0 -add_delay [get_ports presetn]
+    }
 } else {
     # CORE CLOCK INTERFACES
     # The front-end abuts and forwards clk with the samples, so these are timed

@@ -222,7 +222,13 @@ foreach bterm [$block getBTerms] {
     }
     dict incr per_domain [lindex $domains 0]
 }
-set unchained [expr {[dict size $domain_of] - [dict size $chained]}]
+# Spare registers stay out of the chains and are checked with the spares.
+set unchained 0
+foreach name [dict keys $domain_of] {
+    if {![dict exists $chained $name] && ![string match spare_* $name]} {
+        incr unchained
+    }
+}
 if {$unchained} {
     lappend faults "$unchained scan flops in no chain"
 }
@@ -232,6 +238,312 @@ foreach {clock count} $scan_chains {
     }
 }
 result scan_chains [expr {![llength $faults]}] "chains by domain: $per_domain, [dict size $chained] flops; [join $faults {; }]"
+
+# SPARE CELLS
+# Spares are known by name alone, spare_REGION_GROUP_ROLE, as the DEF holds
+# no record of the groups that the spares stage built.
+set regions [dict keys $spare_regions]
+set region_of_prefix {}
+foreach {region prefixes} $spare_regions {
+    foreach prefix $prefixes {
+        dict set region_of_prefix $prefix $region
+    }
+}
+set groups {}
+set counts {}
+set misnamed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_([a-z]+)_(0|[1-9][0-9]*)_(.+)$} $name -> region group role] || $region ni $regions} {
+        lappend misnamed $name
+        continue
+    }
+    dict set groups $region $group $role $inst
+    dict incr counts [list [[$inst getMaster] getName] $region]
+}
+
+# Table by cell and region
+set cells [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]]
+puts [format "spares: %-18s%s%8s" cell [join [lmap region $regions {format %11s $region}] ""] total]
+set column_totals {}
+foreach cell $cells {
+    set row_total 0
+    set row {}
+    foreach region $regions {
+        set count [expr {[dict exists $counts [list $cell $region]] ? [dict get $counts [list $cell $region]] : 0}]
+        append row [format %11d $count]
+        incr row_total $count
+        dict incr column_totals $region $count
+    }
+    puts [format "spares: %-18s%s%8d" $cell $row $row_total]
+}
+set row {}
+set all 0
+foreach region $regions {
+    set count [expr {[dict exists $column_totals $region] ? [dict get $column_totals $region] : 0}]
+    append row [format %11d $count]
+    incr all $count
+}
+puts [format "spares: %-18s%s%8d" all $row $all]
+
+# Kits
+proc signal_inputs {master_name} {
+    set count 0
+    foreach mterm [[find_master $master_name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set faults [lmap name [lrange $misnamed 0 4] {format "%s is not a spare name" $name}]
+if {[llength $misnamed] > 5} {
+    lappend faults "[expr {[llength $misnamed] - 5}] more misnamed"
+}
+set group_counts {}
+set kit_size {}
+foreach region $regions {
+    set clocks clk
+    set kit $spare_kit
+    if {$region eq "control"} {
+        lappend clocks pclk
+        set kit $spare_control_kit
+    }
+    set expected {}
+    set tied 0
+    foreach clock $clocks {
+        dict set expected ${clock}_gate $spare_clock_gate
+        dict set expected ${clock}_reg $spare_register
+        incr tied 3 ;# GATE, D and SCD
+    }
+    foreach {role master count} $kit {
+        for {set i 0} {$i < $count} {incr i} {
+            dict set expected ${role}_$i $master
+        }
+        incr tied [expr {$count * [signal_inputs $master]}]
+    }
+    for {set i 0} {$i < $spare_diodes} {incr i} {
+        dict set expected diode_$i $spare_diode
+    }
+    dict set expected tiehi [lindex $tie_high 0]
+    for {set i 0} {$i < ($tied + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr i} {
+        dict set expected tielo_$i [lindex $tie_low 0]
+    }
+    dict set kit_size $region [dict size $expected]
+
+    if {![dict exists $groups $region]} {
+        lappend faults "$region has no spare group"
+        continue
+    }
+    set numbers [lsort -integer [dict keys [dict get $groups $region]]]
+    dict set group_counts $region [llength $numbers]
+    if {[lindex $numbers end] != [llength $numbers] - 1} {
+        lappend faults "$region groups are numbered $numbers"
+    }
+    foreach group $numbers {
+        set roles [dict get $groups $region $group]
+        dict for {role master} $expected {
+            if {![dict exists $roles $role]} {
+                lappend faults "spare_${region}_${group}_$role missing"
+            } elseif {[set found [[[dict get $roles $role] getMaster] getName]] ne $master} {
+                lappend faults "spare_${region}_${group}_$role is $found, not $master"
+            }
+        }
+        foreach role [dict keys $roles] {
+            if {![dict exists $expected $role]} {
+                lappend faults "spare_${region}_${group}_$role is not in the kit"
+            }
+        }
+    }
+}
+result spare_kits [expr {![llength $faults]}] \
+    "groups by region: $group_counts, kits of [join [lmap region $regions {dict get $kit_size $region}] /] cells; [join [lrange $faults 0 9] {; }]"
+
+# Ties
+# Every tied input must hang on a low tie of its own group, and no spare
+# tie may drive more than spare_tie_fanout pins.
+set faults {}
+set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+set tie_nets 0
+set most_loads 0
+dict for {region by_group} $groups {
+    dict for {group roles} $by_group {
+        set prefix spare_${region}_$group
+        dict for {role inst} $roles {
+            set master [$inst getMaster]
+            if {[$master getName] in $tie_masters} {
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$output getNet]
+                set loads [expr {[$net getITermCount] - 1 + [$net getBTermCount]}]
+                incr tie_nets
+                set most_loads [expr {max($most_loads, $loads)}]
+                if {$loads > $spare_tie_fanout} {
+                    lappend faults "[$net getName] drives $loads pins"
+                }
+                continue
+            }
+            if {[string match *_reg $role]} {
+                set pins {D SCD}
+            } elseif {[string match *_gate $role]} {
+                set pins GATE
+            } elseif {[string match diode_* $role]} {
+                set pins {}
+            } else {
+                set pins {}
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                        lappend pins [$mterm getName]
+                    }
+                }
+            }
+            foreach pin $pins {
+                set iterm [$inst findITerm $pin]
+                set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || ![string match ${prefix}_tielo_* [[$driver getInst] getName]]} {
+                    lappend faults "[$inst getName] $pin is not on a low tie of its group"
+                }
+            }
+        }
+    }
+}
+result spare_ties [expr {$tie_nets && ![llength $faults]}] \
+    "$tie_nets spare tie nets, at most $most_loads pins each, $spare_tie_fanout allowed; [join [lrange $faults 0 4] {; }]"
+
+# Reach
+# A group stands at the mean of its cells' centers. Every register of a
+# region needs a group of that region within spare_reach, along x and y.
+set sites {}
+dict for {region by_group} $groups {
+    dict for {group roles} $by_group {
+        set sum_x 0
+        set sum_y 0
+        dict for {role inst} $roles {
+            lassign [center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        dict lappend sites $region [list [expr {$sum_x / [dict size $roles]}] [expr {$sum_y / [dict size $roles]}]]
+    }
+}
+set reach [ord::microns_to_dbu $spare_reach]
+set faults {}
+set registers {}
+set unreached {}
+set farthest {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ni $masters || [string match spare_* $name]} {
+        continue
+    }
+    set prefix [lindex [split $name .] 0]
+    if {![dict exists $region_of_prefix $prefix]} {
+        continue
+    }
+    set region [dict get $region_of_prefix $prefix]
+    dict incr registers $region
+    lassign [center $inst] x y
+    set nearest ""
+    if {[dict exists $sites $region]} {
+        foreach site [dict get $sites $region] {
+            lassign $site sx sy
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+        dict incr unreached $region
+        lappend faults "$name [expr {$nearest eq "" ? "has no group" : [format "%.1f um from its nearest group" [um $nearest]]}]"
+    }
+    if {$nearest ne "" && (![dict exists $farthest $region] || $nearest > [dict get $farthest $region])} {
+        dict set farthest $region $nearest
+    }
+}
+set summary {}
+foreach region $regions {
+    set count [expr {[dict exists $registers $region] ? [dict get $registers $region] : 0}]
+    set out [expr {[dict exists $unreached $region] ? [dict get $unreached $region] : 0}]
+    set distance [expr {[dict exists $farthest $region] ? [format %.1f [um [dict get $farthest $region]]] : "-"}]
+    lappend summary "$region $count ($out out, farthest $distance um)"
+}
+if {![dict size $registers]} {
+    lappend faults "no register of any region"
+}
+result spare_reach [expr {![llength $faults]}] \
+    "registers by region within $spare_reach um of a group: [join $summary {, }]; [join [lrange $faults 0 4] {; }]"
+
+# Buses that a change must reach from one group, as ECO 1 did the INIT
+# registers: every bit within spare_reach of the same group.
+set faults {}
+set summary {}
+foreach {region buses} $spare_buses {
+    foreach bus $buses {
+        set bits {}
+        foreach inst [$block getInsts] {
+            if {[string first "$bus\[" [string map {\\ {}} [$inst getName]]] == 0} {
+                lappend bits [center $inst]
+            }
+        }
+        if {![llength $bits]} {
+            lappend faults "no register of the bus $bus"
+            continue
+        }
+        set best ""
+        if {[dict exists $sites $region]} {
+            foreach site [dict get $sites $region] {
+                lassign $site sx sy
+                set worst 0
+                foreach bit $bits {
+                    lassign $bit x y
+                    set worst [expr {max($worst, abs($x - $sx) + abs($y - $sy))}]
+                }
+                if {$best eq "" || $worst < $best} {
+                    set best $worst
+                }
+            }
+        }
+        if {$best eq "" || $best > $reach} {
+            lappend faults "$bus has no $region group within reach of all [llength $bits] bits"
+        }
+        lappend summary [format "%s %d bits, farthest %.1f um from one group" $bus [llength $bits] [expr {$best eq "" ? -1 : [um $best]}]]
+    }
+}
+result spare_buses [expr {![llength $faults]}] "[join $summary {, }]; [join $faults {; }]"
+
+# Registers out of the chains
+set faults {}
+set spare_registers 0
+dict for {region by_group} $groups {
+    dict for {group roles} $by_group {
+        dict for {role inst} $roles {
+            if {![string match *_reg $role]} {
+                continue
+            }
+            incr spare_registers
+            set name [$inst getName]
+            set net [[$inst findITerm SCD] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low 0]} {
+                lappend faults "$name SCD is not tied low"
+            }
+            set net [[$inst findITerm Q] getNet]
+            if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                lappend faults "$name Q drives [$net getName]"
+            }
+        }
+    }
+}
+result spare_scan [expr {$spare_registers && ![llength $faults]}] \
+    "$spare_registers spare registers, each with SCD tied low and Q open; [join [lrange $faults 0 4] {; }]"
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]

@@ -173,6 +173,9 @@ set macro_hold_margin 0.1
 # within spare_reach um, counted along x and y, so the number of groups
 # follows the placement.
 set spare_reach 300.0
+# Legalizing a group moves the mean of its cells by up to about 15 um, so
+# the sites cover their registers a little closer than the reach.
+set spare_drift 20.0
 set spare_regions {
     control    {u_regs u_ctrl u_rst_apb u_rst_core u_rst_hsa u_rst_hsc}
     normalizer {u_norm0 u_norm1 u_norm2 u_norm_ctrl}
@@ -180,34 +183,47 @@ set spare_regions {
     backend    {u_unwrap u_cic u_fifo}
     input      {u_input}
 }
+# ECO 1 made its change at the INIT registers. Each copy's 32 bits must
+# reach one group, which stands at the bus's centre ahead of the cover.
+set spare_buses {control {u_regs.init_q u_ctrl.init_q}}
 set spare_register sg13g2_sdfrbpq_1
 set spare_clock_gate sg13g2_slgcp_1
 set spare_diode sg13g2_antennanp
 set spare_diodes 2
 set spare_tie_fanout 8
+# Twelve gates of the block's usual mix, two drivers that mend a slow or
+# long net, and two delay cells for the hold of a spliced path.
 set spare_kit {
-    nand2  sg13g2_nand2_1  2
-    nor2   sg13g2_nor2_1   2
-    and2   sg13g2_and2_1   1
-    or2    sg13g2_or2_1    1
-    xor2   sg13g2_xor2_1   1
-    nand2b sg13g2_nand2b_1 1
-    mux2   sg13g2_mux2_1   2
-    inv    sg13g2_inv_2    1
-    buf    sg13g2_buf_4    1
+    nand2  sg13g2_nand2_1       2
+    nor2   sg13g2_nor2_1        2
+    and2   sg13g2_and2_1        1
+    or2    sg13g2_or2_1         1
+    xor2   sg13g2_xor2_1        1
+    xnor2  sg13g2_xnor2_1       1
+    nand2b sg13g2_nand2b_1      1
+    a21oi  sg13g2_a21oi_1       1
+    o21ai  sg13g2_o21ai_1       1
+    mux2   sg13g2_mux2_1        1
+    inv    sg13g2_inv_2         1
+    buf    sg13g2_buf_4         1
+    delay  sg13g2_dlygate4sd3_1 2
 }
-# The control region's groups each hold a change of ECO 1's size.
+# The control region's groups each hold a change of ECO 1's size as well.
 set spare_control_kit {
-    nand2  sg13g2_nand2_1  2
-    nor2   sg13g2_nor2_1   2
-    and2   sg13g2_and2_1   1
-    or2    sg13g2_or2_1    1
-    xor2   sg13g2_xor2_1   1
-    nand2b sg13g2_nand2b_1 1
-    mux2   sg13g2_mux2_1   32
-    inv    sg13g2_inv_2    1
-    buf    sg13g2_buf_4    1
-    buf2   sg13g2_buf_2    4
+    nand2  sg13g2_nand2_1       2
+    nor2   sg13g2_nor2_1        2
+    and2   sg13g2_and2_1        1
+    or2    sg13g2_or2_1         1
+    xor2   sg13g2_xor2_1        1
+    xnor2  sg13g2_xnor2_1       1
+    nand2b sg13g2_nand2b_1      1
+    a21oi  sg13g2_a21oi_1       1
+    o21ai  sg13g2_o21ai_1       1
+    mux2   sg13g2_mux2_1        32
+    inv    sg13g2_inv_2         1
+    buf    sg13g2_buf_4         1
+    buf2   sg13g2_buf_2         4
+    delay  sg13g2_dlygate4sd3_1 2
 }
 
 # CLOCK TREE

@@ -13,7 +13,14 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # GROUP SITES
 foreach {region prefixes} $spare_regions {
-    set sites($region) [cover_sites [dict get $registers $region] [expr {round($spare_reach * $dbu)}]]
+    set reach [expr {round(($spare_reach - $spare_drift) * $dbu)}]
+    set anchors {}
+    if {[dict exists $spare_buses $region]} {
+        foreach bus [dict get $spare_buses $region] {
+            lappend anchors [bus_site $bus]
+        }
+    }
+    set sites($region) [cover_sites [dict get $registers $region] $reach $anchors]
     puts "spares: $region takes [llength $sites($region)] groups within $spare_reach um of its registers"
 }
 
@@ -41,6 +48,14 @@ close $report
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Spares stay where the legalizer put them, so the later stages keep every
+# group within reach of its registers.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 estimate_parasitics -placement
 save_stage spares

@@ -35,15 +35,49 @@ proc region_registers {masters} {
 }
 
 # GROUP SITES
-# A greedy cover: each new site is the register that brings the most
-# uncovered registers of the region within reach.
-proc cover_sites {insts reach} {
+# A bus whose bits a change must reach from one group gets a site of its
+# own, at the point nearest to its farthest bit.
+proc bus_site {name} {
+    set us {}
+    set vs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$name\[" [string map {\\ {}} [$inst getName]]] == 0} {
+            lassign [inst_center $inst] x y
+            lappend us [expr {$x + $y}]
+            lappend vs [expr {$x - $y}]
+        }
+    }
+    if {![llength $us]} {
+        flow_fail "no register of the bus $name"
+    }
+    set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+    set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+    return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+}
+
+# A greedy cover after the given sites: each new site is the register that
+# brings the most uncovered registers of the region within reach.
+proc cover_sites {insts reach {sites {}}} {
     set points {}
     foreach inst $insts {
         lappend points [inst_center $inst]
     }
-    set uncovered [lsearch -all -regexp $points .]
-    set sites {}
+    set uncovered {}
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set covered 0
+        foreach site $sites {
+            lassign $site sx sy
+            if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend uncovered $index
+        }
+        incr index
+    }
     while {[llength $uncovered]} {
         set best -1
         set best_count 0
@@ -160,19 +194,22 @@ proc tie_pins {prefix pins x y} {
     return $ties
 }
 
-# Cells start in rows of eight around the site, and the legalizer takes
-# them to free places nearby.
+# Cells start in rows of eight centred on the site, the rows alternating
+# above and below it, and the legalizer takes them to free places nearby.
 proc slot_place {site index} {
     set row_site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     lassign $site x y
-    return [list [expr {$x + ($index % 8) * 6 * [$row_site getWidth]}] [expr {$y + ($index / 8 - 2) * [$row_site getHeight]}]]
+    set column [expr {$index % 8}]
+    set row [expr {$index / 8}]
+    set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
+    return [list [expr {round($x + ($column - 3.5) * 6 * [$row_site getWidth])}] [expr {$y + $offset * [$row_site getHeight]}]]
 }
 
 proc build_spare_group {region group site insts clocks kit} {
     set block [ord::get_db_block]
     set prefix spare_${region}_$group
     set tied {}
-    set index 0
+    set index -1
     set cells 0
     # A register per clock, behind its own gate and reset with the region.
     # It joins no scan chain until a change uses it.

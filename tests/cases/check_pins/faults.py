@@ -51,14 +51,14 @@ edge = list(pin_lines)
 edge[row] = "north " + edge[row][len("east  "):]
 write("edge.pins", "\n".join(edge))
 
-# fe_sensor[0] and fe_sensor[6] exchange their order numbers.
-first, first_fields = pin_row("fe_sensor[0]")
-second, second_fields = pin_row("fe_sensor[6]")
+# fe_sensor[2] and fe_sensor[1] exchange their order numbers.
+first, first_fields = pin_row("fe_sensor[2]")
+second, second_fields = pin_row("fe_sensor[1]")
 if first_fields[0] != second_fields[0] or int(second_fields[1]) != int(first_fields[1]) + 1:
-    sys.exit("fe_sensor[0] and fe_sensor[6] are not neighbours")
+    sys.exit("fe_sensor[2] and fe_sensor[1] are not neighbours")
 order = list(pin_lines)
-order[first] = pin_lines[first].replace(f" {first_fields[1]}  fe_sensor[0]", f" {second_fields[1]}  fe_sensor[0]")
-order[second] = pin_lines[second].replace(f" {second_fields[1]}  fe_sensor[6]", f" {first_fields[1]}  fe_sensor[6]")
+order[first] = pin_lines[first].replace(f" {first_fields[1]}  fe_sensor[2]", f" {second_fields[1]}  fe_sensor[2]")
+order[second] = pin_lines[second].replace(f" {second_fields[1]}  fe_sensor[1]", f" {first_fields[1]}  fe_sensor[1]")
 if order[first] == pin_lines[first] or order[second] == pin_lines[second]:
     sys.exit("cannot plant the order")
 write("order.pins", "\n".join(order))

@@ -39,7 +39,7 @@ expect missing 1 "$PIN_FILE" "$FAULT_DIR/missing.lef" "$PIN_DEF" \
 expect edge 1 "$FAULT_DIR/edge.pins" "$PIN_LEF" "$PIN_DEF" \
     "FAIL: m_axis_tready: edge north in the pin file, east in the abstract, east in the DEF"
 expect order 1 "$FAULT_DIR/order.pins" "$PIN_LEF" "$PIN_DEF" \
-    "FAIL: fe_sensor\[0\]: pin file orders it after fe_sensor\[6\] on the west edge"
+    "FAIL: fe_sensor\[2\]: pin file orders it after fe_sensor\[1\] on the west edge"
 expect garbled 2 "$FAULT_DIR/garbled.pins" "$PIN_LEF" "$PIN_DEF" "FAIL: .*garbled.pins:[0-9]*: unparsed line"
 expect open 2 "$PIN_FILE" "$FAULT_DIR/open.lef" "$PIN_DEF" "FAIL: .*MACRO demod is not closed"
 expect short 2 "$PIN_FILE" "$PIN_LEF" "$FAULT_DIR/short.def" "FAIL: .*PINS declares [0-9]* pins and lists"
