@@ -408,7 +408,7 @@ ci:
 	    "model=$(PYTHON) tests/test_model.py" \
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory -j 2 function" \
-	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence" \
+	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \

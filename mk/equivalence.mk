@@ -67,4 +67,5 @@ cordic-equivalence:
 test-cordic-equivalence:
 	@CORDIC_EQ_DIR=$(CORDIC_EQ_DIR) EQ_RELEASE=$(CORDIC_RELEASE) tests/equivalence/cordic/run.sh fault
 
+include tools/unit_equivalence.mk
 endif
