@@ -419,3 +419,4 @@ include mk/top.mk
 include mk/equivalence.mk
 include mk/density.mk
 include tests/power/glitch.mk
+include mk/trial.mk
