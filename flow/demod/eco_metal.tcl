@@ -55,12 +55,17 @@ foreach name $eco_nets {
 }
 global_route -end_incremental
 
-# The router cures antennas with metal bridges alone here, since its other
-# cures add cells. Metal1 is allowed only when FLOW_ECO_BOTTOM_LAYER asks for
-# it, for a pin that the router cannot reach from Metal2.
+# Antennas must be cured in metal alone, since the change may add no cell.
+# The router's option for that comes from its hook in tools/. Metal1 is
+# allowed only when FLOW_ECO_BOTTOM_LAYER asks for it, for a pin that the
+# router cannot reach from Metal2.
+set eco_router_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
 detailed_route -output_drc $dir/route_drc.rpt \
     -bottom_routing_layer [flow_env FLOW_ECO_BOTTOM_LAYER $min_signal_layer] -top_routing_layer $max_signal_layer \
-    -bridge_antennas -verbose 1
+    {*}$eco_router_options -verbose 1
 check_places $places
 check_placement -verbose
 
