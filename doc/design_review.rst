@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the block's
 requirements and working concrete cases through it. A second review of the plan
 added cases C1 to C4, and the timing plan of the 150 MHz grade had a review of its
-own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P15.
+own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P15,
+and the spare cells and capture mode of release 2.2 another, rows Q1 to Q13.
 Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
@@ -522,3 +523,140 @@ a wrong result. The rows are the gaps that a run, a proof or a rewording closes.
        descriptions and the unit sizes list the new file.
      - testbench, make unit-size
      - 16 of 16 runs at both grades (run 024); unit sizes 2,604 and 337 cells
+
+Spare cells and capture mode of release 2.2
+-------------------------------------------
+
+The spare-cell plan of release 2.2 (specification, Spare cells) and the capture mode's
+constraints were reviewed against the requirements and the specification by working
+cases through them: a change of ECO 1's kind in the control region, the smaller change
+at the worst-placed register of each other region, a spare register in shift and
+capture before and after use, a cut tie, and the power limit with the glitch estimate.
+The rows are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - Q1
+     - The group sites came from registers at the first global placement, and the
+       legalizer moved a group's cells up to 50 um from its site, so a worst-placed
+       register could lie about 350 um from its spares. Nothing measured the reach on
+       the layout.
+     - major
+     - The cover keeps 20 um of the 300 um reach for the legalizer, the slots are
+       centred on the site, the spares are FIRM once legalized, and the floorplan
+       check measures every register against its region's group means on the placed
+       and on the final layout, with a planted group moved away.
+     - make check-floorplan, check-final, test-check-floorplan
+     - farthest register 283.0 um on the final layout (run 031); the moved group
+       fails
+   * - Q2
+     - ECO 1's 32 mux2 come from one group, so the 32 register bits must all be
+       within reach of that group, which the cover did not promise.
+     - moderate
+     - The control region's first two groups stand at the centres of
+       ``u_regs.init_q`` and ``u_ctrl.init_q``, ahead of the cover, and the floorplan
+       check holds every bit of each bus to one group.
+     - check spare_buses, planted group moved
+     - 183.4 and 228.4 um (run 031); the moved group fails
+   * - Q3
+     - The mix named inverters, xnor2 and AND-OR gates that the kit lacked, and
+       counted the drivers among the twelve gates.
+     - moderate
+     - The twelve gates are nand2, nor2, and2, or2, xor2, xnor2, nand2b, a21oi, o21ai
+       and mux2, with the inverter and the buf_4 as drivers on top.
+     - specification, Spare cells; check spare_kits
+     - kits of 26 and 75 cells in every group (run 031)
+   * - Q4
+     - The reach was set against the period, not against a path's slack. A net
+       spliced out and back over 300 um cannot fit on the tracker loop, the CORDIC
+       stages or an SRAM read.
+     - moderate
+     - The specification gives the slack that a change may spend by class of path,
+       and where a change needs its spares closer or a new base.
+     - specification, What they serve; trial on nets with 1 ns of slack
+     - trial timing met (run 030)
+   * - Q5
+     - The kit held no delay cell, and a metal change cannot add one, so a spliced
+       path or an SRAM input had no hold repair.
+     - moderate
+     - Two ``dlygate4sd3_1`` in every group.
+     - check spare_kits
+     - 74 delay cells in 37 groups (run 031)
+   * - Q6
+     - In capture the reset pins clear registers of both domains, but each had an
+       input delay on one clock only, so the removal into the other domain fell under
+       the crossing's unchecked hold.
+     - moderate
+     - In capture each reset pin has its 8 ns budget on both clocks. The integration
+       notes state that the patterns pulse the two clocks in separate capture cycles.
+     - sign-off slack in capture; make reset-ports
+     - capture removal +0.183 ns at fast (run 031)
+   * - Q7
+     - The flow's own mode takes hold off the reset pins, so no stage repairs a
+       removal miss in capture, and the constraints' comment said capture paths were
+       repaired.
+     - moderate
+     - The comment names what the flow repairs. Removal through the bypasses is left
+       to sign-off, which times it in capture at every corner; the margins are in the
+       integration notes.
+     - sign-off slack in capture
+     - positive at every corner (run 031)
+   * - Q8
+     - The layout launches ``test_mode`` at the edge while synthesis keeps 3.75 ns,
+       through a flag, and the 783 more cells of synthesis with the relaxed pin were
+       unexplained.
+     - moderate
+     - The reason is stated: the pin's paths were synthesis's worst (FLOW-046), and
+       without them it rebuilt the next ones, so keeping the budget keeps release
+       2.1's netlist byte for byte. The flag is the layout session's own, as the
+       macro hold margin is.
+     - record 029
+     - synthesis netlist equal to release 2.1's
+   * - Q9
+     - Record 029 mixed the tries, gave no sign-off of the layout with spares, and
+       its utilization rise did not add up.
+     - moderate
+     - The tries are listed one by one, the release layout is signed off whole, and
+       the utilization is split into spares and repair.
+     - records 029 and 031
+     - see record 031
+   * - Q10
+     - Nothing said which masks a metal-only change may touch, compared the base
+       layers, or kept a change from moving cells.
+     - moderate
+     - The specification lists the base and metal layers. The metal-only ECO stage
+       places, moves and resizes nothing, and the trial's sign-off holds its base
+       layers, pins, pin order and outline to the release's database.
+     - trial, frozen base_layers
+     - passed (run 030)
+   * - Q11
+     - The chain that a ``pclk`` spare may join, the spares' place in the fault list
+       and the chain lengths were not stated.
+     - minor
+     - Stated: a ``pclk`` register joins chain 8, the chains keep release 2.1's
+       lengths, and the spare gates' faults are untestable until used.
+     - specification, How a change reaches them
+     - fixed
+   * - Q12
+     - A tie net is routed as a tree, so cutting a pin at a branch point would leave
+       the loads beyond it open.
+     - minor
+     - The metal-only stage destroys the whole wire of every net it touches, tie nets
+       included, and routes the remaining pins again.
+     - trial, routing and LVS
+     - passed (run 030)
+   * - Q13
+     - The margin at the top of the glitch range was thin, the 133 MHz figure was
+       missing, and 0.10 mW of the rise was unexplained.
+     - minor
+     - The specification gives both grades, the margin, and the rise by class.
+     - sign-off power, both grades
+     - 107.55 and 95.88 mW (run 031)

@@ -12,12 +12,13 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. The figures here are those of release 2.1, whose layout was
-signed off in both grades by run 026, which also placed the abstract at a top level
-of our own at 150 MHz. The release run (run 027) repeated every figure and view.
-Release 2.1 is release 2.0 with the power at 150 MHz brought under 110 mW. The section
-Release 2.1 gives what changes for a top that placed release 2.0, and Speed grades
-what changed from release 1.1.
+run that produced it. The figures here are those of release 2.2, whose layout was
+signed off in both grades and in the three modes by run 031, which also placed the
+abstract at a top level of our own at 150 MHz. The release run (run 032) repeated
+every figure and view. Release 2.2 is release 2.1 with spare cells for later
+metal-only changes and the capture mode of full scan signed off. The section Release
+2.2 gives what changes for a top that placed release 2.1, Release 2.1 what changed
+from release 2.0, and Speed grades what changed from release 1.1.
 
 Views
 -----
@@ -36,13 +37,16 @@ file                     content
 ``demod.slow.spef``,     parasitics of the final layout at the slow and fast corners
 ``demod.fast.spef``
 ``demod.func.sdc``,      the block's constraints for each mode, as the timer reads
-``demod.shift.sdc``      them on the final layout, ``func`` at 150 MHz
+``demod.shift.sdc``,     them on the final layout, ``func`` at 150 MHz
+``demod.capture.sdc``
 ``demod.func133.sdc``    the constraints of mode ``func`` at 133 MHz
 ``demod.pins``           every signal port with its edge, order, layer and position
 ``demod.timing.txt``     the sign-off's setup and hold slack by mode, corner and path
                          group at 150 MHz, naming its run and commit
 ``demod.timing133.txt``  the same at 133 MHz
 ``demod.feeds.toml``     the points at which the drop analysis fed the grid
+``demod.spares.tsv``     every spare cell with its cell, place and tied pins, for the
+                         next metal-only change (also ``flow/demod/spares.tsv``)
 ``demod.png``            picture of the final layout
 ``demod.manifest.txt``   size and checksum of every view above, written by
                          ``make signoff``
@@ -50,7 +54,7 @@ file                     content
 
 The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
 with the abstract and the final layout and reports every port whose name, edge, layer
-or position differs between them. On the views of run 026 the 209 signal ports agree.
+or position differs between them. On the views of run 031 the 209 signal ports agree.
 
 Outline and keep-out
 --------------------
@@ -133,15 +137,15 @@ y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a vi
 array at every crossing with a stripe of the same net. The block must therefore be
 placed so that the chip's straps fall at these offsets from its lower edge. The drop
 analysis fed the grid at exactly these crossings (``demod.feeds.toml``, 220 points on
-VDD and 216 on VSS in run 026).
+VDD and 216 on VSS in run 031).
 
 The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
-drop, from the strap crossings to its cells, at the workload at 150 MHz is 0.145% on
-VDD (1.74 mV) and 0.148% on VSS (1.78 mV) in run 026, about 5% of the limit. At
-133 MHz it is 0.129% on VDD (1.54 mV) and 0.132% on VSS (1.58 mV). Release 2.0 had
-0.126% and 0.121% at 150 MHz. The chip's drop up to the crossings adds to the
-block's, and it must stay within 2.855% on VDD and 2.852% on VSS. The top-level run
-of run 026 joined straps at these offsets to every stripe crossing, 219 on VDD and
+drop, from the strap crossings to its cells, at the workload at 150 MHz is 0.183% on
+VDD (2.20 mV) and 0.110% on VSS (1.31 mV) in run 031, about 6% of the limit. At
+133 MHz it is 0.163% on VDD (1.95 mV) and 0.097% on VSS (1.17 mV). Release 2.1 had
+0.145% and 0.148% at 150 MHz. The chip's drop up to the crossings adds to the
+block's, and it must stay within 2.817% on VDD and 2.890% on VSS. The top-level run
+of run 031 joined straps at these offsets to every stripe crossing, 219 on VDD and
 196 on VSS, each with a via.
 
 Power
@@ -149,25 +153,26 @@ Power
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 2.1 (run 026) beside release 2.0 (run 020):
+mW, for release 2.2 (run 031) beside release 2.1 (run 026):
 
 =============================== ========= ========= ========= =========
-class                            2.0,      2.1,      2.0,      2.1,
+class                            2.1,      2.2,      2.1,      2.2,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
 SRAM macros                      56.65     56.65     50.54     50.54
-flops                            42.49     31.79     37.83     28.31
-clock tree buffers and gates     12.19     9.20      10.85     8.20
-combinational logic              6.21      6.54      5.53      5.82
-other buffers, hold cells        2.86      3.07      2.54      2.73
-whole run                        120.39    107.24    107.30    95.60
-streaming window                 130.93    117.24    116.44    104.26
+flops                            31.79     31.78     28.31     28.30
+clock tree buffers and gates     9.20      9.40      8.20      8.37
+combinational logic              6.54      6.54      5.82      5.83
+other buffers, hold cells        3.07      3.09      2.73      2.75
+spare cells                      none      0.09      none      0.08
+whole run                        107.24    107.55    95.60     95.88
+streaming window                 117.24    117.56    104.26    104.55
 =============================== ========= ========= ========= =========
 
 The whole run is 11,360 cycles at 150 MHz with the reset, the memory clear and the
 idle cycles in it. The streaming window is the same check over the span in which the
 10,496 samples are accepted, given as information. At 150 MHz the block draws about
-89 mA from the 1.2 V supply over the whole run and 98 mA in the window.
+90 mA from the 1.2 V supply over the whole run and 98 mA in the window.
 Leakage is below 0.01 mW.
 
 The activity comes from a simulation without cell delays, so the figures leave out
@@ -195,7 +200,7 @@ APB inputs and ``presetn``              ``pclk`` mean register clock      9.0   
 ``apb_slverr`` out
 ``test_mode``, ``scan_en``,             both     mean register clock      3.75     0.0
 ``scan_in``, ``scan_out`` in ``func``
-every port in ``shift``                 both     mean register clock      8.0      0.0
+every port in ``shift`` and capture     both     mean register clock      8.0      0.0
 ======================================= ======== ======================== ======== ========
 
 An input budget is the time after the reference edge at which the chip's data may
@@ -207,24 +212,25 @@ leaves 3.667 ns less 225 ps of uncertainty at 150 MHz (4.5 ns at 133 MHz), and t
 block captures the samples in registers at the pins.
 
 The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block's
-registers. Its insertion delay from the pin is 1.317 ns at slow and 0.546 ns at fast
-for ``clk``, and 1.038 ns and 0.433 ns for ``pclk`` (run 026). Release 2.1 gives these
-beside release 2.0's. The timing models
+registers. Its insertion delay from the pin is 1.571 ns at slow and 0.658 ns at fast
+for ``clk``, and 0.907 ns and 0.380 ns for ``pclk`` (run 031). Release 2.2 gives these
+beside release 2.1's. The timing models
 already contain it, so a top that times with them needs no latency of its own for the
 block.
 
-The sign-off timed both modes at three corners with 5% on-chip variation, once for
-each grade. Its worst figures in run 026 are these (``demod.timing.txt`` gives them
-all at 150 MHz and ``demod.timing133.txt`` at 133 MHz):
+The sign-off timed the three modes at three corners with 5% on-chip variation, once
+for each grade. Its worst figures in run 031 are these (``demod.timing.txt`` gives
+them all at 150 MHz and ``demod.timing133.txt`` at 133 MHz):
 
 ================= =========================== ================= =================
 check             mode and corner             150 MHz (ns)      133 MHz (ns)
 ================= =========================== ================= =================
-setup             ``func``, slow              +0.273            +1.106
-hold              ``func`` and ``shift``,     +0.071            +0.071
-                  fast
-``tracker_loop``  ``func``, slow              +0.472            +1.305
+setup             ``func``, slow              +0.295            +1.128
+hold              every mode, fast            +0.085            +0.085
+``tracker_loop``  ``func``, slow              +0.404            +1.237
 setup
+setup             capture, slow               +25.576           +25.576
+removal           capture, fast               +0.121            +0.121
 ================= =========================== ================= =================
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
@@ -238,20 +244,23 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run of run 026 timed the ports at 150 MHz through both models in
+The top-level run of run 031 timed the ports at 150 MHz through both models in
 sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
 and took every other port from the chip's registers on a tree balanced to the
 block's, as virtual clocks whose latency is the block's earliest and latest register
-clock from the model. Setup passed at slow with +0.491 ns (``m_axis_tready``) and
-hold at fast with +0.135 ns (``m_axis_tready``). Release 2.0 gave +0.610 ns and
-+0.083 ns (the APB inputs) in run 020. Counted from the top's clock ports with
+clock from the model. Setup passed at slow with +0.651 ns (``m_axis_tready``) and
+hold at fast with +0.149 ns (the APB outputs). Release 2.1 gave +0.491 ns and
++0.135 ns (run 026), and release 2.0 +0.610 ns and +0.083 ns (run 020). Counted from the top's clock ports with
 no chip tree, the same models miss hold on the scan and APB inputs, as the budgets
 predict.
 
-To time scan shift at the top, the chip reads ``demod.v`` with ``demod.slow.spef`` or
-``demod.fast.spef`` in place of the model and applies ``demod.shift.sdc`` to the
-block's instance. In shift both clocks run at 40 ns (25 MHz) and every port has the
-8.0 ns budget above.
+To time scan shift or capture at the top, the chip reads ``demod.v`` with
+``demod.slow.spef`` or ``demod.fast.spef`` in place of the model and applies
+``demod.shift.sdc`` or ``demod.capture.sdc`` to the block's instance. In both modes
+both clocks run at 40 ns (25 MHz) and every port has the 8.0 ns budget above. In
+capture each reset pin has that budget on both clocks. The crossings between
+``clk`` and ``pclk`` carry no hold check in any mode, so the chip's patterns must
+pulse the two capture clocks in separate cycles.
 
 Resets
 ------
@@ -277,13 +286,53 @@ reset            minimum assertion                        after release
 The resets may be asserted alone or together, in any order and at any time. In test
 mode every synchronized reset is bypassed by its reset pin.
 
+What a top must check on each reset pin depends on the mode:
+
+========= =========================================== ===========================================
+mode      ``rst_n``                                   ``presetn``
+========= =========================================== ===========================================
+``func``  release within 3.75 ns of the mean ``clk``  release within 9.0 ns of the mean ``pclk``
+          register clock (the synchronizers' first    register clock; no removal check
+          flops' recovery); no removal check
+``shift`` static while the chains shift; no check     static while the chains shift; no check
+capture   release within 8 ns of either clock's mean  the same, on both clocks
+          register clock, and no earlier than its
+          removal allows, on both clocks
+========= =========================================== ===========================================
+
+The Liberty views carry the recovery arcs of ``func`` on both pins and no removal
+arcs, since ``func`` takes hold off the reset pins. In capture the pins clear the
+registers directly, and the top must check their removal itself, from the block's
+figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
+run 031) the pins' worst figures are:
+
+========= ========= ========== =============== ====================================
+mode      pin       corner     recovery (ns)   removal (ns)
+========= ========= ========== =============== ====================================
+``func``  ``rst_n``  slow      +0.371          not timed
+``func``  ``presetn`` slow     +9.127          not timed
+capture   ``rst_n``  slow      +26.734         +0.531 (``u_rst_hsc``'s first flop)
+capture   ``rst_n``  fast      +29.906         +0.182 (``u_rst_hsc``'s first flop)
+capture   ``presetn`` slow     +27.819         +0.371 (``u_rst_apb``'s first flop)
+capture   ``presetn`` fast     +30.370         +0.127 (``u_rst_apb``'s first flop)
+========= ========= ========== =============== ====================================
+
+The block's budgets count from the mean register clock with a minimum input delay of
+0, so a removal figure is how much earlier than that clock a pin's release may come.
+A top that releases a reset pin in capture no earlier than the mean register clock
+meets removal with at least 0.127 ns to spare. Sign-off's own worst removal in
+capture is +0.121 ns at fast (``presetn``, run 031).
+
 Test
 ----
 
 ``test_mode`` is held at 0 in functional use and ``scan_en`` with it. For scan shift
 both are 1 and both clocks run at 40 ns. Every clock gate is then open, every
-synchronized reset follows its pin, and the SRAM enables are held off. The chains
-are:
+synchronized reset follows its pin, and the SRAM enables are held off. For capture
+``test_mode`` stays 1 and ``scan_en`` is 0, with both clocks at 40 ns: the flops take
+their functional data, the clock gates follow their enables, the resets still follow
+their pins, and the SRAM enables stay off. ``test_mode`` is static in every mode. The
+chains are:
 
 ========= ================= ================== ======== =====
 chain     input             output             clock    flops
@@ -299,16 +348,20 @@ chain     input             output             clock    flops
 8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 358
 ========= ================= ================== ======== =====
 
-The chains hold all 4,592 flops of the final netlist, and no chain crosses a clock
-domain. The lengths are those of the stitched netlist of run 026, and the scan shift
-simulation of that run flushed all nine through the final netlist with no wrong bit.
-Release 2.0's chains held 5,664 flops, 663 or 664 on each ``clk`` chain.
+The chains hold all 4,592 functional flops of the final netlist, and no chain
+crosses a clock domain. The lengths are those of the stitched netlist of run 031,
+release 2.1's, and the scan shift simulation of that run flushed all nine through the
+final netlist with no wrong bit. Release 2.0's chains held 5,664 flops, 663 or 664 on
+each ``clk`` chain.
 
-The signed-off modes are ``func`` and ``shift``. Capture with ``test_mode`` at 1 and
-``scan_en`` at 0 is not a mode of its own. It differs from ``func`` in the reset
-bypasses and the held SRAM enables. The layout flow timed it together with ``func``,
-with both test pins left free at the functional periods, but sign-off did not (see
-Open items).
+The 41 spare registers are in no chain. Each stands behind a spare clock gate whose
+enable is tied low, so it is clocked only in shift, where it loads its tied scan
+input, and holds its value in capture and in ``func``. A pattern generator sees it as
+a non-scan cell that drives nothing, and the spare gates' faults as untestable. A
+metal-only change that uses a spare register splices it into a chain of its clock,
+which grows that chain by one flop.
+
+The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 031).
 
 Memory test gap
 ~~~~~~~~~~~~~~~
@@ -345,6 +398,55 @@ Of the 2,438 inputs, 2,004 are tied to constants: the BIST inputs, the bit masks
 port, the read enable of its write port, and the data bits that a memory does not
 use. The 419 inputs driven by logic (address, write data and enables) end at the
 macros, and the logic cones that drive them are not observed by scan. The 15 clock pins are fed from the clock tree.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, for later changes of
+function in the metal and via masks alone, and with the capture mode of full scan
+signed off. It keeps release 2.1's function, ports, pin order, outline and memories,
+and both grades on one layout, so a top that placed release 2.1 places release 2.2 in
+the same spot with the same pins. The synthesized netlist is release 2.1's byte for
+byte. What changes for such a top:
+
+- The spares. 37 groups hold 1,158 cells (41 registers behind their own clock gates,
+  the gates of the block's mix, drivers, delay cells, diodes and ties), 4.6% of
+  release 2.1's placed cells and 0.60% of the core. Each register of the block has a
+  group of its own region within 300 um. ``demod.spares.tsv`` lists every spare with
+  its place and tied pins, and the specification (Spare cells) gives the procedure
+  for a metal-only change, which a trial of ECO 1's size followed with the base
+  layers, pins, pin order and outline unchanged (run 030).
+- The capture mode. ``demod.capture.sdc`` holds its constraints, and the Resets and
+  Test sections give what a top checks in it.
+- The power, by the table under Power: 107.55 mW at 150 MHz against 107.24 mW, and
+  95.88 mW at 133 MHz against 95.60 mW. The spares draw 0.09 mW and the tree for their
+  41 clock gates 0.20 mW.
+- The clock insertion delays. The timing models give the earliest and latest
+  register clock, and sign-off the mean:
+
+  ======== ======== ================== ================== ========== ==========
+  clock    corner   model, 2.1         model, 2.2         mean, 2.1  mean, 2.2
+  ======== ======== ================== ================== ========== ==========
+  ``clk``  slow     0.951 to 1.241 ns  1.320 to 1.560 ns  1.317 ns   1.571 ns
+  ``clk``  fast     0.396 to 0.521 ns  0.529 to 0.635 ns  0.546 ns   0.658 ns
+  ``pclk`` slow     0.816 to 0.932 ns  0.634 to 0.818 ns  1.038 ns   0.907 ns
+  ``pclk`` fast     0.345 to 0.396 ns  0.271 to 0.348 ns  0.433 ns   0.380 ns
+  ======== ======== ================== ================== ========== ==========
+
+  The tree builder took nine levels for ``clk`` where release 2.1 had seven, with
+  less skew (0.234 ns against 0.281 ns in sign-off), so ``clk`` arrives later. At the
+  fast corner its earliest register clock moves 0.133 ns later and its latest
+  0.114 ns later, and ``pclk``'s earliest moves 0.074 ns earlier. Release 2.1's
+  top-level run held +0.135 ns of hold at fast, so a top whose tree was balanced to
+  release 2.1's latencies must rebalance to release 2.2's. The top-level run of run
+  031, balanced to release 2.2 from its models, passed setup with +0.651 ns at slow
+  (``m_axis_tready``) and hold with +0.149 ns at fast (the APB outputs).
+- The abstract. The pins, their order and every shape but the antenna figures are
+  release 2.1's byte for byte. The ``ANTENNA*`` lines of the pins differ (1,216
+  lines), since they follow the new routing inside, so a top's antenna check must
+  read release 2.2's abstract.
+- The reset pins in capture need a removal check at the top, with the figures under
+  Resets, since the Liberty views carry no removal arcs.
 
 Release 2.1
 -----------
@@ -426,29 +528,30 @@ In every window of 800 by 800 um, Activ must lie between 25% and 65% and each of
 Metal1 to Metal5 between 25% and 75%. The abstract blocks Metal1 to Metal5 over the
 block, so the fill is drawn against the merged layout with the block's own shapes.
 
-We ran the kit's density deck once on release 2.0's GDS (``make density``, run 020),
-taking the die with its keep-out as the chip. The unfilled block is below the global
-minimum on Activ (32.11%), Metal1 (24.99%), Metal2 (14.90%), Metal3 (17.56%), Metal4
-(15.95%), Metal5 (10.39%), TopMetal1 (5.40%) and TopMetal2 (0%), and Metal2 to Metal5
-are below 25% in all 12 windows and Metal1 in 2 (worst 20.82%). No maximum or slit
-rule is violated, and GatPoly (22.41%) and Activ in every window meet their limits.
-These are figures for the top's fill, not a check of the block. The deck was not run
-on release 2.1's GDS.
+We ran the kit's density deck on release 2.2's GDS (``make density``, the layout of
+run 031), taking the die with its keep-out as the chip, as on release 2.0's in run
+020. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
+Activ (31.87%), Metal1 (24.34%), Metal2 (14.62%), Metal3 (17.15%), Metal4 (15.71%),
+Metal5 (10.22%), TopMetal1 (5.40%) and TopMetal2 (0%) are below the global minimum,
+and Metal2 to Metal5 are below 25% in all 12 windows and Metal1 in 3 (worst 19.65%).
+No maximum or slit rule is violated, and GatPoly (22.83%) and Activ in every window
+meet their limits. Release 2.0's figures were within 0.7 points of these. They are
+figures for the top's fill, not a check of the block.
 
 Open items
 ----------
 
 - The memories cannot be tested from the chip, and 419 functional SRAM inputs leave
   their logic unobserved by scan (see Memory test gap).
-- Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no signed-off timing. Only
-  the layout flow timed it, with the test pins free, and at 150 MHz its worst setup is
-  -0.003 ns at slow (``test_mode`` into the APB read data through a reset bypass, a
-  pin that is static in capture) and its hold +0.051 ns at fast (run 026, the flow's
-  own extraction). The flow bounds the resets' paths through the bypasses at the
-  shift period, where release 2.0 timed them at the core period.
-- The reset ports have setup (recovery) arcs in the Liberty views but no hold arcs,
-  since the block's constraints take hold off them, so a top does not check their
-  hold. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs at all.
+- The reset ports have recovery arcs in the Liberty views but no removal arcs, since
+  ``func`` takes hold off them. In capture a top checks their removal from the
+  figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
+  at all.
+- The layout flow does not repair removal on the reset pins, since its own mode takes
+  hold off them, so capture's removal margins (+0.121 ns at fast, run 031) are
+  sign-off's alone.
+- The spare registers' recovery and removal are not timed until a change clocks
+  them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
 - The block ships without metal fill (see Metal fill).

@@ -596,34 +596,37 @@ We size the spares from two changes. ECO 1 of release 1.1 is the real one: one s
 flop, 32 ``mux2``, one each of ``xor2``, ``or2``, ``and2`` and ``nand2b``, and four
 ``buf_2``, beside the INIT registers and the clear sequencer. The other is a smaller
 change anywhere in the data path: one register and twelve gates of the block's usual
-mix. The mix follows the cells that synthesis uses most (inverters, ``nand2``,
-``nor2``, ``xnor2`` and ``xor2``, the AND-OR gates) and what a repair of a counter,
-a select or a flag needs. A metal change cannot add a buffer, so each group also
-holds a strong buffer and an inverter that can drive a new long net or mend a slow
-one.
+mix. The mix takes the two-input gates that synthesis uses most (``nand2``, ``nor2``,
+``xor2``, ``xnor2``), the AND-OR pair (``a21oi``, ``o21ai``), and what a repair of a
+counter, a select or a flag needs (``and2``, ``or2``, ``nand2b``, ``mux2``). A metal
+change cannot add a cell, so each group also holds two drivers that can take a new
+long net or mend a slow one, and two delay cells for the hold of a spliced path.
 
-================ ======================= ====== ====== ========= ====================================
-role              cell                    data   control  area um2  use
-                                          group  group
-================ ======================= ====== ====== ========= ====================================
-register          ``sg13g2_sdfrbpq_1``    1      2      63.5      one per clock, behind its own gate
-clock gate        ``sg13g2_slgcp_1``      1      2      30.8      the register's clock
-``nand2``         ``sg13g2_nand2_1``      2      2      7.3
-``nor2``          ``sg13g2_nor2_1``       2      2      7.3
-``and2``          ``sg13g2_and2_1``       1      1      9.1
-``or2``           ``sg13g2_or2_1``        1      1      9.1
-``xor2``          ``sg13g2_xor2_1``       1      1      14.5
-``nand2b``        ``sg13g2_nand2b_1``     1      1      9.1
-``mux2``          ``sg13g2_mux2_1``       2      32     18.1      also a buffer with its select tied
-inverter          ``sg13g2_inv_2``        1      1      7.3       mends a slow net
-buffer            ``sg13g2_buf_4``        1      1      14.5      drives a new long net
-``buf_2``         ``sg13g2_buf_2``        none   4      9.1       ECO 1's buffers
-diode             ``sg13g2_antennanp``    2      2      5.4       unconnected
-high tie          ``sg13g2_tiehi``        1      1      7.3       output open
-low ties          ``sg13g2_tielo``        4      16     7.3       at most eight inputs each
-================ ======================= ====== ====== ========= ====================================
+================ ========================= ====== ======= ========= =====================================
+role              cell                      data   control area um2  use
+================ ========================= ====== ======= ========= =====================================
+register          ``sg13g2_sdfrbpq_1``      1      2       63.5      one per clock, behind its own gate
+clock gate        ``sg13g2_slgcp_1``        1      2       30.8      the register's clock
+``nand2``         ``sg13g2_nand2_1``        2      2       7.3
+``nor2``          ``sg13g2_nor2_1``         2      2       7.3
+``and2``          ``sg13g2_and2_1``         1      1       9.1
+``or2``           ``sg13g2_or2_1``          1      1       9.1
+``xor2``          ``sg13g2_xor2_1``         1      1       14.5
+``xnor2``         ``sg13g2_xnor2_1``        1      1       14.5
+``nand2b``        ``sg13g2_nand2b_1``       1      1       9.1
+``a21oi``         ``sg13g2_a21oi_1``        1      1       9.1
+``o21ai``         ``sg13g2_o21ai_1``        1      1       9.1
+``mux2``          ``sg13g2_mux2_1``         1      32      18.1      a buffer too, with its select tied
+inverter          ``sg13g2_inv_2``          1      1       7.3       drives or mends a net
+buffer            ``sg13g2_buf_4``          1      1       14.5      drives a new long net
+``buf_2``         ``sg13g2_buf_2``          none   4       9.1       ECO 1's buffers
+delay             ``sg13g2_dlygate4sd3_1``  2      2       16.3      hold of a spliced path
+diode             ``sg13g2_antennanp``      2      2       5.4       unconnected
+high tie          ``sg13g2_tiehi``          1      1       7.3       output open
+low ties          ``sg13g2_tielo``          5      17      7.3       at most eight inputs each
+================ ========================= ====== ======= ========= =====================================
 
-A data group holds 21 cells in 270 um2, and a control group 69 cells in 1,032 um2.
+A data group holds 26 cells in 325 um2, and a control group 75 cells in 1,105 um2.
 Each control group holds a whole change of ECO 1's size on its own, with a register
 on each clock, because the APB registers run on ``pclk`` and the core control on
 ``clk``.
@@ -637,23 +640,58 @@ The regions are those of the registers' units:
 region           units                                                        groups
 =============== ============================================================ ========
 control          APB registers, core control, reset synchronizers             4
-normalizer       the three slices and their shared control (tracker loop)      8
-cordic           combiner and CORDIC                                           5
-backend          unwrapper, CIC and output FIFO                               10
+normalizer       the three slices and their shared control (tracker loop)      9
+cordic           combiner and CORDIC                                           6
+backend          unwrapper, CIC and output FIFO                               13
 input            input stage                                                   5
 =============== ============================================================ ========
 
 A change should find its spares within 300 um of the registers that it touches,
 counted along x and y. That is about 60 fF of new wire, which a ``buf_4`` drives in
-well under a nanosecond at the slow corner, and it keeps the detour of a spliced net
-short against the 6.667 ns period. The spares stage, after the first global
-placement, covers each region's registers with a greedy choice of group sites: each
-new site is the register that brings the most uncovered registers within reach. The
-group counts above are those of the release layout (run 029). They follow the
-placement, and the floorplan check holds every register to a group of its own region
-within reach. The legalizer moves the cells of a group at most about 50 um from its
-site. The total is 32 groups and 864 cells, 3.4% of release 2.1's 25,385 placed cells,
-in 11,699 um2 (0.46% of the core).
+about 0.3 ns at the slow corner. The spares stage runs after the first global
+placement. In the control region it first stands a group at the centre of each of
+the two INIT registers (``u_regs.init_q``, ``u_ctrl.init_q``), since a change of ECO
+1's kind takes all 32 bits of one of them to one group's ``mux2``. It then covers each
+region's registers with a greedy choice of sites, each new site being the register
+that brings the most uncovered registers within 280 um. The 20 um kept back allow
+for the legalizer, which moves a group's cells by up to about 50 um and their mean by
+about 15 um. The rows of a group are centred on its site, and the spares are fixed
+(FIRM) once legalized, so no later stage moves them.
+
+The group counts above are those of the release layout (run 031). They follow the
+placement. The floorplan check holds every register to a group of its own region
+within 300 um (farthest 283.0 um on the final layout) and every INIT bit to one group
+(183.4 and 228.4 um), on the placed and on the final layout. The total is 37 groups
+and 1,158 cells, 4.6% of release 2.1's 25,385 placed cells, in 15,138 um2 (0.60% of
+the core).
+
+What they serve
+~~~~~~~~~~~~~~~
+
+A change spends the slack of the paths that it touches. A net spliced through a spare
+300 um away runs out and back, about 0.6 to 0.8 ns at the slow corner through a
+``_1`` gate, or about 0.5 ns with the group's ``buf_4`` on the long leg. The worst
+setup path into each unit's registers at 150 MHz on the release layout (flow
+extraction of the final stage, run 031) has:
+
+=============================== ========= =================================
+unit                            slack ns  a 300 um splice
+=============================== ========= =================================
+APB registers                   +4.54     fits anywhere
+input stage                     +1.44     fits anywhere
+core control                    +0.97     fits anywhere
+output FIFO                     +0.64     fits off its worst paths
+unwrapper, combiner             +0.38     only on paths with 0.6 ns or more
+normalizer slices, CORDIC       +0.33     only on paths with 0.6 ns or more
+CIC                             +0.23     only on paths with 0.6 ns or more
+=============================== ========= =================================
+
+These are the worst paths of each unit, and most of their paths hold far more, so the
+timing report of the paths that a change touches decides. The tracker loop, the
+CORDIC's stages and the SRAM reads, which hold the worst figures, take no splice: a
+change there needs its spares within about 100 um or new base layers. At 133 MHz
+every path has 0.833 ns more. Hold on a spliced path is mended with the group's delay
+cells, about 0.6 ns each at the slow corner.
 
 How a change reaches them
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,7 +699,8 @@ How a change reaches them
 - Every input of a spare gate is tied through a tie cell of its group, and each tie
   drives at most eight inputs, the library's fanout limit. Using a gate means cutting
   the wire from the tie to each input that it takes and routing the new net there.
-  The other loads of that tie keep their wire.
+  The change reroutes the whole tie net, so its other loads stay tied wherever the
+  cut falls in the old route.
 - Outputs are open, so a spare drives nothing until a change connects it.
 - The spare register's clock and reset loads are in place from the start. Its clock
   gate's ``CLK`` pin is a sink of the clock tree, which the tree builder balances
@@ -672,30 +711,63 @@ How a change reaches them
   loads could not be added later.
 - The gate's enable is tied low, so the register is never clocked in ``func`` and in
   capture, and draws no clock power. Its ``SCE`` is on ``scan_en``, so in shift the
-  gate opens and the register loads its tied scan input. It is in no scan chain and
-  holds its reset value until a change uses it. Its recovery and removal are not
-  timed while it has no clock, which sign-off notes for its 36 ``RESET_B`` pins.
+  gate opens and the register loads its tied scan input. It is in no scan chain, the
+  chains keep release 2.1's lengths, and the register holds its reset value until a
+  change uses it. Its recovery and removal are not timed while it has no clock, which
+  sign-off notes for its ``RESET_B`` pins. The spare gates' stuck-at faults are
+  untestable until they are used.
 - To use a register, a change ties the gate's enable to the group's high tie (or to
   a functional enable), connects ``D`` and ``Q``, and splices it into the nearest scan
-  chain by cutting one link: the previous flop's ``Q`` to the spare's ``SCD``, and the
-  spare's ``Q`` to the next flop's ``SCD``.
+  chain of its clock by cutting one link: the previous flop's ``Q`` to the spare's
+  ``SCD``, and the spare's ``Q`` to the next flop's ``SCD``. A ``pclk`` register joins
+  chain 8, and a ``clk`` register one of chains 0 to 7.
 - A new route that breaks an antenna ratio is mended in metal: a jump to a higher
   layer near the gate, or one of the group's two diodes joined to the net.
 - Spare gates and ties are fixed against repair (``dont_touch``). The registers and
   their gates stay free, since the tree builder stops on a register that it may not
   touch.
 
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+The base layers are NWell, pSD, nSD, Activ, GatPoly, Cont and the cells' own layers
+below Metal1. A metal-only change redraws Metal1 to Metal5 and Via1 to Via4 and
+nothing else, and keeps the pins, the pin order and the outline. The rule is the
+procedure of the trial of run 030, which the flow's metal-only ECO stage
+(``flow/demod/eco_metal.tcl``) runs on a copy of the routed database with its fill:
+
+1. Load the released final database with its slow and fast parasitics, and record
+   every instance's cell, place, orientation and status.
+2. Open the global route for an incremental change, and run the change's edit
+   script. It claims spares by name from the spares' list, cuts each input that it
+   takes off its tie, connects the new nets, moves the loads of a spliced net to the
+   spare's output, and ties a used register's gate enable to the group's high tie.
+   Every net whose pins change is noted, tie nets included.
+3. Destroy the wires of every noted net, close the incremental global route, and
+   route in Metal2 to Metal5 (Metal1 only where a pin needs it), with the router
+   bridging any antenna on a higher layer.
+4. Stop if any instance differs from step 1. Nothing is placed, moved, resized or
+   removed, and fill stays where it stood.
+5. Require zero antenna violations and zero routing markers. A ratio that the router
+   cannot bridge is mended in the edit script by a spare diode or a jumper, never by
+   a new cell.
+6. Write the database, DEF and netlist, extract both corners, and report the slack
+   through the touched nets. Sign off with the release's configuration plus a
+   ``[frozen]`` section that keeps ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline`` against the released DEF.
+
 What they cost
 ~~~~~~~~~~~~~~
 
-The release layout with the spares (run 029) draws 107.69 mW at 150 MHz, against
-release 2.1's 107.24 mW. The spare cells themselves draw 0.08 mW, nearly all of it in
-the 36 clock gates' clock pins. The tree grew by 22 buffers for their 36 sinks, and
-the clock tree and gates draw 0.27 mW more. With the CORDIC's glitch estimate of
-1.0 to 1.8 mW on top, the block draws 108.7 to 109.5 mW, under the 110 mW limit.
-The area is 0.46% of the core and raises the utilization from 50.1% to 50.8% with
-the tree. The 176 tie nets are short wires inside their groups, and the spares left
-global routing with no overflow.
+The release layout with the spares (run 031) draws 107.55 mW at 150 MHz, against
+release 2.1's 107.24 mW, and 95.88 mW at 133 MHz against 95.60 mW. The spare cells
+draw 0.09 mW, nearly all of it in the 41 clock gates' clock pins. The tree grew by 12
+buffers for their 41 sinks, and the clock tree and gates draw 0.20 mW more. With the
+CORDIC's glitch estimate of 1.0 to 1.8 mW on top, the block draws 108.6 to 109.4 mW
+at 150 MHz, 0.6 to 1.4 mW under the 110 mW limit. The utilization rises from 50.1% to
+51.0%: 0.60 points are the spares, and 0.29 points are repair buffers that the moved
+placement called for. The 233 tie nets are short wires inside their groups, and the
+layout routed with no overflow.
 
 Budgets
 -------
@@ -732,14 +804,17 @@ The capture mode runs both clocks at the scan period of 40 ns, with the shift mo
 uncertainty, and gives every port 8 ns of it at each end, counted from the mean
 register clock. Its constraints carry no exception of their own. The reset pins are
 timed like data inputs into every register's recovery and removal, since the
-synchronizers are bypassed. Between ``clk`` and ``pclk`` the crossings keep the
-bound of one period (40 ns) and no hold check, as in the other modes, so the test
-patterns must pulse the two capture clocks in separate cycles. Timed on release
-2.1's layout (run 028), every check passed in capture at all three corners. The
-tightest figures were the removal of ``rst_n`` at ``u_rst_core``'s own flop at the
-fast corner (+0.061 ns) and the hold of the tracker's scan path (+0.071 ns, the same
-path as in ``func``). Setup had more than 25 ns to spare. No test control needed a
-change.
+synchronizers are bypassed, and each reset pin has its budget on both clocks because
+it clears registers of both domains. Between ``clk`` and ``pclk`` the crossings keep
+the bound of one period (40 ns) and no hold check, as in the other modes, so the test
+patterns must pulse the two capture clocks in separate cycles. Timed on release 2.1's
+layout (run 028), every check passed in capture at all three corners, with removal
++0.061 ns at fast as the tightest figure (``rst_n`` at ``u_rst_core``'s own flop).
+No test control needed a change. On the release layout (run 031) the tightest
+capture figure is the removal of ``presetn`` at ``u_rst_apb``'s first flop, +0.121 ns
+at fast, and every setup path has more than 26 ns to spare. The layout flow does not
+repair removal, since its own mode takes hold off the reset pins, so these margins
+are sign-off's alone.
 
 The layout flow times the block in a mode of its own, with the functional clocks and
 ``test_mode`` and ``scan_en`` left free, so that shift paths are repaired too. Three
@@ -759,9 +834,12 @@ modes keep the budgets above:
   APB read data and the resets' recovery through a bypass were the flow's worst
   (-0.003 ns in run 026 and -0.45 ns once the spare cells moved the placement, run
   029), yet no mode ever launches them, since the pin is static. Synthesis keeps the
-  3.75 ns budget, under which it builds release 2.1's netlist. With the pin at the
-  edge it built 783 more cells, and global routing overflowed by one track in the
-  centre passage (run 029).
+  3.75 ns budget, under which it builds release 2.1's netlist byte for byte. Those
+  paths were synthesis's worst (its own report names ``test_mode`` into a counter's
+  clock gate), and with the pin at the edge it rebuilt the next ones for speed: 783
+  more cells, after which global routing overflowed by one track in the centre
+  passage (run 029). The layout stages set the flag that the constraints read, as
+  they add the macros' hold margin, so no sign-off mode sees it.
 
 Timing at 150 MHz
 ~~~~~~~~~~~~~~~~~
@@ -838,6 +916,8 @@ layout and grade  drop, VDD    drop, VSS    power
 2.0, 133 MHz      0.112%       0.108%       107.3 mW
 2.1, 150 MHz      0.145%       0.148%       107.2 mW
 2.1, 133 MHz      0.129%       0.132%       95.6 mW
+2.2, 150 MHz      0.183%       0.110%       107.6 mW
+2.2, 133 MHz      0.163%       0.097%       95.9 mW
 ================= ============ ============ ==========
 
 All are far inside the 3% limit, so the grid needs no change. Release 2.0 (run 020)
@@ -847,7 +927,11 @@ release 2.1 (run 026) the CORDIC's stages hold two iterations each, and one of t
 is the worst path at 150 MHz (+0.273 ns, iterations 4 and 5), ahead of an SRAM read
 (+0.371 ns) and the tracker loop (+0.472 ns). At 133 MHz setup is +1.106 ns, and hold
 is +0.071 ns at fast in both grades. The drop rose with the clock tree's root buffer,
-whose cell is the worst point on VDD.
+whose cell is the worst point on VDD. Release 2.2's layout with the spares (run 031)
+has its worst setup path at 150 MHz in the CIC (+0.295 ns, a comb register into the
+output word), with the tracker loop at +0.403 ns on sign-off's parasitics, +1.128 ns
+at 133 MHz, and hold +0.085 ns at fast. The worst VDD point is now a leaf buffer of
+the deeper clock tree.
 
 Power
 ~~~~~

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 CHECKS = (("setup", "max"), ("hold", "min"))
 
