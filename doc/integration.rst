@@ -375,7 +375,7 @@ generator must treat them as unknown. A memory test at the chip level needs a ch
 of the block.
 
 The count below takes every input pin of the eight macros in the final layout of run
-026 (the same as in run 020), with the pin directions of the macros' LEF, and sorts it by what drives it
+031 (the same as in runs 020 and 026), with the pin directions of the macros' LEF, and sorts it by what drives it
 (``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
 buffers.
 
