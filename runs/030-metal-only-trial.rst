@@ -69,4 +69,6 @@ The base served the change as the plan says: every tie could be cut without a ne
 cell, every pin was reached from Metal2, the register's clock and reset needed no
 new load, and no antenna needed a cell. The specification's rule for a metal-only
 change (Spare cells) is this procedure. The run also recorded the trial's figures in
-runs/signoff.csv under ``demod150-trial``.
+runs/signoff.csv under ``demod150-trial``. With the router's antenna option moved
+into the layout hook (commit 428785a), ``make trial`` rebuilt the trial's DEF and
+netlist byte for byte.

@@ -106,8 +106,9 @@ Open items:
   fits only paths with about 0.6 ns of slack, so a change on their worst paths needs
   new base layers (specification, Spare cells).
 - The trial's sign-off fails one check, `rebuilt`, on the spares' list: the change
-  uses 35 spares, so its list differs from the committed release list, as a real
-  change would renew it (run 030).
+  uses 32 `mux2`, a register, its clock gate and a high tie, so its list differs from
+  the committed release list in 34 lines, as a real change would renew it (run 030).
+  The trial is no release, and the check stays failing in its record.
 - The testbench's runs for the memory clear read one clear or two from polled
   `STATUS.CLEARING`, so a restart in the first eight cycles of a sweep looks like one
   clear, and the case of both resets with `INIT` written between their ends is stated
