@@ -654,8 +654,8 @@ the two INIT registers (``u_regs.init_q``, ``u_ctrl.init_q``), since a change of
 1's kind takes all 32 bits of one of them to one group's ``mux2``. It then covers each
 region's registers with a greedy choice of sites, each new site being the register
 that brings the most uncovered registers within 280 um. The 20 um kept back allow
-for the legalizer, which moves a group's cells by up to about 50 um and their mean by
-about 15 um. The rows of a group are centred on its site, and the spares are fixed
+for the legalizer, which moved a group's cells by up to 52 um and their mean by up to
+about 14 um in the first layouts, and by 40 um and 9 um in the release layout. The rows of a group are centred on its site, and the spares are fixed
 (FIRM) once legalized, so no later stage moves them.
 
 The group counts above are those of the release layout (run 031). They follow the
