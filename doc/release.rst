@@ -2,12 +2,14 @@ Release notes
 =============
 
 Each release is rebuilt from its own commit, since the mainline may move on. Release
-2.0 is the 150 MHz speed grade, one layout signed off at 150 and at 133.33 MHz, and
-release 2.1 is that grade with its power recovered.
+2.0 is the 150 MHz speed grade, one layout signed off at 150 and at 133.33 MHz,
+release 2.1 is that grade with its power recovered, and release 2.2 adds spare cells
+for metal-only changes and signs off the capture mode of full scan.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+2.2          daa87e0   run 032      all of build/demod/views but the two timing summaries
 2.1          f956eeb   run 027      all of build/demod/views but the two timing summaries
 2.0          029659f   run 021      all of build/demod/views but the two timing summaries
 1.1          a2cebb2   run 013      all of build/eco1/views but ``demod.timing.txt``
@@ -43,6 +45,83 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a later
+change of function can be made in the metal and via masks alone, and with the
+capture mode of full scan (``test_mode`` 1, ``scan_en`` 0) signed off beside ``func``
+and shift. It keeps release 2.1's function, ports, pin order, outline and memories,
+and its synthesized netlist byte for byte, in one fresh layout signed off at
+6.667 ns (``demod150``) and 7.5 ns (``demod``). It is commit daa87e0.
+
+What changed, and what it cost:
+
+- 1,158 spare cells in 37 groups, each register of the block within 300 um of a
+  group of its region, and two control groups each holding a change of ECO 1's size
+  at the INIT registers (specification, Spare cells). They take 0.60% of the core
+  and 0.29 mW at 150 MHz (0.09 mW in the spares, 0.20 mW in the clock tree for their
+  41 gates): 107.55 mW against 107.24 mW, and 95.88 mW at 133 MHz against 95.60 mW.
+  ``flow/demod/spares.tsv`` lists them for the next change.
+- The capture mode in the constraints and both configurations, with the reset pins'
+  recovery and removal timed through the bypasses on both clocks, and
+  ``demod.capture.sdc`` among the views. No test control changed.
+- The layout launches the static ``test_mode`` at the clock edge, and synthesis
+  keeps its budget (specification, Timing).
+- A metal-only ECO stage, and its trial of ECO 1's size on a copy of the routed
+  database, which kept the base layers, pins, pin order and outline (run 030).
+
+The release run (run 032) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=032``, in 14 minutes, and the release bars gave, with nothing open::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The lock check compared the project with the locked limits, capture entries
+included, and passed in both configurations. The figures equal those of run 031 that
+runs/signoff.csv holds: at 150 MHz 107.55 mW, setup +0.295 ns at slow,
+``tracker_loop`` +0.404 ns, hold +0.085 ns at fast, capture removal +0.121 ns, drop
+0.183%; at 133 MHz 95.88 mW, setup +1.128 ns, drop 0.163%; 27,509 placed cells, of
+them 1,158 spares. The project's own checks and the top-level run at 150 MHz (setup
++0.651 ns at slow, hold +0.149 ns at fast) passed in the same run. For a release of
+this size the sign-off's DRC leaves out the kit's extra rules. Run 031 ran them on
+the same GDS, byte for byte, and passed.
+
+The pin order is release 2.1's (and 1.1's) byte for byte. The abstract differs from
+release 2.1's only in the antenna figures of its pins. The views, from the release
+run, each equal to run 031's but the timing summaries:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            36,520,270 8346540a8aab447c5876fea5fa66b99e7c45f485766c4c4c97c323b9b3c764c5
+``demod.lef``               386,169 e2c81c6d04987f66c6936fedb573030625da5099ef328af1e88ecfb3be531de2
+``demod.pins``               13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``          652,800 14889259190348854d06f20279fd3f6dd1294867696d7614f1bea41cc0acc32f
+``demod.fast.lib``          654,594 97c2a3fd2f097d855c9be58dfd8095806f5f06cf569cdd038964d0a716afcbff
+``demod.func.sdc``          218,701 ed53838af13e0dba18b383cc8809dfcca0b070f2049aa84a195cc698173ad928
+``demod.func133.sdc``       218,701 86255deb9e90cfd0017a5b79dd8829b7803bba9c89fec03e2deea71da59f8917
+``demod.shift.sdc``         221,974 74fc22ff5316a19a33db93af0b174ba0ccb6151cdebfc5ecf818cbb79f7956d2
+``demod.capture.sdc``       223,787 8205aaee58962f2bfa2b467c46c1bb073b114a7d1852ceffe2c2891a1509a257
+``demod.v``               4,050,777 fa63e658a156a6bdf3850320bbffe7b4ad964684ffd78213db06f9db5f2adea7
+``demod.slow.spef``      33,700,312 d5df8c11b553c72f3259de969e746133ea00e485f4ddd4156df5aa0d71bc7147
+``demod.fast.spef``      33,700,312 baebd5d161d9cf83aa5f24233d56c2e25486372f9a923c997592f2362970e561
+``demod.png``             3,030,644 c8d744a200e259e2135762e74e2cbfe087f76f19c477425df3e45b5334ddc925
+``demod.timing.txt``          5,055 92fb65a0e71244dfb8170408a58f37ba2c67c1178dc8826a7f9e4399760be002
+``demod.timing133.txt``       5,052 9bf359a827f337718a135dc2971f0a9286498ba9da0d2e1243069883fd3c781e
+``demod.feeds.toml``         16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+``demod.spares.tsv``        118,819 b3e580fcd4fb48234a464d01f072abeb08cac8d8510f6daa60836ddc90d1af11
+======================= =========== ================================================================
 
 Release 2.1
 -----------

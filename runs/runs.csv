@@ -30,3 +30,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 029,2026-12-26,a2c5ee5,signoff timing logic power ir only,0.309,0.000,0.095,0,,2539681,27118,107.69,"first layout with 32 spare groups (864 cells): five tries (reset nets of the spare registers, test_mode launch in the flow, synthesis kept at release 2.1's netlist, spares out of the chains); tracker loop +0.307 ns on sign-off's parasitics; top-level run setup +0.514, hold +0.154"
 030,2026-12-26,b9d8a61 (trial scripts) on 265ab67's layout,signoff of a metal-only trial,0.295,0.000,0.084,0,0,2539681,27509,107.57,"metal-only trial of ECO 1's size on a copy of the release database: 32 spare mux2 spliced into control nets, one spare register clocked through its gate and spliced into a chain; 87 nets rerouted in Metal2 to Metal5, 0 router and antenna violations, no cell moved; sign-off frozen base_layers, pins, pin_order and outline passed, equiv, timing, DRC, LVS passed; rebuilt fails on the spares' list, which the change renews"
 031,2026-12-26,265ab67,signoff,0.295,0.000,0.085,0,0,2539681,27509,107.55,"layout with 1,158 spare cells in 37 groups: demod150 SIGNOFF PASS (30, lock passed) and demod SIGNOFF PASS (31) in func, shift and capture; 95.88 mW at 133 MHz; setup +1.128 ns at 7.5 ns; tracker loop +0.404 ns; capture removal +0.121 ns; drop 0.183%/0.110%; top-level run setup +0.651, hold +0.149; recorded in signoff.csv"
+032,2026-12-26,daa87e0,signoff,0.295,0.000,0.085,0,0,2539681,27509,107.55,"release 2.2: demod150 and demod SIGNOFF PASS with the release bars, the lock check and the record check (31 and 32 passed); views equal run 031's byte for byte but the timing summaries"

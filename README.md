@@ -31,9 +31,11 @@ with the project's own checks and the top-level run at 150 MHz (run 031, which r
 runs/signoff.csv for both). A trial of a metal-only change of ECO 1's size, made by
 the flow's metal-only ECO stage on a copy of the routed database, passed sign-off's
 frozen check with the base layers, pins, pin order and outline unchanged (run 030).
-Release 2.2 is the commit that carries run 031's records, and doc/release.rst gives
-its hash and its release run. The figures below name their runs and come from commit
-265ab67; later commits change documents, tools logs, tests of the project's own
+Release 2.2 is commit daa87e0. The release run on a clean checkout of it, with the
+locked limits beside it, repeated every figure with the release bars, the lock check
+and the record check, nothing open (run 032, 31 and 32 checks), and every view but
+the timing summaries byte for byte. The figures below name their runs and come from
+commit 265ab67; later commits change documents, tools logs, tests of the project's own
 checks and CI only.
 
 | | commit | function | layout | signed off by |
@@ -43,7 +45,7 @@ checks and CI only.
 | mainline at 133 MHz | 6ad9157 | release 1.1's | fresh, with release 1.1's pins and pin order | runs 016 and 017 |
 | release 2.0 | 029659f | release 1.1's | fresh, same outline, pins and pin order, 150 and 133 MHz | run 021, `--release` (run 020 before it) |
 | release 2.1 | f956eeb | release 1.1's, output nine cycles earlier | fresh, same outline, pins and pin order, 150 and 133 MHz, recovered power | run 027, `--release` (run 026 before it) |
-| release 2.2 | see doc/release.rst | release 2.1's | fresh, same outline, pins and pin order, with spare cells; func, shift and capture | run 032, `--release` (run 031 before it) |
+| release 2.2 | daa87e0 | release 2.1's | fresh, same outline, pins and pin order, with spare cells; func, shift and capture | run 032, `--release` (run 031 before it) |
 
 Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their own commits, as doc/release.rst
 says, with every view but the timing summaries byte for byte. Release 2.0's and 2.1's
