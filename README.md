@@ -172,8 +172,9 @@ floorplan, power grid, global placement, spare cells and scan stitching, with eq
 netlist to the RTL, the early sign-off of both grades, the floorplan and scan target
 check, the unknowns-after-reset simulation, the random-start run, the CORDIC range
 check and the testbench at four core periods. The flow's stages now include the
-spares, and the floorplan check counts them. It took 14 minutes (845 s) on a clean
-clone of 428785a with an empty HOME, beside two sign-off runs.
+spares, and the floorplan check counts them. It took 11 minutes (669 s) on a clean
+clone of 57d968e with an empty HOME, and 14 minutes (845 s) on 428785a beside two
+sign-off runs.
 
 | target | result |
 |---|---|
