@@ -133,6 +133,10 @@ addr  name               access reset        fields
 0x30  ``LOST``           R      0            results lost to a full FIFO
 0x34  ``SATURATIONS``    R      0            accepted samples in which any slice
                                              saturated
+0x44  ``MBIST_CTRL``     RW     0            memory self-test start and check (see
+                                             Memory self-test)
+0x48  ``MBIST_STATUS``   R      0            memory self-test status and fail bits
+0x4C  ``MBIST_FIRST``    R      0            first failing read of the self-test
 ===== ================== ====== ============ ============================================
 
 - Reserved bits read as zero and ignore writes.
@@ -323,6 +327,133 @@ The counters restart from zero at the core reset, and a snapshot taken during th
 clear shows the samples dropped so far. The output stream stays empty from the reset
 until the first word of a sample accepted after the clear.
 
+Memory self-test
+----------------
+
+The memory built-in self-test (MBIST) writes and reads all eight SRAMs through their
+test ports with a March C- test in two data backgrounds, and reports a pass or fail
+for each memory and the first failing memory and address. It runs at the core clock
+while the core is stopped. The algorithm and the memory numbers are in the block
+specification (Memory built-in self-test).
+
+Procedure
+~~~~~~~~~
+
+1. Stop the core: write ``CTRL.RUN`` = 0 and wait until ``STATUS`` reads
+   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` all 0.
+2. Write ``MBIST_CTRL`` with ``START`` = 1, and with ``CHECK`` = 0 for a production
+   test. The write completes with ``apb_slverr`` low if the test starts.
+3. Poll ``MBIST_STATUS`` until ``BUSY`` is 0. A test takes at most 5,144 ``clk``
+   cycles plus the two crossings (35 us at 150 MHz, 39 us at 133 MHz).
+4. ``DONE`` = 1 with ``PASS`` = 1 is a good part. ``DONE`` = 1 with ``PASS`` = 0
+   names the failing memories in ``FAIL`` and the first fail in ``MBIST_FIRST``.
+   ``DONE`` = 0 means that a reset ended the test, which must then be run again.
+5. Write ``CMD.CLEAR`` and wait for ``CLEARING`` to fall before ``RUN``, since the
+   memories hold the test's checkerboard.
+
+Samples that arrive while a test runs are dropped and counted in ``DROPPED``.
+
+Registers
+~~~~~~~~~
+
+===== ================= ====== ======== ===================================================
+addr  name              access reset    fields
+===== ================= ====== ======== ===================================================
+0x44  ``MBIST_CTRL``    RW     0        0 ``START`` (write 1, reads 0); 1 ``CHECK``;
+                                        6:4 ``CHECK_MEM``; 15:8 ``CHECK_ADDR``
+0x48  ``MBIST_STATUS``  R      0        0 ``BUSY``; 1 ``DONE``; 2 ``PASS``;
+                                        15:8 ``FAIL`` (bit n for memory n)
+0x4C  ``MBIST_FIRST``   R      0        0 ``VALID``; 3:1 ``MEM``; 6:4 ``ELEMENT``;
+                                        7 ``BACKGROUND``; 15:8 ``ADDR``
+===== ================= ====== ======== ===================================================
+
+- ``BUSY`` is 1 from an accepted start until the result has crossed back to APB. It
+  falls at once when either reset asserts.
+- An accepted start clears ``DONE``, ``PASS``, ``FAIL`` and ``MBIST_FIRST``. When the
+  result arrives, ``DONE`` is 1, ``FAIL`` has a bit set for each memory in which any
+  read differed from the expected word, ``PASS`` is 1 when ``FAIL`` is 0, and
+  ``MBIST_FIRST`` gives the first failing read: its memory, address, element (1 to
+  5, the March element M1 to M5) and background (0 solid, 1 checkerboard), with
+  ``VALID`` = 1. Where several memories fail in the same cycle, the lowest memory
+  number is given.
+- With ``CHECK`` = 1 the expected word of every read of ``CHECK_ADDR`` in memory
+  ``CHECK_MEM`` is inverted. A good part then ends with ``DONE`` = 1, ``PASS`` = 0,
+  ``FAIL`` = 1 << ``CHECK_MEM``, and ``MBIST_FIRST`` = ``VALID``, ``MEM`` =
+  ``CHECK_MEM``, ``ADDR`` = ``CHECK_ADDR``, ``ELEMENT`` = 1, ``BACKGROUND`` = 0.
+- ``MBIST_CTRL`` reads back ``CHECK``, ``CHECK_MEM`` and ``CHECK_ADDR`` as last
+  written, with ``START`` as 0. ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FIRST``
+  are reset by ``presetn`` and keep their values through a core reset.
+- A write to ``MBIST_STATUS`` or ``MBIST_FIRST`` completes with ``apb_slverr`` high and
+  changes nothing, like a write to ``STATUS``.
+
+When a start is refused
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``MBIST_CTRL`` completes with ``apb_slverr`` high and changes nothing,
+the stored check fields included, when any of these holds at the write:
+
+- ``BUSY`` is 1;
+- ``START`` is 1 and ``CTRL.RUN`` is 1;
+- ``START`` is 1 and ``STATUS`` shows ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` or
+  ``CORE_RESET``.
+
+A write with ``START`` = 0 while no test runs only stores the check fields.
+
+Where requests meet during a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event while ``BUSY`` is 1
+     - outcome
+   * - a write of ``MBIST_CTRL``, with or without ``START``
+     - ``apb_slverr``, nothing changes, and the test goes on
+   * - a write of ``CTRL`` with ``RUN`` = 1
+     - ``apb_slverr``, ``CTRL`` keeps its value and no image is sent
+   * - a write of ``CTRL`` with ``RUN`` = 0, and writes of ``FRAME_LEN``, ``SHIFTS``
+       and ``INIT``
+     - complete normally and send the image, which the core applies as usual. No
+       clear starts.
+   * - a write of ``CMD`` with ``CLEAR`` = 1
+     - ``apb_slverr``, and nothing happens, a ``SNAPSHOT`` bit in the same write
+       included
+   * - a write of ``CMD`` with ``SNAPSHOT`` = 1 and ``CLEAR`` = 0
+     - the snapshot is taken as usual
+   * - reads of any register
+     - complete with no wait states. ``MBIST_STATUS`` reads 0x00000001 and
+       ``MBIST_FIRST`` 0 until the result arrives.
+   * - samples on ``fe_*``
+     - dropped and counted in ``DROPPED``, from the cycle in which the core takes the
+       request until the cycle in which it sends the result
+   * - ``rst_n`` alone
+     - The test ends at once, ``BUSY`` falls with the assertion, and ``DONE`` stays 0.
+       After release the core runs its memory clear, as after every core reset.
+   * - ``presetn`` alone
+     - The test ends at once. The APB registers, ``MBIST_*`` included, return to their
+       reset values. The memories are not cleared, so software must write
+       ``CMD.CLEAR`` before ``RUN``.
+   * - a reset while the result crosses to APB
+     - ``DONE`` stays 0 (``rst_n``) or reads 0 after the reset (``presetn``). The
+       test must be run again.
+
+Other cases:
+
+- A start accepted while a clear had just begun in the core, before ``CLEARING``
+  reached APB (the status bits and ``CFG_BUSY`` cross on separate synchronizers and
+  may differ by one ``pclk`` cycle), waits in the core until the clear has ended and
+  then runs. ``BUSY`` covers the wait.
+- In the first cycle after ``rst_n`` ends, APB accesses complete as usual, and a start
+  is refused while ``CORE_RESET`` or ``CLEARING`` reads 1 (the clear after the core
+  reset). After ``presetn`` ends, the first access completes once ``apb_ready`` is
+  high, and a start is refused while ``CFG_BUSY`` reads 1 (the image that follows the
+  reset).
+- After a test the memories hold the checkerboard of background 1, or a mix after a
+  test that a reset ended. Only a clear restores the initial values. Without it the
+  core would take the checkerboard as offsets, gains and filter state. Traffic after
+  a test and a clear gives exactly the words that it gives after a core reset.
+
 Where requests meet
 -------------------
 
@@ -339,3 +470,6 @@ Where requests meet
 - Samples that arrive during a clear are dropped and counted.
 - A read of a counter while its snapshot is in flight returns the old copy, or the new
   one from the cycle that ``SNAP_BUSY`` falls.
+- A memory self-test and the core never meet on a memory: a test starts only with the
+  core stopped and idle, holds acceptance off while it runs, and refuses a clear and
+  ``RUN`` (see Memory self-test).

@@ -454,6 +454,8 @@ crossing                  scheme        notes
 configuration image       handshake     request toggle through ``demod_sync``, held word
 counter snapshot          handshake     request toggle, held word of six counters
 status levels             synchronizer  running and clearing, through ``demod_sync``
+memory self-test          handshake     start toggle with a held word of check fields,
+                                        result toggle with a held result word
 resets                    reset sync    four ``demod_reset_sync`` instances
 ========================= ============= ================================================
 
@@ -498,14 +500,190 @@ instance            macro                              content                  
 =================== ================================== ========================= ==================
 
 Each instance is a wrapper (``demod_sram_2p``, ``demod_sram_1p``) around the macro,
-whose instance is ``u_macro``. The wrapper ties the BIST inputs off, ``A_DLY`` and
-``B_DLY`` to 1 and the bit masks to all ones, and holds the enables off in test mode.
+whose instance is ``u_macro``. The wrapper ties ``A_DLY`` and ``B_DLY`` to 1 and the
+bit masks to all ones, holds the enables off in test mode, and holds the self-test's
+registers next to the macro (see Memory built-in self-test).
 Unused bits are written as zero.
 
 An earlier version of the plan kept an 8-bit frame stamp per sensor in the spare bits
 of ``u_mem_prev``. The frame gap bit makes it redundant: a frame with its gap bit
 clear follows a complete frame of the same length, so every stamp it reads is the
 previous frame. The stamp was removed (see the design review, C2).
+
+Memory built-in self-test
+-------------------------
+
+The eight macros are tested by a memory built-in self-test (MBIST) through their own
+BIST inputs, at the core clock and with no new pin. Software starts it over APB while
+the core is stopped, and reads one result word per memory and the first failing
+memory and address back over APB (interface description, Memory self-test). The
+test is the unit ``u_mbist`` (``demod_mbist``) beside the core control, and a
+``demod_sram_bist`` instance inside each SRAM wrapper.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- run twice, once for each data background. Every memory runs the
+same sequence in the same cycle, so the eight are tested at once. The elements, for
+every address ``a`` of 0 to 255 in the order shown:
+
+======= =========== ==============================
+element  order       operations at each address
+======= =========== ==============================
+M0       up          write ``P``
+M1       up          read ``P``, write ``~P``
+M2       up          read ``~P``, write ``P``
+M3       down        read ``P``, write ``~P``
+M4       down        read ``~P``, write ``P``
+M5       up          read ``P``
+======= =========== ==============================
+
+``P`` is the background word of address ``a``. Background 0 is solid, all zeros.
+Background 1 is a checkerboard, 0x5555...5 on even addresses and 0xAAAA...A on odd
+ones, at the width of the memory (32 or 64 bits). Background 0 runs first.
+
+Every operation takes one cycle, and the read and the write of one address go in
+consecutive cycles. A two-port macro reads through port A and writes through port B,
+which are the directions that the function uses; its port A writes and port B reads
+are never used and are not tested. The single-port macro reads and writes through
+port A. No cycle holds two operations, so a read never meets a write to another
+address in the same macro.
+
+March C- detects stuck-at, transition and address decoder faults, and inversion,
+idempotent and state coupling faults between any two words, neighbours included.
+The checkerboard adds coupling between neighbouring bits of one word and between
+the same bits of neighbouring words with opposite values.
+
+One background takes 10 x 256 = 2,560 cycles, and the test takes 5,120 cycles of
+memory operations. Start and finish add at most 24 cycles on an idle core: two idle
+cycles of drain, four cycles from the select to the first operation, the five-cycle
+latency of the last read's result and the select's fall. A test of an idle core
+therefore takes at most 5,144 ``clk`` cycles from the cycle in which the core takes
+the request to the cycle in which it sends the result, 34.3 us at 150 MHz and 38.6 us
+at 133 MHz. The APB handshake adds up to three ``pclk`` and three ``clk`` cycles each
+way.
+
+Result
+~~~~~~
+
+Each wrapper compares every read with the expected word and sends one fail bit a
+cycle to the unit, which keeps a sticky fail bit per memory. The first read that
+fails, in any memory, also records its memory, address, element and background. If
+several memories fail in that cycle, the lowest memory number is recorded. Memory
+numbers:
+
+====== ==================
+number  instance
+====== ==================
+0       ``u_mem_norm0``
+1       ``u_mem_norm1``
+2       ``u_mem_norm2``
+3       ``u_mem_prev``
+4       ``u_mem_run``
+5       ``u_mem_integ1``
+6       ``u_mem_integ2``
+7       ``u_mem_comb``
+====== ==================
+
+A compare-path check lets a good part show the fail path. With ``MBIST_CTRL.CHECK``
+set, the expected word of every read of address ``CHECK_ADDR`` in memory
+``CHECK_MEM`` is inverted. A good memory then fails there in M1 of background 0, and
+the result names that memory and address.
+
+Data path of the test
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit drives one command bus to all eight wrappers from registers: select, read,
+write, address, polarity (``P`` or ``~P``), background and eight check bits, one per
+memory. Each wrapper registers the command next to its macro (the command stage), so
+the wire across the die has a whole cycle. The command stage drives the macro's BIST
+inputs directly. The write word is formed from the polarity, background and address
+bit 0, which are the only data bits that travel.
+
+The read data leaves ``*_DOUT`` 5.33 ns after the clock at slow, and the functional
+capture register at the macro's pin edge is left with about 0.45 ns at 6.667 ns. The
+wrapper therefore captures the read word in a register of its own at the pin edge
+(the compare stage), beside the functional one, and compares it in the next cycle
+with the expected word, which follows the read through the command and compare
+stages. Only the fail bit travels back to the unit, again with a whole cycle of wire.
+From the unit's command register to its fail register the latency is five cycles,
+and the unit keeps the address, element and background of each read in a five-stage
+delay line to name the first fail.
+
+The wrapper's registers sit on a clock gate that is open only while the unit selects
+the memories, and the unit's own registers on a gate that is open only while a test
+runs or a request waits. Only the request synchronizer and the acknowledge flop of
+the unit run all the time.
+
+BIST select and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+``*_BIST_CLK`` is connected to the same clock leaf as ``*_CLK`` on every port. The
+select inside the macro then chooses between two copies of one clock, so it can cut
+or add no pulse whenever ``*_BIST_EN`` changes. ``*_BIST_EN`` has no timing arc, so
+the wrapper changes it only from a register and only between quiet cycles:
+
+- The unit's select reaches the wrapper's select register in the command stage. Two
+  more registers without a reset follow it, and the second drives ``*_BIST_EN`` of
+  every port of the macro. A third register without a reset follows the second.
+- While any of the select register and the three that follow it is set, the
+  functional enables of both ports are held off in the wrapper.
+- The unit issues its first operation four cycles after it raises the select, and it
+  drops the select six cycles after its last operation. The macro therefore sees at
+  least one cycle with no operation on either port before and after every edge of
+  ``*_BIST_EN``.
+- The select register and the command stage have an asynchronous reset. A reset
+  stops every BIST operation at once, and ``*_BIST_EN`` falls two or three clock edges
+  later, through the two registers without a reset, while the third one still holds
+  the functional enables off. The clocks run through a reset, so the select falls
+  well within the minimum reset length, and no reset, however short or placed,
+  changes ``*_BIST_EN`` next to an operation.
+
+The BIST inputs idle at: ``*_BIST_EN``, ``*_BIST_MEN``, ``*_BIST_WEN`` and
+``*_BIST_REN`` low, ``*_BIST_ADDR`` and ``*_BIST_DIN`` as last driven by the command
+stage, and ``*_BIST_BM`` tied to all ones. With the enables low the macro draws no
+power on the edges of its ``*_BIST_CLK`` pins. A port's unused BIST inputs (port A's
+write enable and data, port B's read enable) are tied low.
+
+In shift and capture the wrapper holds ``*_BIST_EN`` and every functional and BIST
+enable off with ``test_mode``, so no scan pattern can read, write or select a memory.
+The unit and wrapper registers are in the chains like every other register. The
+functional inputs of the macros (419 driven by logic) are still not observed by scan:
+observing them would take a scan register on each, about 420 flops and 27,000 um2,
+which this release does not spend, so the gap stays listed.
+
+Interlocks
+~~~~~~~~~~
+
+The test needs the core stopped, and it must not meet the memory clear or a sample:
+
+- The APB side refuses a start (``PSLVERR``) while ``CTRL.RUN`` is set, while
+  ``STATUS`` shows ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` or ``CORE_RESET``, and
+  while a test runs. While a test runs it also refuses a write of ``CTRL`` with
+  ``RUN`` set and a write of ``CMD`` with ``CLEAR`` set.
+- The unit stops acceptance from the cycle that it takes the request, like a clear
+  does, and waits until no clear runs and the pipeline has been idle for two cycles
+  before it raises the select. A clear that started in the core just before the
+  request arrived (the status bits cross separately and may lag by one ``pclk``
+  cycle) is therefore finished first.
+- The core control is unchanged. The unit's acceptance hold is combined with the
+  core control's in the top, and the unit reads the same idle signals.
+
+Resets
+~~~~~~
+
+The unit and the APB end of its handshake are reset by the handshake resets
+(``u_rst_hsc``, ``u_rst_hsa``), so either reset pin ends a test, as it ends every other
+transfer. The check fields travel to the core in a held word with no reset, loaded at
+an accepted start, and the result travels back in a held word with no reset, loaded
+when the test ends. Each side copies the other's word only on a synchronized toggle,
+as with the configuration image and the snapshot, so a reset can never change a word
+while it is being captured. The APB copy of the result is reset by ``presetn`` alone,
+so a result survives a later core reset like the counter copies do. A test that a
+reset ends, or whose result has not reached APB when a reset asserts, leaves ``DONE``
+at 0, and the memories then hold a mix of patterns. A core reset is followed by the
+memory clear as always. After ``presetn`` alone the memories are not cleared, and
+software must write ``CMD.CLEAR`` before ``RUN``.
 
 Floorplan
 ---------
