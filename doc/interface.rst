@@ -348,8 +348,9 @@ Procedure
 4. ``DONE`` = 1 with ``PASS`` = 1 is a good part. ``DONE`` = 1 with ``PASS`` = 0
    names the failing memories in ``FAIL`` and the first fail in ``MBIST_FIRST``.
    ``DONE`` = 0 means that a reset ended the test, which must then be run again.
-5. Write ``CMD.CLEAR`` and wait for ``CLEARING`` to fall before ``RUN``, since the
-   memories hold the test's checkerboard.
+5. The register file then sends a clear by itself, as a ``CMD.CLEAR`` write would.
+   Wait for ``CFG_BUSY`` and ``CLEARING`` to read 0 before the next start. ``RUN`` may
+   be set at once, and acceptance waits for the clear to end.
 
 Samples that arrive while a test runs are dropped and counted in ``DROPPED``.
 
@@ -368,7 +369,8 @@ addr  name              access reset    fields
 ===== ================= ====== ======== ===================================================
 
 - ``BUSY`` is 1 from an accepted start until the result has crossed back to APB. It
-  falls at once when either reset asserts.
+  is the APB end of the handshake, so it falls at once when either reset asserts,
+  while the other fields keep their values through a core reset.
 - An accepted start clears ``DONE``, ``PASS``, ``FAIL`` and ``MBIST_FIRST``. When the
   result arrives, ``DONE`` is 1, ``FAIL`` has a bit set for each memory in which any
   read differed from the expected word, ``PASS`` is 1 when ``FAIL`` is 0, and
@@ -449,10 +451,12 @@ Other cases:
   reset). After ``presetn`` ends, the first access completes once ``apb_ready`` is
   high, and a start is refused while ``CFG_BUSY`` reads 1 (the image that follows the
   reset).
-- After a test the memories hold the checkerboard of background 1, or a mix after a
-  test that a reset ended. Only a clear restores the initial values. Without it the
-  core would take the checkerboard as offsets, gains and filter state. Traffic after
-  a test and a clear gives exactly the words that it gives after a core reset.
+- A completed test is followed by a clear that the register file sends with the
+  result, so the memories hold the initial values of ``INIT`` once ``CLEARING`` falls.
+  A test that ``rst_n`` ended is followed by the core reset's own clear. A test that
+  ``presetn`` alone ended leaves a mix of patterns, and software must write
+  ``CMD.CLEAR`` before ``RUN``. Traffic after a test and its clear gives exactly the
+  words that it gives after a core reset.
 
 Where requests meet
 -------------------

@@ -539,8 +539,11 @@ M5       up          read ``P``
 ======= =========== ==============================
 
 ``P`` is the background word of address ``a``. Background 0 is solid, all zeros.
-Background 1 is a checkerboard, 0x5555...5 on even addresses and 0xAAAA...A on odd
-ones, at the width of the memory (32 or 64 bits). Background 0 runs first.
+Background 1 is a checkerboard, 0x5555...5 where ``a[0] ^ a[2]`` is 0 and 0xAAAA...A
+where it is 1, at the width of the memory (32 or 64 bits). The macros' datasheet maps
+``ADDR[1:0]`` to the column and ``ADDR[7:2]`` to the row, so neighbouring words in a
+row (``a`` and ``a ^ 1``) and in a column (``a`` and ``a ^ 4``) hold opposite words.
+Background 0 runs first.
 
 Every operation takes one cycle, and the read and the write of one address go in
 consecutive cycles. A two-port macro reads through port A and writes through port B,
@@ -552,16 +555,25 @@ address in the same macro.
 March C- detects stuck-at, transition and address decoder faults, and inversion,
 idempotent and state coupling faults between any two words, neighbours included.
 The checkerboard adds coupling between neighbouring bits of one word and between
-the same bits of neighbouring words with opposite values.
+the same bits of neighbouring words with opposite values, and a read that selects
+no word, which the solid background misses because consecutive reads expect the same
+word.
+
+Not covered: a read through port A disturbed by a write through port B to another
+address in the same cycle, which the function does and the test never does; the
+failing bit within a word; retention and double-read elements. The test also reaches
+the memory through the macro's own select, so the macros' functional inputs and the
+logic in front of them are tested only by the function (see BIST select and clock).
 
 One background takes 10 x 256 = 2,560 cycles, and the test takes 5,120 cycles of
-memory operations. Start and finish add at most 24 cycles on an idle core: two idle
-cycles of drain, four cycles from the select to the first operation, the five-cycle
-latency of the last read's result and the select's fall. A test of an idle core
-therefore takes at most 5,144 ``clk`` cycles from the cycle in which the core takes
-the request to the cycle in which it sends the result, 34.3 us at 150 MHz and 38.6 us
-at 133 MHz. The APB handshake adds up to three ``pclk`` and three ``clk`` cycles each
-way.
+memory operations. Start and finish add the drain (two idle cycles), four cycles
+from the select to the first operation, six from the last operation to the select's
+fall and the select chain's four registers. A test of an idle core takes at most
+5,144 ``clk`` cycles from the cycle in which the core takes the request to the cycle
+in which it sends the result, 34.3 us at 150 MHz and 38.6 us at 133 MHz. A start that
+meets a clear just begun in the core (see Interlocks) waits for its drain and
+256-cycle sweep as well, at most 5,144 + 258 = 5,402 cycles, 36.0 us and 40.5 us. The
+APB handshake adds up to three ``pclk`` and three ``clk`` cycles each way.
 
 Result
 ~~~~~~
@@ -610,10 +622,11 @@ From the unit's command register to its fail register the latency is five cycles
 and the unit keeps the address, element and background of each read in a five-stage
 delay line to name the first fail.
 
-The wrapper's registers sit on a clock gate that is open only while the unit selects
-the memories, and the unit's own registers on a gate that is open only while a test
-runs or a request waits. Only the request synchronizer and the acknowledge flop of
-the unit run all the time.
+The wrapper's registers sit on a clock gate that is open while the unit selects the
+memories, while any register of the select chain below is set, and during a reset,
+so the chain always clears behind a falling select. The unit's own registers sit on a
+gate that is open while a test runs or a request waits. Only the request synchronizer
+and the acknowledge flop of the unit run all the time.
 
 BIST select and clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -647,10 +660,24 @@ write enable and data, port B's read enable) are tied low.
 
 In shift and capture the wrapper holds ``*_BIST_EN`` and every functional and BIST
 enable off with ``test_mode``, so no scan pattern can read, write or select a memory.
-The unit and wrapper registers are in the chains like every other register. The
-functional inputs of the macros (419 driven by logic) are still not observed by scan:
-observing them would take a scan register on each, about 420 flops and 27,000 um2,
-which this release does not spend, so the gap stays listed.
+The unit and wrapper registers are in the chains like every other register. A scan
+test may leave the select chain's registers set, so functional mode is entered with
+both resets asserted, as after every scan test, and the chain then clears within
+three clock edges.
+
+The functional inputs of the macros (419 driven by logic) are still not observed by
+scan, and the self-test does not reach them either, since it writes and reads
+through the BIST inputs and the macro's own select. Observing them would take a scan
+register on each, about 420 flops and 27,000 um2, which this release does not spend,
+so the gap stays listed.
+
+The datasheet does not show how the macro's select is built. A select that switches
+between two copies of one clock while both are high (or low) can still give a short
+pulse if the macro's multiplexer has a static hazard. The plan relies on the
+datasheet's own rule for that case: with every enable low in the cycles before and
+after the change, any edge at the macro's clock is a no-operation. Launching the
+select on the falling edge would not remove the doubt, since either level can carry
+the hazard, and it would put a falling-edge register into the chains.
 
 Interlocks
 ~~~~~~~~~~
@@ -668,6 +695,9 @@ The test needs the core stopped, and it must not meet the memory clear or a samp
   cycle) is therefore finished first.
 - The core control is unchanged. The unit's acceptance hold is combined with the
   core control's in the top, and the unit reads the same idle signals.
+- When the result reaches APB, the register file sends the register image with a
+  clear request, as a ``CMD.CLEAR`` write does, so the memories are cleared after
+  every completed test before ``RUN`` can take a frame, with no software step.
 
 Resets
 ~~~~~~
@@ -684,6 +714,19 @@ reset ends, or whose result has not reached APB when a reset asserts, leaves ``D
 at 0, and the memories then hold a mix of patterns. A core reset is followed by the
 memory clear as always. After ``presetn`` alone the memories are not cleared, and
 software must write ``CMD.CLEAR`` before ``RUN``.
+
+Cost
+~~~~
+
+The plan's estimate, before the layout: about 330 flops in the wrappers (command
+stage, select chain, the compare stage of 32 or 64 bits and the fail bit), about 170
+in the unit and 40 in the register file, about 2,000 cells and 40,000 um2 in all, so
+the utilization rises by about 1.6 points. At the workload the self-test is idle.
+The ``*_BIST_CLK`` pins draw no internal power with their enables low (Liberty), and
+their 15 pins of 3.8 fF add about 0.01 mW to the tree. The nine gates' clock pins,
+the three free-running flops, the read data toggling the compare stages' inputs and
+the tree's extra leaves come to about 0.2 mW, within the 0.65 mW that the power plan
+leaves. The layout's figures are in Budgets.
 
 Floorplan
 ---------
