@@ -4,6 +4,7 @@
     "rtl/demod_sync.sv",
     "rtl/demod_reset_sync.sv",
     "rtl/demod_clock_gate.sv",
+    "rtl/demod_sram_bist.sv",
     "rtl/demod_sram_2p.sv",
     "rtl/demod_sram_1p.sv",
     "rtl/demod_input.sv",
@@ -16,6 +17,7 @@
     "rtl/demod_out_fifo.sv",
     "rtl/demod_apb_regs.sv",
     "rtl/demod_core_ctrl.sv",
+    "rtl/demod_mbist.sv",
     "rtl/demod.sv"
   ],
   "inc": [],

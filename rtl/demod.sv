@@ -67,6 +67,7 @@ module demod #(
   logic              ev_output;
   logic              ev_lost;
 
+  logic [6:0]        unit_idle;
   logic              s_valid;
   logic [7:0]        s_sensor;
   logic [15:0]       s_sample0;
@@ -154,6 +155,21 @@ module demod #(
   logic [63:0]       comb_wdata;
   logic [63:0]       comb_rdata;
 
+  // MEMORY SELF-TEST
+  logic              mbist_req;
+  logic [11:0]       mbist_hold;
+  logic              mbist_ack;
+  logic [23:0]       mbist_result;
+  logic              mbist_accept_hold;
+  logic              bist_select;
+  logic              bist_read;
+  logic              bist_write;
+  logic [7:0]        bist_addr;
+  logic              bist_polarity;
+  logic              bist_background;
+  logic [7:0]        bist_check;
+  logic [7:0]        bist_fail;
+
   // Scan chains are stitched by the layout flow.
   assign scan_out = 9'd0;
 
@@ -210,9 +226,15 @@ module demod #(
     .snap_req      (snap_req),
     .snap_ack      (snap_ack),
     .snap_hold     (snap_hold),
+    .mbist_req     (mbist_req),
+    .mbist_hold    (mbist_hold),
+    .mbist_ack     (mbist_ack),
+    .mbist_result  (mbist_result),
     .core_running  (running),
     .core_clearing (clearing)
   );
+
+  assign unit_idle = {cic_idle, unwrap_idle, cordic_idle, comb_idle, {3{norm_idle}}};
 
   demod_core_ctrl u_ctrl (
     .clk              (clk),
@@ -239,12 +261,34 @@ module demod #(
     .sat_valid        (norm_valid),
     .sat              (norm_sat),
     .sample_valid     (s_valid),
-    .unit_idle        ({cic_idle, unwrap_idle, cordic_idle, comb_idle, {3{norm_idle}}}),
+    .unit_idle        (unit_idle),
     .accept_enable    (accept_enable),
     .clearing         (clearing),
     .clear_active     (clear_active),
     .clear_addr       (clear_addr),
     .clear_word       (clear_word)
+  );
+
+  demod_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .mbist_req       (mbist_req),
+    .mbist_hold      (mbist_hold),
+    .mbist_ack       (mbist_ack),
+    .mbist_result    (mbist_result),
+    .clearing        (clearing),
+    .sample_valid    (s_valid),
+    .unit_idle       (unit_idle),
+    .accept_hold     (mbist_accept_hold),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check),
+    .bist_fail       (bist_fail)
   );
 
   // INPUT
@@ -257,7 +301,7 @@ module demod #(
     .fe_sample0     (fe_sample0),
     .fe_sample1     (fe_sample1),
     .fe_sample2     (fe_sample2),
-    .accept_enable  (accept_enable),
+    .accept_enable  (accept_enable & ~mbist_accept_hold),
     .cfg_run        (cfg_run),
     .cfg_frame_len  (cfg_frame_len),
     .s_valid        (s_valid),
@@ -514,90 +558,170 @@ module demod #(
 
   // MEMORIES
   demod_sram_2p u_mem_norm0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (norm_rd_en[0]),
-    .rd_addr   (norm_rd_addr[0]),
-    .rd_data   (norm_rd_data[0]),
-    .wr_en     (norm_wr_en[0]),
-    .wr_addr   (norm_wr_addr[0]),
-    .wr_data   (norm_wr_data[0])
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (norm_rd_en[0]),
+    .rd_addr         (norm_rd_addr[0]),
+    .rd_data         (norm_rd_data[0]),
+    .wr_en           (norm_wr_en[0]),
+    .wr_addr         (norm_wr_addr[0]),
+    .wr_data         (norm_wr_data[0]),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[0]),
+    .bist_fail       (bist_fail[0])
   );
 
   demod_sram_2p u_mem_norm1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (norm_rd_en[1]),
-    .rd_addr   (norm_rd_addr[1]),
-    .rd_data   (norm_rd_data[1]),
-    .wr_en     (norm_wr_en[1]),
-    .wr_addr   (norm_wr_addr[1]),
-    .wr_data   (norm_wr_data[1])
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (norm_rd_en[1]),
+    .rd_addr         (norm_rd_addr[1]),
+    .rd_data         (norm_rd_data[1]),
+    .wr_en           (norm_wr_en[1]),
+    .wr_addr         (norm_wr_addr[1]),
+    .wr_data         (norm_wr_data[1]),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[1]),
+    .bist_fail       (bist_fail[1])
   );
 
   demod_sram_2p u_mem_norm2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (norm_rd_en[2]),
-    .rd_addr   (norm_rd_addr[2]),
-    .rd_data   (norm_rd_data[2]),
-    .wr_en     (norm_wr_en[2]),
-    .wr_addr   (norm_wr_addr[2]),
-    .wr_data   (norm_wr_data[2])
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (norm_rd_en[2]),
+    .rd_addr         (norm_rd_addr[2]),
+    .rd_data         (norm_rd_data[2]),
+    .wr_en           (norm_wr_en[2]),
+    .wr_addr         (norm_wr_addr[2]),
+    .wr_data         (norm_wr_data[2]),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[2]),
+    .bist_fail       (bist_fail[2])
   );
 
   demod_sram_2p u_mem_prev (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (prev_rd_en),
-    .rd_addr   (prev_rd_addr),
-    .rd_data   (prev_rd_data),
-    .wr_en     (prev_wr_en),
-    .wr_addr   (prev_wr_addr),
-    .wr_data   (prev_wr_data)
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (prev_rd_en),
+    .rd_addr         (prev_rd_addr),
+    .rd_data         (prev_rd_data),
+    .wr_en           (prev_wr_en),
+    .wr_addr         (prev_wr_addr),
+    .wr_data         (prev_wr_data),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[3]),
+    .bist_fail       (bist_fail[3])
   );
 
   demod_sram_2p u_mem_run (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (run_rd_en),
-    .rd_addr   (run_rd_addr),
-    .rd_data   (run_rd_data),
-    .wr_en     (run_wr_en),
-    .wr_addr   (run_wr_addr),
-    .wr_data   (run_wr_data)
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (run_rd_en),
+    .rd_addr         (run_rd_addr),
+    .rd_data         (run_rd_data),
+    .wr_en           (run_wr_en),
+    .wr_addr         (run_wr_addr),
+    .wr_data         (run_wr_data),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[4]),
+    .bist_fail       (bist_fail[4])
   );
 
   demod_sram_2p u_mem_integ1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (i1_rd_en),
-    .rd_addr   (i1_rd_addr),
-    .rd_data   (i1_rd_data),
-    .wr_en     (i1_wr_en),
-    .wr_addr   (i1_wr_addr),
-    .wr_data   (i1_wr_data)
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (i1_rd_en),
+    .rd_addr         (i1_rd_addr),
+    .rd_data         (i1_rd_data),
+    .wr_en           (i1_wr_en),
+    .wr_addr         (i1_wr_addr),
+    .wr_data         (i1_wr_data),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[5]),
+    .bist_fail       (bist_fail[5])
   );
 
   demod_sram_2p u_mem_integ2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rd_en     (i2_rd_en),
-    .rd_addr   (i2_rd_addr),
-    .rd_data   (i2_rd_data),
-    .wr_en     (i2_wr_en),
-    .wr_addr   (i2_wr_addr),
-    .wr_data   (i2_wr_data)
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .rd_en           (i2_rd_en),
+    .rd_addr         (i2_rd_addr),
+    .rd_data         (i2_rd_data),
+    .wr_en           (i2_wr_en),
+    .wr_addr         (i2_wr_addr),
+    .wr_data         (i2_wr_data),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[6]),
+    .bist_fail       (bist_fail[6])
   );
 
   demod_sram_1p u_mem_comb (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .en        (comb_en),
-    .we        (comb_we),
-    .addr      (comb_addr),
-    .wdata     (comb_wdata),
-    .rdata     (comb_rdata)
+    .clk             (clk),
+    .rst_n           (rst_hs_core_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .en              (comb_en),
+    .we              (comb_we),
+    .addr            (comb_addr),
+    .wdata           (comb_wdata),
+    .rdata           (comb_rdata),
+    .bist_select     (bist_select),
+    .bist_read       (bist_read),
+    .bist_write      (bist_write),
+    .bist_addr       (bist_addr),
+    .bist_polarity   (bist_polarity),
+    .bist_background (bist_background),
+    .bist_check      (bist_check[7]),
+    .bist_fail       (bist_fail[7])
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// APB register file with the APB ends of the configuration and snapshot handshakes.
+// APB register file with the APB ends of the configuration, snapshot and self-test handshakes.
 module demod_apb_regs (
   input  logic         pclk,
   input  logic         rst_n,            // APB registers and snapshot copies
@@ -22,6 +22,11 @@ module demod_apb_regs (
   input  logic         snap_ack,
   input  logic [191:0] snap_hold,
 
+  output logic         mbist_req,
+  output logic [11:0]  mbist_hold,
+  input  logic         mbist_ack,
+  input  logic [23:0]  mbist_result,
+
   input  logic         core_running,
   input  logic         core_clearing
 );
@@ -39,6 +44,9 @@ module demod_apb_regs (
   localparam logic [5:0] ADDR_OUTPUTS      = 6'h0B;
   localparam logic [5:0] ADDR_LOST         = 6'h0C;
   localparam logic [5:0] ADDR_SATURATIONS  = 6'h0D;
+  localparam logic [5:0] ADDR_MBIST_CTRL   = 6'h11;
+  localparam logic [5:0] ADDR_MBIST_STATUS = 6'h12;
+  localparam logic [5:0] ADDR_MBIST_FIRST  = 6'h13;
 
   logic [5:0]   word_addr;
   logic         ready_q;
@@ -92,6 +100,21 @@ module demod_apb_regs (
   logic         running_sync;
   logic         clearing_sync;
 
+  logic         write_mbist;
+  logic         mbist_start;
+  logic         mbist_refused;
+  logic [11:0]  mbist_ctrl_q;
+  logic         mbist_ctrl_clk;
+  logic         mbist_hold_clk;
+  logic         mbist_ack_sync;
+  logic         mbist_ack_seen_q;
+  logic         mbist_busy;
+  logic         mbist_done;
+  logic         mbist_result_clk;
+  logic         mbist_done_q;
+  logic [23:0]  mbist_result_q;
+  logic         mbist_pass;
+
   assign word_addr = apb_addr[7:2];
 
   // APB SLAVE
@@ -111,13 +134,17 @@ module demod_apb_regs (
 
   assign frame_len_legal = (apb_wdata >= 32'd6) & (apb_wdata <= 32'd256);
 
+  // A start is refused while the core runs or may run, and every self-test
+  // register write while a test is under way.
+  assign mbist_refused = mbist_busy | (apb_wdata[0] & (ctrl_q[0] | running_sync | clearing_sync | cfg_busy | ~rst_hs_n));
+
   always_comb begin
     case (word_addr)
-      ADDR_CTRL:         access_error = 1'b0;
+      ADDR_CTRL:         access_error = apb_write & apb_wdata[0] & mbist_busy;
       ADDR_FRAME_LEN:    access_error = apb_write & ~frame_len_legal;
       ADDR_SHIFTS:       access_error = 1'b0;
       ADDR_INIT:         access_error = 1'b0;
-      ADDR_CMD:          access_error = 1'b0;
+      ADDR_CMD:          access_error = apb_write & apb_wdata[0] & mbist_busy;
       ADDR_STATUS:       access_error = apb_write;
       ADDR_ACCEPTED:     access_error = apb_write;
       ADDR_DROPPED:      access_error = apb_write;
@@ -125,6 +152,9 @@ module demod_apb_regs (
       ADDR_OUTPUTS:      access_error = apb_write;
       ADDR_LOST:         access_error = apb_write;
       ADDR_SATURATIONS:  access_error = apb_write;
+      ADDR_MBIST_CTRL:   access_error = apb_write & mbist_refused;
+      ADDR_MBIST_STATUS: access_error = apb_write;
+      ADDR_MBIST_FIRST:  access_error = apb_write;
       default:           access_error = 1'b1;
     endcase
   end
@@ -142,6 +172,9 @@ module demod_apb_regs (
       ADDR_OUTPUTS:      read_value = counters_q[127:96];
       ADDR_LOST:         read_value = counters_q[159:128];
       ADDR_SATURATIONS:  read_value = counters_q[191:160];
+      ADDR_MBIST_CTRL:   read_value = {16'd0, mbist_ctrl_q[11:4], 1'b0, mbist_ctrl_q[3:1], 2'd0, mbist_ctrl_q[0], 1'b0};
+      ADDR_MBIST_STATUS: read_value = {16'd0, mbist_result_q[7:0], 5'd0, mbist_pass, mbist_done_q, mbist_busy};
+      ADDR_MBIST_FIRST:  read_value = {16'd0, mbist_result_q[23:8]};
       default:           read_value = 32'd0;
     endcase
   end
@@ -161,12 +194,16 @@ module demod_apb_regs (
   assign apb_slverr = slverr_q;
 
   // WRITE STROBES
-  assign write_ctrl = write_strobe & (word_addr == ADDR_CTRL);
+  // A refused write has apb_slverr set from its setup phase and changes
+  // nothing.
+  assign write_ctrl = write_strobe & (word_addr == ADDR_CTRL) & ~slverr_q;
   assign write_frame_len = write_strobe & (word_addr == ADDR_FRAME_LEN) & ~slverr_q;
   assign write_shifts = write_strobe & (word_addr == ADDR_SHIFTS);
   assign write_init = write_strobe & (word_addr == ADDR_INIT);
-  assign write_clear = write_strobe & (word_addr == ADDR_CMD) & apb_wdata[0];
-  assign write_snapshot = write_strobe & (word_addr == ADDR_CMD) & apb_wdata[1];
+  assign write_clear = write_strobe & (word_addr == ADDR_CMD) & apb_wdata[0] & ~slverr_q;
+  assign write_snapshot = write_strobe & (word_addr == ADDR_CMD) & apb_wdata[1] & ~slverr_q;
+  assign write_mbist = write_strobe & (word_addr == ADDR_MBIST_CTRL) & ~slverr_q;
+  assign mbist_start = write_mbist & apb_wdata[0];
   assign write_image = write_ctrl | write_frame_len | write_shifts | write_init | write_clear;
 
   // CONFIGURATION REGISTERS
@@ -238,7 +275,8 @@ module demod_apb_regs (
   // CONFIGURATION HANDSHAKE
   // The dirty bit comes out of the handshake reset set, so the whole image
   // goes to the core once both resets have ended. A clear that has not been
-  // sent when a reset asserts is dropped with it.
+  // sent when a reset asserts is dropped with it. The result of a self-test
+  // sends a clear, so the memories never keep its patterns.
   demod_sync u_cfg_ack_sync (
     .clk   (pclk),
     .rst_n (rst_hs_n),
@@ -259,8 +297,8 @@ module demod_apb_regs (
       if (cfg_send) begin
         cfg_req <= ~cfg_req;
       end
-      cfg_dirty_q <= write_image | (cfg_dirty_q & ~cfg_send);
-      clear_pending_q <= write_clear | (clear_pending_q & ~cfg_send);
+      cfg_dirty_q <= write_image | mbist_done | (cfg_dirty_q & ~cfg_send);
+      clear_pending_q <= write_clear | mbist_done | (clear_pending_q & ~cfg_send);
     end
   end
 
@@ -345,5 +383,85 @@ module demod_apb_regs (
   );
 
   assign status = {27'd0, ~rst_hs_n, snap_busy, cfg_busy, clearing_sync, running_sync};
+
+  // SELF-TEST CHECK FIELDS
+  demod_clock_gate u_mbist_ctrl_gate (
+    .clk_in      (pclk),
+    .enable      (write_mbist | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (mbist_ctrl_clk)
+  );
+
+  always_ff @(posedge mbist_ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_ctrl_q <= 12'd0;
+    end else begin
+      mbist_ctrl_q <= {apb_wdata[15:8], apb_wdata[6:4], apb_wdata[1]};
+    end
+  end
+
+  // SELF-TEST HANDSHAKE
+  // The held check word has no reset, like the held image. It is loaded only
+  // at an accepted start, which needs the handshake idle, and the core copies
+  // it only on the synchronized request.
+  demod_clock_gate u_mbist_hold_gate (
+    .clk_in      (pclk),
+    .enable      (mbist_start),
+    .test_enable (scan_en),
+    .clk_out     (mbist_hold_clk)
+  );
+
+  always_ff @(posedge mbist_hold_clk) begin
+    mbist_hold <= {apb_wdata[15:8], apb_wdata[6:4], apb_wdata[1]};
+  end
+
+  demod_sync u_mbist_ack_sync (
+    .clk   (pclk),
+    .rst_n (rst_hs_n),
+    .d     (mbist_ack),
+    .q     (mbist_ack_sync)
+  );
+
+  // Busy falls in the cycle that the result is copied, not when the
+  // acknowledge arrives, so no read sees it low before DONE is set.
+  assign mbist_busy = mbist_req ^ mbist_ack_seen_q;
+  assign mbist_done = mbist_ack_sync ^ mbist_ack_seen_q;
+
+  always_ff @(posedge pclk or negedge rst_hs_n) begin
+    if (!rst_hs_n) begin
+      mbist_req <= 1'b0;
+      mbist_ack_seen_q <= 1'b0;
+    end else begin
+      if (mbist_start) begin
+        mbist_req <= ~mbist_req;
+      end
+      mbist_ack_seen_q <= mbist_ack_sync;
+    end
+  end
+
+  // SELF-TEST RESULT
+  // The copy is cleared by an accepted start and by the APB reset alone, so
+  // a result survives a core reset.
+  demod_clock_gate u_mbist_result_gate (
+    .clk_in      (pclk),
+    .enable      (mbist_start | mbist_done | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (mbist_result_clk)
+  );
+
+  always_ff @(posedge mbist_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done_q <= 1'b0;
+      mbist_result_q <= 24'd0;
+    end else if (mbist_start) begin
+      mbist_done_q <= 1'b0;
+      mbist_result_q <= 24'd0;
+    end else begin
+      mbist_done_q <= 1'b1;
+      mbist_result_q <= mbist_result;
+    end
+  end
+
+  assign mbist_pass = mbist_done_q & ~(|mbist_result_q[7:0]);
 
 endmodule

@@ -1,21 +1,63 @@
 // Two-port 256x32 SRAM with port A for reads and port B for writes.
 module demod_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,            // self-test stages
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
-  input  logic [31:0] wr_data
+  input  logic [31:0] wr_data,
+
+  input  logic        bist_select,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_polarity,
+  input  logic        bist_background,
+  input  logic        bist_check,
+  output logic        bist_fail
 );
 
-  logic read_enable;
-  logic write_enable;
+  logic        read_enable;
+  logic        write_enable;
+  logic        bist_enable;
+  logic        bist_read_enable;
+  logic        bist_write_enable;
+  logic [7:0]  bist_macro_addr;
+  logic [31:0] bist_write_data;
+  logic        bist_hold;
 
-  // SRAM stays idle in test mode
-  assign read_enable = rd_en & ~test_mode;
-  assign write_enable = wr_en & ~test_mode;
+  // SELF-TEST
+  demod_sram_bist #(
+    .WIDTH (32)
+  ) u_bist (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .bist_select        (bist_select),
+    .bist_read          (bist_read),
+    .bist_write         (bist_write),
+    .bist_addr          (bist_addr),
+    .bist_polarity      (bist_polarity),
+    .bist_background    (bist_background),
+    .bist_check         (bist_check),
+    .bist_fail          (bist_fail),
+    .macro_bist_enable  (bist_enable),
+    .macro_read_enable  (bist_read_enable),
+    .macro_write_enable (bist_write_enable),
+    .macro_addr         (bist_macro_addr),
+    .macro_write_data   (bist_write_data),
+    .macro_read_data    (rd_data),
+    .functional_hold    (bist_hold)
+  );
+
+  // SRAM stays idle in test mode and while the self-test selects it
+  assign read_enable = rd_en & ~test_mode & ~bist_hold;
+  assign write_enable = wr_en & ~test_mode & ~bist_hold;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -27,14 +69,14 @@ module demod_sram_2p (
     .A_DLY       (1'b1),
     .A_DOUT      (rd_data),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_read_enable),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_macro_addr),
     .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0),
+    .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (write_enable),
     .B_WEN       (write_enable),
@@ -44,14 +86,41 @@ module demod_sram_2p (
     .B_DLY       (1'b1),
     .B_DOUT      (),
     .B_BM        ({32{1'b1}}),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_write_enable),
+    .B_BIST_WEN  (bist_write_enable),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
-    .B_BIST_DIN  (32'd0),
-    .B_BIST_BM   (32'd0)
+    .B_BIST_ADDR (bist_macro_addr),
+    .B_BIST_DIN  (bist_write_data),
+    .B_BIST_BM   ({32{1'b1}})
   );
+
+  // BIST ENABLE CHECK
+  // The macro allows no operation on either port at the edges before and
+  // after a change of BIST_EN. The check stays on through every reset after
+  // the first, because a reset in the middle of a test is what drops the
+  // select at an unplanned time. It is armed when a reset that was low at
+  // three edges ends, which a synchronizer's power-up state alone cannot
+  // give, so the select registers have been flushed by then.
+  logic [1:0] reset_edges = 2'd0;
+  logic       armed = 1'b0;
+  logic       ports_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+      if (reset_edges == 2'd3) begin
+        armed <= 1'b1;
+      end
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
+  assign ports_idle = ~(read_enable | write_enable | bist_read_enable | bist_write_enable);
+
+  assert property (@(posedge clk) armed && $changed(bist_enable) |-> $past(ports_idle) && ports_idle)
+    else $error("%m: BIST_EN changed next to a memory operation");
 
 endmodule

@@ -114,8 +114,8 @@ reason = "in test mode the reset pins bypass their synchronizers and drive the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_req", "u_ctrl.cfg_ack", "u_regs.snap_req", "u_ctrl.snap_ack", "u_input.running", "u_ctrl.clearing_q"]
-reason = "request and acknowledge toggles of the two handshakes and the two status levels, each through a two-flop synchronizer"
+from = ["u_regs.cfg_req", "u_ctrl.cfg_ack", "u_regs.snap_req", "u_ctrl.snap_ack", "u_regs.mbist_req", "u_mbist.mbist_ack", "u_input.running", "u_ctrl.clearing_q"]
+reason = "request and acknowledge toggles of the three handshakes and the two status levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -126,3 +126,13 @@ reason = "held configuration image with no reset, loaded only while its handshak
 scheme = "qualified"
 from = ["u_ctrl.snap_hold"]
 reason = "held counter snapshot with no reset, loaded only while its handshake is idle and copied by the APB side on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.mbist_hold"]
+reason = "held self-test check word with no reset, loaded only at an accepted start while its handshake is idle and copied by the core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_result"]
+reason = "held self-test result with no reset, loaded only as the acknowledge toggles and copied by the APB side on the synchronized acknowledge"

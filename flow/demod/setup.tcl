@@ -177,7 +177,7 @@ set spare_reach 300.0
 # the sites cover their registers a little closer than the reach.
 set spare_drift 20.0
 set spare_regions {
-    control    {u_regs u_ctrl u_rst_apb u_rst_core u_rst_hsa u_rst_hsc}
+    control    {u_regs u_ctrl u_mbist u_rst_apb u_rst_core u_rst_hsa u_rst_hsc}
     normalizer {u_norm0 u_norm1 u_norm2 u_norm_ctrl}
     cordic     {u_comb u_cordic}
     backend    {u_unwrap u_cic u_fifo}
