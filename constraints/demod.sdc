@@ -194,6 +194,12 @@ if {$sdc_mode eq "flow"} {
             lappend bypassed $register
         }
     }
+    # The clock gates that open in reset take the bypassed reset at their
+    # enables too. The self-test's gates stand at the eight macros, across the
+    # die from the reset pins, where one core period was too short (run 033).
+    foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+        lappend bypassed $gate
+    }
     set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $bypassed
 }
 
@@ -207,6 +213,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+if {$sdc_mode eq "flow"} {
+    # scan_en and test_mode carry an input delay on each clock, and the delay
+    # on one clock into the other clock's registers is no crossing. In the
+    # flow both pins are free, and with the self-test's registers the scan
+    # enable tree missed the bound above by 0.94 ns (run 033). Sign-off's
+    # modes hold both pins by case analysis or time them on 40 ns clocks.
+    set_false_path -from [get_clocks clk] -through [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports {scan_en test_mode}] -to [get_clocks clk]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
