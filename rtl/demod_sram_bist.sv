@@ -47,6 +47,7 @@ module demod_sram_bist #(
   logic             compare_polarity_q;
   logic             compare_background_q;
   logic             compare_parity_q;
+  logic [WIDTH-1:0] read_word;
   logic [WIDTH-1:0] read_word_q;
   logic [WIDTH-1:0] expected_word;
 
@@ -116,8 +117,10 @@ module demod_sram_bist #(
   assign macro_write_data = {(WIDTH / 2){write_odd, write_even}};
 
   // COMPARE STAGE
-  // The read word is captured at the pin edge with nothing in front of it,
-  // since it arrives late in the cycle, and compared in the next cycle.
+  // The read word is captured at the pin edge and compared in the next
+  // cycle. It passes one AND with the read's own flag, so that the register's
+  // inputs stay still while the function reads the macro, which would cost
+  // 0.66 mW at the workload (run 033).
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_read_q <= 1'b0;
@@ -128,6 +131,8 @@ module demod_sram_bist #(
     end
   end
 
+  assign read_word = macro_read_data & {WIDTH{access_read_q}};
+
   always_ff @(posedge bist_clk) begin
     access_polarity_q <= polarity_q ^ check_q;
     access_background_q <= background_q;
@@ -135,7 +140,7 @@ module demod_sram_bist #(
     compare_polarity_q <= access_polarity_q;
     compare_background_q <= access_background_q;
     compare_parity_q <= access_parity_q;
-    read_word_q <= macro_read_data;
+    read_word_q <= read_word;
   end
 
   assign expected_even = compare_polarity_q ^ (compare_background_q & ~compare_parity_q);
