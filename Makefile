@@ -415,6 +415,7 @@ ci:
 	    "periods=$(MAKE) --no-print-directory bench-periods"
 include mk/checks.mk
 include mk/bench.mk
+include mk/mbist.mk
 include mk/top.mk
 include mk/equivalence.mk
 include mk/density.mk

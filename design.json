@@ -57,18 +57,18 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=six,len7,len8,len9",
-      "+test=len11to6,ramp,raise_len,negfull",
+      "+test=six,len7,len8,len9,mbist,mbist_check",
+      "+test=len11to6,ramp,raise_len,negfull,mbist_registers",
       "+test=workload",
-      "+test=drop256,stop_restart,clear_mid",
-      "+test=malformed,resets,dither",
+      "+test=drop256,stop_restart,clear_mid,mbist_refusals",
+      "+test=malformed,resets,dither,mbist_requests",
       "+test=registers,errors,frame_lengths",
-      "+test=backpressure",
-      "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure,mbist_start_sweep",
+      "+test=reset_traffic,mbist_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=reset_init,clear_end,clear_request,clear_init_write",
       "+test=clear_core_reset,clear_apb_reset",
-      "+test=clear_wait"
+      "+test=clear_wait,mbist_result_sweep"
     ]
   },
   "spec": "doc/specification.rst",

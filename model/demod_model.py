@@ -344,6 +344,196 @@ class Demod:
         return [self.counters[name] & MASK32 for name in COUNTERS]
 
 
+# MEMORY SELF-TEST
+MBIST_CTRL = 0x44
+MBIST_STATUS = 0x48
+MBIST_FIRST = 0x4C
+MBIST_CTRL_MASK = 0x0000FF72
+
+MEMORIES = ("u_mem_norm0", "u_mem_norm1", "u_mem_norm2", "u_mem_prev", "u_mem_run", "u_mem_integ1",
+            "u_mem_integ2", "u_mem_comb")
+MEMORY_WIDTHS = (32, 32, 32, 32, 32, 32, 32, 64)
+WORDS = 256
+BACKGROUNDS = 2
+MBIST_OPERATION_CYCLES = 5120
+
+# March C-, element by element: address order, then each operation with its
+# polarity, False for the background word P and True for ~P.
+MARCH = (
+    ("up", (("write", False),)),
+    ("up", (("read", False), ("write", True))),
+    ("up", (("read", True), ("write", False))),
+    ("down", (("read", False), ("write", True))),
+    ("down", (("read", True), ("write", False))),
+    ("up", (("read", False),)),
+)
+
+MbistResult = namedtuple("MbistResult", "status first fails reads operations failing_reads")
+
+
+# The checkerboard follows address bits 0 and 2, the column and the lowest row bit of the macros, so that
+# neighbouring words in a row and in a column hold opposite words.
+def background_word(background, address, width):
+    if background == 0:
+        return 0
+    pattern = 0xAAAAAAAAAAAAAAAA if (address ^ address >> 2) & 1 else 0x5555555555555555
+    return pattern & ((1 << width) - 1)
+
+
+def set_bit(word, bit, value):
+    return word | 1 << bit if value else word & ~(1 << bit)
+
+
+# Memory faults. Each acts on its cells whichever port reaches them, and a
+# fault-free memory is one with the base class.
+class Fault:
+    def decode(self, address):
+        return address
+
+    def sense(self, cell, word):
+        return word
+
+    def store(self, cell, old, new):
+        return new
+
+    def couple(self, cells, cell, old, new):
+        pass
+
+
+class StuckAt(Fault):
+    """Bit `bit` of word `address` always holds `value`."""
+
+    def __init__(self, address, bit, value):
+        self.address, self.bit, self.value = address, bit, value
+
+    def sense(self, cell, word):
+        return set_bit(word, self.bit, self.value) if cell == self.address else word
+
+    def store(self, cell, old, new):
+        return set_bit(new, self.bit, self.value) if cell == self.address else new
+
+
+class Transition(Fault):
+    """Bit `bit` of word `address` cannot change to `value`; it keeps the opposite value once it holds it."""
+
+    def __init__(self, address, bit, value):
+        self.address, self.bit, self.value = address, bit, value
+
+    def store(self, cell, old, new):
+        if cell == self.address and (old >> self.bit & 1) != self.value and (new >> self.bit & 1) == self.value:
+            return set_bit(new, self.bit, 1 - self.value)
+        return new
+
+
+class AddressDecoder(Fault):
+    """Address `address` selects the word of address `other`, and its own word is never reached."""
+
+    def __init__(self, address, other):
+        self.address, self.other = address, other
+
+    def decode(self, address):
+        return self.other if address == self.address else address
+
+
+class Coupling(Fault):
+    """A rise of bit `bit` in word `aggressor` sets the same bit of word `victim` to `value`."""
+
+    def __init__(self, aggressor, victim, bit, value):
+        self.aggressor, self.victim, self.bit, self.value = aggressor, victim, bit, value
+
+    def couple(self, cells, cell, old, new):
+        if cell == self.aggressor and not old >> self.bit & 1 and new >> self.bit & 1:
+            cells[self.victim] = set_bit(cells[self.victim], self.bit, self.value)
+
+
+class Memory:
+    """The words of one macro. The two-port macros read through port A and write through port B, and a fault
+    acts the same on either port."""
+
+    def __init__(self, width, fault=None, contents=None):
+        self.width = width
+        self.fault = fault or Fault()
+        self.cells = list(contents) if contents is not None else [0] * WORDS
+
+    def read(self, address):
+        cell = self.fault.decode(address)
+        return self.fault.sense(cell, self.cells[cell])
+
+    def write(self, address, data):
+        cell = self.fault.decode(address)
+        old = self.cells[cell]
+        new = self.fault.store(cell, old, data & ((1 << self.width) - 1))
+        self.cells[cell] = new
+        self.fault.couple(self.cells, cell, old, new)
+
+
+def mbist_first_word(memory, address, element, background):
+    return 1 | memory << 1 | element << 4 | background << 7 | address << 8
+
+
+def run_mbist(faults=None, check=None, contents=None, march=MARCH):
+    """March C- over the eight memories in step, as the self-test runs it. `faults` maps a memory number to a
+    Fault, `check` is (CHECK_MEM, CHECK_ADDR) or None, and `contents` maps a memory number to its words before
+    the test. Returns the values of MBIST_STATUS and MBIST_FIRST at the end."""
+    faults = faults or {}
+    contents = contents or {}
+    memories = [Memory(width, faults.get(number), contents.get(number))
+                for number, width in enumerate(MEMORY_WIDTHS)]
+    fails = 0
+    first = 0
+    reads = 0
+    operations = 0
+    failing_reads = 0
+    for background in range(BACKGROUNDS):
+        for element, (order, steps) in enumerate(march):
+            addresses = range(WORDS) if order == "up" else range(WORDS - 1, -1, -1)
+            for address in addresses:
+                for operation, inverted in steps:
+                    operations += 1
+                    if operation == "write":
+                        for memory in memories:
+                            word = background_word(background, address, memory.width)
+                            memory.write(address, ~word if inverted else word)
+                        continue
+                    reads += 1
+                    for number, memory in enumerate(memories):
+                        mask = (1 << memory.width) - 1
+                        expected = background_word(background, address, memory.width) ^ (mask if inverted else 0)
+                        if check == (number, address):
+                            expected ^= mask
+                        if memory.read(address) != expected:
+                            failing_reads += 1
+                            if not fails:
+                                first = mbist_first_word(number, address, element, background)
+                            fails |= 1 << number
+    status = 0x2 | (0x4 if not fails else 0) | fails << 8
+    return MbistResult(status, first, fails, reads, operations, failing_reads)
+
+
+def mbist_check_result(memory, address):
+    """MBIST_STATUS and MBIST_FIRST that a good part gives with CHECK set at one memory and address."""
+    return 0x2 | 1 << (8 + memory), mbist_first_word(memory, address, 1, 0)
+
+
+def mbist_first_text(first):
+    """The testbench's line for the first fail that MBIST_FIRST names."""
+    memory = first >> 1 & 0x7
+    return "first fail in %s (memory %d) at address 0x%02x, element M%d, background %d" % (
+        MEMORIES[memory], memory, first >> 8 & 0xFF, first >> 4 & 0x7, first >> 7 & 1)
+
+
+FAULT_KINDS = {"stuck": StuckAt, "transition": Transition, "decoder": AddressDecoder, "coupling": Coupling}
+
+
+def parse_fault(text):
+    """KIND,MEMORY,ARGUMENTS..., with the arguments of the fault's class, for example stuck,u_mem_norm1,0x93,21,1.
+    Returns the memory number and the fault."""
+    fields = text.split(",")
+    if len(fields) < 2 or fields[0] not in FAULT_KINDS or fields[1] not in MEMORIES:
+        raise ValueError("fault '%s' is not KIND,MEMORY,... with KIND one of %s" % (text, ", ".join(FAULT_KINDS)))
+    return MEMORIES.index(fields[1]), FAULT_KINDS[fields[0]](*(int(field, 0) for field in fields[2:]))
+
+
 # CASE FILES
 
 def read_hex(path):
@@ -372,10 +562,27 @@ def run_stimulus(words, cordic_iterations=CORDIC_ITERATIONS):
 
 def main():
     parser = argparse.ArgumentParser(description="Run a stimulus file through the demod reference model.")
-    parser.add_argument("stimulus", help="NAME.stim")
+    parser.add_argument("stimulus", nargs="?", help="NAME.stim")
     parser.add_argument("--compare", metavar="EXP", help="compare with an expected-results file")
     parser.add_argument("--iterations", type=int, default=CORDIC_ITERATIONS)
+    parser.add_argument("--mbist", metavar="FAULT", action="append", default=[],
+                        help="print the self-test result with this memory fault, KIND,MEMORY,... (see parse_fault)")
+    parser.add_argument("--check", metavar="MEMORY,ADDRESS", help="the self-test's compare-path check")
     arguments = parser.parse_args()
+
+    if arguments.mbist or arguments.check:
+        faults = dict(parse_fault(text) for text in arguments.mbist)
+        check = None
+        if arguments.check:
+            name, address = arguments.check.split(",")
+            check = (MEMORIES.index(name), int(address, 0))
+        result = run_mbist(faults, check)
+        print("MBIST_STATUS 0x%08x MBIST_FIRST 0x%08x" % (result.status, result.first))
+        if result.first:
+            print(mbist_first_text(result.first))
+        return 0
+    if not arguments.stimulus:
+        parser.error("a stimulus file or --mbist is needed")
 
     model = run_stimulus(read_hex(arguments.stimulus), arguments.iterations)
     lines = expected_lines(model)

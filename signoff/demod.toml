@@ -31,3 +31,25 @@ fails = "bench"
 patch = "tests/faults/unqualified_assertions.patch"
 command = "make random-start"
 says = "random_start: FAIL"
+
+# Memory faults in the testbench's SRAM models, one of each kind, which the
+# self-test must find where the reference model says.
+[[fault]]
+patch = "tests/faults/mbist_stuck_at.patch"
+command = "make mbist-test"
+says = "mbist_test: FAIL first fail in u_mem_norm1 (memory 1) at address 0x93, element M1, background 0"
+
+[[fault]]
+patch = "tests/faults/mbist_transition.patch"
+command = "make mbist-test"
+says = "mbist_test: FAIL first fail in u_mem_comb (memory 7) at address 0x2c, element M2, background 0"
+
+[[fault]]
+patch = "tests/faults/mbist_address_decoder.patch"
+command = "make mbist-test"
+says = "mbist_test: FAIL first fail in u_mem_integ2 (memory 6) at address 0xc0, element M1, background 0"
+
+[[fault]]
+patch = "tests/faults/mbist_coupling.patch"
+command = "make mbist-test"
+says = "mbist_test: FAIL first fail in u_mem_prev (memory 3) at address 0x7e, element M3, background 0"

@@ -160,6 +160,20 @@ module demod_tb;
   localparam logic [31:0] STATUS_SNAP_BUSY = 32'h08;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h10;
   localparam logic [31:0] STATUS_IN_CORE_RESET = STATUS_CORE_RESET | STATUS_CFG_BUSY;
+  localparam logic [31:0] STATUS_NO_START = STATUS_RUNNING | STATUS_CLEARING | STATUS_CFG_BUSY | STATUS_CORE_RESET;
+
+  localparam logic [7:0] ADDR_MBIST_CTRL = 8'h44;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h48;
+  localparam logic [7:0] ADDR_MBIST_FIRST = 8'h4C;
+
+  localparam logic [31:0] MBIST_START = 32'h1;
+  localparam logic [31:0] MBIST_CHECK = 32'h2;
+  localparam logic [31:0] MBIST_CTRL_MASK = 32'h0000_FF72;
+  localparam logic [31:0] MBIST_BUSY = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam logic [31:0] MBIST_PASS = 32'h4;
+  localparam logic [31:0] MBIST_STATUS_MASK = 32'h0000_FF07;
+  localparam logic [31:0] MBIST_FIRST_MASK = 32'h0000_FFFF;
 
   localparam int ACCEPTED = 0;
   localparam int DROPPED = 1;
@@ -169,6 +183,8 @@ module demod_tb;
   localparam int SATURATIONS = 5;
 
   string counter_names[6] = '{"ACCEPTED", "DROPPED", "FRAME_ERRORS", "OUTPUTS", "LOST", "SATURATIONS"};
+  string memory_names[8] = '{"u_mem_norm0", "u_mem_norm1", "u_mem_norm2", "u_mem_prev", "u_mem_run", "u_mem_integ1",
+                             "u_mem_integ2", "u_mem_comb"};
 
   // STIMULUS FORMAT
 
@@ -221,6 +237,22 @@ module demod_tb;
   localparam int CLEAR_BEHIND_MAX = 48;
   localparam int CLEAR_BEHIND_REFERENCE = 200;
 
+  // memory self-test
+  localparam int MBIST_OPERATION_CYCLES = 5120;
+  localparam int MBIST_TEST_CYCLES = 5144;   // take to result on an idle core
+  localparam int MBIST_CROSSING_CYCLES = 3;   // pclk and clk cycles of each crossing
+  localparam int MBIST_POLL_FROM_CYCLES = 5060;
+  localparam int MBIST_POLL_LIMIT = 400;
+  localparam int MBIST_MIDDLE_CYCLES = 1500;   // M3 of the solid background
+  localparam int MBIST_SAMPLES = 600;
+  localparam int MBIST_QUIET_READS = 40;
+  localparam int START_SWEEP_EXTRA_CYCLES = 8;   // drain, select to first operation, and margin
+  localparam int CLEAR_PHASES = 8;
+  localparam int STOP_SAMPLES = 64;
+  localparam int CLEAR_HANDOVER_FIRST = 2;   // pclk cycles after a clear request, where CFG_BUSY hands over to CLEARING
+  localparam int CLEAR_HANDOVER_LAST = 3;
+  localparam int RESULT_SWEEP_MARGIN_CYCLES = 1;
+
   // CODES
 
   // apb requests
@@ -234,6 +266,7 @@ module demod_tb;
   localparam int WRITE_OK = 0;
   localparam int WRITE_ERROR = 1;
   localparam int WRITE_UNDEFINED = 2;
+  localparam int WRITE_JUDGED = 3;   // a start whose outcome the test judges from STATUS
 
   // stream checking
   localparam int STREAM_FREE = 0;
@@ -266,6 +299,7 @@ module demod_tb;
   localparam int TEST_CLEAR_EVENTS = 9;
   localparam int TEST_CLEAR_END = 10;
   localparam int TEST_CLEAR_WAIT = 11;
+  localparam int TEST_MBIST = 12;
 
   // events during the clear after a core reset
   localparam int EVENT_NONE = 0;
@@ -278,6 +312,13 @@ module demod_tb;
   localparam int OUTCOME_PROGRAMMED = 0;
   localparam int OUTCOME_DEFAULTS = 1;
   localparam int OUTCOME_NEITHER = 2;
+
+  // scenarios ahead of a start write
+  localparam int LEAD_IMAGE = 0;
+  localparam int LEAD_CLEAR = 1;
+  localparam int LEAD_IN_CORE_RESET = 2;
+  localparam int LEAD_CORE_RESET = 3;
+  localparam int LEAD_APB_RESET = 4;
 
   // BENCH STATE
 
@@ -433,6 +474,13 @@ module demod_tb;
   // main sequence
   int    test_running = TEST_NONE;
   string test_case = "";
+
+  // memory self-test
+  logic [31:0] shadow_mbist_ctrl = 32'h0;
+  bit          mbist_running = 1'b0;
+  real         mbist_start_ns = 0.0;
+  string       mbist_test = "";
+  logic [31:0] setup_ctrl = 32'h0;
 
   // ERRORS
 
@@ -777,6 +825,8 @@ module demod_tb;
     shadow_shifts = SHIFTS_DEFAULT;
     shadow_init = INIT_DEFAULT;
     config_writes = 0;
+    shadow_mbist_ctrl = 32'h0;
+    mbist_running = 1'b0;
   endfunction
 
   function automatic logic [7:0] word_address(logic [7:0] address);
@@ -789,12 +839,21 @@ module demod_tb;
 
   // A FRAME_LEN write with reserved bits set is not defined, so its outcome is read back instead.
   function automatic int write_outcome(logic [7:0] address, logic [31:0] data);
+    if (mbist_running && (word_address(address) == ADDR_MBIST_CTRL || (word_address(address) == ADDR_CTRL && data[0])
+                          || (word_address(address) == ADDR_CMD && data[0]))) begin
+      return WRITE_ERROR;
+    end
     case (word_address(address))
       ADDR_CTRL, ADDR_SHIFTS, ADDR_INIT, ADDR_CMD: return WRITE_OK;
       ADDR_FRAME_LEN: begin
         if (data[31:9] != 0) return WRITE_UNDEFINED;
         if (data < 6 || data > 256) return WRITE_ERROR;
         return WRITE_OK;
+      end
+      ADDR_MBIST_CTRL: begin
+        if (!data[0]) return WRITE_OK;
+        if (shadow_ctrl[0]) return WRITE_ERROR;
+        return WRITE_JUDGED;
       end
       default: return WRITE_ERROR;
     endcase
@@ -810,6 +869,8 @@ module demod_tb;
       ADDR_SHIFTS: value = shadow_shifts;
       ADDR_INIT: value = shadow_init;
       ADDR_CMD: value = 32'h0;
+      ADDR_MBIST_CTRL: value = shadow_mbist_ctrl;
+      ADDR_MBIST_STATUS, ADDR_MBIST_FIRST: return 1'b0;
       ADDR_STATUS: return 1'b0;
       default: begin
         if (is_counter(address)) return 1'b0;
@@ -836,6 +897,9 @@ module demod_tb;
     if (word_address(address) == ADDR_STATUS) begin
       note_status(apb_last_rdata);
     end
+    if (word_address(address) == ADDR_MBIST_STATUS || word_address(address) == ADDR_MBIST_FIRST) begin
+      note_mbist(address, apb_last_rdata);
+    end
   endtask
 
   task automatic write_checks(logic [7:0] address, logic [31:0] data, logic [31:0] previous_length);
@@ -846,6 +910,11 @@ module demod_tb;
     end
     if (outcome == WRITE_ERROR && apb_last_slverr !== 1'b1) begin
       fail($sformatf("write of 0x%08h to 0x%02h gives no apb_slverr", data, address));
+    end
+    if (word_address(address) == ADDR_MBIST_CTRL && apb_last_slverr === 1'b0
+        && (outcome == WRITE_OK || outcome == WRITE_JUDGED)) begin
+      note_mbist_write(data);
+      return;
     end
     if (outcome == WRITE_OK) begin
       case (word_address(address))
@@ -923,6 +992,15 @@ module demod_tb;
     if ((apb_last_rdata & mask) !== value) begin
       fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h under mask 0x%08h", what, apb_last_rdata, value,
                      mask));
+    end
+  endtask
+
+  // STATUS in the pclk cycle after a write, where an image that the write sent still shows in CFG_BUSY
+  task automatic check_status_next(logic [31:0] mask, logic [31:0] value, string what);
+    reg_read(ADDR_STATUS, 1'b1);
+    if ((apb_last_rdata & mask) !== value) begin
+      fail($sformatf("%s: STATUS reads 0x%08h in the next cycle, expected 0x%08h under mask 0x%08h", what,
+                     apb_last_rdata, value, mask));
     end
   endtask
 
@@ -3011,6 +3089,878 @@ module demod_tb;
     if (words_received == 0 || words_received != expected_words.size()) fail("rst_n alone: segment not judged");
   endtask
 
+  // MEMORY SELF-TEST
+
+  function automatic logic [31:0] check_control(int memory, int address);
+    return MBIST_CHECK | 32'(memory) << 4 | 32'(address) << 8;
+  endfunction
+
+  // The result that a good part gives at the end of a test started with the given check fields.
+  function automatic void expected_result(logic [31:0] control, output logic [31:0] status, output logic [31:0] first);
+    if (control[1]) begin
+      status = MBIST_DONE | 32'h1 << (8 + int'(control[6:4]));
+      first = 32'h1 | 32'(control[6:4]) << 1 | 32'h1 << 4 | 32'(control[15:8]) << 8;
+    end
+    else begin
+      status = MBIST_DONE | MBIST_PASS;
+      first = 32'h0;
+    end
+  endfunction
+
+  function automatic string first_fail_text(logic [31:0] first);
+    return $sformatf("first fail in %s (memory %0d) at address 0x%02h, element M%0d, background %0d",
+                     memory_names[first[3:1]], first[3:1], first[15:8], first[6:4], first[7]);
+  endfunction
+
+  function automatic void note_mbist(logic [7:0] address, logic [31:0] value);
+    if (word_address(address) == ADDR_MBIST_STATUS) begin
+      if ((value & ~MBIST_STATUS_MASK) != 0) fail($sformatf("MBIST_STATUS reads 0x%08h with reserved bits set", value));
+      if (value[0] === 1'b0) mbist_running = 1'b0;
+    end
+    else if ((value & ~MBIST_FIRST_MASK) != 0) begin
+      fail($sformatf("MBIST_FIRST reads 0x%08h with reserved bits set", value));
+    end
+  endfunction
+
+  function automatic void note_mbist_write(logic [31:0] data);
+    shadow_mbist_ctrl = data & MBIST_CTRL_MASK;
+    if (data[0]) begin
+      mbist_running = 1'b1;
+      mbist_start_ns = apb_done_ns;
+    end
+  endfunction
+
+  task automatic read_result(output logic [31:0] status, output logic [31:0] first);
+    reg_read(ADDR_MBIST_STATUS);
+    status = apb_last_rdata;
+    reg_read(ADDR_MBIST_FIRST);
+    first = apb_last_rdata;
+  endtask
+
+  task automatic expect_result(logic [31:0] status, logic [31:0] first, string what);
+    logic [31:0] read_status;
+    logic [31:0] read_first;
+    read_result(read_status, read_first);
+    if (read_status !== status || read_first !== first) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%08h and MBIST_FIRST 0x%08h, expected 0x%08h and 0x%08h", what, read_status,
+                     read_first, status, first));
+    end
+  endtask
+
+  task automatic start_test(logic [31:0] control, bit accept, string what, bit now = 1'b0);
+    reg_write(ADDR_MBIST_CTRL, control | MBIST_START, now);
+    if (apb_last_slverr !== !accept) begin
+      fail($sformatf("%s: start with MBIST_CTRL 0x%08h gives apb_slverr %b", what, control | MBIST_START,
+                     apb_last_slverr));
+    end
+  endtask
+
+  // Each test that a phase matters to starts from a set phase of the two clocks: the clk grid is moved to
+  // rise phase_ns after a pclk edge, and the caller goes on one ns after the second pclk edge after it.
+  task automatic align_clocks(real phase_ns = CLK_ALIGN_NS);
+    drive_idle(1);
+    pclk_step();
+    clk_anchor_ps = now_ps() + longint'((phase_ns - DRIVE_DELAY_NS) * 1000.0);
+    clk_realign = 1'b1;
+    wait (!clk_realign);
+    pclk_step();
+    pclk_step();
+  endtask
+
+  // BUSY is read back to back until it falls. Each read returns the register as it stood in its access phase,
+  // which begins one pclk cycle before the access ends, so BUSY fell after high_ns and by low_ns.
+  task automatic wait_test_end(string what, output real high_ns, output real low_ns);
+    int reads;
+    high_ns = mbist_start_ns;
+    reads = 0;
+    forever begin
+      reg_read(ADDR_MBIST_STATUS, 1'b1);
+      if (apb_last_rdata[0] !== 1'b1) break;
+      if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("%s: MBIST_STATUS reads 0x%08h while BUSY", what, apb_last_rdata));
+      high_ns = apb_done_ns - PCLK_PERIOD_NS;
+      reads++;
+      if (reads >= MBIST_POLL_LIMIT) abort_run($sformatf("%s: BUSY still high after %0d reads", what, reads));
+    end
+    low_ns = apb_done_ns - PCLK_PERIOD_NS;
+    mbist_running = 1'b0;
+  endtask
+
+  // A test on an idle core ends at most 5144 clk cycles after the core takes the request, with a crossing
+  // each way, and never before its 5120 cycles of operations.
+  function automatic void check_test_time(real high_ns, real low_ns, real from_ns, int before_cycles, string what);
+    real longest_ns;
+    real shortest_ns;
+    longest_ns = real'(before_cycles + MBIST_TEST_CYCLES) * clk_period_ns
+                 + 2.0 * real'(MBIST_CROSSING_CYCLES) * (PCLK_PERIOD_NS + clk_period_ns);
+    shortest_ns = real'(before_cycles + MBIST_OPERATION_CYCLES) * clk_period_ns;
+    if (high_ns - from_ns > longest_ns) begin
+      fail($sformatf("%s: BUSY still high %0.1f ns after the start write, longer than the %0.1f ns allowed", what,
+                     high_ns - from_ns, longest_ns));
+    end
+    if (low_ns - from_ns < shortest_ns) begin
+      fail($sformatf("%s: BUSY low %0.1f ns after the start write, shorter than %0d cycles of operations", what,
+                     low_ns - from_ns, before_cycles + MBIST_OPERATION_CYCLES));
+    end
+  endfunction
+
+  // The result registers are empty while BUSY, and polling starts shortly before the operations can end, at
+  // the given pclk edge after that.
+  task automatic finish_test(logic [31:0] control, string what, output real high_ns, output real low_ns,
+                             input int shift = 1);
+    logic [31:0] status;
+    logic [31:0] first;
+    reg_read(ADDR_MBIST_STATUS);
+    if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("%s: MBIST_STATUS reads 0x%08h after the start", what, apb_last_rdata));
+    reg_read(ADDR_MBIST_FIRST);
+    if (apb_last_rdata !== 32'h0) fail($sformatf("%s: MBIST_FIRST reads 0x%08h while BUSY", what, apb_last_rdata));
+    if ($realtime < mbist_start_ns + real'(MBIST_POLL_FROM_CYCLES) * clk_period_ns) begin
+      #(mbist_start_ns + real'(MBIST_POLL_FROM_CYCLES) * clk_period_ns - $realtime);
+    end
+    repeat (shift) pclk_step();
+    wait_test_end(what, high_ns, low_ns);
+    expected_result(control, status, first);
+    expect_result(status, first, what);
+  endtask
+
+  task automatic run_test_to_end(logic [31:0] control, string what);
+    real high_ns;
+    real low_ns;
+    wait_status_clear(STATUS_NO_START, {what, ", core stopped"});
+    start_test(control, 1'b1, what);
+    finish_test(control, what, high_ns, low_ns);
+    check_test_time(high_ns, low_ns, mbist_start_ns, 0, what);
+  endtask
+
+  // The set-up writes of the loaded case without its clear, with CTRL.RUN held at 0 and the case's CTRL kept in
+  // setup_ctrl.
+  task automatic write_stopped_setup(bit with_init);
+    logic [63:0] word;
+    for (int i = 0; i < segment_setup; i++) begin
+      word = stim[i];
+      if (word[63:60] != OP_WRITE || word_address(word[39:32]) == ADDR_CMD) continue;
+      if (word_address(word[39:32]) == ADDR_INIT && !with_init) continue;
+      if (word_address(word[39:32]) == ADDR_CTRL) begin
+        setup_ctrl = word[31:0];
+        reg_write(ADDR_CTRL, word[31:0] & ~32'h1);
+      end
+      else begin
+        reg_write(word[39:32], word[31:0]);
+      end
+    end
+    wait_status_clear(STATUS_CFG_BUSY, "set-up writes");
+  endtask
+
+  // PRODUCTION TEST
+
+  task automatic test_mbist();
+    real high_ns;
+    real low_ns;
+    logic [31:0] status;
+    logic [31:0] first;
+    current_step = "memory self-test";
+    arm_watchdog(4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 2.0e5, current_step);
+    restart();
+    wait_status_clear(STATUS_NO_START, "core stopped");
+    start_test(32'h0, 1'b1, current_step);
+    reg_read(ADDR_MBIST_STATUS);
+    if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("MBIST_STATUS reads 0x%08h after the start", apb_last_rdata));
+    reg_read(ADDR_MBIST_FIRST);
+    if (apb_last_rdata !== 32'h0) fail($sformatf("MBIST_FIRST reads 0x%08h while BUSY", apb_last_rdata));
+    #(mbist_start_ns + real'(MBIST_POLL_FROM_CYCLES) * clk_period_ns - $realtime);
+    pclk_step();
+    wait_test_end(current_step, high_ns, low_ns);
+    check_test_time(high_ns, low_ns, mbist_start_ns, 0, current_step);
+    read_result(status, first);
+    if (status !== (MBIST_DONE | MBIST_PASS) || first !== 32'h0) begin
+      if (first[0] === 1'b1) $display("demod_tb: MBIST %s", first_fail_text(first));
+      fail($sformatf("self-test result MBIST_STATUS 0x%08h MBIST_FIRST 0x%08h, expected a pass", status, first));
+    end
+    $display("demod_tb: self-test of the eight memories ends with MBIST_STATUS 0x%08h, BUSY low %0.1f to %0.1f ns after the start (%0.0f to %0.0f clk cycles)",
+             status, high_ns - mbist_start_ns, low_ns - mbist_start_ns, (high_ns - mbist_start_ns) / clk_period_ns,
+             (low_ns - mbist_start_ns) / clk_period_ns);
+
+    // the register file sends a clear with the result, and a start waits for it
+    clearing_seen = 1'b0;
+    for (int i = 0; i < 40 && !clearing_seen; i++) reg_read(ADDR_STATUS, 1'b1);
+    if (!clearing_seen) fail("no memory clear seen after the result");
+    start_test(32'h0, 1'b0, "start during the clear after the result", 1'b1);
+    check_status_next(STATUS_CLEARING, STATUS_CLEARING, "start during the clear after the result");
+    wait_status_clear(STATUS_NO_START, "clear after the result");
+    expect_result(status, first, "after the clear");
+  endtask
+
+  // COMPARE-PATH CHECK
+
+  task automatic test_mbist_check();
+    int memories[3] = '{7, 0, 4};
+    int addresses[3] = '{165, 0, 255};
+    current_step = "compare-path check";
+    arm_watchdog(12.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 4.0e5, current_step);
+    restart();
+    foreach (memories[i]) begin
+      current_step = $sformatf("compare-path check at %s address %0d", memory_names[memories[i]], addresses[i]);
+      run_test_to_end(check_control(memories[i], addresses[i]), current_step);
+    end
+  endtask
+
+  // REGISTERS
+
+  task automatic test_mbist_registers();
+    logic [31:0] patterns[4] = '{32'hFFFF_FFFE, 32'h5555_5554, 32'hAAAA_AAAA, 32'h0000_0000};
+    logic [7:0] result_addresses[2] = '{ADDR_MBIST_STATUS, ADDR_MBIST_FIRST};
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] first;
+    current_step = "self-test registers";
+    arm_watchdog(4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 4.0e5, current_step);
+    restart();
+
+    // reset values
+    reg_read(ADDR_MBIST_CTRL);
+    expect_result(32'h0, 32'h0, "reset values");
+
+    // writes without START only store the check fields and send no image
+    foreach (patterns[i]) begin
+      reg_write(ADDR_MBIST_CTRL, patterns[i]);
+      check_status_next(STATUS_CFG_BUSY, 32'h0, $sformatf("MBIST_CTRL write of 0x%08h", patterns[i]));
+      reg_read(ADDR_MBIST_CTRL);
+      expect_result(32'h0, 32'h0, $sformatf("MBIST_CTRL write of 0x%08h", patterns[i]));
+    end
+
+    // address bits 1:0 are ignored, and the result registers refuse writes
+    reg_write(ADDR_MBIST_CTRL | 8'h3, check_control(3, 90));
+    reg_read(ADDR_MBIST_CTRL | 8'h1);
+    foreach (result_addresses[i]) begin
+      reg_write(result_addresses[i], 32'hFFFF_FFFF);
+      reg_write(result_addresses[i] | 8'h2, 32'hFFFF_FFFF);
+      reg_read(result_addresses[i] | 8'h3);
+      if (apb_last_rdata !== 32'h0) fail($sformatf("0x%02h reads 0x%08h after refused writes", result_addresses[i], apb_last_rdata));
+    end
+
+    // a finished test with the compare-path check gives a result in every field
+    control = check_control(5, 128);
+    run_test_to_end(control, "test with CHECK at u_mem_integ1 address 128");
+    expected_result(control, status, first);
+
+    // neither a write without START nor a refused write changes the result
+    reg_write(ADDR_MBIST_CTRL, check_control(2, 17));
+    reg_read(ADDR_MBIST_CTRL);
+    foreach (result_addresses[i]) reg_write(result_addresses[i], 32'h0);
+    expect_result(status, first, "writes after the test");
+
+    // a core reset keeps all three, and APB completes throughout it
+    pclk_step();
+    rst_n = 1'b0;
+    reg_read(ADDR_MBIST_CTRL, 1'b1);
+    expect_result(status, first, "during rst_n");
+    reg_read(ADDR_STATUS);
+    rst_n = 1'b1;
+    reg_read(ADDR_MBIST_CTRL, 1'b1);
+    if (apb_last_waits != 0) fail("MBIST_CTRL read in the first cycle after rst_n has wait states");
+    wait_after_reset();
+    reg_read(ADDR_MBIST_CTRL);
+    expect_result(status, first, "after rst_n alone");
+
+    // presetn returns all three to zero
+    reset_block(1'b0, 1'b1, RESET_PCLK_CYCLES);
+    reg_read(ADDR_MBIST_CTRL);
+    expect_result(32'h0, 32'h0, "after presetn");
+    wait_status_clear(STATUS_CFG_BUSY, "default image");
+    check_registers("after presetn");
+  endtask
+
+  // REFUSED STARTS
+
+  task automatic lead_in(int lead, int step);
+    case (lead)
+      LEAD_IMAGE: begin
+        reg_write(ADDR_FRAME_LEN, shadow_frame_len == 32'd9 ? 32'd10 : 32'd9, 1'b1);
+        repeat (step) pclk_step();
+      end
+      LEAD_CLEAR: begin
+        reg_write(ADDR_CMD, CMD_CLEAR, 1'b1);
+        repeat (step) pclk_step();
+      end
+      LEAD_IN_CORE_RESET: begin
+        rst_n = 1'b0;
+        repeat (step) pclk_step();
+      end
+      LEAD_CORE_RESET: begin
+        rst_n = 1'b0;
+        repeat (RESET_PCLK_CYCLES) pclk_step();
+        rst_n = 1'b1;
+        repeat (step) pclk_step();
+      end
+      default: begin
+        presetn = 1'b0;
+        shadow_defaults();
+        repeat (RESET_PCLK_CYCLES) pclk_step();
+        presetn = 1'b1;
+        repeat (step) pclk_step();
+      end
+    endcase
+  endtask
+
+  function automatic string lead_name(int lead);
+    case (lead)
+      LEAD_IMAGE: return "an image";
+      LEAD_CLEAR: return "a clear request";
+      LEAD_IN_CORE_RESET: return "the fall of rst_n";
+      LEAD_CORE_RESET: return "the rise of rst_n";
+      default: return "the rise of presetn";
+    endcase
+  endfunction
+
+  // The block is brought back to a stopped, idle core with no reset held.
+  task automatic settle_lead(int lead, bit started, logic [31:0] control, real lead_ns, string what);
+    real high_ns;
+    real low_ns;
+    if (lead == LEAD_IN_CORE_RESET) begin
+      repeat (RESET_PCLK_CYCLES) pclk_step();
+      rst_n = 1'b1;
+    end
+    if (started) begin
+      finish_test(control, what, high_ns, low_ns);
+
+      // A start that meets a clear just taken by the core waits for the clear's drain and sweep.
+      check_test_time(high_ns, low_ns, lead == LEAD_CLEAR ? lead_ns : mbist_start_ns,
+                      lead == LEAD_CLEAR ? CLEAR_DRAIN_CYCLES + CLEAR_SWEEP_CYCLES : 0, what);
+    end
+    repeat (16) pclk_step();
+    wait_status_clear(STATUS_NO_START | STATUS_SNAP_BUSY, what);
+  endtask
+
+  // The scenario runs twice from the same clock phase, first with a STATUS read where the start write will go,
+  // so the write is judged against STATUS as it stood in its own access phase.
+  task automatic start_after_lead(int lead, int step, real phase_ns, logic [31:0] control, output bit started);
+    logic [31:0] status;
+    logic [31:0] kept;
+    real lead_ns;
+    bit accept;
+    string what;
+    what = $sformatf("start %0d pclk cycles after %s, clk %0.2f ns after pclk", step, lead_name(lead), phase_ns);
+    current_step = what;
+    arm_watchdog(4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 2.0e5, what);
+    kept = shadow_mbist_ctrl;
+
+    align_clocks(phase_ns);
+    lead_in(lead, step);
+    reg_read(ADDR_STATUS, 1'b1);
+    status = apb_last_rdata;
+    settle_lead(lead, 1'b0, control, 0.0, what);
+
+    align_clocks(phase_ns);
+    lead_in(lead, step);
+    lead_ns = $realtime - DRIVE_DELAY_NS - real'(step) * PCLK_PERIOD_NS;
+    accept = (status & STATUS_NO_START) == 0 && !shadow_ctrl[0];
+    start_test(control, accept, $sformatf("%s, STATUS 0x%08h", what, status), 1'b1);
+    started = apb_last_slverr === 1'b0;
+    if (started) $display("demod_tb: %s: STATUS 0x%08h, accepted", what, status);
+    else $display("demod_tb: %s: STATUS 0x%08h, refused", what, status);
+    if (!started) begin
+      reg_read(ADDR_MBIST_CTRL);
+      reg_read(ADDR_MBIST_STATUS);
+      if (apb_last_rdata[0] !== 1'b0) fail($sformatf("%s: refused start, but MBIST_STATUS reads 0x%08h", what, apb_last_rdata));
+    end
+    settle_lead(lead, started, control, lead_ns, what);
+    if (shadow_mbist_ctrl !== (started ? control & MBIST_CTRL_MASK : lead == LEAD_APB_RESET ? 32'h0 : kept)) begin
+      fail($sformatf("%s: MBIST_CTRL holds 0x%08h", what, shadow_mbist_ctrl));
+    end
+  endtask
+
+  // A start as soon as STATUS shows the core stopped meets the last frame's samples still in the pipeline, which
+  // the unit must let drain before it selects the memories. The same traffic runs once with an MBIST_CTRL read in
+  // place of the start, and the two must give the same words.
+  task automatic start_at_stop(bit start, output int accepted);
+    real high_ns;
+    real low_ns;
+    int reads;
+    restart();
+    reg_write(ADDR_FRAME_LEN, 32'd6);
+    reg_write(ADDR_CTRL, 32'h0000_007F);
+    wait_status_clear(STATUS_CFG_BUSY, "set-up");
+    recorded_words.delete();
+    stream_mode = STREAM_RECORD;
+    quiet_lfsr = 16'h5A5A;
+    align_clocks();
+    start_traffic(6);
+    wait_samples(STOP_SAMPLES);
+    reg_write(ADDR_CTRL, 32'h0000_007E, 1'b1);
+    reads = 0;
+    do begin
+      reg_read(ADDR_STATUS, 1'b1);
+      reads++;
+      if (reads > WATCH_READ_LIMIT) abort_run("the core does not stop after RUN is cleared");
+    end while ((apb_last_rdata & STATUS_NO_START) != 0);
+    if (start) start_test(32'h0, 1'b1, "start as the core stops", 1'b1);
+    else reg_read(ADDR_MBIST_CTRL, 1'b1);
+    traffic_stop_now = 1'b1;
+    wait (!traffic_active);
+    if (start) finish_test(32'h0, "start as the core stops", high_ns, low_ns);
+    drive_idle(longint'(END_IDLE_CYCLES));
+    take_snapshot();
+    stream_mode = STREAM_FREE;
+    accepted = int'(counters[ACCEPTED]);
+    expect_counter(FRAME_ERRORS, 32'h0, "start as the core stops");
+    expect_counter(OUTPUTS, 32'(recorded_words.size()), "start as the core stops");
+  endtask
+
+  task automatic test_mbist_refusals();
+    int steps[5] = '{4, 6, 3, 7, 3};
+    int refused;
+    int accepted;
+    int clear_waits;
+    int reference_accepted;
+    logic [47:0] reference[$];
+    bit started;
+    logic [31:0] control;
+    current_step = "refused starts";
+    arm_watchdog(1.0e6, current_step);
+    restart();
+    control = check_control(6, 51);
+    reg_write(ADDR_MBIST_CTRL, check_control(1, 1));
+
+    // CTRL.RUN set, with no frame seen
+    reg_write(ADDR_CTRL, 32'h0000_0001);
+    wait_status_clear(STATUS_CFG_BUSY, "RUN set");
+    start_test(control, 1'b0, "start with CTRL.RUN set");
+    reg_read(ADDR_MBIST_CTRL);
+    expect_result(32'h0, 32'h0, "start with CTRL.RUN set");
+    reg_write(ADDR_MBIST_CTRL, check_control(4, 4));
+    reg_read(ADDR_MBIST_CTRL);
+
+    // RUNNING with RUN already 0, in the frame before the stop
+    reg_write(ADDR_FRAME_LEN, 32'd256);
+    wait_status_clear(STATUS_CFG_BUSY, "frame length 256");
+    start_traffic(256);
+    wait_samples(260);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status_clear(STATUS_CFG_BUSY, "RUN cleared");
+    check_status(STATUS_RUNNING, STATUS_RUNNING, "RUN cleared inside a frame");
+    start_test(control, 1'b0, "start while RUNNING", 1'b1);
+    check_status(STATUS_RUNNING, STATUS_RUNNING, "just after a start while RUNNING");
+    reg_read(ADDR_MBIST_CTRL);
+    traffic_stop_at_frame_end = 1'b1;
+    wait (!traffic_active);
+    send(1'b1, 8'd0);
+    drive_idle(1);
+    wait_status_clear(STATUS_NO_START, "stop at a frame start");
+
+    // CLEARING in the middle of a clear
+    reg_write(ADDR_CMD, CMD_CLEAR);
+    clearing_seen = 1'b0;
+    for (int i = 0; i < 40 && !clearing_seen; i++) reg_read(ADDR_STATUS, 1'b1);
+    if (!clearing_seen) fail("STATUS.CLEARING not seen after a clear request");
+    start_test(control, 1'b0, "start while CLEARING", 1'b1);
+    check_status(STATUS_CLEARING, STATUS_CLEARING, "just after a start while CLEARING");
+    reg_read(ADDR_MBIST_CTRL);
+    wait_status_clear(STATUS_NO_START, "clear");
+
+    // each pclk cycle after an image, a clear request and each reset
+    refused = 0;
+    accepted = 0;
+    clear_waits = 0;
+    for (int lead = LEAD_IMAGE; lead <= LEAD_APB_RESET; lead++) begin
+      for (int step = 0; step < steps[lead]; step++) begin
+        start_after_lead(lead, step, CLK_ALIGN_NS, check_control((lead + step) % 8, 16 * lead + step), started);
+        if (started) accepted++;
+        else refused++;
+      end
+    end
+
+    // CFG_BUSY falls and CLEARING rises through separate synchronizers, so the cycle in which a clear request's
+    // image ends is tried at eight phases of clk.
+    for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
+      for (int step = CLEAR_HANDOVER_FIRST; step <= CLEAR_HANDOVER_LAST; step++) begin
+        start_after_lead(LEAD_CLEAR, step, 0.9 + real'(phase) * clk_period_ns / real'(CLEAR_PHASES),
+                         check_control(phase, step), started);
+        if (started) begin
+          accepted++;
+          clear_waits++;
+        end
+        else refused++;
+      end
+    end
+    $display("demod_tb: starts after an image, a clear request and each reset: %0d refused, %0d accepted, %0d of them as a clear began",
+             refused, accepted, clear_waits);
+    if (refused == 0) fail("no start was refused after an image, a clear request or a reset");
+
+    // a start as the core stops, against the same traffic without it
+    current_step = "start as the core stops";
+    start_at_stop(1'b0, reference_accepted);
+    reference = recorded_words;
+    start_at_stop(1'b1, accepted);
+    if (accepted != reference_accepted || recorded_words.size() != reference.size()) begin
+      fail($sformatf("%0d samples accepted and %0d words, without the test %0d and %0d", accepted, recorded_words.size(),
+                     reference_accepted, reference.size()));
+    end
+    foreach (reference[i]) begin
+      if (i < recorded_words.size() && recorded_words[i] !== reference[i]) begin
+        fail($sformatf("word %0d is %s, without the test %s", i, describe(recorded_words[i]), describe(reference[i])));
+        break;
+      end
+    end
+    $display("demod_tb: a start as the core stops leaves the %0d words of %0d samples as they are without it",
+             reference.size(), reference_accepted);
+    if (reference.size() == 0) fail("start as the core stops: no word to judge");
+  endtask
+
+  // REQUESTS DURING A TEST
+
+  task automatic test_mbist_requests();
+    logic [7:0] readable[15] = '{ADDR_CTRL, ADDR_FRAME_LEN, ADDR_SHIFTS, ADDR_INIT, ADDR_CMD, ADDR_STATUS,
+                                 ADDR_COUNTERS, ADDR_COUNTERS + 8'h4, ADDR_COUNTERS + 8'h8, ADDR_COUNTERS + 8'hC,
+                                 ADDR_COUNTERS + 8'h10, ADDR_COUNTERS + 8'h14, ADDR_MBIST_CTRL, ADDR_MBIST_STATUS,
+                                 ADDR_MBIST_FIRST};
+    logic [31:0] control;
+    logic [63:0] word;
+    real high_ns;
+    real low_ns;
+    int dropped;
+    current_step = "requests during a self-test";
+    segment_case = "six";
+    if (!load_case(segment_case)) return;
+    segment_setup = setup_length();
+    arm_watchdog(case_budget_ns() + 4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 4.0e5, current_step);
+    restart();
+    control = check_control(1, 45);
+    start_test(control, 1'b1, current_step);
+    clearing_seen = 1'b0;
+
+    // reads complete with no wait states, and the result registers are empty
+    foreach (readable[i]) begin
+      reg_read(readable[i]);
+      if (apb_last_waits != 0) fail($sformatf("read of 0x%02h during a test has %0d wait states", readable[i], apb_last_waits));
+      if (readable[i] == ADDR_MBIST_STATUS && apb_last_rdata !== MBIST_BUSY) begin
+        fail($sformatf("MBIST_STATUS reads 0x%08h during a test", apb_last_rdata));
+      end
+      if (readable[i] == ADDR_MBIST_FIRST && apb_last_rdata !== 32'h0) begin
+        fail($sformatf("MBIST_FIRST reads 0x%08h during a test", apb_last_rdata));
+      end
+    end
+
+    // MBIST_CTRL refuses every write, CTRL.RUN and CMD.CLEAR are refused and send nothing
+    reg_write(ADDR_MBIST_CTRL, check_control(7, 195) | MBIST_START);
+    reg_write(ADDR_MBIST_CTRL, check_control(7, 195));
+    reg_read(ADDR_MBIST_CTRL);
+    for (int i = 0; i < segment_setup; i++) begin
+      word = stim[i];
+      if (word[63:60] == OP_WRITE && word_address(word[39:32]) == ADDR_CTRL) setup_ctrl = word[31:0];
+    end
+    reg_write(ADDR_CTRL, setup_ctrl);
+    check_status_next(STATUS_CFG_BUSY | STATUS_SNAP_BUSY | STATUS_CLEARING, 32'h0, "CTRL write with RUN during a test");
+    reg_write(ADDR_CMD, CMD_CLEAR | CMD_SNAPSHOT);
+    check_status_next(STATUS_CFG_BUSY | STATUS_SNAP_BUSY | STATUS_CLEARING, 32'h0,
+                      "CMD write of CLEAR and SNAPSHOT during a test");
+    reg_write(ADDR_CMD, CMD_CLEAR);
+    check_status_next(STATUS_CFG_BUSY | STATUS_SNAP_BUSY | STATUS_CLEARING, 32'h0, "CMD write of CLEAR during a test");
+    check_registers("refused writes during a test");
+
+    // the case's set-up and INIT go through, each with its image
+    write_stopped_setup(1'b1);
+    reg_write(ADDR_INIT, INIT_PROGRAMMED);
+    check_status_next(STATUS_CFG_BUSY, STATUS_CFG_BUSY, "INIT write during a test");
+    reg_write(ADDR_INIT, INIT_DEFAULT, 1'b1);
+    wait_status_clear(STATUS_CFG_BUSY, "INIT writes during a test");
+    check_registers("configuration writes during a test");
+
+    // samples are dropped, malformed ones with no frame error, and a snapshot counts them
+    take_snapshot();
+    for (int i = 0; i < 6; i++) expect_counter(i, 32'h0, "snapshot during a test");
+    for (int i = 0; i < MBIST_SAMPLES; i++) begin
+      case (i % 4)
+        0: send(1'b1, 8'd3);
+        1: send(1'b1, 8'd0);
+        2: send(1'b0, 8'd2);
+        default: send(1'b1, 8'd0);
+      endcase
+    end
+    drive_idle(1);
+    dropped = MBIST_SAMPLES;
+    take_snapshot();
+    for (int i = 0; i < 6; i++) expect_counter(i, i == DROPPED ? 32'(dropped) : 32'h0, "samples during a test");
+    reg_read(ADDR_MBIST_STATUS);
+    if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("MBIST_STATUS reads 0x%08h after the samples", apb_last_rdata));
+    finish_test(control, current_step, high_ns, low_ns);
+    if (clearing_seen) fail("STATUS.CLEARING seen during the test");
+
+    // RUN at once, then samples dropped by the clear that the result brings, then the case's samples bit for bit
+    // with the model
+    reg_write(ADDR_CTRL, setup_ctrl, 1'b1);
+    clearing_seen = 1'b0;
+    for (int i = 0; i < 40 && !clearing_seen; i++) reg_read(ADDR_STATUS, 1'b1);
+    if (!clearing_seen) fail("no memory clear seen after the result");
+    for (int i = 0; i < CLEAR_SAMPLES; i++) send(i % 6 == 0, 8'(i % 6));
+    drive_idle(1);
+    dropped += CLEAR_SAMPLES;
+    check_status(STATUS_CLEARING, STATUS_CLEARING, "right after the samples sent during the clear");
+    wait_status_clear(STATUS_CLEARING | STATUS_CFG_BUSY, "clear after the result");
+    expected_counters[DROPPED] += 32'(dropped);
+    run_segment(segment_setup, "after a self-test and a clear");
+    if (words_received == 0) fail("no word after the self-test and the clear");
+  endtask
+
+  // RESETS DURING A TEST
+
+  function automatic string reset_name(int kind);
+    if (kind == KIND_CORE) return "rst_n alone";
+    if (kind == KIND_APB) return "presetn alone";
+    return "both resets";
+  endfunction
+
+  task automatic reset_during_test(int kind);
+    logic [31:0] control;
+    int outcome;
+    string what;
+    what = $sformatf("%s in the middle of a test", reset_name(kind));
+    current_step = what;
+    arm_watchdog(case_budget_ns() + 4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 4.0e5, what);
+    restart();
+    write_stopped_setup(kind != KIND_BOTH);
+    control = check_control(2 + kind, 60);
+    start_test(control, 1'b1, what);
+    #(real'(MBIST_MIDDLE_CYCLES) * clk_period_ns);
+    reg_read(ADDR_MBIST_STATUS);
+    if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("%s: MBIST_STATUS reads 0x%08h before the reset", what, apb_last_rdata));
+
+    // BUSY falls with the assertion, and APB completes through rst_n alone with the result empty
+    pclk_step();
+    if (kind != KIND_APB) rst_n = 1'b0;
+    if (kind != KIND_CORE) begin
+      presetn = 1'b0;
+      shadow_defaults();
+    end
+    mbist_running = 1'b0;
+    if (kind == KIND_CORE) begin
+      reg_read(ADDR_MBIST_STATUS, 1'b1);
+      if (apb_last_waits != 0) fail($sformatf("%s: MBIST_STATUS read with wait states", what));
+      expect_result(32'h0, 32'h0, {what, ", during the reset"});
+      reg_read(ADDR_MBIST_CTRL);
+      start_test(control, 1'b0, {what, ", start during the reset"});
+    end
+    else begin
+      repeat (RESET_PCLK_CYCLES) pclk_step();
+    end
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // an access in the first cycle after the release
+    clearing_seen = 1'b0;
+    start_test(kind == KIND_CORE ? control : 32'h0, 1'b0, {what, ", start in the first cycle after the release"}, 1'b1);
+    if (kind == KIND_CORE && apb_last_waits != 0) fail($sformatf("%s: first access after rst_n has wait states", what));
+    wait_after_reset();
+    for (int i = 0; i < MBIST_QUIET_READS; i++) reg_read(ADDR_STATUS);
+    if (clearing_seen != (kind != KIND_APB)) begin
+      fail($sformatf("%s: memory clear %s", what, clearing_seen ? "seen after presetn alone" : "not seen after rst_n"));
+    end
+    reg_read(ADDR_MBIST_CTRL);
+    expect_result(32'h0, 32'h0, {what, ", after the release"});
+    check_registers({what, ", after the release"});
+
+    // the memories: cleared after a core reset, by CMD.CLEAR after presetn alone
+    if (kind == KIND_APB) begin
+      write_stopped_setup(1'b1);
+      reg_write(ADDR_CMD, CMD_CLEAR);
+      wait_clear_done({what, ", clear"});
+    end
+    else if (kind == KIND_BOTH) begin
+      write_stopped_setup(1'b0);
+    end
+    reg_write(ADDR_CTRL, setup_ctrl);
+    wait_status_clear(STATUS_CFG_BUSY, "RUN");
+    classify_segment(what, outcome);
+    if (outcome != (kind == KIND_BOTH ? OUTCOME_DEFAULTS : OUTCOME_PROGRAMMED)) begin
+      fail($sformatf("%s: the memories do not hold the INIT of %s", what, kind == KIND_BOTH ? "the defaults" : "the set-up"));
+    end
+  endtask
+
+  task automatic test_mbist_resets();
+    current_step = "resets during a test";
+    if (!load_init_cases()) return;
+    for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) reset_during_test(kind);
+  endtask
+
+  // RESETS ACROSS THE CROSSINGS
+
+  // The monitors sample at both edges of both clocks, so a reset that would change on one of them moves 1 ps
+  // later.
+  function automatic longint off_edges(longint at_ps);
+    longint half_ps;
+    half_ps = clk_period_ps / 2;
+    for (int i = 0; i < 2; i++) begin
+      if ((at_ps - clk_anchor_ps) % half_ps == 0 || (at_ps - PCLK_FIRST_RISE_PS) % (PCLK_PERIOD_PS / 2) == 0) at_ps++;
+    end
+    return at_ps;
+  endfunction
+
+  // A test from the standard clock phase, and one reset of four pclk cycles asserted offset_ns after its start
+  // write completes. A core reset ends with DONE at 0, or with the whole result once it has crossed; presetn
+  // ends with every register at zero. Known is 0 when the reset falls before BUSY was last seen high, 1 after
+  // it was seen low, and -1 between.
+  task automatic crossing_point(int kind, real offset_ns, logic [31:0] control, int known, output bit done);
+    logic [31:0] status;
+    logic [31:0] first;
+    logic [31:0] result_status;
+    logic [31:0] result_first;
+    real assert_ns;
+    longint release_ps;
+    string what;
+    what = $sformatf("%s %0.2f ns after the start write", reset_name(kind), offset_ns);
+    current_step = what;
+    arm_watchdog(4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 2.0e5, what);
+    expected_result(control, result_status, result_first);
+    wait_status_clear(STATUS_NO_START | STATUS_SNAP_BUSY, {what, ", core stopped"});
+    align_clocks();
+    start_test(control, 1'b1, what, 1'b1);
+    if (offset_ns > 200.0 * clk_period_ns) begin
+      reg_read(ADDR_MBIST_STATUS);
+      if (apb_last_rdata !== MBIST_BUSY) fail($sformatf("%s: MBIST_STATUS reads 0x%08h during the test", what, apb_last_rdata));
+    end
+    #(real'(off_edges(longint'((mbist_start_ns + offset_ns) * 1000.0))) / 1000.0 - $realtime);
+    assert_ns = $realtime;
+    if (kind == KIND_CORE) rst_n = 1'b0;
+    else begin
+      presetn = 1'b0;
+      shadow_defaults();
+    end
+    mbist_running = 1'b0;
+
+    // BUSY falls with the assertion; the read ends within three pclk cycles, inside the reset
+    if (kind == KIND_CORE) begin
+      reg_read(ADDR_MBIST_STATUS);
+      if (apb_last_rdata[0] !== 1'b0) fail($sformatf("%s: BUSY still high during the reset", what));
+    end
+
+    release_ps = off_edges(longint'((assert_ns + real'(RESET_PCLK_CYCLES) * PCLK_PERIOD_NS) * 1000.0));
+    if (real'(release_ps) / 1000.0 > $realtime) #(real'(release_ps) / 1000.0 - $realtime);
+    else fail($sformatf("%s: the reset lasted %0.1f ns", what, $realtime - assert_ns));
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // an access from the first pclk edge after the release
+    clearing_seen = 1'b0;
+    reg_read(ADDR_MBIST_STATUS);
+    if (kind == KIND_CORE && apb_last_waits != 0) fail($sformatf("%s: first access after rst_n has wait states", what));
+    read_result(status, first);
+    done = status[1];
+    if (kind == KIND_APB) begin
+      if (status !== 32'h0 || first !== 32'h0) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%08h and MBIST_FIRST 0x%08h after presetn", what, status, first));
+      end
+    end
+    else if (!((status === 32'h0 && first === 32'h0) || (status === result_status && first === result_first))) begin
+      fail($sformatf("%s: MBIST_STATUS 0x%08h and MBIST_FIRST 0x%08h, neither empty nor the result 0x%08h and 0x%08h",
+                     what, status, first, result_status, result_first));
+    end
+    else if (known >= 0 && done != known[0]) begin
+      fail($sformatf("%s: DONE is %0d, but BUSY was seen %s at that time in the same test without a reset", what,
+                     done, known == 1 ? "low" : "high"));
+    end
+    reg_read(ADDR_MBIST_CTRL);
+
+    repeat (16) pclk_step();
+    wait_status_clear(STATUS_NO_START | STATUS_SNAP_BUSY, what);
+    if (kind == KIND_CORE && !clearing_seen) fail($sformatf("%s: no memory clear seen after rst_n", what));
+    check_registers(what);
+  endtask
+
+  task automatic test_start_sweep();
+    int steps;
+    int points;
+    bit done;
+    logic [31:0] control;
+    current_step = "resets across the start crossing";
+    restart();
+    steps = int'($ceil(real'(MBIST_CROSSING_CYCLES) * (PCLK_PERIOD_NS + clk_period_ns) / clk_period_ns))
+            + START_SWEEP_EXTRA_CYCLES;
+    points = 0;
+    for (int kind = KIND_CORE; kind <= KIND_APB; kind++) begin
+      for (int step = 0; step < steps; step++) begin
+        control = check_control(step % 8, 255 - step);
+        crossing_point(kind, real'(step) * clk_period_ns + DRIVE_DELAY_NS + 0.25, control, 0, done);
+        points++;
+      end
+    end
+    $display("demod_tb: resets in each of %0d clk cycles after the start write, %0d points", steps, points);
+    current_step = "test after the start sweep";
+    run_test_to_end(check_control(7, 7), current_step);
+  endtask
+
+  // Two tests place the fall of BUSY, polled from pclk edges one cycle apart, and each reset goes in one clk
+  // cycle of the window from a full crossing before BUSY was last seen high to the read that saw it low.
+  task automatic test_result_sweep();
+    real high_ns;
+    real low_ns;
+    real test_high_ns;
+    real test_low_ns;
+    real first_ns;
+    real offset_ns;
+    int steps;
+    int switches;
+    int known;
+    real done_from_ns;
+    bit done;
+    bit last_done;
+    logic [31:0] control;
+    current_step = "resets across the result crossing";
+    arm_watchdog(4.0 * real'(MBIST_TEST_CYCLES) * clk_period_ns + 4.0e5, current_step);
+    restart();
+    control = check_control(3, 129);
+    high_ns = 0.0;
+    low_ns = 1.0e9;
+    for (int shift = 1; shift <= 2; shift++) begin
+      wait_status_clear(STATUS_NO_START | STATUS_SNAP_BUSY, "core stopped");
+      align_clocks();
+      start_test(control, 1'b1, current_step, 1'b1);
+      finish_test(control, current_step, test_high_ns, test_low_ns, shift);
+      check_test_time(test_high_ns, test_low_ns, mbist_start_ns, 0, current_step);
+      if (test_high_ns - mbist_start_ns > high_ns) high_ns = test_high_ns - mbist_start_ns;
+      if (test_low_ns - mbist_start_ns < low_ns) low_ns = test_low_ns - mbist_start_ns;
+    end
+    first_ns = high_ns - real'(MBIST_CROSSING_CYCLES) * (PCLK_PERIOD_NS + clk_period_ns);
+    first_ns = real'(int'($floor(first_ns / clk_period_ns))) * clk_period_ns + DRIVE_DELAY_NS + 0.25;
+    steps = int'($ceil((low_ns - first_ns) / clk_period_ns)) + RESULT_SWEEP_MARGIN_CYCLES;
+    $display("demod_tb: BUSY falls %0.1f to %0.1f ns after the start write, sweeping %0d clk cycles from %0.1f ns",
+             high_ns, low_ns, steps, first_ns);
+    for (int kind = KIND_CORE; kind <= KIND_APB; kind++) begin
+      switches = 0;
+      last_done = 1'b0;
+      done_from_ns = -1.0;
+      for (int step = 0; step < steps; step++) begin
+        offset_ns = first_ns + real'(step) * clk_period_ns;
+        known = offset_ns < high_ns ? 0 : offset_ns > low_ns ? 1 : -1;
+        control = check_control(step % 8, 3 * step);
+        crossing_point(kind, offset_ns, control, known, done);
+        if (done != last_done) switches++;
+        if (done && done_from_ns < 0.0) done_from_ns = offset_ns;
+        last_done = done;
+      end
+      if (kind == KIND_CORE && (switches != 1 || !last_done)) begin
+        fail($sformatf("rst_n across the result crossing: DONE changes %0d times over the sweep and ends at %0d",
+                       switches, last_done));
+      end
+      if (kind == KIND_CORE) begin
+        $display("demod_tb: rst_n from %0.2f ns after the start write keeps the result, earlier ones leave DONE at 0",
+                 done_from_ns);
+      end
+    end
+    current_step = "test after the result sweep";
+    run_test_to_end(check_control(0, 254), current_step);
+  endtask
+
+  task automatic run_mbist_test(string name);
+    case (name)
+      "mbist": test_mbist();
+      "mbist_check": test_mbist_check();
+      "mbist_registers": test_mbist_registers();
+      "mbist_refusals": test_mbist_refusals();
+      "mbist_requests": test_mbist_requests();
+      "mbist_resets": test_mbist_resets();
+      "mbist_start_sweep": test_start_sweep();
+      default: test_result_sweep();
+    endcase
+  endtask
+
   // MAIN SEQUENCE
 
   // Each test runs in a process of its own, which keeps every compiled coroutine to a moderate size.
@@ -3033,6 +3983,11 @@ module demod_tb;
           default: clear_event = EVENT_APB_RESET;
         endcase
         test_running = TEST_CLEAR_EVENTS;
+      end
+      "mbist", "mbist_check", "mbist_registers", "mbist_refusals", "mbist_requests", "mbist_resets",
+      "mbist_start_sweep", "mbist_result_sweep": begin
+        mbist_test = name;
+        test_running = TEST_MBIST;
       end
       "backpressure": begin
         test_case = "dither";
@@ -3089,6 +4044,12 @@ module demod_tb;
   initial forever begin
     wait (test_running == TEST_CLEAR_EVENTS);
     test_clear_events(clear_event);
+    test_running = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (test_running == TEST_MBIST);
+    run_mbist_test(mbist_test);
     test_running = TEST_NONE;
   end
 

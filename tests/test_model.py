@@ -3,9 +3,12 @@ import contextlib
 import math
 import os
 import random
+import re
 import sys
+import tomllib
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
 import demod_model as model  # noqa: E402
 
 results = []
@@ -142,6 +145,45 @@ class ClearAtResetValues(model.Demod):
     def reset_core(self):
         super().reset_core()
         self.clear_memories(model.REGISTER_RESET[model.INIT])
+
+
+# BROKEN SELF-TESTS
+
+MARCH_WITHOUT_M5 = model.MARCH[:-1]
+MARCH_ALL_UP = tuple(("up", steps) for _, steps in model.MARCH)
+
+
+def run_mbist_highest_wins(faults=None, check=None, contents=None):
+    """A self-test that names the highest memory number when several fail in one cycle."""
+    mirror = {number: 7 - number for number in range(8)}
+    faults = {mirror[number]: fault for number, fault in (faults or {}).items()}
+    contents = {mirror[number]: words for number, words in (contents or {}).items()}
+    check = (mirror[check[0]], check[1]) if check else None
+    widths = model.MEMORY_WIDTHS
+    model.MEMORY_WIDTHS = tuple(reversed(widths))
+    try:
+        result = model.run_mbist(faults, check, contents)
+    finally:
+        model.MEMORY_WIDTHS = widths
+    fails = sum(1 << mirror[number] for number in range(8) if result.fails >> number & 1)
+    first = result.first
+    if first:
+        first = first & ~0xE | mirror[first >> 1 & 7] << 1
+    status = 0x2 | (0x4 if not fails else 0) | fails << 8
+    return result._replace(status=status, first=first, fails=fails)
+
+
+def checkerboard_even_odd(background, address, width):
+    """The first plan's checkerboard, on address bit 0 alone."""
+    if background == 0:
+        return 0
+    return (0xAAAAAAAAAAAAAAAA if address & 1 else 0x5555555555555555) & ((1 << width) - 1)
+
+
+def run_mbist_check_solid_only(faults=None, check=None, contents=None):
+    """A compare-path check that inverts the expected word in the solid background only."""
+    result = model.run_mbist(faults, check, contents)
+    return result._replace(failing_reads=result.failing_reads // 2)
 
 
 # TRAFFIC
@@ -591,6 +633,154 @@ def check_stall_limit(outputs_wanted):
     return True, "%d outputs with m_axis_tready low accepted" % demod.counters["outputs"]
 
 
+# MEMORY SELF-TEST
+
+def random_contents(rng, number):
+    return [rng.getrandbits(model.MEMORY_WIDTHS[number]) for _ in range(model.WORDS)]
+
+
+def first_fields(first):
+    return first & 1, first >> 1 & 7, first >> 8 & 0xFF, first >> 4 & 7, first >> 7 & 1
+
+
+def check_checkerboard(word):
+    for width in (32, 64):
+        for address in range(model.WORDS):
+            here = word(1, address, width)
+            if here not in (0x5555555555555555 & ((1 << width) - 1), 0xAAAAAAAAAAAAAAAA & ((1 << width) - 1)):
+                return False, "word 0x%x at address %d" % (here, address)
+            for neighbour in (address ^ 1, address ^ 4):
+                if word(1, neighbour, width) != ~here & ((1 << width) - 1):
+                    return False, "addresses %d and %d hold 0x%x and 0x%x at %d bits" % (
+                        address, neighbour, here, word(1, neighbour, width), width)
+    return True, "neighbouring words in a row (a ^ 1) and in a column (a ^ 4) are opposite"
+
+
+def check_march_length(march):
+    rng = random.Random(44)
+    contents = {number: random_contents(rng, number) for number in range(8)}
+    result = model.run_mbist(contents=contents, march=march)
+    if (result.operations, result.reads) != (model.MBIST_OPERATION_CYCLES, model.MBIST_OPERATION_CYCLES // 2):
+        return False, "%d operations and %d reads" % (result.operations, result.reads)
+    if (result.status, result.first) != (0x6, 0):
+        return False, "good memories give MBIST_STATUS 0x%x MBIST_FIRST 0x%x" % (result.status, result.first)
+    return True, "5120 operations, 2560 reads, a pass from random contents"
+
+
+def expected_first(fault, contents):
+    """Where March C- first meets each fault, worked out by hand from its elements."""
+    if isinstance(fault, model.StuckAt):
+        return fault.address, 1 if fault.value else 2
+    if isinstance(fault, model.Transition):
+        if fault.value:
+            return fault.address, 2
+        return fault.address, 1 if contents[fault.address] >> fault.bit & 1 else 3
+    if isinstance(fault, model.AddressDecoder):
+        return max(fault.address, fault.other), 1
+    above = fault.aggressor > fault.victim
+    if fault.value:
+        return fault.victim, 3 if above else 1
+    return fault.victim, 2 if above else 4
+
+
+def random_fault(rng, kind, number):
+    address = rng.randrange(model.WORDS)
+    bit = rng.randrange(model.MEMORY_WIDTHS[number])
+    if kind == "decoder":
+        return model.AddressDecoder(address, rng.choice([other for other in range(model.WORDS) if other != address]))
+    if kind == "coupling":
+        victim = address + rng.choice([-1, 1]) if 0 < address < model.WORDS - 1 else (1 if address == 0 else 254)
+        return model.Coupling(address, victim, bit, rng.randrange(2))
+    return model.FAULT_KINDS[kind](address, bit, rng.randrange(2))
+
+
+def check_fault_detection(march):
+    rng = random.Random(4711)
+    tried = 0
+    for kind in model.FAULT_KINDS:
+        for trial in range(16):
+            number = trial % 8
+            fault = random_fault(rng, kind, number)
+            contents = random_contents(rng, number)
+            result = model.run_mbist({number: fault}, contents={number: contents}, march=march)
+            valid, memory, address, element, background = first_fields(result.first)
+            want_address, want_element = expected_first(fault, contents)
+            if result.status != (0x2 | 1 << (8 + number)) or (valid, memory, background) != (1, number, 0):
+                return False, "%s in %s: MBIST_STATUS 0x%x MBIST_FIRST 0x%x" % (
+                    kind, model.MEMORIES[number], result.status, result.first)
+            if (address, element) != (want_address, want_element):
+                return False, "%s %s in %s: first fail at 0x%02x in M%d, expected 0x%02x in M%d" % (
+                    kind, vars(fault), model.MEMORIES[number], address, element, want_address, want_element)
+            tried += 1
+    return True, "%d faults of four kinds each found in its memory, at the address and element worked out" % tried
+
+
+def check_compare_path(run):
+    for number in range(8):
+        for address in (0, 128, 255, (37 * number + 5) % model.WORDS):
+            result = run(check=(number, address))
+            if (result.status, result.first) != model.mbist_check_result(number, address):
+                return False, "check at %s address %d: MBIST_STATUS 0x%x MBIST_FIRST 0x%x" % (
+                    model.MEMORIES[number], address, result.status, result.first)
+            if result.failing_reads != 10:
+                return False, "check at %s address %d fails %d reads, not the 10 reads of that address" % (
+                    model.MEMORIES[number], address, result.failing_reads)
+
+    # A later fault adds its FAIL bit only, and a fail in the same cycle goes to the lower memory number.
+    result = run({0: model.StuckAt(5, 3, 0)}, check=(7, 200))
+    if (result.status, result.first) != (0x8102, model.mbist_first_word(7, 200, 1, 0)):
+        return False, "check and a later fault: MBIST_STATUS 0x%x MBIST_FIRST 0x%x" % (result.status, result.first)
+    for faulty, named in ((5, 3), (2, 2)):
+        result = run({faulty: model.StuckAt(10, 0, 1)}, check=(3, 10))
+        if result.first != model.mbist_first_word(named, 10, 1, 0):
+            return False, "check at memory 3 and a fault at memory %d in the same read name memory %d" % (
+                faulty, result.first >> 1 & 7)
+    return True, "CHECK fails every read of its address, named in M1 of background 0; ties go to the lower memory"
+
+
+FAULT_CLASSES = {"FAULT_STUCK": "stuck", "FAULT_TRANSITION": "transition", "FAULT_DECODER": "decoder",
+                 "FAULT_COUPLING": "coupling"}
+
+
+def verilog_number(text):
+    text = text.strip()
+    if "'" in text:
+        base, digits = text.split("'")[1][0].lower(), text.split("'")[1][1:]
+        return int(digits, {"h": 16, "d": 10, "b": 2}[base])
+    return int(text)
+
+
+def planted_fault(patch):
+    settings = dict(re.findall(r"^\+\s*localparam \w+ (FAULT_\w+) = (.*);", open(patch).read(), re.M))
+    memory = settings["FAULT_INSTANCE"].strip('"').split(".")[2]
+    values = {name: verilog_number(settings.get(name, "0")) for name in
+              ("FAULT_ADDRESS", "FAULT_OTHER", "FAULT_BIT", "FAULT_VALUE")}
+    kind = FAULT_CLASSES[settings["FAULT_KIND"]]
+    if kind == "decoder":
+        fault = model.AddressDecoder(values["FAULT_ADDRESS"], values["FAULT_OTHER"])
+    elif kind == "coupling":
+        fault = model.Coupling(values["FAULT_ADDRESS"], values["FAULT_OTHER"], values["FAULT_BIT"], values["FAULT_VALUE"])
+    else:
+        fault = model.FAULT_KINDS[kind](values["FAULT_ADDRESS"], values["FAULT_BIT"], values["FAULT_VALUE"])
+    return kind, model.MEMORIES.index(memory), fault
+
+
+def check_planted_faults(march):
+    with open(os.path.join(ROOT, "signoff", "demod.toml"), "rb") as handle:
+        entries = [entry for entry in tomllib.load(handle).get("fault", []) if entry.get("command") == "make mbist-test"]
+    kinds = set()
+    for entry in entries:
+        kind, number, fault = planted_fault(os.path.join(ROOT, entry["patch"]))
+        result = model.run_mbist({number: fault}, march=march)
+        line = "mbist_test: FAIL " + model.mbist_first_text(result.first)
+        if line != entry["says"]:
+            return False, "%s: the model gives '%s'" % (entry["patch"], line)
+        kinds.add(kind)
+    if kinds != set(model.FAULT_KINDS):
+        return False, "planted faults of kinds %s" % sorted(kinds)
+    return True, "%d planted faults, each line as the model gives it" % len(entries)
+
+
 def main():
     expect("offset step unbiased", check_offset_unbiased,
            model.offset_update, offset_update_truncated, "an update without dither")
@@ -629,6 +819,17 @@ def main():
     expect("clear after a core reset", check_core_reset_clear, model.Demod, ClearAtResetValues,
            "the clear at the reset value of INIT")
     expect("outputs during a stall", check_stall_limit, 3, 10, "ten outputs with m_axis_tready low")
+    expect("checkerboard background", check_checkerboard, model.background_word, checkerboard_even_odd,
+           "the checkerboard on address bit 0 alone")
+    expect("self-test length", check_march_length, model.MARCH, MARCH_WITHOUT_M5, "a March without M5")
+    expect("self-test finds each fault kind", check_fault_detection, model.MARCH, MARCH_ALL_UP,
+           "a March with every element ascending")
+    expect("compare-path check", check_compare_path, model.run_mbist, run_mbist_highest_wins,
+           "the highest memory named in a tie")
+    expect("compare-path check on every read", check_compare_path, model.run_mbist, run_mbist_check_solid_only,
+           "a check in the solid background only")
+    expect("planted memory faults", check_planted_faults, model.MARCH, MARCH_ALL_UP,
+           "a March with every element ascending")
 
     passed = results.count(True)
     failed = results.count(False)
