@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the block's
 requirements and working concrete cases through it. A second review of the plan
 added cases C1 to C4, and the timing plan of the 150 MHz grade had a review of its
 own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P15,
-and the spare cells and capture mode of release 2.2 another, rows Q1 to Q13.
+the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, and the
+memory self-test of release 3.0 another, rows M1 to M11.
 Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
@@ -660,3 +661,122 @@ The rows are what the review found.
      - The specification gives both grades, the margin, and the rise by class.
      - sign-off power, both grades
      - 107.55 and 95.88 mW (run 031)
+
+Memory self-test of release 3.0
+-------------------------------
+
+The memory self-test (specification, Memory built-in self-test, and the interface
+description, Memory self-test) was reviewed against the requirements, the
+specification and the change, with the macros' datasheet and Liberty beside them, by
+working cases through it: a start in each state of the core, each reset in each
+cycle of the start and result crossings and in the middle of a BIST write, the BIST
+select in each mode, the read data of the farthest macro and the BIST inputs from the
+unit at slow, the power at the workload with the idle BIST clock pins, and the
+algorithm's faults by port and direction. The rows are what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - The wrapper's clock gate was open only while the unit selected. The select
+       registers behind the select would then stop with the clock at the select's
+       fall, so ``*_BIST_EN`` would stay high and the functional enables held off.
+     - major
+     - The gate is open while the unit selects, while any select register is set,
+       and in reset, so the chain always clears.
+     - bench runs 1 and 5 (``mbist`` then traffic, ``mbist_requests``), run 8
+       (``mbist_resets``), the wrappers' select assertion
+     - passed, six-sensor traffic bit for bit after a test (run 035)
+   * - M2
+     - The select changes while both copies of the clock are high, where a
+       multiplexer without a consensus term can give a runt pulse. Nothing times
+       the pin.
+     - moderate
+     - None in the logic. The datasheet does not show the select's structure, so a
+       falling-edge launch would not remove the doubt and would put a falling-edge
+       register into the chains. With every enable low in the cycles before and
+       after the change any pulse is a no-operation, which the wrappers' assertion
+       holds. Stated in the specification as a residual risk.
+     - the wrappers' select assertion in every run
+     - held in every run (run 035); the risk stays listed
+   * - M3
+     - Background 1 followed address bit 0 only. The datasheet puts the rows on
+       ``ADDR[7:2]``, so words ``a`` and ``a + 4`` were equal in both backgrounds,
+       which gives column stripes, not a checkerboard.
+     - moderate
+     - The checkerboard follows ``a[0] ^ a[2]``, so neighbours in a row and in a
+       column hold opposite words.
+     - the model's tests, ``make mbist-test`` with the coupling fault planted
+     - passed (run 035)
+   * - M4
+     - The function reads port A and writes port B in the same cycle, and the test
+       never does, so a write that disturbs a read of another address escapes.
+     - moderate
+     - Listed as not covered, with the other fault classes that March C- does not
+       target.
+     - specification, Algorithm
+     - listed
+   * - M5
+     - The test reaches the array through the BIST inputs and the macro's own
+       select, so the 419 functional inputs and the logic in front of them stay
+       untested, as they are unobserved by scan.
+     - moderate
+     - Stated and listed, with the cost of observing them.
+     - specification, BIST select and clock
+     - listed
+   * - M6
+     - The bound of 5,144 cycles held only for an idle core: a start that meets a
+       clear just begun in the core waits for the clear's drain and sweep. The
+       overhead's parts also did not add up.
+     - moderate
+     - The specification gives the parts and the bound with the clear's wait, 5,402
+       cycles. The RTL takes 5,137 cycles on an idle core.
+     - bench run 1 (``mbist``, the time from the start to ``BUSY`` falling)
+     - passed at both grades (run 035); the wait for a clear is not reached in
+       simulation, where the two status crossings resolve in one order
+   * - M7
+     - After a test, a write of ``RUN`` without a clear is accepted, and the
+       trackers then start from the test's patterns.
+     - moderate
+     - The register file sends a clear with every result, as a ``CMD.CLEAR`` write
+       does, so a completed test is always followed by a clear.
+     - bench run 5 (``mbist_requests``, traffic after a test)
+     - passed (run 035)
+   * - M8
+     - The compare stage duplicates the functional capture registers (288 flops,
+       about 8 ps of the read margin and 0.07 mW).
+     - minor
+     - Kept, so that the units that capture the read data keep their logic. Its
+       inputs pass an AND with the read flag, since they drew 0.66 mW at the
+       workload without it (run 033).
+     - sign-off power and timing
+     - 0.24 mW for the whole self-test (run 034)
+   * - M9
+     - The plan gave no size, power or placement figure for the self-test.
+     - minor
+     - The specification gives the estimate (Cost) and the layout's figures and the
+       unit's place.
+     - sign-off placement and power
+     - run 035
+   * - M10
+     - ``BUSY`` falls when either reset asserts, yet ``MBIST_STATUS`` was said to keep
+       its values through a core reset.
+     - minor
+     - The interface description says that ``BUSY`` is the handshake's bit and falls,
+       while the other fields keep their values.
+     - bench run 8 (``mbist_resets``)
+     - passed (run 035)
+   * - M11
+     - Test engineers expect the failing bit, a fail count, and retention or
+       double-read elements.
+     - minor
+     - Listed as not covered.
+     - specification, Algorithm
+     - listed

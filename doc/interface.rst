@@ -427,8 +427,8 @@ Where requests meet during a test
      - complete with no wait states. ``MBIST_STATUS`` reads 0x00000001 and
        ``MBIST_FIRST`` 0 until the result arrives.
    * - samples on ``fe_*``
-     - dropped and counted in ``DROPPED``, from the cycle in which the core takes the
-       request until the cycle in which it sends the result
+     - dropped and counted in ``DROPPED`` alone, as during a clear, from the cycle
+       after the core takes the request to the cycle in which it sends the result
    * - ``rst_n`` alone
      - The test ends at once, ``BUSY`` falls with the assertion, and ``DONE`` stays 0.
        After release the core runs its memory clear, as after every core reset.

@@ -472,9 +472,11 @@ enable on ``scan_en``. They gate the combiner and CORDIC stages on valid, the co
 memory's data registers and the FIFO entries on their write enables, the APB
 registers and counter copies on their write strobes, the held crossing words and
 the core's copy of the configuration on their loads, and each event counter's low
-four bits on its event and upper 28 bits on a wrap of the low bits. There are 47
-gates (44 in release 2.0, whose CORDIC had nine more stages and whose counters had
-none). A counter gate is open in reset, so its flops see the clock edge at which
+four bits on its event and upper 28 bits on a wrap of the low bits. The memory
+self-test adds one gate for its unit, one in each SRAM wrapper and three in the
+register file (its check fields, held word and result copy). There are 59 gates (47
+in release 2.2, 44 in release 2.0, whose CORDIC had nine more stages and whose
+counters had none). A counter gate is open in reset, so its flops see the clock edge at which
 the core reset is released. They stay at zero because that release meets the flops'
 removal time after the gated edge, which sign-off checks (the ``asynchronous`` path
 group, +0.291 ns at the fast corner in run 026). The counter proof models the reset
@@ -566,11 +568,12 @@ the memory through the macro's own select, so the macros' functional inputs and 
 logic in front of them are tested only by the function (see BIST select and clock).
 
 One background takes 10 x 256 = 2,560 cycles, and the test takes 5,120 cycles of
-memory operations. Start and finish add the drain (two idle cycles), four cycles
-from the select to the first operation, six from the last operation to the select's
-fall and the select chain's four registers. A test of an idle core takes at most
-5,144 ``clk`` cycles from the cycle in which the core takes the request to the cycle
-in which it sends the result, 34.3 us at 150 MHz and 38.6 us at 133 MHz. A start that
+memory operations. Start and finish add the take, the drain (two idle cycles), four
+cycles from the select to the first operation, six from the last operation to the
+select's fall and the select chain's registers. A test of an idle core takes 5,137
+``clk`` cycles from the cycle in which the core takes the request to the edge at
+which it sends the result, within the bound of 5,144, 34.2 us at 150 MHz and 38.5 us
+at 133 MHz. A start that
 meets a clear just begun in the core (see Interlocks) waits for its drain and
 256-cycle sweep as well, at most 5,144 + 258 = 5,402 cycles, 36.0 us and 40.5 us. The
 APB handshake adds up to three ``pclk`` and three ``clk`` cycles each way.
@@ -617,10 +620,22 @@ capture register at the macro's pin edge is left with about 0.45 ns at 6.667 ns.
 wrapper therefore captures the read word in a register of its own at the pin edge
 (the compare stage), beside the functional one, and compares it in the next cycle
 with the expected word, which follows the read through the command and compare
-stages. Only the fail bit travels back to the unit, again with a whole cycle of wire.
+stages. The read word reaches the compare register through one AND with the flag of
+the read that it captures, so that the register's inputs stay still while the
+function reads the macro. Without it the compare registers drew 0.66 mW at the
+workload with their clocks stopped (run 033), and with it the worst path of the block
+is that AND, +0.196 ns at slow (run 034). Only the fail bit travels back to the unit, again with a whole cycle of wire.
 From the unit's command register to its fail register the latency is five cycles,
 and the unit keeps the address, element and background of each read in a five-stage
 delay line to name the first fail.
+
+The unit has no placement region. The placer takes it to the south region beside
+the register file and the core control (its cells centre at about 764, 261 um in run
+034), since those carry its nets of every cycle: the idle signals, the acceptance
+hold and the handshake. The command bus (21 bits) and the eight fail bits are
+registered at both ends, so their wires to the farthest wrapper, about 1.2 mm away at
+``u_mem_norm0``, have a whole cycle, and a place at the die's centre would gain
+nothing.
 
 The wrapper's registers sit on a clock gate that is open while the unit selects the
 memories, while any register of the select chain below is set, and during a reset,
