@@ -153,20 +153,20 @@ Power
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 2.2 (run 031) beside release 2.1 (run 026):
+mW, for release 3.0 (run 035) beside release 2.2 (run 031):
 
 =============================== ========= ========= ========= =========
-class                            2.1,      2.2,      2.1,      2.2,
+class                            2.2,      3.0,      2.2,      3.0,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
-SRAM macros                      56.65     56.65     50.54     50.54
-flops                            31.79     31.78     28.31     28.30
-clock tree buffers and gates     9.20      9.40      8.20      8.37
-combinational logic              6.54      6.54      5.82      5.83
-other buffers, hold cells        3.07      3.09      2.73      2.75
-spare cells                      none      0.09      none      0.08
-whole run                        107.24    107.55    95.60     95.88
-streaming window                 117.24    117.56    104.26    104.55
+SRAM macros                      56.65     56.68     50.54     50.57
+flops                            31.78     31.80     28.30     28.32
+clock tree buffers and gates     9.40      9.65      8.37      8.60
+combinational logic              6.54      6.57      5.83      5.86
+other buffers, hold cells        3.09      3.01      2.75      2.69
+spare cells                      0.09      0.08      0.08      0.07
+whole run                        107.55    107.79    95.88     96.09
+streaming window                 117.56    117.79    104.55    104.75
 =============================== ========= ========= ========= =========
 
 The whole run is 11,360 cycles at 150 MHz with the reset, the memory clear and the
@@ -212,26 +212,29 @@ leaves 3.667 ns less 225 ps of uncertainty at 150 MHz (4.5 ns at 133 MHz), and t
 block captures the samples in registers at the pins.
 
 The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block's
-registers. Its insertion delay from the pin is 1.571 ns at slow and 0.658 ns at fast
-for ``clk``, and 0.907 ns and 0.380 ns for ``pclk`` (run 031). Release 2.2 gives these
-beside release 2.1's. The timing models
+registers. Its insertion delay from the pin is 1.599 ns at slow and 0.674 ns at fast
+for ``clk``, and 1.042 ns and 0.434 ns for ``pclk`` (run 035). Release 3.0 gives these
+beside release 2.2's. The timing models
 already contain it, so a top that times with them needs no latency of its own for the
 block.
 
 The sign-off timed the three modes at three corners with 5% on-chip variation, once
-for each grade. Its worst figures in run 031 are these (``demod.timing.txt`` gives
+for each grade. Its worst figures in run 035 are these (``demod.timing.txt`` gives
 them all at 150 MHz and ``demod.timing133.txt`` at 133 MHz):
 
 ================= =========================== ================= =================
 check             mode and corner             150 MHz (ns)      133 MHz (ns)
 ================= =========================== ================= =================
-setup             ``func``, slow              +0.295            +1.128
-hold              every mode, fast            +0.085            +0.085
-``tracker_loop``  ``func``, slow              +0.404            +1.237
+setup             ``func``, slow              +0.196            +1.029
+hold              every mode, fast            +0.076            +0.076
+``tracker_loop``  ``func``, slow              +0.572            +1.405
 setup
-setup             capture, slow               +25.576           +25.576
-removal           capture, fast               +0.121            +0.121
+setup             capture, slow               +25.017           +25.017
+removal           capture, fast               +0.157            +0.157
 ================= =========================== ================= =================
+
+The worst setup path at 150 MHz is new in release 3.0: the self-test's compare
+register beside ``u_mem_run`` takes the macro's read data through one AND gate.
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
 so it is the same figure in both.
@@ -304,24 +307,25 @@ The Liberty views carry the recovery arcs of ``func`` on both pins and no remova
 arcs, since ``func`` takes hold off the reset pins. In capture the pins clear the
 registers directly, and the top must check their removal itself, from the block's
 figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
-run 031) the pins' worst figures are:
+run 035) the pins' worst figures are:
 
 ========= ========= ========== =============== ====================================
 mode      pin       corner     recovery (ns)   removal (ns)
 ========= ========= ========== =============== ====================================
-``func``  ``rst_n``  slow      +0.371          not timed
-``func``  ``presetn`` slow     +9.127          not timed
-capture   ``rst_n``  slow      +26.734         +0.531 (``u_rst_hsc``'s first flop)
-capture   ``rst_n``  fast      +29.906         +0.182 (``u_rst_hsc``'s first flop)
-capture   ``presetn`` slow     +27.819         +0.371 (``u_rst_apb``'s first flop)
-capture   ``presetn`` fast     +30.370         +0.127 (``u_rst_apb``'s first flop)
+``func``  ``rst_n``  slow      +0.440          not timed
+``func``  ``presetn`` slow     +8.719          not timed
+capture   ``rst_n``  slow      +25.793         +0.441 (``u_rst_hsa``'s second flop)
+capture   ``rst_n``  fast      +29.545         +0.163 (``u_rst_hsa``'s second flop)
+capture   ``presetn`` slow     +26.449         +0.616 (``u_rst_apb``'s second flop)
+capture   ``presetn`` fast     +29.821         +0.223 (``u_rst_apb``'s second flop)
 ========= ========= ========== =============== ====================================
 
 The block's budgets count from the mean register clock with a minimum input delay of
 0, so a removal figure is how much earlier than that clock a pin's release may come.
 A top that releases a reset pin in capture no earlier than the mean register clock
-meets removal with at least 0.127 ns to spare. Sign-off's own worst removal in
-capture is +0.121 ns at fast (``presetn``, run 031).
+meets removal with at least 0.163 ns to spare. Sign-off's own worst removal in
+capture is +0.157 ns at fast (``rst_n`` at ``u_rst_core``, run 035), against +0.121 ns
+in release 2.2 (run 031).
 
 Test
 ----
@@ -337,67 +341,146 @@ chains are:
 ========= ================= ================== ======== =====
 chain     input             output             clock    flops
 ========= ================= ================== ======== =====
-0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  529
-1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  529
-2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  529
-3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  530
-4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  529
-5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  529
-6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  529
-7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  530
-8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 358
+0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  613
+1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  613
+2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  613
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  613
+4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  613
+5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  613
+6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  613
+7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  614
+8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 411
 ========= ================= ================== ======== =====
 
-The chains hold all 4,592 functional flops of the final netlist, and no chain
-crosses a clock domain. The lengths are those of the stitched netlist of run 031,
-release 2.1's, and the scan shift simulation of that run flushed all nine through the
-final netlist with no wrong bit. Release 2.0's chains held 5,664 flops, 663 or 664 on
-each ``clk`` chain.
+The chains hold all 5,316 functional flops of the final netlist, the memory
+self-test's 724 among them, and no chain crosses a clock domain. The lengths are
+those of the stitched netlist of run 035, and the scan shift simulation of that run
+flushed all nine through the final netlist with no wrong bit. Release 2.2's chains
+held 4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
 
-The 41 spare registers are in no chain. Each stands behind a spare clock gate whose
+The 39 spare registers are in no chain. Each stands behind a spare clock gate whose
 enable is tied low, so it is clocked only in shift, where it loads its tied scan
 input, and holds its value in capture and in ``func``. A pattern generator sees it as
 a non-scan cell that drives nothing, and the spare gates' faults as untestable. A
 metal-only change that uses a spare register splices it into a chain of its clock,
 which grows that chain by one flop.
 
-The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 031).
+The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 035).
 
-Memory test gap
-~~~~~~~~~~~~~~~
+Memory self-test
+~~~~~~~~~~~~~~~~
 
-The SRAMs' BIST ports are tied off, the macros are outside the chains with their
-enables held off in test mode, and no mode captures through them. The chip therefore
-has no access to test the eight macros, and the logic in front of their inputs is not
-observed by scan. Their outputs feed the capture registers at the macro edges. The
-macros are idle in test mode, so no pattern can set those outputs, and a pattern
-generator must treat them as unknown. A memory test at the chip level needs a change
-of the block.
+The eight SRAMs are tested by the block's memory self-test, which runs at the core
+clock through the macros' BIST inputs and needs no pin of its own (interface
+description, Memory self-test). A production test runs it over APB in ``func``, with
+both clocks at their functional periods:
+
+1. Stop the core: write ``CTRL`` with ``RUN`` = 0 and poll ``STATUS`` until
+   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` read 0.
+2. Write 0x00000001 to ``MBIST_CTRL`` (0x44). The write completes with
+   ``apb_slverr`` low if the test starts.
+3. Poll ``MBIST_STATUS`` (0x48) until ``BUSY`` (bit 0) is 0. The test takes 5,137
+   ``clk`` cycles in the core, 34.2 us at 150 MHz and 38.5 us at 133 MHz, plus up to
+   three ``pclk`` and three ``clk`` cycles for each crossing, so 35 us and 39 us are
+   safe polling bounds.
+4. ``MBIST_STATUS`` = 0x00000006 (``DONE`` and ``PASS``) is a good part. With ``PASS``
+   = 0, bits 15:8 name the failing memories and ``MBIST_FIRST`` (0x4C) the first
+   failing read: memory (bits 3:1), March element (6:4), background (7) and address
+   (15:8). ``DONE`` = 0 means that a reset ended the test.
+5. The register file then clears the memories by itself, as a ``CMD.CLEAR`` write
+   would. The memories hold the ``INIT`` values once ``CLEARING`` falls, and traffic
+   after it gives exactly the words that it gives after a core reset.
+
+Writing 0x00000003 | (memory << 4) | (address << 8) runs the compare-path check
+instead: a good part then fails at that memory and address in element 1 of
+background 0, which shows the fail path and the result registers to the tester.
+
+While the test runs, samples on ``fe_*`` are dropped and counted in ``DROPPED``, a
+clear and ``RUN`` are refused with ``apb_slverr``, and every other register works as
+usual. All eight macros run at once, one read or write a cycle each, and the block
+draws 62.55 mW at 150 MHz over the test at the typical corner (sign-off's power check
+over the select's window of the bench run that holds the test, configuration
+``demod150-mbist``, run 035), against 107.79 mW at the workload. Like every power figure
+here it leaves out glitches.
+
+In shift and capture the wrappers hold every memory enable and ``*_BIST_EN`` off, so
+no scan pattern reads, writes or selects a memory. A scan test can leave the
+self-test's select registers set, so ``func`` is entered with both resets asserted,
+as after every scan test.
+
+Memory inputs
+~~~~~~~~~~~~~
 
 The count below takes every input pin of the eight macros in the final layout of run
-031 (the same as in runs 020 and 026), with the pin directions of the macros' LEF, and sorts it by what drives it
+035, with the pin directions of the macros' LEF, and sorts it by what drives it
 (``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
 buffers.
 
 ======================== ======== ========== =========== ========= =======
 macro                    inputs   tied BIST  tied other  logic     clock
 ======================== ======== ========== =========== ========= =======
-``u_mem_norm0``          308      154        100         52        2
-``u_mem_norm1``          308      154        100         52        2
-``u_mem_norm2``          308      154        100         52        2
-``u_mem_prev``           308      154        116         36        2
-``u_mem_run``            308      154        104         48        2
-``u_mem_integ1``         308      154        100         52        2
-``u_mem_integ2``         308      154        100         52        2
-``u_mem_comb``           282      141        65          75        1
-total                    2,438    1,219      785         419       15
+``u_mem_norm0``          308      98         100         106       4
+``u_mem_norm1``          308      98         100         106       4
+``u_mem_norm2``          308      98         100         106       4
+``u_mem_prev``           308      98         116         90        4
+``u_mem_run``            308      98         104         102       4
+``u_mem_integ1``         308      98         100         106       4
+``u_mem_integ2``         308      98         100         106       4
+``u_mem_comb``           282      64         65          151       2
+total                    2,438    750        785         873       30
 ======================== ======== ========== =========== ========= =======
 
-Of the 2,438 inputs, 2,004 are tied to constants: the BIST inputs, the bit masks,
-``A_DLY`` and ``B_DLY``, the write enable and write data of each two-port macro's read
-port, the read enable of its write port, and the data bits that a memory does not
-use. The 419 inputs driven by logic (address, write data and enables) end at the
-macros, and the logic cones that drive them are not observed by scan. The 15 clock pins are fed from the clock tree.
+Of the 2,438 inputs, 1,535 are tied to constants: the BIST bit masks (all ones), the
+BIST write enable and data of each two-port macro's read port and the BIST read
+enable of its write port, the functional bit masks, ``A_DLY`` and ``B_DLY``, the
+functional write enable and data of each read port, the read enable of each write
+port, and the data bits that a memory does not use. Of the 873 inputs driven by
+logic, 454 are BIST inputs, driven by the self-test's command registers beside each
+macro, and 419 are the functional address, write data and enables, whose logic cones
+end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
+``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
+BIST inputs and had 15 clock pins.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 with the memory self-test of the eight SRAMs, started and
+read over APB (see Memory self-test under Test). It keeps release 2.2's ports, pin
+order, outline, memories, both grades on one layout and the three modes, so a top
+that placed release 2.2 places release 3.0 in the same spot with the same pins. The
+function at the ports is release 2.2's but for the three new registers at 0x44 to
+0x4C and the refusals while a test runs. What changes for such a top:
+
+- The power, by the table under Power: 107.79 mW at 150 MHz against 107.55 mW, and
+  96.09 mW at 133 MHz against 95.88 mW. The self-test draws 62.55 mW at 150 MHz while it
+  runs.
+- The clock insertion delays. The timing models give the earliest and latest
+  register clock, and sign-off the mean:
+
+  ======== ======== ================== ================== ========== ==========
+  clock    corner   model, 2.2         model, 3.0         mean, 2.2  mean, 3.0
+  ======== ======== ================== ================== ========== ==========
+  ``clk``  slow     1.320 to 1.560 ns  1.282 to 1.549 ns  1.571 ns   1.599 ns
+  ``clk``  fast     0.529 to 0.635 ns  0.535 to 0.647 ns  0.658 ns   0.674 ns
+  ``pclk`` slow     0.634 to 0.818 ns  0.816 to 0.903 ns  0.907 ns   1.042 ns
+  ``pclk`` fast     0.271 to 0.348 ns  0.344 to 0.385 ns  0.380 ns   0.434 ns
+  ======== ======== ================== ================== ========== ==========
+
+  At the fast corner the earliest ``clk`` moves 0.006 ns later and the latest 0.012
+  ns, and ``pclk``'s earliest moves 0.073 ns later and its latest 0.037 ns, since
+  the register file grew by 53 flops. Every move is smaller than release 2.2's
+  top-level hold margin (+0.149 ns at fast), so a top balanced to release 2.2 needs
+  no rebalance. The top-level run of run 035, balanced to release 3.0 from its
+  models, passed setup with +0.323 ns at slow (``m_axis_tready``) and hold with
+  +0.154 ns at fast (the APB outputs).
+- The abstract. The pins, their order and every shape but the antenna figures are
+  release 2.2's byte for byte. The ``ANTENNA*`` lines of the pins differ (1,586
+  lines), since they follow the new routing inside, so a top's antenna check must
+  read release 3.0's abstract.
+- The scan chains are longer (613 or 614 flops on each ``clk`` chain and 411 on
+  ``pclk``, see Test), and the block has 5,316 flops.
+- The spares. 35 groups hold 1,106 cells, the self-test's unit inside the control
+  region's reach, and ``demod.spares.tsv`` lists them anew.
 
 Release 2.2
 -----------
@@ -528,44 +611,57 @@ In every window of 800 by 800 um, Activ must lie between 25% and 65% and each of
 Metal1 to Metal5 between 25% and 75%. The abstract blocks Metal1 to Metal5 over the
 block, so the fill is drawn against the merged layout with the block's own shapes.
 
-We ran the kit's density deck on release 2.2's GDS (``make density``, the layout of
-run 031), taking the die with its keep-out as the chip, as on release 2.0's in run
-020. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
-Activ (31.87%), Metal1 (24.34%), Metal2 (14.62%), Metal3 (17.15%), Metal4 (15.71%),
-Metal5 (10.22%), TopMetal1 (5.40%) and TopMetal2 (0%) are below the global minimum,
-and Metal2 to Metal5 are below 25% in all 12 windows and Metal1 in 3 (worst 19.65%).
-No maximum or slit rule is violated, and GatPoly (22.83%) and Activ in every window
-meet their limits. Release 2.0's figures were within 0.7 points of these. They are
+We ran the kit's density deck on release 3.0's GDS (``make density``, the layout of
+run 035), taking the die with its keep-out as the chip, as on release 2.2's in run
+031. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
+Activ (32.13%), Metal1 (25.05%), Metal2 (14.89%), Metal3 (17.79%), Metal4 (16.19%),
+Metal5 (10.85%), TopMetal1 (5.40%) and TopMetal2 (0%) are below the global minimum,
+and Metal2 to Metal5 are below 25% in all 12 windows and Metal1 in 2 (worst 20.77%).
+No maximum or slit rule is violated, and GatPoly (22.31%) and Activ in every window
+meet their limits. Release 2.2's figures were within 0.7 points of these. They are
 figures for the top's fill, not a check of the block.
 
 Open items
 ----------
 
-- The memories cannot be tested from the chip, and 419 functional SRAM inputs leave
-  their logic unobserved by scan (see Memory test gap).
+- The 419 functional SRAM inputs leave their logic unobserved by scan, and the
+  memory self-test does not reach them (see Memory inputs). The self-test leaves out
+  a read disturbed by a write through the other port in the same cycle, the failing
+  bit and retention (specification, Memory built-in self-test).
+- The datasheet does not show how the macros' BIST select is built, and the design
+  relies on the datasheet's quiet cycle around each change of ``*_BIST_EN``.
 - The reset ports have recovery arcs in the Liberty views but no removal arcs, since
   ``func`` takes hold off them. In capture a top checks their removal from the
   figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
   at all.
 - The layout flow does not repair removal on the reset pins, since its own mode takes
-  hold off them, so capture's removal margins (+0.121 ns at fast, run 031) are
+  hold off them, so capture's removal margins (+0.157 ns at fast, run 035) are
   sign-off's alone.
 - The spare registers' recovery and removal are not timed until a change clocks
   them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
 - The block ships without metal fill (see Metal fill).
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 2.1 has 25,385
-  placed cells against the plan's 27,500, since the power recovery removed 1,072
-  flops, and no logic was added to meet a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 3.0 has 30,064
+  placed cells against the plan's 27,500, of them about 2,600 for the memory
+  self-test and 1,106 spares. No logic was added to meet a size.
 - The power figures come from a simulation without cell delays and leave out
   glitches, about 1.0 to 1.8 mW for the CORDIC at 150 MHz by our estimate (see
   Power).
-- Four mutants of the RTL survive, within the bars of the verification plan (run
-  026, in both grades, the same four as in release 2.0). They are a removed reset on the first stage of a synchronizer
-  and on two registers whose input holds its reset value through any reset of the
-  specified length, and a select of the comb queue's second slot, which three-cycle
-  service never fills. No test from the specification tells them apart.
+- Three mutants of the RTL survive, within the bars of the verification plan (run
+  035, in both grades). Two are in the self-test: its drain's second idle cycle,
+  which a start meets only with the core stopped, so that no sample enters after the
+  take, and the reset of its first-fail flag, which every start clears before use.
+  The third, the removed reset of ``u_ctrl.cfg_ack``, whose input holds its reset
+  value through any reset of the specified length, also survived in release 2.2. No
+  test from the specification tells them apart.
+- A start of the self-test that meets a clear just begun in the core waits for the
+  clear. Simulation does not reach that case, since the two status crossings resolve
+  in one order there, and the rule that names the lowest of several memories
+  failing in one cycle is tested in the model alone.
+- Sign-off's bench check notes that the twelve runs take 53 s together, over the
+  40 s that it advises, which slows its gate-level and mutant runs. The three runs of
+  the memory clear and reset sweeps, as in release 2.2, take 40 s of it.
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.

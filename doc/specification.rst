@@ -741,7 +741,17 @@ The ``*_BIST_CLK`` pins draw no internal power with their enables low (Liberty),
 their 15 pins of 3.8 fF add about 0.01 mW to the tree. The nine gates' clock pins,
 the three free-running flops, the read data toggling the compare stages' inputs and
 the tree's extra leaves come to about 0.2 mW, within the 0.65 mW that the power plan
-leaves. The layout's figures are in Budgets.
+leaves.
+
+On release 3.0's layout (run 035) the self-test has 724 flops (5,316 against 4,592)
+and the block 30,064 placed cells against release 2.2's 27,509, with 53.4% of the
+core used against 51.0%. The workload draws 107.79 mW at 150 MHz, 0.24 mW over
+release 2.2's 107.55 mW, so with the CORDIC's glitch estimate the block draws 108.8
+to 109.6 mW, under the 110 mW limit. At 133 MHz it draws 96.09 mW against 95.88 mW. The
+first layout drew 0.93 mW more, because the compare registers' inputs followed every
+functional read (run 033), before their AND was added (run 034). While the test
+runs, the block draws 62.55 mW at 150 MHz, the eight macros reading or writing every
+cycle.
 
 Floorplan
 ---------
@@ -875,10 +885,11 @@ The regions are those of the registers' units:
 =============== ============================================================ ========
 region           units                                                        groups
 =============== ============================================================ ========
-control          APB registers, core control, reset synchronizers             4
-normalizer       the three slices and their shared control (tracker loop)      9
-cordic           combiner and CORDIC                                           6
-backend          unwrapper, CIC and output FIFO                               13
+control          APB registers, core control, memory self-test unit, reset     4
+                 synchronizers
+normalizer       the three slices and their shared control (tracker loop)     11
+cordic           combiner and CORDIC                                           5
+backend          unwrapper, CIC and output FIFO                               10
 input            input stage                                                   5
 =============== ============================================================ ========
 
@@ -894,12 +905,14 @@ for the legalizer, which moved a group's cells by up to 52 um and their mean by 
 about 14 um in the first layouts, and by 40 um and 9 um in the release layout. The rows of a group are centred on its site, and the spares are fixed
 (FIRM) once legalized, so no later stage moves them.
 
-The group counts above are those of the release layout (run 031). They follow the
+The group counts above are those of release 3.0's layout (run 035). They follow the
 placement. The floorplan check holds every register to a group of its own region
-within 300 um (farthest 283.0 um on the final layout) and every INIT bit to one group
-(183.4 and 228.4 um), on the placed and on the final layout. The total is 37 groups
-and 1,158 cells, 4.6% of release 2.1's 25,385 placed cells, in 15,138 um2 (0.60% of
-the core).
+within 300 um (farthest 280.4 um on the final layout) and every INIT bit to one group
+(209.6 and 102.5 um), on the placed and on the final layout. The total is 35 groups
+and 1,106 cells. Release 2.2's layout (run 031) had 37 groups and 1,158 cells, 4.6%
+of release 2.1's 25,385 placed cells, in 15,138 um2 (0.60% of the core), with the
+farthest register 283.0 um away. The self-test's registers in the SRAM wrappers
+belong to no region.
 
 What they serve
 ~~~~~~~~~~~~~~~

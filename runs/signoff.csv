@@ -1,34 +1,34 @@
 name,figure,value
 demod,bench_outputs_per_kcycle,125
 demod,bench_samples_per_kcycle,1000
-demod,cell_area_um2,527058
+demod,cell_area_um2,588069
 demod,core_area_um2,2.53968e+06
 demod,die_area_um2,2.59447e+06
-demod,excepted_endpoints,4722
+demod,excepted_endpoints,7184
 demod,exceptions,14
-demod,hold_slack_ns,0.084494
+demod,hold_slack_ns,0.076348
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,95.8772
-demod,setup_slack_ns,1.12809
-demod,synth_cells,20177
-demod,timed_endpoints,30518
-demod,wire_length_um,1.37561e+06
+demod,power_mw,96.0923
+demod,setup_slack_ns,1.02884
+demod,synth_cells,22441
+demod,timed_endpoints,36104
+demod,wire_length_um,1.63097e+06
 demod150,bench_outputs_per_kcycle,125
 demod150,bench_samples_per_kcycle,1000
-demod150,cell_area_um2,527058
+demod150,cell_area_um2,588069
 demod150,core_area_um2,2.53968e+06
 demod150,die_area_um2,2.59447e+06
-demod150,excepted_endpoints,4722
+demod150,excepted_endpoints,7184
 demod150,exceptions,14
-demod150,hold_slack_ns,0.084494
+demod150,hold_slack_ns,0.076348
 demod150,max_delays_ns,66.667
 demod150,period_ns,6.667
-demod150,power_mw,107.554
-demod150,setup_slack_ns,0.295088
-demod150,synth_cells,20177
-demod150,timed_endpoints,30518
-demod150,wire_length_um,1.37561e+06
+demod150,power_mw,107.793
+demod150,setup_slack_ns,0.195839
+demod150,synth_cells,22441
+demod150,timed_endpoints,36104
+demod150,wire_length_um,1.63097e+06
 demod150-trial,bench_outputs_per_kcycle,125
 demod150-trial,bench_samples_per_kcycle,1000
 demod150-trial,cell_area_um2,527058
