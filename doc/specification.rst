@@ -7,7 +7,7 @@ one sensor's three coupler outputs from the ADC front-end. It normalizes them wi
 tracked offsets and gains, forms an I/Q pair, converts the pair to a phase with a
 pipelined CORDIC, unwraps the phase per sensor, decimates it by 8 in a second-order
 CIC filter and streams the result out on AXI4-Stream. Per-sensor state lives in eight
-SRAM macros. The block is hardened as one flat level in IHP SG13G2. One layout
+SRAM macros, which a memory built-in self-test checks through their BIST ports. The block is hardened as one flat level in IHP SG13G2. One layout
 serves two speed grades: it is built and signed off at 6.667 ns (150 MHz), and the
 same layout is signed off at 7.5 ns (133.33 MHz) for tops that run the front-end at
 the lower rate.
@@ -1495,4 +1495,10 @@ description. It compares every output word with the reference model. Its runs:
 - full-scale negative input with gain tracking on;
 - back-pressure that overflows the FIFO;
 - malformed input: wrong index, early frame start, the same sensor within five
-  cycles.
+  cycles;
+- the memory self-test: a pass on every memory with its time and result registers,
+  the compare-path check on three memories, every refused start and every request
+  that meets a test, each reset in the middle of a test and in each cycle of its
+  start and result crossings (also from a random start), and six-sensor traffic bit
+  for bit after a test and its clear. Planted memory faults of four kinds in the
+  testbench's own SRAM models must each be named by the result registers.
