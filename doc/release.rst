@@ -3,12 +3,14 @@ Release notes
 
 Each release is rebuilt from its own commit, since the mainline may move on. Release
 2.0 is the 150 MHz speed grade, one layout signed off at 150 and at 133.33 MHz,
-release 2.1 is that grade with its power recovered, and release 2.2 adds spare cells
-for metal-only changes and signs off the capture mode of full scan.
+release 2.1 is that grade with its power recovered, release 2.2 adds spare cells
+for metal-only changes and signs off the capture mode of full scan, and release 3.0
+adds the memory built-in self-test of the eight SRAMs.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+3.0          6139b3d   run 036      all of build/demod/views but the two timing summaries
 2.2          daa87e0   run 032      all of build/demod/views but the two timing summaries
 2.1          f956eeb   run 027      all of build/demod/views but the two timing summaries
 2.0          029659f   run 021      all of build/demod/views but the two timing summaries
@@ -45,6 +47,85 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2 with a memory built-in self-test of the eight SRAMs, which
+runs at the core clock through the macros' BIST inputs and is started and read over
+APB, with no new pin. It keeps release 2.2's ports, pin order, outline, memories, the
+spares plan and the three modes, both grades on one fresh layout, and every other
+unit's logic (the core control included, so its proofs stand). It is commit 6139b3d.
+
+What changed, and what it cost:
+
+- The self-test unit ``u_mbist``, a BIST stage in each SRAM wrapper (command,
+  select chain and compare registers beside the macro), and the registers
+  ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FIRST`` at 0x44 to 0x4C (specification,
+  Memory built-in self-test; interface description, Memory self-test). March C- in a
+  solid and a checkerboard background, all memories at once, 5,137 ``clk`` cycles,
+  34.2 us at 150 MHz and 38.5 us at 133 MHz. A completed test is followed by a clear.
+- 724 flops and about 2,600 placed cells: 30,064 placed cells against 27,509, 53.4%
+  of the core against 51.0%. The workload draws 107.79 mW at 150 MHz against
+  107.55 mW, and 96.09 mW at 133 MHz against 95.88 mW. While the test runs the block
+  draws 62.55 mW at 150 MHz.
+- The testbench gains nine tests in eleven of its twelve runs, and four planted
+  memory faults (a stuck-at bit, a transition, an address decoder and a coupling
+  fault) in its own SRAM models, each named by the result registers. No line of
+  release 2.2's testbench was changed.
+- Two flow constraints: the reset bypass bound reaches the clock gates, and the scan
+  and test pins' delay on one clock is no crossing into the other (run 033).
+- 35 spare groups of 1,106 cells, with the self-test's unit in the control region,
+  and a new spares' list.
+
+The release run (run 036) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=036``, in 18 minutes, and the release bars gave, with nothing open::
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those of run 035 that runs/signoff.csv holds: at 150 MHz
+107.79 mW, setup +0.196 ns at slow, ``tracker_loop`` +0.572 ns, hold +0.076 ns at
+fast, capture removal +0.157 ns, drop 0.145%; at 133 MHz 96.09 mW, setup +1.029 ns,
+drop 0.129%. The project's own checks and the top-level run at 150 MHz (setup
++0.323 ns at slow, hold +0.154 ns at fast) passed in the same run. For a release of
+this size the sign-off's DRC leaves out the kit's extra rules. Run 035 ran them on
+the same GDS, byte for byte, and passed.
+
+The pin order is release 2.2's byte for byte. The abstract differs from release
+2.2's only in the antenna figures of its pins (1,586 lines). The views, from the
+release run, each equal to run 035's but the timing summaries:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            39,721,792 7b257ad102b4ac9e2c3bf3ce9219271d0469de3e56bbf38804b27835be410ac7
+``demod.lef``               386,981 cefdaaa52117b8e5c8e940465b5e0b19ffec45e846388c1721323231692b9ca4
+``demod.pins``               13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``          651,523 22f1e0cd1075d53a4285a69844faf2e8909003b160d333c2de0520c80e612d56
+``demod.fast.lib``          658,025 f83ee12d49ee4629d7fb06210e86f879560ebf6bc4bc09154a15b0cd67762da6
+``demod.func.sdc``          222,039 871b8627ba3ed7199d1ffb77319d18c6c53c7a695f813ec2eced397cf9bb1a36
+``demod.func133.sdc``       222,039 e81a0030b0cb4b3df6a2b4e589046254498df2323980fb42a7ee2242ceed225d
+``demod.shift.sdc``         229,414 195559024f939f0041b3c9fa7f964f3ede8dd9a9d9e2d7969538b62e5ee28cd5
+``demod.capture.sdc``       229,841 69af481a19cac8d29a7aeb5ec4b497350cdba8749e1c959c1c6e5979bab3f353
+``demod.v``               4,506,976 472fd2447a51ca426e563f9b7ee1e69e782b9b336a3d586864fdb380448931f2
+``demod.slow.spef``      37,973,348 de70f22313f1c48fdc2c15dbdf8aabc3150808dbf16fece701fcdd5bac477cbf
+``demod.fast.spef``      37,973,348 37499a538f738d00ea942992a12772e82b9ca389f51c331d12ce8edf81bc3245
+``demod.png``             3,045,491 aa21bd8d4f42dfee623dcdd6651edb116a1e26a1b644b3b9f1a1ff6f0927f0f6
+``demod.timing.txt``          5,055 943fb7dfa021ec9b8c0f99360abdeaee92fef7eae32b783c434620054147a5f0
+``demod.timing133.txt``       5,052 60b3c5c43f991bc83fcc85a1dd346a434aa747e2182495d8688b661e44a20b34
+``demod.feeds.toml``         16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+``demod.spares.tsv``        113,899 59aca7a217907bb0b803630d3a0957f19f7c0b88612ce6e00e179543e1590802
+======================= =========== ================================================================
 
 Release 2.2
 -----------

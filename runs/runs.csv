@@ -34,3 +34,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 033,2026-12-26,3fffa5b and e6bfc41,signoff timing and power only,0.369,0.000,0.071,0,,2539681,30293,108.72,"first layout with the memory self-test: three tries (the reset bypass bound missed the new clock gates' enables, -0.644 ns and 2 overflows; scan_en's clk delay into pclk registers taken as a crossing, -0.724 ns and 1 overflow; then passed); 108.72 mW, 1.17 mW over release 2.2, 0.66 mW of it in the compare registers' inputs"
 034,2026-12-26,31d7458,signoff timing and power only,0.196,0.000,0.076,0,,2539681,30064,107.79,"compare registers' inputs behind an AND with the read flag: 107.79 mW, 0.24 mW over release 2.2; worst setup the AND from u_mem_run A_DOUT[28], +0.196 ns; 35 spare groups, 1,106 cells"
 035,2026-12-26,75d8456,signoff,0.196,0.000,0.076,0,0,2539681,30064,107.79,"layout with the memory self-test: demod150 SIGNOFF PASS (30, lock passed) and demod SIGNOFF PASS (31) in func, shift and capture; 96.09 mW at 133 MHz, 62.55 mW while the self-test runs; setup +1.029 ns at 7.5 ns; tracker loop +0.572 ns; capture removal +0.157 ns; drop 0.145%/0.122%; four planted memory faults named by the self-test; top-level run setup +0.323, hold +0.154; recorded in signoff.csv"
+036,2026-12-26,6139b3d,signoff,0.196,0.000,0.076,0,0,2539681,30064,107.79,"release 3.0: demod150 and demod SIGNOFF PASS with the release bars, the lock check and the record check (31 and 32 passed); views equal run 035's byte for byte but the timing summaries"

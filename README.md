@@ -28,9 +28,11 @@ capture). Its layout is signed off in both grades: `make signoff` on a clean che
 of 75d8456, with the locked limits beside it, gave SIGNOFF PASS for the 150 MHz
 configuration (`demod150`) and the 133 MHz one (`demod`), with the project's own
 checks and the top-level run at 150 MHz (run 035, which renewed runs/signoff.csv).
-The release run of 3.0 with the release bars follows from this layout, and
-doc/release.rst gives its commit and run. Release 2.2 (daa87e0, run 032) stays as it
-is. The figures below come from commit 75d8456.
+Release 3.0 is commit 6139b3d. The release run on a clean checkout of it, with the
+locked limits beside it, repeated every figure with the release bars, the lock check
+and the record check, nothing open (run 036, 31 and 32 checks), and every view but
+the timing summaries byte for byte. Release 2.2 (daa87e0, run 032) stays as it is.
+The figures below come from commit 75d8456; later commits change documents only.
 
 | target | limit | 3.0 at 6.667 ns | 3.0 at 7.5 ns | 2.2 at 6.667 ns | 2.2 at 7.5 ns |
 |---|---|---|---|---|---|
@@ -100,7 +102,9 @@ grades and the planted faults (the memory faults included), the unit proofs with
 their planted faults, takes the block through synthesis, floorplan, power grid,
 global placement, spares and scan stitching with equivalence to the RTL and the early
 sign-off of both grades, checks the floorplan and scan targets, and runs the
-unknowns-after-reset, random-start, CORDIC range and four-period checks.
+unknowns-after-reset, random-start, CORDIC range and four-period checks. It took 15
+minutes (879 s) on a clean clone of 75d8456 with an empty HOME, beside the release
+run.
 
 | target | result |
 |---|---|
