@@ -103,8 +103,8 @@ their planted faults, takes the block through synthesis, floorplan, power grid,
 global placement, spares and scan stitching with equivalence to the RTL and the early
 sign-off of both grades, checks the floorplan and scan targets, and runs the
 unknowns-after-reset, random-start, CORDIC range and four-period checks. It took 15
-minutes (879 s) on a clean clone of 75d8456 with an empty HOME, beside the release
-run.
+minutes with an empty HOME on clean clones of 75d8456 (879 s, beside the release
+run) and 4e5a53b (914 s).
 
 | target | result |
 |---|---|
