@@ -309,16 +309,16 @@ registers directly, and the top must check their removal itself, from the block'
 figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
 run 035) the pins' worst figures are:
 
-========= ========= ========== =============== ====================================
-mode      pin       corner     recovery (ns)   removal (ns)
-========= ========= ========== =============== ====================================
-``func``  ``rst_n``  slow      +0.440          not timed
-``func``  ``presetn`` slow     +8.719          not timed
-capture   ``rst_n``  slow      +25.793         +0.441 (``u_rst_hsa``'s second flop)
-capture   ``rst_n``  fast      +29.545         +0.163 (``u_rst_hsa``'s second flop)
-capture   ``presetn`` slow     +26.449         +0.616 (``u_rst_apb``'s second flop)
-capture   ``presetn`` fast     +29.821         +0.223 (``u_rst_apb``'s second flop)
-========= ========= ========== =============== ====================================
+========= =========== ========== =============== ====================================
+mode      pin         corner     recovery (ns)   removal (ns)
+========= =========== ========== =============== ====================================
+``func``  ``rst_n``   slow       +0.440          not timed
+``func``  ``presetn`` slow       +8.719          not timed
+capture   ``rst_n``   slow       +25.793         +0.441 (``u_rst_hsa``'s second flop)
+capture   ``rst_n``   fast       +29.545         +0.163 (``u_rst_hsa``'s second flop)
+capture   ``presetn`` slow       +26.449         +0.616 (``u_rst_apb``'s second flop)
+capture   ``presetn`` fast       +29.821         +0.223 (``u_rst_apb``'s second flop)
+========= =========== ========== =============== ====================================
 
 The block's budgets count from the mean register clock with a minimum input delay of
 0, so a removal figure is how much earlier than that clock a pin's release may come.

@@ -429,13 +429,13 @@ running. That covers the two-stage synchronizers in both domains with margin.
 
 There are three modes:
 
-========== ============= =========== =================================================
-mode        ``test_mode``  ``scan_en``  use
-========== ============= =========== =================================================
-func        0             0           normal operation at the grade's period
-shift       1             1           scan load and unload, both clocks at 25 MHz
-capture     1             0           stuck-at capture, both clocks at 25 MHz
-========== ============= =========== =================================================
+========== ============== ============ =================================================
+mode       ``test_mode``  ``scan_en``  use
+========== ============== ============ =================================================
+func       0              0            normal operation at the grade's period
+shift      1              1            scan load and unload, both clocks at 25 MHz
+capture    1              0            stuck-at capture, both clocks at 25 MHz
+========== ============== ============ =================================================
 
 In test mode every synchronized reset is bypassed by its reset pin, every clock gate
 is open while ``scan_en`` is high, and the SRAM enables are held off. In capture the
@@ -848,9 +848,9 @@ counter, a select or a flag needs (``and2``, ``or2``, ``nand2b``, ``mux2``). A m
 change cannot add a cell, so each group also holds two drivers that can take a new
 long net or mend a slow one, and two delay cells for the hold of a spliced path.
 
-================ ========================= ====== ======= ========= =====================================
+================= ========================= ====== ======= ========= =====================================
 role              cell                      data   control area um2  use
-================ ========================= ====== ======= ========= =====================================
+================= ========================= ====== ======= ========= =====================================
 register          ``sg13g2_sdfrbpq_1``      1      2       63.5      one per clock, behind its own gate
 clock gate        ``sg13g2_slgcp_1``        1      2       30.8      the register's clock
 ``nand2``         ``sg13g2_nand2_1``        2      2       7.3
@@ -870,7 +870,7 @@ delay             ``sg13g2_dlygate4sd3_1``  2      2       16.3      hold of a s
 diode             ``sg13g2_antennanp``      2      2       5.4       unconnected
 high tie          ``sg13g2_tiehi``          1      1       7.3       output open
 low ties          ``sg13g2_tielo``          5      17      7.3       at most eight inputs each
-================ ========================= ====== ======= ========= =====================================
+================= ========================= ====== ======= ========= =====================================
 
 A data group holds 26 cells in 325 um2, and a control group 75 cells in 1,105 um2.
 Each control group holds a whole change of ECO 1's size on its own, with a register
