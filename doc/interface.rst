@@ -208,7 +208,8 @@ event                        effect
                              until the defaults arrive after release, and keeps its
                              ``INIT`` until the next clear. ``CTRL.RUN`` is then
                              0, so the core stops at the next frame start. The memories
-                             are not cleared.
+                             are not cleared, unless a self-test had selected them
+                             (release 3.1, see Memory self-test).
 both                         as both rows above. The memory clear runs once, after both
                              resets have ended. It writes the defaults, unless ``INIT``
                              was written after ``presetn`` ended and before the image
@@ -351,6 +352,10 @@ Procedure
 5. The register file then sends a clear by itself, as a ``CMD.CLEAR`` write would.
    Wait for ``CFG_BUSY`` and ``CLEARING`` to read 0 before the next start. ``RUN`` may
    be set at once, and acceptance waits for the clear to end.
+6. In release 3.0, after a test that ``presetn`` alone ended (``DONE`` = 0 after the
+   reset), write ``CMD.CLEAR`` before ``RUN``. Release 3.1 clears the memories by
+   itself after such a test too, so this step is left out there (see Clear after a
+   test in release 3.1).
 
 Samples that arrive while a test runs are dropped and counted in ``DROPPED``.
 
@@ -434,8 +439,9 @@ Where requests meet during a test
        After release the core runs its memory clear, as after every core reset.
    * - ``presetn`` alone
      - The test ends at once. The APB registers, ``MBIST_*`` included, return to their
-       reset values. The memories are not cleared, so software must write
-       ``CMD.CLEAR`` before ``RUN``.
+       reset values. In release 3.0 the memories are not cleared, so software must
+       write ``CMD.CLEAR`` before ``RUN``. In release 3.1 the image that follows the
+       reset starts a clear, if the test had raised the select.
    * - a reset while the result crosses to APB
      - ``DONE`` stays 0 (``rst_n``) or reads 0 after the reset (``presetn``). The
        test must be run again.
@@ -453,10 +459,81 @@ Other cases:
   reset).
 - A completed test is followed by a clear that the register file sends with the
   result, so the memories hold the initial values of ``INIT`` once ``CLEARING`` falls.
-  A test that ``rst_n`` ended is followed by the core reset's own clear. A test that
-  ``presetn`` alone ended leaves a mix of patterns, and software must write
-  ``CMD.CLEAR`` before ``RUN``. Traffic after a test and its clear gives exactly the
-  words that it gives after a core reset.
+  A test that ``rst_n`` ended is followed by the core reset's own clear. In release
+  3.0 a test that ``presetn`` alone ended leaves a mix of patterns, and software must
+  write ``CMD.CLEAR`` before ``RUN``. Traffic after a test and its clear gives exactly
+  the words that it gives after a core reset.
+
+Clear after a test in release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.1 every test that has selected the memories is followed by a clear
+before the core accepts a sample, however the test ends. The select rises once the
+core is idle, a few ``clk`` cycles after the core takes the start. A test that ends
+with its result, or by ``rst_n``, behaves as in release 3.0. After a test that
+``presetn`` alone ended, the core treats the first register image that it takes, the
+image that follows the reset, as one that carries ``CMD.CLEAR``: it loads that
+image's ``INIT`` and starts the clear. The clear then writes the ``INIT`` that APB
+reads back, which after ``presetn`` are the reset values 0x8000 and 0x1000, and never
+an older copy that the core held. Software that uses its own ``INIT`` writes it and
+then ``CMD.CLEAR``, as after both resets.
+
+The clear follows the steps and times of the clear after a core reset (Memory clear
+after a core reset), counted from the end of ``presetn``: the image is taken at
+``clk`` edge *W*, in the same bounds, and the first frame start can be accepted at
+edge *W* + 258. ``RUN`` is 0 after the reset, so no sample is accepted before
+software sets it, and acceptance then waits for the clear to end.
+
+A clear never starts while a test still selects the memories, whatever image
+arrives. The core starts a clear for an image without ``CMD.CLEAR`` only once the
+test has ended in the core, which is after the memories are released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - outcome in release 3.1
+   * - a write of ``CTRL`` with ``RUN`` = 0, ``FRAME_LEN``, ``SHIFTS`` or ``INIT``
+       during a test
+     - applied as in release 3.0, and no clear starts, also where the image arrives
+       between the select's fall and the result
+   * - a write of ``CMD`` with ``CLEAR`` = 1 during a test
+     - ``apb_slverr``, and nothing happens, as in release 3.0
+   * - ``presetn`` alone before the select rises (the core still drains)
+     - The test ends without touching a memory, and no clear follows, as in release
+       3.0.
+   * - ``presetn`` alone after the select has risen and before the result's clear
+       reaches the core
+     - The image that follows the reset starts a clear with the reset ``INIT``.
+   * - a second ``presetn`` before that image reaches the core
+     - The image in flight is abandoned. The image that follows the second reset
+       starts the clear.
+   * - ``presetn`` after that image has reached the core (drain or sweep)
+     - The clear completes with the values that it started with. The image that
+       follows this reset carries no clear request and starts no second clear.
+   * - ``rst_n`` during that clear, or while the image is in flight
+     - The clear stops and the core resets. The clear after the core reset then
+       runs, as in release 3.0, with the ``INIT`` of the image that follows.
+   * - ``rst_n`` together with ``presetn``
+     - as both resets in release 3.0, one clear after both have ended
+   * - ``CMD.CLEAR`` or a write of ``INIT`` arriving during that clear
+     - as during any clear (see Memory clear after a core reset)
+   * - a start while that clear runs
+     - refused while ``STATUS`` shows ``CFG_BUSY`` or ``CLEARING``, as for every clear
+   * - samples before that clear ends
+     - dropped and counted in ``DROPPED``, once ``RUN`` is 1
+   * - the first access after ``presetn`` ends
+     - completes once ``apb_ready`` is high, as in release 3.0. ``STATUS.CLEARING``
+       reads 1 once the image has reached the core, as seen through its
+       synchronizer, until the sweep ends.
+   * - the first access after ``rst_n`` ends
+     - as in release 3.0
+
+Registers, refusals, the result, the test time on an idle core, and the traffic after
+a test and its clear are those of release 3.0. Traffic after a test that ``presetn``
+ended, with ``RUN`` written and no ``CMD.CLEAR``, gives exactly the words that it
+gives after a core reset with the reset ``INIT``.
 
 Where requests meet
 -------------------

@@ -727,8 +727,50 @@ while it is being captured. The APB copy of the result is reset by ``presetn`` a
 so a result survives a later core reset like the counter copies do. A test that a
 reset ends, or whose result has not reached APB when a reset asserts, leaves ``DONE``
 at 0, and the memories then hold a mix of patterns. A core reset is followed by the
-memory clear as always. After ``presetn`` alone the memories are not cleared, and
-software must write ``CMD.CLEAR`` before ``RUN``.
+memory clear as always. In release 3.0 the memories are not cleared after
+``presetn`` alone, and software must write ``CMD.CLEAR`` before ``RUN``. Release 3.1
+clears them after such a test too.
+
+Clear after every test in release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 (ECO 2) clears the memories after every test that has raised the select,
+before the core accepts a sample, whichever way the test ends. A result and ``rst_n``
+already lead to a clear. For ``presetn`` alone the core control keeps one more flag,
+``clear_owed_q``, on the core reset alone:
+
+- It is set while the unit's select (``u_mbist.bist_select``) is high.
+- It is cleared by ``rst_n``, and in the cycle after a clear is seen running with the
+  unit idle (``clearing_q`` high and ``u_mbist.busy_q`` low).
+- While it is set and the unit is idle, the core treats bit 0 of every image that it
+  takes as set. That image then both loads ``INIT`` and starts the clear, as an image
+  with ``CMD.CLEAR`` does.
+
+``presetn`` resets the unit and the handshake ends but not the flag, so the first
+image after the reset, which carries the APB reset values, starts the clear. After
+a result the flag changes nothing, since the register file's image carries the
+request anyway. The flag's next state is (select or flag) and not (clearing and not
+busy), and the image's clear bit is bit 0 or (flag and not busy).
+
+The flag is gated by ``busy_q`` and not by the select, because an image may arrive
+during a test (a write of ``CTRL`` with ``RUN`` = 0, or of ``SHIFTS``) in the five
+cycles between the select's fall and the result, while the wrappers' select chain
+still holds the functional enables off for four of them. Started then, the clear's first writes
+would be lost. With the gate, a clear that no request asked for starts only once
+``busy_q`` is low:
+
+- After a result, ``busy_q`` falls five cycles after the select, one cycle after
+  the wrappers' third select register has cleared.
+- After a handshake reset, ``busy_q`` falls with the assertion and the select with
+  it, and the wrappers release two to three ``clk`` edges later. The same reset holds
+  the core end of the configuration handshake, so no image can be taken until two
+  ``clk`` edges after the reset ends, and a reset lasts at least 80 ns (12 ``clk``
+  cycles at 150 MHz).
+- The clear then drains for two cycles before its first write.
+
+The testbench asserts that no clear write leaves the core control while any
+wrapper's select chain is set. The change is a metal-only ECO on release 3.0's
+layout (Spare cells, ECO 2).
 
 Cost
 ~~~~
