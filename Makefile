@@ -421,3 +421,4 @@ include mk/equivalence.mk
 include mk/density.mk
 include tests/power/glitch.mk
 include mk/trial.mk
+include mk/eco.mk

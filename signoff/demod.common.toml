@@ -68,13 +68,6 @@ load_ff = 10
 committed = "signoff/demod.feeds.toml"
 built = "$build/views/demod.feeds.toml"
 
-# SPARE CELLS
-# The spares list for the next metal-only change is written from the final
-# database by make spares-list, and the committed copy must match the layout.
-[[rebuilt]]
-committed = "flow/demod/spares.tsv"
-built = "$build/views/demod.spares.tsv"
-
 # PIN ORDER
 # The pins are frozen, and the pin order view must equal the committed
 # order of release 1.1 that the floorplan places them from.

@@ -18,6 +18,13 @@ name = "capture"
 sdc = ["constraints/demod.sdc"]
 vars = { CORE_PERIOD_NS = "7.5" }
 
+# SPARE CELLS
+# The spares list for the next metal-only change is written from the final
+# database by make spares-list, and the committed copy must match the layout.
+[[rebuilt]]
+committed = "flow/demod/spares.tsv"
+built = "$build/views/demod.spares.tsv"
+
 # PLANTED FAULTS
 # Release 1.0's memory clear after a core reset, which the testbench must
 # catch.

@@ -28,3 +28,10 @@ vars = { CORE_PERIOD_NS = "6.667" }
 start = "build/demod/final/demod.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change keeps every cell, fill included, in its place, and the abstract that the chip's top level has placed"
+
+# SPARE CELLS
+# The trial is held to the release's list, which its change renews, so this
+# check fails (record 030).
+[[rebuilt]]
+committed = "flow/demod/spares.tsv"
+built = "$build/views/demod.spares.tsv"

@@ -16,3 +16,10 @@ vars = { CORE_PERIOD_NS = "6.667" }
 name = "capture"
 sdc = ["constraints/demod.sdc"]
 vars = { CORE_PERIOD_NS = "6.667" }
+
+# SPARE CELLS
+# The spares list for the next metal-only change is written from the final
+# database by make spares-list, and the committed copy must match the layout.
+[[rebuilt]]
+committed = "flow/demod/spares.tsv"
+built = "$build/views/demod.spares.tsv"
