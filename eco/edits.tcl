@@ -27,12 +27,14 @@ proc ns {slack} {
 
 # TAPPED REGISTERS
 # Found by the RTL register names that synthesis keeps, since their output
-# nets may carry numbers.
-proc register_q {name} {
+# nets may carry numbers. The library's scan flop has no set, so a register
+# that resets to 1 (a $_DFFE_PP1P_ cell) holds its complement, and Q is then
+# the inverted value.
+proc register_q {name inverted} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set inst_name [$inst getName]
-        if {[string first "${name}\$" $inst_name] == 0} {
+        if {[string first "${name}\$" $inst_name] == 0 && [$inst findITerm Q] ne "NULL"} {
             lappend found $inst
         }
     }
@@ -40,6 +42,9 @@ proc register_q {name} {
         flow_fail "register $name matches [llength $found] instances"
     }
     set inst [lindex $found 0]
+    if {[string match {*$_DFF*_PP1*} [$inst getName]] != $inverted} {
+        flow_fail "register [$inst getName] does not hold the polarity that the edits expect"
+    }
     set net [[find_pin $inst Q] getNet]
     if {$net eq "NULL"} {
         flow_fail "register $name drives nothing"
@@ -47,13 +52,15 @@ proc register_q {name} {
     return [list $inst $net]
 }
 
-lassign [register_q u_mbist.bist_select] select_reg select
-lassign [register_q u_mbist.busy_q] busy_reg busy
-lassign [register_q u_ctrl.clearing_q] clearing_reg clearing
-lassign [register_q {u_regs.cfg_hold\[0\]}] hold_reg hold
+lassign [register_q u_mbist.bist_select 0] select_reg select
+lassign [register_q u_mbist.busy_q 0] busy_reg busy
+lassign [register_q {u_mbist.phase_q\[0\]} 0] phase0_reg phase0
+lassign [register_q {u_mbist.phase_q\[1\]} 0] phase1_reg phase1
+lassign [register_q u_ctrl.clearing_q 1] clearing_reg clearing_n
+lassign [register_q {u_regs.cfg_hold\[0\]} 0] hold_reg hold
 
 # Slack of every tapped net on release 3.0's layout, before any edit.
-foreach {label net} [list select $select busy $busy clearing $clearing hold $hold] {
+foreach {label net} [list select $select busy $busy phase0 $phase0 phase1 $phase1 clearing_n $clearing_n hold $hold] {
     set pin [driver_pin $net]
     set loads [expr {[$net getITermCount] - 1}]
     note [format "before: %-9s %-28s %2d loads, setup %s ns (slow), hold %s ns (fast)" \
@@ -75,16 +82,20 @@ foreach iterm $hold_loads {
     note "before: request bit load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# SPARES OF GROUP CONTROL 0
-set prefix spare_control_0
+# SPARES
+# Group control_2 stands between the self-test unit and the clear sequencer,
+# and takes the flag and its logic. The request bit's gate comes from group
+# input_1, which lies within 300 um of both the request bit and group
+# control_2, where group control_1's gate would need a 480 um net.
+set prefix spare_control_2
 set register [claim_spare ${prefix}_clk_reg]
 set gate [claim_spare ${prefix}_clk_gate]
 set tiehi [claim_spare ${prefix}_tiehi]
-set inverter [claim_spare ${prefix}_inv_0]
-set keep_gate [claim_spare ${prefix}_nand2_0]
-set owed_gate [claim_spare ${prefix}_nand2_1]
-set image_gate [claim_spare ${prefix}_nand2b_0]
-set set_gate [claim_spare ${prefix}_or2_0]
+set open_gate [claim_spare ${prefix}_a21oi_0]
+set keep_gate [claim_spare ${prefix}_or2_0]
+set owed_gate [claim_spare ${prefix}_nand2_0]
+set image_gate [claim_spare spare_input_1_nand2b_0]
+set set_gate [claim_spare ${prefix}_mux2_0]
 set next_gate [claim_spare ${prefix}_and2_0]
 
 note "register [$register getName] on leaf [[[$gate findITerm CLK] getNet] getName] through [$gate getName]"
@@ -99,36 +110,44 @@ connect_pin $gate GATE $high
 $high setDoNotTouch 1
 
 # CLEAR LOGIC
-# idle = !busy, keep = !(clearing & idle), open_n = !(owed & idle),
-# image = request | !open_n, next = keep & (select | owed).
+# The unit's last phase is 3, both phase bits set.
+# open = !(phase0 & phase1 | busy), open_n = !(owed & open),
+# image = request | !open_n, keep = clearing_n | busy,
+# raise = owed ? 1 : select, next = keep & raise.
 set owed [create_net eco2_clear_owed]
-set idle [create_net eco2_mbist_idle]
+set open [create_net eco2_clear_open]
 set keep [create_net eco2_clear_keep]
 set open_n [create_net eco2_clear_open_n]
 set image [create_net eco2_clear_image]
 set raise [create_net eco2_clear_raise]
 set next [create_net eco2_clear_next]
 
-cut_tie $inverter A
-connect_pin $inverter A $busy
-connect_pin $inverter Y $idle
+cut_tie $open_gate A1
+cut_tie $open_gate A2
+cut_tie $open_gate B1
+connect_pin $open_gate A1 $phase0
+connect_pin $open_gate A2 $phase1
+connect_pin $open_gate B1 $busy
+connect_pin $open_gate Y $open
 
 cut_tie $keep_gate A
 cut_tie $keep_gate B
-connect_pin $keep_gate A $clearing
-connect_pin $keep_gate B $idle
-connect_pin $keep_gate Y $keep
+connect_pin $keep_gate A $clearing_n
+connect_pin $keep_gate B $busy
+connect_pin $keep_gate X $keep
 
 cut_tie $owed_gate A
 cut_tie $owed_gate B
 connect_pin $owed_gate A $owed
-connect_pin $owed_gate B $idle
+connect_pin $owed_gate B $open
 connect_pin $owed_gate Y $open_n
 
-cut_tie $set_gate A
-cut_tie $set_gate B
-connect_pin $set_gate A $select
-connect_pin $set_gate B $owed
+cut_tie $set_gate A0
+cut_tie $set_gate A1
+cut_tie $set_gate S
+connect_pin $set_gate A0 $select
+connect_pin $set_gate A1 $high
+connect_pin $set_gate S $owed
 connect_pin $set_gate X $raise
 
 cut_tie $next_gate A
@@ -190,16 +209,23 @@ connect_pin $following SCD $owed
 note "register between [$previous getName] and [$following getName], [microns [distance $previous $register]] and [microns [distance $register $following]] um away"
 
 # REACH
-# Distance along x and y from each spare to the farthest pin of its nets.
-foreach inst [list $register $inverter $keep_gate $owed_gate $image_gate $set_gate $next_gate] {
+# Distance along x and y from each spare to the farthest pin that the change
+# joins it to: every pin of the change's own nets, and the driver of a net
+# that it taps.
+foreach inst [list $register $open_gate $keep_gate $owed_gate $image_gate $set_gate $next_gate] {
     set span 0
     set far ""
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_tie_net $net]} {
+        if {$net eq "NULL" || [$net getName] ni $::eco_nets || [is_tie_net $net]} {
             continue
         }
-        foreach other [$net getITerms] {
+        if {[string match eco2_* [$net getName]]} {
+            set others [$net getITerms]
+        } else {
+            set others [list [$net getFirstOutput]]
+        }
+        foreach other $others {
             if {[$other getInst] ne $inst && [distance $inst [$other getInst]] > $span} {
                 set span [distance $inst [$other getInst]]
                 set far [[$other getInst] getName]

@@ -4,7 +4,7 @@
 # testbench are patches in eco/, applied here to copies, and its layout is
 # the metal-only ECO stage run with eco/edits.tcl on a copy of the database.
 .PHONY: eco2-src eco2-synth eco2 eco2-views eco2-checks eco2-spares-list update-eco2-spares-list \
-        function-eco2-demod150 function-eco2-demod function-eco2 signoff-eco2
+        function-eco2-demod150 function-eco2-demod function-eco2 signoff-eco2 eco2-equivalence
 
 ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
@@ -83,3 +83,14 @@ function-eco2-demod150: $(ECO2_STAMP)
 
 function-eco2-demod: $(ECO2_STAMP)
 	env -u CORE_PERIOD_NS signoff run signoff/demod-eco2.toml -D build=$(ECO2) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function-eco2
+
+# EQUIVALENCE
+# The change's routed netlist against the patched RTL, with scan held off and
+# the scan outputs taken off both sides.
+ECO2_EQ_DIR := $(ECO2)/equivalence
+
+eco2-equivalence: $(ECO2_EQ_DIR)/pass
+
+$(ECO2_EQ_DIR)/pass: $(ECO2_DB) $(call hashes,$(EQUIV_JOB) $(EQUIV_RUN) scripts/netlist_without_ports.tcl)
+	$(EQUIV_RUN) $(ECO2_EQ_DIR) $(ECO2_DB) $(ECO2)/synth/stages "$(SLOW_LIBS)" $(ECO2_RTL_FILES)
+	touch $@
