@@ -274,8 +274,9 @@ edge 266 to 270. A top that counts on the first acceptance must allow for the up
 figure of its grade.
 
 The core takes the initial values only
-from an image that starts a clear, which is the first image after a core reset or an
-image that carries ``CMD.CLEAR``.
+from an image that starts a clear, which is the first image after a core reset, an
+image that carries ``CMD.CLEAR``, or in release 3.1 the first image after a
+``presetn`` that ended a memory self-test (see Clear after a test in release 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -462,15 +463,20 @@ Other cases:
   A test that ``rst_n`` ended is followed by the core reset's own clear. In release
   3.0 a test that ``presetn`` alone ended leaves a mix of patterns, and software must
   write ``CMD.CLEAR`` before ``RUN``. Traffic after a test and its clear gives exactly
-  the words that it gives after a core reset.
+  the words that the reference model gives with every sensor starting from the
+  cleared memories. The frame count is not reset (only a core reset resets it), so
+  which sensors give a word in each frame continues from the frames before the
+  test.
 
 Clear after a test in release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 3.1 every test that has selected the memories is followed by a clear
-before the core accepts a sample, however the test ends. The select rises once the
-core is idle, a few ``clk`` cycles after the core takes the start. A test that ends
-with its result, or by ``rst_n``, behaves as in release 3.0. After a test that
+before the core accepts a sample, however the test ends. The select rises at the
+second ``clk`` edge after the core takes the start on an idle core (the drain), and a
+test owes a clear from the edge after that, which is the edge at which the memories'
+wrappers first see the select. A test that ends with its result, or by ``rst_n``,
+behaves as in release 3.0. After a test that
 ``presetn`` alone ended, the core treats the first register image that it takes, the
 image that follows the reset, as one that carries ``CMD.CLEAR``: it loads that
 image's ``INIT`` and starts the clear. The clear then writes the ``INIT`` that APB
@@ -497,7 +503,8 @@ test has ended in the core, which is after the memories are released.
    * - a write of ``CTRL`` with ``RUN`` = 0, ``FRAME_LEN``, ``SHIFTS`` or ``INIT``
        during a test
      - applied as in release 3.0, and no clear starts, also where the image arrives
-       between the select's fall and the result
+       between the select's fall and the result, or after the result and before the
+       register file's clear image
    * - a write of ``CMD`` with ``CLEAR`` = 1 during a test
      - ``apb_slverr``, and nothing happens, as in release 3.0
    * - ``presetn`` alone before the select rises (the core still drains)
@@ -522,7 +529,7 @@ test has ended in the core, which is after the memories are released.
    * - a start while that clear runs
      - refused while ``STATUS`` shows ``CFG_BUSY`` or ``CLEARING``, as for every clear
    * - samples before that clear ends
-     - dropped and counted in ``DROPPED``, once ``RUN`` is 1
+     - dropped and counted in ``DROPPED``, as during any clear
    * - the first access after ``presetn`` ends
      - completes once ``apb_ready`` is high, as in release 3.0. ``STATUS.CLEARING``
        reads 1 once the image has reached the core, as seen through its
@@ -532,8 +539,9 @@ test has ended in the core, which is after the memories are released.
 
 Registers, refusals, the result, the test time on an idle core, and the traffic after
 a test and its clear are those of release 3.0. Traffic after a test that ``presetn``
-ended, with ``RUN`` written and no ``CMD.CLEAR``, gives exactly the words that it
-gives after a core reset with the reset ``INIT``.
+ended, with ``RUN`` written and no ``CMD.CLEAR``, gives exactly the words that the
+reference model gives with every sensor starting from memories cleared with the
+reset ``INIT``, at the frame count that the core has reached.
 
 Where requests meet
 -------------------
@@ -544,7 +552,8 @@ Where requests meet
 - A clear request while a clear waits for its image or for the pipeline to drain is
   absorbed by it. One that arrives during the 256-cycle sweep restarts the sweep at
   sensor 0, so every entry gets the ``INIT`` of the newest request. Apart from the
-  first image after a core reset, which starts its clear, an image without a request
+  first image after a core reset, which starts its clear, and in release 3.1 the
+  first image after a ``presetn`` that ended a self-test, an image without a request
   never changes the values of a clear.
 - A snapshot request while another is in flight is queued, and ``SNAP_BUSY`` stays high
   until the second snapshot has been copied.

@@ -380,7 +380,8 @@ drives ``m_axis_*`` straight from registers.
 Memory clear
 ~~~~~~~~~~~~
 
-A clear runs after every core reset and on request (``CMD.CLEAR``). It stops
+A clear runs after every core reset, on request (``CMD.CLEAR``) and, in release 3.1,
+after every memory self-test that has selected the memories. It stops
 acceptance at once, waits until every unit and the comb queue are idle, invalidates
 the held bypass entries, then writes all 256 entries of all eight memories in 256
 cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A request
@@ -708,8 +709,10 @@ The test needs the core stopped, and it must not meet the memory clear or a samp
   before it raises the select. A clear that started in the core just before the
   request arrived (the status bits cross separately and may lag by one ``pclk``
   cycle) is therefore finished first.
-- The core control is unchanged. The unit's acceptance hold is combined with the
-  core control's in the top, and the unit reads the same idle signals.
+- The core control is unchanged in release 3.0. The unit's acceptance hold is
+  combined with the core control's in the top, and the unit reads the same idle
+  signals. Release 3.1 adds the clear that a test owes (Clear after every test in
+  release 3.1).
 - When the result reaches APB, the register file sends the register image with a
   clear request, as a ``CMD.CLEAR`` write does, so the memories are cleared after
   every completed test before ``RUN`` can take a frame, with no software step.
@@ -736,36 +739,47 @@ Clear after every test in release 3.1
 
 Release 3.1 (ECO 2) clears the memories after every test that has raised the select,
 before the core accepts a sample, whichever way the test ends. A result and ``rst_n``
-already lead to a clear. For ``presetn`` alone the core control keeps one more flag,
+already lead to a clear. For ``presetn`` the core control keeps one more flag,
 ``clear_owed_q``, on the core reset alone:
 
-- It is set while the unit's select (``u_mbist.bist_select``) is high.
-- It is cleared by ``rst_n``, and in the cycle after a clear is seen running with the
+- It is set at the ``clk`` edge after the unit's select (``u_mbist.bist_select``) is
+  seen high. The wrappers' first select register samples the select at the same
+  edge, so a test that has selected a memory always owes a clear, and one that a
+  reset ends before that edge owes none.
+- It is cleared by ``rst_n``, and at the edge after a clear is seen running with the
   unit idle (``clearing_q`` high and ``u_mbist.busy_q`` low).
-- While it is set and the unit is idle, the core treats bit 0 of every image that it
-  takes as set. That image then both loads ``INIT`` and starts the clear, as an image
-  with ``CMD.CLEAR`` does.
+- While it is set, with the unit idle and out of its last phase, the core treats
+  bit 0 of every image that it takes as set. That image then both loads ``INIT`` and
+  starts the clear, as an image with ``CMD.CLEAR`` does.
 
-``presetn`` resets the unit and the handshake ends but not the flag, so the first
-image after the reset, which carries the APB reset values, starts the clear. After
-a result the flag changes nothing, since the register file's image carries the
-request anyway. The flag's next state is (select or flag) and not (clearing and not
-busy), and the image's clear bit is bit 0 or (flag and not busy).
+The unit's busy flag is its acceptance hold (``accept_hold``, the same register as
+``busy_q``). Its last phase (``phase_q`` = 3, the tail) runs from the last March
+operation to the result, and the unit stays in it after the result until the next
+start or a handshake reset. The flag's next state is (select or flag) and not
+(clearing and not busy), and the image's clear bit is bit 0 or (flag and not busy
+and not tail).
 
-The flag is gated by ``busy_q`` and not by the select, because an image may arrive
-during a test (a write of ``CTRL`` with ``RUN`` = 0, or of ``SHIFTS``) in the five
-cycles between the select's fall and the result, while the wrappers' select chain
-still holds the functional enables off for four of them. Started then, the clear's first writes
-would be lost. With the gate, a clear that no request asked for starts only once
-``busy_q`` is low:
+``presetn`` resets the unit, its phase and the handshake ends, but not the flag, so
+the first image after the reset, which carries the APB reset values, starts the
+clear. This holds up to the take of the register file's own clear image after a
+result, since the unit keeps its tail phase until the reset. With no reset, an image
+taken between the result and the register file's clear image (a write of ``SHIFTS``
+while ``BUSY`` still reads 1, say) is applied as in release 3.0 and starts nothing,
+and the register file's image then starts the clear, so after a result the flag
+changes nothing.
 
-- After a result, ``busy_q`` falls five cycles after the select, one cycle after
-  the wrappers' third select register has cleared.
-- After a handshake reset, ``busy_q`` falls with the assertion and the select with
-  it, and the wrappers release two to three ``clk`` edges later. The same reset holds
-  the core end of the configuration handshake, so no image can be taken until two
-  ``clk`` edges after the reset ends, and a reset lasts at least 80 ns (12 ``clk``
-  cycles at 150 MHz).
+A clear that no request asked for therefore starts only while the unit is idle and
+out of its tail phase, which it leaves only by a handshake reset or a start. That
+keeps it away from a test that still holds the memories:
+
+- During the tail the select has fallen, but the wrappers' select chain holds the
+  functional enables off for four more cycles, and the clear's first writes would be
+  lost.
+- After a handshake reset, ``busy_q`` and the select fall with the assertion, the
+  wrappers' ``BIST_EN`` falls two to three ``clk`` edges later and their third
+  select register one edge after that. The same reset holds the core end of the
+  configuration handshake, so no image can be taken until two ``clk`` edges after
+  the reset ends, and a reset lasts at least 80 ns (12 ``clk`` cycles at 150 MHz).
 - The clear then drains for two cycles before its first write.
 
 The testbench asserts that no clear write leaves the core control while any
