@@ -1061,6 +1061,50 @@ procedure of the trial of run 030, which the flow's metal-only ECO stage
    ``[frozen]`` section that keeps ``base_layers``, ``pins``, ``pin_order`` and
    ``outline`` against the released DEF.
 
+ECO 2
+~~~~~
+
+Release 3.1's change (Memory built-in self-test, Clear after every test in release
+3.1) is the first metal-only change on release 3.0's layout. It needs one register
+and six gates, and the edit script (``eco/edits.tcl``) takes them from two groups.
+Group ``control_2`` stands between the self-test unit and the clear sequencer, so it
+takes the flag and the gates on the unit's signals. The gate on the image's request
+bit comes from group ``input_1``, which lies within 230 um of the request bit, of its
+loads and of group ``control_2``. The nearest control group to the request bit
+(``control_1``) would have needed a 480 um net from group ``control_2``.
+
+============================ ========================== ========================================== ========
+spare                        function                   inputs                                     reach um
+============================ ========================== ========================================== ========
+``spare_control_2_clk_reg``  ``clear_owed_q``           ``D`` next, ``SCD`` chain link             54.7
+``spare_control_2_clk_gate`` register's clock           ``GATE`` high tie
+``spare_control_2_tiehi``    high tie                   none
+``spare_control_2_a21oi_0``  open = !(tail or busy)     ``phase_q[0]``, ``phase_q[1]``, ``busy_q`` 45.6
+``spare_control_2_nand2_0``  open_n = !(owed and open)  flag, open                                 162.6
+``spare_input_1_nand2b_0``   image = request or !open_n ``cfg_hold[0]``, open_n                    228.2
+``spare_control_2_or2_0``    keep = !clearing or busy   ``clearing_q`` complement, ``busy_q``      227.3
+``spare_control_2_mux2_0``   raise = owed ? 1 : select  ``bist_select``, high tie, flag            59.5
+``spare_control_2_and2_0``   next = keep and raise      keep, raise                                38.6
+============================ ========================== ========================================== ========
+
+The reach is the distance along x and y from the spare to the farthest pin that the
+change joins it to, the driver of a tapped net included. The library's scan flop has
+no set, so ``clearing_q``, which resets to 1, holds its complement, and the edit
+script checks each tapped register's polarity by its cell name. The two loads of the
+request bit in the core control move to the ``nand2b``'s output, and its scan load
+stays. The flag's register is clocked through its gate, whose enable moves to the
+group's high tie, its ``RESET_B`` is already on the core reset (``u_rst_core``,
+through the test-mode bypass), and it joins a chain of ``clk`` between
+``u_mbist.tag_q[0][1]`` and ``u_mbist.addr_q[1]``.
+
+On release 3.0's layout, at the flow's extraction of the final stage, the tapped
+registers had at least 2.47 ns of setup slack at slow and 0.154 ns of hold at fast
+(self-test select +2.488/+0.224 ns, busy +2.468/+0.199, phase bits +2.543/+0.216
+and +2.779/+0.197, ``clearing_q`` +5.522/+0.154, request bit +3.506/+0.198), so every
+splice fits with room. After the change the worst path through a touched net has
++2.284 ns of setup and +0.112 ns of hold (the flag's ``Q`` into the next flop's scan
+input), and the block's worst paths are release 3.0's.
+
 What they cost
 ~~~~~~~~~~~~~~
 
@@ -1558,3 +1602,12 @@ description. It compares every output word with the reference model. Its runs:
   start and result crossings (also from a random start), and six-sensor traffic bit
   for bit after a test and its clear. Planted memory faults of four kinds in the
   testbench's own SRAM models must each be named by the result registers.
+- release 3.1, in a patched copy of the testbench: ``presetn`` alone in the middle
+  of the March, in the tail and during the result's crossing, each followed by
+  ``RUN`` without ``CMD.CLEAR`` and six-sensor traffic bit for bit from the cleared
+  memories; ``presetn`` before the select rises with no clear after it; images during
+  a test, in the tail and between the result and the register file's clear image,
+  with no clear; a second ``presetn`` before the image, ``presetn`` and ``rst_n``
+  during the clear, both resets, and a refused start during the clear; and an
+  assertion that no clear write leaves the core control while a wrapper's select
+  chain is set.
