@@ -393,6 +393,7 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
 	    TIMING_SUMMARY=$(VIEWS)/$(DESIGN).timing133.txt
 	$(MAKE) --no-print-directory manifest
+	$(MAKE) --no-print-directory signoff-eco2
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:
@@ -407,7 +408,7 @@ ci:
 	    "lock=signoff lock" \
 	    "model=$(PYTHON) tests/test_model.py" \
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
-	    "function=$(MAKE) --no-print-directory -j 2 function" \
+	    "function=$(MAKE) --no-print-directory -j 4 function function-eco2" \
 	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \

@@ -94,3 +94,33 @@ eco2-equivalence: $(ECO2_EQ_DIR)/pass
 $(ECO2_EQ_DIR)/pass: $(ECO2_DB) $(call hashes,$(EQUIV_JOB) $(EQUIV_RUN) scripts/netlist_without_ports.tcl)
 	$(EQUIV_RUN) $(ECO2_EQ_DIR) $(ECO2_DB) $(ECO2)/synth/stages "$(SLOW_LIBS)" $(ECO2_RTL_FILES)
 	touch $@
+
+# SIGN-OFF OF RELEASE 3.1
+# The project's own checks on the change's layout and netlist, then both
+# grades. Release 3.0's build stays the ECO's start and is never rebuilt
+# here. The change's chains are traced again, since the flag's register
+# joins one of them.
+ECO2_CHECKS := $(CHECKS)/eco2
+ECO2_FLAGS = -D build=$(ECO2) $(SIGNOFF_FLAGS)
+ECO2_MAKE = $(MAKE) --no-print-directory
+
+signoff-eco2: eco2-views eco2-equivalence
+	CHECK_SPARE_CLAIMS=$(ECO2)/final/eco_claims.tsv $(ECO2_MAKE) layout-checks composition BUILD=$(ECO2) -o $(ECO2_DB)
+	$(ECO2_MAKE) trace-chains BUILD=$(ECO2) -o $(ECO2_DB)
+	$(ECO2_MAKE) scan-shift SCAN_NETLIST=$(ECO2)/final/$(DESIGN).v SCAN_CHAINS=$(ECO2)/final/chains.txt SCAN_DIR=$(ECO2_CHECKS)/scan_shift
+	$(ECO2_MAKE) xcheck XCHECK_RTL="$(ECO2_RTL_FILES)" XCHECK_NETLIST=$(ECO2)/final/$(DESIGN).v XCHECK_DIR=$(ECO2_CHECKS)/xcheck
+	$(ECO2_MAKE) compare-layers OLD=$(BUILD)/final/$(DESIGN).gds NEW=$(ECO2)/final/$(DESIGN).gds REPORT=$(ECO2)/views/$(DESIGN).layers.txt
+	@for period in $(BENCH_PERIODS); do \
+	    $(ECO2_MAKE) bench-period DESIGN_JSON=eco/design150.json BENCH_ROOT=$(ECO2_CHECKS)/bench_period PERIOD=$$period || exit 1; \
+	done
+	$(ECO2_MAKE) top TOP_VIEWS=$(ECO2)/views TOP_BUILD=build/top-eco2
+	@status=0; \
+	for grade in $(GRADES); do \
+	    env -u CORE_PERIOD_NS signoff run signoff/$$grade-eco2.toml $(ECO2_FLAGS) --out $(SIGNOFF_OUT)/$$grade-eco2 || status=1; \
+	done; \
+	exit $$status
+	$(ECO2_MAKE) tracker-loop-signoff BUILD=$(ECO2) SIGNOFF_SPEF=$(SIGNOFF_OUT)/demod150-eco2/parasitics/slow_1p08V_125C.spef -o $(ECO2_DB)
+	$(ECO2_MAKE) timing-summary BUILD=$(ECO2) RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod150-eco2 -o $(ECO2_DB)
+	$(ECO2_MAKE) timing-summary BUILD=$(ECO2) RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod-eco2 \
+	    TIMING_SUMMARY=$(ECO2)/views/$(DESIGN).timing133.txt -o $(ECO2_DB)
+	$(ECO2_MAKE) manifest BUILD=$(ECO2) -o $(ECO2_DB)
