@@ -289,6 +289,110 @@ foreach region $regions {
 }
 puts [format "spares: %-18s%s%8d" all $row $all]
 
+# Claims
+# A metal-only change lists every signal pin of each spare that it uses,
+# with the net that the pin is on after the change. A claimed spare is
+# held to its list instead of the tie and scan rules.
+set claims_file [flow_env CHECK_SPARE_CLAIMS ""]
+set claims {}
+set claim_faults {}
+if {$claims_file ne ""} {
+    if {![file isfile $claims_file] || [catch {open $claims_file} handle]} {
+        lappend claim_faults "no claims list $claims_file"
+    } else {
+        set number 0
+        foreach line [split [read -nonewline $handle] \n] {
+            incr number
+            if {($number == 1 && [string index $line 0] eq "#") || ($number == 2 && $line eq "spare\tpin\tnet")} {
+                continue
+            }
+            set fields [split $line \t]
+            if {$number <= 2 || [llength $fields] != 3 || [llength [lsearch -all -regexp $fields {^\S+$}]] != 3} {
+                lappend claim_faults "line $number unparsed ($line)"
+                continue
+            }
+            lassign $fields spare pin net
+            if {[dict exists $claims $spare $pin]} {
+                lappend claim_faults "$spare $pin listed twice"
+            }
+            dict set claims $spare $pin $net
+        }
+        close $handle
+        if {![dict size $claims] && ![llength $claim_faults]} {
+            lappend claim_faults "the list claims no spare"
+        }
+    }
+}
+
+proc signal_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] $iterm
+        }
+    }
+    return $pins
+}
+
+set claimed {}
+dict for {spare listed} $claims {
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+        lappend claim_faults "$spare missing"
+        continue
+    }
+    if {![regexp {^spare_([a-z]+)_(0|[1-9][0-9]*)_(.+)$} $spare -> region] || $region ni $regions} {
+        lappend claim_faults "$spare is not a spare"
+        continue
+    }
+    dict set claimed $spare 1
+    set pins [signal_pins $inst]
+    dict for {pin iterm} $pins {
+        set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+        if {![dict exists $listed $pin]} {
+            lappend claim_faults "$spare $pin on $net is not listed"
+        } elseif {[dict get $listed $pin] ne $net} {
+            lappend claim_faults "$spare $pin is on $net, listed on [dict get $listed $pin]"
+        }
+    }
+    foreach pin [dict keys $listed] {
+        if {![dict exists $pins $pin]} {
+            lappend claim_faults "$spare has no pin $pin"
+        }
+    }
+}
+
+# With a list given, the nets of a spare that it does not claim reach only
+# the spare's own group and claimed spares. The clock, reset and scan
+# enable pins, which every group has on the block's own nets, are left out.
+if {$claims_file ne ""} {
+    dict for {region by_group} $groups {
+        dict for {group roles} $by_group {
+            dict for {role inst} $roles {
+                if {[dict exists $claimed [$inst getName]]} {
+                    continue
+                }
+                dict for {pin iterm} [signal_pins $inst] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || $pin in {CLK RESET_B SCE}} {
+                        continue
+                    }
+                    set outside [$net getBTermCount]
+                    foreach other [$net getITerms] {
+                        set name [[$other getInst] getName]
+                        if {![string match spare_${region}_${group}_* $name] && ![dict exists $claimed $name]} {
+                            incr outside
+                        }
+                    }
+                    if {$outside} {
+                        lappend claim_faults "[$inst getName] $pin is not claimed and its net [$net getName] has $outside pins outside its group"
+                    }
+                }
+            }
+        }
+    }
+}
+
 # Kits
 proc signal_inputs {master_name} {
     set count 0
@@ -375,6 +479,10 @@ dict for {region by_group} $groups {
         set prefix spare_${region}_$group
         dict for {role inst} $roles {
             set master [$inst getMaster]
+            # A claimed tie keeps the fanout limit.
+            if {[$master getName] ni $tie_masters && [dict exists $claimed [$inst getName]]} {
+                continue
+            }
             if {[$master getName] in $tie_masters} {
                 set output [$inst getFirstOutput]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -414,8 +522,9 @@ dict for {region by_group} $groups {
         }
     }
 }
+set exempt [expr {$claims_file eq "" ? "" : ", inputs of [dict size $claimed] claimed spares exempt"}]
 result spare_ties [expr {$tie_nets && ![llength $faults]}] \
-    "$tie_nets spare tie nets, at most $most_loads pins each, $spare_tie_fanout allowed; [join [lrange $faults 0 4] {; }]"
+    "$tie_nets spare tie nets, at most $most_loads pins each, $spare_tie_fanout allowed$exempt; [join [lrange $faults 0 4] {; }]"
 
 # Reach
 # A group stands at the mean of its cells' centers. Every register of a
@@ -522,6 +631,7 @@ result spare_buses [expr {![llength $faults]}] "[join $summary {, }]; [join $fau
 # Registers out of the chains
 set faults {}
 set spare_registers 0
+set claimed_registers 0
 dict for {region by_group} $groups {
     dict for {group roles} $by_group {
         dict for {role inst} $roles {
@@ -530,6 +640,10 @@ dict for {region by_group} $groups {
             }
             incr spare_registers
             set name [$inst getName]
+            if {[dict exists $claimed $name]} {
+                incr claimed_registers
+                continue
+            }
             set net [[$inst findITerm SCD] getNet]
             set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low 0]} {
@@ -542,8 +656,21 @@ dict for {region by_group} $groups {
         }
     }
 }
-result spare_scan [expr {$spare_registers && ![llength $faults]}] \
-    "$spare_registers spare registers, each with SCD tied low and Q open; [join [lrange $faults 0 4] {; }]"
+if {$claims_file eq ""} {
+    set scan_text "$spare_registers spare registers, each with SCD tied low and Q open"
+} else {
+    set scan_text "$spare_registers spare registers, $claimed_registers of them claimed, the others each with SCD tied low and Q open"
+}
+result spare_scan [expr {$spare_registers && ![llength $faults]}] "$scan_text; [join [lrange $faults 0 4] {; }]"
+
+if {$claims_file ne ""} {
+    set pins 0
+    dict for {spare listed} $claims {
+        incr pins [dict size $listed]
+    }
+    result spare_claims [expr {![llength $claim_faults]}] \
+        "[dict size $claims] spares and $pins pins claimed in $claims_file; [join [lrange $claim_faults 0 4] {; }]"
+}
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]

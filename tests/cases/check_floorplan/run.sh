@@ -11,22 +11,39 @@ fi
 
 GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/faults.tcl > "$faults/faults.log" 2>&1 \
     || { tail -20 "$faults/faults.log"; exit 1; }
+GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/claims.tcl > "$faults/claims.log" 2>&1 \
+    || { tail -20 "$faults/claims.log"; exit 1; }
 
 passed=0
 failed=0
 expect() {
-    local def=$1 status=$2 line=$3
-    CHECK_DEF=$def $PNR scripts/check_floorplan.tcl > "$def.log" 2>&1
+    local def=$1 status=$2 line=$3 claims=${4:-}
+    local name=$(basename "$def")${claims:+ with $(basename "$claims")}
+    local log=$def${claims:+.$(basename "$claims" .tsv)}.log
+    CHECK_DEF=$def CHECK_SPARE_CLAIMS=$claims $PNR scripts/check_floorplan.tcl > "$log" 2>&1
     local got=$?
-    if [ "$got" -eq "$status" ] && grep -q "$line" "$def.log"; then
-        echo "pass: $(basename "$def") exits $got with '$line'"
+    if [ "$got" -eq "$status" ] && grep -q "$line" "$log"; then
+        echo "pass: $name exits $got with '$line'"
         passed=$((passed + 1))
     else
-        echo "FAIL: $(basename "$def") exits $got, wanted $status with '$line'"
+        echo "FAIL: $name exits $got, wanted $status with '$line'"
         failed=$((failed + 1))
     fi
 }
+
+# Without a claims list the check prints no claims result.
+no_claims() {
+    local log=$1.log
+    if grep -q "spare_claims" "$log"; then
+        echo "FAIL: $(basename "$1") prints a spare_claims result without a claims list"
+        failed=$((failed + 1))
+    else
+        echo "pass: $(basename "$1") prints no spare_claims result without a claims list"
+        passed=$((passed + 1))
+    fi
+}
 expect "$good" 0 "check_floorplan: all checks pass"
+no_claims "$good"
 expect "$faults/macro_flipped.def" 1 "FAIL: macro_orientation"
 expect "$faults/cell_in_keepout.def" 1 "FAIL: keepout_instances"
 expect "$faults/wire_in_keepout.def" 1 "FAIL: keepout_wires"
@@ -35,5 +52,26 @@ expect "$faults/spare_group_moved.def" 1 "FAIL: spare_buses: .*u_regs.init_q has
 expect "$faults/spare_tie_overloaded.def" 1 "FAIL: spare_ties: .*spare_control_0_low_0 drives 9 pins"
 expect "$faults/spare_in_chain.def" 1 "FAIL: spare_scan: .*spare_cordic_0_clk_reg SCD is not tied low"
 expect "$faults/spare_gate_removed.def" 1 "FAIL: spare_kits: .*spare_cordic_1_xor2_0 missing"
+
+# CLAIMS
+# A planted change takes a nand2 and the clk register of spare_control_0,
+# which its claims list names. Without the list the spares it used fail
+# the tie and scan rules as before.
+eco=$faults/eco.def
+expect "$eco" 0 "check_floorplan: spare_claims: pass: 4 spares and 14 pins claimed" "$faults/eco_claims.tsv"
+expect "$eco" 0 "check_floorplan: spare_scan: pass: 39 spare registers, 1 of them claimed" "$faults/eco_claims.tsv"
+expect "$eco" 1 "FAIL: spare_ties: .*spare_control_0_nand2_0 A is not on a low tie"
+expect "$eco" 1 "FAIL: spare_scan: .*spare_control_0_clk_reg SCD is not tied low"
+no_claims "$eco"
+expect "$eco" 1 "FAIL: spare_claims: .*spare_control_0_nand2_0 B is on .*, listed on u_regs.init_q" "$faults/eco_wrong_net.tsv"
+expect "$faults/eco_unclaimed.def" 1 "FAIL: spare_ties: .*spare_control_0_nor2_0 A is not on a low tie" "$faults/eco_claims.tsv"
+expect "$faults/eco_unclaimed.def" 1 "FAIL: spare_claims: .*spare_control_0_nor2_0 A is not claimed" "$faults/eco_claims.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*spare_control_0_nand2_0 Y on - is not listed" "$faults/eco_pin_left_out.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*spare_control_0_nand2_0 has no pin C" "$faults/eco_pin_added.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*spare_control_0_nand2_9 missing" "$faults/eco_spare_missing.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*u_regs.init_q.* is not a spare" "$faults/eco_not_spare.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*line [0-9]* unparsed" "$faults/eco_garbled.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*the list claims no spare" "$faults/eco_empty.tsv"
+expect "$eco" 1 "FAIL: spare_claims: .*no claims list" "$faults/absent.tsv"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
