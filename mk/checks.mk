@@ -40,6 +40,33 @@ scan-shift:
 	@scripts/run_sim_check.sh scan_shift $(SCAN_DIR)/sim.log $(CHECK_SECONDS) \
 	    $(call sim_check,$(SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SEED),+chains=$(SCAN_CHAINS))
 
+# CHAINS OF THE FINAL LAYOUT
+# A metal-only change splices spare registers into the chains, so the scan
+# shift of its layout takes the chains traced from its final database, as
+# SCAN_CHAINS=$(BUILD)/final/chains.txt. On an unchanged layout the traced
+# report equals the stitching stage's.
+.PHONY: final-chains test-trace-chains
+
+FINAL_CHAINS := $(BUILD)/final/chains.txt
+
+final-chains: $(FINAL_CHAINS)
+
+$(FINAL_CHAINS): $(call stage_db,final) $(call hashes,scripts/trace_chains.tcl)
+	@mkdir -p $(BUILD)/logs
+	CHAINS_DB=$(call stage_db,final) CHAINS_REPORT=$@ FLOW_THREADS=$(PNR_THREADS) \
+	    $(PNR) scripts/trace_chains.tcl > $(BUILD)/logs/trace_chains.log 2>&1 \
+	    || { grep -E "FAIL" $(BUILD)/logs/trace_chains.log || tail -20 $(BUILD)/logs/trace_chains.log; exit 1; }
+	@grep "^trace_chains:" $(BUILD)/logs/trace_chains.log
+
+# The traced report must equal the stitching stage's on the final database
+# and its DEF, gain one flop where a spare register is spliced in, with
+# which the spliced netlist shifts, and fail on copies with a link cut, two
+# chains joined, an inverter in a link, a flop bypassed, a chain cut from
+# its output and a spare off its tie.
+test-trace-chains: $(call stage_db,final)
+	MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" BUILD=$(BUILD) PNR="$(PNR)" FLOW_THREADS=$(PNR_THREADS) \
+	    tests/cases/trace_chains/run.sh
+
 # UNKNOWNS AFTER RESET
 # The RTL and the synthesized netlist, each from both starts of the
 # testbench.
