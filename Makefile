@@ -243,7 +243,8 @@ ir-estimate: $(VIEWS)/$(DESIGN).feeds.toml
 # test that plants faults in copies and wants every one found.
 layout-checks: tracker-loop reset-ports check-final check-gds check-pins
 
-test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition test-check-pins
+test-layout-checks: test-tracker-loop test-check-final test-check-gds test-composition test-check-pins test-trace-chains \
+    test-compare-layers
 
 tracker-loop: $(call stage_db,final)
 	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) $(PNR) scripts/tracker_loop_slack.tcl 2>&1 | tee $(BUILD)/logs/tracker_loop.log | grep -E "^(worst setup|tracker_loop slack|FLOW FAIL)"; \
@@ -282,6 +283,8 @@ composition: $(call stage_db,final)
 test-composition: $(call stage_db,final)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/cell_composition/run.sh
 
+# A metal-only change names its list of claimed spares with
+# CHECK_SPARE_CLAIMS=FILE, which the check takes from the environment.
 check-final: $(call stage_db,final)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
 	    exit $${PIPESTATUS[0]}
@@ -340,7 +343,10 @@ check-floorplan: $(call stage_db,scan_stitch)
 # The check must pass on the placed design and fail on copies of it with a
 # macro flipped, a cell or a wire in the keep-out, a spare group moved away
 # from its registers, a spare tie over its fanout, a spare register in a
-# chain and a spare gate missing.
+# chain and a spare gate missing. A planted change that uses spares must
+# pass with its claims list and fail without it, with a wrong or malformed
+# list, and with a spare that the list leaves out. test-check-final runs
+# the same on the final layout.
 test-check-floorplan: $(call stage_db,scan_stitch)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/check_floorplan/run.sh
 
@@ -422,4 +428,5 @@ include mk/equivalence.mk
 include mk/density.mk
 include tests/power/glitch.mk
 include mk/trial.mk
+include mk/layers.mk
 include mk/eco.mk

@@ -115,6 +115,7 @@ run) and 4e5a53b (914 s).
 | `make bench-periods` | every testbench run at 7.5, 6.667, 7.1 and 6.666 ns, with a planted fault |
 | `make top` | the top-level run of the abstract, in build/top |
 | `make trial`, `make signoff-trial` | the metal-only ECO stage's trial change and its frozen sign-off |
+| `make compare-layers OLD=GDS NEW=GDS`, `make final-chains` | checks of a metal-only change: the two GDS files layer by layer, which fails when a base layer differs (`LAYER_REPORT=FILE` writes a table of the changed layers), and the scan chains traced from the final database into final/chains.txt, for `make scan-shift SCAN_CHAINS=...` |
 | `make density`, `make macro-inputs`, `make reset-ports` | figures for the integration notes |
 
 The build folder is build/. Stages are redone when the content of their inputs
