@@ -5,9 +5,9 @@ The plan was reviewed before design work by reading it against the block's
 requirements and working concrete cases through it. A second review of the plan
 added cases C1 to C4, and the timing plan of the 150 MHz grade had a review of its
 own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P15,
-the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, and the
-memory self-test of release 3.0 another, rows M1 to M11.
-Each row gives the failing case as found, the fix that the
+the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, the
+memory self-test of release 3.0 another, rows M1 to M11, and the clear after every
+self-test of release 3.1 (ECO 2) another, rows E1 to E7. Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
@@ -780,3 +780,88 @@ algorithm's faults by port and direction. The rows are what the review found.
      - Listed as not covered.
      - specification, Algorithm
      - listed
+
+Clear after every self-test of release 3.1
+------------------------------------------
+
+ECO 2 (specification, Clear after every test in release 3.1, and the interface
+description, Clear after a test in release 3.1) was reviewed against the
+requirements, the specification and the change, the RTL patch included, by working
+cases through it cycle by cycle: an image or ``CMD.CLEAR`` in each phase of a test,
+``presetn`` alone in each phase and during the result's crossing, a second
+``presetn``, ``presetn`` and ``rst_n`` during the clear, both resets, a refused start,
+the first access after each reset, and the ``INIT`` that the clear writes. The
+rows are what the review found, rows E1 to E7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - A write of ``SHIFTS`` while ``BUSY`` still reads 1 after the core has sent
+       the result. Its image reaches the core with the unit idle, and the owed flag
+       turns it into a clear about eight cycles before the register file's clear
+       image, which then restarts the sweep. Release 3.0 started no clear there.
+     - major
+     - The owed clear opens only once the unit is idle and out of its tail phase,
+       which it leaves only at a handshake reset or the next start. After a
+       result the flag therefore changes nothing.
+     - bench tests ``owed_result`` and ``owed_writes``, the clear-hold wrapper
+     - see run 038
+   * - E2
+     - Traffic after a test and its clear was said to give the words that it gives
+       after a core reset, but the frame count survives ``presetn`` and the
+       result, so which sensors give a word continues from before the test.
+     - major
+     - The interface description gives the words as the model's from the cleared
+       memories at the frame count that the core has reached, for release 3.0's
+       sentence too.
+     - bench tests ``owed_march`` and ``owed_tail``, six-sensor traffic bit for bit
+     - see run 038
+   * - E3
+     - The flag's reset and scan were not given. A spare register on the
+       handshake reset would be cleared by ``presetn`` and do nothing, and a
+       spliced register lengthens a chain.
+     - moderate
+     - The specification (Spare cells, ECO 2) names the register, its reset from
+       ``u_rst_core`` through the test-mode bypass, and its chain link. The chains
+       are traced again from the final database (chain 3, 613 to 614 flops).
+     - edit script's reset and chain report, scan shift on the traced chains,
+       equivalence to the patched RTL
+     - passed, run 037
+   * - E4
+     - The specification argued from ``u_mbist.busy_q``, while the patch wires in
+       the unit's acceptance hold.
+     - moderate
+     - The specification says that the acceptance hold is the same register.
+     - equivalence to the patched RTL
+     - passed, run 037
+   * - E5
+     - The edge at which a test starts to owe a clear was not given, so a
+       ``presetn`` near the select's rise had no stated outcome.
+     - moderate
+     - The flag is set at the edge after the select rises, the second edge after
+       the take on an idle core, which is the edge at which the wrappers' first
+       select register sees it. A test that selected a memory always owes a clear.
+     - bench tests ``owed_drain`` and ``owed_march``
+     - see run 038
+   * - E6
+     - The verification plan had no case of release 3.1.
+     - moderate
+     - The plan lists them, with the assertion on the select chains.
+     - bench tests ``owed_*``, the clear-hold wrapper
+     - see run 038
+   * - E7
+     - Sentences of release 3.0 left standing: the core control unchanged, a clear
+       after every core reset and on request, the images from which the core
+       takes ``INIT``, and samples dropped only once ``RUN`` is 1.
+     - minor
+     - Each is brought up to release 3.1.
+     - documents
+     - done
