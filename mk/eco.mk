@@ -109,6 +109,7 @@ signoff-eco2: eco2-views eco2-equivalence
 	$(ECO2_MAKE) trace-chains BUILD=$(ECO2) -o $(ECO2_DB)
 	$(ECO2_MAKE) scan-shift SCAN_NETLIST=$(ECO2)/final/$(DESIGN).v SCAN_CHAINS=$(ECO2)/final/chains.txt SCAN_DIR=$(ECO2_CHECKS)/scan_shift
 	$(ECO2_MAKE) xcheck XCHECK_RTL="$(ECO2_RTL_FILES)" XCHECK_NETLIST=$(ECO2)/final/$(DESIGN).v XCHECK_DIR=$(ECO2_CHECKS)/xcheck
+	$(ECO2_MAKE) eco2-clear-hold test-eco2-clear-hold
 	$(ECO2_MAKE) compare-layers OLD=$(BUILD)/final/$(DESIGN).gds NEW=$(ECO2)/final/$(DESIGN).gds REPORT=$(ECO2)/views/$(DESIGN).layers.txt
 	@for period in $(BENCH_PERIODS); do \
 	    $(ECO2_MAKE) bench-period DESIGN_JSON=eco/design150.json BENCH_ROOT=$(ECO2_CHECKS)/bench_period PERIOD=$$period || exit 1; \
@@ -124,3 +125,60 @@ signoff-eco2: eco2-views eco2-equivalence
 	$(ECO2_MAKE) timing-summary BUILD=$(ECO2) RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod-eco2 \
 	    TIMING_SUMMARY=$(ECO2)/views/$(DESIGN).timing133.txt -o $(ECO2_DB)
 	$(ECO2_MAKE) manifest BUILD=$(ECO2) -o $(ECO2_DB)
+
+# CLEAR WRITES AGAINST THE SELECT CHAINS
+# Every bench run of the ECO's 150 MHz design description, inside a wrapper
+# that fails on a clear write while any SRAM wrapper's select chain is set,
+# on a clear that starts at an image which neither requests nor owes one, and
+# on an owed clear that the first image after presetn does not start. Over
+# all runs together the wrapper must also see what the check is for: clear
+# writes, cycles with a chain set, an owed clear, images taken after the
+# select's fall and after the result, and presetn in the drain, in the March
+# elements, after the select's fall and with the result in flight.
+.PHONY: eco2-clear-hold test-eco2-clear-hold
+
+ECO2_HOLD_DIR ?= $(CHECKS)/eco2_clear_hold
+ECO2_HOLD_RTL ?= $(ECO2_RTL_FILES)
+ECO2_HOLD_FAULT := eco/faults/clear_owed_on_select.patch
+ECO2_HOLD_FAULT_DIR := $(CHECKS)/eco2_clear_hold_fault
+
+eco2-clear-hold: $(ECO2_STAMP)
+	$(call file_list,eco2_clear_hold,$(ECO2_HOLD_DIR)/files.f,$(CELL_MODELS) $(SRAM_MODELS) $(ECO2_HOLD_RTL) $(ECO2_SRC)/tb/demod_tb.sv $(ECO2_SRC)/tb/clear_hold_tb.sv)
+	@$(BENCH_MAKE) bench-set BENCH_NAME=eco2_clear_hold BENCH_DIR=$(ECO2_HOLD_DIR) BENCH_TOP=clear_hold_tb \
+	    DESIGN_JSON=eco/design150.json PERIOD=$(GRADE_PERIOD_demod150) || exit 1; \
+	runs=$$(wc -l < $(ECO2_HOLD_DIR)/runs.txt); \
+	passed=$$(cat $(ECO2_HOLD_DIR)/run*.result | grep -c ": pass,"); \
+	cat $(ECO2_HOLD_DIR)/run*.log | awk -v runs=$$runs -v passed=$$passed ' \
+	    /^clear_hold_tb: [0-9]+ clear writes,/ { n++; writes += $$2; held += $$5; under += $$12; owed += $$17 } \
+	    /^clear_hold_tb: images taken / { window += $$4; late += $$10 } \
+	    /^clear_hold_tb: presetn / { drain += $$3; march += $$8; tail += $$13; flight += $$18 } \
+	    END { \
+	        miss = ""; \
+	        if (n != runs) miss = miss sprintf(", %d of %d runs without a count", runs - n, runs); \
+	        if (writes == 0) miss = miss ", no clear write"; \
+	        if (held == 0) miss = miss ", no cycle with a chain set"; \
+	        if (owed == 0) miss = miss ", no owed clear"; \
+	        if (window == 0) miss = miss ", no image between the select'"'"'s fall and the result"; \
+	        if (late == 0) miss = miss ", no image between the result and its clear image"; \
+	        if (drain == 0) miss = miss ", no presetn in the drain"; \
+	        if (march == 0) miss = miss ", no presetn in the March elements"; \
+	        if (tail == 0) miss = miss ", no presetn after the select'"'"'s fall"; \
+	        if (flight == 0) miss = miss ", no presetn with the result in flight"; \
+	        if (passed != runs) { printf "eco2_clear_hold: FAIL %d of %d runs%s\n", runs - passed, runs, miss; exit 1 } \
+	        if (miss != "") { printf "eco2_clear_hold: FAIL%s\n", substr(miss, 2); exit 1 } \
+	        printf "eco2_clear_hold: pass, %d runs: %d clear writes, %d cycles with a chain set, %d writes under one, %d owed clears, images %d after the select'"'"'s fall and %d after the result, presetn %d in the drain, %d in the March elements, %d after the fall, %d with the result in flight\n", \
+	            runs, writes, held, under, owed, window, late, drain, march, tail, flight }'
+
+# The check must fail on a copy of the ECO's RTL whose owed clear waits for
+# the select's fall alone, the hazard that the busy gate is there to remove.
+test-eco2-clear-hold: $(ECO2_STAMP)
+	@rm -rf $(ECO2_HOLD_FAULT_DIR) && mkdir -p $(ECO2_HOLD_FAULT_DIR)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_HOLD_FAULT_DIR)/
+	patch -p1 -s -d $(ECO2_HOLD_FAULT_DIR) < $(ECO2_HOLD_FAULT)
+	@$(MAKE) --no-print-directory eco2-clear-hold ECO2_HOLD_DIR=$(ECO2_HOLD_FAULT_DIR)/out \
+	    ECO2_HOLD_RTL="$(patsubst $(ECO2_SRC)/rtl/%,$(ECO2_HOLD_FAULT_DIR)/rtl/%,$(ECO2_RTL_FILES))" > $(ECO2_HOLD_FAULT_DIR).log 2>&1; \
+	    status=$$?; tail -1 $(ECO2_HOLD_FAULT_DIR).log; \
+	    caught=$$(grep -l "^BENCH FAIL: clear write to entry" $(ECO2_HOLD_FAULT_DIR)/out/run*.log 2>/dev/null | wc -l); \
+	    if [ $$status -ne 0 ] && [ $$caught -gt 0 ]; then \
+	        echo "test-eco2-clear-hold: pass, $$caught runs fail on a clear write under a set select chain"; \
+	    else echo "test-eco2-clear-hold: FAIL the check passed a clear that starts while the select chains hold the memories"; exit 1; fi
