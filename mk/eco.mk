@@ -3,7 +3,7 @@
 # testbench and scripts stay as they are. The change's RTL, model and
 # testbench are patches in eco/, applied here to copies, and its layout is
 # the metal-only ECO stage run with eco/edits.tcl on a copy of the database.
-.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-checks eco2-spares-list update-eco2-spares-list \
+.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-checks eco2-spares-list update-eco2-spares-list update-eco2-layers \
         function-eco2-demod150 function-eco2-demod function-eco2 signoff-eco2 eco2-equivalence
 
 ECO2 := build/eco2
@@ -75,6 +75,14 @@ eco2-spares-list: eco2-views
 update-eco2-spares-list: eco2-views
 	cp $(ECO2)/views/$(DESIGN).spares.tsv $(ECO2_SPARES_LIST)
 
+# The masks that the change redraws, from the layer comparison with release
+# 3.0's GDS, are committed too and held to the built table by sign-off.
+ECO2_LAYERS := $(ECO2)/views/$(DESIGN).layers.txt
+
+update-eco2-layers: eco2-views
+	$(ECO2_MAKE) compare-layers OLD=$(BUILD)/final/$(DESIGN).gds NEW=$(ECO2)/final/$(DESIGN).gds LAYER_REPORT=$(ECO2_LAYERS)
+	cp $(ECO2_LAYERS) eco/layers.txt
+
 # TESTBENCH ON THE PATCHED COPIES
 function-eco2: function-eco2-demod150 function-eco2-demod
 
@@ -110,7 +118,7 @@ signoff-eco2: eco2-views eco2-equivalence
 	$(ECO2_MAKE) scan-shift SCAN_NETLIST=$(ECO2)/final/$(DESIGN).v SCAN_CHAINS=$(ECO2)/final/chains.txt SCAN_DIR=$(ECO2_CHECKS)/scan_shift
 	$(ECO2_MAKE) xcheck XCHECK_RTL="$(ECO2_RTL_FILES)" XCHECK_NETLIST=$(ECO2)/final/$(DESIGN).v XCHECK_DIR=$(ECO2_CHECKS)/xcheck
 	$(ECO2_MAKE) eco2-clear-hold test-eco2-clear-hold
-	$(ECO2_MAKE) compare-layers OLD=$(BUILD)/final/$(DESIGN).gds NEW=$(ECO2)/final/$(DESIGN).gds REPORT=$(ECO2)/views/$(DESIGN).layers.txt
+	$(ECO2_MAKE) compare-layers OLD=$(BUILD)/final/$(DESIGN).gds NEW=$(ECO2)/final/$(DESIGN).gds LAYER_REPORT=$(ECO2_LAYERS)
 	@for period in $(BENCH_PERIODS); do \
 	    $(ECO2_MAKE) bench-period DESIGN_JSON=eco/design150.json BENCH_ROOT=$(ECO2_CHECKS)/bench_period PERIOD=$$period || exit 1; \
 	done

@@ -187,8 +187,10 @@ if args.report:
     for label, (key, name, old_count, new_count, xor, metal) in zip(labels, changed):
         lines.append(f"{label:{width}s} {old_count:10d} {new_count:10d} {xor:10d}")
     lines.append(rule)
+    header = [".. Written by scripts/compare_layers.py (make compare-layers): the layers of",
+              ".. the new GDS that differ from the old, with their shape counts. Do not edit.", ""]
     with open(args.report, "w") as handle:
-        handle.write("\n".join(lines) + "\n" if changed else "No layer differs.\n")
+        handle.write("\n".join(header + (lines if changed else ["No layer differs."])) + "\n")
 print(f"compare_layers: {len(changed)} of {len(rows)} layers differ, {len(base)} of them base layers; "
       f"{seconds:.0f} s with {args.threads} threads ({read_seconds:.0f} s reading)")
 if base:

@@ -34,3 +34,11 @@ reason = "a metal-only change keeps every cell, fill included, in its place, and
 [[rebuilt]]
 committed = "eco/spares.tsv"
 built = "$build/views/demod.spares.tsv"
+
+# MASKS
+# The layers whose shapes differ from release 3.0's GDS, as make
+# compare-layers writes them, are committed beside the change: the change
+# may redraw only these.
+[[rebuilt]]
+committed = "eco/layers.txt"
+built = "$build/views/demod.layers.txt"
