@@ -114,7 +114,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory
 
 signoff-eco2: eco2-views eco2-equivalence
 	CHECK_SPARE_CLAIMS=$(ECO2)/final/eco_claims.tsv $(ECO2_MAKE) layout-checks composition BUILD=$(ECO2) -o $(ECO2_DB)
-	$(ECO2_MAKE) trace-chains BUILD=$(ECO2) -o $(ECO2_DB)
+	$(ECO2_MAKE) final-chains BUILD=$(ECO2) -o $(ECO2_DB)
 	$(ECO2_MAKE) scan-shift SCAN_NETLIST=$(ECO2)/final/$(DESIGN).v SCAN_CHAINS=$(ECO2)/final/chains.txt SCAN_DIR=$(ECO2_CHECKS)/scan_shift
 	$(ECO2_MAKE) xcheck XCHECK_RTL="$(ECO2_RTL_FILES)" XCHECK_NETLIST=$(ECO2)/final/$(DESIGN).v XCHECK_DIR=$(ECO2_CHECKS)/xcheck
 	$(ECO2_MAKE) eco2-clear-hold test-eco2-clear-hold
