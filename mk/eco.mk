@@ -95,7 +95,7 @@ function-eco2-demod: $(ECO2_STAMP)
 # EQUIVALENCE
 # The change's routed netlist against the patched RTL, with scan held off and
 # the scan outputs taken off both sides.
-ECO2_EQ_DIR := $(ECO2)/equivalence
+ECO2_EQ_DIR := $(ECO2)/patched_equivalence
 
 eco2-equivalence: $(ECO2_EQ_DIR)/pass
 
