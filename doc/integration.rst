@@ -389,7 +389,12 @@ both clocks at their functional periods:
    (15:8). ``DONE`` = 0 means that a reset ended the test.
 5. The register file then clears the memories by itself, as a ``CMD.CLEAR`` write
    would. The memories hold the ``INIT`` values once ``CLEARING`` falls, and traffic
-   after it gives exactly the words that it gives after a core reset.
+   after it gives exactly the words of the reference model from cleared memories.
+6. After a test that ``presetn`` ended (``DONE`` reads 0 after the reset), release
+   3.0 needs a write of ``CMD.CLEAR`` before ``RUN``. Release 3.1 clears the memories
+   by itself there too, with the reset ``INIT``, so ``RUN`` may be written at once and
+   acceptance waits for the clear. Software that serves both releases may keep the
+   write, which release 3.1 absorbs or uses to restart the sweep.
 
 Writing 0x00000003 | (memory << 4) | (address << 8) runs the compare-path check
 instead: a good part then fails at that memory and address in element 1 of
@@ -440,6 +445,55 @@ macro, and 419 are the functional address, write data and enables, whose logic c
 end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one change of function (ECO 2), made in the metal
+and via masks alone on release 3.0's routed database: the memories are cleared
+after every self-test that has selected them, a test that ``presetn`` ends included
+(interface description, Clear after a test in release 3.1). Its base layers, cells,
+pins, pin order and outline are release 3.0's, so a top that placed release 3.0
+places release 3.1 in the same spot, and a wafer of 3.0's base layers takes 3.1's
+masks. What changes for such a top:
+
+- Software. Step 6 of the self-test procedure (Memory self-test, under Test): after
+  a test that ``presetn`` ended, ``RUN`` may be written without ``CMD.CLEAR``.
+  Nothing else changes at the ports or in the registers.
+- The masks. ``make compare-layers`` on the two GDS files (run 038) finds the
+  change in eight layers and none below Metal1:
+
+  =================== ========== ========== ==========
+  layer                   3.0        3.1    XOR shapes
+  =================== ========== ========== ==========
+  Metal2 (10/0)        1,936,562  1,936,604        466
+  Via1 (19/0)          1,357,579  1,357,587         38
+  Via2 (29/0)            750,581    750,596        192
+  Metal3 (30/0)          751,900    751,966        270
+  Via3 (49/0)            397,833    397,846         33
+  Metal4 (50/0)           94,255     94,289         73
+  Via4 (66/0)            184,842    184,850         14
+  Metal5 (67/0)           41,686     41,702         24
+  =================== ========== ========== ==========
+
+  Metal1, the top metals and every base layer are release 3.0's shape for shape.
+- The power: 107.80 mW at 150 MHz against 107.79 mW, and 96.10 mW at 133 MHz against
+  96.09 mW (run 038). The flag's register and its clock gate, now clocked every
+  cycle, draw about 0.012 mW.
+- The clock insertion delays. The models give ``clk`` 1.280 to 1.549 ns at slow and
+  0.535 to 0.647 ns at fast, against release 3.0's 1.282 to 1.549 ns and 0.535 to
+  0.647 ns, since the flag's register is a new timed sink of its gated branch.
+  ``pclk`` is unchanged. No top needs a rebalance for it. The top-level run on 3.1's
+  views (run 038) passed setup with +0.323 ns at slow and hold with +0.154 ns at fast,
+  release 3.0's figures.
+- The abstract. ``demod.lef`` and ``demod.pins`` are release 3.0's byte for byte,
+  antenna figures included, since no rerouted net reaches a pin. The Liberty views
+  differ from release 3.0's only in the last digit of some delays (2,182 lines at
+  slow and 2,142 at fast, at most 0.00002 ns), from the new extraction.
+- The scan chains: chain 3 gains the flag's register and has 614 flops, so a
+  tester's chain 3 patterns grow by one bit. The other chains keep their lengths.
+- The spares. ``demod.spares.tsv`` lists the nine spares that ECO 2 uses without
+  their ties (group ``control_2`` and one ``nand2b`` of group ``input_1``).
 
 Release 3.0
 -----------
@@ -661,7 +715,20 @@ Open items
   failing in one cycle is tested in the model alone.
 - Sign-off's bench check notes that the twelve runs take 53 s together, over the
   40 s that it advises, which slows its gate-level and mutant runs. The three runs of
-  the memory clear and reset sweeps, as in release 2.2, take 40 s of it.
+  the memory clear and reset sweeps, as in release 2.2, take 40 s of it. Release
+  3.1's tests add about 74,000 ``clk`` cycles to eleven of the runs.
+- Two planted faults of release 3.1's clear logic, the owed clear held back by the
+  select alone and the tail-phase term removed, are caught by the clear-hold check
+  (``make eco2-clear-hold``, a wrapper around every bench run), not by the bench's
+  own checks or its mutants. The traffic before a test, with the frame count going
+  on through the owed clear, is not run.
+- In release 3.1's configurations two mutants survive (the self-test's drain count
+  and the reset of its first-fail flag). The reset of ``u_ctrl.cfg_ack`` is caught
+  there by the new tests.
+- The trial of a metal-only change (run 030, on release 2.2) moved every load of a
+  spliced net to its ``mux2``, scan inputs included, so three of its muxes sit in
+  chains 1, 2 and 8. The chain tracing of release 3.1 finds that; ECO 2's edit
+  script keeps scan loads on their nets.
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.
