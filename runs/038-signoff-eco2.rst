@@ -38,6 +38,32 @@ ECO 2 rebuilt byte for byte the change of run 037 (DEF a4b21371..., GDS
    bench_period: 12 of 12 runs passed at 7.5, 6.667, 7.1 and 6.666 ns
    tracker_loop slack at slow: 0.571 ns (sign-off's parasitics)
 
+The patched testbench (``eco/tb.patch``) adds eight tests to eleven of the twelve
+runs, never the workload, and changes one line of release 3.0's checks, with its
+message, since in release 3.1 a clear follows a ``presetn`` in the middle of a test:
+
+============================ ================================================ =========================
+run (3.0's tests first)      tests added                                      simulated at 150 MHz
+============================ ================================================ =========================
+``six,...,mbist_check``      ``owed_twice`` (second ``presetn``, 3 points)    85 us
+``len11to6,...``             ``owed_march``, ``owed_tail``                    86 us
+``drop256,...``              ``owed_requests`` (start, writes in the clear)   59 us
+``malformed,...``            ``owed_writes``, ``owed_result``                 136 us
+``backpressure,...``         ``owed_drain`` (``presetn`` before the select)   38 us
+``reset_traffic,...``        ``owed_core_reset`` (3 points)                   91 us
+============================ ================================================ =========================
+
+::
+
+   -    if (clearing_seen != (kind != KIND_APB)) begin
+   +    if (!clearing_seen) begin
+
+In ``owed_march`` and ``owed_tail`` and after the result's crossing, ``RUN`` is
+written without ``CMD.CLEAR`` and the six-sensor traffic matches the model bit for
+bit from the memories cleared with the reset ``INIT``. On release 3.0's RTL the new
+tests that end a test with ``presetn`` after the select fail, as they should, and
+release 3.0's own bench passes 16 of 16.
+
 Chain 3 holds the flag's register and has 614 flops. The equivalence checker proved
 the routed netlist equal to the patched RTL. The top-level run on release 3.1's views
 passed setup with +0.323 ns at slow and hold with +0.154 ns at fast. Sign-off of both
