@@ -5,11 +5,13 @@ Each release is rebuilt from its own commit, since the mainline may move on. Rel
 2.0 is the 150 MHz speed grade, one layout signed off at 150 and at 133.33 MHz,
 release 2.1 is that grade with its power recovered, release 2.2 adds spare cells
 for metal-only changes and signs off the capture mode of full scan, and release 3.0
-adds the memory built-in self-test of the eight SRAMs.
+adds the memory built-in self-test of the eight SRAMs. Release 3.1 is release 3.0
+with one change of function made in metal alone (ECO 2).
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+3.1          51084d2   run 039      all of build/eco2/views but the two timing summaries
 3.0          6139b3d   run 036      all of build/demod/views but the two timing summaries
 2.2          daa87e0   run 032      all of build/demod/views but the two timing summaries
 2.1          f956eeb   run 027      all of build/demod/views but the two timing summaries
@@ -41,12 +43,111 @@ checkout, and run::
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=NNN
 
 with the tools of that commit's tools/README.rst and the ``signoff`` command. At
-029659f this builds the 150 MHz layout and signs it off in both grades. At
+029659f this builds the 150 MHz layout and signs it off in both grades. At 51084d2
+it builds and signs off release 3.0 first, and then ECO 2 on its routed database,
+so it repeats and signs off both releases. At
 a2cebb2 it builds release 1.0 first and then the ECO on its routed database, so it
 repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone. The
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one change of function, ECO 2, made on release 3.0's
+routed database in the metal and via masks alone. It is commit 51084d2, whose
+``make signoff`` rebuilds release 3.0 from its unchanged RTL and scripts, signs it
+off, and then applies the change with ``eco/edits.tcl`` and the patches in eco/.
+
+What changed, and what it cost:
+
+- The memories are cleared after every self-test that has selected them, a test
+  that ``presetn`` alone ends included: the first image after such a reset starts a
+  clear with the reset ``INIT`` (specification, Clear after every test in release
+  3.1; interface description, Clear after a test in release 3.1). Software no
+  longer writes ``CMD.CLEAR`` before ``RUN`` there. Nothing else changes at the ports
+  or in the registers.
+- Nine spares, from group ``control_2`` (the flag's register, its clock gate and
+  high tie, an ``a21oi``, a ``nand2``, an ``or2``, a ``mux2`` and an ``and2``) and
+  group ``input_1`` (a ``nand2b``), every splice within 228 um. No cell was placed,
+  moved, resized or removed, and 22 nets were rerouted. The flag's register joins
+  chain 3, which grows to 614 flops.
+- The masks that change, from ``make compare-layers`` on the two GDS files (also
+  committed as ``eco/layers.txt`` and held by sign-off)::
+
+     layer                      old        new        xor
+     Metal2.drawing 10/0    1936562    1936604        466
+     Via1.drawing 19/0      1357579    1357587         38
+     Via2.drawing 29/0       750581     750596        192
+     Metal3.drawing 30/0     751900     751966        270
+     Via3.drawing 49/0       397833     397846         33
+     Metal4.drawing 50/0      94255      94289         73
+     Via4.drawing 66/0       184842     184850         14
+     Metal5.drawing 67/0      41686      41702         24
+
+  No layer below Metal1 and neither Metal1 nor the top metals differ.
+- The workload draws 107.80 mW at 150 MHz against 107.79 mW, and 96.10 mW at
+  133 MHz against 96.09 mW. Timing, drop and the abstract are release 3.0's. The
+  Liberty views differ in the last digit of some delays.
+- The testbench is release 3.0's with a patch (``eco/tb.patch``): eight tests in
+  eleven runs and one changed check, the clear that now follows ``presetn`` in the
+  middle of a test.
+
+The release run (run 039) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=039``, in 44 minutes. It rebuilt release 3.0 with the GDS checksum of
+its own section (7b257ad1...) and signed it off, then made the change and signed
+off release 3.1 with the release bars, with nothing open::
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS demod150-eco2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS demod-eco2: 32 passed; not applicable: levels, faults
+
+The figures equal those of run 038 that runs/signoff.csv holds: at 150 MHz
+107.80 mW, setup +0.196 ns at slow, ``tracker_loop`` +0.572 ns, hold +0.076 ns at
+fast, capture removal +0.157 ns; at 133 MHz 96.10 mW and setup +1.029 ns. The
+project's own checks of release 3.1 and the top-level run on its views (setup
++0.323 ns at slow, hold +0.154 ns at fast) passed in the same run.
+
+The pin order and the abstract (``demod.lef``) are release 3.0's byte for byte. The
+views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            39,729,732 92472a4c7b86df0ca025ccc2b68d6c1c0e269f930fa266040ee40b968dbaf823
+``demod.lef``               386,981 cefdaaa52117b8e5c8e940465b5e0b19ffec45e846388c1721323231692b9ca4
+``demod.pins``               13,230 f7c5cd462711659372363d455a55ae2490aa85c8885db0ea0cbb156a74549bf3
+``demod.slow.lib``          651,580 0cc5c8ace73df0aa1465fc1717cf7c9b7e254daa252604570b57ed6652e5a087
+``demod.fast.lib``          658,021 93d63087bfb478b967d7966421be7b869b63df2235fc5cf507237923e7b7a4a9
+``demod.func.sdc``          222,039 871b8627ba3ed7199d1ffb77319d18c6c53c7a695f813ec2eced397cf9bb1a36
+``demod.func133.sdc``       222,039 e81a0030b0cb4b3df6a2b4e589046254498df2323980fb42a7ee2242ceed225d
+``demod.shift.sdc``         229,414 195559024f939f0041b3c9fa7f964f3ede8dd9a9d9e2d7969538b62e5ee28cd5
+``demod.capture.sdc``       229,841 69af481a19cac8d29a7aeb5ec4b497350cdba8749e1c959c1c6e5979bab3f353
+``demod.v``               4,507,304 fa95fe7d60fd84097ede229b199225dd0dc6476c7fec77a4d9435f19d491eeb9
+``demod.slow.spef``      37,986,938 150d87220ac4a05395ec17a39fb898a866067efbcb179ea5851e7a3cb64b7bbc
+``demod.fast.spef``      37,986,938 9360c6eb015873608fac9ce66ef81ae6d089760f4eb759aeb33df969d16af8f4
+``demod.png``             3,045,305 683f4da37e6284b8fd7573226863e4a23b6f70c942cd4177cb715b635ff7399a
+``demod.timing.txt``          5,059 7de08bc95282ef4aa40b751ee9740accd3114d056b4e6ec9589fd9b37458fc00
+``demod.timing133.txt``       5,056 bac6631c32d04e445e512f14cf95cd54de03e186cc3d7eac1f642fe64c0740f7
+``demod.feeds.toml``         16,519 7e31d39a957890dba08d81941f15139f93776c8da971989a1e77750523493013
+``demod.spares.tsv``        113,545 125c9a0e6661a6a0ce20ef12d2d8fb7b37dc2bf7c3f95ae4bdbcdcaf08bef6f3
+``demod.layers.txt``            793 5440f6ef706e13d89913c3fbfba1178eed02a5bd06e6abd7b0a748761f2a00ca
+======================= =========== ================================================================
+
+Every view but the timing summaries equals run 038's byte for byte.
 
 Release 3.0
 -----------

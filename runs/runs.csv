@@ -37,3 +37,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 036,2026-12-26,6139b3d,signoff,0.196,0.000,0.076,0,0,2539681,30064,107.79,"release 3.0: demod150 and demod SIGNOFF PASS with the release bars, the lock check and the record check (31 and 32 passed); views equal run 035's byte for byte but the timing summaries"
 037,2026-12-26,6c5b179,eco_metal and signoff logic/timing/layout,0.196,0.000,0.076,0,0,2539681,30064,107.80,"ECO 2 on release 3.0: four tries (group control_0 reach 806 um; clearing_q complement refuted by the equivalence checker; review row E1 tail gate); 9 spares of groups control_2 and input_1, splices within 228 um, 21 nets rerouted, no cell moved; worst through touched nets +2.284 setup, +0.112 hold; frozen, equiv, slack, crossings passed"
 038,2026-12-26,6c5b179 and fdf0fea,signoff,0.196,0.000,0.076,0,0,2539681,30064,107.80,"release 3.0 rebuilt: demod150 and demod SIGNOFF PASS (30, 31); release 3.1 (ECO 2): demod150-eco2 and demod-eco2 SIGNOFF PASS (31 each) in func, shift and capture; frozen 0 changes, 22 nets rerouted; 96.10 mW at 133 MHz; tracker loop +0.572; mutants 29/30, 19/20; spare claims, traced chains, scan shift, clear-hold wrapper, layer comparison (8 metal and via layers) passed; ECO part resumed after a misnamed target; recorded in signoff.csv"
+039,2026-12-26,51084d2,signoff,0.196,0.000,0.076,0,0,2539681,30064,107.80,"release 3.1: release 3.0 rebuilt and signed off (31, 32), then ECO 2: demod150-eco2 and demod-eco2 SIGNOFF PASS with the release bars, frozen, lock and record (32 and 32); views equal run 038 but the timing summaries; CI on the same commit 1,182 s"

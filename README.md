@@ -31,8 +31,13 @@ release 3.0 and signed it off as before, then applied ECO 2 and gave SIGNOFF PAS
 both grades of release 3.1 (`demod150-eco2`, `demod-eco2`), in the three modes, with
 the `[frozen]` check of base layers, pins, pin order and outline, the patched
 testbench and the project's own checks (run 038, on 6c5b179 with its last part on
-fdf0fea, which renewed runs/signoff.csv). Release 3.0 (6139b3d, runs 035 and 036)
-stays released as it is. The figures below come from runs 035 and 038.
+fdf0fea, which renewed runs/signoff.csv). Release 3.1 is commit 51084d2. The
+release run on a clean checkout of it, with the locked limits beside it, rebuilt and
+signed off release 3.0 and then release 3.1 with the release bars, the lock, frozen
+and record checks, nothing open (run 039), and every view of 3.1 but the timing
+summaries byte for byte. Release 3.0 (6139b3d, runs 035 and 036) stays released as
+it is. The figures below come from runs 035 and 038; the commits after 51084d2
+change documents only.
 
 | target | limit | 3.1 at 6.667 ns | 3.1 at 7.5 ns | 3.0 at 6.667 ns | 3.0 at 7.5 ns |
 |---|---|---|---|---|---|
@@ -109,8 +114,9 @@ global placement, spares and scan stitching with equivalence to the RTL and the 
 sign-off of both grades, checks the floorplan and scan targets, and runs the
 unknowns-after-reset, random-start, CORDIC range and four-period checks. Release
 3.1's configurations add their lock, design and bench with coverage and mutants on
-the patched copies. It took 19 minutes with an empty HOME on a clean clone of
-6c5b179 (1,119 s, beside the sign-off run 038).
+the patched copies. It took 20 minutes with an empty HOME on clean clones of
+6c5b179 (1,119 s, beside the sign-off run 038) and 51084d2 (1,182 s, beside the
+release run).
 
 | target | result |
 |---|---|
