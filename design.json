@@ -57,14 +57,14 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
-      "+test=six,len7,len8,len9,mbist,mbist_check",
-      "+test=len11to6,ramp,raise_len,negfull,mbist_registers",
+      "+test=six,len7,len8,len9,mbist,mbist_check,owed_twice",
+      "+test=len11to6,ramp,raise_len,negfull,mbist_registers,owed_march,owed_tail",
       "+test=workload",
-      "+test=drop256,stop_restart,clear_mid,mbist_refusals",
-      "+test=malformed,resets,dither,mbist_requests",
+      "+test=drop256,stop_restart,clear_mid,mbist_refusals,owed_requests",
+      "+test=malformed,resets,dither,mbist_requests,owed_writes,owed_result",
       "+test=registers,errors,frame_lengths",
-      "+test=backpressure,mbist_start_sweep",
-      "+test=reset_traffic,mbist_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure,mbist_start_sweep,owed_drain",
+      "+test=reset_traffic,mbist_resets,owed_core_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=reset_init,clear_end,clear_request,clear_init_write",
       "+test=clear_core_reset,clear_apb_reset",

@@ -161,6 +161,7 @@ module demod #(
   logic              mbist_ack;
   logic [23:0]       mbist_result;
   logic              mbist_accept_hold;
+  logic              mbist_tail_phase;
   logic              bist_select;
   logic              bist_read;
   logic              bist_write;
@@ -262,6 +263,9 @@ module demod #(
     .sat              (norm_sat),
     .sample_valid     (s_valid),
     .unit_idle        (unit_idle),
+    .mbist_select     (bist_select),
+    .mbist_busy       (mbist_accept_hold),
+    .mbist_tail       (mbist_tail_phase),
     .accept_enable    (accept_enable),
     .clearing         (clearing),
     .clear_active     (clear_active),
@@ -281,6 +285,7 @@ module demod #(
     .sample_valid    (s_valid),
     .unit_idle       (unit_idle),
     .accept_hold     (mbist_accept_hold),
+    .tail_phase      (mbist_tail_phase),
     .bist_select     (bist_select),
     .bist_read       (bist_read),
     .bist_write      (bist_write),

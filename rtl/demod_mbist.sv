@@ -13,6 +13,7 @@ module demod_mbist (
   input  logic        sample_valid,
   input  logic [6:0]  unit_idle,
   output logic        accept_hold,
+  output logic        tail_phase,       // last phase of a test, kept after the result
 
   output logic        bist_select,
   output logic        bist_read,
@@ -171,6 +172,7 @@ module demod_mbist (
   end
 
   assign accept_hold = busy_q;
+  assign tail_phase = (phase_q == PHASE_TAIL);
 
   // MARCH SEQUENCE
   // Elements 1 to 4 read an address and write it in the next cycle. Elements
