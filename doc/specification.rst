@@ -883,6 +883,152 @@ and TopMetal1 vertical stripes, which are the block's supply pins. Each SRAM get
 Metal5 stripes over its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. TopMetal2
 belongs to the chip.
 
+Floorplan of release 4.0
+------------------------
+
+Release 4.0 is release 3.1's block in an outline four fifths of its size, for the
+next chip of the family. The RTL, pins and their order along each edge, the grid's
+layers, the clocks and the modes are release 3.1's. The outline, the macro slots,
+the bands of logic between them, the pin coordinates and the straps are new, and are
+derived here.
+
+Outline
+~~~~~~~
+
+The die area goal is 2,075,575 um2 at the aspect of 1.5 to 1 (the locked limit of
+2,594,469 um2 still applies). The floorplan script takes the largest die inside the
+goal whose core, a margin of one placement step inside it, lies on the site and row
+grid:
+
+================================ =====================================
+die                              1764.00 um by 1175.58 um, 2,073,723 um2
+core                             1744.80 um by 1160.46 um, 2,024,771 um2
+monitor keep-out                 390.62 um by 433.44 um, 169,311 um2
+macros                           767,047 um2
+area for cells                   1,088,413 um2
+================================ =====================================
+
+The stitched scan netlist of the folded RTL, spares and ties included, holds
+587,094 um2 of cells (run 040), so the plan starts at 53.9% of the area for cells,
+against about 37% in release 3.1's outline. The clock tree, hold cells and repair
+add about two points. Placement targets a density of 0.65, since at release 3.1's
+0.60 the placer would pack the bands beside the pin edges to their limit.
+
+The monitor is the same circuit as in release 3.1, so its keep-out keeps release
+3.1's size of 390.62 um by 433.44 um at the core's north-east corner, now more than a
+fifth of the width and a third of the height. The floorplan script blocks it, with
+1 um of clearance rounded out to whole sites and rows, up to the die edge, and the
+floorplan check, the GDS check and the top-level run's monitor stand-in take this
+size, not shares of the outline.
+
+Macro slots
+~~~~~~~~~~~
+
+West of the keep-out the core is 1354 um wide, less than two macros side by side
+(1405.7 um), so release 3.1's four rows of two cannot stand there. Under the keep-out
+the full width is free up to 723 um. The eight macros therefore stand in five rows:
+row 1 on the south edge with two macros, a back-to-back pair of rows 2 and 3 in
+both columns, and a second back-to-back pair of rows 4 and 5 in the west column
+alone. The east column's pair ends 134 um below the keep-out, and east of the upper
+pair the core is open from the middle band to the north edge. Every pin edge faces
+a band of logic.
+
+===== =============== ============= ================= ========================================
+slot  place           orientation   memory            logic at the pin edge
+===== =============== ============= ================= ========================================
+1W    south edge      MX            ``u_mem_comb``    south band: CIC comb and its queue
+1E    south edge      MX            ``u_mem_integ2``  south band east: CIC integrators
+2W    west column     R0            ``u_mem_prev``    south band: unwrapper
+2E    east column     R0            ``u_mem_integ1``  south band east: CIC integrators
+3W    west column     MX            ``u_mem_norm2``   middle band: normalizer slice 2
+3E    east column     MX            ``u_mem_run``     middle band under the keep-out: unwrapper
+4W    west column     R0            ``u_mem_norm1``   middle band: normalizer slice 1
+5W    west column     MX            ``u_mem_norm0``   north band: normalizer slice 0
+===== =============== ============= ================= ========================================
+
+The slots follow the data flow. The samples enter on the west edge, centred on the
+middle band, and the three normalizer slices take the upper west column, so the
+shared control sits between them east of the upper pair. The combiner and the CORDIC
+fill the open region east of the upper pair and west of the keep-out. The unwrapper's
+two memories face the south band (2W) and the middle band (3E) on either side of the
+centre passage, where the unwrapper itself stands next to the CORDIC's output. The
+integrators' memories face each other across the south band's east end, next to the
+comb memory on the same band, and the output FIFO sits at the east edge above row 1,
+where the stream pins are. The APB block, the core control and the self-test take the
+south-west corner, west of slot 1W, with the APB and test pins. Run 040 placed the
+units' registers that way (medians of each unit's registers, core coordinates):
+slices at y 1100, 730 and 669 um, the shared control at (837, 941) um, the CORDIC at
+(1227, 752) um, the unwrapper at (930, 389) um, the CIC at (1186, 208) um and the FIFO
+at (1600, 242) um.
+
+The script derives every slot from the outline and these margins:
+
+================================ ========= ==========================================
+margin                           value     reason
+================================ ========= ==========================================
+west passage                     110 um    wires of the upper slices and the input
+                                           registers past both west pairs (run 040)
+east passage                     100 um    the stream pins beside the east pair
+south band                       180 um    four pin edges and the CIC, unwrapper,
+                                           FIFO and control logic
+north band                       124 um    one pin edge, slice 0
+macro halo in row 1              40 um     between slots 1W and 1E
+pair gap                         3.78 um   one row, for the macros' well spacing
+================================ ========= ==========================================
+
+The middle band takes the rest of the height (164.54 um), the centre passage the rest
+of the width (129.14 um), and the south-west corner is what row 1 leaves (217.49 um).
+Row 1 east stands flush with the core's east edge, slot 1W a halo west of it. The
+script stops if row 3 east reaches the keep-out's band, if slot 5W reaches the
+keep-out, if the centre passage is narrower than the west passage or if the corner
+is too narrow for the south pins.
+
+Routes through the macro rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, so wires cross a pair upright only in a passage,
+and along it on Metal5. The lower pair has three passages (west 110 um, centre
+129.14 um, east 100 um) and the upper pair the west passage and its open east end.
+Soft blockages 20 um deep keep the placer's logic out of each passage's ends and out
+of the corners at the upper pair's east end. Without them global routing overflowed
+by one track at the west passage's mouth under slot 4W (run 040, first floorplan,
+where the passage was 100 um), then, with the passage at 110 um, by one track round
+the corner of slot 4W at its east end (second floorplan). With both, global routing
+ends with no overflow (third floorplan).
+
+Pins
+~~~~
+
+Each edge keeps release 3.1's order of its pins and places them at one pitch on its
+layer's tracks: the 60 west pins at 5.88 um centred on the middle band (507.78 um to
+854.70 um), the 50 east pins at 4.2 um from 12 um above row 1 east (156.66 um to
+362.46 um, beside the east pair and well under the keep-out), and the 99 south pins at
+1.92 um centred in the south-west corner (24.48 um to 212.64 um). Coordinates are the
+die's. A top that placed release 3.1's abstract must take the new coordinates from the
+pin order view.
+
+Normalizer control's spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared control's gain target (``target[6]``, used in cycle 7 of every slice) and
+its four bypass selects reach all three slices in one cycle. They are the tracker
+loop's widest fan-out. On the placed layout of run 040 the gain target's registers
+stand east of the upper pair, and the farthest load that they drive through the
+buffers is 185 um away (414 um on release 3.1's layout). The selects stand at the
+upper end of the centre passage, and their farthest load, a bypass mux of slice 0 at
+the north band's west end, is 1,329 um away (1,373 um on release 3.1's). The selects'
+paths end at the operand registers, outside the loop.
+
+Grid
+~~~~
+
+The grid is release 3.1's: Metal1 rails, Metal5 stripes along them at 75.6 um,
+TopMetal1 stripes at 75.6 um, which are the block's supply pins, and Metal5 stripes
+at 20 um over every SRAM. TopMetal2 belongs to the chip, whose straps cross the
+TopMetal1 stripes every 150 um for each net. The feed points are where those straps
+cross the new outline, so they are written from the final layout again
+(``make update-feeds``).
+
 Spare cells
 -----------
 
