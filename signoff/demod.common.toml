@@ -69,8 +69,8 @@ committed = "signoff/demod.feeds.toml"
 built = "$build/views/demod.feeds.toml"
 
 # PIN ORDER
-# The pins are frozen, and the pin order view must equal the committed
-# order of release 1.1 that the floorplan places them from.
+# Each edge keeps release 3.1's order of its pins at release 4.0's places,
+# and the pin order view must equal the committed copy of this release.
 [[rebuilt]]
 committed = "flow/demod/pin_order.txt"
 built = "$build/views/demod.pins"

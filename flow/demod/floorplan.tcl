@@ -15,8 +15,8 @@ proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 
 # OUTLINE
-# The core holds the scan netlist and the macros at the target utilization,
-# keep-out included, at a fixed aspect.
+# The die is the largest of the area goal at the fixed aspect on the
+# placement grid, with the core a margin inside it.
 foreach lib [[ord::get_db] getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} {
@@ -25,6 +25,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
+set margin_x [snap $core_margin $site_width]
+set margin_y [snap $core_margin $row_height]
+set die_width [expr {[snap [expr {sqrt($die_area_goal * $core_aspect)} - 2 * $margin_x] $site_width] + 2 * $margin_x}]
+set die_height [expr {[snap [expr {$die_area_goal / $die_width} - 2 * $margin_y] $row_height] + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -32,20 +45,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-set core_area [expr {($cell_area_um2 + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
-set margin_x [snap $core_margin $site_width]
-set margin_y [snap $core_margin $row_height]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-    $core_width $core_height $cell_area_um2 $macro_area]
+set free_area [expr {$core_width * $core_height - $macro_area - $keepout_width * $keepout_height}]
+puts [format "die %.2f x %.2f um, %.0f um2; core %.2f x %.2f um; %.0f um2 of cells in %.0f um2 beside the macros and keep-out, %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
+    $cell_area_um2 $free_area [expr {100.0 * $cell_area_um2 / $free_area}]]
 
 # TRACKS
 # Routing layers share the cells' grid, 0.48 um across and 0.42 um up.
@@ -57,10 +60,10 @@ make_tracks TopMetal2
 apply_layout_settings
 
 # KEEP-OUT
-# It is rounded out to whole sites and rows, and reaches the die edge, so
-# that nothing of the block enters the corner.
-set keepout_x0 [expr {$core_x1 - ceil(($core_width * $keepout_width_share + $keepout_clearance) / $site_width) * $site_width}]
-set keepout_y0 [expr {$core_y1 - ceil(($core_height * $keepout_height_share + $keepout_clearance) / $row_height) * $row_height}]
+# The monitor's corner and a clearance, rounded out to whole sites and rows,
+# reach the die edge, so that nothing of the block enters the corner.
+set keepout_x0 [expr {$core_x1 - ceil(($keepout_width + $keepout_clearance) / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y1 - ceil(($keepout_height + $keepout_clearance) / $row_height) * $row_height}]
 set die [$block getDieArea]
 set keepout [list [um $keepout_x0] [um $keepout_y0] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$keepout
@@ -97,8 +100,11 @@ foreach row [$block getRows] {
 }
 
 # MACROS
-# Slots follow the outline: row 1 on the north edge, row 4 on the south edge,
-# rows 2 and 3 back to back midway, each row keeping its passages free.
+# The bottom row holds two macros, the east one flush with the core's east
+# edge. Above it the west column holds two back-to-back pairs and the east
+# column one pair under the keep-out. The bands between them face the pin
+# edges: the south band rows 1 and 2, the middle band rows 3 and 4, and the
+# north band row 5.
 proc macro_size {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -113,33 +119,26 @@ foreach {name slot orient} $macro_slots {
     set orient_of($slot) $orient
     lassign [macro_size $name] width($slot) height($slot)
 }
-set row4_top [expr {max($height(4W), $height(4E))}]
-set row1_bottom [expr {$core_height - max($height(1W), $height(1E))}]
-set stack [expr {$height(2W) + $middle_row_gap + $height(3W)}]
-set row3_y [snap [expr {$row4_top + ($row1_bottom - $row4_top - $stack) / 2.0}] $row_height]
+set row1_top [expr {max($height(1W), $height(1E))}]
+set slot_x(1E) [expr {$core_width - $width(1E)}]
+set slot_x(1W) [expr {$slot_x(1E) - $macro_halo - $width(1W)}]
+foreach slot {2W 3W 4W 5W} {
+    set slot_x($slot) $west_passage
+}
+foreach slot {2E 3E} {
+    set slot_x($slot) [expr {$core_width - $east_passage - $width($slot)}]
+}
+set slot_y(1W) 0.0
+set slot_y(1E) 0.0
+set slot_y(2W) [snap [expr {$row1_top + $south_band}] $row_height]
+set slot_y(3W) [expr {$slot_y(2W) + $height(2W) + $middle_row_gap}]
+set pair_height [expr {$height(4W) + $middle_row_gap + $height(5W)}]
+set slot_y(4W) [snap [expr {$core_height - $north_band - $pair_height}] $row_height]
+set slot_y(5W) [expr {$slot_y(4W) + $height(4W) + $middle_row_gap}]
+set slot_y(2E) $slot_y(2W)
+set slot_y(3E) $slot_y(3W)
 
-set slot_x(1W) 0.0
-set slot_x(1E) [expr {$width(1W) + $macro_halo}]
-set slot_x(2W) $west_passage
-set slot_x(3W) $west_passage
-set slot_x(2E) [expr {$core_width - $east_passage - $width(2E)}]
-set slot_x(3E) [expr {$core_width - $east_passage - $width(3E)}]
-set slot_x(4W) $south_west_corner
-set slot_x(4E) [expr {$core_width - $width(4E)}]
-foreach slot {1W 1E} {
-    set slot_y($slot) [snap [expr {$core_height - $height($slot)}] $row_height]
-}
-foreach slot {2W 2E} {
-    set slot_y($slot) [expr {$row3_y + $height(3W) + $middle_row_gap}]
-}
-foreach slot {3W 3E} {
-    set slot_y($slot) $row3_y
-}
-foreach slot {4W 4E} {
-    set slot_y($slot) 0.0
-}
-
-foreach slot [array names slot_of] {
+foreach slot [lsort [array names slot_of]] {
     set x [expr {$core_x0 + [snap $slot_x($slot) $site_width]}]
     set y [expr {$core_y0 + $slot_y($slot)}]
     set inst [$block findInst $slot_of($slot)]
@@ -148,11 +147,26 @@ foreach slot [array names slot_of] {
     $inst setPlacementStatus FIRM
     puts [format "slot %s %-22s %-2s at %8.2f %8.2f" $slot $slot_of($slot) $orient_of($slot) $x $y]
 }
-if {$slot_x(1E) + $width(1E) > $keepout_x0 - $core_x0 - $macro_halo} {
-    flow_fail "slot 1E runs into the keep-out; the outline is too narrow for row 1"
+set middle_band [expr {$slot_y(4W) - $slot_y(3W) - $height(3W)}]
+set under_keepout [expr {$keepout_y0 - $core_y0 - $slot_y(3E) - $height(3E)}]
+set centre_passage [expr {$slot_x(2E) - $slot_x(2W) - $width(2W)}]
+puts [format "bands: south %.2f, middle %.2f, north %.2f, under the keep-out %.2f um; passages %.2f, %.2f, %.2f um; south-west corner %.2f um" \
+    $south_band $middle_band [expr {$core_height - $slot_y(5W) - $height(5W)}] $under_keepout \
+    $west_passage $centre_passage $east_passage $slot_x(1W)]
+if {$under_keepout < $keepout_band} {
+    flow_fail "row 3 east runs into the keep-out's band; the south band is too tall"
 }
-if {$slot_x(4W) + $width(4W) > $slot_x(4E) - $macro_halo} {
-    flow_fail "slots 4W and 4E overlap; the outline is too narrow for row 4"
+if {$middle_band < $south_band / 2} {
+    flow_fail "the middle band is under half the south band; the outline is too low for five rows"
+}
+if {$core_x0 + $slot_x(5W) + $width(5W) > $keepout_x0 - $macro_halo} {
+    flow_fail "slot 5W runs into the keep-out"
+}
+if {$slot_x(1W) < $south_west_corner} {
+    flow_fail "the south-west corner is narrower than the south pins need"
+}
+if {$centre_passage < $west_passage} {
+    flow_fail "the centre passage is narrower than the west passage"
 }
 check_macros
 
@@ -160,51 +174,89 @@ check_macros
 cut_rows -halo_width_x $macro_keepoff -halo_width_y $macro_keepoff
 
 # PASSAGE MOUTHS
-# Vertical wires crowd where each passage opens past the corners of rows 2
-# and 3, so soft blockages keep the placer's logic out of both ends. Each
-# reaches a mouth's depth past the macros' edges too, where the passage's
-# wires fan out round the macro corners.
+# Vertical wires crowd where each passage opens past the corners of a pair,
+# and so do wires round the open east end of the upper pair, so soft
+# blockages keep the placer's logic out of both ends. Each reaches a
+# mouth's depth past the macros' edges too, where the passage's wires fan
+# out round the macro corners.
 set west_x1 [expr {$core_x0 + [snap $slot_x(2W) $site_width]}]
 set centre_x0 [expr {$west_x1 + $width(2W)}]
 set centre_x1 [expr {$core_x0 + [snap $slot_x(2E) $site_width]}]
 set east_x0 [expr {$centre_x1 + $width(2E)}]
-set row2_top [expr {$core_y0 + $slot_y(2W) + $height(2W)}]
-set row3_bottom [expr {$core_y0 + $slot_y(3W)}]
-foreach {x0 x1} [list $core_x0 $west_x1 $centre_x0 $centre_x1 $east_x0 $core_x1] {
-    set x0 [expr {max($x0 - $mouth_depth, $core_x0)}]
-    set x1 [expr {min($x1 + $mouth_depth, $core_x1)}]
-    foreach {y0 y1} [list [expr {$row2_top - $mouth_depth}] [expr {$row2_top + $mouth_depth}] \
-                         [expr {$row3_bottom - $mouth_depth}] [expr {$row3_bottom + $mouth_depth}]] {
-        set mouth [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-        $mouth setSoft
+proc mouths {xs y0 y1} {
+    foreach {x0 x1} $xs {
+        set x0 [expr {max($x0 - $::mouth_depth, $::core_x0)}]
+        set x1 [expr {min($x1 + $::mouth_depth, $::core_x1)}]
+        foreach y [list $y0 $y1] {
+            set mouth [odb::dbBlockage_create $::block [um $x0] [um [expr {$y - $::mouth_depth}]] [um $x1] [um [expr {$y + $::mouth_depth}]]]
+            $mouth setSoft
+        }
     }
 }
+mouths [list $core_x0 $west_x1 $centre_x0 $centre_x1 $east_x0 $core_x1] \
+    [expr {$core_y0 + $slot_y(2W)}] [expr {$core_y0 + $slot_y(3W) + $height(3W)}]
+mouths [list $core_x0 $west_x1 $centre_x0 $centre_x0] \
+    [expr {$core_y0 + $slot_y(4W)}] [expr {$core_y0 + $slot_y(5W) + $height(5W)}]
 
 # PINS
-# Every port is placed from the frozen pin order, on its side's layer, and
-# the order must name every port once.
+# Each edge keeps the frozen order of its pins, at a fixed pitch on its
+# layer's tracks: the samples centred on the middle band beside the
+# normalizer column, the stream from just above row 1 east, and the APB and
+# test pins centred in the south-west corner.
 set edge_layers [dict create west $pin_layer_horizontal east $pin_layer_horizontal \
     south $pin_layer_vertical north $pin_layer_vertical]
 set pin_channel [open $pin_order_file]
 set pin_lines [lrange [split [string trim [read $pin_channel]] "\n"] 1 end]
 close $pin_channel
+foreach line $pin_lines {
+    lassign $line side order port
+    lappend edge_ports($side) [list $order $port]
+}
+
+set track(Metal2) $site_width
+set track(Metal3) 0.42
+set middle_centre [expr {$core_y0 + $slot_y(3W) + $height(3W) + $middle_band / 2.0}]
+set edge_start(west) [expr {$middle_centre - ([llength $edge_ports(west)] - 1) * $west_pin_pitch / 2.0}]
+set edge_start(east) [expr {$core_y0 + $row1_top + $east_pin_margin}]
+set edge_start(south) [expr {$core_x0 + $slot_x(1W) / 2.0 - ([llength $edge_ports(south)] - 1) * $south_pin_pitch / 2.0}]
+set edge_pitch(west) $west_pin_pitch
+set edge_pitch(east) $east_pin_pitch
+set edge_pitch(south) $south_pin_pitch
 
 set placed_ports {}
-foreach line $pin_lines {
-    lassign $line side order port layer x y
-    if {[get_ports -quiet $port] eq ""} {
-        flow_fail "pin order names $port, which the netlist does not have"
+foreach side [lsort [array names edge_ports]] {
+    set layer [dict get $edge_layers $side]
+    set step $track($layer)
+    set along [expr {round($edge_start($side) / $step) * $step}]
+    foreach entry [lsort -integer -index 0 $edge_ports($side)] {
+        set port [lindex $entry 1]
+        if {[get_ports -quiet $port] eq ""} {
+            flow_fail "pin order names $port, which the netlist does not have"
+        }
+        switch $side {
+            west  { set location [list [expr {$pin_size_along / 2}] $along] }
+            east  { set location [list [expr {$die_width - $pin_size_along / 2}] $along] }
+            south { set location [list $along [expr {$pin_size_along / 2}]] }
+            default { flow_fail "pin order puts $port on the $side edge, which takes no pins" }
+        }
+        if {$layer eq $pin_layer_horizontal} {
+            set size [list $pin_size_along $pin_size_across]
+        } else {
+            set size [list $pin_size_across $pin_size_along]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
+        lappend placed_ports $port
+        set along [expr {$along + round($edge_pitch($side) / $step) * $step}]
     }
-    if {$layer ne [dict get $edge_layers $side]} {
-        flow_fail "pin order puts $port on $layer, not on the $side edge's layer"
-    }
-    if {$layer eq $pin_layer_horizontal} {
-        set size [list $pin_size_along $pin_size_across]
-    } else {
-        set size [list $pin_size_across $pin_size_along]
-    }
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -placed_status
-    lappend placed_ports $port
+    set edge_end($side) [expr {$along - round($edge_pitch($side) / $step) * $step}]
+    puts [format "pins %s: %d from %.2f to %.2f um" $side [llength $edge_ports($side)] \
+        [expr {round($edge_start($side) / $step) * $step}] $edge_end($side)]
+}
+if {$edge_end(east) > $keepout_y0 - $keepout_band} {
+    flow_fail "the east pins run up into the keep-out's band"
+}
+if {$edge_end(south) > $core_x0 + $slot_x(1W) - $macro_keepoff} {
+    flow_fail "the south pins run under slot 1W"
 }
 foreach port [get_ports *] {
     if {[get_name $port] ni $placed_ports} {

@@ -67,17 +67,19 @@ set scan_flops {
 }
 
 # FLOORPLAN
-# Scan netlist before repair, ties included, as stitched at RTL freeze
-# (run 006). The outline follows from it and stays fixed from then on.
-set cell_area_um2 581265
-set core_utilization 0.53
+# Release 4.0's outline: the die area goal at the fixed aspect. The scan
+# netlist before repair, ties included, sets the planned utilization of the
+# area beside the macros and the keep-out.
+set die_area_goal 2075575.0
 set core_aspect 1.5
 set core_margin 10.0
 set site CoreSite
+set cell_area_um2 581265
 
-# North-east corner kept out for the chip's monitor.
-set keepout_width_share 0.2
-set keepout_height_share [expr {1.0 / 3.0}]
+# North-east corner kept out for the chip's monitor, which keeps its size
+# whatever the outline.
+set keepout_width 390.62
+set keepout_height 433.44
 # The cells' wells reach 0.24 um past their outlines, so the rows stop at
 # least this far short of the keep-out.
 set keepout_clearance 1.0
@@ -87,28 +89,30 @@ set keepout_band 15.0
 
 # The clock tree, hold cells and repair add about two points on the final
 # layout. The limit leaves room for ECO cells.
-set final_utilization_limit 0.58
+set final_utilization_limit 0.70
 
-# Slots, sizes in um. Rows 2 and 3 stand back to back between equal north
-# and south regions, row 1 on the north edge and row 4 on the south edge.
+# Slots, sizes in um. Row 1 stands on the south edge, rows 2 and 3 back to
+# back in both columns, rows 4 and 5 back to back in the west column only.
 set macro_halo 40.0
-# The SRAMs' wells and Metal2 come within 0.03 um of their edges, so rows 2
-# and 3 stand one row apart to keep the well spacing of 1.8 um between them.
+# The SRAMs' wells and Metal2 come within 0.03 um of their edges, so the
+# rows of a pair stand one row apart to keep the well spacing of 1.8 um.
 set middle_row_gap 3.78
-set west_passage 100.0
+set west_passage 110.0
 set east_passage 100.0
+set south_band 180.0
+set north_band 124.0
 set mouth_depth 20.0
-set south_west_corner 290.0
+set south_west_corner 200.0
 set macro_keepoff 4.0
 set macro_slots {
-    u_mem_norm0.u_macro  1W R0
-    u_mem_prev.u_macro   1E R0
-    u_mem_norm1.u_macro  2W MX
-    u_mem_run.u_macro    2E MX
-    u_mem_norm2.u_macro  3W R0
-    u_mem_integ1.u_macro 3E R0
-    u_mem_comb.u_macro   4W MX
-    u_mem_integ2.u_macro 4E MX
+    u_mem_comb.u_macro   1W MX
+    u_mem_integ2.u_macro 1E MX
+    u_mem_prev.u_macro   2W R0
+    u_mem_integ1.u_macro 2E R0
+    u_mem_norm2.u_macro  3W MX
+    u_mem_run.u_macro    3E MX
+    u_mem_norm1.u_macro  4W R0
+    u_mem_norm0.u_macro  5W MX
 }
 
 # PINS
@@ -120,13 +124,16 @@ set pin_sides {
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
-# The pins are frozen at release 1.0's places, since the chip's top level has
-# placed the abstract. pin_order.txt is release 1.1's pin order view, which
-# views_abstract.tcl wrote at that release, byte for byte. Each pin keeps
-# the size that the pin placer gave it then.
-set pin_order_file flow/demod/pin_order.txt
+# Each edge keeps release 3.1's order of its pins, which pin_order_3.1.txt
+# holds (release 3.1's pin order view, byte for byte). The places follow the
+# floorplan, and pin_order.txt is this release's pin order view.
+set pin_order_file flow/demod/pin_order_3.1.txt
 set pin_size_along 0.72
 set pin_size_across 0.2
+set west_pin_pitch 5.88
+set east_pin_pitch 4.2
+set east_pin_margin 12.0
+set south_pin_pitch 1.92
 
 # ROUTING
 set min_signal_layer Metal2
@@ -162,7 +169,7 @@ set supply_volts 1.2
 set ir_toggle_rate 0.1
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.65
 set setup_margin 0.0
 set macro_instances *.u_macro
 set hold_uncertainty 0.05
