@@ -35,6 +35,13 @@ for file in $files; do
         || fail "git show $release:rtl/$file: $(head -1 "$work/git.log")"
 done
 
+# The checker wants the same ports on both sides, so the release unit gains
+# the self-test inputs, which nothing in it reads.
+sed -i 's/^\(  input  logic \[6:0\]   unit_idle,\)$/\1\n  input  logic         mbist_select,\n  input  logic         mbist_busy,\n  input  logic         mbist_tail,/' \
+    "$work/release/demod_core_ctrl.sv"
+added=$(git show "$release:rtl/demod_core_ctrl.sv" | diff - "$work/release/demod_core_ctrl.sv" | grep -c '^> *input  logic *mbist_')
+[ "$added" -eq 3 ] || fail "the self-test inputs were not added to the release unit ($added of 3)"
+
 # UNIT UNDER CHECK
 for file in $files; do
     cp "rtl/$file" "$work/unit/$file" || fail "no rtl/$file"
@@ -82,4 +89,4 @@ if [ "$mode" = fault ]; then
 fi
 
 [ "$rc" -eq 0 ] && [[ $verdict == "Verdict: EQUIVALENT (exit 0)"* ]] || fail "${verdict}, see $work/run/run.log"
-echo "$name: PASS netlist of the unit equal to release $release's RTL with scan_en low and the reset's release taken as settled at the clock edge, ${seconds} s"
+echo "$name: PASS netlist of the unit equal to release $release's RTL with scan_en low, the self-test inputs idle, the run started from a core reset and the reset's release taken as settled at the clock edge, ${seconds} s"
