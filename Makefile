@@ -388,7 +388,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 
 # Both grades are judged even when the first fails.
-signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range composition macro-inputs top
+signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top
 	@status=0; \
 	for grade in $(GRADES); do \
 	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
@@ -399,7 +399,6 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
 	    TIMING_SUMMARY=$(VIEWS)/$(DESIGN).timing133.txt
 	$(MAKE) --no-print-directory manifest
-	$(MAKE) --no-print-directory signoff-eco2
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:
@@ -414,7 +413,8 @@ ci:
 	    "lock=signoff lock" \
 	    "model=$(PYTHON) tests/test_model.py" \
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
-	    "function=$(MAKE) --no-print-directory -j 4 function function-eco2" \
+	    "function=$(MAKE) --no-print-directory -j 4 function" \
+	    "clear-hold=$(MAKE) --no-print-directory clear-hold test-clear-hold" \
 	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
@@ -429,4 +429,3 @@ include mk/density.mk
 include tests/power/glitch.mk
 include mk/trial.mk
 include mk/layers.mk
-include mk/eco.mk

@@ -719,7 +719,7 @@ Open items
   3.1's tests add about 74,000 ``clk`` cycles to eleven of the runs.
 - Two planted faults of release 3.1's clear logic, the owed clear held back by the
   select alone and the tail-phase term removed, are caught by the clear-hold check
-  (``make eco2-clear-hold``, a wrapper around every bench run), not by the bench's
+  (``make clear-hold``, a wrapper around every bench run), not by the bench's
   own checks or its mutants. The traffic before a test, with the frame count going
   on through the owed clear, is not run.
 - In release 3.1's configurations two mutants survive (the self-test's drain count

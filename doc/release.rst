@@ -60,6 +60,12 @@ routed database in the metal and via masks alone. It is commit 51084d2, whose
 ``make signoff`` rebuilds release 3.0 from its unchanged RTL and scripts, signs it
 off, and then applies the change with ``eco/edits.tcl`` and the patches in eco/.
 
+After release 3.1 the change was folded into the mainline, and the lock now holds
+release 3.1's patched testbench as the mainline's testbench. A checkout of 51084d2
+keeps release 3.0's testbench in tb/ and patches only a copy, so it fails the lock
+check against the current lock. Release 3.1 stays judged by run 039, and it is rebuilt
+from its own commit as this section describes, but with no locked limits beside it.
+
 What changed, and what it cost:
 
 - The memories are cleared after every self-test that has selected them, a test
@@ -157,6 +163,11 @@ runs at the core clock through the macros' BIST inputs and is started and read o
 APB, with no new pin. It keeps release 2.2's ports, pin order, outline, memories, the
 spares plan and the three modes, both grades on one fresh layout, and every other
 unit's logic (the core control included, so its proofs stand). It is commit 6139b3d.
+
+Since the lock now holds release 3.1's patched testbench as the mainline's
+testbench, a checkout of 6139b3d, whose testbench is release 3.0's, fails the lock
+check against the current lock. Release 3.0 stays judged by run 036, and it is rebuilt
+from its own commit as this section describes, but with no locked limits beside it.
 
 What changed, and what it cost:
 

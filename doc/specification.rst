@@ -737,10 +737,12 @@ clears them after such a test too.
 Clear after every test in release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 (ECO 2) clears the memories after every test that has raised the select,
-before the core accepts a sample, whichever way the test ends. A result and ``rst_n``
-already lead to a clear. For ``presetn`` the core control keeps one more flag,
-``clear_owed_q``, on the core reset alone:
+The memories are cleared after every test that has raised the select, before the
+core accepts a sample, whichever way the test ends. Release 3.1 introduced this as a
+metal-only change (ECO 2) on release 3.0's layout (Spare cells, ECO 2), and it is now
+the design's own behaviour. A result and ``rst_n`` lead to a clear in any case. For
+``presetn`` the core control keeps one more flag, ``clear_owed_q``, on the core reset
+alone:
 
 - It is set at the ``clk`` edge after the unit's select (``u_mbist.bist_select``) is
   seen high. The wrappers' first select register samples the select at the same
@@ -764,9 +766,9 @@ the first image after the reset, which carries the APB reset values, starts the
 clear. This holds up to the take of the register file's own clear image after a
 result, since the unit keeps its tail phase until the reset. With no reset, an image
 taken between the result and the register file's clear image (a write of ``SHIFTS``
-while ``BUSY`` still reads 1, say) is applied as in release 3.0 and starts nothing,
-and the register file's image then starts the clear, so after a result the flag
-changes nothing.
+while ``BUSY`` still reads 1, say) is applied like any image without ``CMD.CLEAR`` and
+starts nothing, and the register file's image then starts the clear, so after a
+result the flag changes nothing.
 
 A clear that no request asked for therefore starts only while the unit is idle and
 out of its tail phase, which it leaves only by a handshake reset or a start. That
@@ -782,9 +784,9 @@ keeps it away from a test that still holds the memories:
   the reset ends, and a reset lasts at least 80 ns (12 ``clk`` cycles at 150 MHz).
 - The clear then drains for two cycles before its first write.
 
-The testbench asserts that no clear write leaves the core control while any
-wrapper's select chain is set. The change is a metal-only ECO on release 3.0's
-layout (Spare cells, ECO 2).
+Every bench run is also run inside a wrapper that fails on a clear write while any
+SRAM wrapper's select chain is set (``make clear-hold``). A planted fault whose owed
+clear waits for the select's fall alone must make it fail (``make test-clear-hold``).
 
 Cost
 ~~~~
@@ -1748,12 +1750,12 @@ description. It compares every output word with the reference model. Its runs:
   start and result crossings (also from a random start), and six-sensor traffic bit
   for bit after a test and its clear. Planted memory faults of four kinds in the
   testbench's own SRAM models must each be named by the result registers.
-- release 3.1, in a patched copy of the testbench: ``presetn`` alone in the middle
-  of the March, in the tail and during the result's crossing, each followed by
-  ``RUN`` without ``CMD.CLEAR`` and six-sensor traffic bit for bit from the cleared
-  memories; ``presetn`` before the select rises with no clear after it; images during
-  a test, in the tail and between the result and the register file's clear image,
-  with no clear; a second ``presetn`` before the image, ``presetn`` and ``rst_n``
-  during the clear, both resets, and a refused start during the clear; and an
-  assertion that no clear write leaves the core control while a wrapper's select
-  chain is set.
+- the clear that a test owes: ``presetn`` alone in the middle of the March, in the
+  tail and during the result's crossing, each followed by ``RUN`` without
+  ``CMD.CLEAR`` and six-sensor traffic bit for bit from the cleared memories;
+  ``presetn`` before the select rises with no clear after it; images during a test,
+  in the tail and between the result and the register file's clear image, with no
+  clear; a second ``presetn`` before the image, ``presetn`` and ``rst_n`` during the
+  clear, both resets, and a refused start during the clear. The clear-hold wrapper
+  around every run asserts that no clear write leaves the core control while a
+  wrapper's select chain is set.

@@ -206,6 +206,63 @@ test-cordic-range:
 	SIM_RUN="$(call sim_check,$(CORDIC_RANGE_FAULT_DIR)/files.f,cordic_range_tb,$(CHECK_SEED))" CHECK_SECONDS=$(CHECK_SECONDS) \
 	    FAULT_DIR=$(CORDIC_RANGE_FAULT_DIR) tests/cases/cordic_range/run.sh
 
+# CLEAR WRITES AGAINST THE SELECT CHAINS
+# Every bench run of the 150 MHz design description, inside a wrapper that
+# fails on a clear write while any SRAM wrapper's select chain is set, on a
+# clear that starts at an image which neither requests nor owes one, and on
+# an owed clear that the first image after presetn does not start. Over all
+# runs together the wrapper must also see what the check is for: clear
+# writes, cycles with a chain set, an owed clear, images taken after the
+# select's fall and after the result, and presetn in the drain, in the March
+# elements, after the select's fall and with the result in flight.
+.PHONY: clear-hold test-clear-hold
+
+CLEAR_HOLD_DIR ?= $(CHECKS)/clear_hold
+CLEAR_HOLD_RTL ?= $(RTL_FILES)
+CLEAR_HOLD_FAULT := tests/faults/clear_owed_on_select.patch
+CLEAR_HOLD_FAULT_DIR := $(CHECKS)/clear_hold_fault
+
+clear-hold:
+	$(call file_list,clear_hold,$(CLEAR_HOLD_DIR)/files.f,$(CELL_MODELS) $(SRAM_MODELS) $(CLEAR_HOLD_RTL) tb/demod_tb.sv tb/clear_hold_tb.sv)
+	@$(BENCH_MAKE) bench-set BENCH_NAME=clear_hold BENCH_DIR=$(CLEAR_HOLD_DIR) BENCH_TOP=clear_hold_tb \
+	    DESIGN_JSON=design150.json PERIOD=$(GRADE_PERIOD_demod150) || exit 1; \
+	runs=$$(wc -l < $(CLEAR_HOLD_DIR)/runs.txt); \
+	passed=$$(cat $(CLEAR_HOLD_DIR)/run*.result | grep -c ": pass,"); \
+	cat $(CLEAR_HOLD_DIR)/run*.log | awk -v runs=$$runs -v passed=$$passed ' \
+	    /^clear_hold_tb: [0-9]+ clear writes,/ { n++; writes += $$2; held += $$5; under += $$12; owed += $$17 } \
+	    /^clear_hold_tb: images taken / { window += $$4; late += $$10 } \
+	    /^clear_hold_tb: presetn / { drain += $$3; march += $$8; tail += $$13; flight += $$18 } \
+	    END { \
+	        miss = ""; \
+	        if (n != runs) miss = miss sprintf(", %d of %d runs without a count", runs - n, runs); \
+	        if (writes == 0) miss = miss ", no clear write"; \
+	        if (held == 0) miss = miss ", no cycle with a chain set"; \
+	        if (owed == 0) miss = miss ", no owed clear"; \
+	        if (window == 0) miss = miss ", no image between the select'"'"'s fall and the result"; \
+	        if (late == 0) miss = miss ", no image between the result and its clear image"; \
+	        if (drain == 0) miss = miss ", no presetn in the drain"; \
+	        if (march == 0) miss = miss ", no presetn in the March elements"; \
+	        if (tail == 0) miss = miss ", no presetn after the select'"'"'s fall"; \
+	        if (flight == 0) miss = miss ", no presetn with the result in flight"; \
+	        if (passed != runs) { printf "clear_hold: FAIL %d of %d runs%s\n", runs - passed, runs, miss; exit 1 } \
+	        if (miss != "") { printf "clear_hold: FAIL%s\n", substr(miss, 2); exit 1 } \
+	        printf "clear_hold: pass, %d runs: %d clear writes, %d cycles with a chain set, %d writes under one, %d owed clears, images %d after the select'"'"'s fall and %d after the result, presetn %d in the drain, %d in the March elements, %d after the fall, %d with the result in flight\n", \
+	            runs, writes, held, under, owed, window, late, drain, march, tail, flight }'
+
+# The check must fail on a copy of the RTL whose owed clear waits for the
+# select's fall alone, the hazard that the busy gate is there to remove.
+test-clear-hold:
+	@rm -rf $(CLEAR_HOLD_FAULT_DIR) && mkdir -p $(CLEAR_HOLD_FAULT_DIR)
+	@cp -r rtl $(CLEAR_HOLD_FAULT_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(CLEAR_HOLD_FAULT_DIR) < $(CLEAR_HOLD_FAULT)
+	@$(MAKE) --no-print-directory clear-hold CLEAR_HOLD_DIR=$(CLEAR_HOLD_FAULT_DIR)/out \
+	    CLEAR_HOLD_RTL="$(patsubst rtl/%,$(CLEAR_HOLD_FAULT_DIR)/rtl/%,$(RTL_FILES))" > $(CLEAR_HOLD_FAULT_DIR).log 2>&1; \
+	    status=$$?; tail -1 $(CLEAR_HOLD_FAULT_DIR).log; \
+	    caught=$$(grep -l "^BENCH FAIL: clear write to entry" $(CLEAR_HOLD_FAULT_DIR)/out/run*.log 2>/dev/null | wc -l); \
+	    if [ $$status -ne 0 ] && [ $$caught -gt 0 ]; then \
+	        echo "test-clear-hold: pass, $$caught runs fail on a clear write under a set select chain"; \
+	    else echo "test-clear-hold: FAIL the check passed a clear that starts while the select chains hold the memories"; exit 1; fi
+
 # HAND-OFF VIEWS
 # The pin order against the abstract and the layout, the timing summary of
 # a finished sign-off run, and the count of the SRAM inputs that test

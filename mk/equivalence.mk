@@ -43,7 +43,8 @@ test-norm-equivalence:
 
 # EVENT COUNTERS
 # The core control with clock-gated event counters against release 2.0's
-# unit, in functional mode (scan_en low).
+# unit, in functional mode (scan_en low) and with no self-test: the select,
+# busy and tail inputs are held idle, so the owed-clear flag stays at 0.
 COUNTER_EQ_DIR := build/equivalence/event_counters
 COUNTER_RELEASE := 029659f
 

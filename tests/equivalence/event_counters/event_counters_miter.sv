@@ -15,7 +15,10 @@ module event_counters_miter (
   input logic        sat_valid,
   input logic [2:0]  sat,
   input logic        sample_valid,
-  input logic [6:0]  unit_idle
+  input logic [6:0]  unit_idle,
+  input logic        mbist_select,
+  input logic        mbist_busy,
+  input logic        mbist_tail
 );
 
   // UNITS
@@ -93,6 +96,9 @@ module event_counters_miter (
     .sat              (sat),
     .sample_valid     (sample_valid),
     .unit_idle        (unit_idle),
+    .mbist_select     (mbist_select),
+    .mbist_busy       (mbist_busy),
+    .mbist_tail       (mbist_tail),
     .accept_enable    (new_accept_enable),
     .clearing         (new_clearing),
     .clear_active     (new_clear_active),
@@ -102,9 +108,10 @@ module event_counters_miter (
 
   // REGISTER CORRESPONDENCE
   // Each new counter is its two gated halves. The other registers and the
-  // configuration and snapshot gates' latches are unchanged copies.
+  // configuration and snapshot gates' latches are unchanged copies. The new
+  // unit's owed-clear flag has no partner and must stay at 0.
   logic same_counters, same_handshakes, same_configuration, same_clear;
-  logic same_gates, registers_match;
+  logic same_gates, no_clear_owed, registers_match;
 
   assign same_counters =
       u_old.accepted_q == {u_new.g_counter[0].high_q, u_new.g_counter[0].low_q}
@@ -127,8 +134,9 @@ module event_counters_miter (
   assign same_gates =
       u_old.u_cfg_gate.u_cell.enable_latched == u_new.u_cfg_gate.u_cell.enable_latched
       && u_old.u_snap_gate.u_cell.enable_latched == u_new.u_snap_gate.u_cell.enable_latched;
+  assign no_clear_owed = !u_new.clear_owed_q;
   assign registers_match = same_counters && same_handshakes && same_configuration && same_clear
-      && same_gates;
+      && same_gates && no_clear_owed;
 
   // POWER-UP
   // Until the first clock edge both units hold their power-up values, taken
@@ -154,6 +162,16 @@ module event_counters_miter (
     assume (!scan_en);
   end
 
+  // NO SELF-TEST
+  // The release's unit has no self-test, so the new unit's select, busy and
+  // tail inputs are held idle. The owed-clear flag is set only at the edge
+  // after a select, so it stays at its reset value of 0, which the power-up
+  // correspondence takes as its start and the lemma below keeps. Without that
+  // start the base case fails at the first step.
+  always_comb begin
+    assume (!mbist_select && !mbist_busy && !mbist_tail);
+  end
+
   // CHECKS
   always_comb begin
     // Outputs.
@@ -177,6 +195,7 @@ module event_counters_miter (
     assert (same_configuration);
     assert (same_clear);
     assert (same_gates);
+    assert (no_clear_owed);
   end
 
   // REACH

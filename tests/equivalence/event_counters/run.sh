@@ -86,4 +86,4 @@ depth=$(sed -n 's/^ *depth \([0-9]*\)$/\1/p' "$work/event_counters_prove/config.
 steps=$(grep -c "engine_0.induction: .*Trying induction in step" "$work/event_counters_prove/logfile.txt")
 covers=$(grep -c "summary: *reached cover statement" "$work/event_counters_cover/logfile.txt")
 [ "$covers" -eq 2 ] || fail "$covers of 2 reach checks reached, see $work/event_counters_cover/logfile.txt"
-echo "$name: PASS unbounded with scan_en low, smtbmc z3 k-induction closed in $steps of $depth steps (base case $depth steps), snapshot and counter wrap reached, ${seconds} s"
+echo "$name: PASS unbounded with scan_en low, the self-test inputs idle and the owed-clear flag at 0, smtbmc z3 k-induction closed in $steps of $depth steps (base case $depth steps), snapshot and counter wrap reached, ${seconds} s"
