@@ -289,11 +289,11 @@ check-final: $(call stage_db,final)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
 	    exit $${PIPESTATUS[0]}
 
-KEEPOUT_SHARES = $(call setting,keepout_width_share) $(call setting,keepout_height_share)
+KEEPOUT_SIZE = $(call setting,keepout_width) $(call setting,keepout_height)
 
 check-gds: $(FINAL_GDS)
 	$(LAYOUT_PYTHON) scripts/check_gds.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
-	    --keepout-width-share $(call setting,keepout_width_share) --keepout-height-share $(call setting,keepout_height_share)
+	    --keepout-width $(call setting,keepout_width) --keepout-height $(call setting,keepout_height)
 
 test-tracker-loop: $(call stage_db,final)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/tracker_loop/run.sh
@@ -302,7 +302,7 @@ test-check-final: $(call stage_db,final)
 	BUILD=$(BUILD) PNR="$(PNR)" STAGE=final tests/cases/check_floorplan/run.sh
 
 test-check-gds: $(FINAL_GDS)
-	BUILD=$(BUILD) LAYOUT_PYTHON=$(LAYOUT_PYTHON) KEEPOUT_SHARES="$(KEEPOUT_SHARES)" tests/cases/check_gds/run.sh
+	BUILD=$(BUILD) LAYOUT_PYTHON=$(LAYOUT_PYTHON) KEEPOUT_SIZE="$(KEEPOUT_SIZE)" tests/cases/check_gds/run.sh
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement and scan stitching. The stages stop on
@@ -341,12 +341,15 @@ check-floorplan: $(call stage_db,scan_stitch)
 	    exit $${PIPESTATUS[0]}
 
 # The check must pass on the placed design and fail on copies of it with a
-# macro flipped, a cell or a wire in the keep-out, a spare group moved away
-# from its registers, a spare tie over its fanout, a spare register in a
-# chain and a spare gate missing. A planted change that uses spares must
-# pass with its claims list and fail without it, with a wrong or malformed
-# list, and with a spare that the list leaves out. test-check-final runs
-# the same on the final layout.
+# macro flipped, a cell or a wire in the keep-out, the keep-out's blockages
+# cut to shares of the core with a cell in the strip they leave open, a die
+# over the goal, a die at the wrong aspect, cells over the planned
+# utilization, two pins of an edge swapped, an east pin in the keep-out's
+# height, a spare group moved away from its registers, a spare tie over its
+# fanout, a spare register in a chain and a spare gate missing. A planted
+# change that uses spares must pass with its claims list and fail without
+# it, with a wrong or malformed list, and with a spare that the list leaves
+# out. test-check-final runs the same on the final layout.
 test-check-floorplan: $(call stage_db,scan_stitch)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/check_floorplan/run.sh
 

@@ -916,6 +916,11 @@ against about 37% in release 3.1's outline. The clock tree, hold cells and repai
 add about two points. Placement targets a density of 0.65, since at release 3.1's
 0.60 the placer would pack the bands beside the pin edges to their limit.
 
+The floorplan check holds the die to the goal and its aspect to within 1% of 1.5. It
+holds the cells of the placed layout to at most two points over the plan, and those
+of the final layout to at most 60% of the area for cells, which leaves room for the
+cells of a change.
+
 The monitor is the same circuit as in release 3.1, so its keep-out keeps release
 3.1's size of 390.62 um by 433.44 um at the core's north-east corner, now more than a
 fifth of the width and a third of the height. The floorplan script blocks it, with

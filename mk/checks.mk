@@ -264,21 +264,22 @@ test-clear-hold:
 	    else echo "test-clear-hold: FAIL the check passed a clear that starts while the select chains hold the memories"; exit 1; fi
 
 # HAND-OFF VIEWS
-# The pin order against the abstract and the layout, the timing summary of
-# a finished sign-off run, and the count of the SRAM inputs that test
-# cannot reach. None of them builds its inputs.
+# The pin order against the abstract, the layout and release 3.1's edges
+# and order, the timing summary of a finished sign-off run, and the count of
+# the SRAM inputs that test cannot reach. None of them builds its inputs.
 .PHONY: check-pins test-check-pins timing-summary test-timing-summary macro-inputs
 
 VIEWS_CHECKS ?= build/views_checks
 PIN_FILE ?= $(BUILD)/views/$(DESIGN).pins
 PIN_LEF ?= $(BUILD)/views/$(DESIGN).lef
 PIN_DEF ?= $(BUILD)/final/$(DESIGN).def
+PIN_KEPT_ORDER = $(call setting,pin_order_file)
 
 check-pins:
-	$(PYTHON) scripts/check_pins.py --pins $(PIN_FILE) --lef $(PIN_LEF) --def $(PIN_DEF)
+	$(PYTHON) scripts/check_pins.py --pins $(PIN_FILE) --lef $(PIN_LEF) --def $(PIN_DEF) --kept-order $(PIN_KEPT_ORDER)
 
 test-check-pins:
-	PYTHON=$(PYTHON) PIN_FILE=$(PIN_FILE) PIN_LEF=$(PIN_LEF) PIN_DEF=$(PIN_DEF) \
+	PYTHON=$(PYTHON) PIN_FILE=$(PIN_FILE) PIN_LEF=$(PIN_LEF) PIN_DEF=$(PIN_DEF) PIN_KEPT_ORDER=$(PIN_KEPT_ORDER) \
 	    FAULT_DIR=$(VIEWS_CHECKS)/check_pins tests/cases/check_pins/run.sh
 
 # TIMING SUMMARY

@@ -26,9 +26,11 @@ define run_top
 endef
 
 # GENERATED INPUTS
-$(TOP_BUILD)/top_monitor.lef: $(TOP_VIEWS)/$(DESIGN).lef $(call hashes,scripts/top_monitor_lef.py)
+# The monitor keeps its size in um whatever the block's outline, so its
+# stand-in is drawn from the keep-out's settings, not from the abstract.
+$(TOP_BUILD)/top_monitor.lef: $(call hashes,scripts/top_monitor_lef.py flow/demod/setup.tcl)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/top_monitor_lef.py --lef $< --out $@
+	$(PYTHON) scripts/top_monitor_lef.py --width $(call setting,keepout_width) --height $(call setting,keepout_height) --out $@
 
 $(TOP_BUILD)/top.v: $(TOP_VIEWS)/$(DESIGN).lef $(call hashes,scripts/top_netlist.py)
 	@mkdir -p $(@D)
@@ -76,6 +78,6 @@ top-picture: $(TOP_BUILD)/top.png
 # Each check must pass on the run's own layout and fail on copies with a
 # fault planted.
 test-top: $(TOP_BUILD)/checks.txt
-	TOP_BUILD=$(TOP_BUILD) PNR="$(PNR)" tests/cases/top_placement/run.sh
+	TOP_BUILD=$(TOP_BUILD) PNR="$(PNR)" PYTHON=$(PYTHON) tests/cases/top_placement/run.sh
 	TOP_BUILD=$(TOP_BUILD) PYTHON=$(PYTHON) TOP_LEFS="$(TOP_LEFS)" tests/cases/top_over_block/run.sh
 	TOP_BUILD=$(TOP_BUILD) PYTHON=$(PYTHON) TOP_LEFS="$(TOP_LEFS)" tests/cases/top_strap_spacing/run.sh

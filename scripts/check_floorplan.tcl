@@ -22,11 +22,24 @@ proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
-# OUTLINE AND UTILIZATION
+# OUTLINE
+# The floorplan takes the die from the area goal at the fixed aspect, so the
+# aspect is held on the die. The core's is printed beside it.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set aspect [expr {$die_width / $die_height}]
+result outline [expr {$die_area <= $die_area_goal && abs($aspect - $core_aspect) <= 0.01 * $core_aspect}] \
+    [format "die %.2f x %.2f um, %.0f um2 against a goal of %.0f um2, aspect %.4f against %.2f within 1%%; core %.2f x %.2f um, aspect %.4f" \
+        $die_width $die_height $die_area $die_area_goal $aspect $core_aspect $width $height [expr {$width / $height}]]
+
+# UTILIZATION
+# The area for cells is the core less the macros and the monitor's keep-out
+# at its size in um. Fill cells take no part.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,23 +51,29 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set planned [expr {($cell_area_um2 + $macro_area) / $core_utilization}]
-set aspect [expr {$width / $height}]
-result outline [expr {abs($aspect - $core_aspect) < 0.01 * $core_aspect && abs($width * $height - $planned) < 0.01 * $planned}] \
-    [format "core %.2f x %.2f um, aspect %.3f, area %.0f um2 against %.0f planned" $width $height $aspect [expr {$width * $height}] $planned]
-set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+set free_area [expr {$width * $height - $macro_area - $keepout_width * $keepout_height}]
+set planned [expr {$cell_area_um2 / $free_area}]
+set utilization [expr {$cell_area / $free_area}]
 if {[flow_env CHECK_STAGE placed] eq "final"} {
     set utilization_limit $final_utilization_limit
+    set bar "the final limit"
 } else {
-    set utilization_limit [expr {$core_utilization + 0.02}]
+    set utilization_limit [expr {$planned + 0.02}]
+    set bar "the plan of [format %.1f%% [expr {100 * $planned}]] plus 2 points"
 }
-result utilization [expr {$utilization <= $utilization_limit}] \
-    [format "%.1f%% of the core in cells and macros, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+result utilization [expr {$free_area > 0 && $utilization <= $utilization_limit}] \
+    [format "%.0f um2 of cells in %.0f um2 for cells (core %.0f, macros %.0f, keep-out %.0f um2), %.1f%%, at most %.1f%%, %s" \
+        $cell_area $free_area [expr {$width * $height}] $macro_area [expr {$keepout_width * $keepout_height}] \
+        [expr {100 * $utilization}] [expr {100 * $utilization_limit}] $bar]
 
 # KEEP-OUT
-set keepout_x0 [expr {[$core xMax] - [ord::microns_to_dbu [expr {$width * $keepout_width_share}]]}]
-set keepout_y0 [expr {[$core yMax] - [ord::microns_to_dbu [expr {$height * $keepout_height_share}]]}]
+# The monitor's corner at its size in um, from the core's north-east corner
+# out to the die's.
+set keepout_x0 [expr {[$core xMax] - [ord::microns_to_dbu $keepout_width]}]
+set keepout_y0 [expr {[$core yMax] - [ord::microns_to_dbu $keepout_height]}]
 set keepout [list $keepout_x0 $keepout_y0 [$die xMax] [$die yMax]]
+puts [format "check_floorplan: keep-out (%.2f, %.2f) to (%.2f, %.2f) um, %.2f x %.2f um inside the core" \
+    [um $keepout_x0] [um $keepout_y0] [um [$die xMax]] [um [$die yMax]] $keepout_width $keepout_height]
 set inside {}
 foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox] {*}$keepout]} {
@@ -143,6 +162,83 @@ foreach bterm [$block getBTerms] {
     }
 }
 result pin_sides [expr {![llength $wrong]}] "[llength $wrong] signal pins off their side [lrange $wrong 0 4]"
+
+# PIN ORDER
+# Each edge's pins, sorted along it, must stand in release 3.1's order, which
+# the pin order file holds with the edge and order of every port.
+set order_faults {}
+set reference {}
+if {[catch {open $pin_order_file} handle]} {
+    lappend order_faults "no pin order file $pin_order_file"
+} else {
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0 0] ne "edge" || [lrange [lindex $lines 0] 1 2] ne {order port}} {
+        lappend order_faults "$pin_order_file has no header 'edge order port ...'"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        lassign $line edge order port
+        if {[llength $line] != 6 || $edge ni {west east south north} || ![string is digit -strict $order]} {
+            lappend order_faults "$pin_order_file:$number unparsed ($line)"
+        } elseif {[dict exists $reference $port]} {
+            lappend order_faults "$pin_order_file:$number lists $port twice"
+        } else {
+            dict set reference $port [list $edge $order]
+        }
+    }
+    if {![dict size $reference]} {
+        lappend order_faults "$pin_order_file lists no port"
+    }
+}
+
+set along {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set edges {}
+    if {[$box xMin] <= [$die xMin]} { lappend edges west }
+    if {[$box xMax] >= [$die xMax]} { lappend edges east }
+    if {[$box yMin] <= [$die yMin]} { lappend edges south }
+    if {[$box yMax] >= [$die yMax]} { lappend edges north }
+    if {[llength $edges] != 1} {
+        lappend order_faults "[$bterm getName] is on [expr {[llength $edges] ? [join $edges { and }] : {no edge}}]"
+        continue
+    }
+    set edge [lindex $edges 0]
+    set position [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    dict lappend along $edge [list $position [$bterm getName]]
+}
+set layout_order {}
+set counts {}
+dict for {edge pins} $along {
+    set rank 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        dict set layout_order [lindex $pin 1] [list $edge [incr rank]]
+    }
+    lappend counts "$edge $rank"
+}
+if {[dict size $reference]} {
+    dict for {port place} $reference {
+        if {![dict exists $layout_order $port]} {
+            if {[$block findBTerm $port] eq "NULL"} {
+                lappend order_faults "$port of the pin order file is not in the layout"
+            }
+        } elseif {[dict get $layout_order $port] ne $place} {
+            lappend order_faults "$port is [join [dict get $layout_order $port] { }] in the layout, [join $place { }] in release 3.1"
+        }
+    }
+    dict for {port place} $layout_order {
+        if {![dict exists $reference $port]} {
+            lappend order_faults "$port is not in the pin order file"
+        }
+    }
+}
+result pin_order [expr {![llength $order_faults]}] \
+    "pins by edge [join $counts {, }] against [dict size $reference] in $pin_order_file; [llength $order_faults] faults [join [lrange $order_faults 0 4] {; }]"
 
 # MACROS
 set wrong {}

@@ -8,8 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
-parser.add_argument("--keepout-width-share", type=float, required=True)
-parser.add_argument("--keepout-height-share", type=float, required=True)
+parser.add_argument("--keepout-width", type=float, required=True, help="um")
+parser.add_argument("--keepout-height", type=float, required=True, help="um")
 args = parser.parse_args()
 
 TOPMETAL2 = 134
@@ -45,7 +45,8 @@ def um(value):
 
 # KEEP-OUT
 # The core is the span of the DEF's rows, as the placer and the floorplan
-# check take it, and the keep-out is its north-east corner out to the die.
+# check take it. The keep-out is the monitor's size in um at the core's
+# north-east corner, out to the die.
 with open(args.def_file) as handle:
     text = handle.read()
 scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -58,10 +59,7 @@ starts = sorted({int(row[1]) for row in rows})
 row_height = min(upper - lower for lower, upper in zip(starts, starts[1:]))
 core = [min(int(row[0]) for row in rows) / scale, starts[0] / scale,
         max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows) / scale, (starts[-1] + row_height) / scale]
-width = core[2] - core[0]
-height = core[3] - core[1]
-keepout = db.Box(um(core[2] - width * args.keepout_width_share), um(core[3] - height * args.keepout_height_share),
-                 um(die[2]), um(die[3]))
+keepout = db.Box(um(core[2] - args.keepout_width), um(core[3] - args.keepout_height), um(die[2]), um(die[3]))
 
 inside = 0
 layers = []

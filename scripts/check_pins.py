@@ -43,7 +43,7 @@ def read_pin_file(path):
         x, y = number(fields[4], where), number(fields[5], where)
         if name in ports:
             raise Unreadable(f"{where}: port {name} is listed twice")
-        ports[name] = {"edge": edge, "layer": layer, "x": x, "y": y}
+        ports[name] = {"edge": edge, "order": order, "layer": layer, "x": x, "y": y}
         rows.append((edge, order, name, x if edge in ("south", "north") else y))
     if not ports:
         raise Unreadable(f"{path}: no ports below the header")
@@ -60,6 +60,21 @@ def order_problems(rows):
             elif previous is not None and position < previous[2]:
                 problems.append(f"{name}: pin file orders it after {previous[1]} on the {edge} edge, but it lies before it")
             previous = (order, name, position)
+    return problems
+
+
+def kept_order_problems(listed, kept_rows, kept_path):
+    # The edge, order and port columns must be release 3.1's.
+    kept = {name: (edge, order) for edge, order, name, _ in kept_rows}
+    problems = []
+    for name in sorted(set(listed) | set(kept)):
+        if name not in listed:
+            problems.append(f"{name}: in {kept_path}, not in the pin file")
+        elif name not in kept:
+            problems.append(f"{name}: in the pin file, not in {kept_path}")
+        elif (listed[name]["edge"], listed[name]["order"]) != kept[name]:
+            problems.append(f"{name}: {listed[name]['edge']} {listed[name]['order']} in the pin file, "
+                            f"{kept[name][0]} {kept[name][1]} in {kept_path}")
     return problems
 
 
@@ -350,6 +365,7 @@ def main():
     parser.add_argument("--pins", default="build/demod/views/demod.pins")
     parser.add_argument("--lef", default="build/demod/views/demod.lef")
     parser.add_argument("--def", dest="def_file", default="build/demod/final/demod.def")
+    parser.add_argument("--kept-order", default="flow/demod/pin_order_3.1.txt", help="the pin order view whose edges and order are kept")
     parser.add_argument("--tolerance", type=float, default=0.001, help="um")
     args = parser.parse_args()
 
@@ -357,6 +373,7 @@ def main():
         listed, rows = read_pin_file(args.pins)
         lef_outline, lef_pins = read_lef(args.lef)
         def_outline, def_pins = read_def(args.def_file)
+        _, kept_rows = read_pin_file(args.kept_order)
     except Unreadable as error:
         print(f"FAIL: {error}")
         return 2
@@ -390,13 +407,15 @@ def main():
             problems.append(f"{name}: direction {lef_pins[name]['direction']} in the abstract, {def_pins[name]['direction']} in the DEF")
 
     problems += order_problems(rows)
+    problems += kept_order_problems(listed, kept_rows, args.kept_order)
 
     for problem in problems:
         print(f"FAIL: {problem}")
     if problems:
         print(f"check_pins: {len(problems)} disagreement{'s' if len(problems) > 1 else ''}")
         return 1
-    print(f"check_pins: {len(listed)} ports agree in {args.pins}, {args.lef} and {args.def_file}")
+    print(f"check_pins: {len(listed)} ports agree in {args.pins}, {args.lef} and {args.def_file}, "
+          f"in the edges and order of {args.kept_order}")
     return 0
 
 

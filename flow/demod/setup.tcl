@@ -87,9 +87,8 @@ set keepout_clearance 1.0
 # logic, since the edges cut those gcells' tracks.
 set keepout_band 15.0
 
-# The clock tree, hold cells and repair add about two points on the final
-# layout. The limit leaves room for ECO cells.
-set final_utilization_limit 0.70
+# Cells over the area for cells on the final layout, with room for ECO cells
+set final_utilization_limit 0.60
 
 # Slots, sizes in um. Row 1 stands on the south edge, rows 2 and 3 back to
 # back in both columns, rows 4 and 5 back to back in the west column only.

@@ -25,4 +25,18 @@ file delete $report
 if {[catch {check_placement -verbose -report_file_name $report} message]} {
     top_fail "placement check: $message"
 }
+
+# MONITOR
+# The stand-in has the keep-out's size in um and fills the block's
+# north-east corner.
+set master [$monitor getMaster]
+set block_box [[[ord::get_db_block] findInst $block_instance] getBBox]
+puts [format "check_placement: monitor %.3f x %.3f um, keep-out %.3f x %.3f um" \
+    [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] $keepout_width $keepout_height]
+if {[$master getWidth] != [ord::microns_to_dbu $keepout_width] || [$master getHeight] != [ord::microns_to_dbu $keepout_height]} {
+    top_fail "the monitor stand-in is not the keep-out's size"
+}
+if {[$box xMax] != [$block_box xMax] || [$box yMax] != [$block_box yMax]} {
+    top_fail "the monitor is not at the block's north-east corner"
+}
 puts "check_placement: pass"

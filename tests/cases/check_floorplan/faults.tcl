@@ -40,6 +40,146 @@ $encoder end
 write_def $::env(FAULT_DIR)/wire_in_keepout.def
 odb::dbNet_destroy $net
 
+# KEEP-OUT AT SHARES
+# The keep-out's blockages cut back to a fifth of the core width by a third
+# of its height, with a cell in the strip of the monitor's corner that this
+# leaves open.
+set core [$block getCoreArea]
+set share_x0 [expr {[$core xMax] - [$core dx] / 5}]
+set share_y0 [expr {[$core yMax] - [$core dy] / 3}]
+set strip_x [expr {[$core xMax] - [ord::microns_to_dbu [expr {$keepout_width - 5.0}]]}]
+set strip_y [expr {[$core yMax] - [ord::microns_to_dbu [expr {$keepout_height - 5.0}]]}]
+if {$strip_x >= $share_x0 || $strip_y >= $share_y0} {
+    flow_fail "the keep-out at its size in um is no larger than its shares"
+}
+set corner_obstructions {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+        lappend corner_obstructions [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+set corner_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+        lappend corner_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {![llength $corner_obstructions] || ![llength $corner_blockages]} {
+    flow_fail "no keep-out blockages in the corner"
+}
+set shares [list $share_x0 $share_y0 [$die xMax] [$die yMax]]
+set share_blockage [odb::dbBlockage_create $block {*}$shares]
+set share_obstructions {}
+foreach {layer box} $corner_obstructions {
+    lappend share_obstructions [odb::dbObstruction_create $block $layer {*}$shares]
+}
+$inst setLocation $strip_x $strip_y
+write_def $::env(FAULT_DIR)/keepout_shares.def
+$inst setLocation {*}$location
+foreach obstruction $share_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+odb::dbBlockage_destroy $share_blockage
+foreach {layer box} $corner_obstructions {
+    odb::dbObstruction_create $block $layer {*}$box
+}
+foreach box $corner_blockages {
+    odb::dbBlockage_create $block {*}$box
+}
+
+# OUTLINE
+# A die 1% larger each way, at the same aspect, and one 5% lower, inside
+# the goal.
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {round([$die xMax] * 1.01)}] [expr {round([$die yMax] * 1.01)}]]
+write_def $::env(FAULT_DIR)/die_over_goal.def
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {round([$die yMax] * 0.95)}]]
+write_def $::env(FAULT_DIR)/die_aspect.def
+$block setDieArea $die
+
+# UTILIZATION
+# Buffers stacked in the core's south-west corner until the cells stand a
+# point over the stage's limit.
+set cell_area 0.0
+set macro_area 0.0
+foreach other [$block getInsts] {
+    set master [$other getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match *fill* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] - $macro_area - $keepout_width * $keepout_height}]
+if {[flow_env CHECK_STAGE placed] eq "final"} {
+    set limit $final_utilization_limit
+} else {
+    set limit [expr {$cell_area_um2 / $free_area + 0.02}]
+}
+set buffer [find_master sg13g2_buf_16]
+set buffer_area [expr {[ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+set extra {}
+while {$cell_area <= ($limit + 0.01) * $free_area} {
+    set added [odb::dbInst_create $block $buffer utilization_probe_[llength $extra]]
+    $added setLocation [$core xMin] [$core yMin]
+    $added setPlacementStatus PLACED
+    lappend extra $added
+    set cell_area [expr {$cell_area + $buffer_area}]
+}
+write_def $::env(FAULT_DIR)/utilization_over_plan.def
+foreach added $extra {
+    odb::dbInst_destroy $added
+}
+
+# PINS
+# Two neighbours of the west edge change places, and the last pin of the
+# east edge is moved up into the keep-out's height, where its order holds.
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        flow_fail "no port $name"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [list $box [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc move_pin {name x0 y0 x1 y1} {
+    lassign [pin_box $name] box layer
+    set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+}
+set first [lrange [pin_box fe_valid] 2 end]
+set second [lrange [pin_box fe_frame_start] 2 end]
+move_pin fe_valid {*}$second
+move_pin fe_frame_start {*}$first
+write_def $::env(FAULT_DIR)/pins_swapped.def
+move_pin fe_valid {*}$first
+move_pin fe_frame_start {*}$second
+
+set highest ""
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getSigType] ni {POWER GROUND} && [$box xMax] >= [$die xMax] &&
+        ($highest eq "" || [$box yMin] > [lindex $highest 2])} {
+        set highest [list [$bterm getName] {*}[lrange [pin_box [$bterm getName]] 2 end]]
+    }
+}
+if {$highest eq ""} {
+    flow_fail "no pin on the east edge"
+}
+lassign $highest name x0 y0 x1 y1
+set raised [expr {[$core yMax] - [ord::microns_to_dbu [expr {$keepout_height - 10.0}]]}]
+if {$raised >= $share_y0} {
+    flow_fail "the raised pin would stand above the keep-out at its shares"
+}
+move_pin $name $x0 $raised $x1 [expr {$raised + $y1 - $y0}]
+write_def $::env(FAULT_DIR)/east_pin_in_keepout.def
+move_pin $name $x0 $y0 $x1 $y1
+
 # SPARE CELLS
 # The control region's first group is taken to the south-east corner of the
 # core, out of the keep-out, with its cells in the same pattern.

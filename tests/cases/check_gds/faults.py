@@ -1,8 +1,10 @@
+import re
 import sys
 
 import klayout.db as db
 
-good, faults, top_name = sys.argv[1:4]
+good, faults, top_name, def_path = sys.argv[1:5]
+keepout_width, keepout_height = (float(value) for value in sys.argv[5:7])
 layout = db.Layout()
 layout.read(good)
 top = layout.cell(top_name)
@@ -24,6 +26,23 @@ def planted(name, layer, boxes):
 
 # A Metal2 wire in the north-east corner.
 planted("wire_in_keepout", 10, [db.Box(die.right - um(40), die.top - um(40), die.right - um(20), die.top - um(39))])
+
+# A Metal2 wire 2 um inside the keep-out's south-west corner, which a
+# keep-out of a fifth of the core width by a third of its height would miss.
+# The core is the span of the DEF's rows.
+text = open(def_path).read()
+scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)
+starts = sorted({int(row[1]) for row in rows})
+core_x0 = min(int(row[0]) for row in rows) / scale
+core_x1 = max(int(row[0]) + int(row[2]) * int(row[3]) for row in rows) / scale
+core_y0 = starts[0] / scale
+core_y1 = (starts[-1] + min(upper - lower for lower, upper in zip(starts, starts[1:]))) / scale
+x = core_x1 - keepout_width + 2
+y = core_y1 - keepout_height + 2
+if x + 2 >= core_x1 - (core_x1 - core_x0) / 5 or y + 1 >= core_y1 - (core_y1 - core_y0) / 3:
+    sys.exit("the keep-out at its size in um is no larger than its shares")
+planted("wire_past_shares", 10, [db.Box(um(x), um(y), um(x + 2), um(y + 1))])
 
 # A narrow TopMetal2 strap over the south-west of the block.
 planted("topmetal2_strap", 134, [db.Box(um(20), um(100), um(400), um(102))])

@@ -63,6 +63,17 @@ if order[first] == pin_lines[first] or order[second] == pin_lines[second]:
     sys.exit("cannot plant the order")
 write("order.pins", "\n".join(order))
 
+# Two neighbours of the west edge swapped in all three views alike, as a
+# layout that placed them the other way round would give.
+def exchanged(text):
+    return re.sub(r"(?<![\w.\[])(fe_valid|fe_frame_start)(?![\w\[])",
+                  lambda match: "fe_frame_start" if match.group(1) == "fe_valid" else "fe_valid", text)
+
+
+write("renamed.pins", exchanged("\n".join(pin_lines)))
+write("renamed.lef", exchanged(lef))
+write("renamed.def", exchanged(layout))
+
 # UNREADABLE INPUTS
 row, fields = pin_row("pclk")
 garbled = list(pin_lines)

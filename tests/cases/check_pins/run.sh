@@ -1,6 +1,6 @@
 #!/bin/bash
 set -uo pipefail
-: "${PYTHON:?}" "${PIN_FILE:?}" "${PIN_LEF:?}" "${PIN_DEF:?}" "${FAULT_DIR:?}"
+: "${PYTHON:?}" "${PIN_FILE:?}" "${PIN_LEF:?}" "${PIN_DEF:?}" "${PIN_KEPT_ORDER:?}" "${FAULT_DIR:?}"
 mkdir -p "$FAULT_DIR"
 
 $PYTHON tests/cases/check_pins/faults.py "$PIN_FILE" "$PIN_LEF" "$PIN_DEF" "$FAULT_DIR" > "$FAULT_DIR/faults.log" 2>&1 \
@@ -12,7 +12,7 @@ expect() {
     local name=$1 status=$2 pins=$3 lef=$4 def=$5
     shift 5
     local log=$FAULT_DIR/$name.log
-    $PYTHON scripts/check_pins.py --pins "$pins" --lef "$lef" --def "$def" > "$log" 2>&1
+    $PYTHON scripts/check_pins.py --pins "$pins" --lef "$lef" --def "$def" --kept-order "$PIN_KEPT_ORDER" > "$log" 2>&1
     local got=$?
     local missing=0
     for line in "$@"; do
@@ -40,6 +40,9 @@ expect edge 1 "$FAULT_DIR/edge.pins" "$PIN_LEF" "$PIN_DEF" \
     "FAIL: m_axis_tready: edge north in the pin file, east in the abstract, east in the DEF"
 expect order 1 "$FAULT_DIR/order.pins" "$PIN_LEF" "$PIN_DEF" \
     "FAIL: fe_sensor\[2\]: pin file orders it after fe_sensor\[1\] on the west edge"
+expect renamed 1 "$FAULT_DIR/renamed.pins" "$FAULT_DIR/renamed.lef" "$FAULT_DIR/renamed.def" \
+    "FAIL: fe_valid: west 3 in the pin file, west 2 in $PIN_KEPT_ORDER" \
+    "FAIL: fe_frame_start: west 2 in the pin file, west 3 in $PIN_KEPT_ORDER"
 expect garbled 2 "$FAULT_DIR/garbled.pins" "$PIN_LEF" "$PIN_DEF" "FAIL: .*garbled.pins:[0-9]*: unparsed line"
 expect open 2 "$PIN_FILE" "$FAULT_DIR/open.lef" "$PIN_DEF" "FAIL: .*MACRO demod is not closed"
 expect short 2 "$PIN_FILE" "$PIN_LEF" "$FAULT_DIR/short.def" "FAIL: .*PINS declares [0-9]* pins and lists"

@@ -1,11 +1,11 @@
 #!/bin/bash
 set -uo pipefail
-: "${TOP_BUILD:?}" "${PYTHON:?}" "${TOP_LEFS:?}"
+: "${TOP_BUILD:?}" "${PYTHON:?}" "${TOP_LEFS:?}" "${TOP_VIEWS:?}"
 good=$TOP_BUILD/route/top.def
 faults=$TOP_BUILD/over_block_faults
 rm -rf "$faults"
 mkdir -p "$faults"
-$PYTHON tests/cases/top_over_block/faults.py "$good" "$faults" || exit 1
+$PYTHON tests/cases/top_over_block/faults.py "$good" "$faults" "$TOP_VIEWS/demod.lef" || exit 1
 
 passed=0
 failed=0
