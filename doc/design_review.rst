@@ -7,7 +7,8 @@ added cases C1 to C4, and the timing plan of the 150 MHz grade had a review of i
 own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P15,
 the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, the
 memory self-test of release 3.0 another, rows M1 to M11, and the clear after every
-self-test of release 3.1 (ECO 2) another, rows E1 to E7. Each row gives the failing case as found, the fix that the
+self-test of release 3.1 (ECO 2) another, rows E1 to E7, and the floorplan of
+release 4.0 another, rows L1 to L14. Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
@@ -863,5 +864,150 @@ rows are what the review found, rows E1 to E7.
        takes ``INIT``, and samples dropped only once ``RUN`` is 1.
      - minor
      - Each is brought up to release 3.1.
+     - documents
+     - done
+
+Floorplan of release 4.0
+------------------------
+
+The floorplan of release 4.0 (specification, Floorplan of release 4.0) was reviewed
+against the requirements, the specification and the change, the floorplan script and
+its settings included, before any layout was accepted. The review worked the areas
+and pin counts of each band, the wires through each passage against its tracks, the
+tracker loop's wire delay at the slow corner with a buffered wire of about 0.6 ns a
+millimetre, the grid's drop and the east edge under the keep-out. Its figures were
+estimates from the documents alone, and each row's result gives the layout figure
+that settled it. The rows are L1 to L14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - L1
+     - The outline is no longer set from 53% at RTL freeze, and the keep-out is
+       22.4% by 37.4% of the core, not a fifth by a third. The final utilization
+       limit rose to 0.70 with no stated base.
+     - major
+     - The specification states that release 4.0's outline is set by the next
+       chip's room for the block, and that the monitor's keep-out keeps its size in
+       um, more than the fifth by a third. The final limit is 60% of the area for
+       cells, the core less the macros and the keep-out.
+     - floorplan and scan check (outline, utilization, keep-out), each rule with
+       its planted fault
+     - passes, run 042
+   * - L2
+     - The middle band (164.54 um) faces two pin edges, and two slices of about
+       52,600 um2 each do not fit in it with their wrappers and hold cells.
+     - major
+     - The bands hold the capture registers, wrappers and hold cells, and the
+       slices' datapaths spread east into the open region beside the shared
+       control, as the specification now describes with the placed medians.
+     - global route overflow, ``tracker_loop`` at slow
+     - 0 overflow; +0.269 ns at 150 MHz, run 041
+   * - L3
+     - The gain target's 185 um farthest load contradicts the slices' medians, and
+       the loop's wire delay was not given.
+     - moderate
+     - The figure is the farthest first gate, since the placer puts every slice's
+       cycle-7 gates beside the target. The specification gives the paths' slack
+       and the spread of the loop's margin over three layouts.
+     - timing from the gain target and the selects on sign-off's parasitics
+     - +0.743 ns and +2.057 ns, run 041
+   * - L4
+     - The unwrapper's memories stand on either side of the centre passage, its
+       farthest read bits about 900 um apart.
+     - moderate
+     - Kept: the unwrapper stands in the centre passage beside the CORDIC's
+       output, and its read data are captured at each macro's edge.
+     - setup into the unwrapper's registers at slow, sign-off's parasitics
+     - +0.250 ns, run 041
+   * - L5
+     - The south-west corner (217 um) holds about 1,100 control and self-test
+       flops, which must spill over slot 1W's pin edge.
+     - moderate
+     - Found on the layout too: the control logic pushed a capture register of
+       ``u_mem_comb`` 240 um east of its pin, whose net reached 66 fF against the
+       macro's 64 fF. Repair at global route now keeps 10% below every
+       capacitance limit, and the specification gives where the control units
+       stand.
+     - sign-off's electrical check
+     - failed in run 041 (second layout), passes on the third
+   * - L6
+     - The 60 west pins at 5.88 um span 347 um, twice the middle band, so their
+       registers sit in the west passage.
+     - moderate
+     - The west pins are at 1.68 um between the middle band's mouths, and the
+       script stops if they leave them. ``rst_n`` stands alone in the south band,
+       since at the middle band its path to the handshakes' reset synchronizer
+       missed the core period by 0.700 ns.
+     - floorplan script's checks, sign-off's slack check
+     - passes, run 041 (third layout)
+   * - L7
+     - Ten of the 50 east pins at 4.2 um stand beside slot 2E, away from the FIFO,
+       and the script checks them only against the keep-out's band.
+     - moderate
+     - The east pins are at 2.94 um, all facing the south band, and the script
+       stops if they reach row 2 east.
+     - floorplan script's checks, setup at slow
+     - passes, run 041
+   * - L8
+     - The 99 south pins at 1.92 um take about 71% of the Metal2 capacity in the
+       south edge's gcells.
+     - minor
+     - Kept on Metal2, since global routing shows no overflow there.
+     - global route congestion
+     - 0 overflow, runs 040 and 041
+   * - L9
+     - The net counts through each passage are not derived, though the requirements
+       ask for the main margins to be derived.
+     - minor
+     - The review's count (no passage over about 45% of its upright tracks) stands
+       as the estimate, and the layout's figure is given.
+     - global route congestion
+     - 0 overflow, tightest gcells 85%, run 041
+   * - L10
+     - The script rounds every margin down, so the placed bands and passages differ
+       from the named values, and the log printed the settings.
+     - minor
+     - Margins are rounded up to the grid and the script prints the placed values
+       and checks the row 1 halo.
+     - floorplan log
+     - done, run 041
+   * - L11
+     - The script's checks miss a shallow pocket under the keep-out, the pins'
+       spans, an edge with no pins and columns of unequal macros, and the plan
+       used release 3.0's cell area.
+     - minor
+     - Each is checked. The plan takes the stitched netlist's 587,094 um2 and the
+       blocked keep-out.
+     - floorplan script
+     - done, run 041
+   * - L12
+     - No drop figure for the new outline, whose feed points east of the stripes'
+       end and in row 1's halo were not described.
+     - minor
+     - The specification describes the feed points, and sign-off's drop analysis
+       gives the figure.
+     - sign-off's drop check
+     - see run 042
+   * - L13
+     - No power figure for the new layout, where release 3.0's margin to 110 mW was
+       0.4 to 1.2 mW with the glitch estimate.
+     - minor
+     - Sign-off's power check on each layout. The rise over release 3.1 and the
+       glitch estimate's range are in the integration notes.
+     - sign-off's power check
+     - see run 042
+   * - L14
+     - Slips in the text: the height under the keep-out, the blocked area, the old
+       section's 53% and 58%, the base of the two points of repair.
+     - minor
+     - Corrected.
      - documents
      - done

@@ -814,7 +814,8 @@ cycle.
 Floorplan
 ---------
 
-The outline is a rectangle of width to height 1.5 to 1. It is fixed at RTL freeze so
+Releases 1.0 to 3.1 share this floorplan, and release 4.0 has its own (Floorplan of
+release 4.0). The outline is a rectangle of width to height 1.5 to 1. It is fixed at RTL freeze so
 that the standard cells of the scan netlist before placement repair, ties included,
 plus the macros fill 53% of the core, keep-out included. The estimate before the
 first synthesis was a core of about 1925 um by 1283 um. At RTL freeze the stitched
@@ -892,29 +893,34 @@ Release 4.0 is release 3.1's block in an outline four fifths of its size, for th
 next chip of the family. The RTL, pins and their order along each edge, the grid's
 layers, the clocks and the modes are release 3.1's. The outline, the macro slots,
 the bands of logic between them, the pin coordinates and the straps are new, and are
-derived here.
+derived here. Coordinates are the die's unless a table says otherwise.
 
 Outline
 ~~~~~~~
 
-The die area goal is 2,075,575 um2 at the aspect of 1.5 to 1 (the locked limit of
-2,594,469 um2 still applies). The floorplan script takes the largest die inside the
-goal whose core, a margin of one placement step inside it, lies on the site and row
-grid:
+Release 4.0's outline is set by the room that the next chip has for the block, not by
+the starting utilization at RTL freeze, which set the outline of every earlier
+release (see Floorplan). The die area goal is 2,075,575 um2 at the aspect of 1.5 to 1,
+and the locked limit of 2,594,469 um2 still applies. The floorplan script takes the
+largest die inside the goal whose core, a margin of one placement step inside it,
+lies on the site and row grid:
 
-================================ =====================================
+================================ ===========================================
 die                              1764.00 um by 1175.58 um, 2,073,723 um2
 core                             1744.80 um by 1160.46 um, 2,024,771 um2
 monitor keep-out                 390.62 um by 433.44 um, 169,311 um2
 macros                           767,047 um2
 area for cells                   1,088,413 um2
-================================ =====================================
+================================ ===========================================
 
-The stitched scan netlist of the folded RTL, spares and ties included, holds
-587,094 um2 of cells (run 040), so the plan starts at 53.9% of the area for cells,
-against about 37% in release 3.1's outline. The clock tree, hold cells and repair
-add about two points. Placement targets a density of 0.65, since at release 3.1's
-0.60 the placer would pack the bands beside the pin edges to their limit.
+The area for cells is the core less the macros and the keep-out. The keep-out as
+blocked, with its clearance rounded out to the grid, is 391.68 um by 434.70 um
+(170,263 um2). The stitched scan netlist of the folded RTL, spares and ties included,
+holds 587,094 um2 of cells (run 040), so the plan starts at 53.9% of the area for
+cells. In release 3.1's outline the same cells filled about 37% of it. The clock tree,
+hold cells and repair add less than a point, to 54.5% on the final layout of run 041.
+Placement targets a density of 0.65, since at release 3.1's 0.60 the placer would
+pack the bands beside the pin edges to their limit.
 
 The floorplan check holds the die to the goal and its aspect to within 1% of 1.5. It
 holds the cells of the placed layout to at most two points over the plan, and those
@@ -922,23 +928,23 @@ of the final layout to at most 60% of the area for cells, which leaves room for 
 cells of a change.
 
 The monitor is the same circuit as in release 3.1, so its keep-out keeps release
-3.1's size of 390.62 um by 433.44 um at the core's north-east corner, now more than a
-fifth of the width and a third of the height. The floorplan script blocks it, with
-1 um of clearance rounded out to whole sites and rows, up to the die edge, and the
-floorplan check, the GDS check and the top-level run's monitor stand-in take this
-size, not shares of the outline.
+3.1's size of 390.62 um by 433.44 um at the core's north-east corner. That is 22.4%
+of the new core's width and 37.4% of its height, more than the fifth by a third that
+the earlier outlines gave it. The floorplan script blocks it, with 1 um of clearance
+rounded out to whole sites and rows, up to the die edge. The floorplan check, the GDS
+check and the top-level run's monitor stand-in take this size in um, not shares of
+the outline.
 
 Macro slots
 ~~~~~~~~~~~
 
 West of the keep-out the core is 1354 um wide, less than two macros side by side
 (1405.7 um), so release 3.1's four rows of two cannot stand there. Under the keep-out
-the full width is free up to 723 um. The eight macros therefore stand in five rows:
+the full width is free up to 725.76 um. The eight macros therefore stand in five rows:
 row 1 on the south edge with two macros, a back-to-back pair of rows 2 and 3 in
 both columns, and a second back-to-back pair of rows 4 and 5 in the west column
-alone. The east column's pair ends 134 um below the keep-out, and east of the upper
-pair the core is open from the middle band to the north edge. Every pin edge faces
-a band of logic.
+alone. East of the upper pair the core is open from the middle band to the north
+edge. Every pin edge faces a band of logic.
 
 ===== =============== ============= ================= ========================================
 slot  place           orientation   memory            logic at the pin edge
@@ -953,78 +959,128 @@ slot  place           orientation   memory            logic at the pin edge
 5W    west column     MX            ``u_mem_norm0``   north band: normalizer slice 0
 ===== =============== ============= ================= ========================================
 
-The slots follow the data flow. The samples enter on the west edge, centred on the
-middle band, and the three normalizer slices take the upper west column, so the
-shared control sits between them east of the upper pair. The combiner and the CORDIC
-fill the open region east of the upper pair and west of the keep-out. The unwrapper's
-two memories face the south band (2W) and the middle band (3E) on either side of the
+The slots follow the data flow. The samples enter on the west edge at the middle
+band, and the three normalizer slices take the upper west column, so that the shared
+control stands between them east of the upper pair. The combiner and the CORDIC fill
+the open region east of the upper pair and west of the keep-out. The unwrapper's two
+memories face the south band (2W) and the middle band (3E) on either side of the
 centre passage, where the unwrapper itself stands next to the CORDIC's output. The
 integrators' memories face each other across the south band's east end, next to the
 comb memory on the same band, and the output FIFO sits at the east edge above row 1,
 where the stream pins are. The APB block, the core control and the self-test take the
-south-west corner, west of slot 1W, with the APB and test pins. Run 040 placed the
-units' registers that way (medians of each unit's registers, core coordinates):
-slices at y 1100, 730 and 669 um, the shared control at (837, 941) um, the CORDIC at
-(1227, 752) um, the unwrapper at (930, 389) um, the CIC at (1186, 208) um and the FIFO
-at (1600, 242) um.
+south-west corner, west of slot 1W, with the APB and test pins.
 
-The script derives every slot from the outline and these margins:
+Each band holds the capture registers, wrappers and hold cells of the pin edges that
+it faces, and the units' arithmetic spills where there is room. The middle band
+(160.76 um) faces two pin edges, so slices 1 and 2 spread their datapaths east into
+the open region beside the shared control. The control units fill the south-west
+corner and the south band's west end, over the west half of slot 1W's pin edge. On
+the placed layout of run 041 the units' registers stand at these medians (10% to 90%
+of each unit's registers in x and y):
+
+=============================== ======================== ========================
+unit                            x (um)                   y (um)
+=============================== ======================== ========================
+normalizer slice 0              431 (88 to 906)          1108 (1032 to 1153)
+normalizer slice 1              536 (56 to 896)          730 (669 to 907)
+normalizer slice 2              564 (86 to 1026)         673 (624 to 885)
+shared normalizer control       834 (252 to 900)         945 (476 to 1096)
+input                           38 (12 to 99)            631 (435 to 998)
+combiner                        1026 (982 to 1080)       1017 (650 to 1123)
+CORDIC                          1227 (1082 to 1511)      741 (643 to 1077)
+unwrapper                       934 (825 to 1491)        374 (284 to 616)
+CIC                             1179 (848 to 1658)       212 (144 to 397)
+output FIFO                     1582 (1362 to 1725)      238 (189 to 370)
+core control                    148 (28 to 423)          197 (64 to 295)
+APB registers                   211 (73 to 462)          204 (64 to 268)
+self-test                       655 (539 to 764)         223 (185 to 257)
+=============================== ======================== ========================
+
+The script derives every slot from the outline and these margins, each rounded up to
+the placement grid:
 
 ================================ ========= ==========================================
 margin                           value     reason
 ================================ ========= ==========================================
 west passage                     110 um    wires of the upper slices and the input
                                            registers past both west pairs (run 040)
-east passage                     100 um    the stream pins beside the east pair
+east passage                     100 um    wires of the pocket under the keep-out
 south band                       180 um    four pin edges and the CIC, unwrapper,
                                            FIFO and control logic
 north band                       124 um    one pin edge, slice 0
 macro halo in row 1              40 um     between slots 1W and 1E
 pair gap                         3.78 um   one row, for the macros' well spacing
+pin edge under the keep-out      40 um     rows for 3E's pin edge beyond the
+                                           keep-out's 15 um band
 ================================ ========= ==========================================
 
-The middle band takes the rest of the height (164.54 um), the centre passage the rest
-of the width (129.14 um), and the south-west corner is what row 1 leaves (217.49 um).
-Row 1 east stands flush with the core's east edge, slot 1W a halo west of it. The
-script stops if row 3 east reaches the keep-out's band, if slot 5W reaches the
-keep-out, if the centre passage is narrower than the west passage or if the corner
-is too narrow for the south pins.
+As placed, the bands are 180.55 um (south), 160.76 um (middle, the rest of the
+height) and 126.74 um (north), with 130.52 um under the keep-out. The passages are
+110.40 um (west), 128.53 um (centre, the rest of the width) and 100.21 um (east),
+the halo in row 1 40.16 um and the south-west corner 216.96 um. Row 1 east stands
+against the core's east edge, 0.37 um short of it on the site grid, and slot 1W a
+halo west of it. The script prints these placed values and stops if the pocket under
+the keep-out is shallower than its band and a pin edge, if the middle band is under
+half the south band, if slot 5W reaches the keep-out, if the row 1 halo or the
+south-west corner is short, if the centre passage is narrower than the west passage,
+or if a column holds macros of two sizes.
 
 Routes through the macro rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs block Metal1 to Metal4, so wires cross a pair upright only in a passage,
-and along it on Metal5. The lower pair has three passages (west 110 um, centre
-129.14 um, east 100 um) and the upper pair the west passage and its open east end.
-Soft blockages 20 um deep keep the placer's logic out of each passage's ends and out
-of the corners at the upper pair's east end. Without them global routing overflowed
-by one track at the west passage's mouth under slot 4W (run 040, first floorplan,
-where the passage was 100 um), then, with the passage at 110 um, by one track round
-the corner of slot 4W at its east end (second floorplan). With both, global routing
-ends with no overflow (third floorplan).
+and along it on Metal5. The lower pair has three passages and the upper pair the west
+passage and its open east end. Soft blockages 20 um deep keep the placer's logic out
+of each passage's ends and out of the corners at the upper pair's east end. Without
+them global routing overflowed by one track at the west passage's mouth under slot
+4W (run 040, first floorplan, with a passage of 100 um), then, with the passage at
+110 um, by one track round the corner of slot 4W at its east end (second floorplan).
+With both, global routing ends with no overflow, and on the layout of run 041 the
+tightest gcells, at 85% of what detailed routing can fill, lie in the west passage
+beside slot 4W.
 
 Pins
 ~~~~
 
 Each edge keeps release 3.1's order of its pins and places them at one pitch on its
-layer's tracks: the 60 west pins at 5.88 um centred on the middle band (507.78 um to
-854.70 um), the 50 east pins at 4.2 um from 12 um above row 1 east (156.66 um to
-362.46 um, beside the east pair and well under the keep-out), and the 99 south pins at
-1.92 um centred in the south-west corner (24.48 um to 212.64 um). Coordinates are the
-die's. A top that placed release 3.1's abstract must take the new coordinates from the
-pin order view.
+layer's tracks:
+
+======= ============================= ========= ======= ========================
+edge    pins                           pitch     layer   centres (um)
+======= ============================= ========= ======= ========================
+west    ``rst_n``                      (one)     Metal3  234.78
+west    the other 59, ``clk`` among    1.68 um   Metal3  634.62 to 732.06
+        them
+east    50                             2.94 um   Metal3  156.66 to 300.72
+south   99                             1.92 um   Metal2  24.00 to 212.16 (x)
+======= ============================= ========= ======= ========================
+
+The west pins stand between the middle band's mouths, so the input registers sit in
+the band and not in the passage. ``rst_n`` joins ``presetn`` at the handshakes' reset
+synchronizer in the south-west corner and must reach it within the core period less
+its 3.75 ns budget, so it stands alone on the south band's west end (run 041). The east
+pins face the south band east, beside the FIFO, and the script stops if they reach
+row 2 east. The south pins are centred in the south-west corner and the script stops
+if they reach slot 1W. A top that placed release 3.1's abstract must take the new
+coordinates from the pin order view.
 
 Normalizer control's spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shared control's gain target (``target[6]``, used in cycle 7 of every slice) and
 its four bypass selects reach all three slices in one cycle. They are the tracker
-loop's widest fan-out. On the placed layout of run 040 the gain target's registers
-stand east of the upper pair, and the farthest load that they drive through the
-buffers is 185 um away (414 um on release 3.1's layout). The selects stand at the
-upper end of the centre passage, and their farthest load, a bypass mux of slice 0 at
-the north band's west end, is 1,329 um away (1,373 um on release 3.1's). The selects'
-paths end at the operand registers, outside the loop.
+loop's widest fan-out. On the placed layout of run 041 the placer puts the target's
+registers east of the upper pair, at (845 to 856, 911 to 960) um, and the first
+gates of every slice's cycle 7 beside them: the farthest gate that the target drives
+through its buffers is 177 um away (414 um on release 3.1's layout). The selects stand
+at the upper end of the centre passage, and their farthest load, a bypass mux of
+slice 0 at the north band's west end, is 1,307 um away (1,373 um on release 3.1's).
+On sign-off's parasitics at slow the paths from the gain target have +0.743 ns
+(+0.787 ns in run 022), and those from the selects, which end at the operand registers
+outside the loop, +2.057 ns. At sign-off the tracker loop is the block's worst
+group at 150 MHz, +0.269 ns at slow (run 041), where release 3.1 had +0.572 ns; the
+layouts of the three floorplans that routed gave +0.316, +0.601 and +0.269 ns for the
+same RTL, so the margin moves by about 0.3 ns with placement alone.
 
 Grid
 ~~~~
@@ -1032,9 +1088,13 @@ Grid
 The grid is release 3.1's: Metal1 rails, Metal5 stripes along them at 75.6 um,
 TopMetal1 stripes at 75.6 um, which are the block's supply pins, and Metal5 stripes
 at 20 um over every SRAM. TopMetal2 belongs to the chip, whose straps cross the
-TopMetal1 stripes every 150 um for each net. The feed points are where those straps
-cross the new outline, so they are written from the final layout again
-(``make update-feeds``).
+TopMetal1 stripes every 150 um for each net (VDD from 37.5 um, VSS from 112.5 um).
+The feed points are those crossings on the new outline, 170 a net, written from the
+final layout (``make update-feeds``). Two of them fall in the halo between slots 1W
+and 1E, where the stripes cross the gap between the macros like every other stripe.
+The same power now flows in 68% of release 3.1's area for cells, and sign-off's
+static drop at the workload at 150 MHz is 0.11% on VDD and 0.18% on VSS (run 041),
+where release 3.1 had 0.145% and 0.122%.
 
 Spare cells
 -----------
