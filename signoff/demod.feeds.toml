@@ -173,7 +173,7 @@ sources.VDD = [
     ["TopMetal1", 935.700, 937.500],
 ]
 sources.VSS = [
-    ["TopMetal1", 1032.200, 112.500],
+    ["TopMetal1", 1029.920, 112.500],
     ["TopMetal1", 1049.100, 1012.500],
     ["TopMetal1", 1049.100, 112.500],
     ["TopMetal1", 1049.100, 1162.500],

@@ -13,6 +13,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 
 # OUTLINE
 # The die is the largest of the area goal at the fixed aspect on the
@@ -45,10 +46,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-set free_area [expr {$core_width * $core_height - $macro_area - $keepout_width * $keepout_height}]
-puts [format "die %.2f x %.2f um, %.0f um2; core %.2f x %.2f um; %.0f um2 of cells in %.0f um2 beside the macros and keep-out, %.1f%%" \
-    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
-    $cell_area_um2 $free_area [expr {100.0 * $cell_area_um2 / $free_area}]]
+puts [format "die %.2f x %.2f um, %.0f um2; core %.2f x %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
 
 # TRACKS
 # Routing layers share the cells' grid, 0.48 um across and 0.42 um up.
@@ -64,6 +63,9 @@ apply_layout_settings
 # reach the die edge, so that nothing of the block enters the corner.
 set keepout_x0 [expr {$core_x1 - ceil(($keepout_width + $keepout_clearance) / $site_width) * $site_width}]
 set keepout_y0 [expr {$core_y1 - ceil(($keepout_height + $keepout_clearance) / $row_height) * $row_height}]
+set free_area [expr {$core_width * $core_height - $macro_area - ($core_x1 - $keepout_x0) * ($core_y1 - $keepout_y0)}]
+puts [format "keep-out blocked from (%.2f, %.2f) um; %.0f um2 of cells in %.0f um2 beside the macros and keep-out, %.1f%%" \
+    $keepout_x0 $keepout_y0 $cell_area_um2 $free_area [expr {100.0 * $cell_area_um2 / $free_area}]]
 set die [$block getDieArea]
 set keepout [list [um $keepout_x0] [um $keepout_y0] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$keepout
@@ -120,23 +122,30 @@ foreach {name slot orient} $macro_slots {
     lassign [macro_size $name] width($slot) height($slot)
 }
 set row1_top [expr {max($height(1W), $height(1E))}]
-set slot_x(1E) [expr {$core_width - $width(1E)}]
-set slot_x(1W) [expr {$slot_x(1E) - $macro_halo - $width(1W)}]
+set slot_x(1E) [snap [expr {$core_width - $width(1E)}] $site_width]
+set slot_x(1W) [snap [expr {$slot_x(1E) - $macro_halo - $width(1W)}] $site_width]
 foreach slot {2W 3W 4W 5W} {
-    set slot_x($slot) $west_passage
+    set slot_x($slot) [snap_up $west_passage $site_width]
 }
 foreach slot {2E 3E} {
     set slot_x($slot) [expr {$core_width - $east_passage - $width($slot)}]
 }
 set slot_y(1W) 0.0
 set slot_y(1E) 0.0
-set slot_y(2W) [snap [expr {$row1_top + $south_band}] $row_height]
+set slot_y(2W) [snap_up [expr {$row1_top + $south_band}] $row_height]
 set slot_y(3W) [expr {$slot_y(2W) + $height(2W) + $middle_row_gap}]
 set pair_height [expr {$height(4W) + $middle_row_gap + $height(5W)}]
 set slot_y(4W) [snap [expr {$core_height - $north_band - $pair_height}] $row_height]
 set slot_y(5W) [expr {$slot_y(4W) + $height(4W) + $middle_row_gap}]
 set slot_y(2E) $slot_y(2W)
 set slot_y(3E) $slot_y(3W)
+
+foreach slot {2W 3W 4W 5W 3E} {
+    set column [expr {[string index $slot 1] eq "W" ? "2W" : "2E"}]
+    if {$width($slot) != $width($column) || $height($slot) != $height($column)} {
+        flow_fail "slot $slot holds a macro of another size than slot $column"
+    }
+}
 
 foreach slot [lsort [array names slot_of]] {
     set x [expr {$core_x0 + [snap $slot_x($slot) $site_width]}]
@@ -145,16 +154,23 @@ foreach slot [lsort [array names slot_of]] {
     $inst setOrient $orient_of($slot)
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus FIRM
+    set slot_x($slot) [expr {$x - $core_x0}]
     puts [format "slot %s %-22s %-2s at %8.2f %8.2f" $slot $slot_of($slot) $orient_of($slot) $x $y]
 }
+
+# The bands and passages as placed, after rounding to the grid.
+set placed_south [expr {$slot_y(2W) - $row1_top}]
 set middle_band [expr {$slot_y(4W) - $slot_y(3W) - $height(3W)}]
+set placed_north [expr {$core_height - $slot_y(5W) - $height(5W)}]
 set under_keepout [expr {$keepout_y0 - $core_y0 - $slot_y(3E) - $height(3E)}]
+set placed_west [expr {$slot_x(2W)}]
 set centre_passage [expr {$slot_x(2E) - $slot_x(2W) - $width(2W)}]
-puts [format "bands: south %.2f, middle %.2f, north %.2f, under the keep-out %.2f um; passages %.2f, %.2f, %.2f um; south-west corner %.2f um" \
-    $south_band $middle_band [expr {$core_height - $slot_y(5W) - $height(5W)}] $under_keepout \
-    $west_passage $centre_passage $east_passage $slot_x(1W)]
-if {$under_keepout < $keepout_band} {
-    flow_fail "row 3 east runs into the keep-out's band; the south band is too tall"
+set placed_east [expr {$core_width - $slot_x(2E) - $width(2E)}]
+set placed_halo [expr {$slot_x(1E) - $slot_x(1W) - $width(1W)}]
+puts [format "bands: south %.2f, middle %.2f, north %.2f, under the keep-out %.2f um; passages: west %.2f, centre %.2f, east %.2f um; row 1 halo %.2f um; south-west corner %.2f um" \
+    $placed_south $middle_band $placed_north $under_keepout $placed_west $centre_passage $placed_east $placed_halo $slot_x(1W)]
+if {$under_keepout < $keepout_band + $pin_edge_depth} {
+    flow_fail "row 3 east leaves less than a pin edge's depth under the keep-out's band; the south band is too tall"
 }
 if {$middle_band < $south_band / 2} {
     flow_fail "the middle band is under half the south band; the outline is too low for five rows"
@@ -165,7 +181,10 @@ if {$core_x0 + $slot_x(5W) + $width(5W) > $keepout_x0 - $macro_halo} {
 if {$slot_x(1W) < $south_west_corner} {
     flow_fail "the south-west corner is narrower than the south pins need"
 }
-if {$centre_passage < $west_passage} {
+if {$placed_halo < $macro_halo} {
+    flow_fail "slots 1W and 1E stand closer than the macro halo"
+}
+if {$centre_passage < $placed_west} {
     flow_fail "the centre passage is narrower than the west passage"
 }
 check_macros
@@ -200,11 +219,11 @@ mouths [list $core_x0 $west_x1 $centre_x0 $centre_x0] \
 
 # PINS
 # Each edge keeps the frozen order of its pins, at a fixed pitch on its
-# layer's tracks: the samples centred on the middle band beside the
-# normalizer column, the stream from just above row 1 east, and the APB and
-# test pins centred in the south-west corner.
-set edge_layers [dict create west $pin_layer_horizontal east $pin_layer_horizontal \
-    south $pin_layer_vertical north $pin_layer_vertical]
+# layer's tracks: the samples centred on the middle band between its mouths,
+# the stream from just above row 1 east facing the south band, and the APB
+# and test pins centred in the south-west corner.
+set edge_layers [dict create west $pin_layer_horizontal west_south $pin_layer_horizontal \
+    east $pin_layer_horizontal south $pin_layer_vertical north $pin_layer_vertical]
 set pin_channel [open $pin_order_file]
 set pin_lines [lrange [split [string trim [read $pin_channel]] "\n"] 1 end]
 close $pin_channel
@@ -212,10 +231,28 @@ foreach line $pin_lines {
     lassign $line side order port
     lappend edge_ports($side) [list $order $port]
 }
+foreach side {west east south} {
+    if {![info exists edge_ports($side)]} {
+        flow_fail "pin order names no pin on the $side edge"
+    }
+}
 
 set track(Metal2) $site_width
 set track(Metal3) 0.42
 set middle_centre [expr {$core_y0 + $slot_y(3W) + $height(3W) + $middle_band / 2.0}]
+# The first pins of the west edge in order take the south band.
+set edge_ports(west) [lsort -integer -index 0 $edge_ports(west)]
+set south_count [llength $west_south_pins]
+foreach entry [lrange $edge_ports(west) 0 [expr {$south_count - 1}]] name $west_south_pins {
+    if {[lindex $entry 1] ne $name} {
+        flow_fail "$name is not among the first pins of the west edge"
+    }
+}
+set edge_ports(west_south) [lrange $edge_ports(west) 0 [expr {$south_count - 1}]]
+set edge_ports(west) [lrange $edge_ports(west) $south_count end]
+set south_centre [expr {$core_y0 + $row1_top + $placed_south / 2.0}]
+set edge_start(west_south) [expr {$south_centre - ($south_count - 1) * $west_pin_pitch / 2.0}]
+set edge_pitch(west_south) $west_pin_pitch
 set edge_start(west) [expr {$middle_centre - ([llength $edge_ports(west)] - 1) * $west_pin_pitch / 2.0}]
 set edge_start(east) [expr {$core_y0 + $row1_top + $east_pin_margin}]
 set edge_start(south) [expr {$core_x0 + $slot_x(1W) / 2.0 - ([llength $edge_ports(south)] - 1) * $south_pin_pitch / 2.0}]
@@ -234,7 +271,7 @@ foreach side [lsort [array names edge_ports]] {
             flow_fail "pin order names $port, which the netlist does not have"
         }
         switch $side {
-            west  { set location [list [expr {$pin_size_along / 2}] $along] }
+            west - west_south { set location [list [expr {$pin_size_along / 2}] $along] }
             east  { set location [list [expr {$die_width - $pin_size_along / 2}] $along] }
             south { set location [list $along [expr {$pin_size_along / 2}]] }
             default { flow_fail "pin order puts $port on the $side edge, which takes no pins" }
@@ -249,11 +286,15 @@ foreach side [lsort [array names edge_ports]] {
         set along [expr {$along + round($edge_pitch($side) / $step) * $step}]
     }
     set edge_end($side) [expr {$along - round($edge_pitch($side) / $step) * $step}]
-    puts [format "pins %s: %d from %.2f to %.2f um" $side [llength $edge_ports($side)] \
-        [expr {round($edge_start($side) / $step) * $step}] $edge_end($side)]
+    set edge_start($side) [expr {round($edge_start($side) / $step) * $step}]
+    puts [format "pins %s: %d from %.2f to %.2f um" $side [llength $edge_ports($side)] $edge_start($side) $edge_end($side)]
 }
-if {$edge_end(east) > $keepout_y0 - $keepout_band} {
-    flow_fail "the east pins run up into the keep-out's band"
+set middle_y0 [expr {$core_y0 + $slot_y(3W) + $height(3W)}]
+if {$edge_start(west) < $middle_y0 + $mouth_depth || $edge_end(west) > $middle_y0 + $middle_band - $mouth_depth} {
+    flow_fail "the west pins run past the middle band's mouths"
+}
+if {$edge_end(east) > $core_y0 + $slot_y(2E) - $macro_keepoff} {
+    flow_fail "the east pins run up beside row 2 east"
 }
 if {$edge_end(south) > $core_x0 + $slot_x(1W) - $macro_keepoff} {
     flow_fail "the south pins run under slot 1W"

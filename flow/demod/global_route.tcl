@@ -43,7 +43,10 @@ estimate_parasitics -global_routing
 report_timing_summary $dir/before_repair
 
 global_route -start_incremental
-repair_design
+# The routed wire of a macro output came out 3% over its estimate at global
+# route, past the single-port macro's 64 fF limit (run 041), so repair keeps
+# a margin below every capacitance limit.
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.0
 

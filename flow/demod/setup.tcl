@@ -74,7 +74,7 @@ set die_area_goal 2075575.0
 set core_aspect 1.5
 set core_margin 10.0
 set site CoreSite
-set cell_area_um2 581265
+set cell_area_um2 587094 ;# stitched scan netlist of release 4.0, spares included (run 040)
 
 # North-east corner kept out for the chip's monitor, which keeps its size
 # whatever the outline.
@@ -101,6 +101,8 @@ set east_passage 100.0
 set south_band 180.0
 set north_band 124.0
 set mouth_depth 20.0
+# Rows that a pin edge under the keep-out needs beyond the keep-out band.
+set pin_edge_depth 40.0
 set south_west_corner 200.0
 set macro_keepoff 4.0
 set macro_slots {
@@ -129,9 +131,13 @@ set pin_layer_vertical Metal2
 set pin_order_file flow/demod/pin_order_3.1.txt
 set pin_size_along 0.72
 set pin_size_across 0.2
-set west_pin_pitch 5.88
-set east_pin_pitch 4.2
+set west_pin_pitch 1.68
+set east_pin_pitch 2.94
 set east_pin_margin 12.0
+# rst_n joins presetn at the reset synchronizers in the south-west corner,
+# within the core period, so the west edge's first pins stand in the south
+# band and the rest on the middle band (run 041).
+set west_south_pins {rst_n}
 set south_pin_pitch 1.92
 
 # ROUTING
@@ -139,6 +145,7 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_floor -0.075
+set cap_margin 10 ;# percent below each capacitance limit at global route
 
 # ANTENNAS
 set antenna_cell sg13g2_antennanp
