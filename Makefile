@@ -27,7 +27,7 @@ SLOW_LIBS := $(shell echo 'source flow/demod/setup.tcl; puts $$corner_libs(slow)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap pdn global_place spares scan_stitch place clock global_route route eco final gds picture \
-        views feeds update-feeds spares-list update-spares-list ir-estimate layout-checks test-layout-checks check-final check-gds \
+        views feeds update-feeds update-pin-order spares-list update-spares-list ir-estimate layout-checks test-layout-checks check-final check-gds \
         tracker-loop-signoff reset-ports composition test-composition manifest \
         test-tracker-loop test-check-final test-check-gds \
         ci-flow ci-place equivalence early check-floorplan test-check-floorplan test-ci-checks tracker-loop clean-layout FORCE \
@@ -217,6 +217,13 @@ $(VIEWS)/$(DESIGN).feeds.toml: $(call stage_db,final) $(call hashes,scripts/feed
 
 update-feeds: $(VIEWS)/$(DESIGN).feeds.toml
 	cp $< $(FEEDS)
+
+# The pin order view is committed too, since the pins' places follow the
+# floorplan, and sign-off holds the built view to it.
+PIN_ORDER := flow/$(DESIGN)/pin_order.txt
+
+update-pin-order: $(VIEWS)/$(DESIGN).pins
+	cp $< $(PIN_ORDER)
 
 # The spares of the final layout, for the next metal-only change, are
 # committed too and held to the built copy by sign-off.
