@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_outputs_per_kcycle,125
 demod,bench_samples_per_kcycle,1000
-demod,cell_area_um2,588069
-demod,core_area_um2,2.53968e+06
-demod,die_area_um2,2.59447e+06
-demod,excepted_endpoints,7184
+demod,cell_area_um2,593038
+demod,core_area_um2,2.02477e+06
+demod,die_area_um2,2.07372e+06
+demod,excepted_endpoints,7188
 demod,exceptions,14
-demod,hold_slack_ns,0.076348
+demod,hold_slack_ns,0.072395
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,96.0923
-demod,setup_slack_ns,1.02884
-demod,synth_cells,22441
-demod,timed_endpoints,36104
-demod,wire_length_um,1.63097e+06
+demod,power_mw,96.9112
+demod,setup_slack_ns,1.06517
+demod,synth_cells,22817
+demod,timed_endpoints,36113
+demod,wire_length_um,1.6389e+06
 demod-eco2,bench_outputs_per_kcycle,125
 demod-eco2,bench_samples_per_kcycle,1000
 demod-eco2,cell_area_um2,588069
@@ -31,19 +31,19 @@ demod-eco2,timed_endpoints,36113
 demod-eco2,wire_length_um,1.63202e+06
 demod150,bench_outputs_per_kcycle,125
 demod150,bench_samples_per_kcycle,1000
-demod150,cell_area_um2,588069
-demod150,core_area_um2,2.53968e+06
-demod150,die_area_um2,2.59447e+06
-demod150,excepted_endpoints,7184
+demod150,cell_area_um2,593038
+demod150,core_area_um2,2.02477e+06
+demod150,die_area_um2,2.07372e+06
+demod150,excepted_endpoints,7188
 demod150,exceptions,14
-demod150,hold_slack_ns,0.076348
+demod150,hold_slack_ns,0.072395
 demod150,max_delays_ns,66.667
 demod150,period_ns,6.667
-demod150,power_mw,107.793
-demod150,setup_slack_ns,0.195839
-demod150,synth_cells,22441
-demod150,timed_endpoints,36104
-demod150,wire_length_um,1.63097e+06
+demod150,power_mw,108.713
+demod150,setup_slack_ns,0.232168
+demod150,synth_cells,22817
+demod150,timed_endpoints,36113
+demod150,wire_length_um,1.6389e+06
 demod150-eco2,bench_outputs_per_kcycle,125
 demod150-eco2,bench_samples_per_kcycle,1000
 demod150-eco2,cell_area_um2,588069
