@@ -6,7 +6,9 @@ Each release is rebuilt from its own commit, since the mainline may move on. Rel
 release 2.1 is that grade with its power recovered, release 2.2 adds spare cells
 for metal-only changes and signs off the capture mode of full scan, and release 3.0
 adds the memory built-in self-test of the eight SRAMs. Release 3.1 is release 3.0
-with one change of function made in metal alone (ECO 2).
+with one change of function made in metal alone (ECO 2). Release 4.0 is release
+3.1's function, with ECO 2 folded into the RTL, in an outline four fifths of the
+size.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
@@ -43,7 +45,7 @@ checkout, and run::
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=NNN
 
 with the tools of that commit's tools/README.rst and the ``signoff`` command. At
-029659f this builds the 150 MHz layout and signs it off in both grades. At 51084d2
+At 029659f this builds the 150 MHz layout and signs it off in both grades. At 51084d2
 it builds and signs off release 3.0 first, and then ECO 2 on its routed database,
 so it repeats and signs off both releases. At
 a2cebb2 it builds release 1.0 first and then the ECO on its routed database, so it
@@ -51,6 +53,35 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 4.0
+-----------
+
+Release 4.0 is the commit that the release run 043 builds. It is release 3.1's block for the next chip of the
+family, in an outline of at most 2,075,575 um2 where release 3.1 had 2,594,469 um2.
+The function is release 3.1's: ECO 2 is folded into the RTL (release 3.0's RTL with
+release 3.1's change), the model is unchanged, and the testbench is release 3.1's
+patched testbench, which the lock now holds.
+
+What changed, and what it cost:
+
+- The outline: die 1764.00 by 1175.58 um (2,073,723 um2), core 1744.80 by 1160.46
+  um. The monitor's keep-out keeps release 3.1's size, 390.62 by 433.44 um at the
+  core's north-east corner.
+- The floorplan (specification, Floorplan of release 4.0): the eight macros in five
+  rows, with row 1 on the south edge, a back-to-back pair of rows in both columns
+  and a second pair in the west column, three bands of logic facing the pin edges
+  and three passages, all derived from the outline and named margins. The grid keeps
+  its layers and pitches, and the feed points are the chip's straps on the new
+  outline.
+- The pins keep release 3.1's edges and order along each edge at new places
+  (``flow/demod/pin_order.txt``, held by sign-off), so a top must take the new
+  coordinates from ``demod.pins``.
+- The workload draws 108.71 mW at 150 MHz against 107.80 mW, and 96.91 mW at
+  133 MHz against 96.10 mW, since wires are longer where units straddle a macro
+  pair. The tracker loop keeps +0.269 ns at slow at 150 MHz, where release 3.1 had
+  +0.572 ns.
+- The spares' list is renewed for the new layout (37 groups, 1,257 cells, 43 of them registers).
 
 Release 3.1
 -----------

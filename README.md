@@ -22,49 +22,52 @@ that decided something has a record in runs/.
 
 ## Status
 
-Release 3.1 is release 3.0 with one change of function, ECO 2, made in the metal and
-via masks alone on release 3.0's routed database with nine spare cells: the memories
-are cleared after every self-test that has selected them, a test that `presetn`
-ends included. Its base layers, pins, pin order, outline and abstract are release
-3.0's. `make signoff` on a clean checkout, with the locked limits beside it, rebuilt
-release 3.0 and signed it off as before, then applied ECO 2 and gave SIGNOFF PASS for
-both grades of release 3.1 (`demod150-eco2`, `demod-eco2`), in the three modes, with
-the `[frozen]` check of base layers, pins, pin order and outline, the patched
-testbench and the project's own checks (run 038, on 6c5b179 with its last part on
-fdf0fea, which renewed runs/signoff.csv). Release 3.1 is commit 51084d2. The
-release run on a clean checkout of it, with the locked limits beside it, rebuilt and
-signed off release 3.0 and then release 3.1 with the release bars, the lock, frozen
-and record checks, nothing open (run 039), and every view of 3.1 but the timing
-summaries byte for byte. Release 3.0 (6139b3d, runs 035 and 036) stays released as
-it is. The figures below come from runs 035 and 038; the commits after 51084d2
-change documents only.
+Release 4.0 is release 3.1's block in an outline a fifth smaller, for the next chip
+of the family: the die is 1764.00 by 1175.58 um (2,073,723 um2, against a goal of
+2,075,575 um2 and release 3.1's 2,594,469 um2). ECO 2 is folded into the RTL, so the
+function is release 3.1's. The eight macros stand in five rows, the pins keep release
+3.1's edges and order at new places, and the monitor's keep-out keeps its 390.62 by
+433.44 um. `make signoff` on a clean checkout of 12289ac, with the locked limits
+beside it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three
+modes, with the project's own checks and the top-level run passing (run 042, which
+renewed runs/signoff.csv). Release 4.0 is the commit that the release run 043 builds and signs off
+with the release bars (doc/release.rst). Releases 3.0 and 3.1 stay released as they are and are rebuilt from
+their own commits (doc/release.rst). The figures below come from runs 038 and 042.
 
-| target | limit | 3.1 at 6.667 ns | 3.1 at 7.5 ns | 3.0 at 6.667 ns | 3.0 at 7.5 ns |
+| target | limit | 4.0 at 6.667 ns | 4.0 at 7.5 ns | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
 |---|---|---|---|---|---|
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.196 ns (038) | +1.029 ns (038) | +0.196 ns (035) | +1.029 ns (035) |
-| hold at fast, three modes | >= 0 | +0.076 ns (038) | same layout | +0.076 ns (035) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.572 ns (038) | +1.405 ns (038) | +0.572 ns (035) | +1.405 ns (035) |
-| capture removal at fast | >= 0 | +0.157 ns (038) | same layout | +0.157 ns (035) | same layout |
-| power at the workload, typical corner | <= 110 mW at 6.667 ns | 107.80 mW (038); 108.8 to 109.6 mW with the glitch estimate | 96.10 mW (038) | 107.79 mW (035) | 96.09 mW (035) |
-| static IR drop per rail | <= 3% | 0.145% VDD, 0.122% VSS (038) | 0.129%, 0.109% (038) | 0.145%, 0.122% (035) | 0.129%, 0.109% (035) |
-| die area, outline fixed at RTL freeze | <= 2,594,469 um2 | 2,594,469 um2 (038) | same layout | 2,594,469 um2 (035) | same layout |
-| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (038) | match (038) | match; 1000, 125 (035) | match (035) |
-| memories cleared after every self-test | every way a test ends | 8 tests, clear-hold wrapper over 12 runs (038) | same tests (038) | not after `presetn` alone | same |
-| lines and branches covered | >= 90% | 99.9%, 98.6% (038) | 99.9%, 98.6% (038) | 99.9%, 98.6% (035) | same |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (038) | 29 of 30, 19 of 20 (038) | 29 of 30, 18 of 20 (035) | same |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (038) | same layout | 0, clean, 0, 0 (035) | same layout |
-| base layers, pins, pin order, outline | release 3.0's | 0 changes, 0 cells moved (038) | same layout | the reference | |
-| masks changed, no layer below Metal1 | metal and via only | Metal2 to Metal5, Via1 to Via4 (038) | same layout | | |
-| spare splices within reach | 300 um | 9 spares, farthest 228 um (037, 038) | same layout | 35 groups, 1,106 cells (035) | same layout |
-| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.323 ns slow, hold +0.154 ns fast (038) | not run | setup +0.323, hold +0.154 (035) | not run |
+| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (042) | same layout | 2,594,469 um2 (038) | same layout |
+| cells in the area beside macros and keep-out | <= 60% final | 54.5% (042) | same layout | about 37% | same layout |
+| monitor keep-out, 390.62 by 433.44 um | no cell, wire or grid shape | 0 (042) | same layout | 0 (038) | same layout |
+| pin edges and order | release 3.1's | equal, at new places (042) | same layout | the reference | |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (042) | +1.065 ns (042) | +0.196 ns (038) | +1.029 ns (038) |
+| hold at fast, three modes | >= 0 | +0.072 ns (042) | same layout | +0.076 ns (038) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (042) | +1.102 ns (042) | +0.572 ns (038) | +1.405 ns (038) |
+| capture removal at fast | >= 0 | +0.135 ns (042) | same layout | +0.157 ns (038) | same layout |
+| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (042); 109.7 to 110.5 mW with the glitch estimate | 96.91 mW (042) | 107.80 mW (038) | 96.10 mW (038) |
+| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (042) | 0.10%, 0.16% (042) | 0.145%, 0.122% (038) | 0.129%, 0.109% (038) |
+| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (042) | match (042) | match; 1000, 125 (038) | match (038) |
+| memories cleared after every self-test | every way a test ends | 8 tests, clear-hold wrapper over 12 runs (042) | same tests (042) | same (038) | same (038) |
+| lines and branches covered | >= 90% | 99.9%, 98.6% (042) | 99.9%, 98.6% (042) | 99.9%, 98.6% (038) | same |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (042) | 29 of 30, 19 of 20 (042) | 29 of 30, 19 of 20 (038) | same |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (042) | same layout | 0, clean, 0, 0 (038) | same layout |
+| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (042) | same layout | 35 groups (035) | same layout |
+| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (042) | not run | setup +0.323, hold +0.154 (038) | not run |
 
-Closed: the sign-off of release 3.1 at its targets and outline in both grades and
-three modes, as a metal-only change on release 3.0, with its hand-off views and the
-top-level run of its abstract at 150 MHz; software no longer writes `CMD.CLEAR` after
-a self-test that `presetn` ended.
+Closed: release 4.0 signed off at its targets in an outline of at most 2,075,575 um2,
+in both grades and three modes, with its hand-off views and the top-level run of its
+abstract at 150 MHz; ECO 2 folded into the RTL, with its tests, the clear-hold
+wrapper and its planted faults on the mainline.
 
 Open, each with its reason in the integration notes (Open items):
 
+- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, since wires are
+  longer where units straddle a macro pair. With the CORDIC's glitch estimate (1.0 to
+  1.8 mW, record 025), which sign-off's power leaves out, the block would draw 109.7
+  to 110.5 mW against the 110 mW limit.
+- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns). Three
+  routed layouts of the same RTL gave +0.316, +0.601 and +0.269 ns, so it moves with
+  placement by about 0.3 ns (records 040 and 041).
 - The 419 functional SRAM inputs and the logic in front of them are still not
   observed by scan, and the self-test does not reach them, since it uses the BIST
   inputs and the macro's own select. The self-test leaves out a read disturbed by a
@@ -73,50 +76,41 @@ Open, each with its reason in the integration notes (Open items):
   the datasheet's quiet cycle before and after every change of `*_BIST_EN`, which an
   assertion in each wrapper holds, and relies on it.
 - A start that meets a clear just begun in the core waits for it. Simulation never
-  reaches that case, since the two status crossings resolve in one order there, and
-  the rule that names the lowest of several memories failing in one cycle is tested
-  in the model alone.
-- Two mutants survive in release 3.1 (run 038), within the bars: the second idle
-  cycle of the self-test's drain (a start is accepted only with the core stopped, so
-  no sample enters after the take) and the reset of the self-test's first-fail flag
-  (cleared at every start before use). Release 3.0's third, the reset of
-  `u_ctrl.cfg_ack`, is caught by the new tests. Two planted faults of the owed clear
-  are caught by the clear-hold wrapper alone, not by the bench, and the traffic
-  before a test with the frame count going on through the owed clear is not run.
-- The sign-off bench's twelve runs take 55 s in release 3.1, over its 40 s advice.
+  reaches that case, and the rule that names the lowest of several memories failing
+  in one cycle is tested in the model alone.
+- Two mutants survive (run 042), within the bars: the second idle cycle of the
+  self-test's drain and the reset of the self-test's first-fail flag. Two planted
+  faults of the owed clear are caught by the clear-hold wrapper alone, not by the
+  bench, and the traffic before a test with the frame count going on through the owed
+  clear is not run. The testbench is locked, so these stay.
+- The sign-off bench's twelve runs take about 40 s, at its 40 s advice.
 - The top-level run merged no top GDS, ran no drop analysis or clock tree of its
   own, and checks the reset pins' removal in capture from the figures in the
   integration notes (Resets). The flow does not repair that removal.
 - Spare registers are untimed until a change clocks them, and spare gates' faults
-  are untestable until used. A 300 um splice fits only paths with about 0.6 ns of
-  slack in the CIC, CORDIC, normalizer, combiner and unwrapper regions. The trial of a
-  metal-only change fails `rebuilt` on the spares' list, as a real change would
-  renew it, and its muxes took scan loads into chains 1, 2 and 8 (run 030, on
-  release 2.2).
+  are untestable until used. The trial of a metal-only change (run 030, release 2.2)
+  fails `rebuilt` on the spares' list, as a real change would renew it, and its muxes
+  took scan loads into chains 1, 2 and 8.
 - The memory clear runs read one clear or two from polled `STATUS.CLEARING`, and the
   case of both resets with `INIT` written between their ends is not run. The random
   start of the CORDIC range check starts from unknowns.
 - The proofs that changed units equal the units they replaced are unit-level, with
-  matched power-up values. Release 3.1's change of the core control is proved on the
-  whole routed netlist against the patched RTL, and the unit proofs stand for
-  release 3.0's RTL.
-- Sign-off's power leaves out glitches, about 1.0 to 1.8 mW for the CORDIC (record
-  025). The block ships without metal fill: the kit's density deck on 3.0's GDS finds
-  13 of 37 rules unmet, all minimum densities (integration notes, Metal fill).
+  matched power-up values. The core control's netlist check starts from a core reset,
+  since the owed flag has no partner in the older unit.
+- The block ships without metal fill: the kit's density deck on 4.0's GDS finds 13
+  of 37 rules unmet, all minimum densities (integration notes, Metal fill).
 
 ## Building
 
 `make ci` is the test command, and `.ci/run` calls it. It checks the lock, the model
 and the committed test cases, runs the testbench with coverage and mutants for both
-grades and the planted faults (the memory faults included), the unit proofs with
-their planted faults, takes the block through synthesis, floorplan, power grid,
-global placement, spares and scan stitching with equivalence to the RTL and the early
-sign-off of both grades, checks the floorplan and scan targets, and runs the
-unknowns-after-reset, random-start, CORDIC range and four-period checks. Release
-3.1's configurations add their lock, design and bench with coverage and mutants on
-the patched copies. It took 20 minutes with an empty HOME on clean clones of
-6c5b179 (1,119 s, beside the sign-off run 038) and 51084d2 (1,182 s, beside the
-release run).
+grades and the planted faults (the memory faults included), the clear-hold wrapper
+with its planted fault, the unit proofs with their planted faults, takes the block
+through synthesis, floorplan, power grid, global placement, spares and scan stitching
+with equivalence to the RTL and the early sign-off of both grades, checks the
+floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
+range and four-period checks. It took about 20 minutes with an empty HOME on clean
+clones of release 3.1 (51084d2, 1,182 s); release 4.0's time is in run 043's record.
 
 | target | result |
 |---|---|
@@ -124,14 +118,12 @@ release run).
 | `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run and the hand-off timing summaries; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
+| `make clear-hold`, `make test-clear-hold` | every bench run in a wrapper that fails on a clear write under a set select chain, and the same on the planted fault |
 | `make bench-periods` | every testbench run at 7.5, 6.667, 7.1 and 6.666 ns, with a planted fault |
 | `make top` | the top-level run of the abstract, in build/top |
-| `make eco2`, `make eco2-views` | release 3.1: the patched RTL's copies and synthesis, then ECO 2 on release 3.0's routed database in build/eco2, and its views |
-| `make signoff-eco2` | release 3.1's own checks (spare claims, traced chains, scan shift, unknowns, clear-hold wrapper, layer comparison, four periods, top-level run) and the sign-off of both grades; `make signoff` ends with it |
-| `make eco2-equivalence`, `make eco2-clear-hold` | the routed change against the patched RTL, and every bench run in a wrapper that fails on a clear write under a set select chain |
-| `make update-eco2-spares-list`, `make update-eco2-layers` | release 3.1's spares' list and changed-layer table, committed under eco/ |
 | `make trial`, `make signoff-trial` | the metal-only ECO stage's trial change and its frozen sign-off |
 | `make compare-layers OLD=GDS NEW=GDS`, `make final-chains` | checks of a metal-only change: the two GDS files layer by layer, which fails when a base layer differs (`LAYER_REPORT=FILE` writes a table of the changed layers), and the scan chains traced from the final database into final/chains.txt, for `make scan-shift SCAN_CHAINS=...` |
+| `make update-pin-order`, `make update-feeds`, `make update-spares-list` | the pin order view, feed points and spares' list of the final layout, committed and held by sign-off |
 | `make density`, `make macro-inputs`, `make reset-ports` | figures for the integration notes |
 
 The build folder is build/. Stages are redone when the content of their inputs
