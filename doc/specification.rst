@@ -1279,7 +1279,9 @@ ECO 2
 
 Release 3.1's change (Memory built-in self-test, Clear after every test in release
 3.1) is the first metal-only change on release 3.0's layout. It needs one register
-and six gates, and the edit script (``eco/edits.tcl``) takes them from two groups.
+and six gates, and its edit script (``eco/edits.tcl`` of release 3.1's commit, 51084d2)
+takes them from two groups. Release 4.0 carries the change in its RTL, so the
+register and gates are ordinary cells of its netlist and its spares are all free.
 Group ``control_2`` stands between the self-test unit and the clear sequencer, so it
 takes the flag and the gates on the unit's signals. The gate on the image's request
 bit comes from group ``input_1``, which lies within 230 um of the request bit, of its

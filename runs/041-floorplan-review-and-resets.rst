@@ -16,7 +16,9 @@ specification of 09cacc9):
 - the plan takes the stitched netlist's 587,094 um2 of cells and the blocked
   keep-out.
 
-The second layout (pins tight) reached global route at +0.383 ns with the tracker
+.. image:: 041-layout-2.png
+
+The second layout (pins tight, at global route above) reached global route at +0.383 ns with the tracker
 loop at +0.56 ns and no overflow, 2.3% less wire than floorplan 3 (2,173,897 um), and
 routed with no violation. Sign-off failed at both grades on one macro output, and
 at 150 MHz on one reset path::
@@ -81,7 +83,7 @@ Power is 0.91 mW over release 3.1 (107.80 mW) and inside the 110 mW limit. With 
 CORDIC's glitch estimate (1.0 to 1.8 mW, run 025) the block would draw 109.7 to
 110.5 mW, which the integration notes list.
 
-The third layout is release 4.0's candidate. Run 042 signs it off from a clean
-checkout.
+The third layout is release 4.0's candidate (doc/layout.png shows it routed). Run
+042 signs it off from a clean checkout.
 
 Not run here: the project's own checks, which run 042 runs.
