@@ -352,7 +352,7 @@ check-floorplan: $(call stage_db,scan_stitch)
 # cut to shares of the core with a cell in the strip they leave open, a die
 # over the goal, a die at the wrong aspect, cells over the planned
 # utilization, two pins of an edge swapped, an east pin in the keep-out's
-# height, a spare group moved away from its registers, a spare tie over its
+# height, the control region's spare groups moved away from their registers, a spare tie over its
 # fanout, a spare register in a chain and a spare gate missing. A planted
 # change that uses spares must pass with its claims list and fail without
 # it, with a wrong or malformed list, and with a spare that the list leaves

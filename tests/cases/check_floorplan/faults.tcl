@@ -181,34 +181,42 @@ write_def $::env(FAULT_DIR)/east_pin_in_keepout.def
 move_pin $name $x0 $y0 $x1 $y1
 
 # SPARE CELLS
-# The control region's first group is taken to the south-east corner of the
-# core, out of the keep-out, with its cells in the same pattern.
-set group {}
-set sum_x 0
-set sum_y 0
-foreach inst [$block getInsts] {
-    if {[string match spare_control_0_* [$inst getName]]} {
-        lappend group $inst [$inst getLocation]
-        lassign [center $inst] x y
-        incr sum_x $x
-        incr sum_y $y
+# Every group of the control region is taken to the south-east corner of the
+# core, out of the keep-out, one above the other with its cells in the same
+# pattern. One group moved alone can leave its registers in reach of the
+# others, since the groups' covers overlap.
+set moved {}
+set core [$block getCoreArea]
+for {set index 0} {1} {incr index} {
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_control_${index}_* [$inst getName]]} {
+            lappend group $inst [$inst getLocation]
+            lassign [center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    set count [expr {[llength $group] / 2}]
+    if {!$count} {
+        break
+    }
+    set dx [expr {[$core xMax] - 60000 - $sum_x / $count}]
+    set dy [expr {[$core yMin] + 40000 + 60000 * $index - $sum_y / $count}]
+    foreach {inst location} $group {
+        lassign $location x y
+        lappend moved $inst $location [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
     }
 }
-set count [expr {[llength $group] / 2}]
-if {!$count} {
+if {![llength $moved]} {
     flow_fail "no cells of spare_control_0"
 }
-set core [$block getCoreArea]
-set dx [expr {[$core xMax] - 60000 - $sum_x / $count}]
-set dy [expr {[$core yMin] + 40000 - $sum_y / $count}]
-foreach {inst location} $group {
-    lassign $location x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-}
 write_def $::env(FAULT_DIR)/spare_group_moved.def
-foreach {inst location} $group {
+foreach {inst location status} $moved {
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
 }
