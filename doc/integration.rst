@@ -12,13 +12,15 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. The figures here are those of release 2.2, whose layout was
-signed off in both grades and in the three modes by run 031, which also placed the
-abstract at a top level of our own at 150 MHz. The release run (run 032) repeated
-every figure and view. Release 2.2 is release 2.1 with spare cells for later
-metal-only changes and the capture mode of full scan signed off. The section Release
-2.2 gives what changes for a top that placed release 2.1, Release 2.1 what changed
-from release 2.0, and Speed grades what changed from release 1.1.
+run that produced it. The figures here are those of release 4.0, whose layout was
+signed off in both grades and in the three modes by run 042, which also placed the
+abstract at a top level of our own at 150 MHz. The release run (run 043) is to
+follow and repeat every figure and view from the release commit. Release 4.0 is
+release 3.1's function in an outline four fifths of the size, for the next chip.
+
+The section Release 4.0 gives what changes for a top that placed release 3.1. The
+sections after it are kept as history: Release 3.1 gives what changed from release
+3.0, and so on back to Speed grades, which gives what changed from release 1.1.
 
 Views
 -----
@@ -48,30 +50,49 @@ file                     content
 ``demod.spares.tsv``     every spare cell with its cell, place and tied pins, for the
                          next metal-only change (also ``flow/demod/spares.tsv``)
 ``demod.png``            picture of the final layout
-``demod.manifest.txt``   size and checksum of every view above, written by
-                         ``make signoff``
+``demod.manifest.txt``   size and checksum of every view above but ``demod.spares.tsv``,
+                         written by ``make signoff``
 ======================= ==============================================================
 
 The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
 with the abstract and the final layout and reports every port whose name, edge, layer
-or position differs between them. On the views of run 031 the 209 signal ports agree.
+or position differs between them. On the views of run 042 the 209 signal ports agree,
+with the edges and the order along each edge of release 3.1.
+
+Run 042 built and signed off a checkout of commit 12289ac. The next commit, 9d2755a,
+adds a make target that copies the pin order view and a run record, and changes no
+input of the layout or of sign-off. The timing summaries of run 042 name commit
+12289ac-dirty, since sign-off's record had renewed the committed table of sign-off
+figures before they were written. The release run is to name its own commit.
 
 Outline and keep-out
 --------------------
 
-The die is 1972.32 um wide and 1315.44 um high (2,594,469 um2), with a core of 1953.12
-by 1300.32 um, fixed at RTL freeze (run 008) and unchanged since. The block is an L. Its north-east corner is kept out for the
-chip's process and temperature monitor, and the abstract declares the L-shaped outline
-with an OVERLAP obstruction. The keep-out is the rectangle from (1571.04, 873.18) um to
-the die's north-east corner at (1972.32, 1315.44) um, 401.28 um wide and 442.26 um
-high. It holds a fifth of the core's width and a third of its height, rounded out to
-the placement grid. The block itself covers 2,416,999 um2.
+The die is 1764.00 um wide and 1175.58 um high (2,073,723 um2), with a core of 1744.80
+by 1160.46 um from (9.60, 7.56) um (run 042). Release 3.1's die was 1972.32 by
+1315.44 um. The outline is set by the room that the next chip has for the block, and
+the eight SRAMs stand in five rows where release 3.1 had four (specification,
+Floorplan of release 4.0).
 
-The block has no cell, macro, wire, via or grid shape in the keep-out on any layer.
-The chip may place the monitor there and route its wires on every layer, TopMetal2
-included. The block's rows stop at least 1 um short of the keep-out, and the cells'
-wells reach 0.24 um past their outlines, so the block's wells end at least 0.76 um
-short of it.
+The block is an L. Its north-east corner is kept out for the chip's process and
+temperature monitor, and the abstract declares the L-shaped outline with an OVERLAP
+obstruction. The keep-out is the rectangle from (1362.72, 733.32) um to the die's
+north-east corner at (1764.00, 1175.58) um, 401.28 um wide and 442.26 um high, the
+same size as in release 3.1. The monitor keeps release 3.1's 390.62 by 433.44 um and
+is planned at the core's north-east corner, from (1363.78, 734.58) um. The floorplan
+blocks it with 1 um of clearance, rounded out to whole sites and rows, up to the die
+edge, which gives the rectangle. The block itself covers 1,896,253 um2, against
+2,416,999 um2 in release 3.1.
+
+The floorplan and GDS checks of run 042 find no cell, macro, wire, via or grid shape
+of the block on any layer from the monitor's planned corner to the die's corner, and
+the floorplan blocks the whole rectangle for placement and routing. The chip may place
+the monitor in the rectangle and route its wires there on every layer, TopMetal2
+included. The block's rows end on the rectangle's west and south edges, 1.06 um and
+1.26 um short of the monitor's planned place. The cells' wells reach 0.24 um past
+their outlines, so they enter the rectangle by up to 0.24 um and end at least 0.82 um
+short of the monitor. A monitor placed elsewhere in the rectangle keeps that clearance
+only if it stays at least 1 um inside the rectangle's west and south edges.
 
 Outside the keep-out the abstract blocks Metal1 to Metal5 over the whole block. The
 block's only shapes on TopMetal1 are its supply stripes, which the abstract gives as
@@ -79,107 +100,146 @@ pins, and the via pads on them, which it gives as obstructions, so the chip may 
 on TopMetal1 between the stripes. TopMetal2 is the chip's everywhere, and the block
 has no shape on it.
 
-The top-level run of run 009 placed the abstract beside a stand-in for the monitor in
-the corner. The router's placement check accepted the pair, and failed with the
-stand-in moved 1 um into the block or with the OVERLAP obstructions taken out of the
-abstract.
+The top-level run of run 042 placed release 4.0's abstract beside a stand-in of 390.62
+by 433.44 um at the die's north-east corner, and the router's placement check accepted
+the pair. In run 009, on the outline of releases 1.0 to 3.1, the same check failed
+with the stand-in moved 1 um into the block or with the OVERLAP obstructions taken out
+of the abstract. Run 042 did not repeat those two cases.
 
 Pins
 ----
 
 The 209 signal pins lie on the west, south and east edges. Each pin is a rectangle
 0.2 um wide along the edge and 0.72 um deep, touching the die edge. The north edge and
-the keep-out carry no pin. Spans below run from the south-west corner, along y on the
-west and east edges and along x on the south edge, between pin centres (run 008).
+the keep-out carry no pin. Each edge keeps release 3.1's order of its pins, and every
+coordinate is new. Spans below run from the south-west corner, along y on the west and
+east edges and along x on the south edge, between pin centres (``demod.pins`` of run
+042):
 
 ======= ======================================= ======= ===================
 edge    ports                                    layer   span (um)
 ======= ======================================= ======= ===================
-west    ``rst_n``                                Metal3  270.06
-west    ``fe_valid``, ``fe_frame_start``         Metal3  312.06 to 313.74
-west    ``fe_sensor[7:0]``                       Metal3  315.42 to 404.46
-west    ``fe_sample2[15:0]``                     Metal3  358.26 to 433.02
-west    ``fe_sample1[15:0]``                     Metal3  423.78 to 562.38
-west    ``clk``                                  Metal3  542.22
-west    ``fe_sample0[15:0]``                     Metal3  808.50 to 876.54
-south   ``apb_addr[7:0]``                        Metal2  30.24 to 243.36
-south   ``scan_in[8:0]``                         Metal2  32.16 to 39.84
-south   ``scan_out[8:0]``                        Metal2  167.52 to 193.44
-south   ``apb_rdata[31:0]``                      Metal2  203.04 to 276.00
-south   ``pclk``                                 Metal2  213.60
-south   ``apb_wdata[31:0]``                      Metal2  214.56 to 276.96
-south   ``apb_sel``, ``apb_enable``,             Metal2  225.12 to 246.24
+west    ``rst_n``                                Metal3  234.78
+west    ``fe_valid``, ``fe_frame_start``         Metal3  634.62 to 636.30
+west    ``fe_sensor[7:0]``                       Metal3  637.98 to 666.54
+west    ``fe_sample2[15:0]``                     Metal3  646.38 to 678.30
+west    ``fe_sample1[15:0]``                     Metal3  674.94 to 705.18
+west    ``clk``                                  Metal3  698.46
+west    ``fe_sample0[15:0]``                     Metal3  706.86 to 732.06
+south   ``apb_addr[7:0]``                        Metal2  24.00 to 141.12
+south   ``scan_in[8:0]``                         Metal2  27.84 to 43.20
+south   ``scan_out[8:0]``                        Metal2  45.12 to 60.48
+south   ``apb_rdata[31:0]``                      Metal2  62.40 to 206.40
+south   ``pclk``                                 Metal2  81.60
+south   ``apb_wdata[31:0]``                      Metal2  83.52 to 208.32
+south   ``apb_sel``, ``apb_enable``,             Metal2  104.64 to 146.88
         ``apb_ready``, ``apb_write``,
         ``apb_slverr``
-south   ``scan_en``, ``test_mode``, ``presetn``  Metal2  250.08 to 278.88
-east    ``m_axis_tdata[47:0]``                   Metal3  178.50 to 681.66
-east    ``m_axis_tvalid``, ``m_axis_tready``     Metal3  277.62 to 281.82
+south   ``scan_en``, ``test_mode``, ``presetn``  Metal2  154.56 to 212.16
+east    ``m_axis_tdata[47:0]``                   Metal3  156.66 to 300.72
+east    ``m_axis_tvalid``, ``m_axis_tready``     Metal3  262.50 to 277.20
 ======= ======================================= ======= ===================
 
-Each pin was placed near the logic that it serves, so the bits of a bus are not in
-index order and the groups interleave. ``demod.pins`` gives the place of every
-bit. The west edge faces the abutting front-end, which also forwards ``clk``. The
-APB and test pins are grouped west of the bottom-left SRAM, and the stream pins sit
-below the keep-out.
+The pins of each edge stand at one pitch: 1.68 um for the 59 west pins above
+``rst_n``, 1.92 um on the south edge and 2.94 um on the east edge. The order is
+release 3.1's, in which each pin was placed near the logic that it serves, so the
+bits of a bus are not in index order and the groups interleave. ``demod.pins`` gives
+the place of every bit. The west edge faces the abutting front-end, which also
+forwards ``clk``, and its pins stand between the mouths of the middle band of logic.
+``rst_n`` stands alone lower on the west edge, in the south band, near the reset
+synchronizers in the south-west corner. The APB and test pins sit on the south edge
+west of the south-west SRAM, and the stream pins on the east edge, facing the south
+band, below the keep-out.
 
 Supply
 ------
 
 The block's supply pins are its TopMetal1 vertical stripes, 2.2 um wide. The first VDD
-stripe has its left edge at x = 27.4 um and the first VSS stripe at x = 65.2 um, and
-each net repeats at a pitch of 75.6 um, 26 stripes of each. The stripes run the full
-height of the die, except the five VDD and six VSS stripes under the keep-out, which
-stop at y = 871.54 um.
+stripe has its left edge at x = 27.4 um and the first VSS stripe at x = 65.2 um, as
+in release 3.1, and each net repeats at a pitch of 75.6 um, 23 stripes of each
+(run 042). The stripes run the full height of the die, except the five VDD stripes
+from x = 1388.2 um and the five VSS stripes from x = 1426.0 um, which lie under the
+keep-out and stop at y = 731.68 um. Each net also has one short stripe in the 40 um
+gap between the two SRAMs of the south row: VDD at x = 1021.98 um from y = 7.34 um to
+125.37 um, and VSS at x = 1028.82 um from y = 6.93 um to 136.71 um. The abstract gives
+each short stripe as pin segments about 15 um long.
 
 The chip feeds the stripes from its own TopMetal2 straps where they cross. We assume
 horizontal straps 10 um wide at a pitch of 150 um for each net, with their centres at
 y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a via
 array at every crossing with a stripe of the same net. The block must therefore be
-placed so that the chip's straps fall at these offsets from its lower edge. The drop
-analysis fed the grid at exactly these crossings (``demod.feeds.toml``, 220 points on
-VDD and 216 on VSS in run 031).
+placed so that the chip's straps fall at these offsets from its lower edge. Eight
+straps of each net cross the block. The drop analysis fed the grid at exactly these
+crossings (``demod.feeds.toml``, 170 points on each net in run 042). Of each net's
+170, 169 lie on the full stripes and one on the short stripe, at (1023.08, 37.5) um
+for VDD and (1029.92, 112.5) um for VSS.
 
 The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
-drop, from the strap crossings to its cells, at the workload at 150 MHz is 0.183% on
-VDD (2.20 mV) and 0.110% on VSS (1.31 mV) in run 031, about 6% of the limit. At
-133 MHz it is 0.163% on VDD (1.95 mV) and 0.097% on VSS (1.17 mV). Release 2.1 had
-0.145% and 0.148% at 150 MHz. The chip's drop up to the crossings adds to the
-block's, and it must stay within 2.817% on VDD and 2.890% on VSS. The top-level run
-of run 031 joined straps at these offsets to every stripe crossing, 219 on VDD and
-196 on VSS, each with a via.
+drop, from the strap crossings to its cells, at the workload is:
+
+========== ================== ================== ================== ==================
+grade      VDD, 3.1           VDD, 4.0           VSS, 3.1           VSS, 4.0
+========== ================== ================== ================== ==================
+150 MHz    0.145% (1.74 mV)   0.112% (1.34 mV)   0.122% (1.46 mV)   0.177% (2.12 mV)
+133 MHz    0.129% (1.54 mV)   0.099% (1.19 mV)   0.109% (1.30 mV)   0.158% (1.89 mV)
+========== ================== ================== ================== ==================
+
+Release 3.1's figures are run 038's and release 4.0's run 042's. The worst VSS point
+of release 4.0 is a leaf clock buffer at the west edge, near (23, 840) um, and the
+worst VDD point a clock buffer near (1664, 344) um. The chip's drop up to the
+crossings adds to the block's, and it must stay within 2.888% on VDD and 2.823% on
+VSS at 150 MHz, where release 3.1 left 2.855% and 2.878%, so the chip's share on VSS
+is 0.055 points smaller than for release 3.1.
+
+The top-level run of run 042 joined straps at these offsets to every crossing with a
+full stripe, 169 on each net, each with a via (171 vias on VDD and 170 on VSS). Its
+crossing check counts a crossing only where one pin shape spans the whole strap. Each
+short stripe meets its strap at a joint between two of its segments, so the check does
+not look at the feed points on the short stripes.
 
 Power
 -----
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 3.0 (run 035) beside release 2.2 (run 031):
+mW, for release 4.0 (run 042) beside release 3.1 (run 038):
 
 =============================== ========= ========= ========= =========
-class                            2.2,      3.0,      2.2,      3.0,
+class                            3.1,      4.0,      3.1,      4.0,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
-SRAM macros                      56.65     56.68     50.54     50.57
-flops                            31.78     31.80     28.30     28.32
-clock tree buffers and gates     9.40      9.65      8.37      8.60
-combinational logic              6.54      6.57      5.83      5.86
-other buffers, hold cells        3.09      3.01      2.75      2.69
-spare cells                      0.09      0.08      0.08      0.07
-whole run                        107.55    107.79    95.88     96.09
-streaming window                 117.56    117.79    104.55    104.75
+SRAM macros                      56.68     56.71     50.57     50.59
+flops                            31.80     31.99     28.32     28.49
+clock tree buffers and gates     9.65      9.83      8.60      8.76
+combinational logic              6.57      6.87      5.86      6.12
+other buffers, hold cells        3.01      3.22      2.68      2.87
+spare cells                      0.09      0.09      0.08      0.08
+whole run                        107.80    108.71    96.10     96.91
 =============================== ========= ========= ========= =========
 
-The whole run is 11,360 cycles at 150 MHz with the reset, the memory clear and the
-idle cycles in it. The streaming window is the same check over the span in which the
-10,496 samples are accepted, given as information. At 150 MHz the block draws about
-90 mA from the 1.2 V supply over the whole run and 98 mA in the window.
-Leakage is below 0.01 mW.
+Both columns come from the per-instance tables of the two runs' power checks, sorted
+by ``scripts/power_table.py``. Release 3.1's column is release 3.0's (run 035) but for
+0.01 mW more in the spares, which hold ECO 2's cells, and 0.01 mW less in the other
+buffers at 133 MHz. The whole run is 11,360 cycles at 150 MHz with the reset, the
+memory clear and the idle cycles in it. At 150 MHz the block draws about 91 mA from
+the 1.2 V supply over the whole run. Leakage is below 0.01 mW. Run 042 has no
+figure for the streaming window, the span in which the 10,496 samples are accepted,
+which release 3.0 gave as information (117.79 mW at 150 MHz, run 035).
+
+Release 4.0 draws 0.91 mW more than release 3.1 at 150 MHz, spread over the classes:
+logic +0.29 mW, buffers and hold cells +0.22 mW, flops +0.20 mW, the clock tree
++0.18 mW and the SRAMs +0.03 mW. The wires are longer where a unit now straddles a
+pair of macros (the unwrapper between its two memories on either side of the centre
+passage, the comb 700 um from the integrators), and the cells stand at a higher
+density (run records 040 and 041).
 
 The activity comes from a simulation without cell delays, so the figures leave out
 glitches. Release 2.1's CORDIC holds two iterations in each register stage, and a
 timing-annotated simulation of that unit alone adds about 1.0 to 1.8 mW of glitch
-power over the workload at 150 MHz (specification, Power). A top that budgets
-the block's power should add it.
+power over the workload at 150 MHz (specification, Power). With it release 4.0 would
+draw about 109.7 to 110.5 mW at 150 MHz against the limit of 110 mW, where sign-off's
+figure leaves 1.29 mW. A top that budgets the block's power must add the glitch
+power and note that the block may then exceed the limit by up to 0.5 mW.
 
 Clocks and budgets
 ------------------
@@ -212,29 +272,51 @@ leaves 3.667 ns less 225 ps of uncertainty at 150 MHz (4.5 ns at 133 MHz), and t
 block captures the samples in registers at the pins.
 
 The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block's
-registers. Its insertion delay from the pin is 1.599 ns at slow and 0.674 ns at fast
-for ``clk``, and 1.042 ns and 0.434 ns for ``pclk`` (run 035). Release 3.0 gives these
-beside release 2.2's. The timing models
-already contain it, so a top that times with them needs no latency of its own for the
-block.
+registers, taken at a reference register whose clock pin the constraints name. The
+timing models give the earliest and latest register clock (their minimum and maximum
+clock tree paths, read at zero input transition), to which a top balances its tree,
+and sign-off gives the mean. For release 4.0 (run 042) beside release 3.1 (run 038):
+
+======== ======== ================== ================== ========== ==========
+clock    corner   model, 3.1         model, 4.0         mean, 3.1  mean, 4.0
+======== ======== ================== ================== ========== ==========
+``clk``  slow     1.280 to 1.549 ns  1.183 to 1.413 ns  1.599 ns   1.509 ns
+``clk``  fast     0.535 to 0.647 ns  0.484 to 0.581 ns  0.674 ns   0.637 ns
+``pclk`` slow     0.816 to 0.903 ns  0.686 to 0.815 ns  1.042 ns   0.926 ns
+``pclk`` fast     0.344 to 0.385 ns  0.289 to 0.347 ns  0.434 ns   0.388 ns
+======== ======== ================== ================== ========== ==========
+
+The means are sign-off's clock arrival figures, without the on-chip variation. The
+setup reports show the reference pins 5% later, with the late derate, at the start of
+every path from an input port (1.585 ns for ``clk`` and 0.972 ns for ``pclk`` at slow
+in run 042), so a figure read there must be divided by 1.05 before it is set beside
+these. The timing models already contain the insertion delay, so a top that times
+with them needs no latency of its own for the block.
 
 The sign-off timed the three modes at three corners with 5% on-chip variation, once
-for each grade. Its worst figures in run 035 are these (``demod.timing.txt`` gives
-them all at 150 MHz and ``demod.timing133.txt`` at 133 MHz):
+for each grade. Its worst figures in run 042 are these, beside release 3.1's of run
+038 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt`` at
+133 MHz):
 
-================= =========================== ================= =================
-check             mode and corner             150 MHz (ns)      133 MHz (ns)
-================= =========================== ================= =================
-setup             ``func``, slow              +0.196            +1.029
-hold              every mode, fast            +0.076            +0.076
-``tracker_loop``  ``func``, slow              +0.572            +1.405
+================= ================= ========== ========== ========== ==========
+check             mode and corner   3.1,       4.0,       3.1,       4.0,
+                                    150 MHz    150 MHz    133 MHz    133 MHz
+================= ================= ========== ========== ========== ==========
+setup             ``func``, slow    +0.196     +0.232     +1.029     +1.065
+hold              every mode, fast  +0.076     +0.072     +0.076     +0.072
+``tracker_loop``  ``func``, slow    +0.572     +0.269     +1.405     +1.102
 setup
-setup             capture, slow               +25.017           +25.017
-removal           capture, fast               +0.157            +0.157
-================= =========================== ================= =================
+setup             capture, slow     +25.017    +24.838    +25.017    +24.838
+removal           capture, fast     +0.157     +0.135     +0.157     +0.135
+================= ================= ========== ========== ========== ==========
 
-The worst setup path at 150 MHz is new in release 3.0: the self-test's compare
-register beside ``u_mem_run`` takes the macro's read data through one AND gate.
+Figures are in ns. The worst setup path at 150 MHz is still a self-test compare
+register taking a macro's read data through one AND gate, now at ``u_mem_norm1``
+(release 3.1's was at ``u_mem_run``, run 038). The tracker loop's worst path is
+slice 0's multiply (``u_norm0.trk_diff_4[2]`` to ``u_norm0.trk_product_low_5[24]``),
+0.303 ns tighter than in release 3.1. The worst capture setup is a path from
+``presetn`` into the APB read data under its 40 ns bound, and the worst removal
+``presetn`` at ``u_rst_apb``'s second flop.
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
 so it is the same figure in both.
@@ -247,15 +329,18 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run of run 031 timed the ports at 150 MHz through both models in
+The top-level run of run 042 timed the ports at 150 MHz through both models in
 sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
 and took every other port from the chip's registers on a tree balanced to the
 block's, as virtual clocks whose latency is the block's earliest and latest register
-clock from the model. Setup passed at slow with +0.651 ns (``m_axis_tready``) and
-hold at fast with +0.149 ns (the APB outputs). Release 2.1 gave +0.491 ns and
-+0.135 ns (run 026), and release 2.0 +0.610 ns and +0.083 ns (run 020). Counted from the top's clock ports with
-no chip tree, the same models miss hold on the scan and APB inputs, as the budgets
-predict.
+clock from the model. Setup passed at slow with +0.541 ns (``scan_in``) and hold at
+fast with +0.129 ns (``scan_out``), and the next figures were +0.677 ns
+(``m_axis_tready``) and +0.141 ns (the APB outputs). Release 3.1 gave +0.323 ns
+(``m_axis_tready``) and +0.154 ns (the APB outputs) in run 038, release 2.2 +0.651 ns
+and +0.149 ns (run 031), and release 2.0 +0.610 ns and +0.083 ns (run 020). In run
+031, counted from the top's clock ports with no chip tree, the models missed hold on
+the scan and APB inputs, as the budgets predict, and run 042 did not repeat that case.
+``m_axis_tdata[47:42]`` have no arcs in the models and were not timed.
 
 To time scan shift or capture at the top, the chip reads ``demod.v`` with
 ``demod.slow.spef`` or ``demod.fast.spef`` in place of the model and applies
@@ -307,25 +392,30 @@ The Liberty views carry the recovery arcs of ``func`` on both pins and no remova
 arcs, since ``func`` takes hold off the reset pins. In capture the pins clear the
 registers directly, and the top must check their removal itself, from the block's
 figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
-run 035) the pins' worst figures are:
+run 042) the pins' worst figures are:
 
 ========= =========== ========== =============== ====================================
 mode      pin         corner     recovery (ns)   removal (ns)
 ========= =========== ========== =============== ====================================
-``func``  ``rst_n``   slow       +0.440          not timed
-``func``  ``presetn`` slow       +8.719          not timed
-capture   ``rst_n``   slow       +25.793         +0.441 (``u_rst_hsa``'s second flop)
-capture   ``rst_n``   fast       +29.545         +0.163 (``u_rst_hsa``'s second flop)
-capture   ``presetn`` slow       +26.449         +0.616 (``u_rst_apb``'s second flop)
-capture   ``presetn`` fast       +29.821         +0.223 (``u_rst_apb``'s second flop)
+``func``  ``rst_n``   slow       +0.548          not timed
+``func``  ``presetn`` slow       +9.194          not timed
+capture   ``rst_n``   slow       +26.335         +0.428 (``u_rst_hsc``'s first flop)
+capture   ``rst_n``   fast       +29.752         +0.161 (``u_rst_hsc``'s first flop)
+capture   ``presetn`` slow       +26.330         +0.397 (``u_rst_apb``'s second flop)
+capture   ``presetn`` fast       +29.751         +0.135 (``u_rst_apb``'s second flop)
 ========= =========== ========== =============== ====================================
+
+In ``func`` the worst recovery of both pins is at ``u_rst_hsc``, the core end of the
+handshakes, which stands in the south-west corner. ``rst_n`` was moved to the west
+edge's south band to reach it (specification, Floorplan of release 4.0). Release 3.0
+gave +0.440 ns for ``rst_n`` (run 035).
 
 The block's budgets count from the mean register clock with a minimum input delay of
 0, so a removal figure is how much earlier than that clock a pin's release may come.
 A top that releases a reset pin in capture no earlier than the mean register clock
-meets removal with at least 0.163 ns to spare. Sign-off's own worst removal in
-capture is +0.157 ns at fast (``rst_n`` at ``u_rst_core``, run 035), against +0.121 ns
-in release 2.2 (run 031).
+meets removal with at least 0.135 ns to spare. Sign-off's own worst removal in
+capture is the same +0.135 ns at fast (``presetn`` at ``u_rst_apb``'s second flop,
+run 042), against +0.157 ns in releases 3.0 and 3.1 (runs 035 and 038).
 
 Test
 ----
@@ -344,7 +434,7 @@ chain     input             output             clock    flops
 0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  613
 1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  613
 2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  613
-3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  613
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  614
 4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  613
 5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  613
 6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  613
@@ -352,20 +442,22 @@ chain     input             output             clock    flops
 8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 411
 ========= ================= ================== ======== =====
 
-The chains hold all 5,316 functional flops of the final netlist, the memory
-self-test's 724 among them, and no chain crosses a clock domain. The lengths are
-those of the stitched netlist of run 035, and the scan shift simulation of that run
-flushed all nine through the final netlist with no wrong bit. Release 2.2's chains
-held 4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
+The chains hold all 5,317 functional flops of the final netlist, the memory
+self-test's among them, and no chain crosses a clock domain. The lengths are those of
+the stitched netlist of run 042, and the scan shift simulation of that run flushed all
+nine through the final netlist with no wrong bit. They are release 3.1's lengths, but
+the chains were stitched anew on release 4.0's placement, so their flops and order
+differ and the patterns must be generated from release 4.0's netlist. Release 2.2's
+chains held 4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
 
-The 39 spare registers are in no chain. Each stands behind a spare clock gate whose
+The 43 spare registers are in no chain. Each stands behind a spare clock gate whose
 enable is tied low, so it is clocked only in shift, where it loads its tied scan
 input, and holds its value in capture and in ``func``. A pattern generator sees it as
 a non-scan cell that drives nothing, and the spare gates' faults as untestable. A
 metal-only change that uses a spare register splices it into a chain of its clock,
 which grows that chain by one flop.
 
-The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 035).
+The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 042).
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -391,10 +483,11 @@ both clocks at their functional periods:
    would. The memories hold the ``INIT`` values once ``CLEARING`` falls, and traffic
    after it gives exactly the words of the reference model from cleared memories.
 6. After a test that ``presetn`` ended (``DONE`` reads 0 after the reset), release
-   3.0 needs a write of ``CMD.CLEAR`` before ``RUN``. Release 3.1 clears the memories
-   by itself there too, with the reset ``INIT``, so ``RUN`` may be written at once and
-   acceptance waits for the clear. Software that serves both releases may keep the
-   write, which release 3.1 absorbs or uses to restart the sweep.
+   3.0 needs a write of ``CMD.CLEAR`` before ``RUN``. Releases 3.1 and 4.0 clear the
+   memories by themselves there too, with the reset ``INIT``, so ``RUN`` may be
+   written at once and acceptance waits for the clear. Software that serves release
+   3.0 as well may keep the write, which releases 3.1 and 4.0 absorb or use to
+   restart the sweep.
 
 Writing 0x00000003 | (memory << 4) | (address << 8) runs the compare-path check
 instead: a good part then fails at that memory and address in element 1 of
@@ -402,11 +495,12 @@ background 0, which shows the fail path and the result registers to the tester.
 
 While the test runs, samples on ``fe_*`` are dropped and counted in ``DROPPED``, a
 clear and ``RUN`` are refused with ``apb_slverr``, and every other register works as
-usual. All eight macros run at once, one read or write a cycle each, and the block
-draws 62.55 mW at 150 MHz over the test at the typical corner (sign-off's power check
-over the select's window of the bench run that holds the test, configuration
-``demod150-mbist``, run 035), against 107.79 mW at the workload. Like every power figure
-here it leaves out glitches.
+usual. All eight macros run at once, one read or write a cycle each. On release
+3.0's layout the block draws 62.55 mW at 150 MHz over the test at the typical corner
+(sign-off's power check over the select's window of the bench run that holds the
+test, configuration ``demod150-mbist``, run 035), against 107.79 mW at the workload.
+Run 042 did not run that configuration, so release 4.0 has no figure for it. Like
+every power figure here it leaves out glitches.
 
 In shift and capture the wrappers hold every memory enable and ``*_BIST_EN`` off, so
 no scan pattern reads, writes or selects a memory. A scan test can leave the
@@ -417,7 +511,7 @@ Memory inputs
 ~~~~~~~~~~~~~
 
 The count below takes every input pin of the eight macros in the final layout of run
-035, with the pin directions of the macros' LEF, and sorts it by what drives it
+042, with the pin directions of the macros' LEF, and sorts it by what drives it
 (``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
 buffers.
 
@@ -445,6 +539,55 @@ macro, and 419 are the functional address, write data and enables, whose logic c
 end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's block in an outline four fifths of the size, for the
+next chip. ECO 2 is folded into the RTL, so the memories are cleared after every
+self-test exactly as in release 3.1, and software sees nothing new beside release
+3.1. The ports, the pin order along each edge, the grid's layers, the clocks, the port
+budgets and the modes are release 3.1's. The floorplan and layout are new
+(specification, Floorplan of release 4.0), and so is every view. What changes for a
+top that placed release 3.1:
+
+- The outline. The die is 1764.00 by 1175.58 um (2,073,723 um2) against 1972.32 by
+  1315.44 um, with the keep-out of release 3.1's size at the new north-east corner
+  (Outline and keep-out).
+- The pins. Each keeps its edge, layer and place in its edge's order, and every
+  coordinate is new (Pins). ``rst_n`` moved to the south band of the west edge.
+- The supply. 23 stripes of each net in place of 26, from release 3.1's first x, five
+  of each stopping under the keep-out, one short stripe of each net between the two
+  south SRAMs, and 170 feed points on each net against release 3.1's 220 on VDD and
+  216 on VSS (run 038). The chip's straps keep their pitch and offsets, and the
+  block's larger drop is now on VSS (Supply).
+- The clock insertion delays are shorter (Clocks and budgets). At fast the earliest
+  ``clk`` comes 0.051 ns earlier and the latest 0.066 ns, and ``pclk`` 0.055 ns and
+  0.038 ns. The next chip's tree is balanced to release 4.0's models, as in the
+  top-level run below.
+- The power: 108.71 mW at 150 MHz against 107.80 mW, and 96.91 mW at 133 MHz against
+  96.10 mW (run 042, Power). With the CORDIC's glitch estimate the block may exceed
+  the limit at 150 MHz.
+- The density. The unfilled block's metals are 3 to 4 points denser than release
+  3.0's, and 13 of the kit's 37 density rules are unmet, all minimum densities, as
+  before (Metal fill).
+- The scan chains keep release 3.1's lengths, 613 or 614 flops on each ``clk`` chain
+  and 411 on ``pclk`` (scan shift of run 042), but were stitched anew on the new
+  placement (Test).
+- The spares. 37 groups hold 1,256 cells: six groups of 75 cells in the control
+  region and 31 of 26 cells in the normalizer, CORDIC, back-end and input regions,
+  with 43 registers behind their own clock gates. Each register of the block has a
+  group of its own region within 300 um (farthest 281.1 um, run 042). ECO 2 is in the
+  RTL, so no spare is used, and ``demod.spares.tsv`` lists every spare anew.
+- The views. The abstract (outline, keep-out, pins, stripes and obstructions), the
+  Liberty models, the netlist, the parasitics and the constraints are all new, and
+  none of release 3.1's fits release 4.0's layout.
+- The top-level run of run 042 placed the abstract with the monitor stand-in, joined
+  straps at the offsets above to 169 stripe crossings of each net, routed the 209 port
+  nets with no violation and timed the ports at 150 MHz on a tree balanced to release
+  4.0's models. It passed setup with +0.541 ns at slow (``scan_in``) and hold with
+  +0.129 ns at fast (``scan_out``), against +0.323 ns and +0.154 ns for release 3.1
+  (run 038).
 
 Release 3.1
 -----------
@@ -665,15 +808,18 @@ In every window of 800 by 800 um, Activ must lie between 25% and 65% and each of
 Metal1 to Metal5 between 25% and 75%. The abstract blocks Metal1 to Metal5 over the
 block, so the fill is drawn against the merged layout with the block's own shapes.
 
-We ran the kit's density deck on release 3.0's GDS (``make density``, the layout of
-run 035), taking the die with its keep-out as the chip, as on release 2.2's in run
-031. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
-Activ (32.13%), Metal1 (25.05%), Metal2 (14.89%), Metal3 (17.79%), Metal4 (16.19%),
-Metal5 (10.85%), TopMetal1 (5.40%) and TopMetal2 (0%) are below the global minimum,
-and Metal2 to Metal5 are below 25% in all 12 windows and Metal1 in 2 (worst 20.77%).
-No maximum or slit rule is violated, and GatPoly (22.31%) and Activ in every window
-meet their limits. Release 2.2's figures were within 0.7 points of these. They are
-figures for the top's fill, not a check of the block.
+We ran the deck on release 4.0's GDS (``make density`` on the working build, whose
+GDS is run 042's byte for byte, 6745d519...), taking the die with its keep-out as
+the chip. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
+Activ (33.15%), Metal1 (28.54%), Metal2 (18.40%), Metal3 (22.27%), Metal4 (19.93%),
+Metal5 (13.16%), TopMetal1 (5.29%) and TopMetal2 (0%) are below the global minimum,
+and in the 800 um windows Metal1 falls below 25% in 1 (worst 21.56%), Metal2 in 8
+(13.16%), Metal3 in 3 (14.80%), Metal4 in 7 (12.91%) and Metal5 in 8 (8.40%). No
+maximum or slit rule is violated, and GatPoly (19.01%) and Activ in every window meet
+their limits. The smaller outline raises every metal's density by 3 to 4 points over
+release 3.0's (run 035: Activ 32.13%, Metal1 25.05%, Metal2 14.89%, Metal3 17.79%,
+Metal4 16.19%, Metal5 10.85%). These are figures for the top's fill, not a check of
+the block.
 
 Open items
 ----------
@@ -689,19 +835,22 @@ Open items
   figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
   at all.
 - The layout flow does not repair removal on the reset pins, since its own mode takes
-  hold off them, so capture's removal margins (+0.157 ns at fast, run 035) are
-  sign-off's alone.
+  hold off them, so capture's removal margins (+0.135 ns at fast in run 042,
+  +0.157 ns in run 035) are sign-off's alone.
 - The spare registers' recovery and removal are not timed until a change clocks
   them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
 - The block ships without metal fill (see Metal fill).
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 3.0 has 30,064
-  placed cells against the plan's 27,500, of them about 2,600 for the memory
-  self-test and 1,106 spares. No logic was added to meet a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 4.0 has 30,309
+  placed cells against the plan's 27,500, 1,256 of them spares (run 042). Release 3.0
+  had 30,064, of them about 2,600 for the memory self-test and 1,106 spares. No logic
+  was added to meet a size.
 - The power figures come from a simulation without cell delays and leave out
   glitches, about 1.0 to 1.8 mW for the CORDIC at 150 MHz by our estimate (see
-  Power).
+  Power). Release 4.0 draws 108.71 mW at 150 MHz (run 042), 1.29 mW under the 110 mW
+  limit, so with the estimate it would draw about 109.7 to 110.5 mW and may exceed
+  the limit by up to 0.5 mW. A top that budgets the block's power must note this.
 - Three mutants of the RTL survive, within the bars of the verification plan (run
   035, in both grades). Two are in the self-test: its drain's second idle cycle,
   which a start meets only with the core stopped, so that no sample enters after the
@@ -716,7 +865,9 @@ Open items
 - Sign-off's bench check notes that the twelve runs take 53 s together, over the
   40 s that it advises, which slows its gate-level and mutant runs. The three runs of
   the memory clear and reset sweeps, as in release 2.2, take 40 s of it. Release
-  3.1's tests add about 74,000 ``clk`` cycles to eleven of the runs.
+  3.1's tests add about 74,000 ``clk`` cycles to eleven of the runs. In run 042 the
+  runs took 40 s at 150 MHz and 53 s at 133 MHz, and the check printed its note in
+  both grades.
 - Two planted faults of release 3.1's clear logic, the owed clear held back by the
   select alone and the tail-phase term removed, are caught by the clear-hold check
   (``make clear-hold``, a wrapper around every bench run), not by the bench's
@@ -724,7 +875,7 @@ Open items
   on through the owed clear, is not run.
 - In release 3.1's configurations two mutants survive (the self-test's drain count
   and the reset of its first-fail flag). The reset of ``u_ctrl.cfg_ack`` is caught
-  there by the new tests.
+  there by the new tests. Run 042 leaves the same two survivors on release 4.0.
 - The trial of a metal-only change (run 030, on release 2.2) moved every load of a
   spliced net to its ``mux2``, scan inputs included, so three of its muxes sit in
   chains 1, 2 and 8. The chain tracing of release 3.1 finds that; ECO 2's edit
@@ -732,3 +883,21 @@ Open items
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.
+- The tracker loop has +0.269 ns at slow at 150 MHz (run 042), beside the block's
+  worst path at +0.232 ns. The three layouts of the same RTL in runs 040 and 041 gave
+  +0.316, +0.601 and +0.269 ns, so the margin moves by about 0.3 ns with placement
+  alone, and a new layout of release 4.0 could lose it. The specification (Timing at
+  150 MHz) gives the change that would widen it.
+- The floorplan and GDS checks of run 042 look for the block's shapes from the
+  monitor's planned corner at (1363.78, 734.58) um, not in the 1 um clearance
+  between it and the OVERLAP rectangle's west and south edges, where the floorplan's
+  blockage alone keeps wires out and the cells' wells reach 0.24 um in (Outline and
+  keep-out).
+- The top-level run's crossing check does not count the two short supply stripes
+  between the south SRAMs, whose crossings with the first VDD and VSS straps fall on
+  joints between pin segments (Supply). The drop analysis fed both, and whether the
+  top's grid joins them with vias is not checked.
+- Run 042 has no streaming-window power and no power figure for
+  the memory self-test on release 4.0's layout, and its top-level run did not repeat
+  the placement check's failing cases of run 009 or the timing with no chip tree of
+  run 031.

@@ -81,7 +81,7 @@ What changed, and what it cost:
   133 MHz against 96.10 mW, since wires are longer where units straddle a macro
   pair. The tracker loop keeps +0.269 ns at slow at 150 MHz, where release 3.1 had
   +0.572 ns.
-- The spares' list is renewed for the new layout (37 groups, 1,257 cells, 43 of them registers).
+- The spares' list is renewed for the new layout (37 groups, 1,256 cells, 43 of them registers).
 
 Release 3.1
 -----------

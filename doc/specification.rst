@@ -1077,8 +1077,9 @@ at the upper end of the centre passage, and their farthest load, a bypass mux of
 slice 0 at the north band's west end, is 1,307 um away (1,373 um on release 3.1's).
 On sign-off's parasitics at slow the paths from the gain target have +0.743 ns
 (+0.787 ns in run 022), and those from the selects, which end at the operand registers
-outside the loop, +2.057 ns. At sign-off the tracker loop is the block's worst
-group at 150 MHz, +0.269 ns at slow (run 041), where release 3.1 had +0.572 ns; the
+outside the loop, +2.057 ns. At sign-off the tracker loop has +0.269 ns at slow
+at 150 MHz (run 042), behind the worst ``clk`` path at +0.232 ns, where release 3.1 had
++0.572 ns; the
 layouts of the three floorplans that routed gave +0.316, +0.601 and +0.269 ns for the
 same RTL, so the margin moves by about 0.3 ns with placement alone.
 
