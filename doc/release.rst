@@ -13,6 +13,7 @@ size.
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+4.0          01496a3   run 043      all of build/demod/views but the two timing summaries
 3.1          51084d2   run 039      all of build/eco2/views but the two timing summaries
 3.0          6139b3d   run 036      all of build/demod/views but the two timing summaries
 2.2          daa87e0   run 032      all of build/demod/views but the two timing summaries
@@ -57,7 +58,7 @@ rebuilt release 1.1 with the checksums of its table.
 Release 4.0
 -----------
 
-Release 4.0 is the commit that the release run 043 builds. It is release 3.1's block for the next chip of the
+Release 4.0 is commit 01496a3. It is release 3.1's block for the next chip of the
 family, in an outline of at most 2,075,575 um2 where release 3.1 had 2,594,469 um2.
 The function is release 3.1's: ECO 2 is folded into the RTL (release 3.0's RTL with
 release 3.1's change), the model is unchanged, and the testbench is release 3.1's
@@ -82,6 +83,49 @@ What changed, and what it cost:
   pair. The tracker loop keeps +0.269 ns at slow at 150 MHz, where release 3.1 had
   +0.572 ns.
 - The spares' list is renewed for the new layout (37 groups, 1,256 cells, 43 of them registers).
+
+The release run (run 043) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=043``, in 19 minutes, and signed off both grades with the release bars,
+with nothing open::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those of run 042 that runs/signoff.csv holds: at 150 MHz
+108.71 mW, setup +0.232 ns at slow, ``tracker_loop`` +0.269 ns, hold +0.072 ns at
+fast, capture removal +0.135 ns, drop 0.11% and 0.18%; at 133 MHz 96.91 mW and setup
++1.065 ns. The project's own checks and the top-level run on its views (setup
++0.541 ns at slow, hold +0.129 ns at fast) passed in the same run. Every view equals
+run 042's byte for byte but the two timing summaries. The views, from the release
+run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            37,017,028 6745d5192df6b69a32485ade1699042036975ad9798949c77847dc77dc8cd6bf
+``demod.lef``               306,068 8443c08fb6a46aeb5da031f6f48df3bcfdc9bd9d6440f2156611431eed27ccd5
+``demod.pins``               13,230 a62998cd150059b127ca444874472fedc0984f16dcdea90eae646b682014f8ea
+``demod.slow.lib``          654,273 1dfc0d21d5037bf27081987240ec65393df33b94a2785323457221757a4ecced
+``demod.fast.lib``          664,436 d6a0d5d0837e3fd13a306d85b1dc832b2a070b5043e93f3c5404ced6be509735
+``demod.func.sdc``          222,151 ecf17428983cc689677829ea047e9ef94e60852179a31ab5c360fa1bc5fd01b9
+``demod.func133.sdc``       222,151 b3d2995475c25b46cac341a83ad51a2fc140f3df7181537ef91f0aff5d774a06
+``demod.shift.sdc``         224,678 bf47e7448d3d950a67b157e41c255b81ff7f9f101b6ba63736815488d057749b
+``demod.capture.sdc``       230,187 4a5df59b4a02d92d71f68c5ebd1b99fcfd9406dcbca6790ff6da8716ab1b1eb8
+``demod.v``               4,528,351 785280c0bfe9a617623272252ddae1d92e1daab01de7dbe9d870a14a37950ebf
+``demod.slow.spef``      39,444,120 a3e5e20d319dd48c81ed8e7eabc60b0e5adae175b87399554f427f8fdb125c22
+``demod.fast.spef``      39,444,120 0f20b18c8249aaeec4e94e127cfb1ee5d73889d122aa95c316648388b41c19a8
+``demod.png``             2,472,673 1c37d6289b66cd9adc337167b44a0f1293ee7d39011348f1fb03ca82a1223b8e
+``demod.timing.txt``          5,055 03a8d4528e04ff331de3e4fb8398dbe663159ecf8c9113af8a1e898b8d125d3c
+``demod.timing133.txt``       5,052 33363e1e5bbfbd7e41f937a53ce1e11f99b2cea0eb04be52c2ac6bf5ea6d35c8
+``demod.feeds.toml``         12,853 93bfef24e34a5ce23cdedc5b3841f2a11ed0a1217d3b3e07907dcf1fd1e03156
+======================= =========== ================================================================
 
 Release 3.1
 -----------

@@ -41,3 +41,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 040,2026-12-26,65dceb6 with the floorplan of 0332364,global_route and signoff,0.316,0.000,0.088,0,0,2024771,30337,108.65,"release 4.0's outline (die 1764.00 by 1175.58 um, 2,073,723 um2): three floorplans at global route (west passage mouth under 4W overflows by one track; with the passage at 110 um the corner at 4W's east end; with mouths there no overflow, +0.268 ns, tracker loop +0.33 ns); the third routed clean and passed sign-off at both grades but record (+0.316 ns, 108.65 mW; 133 MHz +1.149 ns, 96.86 mW)"
 041,2026-12-26,8b18605,signoff,0.269,0.000,0.096,0,,2024771,30309,108.71,"after the floorplan's review: pins packed into the bands (second layout: rst_n to the handshakes' reset synchronizer's bypass mux -0.700 ns in func, u_mem_comb A_DOUT[3] 66 fF against 64); rst_n alone in the south band and repair 10% below capacitance limits (third layout: every check but record passed at both grades, tracker loop +0.269 ns, hold +0.096 ns, drop 0.11%/0.18%, 96.91 mW at 133 MHz)"
 042,2026-12-26,12289ac,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.0 signed off from a clean checkout with the lock beside it: demod150 SIGNOFF PASS (30) and demod SIGNOFF PASS (31) in func, shift and capture; die 2,073,723 um2; tracker loop +0.269 ns; 96.91 mW and +1.065 ns at 133 MHz; drop 0.11%/0.18%; project checks and top-level run (setup +0.541, hold +0.129) passed; runs/signoff.csv renewed"
+043,2026-12-26,01496a3,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.0: demod150 and demod SIGNOFF PASS with the release bars, the lock check and the record check (31 and 32 passed), 19 minutes; views equal run 042's byte for byte but the timing summaries; CI on 29497a9 passed in 1,017 s"

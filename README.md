@@ -30,9 +30,11 @@ function is release 3.1's. The eight macros stand in five rows, the pins keep re
 433.44 um. `make signoff` on a clean checkout of 12289ac, with the locked limits
 beside it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three
 modes, with the project's own checks and the top-level run passing (run 042, which
-renewed runs/signoff.csv). Release 4.0 is the commit that the release run 043 builds and signs off
-with the release bars (doc/release.rst). Releases 3.0 and 3.1 stay released as they are and are rebuilt from
-their own commits (doc/release.rst). The figures below come from runs 038 and 042.
+renewed runs/signoff.csv). Release 4.0 is commit 01496a3: the release run on a clean checkout of it, with the
+locked limits beside it, signed off both grades with the release bars, the lock and
+record checks and nothing open, and repeated every view of run 042 but the timing
+summaries (run 043). The commits after 01496a3 change documents only. Releases 3.0 and 3.1 stay released as they are and are rebuilt from
+their own commits (doc/release.rst). The figures below come from runs 038 and 042, and run 043 repeated release 4.0's.
 
 | target | limit | 4.0 at 6.667 ns | 4.0 at 7.5 ns | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
 |---|---|---|---|---|---|
@@ -109,8 +111,9 @@ with its planted fault, the unit proofs with their planted faults, takes the blo
 through synthesis, floorplan, power grid, global placement, spares and scan stitching
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
-range and four-period checks. It took about 20 minutes with an empty HOME on clean
-clones of release 3.1 (51084d2, 1,182 s); release 4.0's time is in run 043's record.
+range and four-period checks. It took 17 minutes (1,017 s) with an empty HOME on a clean
+clone of 29497a9, whose tree differs from release 4.0's only in documents, beside
+the release run.
 
 | target | result |
 |---|---|
