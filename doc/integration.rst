@@ -14,9 +14,9 @@ Every coordinate below is in the block's own frame, with the origin at the south
 corner of the die and the block placed in orientation N. Every figure names the layout
 run that produced it. The figures here are those of release 4.0, whose layout was
 signed off in both grades and in the three modes by run 042, which also placed the
-abstract at a top level of our own at 150 MHz. The release run (run 043) is to
-follow and repeat every figure and view from the release commit. Release 4.0 is
-release 3.1's function in an outline four fifths of the size, for the next chip.
+abstract at a top level of our own at 150 MHz. The release run (run 043, commit
+01496a3) repeated every figure and every view but the timing summaries. Release 4.0
+is release 3.1's function in an outline four fifths of the size, for the next chip.
 
 The section Release 4.0 gives what changes for a top that placed release 3.1. The
 sections after it are kept as history: Release 3.1 gives what changed from release
@@ -59,11 +59,11 @@ with the abstract and the final layout and reports every port whose name, edge, 
 or position differs between them. On the views of run 042 the 209 signal ports agree,
 with the edges and the order along each edge of release 3.1.
 
-Run 042 built and signed off a checkout of commit 12289ac. The next commit, 9d2755a,
-adds a make target that copies the pin order view and a run record, and changes no
-input of the layout or of sign-off. The timing summaries of run 042 name commit
-12289ac-dirty, since sign-off's record had renewed the committed table of sign-off
-figures before they were written. The release run is to name its own commit.
+The views of the release run (run 043) name commit 01496a3 in their timing
+summaries and equal run 042's in every other file. Run 042 built a checkout of
+12289ac, whose layout and sign-off inputs are those of the release commit, and its
+summaries name 12289ac-dirty, since sign-off's record renews the committed table of
+sign-off figures before they are written.
 
 Outline and keep-out
 --------------------

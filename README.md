@@ -25,16 +25,18 @@ that decided something has a record in runs/.
 Release 4.0 is release 3.1's block in an outline a fifth smaller, for the next chip
 of the family: the die is 1764.00 by 1175.58 um (2,073,723 um2, against a goal of
 2,075,575 um2 and release 3.1's 2,594,469 um2). ECO 2 is folded into the RTL, so the
-function is release 3.1's. The eight macros stand in five rows, the pins keep release
-3.1's edges and order at new places, and the monitor's keep-out keeps its 390.62 by
-433.44 um. `make signoff` on a clean checkout of 12289ac, with the locked limits
-beside it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three
-modes, with the project's own checks and the top-level run passing (run 042, which
-renewed runs/signoff.csv). Release 4.0 is commit 01496a3: the release run on a clean checkout of it, with the
-locked limits beside it, signed off both grades with the release bars, the lock and
-record checks and nothing open, and repeated every view of run 042 but the timing
-summaries (run 043). The commits after 01496a3 change documents only. Releases 3.0 and 3.1 stay released as they are and are rebuilt from
-their own commits (doc/release.rst). The figures below come from runs 038 and 042, and run 043 repeated release 4.0's.
+function is release 3.1's. The eight macros stand in five rows, the pins keep
+release 3.1's edges and order at new places, and the monitor's keep-out keeps its
+390.62 by 433.44 um. `make signoff` on a clean checkout of 12289ac, with the locked
+limits beside it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the
+three modes, with the project's own checks and the top-level run passing (run 042,
+which renewed runs/signoff.csv). Release 4.0 is commit 01496a3: the release run on a
+clean checkout of it, with the locked limits beside it, signed off both grades with
+the release bars, the lock and record checks and nothing open, and repeated every
+view of run 042 but the timing summaries (run 043). The commits after 01496a3 change
+documents only. Releases 3.0 and 3.1 stay released as they are and are rebuilt from
+their own commits (doc/release.rst). The figures below come from runs 038 and 042,
+and run 043 repeated release 4.0's.
 
 | target | limit | 4.0 at 6.667 ns | 4.0 at 7.5 ns | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
 |---|---|---|---|---|---|
