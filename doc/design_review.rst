@@ -900,7 +900,7 @@ that settled it. The rows are L1 to L14.
        cells, the core less the macros and the keep-out.
      - floorplan and scan check (outline, utilization, keep-out), each rule with
        its planted fault
-     - passes, run 042
+     - passes, runs 042 and 043
    * - L2
      - The middle band (164.54 um) faces two pin edges, and two slices of about
        52,600 um2 each do not fit in it with their wrappers and hold cells.
@@ -995,7 +995,7 @@ that settled it. The rows are L1 to L14.
      - The specification describes the feed points, and sign-off's drop analysis
        gives the figure.
      - sign-off's drop check
-     - see run 042
+     - 0.11% VDD, 0.18% VSS at 150 MHz, run 042
    * - L13
      - No power figure for the new layout, where release 3.0's margin to 110 mW was
        0.4 to 1.2 mW with the glitch estimate.
@@ -1003,7 +1003,7 @@ that settled it. The rows are L1 to L14.
      - Sign-off's power check on each layout. The rise over release 3.1 and the
        glitch estimate's range are in the integration notes.
      - sign-off's power check
-     - see run 042
+     - 108.71 mW at 150 MHz, 96.91 mW at 133 MHz, run 042
    * - L14
      - Slips in the text: the height under the keep-out, the blocked area, the old
        section's 53% and 58%, the base of the two points of repair.
