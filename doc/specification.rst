@@ -902,8 +902,10 @@ Release 4.0's outline is set by the room that the next chip has for the block, n
 the starting utilization at RTL freeze, which set the outline of every earlier
 release (see Floorplan). The die area goal is 2,075,575 um2 at the aspect of 1.5 to 1,
 and the locked limit of 2,594,469 um2 still applies. The floorplan script takes the
-largest die inside the goal whose core, a margin of one placement step inside it,
-lies on the site and row grid:
+width and height from the goal at that aspect and rounds the core, a margin of one
+placement step inside the die, down to the site and row grid. The width came out one
+site (0.48 um) short of the largest that the goal allows, from the rounding of an
+exact multiple, which costs 564 um2:
 
 ================================ ===========================================
 die                              1764.00 um by 1175.58 um, 2,073,723 um2
