@@ -115,7 +115,7 @@ with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. It took 17 minutes (1,017 s) with an empty HOME on a clean
 clone of 29497a9, whose tree differs from release 4.0's only in documents, beside
-the release run.
+the release run, and 18 minutes (1,089 s) on 0b3268a alone.
 
 | target | result |
 |---|---|
