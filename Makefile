@@ -439,3 +439,4 @@ include mk/density.mk
 include tests/power/glitch.mk
 include mk/trial.mk
 include mk/layers.mk
+include mk/current_density.mk
