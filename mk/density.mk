@@ -1,14 +1,18 @@
 # METAL DENSITY
-# The kit's density deck on the block's GDS. The block ships without metal
-# fill, so violations are expected and reported, and only a crashed run or
-# a missing or unreadable report fails the target.
-.PHONY: density test-density
+# The kit's density deck on the block's filled GDS, as figures for the
+# chip's fill. Violations are reported, not judged, and only a run that did
+# not finish or a report that lacks a rule or cannot be read fails the
+# target. The summary is a hand-off view, and sign-off holds the committed
+# copy to it.
+.PHONY: density update-density test-density
 
 PDK_ROOT ?= /opt/pdk
 DENSITY_GDS ?= $(BUILD)/final/$(DESIGN).gds
 DENSITY_TOP ?= $(DESIGN)
 DENSITY_DIR = $(BUILD)/density
 DENSITY_THREADS := 4
+DENSITY_VIEW = $(VIEWS)/$(DESIGN).density.txt
+DENSITY_COPY := flow/$(DESIGN)/density.txt
 
 DENSITY_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DENSITY_RUN := $(DENSITY_KLAYOUT)/tech/drc/run_drc.py
@@ -19,11 +23,22 @@ DENSITY_RULE_VALUES := $(DENSITY_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_defaul
 DENSITY_NAME = $(basename $(notdir $(DENSITY_GDS)))_$(DENSITY_TOP)_density
 DENSITY_REPORT = $(DENSITY_DIR)/$(DENSITY_NAME).lyrdb
 DENSITY_LOG = $(DENSITY_DIR)/$(DENSITY_NAME).log
-DENSITY_SUMMARY = $(LAYOUT_PYTHON) scripts/density_summary.py --rule-values $(DENSITY_RULE_VALUES)
+DENSITY_SUMMARY = $(LAYOUT_PYTHON) scripts/density_summary.py --rule-values $(DENSITY_RULE_VALUES) \
+    --gds $(DENSITY_GDS) --top $(DENSITY_TOP) --threads $(DENSITY_THREADS)
 
-density: $(DENSITY_REPORT)
-	@$(DENSITY_SUMMARY) --report $(DENSITY_REPORT) --log $(DENSITY_LOG) | tee $(DENSITY_DIR)/summary.txt; \
-	    exit $${PIPESTATUS[0]}
+views: $(DENSITY_VIEW)
+
+density: $(DENSITY_VIEW)
+	@cat $<
+
+$(DENSITY_VIEW): $(DENSITY_REPORT) $(call hashes,scripts/density_summary.py)
+	@mkdir -p $(@D)
+	@$(DENSITY_SUMMARY) --report $(DENSITY_REPORT) --log $(DENSITY_LOG) > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+update-density: $(DENSITY_VIEW)
+	cp $< $(DENSITY_COPY)
 
 # The kit's script exits 1 both on violations and on a crash of the deck, so
 # the run counts only when its log names the violations. PDK is set here
@@ -44,8 +59,11 @@ $(DENSITY_REPORT): $(DENSITY_GDS)
 	test -s $@ || { echo "density: FAIL no report $@"; exit 1; }
 
 # PLANTED FAULTS
-# The summary must pass on the run's own report and log and fail on copies
-# that are missing, empty, truncated or carry a line it cannot parse.
+# The summary must pass on the run's own report and log, give the same
+# summary from copies in another folder, and fail on copies that are
+# missing, empty, truncated, carry a line it cannot parse, lack a rule or
+# give a window's figure that the GDS does not hold.
 test-density: $(DENSITY_REPORT)
-	DENSITY_REPORT=$(DENSITY_REPORT) DENSITY_LOG=$(DENSITY_LOG) FAULT_DIR=$(DENSITY_DIR)/faults \
-	    DENSITY_SUMMARY="$(DENSITY_SUMMARY)" tests/cases/density/run.sh
+	DENSITY_REPORT=$(DENSITY_REPORT) DENSITY_LOG=$(DENSITY_LOG) DENSITY_GDS=$(DENSITY_GDS) FAULT_DIR=$(DENSITY_DIR)/faults \
+	    DENSITY_SUMMARY="$(LAYOUT_PYTHON) scripts/density_summary.py --rule-values $(DENSITY_RULE_VALUES) --top $(DENSITY_TOP) --threads $(DENSITY_THREADS)" \
+	    tests/cases/density/run.sh

@@ -4,7 +4,10 @@ import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
+
+import klayout.db as db
 
 # RULES OF THE KIT'S DENSITY DECK
 # name pattern, layer, kind, sense, key of the limit in the kit's rule values
@@ -27,6 +30,30 @@ RULES = [
     (r"Slt\.i_TM([12])", "TopMetal{}", "slit", "min", "Slt_i"),
 ]
 WINDOW_KEYS = {"Activ": "AFil_g_w"}
+EXPECTED_RULES = (["AFil.g", "AFil.g1", "AFil.g2", "AFil.g3", "GFil.g"]
+                  + [f"M{index}.{kind}" for index in range(1, 6) for kind in "jk"]
+                  + [f"M{index}Fil.{kind}" for index in range(1, 6) for kind in "hk"]
+                  + ["TM1.c", "TM1.d", "TM2.c", "TM2.d", "LBE.i"]
+                  + [f"Slt.i_{layer}" for layer in ("M1", "M2", "M3", "M4", "M5", "TM1", "TM2")])
+LAYER_ORDER = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "LBE"]
+
+# Each layer as the deck derives it, the drawn and fill shapes (and Activ's
+# mask layer) joined, less the slits.
+WINDOW_LAYERS = {
+    "Activ": ([(1, 0), (1, 22), (1, 20)], []),
+    "Metal1": ([(8, 0), (8, 22)], [(8, 24)]),
+    "Metal2": ([(10, 0), (10, 22)], [(10, 24)]),
+    "Metal3": ([(30, 0), (30, 22)], [(30, 24)]),
+    "Metal4": ([(50, 0), (50, 22)], [(50, 24)]),
+    "Metal5": ([(67, 0), (67, 22)], [(67, 24)]),
+}
+CHIP_LAYERS = {"the prBoundary shape": (189, 0), "the EdgeSeal boundary": (39, 4)}
+
+# The deck sums each layer's area through the hierarchy without merging
+# shapes that overlap across cells, so its global figures run a few
+# hundredths of a point above the merged area measured here.
+GLOBAL_TOLERANCE = 0.1     # percentage points
+WINDOW_TOLERANCE = 0.0015  # percentage points, the report's three decimals
 
 
 class ReportError(Exception):
@@ -213,6 +240,107 @@ def read_text(path, what):
     return text
 
 
+# WINDOWS
+# The deck steps its windows by half their size from the chip's lower left,
+# and adds a row along the top, a column along the right and a corner window
+# where the steps fall short of the edges. Windows that stick out of the
+# chip are dropped, as the deck drops them.
+def window_grid(chip, size, step):
+    width, height = chip.width(), chip.height()
+    if width < size or height < size:
+        raise ReportError(f"the chip {chip} is smaller than a density window of {size} database units")
+    count_x = 1 + (width - size) // step
+    count_y = 1 + (height - size) // step
+    top_y = chip.bottom + height - size
+    right_x = chip.left + width - size
+    corners = {(chip.left + i * step, chip.bottom + j * step) for i in range(count_x) for j in range(count_y)}
+    need_top = height > size + (count_y - 1) * step
+    need_right = width > size + (count_x - 1) * step
+    if need_top:
+        corners |= {(chip.left + i * step, top_y) for i in range(max(2, count_x))}
+    if need_right:
+        corners |= {(right_x, chip.bottom + j * step) for j in range(max(2, count_y))}
+    if (need_top and width > size) or (need_right and height > size):
+        corners |= {(right_x, top_y + j * step) for j in range(2)}
+    windows = [db.Box(x, y, x + size, y + size) for x, y in sorted(corners, key=lambda corner: (corner[1], corner[0]))]
+    return [window for window in windows if chip.contains(window.p1) and chip.contains(window.p2)]
+
+
+def read_layout(path, top_name):
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise ReportError(f"cannot read GDS {path}: {error}")
+    top = layout.cell(top_name)
+    if top is None:
+        raise ReportError(f"GDS {path} has no cell {top_name}")
+    return layout, top
+
+
+def layer_region(layout, top, pairs, box):
+    region = db.Region()
+    for layer, datatype in pairs:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec_overlapping(index, box))
+    return region
+
+
+def chip_region(layout, top, source):
+    if source == "the layout extent":
+        return db.Region(top.bbox())
+    pair = CHIP_LAYERS[source]
+    return layer_region(layout, top, [pair], top.bbox()).merged()
+
+
+# Each layer is cut once into the cells between all window edges, and a
+# window's area is the sum of its cells, so no shape is clipped twice.
+def measure_layer(job):
+    gds, top_name, source, name, edges_x, edges_y = job
+    layout, top = read_layout(gds, top_name)
+    drawn, slits = WINDOW_LAYERS[name]
+    chip = chip_region(layout, top, source)
+    areas = {}
+    for left, right in zip(edges_x, edges_x[1:]):
+        for bottom, upper in zip(edges_y, edges_y[1:]):
+            cell = db.Box(left, bottom, right, upper)
+            inside = chip & db.Region(cell)
+            material = layer_region(layout, top, drawn, cell) - layer_region(layout, top, slits, cell)
+            areas[(left, bottom)] = ((material & inside).area(), inside.area())
+    return name, areas
+
+
+def measure(gds, top_name, source, chip_box, dbu, windows, threads):
+    jobs = []
+    for name, grid in windows.items():
+        edges_x = sorted({value for window in grid for value in (window.left, window.right)}
+                         | {chip_box.left, chip_box.right})
+        edges_y = sorted({value for window in grid for value in (window.bottom, window.top)}
+                         | {chip_box.bottom, chip_box.top})
+        jobs.append((gds, top_name, source, name, edges_x, edges_y))
+    with ProcessPoolExecutor(max_workers=threads) as pool:
+        results = dict(pool.map(measure_layer, jobs))
+
+    figures = {}
+    for name, grid in windows.items():
+        areas = results[name]
+        chip_area = sum(inside for _, inside in areas.values())
+        ratios = {}
+        for window in grid:
+            parts = [value for (left, bottom), value in areas.items()
+                     if window.left <= left < window.right and window.bottom <= bottom < window.top]
+            ratios[window_key(window, dbu)] = 100.0 * sum(part[0] for part in parts) / sum(part[1] for part in parts)
+        figures[name] = {"global": 100.0 * sum(material for material, _ in areas.values()) / chip_area,
+                         "windows": ratios}
+    return figures
+
+
+def window_key(window, dbu):
+    return (f"({window.left * dbu:.3f},{window.bottom * dbu:.3f}) - "
+            f"({window.right * dbu:.3f},{window.top * dbu:.3f})")
+
+
 # SUMMARY
 def percent_of(details, key, rule):
     if key not in details:
@@ -220,12 +348,17 @@ def percent_of(details, key, rule):
     return float(details[key].split()[0])
 
 
-def summarize(log, categories, values):
-    rows = []
+def check_rules(log, categories):
     for name in categories:
         if name not in log["rules"]:
             raise ReportError(f"the report has rule {name}, which the deck log never executed")
+    for name in EXPECTED_RULES:
+        if name not in log["rules"]:
+            raise ReportError(f"the deck log never executed rule {name}")
 
+
+def summarize(log, categories, values, measured):
+    rows = []
     for name in log["rules"]:
         entry = rule_entry(name, values)
         layer, sense, limit = entry["layer"], entry["sense"], entry["limit"]
@@ -244,12 +377,28 @@ def summarize(log, categories, values):
             for details in violations:
                 if abs(percent_of(details, "ratio_percent", name) - density) > 0.01:
                     raise ReportError(f"{name}: the report gives {details['ratio_percent']} %, the log {density} %")
+            if layer in measured and abs(measured[layer]["global"] - density) > GLOBAL_TOLERANCE:
+                raise ReportError(f"{name}: the log gives {density:.2f} % for {layer}, "
+                                  f"the GDS measures {measured[layer]['global']:.3f} %")
             figure = f"{density:.2f} %"
             check = f"global {sense}"
         elif entry["kind"] == "window":
-            ratios = [percent_of(details, "ratio_percent", name) for details in violations]
-            worst = (min if sense == "min" else max)(ratios) if ratios else None
-            figure = f"worst {worst:.2f} %" if ratios else "-"
+            ratios = measured[layer]["windows"]
+            beyond = {key for key, ratio in ratios.items() if (ratio < limit if sense == "min" else ratio > limit)}
+            reported = {}
+            for details in violations:
+                key = details.get("window_bbox_um")
+                if key not in ratios:
+                    raise ReportError(f"{name}: the report names window {key}, which is not on the deck's grid")
+                reported[key] = percent_of(details, "ratio_percent", name)
+                if abs(reported[key] - ratios[key]) > WINDOW_TOLERANCE:
+                    raise ReportError(f"{name}: the report gives {reported[key]:.3f} % in window {key}, "
+                                      f"the GDS measures {ratios[key]:.3f} %")
+            if set(reported) != beyond or len(violations) != len(reported):
+                raise ReportError(f"{name}: the report has {len(violations)} windows beyond {limit:.2f} %, "
+                                  f"the GDS measures {len(beyond)}")
+            worst = (min if sense == "min" else max)(ratios.values())
+            figure = f"{'lowest' if sense == 'min' else 'highest'} {worst:.2f} %"
             check = f"{entry['window']:.0f} um window {sense}"
         else:
             figure = "-"
@@ -258,28 +407,85 @@ def summarize(log, categories, values):
     return rows
 
 
+def layer_table(log, values, measured):
+    limits = {}
+    for name in EXPECTED_RULES:
+        entry = rule_entry(name, values)
+        if entry["kind"] in ("global", "window"):
+            limits[(entry["layer"], entry["kind"], entry["sense"])] = entry["limit"]
+
+    def percent(value):
+        return "-" if value is None else f"{value:.2f} %"
+
+    rows = []
+    for layer in LAYER_ORDER:
+        windows = measured.get(layer, {}).get("windows", {})
+        window_min = limits.get((layer, "window", "min"))
+        window_max = limits.get((layer, "window", "max"))
+        rows.append((layer, percent(log["density"].get(layer)),
+                     percent(limits.get((layer, "global", "min"))), percent(limits.get((layer, "global", "max"))),
+                     percent(min(windows.values()) if windows else None),
+                     percent(max(windows.values()) if windows else None),
+                     percent(window_min), percent(window_max),
+                     str(sum(ratio < window_min for ratio in windows.values())) if window_min is not None else "-",
+                     str(sum(ratio > window_max for ratio in windows.values())) if window_max is not None else "-",
+                     str(len(windows)) if windows else "-"))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summary of a run of the kit's density deck.")
     parser.add_argument("--report", required=True, help="result database of the density deck")
     parser.add_argument("--log", required=True, help="the deck's own log")
+    parser.add_argument("--gds", required=True, help="the GDS that the deck ran on")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--rule-values", nargs="+", required=True,
                         help="the kit's rule values, defaults first")
+    parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
 
     try:
         values = read_rule_values(args.rule_values)
         log = read_log(args.log)
         categories = read_report(args.report)
-        rows = summarize(log, categories, values)
+        check_rules(log, categories)
+        if not Path(args.gds).is_file():
+            raise ReportError(f"no GDS at {args.gds}")
+        layout, top = read_layout(args.gds, args.top)
+        chip = chip_region(layout, top, log["source"])
+        dbu = layout.dbu
+        windows = {}
+        for layer in WINDOW_LAYERS:
+            size = int(round(float(values[WINDOW_KEYS.get(layer, "MFil_h_w")]) / dbu))
+            windows[layer] = window_grid(chip.bbox(), size, size // 2)
+        chip_area = chip.area() * dbu * dbu
+        if abs(chip_area - log["area"]) > 0.01:
+            raise ReportError(f"the log gives a chip area of {log['area']:.2f} um2, the GDS {chip_area:.2f} um2")
+        measured = measure(args.gds, args.top, log["source"], chip.bbox(), dbu, windows, args.threads)
+        rows = summarize(log, categories, values, measured)
+        layers = layer_table(log, values, measured)
     except ReportError as error:
         print(f"density_summary: FAIL {error}")
         return 1
 
-    print(f"density: {Path(args.report).name}, chip area {log['area']:.2f} um2 from {log['source']}")
+    box = chip.bbox()
+    sizes = sorted({window.width() * dbu for grid in windows.values() for window in grid})
+    print("# Generated by make update-density: scripts/density_summary.py on the kit's density deck run on "
+          "the final GDS. Do not edit.")
+    print(f"chip: {box.width() * dbu:.3f} x {box.height() * dbu:.3f} um from {log['source']}, {log['area']:.2f} um2")
+    print(f"windows: {', '.join(f'{size:.0f} um at a {size / 2:.0f} um step' for size in sizes)}; "
+          f"{', '.join(f'{layer} {len(grid)}' for layer, grid in windows.items())}")
+    print()
+    header = ("layer", "global", "min", "max", "lowest", "highest", "win min", "win max", "under", "over", "windows")
+    layer_row = "{:<10} {:>8} {:>8} {:>8} {:>8} {:>8} {:>8} {:>8} {:>6} {:>6} {:>8}"
+    print(layer_row.format(*header))
+    for row in layers:
+        print(layer_row.format(*row))
+    print()
     header = ("rule", "layer", "check", "limit", "figure", "violations")
-    print(f"{header[0]:<10} {header[1]:<10} {header[2]:<20} {header[3]:>8} {header[4]:>14} {header[5]:>10}")
+    print(f"{header[0]:<10} {header[1]:<10} {header[2]:<20} {header[3]:>8} {header[4]:>15} {header[5]:>10}")
     for name, layer, check, limit, figure, count in rows:
-        print(f"{name:<10} {layer:<10} {check:<20} {limit:>8} {figure:>14} {count:>10}")
+        print(f"{name:<10} {layer:<10} {check:<20} {limit:>8} {figure:>15} {count:>10}")
     violated = [row for row in rows if row[5]]
     print(f"density: {len(rows)} rules checked, {len(violated)} with violations, "
           f"{sum(row[5] for row in rows)} violations")

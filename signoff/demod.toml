@@ -25,6 +25,13 @@ vars = { CORE_PERIOD_NS = "7.5" }
 committed = "flow/demod/spares.tsv"
 built = "$build/views/demod.spares.tsv"
 
+# METAL DENSITY
+# The density summary of the final GDS is written by make density, and the
+# committed copy must match the layout.
+[[rebuilt]]
+committed = "flow/demod/density.txt"
+built = "$build/views/demod.density.txt"
+
 # PLANTED FAULTS
 # Release 1.0's memory clear after a core reset, which the testbench must
 # catch.

@@ -23,3 +23,10 @@ vars = { CORE_PERIOD_NS = "6.667" }
 [[rebuilt]]
 committed = "flow/demod/spares.tsv"
 built = "$build/views/demod.spares.tsv"
+
+# METAL DENSITY
+# The density summary of the final GDS is written by make density, and the
+# committed copy must match the layout.
+[[rebuilt]]
+committed = "flow/demod/density.txt"
+built = "$build/views/demod.density.txt"
