@@ -120,20 +120,47 @@ floorplan scan_swap pdn global_place spares scan_stitch place clock global_route
 
 # GDS
 # The open layout viewer merges the cells' and SRAMs' layouts into the final
-# DEF.
+# DEF, and the metal fill is drawn into the merged GDS alone. The database
+# and DEF stay as the router left them, so sign-off's extraction leaves the
+# fill out.
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+MERGED_GDS := $(BUILD)/final/$(DESIGN).nofill.gds
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+FILL_LIST := $(BUILD)/final/$(DESIGN).fill.txt
 setting = $(shell echo 'source flow/demod/setup.tcl; puts "$$$(1)"' | tclsh)
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(call stage_db,final) $(call hashes,scripts/stream_gds.py)
+$(MERGED_GDS): $(call stage_db,final) $(call hashes,scripts/stream_gds.py)
 	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --out $@ --top $(DESIGN) \
 	    --map $(call setting,layer_map) \
 	    --lef $(call setting,tech_lef) $(call setting,cell_lef) $(call setting,sram_lefs) \
 	    --gds $(call setting,cell_gds) $(call setting,sram_gds) \
 	    > $(BUILD)/logs/gds.log 2>&1 || { grep -v BLK $(BUILD)/logs/gds.log | tail -20; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
+
+# The fill keeps further from the clock nets and from the nets of the paths
+# closest to the clock, which the final stage's timing names.
+fill_setting = $(shell echo 'source flow/demod/metal_fill.tcl; puts "$$$(1)"' | tclsh)
+FILL_NETS := $(BUILD)/final/$(DESIGN).fill_nets.txt
+
+$(FILL_NETS): $(call stage_db,final) $(call hashes,scripts/fill_nets.tcl flow/demod/metal_fill.tcl) $(LAYOUT_SETUP)
+	FLOW_BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC) FLOW_THREADS=$(PNR_THREADS) FILL_NETS=$@ \
+	FILL_CRITICAL_SLACK=$(call fill_setting,fill_critical_slack) \
+	    $(PNR) scripts/fill_nets.tcl > $(BUILD)/logs/fill_nets.log 2>&1 || { tail -20 $(BUILD)/logs/fill_nets.log; exit 1; }
+	@grep "^fill_nets" $(BUILD)/logs/fill_nets.log
+
+$(FINAL_GDS) $(FILL_LIST) &: $(MERGED_GDS) $(FILL_NETS) $(call hashes,scripts/metal_fill.py flow/demod/metal_fill.tcl)
+	$(LAYOUT_PYTHON) scripts/metal_fill.py --gds $(MERGED_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
+	    --out $(FINAL_GDS) --list $(FILL_LIST) --map $(call setting,layer_map) \
+	    --lef $(call setting,tech_lef) $(call setting,cell_lef) $(call setting,sram_lefs) \
+	    $(foreach tiles,$(call fill_setting,fill_tiles),--tile $(tiles)) --tile-space $(call fill_setting,fill_tile_space) \
+	    --signal-space $(call fill_setting,fill_signal_space) --supply-space $(call fill_setting,fill_supply_space) \
+	    --guard-nets $(FILL_NETS) --guard-space $(call fill_setting,fill_guard_space) \
+	    --guard-cover $(call fill_setting,fill_guard_cover) --macro-space $(call fill_setting,fill_macro_space) \
+	    --edge-space $(call fill_setting,fill_edge_space) --keepout-space $(call fill_setting,fill_keepout_space) \
+	    > $(BUILD)/logs/fill.log 2>&1 || { grep -v "^Warning" $(BUILD)/logs/fill.log | tail -20; exit 1; }
+	@grep "^metal_fill" $(BUILD)/logs/fill.log
 
 # Layout pictures come from the open tool's renderer, which reads the DEF.
 picture: $(BUILD)/place/$(DESIGN).png
@@ -291,25 +318,28 @@ test-composition: $(call stage_db,final)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/cell_composition/run.sh
 
 # A metal-only change names its list of claimed spares with
-# CHECK_SPARE_CLAIMS=FILE, which the check takes from the environment.
-check-final: $(call stage_db,final)
-	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
+# CHECK_SPARE_CLAIMS=FILE, which the check takes from the environment. The
+# metal fill's list of boxes is held to the blocked keep-out.
+check-final: $(call stage_db,final) $(FILL_LIST)
+	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) CHECK_FILL=$(FILL_LIST) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_final.log | grep -E "^(check_floorplan|FAIL)"; \
 	    exit $${PIPESTATUS[0]}
 
 KEEPOUT_SIZE = $(call setting,keepout_width) $(call setting,keepout_height)
 
 check-gds: $(FINAL_GDS)
 	$(LAYOUT_PYTHON) scripts/check_gds.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
-	    --keepout-width $(call setting,keepout_width) --keepout-height $(call setting,keepout_height)
+	    --keepout-width $(call setting,keepout_width) --keepout-height $(call setting,keepout_height) \
+	    --keepout-clearance $(call setting,keepout_clearance)
 
 test-tracker-loop: $(call stage_db,final)
 	BUILD=$(BUILD) PNR="$(PNR)" tests/cases/tracker_loop/run.sh
 
 test-check-final: $(call stage_db,final)
-	BUILD=$(BUILD) PNR="$(PNR)" STAGE=final tests/cases/check_floorplan/run.sh
+	BUILD=$(BUILD) PNR="$(PNR)" STAGE=final FILL_LIST=$(FILL_LIST) tests/cases/check_floorplan/run.sh
 
 test-check-gds: $(FINAL_GDS)
-	BUILD=$(BUILD) LAYOUT_PYTHON=$(LAYOUT_PYTHON) KEEPOUT_SIZE="$(KEEPOUT_SIZE)" tests/cases/check_gds/run.sh
+	BUILD=$(BUILD) LAYOUT_PYTHON=$(LAYOUT_PYTHON) KEEPOUT_SIZE="$(KEEPOUT_SIZE)" \
+	    KEEPOUT_CLEARANCE=$(call setting,keepout_clearance) tests/cases/check_gds/run.sh
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement and scan stitching. The stages stop on
@@ -391,9 +421,10 @@ function-demod:
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
-# project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# SIGNOFF_RUN names the run in the hand-off timing summary, which is written
-# from sign-off's own reports once it has passed.
+# project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_RUN names the run
+# in the hand-off timing summary, which is written from sign-off's own
+# reports once it has passed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 

@@ -1,0 +1,28 @@
+# METAL FILL
+# The fill is drawn into the merged GDS after the last layout stage, so its
+# settings stand apart from the flow's and a change reruns only the fill.
+
+# Boxes in um, tried largest first, long along each layer's routing. Metal2
+# and Metal3 also take squares and crosswise boxes, which they need to reach
+# the kit's 35%. Metal1 fills the rows between the rails, which leave 2.5 um
+# at the kit's 0.42 um spacing.
+set fill_tiles {
+    Metal1=4.8x2.4,2.4x2.4,1x2.4
+    Metal2=5x5,2x5,5x2,1x5,5x1,2x2,1x2,2x1,1x1
+    Metal3=5x5,5x2,2x5,5x1,1x5,2x2,2x1,1x2,1x1
+    Metal4=2x5,1x5,2x2,1x2,1x1
+    Metal5=5x2,5x1,2x2,2x1,1x1
+}
+set fill_tile_space 0.42
+
+# Spacings in um. Signal and supply wires get the kit's minimum. Clock nets
+# and the nets of paths under the critical slack keep fill further away on
+# their own layer and off the layers above and below them (run 044).
+set fill_signal_space 0.42
+set fill_supply_space 0.42
+set fill_critical_slack 0.6 ;# ns at slow, 150 MHz
+set fill_guard_space 1.5
+set fill_guard_cover 0.75
+set fill_macro_space 1.0
+set fill_edge_space 1.0
+set fill_keepout_space 1.0
