@@ -136,6 +136,61 @@ foreach layer [$tech getLayers] {
 }
 result keepout_blockages [expr {![llength $open]}] "routing layers without a blockage over the keep-out: [join $open { }]"
 
+# Metal fill
+# With CHECK_FILL=FILE, every box of the fill list ("LAYER x0 y0 x1 y1" in
+# um) must stay out of the area that the floorplan blocks, which is the
+# monitor's size and the clearance rounded out to whole sites and rows, up
+# to the die's corner.
+set fill_file [flow_env CHECK_FILL ""]
+if {$fill_file ne ""} {
+    set row_site [[lindex [$block getRows] 0] getSite]
+    set site_width [um [$row_site getWidth]]
+    set row_height [um [$row_site getHeight]]
+    set blocked_x0 [expr {[$core xMax] - [ord::microns_to_dbu [expr {ceil(($keepout_width + $keepout_clearance) / $site_width) * $site_width}]]}]
+    set blocked_y0 [expr {[$core yMax] - [ord::microns_to_dbu [expr {ceil(($keepout_height + $keepout_clearance) / $row_height) * $row_height}]]}]
+    set blocked [list $blocked_x0 $blocked_y0 [$die xMax] [$die yMax]]
+
+    set fill_faults {}
+    set fill_boxes {}
+    set inside 0
+    set coordinate {-?[0-9]+\.[0-9]{3}}
+    if {![file isfile $fill_file] || [catch {open $fill_file} handle]} {
+        lappend fill_faults "no fill list $fill_file"
+    } else {
+        set number 0
+        foreach line [split [read -nonewline $handle] \n] {
+            incr number
+            if {[string index $line 0] eq "#"} {
+                continue
+            }
+            if {![regexp "^(\\S+) ($coordinate) ($coordinate) ($coordinate) ($coordinate)\$" $line -> layer x0 y0 x1 y1]
+                    || $x0 >= $x1 || $y0 >= $y1} {
+                lappend fill_faults "line $number unparsed ($line)"
+                continue
+            }
+            if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                lappend fill_faults "line $number is on $layer"
+                continue
+            }
+            dict incr fill_boxes $layer
+            lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+            if {$x0 < [lindex $blocked 2] && $x1 > [lindex $blocked 0] && $y0 < [lindex $blocked 3] && $y1 > [lindex $blocked 1]} {
+                incr inside
+                lappend fill_faults "line $number in the keep-out ($line)"
+            }
+        }
+        close $handle
+        if {![dict size $fill_boxes] && ![llength $fill_faults]} {
+            lappend fill_faults "the list holds no box"
+        }
+    }
+    set by_layer [join [lmap {layer count} [lsort -stride 2 $fill_boxes] {format "%s %d" $layer $count}] {, }]
+    result keepout_fill [expr {![llength $fill_faults]}] \
+        [format "%d fill boxes (%s) in %s, %d in the blocked keep-out (%.2f, %.2f) to (%.2f, %.2f) um; %s" \
+            [tcl::mathop::+ 0 {*}[dict values $fill_boxes]] $by_layer $fill_file $inside \
+            [um $blocked_x0] [um $blocked_y0] [um [$die xMax]] [um [$die yMax]] [join [lrange $fill_faults 0 4] {; }]]
+}
+
 # PIN SIDES
 set wrong {}
 foreach bterm [$block getBTerms] {

@@ -13,14 +13,18 @@ GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/faults.tcl > "
     || { tail -20 "$faults/faults.log"; exit 1; }
 GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/claims.tcl > "$faults/claims.log" 2>&1 \
     || { tail -20 "$faults/claims.log"; exit 1; }
+if [ "$stage" = final ]; then
+    GOOD_DEF=$good FAULT_DIR=$faults $PNR tests/cases/check_floorplan/fill.tcl > "$faults/fill.log" 2>&1 \
+        || { tail -20 "$faults/fill.log"; exit 1; }
+fi
 
 passed=0
 failed=0
 expect() {
-    local def=$1 status=$2 line=$3 claims=${4:-}
-    local name=$(basename "$def")${claims:+ with $(basename "$claims")}
-    local log=$def${claims:+.$(basename "$claims" .tsv)}.log
-    CHECK_DEF=$def CHECK_SPARE_CLAIMS=$claims $PNR scripts/check_floorplan.tcl > "$log" 2>&1
+    local def=$1 status=$2 line=$3 claims=${4:-} fill=${5:-}
+    local name=$(basename "$def")${claims:+ with $(basename "$claims")}${fill:+ with $(basename "$fill")}
+    local log=$def${claims:+.$(basename "$claims" .tsv)}${fill:+.$(basename "$fill" .txt)}.log
+    CHECK_DEF=$def CHECK_SPARE_CLAIMS=$claims CHECK_FILL=$fill $PNR scripts/check_floorplan.tcl > "$log" 2>&1
     local got=$?
     if [ "$got" -eq "$status" ] && grep -q "$line" "$log"; then
         echo "pass: $name exits $got with '$line'"
@@ -82,5 +86,32 @@ expect "$eco" 1 "FAIL: spare_claims: .*u_regs.init_q.* is not a spare" "$faults/
 expect "$eco" 1 "FAIL: spare_claims: .*line [0-9]* unparsed" "$faults/eco_garbled.tsv"
 expect "$eco" 1 "FAIL: spare_claims: .*the list claims no spare" "$faults/eco_empty.tsv"
 expect "$eco" 1 "FAIL: spare_claims: .*no claims list" "$faults/absent.tsv"
+
+# METAL FILL
+# The final layout's fill list, or until the GDS step writes one, the
+# planted legal list, must pass. Without a list the check prints no fill
+# result.
+if [ "$stage" = final ]; then
+    if grep -q "keepout_fill" "$good.log"; then
+        echo "FAIL: $(basename "$good") prints a keepout_fill result without a fill list"
+        failed=$((failed + 1))
+    else
+        echo "pass: $(basename "$good") prints no keepout_fill result without a fill list"
+        passed=$((passed + 1))
+    fi
+    blocked=$(sed -n 's/^fill lists: blocked corner from \(([0-9.]*, [0-9.]*)\).*/\1/p' "$faults/fill.log")
+    if [ -n "${FILL_LIST:-}" ] && [ -f "$FILL_LIST" ]; then
+        expect "$good" 0 "check_floorplan: keepout_fill: pass" "" "$FILL_LIST"
+    else
+        echo "note: no fill list at ${FILL_LIST:-(none given)}, so the final layout's own list is not tried"
+    fi
+    expect "$good" 0 "check_floorplan: keepout_fill: pass: 7 fill boxes .* 0 in the blocked keep-out ${blocked:-(no corner in fill.log)}" "" "$faults/fill_legal.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .* 1 in the blocked keep-out .*; line 9 in the keep-out (Metal3 " "" "$faults/fill_west_band.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .* 1 in the blocked keep-out .*; line 9 in the keep-out (Metal4 " "" "$faults/fill_south_band.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .*line 5 unparsed (Metal2 44.000 40.000 46.000)" "" "$faults/fill_garbled.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .*line 9 is on TopMetal1" "" "$faults/fill_topmetal1.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .*the list holds no box" "" "$faults/fill_empty.txt"
+    expect "$good" 1 "FAIL: keepout_fill: .*no fill list" "" "$faults/fill_absent.txt"
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,8 +16,8 @@ def um(value):
     return int(round(value / dbu))
 
 
-def planted(name, layer, boxes):
-    index = layout.layer(layer, 0)
+def planted(name, layer, boxes, datatype=0):
+    index = layout.layer(layer, datatype)
     shapes = [top.shapes(index).insert(box) for box in boxes]
     layout.write(f"{faults}/{name}.gds")
     for shape in shapes:
@@ -54,3 +54,40 @@ planted("topmetal2_close", 134, [db.Box(um(100), um(200), um(160), um(206)),
 # The same lines 6 um apart, which the spacing rule allows.
 planted("topmetal2_spaced", 134, [db.Box(um(100), um(200), um(160), um(206)),
                                   db.Box(um(100), um(212), um(160), um(218))])
+
+# METAL FILL
+# The blocked corner as the floorplan wrote it, from the DEF's hard placement
+# blockage at the die's corner, against the monitor's own rectangle.
+blockage = re.search(r"^ +- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M)
+if not blockage:
+    sys.exit("the DEF has no hard placement blockage")
+blocked_x0, blocked_y0, corner_x, corner_y = (int(value) / scale for value in blockage.groups())
+monitor_x0 = core_x1 - keepout_width
+monitor_y0 = core_y1 - keepout_height
+if (um(corner_x), um(corner_y)) != (die.right, die.top) or not (blocked_x0 < monitor_x0 and blocked_y0 < monitor_y0):
+    sys.exit("the blocked corner leaves no band round the monitor")
+middle_x = (monitor_x0 + corner_x) / 2
+middle_y = (monitor_y0 + corner_y) / 2
+
+# A Metal3 fill box in the band west of the monitor, and a Metal4 one in the
+# band south of it.
+planted("fill_west_band", 30, [db.Box(um(blocked_x0 + 0.1), um(middle_y), um(monitor_x0 - 0.1), um(middle_y + 1))], 22)
+planted("fill_south_band", 50, [db.Box(um(middle_x), um(blocked_y0 + 0.1), um(middle_x + 1), um(monitor_y0 - 0.1))], 22)
+
+# Fill on layers that take none.
+planted("fill_topmetal1", 126, [db.Box(um(100), um(100), um(102), um(102))], 22)
+planted("fill_activ", 1, [db.Box(um(100), um(100), um(102), um(102))], 22)
+planted("fill_gatpoly", 5, [db.Box(um(100), um(100), um(102), um(102))], 22)
+
+# Legal fill on Metal1 to Metal5, one box of each touching the blocked corner
+# from the west and from the south.
+fill = []
+for layer in (8, 10, 30, 50, 67):
+    index = layout.layer(layer, 22)
+    boxes = [db.Box(um(40), um(40), um(42), um(42)),
+             db.Box(um(blocked_x0 - 2), um(middle_y), um(blocked_x0), um(middle_y + 2)),
+             db.Box(um(middle_x), um(blocked_y0 - 2), um(middle_x + 2), um(blocked_y0))]
+    fill += [(index, top.shapes(index).insert(box)) for box in boxes]
+layout.write(f"{faults}/filled.gds")
+for index, shape in fill:
+    top.shapes(index).erase(shape)

@@ -1,6 +1,6 @@
 #!/bin/bash
 set -uo pipefail
-: "${BUILD:?}" "${LAYOUT_PYTHON:?}" "${KEEPOUT_SIZE:?}"
+: "${BUILD:?}" "${LAYOUT_PYTHON:?}" "${KEEPOUT_SIZE:?}" "${KEEPOUT_CLEARANCE:?}"
 good=$BUILD/final/demod.gds
 def=$BUILD/final/demod.def
 faults=$BUILD/check_gds_faults
@@ -17,7 +17,7 @@ expect() {
     shift 2
     local log=$faults/$(basename "$gds").log
     $LAYOUT_PYTHON scripts/check_gds.py --gds "$gds" --def "$def" --top demod \
-        --keepout-width "$keepout_width" --keepout-height "$keepout_height" > "$log" 2>&1
+        --keepout-width "$keepout_width" --keepout-height "$keepout_height" --keepout-clearance "$KEEPOUT_CLEARANCE" > "$log" 2>&1
     local got=$?
     local missing=0
     for line in "$@"; do
@@ -37,5 +37,11 @@ expect "$faults/wire_past_shares.gds" 1 "FAIL: keepout: 1 shapes"
 expect "$faults/topmetal2_strap.gds" 1 "FAIL: topmetal2" "check_gds: tm2_spacing: pass"
 expect "$faults/topmetal2_close.gds" 1 "FAIL: topmetal2" "FAIL: tm2_spacing"
 expect "$faults/topmetal2_spaced.gds" 1 "FAIL: topmetal2" "check_gds: tm2_spacing: pass"
+expect "$faults/fill_west_band.gds" 1 "FAIL: fill_keepout: 1 fill shapes" "check_gds: keepout: pass"
+expect "$faults/fill_south_band.gds" 1 "FAIL: fill_keepout: 1 fill shapes" "check_gds: keepout: pass"
+expect "$faults/fill_topmetal1.gds" 1 "FAIL: fill_layers: .*126/22 (1)" "check_gds: fill_keepout: pass"
+expect "$faults/fill_activ.gds" 1 "FAIL: fill_layers: .*1/22 (1)"
+expect "$faults/fill_gatpoly.gds" 1 "FAIL: fill_layers: .*5/22 (1)"
+expect "$faults/filled.gds" 0 "check_gds: all checks pass" "check_gds: fill_layers: pass: .*Metal1 [1-9].*Metal5 [1-9]"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
