@@ -421,7 +421,8 @@ function-demod:
 
 # SIGN-OFF
 # Every result from the committed files, then the whole sign-off and the
-# project's own checks.
+# project's own checks. The supply grid's current density and the metal
+# fill's estimate come after sign-off, since both read its outputs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. SIGNOFF_RUN names the run
 # in the hand-off timing summary, which is written from sign-off's own
 # reports once it has passed.
@@ -436,6 +437,9 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 	done; \
 	exit $$status
 	$(MAKE) --no-print-directory tracker-loop-signoff
+	$(MAKE) --no-print-directory current-density test-current-density
+	$(MAKE) --no-print-directory fill-estimate test-fill-estimate
+	$(MAKE) --no-print-directory test-check-gds test-check-final
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod150
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
 	    TIMING_SUMMARY=$(VIEWS)/$(DESIGN).timing133.txt
@@ -443,7 +447,7 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:
-	@cd $(VIEWS) && for view in $(notdir $(VIEW_FILES)) $(DESIGN).timing133.txt $(DESIGN).feeds.toml; do \
+	@cd $(VIEWS) && for view in $(notdir $(VIEW_FILES)) $(DESIGN).timing133.txt $(DESIGN).feeds.toml $(DESIGN).density.txt; do \
 	    test -s $$view || { echo "manifest: FAIL $$view is missing or empty"; exit 1; }; \
 	    printf "%-20s %11d  %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1); \
 	done | tee $(DESIGN).manifest.txt
@@ -471,3 +475,4 @@ include tests/power/glitch.mk
 include mk/trial.mk
 include mk/layers.mk
 include mk/current_density.mk
+include mk/fill_estimate.mk
