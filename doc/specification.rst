@@ -1099,6 +1099,127 @@ The same power now flows in 68% of release 3.1's area for cells, and sign-off's
 static drop at the workload at 150 MHz is 0.11% on VDD and 0.18% on VSS (run 041),
 where release 3.1 had 0.145% and 0.122%.
 
+Metal fill of release 4.1
+-------------------------
+
+Release 4.1 is release 4.0 with metal fill on Metal1 to Metal5. The abstract blocks
+those layers over the whole block, so the chip's fill cannot reach inside it, and the
+kit's density rules can only be met in the block's own area. RTL, netlist, cells,
+places, routing, grid, pins and the abstract are release 4.0's. The fill exists in the
+GDS alone. It is drawn into the merged GDS's top cell from the final database after
+the last stage (``make gds``), so the database and DEF that sign-off reads stay as the
+router left them, and any later change to the database draws it again.
+
+The goal
+~~~~~~~~
+
+The kit's limits for each of Metal1 to Metal5 are a density between 35% and 60% over
+the die (Mn.j, Mn.k) and between 25% and 75% in every window of 800 um stepped by
+400 um (MnFil.h, MnFil.k), with fill boxes at most 5 um wide. The deck measures over
+the whole die, keep-out included. On our outline the windows start at x = 0, 400, 800
+and 964 um and at y = 0 and 375.58 um. The north-east window, from (964, 375.58) um,
+holds 177,470 um2 of the keep-out (28% of it) and slots 2E and 3E, so it has the least
+room of all.
+
+The budget below shows every rule within reach, so the goal is the kit's limits on
+every layer. TopMetal1 and TopMetal2 are the chip's layers and get no fill here, and
+Activ and GatPoly are not filled, since every window already meets them and a device
+layer may not lie over a cell. The density is measured for the chip by the kit's deck
+(``make density``) and is no pass or fail of the block.
+
+Budget
+~~~~~~
+
+The area that can take fill on a layer is the die less a 1 um margin at its edge, the
+keep-out's blockages and 1 um beyond them, each SRAM and 1 um around it on Metal1 to
+Metal4 (their LEF leaves Metal5 free), and the spacings to the drawn metal given
+below. On Metal1 that leaves the rows between the rails where filler cells stand, the
+halos and the passages. Over the SRAMs only Metal5 is open, between the 20 um stripes.
+The SRAMs' own metal counts toward the density, about 40% of their outline on Metal1 to
+Metal4. The table gives the density of drawn metal, with the fill of this plan, and the
+most that filling every fillable um2 would give (run 044):
+
+========== ===================== ===================== =====================
+layer      die %                 block without         north-east window %
+                                 keep-out %
+========== ===================== ===================== =====================
+Metal1     28.5 to 40.9 (44.8)   31.2 to 44.8 (49.0)   21.8 to 32.9 (36.3)
+Metal2     18.4 to 35.1 (47.5)   20.1 to 38.3 (52.0)   12.9 to 27.8 (38.4)
+Metal3     22.3 to 35.9 (45.3)   24.4 to 39.3 (49.6)   14.7 to 29.1 (38.2)
+Metal4     21.6 to 40.2 (52.1)   23.7 to 43.9 (57.0)   14.0 to 32.1 (43.2)
+Metal5     13.2 to 48.1 (67.4)   14.4 to 52.6 (73.7)    8.4 to 39.5 (55.7)
+========== ===================== ===================== =====================
+
+The fillable area is 338,059 um2 on Metal1, 604,175 on Metal2, 477,930 on Metal3,
+632,185 on Metal4 and 1,124,905 on Metal5. The north-east window is the lowest window
+of every layer, before and after the fill. The highest is Metal5's window at
+(0, 375.58) um with 54.5%, under the 75% maximum. Metal2 is the tightest rule: the
+SRAMs hold 37% of the die and leave it closed, and the logic routes little on it, so
+the fill must take 57% of the fillable area to reach 35%. The figures come from the
+fill script's own count, which spreads each SRAM's metal over its outline. The deck's
+measurement of the same GDS is in the integration notes.
+
+Shapes and spacings
+~~~~~~~~~~~~~~~~~~~
+
+The kit allows fill boxes of 1 to 5 um (MnFil.a1, MnFil.a2), 0.42 um apart (MnFil.b)
+and 0.42 um from the layer's drawn metal (MnFil.c). The platform's fill rules, read as
+a start, draw 2 by 5 um boxes 1.2 um apart and 1 um from other metal. Those give
+Metal2 about 25% over the die, so we use the kit's spacings and smaller boxes:
+
+- Each layer's boxes are tried largest first, each size in the room that the larger
+  ones left, at 0.42 um from each other. They lie long along the layer's routing:
+  5 by 2, 5 by 1, 2 by 2, 2 by 1 and 1 by 1 um on Metal3 and Metal5, the same upright
+  on Metal2 and Metal4. Metal2 and Metal3 start with 5 um squares and also take the
+  crosswise sizes, which they need to reach 35%. Boxes are shrunk onto the 5 nm grid.
+- Metal1 rows are 3.78 um apart with 0.44 um rails, which leave 2.5 um between the
+  rails at 0.42 um spacing. Metal1 boxes are 2.4 um tall, 4.8, 2.4 and 1 um wide, and
+  stand where filler cells leave the row empty.
+- Signal wires and the supply get the kit's 0.42 um.
+- Clock nets and the nets on paths under 0.6 ns of setup slack at 150 MHz (on the
+  final stage's own timing, 2,859 nets of 30,630, with the 1,244 clock nets 3,514 in
+  all) keep fill 1.5 um away on their own layer and 0.75 um beyond their edges on the
+  layers above and below. The list is written from the final database
+  (``scripts/fill_nets.tcl``) each time the fill is drawn.
+- Nothing is drawn within 1 um of the die's edge or of the keep-out's blockages, which
+  reach from (1362.72, 733.32) um to the die's corner with the clearance band.
+
+The guarded spacing was set from the estimate below. With the kit's spacings for every
+net, the estimate lost 0.350 ns on the tracker loop at 150 MHz, since one net of the
+worst path gains 27 fF. With the guard, 0.079 ns (run 044).
+
+Effect on timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the database without the fill, so its timing, power and SPEF leave
+the fill out. We estimate the fill's effect on a copy of the final database to which
+the fill's boxes are added as grounded metal, the most capacitance that floating fill
+can add, together with a TopMetal1 fill as the chip will draw it: 5 by 10 um boxes 3 um
+apart and at least 3 um from the stripes, to the kit's minimum of 25% over the die. The
+flow's extraction is run with and without the fill, both grades are timed in the
+functional mode (slow for setup and the tracker loop, fast for hold) and the workload's
+power is taken at the typical corner with sign-off's activity. Each estimate is
+sign-off's figure plus the change (``make fill-estimate``, run 044 on release 4.0's
+sign-off outputs):
+
+================================ ============ ========= ==============
+figure                           sign-off     change    estimate
+================================ ============ ========= ==============
+setup at 150 MHz, slow           +0.232 ns    -0.079    +0.153 ns
+tracker loop at 150 MHz, slow    +0.269 ns    -0.079    +0.190 ns
+hold, fast                       +0.072 ns    -0.001    +0.071 ns
+setup at 133 MHz, slow           +1.065 ns    -0.079    +0.986 ns
+tracker loop at 133 MHz, slow    +1.102 ns    -0.079    +1.023 ns
+power at 150 MHz                 108.71 mW    +0.87     109.58 mW
+================================ ============ ========= ==============
+
+The estimate must leave setup and the tracker loop positive at slow in both grades,
+hold positive at fast and power at 150 MHz at most 110 mW, and ``make signoff`` fails
+otherwise. The fill adds 38.8 pF at slow, 1.8 pF of it on the 1,244 clock nets, which
+moves the registers' clock arrival by 0.045 ns at slow and 0.015 ns at fast. For hold
+the unfilled layout, sign-off's, remains the case for data paths, since fill only
+slows them. Nearly half of the power's change is the clock nets'.
+
 Spare cells
 -----------
 
@@ -1268,7 +1389,7 @@ procedure of the trial of run 030, which the flow's metal-only ECO stage
    route in Metal2 to Metal5 (Metal1 only where a pin needs it), with the router
    bridging any antenna on a higher layer.
 4. Stop if any instance differs from step 1. Nothing is placed, moved, resized or
-   removed, and fill stays where it stood.
+   removed, and the filler cells stay where they stood.
 5. Require zero antenna violations and zero routing markers. A ratio that the router
    cannot bridge is mended in the edit script by a spare diode or a jumper, never by
    a new cell.
@@ -1276,6 +1397,11 @@ procedure of the trial of run 030, which the flow's metal-only ECO stage
    through the touched nets. Sign off with the release's configuration plus a
    ``[frozen]`` section that keeps ``base_layers``, ``pins``, ``pin_order`` and
    ``outline`` against the released DEF.
+7. The metal fill is no part of the database, so the change edits the unfilled
+   layout. The GDS is merged again from the changed database, and the fill is drawn
+   again from it with the list of guarded nets renewed, so fill gives way to the new
+   wires and fills what the old ones left. Only Metal1 to Metal5 fill changes with
+   the wires, and the masks of the change are the metal and via masks as before.
 
 ECO 2
 ~~~~~
