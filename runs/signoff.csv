@@ -14,21 +14,6 @@ demod,setup_slack_ns,1.06517
 demod,synth_cells,22817
 demod,timed_endpoints,36113
 demod,wire_length_um,1.6389e+06
-demod-eco2,bench_outputs_per_kcycle,125
-demod-eco2,bench_samples_per_kcycle,1000
-demod-eco2,cell_area_um2,588069
-demod-eco2,core_area_um2,2.53968e+06
-demod-eco2,die_area_um2,2.59447e+06
-demod-eco2,excepted_endpoints,7188
-demod-eco2,exceptions,14
-demod-eco2,hold_slack_ns,0.076348
-demod-eco2,max_delays_ns,67.5
-demod-eco2,period_ns,7.5
-demod-eco2,power_mw,96.1009
-demod-eco2,setup_slack_ns,1.0288
-demod-eco2,synth_cells,22817
-demod-eco2,timed_endpoints,36113
-demod-eco2,wire_length_um,1.63202e+06
 demod150,bench_outputs_per_kcycle,125
 demod150,bench_samples_per_kcycle,1000
 demod150,cell_area_um2,593038
@@ -44,21 +29,6 @@ demod150,setup_slack_ns,0.232168
 demod150,synth_cells,22817
 demod150,timed_endpoints,36113
 demod150,wire_length_um,1.6389e+06
-demod150-eco2,bench_outputs_per_kcycle,125
-demod150-eco2,bench_samples_per_kcycle,1000
-demod150-eco2,cell_area_um2,588069
-demod150-eco2,core_area_um2,2.53968e+06
-demod150-eco2,die_area_um2,2.59447e+06
-demod150-eco2,excepted_endpoints,7188
-demod150-eco2,exceptions,14
-demod150-eco2,hold_slack_ns,0.076348
-demod150-eco2,max_delays_ns,66.667
-demod150-eco2,period_ns,6.667
-demod150-eco2,power_mw,107.803
-demod150-eco2,setup_slack_ns,0.195806
-demod150-eco2,synth_cells,22817
-demod150-eco2,timed_endpoints,36113
-demod150-eco2,wire_length_um,1.63202e+06
 demod150-trial,bench_outputs_per_kcycle,125
 demod150-trial,bench_samples_per_kcycle,1000
 demod150-trial,cell_area_um2,527058
