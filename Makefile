@@ -182,6 +182,13 @@ doc-picture: $(call stage_db,final) $(call hashes,scripts/layout_picture.tcl)
 	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/doc_picture.log; exit 1; }
 
+# A corner of the north band in Metal2 and Metal3 with their fill, drawn from
+# the filled GDS in the kit's colours for run record 044.
+.PHONY: fill-picture
+fill-picture: $(FINAL_GDS) $(call hashes,scripts/fill_picture.py)
+	$(LAYOUT_PYTHON) scripts/fill_picture.py --gds $(FINAL_GDS) --layers $(LAYER_NAMES) \
+	    --box 120,1080,180,1120 --show 10/0,10/22,30/0,30/22 --width 800 --out runs/044-fill-metal2-metal3.png
+
 # HAND-OFF VIEWS
 # The abstract, each corner's timing model and each mode's constraints are
 # written in sessions of their own on the final layout. The netlist and the
