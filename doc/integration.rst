@@ -12,15 +12,18 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. The figures here are those of release 4.0, whose layout was
-signed off in both grades and in the three modes by run 042, which also placed the
-abstract at a top level of our own at 150 MHz. The release run (run 043, commit
-01496a3) repeated every figure and every view but the timing summaries. Release 4.0
-is release 3.1's function in an outline four fifths of the size, for the next chip.
+run that produced it. Release 4.1 is release 4.0's layout with metal fill on Metal1
+to Metal5 in the GDS (Metal fill). Its layout was signed off in both grades and in
+the three modes with the filled GDS by run 045, which repeated every figure of
+release 4.0's runs 042 and 043 and placed the abstract at a top level of our own at
+150 MHz. Figures without fill are therefore those of runs 042 and 045 alike, and
+release 4.0 is release 3.1's function in an outline four fifths of the size, for the
+next chip.
 
-The section Release 4.0 gives what changes for a top that placed release 3.1. The
-sections after it are kept as history: Release 3.1 gives what changed from release
-3.0, and so on back to Speed grades, which gives what changed from release 1.1.
+The section Release 4.1 gives what changes for a top that placed release 4.0, and
+Release 4.0 what changed from release 3.1. The sections after them are kept as
+history: Release 3.1 gives what changed from release 3.0, and so on back to Speed
+grades, which gives what changed from release 1.1.
 
 Views
 -----
@@ -30,14 +33,15 @@ Views
 ======================= ==============================================================
 file                     content
 ======================= ==============================================================
-``demod.gds``            layout, with the cells' and the SRAMs' layouts merged in
+``demod.gds``            layout, with the cells' and the SRAMs' layouts merged in and
+                         the metal fill on Metal1 to Metal5
 ``demod.lef``            abstract: outline, signal and supply pins, obstructions
 ``demod.slow.lib``       timing model at the slow corner (1.08 V, 125 C), mode ``func``
 ``demod.fast.lib``       timing model at the fast corner (1.32 V, -40 C, SRAMs at
                          -55 C), mode ``func``
 ``demod.v``              final netlist with the scan chains, fill cells left out
-``demod.slow.spef``,     parasitics of the final layout at the slow and fast corners
-``demod.fast.spef``
+``demod.slow.spef``,     parasitics of the final layout at the slow and fast corners,
+``demod.fast.spef``      without the metal fill
 ``demod.func.sdc``,      the block's constraints for each mode, as the timer reads
 ``demod.shift.sdc``,     them on the final layout, ``func`` at 150 MHz
 ``demod.capture.sdc``
@@ -49,6 +53,8 @@ file                     content
 ``demod.feeds.toml``     the points at which the drop analysis fed the grid
 ``demod.spares.tsv``     every spare cell with its cell, place and tied pins, for the
                          next metal-only change (also ``flow/demod/spares.tsv``)
+``demod.density.txt``    the kit's density deck on ``demod.gds``, every rule with its
+                         figure (also ``flow/demod/density.txt``)
 ``demod.png``            picture of the final layout
 ``demod.manifest.txt``   size and checksum of every view above but ``demod.spares.tsv``,
                          written by ``make signoff``
@@ -540,6 +546,28 @@ end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with metal fill on Metal1 to Metal5 in the block's own
+area (Metal fill). The RTL, netlist, cells and their places, routing, grid, pins and
+pin order, outline, keep-out, clock tree, spares and abstract are release 4.0's, and
+the database that sign-off reads is the router's, without fill. What changes for a top
+that placed release 4.0:
+
+- The GDS alone. It holds release 4.0's layout byte for byte plus the fill's boxes on
+  the filler datatype of Metal1 to Metal5 (``make compare-layers``: 5 of 39 layers
+  differ, all filler layers, and no base layer). The LEF, Liberty views, netlist,
+  SPEF, constraints, pin order and spares' list equal release 4.0's byte for byte
+  (run 045).
+- The chip's fill must not enter the block on Metal1 to Metal5, which the abstract
+  already blocks, and its TopMetal1 fill keeps 3 um from the block's stripes.
+- The chip's density run now finds the block's metals within the kit's limits. The
+  chip still has to bring Activ, TopMetal1 and TopMetal2 to their global minima.
+- Timing and power of the views leave the fill out. With it, by our estimate, the
+  block's clocks arrive up to 0.041 ns later at slow, the worst setup path keeps
+  +0.153 ns at 150 MHz and the power at 150 MHz is 109.58 mW (Effect of the fill).
+
 Release 4.0
 -----------
 
@@ -800,26 +828,120 @@ release 1.1's function, ports, outline and pin order, so a top that placed relea
 Metal fill
 ----------
 
-The block contains filler cells but no metal or active fill, and the chip's top level
-fills the block's area together with its own, to the kit's density rules. Over the
-whole chip Activ must lie between 35% and 55%, GatPoly must reach 15%, Metal1 to
-Metal5 must lie between 35% and 60%, and TopMetal1 and TopMetal2 between 25% and 70%.
-In every window of 800 by 800 um, Activ must lie between 25% and 65% and each of
-Metal1 to Metal5 between 25% and 75%. The abstract blocks Metal1 to Metal5 over the
-block, so the fill is drawn against the merged layout with the block's own shapes.
+Release 4.1 carries metal fill on Metal1 to Metal5 in its own area, drawn into the GDS
+alone (specification, Metal fill of release 4.1). The fill shapes are boxes on the
+kit's filler datatype (22) of each layer in the block's top cell, 321,457 of them:
 
-We ran the deck on release 4.0's GDS (``make density`` on the working build, whose
-GDS is run 042's byte for byte, 6745d519...), taking the die with its keep-out as
-the chip. Of 37 rules, 13 are violated, all minimum densities of the unfilled block:
-Activ (33.15%), Metal1 (28.54%), Metal2 (18.40%), Metal3 (22.27%), Metal4 (19.93%),
-Metal5 (13.16%), TopMetal1 (5.29%) and TopMetal2 (0%) are below the global minimum,
-and in the 800 um windows Metal1 falls below 25% in 1 (worst 21.56%), Metal2 in 8
-(13.16%), Metal3 in 3 (14.80%), Metal4 in 7 (12.91%) and Metal5 in 8 (8.40%). No
-maximum or slit rule is violated, and GatPoly (19.01%) and Activ in every window meet
-their limits. The smaller outline raises every metal's density by 3 to 4 points over
-release 3.0's (run 035: Activ 32.13%, Metal1 25.05%, Metal2 14.89%, Metal3 17.79%,
-Metal4 16.19%, Metal5 10.85%). These are figures for the top's fill, not a check of
-the block.
+========== ========= ================================= ================================
+layer      boxes     sizes (um), largest first          spacing to other metal
+========== ========= ================================= ================================
+Metal1     34,716    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
+                                                         rails
+Metal2     62,167    5x5, then 2 to 1 by 5 to 1          0.42 um
+Metal3     48,958    5x5, then 5 to 1 by 2 to 1          0.42 um
+Metal4     75,480    2 to 1 wide, 5 to 1 tall            0.42 um
+Metal5     100,136   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
+========== ========= ================================= ================================
+
+Boxes stand 0.42 um apart. Clock nets and the nets of the paths closest to the clock
+keep fill 1.5 um away on their layer and 0.75 um beyond their edges on the layers
+above and below. Nothing is drawn within 1 um of the die's edge, on Metal1 to Metal4
+over the SRAMs, or in the keep-out as blocked, from (1362.72, 733.32) um to the die's
+corner, with 1 um beyond it. The database, the DEF, the netlist, the SPEF and the
+Liberty views hold no fill, so the chip's extraction of the block's SPEF and our
+timing and power figures leave it out (Effect of the fill below).
+
+The kit's density deck on release 4.1's GDS, taking the die with its keep-out as the
+chip (``make density``, run 044, repeated by the sign-off run 045), finds every
+Metal1 to Metal5 rule met:
+
+========== ========= ================ ============================ ==================
+layer      global    kit's global     800 um windows, lowest to     kit's window
+                     limits           highest                       limits
+========== ========= ================ ============================ ==================
+Metal1     40.96%    35% to 60%       32.65% to 44.59%              25% to 75%
+Metal2     35.05%    35% to 60%       28.12% to 39.12%              25% to 75%
+Metal3     35.94%    35% to 60%       29.22% to 40.66%              25% to 75%
+Metal4     38.44%    35% to 60%       31.05% to 43.06%              25% to 75%
+Metal5     48.10%    35% to 60%       39.53% to 54.54%              25% to 75%
+Activ      33.15%    35% to 55%       26.17% to 36.94%              25% to 65%
+GatPoly    19.01%    at least 15%
+TopMetal1  5.29%     25% to 70%
+TopMetal2  0%        25% to 70%
+========== ========= ================ ============================ ==================
+
+The lowest window of every metal is the north-east one, from (964, 375.58) um, which
+holds most of the keep-out. Metal2 meets its global minimum by 0.05 points. Release
+4.0 had 13 rules unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and
+Metal5 13.16% over the die, and 27 windows under 25%). The slit rules do not apply,
+since no box is wider than 5 um. The fill is a measurement for the chip, not a check
+of the block, and sign-off's own density check stays off, since it judges a filled
+chip with its TopMetal1, TopMetal2 and global Activ.
+
+What is left to the chip:
+
+- Metal1 to Metal5 over the block belong to the block. The abstract blocks them, and
+  the chip draws no fill or wire there.
+- TopMetal1 (5.29%, the block's stripes) stays open between the stripes for the
+  chip's routing and fill. The chip must keep its TopMetal1 fill at least 3 um from
+  the stripes (the kit's TM1Fil.c), as the estimate below assumes.
+- TopMetal2 (0%) is the chip's, with no shape of the block on it.
+- Activ (33.15%, under the global 35%) and GatPoly (19.01%) are not filled, since every
+  window meets Activ and a device layer may not lie over a cell. The chip's Activ fill
+  around the block must bring the chip's global figure to 35%.
+
+Effect of the fill
+~~~~~~~~~~~~~~~~~~
+
+We estimate the fill's effect on a copy of the final database with the fill's boxes
+added as grounded metal, the most that floating fill can add, and a TopMetal1 fill as
+the chip will draw it (5 by 10 um boxes 3 um apart and at least 3 um from the stripes,
+to the kit's minimum of 25%). Each figure is sign-off's plus the change in the flow's
+own extraction and timing (``make fill-estimate``, run 044):
+
+================================ ============ ========= ==============
+figure                           sign-off     change    estimate
+================================ ============ ========= ==============
+setup at 150 MHz, slow           +0.232 ns    -0.079    +0.153 ns
+tracker loop at 150 MHz, slow    +0.269 ns    -0.079    +0.190 ns
+hold, fast                       +0.072 ns    -0.001    +0.071 ns
+setup at 133 MHz, slow           +1.065 ns    -0.079    +0.986 ns
+tracker loop at 133 MHz, slow    +1.102 ns    -0.079    +1.023 ns
+power at 150 MHz                 108.71 mW    +0.87     109.58 mW
+================================ ============ ========= ==============
+
+The fill adds 38.8 pF at slow over the block, 1.8 pF of it on the 1,244 clock nets.
+The registers' ``clk`` arrives later by 0.040 to 0.041 ns at slow and 0.013 to
+0.017 ns at fast, and ``pclk`` by 0.010 to 0.015 ns and 0.003 to 0.005 ns, so a top
+balanced to the Liberty views sees the block's clocks a little late with fill. The
+SPEF and Liberty views leave the fill out, so a chip that extracts the block with
+its fill will see these changes.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Each segment and via of VDD and VSS in sign-off's drop analysis at the workload at
+150 MHz, at the typical corner, is held to the technology LEF's DC limit, mA per um of
+width on wires and mA per cut on vias, with the limits used as given
+(``make current-density``, run 045). Every one is within its limit:
+
+=========== ============== =========================================================
+layer       worst share    where
+=========== ============== =========================================================
+Metal1      22.99%         a cell's own VSS pin, 0.16 um wide, 0.037 mA
+Metal1      13.91%         the followpin rails
+Via1-Via4   5.23%          the VSS stack at (66.30, 839.16) um, 0.105 mA on 5 cuts
+TopVia1     5.07%          VDD at (708.90, 788.56) um, 0.142 mA on 2 cuts
+Metal5      3.22%          a VSS stripe
+Metal4      2.33%          VDD
+TopMetal1   2.04%          a VSS stripe, 0.673 mA
+SRAM pins   0.23%          ``VDD!`` of ``u_mem_integ2``, by the cuts that feed it
+=========== ============== =========================================================
+
+The LEF gives each cut layer one value, which we read as mA per cut. Read as mA per
+um2 of cut, a Via1 cut would carry 0.014 mA, under a tenth of what the narrowest
+Metal1 wire may, so the per-cut reading is the kit's. Signal nets are not checked,
+since the kit gives no AC or RMS limit.
 
 Open items
 ----------
@@ -841,7 +963,11 @@ Open items
   them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
   not run on the top, and it had no drop analysis or clock tree of its own.
-- The block ships without metal fill (see Metal fill).
+- Sign-off's timing, power and extraction, and the SPEF and Liberty views, leave the
+  metal fill out. Its effect is our estimate with grounded fill, which leaves out the
+  coupling between signals through it (Effect of the fill). The chip's own fill must
+  bring Activ (33.15%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
+  (Metal fill).
 - ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 4.0 has 30,309
   placed cells against the plan's 27,500, 1,256 of them spares (run 042). Release 3.0
   had 30,064, of them about 2,600 for the memory self-test and 1,106 spares. No logic

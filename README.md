@@ -22,56 +22,67 @@ that decided something has a record in runs/.
 
 ## Status
 
-Release 4.0 is release 3.1's block in an outline a fifth smaller, for the next chip
-of the family: the die is 1764.00 by 1175.58 um (2,073,723 um2, against a goal of
-2,075,575 um2 and release 3.1's 2,594,469 um2). ECO 2 is folded into the RTL, so the
-function is release 3.1's. The eight macros stand in five rows, the pins keep
-release 3.1's edges and order at new places, and the monitor's keep-out keeps its
-390.62 by 433.44 um. `make signoff` on a clean checkout of 12289ac, with the locked
-limits beside it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the
-three modes, with the project's own checks and the top-level run passing (run 042,
-which renewed runs/signoff.csv). Release 4.0 is commit 01496a3: the release run on a
-clean checkout of it, with the locked limits beside it, signed off both grades with
-the release bars, the lock and record checks and nothing open, and repeated every
-view of run 042 but the timing summaries (run 043). The commits after 01496a3 change
-documents only. Releases 3.0 and 3.1 stay released as they are and are rebuilt from
-their own commits (doc/release.rst). The figures below come from runs 038 and 042,
-and run 043 repeated release 4.0's.
+Release 4.1 is release 4.0 with metal fill on Metal1 to Metal5 in the block's own
+area, drawn into the GDS alone after the last layout stage. The RTL, netlist, cells,
+routing, grid, pins, outline (die 1764.00 by 1175.58 um, 2,073,723 um2, against a
+goal of 2,075,575 um2 and the locked 2,594,469 um2) and abstract are release 4.0's,
+and the merged GDS without fill is release 4.0's byte for byte. The kit's density
+deck finds every Metal1 to Metal5 rule met, where release 4.0 left 13 of 37 rules
+unmet. `make signoff` on a clean checkout of a1e5113, with the locked limits beside
+it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three modes with
+the filled GDS, with the project's own checks passing, the supply grid's current
+density and the fill's estimate among them (run 045, which renewed
+runs/signoff.csv). Sign-off reads the database without the fill, so its timing, power
+and parasitics leave the fill out; the fill's effect is our estimate, marked as such
+below (run 044). The density is a figure for the chip's own density run, which
+sign-off's density check, made for a filled chip, is not: that check stays off.
+Release 4.0 (commit 01496a3, runs 042 and 043) and the releases before it stay
+released (doc/release.rst).
 
-| target | limit | 4.0 at 6.667 ns | 4.0 at 7.5 ns | 3.1 at 6.667 ns | 3.1 at 7.5 ns |
+| target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
-| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (042) | same layout | 2,594,469 um2 (038) | same layout |
-| cells in the area beside macros and keep-out | <= 60% final | 54.5% (042) | same layout | about 37% | same layout |
-| monitor keep-out, 390.62 by 433.44 um | no cell, wire or grid shape | 0 (042) | same layout | 0 (038) | same layout |
-| pin edges and order | release 3.1's | equal, at new places (042) | same layout | the reference | |
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (042) | +1.065 ns (042) | +0.196 ns (038) | +1.029 ns (038) |
-| hold at fast, three modes | >= 0 | +0.072 ns (042) | same layout | +0.076 ns (038) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (042) | +1.102 ns (042) | +0.572 ns (038) | +1.405 ns (038) |
-| capture removal at fast | >= 0 | +0.135 ns (042) | same layout | +0.157 ns (038) | same layout |
-| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (042); 109.7 to 110.5 mW with the glitch estimate | 96.91 mW (042) | 107.80 mW (038) | 96.10 mW (038) |
-| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (042) | 0.10%, 0.16% (042) | 0.145%, 0.122% (038) | 0.129%, 0.109% (038) |
-| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (042) | match (042) | match; 1000, 125 (038) | match (038) |
-| memories cleared after every self-test | every way a test ends | 8 tests, clear-hold wrapper over 12 runs (042) | same tests (042) | same (038) | same (038) |
-| lines and branches covered | >= 90% | 99.9%, 98.6% (042) | 99.9%, 98.6% (042) | 99.9%, 98.6% (038) | same |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (042) | 29 of 30, 19 of 20 (042) | 29 of 30, 19 of 20 (038) | same |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (042) | same layout | 0, clean, 0, 0 (038) | same layout |
-| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (042) | same layout | 35 groups (035) | same layout |
-| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (042) | not run | setup +0.323, hold +0.154 (038) | not run |
+| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (045) | same layout | 2,073,723 um2 (042) | same layout |
+| cells in the area beside macros and keep-out | <= 60% final | 54.5% (045) | same layout | 54.5% (042) | same layout |
+| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (045) | same layout | 0 (042) | same layout |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (045); +0.153 ns with fill, estimate (044) | +1.065 ns (045); +0.986 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
+| hold at fast, three modes | >= 0 | +0.072 ns (045); +0.071 ns estimate | same layout | +0.072 ns (042) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (045); +0.190 ns estimate | +1.102 ns (045); +1.023 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
+| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (045); 109.58 mW with fill, estimate (044) | 96.91 mW (045) | 108.71 mW (042) | 96.91 mW (042) |
+| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (045) | 0.10%, 0.16% (045) | same (042) | same (042) |
+| current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045) | not run | not checked | not checked |
+| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.05% to 48.10%, windows 28.12% to 54.54% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
+| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (045) | match (045) | match; 1000, 125 (042) | match (042) |
+| lines and branches covered | >= 90% | 99.9%, 98.6% (045) | 99.9%, 98.6% (045) | same (042) | same (042) |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (045) | 29 of 30, 19 of 20 (045) | same (042) | same (042) |
+| DRC, LVS, antennas, router | clean | 0 with fill, clean with fill, 0, 0 (045) | same layout | 0, clean, 0, 0 without fill (042) | same layout |
+| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (045) | same layout | same (042) | same layout |
+| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (045) | not run | same (042) | not run |
 
-Closed: release 4.0 signed off at its targets in an outline of at most 2,075,575 um2,
-in both grades and three modes, with its hand-off views and the top-level run of its
-abstract at 150 MHz; ECO 2 folded into the RTL, with its tests, the clear-hold
-wrapper and its planted faults on the mainline.
+Closed: release 4.1's metal fill in the block's area with every Metal1 to Metal5
+density rule met, its estimated cost within every margin, the keep-out checks on the
+fill, DRC and LVS clean with it, and the supply grid's current density within the
+technology's limits, signed off in both grades and three modes with sign-off judging
+the die against this outline's goal.
 
 Open, each with its reason in the integration notes (Open items):
 
-- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, since wires are
-  longer where units straddle a macro pair. With the CORDIC's glitch estimate (1.0 to
-  1.8 mW, record 025), which sign-off's power leaves out, the block would draw 109.7
-  to 110.5 mW against the 110 mW limit.
-- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns). Three
-  routed layouts of the same RTL gave +0.316, +0.601 and +0.269 ns, so it moves with
-  placement by about 0.3 ns (records 040 and 041).
+- Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
+  with the fill taken as grounded: 0.079 ns off the worst setup path at both grades
+  and 0.87 mW at 150 MHz, 1.8 pF of its 38.8 pF on the clock nets (run 044). Metal2
+  meets its 35% by 0.05 points.
+- The chip must fill Activ (33.15%, under 35% over the die), TopMetal1 (5.29%) and
+  TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
+- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, and 109.58 mW with
+  the fill by our estimate. With the CORDIC's glitch estimate (1.0 to 1.8 mW, record
+  025), which sign-off's power leaves out, the block would draw about 110.6 to 111.4
+  mW with fill against the 110 mW limit.
+- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.190
+  ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
+  and 041).
+- The current density check reads the technology LEF's single value for a cut layer
+  as mA per cut, since read as mA per um2 of cut a Via1 cut would carry a tenth of
+  what the narrowest Metal1 wire may. Signal nets have no limit in the kit and are
+  not checked.
 - The 419 functional SRAM inputs and the logic in front of them are still not
   observed by scan, and the self-test does not reach them, since it uses the BIST
   inputs and the macro's own select. The self-test leaves out a read disturbed by a
@@ -82,27 +93,24 @@ Open, each with its reason in the integration notes (Open items):
 - A start that meets a clear just begun in the core waits for it. Simulation never
   reaches that case, and the rule that names the lowest of several memories failing
   in one cycle is tested in the model alone.
-- Two mutants survive (run 042), within the bars: the second idle cycle of the
+- Two mutants survive (run 045), within the bars: the second idle cycle of the
   self-test's drain and the reset of the self-test's first-fail flag. Two planted
   faults of the owed clear are caught by the clear-hold wrapper alone, not by the
   bench, and the traffic before a test with the frame count going on through the owed
   clear is not run. The testbench is locked, so these stay.
-- The sign-off bench's twelve runs take about 40 s, at its 40 s advice.
 - The top-level run merged no top GDS, ran no drop analysis or clock tree of its
   own, and checks the reset pins' removal in capture from the figures in the
   integration notes (Resets). The flow does not repair that removal.
 - Spare registers are untimed until a change clocks them, and spare gates' faults
-  are untestable until used. The trial of a metal-only change (run 030, release 2.2)
-  fails `rebuilt` on the spares' list, as a real change would renew it, and its muxes
-  took scan loads into chains 1, 2 and 8.
+  are untestable until used. The trial of a metal-only change on release 4.1's
+  database fails `rebuilt` on the spares' list alone, as a real change would renew
+  it (run 046).
 - The memory clear runs read one clear or two from polled `STATUS.CLEARING`, and the
   case of both resets with `INIT` written between their ends is not run. The random
   start of the CORDIC range check starts from unknowns.
 - The proofs that changed units equal the units they replaced are unit-level, with
   matched power-up values. The core control's netlist check starts from a core reset,
   since the owed flag has no partner in the older unit.
-- The block ships without metal fill: the kit's density deck on 4.0's GDS finds 13
-  of 37 rules unmet, all minimum densities (integration notes, Metal fill).
 
 ## Building
 
@@ -119,8 +127,9 @@ the release run, and 18 minutes (1,089 s) on 0b3268a alone.
 
 | target | result |
 |---|---|
-| `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF, the SDC of each mode and grade, pin order, spares' list and timing summary |
-| `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run and the hand-off timing summaries; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make views` | GDS with its metal fill, LEF, Liberty at slow and fast, netlist, SPEF, the SDC of each mode and grade, pin order, spares' list, density summary and timing summary |
+| `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate and the hand-off timing summaries; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make fill-estimate`, `make current-density` | the fill's estimated effect on timing and power, and the current density of the supply grid, each on sign-off's outputs, with `test-` targets that plant faults |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
 | `make clear-hold`, `make test-clear-hold` | every bench run in a wrapper that fails on a clear write under a set select chain, and the same on the planted fault |
@@ -128,8 +137,8 @@ the release run, and 18 minutes (1,089 s) on 0b3268a alone.
 | `make top` | the top-level run of the abstract, in build/top |
 | `make trial`, `make signoff-trial` | the metal-only ECO stage's trial change and its frozen sign-off |
 | `make compare-layers OLD=GDS NEW=GDS`, `make final-chains` | checks of a metal-only change: the two GDS files layer by layer, which fails when a base layer differs (`LAYER_REPORT=FILE` writes a table of the changed layers), and the scan chains traced from the final database into final/chains.txt, for `make scan-shift SCAN_CHAINS=...` |
-| `make update-pin-order`, `make update-feeds`, `make update-spares-list` | the pin order view, feed points and spares' list of the final layout, committed and held by sign-off |
-| `make density`, `make macro-inputs`, `make reset-ports` | figures for the integration notes |
+| `make update-pin-order`, `make update-feeds`, `make update-spares-list`, `make update-density` | the pin order view, feed points, spares' list and density summary of the final layout, committed and held by sign-off |
+| `make density`, `make macro-inputs`, `make reset-ports`, `make fill-picture` | figures for the integration notes, and the fill picture of run record 044 |
 
 The build folder is build/. Stages are redone when the content of their inputs
 changes, and doc/release.rst says how to rebuild each release from its own commit.
