@@ -1216,7 +1216,7 @@ power at 150 MHz                 108.71 mW    +0.87     109.58 mW
 The estimate must leave setup and the tracker loop positive at slow in both grades,
 hold positive at fast and power at 150 MHz at most 110 mW, and ``make signoff`` fails
 otherwise. The fill adds 38.8 pF at slow, 1.8 pF of it on the 1,244 clock nets, which
-moves the registers' clock arrival by 0.045 ns at slow and 0.015 ns at fast. For hold
+delays the registers' ``clk`` by 0.040 ns at slow and 0.013 to 0.017 ns at fast. For hold
 the unfilled layout, sign-off's, remains the case for data paths, since fill only
 slows them. Nearly half of the power's change is the clock nets'.
 

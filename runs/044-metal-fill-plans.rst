@@ -108,7 +108,7 @@ The filled column's timing and power are estimates: sign-off's figures of run 04
 the change that the grounded fill and a TopMetal1 fill at the chip's minimum of 25%
 make in the flow's own extraction and timing. Without fill the flow's timing gives
 +0.183 ns on the worst path against sign-off's +0.232 ns. The fill adds 38.8 pF at
-slow (14%), and the registers' clock arrives 0.045 ns later at slow. DRC and LVS ran
+slow (14%), and the registers' ``clk`` arrives 0.040 ns later at slow. DRC and LVS ran
 through sign-off's own checks (``--only drc,lvs``) on the filled GDS, LVS 362 s for
 470 s in run 042, whose machine load differed.
 

@@ -111,7 +111,7 @@ if macros.count() != 8:
 
 # WIRES BY NET
 # The DEF is read again with net names, which the merged GDS does not keep,
-# to tell supply and clock wires from the others.
+# to tell the supply and the guarded nets from the other wires.
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.map_file = args.map

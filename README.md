@@ -121,9 +121,9 @@ with its planted fault, the unit proofs with their planted faults, takes the blo
 through synthesis, floorplan, power grid, global placement, spares and scan stitching
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
-range and four-period checks. It took 17 minutes (1,017 s) with an empty HOME on a clean
-clone of 29497a9, whose tree differs from release 4.0's only in documents, beside
-the release run, and 18 minutes (1,089 s) on 0b3268a alone.
+range and four-period checks. The metal fill follows routing, so CI leaves it out.
+It took 20 minutes (1,200 s) with an empty HOME on a clean clone of aa93491, beside
+the sign-off run 045, and 17 minutes (1,017 s) on release 4.0's tree.
 
 | target | result |
 |---|---|
