@@ -61,3 +61,69 @@ on a box planted in the band. The top-level run placed the abstract at 150 MHz: 
 +0.541 ns at slow and hold +0.129 ns at fast, as in run 042. Every view equals release
 4.0's (run 043) byte for byte but ``demod.gds``, the two timing summaries and the new
 ``demod.density.txt``.
+
+Current density
+---------------
+
+Sign-off's drop analysis at the workload at 150 MHz gives the current of every segment and
+via of both nets at the typical corner. The check holds each to the technology LEF's DC
+limits, used as given at that current (mA per um of width on wires, mA per cut on vias),
+and each SRAM supply pin to the cuts of the vias that feed it. The ten worst of each net
+(``build/demod/final/current_density.txt``)::
+
+    VDD worst segments
+      layer                   from (um)                to (um)       mA  width um  limit mA  share %  shape
+      Metal1        (1037.470, 616.640)    (1037.515, 616.140)   0.0494     0.260     0.260    19.00  cell pin
+      Metal1        (1037.255, 615.400)    (1037.470, 616.640)   0.0494     0.260     0.260    19.00  cell pin
+      Metal1         (477.190, 639.560)     (477.310, 638.820)   0.0471     0.260     0.260    18.11  cell pin
+      Metal1         (477.050, 638.485)     (477.190, 639.560)   0.0471     0.260     0.260    18.11  cell pin
+      Metal1         (481.725, 721.980)     (481.770, 721.310)   0.0462     0.260     0.260    17.78  cell pin
+      Metal1        (1313.550, 835.380)    (1313.690, 834.640)   0.0355     0.200     0.200    17.75  cell pin
+      Metal1        (1230.260, 615.470)    (1230.370, 616.140)   0.0395     0.260     0.260    15.20  cell pin
+      Metal1        (1230.110, 616.640)    (1230.260, 615.470)   0.0395     0.260     0.260    15.20  cell pin
+      Metal1        (1022.110, 616.140)    (1022.415, 616.140)   0.0610     0.440     0.440    13.87  followpin
+      Metal1        (1538.950, 305.680)    (1538.965, 306.180)   0.0359     0.260     0.260    13.79  cell pin
+    VDD worst vias
+      layer                     at (um)       mA  cuts  limit mA  share %  rows  via
+      TopVia1        (708.900, 788.560)   0.1420     2     2.800     5.07     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (179.700, 788.560)   0.1412     2     2.800     5.04     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (708.900, 590.830)   0.1408     2     2.800     5.03     1  via5_6_2200_2000_1_2_840_840
+      TopVia1       (1011.300, 590.830)   0.1401     2     2.800     5.00     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (482.100, 949.310)   0.1401     2     2.800     5.00     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (179.700, 590.830)   0.1399     2     2.800     5.00     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (1389.300, 32.560)   0.1394     2     2.800     4.98     1  via5_6_2200_2000_1_2_840_840
+      TopVia1       (1540.500, 590.830)   0.1393     2     2.800     4.98     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (482.100, 969.310)   0.1392     2     2.800     4.97     1  via5_6_2200_2000_1_2_840_840
+      TopVia1        (255.300, 788.560)   0.1387     2     2.800     4.95     1  via5_6_2200_2000_1_2_840_840
+    VSS worst segments
+      layer                   from (um)                to (um)       mA  width um  limit mA  share %  shape
+      Metal1         (897.295, 937.000)     (897.295, 938.667)   0.0368     0.160     0.160    22.99  cell pin
+      Metal1         (897.300, 960.615)     (897.360, 959.680)   0.0547     0.260     0.260    21.03  cell pin
+      Metal1         (897.100, 960.120)     (897.300, 960.615)   0.0547     0.260     0.260    21.03  cell pin
+      Metal1        (1045.085, 944.450)    (1045.155, 945.000)   0.0512     0.260     0.260    19.68  cell pin
+      Metal1        (1044.895, 945.215)    (1045.085, 944.450)   0.0512     0.260     0.260    19.68  cell pin
+      Metal1         (897.775, 922.815)     (897.840, 922.320)   0.0466     0.260     0.260    17.92  cell pin
+      Metal1         (896.560, 922.320)     (896.655, 922.815)   0.0464     0.260     0.260    17.83  cell pin
+      Metal1        (1557.205, 619.625)    (1557.310, 619.920)   0.0437     0.260     0.260    16.82  cell pin
+      Metal1        (1557.050, 620.387)    (1557.205, 619.625)   0.0437     0.260     0.260    16.82  cell pin
+      Metal1         (881.915, 922.630)     (882.060, 922.320)   0.0433     0.260     0.260    16.65  cell pin
+    VSS worst vias
+      layer                     at (um)       mA  cuts  limit mA  share %  rows  via
+      Via4            (66.300, 839.160)   0.1045     5     2.000     5.23     1  via4_5_2200_440_1_5_410_410
+      Via3            (66.300, 839.160)   0.1045     5     2.000     5.23     1  via3_4_2200_440_1_5_410_410
+      Via2            (66.300, 839.160)   0.1045     5     2.000     5.23     1  via2_3_2200_440_1_5_410_410
+      Via1            (66.300, 839.160)   0.1045     5     2.000     5.23     1  via1_2_2200_440_1_5_410_410
+      Via4           (897.900, 423.360)   0.0994     5     2.000     4.97     1  via4_5_2200_440_1_5_410_410
+      Via3           (897.900, 423.360)   0.0994     5     2.000     4.97     1  via3_4_2200_440_1_5_410_410
+      Via2           (897.900, 423.360)   0.0994     5     2.000     4.97     1  via2_3_2200_440_1_5_410_410
+      Via1           (897.900, 423.360)   0.0994     5     2.000     4.97     1  via1_2_2200_440_1_5_410_410
+      Via4            (66.300, 945.000)   0.0982     5     2.000     4.91     1  via4_5_2200_440_1_5_410_410
+      Via3            (66.300, 945.000)   0.0982     5     2.000     4.91     1  via3_4_2200_440_1_5_410_410
+
+The worst SRAM pin is ``VDD!`` of ``u_mem_integ2`` with 3.35 mA on 120 vias of 3,648 cuts
+(0.23%). A cell's own supply pin carries the largest share, 22.99% of its 0.16 um
+width's limit, and the followpin rails at most 13.91%.
+The LEF gives each cut layer one value, which the check reads as mA per cut. Read as
+mA per um2 of cut area, a Via1 cut would carry 0.014 mA, a tenth of what the
+narrowest Metal1 wire may, and 68 VSS vias would be over it. The integration notes
+give the reason for the per-cut reading.
