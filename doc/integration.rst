@@ -974,9 +974,10 @@ Open items
   was added to meet a size.
 - The power figures come from a simulation without cell delays and leave out
   glitches, about 1.0 to 1.8 mW for the CORDIC at 150 MHz by our estimate (see
-  Power). Release 4.0 draws 108.71 mW at 150 MHz (run 042), 1.29 mW under the 110 mW
-  limit, so with the estimate it would draw about 109.7 to 110.5 mW and may exceed
-  the limit by up to 0.5 mW. A top that budgets the block's power must note this.
+  Power). Release 4.1 draws 108.71 mW at 150 MHz (runs 042 and 045), 1.29 mW under
+  the 110 mW limit, and 109.58 mW with the fill by our estimate (run 044). With the
+  glitch estimate as well it would draw about 110.6 to 111.4 mW and may exceed the
+  limit by up to 1.4 mW. A top that budgets the block's power must note this.
 - Three mutants of the RTL survive, within the bars of the verification plan (run
   035, in both grades). Two are in the self-test: its drain's second idle cycle,
   which a start meets only with the core stopped, so that no sample enters after the
