@@ -87,9 +87,19 @@ for layer, x0, y0, x1, y1 in re.findall(r"^\s*- LAYER (\S+) RECT \( (-?\d+) (-?\
 for layer in LAYERS:
     if layer not in blockages:
         fail(f"the DEF holds no keep-out blockage on {layer}")
-clock_nets = {name.replace("\\", "") for name in re.findall(r"^\s*- (\S+) .*\+ USE CLOCK", text, re.M)}
+# A net's statement runs over several lines up to its semicolon, and its
+# USE CLOCK may stand on any of them.
+nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+if nets_section is None:
+    fail("the DEF has no NETS section")
+clock_nets = set()
+for statement in nets_section.group(1).split(";"):
+    match = re.match(r"\s*- (\S+)", statement)
+    if match and re.search(r"\+ USE CLOCK\b", statement):
+        clock_nets.add(match.group(1).replace("\\", ""))
 if not clock_nets:
     fail("the DEF marks no net as a clock")
+print(f"metal_fill: {len(clock_nets)} clock nets in the DEF")
 try:
     with open(args.guard_nets) as handle:
         guarded_nets = {line.strip() for line in handle if line.strip() and not line.startswith("#")}

@@ -21,8 +21,8 @@ set fill_tile_space 0.42
 set fill_signal_space 0.42
 set fill_supply_space 0.42
 set fill_critical_slack 0.6 ;# ns at slow, 150 MHz
-set fill_guard_space 1.5
-set fill_guard_cover 0.75
+set fill_guard_space 1.2
+set fill_guard_cover 0.5
 set fill_macro_space 1.0
 set fill_edge_space 1.0
 set fill_keepout_space 1.0
