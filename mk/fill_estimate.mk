@@ -26,8 +26,9 @@ fill-estimate:
 # The estimate must pass on the fill list and fail on copies with an
 # unreadable line, with a sign-off report missing, and with a plate over
 # the logic on Metal2 to Metal4 that no margin survives. It must also fail
-# without the activity file and on a box that shorts a wire, and a fill net
-# with no boxes must leave the final stage's parasitics exactly as they were.
+# without the activity file, with one whose pins name nothing, and on a box
+# that shorts a wire, and a fill net with no boxes must leave the final
+# stage's parasitics exactly as they were.
 test-fill-estimate:
 	BUILD=$(BUILD) FILL_LIST=$(FILL_LIST) SIGNOFF_OUT=$(SIGNOFF_OUT) PNR="$(PNR)" LAYOUT_PYTHON=$(LAYOUT_PYTHON) \
 	    FILL_ESTIMATE="$(FILL_ESTIMATE)" FILL_THREADS=$(FILL_ESTIMATE_THREADS) SDC=$(SDC) \

@@ -17,7 +17,9 @@ SETUP_KEY = "setup_slack_func_slow_1p08V_125C_ns"
 HOLD_KEY = "hold_slack_func_fast_1p32V_m40C_ns"
 POWER_KEY = "power_mw"
 SIGNOFF_SPEF = "parasitics/slow_1p08V_125C.spef"
-KINDS = ("setup", "tracker_loop", "hold")
+KINDS = ("setup", "tracker_loop", "hold", "hold_slow")
+CORNERS = {"setup": "slow", "tracker_loop": "slow", "hold": "fast", "hold_slow": "slow"}
+HOLD_SLOW_KEY = "hold_slack_func_slow_1p08V_125C_ns"
 
 
 class EstimateError(Exception):
@@ -269,7 +271,7 @@ def estimate(args, report):
             figures = json.loads(path.read_text())["figures"]
         except (ValueError, KeyError) as error:
             raise EstimateError(f"cannot read sign-off report {path}: {error}")
-        keys = [SETUP_KEY, HOLD_KEY] + ([POWER_KEY] if grade == args.power_grade else [])
+        keys = [SETUP_KEY, HOLD_KEY, HOLD_SLOW_KEY] + ([POWER_KEY] if grade == args.power_grade else [])
         for key in keys:
             if not isinstance(figures.get(key), (int, float)):
                 raise EstimateError(f"sign-off report {path} has no figure {key}")
@@ -384,7 +386,12 @@ def estimate(args, report):
     by_hand = 0.0
     toggled = 0
     unwired = 0
-    for line in need_file(args.out / "toggles.txt", "toggle rates").read_text().splitlines():
+    toggles = args.out / "toggles.txt"
+    if not toggles.is_file():
+        raise EstimateError(f"no toggle rates {toggles}")
+    for line in toggles.read_text().splitlines():
+        if not line:
+            continue
         net, density = line.rsplit("\t", 1)
         if plain(net) in added["typ"]:
             by_hand += 0.5 * added["typ"][plain(net)] * 1e-12 * volts ** 2 * float(density) * 1000.0
@@ -431,19 +438,35 @@ def estimate(args, report):
             without = figures[kind, "unfilled"]
             with_fill = figures[kind, "filled"]
             change = with_fill - without
+            # The worst path with fill need not be the worst without it, so
+            # the largest loss of any listed path counts where it is larger.
+            path_changes = [path["filled"] - path["unfilled"]
+                            for key, path in timing[grade]["paths"].items() if key[0] == kind]
+            if not path_changes:
+                raise EstimateError(f"no {kind} paths of {grade} were timed")
+            if not kind.startswith("hold"):
+                change = min(change, min(path_changes))
             base = figures[kind, "signoff"] if kind == "tracker_loop" else signoff[grade][
-                SETUP_KEY if kind == "setup" else HOLD_KEY]
+                {"setup": SETUP_KEY, "hold": HOLD_KEY, "hold_slow": HOLD_SLOW_KEY}[kind]]
             # Fill only slows data, so sign-off's unfilled layout stays the
             # hold case unless the fill costs hold through the clock.
-            value = base + (min(change, 0.0) if kind == "hold" else change)
-            corner = "fast" if kind == "hold" else "slow"
+            value = base + (min(change, 0.0) if kind.startswith("hold") else change)
+            corner = CORNERS[kind]
             rows.append((grade, kind, corner, without, with_fill, change, base, value))
-            note = ", the unfilled layout is the hold case" if kind == "hold" and change >= 0 else ""
+            note = ", the unfilled layout is the hold case" if kind.startswith("hold") and change >= 0 else ""
             result(f"{kind} {grade}", value > 0,
                    f"estimate {signed(value)} ns at {corner} (sign-off {signed(base)}, change with fill "
                    f"{signed(change)}{note})")
     power_change = power["filled"][3] - power["unfilled"][3]
     power_estimate = signoff[args.power_grade][POWER_KEY] + power_change
+    # A power run whose activity names no pin falls back to default rates,
+    # so the annotation and the sum by hand must both agree with it.
+    entries = annotation.get("annotated", 0) + annotation.get("unannotated", 0)
+    share = annotation.get("annotated", 0) / entries if entries else 0.0
+    agree = abs(by_hand - power_change) <= max(0.1 * abs(power_change), 0.01)
+    result("activity", share >= 0.99 and agree,
+           f"{100 * share:.2f}% of pins and ports annotated from the workload (at least 99%), the sum by hand "
+           f"{signed(by_hand, 3)} mW against the router's {signed(power_change, 3)} mW (within 10%)")
     result(f"power {args.power_grade}", power_estimate <= power_limit,
            f"estimate {power_estimate:.2f} mW (sign-off {signoff[args.power_grade][POWER_KEY]:.2f}, change with fill "
            f"{signed(power_change, 2)}, limit {power_limit:g})")
@@ -499,7 +522,7 @@ def estimate(args, report):
     write(f"  Capacitance rises on {rises} of {len(added['slow'])} nets. Net totals include couplings.")
     write("")
     write("TIMING")
-    write("  Functional mode at each grade's period. Setup and tracker_loop at slow, hold at fast.")
+    write("  Functional mode at each grade's period. Setup and tracker_loop at slow, hold at fast and at slow.")
     write("  Sign-off's tracker_loop figure is the group's slack on sign-off's slow parasitics, timed here.")
     write("  The hold estimate takes the change only where it is negative.")
     write(f"  {'grade':<10}{'figure':<14}{'corner':<8}{'without':>9}{'with':>9}{'change':>9}{'sign-off':>10}{'estimate':>10}")
@@ -516,7 +539,7 @@ def estimate(args, report):
     path_lines = ["grade\tkind\trank\tnet\tslow_added_ff\tfast_added_ff"]
     for grade in grades:
         for kind in KINDS:
-            corner = "fast" if kind == "hold" else "slow"
+            corner = CORNERS[kind]
             write(f"  {grade} {kind} ({corner})")
             write(f"  {'rank':>6}{'without':>9}{'with':>9}{'change':>9}{'nets':>6}{'slow fF':>9}{'fast fF':>9}"
                   f"{'largest fF':>12}  startpoint -> endpoint")

@@ -248,6 +248,7 @@ if {$step eq "timing"} {
         setup        {-path_delay max -scenes slow}
         tracker_loop {-path_delay max -scenes slow -path_group tracker_loop}
         hold         {-path_delay min -scenes fast}
+        hold_slow    {-path_delay min -scenes slow}
     }
     set lines {}
     set paths {}
@@ -276,6 +277,7 @@ if {$step eq "timing"} {
         lappend lines "figure setup $state [worst_slack -max -corner slow]"
         lappend lines "figure tracker_loop $state [tracker_slack]"
         lappend lines "figure hold $state [worst_slack -min -corner fast]"
+        lappend lines "figure hold_slow $state [worst_slack -min -corner slow]"
         foreach corner $corners {
             report_clock_latency -corner $corner -digits 4 > $dir/$grade.latency.$corner.$state.txt
         }

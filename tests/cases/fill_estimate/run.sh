@@ -32,6 +32,12 @@ rm "$FAULT_DIR/signoff_no_report/demod/report.json"
 link_signoff "$FAULT_DIR/signoff_no_activity"
 rm "$FAULT_DIR/signoff_no_activity/demod150/activity/activity.tcl"
 
+# An activity file whose pins name nothing in the netlist
+link_signoff "$FAULT_DIR/signoff_foreign_activity"
+rm "$FAULT_DIR/signoff_foreign_activity/demod150/activity/activity.tcl"
+sed 's/::so::activity(/::so::activity(elsewhere./' "$SIGNOFF_OUT/demod150/activity/activity.tcl" \
+    > "$FAULT_DIR/signoff_foreign_activity/demod150/activity/activity.tcl"
+
 passed=0
 failed=0
 expect() {
@@ -63,6 +69,7 @@ expect good 0 "$FILL_LIST" "$SIGNOFF_OUT" "fill_estimate: pass" "unfilled parasi
 expect bad_line 1 "$FAULT_DIR/bad_line.fill.txt" "$SIGNOFF_OUT" "bad_line.fill.txt:3: cannot read fill line"
 expect no_report 1 "$FILL_LIST" "$FAULT_DIR/signoff_no_report" "FAIL: fill_estimate: no sign-off report"
 expect no_activity 1 "$FILL_LIST" "$FAULT_DIR/signoff_no_activity" "FAIL: fill_estimate: no activity file"
+expect foreign_activity 1 "$FILL_LIST" "$FAULT_DIR/signoff_foreign_activity" "FAIL: activity: 0.00% of pins"
 expect short 1 "$FAULT_DIR/short.fill.txt" "$SIGNOFF_OUT" "router step extract exits 1"
 expect plate 1 "$FAULT_DIR/plate.fill.txt" "$SIGNOFF_OUT" "FAIL: setup demod150" "FAIL: power demod150" \
     "FAIL: fill_estimate: .* margins unmet"
