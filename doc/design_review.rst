@@ -1011,3 +1011,113 @@ that settled it. The rows are L1 to L14.
      - Corrected.
      - documents
      - done
+
+Metal fill of release 4.1
+-------------------------
+
+The fill plan of release 4.1 (specification, Metal fill of release 4.1) was reviewed
+against the requirements, the plan and the change (the fill script and its settings,
+the list of guarded nets, the fill's estimate and the current density check) after the
+first sign-off of the filled GDS. The review recomputed the density budget, the
+windows, the fill's shapes against the kit's fill rules and the estimate's figures,
+and tried the fill step on small layouts of its own. The rows are F1 to F9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F1
+     - No step judges the density that the fill reaches. Metal2 is 0.05 points over
+       its 35%, and a change that adds about 2,000 um of guarded Metal2 wire would
+       take it under while ``make gds`` and ``make signoff`` pass.
+     - moderate
+     - None to the gate: the density is the chip's measurement, and the block's
+       sign-off does not judge it. Sign-off holds the committed density summary to
+       the built one, so any change of the density fails ``rebuilt`` until the summary
+       is renewed and read. The final guard keeps Metal2 at 35.14%.
+     - ``rebuilt`` of ``flow/demod/density.txt``; trial of run 046
+     - the trial kept 35.02% on the earlier fill
+   * - F2
+     - A metal-only change moves fill on layers whose wires it leaves alone, through
+       the cover above and below a new wire and through nets that cross the guard's
+       slack, so a change drawn in Metal2 and Metal3 changes the Metal1 and Metal4
+       masks.
+     - moderate
+     - The specification's step 7 of a metal-only change now says that the fill may
+       change on every metal layer and that the change's masks are all five metal
+       masks. A fill frozen outside the change is not done.
+     - trial of run 046
+     - fill changed on all five layers (run 046)
+   * - F3
+     - The estimate leaves out hold at slow and the scan modes, and the fill delays
+       the clock.
+     - moderate
+     - Hold at slow joins the estimate and its pass or fail (+0.285 ns, change
+       +0.010). The scan modes share the functional mode's tree and flops, and the
+       fill moves the earliest and latest clock arrival together within 0.004 ns
+       against +0.072 ns of shift and capture hold at fast.
+     - ``make fill-estimate``
+     - passes, runs 044 and 047
+   * - F4
+     - The TopMetal1 fill of the estimate is the kit's minimum, not the most a chip
+       may draw, so the claim that it is the chip's fill is unsupported.
+     - moderate
+     - The specification and the integration notes state the assumption: a chip
+       that fills TopMetal1 over the block above the kit's minimum must time the
+       block with its own fill.
+     - integration notes, Effect of the fill
+     - documented
+   * - F5
+     - The estimate adds the change of the worst slack, which can come from another
+       path than sign-off's worst, so a path that loses more can be missed.
+     - moderate
+     - The change is the larger loss of the worst path and of each of the ten worst
+       paths, timed through the same pins.
+     - ``make fill-estimate``
+     - -0.112 ns, the worst path's own
+   * - F6
+     - The power step passes when the activity names no pin, since the timer then
+       takes default rates.
+     - moderate
+     - The estimate fails under 99% of pins annotated or when the router's change
+       and the sum by hand differ by over 10%, and a planted activity file that names
+       nothing fails it.
+     - ``make test-fill-estimate``
+     - 8 of 8 planted cases
+   * - F7
+     - The current density check takes the typical corner's current, about 10% under
+       the fast corner's, and reads a cut layer's value as mA per cut, where the LEF
+       reference gives a density over the cut's area.
+     - moderate
+     - None to the corner: the drop analysis gives the typical corner, and the worst
+       share is 22.99%. The per-cut reading stays, since per um2 a Via1 cut would
+       carry under a tenth of the narrowest Metal1 wire's current. Both stand in the
+       integration notes and the README.
+     - ``make current-density``
+     - listed
+   * - F8
+     - The guarded nets' count does not add up (2,859 plus 1,244 clock nets against
+       3,514), and the clock nets' share of the power's change is nearer 40% than
+       half.
+     - minor
+     - The count exposed a fault: the fill script took a clock net only from the DEF
+       line that names it and missed 495 clock nets whose statement runs over several
+       lines. It now reads the whole statement, every clock net is guarded, and the
+       guard is 1.2 and 0.5 um (run 044, plans I1 to I3). The share is now about a
+       quarter, and the documents give it so.
+     - fill script's count of clock nets
+     - 1,244 clock nets, 3,964 guarded nets
+   * - F9
+     - Activ and GatPoly are dismissed by their windows alone, while their global
+       rules are not addressed.
+     - minor
+     - The specification leaves both global rules to the chip with the block's
+       figures (33.15% and 19.01%).
+     - ``make density``
+     - documented

@@ -1122,9 +1122,11 @@ holds 177,470 um2 of the keep-out (28% of it) and slots 2E and 3E, so it has the
 room of all.
 
 The budget below shows every rule within reach, so the goal is the kit's limits on
-every layer. TopMetal1 and TopMetal2 are the chip's layers and get no fill here, and
-Activ and GatPoly are not filled, since every window already meets them and a device
-layer may not lie over a cell. The density is measured for the chip by the kit's deck
+every layer. TopMetal1 and TopMetal2 are the chip's layers and get no fill here. Activ and
+GatPoly are not filled either, since every window meets them and a device layer may
+not lie over a cell. Their global rules (Activ 35% to 55%, GatPoly at least 15%) are
+left to the chip, like those of TopMetal1 and TopMetal2: the block's Activ is 33.15%
+over the die and its GatPoly 19.01%. The density is measured for the chip by the kit's deck
 (``make density``) and is no pass or fail of the block.
 
 Budget
@@ -1143,17 +1145,17 @@ most that filling every fillable um2 would give (run 044):
 layer      die %                 block without         north-east window %
                                  keep-out %
 ========== ===================== ===================== =====================
-Metal1     28.5 to 40.9 (44.8)   31.2 to 44.8 (49.0)   21.8 to 32.9 (36.3)
-Metal2     18.4 to 35.1 (47.5)   20.1 to 38.3 (52.0)   12.9 to 27.8 (38.4)
-Metal3     22.3 to 35.9 (45.3)   24.4 to 39.3 (49.6)   14.7 to 29.1 (38.2)
-Metal4     21.6 to 40.2 (52.1)   23.7 to 43.9 (57.0)   14.0 to 32.1 (43.2)
-Metal5     13.2 to 48.1 (67.4)   14.4 to 52.6 (73.7)    8.4 to 39.5 (55.7)
+Metal1     28.5 to 41.0 (44.9)   31.2 to 44.8 (49.1)   21.8 to 33.0 (36.4)
+Metal2     18.4 to 35.1 (47.4)   20.1 to 38.4 (51.9)   12.9 to 28.1 (38.7)
+Metal3     22.3 to 36.1 (45.7)   24.4 to 39.5 (50.0)   14.7 to 29.5 (39.0)
+Metal4     21.6 to 40.8 (53.4)   23.7 to 44.6 (58.4)   14.0 to 32.7 (44.7)
+Metal5     13.2 to 48.6 (68.3)   14.4 to 53.2 (74.7)    8.4 to 40.0 (56.6)
 ========== ===================== ===================== =====================
 
-The fillable area is 338,059 um2 on Metal1, 604,175 on Metal2, 477,930 on Metal3,
-632,185 on Metal4 and 1,124,905 on Metal5. The north-east window is the lowest window
+The fillable area is 339,919 um2 on Metal1, 601,979 on Metal2, 486,173 on Metal3,
+659,302 on Metal4 and 1,144,342 on Metal5. The north-east window is the lowest window
 of every layer, before and after the fill. The highest is Metal5's window at
-(0, 375.58) um with 54.5%, under the 75% maximum. Metal2 is the tightest rule: the
+(0, 375.58) um with 55.1%, under the 75% maximum. Metal2 is the tightest rule: the
 SRAMs hold 37% of the die and leave it closed, and the logic routes little on it, so
 the fill must take 57% of the fillable area to reach 35%. The figures come from the
 fill script's own count, which spreads each SRAM's metal over its outline. The deck's
@@ -1177,16 +1179,17 @@ Metal2 about 25% over the die, so we use the kit's spacings and smaller boxes:
   stand where filler cells leave the row empty.
 - Signal wires and the supply get the kit's 0.42 um.
 - Clock nets and the nets on paths under 0.6 ns of setup slack at 150 MHz (on the
-  final stage's own timing, 2,859 nets of 30,630, with the 1,244 clock nets 3,514 in
-  all) keep fill 1.5 um away on their own layer and 0.75 um beyond their edges on the
-  layers above and below. The list is written from the final database
+  final stage's own timing, 2,859 nets of 30,630, 139 of them clock nets, so 3,964
+  with the 1,244 clock nets) keep fill 1.2 um away on their own layer and 0.5 um
+  beyond their edges on the layers above and below. The list is written from the final database
   (``scripts/fill_nets.tcl``) each time the fill is drawn.
 - Nothing is drawn within 1 um of the die's edge or of the keep-out's blockages, which
   reach from (1362.72, 733.32) um to the die's corner with the clearance band.
 
 The guarded spacing was set from the estimate below. With the kit's spacings for every
 net, the estimate lost 0.350 ns on the tracker loop at 150 MHz, since one net of the
-worst path gains 27 fF. With the guard, 0.079 ns (run 044).
+worst path gains 27 fF. With the guard, 0.112 ns. A guard of 1.5 and 0.75 um cost
+0.082 ns but left Metal2 at 34.0%, and one of 1.0 and 0.42 um cost 0.133 ns (run 044).
 
 Effect on timing and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1205,20 +1208,30 @@ sign-off outputs):
 ================================ ============ ========= ==============
 figure                           sign-off     change    estimate
 ================================ ============ ========= ==============
-setup at 150 MHz, slow           +0.232 ns    -0.079    +0.153 ns
-tracker loop at 150 MHz, slow    +0.269 ns    -0.079    +0.190 ns
-hold, fast                       +0.072 ns    -0.001    +0.071 ns
-setup at 133 MHz, slow           +1.065 ns    -0.079    +0.986 ns
-tracker loop at 133 MHz, slow    +1.102 ns    -0.079    +1.023 ns
-power at 150 MHz                 108.71 mW    +0.87     109.58 mW
+setup at 150 MHz, slow           +0.232 ns    -0.112    +0.121 ns
+tracker loop at 150 MHz, slow    +0.269 ns    -0.112    +0.157 ns
+hold, fast                       +0.072 ns    +0.003    +0.072 ns
+hold, slow                       +0.285 ns    +0.010    +0.285 ns
+setup at 133 MHz, slow           +1.065 ns    -0.112    +0.954 ns
+tracker loop at 133 MHz, slow    +1.102 ns    -0.112    +0.990 ns
+power at 150 MHz                 108.71 mW    +0.81     109.52 mW
 ================================ ============ ========= ==============
 
-The estimate must leave setup and the tracker loop positive at slow in both grades,
-hold positive at fast and power at 150 MHz at most 110 mW, and ``make signoff`` fails
-otherwise. The fill adds 38.8 pF at slow, 1.8 pF of it on the 1,244 clock nets, which
-delays the registers' ``clk`` by 0.040 ns at slow and 0.013 to 0.017 ns at fast. For hold
-the unfilled layout, sign-off's, remains the case for data paths, since fill only
-slows them. Nearly half of the power's change is the clock nets'.
+The change of setup and the tracker loop is the larger of the worst path's change and
+the largest change of any of the ten worst paths, since the worst path with fill need
+not be the worst without it. The estimate must leave setup and the tracker loop
+positive at slow in both grades, hold positive at fast and at slow, and power at
+150 MHz at most 110 mW, with the workload's activity on at least 99% of the pins and
+the router's change within 10% of a sum by hand, and ``make signoff`` fails
+otherwise. The fill adds 39.4 pF at slow, 0.97 pF of it on the 1,244 clock nets,
+which delays the registers' ``clk`` by 0.046 ns at slow and 0.015 to 0.018 ns at fast,
+the earliest and latest together within 0.004 ns. For hold the unfilled layout,
+sign-off's, remains the case for data paths, since fill only slows them, and a
+change counts only where it is negative. The clock nets take about a quarter of the
+power's change. The TopMetal1 fill is the kit's minimum. A chip that fills TopMetal1
+more densely over the block adds capacitance to the block's Metal5 wires that the
+estimate does not hold, so it must keep to the minimum there or time the block with
+its own fill.
 
 Spare cells
 -----------
@@ -1400,8 +1413,12 @@ procedure of the trial of run 030, which the flow's metal-only ECO stage
 7. The metal fill is no part of the database, so the change edits the unfilled
    layout. The GDS is merged again from the changed database, and the fill is drawn
    again from it with the list of guarded nets renewed, so fill gives way to the new
-   wires and fills what the old ones left. Only Metal1 to Metal5 fill changes with
-   the wires, and the masks of the change are the metal and via masks as before.
+   wires and fills what the old ones left. The fill may then change on every metal
+   layer, also on one whose wires the change left alone, since a new wire moves the
+   fill on the layers above and below it and a net that crosses 0.6 ns of slack
+   changes the guard. The change's masks are therefore all five metal masks and the
+   vias that it touches. The density summary, which sign-off holds, shows any change
+   of the density, and the change renews it.
 
 ECO 2
 ~~~~~

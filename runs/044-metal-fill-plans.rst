@@ -46,15 +46,29 @@ F    E's sizes + 5x5, 0.5 apart,   40.74   33.98   35.30   39.36   46.38   26.95
 G    F, guard 2.0 / cover 1.0      40.64   32.94   34.51   38.03   45.86   26.02    -0.067   +0.78
 H    F, crosswise sizes on Metal2  40.94   35.05   35.94   40.16   48.10   27.84    -0.079   +0.87
      and Metal3, 0.42 apart
+I1   H with every clock net        40.73   34.02   35.23   39.30   47.77   26.98    -0.082   +0.74
+     guarded, 1.5 / 0.75
+I2   I1, guard 1.2 / cover 0.5     40.98   35.14   36.12   40.75   48.64   28.12    -0.112   +0.81
+I3   I1, guard 1.0 / cover 0.42    41.02   35.65   36.47   41.38   49.03   28.49    -0.133   +0.86
 ==== ============================= ======= ======= ======= ======= ======= ======== ======== =========
 
 Densities are the fill script's count over the die; the estimate's changes are for
 setup at 150 MHz at slow and for power at 150 MHz, each the worst path's or the
-block's change with fill. Plan H is the release's (``flow/demod/metal_fill.tcl``). The
-guard's width moves the cost little between 1.5 and 2 um, while the kit's spacing on
-every net costs four times as much, so the cost sits on a few long nets of the paths
-closest to the clock. Plans B and C fail the estimate at 150 MHz (-0.118 and
--0.038 ns); the 133 MHz grade passes every plan.
+block's change with fill (from plan I on, the largest change of the ten worst paths
+where it exceeds the worst path's). The guard's width moves the cost little between
+1.5 and 2 um, while the kit's spacing on every net costs four times as much, so the
+cost sits on a few long nets of the paths closest to the clock. Plans B and C fail
+the estimate at 150 MHz (-0.118 and -0.038 ns); the 133 MHz grade passes every plan.
+
+Plans D to H guarded only 749 of the 1,244 clock nets. The script took a clock net
+from the DEF line that names it, and a net whose pins run over several lines carries
+its ``USE CLOCK`` on a later one, so most leaf nets of the tree were missed (found
+while reconciling the guarded nets' count, 3,514, with the lists that it came from).
+The script now reads each net's whole statement. With every clock net guarded at plan
+H's 1.5 and 0.75 um (I1) the clock nets gain 0.76 pF in place of 1.8 pF, but Metal2
+falls to 34.0%. Plan I2 narrows the guard to 1.2 and 0.5 um, keeps Metal2 at 35.1%
+and costs 0.112 ns; I3 gains half a point more on Metal2 for another 0.021 ns. Plan I2
+is the release's (``flow/demod/metal_fill.tcl``).
 
 First DRC
 ---------
