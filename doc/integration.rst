@@ -565,8 +565,8 @@ that placed release 4.0:
 - The chip's density run now finds the block's metals within the kit's limits. The
   chip still has to bring Activ, TopMetal1 and TopMetal2 to their global minima.
 - Timing and power of the views leave the fill out. With it, by our estimate, the
-  block's clocks arrive up to 0.041 ns later at slow, the worst setup path keeps
-  +0.153 ns at 150 MHz and the power at 150 MHz is 109.58 mW (Effect of the fill).
+  block's clocks arrive up to 0.046 ns later at slow, the worst setup path keeps
+  +0.121 ns at 150 MHz and the power at 150 MHz is 109.52 mW (Effect of the fill).
 
 Release 4.0
 -----------
@@ -830,21 +830,21 @@ Metal fill
 
 Release 4.1 carries metal fill on Metal1 to Metal5 in its own area, drawn into the GDS
 alone (specification, Metal fill of release 4.1). The fill shapes are boxes on the
-kit's filler datatype (22) of each layer in the block's top cell, 321,457 of them:
+kit's filler datatype (22) of each layer in the block's top cell, 335,450 of them:
 
 ========== ========= ================================= ================================
 layer      boxes     sizes (um), largest first          spacing to other metal
 ========== ========= ================================= ================================
-Metal1     34,716    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
+Metal1     35,501    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
                                                          rails
-Metal2     62,167    5x5, then 2 to 1 by 5 to 1          0.42 um
-Metal3     48,958    5x5, then 5 to 1 by 2 to 1          0.42 um
-Metal4     75,480    2 to 1 wide, 5 to 1 tall            0.42 um
-Metal5     100,136   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
+Metal2     63,588    5x5, then 2 to 1 by 5 to 1          0.42 um
+Metal3     51,141    5x5, then 5 to 1 by 2 to 1          0.42 um
+Metal4     81,825    2 to 1 wide, 5 to 1 tall            0.42 um
+Metal5     103,395   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
 ========== ========= ================================= ================================
 
 Boxes stand 0.42 um apart. Clock nets and the nets of the paths closest to the clock
-keep fill 1.5 um away on their layer and 0.75 um beyond their edges on the layers
+keep fill 1.2 um away on their layer and 0.5 um beyond their edges on the layers
 above and below. Nothing is drawn within 1 um of the die's edge, on Metal1 to Metal4
 over the SRAMs, or in the keep-out as blocked, from (1362.72, 733.32) um to the die's
 corner, with 1 um beyond it. The database, the DEF, the netlist, the SPEF and the
@@ -852,18 +852,18 @@ Liberty views hold no fill, so the chip's extraction of the block's SPEF and our
 timing and power figures leave it out (Effect of the fill below).
 
 The kit's density deck on release 4.1's GDS, taking the die with its keep-out as the
-chip (``make density``, run 044, repeated by the sign-off run 045), finds every
+chip (``make density``, run 044, repeated by the release run 047), finds every
 Metal1 to Metal5 rule met:
 
 ========== ========= ================ ============================ ==================
 layer      global    kit's global     800 um windows, lowest to     kit's window
                      limits           highest                       limits
 ========== ========= ================ ============================ ==================
-Metal1     40.96%    35% to 60%       32.65% to 44.59%              25% to 75%
-Metal2     35.05%    35% to 60%       28.12% to 39.12%              25% to 75%
-Metal3     35.94%    35% to 60%       29.22% to 40.66%              25% to 75%
-Metal4     38.44%    35% to 60%       31.05% to 43.06%              25% to 75%
-Metal5     48.10%    35% to 60%       39.53% to 54.54%              25% to 75%
+Metal1     41.00%    35% to 60%       32.74% to 44.59%              25% to 75%
+Metal2     35.14%    35% to 60%       28.41% to 39.36%              25% to 75%
+Metal3     36.12%    35% to 60%       29.57% to 40.85%              25% to 75%
+Metal4     39.03%    35% to 60%       31.71% to 43.73%              25% to 75%
+Metal5     48.64%    35% to 60%       40.03% to 55.05%              25% to 75%
 Activ      33.15%    35% to 55%       26.17% to 36.94%              25% to 65%
 GatPoly    19.01%    at least 15%
 TopMetal1  5.29%     25% to 70%
@@ -871,7 +871,7 @@ TopMetal2  0%        25% to 70%
 ========== ========= ================ ============================ ==================
 
 The lowest window of every metal is the north-east one, from (964, 375.58) um, which
-holds most of the keep-out. Metal2 meets its global minimum by 0.05 points. Release
+holds most of the keep-out. Metal2 meets its global minimum by 0.14 points. Release
 4.0 had 13 rules unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and
 Metal5 13.16% over the die, and 27 windows under 25%). The slit rules do not apply,
 since no box is wider than 5 um. The fill is a measurement for the chip, not a check
@@ -902,18 +902,23 @@ own extraction and timing (``make fill-estimate``, run 044):
 ================================ ============ ========= ==============
 figure                           sign-off     change    estimate
 ================================ ============ ========= ==============
-setup at 150 MHz, slow           +0.232 ns    -0.079    +0.153 ns
-tracker loop at 150 MHz, slow    +0.269 ns    -0.079    +0.190 ns
-hold, fast                       +0.072 ns    -0.001    +0.071 ns
-setup at 133 MHz, slow           +1.065 ns    -0.079    +0.986 ns
-tracker loop at 133 MHz, slow    +1.102 ns    -0.079    +1.023 ns
-power at 150 MHz                 108.71 mW    +0.87     109.58 mW
+setup at 150 MHz, slow           +0.232 ns    -0.112    +0.121 ns
+tracker loop at 150 MHz, slow    +0.269 ns    -0.112    +0.157 ns
+hold, fast                       +0.072 ns    +0.003    +0.072 ns
+hold, slow                       +0.285 ns    +0.010    +0.285 ns
+setup at 133 MHz, slow           +1.065 ns    -0.112    +0.954 ns
+tracker loop at 133 MHz, slow    +1.102 ns    -0.112    +0.990 ns
+power at 150 MHz                 108.71 mW    +0.81     109.52 mW
 ================================ ============ ========= ==============
 
-The fill adds 38.8 pF at slow over the block, 1.8 pF of it on the 1,244 clock nets.
-The registers' ``clk`` arrives later by 0.040 to 0.041 ns at slow and 0.013 to
-0.017 ns at fast, and ``pclk`` by 0.010 to 0.015 ns and 0.003 to 0.005 ns, so a top
-balanced to the Liberty views sees the block's clocks a little late with fill. The
+The fill adds 39.4 pF at slow over the block, 0.97 pF of it on the 1,244 clock nets.
+The registers' ``clk`` arrives later by 0.046 ns at slow and 0.015 to 0.018 ns at
+fast, and ``pclk`` by 0.012 to 0.015 ns and 0.004 to 0.005 ns, so a top balanced to
+the Liberty views sees the block's clocks a little late with fill. The estimate takes
+the chip's TopMetal1 fill over the block at the kit's minimum of 25%. A chip that
+fills TopMetal1 more densely over the block adds capacitance to the block's Metal5
+wires beyond the estimate, so it must keep to about that density there or time the
+block with its own fill. The
 SPEF and Liberty views leave the fill out, so a chip that extracts the block with
 its fill will see these changes.
 
@@ -975,9 +980,9 @@ Open items
 - The power figures come from a simulation without cell delays and leave out
   glitches, about 1.0 to 1.8 mW for the CORDIC at 150 MHz by our estimate (see
   Power). Release 4.1 draws 108.71 mW at 150 MHz (runs 042 and 045), 1.29 mW under
-  the 110 mW limit, and 109.58 mW with the fill by our estimate (run 044). With the
-  glitch estimate as well it would draw about 110.6 to 111.4 mW and may exceed the
-  limit by up to 1.4 mW. A top that budgets the block's power must note this.
+  the 110 mW limit, and 109.52 mW with the fill by our estimate (run 044). With the
+  glitch estimate as well it would draw about 110.5 to 111.3 mW and may exceed the
+  limit by up to 1.3 mW. A top that budgets the block's power must note this.
 - Three mutants of the RTL survive, within the bars of the verification plan (run
   035, in both grades). Two are in the self-test: its drain's second idle cycle,
   which a start meets only with the core stopped, so that no sample enters after the

@@ -84,16 +84,16 @@ Metal4 in plan H), and DRC of plan H's GDS passed, main and extra rules.
 Release 4.1's fill
 ------------------
 
-321,457 boxes: 34,716 on Metal1, 62,167 on Metal2, 48,958 on Metal3, 75,480 on Metal4
-and 100,136 on Metal5. The kit's density deck (``make density``, 244 s) finds every
-Metal1 to Metal5 rule met::
+Plan I2 draws 335,450 boxes: 35,501 on Metal1, 63,588 on Metal2, 51,141 on Metal3,
+81,825 on Metal4 and 103,395 on Metal5. The kit's density deck (``make density``,
+227 s) finds every Metal1 to Metal5 rule met::
 
     layer        global      min      max   lowest  highest  win min  win max  under   over
-    Metal1      40.96 %  35.00 %  60.00 %  32.65 %  44.59 %  25.00 %  75.00 %      0      0
-    Metal2      35.05 %  35.00 %  60.00 %  28.12 %  39.12 %  25.00 %  75.00 %      0      0
-    Metal3      35.94 %  35.00 %  60.00 %  29.22 %  40.66 %  25.00 %  75.00 %      0      0
-    Metal4      38.44 %  35.00 %  60.00 %  31.05 %  43.06 %  25.00 %  75.00 %      0      0
-    Metal5      48.10 %  35.00 %  60.00 %  39.53 %  54.54 %  25.00 %  75.00 %      0      0
+    Metal1      41.00 %  35.00 %  60.00 %  32.74 %  44.59 %  25.00 %  75.00 %      0      0
+    Metal2      35.14 %  35.00 %  60.00 %  28.41 %  39.36 %  25.00 %  75.00 %      0      0
+    Metal3      36.12 %  35.00 %  60.00 %  29.57 %  40.85 %  25.00 %  75.00 %      0      0
+    Metal4      39.03 %  35.00 %  60.00 %  31.71 %  43.73 %  25.00 %  75.00 %      0      0
+    Metal5      48.64 %  35.00 %  60.00 %  40.03 %  55.05 %  25.00 %  75.00 %      0      0
     density: 37 rules checked, 3 with violations, 3 violations
 
 The three are the chip's: Activ 33.15%, TopMetal1 5.29% and TopMetal2 0%.
@@ -101,30 +101,31 @@ The three are the chip's: Activ 33.15%, TopMetal1 5.29% and TopMetal2 0%.
 =========================== ====================== ======================
 figure                      4.0 unfilled           4.1 filled
 =========================== ====================== ======================
-Metal1 global, lowest       28.54%, 21.56%         40.96%, 32.65%
-Metal2 global, lowest       18.40%, 13.16%         35.05%, 28.12%
-Metal3 global, lowest       22.27%, 14.80%         35.94%, 29.22%
-Metal4 global, lowest       19.93%, 12.91%         38.44%, 31.05%
-Metal5 global, lowest       13.16%, 8.40%          48.10%, 39.53%
+Metal1 global, lowest       28.54%, 21.56%         41.00%, 32.74%
+Metal2 global, lowest       18.40%, 13.16%         35.14%, 28.41%
+Metal3 global, lowest       22.27%, 14.80%         36.12%, 29.57%
+Metal4 global, lowest       19.93%, 12.91%         39.03%, 31.71%
+Metal5 global, lowest       13.16%, 8.40%          48.64%, 40.03%
 density rules unmet         13 of 37               3 of 37 (the chip's)
-DRC at 150 MHz config       1,119 s (run 042)      1,152 s, clean
-LVS                         470 s (run 042)        362 s, clean
-setup 150 MHz, estimate     +0.232 ns              +0.153 ns
-tracker loop 150 MHz        +0.269 ns              +0.190 ns
-hold at fast                +0.072 ns              +0.071 ns
-setup 133 MHz               +1.065 ns              +0.986 ns
-tracker loop 133 MHz        +1.102 ns              +1.023 ns
-power at 150 MHz            108.71 mW              109.58 mW
-clock nets, added at slow   0                      1.81 pF, largest 32 fF
+DRC, main and extra rules   1,119 s (run 042)      1,101 s, clean
+LVS                         470 s (run 042)        345 s, clean
+setup 150 MHz, estimate     +0.232 ns              +0.121 ns
+tracker loop 150 MHz        +0.269 ns              +0.157 ns
+hold at fast, at slow       +0.072, +0.285 ns      +0.072, +0.285 ns
+setup 133 MHz               +1.065 ns              +0.954 ns
+tracker loop 133 MHz        +1.102 ns              +0.990 ns
+power at 150 MHz            108.71 mW              109.52 mW
+clock nets, added at slow   0                      0.97 pF, largest 27 fF
 =========================== ====================== ======================
 
 The filled column's timing and power are estimates: sign-off's figures of run 043 plus
 the change that the grounded fill and a TopMetal1 fill at the chip's minimum of 25%
 make in the flow's own extraction and timing. Without fill the flow's timing gives
-+0.183 ns on the worst path against sign-off's +0.232 ns. The fill adds 38.8 pF at
-slow (14%), and the registers' ``clk`` arrives 0.040 ns later at slow. DRC and LVS ran
-through sign-off's own checks (``--only drc,lvs``) on the filled GDS, LVS 362 s for
-470 s in run 042, whose machine load differed.
++0.183 ns on the worst path against sign-off's +0.232 ns. The fill adds 39.4 pF at
+slow (15%), and the registers' ``clk`` arrives 0.046 ns later at slow. DRC and LVS
+ran through sign-off's own checks (``--only drc,lvs``) on the filled GDS. Plan H's
+GDS took 1,152 s and 362 s for the same checks, clean, with less beside it, so the
+fill adds little to either.
 
 .. image:: 044-fill-metal2-metal3.png
 

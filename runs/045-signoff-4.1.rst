@@ -1,6 +1,12 @@
 Run 045: sign-off of release 4.1 with the filled GDS
 ====================================================
 
+This run signed off the layout with plan H's fill of run 044. The review that followed
+(design review rows F1 to F9) found that fill guarding only 749 of the 1,244 clock
+nets, and the release's fill is plan I2, which the release run 047 signed off. The
+layout, its database and every figure that sign-off takes from it are the same in
+both runs.
+
 ``make signoff SIGNOFF_RUN=045 SIGNOFF_FLAGS=--record`` on a clean clone of a1e5113
 with the locked limits beside it and an empty HOME, in 66 minutes beside the trial's
 sign-off (run 046) and CI. It rebuilt every result from the committed files: the

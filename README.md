@@ -44,13 +44,13 @@ released (doc/release.rst).
 | die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (045) | same layout | 2,073,723 um2 (042) | same layout |
 | cells in the area beside macros and keep-out | <= 60% final | 54.5% (045) | same layout | 54.5% (042) | same layout |
 | monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (045) | same layout | 0 (042) | same layout |
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (045); +0.153 ns with fill, estimate (044) | +1.065 ns (045); +0.986 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
-| hold at fast, three modes | >= 0 | +0.072 ns (045); +0.071 ns estimate | same layout | +0.072 ns (042) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (045); +0.190 ns estimate | +1.102 ns (045); +1.023 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
-| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (045); 109.58 mW with fill, estimate (044) | 96.91 mW (045) | 108.71 mW (042) | 96.91 mW (042) |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (045); +0.121 ns with fill, estimate (044) | +1.065 ns (045); +0.954 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
+| hold at fast, three modes | >= 0 | +0.072 ns (045); +0.072 ns estimate | same layout | +0.072 ns (042) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (045); +0.157 ns estimate | +1.102 ns (045); +0.990 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
+| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (045); 109.52 mW with fill, estimate (044) | 96.91 mW (045) | 108.71 mW (042) | 96.91 mW (042) |
 | static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (045) | 0.10%, 0.16% (045) | same (042) | same (042) |
 | current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045) | not run | not checked | not checked |
-| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.05% to 48.10%, windows 28.12% to 54.54% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
+| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
 | six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (045) | match (045) | match; 1000, 125 (042) | match (042) |
 | lines and branches covered | >= 90% | 99.9%, 98.6% (045) | 99.9%, 98.6% (045) | same (042) | same (042) |
 | mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (045) | 29 of 30, 19 of 20 (045) | same (042) | same (042) |
@@ -67,16 +67,16 @@ the die against this outline's goal.
 Open, each with its reason in the integration notes (Open items):
 
 - Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
-  with the fill taken as grounded: 0.079 ns off the worst setup path at both grades
-  and 0.87 mW at 150 MHz, 1.8 pF of its 38.8 pF on the clock nets (run 044). Metal2
-  meets its 35% by 0.05 points.
+  with the fill taken as grounded: 0.112 ns off the worst setup path at both grades
+  and 0.81 mW at 150 MHz, 0.97 pF of its 39.4 pF on the clock nets (run 044). Metal2
+  meets its 35% by 0.14 points.
 - The chip must fill Activ (33.15%, under 35% over the die), TopMetal1 (5.29%) and
   TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
-- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, and 109.58 mW with
+- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, and 109.52 mW with
   the fill by our estimate. With the CORDIC's glitch estimate (1.0 to 1.8 mW, record
-  025), which sign-off's power leaves out, the block would draw about 110.6 to 111.4
+  025), which sign-off's power leaves out, the block would draw about 110.5 to 111.3
   mW with fill against the 110 mW limit.
-- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.190
+- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.157
   ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
   and 041).
 - The current density check reads the technology LEF's single value for a cut layer
