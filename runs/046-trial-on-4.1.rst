@@ -2,7 +2,8 @@ Run 046: trial of a metal-only change on release 4.1's database
 ================================================================
 
 The trial change (``make trial``, ``flow/demod/trial_edits.tcl``) on a copy of
-release 4.1's final database, on the working build of a1e5113, then its sign-off
+release 4.1's final database, on the working build of f1b8b07 with the release's fill
+(plan I2 of run 044), then its sign-off
 (``signoff/demod150-trial.toml`` with ``-D build=build/trial --record``). It is no
 release. The change is the one of run 030: a spare register spliced between two core
 control registers on its clock leaf and reset net, and 32 spare ``mux2`` of the
@@ -21,15 +22,17 @@ Result
     PASS  frozen       4 of 4 items passed
     FAIL  rebuilt      2 of 3 items passed
             fail flow/demod/spares.tsv: differs from build/trial/views/demod.spares.tsv
-    PASS  drc          3 of 3 items passed, 1332 s
-    PASS  lvs          11 of 11 items passed, 534 s
+    PASS  drc          3 of 3 items passed, 1816 s
+    PASS  lvs          11 of 11 items passed, 882 s
     SIGNOFF FAIL demod150-trial (not signed off): 30 passed; failed: rebuilt; not applicable: levels, faults, record
 
-Every check passed but the spares' list, which a real change renews since it uses
+DRC and LVS took 1,816 s and 882 s beside the release run and CI (1,332 s and 534 s
+in the first run). Every check passed but the spares' list, which a real change renews since it uses
 spares, as in run 030. The frozen base layers, pins, pin order and outline show no
 change against release 4.1's DEF. DRC and LVS passed on the trial's filled GDS, main
 and extra rules. The record check is not applicable under ``--record``, which renewed
-the trial's rows of runs/signoff.csv (they held release 2.2's trial).
+the trial's rows of runs/signoff.csv (they held release 2.2's trial). A first run on a1e5113 with plan H's fill gave the same
+verdict.
 
 ================================= ===================== =====================
 figure                            release 4.1           trial
@@ -38,19 +41,20 @@ worst setup, whole layout, slow   +0.232 ns (045)       +0.232 ns
 worst hold, whole layout, fast    +0.072 ns (045)       +0.072 ns
 power at 150 MHz                  108.71 mW (045)       108.73 mW
 wire length                       1,638,900 um          1,643,449 um
-fill boxes                        321,457               321,015
-Metal1 to Metal5 over the die     40.96, 35.05, 35.94,  40.95, 35.02, 35.93,
-                                  38.44, 48.10%         38.41, 48.09%
-lowest windows                    32.65, 28.12, 29.22,  32.65, 28.12, 29.22,
-                                  31.05, 39.53%         31.05, 39.53%
+fill boxes                        335,450               335,060
+Metal1 to Metal5 over the die     41.00, 35.14, 36.12,  40.99, 35.12, 36.11,
+                                  39.03, 48.64%         39.01, 48.63%
+lowest windows                    32.74, 28.41, 29.57,  32.74, 28.41, 29.57,
+                                  31.71, 40.03%         31.71, 40.03%
 density rules unmet               3 (the chip's)        3 (the chip's)
 ================================= ===================== =====================
 
-The fill redrawn after the change removed 2,737 boxes and added 2,295 (Metal1 40 and
-38, Metal2 540 and 471, Metal3 632 and 526, Metal4 1,166 and 973, Metal5 359 and 287):
-it gives way to the new wires and fills what the old ones left. Metal2 keeps its 35%
-by 0.02 points, so a larger change could take it under, which the density summary
-would show for the chip. The touched nets keep +1.670 ns of setup and +0.183 ns of
+The fill redrawn after the change removed 2,547 boxes and added 2,157 (Metal1 39 and
+41, Metal2 521 and 450, Metal3 586 and 496, Metal4 1,015 and 870, Metal5 386 and 300):
+it gives way to the new wires and fills what the old ones left, on all five layers,
+although the change's wires lie on Metal2 to Metal5 (design review row F2). Metal2
+keeps its 35% by 0.12 points. A larger change could take it under, which the density
+summary, held by sign-off, would show. The touched nets keep +1.670 ns of setup and +0.183 ns of
 hold in the flow's own timing, and the whole layout's worst paths are untouched.
 
 Not run: the fill's estimate on the trial, which a real change would run through
