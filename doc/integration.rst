@@ -14,9 +14,10 @@ Every coordinate below is in the block's own frame, with the origin at the south
 corner of the die and the block placed in orientation N. Every figure names the layout
 run that produced it. Release 4.1 is release 4.0's layout with metal fill on Metal1
 to Metal5 in the GDS (Metal fill). Its layout was signed off in both grades and in
-the three modes with the filled GDS by run 045, which repeated every figure of
-release 4.0's runs 042 and 043 and placed the abstract at a top level of our own at
-150 MHz. Figures without fill are therefore those of runs 042 and 045 alike, and
+the three modes with the filled GDS by the release run 047 (commit 2fe305d), which
+repeated every figure of release 4.0's runs 042 and 043 and placed the abstract at a
+top level of our own at 150 MHz. Run 045 signed off the same layout with an earlier
+fill. Figures without fill are therefore those of runs 042 and 045 alike, and
 release 4.0 is release 3.1's function in an outline four fifths of the size, for the
 next chip.
 
@@ -559,7 +560,7 @@ that placed release 4.0:
   the filler datatype of Metal1 to Metal5 (``make compare-layers``: 5 of 39 layers
   differ, all filler layers, and no base layer). The LEF, Liberty views, netlist,
   SPEF, constraints, pin order and spares' list equal release 4.0's byte for byte
-  (run 045).
+  (run 047).
 - The chip's fill must not enter the block on Metal1 to Metal5, which the abstract
   already blocks, and its TopMetal1 fill keeps 3 um from the block's stripes.
 - The chip's density run now finds the block's metals within the kit's limits. The
@@ -928,7 +929,7 @@ Current density
 Each segment and via of VDD and VSS in sign-off's drop analysis at the workload at
 150 MHz, at the typical corner, is held to the technology LEF's DC limit, mA per um of
 width on wires and mA per cut on vias, with the limits used as given
-(``make current-density``, run 045). Every one is within its limit:
+(``make current-density``, runs 045 and 047). Every one is within its limit:
 
 =========== ============== =========================================================
 layer       worst share    where

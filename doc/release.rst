@@ -8,11 +8,12 @@ for metal-only changes and signs off the capture mode of full scan, and release 
 adds the memory built-in self-test of the eight SRAMs. Release 3.1 is release 3.0
 with one change of function made in metal alone (ECO 2). Release 4.0 is release
 3.1's function, with ECO 2 folded into the RTL, in an outline four fifths of the
-size.
+size, and release 4.1 is release 4.0 with metal fill on Metal1 to Metal5.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+4.1          2fe305d   run 047      all of build/demod/views but the two timing summaries
 4.0          01496a3   run 043      all of build/demod/views but the two timing summaries
 3.1          51084d2   run 039      all of build/eco2/views but the two timing summaries
 3.0          6139b3d   run 036      all of build/demod/views but the two timing summaries
@@ -54,6 +55,97 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 4.1
+-----------
+
+Release 4.1 is commit 2fe305d. It is release 4.0 with metal fill on Metal1 to Metal5
+in the block's own area, for a chip that takes the block for tape-out. The RTL,
+testbench, netlist, cells and places, routing, grid, clock tree, pins and pin order,
+outline, keep-out, spares and abstract are release 4.0's, and so is the database that
+sign-off reads. The fill is drawn into the merged GDS's top cell after the last layout
+stage (specification, Metal fill of release 4.1).
+
+What changed, and what it cost:
+
+- The GDS: release 4.0's merged layout byte for byte plus 335,450 fill boxes on the
+  filler datatype of Metal1 to Metal5. The masks that change are the five metal
+  masks. No base layer, via or TopMetal layer changes (``make compare-layers``: 5 of
+  39 layers differ, all filler layers).
+- The kit's density deck finds every Metal1 to Metal5 rule met (Metal2 35.14% over
+  the die, every window at least 28.41%), where release 4.0 left 13 of 37 rules
+  unmet. Activ, TopMetal1 and TopMetal2 stay below their global minima for the
+  chip's fill. ``flow/demod/density.txt`` holds the summary, and sign-off holds it to
+  the built view.
+- Sign-off's timing, power and SPEF leave the fill out, as do the Liberty views. Our
+  estimate with the fill taken as grounded and a TopMetal1 fill at the chip's minimum
+  (run 044): setup +0.121 ns and the tracker loop +0.157 ns at 150 MHz, +0.954 ns and
+  +0.990 ns at 133 MHz, hold +0.072 ns at fast and +0.285 ns at slow, power 109.52 mW
+  at 150 MHz.
+- New project checks in ``make signoff``: the supply grid's current density against
+  the technology LEF (worst 22.99% of a limit), the fill's estimate against the
+  margins, and the keep-out checks on the fill with their planted faults.
+- Sign-off judges the die against this outline's goal of 2,075,575 um2 beside the
+  locked bar.
+
+The release run (run 047) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=047``, in 50 minutes, and signed off both grades with the release
+bars, with nothing open::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those of runs 042 and 045 that runs/signoff.csv holds, and the
+fill's estimate, the current density, the keep-out checks with their planted faults
+and the top-level run (setup +0.541 ns at slow, hold +0.129 ns at fast) passed in the
+same run. DRC ran the main rules, as a release of over 10,000 cells does; the extra
+rules, the fill's own among them, passed on the same GDS in run 044. Every view but
+``demod.gds``, the two timing summaries and the new ``demod.density.txt`` equals
+release 4.0's (run 043) byte for byte. Run 045 signed off the same layout with an
+earlier fill, so its GDS and density summary differ. The layers that change against
+release 4.0's GDS (``make compare-layers``, 0 of them base layers):
+
+=================== ========== ========== ==========
+layer                      old        new        xor
+=================== ========== ========== ==========
+Metal1.filler 8/22           0      35501      35501
+Metal2.filler 10/22          0      63588      63588
+Metal3.filler 30/22          0      51141      51141
+Metal4.filler 50/22          0      81825      81825
+Metal5.filler 67/22          0     103395     103395
+=================== ========== ========== ==========
+
+The views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            58,485,828 ab0f54f5420eea9b80d23a1285b9e64c3612a734a241bc2508750816db4a8c13
+``demod.lef``               306,068 8443c08fb6a46aeb5da031f6f48df3bcfdc9bd9d6440f2156611431eed27ccd5
+``demod.pins``               13,230 a62998cd150059b127ca444874472fedc0984f16dcdea90eae646b682014f8ea
+``demod.slow.lib``          654,273 1dfc0d21d5037bf27081987240ec65393df33b94a2785323457221757a4ecced
+``demod.fast.lib``          664,436 d6a0d5d0837e3fd13a306d85b1dc832b2a070b5043e93f3c5404ced6be509735
+``demod.func.sdc``          222,151 ecf17428983cc689677829ea047e9ef94e60852179a31ab5c360fa1bc5fd01b9
+``demod.func133.sdc``       222,151 b3d2995475c25b46cac341a83ad51a2fc140f3df7181537ef91f0aff5d774a06
+``demod.shift.sdc``         224,678 bf47e7448d3d950a67b157e41c255b81ff7f9f101b6ba63736815488d057749b
+``demod.capture.sdc``       230,187 4a5df59b4a02d92d71f68c5ebd1b99fcfd9406dcbca6790ff6da8716ab1b1eb8
+``demod.v``               4,528,351 785280c0bfe9a617623272252ddae1d92e1daab01de7dbe9d870a14a37950ebf
+``demod.slow.spef``      39,444,120 a3e5e20d319dd48c81ed8e7eabc60b0e5adae175b87399554f427f8fdb125c22
+``demod.fast.spef``      39,444,120 0f20b18c8249aaeec4e94e127cfb1ee5d73889d122aa95c316648388b41c19a8
+``demod.png``             2,472,673 1c37d6289b66cd9adc337167b44a0f1293ee7d39011348f1fb03ca82a1223b8e
+``demod.timing.txt``          5,055 ad092dcc40ed63f6dc832aca5cbc97a4e71783b2457272898af04fa67be2d6c9
+``demod.timing133.txt``       5,052 34f930af9be41f53b22a8c8c84a42e3c86fe5cdf8a8e236a784bfd39fc771da2
+``demod.feeds.toml``         12,853 93bfef24e34a5ce23cdedc5b3841f2a11ed0a1217d3b3e07907dcf1fd1e03156
+``demod.density.txt``         4,414 2fd8b1c426fa97df0364f1b8adb19a21642fad816afc85448edeece660e54e54
+======================= =========== ================================================================
 
 Release 4.0
 -----------

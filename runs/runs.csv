@@ -45,3 +45,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 044,2026-12-27,d09ae67 to b36691c on release 4.0's layout,fill and decks,0.121,0.000,0.072,0,0,2024771,30309,109.52,"metal fill plans at the first filled GDS: the platform's rules gave Metal2 22.9%; the kit's spacings on every net met all but Metal2 and cost 0.350 ns on the tracker loop (estimate -0.118 ns at 150 MHz); clock nets and nets of paths under 0.6 ns guarded: plan H met every Metal1 to Metal5 rule at -0.079 ns but guarded only 749 clock nets (DEF parse fault); with all 1,244 guarded, 1.2 um and 0.5 um (plan I2): Metal2 35.14%, estimate setup +0.121 ns, tracker loop +0.157 ns, hold +0.072 ns, 109.52 mW; first DRC 218 fill-spacing markers, fixed; WNS, hold and power are estimates"
 045,2026-12-27,a1e5113,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.1 signed off from a clean checkout with the lock beside it: demod150 SIGNOFF PASS (30) and demod SIGNOFF PASS (31) in func, shift and capture with the filled GDS, DRC and LVS clean with fill, die against the 2,075,575 um2 goal; figures equal run 042 (record unchanged); current density worst 22.99%; fill estimate +0.153 ns, +0.190 ns tracker loop, 109.58 mW; project checks, planted faults and top-level run (setup +0.541, hold +0.129) passed; 66 minutes"
 046,2026-12-27,f1b8b07 (working build),trial signoff,0.232,0.000,0.072,0,0,2024771,30309,108.73,"trial of a metal-only change on release 4.1's database (a spare register and 32 spare mux2, 93 nets) with the release's fill: fill drawn again (2,547 boxes removed, 2,157 added on all five layers, Metal2 35.12%), frozen base layers, pins, pin order and outline unchanged, DRC and LVS clean with the fill; SIGNOFF FAIL on the spares' list alone, as a real change renews it; a first run on a1e5113 with plan H's fill gave the same; runs/signoff.csv trial rows renewed"
+047,2026-12-27,2fe305d,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.1: demod150 and demod SIGNOFF PASS with the release bars, lock, rebuilt (density summary) and record checks (31 and 32 passed) on the filled GDS, 50 minutes; fill estimate +0.121 ns, +0.157 ns tracker loop, 109.52 mW; current density 22.99%; views equal release 4.0's but the GDS, timing summaries and density summary; CI on f1b8b07 passed in 1,548 s beside it"

@@ -28,35 +28,38 @@ routing, grid, pins, outline (die 1764.00 by 1175.58 um, 2,073,723 um2, against 
 goal of 2,075,575 um2 and the locked 2,594,469 um2) and abstract are release 4.0's,
 and the merged GDS without fill is release 4.0's byte for byte. The kit's density
 deck finds every Metal1 to Metal5 rule met, where release 4.0 left 13 of 37 rules
-unmet. `make signoff` on a clean checkout of a1e5113, with the locked limits beside
-it, gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three modes with
-the filled GDS, with the project's own checks passing, the supply grid's current
-density and the fill's estimate among them (run 045, which renewed
-runs/signoff.csv). Sign-off reads the database without the fill, so its timing, power
-and parasitics leave the fill out; the fill's effect is our estimate, marked as such
-below (run 044). The density is a figure for the chip's own density run, which
-sign-off's density check, made for a filled chip, is not: that check stays off.
-Release 4.0 (commit 01496a3, runs 042 and 043) and the releases before it stay
-released (doc/release.rst).
+unmet. Release 4.1 is commit 2fe305d: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of it, with the locked limits beside it, gave SIGNOFF PASS for both
+grades (`demod150`, `demod`) in the three modes with the filled GDS and nothing open,
+with the project's own checks passing, the supply grid's current density and the
+fill's estimate among them (run 047). Run 045, a `--record` sign-off of a1e5113 with
+an earlier fill that guarded fewer clock nets, gave the same figures, and DRC with the
+kit's extra rules and LVS passed on the release's filled GDS (run 044). Sign-off
+reads the database without the fill, so its timing, power and parasitics leave the
+fill out; the fill's effect is our estimate, marked as such below (run 044). The
+density is a figure for the chip's own density run: sign-off's density check, made
+for a filled chip that also judges TopMetal1, TopMetal2 and global Activ, stays off.
+The commits after 2fe305d change documents only. Release 4.0 (commit 01496a3, runs
+042 and 043) and the releases before it stay released (doc/release.rst).
 
 | target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
-| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (045) | same layout | 2,073,723 um2 (042) | same layout |
-| cells in the area beside macros and keep-out | <= 60% final | 54.5% (045) | same layout | 54.5% (042) | same layout |
-| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (045) | same layout | 0 (042) | same layout |
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (045); +0.121 ns with fill, estimate (044) | +1.065 ns (045); +0.954 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
-| hold at fast, three modes | >= 0 | +0.072 ns (045); +0.072 ns estimate | same layout | +0.072 ns (042) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (045); +0.157 ns estimate | +1.102 ns (045); +0.990 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
-| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (045); 109.52 mW with fill, estimate (044) | 96.91 mW (045) | 108.71 mW (042) | 96.91 mW (042) |
-| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (045) | 0.10%, 0.16% (045) | same (042) | same (042) |
-| current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045) | not run | not checked | not checked |
+| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (047) | same layout | 2,073,723 um2 (042) | same layout |
+| cells in the area beside macros and keep-out | <= 60% final | 54.5% (047) | same layout | 54.5% (042) | same layout |
+| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (047) | same layout | 0 (042) | same layout |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (047); +0.121 ns with fill, estimate (044) | +1.065 ns (047); +0.954 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
+| hold at fast, three modes | >= 0 | +0.072 ns (047); +0.072 ns estimate | same layout | +0.072 ns (042) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (047); +0.157 ns estimate | +1.102 ns (047); +0.990 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
+| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (047); 109.52 mW with fill, estimate (044) | 96.91 mW (047) | 108.71 mW (042) | 96.91 mW (042) |
+| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (047) | 0.10%, 0.16% (047) | same (042) | same (042) |
+| current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045, 047) | not run | not checked | not checked |
 | Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
-| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (045) | match (045) | match; 1000, 125 (042) | match (042) |
-| lines and branches covered | >= 90% | 99.9%, 98.6% (045) | 99.9%, 98.6% (045) | same (042) | same (042) |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (045) | 29 of 30, 19 of 20 (045) | same (042) | same (042) |
-| DRC, LVS, antennas, router | clean | 0 with fill, clean with fill, 0, 0 (045) | same layout | 0, clean, 0, 0 without fill (042) | same layout |
-| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (045) | same layout | same (042) | same layout |
-| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (045) | not run | same (042) | not run |
+| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (047) | match (047) | match; 1000, 125 (042) | match (042) |
+| lines and branches covered | >= 90% | 99.9%, 98.6% (047) | 99.9%, 98.6% (047) | same (042) | same (042) |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (047) | 29 of 30, 19 of 20 (047) | same (042) | same (042) |
+| DRC, LVS, antennas, router | clean | 0 and clean with fill, main rules (047), extra rules too (044); 0, 0 (047) | same layout | 0, clean, 0, 0 without fill (042) | same layout |
+| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (047) | same layout | same (042) | same layout |
+| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (047) | not run | same (042) | not run |
 
 Closed: release 4.1's metal fill in the block's area with every Metal1 to Metal5
 density rule met, its estimated cost within every margin, the keep-out checks on the
@@ -122,8 +125,10 @@ through synthesis, floorplan, power grid, global placement, spares and scan stit
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. The metal fill follows routing, so CI leaves it out.
-It took 20 minutes (1,200 s) with an empty HOME on a clean clone of aa93491, beside
-the sign-off run 045, and 17 minutes (1,017 s) on release 4.0's tree.
+It took 20 minutes (1,200 s) with an empty HOME on a clean clone of aa93491 beside the
+sign-off run 045, 26 minutes (1,548 s) on f1b8b07, whose CI steps are release 4.1's,
+beside the release run and the trial's sign-off, and 17 minutes (1,017 s) alone on
+release 4.0's tree.
 
 | target | result |
 |---|---|
