@@ -1042,7 +1042,7 @@ and tried the fill step on small layouts of its own. The rows are F1 to F9.
        the built one, so any change of the density fails ``rebuilt`` until the summary
        is renewed and read. The final guard keeps Metal2 at 35.14%.
      - ``rebuilt`` of ``flow/demod/density.txt``; trial of run 046
-     - the trial kept 35.02% on the earlier fill
+     - the trial kept 35.12% (run 046)
    * - F2
      - A metal-only change moves fill on layers whose wires it leaves alone, through
        the cover above and below a new wire and through nets that cross the guard's

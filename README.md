@@ -71,8 +71,11 @@ Open, each with its reason in the integration notes (Open items):
 
 - Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
   with the fill taken as grounded: 0.112 ns off the worst setup path at both grades
-  and 0.81 mW at 150 MHz, 0.97 pF of its 39.4 pF on the clock nets (run 044). Metal2
-  meets its 35% by 0.14 points.
+  and 0.81 mW at 150 MHz, 0.97 pF of its 39.4 pF on the clock nets (run 044). It
+  takes the chip's TopMetal1 fill over the block at the kit's minimum of 25%. Metal2
+  meets its 35% by 0.14 points, and no step but the density summary, which sign-off
+  holds, shows a change of it. A metal-only change draws the fill again on all five
+  metal layers (run 046).
 - The chip must fill Activ (33.15%, under 35% over the die), TopMetal1 (5.29%) and
   TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
 - Power at the workload is 108.71 mW, 0.91 mW over release 3.1, and 109.52 mW with
@@ -84,8 +87,9 @@ Open, each with its reason in the integration notes (Open items):
   and 041).
 - The current density check reads the technology LEF's single value for a cut layer
   as mA per cut, since read as mA per um2 of cut a Via1 cut would carry a tenth of
-  what the narrowest Metal1 wire may. Signal nets have no limit in the kit and are
-  not checked.
+  what the narrowest Metal1 wire may. It takes the typical corner's current, which
+  the drop analysis gives, about 10% under the fast corner's. Signal nets have no
+  limit in the kit and are not checked.
 - The 419 functional SRAM inputs and the logic in front of them are still not
   observed by scan, and the self-test does not reach them, since it uses the BIST
   inputs and the macro's own select. The self-test leaves out a read disturbed by a
