@@ -129,10 +129,10 @@ through synthesis, floorplan, power grid, global placement, spares and scan stit
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. The metal fill follows routing, so CI leaves it out.
-It took 20 minutes (1,200 s) with an empty HOME on a clean clone of aa93491 beside the
-sign-off run 045, 26 minutes (1,548 s) on f1b8b07, whose CI steps are release 4.1's,
-beside the release run and the trial's sign-off, and 17 minutes (1,017 s) alone on
-release 4.0's tree.
+It took 20 minutes (1,194 s) with an empty HOME alone on a clean clone of 51ee23d,
+whose CI steps are release 4.1's, 26 minutes (1,548 s) on f1b8b07 beside the release
+run and the trial's sign-off, and 20 minutes (1,200 s) on aa93491 beside the sign-off
+run 045.
 
 | target | result |
 |---|---|
