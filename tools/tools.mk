@@ -11,6 +11,11 @@ export FLOW_UNMATCHED := STA-[0-9]+\].*(not found|does nothing)
 # Options of the router's own that the layout scripts take from a hook.
 export FLOW_HOOKS := tools/layout_hooks.tcl
 
+# The SDF of the power measurement also carries the arcs that the timer
+# leaves out of its own analysis (set, reset and pins held constant), so that
+# the simulator does not run them at zero delay.
+TIMED_SDF_OPTIONS := -compute_unused_arcs
+
 # EQUIVALENCE
 EQUIV_JOB := tools/eqcheck.yaml
 EQUIV_RUN := tools/eqcheck.sh
