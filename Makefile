@@ -446,6 +446,7 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 	$(MAKE) --no-print-directory tracker-loop-signoff
 	$(MAKE) --no-print-directory current-density test-current-density
 	$(MAKE) --no-print-directory fill-estimate test-fill-estimate
+	$(MAKE) --no-print-directory timed-power test-timed-power
 	$(MAKE) --no-print-directory test-check-gds test-check-final
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod150
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
@@ -479,6 +480,7 @@ include mk/top.mk
 include mk/equivalence.mk
 include mk/density.mk
 include tests/power/glitch.mk
+include mk/timed_power.mk
 include mk/trial.mk
 include mk/layers.mk
 include mk/current_density.mk
