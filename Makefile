@@ -446,12 +446,12 @@ signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic
 	$(MAKE) --no-print-directory tracker-loop-signoff
 	$(MAKE) --no-print-directory current-density test-current-density
 	$(MAKE) --no-print-directory fill-estimate test-fill-estimate
-	$(MAKE) --no-print-directory timed-power test-timed-power
 	$(MAKE) --no-print-directory test-check-gds test-check-final
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod150
 	$(MAKE) --no-print-directory timing-summary RUN=$(SIGNOFF_RUN) SIGNOFF_DIR=$(SIGNOFF_OUT)/demod \
 	    TIMING_SUMMARY=$(VIEWS)/$(DESIGN).timing133.txt
 	$(MAKE) --no-print-directory manifest
+	$(MAKE) --no-print-directory timed-power-runs test-timed-power timed-power
 
 # Size and checksum of every hand-off view, for the release notes.
 manifest:

@@ -9,7 +9,7 @@
 # estimate's change in power, against the grade's limit. It reads what the
 # final stage, sign-off and the fill estimate wrote and builds nothing, so
 # it fails where any of them is missing. It runs in make signoff, not in CI.
-.PHONY: timed-power test-timed-power
+.PHONY: timed-power timed-power-runs test-timed-power
 
 TIMED_GRADE := demod150
 TIMED_PERIOD := $(GRADE_PERIOD_$(TIMED_GRADE))
@@ -36,10 +36,14 @@ TIMED_JUDGE = $(PYTHON) scripts/timed_power.py --dir $(TIMED_DIR) --design $(DES
     --fill-estimate $(TIMED_FILL) --grade $(TIMED_GRADE) --limits signoff/$(TIMED_GRADE).limits.toml \
     --pending signoff/pending
 
-timed-power:
+# The runs first, then the judgement, so that make signoff can run the
+# planted faults on the runs before a figure over the limit stops it.
+timed-power-runs:
 	$(call file_list,timed_power,$(TIMED_DIR)/models.txt,$(CELL_MODELS) $(SRAM_MODELS))
 	$(call file_list,timed_power,$(TIMED_DIR)/bench.txt,$(BENCH_FILES))
 	$(TIMED_RUN) scripts/timed_power.sh
+
+timed-power: $(if $(filter timed-power-runs,$(MAKECMDGOALS)),,timed-power-runs)
 	$(TIMED_JUDGE) --out $(TIMED_REPORT)
 
 # PLANTED FAULTS

@@ -68,6 +68,11 @@ def add_arcs(args):
 
 PULSE_LIMITS_PS = (50, 100, 200)
 
+# The pulses are counted over 10 us of streaming, and the probe's signals are
+# read up to the window's end: the dump of every pin is read at about a
+# microsecond a line, and a window gives the shares as well as the whole run.
+PULSE_WINDOW_PS = (20e6, 30e6)
+
 
 # The body of a dump of every pin runs to a billion lines, which awk reads
 # several times faster than Python: Python reads the header, awk the body.
@@ -85,7 +90,7 @@ BEGIN {
 !body { if ($0 ~ /^\$enddefinitions/) body = 1; next }
 {
     first = substr($0, 1, 1)
-    if (first == "#") { t = substr($0, 2) + 0; next }
+    if (first == "#") { t = substr($0, 2) + 0; if (t > to_t) exit; next }
     if (first == "b") { split($0, part, " "); value = substr(part[1], 2); code = part[2] }
     else if (first ~ /[01xzXZ]/) { value = first; code = substr($0, 2) }
     else next
@@ -93,10 +98,10 @@ BEGIN {
         count = split(want[code], index_list, " ")
         for (j = 1; j <= count; j++) print index_list[j], t, value > changes
     }
-    if (code in kind) {
+    if (t >= from_t && code in kind) {
         previous = last[code]
         last[code] = t
-        if (previous != "" && t > 0) {
+        if (previous != "") {
             gap = t - previous
             all0++
             if (gap <= limit1) all1++
@@ -174,6 +179,7 @@ def read_vcd(path, wanted, scope_prefix, hold_pattern, work):
         handle.write("\n".join(lines) + "\n")
     result = subprocess.run(
         ["awk", "-v", f"codes={codes_file}", "-v", f"changes={changes_file}",
+         "-v", f"from_t={int(PULSE_WINDOW_PS[0])}", "-v", f"to_t={int(PULSE_WINDOW_PS[1])}",
          "-v", "limits=" + " ".join(str(limit) for limit in PULSE_LIMITS_PS), BODY_SCRIPT, path],
         capture_output=True, text=True)
     if result.returncode != 0:
@@ -318,7 +324,8 @@ def check_probe(args):
         shares = ", ".join(f"{100.0 * counts[index] / counts[0]:.2f}% within {limit} ps"
                            for index, limit in enumerate(PULSE_LIMITS_PS, 1))
         what = "signals of the block" if kind == "all" else "hold delay cell outputs"
-        lines.append(f"pulses {kind}: {counts[0]} changes of {count} {what} after their first, {shares} of the previous one")
+        lines.append(f"pulses {kind}: {counts[0]} changes of {count} {what} from {PULSE_WINDOW_PS[0] / 1e6:.0f} to "
+                     f"{PULSE_WINDOW_PS[1] / 1e6:.0f} us after their first there, {shares} of the previous one")
     for line in lines:
         print(f"timed_probe: {line}")
     if not ok:

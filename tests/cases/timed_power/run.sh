@@ -34,6 +34,15 @@ own_copy() {
     cp "$TIMED_DIR/$2" "$folder/$2"
 }
 
+# The cases are judged against a limit that no figure reaches, so that each
+# fails for its own fault alone; the figure's own cases lower it.
+sed 's/^max = 110$/max = 1000/' signoff/demod150.limits.toml > "$FAULT_DIR/limits_high.toml"
+sed 's/^max = 110$/max = 50/' signoff/demod150.limits.toml > "$FAULT_DIR/limits_low.toml"
+for file in limits_high limits_low; do
+    cmp -s signoff/demod150.limits.toml "$FAULT_DIR/$file.toml" \
+        && { echo "FAIL: the limit of 110 mW is not in signoff/demod150.limits.toml"; exit 1; }
+done
+
 passed=0
 failed=0
 # $1 name, $2 expected exit status, $3 text that the output must hold, then
@@ -42,7 +51,8 @@ expect() {
     local name=$1 status=$2 text=$3
     shift 3
     local log=$FAULT_DIR/$name.log
-    $TIMED_JUDGE --dir "$FAULT_DIR/$name" --out "$FAULT_DIR/$name.report.txt" "$@" > "$log" 2>&1
+    $TIMED_JUDGE --dir "$FAULT_DIR/$name" --out "$FAULT_DIR/$name.report.txt" \
+        --limits "$FAULT_DIR/limits_high.toml" --pending /dev/null "$@" > "$log" 2>&1
     local got=$?
     if [ "$got" -eq "$status" ] && grep -q -- "$text" "$log"; then
         echo "pass: $name exits $got with '$text'"
@@ -133,12 +143,10 @@ expect bad_line 1 "cannot read the power line"
 
 # A FIGURE OVER THE LIMIT, AND THE SAME FIGURE WITH A PENDING ROW
 copy_case over_limit > /dev/null
-sed 's/^max = 110$/max = 100/' signoff/demod150.limits.toml > "$FAULT_DIR/limits_100.toml"
-grep -q "^max = 100$" "$FAULT_DIR/limits_100.toml" || { echo "FAIL: the limit of 110 mW is not in signoff/demod150.limits.toml"; exit 1; }
-expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_100.toml" --pending /dev/null
+expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_low.toml"
 copy_case pending > /dev/null
-printf 'timed_power\tplanted row for the test\n' > "$FAULT_DIR/pending.tsv"
-expect pending 0 "figure: pass: OPEN" --limits "$FAULT_DIR/limits_100.toml" --pending "$FAULT_DIR/pending.tsv"
+printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending"
+expect pending 0 "figure: pass: OPEN" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending"
 
 echo "test-timed-power: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
