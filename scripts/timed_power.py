@@ -40,6 +40,9 @@ MORE_UNITS = {
     "u_mem_comb": "CIC memory (comb)",
     "u_mbist": "memory self-test",
     "ports": "output ports",
+    "several units": "several units",
+    "no unit reached": "no unit reached (fill, taps, ties)",
+    "no unit": "spare cells",
 }
 
 CLASS_ORDER = [
@@ -379,7 +382,7 @@ def main():
                     item[1] += power_zero
                     item[2] += power_timed
             own = own or "no unit reached"
-            item = by_unit[own]
+            item = by_unit[unit_name(own)]
             item[0] += 1
             item[1] += power_zero
             item[2] += power_timed
@@ -433,7 +436,7 @@ def main():
     report.append(f"  {'unit':36s} {'cells':>7s} {'zero':>9s} {'timed':>9s} {'glitch':>9s} {'share':>7s}")
     for unit, (count, power_zero, power_timed) in sorted(by_unit.items(), key=lambda item: -(item[1][2] - item[1][1])):
         share = 100.0 * (power_timed - power_zero) / glitch if glitch else 0.0
-        report.append(f"  {unit_name(unit):36s} {count:7d} {power_zero:9.3f} {power_timed:9.3f} "
+        report.append(f"  {unit:36s} {count:7d} {power_zero:9.3f} {power_timed:9.3f} "
                       f"{power_timed - power_zero:+9.3f} {share:6.1f}%")
     report.append("")
     report.append(f"  Cells that reach several units, the {args.top} largest groups by glitch power:")

@@ -323,7 +323,7 @@ def check_probe(args):
             fail(f"no change of {kind} signals in {changes['dump']}")
         shares = ", ".join(f"{100.0 * counts[index] / counts[0]:.2f}% within {limit} ps"
                            for index, limit in enumerate(PULSE_LIMITS_PS, 1))
-        what = "signals of the block" if kind == "all" else "hold delay cell outputs"
+        what = "signals of the block" if kind == "all" else "outputs of hold repair cells"
         lines.append(f"pulses {kind}: {counts[0]} changes of {count} {what} from {PULSE_WINDOW_PS[0] / 1e6:.0f} to "
                      f"{PULSE_WINDOW_PS[1] / 1e6:.0f} us after their first there, {shares} of the previous one")
     for line in lines:
