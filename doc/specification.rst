@@ -1760,9 +1760,10 @@ registers is credited with the flops it removes and not charged for the glitches
 it adds. Only the CORDIC change does so. A timing-annotated simulation of the unit
 alone at the typical corner (record 025, ``make glitch-power``) gives 1.08 to 1.93 mW
 more glitch power in its logic for two iterations a stage than for one, at 150 MHz
-with a pair every cycle, about 1.0 to 1.8 mW over the workload. With that added the
-block stays under the limit, and the CORDIC still draws 2.7 to 3.2 mW less than in
-release 2.0.
+with a pair every cycle, and the CORDIC still draws 2.7 to 3.2 mW less than in
+release 2.0. That figure is only the change's share. The unit's own glitch power is
+2.7 to 4.6 mW in the same record, and the whole block's, measured under Power with
+glitches counted, is 9.8 mW, which puts the block over its limit.
 
 The signed-off layout of release 2.1 gives at the workload at the typical corner, in
 mW, against release 2.0 (runs 020 and 026). The streaming window is the power check
@@ -1802,8 +1803,189 @@ the mean at the fast corner, which a top that launches from the earliest one tak
 out of its hold margin. The flow now repairs the test and APB inputs' hold against a
 launch 0.2 ns early. That moved the placement, and the tree came out 45 buffers
 larger than in run 023, so the signed-off layout draws 107.24 mW at 150 MHz, 2.76 mW
-under the limit before glitches and about 1 mW under it with the CORDIC's glitch
-estimate added.
+under the limit before glitches. With glitches counted, release 4.1 is 9.3 mW over
+it (below).
+
+Power with glitches counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check takes its activity from a run without cell delays, so it
+counts no glitches. We measure them on the whole routed block (``make
+timed-power``, in ``make signoff`` after the fill's estimate):
+
+- The timer writes the netlist and an SDF of the final database at the typical
+  corner (1.20 V, 25 C) on sign-off's own typical parasitics, in the functional mode
+  at the grade's period. The SDF holds every cell, the clock tree, the hold delay
+  cells, the SRAM macros and every wire, those from the ports included, and also
+  the set, reset and constant arcs that the timer leaves out of its own analysis.
+  The timer's derates are sign-off margins and stay out of the file.
+- The simulator runs the locked testbench's workload run on that netlist twice, as
+  sign-off's power check does (10,496 samples in 11,360 cycles at 6.667 ns): once
+  annotated from the SDF at its typical values and once without delays. Both runs
+  must match the model, as the testbench checks. The kit's cell models and the SRAM
+  models' functional branch carry the specify blocks, so an SRAM's read data
+  leaves the macro at its Liberty clock-to-output delay (about 3.1 ns), not at the
+  model's default of 1 ns.
+- Each run dumps every pin over the whole run. One power engine (the router's
+  timer) reads each dump into the same database, corner and parasitics. The
+  glitch power is the timed run's power less the zero-delay run's. The pins of
+  the free-running clock nets take the clock's own activity, which is what the
+  dumps show there, and every other pin takes its own from the dump.
+- The judged figure is sign-off's ``power_mw`` at 150 MHz, plus the glitch power,
+  plus the fill estimate's change in power (not its total). It must be at most
+  110 mW. The same sum at 133 MHz and the timed power over the streaming window
+  are given as information.
+- The measurement fails, and with it ``make signoff``, where the figure is over the
+  limit or the measurement cannot be trusted: fewer than 99% of the SDF's entries
+  applied by the simulator's own count (macros and port wires included), a macro
+  left unannotated, fewer than 99% of the netlist's pins given activity in either
+  run, a run that does not match the model, a timing-check violation of the cell
+  or SRAM models outside a synchronizer's first stage once the testbench has
+  released the core reset, or a report line that cannot be read.
+- A probe reads the timed dump: a register's clock pin must switch at the timer's
+  typical insertion delay after the testbench's clock, and an SRAM's read data at
+  the timer's clock arrival at the macro plus its Liberty clock-to-output delay,
+  each within 20 ps. The simulator serves the SRAMs' negative setup limits by
+  delaying the macros' clock pins inside their models (by up to 0.545 ns), so the
+  read data is timed from the testbench's clock.
+- Each instance's power goes to a class of cell and to a unit. Only registers carry
+  their unit's name in the flat netlist, so another cell belongs to the unit whose
+  registers, clock gates, SRAMs or ports its output reaches through logic, and
+  cells that reach several units form a group of their own. The largest glitch
+  sources are listed by such groups and by the register stage that they feed.
+- ``make test-timed-power`` plants one fault at a time and must see each fail: the
+  SDF applied at the testbench's top, the activity of another netlist (the
+  synthesized one), a timed run of a netlist with one output bit inverted, a
+  clock insertion 30 ps off, an SRAM read arc 25 ps off, a violation after the
+  reset, an unreadable power line, and a figure over a lowered limit. With a
+  pending row of its own key the figure is reported as open.
+
+The simulator drops a pulse shorter than the delay of the cell that it would pass
+through, and charges every pulse that it keeps as a full transition. The probe gives
+the share of changes that follow the previous change of the same signal within 50,
+100 and 200 ps, over all signals and over the hold delay cells' outputs. The hold
+delay cells, most of them in front of the SRAM inputs, take 0.13 to 0.61 ns at the
+typical corner (0.37 ns at the median), so a glitch narrower than that dies inside
+them in the simulation and the SRAM pin behind them sees none. A real cell passes
+part of such a pulse at reduced swing, which the figure leaves out.
+
+Release 4.1 measures as follows (run 048, in mW at 150 MHz):
+
+================================================ ==========
+figure                                           mW
+================================================ ==========
+sign-off's ``power_mw``, zero delay              108.71
+glitch power, timed less zero delay              +9.80
+fill estimate's change                           +0.81
+judged figure                                    119.32
+limit                                            110
+================================================ ==========
+
+================================ ======= ========= ======== ======== ========
+class of cell                    cells   sign-off  zero     timed    glitch
+================================ ======= ========= ======== ======== ========
+SRAM macros                      8       56.71     56.72    56.72    +0.00
+flops                            5,317   31.99     23.39    26.18    +2.79
+clock tree buffers and gates     1,199   9.83      9.83     9.84     +0.00
+combinational logic              14,911  6.87      6.78     13.19    +6.41
+other buffers and inverters      5,592   2.25      2.25     2.84     +0.59
+hold delay cells                 983     0.98      0.98     0.98     +0.00
+total                                    108.71    100.02   109.82   +9.80
+================================ ======= ========= ======== ======== ========
+
+Our engine gives 100.02 mW without delays where sign-off's gives 108.71 mW. The whole
+difference is in the flops (23.39 against 31.99 mW): for a flop whose data holds,
+our engine takes the clock pin's internal power of the state that the flop is in,
+about 3.2 uW at 150 MHz, and sign-off's about 6.5 uW. Every other class agrees within
+0.1 mW, so the glitch power, a difference within one engine, is added to sign-off's
+figure as it stands.
+
+By unit, the CORDIC draws 5.83 mW of the glitch power, the three normalizer slices
+0.88 to 1.00 mW each (2.85 mW), the combiner 0.53 mW, the input stage 0.31 mW, and
+the CIC and unwrapper 0.13 mW each. The SRAMs and the clock tree draw none, and the
+hold delay cells in front of the SRAM inputs let no glitch through in the
+simulation. The largest sources by the register stage they feed are the
+normalizer's partial products of ``d * g`` (``trk_product_low_5``, 0.35 to 0.41 mW
+a slice) and the CORDIC's x, y and angle registers of each stage (0.15 to 0.35 mW
+each).
+
+Power of release 5.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 measures 119.32 mW with glitches counted (run 048, under Power with
+glitches counted), 9.32 mW over the limit. A second layout of the same netlist, placed
+at a density of 0.60 instead of 0.65 (run 049), measures 119.81 mW: sign-off's figure
+109.01 mW, glitches 9.93 mW and the fill's change 0.86 mW. The judged figure thus
+moves by about 0.5 mW between layouts of one netlist, less than the 2 mW that the plan
+keeps in hand, so the plan must bring the block to 108 mW, 11.3 mW under release
+4.1.
+
+The SRAMs draw 56.7 mW, half the block, and are fixed by the function: every sample
+reads and writes each two-port macro once (26.0 pJ and 33.4 pJ at the typical corner),
+and in the workload every state word changes at nearly every sample (each slice's
+offset at 99.8% or more of its updates, its gain at 98.4% or more, the unwrapper's
+words at 99.96%, by the model), so skipping unchanged writes would save nothing. The glitches sit in
+three places:
+
+- CORDIC, 5.8 mW. The second iteration of each stage is steered by the sign of the
+  first iteration's y, the last bit of a 20-bit sum to settle, and its x, y and z
+  add-subtracts re-evaluate as that sign and the first sums settle. The z path takes
+  1.8 mW of it, the x and y paths 3.9 mW.
+- Normalizer slices, 2.9 mW. The partial products of ``d * g`` in cycle 5 take
+  0.55 mW in each slice, the gain error and step of cycle 7 another 0.16 mW.
+- Combiner, 0.53 mW, in the two constant multiplications.
+
+Levers, each judged on the timed figure and worked from the measured power of the
+cells it changes:
+
+=== ============================================ ========= ============== ================ ==========================
+    lever                                        expected  timing cost    cells and area   proof of the function
+=== ============================================ ========= ============== ================ ==========================
+A   CORDIC angle steered by registered           1.0-1.5   none on the    +9 flops, a      open proof against
+    directions                                   mW        tracker loop   20-bit add in    release 4.1's unit, same
+                                                                          the last stage   latency
+B   context delay lines as circular buffers      about 1   none on the    same flops, a    open proofs against
+    (CORDIC 126 flops, combiner 30, unwrapper    mW        tracker loop   pointer, a read  release 4.1's units
+    and CIC 80)                                                           mux, a gate a
+                                                                          row
+C   Booth digits of the gain registered in       0.3-0.6   moves work     +27 flops a      open proof or eqcheck
+    cycle 4 of each slice                        mW        from cycle 5   slice            against 4.1's slice
+                                                           to cycle 4
+=== ============================================ ========= ============== ================ ==========================
+
+- A. Each stage registers its angle after its first iteration and one flop with
+  the second iteration's direction, and the next stage applies both steps, each
+  steered by a register. The last stage adds the final step before rounding.
+  Latency, outputs and the x and y registers are unchanged. Measured first on the
+  unit alone (``make glitch-power`` against release 4.1's unit).
+- B. The context that rides beside a sample (sensor, fire, force, settling bits)
+  is written once into a buffer of as many entries as the unit's latency and read
+  at the output, in place of a register chain that moves every entry at every
+  sample, so one row in eleven is clocked a sample instead of all. The CORDIC's 126
+  context flops draw 0.58 mW without glitches by our engine (run 048) and about twice
+  that by sign-off's. The read mux adds a little logic behind registers.
+- C. The spec's earlier note under Timing at 150 MHz: the gain's recoding moves into
+  cycle 4 beside the two subtractors, so cycle 5 sums registered partial-product
+  selects. The expected saving is the least certain and is measured on the slice
+  alone first.
+
+Weighed again and not taken:
+
+- Idle gating of the slices' stages saves about 1.1 mW by sign-off's figure, only
+  in the 7.6% of cycles without a sample, and glitch nothing (the registers already
+  hold steady data in those cycles). It puts gate delay on the tracker loop's
+  registers and must keep the held-update registers free-running for the
+  six-to-eight-cycle bypass. Kept for a fourth plan.
+- One iteration a stage in the CORDIC removes part of the x and y glitch (record
+  025: 1.9 mW in the unit alone) but adds 5.4 mW of flops.
+
+Together A, B and C are expected to save about 2.3 to 3.1 mW, which leaves the
+judged figure near 116 mW: the plan cannot reach the limit, and none of the levers
+found reaches the CORDIC's x and y glitch (3.9 mW) or the SRAMs. We build it as
+three plans, each a layout with its judged figure and record: plan 1 is lever A,
+plan 2 adds B, plan 3 adds C. If none reaches 110 mW, the miss is listed, and
+release 5.0 is made from the best layout that passes every sign-off check, if it
+draws less than release 4.1 by more than the spread between layouts.
 
 Size
 ~~~~
