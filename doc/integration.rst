@@ -240,13 +240,34 @@ pair of macros (the unwrapper between its two memories on either side of the cen
 passage, the comb 700 um from the integrators), and the cells stand at a higher
 density (run records 040 and 041).
 
-The activity comes from a simulation without cell delays, so the figures leave out
-glitches. Release 2.1's CORDIC holds two iterations in each register stage, and a
-timing-annotated simulation of that unit alone adds about 1.0 to 1.8 mW of glitch
-power over the workload at 150 MHz (specification, Power). With it release 4.0 would
-draw about 109.7 to 110.5 mW at 150 MHz against the limit of 110 mW, where sign-off's
-figure leaves 1.29 mW. A top that budgets the block's power must add the glitch
-power and note that the block may then exceed the limit by up to 0.5 mW.
+The activity comes from a simulation without cell delays, so sign-off's figures leave
+out glitches. We measured them on the whole routed block (specification, Power with
+glitches counted): a timing-annotated run of the final netlist on the same workload
+at the typical corner, against a run without delays, both read by one power engine
+on sign-off's typical parasitics. These are the project's figures, not sign-off's
+(run 048, release 4.1's layout, 150 MHz):
+
+================================ ========== ============ ========== ==========
+class                            sign-off   zero delay   timed      glitches
+================================ ========== ============ ========== ==========
+SRAM macros                      56.71      56.72        56.72      +0.00
+flops                            31.99      23.39        26.18      +2.79
+clock tree buffers and gates     9.83       9.83         9.84       +0.00
+combinational logic              6.87       6.78         13.19      +6.41
+other buffers, hold cells        3.23       3.23         3.82       +0.59
+spare cells                      0.09       0.09         0.09       +0.00
+total                            108.71     100.02       109.82     +9.80
+================================ ========== ============ ========== ==========
+
+Our engine charges a flop whose data holds about half of what sign-off's does, which
+is the whole of the 8.69 mW between the two zero-delay totals. The glitch power is
+added to sign-off's figure: 108.71 mW, plus 9.80 mW of glitches, plus 0.81 mW for the
+metal fill (Metal fill), gives 119.32 mW at 150 MHz, 9.32 mW over the 110 mW limit.
+A second layout of the same netlist gives 119.81 mW (run 049). A chip's supply and
+thermal budget for this block should take about 120 mW at 150 MHz over the workload,
+and more while samples stream without pause. The simulator drops pulses narrower
+than a cell's delay, so the real figure may be somewhat higher. The same sum at
+133 MHz and over the streaming window were not measured yet.
 
 Clocks and budgets
 ------------------
@@ -507,7 +528,7 @@ usual. All eight macros run at once, one read or write a cycle each. On release
 (sign-off's power check over the select's window of the bench run that holds the
 test, configuration ``demod150-mbist``, run 035), against 107.79 mW at the workload.
 Run 042 did not run that configuration, so release 4.0 has no figure for it. Like
-every power figure here it leaves out glitches.
+sign-off's other figures it leaves out glitches.
 
 In shift and capture the wrappers hold every memory enable and ``*_BIST_EN`` off, so
 no scan pattern reads, writes or selects a memory. A scan test can leave the
@@ -595,8 +616,8 @@ top that placed release 3.1:
   0.038 ns. The next chip's tree is balanced to release 4.0's models, as in the
   top-level run below.
 - The power: 108.71 mW at 150 MHz against 107.80 mW, and 96.91 mW at 133 MHz against
-  96.10 mW (run 042, Power). With the CORDIC's glitch estimate the block may exceed
-  the limit at 150 MHz.
+  96.10 mW (run 042, Power). With glitches counted the block exceeds the limit at
+  150 MHz (run 048, Power).
 - The density. The unfilled block's metals are 3 to 4 points denser than release
   3.0's, and 13 of the kit's 37 density rules are unmet, all minimum densities, as
   before (Metal fill).
@@ -978,12 +999,11 @@ Open items
   placed cells against the plan's 27,500, 1,256 of them spares (run 042). Release 3.0
   had 30,064, of them about 2,600 for the memory self-test and 1,106 spares. No logic
   was added to meet a size.
-- The power figures come from a simulation without cell delays and leave out
-  glitches, about 1.0 to 1.8 mW for the CORDIC at 150 MHz by our estimate (see
-  Power). Release 4.1 draws 108.71 mW at 150 MHz (runs 042 and 045), 1.29 mW under
-  the 110 mW limit, and 109.52 mW with the fill by our estimate (run 044). With the
-  glitch estimate as well it would draw about 110.5 to 111.3 mW and may exceed the
-  limit by up to 1.3 mW. A top that budgets the block's power must note this.
+- Sign-off's power figures come from a simulation without cell delays and leave out
+  glitches. Release 4.1 draws 108.71 mW at 150 MHz by sign-off (runs 042 and 045),
+  and 119.32 mW with glitches and the fill by our measurement (run 048, see Power),
+  9.32 mW over the 110 mW limit. The block is not within its power budget at 150 MHz,
+  and a top must budget about 120 mW for it.
 - Three mutants of the RTL survive, within the bars of the verification plan (run
   035, in both grades). Two are in the self-test: its drain's second idle cycle,
   which a start meets only with the core stopped, so that no sample enters after the

@@ -1890,6 +1890,7 @@ clock tree buffers and gates     1,199   9.83      9.83     9.84     +0.00
 combinational logic              14,911  6.87      6.78     13.19    +6.41
 other buffers and inverters      5,592   2.25      2.25     2.84     +0.59
 hold delay cells                 983     0.98      0.98     0.98     +0.00
+spare cells                      1,256   0.09      0.09     0.09     +0.00
 total                                    108.71    100.02   109.82   +9.80
 ================================ ======= ========= ======== ======== ========
 

@@ -46,3 +46,5 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 045,2026-12-27,a1e5113,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.1 signed off from a clean checkout with the lock beside it: demod150 SIGNOFF PASS (30) and demod SIGNOFF PASS (31) in func, shift and capture with the filled GDS, DRC and LVS clean with fill, die against the 2,075,575 um2 goal; figures equal run 042 (record unchanged); current density worst 22.99%; fill estimate +0.153 ns, +0.190 ns tracker loop, 109.58 mW; project checks, planted faults and top-level run (setup +0.541, hold +0.129) passed; 66 minutes"
 046,2026-12-27,f1b8b07 (working build),trial signoff,0.232,0.000,0.072,0,0,2024771,30309,108.73,"trial of a metal-only change on release 4.1's database (a spare register and 32 spare mux2, 93 nets) with the release's fill: fill drawn again (2,547 boxes removed, 2,157 added on all five layers, Metal2 35.12%), frozen base layers, pins, pin order and outline unchanged, DRC and LVS clean with the fill; SIGNOFF FAIL on the spares' list alone, as a real change renews it; a first run on a1e5113 with plan H's fill gave the same; runs/signoff.csv trial rows renewed"
 047,2026-12-27,2fe305d,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.1: demod150 and demod SIGNOFF PASS with the release bars, lock, rebuilt (density summary) and record checks (31 and 32 passed) on the filled GDS, 50 minutes; fill estimate +0.121 ns, +0.157 ns tracker loop, 109.52 mW; current density 22.99%; views equal release 4.0's but the GDS, timing summaries and density summary; CI on f1b8b07 passed in 1,548 s beside it"
+048,2026-12-27,2fe305d's layout and sign-off outputs with 6ae3817 to 5e88fae,power with glitches,0.232,0.000,0.072,0,0,2024771,30309,119.32,"release 4.1 measured with glitches counted (make timed-power): sign-off 108.71 mW + glitch 9.80 mW + fill 0.81 mW = 119.32 mW judged against 110, over by 9.32; glitch in the CORDIC 5.83, normalizer slices 2.85, combiner 0.53; SDF 100.00% applied, all pins given activity, probe within 1 ps, 43 violations all before the first reset's release; planted faults 10 of 10; power column is the judged figure"
+049,2026-12-27,7793a25 with global placement at 0.60 (experiment),power with glitches,0.162,0.000,0.052,0,,2024771,31047,119.81,"second layout of release 4.1's netlist for the spread between layouts: sign-off (slack and power only) 109.01 mW, glitch 9.93 mW, fill 0.86 mW, judged 119.81 mW, 0.48 mW above run 048; tracker loop +0.295 ns on sign-off's parasitics; 179 more hold cells; not signed off, not kept; power column is the judged figure"

@@ -39,8 +39,23 @@ reads the database without the fill, so its timing, power and parasitics leave t
 fill out; the fill's effect is our estimate, marked as such below (run 044). The
 density is a figure for the chip's own density run: sign-off's density check, made
 for a filled chip that also judges TopMetal1, TopMetal2 and global Activ, stays off.
-The commits after 2fe305d change documents only. Release 4.0 (commit 01496a3, runs
-042 and 043) and the releases before it stay released (doc/release.rst).
+Release 4.0 (commit 01496a3, runs 042 and 043) and the releases before it stay
+released (doc/release.rst).
+
+Release 4.1 is over its power limit once glitches are counted. Sign-off's power check
+takes its activity from a run without cell delays. Our own measurement of the routed
+block, a timing-annotated run of the final netlist on sign-off's workload against a
+run without delays in one power engine, gives 9.80 mW of glitch power, so that
+sign-off's 108.71 mW, the glitches and the fill's 0.81 mW come to 119.32 mW against
+110 mW (run 048, on release 4.1's layout and sign-off outputs with the measurement of
+commit 5e88fae). A second layout of the same netlist gives 119.81 mW (run 049). The
+glitches sit in the CORDIC (5.83 mW), the normalizer slices (2.85 mW) and the
+combiner (0.53 mW). `make signoff` now ends with that measurement (`make
+timed-power`), which fails on the figure, so no release after 4.1 passes `make
+signoff` until the block is brought under its limit or the miss is listed. The
+recovery plan of release 5.0 is in the specification (Power of release 5.0). It finds
+levers worth about 2 to 3 mW against the 11.3 mW needed, so it is to be built as
+three plans before the miss may be listed, and none of it is built yet.
 
 | target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
@@ -50,7 +65,8 @@ The commits after 2fe305d change documents only. Release 4.0 (commit 01496a3, ru
 | setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (047); +0.121 ns with fill, estimate (044) | +1.065 ns (047); +0.954 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
 | hold at fast, three modes | >= 0 | +0.072 ns (047); +0.072 ns estimate | same layout | +0.072 ns (042) | same layout |
 | `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (047); +0.157 ns estimate | +1.102 ns (047); +0.990 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
-| power at the workload, typical corner | <= 110 mW at 6.667 ns | 108.71 mW (047); 109.52 mW with fill, estimate (044) | 96.91 mW (047) | 108.71 mW (042) | 96.91 mW (042) |
+| power at the workload, typical corner, sign-off's (no glitches) | <= 110 mW at 6.667 ns | 108.71 mW (047); 109.52 mW with fill, estimate (044) | 96.91 mW (047) | 108.71 mW (042) | 96.91 mW (042) |
+| power with glitches and fill, our measurement | <= 110 mW at 6.667 ns | 119.32 mW, over (048); 119.81 mW on a second layout (049) | not run | not run | not run |
 | static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (047) | 0.10%, 0.16% (047) | same (042) | same (042) |
 | current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045, 047) | not run | not checked | not checked |
 | Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
@@ -78,10 +94,13 @@ Open, each with its reason in the integration notes (Open items):
   metal layers (run 046).
 - The chip must fill Activ (33.15%, under 35% over the die), TopMetal1 (5.29%) and
   TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
-- Power at the workload is 108.71 mW, 0.91 mW over release 3.1, and 109.52 mW with
-  the fill by our estimate. With the CORDIC's glitch estimate (1.0 to 1.8 mW, record
-  025), which sign-off's power leaves out, the block would draw about 110.5 to 111.3
-  mW with fill against the 110 mW limit.
+- Power with glitches and fill is 119.32 mW at 150 MHz against the 110 mW limit, by
+  our measurement (run 048), 9.32 mW over, and `make signoff` fails on it. Sign-off's
+  own figure, without glitches, is 108.71 mW. The measurement's simulator drops
+  pulses narrower than a cell's delay, so the figure may be low, and its engine
+  charges a steady flop's clock pin half what sign-off's does (integration notes,
+  Power). The same sum at 133 MHz and over the streaming window are not measured
+  yet.
 - The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.157
   ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
   and 041).
@@ -137,7 +156,7 @@ run 045.
 | target | result |
 |---|---|
 | `make views` | GDS with its metal fill, LEF, Liberty at slow and fast, netlist, SPEF, the SDC of each mode and grade, pin order, spares' list, density summary and timing summary |
-| `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate and the hand-off timing summaries; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate, the hand-off timing summaries and, last, the power with glitches counted with its planted faults (about 25 minutes more, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make fill-estimate`, `make current-density` | the fill's estimated effect on timing and power, and the current density of the supply grid, each on sign-off's outputs, with `test-` targets that plant faults |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
