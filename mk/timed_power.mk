@@ -24,16 +24,30 @@ TIMED_SEED := 1
 TIMED_SECONDS := 3600
 TIMED_THREADS := 4
 TIMED_PLUSARGS = +test=workload +period_ns=$(TIMED_PERIOD)
+
+# As information: the slower grade's figure, and the grade's power over the
+# span in which samples stream (make stream-window's configuration).
+TIMED_INFO_GRADE := demod
+TIMED_INFO_PERIOD := $(GRADE_PERIOD_$(TIMED_INFO_GRADE))
+TIMED_INFO_PLUSARGS = +test=workload +period_ns=$(TIMED_INFO_PERIOD)
+TIMED_STREAM = signoff/$(TIMED_GRADE)-stream.toml
+TIMED_WINDOW_PS = $(shell sed -n 's/^from_ns = \([0-9.]*\)$$/\1/p;s/^to_ns = \([0-9.]*\)$$/\1/p' $(TIMED_STREAM) \
+    | awk '{ printf "%d ", $$1 * 1000 }')
 TIMED_RUN = TIMED_DIR=$(TIMED_DIR) TIMED_PERIOD=$(TIMED_PERIOD) TIMED_SPEF=$(TIMED_SPEF) TIMED_MACRO=$(TIMED_MACRO) \
     TIMED_SCOPE=$(TIMED_SCOPE) TIMED_SECONDS=$(TIMED_SECONDS) TIMED_THREADS=$(TIMED_THREADS) \
     TIMED_SDF_OPTIONS="$(TIMED_SDF_OPTIONS)" FLOW_BUILD_DIR=$(BUILD) FLOW_THREADS=$(TIMED_THREADS) PNR="$(PNR)" PYTHON=$(PYTHON) \
     SIM_SUMMARY="$(SIM_SUMMARY)" BENCH_TOP=$(BENCH_TOP) \
     SIM_TIMED_RUN="$(call sim_block_timed,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_SCOPE),$(TIMED_DIR)/$(DESIGN).typ.sdf,$(TIMED_DIR)/timed.vcd,$(TIMED_DIR)/timed.violations.tsv) $(TIMED_PLUSARGS)" \
-    SIM_ZERO_RUN="$(call sim_block_zero,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_DIR)/zero.vcd) $(TIMED_PLUSARGS)"
+    SIM_ZERO_RUN="$(call sim_block_zero,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_DIR)/zero.vcd) $(TIMED_PLUSARGS)" \
+    SIM_TIMED133_RUN="$(call sim_block_timed,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_SCOPE),$(TIMED_DIR)/$(DESIGN).typ.sdf,$(TIMED_DIR)/timed133.vcd,$(TIMED_DIR)/timed133.violations.tsv) $(TIMED_INFO_PLUSARGS)" \
+    SIM_ZERO133_RUN="$(call sim_block_zero,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_DIR)/zero133.vcd) $(TIMED_INFO_PLUSARGS)" \
+    TIMED_WINDOW_PS="$(TIMED_WINDOW_PS)"
 
 TIMED_JUDGE = $(PYTHON) scripts/timed_power.py --dir $(TIMED_DIR) --design $(DESIGN) --bench $(BENCH_TOP) \
     --scope $(TIMED_SCOPE) --signoff $(TIMED_SIGNOFF)/report.json --signoff-instances $(TIMED_SIGNOFF)/power/instances.tsv \
     --fill-estimate $(TIMED_FILL) --grade $(TIMED_GRADE) --limits signoff/$(TIMED_GRADE).limits.toml \
+    --info-signoff $(SIGNOFF_OUT)/$(TIMED_INFO_GRADE)/report.json --info-period $(TIMED_INFO_PERIOD) --period $(TIMED_PERIOD) \
+    --window "$(TIMED_WINDOW_PS)" \
     --pending signoff/pending
 
 # The runs first, then the judgement, so that make signoff can run the

@@ -224,6 +224,10 @@ def unit_name(unit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="the folder of the measurement's runs")
+    parser.add_argument("--period", type=float, required=True, help="the grade's period in ns")
+    parser.add_argument("--info-signoff", required=True, help="report.json of the slower grade's sign-off")
+    parser.add_argument("--info-period", type=float, required=True, help="the slower grade's period in ns")
+    parser.add_argument("--window", required=True, help="the streaming window in ps, begin and end")
     parser.add_argument("--design", required=True)
     parser.add_argument("--signoff", required=True, help="report.json of the grade's sign-off")
     parser.add_argument("--signoff-instances", required=True, help="power/instances.tsv of that sign-off")
@@ -234,7 +238,6 @@ def main():
     parser.add_argument("--pending-key", default="timed_power")
     parser.add_argument("--bench", default="demod_tb")
     parser.add_argument("--scope", required=True, help="the instance that the SDF must annotate")
-    parser.add_argument("--extra", action="append", default=[], help="KEY=FIGURE lines for the report")
     parser.add_argument("--top", type=int, default=15)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -328,6 +331,42 @@ def main():
         glitch = timed_total - zero_total
         judged = signoff_mw + glitch + fill_change
 
+        # INFORMATION: THE SLOWER GRADE AND THE STREAMING WINDOW
+        # The same checks hold for the runs at the slower grade's period.
+        info_sdf, info_scope, info_violations = read_summary(f"{folder}/timed133.summary.txt")
+        if info_sdf is None or info_scope != args.scope:
+            fail("the timed run at the slower grade's period is not annotated at the design")
+        info_entries = sum(info_sdf[key][0] for key in ("iopath", "interconnect", "timingcheck"))
+        info_applied = sum(info_sdf[key][1] for key in ("iopath", "interconnect", "timingcheck"))
+        if info_entries == 0 or 100.0 * info_applied / info_entries < MIN_SHARE:
+            fail(f"the timed run at the slower grade's period applied {info_applied} of {info_entries} SDF entries")
+        info_bench = read_bench(f"{folder}/timed133.log", args.bench)
+        if info_bench != read_bench(f"{folder}/zero133.log", args.bench):
+            fail("the slower grade's timed and zero-delay runs differ")
+        if abs(info_bench[2] - args.info_period) > 0.01 * args.info_period:
+            fail(f"the slower grade's runs ran at {info_bench[2]} ns, not at {args.info_period} ns")
+        late = [row for row in info_violations if int(row[0]) >= release_ps
+                and not re.search(r"\.meta(\[\d+\])?\$_", row[1])]
+        if late:
+            fail(f"{len(late)} timing-check violations after the reset in the slower grade's timed run, such as {late[0][1]}")
+        info = {}
+        for run in ("timed133", "zero133", "timed.window", "zero.window"):
+            activity = read_activity(f"{folder}/{run}.activity.txt")
+            if activity["pins"] == 0 or 100.0 * activity["pins_annotated"] / activity["pins"] < MIN_SHARE:
+                fail(f"the {run} power step gave activity to {activity['pins_annotated']:.0f} of {activity['pins']:.0f} pins")
+            info[run] = activity["total_mw"]
+        with open(args.info_signoff) as handle:
+            info_signoff = json.load(handle)
+        if "power_mw" not in info_signoff.get("figures", {}):
+            fail(f"{args.info_signoff} gives no power_mw")
+        info_signoff_mw = float(info_signoff["figures"]["power_mw"])
+        info_glitch = info["timed133"] - info["zero133"]
+        # The fill adds capacitance, whose switching power goes with the clock.
+        info_fill = fill_change * args.period / args.info_period
+        info_judged = info_signoff_mw + info_glitch + info_fill
+        window_glitch = info["timed.window"] - info["zero.window"]
+        window_begin, window_end = (int(value) / 1e6 for value in args.window.split())
+
         # CLASSES AND UNITS
         try:
             with open(f"{folder}/liberty.txt") as handle:
@@ -416,9 +455,15 @@ def main():
     report.append(f"  judged figure                                   {judged:9.3f} mW   limit {limit:.0f} mW, margin {limit - judged:+.3f} mW")
     report.append(f"  this engine: zero delay {zero_total:.3f} mW, timed {timed_total:.3f} mW; "
                   f"sign-off's zero delay less this engine's {signoff_mw - zero_total:+.3f} mW ({100.0 * (signoff_mw - zero_total) / signoff_mw:+.2f}%)")
-    for extra in args.extra:
-        key, _, value = extra.partition("=")
-        report.append(f"  {key:48s}{value}")
+    report.append("")
+    report.append(f"AS INFORMATION")
+    report.append(f"  at {args.info_period} ns: sign-off power_mw {info_signoff_mw:.3f} mW + glitch {info_glitch:+.3f} mW "
+                  f"+ fill {info_fill:+.3f} mW (the fill's change scaled by the period) = {info_judged:.3f} mW")
+    report.append(f"  at {args.info_period} ns, this engine: zero delay {info['zero133']:.3f} mW, timed {info['timed133']:.3f} mW")
+    report.append(f"  over the streaming window, {window_begin:.3f} to {window_end:.3f} us at {args.period} ns, this engine: "
+                  f"zero delay {info['zero.window']:.3f} mW, timed {info['timed.window']:.3f} mW, glitch {window_glitch:+.3f} mW")
+    report.append(f"  over the streaming window with sign-off's engine difference of the whole run and the fill: "
+                  f"{info['timed.window'] + (signoff_mw - zero_total) + fill_change:.3f} mW")
     report.append("")
     report.append("BY CLASS OF CELL (mW)")
     report.append(f"  {'class':32s} {'cells':>7s} {'sign-off':>9s} {'zero':>9s} {'timed':>9s} {'glitch':>9s}")

@@ -35,7 +35,7 @@ for file in $(cat "$TIMED_DIR/models.txt") "$TIMED_DIR/demod.v"; do
 done
 { cat "$TIMED_DIR/models.txt"; echo "$TIMED_DIR/demod.v"; cat "$TIMED_DIR/bench.txt"; } > "$TIMED_DIR/files.f"
 
-# $1 run (timed or zero), $2 the simulator's command
+# $1 run (timed, zero, timed133 or zero133), $2 the simulator's command
 run_sim() {
     local run=$1 command=$2
     local log=$TIMED_DIR/$run.log dump=$TIMED_DIR/$run.vcd
@@ -48,7 +48,7 @@ run_sim() {
     [ "$status" -ne 0 ] && fail "the $run run ended with status $status, see $log"
     [ -s "$dump" ] || fail "the $run run wrote no dump $dump"
     step "dump_bytes_$run" "$(stat -c %s "$dump")"
-    if [ "$run" = timed ]; then
+    if [ "${run#timed}" != "$run" ]; then
         $SIM_SUMMARY --log "$log" --violations "$TIMED_DIR/$run.violations.tsv" --timed --out "$TIMED_DIR/$run.summary.txt" \
             || fail "cannot read the simulator's account of the $run run"
     else
@@ -62,9 +62,19 @@ run_sim() {
             --out "$TIMED_DIR/probe_changes.json" > "$TIMED_DIR/probe_extract.log" 2>&1 &
         extract_pid=$!
     fi
+    # The streaming window of the grade's own run is read beside the whole run.
+    local window_pid=""
+    if [ "$run" = timed ] || [ "$run" = zero ]; then
+        TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run.window \
+            TIMED_WINDOW_PS="$TIMED_WINDOW_PS" $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.window.power.log" 2>&1 &
+        window_pid=$!
+    fi
     TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run \
         $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.power.log" 2>&1
     local power=$?
+    if [ -n "$window_pid" ]; then
+        wait "$window_pid" || { rm -f "$dump"; fail "the window's power step of the $run run failed, see $TIMED_DIR/$run.window.power.log"; }
+    fi
     step "seconds_power_$run" $(( $(date +%s) - start ))
     local probe=0
     if [ -n "$extract_pid" ]; then
@@ -84,10 +94,16 @@ run_sim() {
     return 0
 }
 
-# The zero-delay run goes beside the timed one.
+# The zero-delay run goes beside the timed one, and the runs at the slower
+# grade's period beside both, as information.
+: "${SIM_TIMED133_RUN:?}" "${SIM_ZERO133_RUN:?}" "${TIMED_WINDOW_PS:?}"
 run_sim zero "$SIM_ZERO_RUN" > "$TIMED_DIR/zero.run.log" 2>&1 &
 zero_pid=$!
+( run_sim zero133 "$SIM_ZERO133_RUN" && run_sim timed133 "$SIM_TIMED133_RUN" ) > "$TIMED_DIR/slow_grade.run.log" 2>&1 &
+slow_pid=$!
 run_sim timed "$SIM_TIMED_RUN"
 wait "$zero_pid" || { cat "$TIMED_DIR/zero.run.log"; fail "the zero-delay run failed"; }
 cat "$TIMED_DIR/zero.run.log"
+wait "$slow_pid" || { cat "$TIMED_DIR/slow_grade.run.log"; fail "the runs at the slower grade's period failed"; }
+cat "$TIMED_DIR/slow_grade.run.log"
 echo "timed_power: runs done, times and dump sizes in $record"

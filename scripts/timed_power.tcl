@@ -37,7 +37,14 @@ set_cmd_units -time ns
 # at a default would hide its glitches, so the step counts them. The engine
 # gives the pins of a free-running clock net the clock's own activity,
 # which is what the dump shows there, and counts them apart.
-read_vcd -scope [flow_env TIMED_VCD_SCOPE ""] $activity_file
+# A window, where given, is in the dump's time steps (ps).
+set window [flow_env TIMED_WINDOW_PS ""]
+if {$window ne ""} {
+    lassign $window begin end
+    read_vcd -scope [flow_env TIMED_VCD_SCOPE ""] -begin_time $begin -end_time $end $activity_file
+} else {
+    read_vcd -scope [flow_env TIMED_VCD_SCOPE ""] $activity_file
+}
 set pins 0
 set pins_annotated 0
 set pins_clock 0

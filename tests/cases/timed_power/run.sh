@@ -10,7 +10,8 @@ set -uo pipefail
     "${TIMED_SECONDS:?}" "${BENCH_TOP:?}" "${OTHER_NETLIST:?}"
 
 SMALL_FILES="demod.v liberty.txt probe_targets.txt probe_changes.json probe.txt timed.log zero.log timed.summary.txt
-    zero.summary.txt timed.instances.txt zero.instances.txt timed.activity.txt zero.activity.txt"
+    zero.summary.txt timed.instances.txt zero.instances.txt timed.activity.txt zero.activity.txt timed133.log zero133.log
+    timed133.summary.txt timed133.activity.txt zero133.activity.txt timed.window.activity.txt zero.window.activity.txt"
 for file in $SMALL_FILES; do
     test -s "$TIMED_DIR/$file" || { echo "FAIL: no $TIMED_DIR/$file; run make timed-power first"; exit 1; }
 done
