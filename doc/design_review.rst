@@ -8,7 +8,8 @@ own, rows S1 to S8. The power recovery of release 2.1 had one more, rows P1 to P
 the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, the
 memory self-test of release 3.0 another, rows M1 to M11, and the clear after every
 self-test of release 3.1 (ECO 2) another, rows E1 to E7, and the floorplan of
-release 4.0 another, rows L1 to L14. Each row gives the failing case as found, the fix that the
+release 4.0 another, rows L1 to L14, the fill plan of release 4.1 rows F1 to F9,
+and the power plan of release 5.0 rows G1 to G13. Each row gives the failing case as found, the fix that the
 specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
@@ -1121,3 +1122,150 @@ and tried the fill step on small layouts of its own. The rows are F1 to F9.
        figures (33.15% and 19.01%).
      - ``make density``
      - documented
+
+
+Review of the power plan of release 5.0
+---------------------------------------
+
+The power plan of release 5.0 (specification, Power of release 5.0) was reviewed
+against the requirements, the specification and release 4.1's measurement, before
+any of its RTL. The review worked the CORDIC's stages, the tracker loop's six
+cycles, the context of each unit through bubbles, frame changes, the comb queue and
+resets, and split the measured glitch power by the cells' fan-in and fan-out with
+scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - Lever A's 1.0 to 1.5 mW. Of the 1.8 mW that feeds the angle registers, 0.89 mW
+       sits behind the late sign, 0.27 mW in each stage's first, register-steered add,
+       and 0.56 mW at the registers' data pins. After the change one add a stage
+       remains, and its ripple reaches the registers. The nine new flops cost 0.07 to
+       0.1 mW by sign-off's figure.
+     - moderate
+     - The plan states about 1.0 to 1.2 mW net, and each stage adds one constant,
+       chosen from four by the two registered directions, so that no add follows
+       another.
+     - unit glitch measurement against release 4.1's unit, then plan 1's layout
+     - open
+   * - G2
+     - Lever A cycle by cycle: stage 1 holds z0 plus or minus atan 0 (one of four
+       constants), the rounding stage forms (z + 7 or 9) >> 4. The regrouping commutes
+       with the wrap modulo 2^20 and the half turn. The direction flops must take
+       release 4.1's very bits (bit 18 of the cut sum, the full sign for iteration 17),
+       since a proof that leaves the inputs free also sees inputs out of range. The
+       generator handles an even ITERATIONS only.
+     - moderate
+     - The plan fixes ITERATIONS at 18 and names the bits. The unit proof leaves
+       in_valid and the inputs free.
+     - the unit proof against release 4.1's unit, directed cases (half turn, wrap, zero
+       vector, combiner corners)
+     - open
+   * - G3
+     - Lever A: a direction flop clocked with the stage that uses it misses the
+       direction of a sample that follows a bubble, since that stage's gate is closed
+       when the direction is formed. Back-to-back samples hide it.
+     - moderate
+     - The flop sits on the gate of the stage that forms the direction. It needs no
+       reset (read only behind valid), and it lengthens a scan chain.
+     - the unit proof with in_valid free, a misclocked flop planted as its fault; scan
+       shift on the new netlist
+     - open
+   * - G4
+     - The plan names an open proof for each lever but no method, and every lever
+       changes what the registers hold, so the equivalence checker cannot pair them.
+     - moderate
+     - Sequential proofs with the stage gates as enables, checked while out_valid is
+       high, bounded from reset to past the latency and then by induction with the
+       invariant of each lever, and one planted fault each. An undecided proof fails.
+     - the proof logs and their planted faults
+     - open
+   * - G5
+     - Lever C adds 27 flops a slice on the free-running clock whose digits change with
+       every sample: 0.6 to 0.9 mW against 0.3 to 0.6 mW saved, and whether synthesis
+       built a recoder at all was not checked.
+     - moderate
+     - Lever C is dropped. The partial products are left as they are.
+     - none
+     - taken
+   * - G6
+     - Lever C in the tracker loop: the gain is final in cycle 4, but a digit register
+       outside the ``trk_`` names leaves the loop's paths, and nine digits over 16 bits
+       straddle the byte split of the two partial products.
+     - moderate
+     - Dropped with lever C (G5).
+     - none
+     - taken
+   * - G7
+     - Lever B cannot serve the unwrapper's and CIC's sensor taps, which address SRAMs
+       at several stages from registers, nor the CIC's comb queue, whose latency grows
+       with waiting jobs. Only about 0.1 mW of their context could move.
+     - major
+     - Lever B is confined to the CORDIC's and the combiner's context, which ride at a
+       fixed latency. The SRAM address taps and the queue stay as they are.
+     - bench runs at every frame length and the comb queue's worst case
+     - open
+   * - G8
+     - Lever B's pointers: a write pointer stepped on in_valid and a read pointer on
+       out_valid lose step after a core reset in traffic, and a pointer without reset
+       is unknown in a four-state run.
+     - major
+     - One pointer a unit, counting every cycle modulo the latency, on the core reset,
+       the read row equal to the write row, a row's gate opened by in_valid at its row.
+       Its cost (row gates about 47 uW, the pointer, a read mux) is netted in the
+       estimate, 0.6 to 0.8 mW for the CORDIC.
+     - bench reset runs in traffic, four-state reset run, unit proof
+     - open
+   * - G9
+     - A larger lever is missing: the normalizer's delay lines on the free-running
+       clock (the gain target's six stages, 110 flops, the sensor's seven, 64 flops,
+       and each slice's gain copies, about 114 flops), about 2.5 mW without glitches by
+       our engine.
+     - moderate
+     - Added to the plan as lever D: the target's delay line rebuilt from a trailing
+       copy of the dither generator or a buffer, and the copies that carry a value
+       unchanged gated on valid, with the mask's timing kept as release 4.1's.
+     - unit proofs of the slice and the control against release 4.1, plan 3's layout
+     - open
+   * - G10
+     - A second missing lever: the CORDIC's late iterations keep 19-bit y registers
+       where sampled ranges fit 18 down to 5 bits, and from iteration 10 the x update
+       is an increment built as a 20-bit add. Cells that are quiet without delays
+       glitch 0.59 mW in the CORDIC.
+     - moderate
+     - Added as lever E, narrowed widths from a range proof (sampling is no proof),
+       with the model's and the wrapper's range checks extended to them.
+     - range proof, cordic-range check, unit glitch measurement
+     - open
+   * - G11
+     - rebuffer7245 draws 39 uW timed and nothing without delays: a chain of repair
+       buffers from the core control's enable through a gate into the input stage
+       pulses every cycle.
+     - minor
+     - Added as lever F: that decision taken from a register.
+     - timed power of the input stage
+     - open
+   * - G12
+     - The plan's total with G1, G5 and G7 is about 1.3 to 2.2 mW, and with the missing
+       levers about 3 to 6 mW more at best, which still leaves the block over 110 mW.
+     - moderate
+     - The plan nets every added flop at sign-off's cost and ranks its plans: plan 1
+       lever A, plan 2 adds B in the CORDIC and combiner and E, plan 3 adds D and F.
+     - the plans' layouts and records
+     - open
+   * - G13
+     - Resets and the self-test: A, E and F add or narrow data flops behind valid only.
+       B's pointer must take the core reset and stay off the SRAM address and self-test
+       paths.
+     - minor
+     - As G8, and B touches no SRAM path.
+     - bench reset runs, clear after a core reset, four-state reset run, scan shift
+     - open

@@ -1936,55 +1936,70 @@ three places:
   0.55 mW in each slice, the gain error and step of cycle 7 another 0.16 mW.
 - Combiner, 0.53 mW, in the two constant multiplications.
 
-Levers, each judged on the timed figure and worked from the measured power of the
-cells it changes:
+Levers, each judged on the timed figure, worked from the measured power of the cells
+it changes, and net of what it adds at sign-off's cost of about 6.5 uW a flop and
+1.5 uW a tree sink. The review of the plan (rows G1 to G13 of the design review)
+corrected the first estimates and added levers D to F:
 
 === ============================================ ========= ============== ================ ==========================
-    lever                                        expected  timing cost    cells and area   proof of the function
+    lever                                        expected  timing cost    cells            proof of the function
 === ============================================ ========= ============== ================ ==========================
-A   CORDIC angle steered by registered           1.0-1.5   none on the    +9 flops, a      open proof against
-    directions                                   mW        tracker loop   20-bit add in    release 4.1's unit, same
-                                                                          the last stage   latency
-B   context delay lines as circular buffers      about 1   none on the    same flops, a    open proofs against
-    (CORDIC 126 flops, combiner 30, unwrapper    mW        tracker loop   pointer, a read  release 4.1's units
-    and CIC 80)                                                           mux, a gate a
-                                                                          row
-C   Booth digits of the gain registered in       0.3-0.6   moves work     +27 flops a      open proof or eqcheck
-    cycle 4 of each slice                        mW        from cycle 5   slice            against 4.1's slice
-                                                           to cycle 4
+A   CORDIC angle steered by registered           1.0-1.2   none on the    +9 flops, one    open proof against
+    directions                                   mW        tracker loop   constant add a   release 4.1's unit, same
+                                                                          stage            latency
+B   CORDIC's and combiner's context in row       0.6-0.8   none on the    row gates, a     open proofs against
+    buffers                                      mW        tracker loop   pointer, a read  release 4.1's units
+                                                                          mux
+D   normalizer's delay lines (gain target,       1 to 2    cycle 8 gains  fewer flops on   open proofs of the
+    sensor, gain copies) from a trailing dither  mW        a mux level    the free clock   control and the slices
+    generator and gated copies
+E   CORDIC's late iterations at their proven     about     none           57 fewer y       range proof, range
+    widths, increments from iteration 10         0.5 mW                   flops            checks, open proof
+F   input stage's enable from a register         0.1-0.3   none           a flop           open proof or the
+                                                 mW                                        equivalence checker
 === ============================================ ========= ============== ================ ==========================
 
 - A. Each stage registers its angle after its first iteration and one flop with
-  the second iteration's direction, and the next stage applies both steps, each
-  steered by a register. The last stage adds the final step before rounding.
-  Latency, outputs and the x and y registers are unchanged. Measured first on the
-  unit alone (``make glitch-power`` against release 4.1's unit).
-- B. The context that rides beside a sample (sensor, fire, force, settling bits)
-  is written once into a buffer of as many entries as the unit's latency and read
-  at the output, in place of a register chain that moves every entry at every
-  sample, so one row in eleven is clocked a sample instead of all. The CORDIC's 126
-  context flops draw 0.58 mW without glitches by our engine (run 048) and about twice
-  that by sign-off's. The read mux adds a little logic behind registers.
-- C. The spec's earlier note under Timing at 150 MHz: the gain's recoding moves into
-  cycle 4 beside the two subtractors, so cycle 5 sums registered partial-product
-  selects. The expected saving is the least certain and is measured on the slice
-  alone first.
+  the second iteration's direction, on the gate of the stage that forms it (a flop
+  on the next stage's gate would miss the direction of a sample after a bubble).
+  The next stage adds one of four constants, the sum of both steps chosen by the two
+  registered directions, so that no angle add follows another. Stage 1 adds atan 0
+  alone, and the rounding stage adds 7 or 9 before the shift. ``CORDIC_ITERATIONS``
+  stays at 18. Of the 1.8 mW at the angle registers, 0.89 mW sits behind the late
+  sign and 0.27 mW in each stage's first add, which the change keeps.
+- B. The context that rides beside a sample at a fixed latency is written once into
+  a row buffer and read at the output, with one pointer a unit that counts every
+  cycle modulo the latency on the core reset. The unwrapper's and CIC's context
+  stays in registers: their sensor addresses SRAMs at several stages from
+  registers, and the comb queue's latency varies.
+- D. The gain target's delay line (110 flops), the sensor's (64 flops) and each
+  slice's gain copies (about 114 flops) run on the free clock and carry values
+  unchanged, about 2.5 mW without glitches by our engine. A trailing copy of the
+  dither generator that steps as a sample leaves cycle 6 can give the target, and
+  the copies can be gated on valid. The gain shift's mask stays where release 4.1
+  applies it, in cycle 1.
+- E. Sampled ranges of y after iterations 1 to 15 fit 18 down to 5 bits. The widths
+  need a range proof, and the model's and the wrapper's range checks extended to
+  them. Cells of the CORDIC that are quiet without delays glitch 0.59 mW.
+- F. A chain of repair buffers from the core control's enable to the input stage
+  pulses every cycle (``rebuffer7245``, 39 uW timed and none without delays).
 
 Weighed again and not taken:
 
-- Idle gating of the slices' stages saves about 1.1 mW by sign-off's figure, only
-  in the 7.6% of cycles without a sample, and glitch nothing (the registers already
-  hold steady data in those cycles). It puts gate delay on the tracker loop's
-  registers and must keep the held-update registers free-running for the
-  six-to-eight-cycle bypass. Kept for a fourth plan.
+- The Booth digits of the gain registered in cycle 4 (lever C of the first plan)
+  add 27 flops a slice whose digits change with every sample, 0.6 to 0.9 mW against
+  0.3 to 0.6 mW saved (row G5).
+- Idle gating of the slices' stages saves about 1.1 mW by sign-off's figure, only in
+  the 7.6% of cycles without a sample, and glitch nothing. Lever D takes the larger
+  part of the same flops.
 - One iteration a stage in the CORDIC removes part of the x and y glitch (record
-  025: 1.9 mW in the unit alone) but adds 5.4 mW of flops.
+  025: 1.9 mW in the unit alone) but adds 5.4 mW of flops. We found no change of the
+  x and y paths (3.9 mW of glitch) that keeps the function and the latency.
 
-Together A, B and C are expected to save about 2.3 to 3.1 mW, which leaves the
-judged figure near 116 mW: the plan cannot reach the limit, and none of the levers
-found reaches the CORDIC's x and y glitch (3.9 mW) or the SRAMs. We build it as
-three plans, each a layout with its judged figure and record: plan 1 is lever A,
-plan 2 adds B, plan 3 adds C. If none reaches 110 mW, the miss is listed, and
+Together the levers are expected to save about 3.2 to 4.8 mW, which leaves the
+judged figure near 115 mW: the plan cannot reach the limit. We build it as three
+plans, each a layout with its judged figure and record: plan 1 is lever A, plan 2
+adds B and E, plan 3 adds D and F. If none reaches 110 mW, the miss is listed, and
 release 5.0 is made from the best layout that passes every sign-off check, if it
 draws less than release 4.1 by more than the spread between layouts.
 
