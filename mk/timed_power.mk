@@ -32,7 +32,7 @@ TIMED_INFO_PERIOD := $(GRADE_PERIOD_$(TIMED_INFO_GRADE))
 TIMED_INFO_PLUSARGS = +test=workload +period_ns=$(TIMED_INFO_PERIOD)
 TIMED_STREAM = signoff/$(TIMED_GRADE)-stream.toml
 TIMED_WINDOW_PS = $(shell sed -n 's/^from_ns = \([0-9.]*\)$$/\1/p;s/^to_ns = \([0-9.]*\)$$/\1/p' $(TIMED_STREAM) \
-    | awk '{ printf "%d ", $$1 * 1000 }')
+    | awk '{ printf "%s%d", (NR > 1 ? "," : ""), $$1 * 1000 }')
 TIMED_RUN = TIMED_DIR=$(TIMED_DIR) TIMED_PERIOD=$(TIMED_PERIOD) TIMED_SPEF=$(TIMED_SPEF) TIMED_MACRO=$(TIMED_MACRO) \
     TIMED_SCOPE=$(TIMED_SCOPE) TIMED_SECONDS=$(TIMED_SECONDS) TIMED_THREADS=$(TIMED_THREADS) \
     TIMED_SDF_OPTIONS="$(TIMED_SDF_OPTIONS)" FLOW_BUILD_DIR=$(BUILD) FLOW_THREADS=$(TIMED_THREADS) PNR="$(PNR)" PYTHON=$(PYTHON) \
@@ -47,7 +47,7 @@ TIMED_JUDGE = $(PYTHON) scripts/timed_power.py --dir $(TIMED_DIR) --design $(DES
     --scope $(TIMED_SCOPE) --signoff $(TIMED_SIGNOFF)/report.json --signoff-instances $(TIMED_SIGNOFF)/power/instances.tsv \
     --fill-estimate $(TIMED_FILL) --grade $(TIMED_GRADE) --limits signoff/$(TIMED_GRADE).limits.toml \
     --info-signoff $(SIGNOFF_OUT)/$(TIMED_INFO_GRADE)/report.json --info-period $(TIMED_INFO_PERIOD) --period $(TIMED_PERIOD) \
-    --window "$(TIMED_WINDOW_PS)" \
+    --window $(TIMED_WINDOW_PS) \
     --pending signoff/pending
 
 # The runs first, then the judgement, so that make signoff can run the

@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--period", type=float, required=True, help="the grade's period in ns")
     parser.add_argument("--info-signoff", required=True, help="report.json of the slower grade's sign-off")
     parser.add_argument("--info-period", type=float, required=True, help="the slower grade's period in ns")
-    parser.add_argument("--window", required=True, help="the streaming window in ps, begin and end")
+    parser.add_argument("--window", required=True, help="the streaming window in ps, begin,end")
     parser.add_argument("--design", required=True)
     parser.add_argument("--signoff", required=True, help="report.json of the grade's sign-off")
     parser.add_argument("--signoff-instances", required=True, help="power/instances.tsv of that sign-off")
@@ -365,7 +365,9 @@ def main():
         info_fill = fill_change * args.period / args.info_period
         info_judged = info_signoff_mw + info_glitch + info_fill
         window_glitch = info["timed.window"] - info["zero.window"]
-        window_begin, window_end = (int(value) / 1e6 for value in args.window.split())
+        if not re.fullmatch(r"\d+,\d+", args.window):
+            fail(f"cannot read the window '{args.window}'")
+        window_begin, window_end = (int(value) / 1e6 for value in args.window.split(","))
 
         # CLASSES AND UNITS
         try:

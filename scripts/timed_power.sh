@@ -69,7 +69,7 @@ run_sim() {
             TIMED_WINDOW_PS="$TIMED_WINDOW_PS" $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.window.power.log" 2>&1 &
         window_pid=$!
     fi
-    TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run \
+    TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run TIMED_WINDOW_PS= \
         $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.power.log" 2>&1
     local power=$?
     if [ -n "$window_pid" ]; then

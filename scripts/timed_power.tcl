@@ -37,10 +37,13 @@ set_cmd_units -time ns
 # at a default would hide its glitches, so the step counts them. The engine
 # gives the pins of a free-running clock net the clock's own activity,
 # which is what the dump shows there, and counts them apart.
-# A window, where given, is in the dump's time steps (ps).
+# A window, where given, is in the dump's time steps (ps), begin and end
+# apart by a comma.
 set window [flow_env TIMED_WINDOW_PS ""]
 if {$window ne ""} {
-    lassign $window begin end
+    if {![regexp {^(\d+),(\d+)$} $window -> begin end] || $begin >= $end} {
+        flow_fail "cannot read the window '$window'"
+    }
     read_vcd -scope [flow_env TIMED_VCD_SCOPE ""] -begin_time $begin -end_time $end $activity_file
 } else {
     read_vcd -scope [flow_env TIMED_VCD_SCOPE ""] $activity_file
