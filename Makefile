@@ -437,7 +437,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 
 # Both grades are judged even when the first fails.
-signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top
+# The CORDIC's proof against release 4.1's unit takes about 16 minutes, so it
+# runs here and not in CI.
+signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top \
+        cordic-angle-equivalence test-cordic-angle-equivalence
 	@status=0; \
 	for grade in $(GRADES); do \
 	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
@@ -468,7 +471,7 @@ ci:
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory -j 4 function" \
 	    "clear-hold=$(MAKE) --no-print-directory clear-hold test-clear-hold" \
-	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
+	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \

@@ -9,7 +9,9 @@ ifndef EQUIVALENCE_MK
 EQUIVALENCE_MK := $(lastword $(MAKEFILE_LIST))
 
 .PHONY: cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence \
-        counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence
+        counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence \
+        cordic-angle-equivalence test-cordic-angle-equivalence \
+        norm-dither-equivalence test-norm-dither-equivalence
 
 # CIC UNIT
 # rtl/demod_cic.sv against the mainline unit of commit 3b335df, whose comb
@@ -31,7 +33,9 @@ test-cic-equivalence:
 
 # NORMALIZER
 # The shared control and three slices against release 2.0's three slices,
-# each of which carried its own sample pipeline, tags and selects.
+# each of which carried its own sample pipeline, tags and selects. Since the
+# control forms the gain target from its own copy of the dither generator,
+# in_dither is the input stage's generator here, not a free input.
 NORM_EQ_DIR := build/equivalence/norm_control
 NORM_RELEASE := 029659f
 
@@ -40,6 +44,23 @@ norm-equivalence:
 
 test-norm-equivalence:
 	@NORM_EQ_DIR=$(NORM_EQ_DIR) NORM_RELEASE=$(NORM_RELEASE) tests/equivalence/norm_control/run.sh fault
+
+# NORMALIZER GAIN TARGET
+# The control with the trailing dither generator against release 4.1's
+# control, whose gain target rode a six-stage delay line. The new unit holds
+# only while in_dither is the input stage's generator, so the miter drives
+# in_dither from a copy of it that steps on in_valid. The targets are
+# compared in every cycle but the first five after a core reset, when
+# release 4.1's line still carries targets from before it and no sample is
+# in cycle 7.
+NORM_DITHER_EQ_DIR := build/equivalence/norm_dither
+NORM_DITHER_RELEASE := 2fe305d
+
+norm-dither-equivalence:
+	@NORM_DITHER_EQ_DIR=$(NORM_DITHER_EQ_DIR) NORM_DITHER_RELEASE=$(NORM_DITHER_RELEASE) tests/equivalence/norm_dither/run.sh proof
+
+test-norm-dither-equivalence:
+	@NORM_DITHER_EQ_DIR=$(NORM_DITHER_EQ_DIR) NORM_DITHER_RELEASE=$(NORM_DITHER_RELEASE) tests/equivalence/norm_dither/run.sh fault
 
 # EVENT COUNTERS
 # The core control with clock-gated event counters against release 2.0's
@@ -67,6 +88,18 @@ cordic-equivalence:
 
 test-cordic-equivalence:
 	@CORDIC_EQ_DIR=$(CORDIC_EQ_DIR) EQ_RELEASE=$(CORDIC_RELEASE) tests/equivalence/cordic/run.sh fault
+
+# CORDIC ANGLE
+# The angle one iteration behind x and y, every angle step steered by a
+# register, against release 4.1's unit at the same latency.
+CORDIC_ANGLE_EQ_DIR := build/equivalence/cordic_angle
+CORDIC_ANGLE_RELEASE := 2fe305d
+
+cordic-angle-equivalence:
+	@CORDIC_ANGLE_EQ_DIR=$(CORDIC_ANGLE_EQ_DIR) EQ_RELEASE=$(CORDIC_ANGLE_RELEASE) tests/equivalence/cordic_angle/run.sh proof
+
+test-cordic-angle-equivalence:
+	@CORDIC_ANGLE_EQ_DIR=$(CORDIC_ANGLE_EQ_DIR) EQ_RELEASE=$(CORDIC_ANGLE_RELEASE) tests/equivalence/cordic_angle/run.sh fault
 
 include tools/unit_equivalence.mk
 endif

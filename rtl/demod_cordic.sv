@@ -45,8 +45,9 @@ module demod_cordic #(
     endfunction
 
     // STAGE VALIDS AND CLOCKS
-    // Stage 0 is the quadrant fold, stage s + 1 holds iterations 2s and
-    // 2s + 1, and the last stage rounds the angle.
+    // Stage 0 is the quadrant fold, stage s + 1 holds x and y after
+    // iterations 2s and 2s + 1, and the last stage rounds the angle. The
+    // angle runs one iteration behind x and y (see ITERATIONS).
     localparam int STAGES = (ITERATIONS + 1) / 2;
     localparam int LAST   = STAGES + 1;
 
@@ -118,6 +119,13 @@ module demod_cordic #(
     // 287,794 and y never leaves +-174,760 for any input in range. x and y of
     // the last iteration are not used, and of the one before only the sign
     // of y, taken from the full sum.
+    //
+    // Every angle step is steered by a register, to keep the angle adders
+    // from following the late sign of a ripple sum. Stage s + 1 holds the
+    // angle after iteration 2s only, and a flop holds the direction of
+    // iteration 2s + 1. The next stage applies that step and then step
+    // 2s + 2, whose direction is the sign of its own y register. With an
+    // even ITERATIONS the rounding stage applies the last step.
     wire signed [19:0] x [0:ITERATIONS-2];
     wire signed [19:0] y [0:ITERATIONS-2];
     wire [19:0]        z [0:ITERATIONS];
@@ -128,9 +136,10 @@ module demod_cordic #(
     assign z[0] = {fold_half_turn, 19'd0};
 
     for (genvar step = 0; step < ITERATIONS; step++) begin : g_step
-        localparam bit HELD = (step % 2 == 1) || (step == ITERATIONS - 1);
+        localparam bit HELD = step % 2 == 1;
 
         logic        negative;
+        logic        angle_negative;
         logic [19:0] z_next;
 
         if (step < ITERATIONS - 1) begin : g_sign
@@ -139,9 +148,22 @@ module demod_cordic #(
             assign negative = y_last_negative;
         end
 
-        assign z_next = negative ? z[step] - angle_step(step) : z[step] + angle_step(step);
+        // Direction of the angle step
+        if (HELD) begin : g_direction_held
+            logic negative_held;
 
-        if (HELD) begin : g_angle_held
+            always_ff @(posedge stage_clock[step / 2 + 1]) begin
+                negative_held <= negative;
+            end
+
+            assign angle_negative = negative_held;
+        end else begin : g_direction
+            assign angle_negative = negative;
+        end
+
+        assign z_next = angle_negative ? z[step] - angle_step(step) : z[step] + angle_step(step);
+
+        if (!HELD) begin : g_angle_held
             logic [19:0] z_held;
 
             always_ff @(posedge stage_clock[step / 2 + 1]) begin

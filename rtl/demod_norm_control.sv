@@ -66,26 +66,52 @@ module demod_norm_control #(
     end
 
     // GAIN TARGET
+    // A copy of the input stage's dither generator trails it by five cycles.
+    // It steps as a sample leaves cycle 5, so in cycle 6 its word is the
+    // dither that the sample took in cycle 1, and the target is formed from it
+    // there. Both copies leave the core reset at LFSR_SEED, and only samples
+    // step them, so they stay in step without a delay line.
+    localparam logic [15:0] LFSR_SEED = 16'hACE1;
+
+    logic [15:0] trail_lfsr;
+    logic        trail_dropped;
+    logic [15:0] trail_dither;
+    logic [3:0]  gain_shift [1:5];  // cfg_gain_shift of cycles 1 to 5
     logic [15:0] dither_reversed;
     logic [15:0] gain_dither;
-    logic [15:0] target [1:6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trail_lfsr    <= LFSR_SEED;
+            trail_dropped <= 1'b0;
+        end else if (valid[4]) begin
+            trail_lfsr    <= {trail_lfsr[14:0], trail_lfsr[15] ^ trail_lfsr[14] ^ trail_lfsr[12] ^ trail_lfsr[3]};
+            trail_dropped <= trail_lfsr[15];
+        end
+    end
+
+    assign trail_dither = {trail_dropped, trail_lfsr[15:1]};
+
+    // The mask takes the shift of cycle 1, as before, because a configuration
+    // image can change the shift while samples are in flight.
+    always_ff @(posedge clk) begin
+        gain_shift[1] <= cfg_gain_shift;
+        for (int stage = 2; stage <= 5; stage++) begin
+            gain_shift[stage] <= gain_shift[stage - 1];
+        end
+    end
 
     always_comb begin
         for (int position = 0; position < 16; position++) begin
-            dither_reversed[position] = in_dither[15 - position];
+            dither_reversed[position] = trail_dither[15 - position];
         end
     end
 
-    assign gain_dither = dither_reversed & ~(16'hFFFF << cfg_gain_shift);
+    assign gain_dither = dither_reversed & ~(16'hFFFF << gain_shift[5]);
 
     always_ff @(posedge clk) begin
-        target[1] <= A_REF + gain_dither;
-        for (int stage = 2; stage <= 6; stage++) begin
-            target[stage] <= target[stage - 1];
-        end
+        gain_target <= A_REF + gain_dither;
     end
-
-    assign gain_target = target[6];
 
     // BYPASS SELECTS
     // The update register and its two copies in each slice hold the updates

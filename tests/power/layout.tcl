@@ -19,9 +19,11 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 
 # FLOORPLAN
-# The unit is placed at the block's utilization, which the command takes in
-# percent.
-initialize_floorplan -site $site -utilization [expr {100 * $core_utilization}] -aspect_ratio 1.0 -core_space 5.0
+# The unit is placed at 53%, the block's utilization at RTL freeze, which
+# run 025 also took. The block's setup no longer holds a utilization, since
+# release 4.0 derives its outline from the die area goal.
+set unit_utilization 53
+initialize_floorplan -site $site -utilization $unit_utilization -aspect_ratio 1.0 -core_space 5.0
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

@@ -145,8 +145,10 @@ module cordic_miter (
   end
 
   // NEW STAGES
-  // Stage s holds the result of iteration 2s - 1 and feeds iteration 2s,
-  // whose result has no register.
+  // Stage s holds x and y after iteration 2s - 1 and feeds iteration 2s,
+  // whose result has no register. Its angle after iteration 2s - 1 is the
+  // next stage's first angle sum, since the unit holds the angle one
+  // iteration behind x and y.
   cordic_entry new_held [0:LAST-1];
   cordic_entry new_fed  [0:LAST-2];
 
@@ -160,11 +162,11 @@ module cordic_miter (
                                  state: '{last_negative: 1'b0,
                                           x: u_new.g_step[2 * stage - 1].g_rotate.g_held.x_held,
                                           y: u_new.g_step[2 * stage - 1].g_rotate.g_held.y_held,
-                                          z: u_new.g_step[2 * stage - 1].g_angle_held.z_held}};
+                                          z: u_new.g_step[2 * stage - 1].z_next}};
     end else begin : g_angle
       assign new_held[stage] = '{ctx: u_new.ctx[stage],
                                  state: '{last_negative: 1'b0, x: '0, y: '0,
-                                          z: u_new.g_step[2 * stage - 1].g_angle_held.z_held}};
+                                          z: u_new.g_step[2 * stage - 1].z_next}};
     end
   end
 

@@ -7,7 +7,6 @@ module norm_control_miter (
   input logic [15:0] in_x0,
   input logic [15:0] in_x1,
   input logic [15:0] in_x2,
-  input logic [15:0] in_dither,
   input logic        in_force,
   input logic        in_fire,
   input logic [3:0]  cfg_offset_shift,
@@ -21,6 +20,30 @@ module norm_control_miter (
   input logic [31:0] rd_data1,
   input logic [31:0] rd_data2
 );
+
+  localparam logic [15:0] LFSR_SEED = 16'hACE1;
+  localparam logic [15:0] A_REF = 16'd12288;
+
+  // DITHER SOURCE
+  // The control forms the gain target from its own copy of the input stage's
+  // dither generator, so in_dither is that generator here: a copy on the
+  // same reset steps after each cycle with in_valid and gives the word before
+  // its step, as the input stage does, and holds its seed during a reset.
+  logic [15:0] lfsr;
+  logic        lfsr_dropped;
+  logic [15:0] in_dither;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr         <= LFSR_SEED;
+      lfsr_dropped <= 1'b0;
+    end else if (in_valid) begin
+      lfsr         <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+      lfsr_dropped <= lfsr[15];
+    end
+  end
+
+  assign in_dither = (rst_n && in_valid) ? lfsr : {lfsr_dropped, lfsr[15:1]};
 
   // Each slice's memory is not modelled, and its read data is a free input
   // that the release and new slices share. That is sound because the checks
@@ -269,6 +292,65 @@ module norm_control_miter (
     .out_sat          (new_sat[2])
   );
 
+  // CYCLES SINCE RESET
+  // The count reads 0 in the reset cycles and the first cycle after them.
+  // The release slices' target lines have no reset, so for five cycles after
+  // a core reset they still carry targets of samples from before it, while
+  // the control's target starts from the seed. The tracker registers that
+  // take the target differ for four cycles more, with no sample in them.
+  logic [3:0] since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_reset <= 4'd0;
+    end else if (since_reset < 4'd10) begin
+      since_reset <= since_reset + 4'd1;
+    end
+  end
+
+  // TRAILING GENERATOR
+  // Stepped once for each sample in cycles 2 to 5, the control's trailing
+  // copy gives the state of the copy above, and stepped for each sample in
+  // cycles k + 1 to 5 it gives the dither of target stage k.
+  logic [16:0] trail [0:4];  // {lfsr, dropped} after the samples of stages 4 down to 1
+
+  assign trail[0] = {u_ctrl.trail_lfsr, u_ctrl.trail_dropped};
+
+  always_comb begin
+    for (int stage = 1; stage <= 4; stage++) begin
+      logic [15:0] state;
+      state = trail[stage - 1][16:1];
+      trail[stage] = u_ctrl.valid[5 - stage]
+          ? {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3], state[15]}
+          : trail[stage - 1];
+    end
+  end
+
+  function automatic logic [15:0] target_of(input logic [16:0] state, input logic [3:0] shift);
+    logic [15:0] dither;
+    logic [15:0] reversed;
+    dither = {state[0], state[16:2]};
+    for (int position = 0; position < 16; position++) begin
+      reversed[position] = dither[15 - position];
+    end
+    return A_REF + (reversed & ~(16'hFFFF << shift));
+  endfunction
+
+  // No sample reaches cycle k + 1 until the count reaches k, and no bypass
+  // is selected before its entry holds a sample.
+  logic quiet_after_reset;
+
+  always_comb begin
+    quiet_after_reset = (since_reset >= 4'd8 || !u_ctrl.update_valid)
+        && (since_reset >= 4'd9 || !u_ctrl.held_valid)
+        && (since_reset >= 4'd8 || !u_ctrl.select_update)
+        && (since_reset >= 4'd9 || !u_ctrl.select_held_1)
+        && (since_reset >= 4'd10 || !u_ctrl.select_held_2);
+    for (int stage = 1; stage <= 7; stage++) begin
+      quiet_after_reset &= since_reset >= 4'(stage) || !u_ctrl.valid[stage];
+    end
+  end
+
   // REGISTER CORRESPONDENCE
   // Every release slice keeps its own copy of the control's pipeline, tags
   // and selects. Its dithered sample x + r_o is the new slice's sample plus
@@ -279,9 +361,12 @@ module norm_control_miter (
       && slice.sensor[3] == u_ctrl.sensor[3] && slice.sensor[4] == u_ctrl.sensor[4] \
       && slice.sensor[5] == u_ctrl.sensor[5] && slice.sensor[6] == u_ctrl.sensor[6] \
       && slice.sensor[7] == u_ctrl.sensor[7] \
-      && slice.gain_target[1] == u_ctrl.target[1] && slice.gain_target[2] == u_ctrl.target[2] \
-      && slice.gain_target[3] == u_ctrl.target[3] && slice.gain_target[4] == u_ctrl.target[4] \
-      && slice.gain_target[5] == u_ctrl.target[5] && slice.gain_target[6] == u_ctrl.target[6] \
+      && (!rst_n || slice.gain_target[1] == target_of(trail[4], u_ctrl.gain_shift[1])) \
+      && (since_reset < 4'd1 || slice.gain_target[2] == target_of(trail[3], u_ctrl.gain_shift[2])) \
+      && (since_reset < 4'd2 || slice.gain_target[3] == target_of(trail[2], u_ctrl.gain_shift[3])) \
+      && (since_reset < 4'd3 || slice.gain_target[4] == target_of(trail[1], u_ctrl.gain_shift[4])) \
+      && (since_reset < 4'd4 || slice.gain_target[5] == target_of(trail[0], u_ctrl.gain_shift[5])) \
+      && (since_reset < 4'd5 || slice.gain_target[6] == u_ctrl.gain_target) \
       && slice.select_memory == u_ctrl.select_memory && slice.select_update == u_ctrl.select_update \
       && slice.select_held_1 == u_ctrl.select_held_1 && slice.select_held_2 == u_ctrl.select_held_2 \
       && slice.update_valid == u_ctrl.update_valid && slice.update_sensor == u_ctrl.update_sensor \
@@ -300,10 +385,12 @@ module norm_control_miter (
       && old.trk_product_high_5 == new.trk_product_high_5 \
       && old.trk_scaled_6 == new.trk_scaled_6 && old.trk_offset_6 == new.trk_offset_6 \
       && old.trk_gain_6 == new.trk_gain_6 && old.out_n == new.out_n && old.out_sat == new.out_sat \
-      && old.trk_gain_step_7 == new.trk_gain_step_7 && old.trk_offset_7 == new.trk_offset_7 \
-      && old.trk_gain_7 == new.trk_gain_7 \
-      && old.trk_update_gain == new.trk_update_gain && old.trk_update_offset == new.trk_update_offset \
-      && old.trk_held_1 == new.trk_held_1 && old.trk_held_2 == new.trk_held_2)
+      && (since_reset < 4'd6 || old.trk_gain_step_7 == new.trk_gain_step_7) \
+      && old.trk_offset_7 == new.trk_offset_7 && old.trk_gain_7 == new.trk_gain_7 \
+      && (since_reset < 4'd7 || old.trk_update_gain == new.trk_update_gain) \
+      && old.trk_update_offset == new.trk_update_offset \
+      && (since_reset < 4'd8 || old.trk_held_1 == new.trk_held_1) \
+      && (since_reset < 4'd9 || old.trk_held_2 == new.trk_held_2))
 
   logic same_context, same_control0, same_control1, same_control2;
   logic same_data0, same_data1, same_data2, registers_match;
@@ -322,12 +409,15 @@ module norm_control_miter (
   assign same_data1 = `SAME_DATA(u_old1, u_new1);
   assign same_data2 = `SAME_DATA(u_old2, u_new2);
   assign registers_match = same_context && same_control0 && same_control1 && same_control2
-      && same_data0 && same_data1 && same_data2;
+      && same_data0 && same_data1 && same_data2 && trail[4] == {lfsr, lfsr_dropped}
+      && quiet_after_reset;
 
   // POWER-UP
   // Until the first clock edge both sides hold their power-up values, taken
-  // to correspond. Only the reset can change them before that edge, and it
-  // clears the same valid bits, tags and selects on both.
+  // to correspond, with the control's trailing generator in step with the
+  // dither source. Only the reset can change them before that edge, and it
+  // clears the same valid bits, tags and selects on both, and puts both
+  // generator copies at the seed.
   logic first = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -361,10 +451,12 @@ module norm_control_miter (
     assert (old_wr_addr0 == new_wr_addr0);
     assert (old_wr_addr1 == new_wr_addr1);
     assert (old_wr_addr2 == new_wr_addr2);
-    assert (old_wr_data0 == new_wr_data0);
-    assert (old_wr_data1 == new_wr_data1);
-    assert (old_wr_data2 == new_wr_data2);
+    assert (old_wr_data0 == new_wr_data0 || (!old_wr_en[0] && since_reset < 4'd7));
+    assert (old_wr_data1 == new_wr_data1 || (!old_wr_en[1] && since_reset < 4'd7));
+    assert (old_wr_data2 == new_wr_data2 || (!old_wr_en[2] && since_reset < 4'd7));
     // Register correspondence, the lemmas that the induction rests on.
+    assert (trail[4] == {lfsr, lfsr_dropped});
+    assert (quiet_after_reset);
     assert (same_context);
     assert (same_control0);
     assert (same_control1);
