@@ -41,7 +41,7 @@ TIMED_RUN = TIMED_DIR=$(TIMED_DIR) TIMED_PERIOD=$(TIMED_PERIOD) TIMED_SPEF=$(TIM
     SIM_ZERO_RUN="$(call sim_block_zero,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_DIR)/zero.vcd) $(TIMED_PLUSARGS)" \
     SIM_TIMED133_RUN="$(call sim_block_timed,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_SCOPE),$(TIMED_DIR)/$(DESIGN).typ.sdf,$(TIMED_DIR)/timed133.vcd,$(TIMED_DIR)/timed133.violations.tsv) $(TIMED_INFO_PLUSARGS)" \
     SIM_ZERO133_RUN="$(call sim_block_zero,$(TIMED_DIR)/files.f,$(BENCH_TOP),$(TIMED_SEED),$(TIMED_DIR)/zero133.vcd) $(TIMED_INFO_PLUSARGS)" \
-    TIMED_WINDOW_PS="$(TIMED_WINDOW_PS)"
+    TIMED_WINDOW_PS="$(TIMED_WINDOW_PS)" TIMED_INFO_PERIOD=$(TIMED_INFO_PERIOD)
 
 TIMED_JUDGE = $(PYTHON) scripts/timed_power.py --dir $(TIMED_DIR) --design $(DESIGN) --bench $(BENCH_TOP) \
     --scope $(TIMED_SCOPE) --signoff $(TIMED_SIGNOFF)/report.json --signoff-instances $(TIMED_SIGNOFF)/power/instances.tsv \

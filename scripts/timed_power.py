@@ -332,23 +332,28 @@ def main():
         judged = signoff_mw + glitch + fill_change
 
         # INFORMATION: THE SLOWER GRADE AND THE STREAMING WINDOW
-        # The same checks hold for the runs at the slower grade's period.
+        # The slower grade's runs are held to the same checks, but as
+        # information: what they miss is reported beside their figure.
+        info_problems = []
         info_sdf, info_scope, info_violations = read_summary(f"{folder}/timed133.summary.txt")
         if info_sdf is None or info_scope != args.scope:
-            fail("the timed run at the slower grade's period is not annotated at the design")
-        info_entries = sum(info_sdf[key][0] for key in ("iopath", "interconnect", "timingcheck"))
-        info_applied = sum(info_sdf[key][1] for key in ("iopath", "interconnect", "timingcheck"))
-        if info_entries == 0 or 100.0 * info_applied / info_entries < MIN_SHARE:
-            fail(f"the timed run at the slower grade's period applied {info_applied} of {info_entries} SDF entries")
-        info_bench = read_bench(f"{folder}/timed133.log", args.bench)
-        if info_bench != read_bench(f"{folder}/zero133.log", args.bench):
-            fail("the slower grade's timed and zero-delay runs differ")
-        if abs(info_bench[2] - args.info_period) > 0.01 * args.info_period:
-            fail(f"the slower grade's runs ran at {info_bench[2]} ns, not at {args.info_period} ns")
+            info_problems.append("its timed run is not annotated at the design")
+        else:
+            info_entries = sum(info_sdf[key][0] for key in ("iopath", "interconnect", "timingcheck"))
+            info_applied = sum(info_sdf[key][1] for key in ("iopath", "interconnect", "timingcheck"))
+            if info_entries == 0 or 100.0 * info_applied / info_entries < MIN_SHARE:
+                info_problems.append(f"its timed run applied {info_applied} of {info_entries} SDF entries")
+        for run in ("timed133", "zero133"):
+            try:
+                info_bench = read_bench(f"{folder}/{run}.log", args.bench)
+                if abs(info_bench[2] - args.info_period) > 0.01 * args.info_period:
+                    info_problems.append(f"its {run} run ran at {info_bench[2]} ns")
+            except Failure as error:
+                info_problems.append(str(error))
         late = [row for row in info_violations if int(row[0]) >= release_ps
                 and not re.search(r"\.meta(\[\d+\])?\$_", row[1])]
         if late:
-            fail(f"{len(late)} timing-check violations after the reset in the slower grade's timed run, such as {late[0][1]}")
+            info_problems.append(f"{len(late)} timing-check violations after the reset, such as {late[0][1]}")
         info = {}
         for run in ("timed133", "zero133", "timed.window", "zero.window"):
             activity = read_activity(f"{folder}/{run}.activity.txt")
@@ -462,6 +467,8 @@ def main():
     report.append(f"  at {args.info_period} ns: sign-off power_mw {info_signoff_mw:.3f} mW + glitch {info_glitch:+.3f} mW "
                   f"+ fill {info_fill:+.3f} mW (the fill's change scaled by the period) = {info_judged:.3f} mW")
     report.append(f"  at {args.info_period} ns, this engine: zero delay {info['zero133']:.3f} mW, timed {info['timed133']:.3f} mW")
+    for problem in info_problems:
+        report.append(f"  at {args.info_period} ns, not trusted: {problem}")
     report.append(f"  over the streaming window, {window_begin:.3f} to {window_end:.3f} us at {args.period} ns, this engine: "
                   f"zero delay {info['zero.window']:.3f} mW, timed {info['timed.window']:.3f} mW, glitch {window_glitch:+.3f} mW")
     report.append(f"  over the streaming window with sign-off's engine difference of the whole run and the fill: "

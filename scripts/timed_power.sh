@@ -69,7 +69,11 @@ run_sim() {
             TIMED_WINDOW_PS="$TIMED_WINDOW_PS" $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.window.power.log" 2>&1 &
         window_pid=$!
     fi
-    TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run TIMED_WINDOW_PS= \
+    # The clock pins take their activity from the constraints' clock, so the
+    # slower grade's runs are read at its own period.
+    local period=$TIMED_PERIOD
+    [ "${run%133}" != "$run" ] && period=$TIMED_INFO_PERIOD
+    TIMED_ACTIVITY=$dump TIMED_VCD_SCOPE=${TIMED_SCOPE//./\/} TIMED_OUT=$TIMED_DIR/$run TIMED_WINDOW_PS= TIMED_PERIOD=$period \
         $PNR scripts/timed_power.tcl > "$TIMED_DIR/$run.power.log" 2>&1
     local power=$?
     if [ -n "$window_pid" ]; then
@@ -96,7 +100,7 @@ run_sim() {
 
 # The zero-delay run goes beside the timed one, and the runs at the slower
 # grade's period beside both, as information.
-: "${SIM_TIMED133_RUN:?}" "${SIM_ZERO133_RUN:?}" "${TIMED_WINDOW_PS:?}"
+: "${SIM_TIMED133_RUN:?}" "${SIM_ZERO133_RUN:?}" "${TIMED_WINDOW_PS:?}" "${TIMED_INFO_PERIOD:?}" "${TIMED_PERIOD:?}"
 run_sim zero "$SIM_ZERO_RUN" > "$TIMED_DIR/zero.run.log" 2>&1 &
 zero_pid=$!
 ( run_sim zero133 "$SIM_ZERO133_RUN" && run_sim timed133 "$SIM_TIMED133_RUN" ) > "$TIMED_DIR/slow_grade.run.log" 2>&1 &
