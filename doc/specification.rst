@@ -149,6 +149,16 @@ iteration does, and the sign that steers the last iteration comes from the full
 unit therefore computes the same phase for every input, in 11 cycles instead of 20
 at 18 iterations (see Power).
 
+The angle runs one iteration behind x and y, so that every angle step is steered by
+a register (lever A of Power of release 5.0). Stage ``s + 1`` holds the angle after
+iteration ``2s`` and, in a flop on its own clock gate, the direction of iteration
+``2s + 1``, which is the sign of the first iteration's y sum. Stage ``s + 2`` applies
+that step and then step ``2s + 2``, steered by the sign of its own y register, and
+the rounding stage applies the last step (``atan_17`` = 1) before it rounds. The
+regrouped sum is the same modulo ``2^20`` for every input, the phase leaves in the
+same cycle, and nine direction flops are added. In release 4.1 the second angle step
+of each stage followed the late sign of the first y sum.
+
 ``CORDIC_ITERATIONS`` was 16 in the plan. The requirements allow 14 to 18. The first
 synthesis placed about 25,100 cells, below the planned 31,000, so it is 18, the
 value nearest the planned size (see Budgets).
@@ -334,20 +344,28 @@ The loop sets the clock. For one slice, with cycle 0 the checker's output regist
 ===== ================================================================================
 cycle work
 ===== ================================================================================
-1     SRAM read, address from the checker register; ``r_o`` and ``A_REF + r_g`` in the
-      shared control
+1     SRAM read, address from the checker register; ``r_o`` in the shared control
 2     capture register at the macro edge, bypass compare in the shared control;
       ``x + r_o``
 3     bypass mux, operand register (``o``, ``g``)
 4     ``d = x - o`` and ``dd = (x + r_o) - o``, two subtractors side by side
 5     ``o'`` from ``dd >>> offset_shift``, add and clamp; partial products of ``d * g``
       with the rounding constant folded in
-6     final add of the product
+6     final add of the product; ``A_REF + r_g`` in the shared control
 7     saturate to ``n``; ``e = (A_REF + r_g) - |n|``, formed as ``A_REF + r_g - n`` or
       ``A_REF + r_g + n`` by the sign of ``n`` and a mux
 8     ``g'`` from ``e >>> gain_shift``, add and clamp; update register
 9     write through port B
 ===== ================================================================================
+
+The shared control forms ``A_REF + r_g`` in cycle 6 from a copy of the input stage's
+dither generator that trails it: reset to the same seed by the core reset, it steps as
+each sample passes cycle 4, so that it holds the dither of the sample in cycle 6. The
+gain shift rides five stages with the sample, so the mask is the one that was set
+when the sample entered, as before. A six-stage delay line carried the target in
+release 4.1 (see Power of release 5.0). In the five cycles after a core reset the
+target differs from release 4.1's, which still held values from before the reset,
+and no sample reaches cycle 7 in that time.
 
 The loop runs from the operand register (cycle 3) through cycles 4 to 8 and back
 through the bypass mux: six cycles. No cycle holds more than one carry chain and a
@@ -1069,7 +1087,8 @@ coordinates from the pin order view.
 Normalizer control's spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shared control's gain target (``target[6]``, used in cycle 7 of every slice) and
+The shared control's gain target (``target[6]`` in release 4.1, ``gain_target`` since,
+used in cycle 7 of every slice) and
 its four bypass selects reach all three slices in one cycle. They are the tracker
 loop's widest fan-out. On the placed layout of run 041 the placer puts the target's
 registers east of the upper pair, at (845 to 856, 911 to 960) um, and the first
@@ -2132,6 +2151,32 @@ before a clear waits no longer than before. The proof needs the yices solver, si
 z3 left its induction step undecided after 25 minutes. The testbench matches the
 model bit for bit in every run at both grades, and the range wrapper judges every
 sum of every iteration.
+
+Plan 1 of release 5.0 (see Power of release 5.0) changes two units, each proved
+against release 4.1's unit of commit 2fe305d with a planted fault that the proof
+catches:
+
+- ``make cordic-angle-equivalence`` proves the CORDIC equal cycle for cycle (the
+  valid, context and idle outputs in every cycle, the phase whenever it is valid),
+  with ``scan_en`` low and the power-up values of the registers without reset taken
+  as equal in both units, by induction with yices in about 16 minutes, so it runs in
+  ``make signoff`` and not in CI. Its fault steers iteration 2's angle step by
+  iteration 1's direction flop.
+- ``make norm-dither-equivalence`` proves the normalizer control equal at every
+  output in every cycle, but for the gain target in the five cycles after a core
+  reset, where the miter shows that no sample is in cycle 7. The dither comes from a
+  copy of the input stage's generator on the same reset, which is a condition of the
+  proof, since the trailing generator reproduces that sequence. Its fault steps the
+  trailing generator a stage late. It runs in CI.
+
+The older proofs follow the moved registers. ``make cordic-equivalence`` names the
+new unit's angle after iteration ``2s - 1`` where it named the old register.
+``make norm-equivalence`` now drives the dither from the same generator copy, leaves
+the gain target and the tracker relations unchecked for a few cycles after a reset
+while it shows that no bypass select or valid bit is set, compares the memory's
+write data only while a write is enabled in the seven cycles after a reset, and takes
+the generator copy as in step at power-up. Its conditions are therefore weaker than
+they were for release 2.1.
 
 Verification plan
 -----------------

@@ -143,7 +143,9 @@ set south_pin_pitch 1.92
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal4 keeps 0.10 since plan 1 of release 5.0 overflowed one gcell of the
+# north logic by one vertical track at 0.15 (run 050).
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set route_setup_floor -0.075
 set cap_margin 10 ;# percent below each capacitance limit at global route
 
