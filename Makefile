@@ -471,7 +471,7 @@ ci:
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory -j 4 function" \
 	    "clear-hold=$(MAKE) --no-print-directory clear-hold test-clear-hold" \
-	    "proofs=$(MAKE) --no-print-directory cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
+	    "proofs=$(MAKE) --no-print-directory -j 4 cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \

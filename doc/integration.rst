@@ -265,9 +265,11 @@ added to sign-off's figure: 108.71 mW, plus 9.80 mW of glitches, plus 0.81 mW fo
 metal fill (Metal fill), gives 119.32 mW at 150 MHz, 9.32 mW over the 110 mW limit.
 A second layout of the same netlist gives 119.81 mW (run 049). A chip's supply and
 thermal budget for this block should take about 120 mW at 150 MHz over the workload,
-and more while samples stream without pause. The simulator drops pulses narrower
-than a cell's delay, so the real figure may be somewhat higher. The same sum at
-133 MHz and over the streaming window were not measured yet.
+and about 130 mW while samples stream without pause (the streaming window of the same
+run: 10.59 mW of glitches). At 133 MHz the same sum is 106.36 mW, from a timed run that
+fails the testbench's check of ``m_axis_tvalid`` once during the power-up reset
+(run 048). The simulator drops pulses narrower than a cell's delay, so the real
+figures may be somewhat higher.
 
 Clocks and budgets
 ------------------

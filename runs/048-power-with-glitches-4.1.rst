@@ -7,12 +7,12 @@ outputs: the clean clone of release run 047 (commit 2fe305d, its final database,
 sign-off's typical parasitics and its fill estimate), with the measurement of commit
 6ae3817 pulled in. Nothing of the layout was built again.
 
-``make timed-power`` ran the SDF step, the zero-delay run and the timed run. The
-probe of that commit read the whole 4.3 GB timed dump in Python, which had not ended
-after 16 minutes and was stopped, so that run ended in a failure of the probe after
-the power step had finished. The probe was changed to read the dump with awk up to
-30 us (commit 9e0503d), run by hand on the kept dump, and the judgement of commit
-0c534aa read the run's files. ``make test-timed-power`` then ran on the same folder.
+The first try (measurement of commit 6ae3817) ran the SDF step and both runs, but its
+probe read the whole 4.3 GB timed dump in Python and had not ended after 16 minutes,
+so it was stopped; the figures of that try equal the ones below. The record's figures
+come from ``make timed-power-runs test-timed-power timed-power`` with the measurement
+of commit 7806b34 on the same folder, which took 25 minutes, the 133 MHz runs and the
+streaming window included.
 
 Result
 ------
@@ -138,16 +138,40 @@ Runs
 step                          seconds    dump
 ============================= ========== ===============
 SDF, netlist, probe targets   1
-zero-delay run                26         1.45 GB
-power of the zero-delay dump  214
-timed run                     583        4.28 GB
-power of the timed dump       527
-probe (awk, first 30 us)      398
+zero-delay run, 150 MHz       25         1.45 GB
+timed run, 150 MHz            518        4.28 GB
+power of the timed dump       587        (window read beside it)
+probe (awk, first 30 us)      587        (beside the power step)
+runs at 133 MHz               27 and 557 1.45 and 4.29 GB
+power of the 133 MHz dumps    187 and 572
+whole measurement             about 19 minutes, faults and judgement 6 more
 ============================= ========== ===============
 
-The zero-delay run goes beside the timed one, and the probe beside the timed dump's
-power step, so the measurement takes about 19 minutes. Each dump is removed once it
+The zero-delay and 133 MHz runs go beside the timed one, and the probe and the
+window's power step beside the timed dump's power step. Each dump is removed once it
 is read.
+
+As information
+--------------
+
+::
+
+    at 7.5 ns: sign-off power_mw 96.911 mW + glitch +8.725 mW + fill +0.721 mW (the fill's change scaled by the period) = 106.358 mW
+    at 7.5 ns, this engine: zero delay 89.161 mW, timed 97.887 mW
+    at 7.5 ns, not trusted: the bench did not pass in build/demod/timed_power/timed133.log: BENCH FAIL: m_axis_tvalid
+      is not low during a core reset [case workload, 15.0 ns]; BENCH FAIL: 1 errors
+    over the streaming window, 2.597 to 72.578 us at 6.667 ns, this engine: zero delay 109.757 mW, timed 120.346 mW,
+      glitch +10.589 mW
+    over the streaming window with sign-off's engine difference of the whole run and the fill: 129.847 mW
+
+At 133 MHz the block draws 106.36 mW with glitches and fill, but that figure is not
+trusted: the timed run at 7.5 ns fails the testbench once, at 15.0 ns, where
+``m_axis_tvalid`` is not yet low when the testbench first checks it during the
+power-up core reset. Every output word of that run matches the model. The timed run at
+6.667 ns passes the same check, so the reset's assertion reaching the port after the
+check's moment at 7.5 ns is the likely cause, and it was not traced. While samples
+stream without pause the block draws about 130 mW at 150 MHz with glitches (10.59 mW
+of them), against sign-off's 117.24 mW without glitches for release 2.1's window.
 
 Planted faults
 --------------
@@ -176,7 +200,6 @@ with ``m_axis_tdata[0]`` inverted failed the testbench 9 times in the timed run.
 Not run
 -------
 
-- The same sum at 133 MHz and the timed power over the streaming window, which the
-  specification gives as information, were not measured in this run.
+- The 133 MHz runs' testbench failure at 15.0 ns was not traced.
 - The toggle rates were compared with sign-off's on 65,268 of 107,000 pins only
   (above).

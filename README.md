@@ -99,8 +99,9 @@ Open, each with its reason in the integration notes (Open items):
   own figure, without glitches, is 108.71 mW. The measurement's simulator drops
   pulses narrower than a cell's delay, so the figure may be low, and its engine
   charges a steady flop's clock pin half what sign-off's does (integration notes,
-  Power). The same sum at 133 MHz and over the streaming window are not measured
-  yet.
+  Power). While samples stream without pause the block draws about 130 mW at
+  150 MHz, and at 133 MHz 106.36 mW, from a timed run that fails the testbench once
+  during the power-up reset (run 048).
 - The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.157
   ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
   and 041).
