@@ -48,3 +48,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 047,2026-12-27,2fe305d,signoff,0.232,0.000,0.072,0,0,2024771,30309,108.71,"release 4.1: demod150 and demod SIGNOFF PASS with the release bars, lock, rebuilt (density summary) and record checks (31 and 32 passed) on the filled GDS, 50 minutes; fill estimate +0.121 ns, +0.157 ns tracker loop, 109.52 mW; current density 22.99%; views equal release 4.0's but the GDS, timing summaries and density summary; CI on f1b8b07 passed in 1,548 s beside it"
 048,2026-12-27,2fe305d's layout and sign-off outputs with 6ae3817 to 5e88fae,power with glitches,0.232,0.000,0.072,0,0,2024771,30309,119.32,"release 4.1 measured with glitches counted (make timed-power): sign-off 108.71 mW + glitch 9.80 mW + fill 0.81 mW = 119.32 mW judged against 110, over by 9.32; glitch in the CORDIC 5.83, normalizer slices 2.85, combiner 0.53; SDF 100.00% applied, all pins given activity, probe within 1 ps, 43 violations all before the first reset's release; planted faults 10 of 10; power column is the judged figure"
 049,2026-12-27,7793a25 with global placement at 0.60 (experiment),power with glitches,0.162,0.000,0.052,0,,2024771,31047,119.81,"second layout of release 4.1's netlist for the spread between layouts: sign-off (slack and power only) 109.01 mW, glitch 9.93 mW, fill 0.86 mW, judged 119.81 mW, 0.48 mW above run 048; tracker loop +0.295 ns on sign-off's parasitics; 179 more hold cells; not signed off, not kept; power column is the judged figure"
+050,2026-12-27,c9c21b1 with Metal4 adjustment 0.10 (fe51cec),power with glitches,0.211,0.000,0.068,0,,2024771,31262,118.42,"plan 1 of release 5.0 (CORDIC angle steered by registered directions, gain target from a trailing dither generator): sign-off (slack and power only) 108.06 mW, glitch 9.54 mW, fill 0.82 mW, judged 118.42 mW, 0.90 mW under release 4.1 and 8.42 over the limit; first global route overflowed one gcell by one track at Metal4 0.15; tracker loop +0.242 ns; Metal2 34.34% with fill fails the density rule; not signed off; power column is the judged figure"

@@ -53,9 +53,15 @@ glitches sit in the CORDIC (5.83 mW), the normalizer slices (2.85 mW) and the
 combiner (0.53 mW). `make signoff` now ends with that measurement (`make
 timed-power`), which fails on the figure, so no release after 4.1 passes `make
 signoff` until the block is brought under its limit or the miss is listed. The
-recovery plan of release 5.0 is in the specification (Power of release 5.0). It finds
-levers worth about 2 to 3 mW against the 11.3 mW needed, so it is to be built as
-three plans before the miss may be listed, and none of it is built yet.
+recovery plan of release 5.0 is in the specification (Power of release 5.0), with
+its review (design review, rows G1 to G13). It finds levers worth about 3 to 5 mW
+against the 11.3 mW needed, so it is built as three plans before the miss may be
+listed. The RTL on main is plan 1 (commit c9c21b1, with the router's Metal4 setting
+of fe51cec): the CORDIC's angle steered only by registered directions and the
+normalizer's gain target from a trailing dither generator, each proved equal to
+release 4.1's unit. Its layout measures 118.42 mW, 0.90 mW under release 4.1 and
+8.42 mW over the limit (run 050). It is not signed off, and its fill leaves Metal2 at
+34.34%, under the kit's 35%. Plans 2 and 3 are not built yet.
 
 | target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
