@@ -1154,8 +1154,10 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - The plan states about 1.0 to 1.2 mW net, and each stage adds one constant,
        chosen from four by the two registered directions, so that no add follows
        another.
-     - unit glitch measurement against release 4.1's unit, then plan 1's layout
-     - open
+     - unit glitch measurement against release 4.1 (make glitch-power), plan 1's layout
+       (run 050)
+     - two adds kept: 0.19 to 0.37 mW in the unit, angle path 1.82 to 0.99 mW and the
+       CORDIC 0.36 mW in the block (run 050); single add not built
    * - G2
      - Lever A cycle by cycle: stage 1 holds z0 plus or minus atan 0 (one of four
        constants), the rounding stage forms (z + 7 or 9) >> 4. The regrouping commutes
@@ -1166,9 +1168,8 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - moderate
      - The plan fixes ITERATIONS at 18 and names the bits. The unit proof leaves
        in_valid and the inputs free.
-     - the unit proof against release 4.1's unit, directed cases (half turn, wrap, zero
-       vector, combiner corners)
-     - open
+     - make cordic-angle-equivalence (inputs free, ITERATIONS 18), make bench-periods
+     - proved, 16 min; bench passes at four periods
    * - G3
      - Lever A: a direction flop clocked with the stage that uses it misses the
        direction of a sample that follows a bubble, since that stage's gate is closed
@@ -1176,9 +1177,10 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - moderate
      - The flop sits on the gate of the stage that forms the direction. It needs no
        reset (read only behind valid), and it lengthens a scan chain.
-     - the unit proof with in_valid free, a misclocked flop planted as its fault; scan
-       shift on the new netlist
-     - open
+     - make cordic-angle-equivalence with in_valid free and its planted fault; scan
+       shift in make signoff
+     - direction flops on the forming stage's gate; proved; scan shift not yet run on
+       plan 1
    * - G4
      - The plan names an open proof for each lever but no method, and every lever
        changes what the registers hold, so the equivalence checker cannot pair them.
@@ -1186,8 +1188,9 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - Sequential proofs with the stage gates as enables, checked while out_valid is
        high, bounded from reset to past the latency and then by induction with the
        invariant of each lever, and one planted fault each. An undecided proof fails.
-     - the proof logs and their planted faults
-     - open
+     - proofs of plan 1 and of lever B with their planted faults
+     - sequential proofs by induction, each fault caught (runs of plan 1, lever B at
+       unit level)
    * - G5
      - Lever C adds 27 flops a slice on the free-running clock whose digits change with
        every sample: 0.6 to 0.9 mW against 0.3 to 0.6 mW saved, and whether synthesis
@@ -1211,8 +1214,10 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - major
      - Lever B is confined to the CORDIC's and the combiner's context, which ride at a
        fixed latency. The SRAM address taps and the queue stay as they are.
-     - bench runs at every frame length and the comb queue's worst case
-     - open
+     - bench runs, unit proofs of the CORDIC and combiner against c9c21b1, unit glitch
+       measurement
+     - built in the CORDIC and combiner and proved; the unit saves 0.10 mW timed (row
+       gates 19 uW each), so it is not taken
    * - G8
      - Lever B's pointers: a write pointer stepped on in_valid and a read pointer on
        out_valid lose step after a core reset in traffic, and a pointer without reset
@@ -1222,8 +1227,8 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
        the read row equal to the write row, a row's gate opened by in_valid at its row.
        Its cost (row gates about 47 uW, the pointer, a read mux) is netted in the
        estimate, 0.6 to 0.8 mW for the CORDIC.
-     - bench reset runs in traffic, four-state reset run, unit proof
-     - open
+     - unit proofs with the planted read row one off
+     - one pointer on the core reset, proved; not taken (G7)
    * - G9
      - A larger lever is missing: the normalizer's delay lines on the free-running
        clock (the gain target's six stages, 110 flops, the sensor's seven, 64 flops,
@@ -1233,8 +1238,9 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - Added to the plan as lever D: the target's delay line rebuilt from a trailing
        copy of the dither generator or a buffer, and the copies that carry a value
        unchanged gated on valid, with the mask's timing kept as release 4.1's.
-     - unit proofs of the slice and the control against release 4.1, plan 3's layout
-     - open
+     - make norm-dither-equivalence, make norm-equivalence, plan 1's layout
+     - the target from a trailing generator in plan 1 (-43 flops, run 050); the sample
+       pipeline's buffer in plan 2
    * - G10
      - A second missing lever: the CORDIC's late iterations keep 19-bit y registers
        where sampled ranges fit 18 down to 5 bits, and from iteration 10 the x update

@@ -2017,10 +2017,29 @@ Weighed again and not taken:
 
 Together the levers are expected to save about 3.2 to 4.8 mW, which leaves the
 judged figure near 115 mW: the plan cannot reach the limit. We build it as three
-plans, each a layout with its judged figure and record: plan 1 is lever A, plan 2
-adds B and E, plan 3 adds D and F. If none reaches 110 mW, the miss is listed, and
+plans, each a layout with its judged figure and record, and measure each lever on
+its unit first where that is cheap. If none reaches 110 mW, the miss is listed, and
 release 5.0 is made from the best layout that passes every sign-off check, if it
 draws less than release 4.1 by more than the spread between layouts.
+
+What the levers gave so far:
+
+============================================= =================== ====================
+lever                                         unit alone          block
+============================================= =================== ====================
+A, angle steered by registered directions     -0.19 to -0.37 mW   plan 1, run 050
+D, gain target from a trailing generator      -43 flops           plan 1, run 050
+B, CORDIC's context in row buffers            -0.10 mW            not taken
+============================================= =================== ====================
+
+- Plan 1 (levers A and D's gain target, commit c9c21b1) measures 118.42 mW, 0.90 mW
+  under release 4.1 (run 050). Lever A kept two chained adds a stage, and the
+  angle's glitch fell from 1.82 to 0.99 mW. Its fill leaves Metal2 at 34.34%.
+- Lever B, built and proved for the CORDIC and the combiner, saves 0.10 mW in the
+  CORDIC alone, timed: the registers save 0.44 mW, but the eleven row gates add
+  0.21 mW of clock power and the read mux 0.14 mW. It is not taken.
+- Plan 2 adds D's sample pipeline and F, plan 3 lever E and the single constant add
+  of lever A.
 
 Size
 ~~~~
