@@ -155,15 +155,15 @@ through synthesis, floorplan, power grid, global placement, spares and scan stit
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. The metal fill follows routing, so CI leaves it out.
-It took 20 minutes (1,194 s) with an empty HOME alone on a clean clone of 51ee23d,
-whose CI steps are release 4.1's, 26 minutes (1,548 s) on f1b8b07 beside the release
-run and the trial's sign-off, and 20 minutes (1,200 s) on aa93491 beside the sign-off
-run 045.
+It took 19 minutes (1,113 s) with an empty HOME on a clean clone of 0fad17e, plan 1's
+RTL, beside the layout runs of plans 1 and 2, with the proofs four at a time (483 s);
+one at a time on c9c21b1 they took 1,132 s of 1,824 s. Release 4.1's CI took 20
+minutes (1,194 s) alone on 51ee23d.
 
 | target | result |
 |---|---|
 | `make views` | GDS with its metal fill, LEF, Liberty at slow and fast, netlist, SPEF, the SDC of each mode and grade, pin order, spares' list, density summary and timing summary |
-| `make signoff` | every result from a clean checkout, then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate, the hand-off timing summaries and, last, the power with glitches counted with its planted faults (about 25 minutes more, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | every result from a clean checkout, the CORDIC's proof against release 4.1's unit (about 16 minutes, too long for CI), then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate, the hand-off timing summaries and, last, the power with glitches counted with its planted faults (about 25 minutes more, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make fill-estimate`, `make current-density` | the fill's estimated effect on timing and power, and the current density of the supply grid, each on sign-off's outputs, with `test-` targets that plant faults |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
