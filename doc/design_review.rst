@@ -1240,7 +1240,7 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
        unchanged gated on valid, with the mask's timing kept as release 4.1's.
      - make norm-dither-equivalence, make norm-equivalence, plan 1's layout
      - the target from a trailing generator in plan 1 (-43 flops, run 050); the sample
-       pipeline's buffer in plan 2
+       pipeline's rows in plan 2, 0.08 mW under plan 1 (run 051), not on main
    * - G10
      - A second missing lever: the CORDIC's late iterations keep 19-bit y registers
        where sampled ranges fit 18 down to 5 bits, and from iteration 10 the x update
@@ -1257,8 +1257,9 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
        pulses every cycle.
      - minor
      - Added as lever F: that decision taken from a register.
-     - timed power of the input stage
-     - open
+     - the timed and zero-delay dumps of run 048
+     - not built: accept glitches from the sensor compare, both sides changing at one
+       edge, not from the enable
    * - G12
      - The plan's total with G1, G5 and G7 is about 1.3 to 2.2 mW, and with the missing
        levers about 3 to 6 mW more at best, which still leaves the block over 110 mW.

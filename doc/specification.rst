@@ -2029,6 +2029,8 @@ lever                                         unit alone          block
 ============================================= =================== ====================
 A, angle steered by registered directions     -0.19 to -0.37 mW   plan 1, run 050
 D, gain target from a trailing generator      -43 flops           plan 1, run 050
+D, sample pipeline in gated rows              60 of 70 flops      plan 2, run 051
+                                              gated
 B, CORDIC's context in row buffers            -0.10 mW            not taken
 ============================================= =================== ====================
 
@@ -2038,8 +2040,13 @@ B, CORDIC's context in row buffers            -0.10 mW            not taken
 - Lever B, built and proved for the CORDIC and the combiner, saves 0.10 mW in the
   CORDIC alone, timed: the registers save 0.44 mW, but the eleven row gates add
   0.21 mW of clock power and the read mux 0.14 mW. It is not taken.
-- Plan 2 adds D's sample pipeline and F, plan 3 lever E and the single constant add
-  of lever A.
+- Plan 2 adds D's sample pipeline in six gated rows (run 051, an experiment from a
+  patch, since the older normalizer proof gave no answer on it within 30 minutes). It
+  measures 118.34 mW, 0.08 mW under plan 1, inside the spread between layouts.
+- Lever F was not built: the input stage's accept glitches because both sides of its
+  sensor compare change at the same edge, not through its enable.
+- Plan 3 is to take lever E and the single constant add of lever A. With what the
+  levers gave, the block stays about 8 mW over the limit.
 
 Size
 ~~~~

@@ -49,3 +49,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 048,2026-12-27,2fe305d's layout and sign-off outputs with 6ae3817 to 5e88fae,power with glitches,0.232,0.000,0.072,0,0,2024771,30309,119.32,"release 4.1 measured with glitches counted (make timed-power): sign-off 108.71 mW + glitch 9.80 mW + fill 0.81 mW = 119.32 mW judged against 110, over by 9.32; glitch in the CORDIC 5.83, normalizer slices 2.85, combiner 0.53; SDF 100.00% applied, all pins given activity, probe within 1 ps, 43 violations all before the first reset's release; planted faults 10 of 10; power column is the judged figure"
 049,2026-12-27,7793a25 with global placement at 0.60 (experiment),power with glitches,0.162,0.000,0.052,0,,2024771,31047,119.81,"second layout of release 4.1's netlist for the spread between layouts: sign-off (slack and power only) 109.01 mW, glitch 9.93 mW, fill 0.86 mW, judged 119.81 mW, 0.48 mW above run 048; tracker loop +0.295 ns on sign-off's parasitics; 179 more hold cells; not signed off, not kept; power column is the judged figure"
 050,2026-12-27,c9c21b1 with Metal4 adjustment 0.10 (fe51cec),power with glitches,0.211,0.000,0.068,0,,2024771,31262,118.42,"plan 1 of release 5.0 (CORDIC angle steered by registered directions, gain target from a trailing dither generator): sign-off (slack and power only) 108.06 mW, glitch 9.54 mW, fill 0.82 mW, judged 118.42 mW, 0.90 mW under release 4.1 and 8.42 over the limit; first global route overflowed one gcell by one track at Metal4 0.15; tracker loop +0.242 ns; Metal2 34.34% with fill fails the density rule; not signed off; power column is the judged figure"
+051,2026-12-27,0fad17e with runs/051-plan-2.patch (experiment),power with glitches,0.246,0.000,0.067,0,,2024771,30813,118.34,"plan 2 of release 5.0 (plan 1 and the normalizer control's sample pipeline in six gated rows): sign-off (slack and power only) 107.81 mW, glitch 9.68 mW, fill 0.85 mW, judged 118.34 mW, 0.08 mW under plan 1, inside the 0.48 mW spread; tracker loop +0.311 ns; the older normalizer proof gave no answer in 30 minutes on it, so it is not on main; not signed off; power column is the judged figure"

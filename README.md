@@ -61,7 +61,10 @@ of fe51cec): the CORDIC's angle steered only by registered directions and the
 normalizer's gain target from a trailing dither generator, each proved equal to
 release 4.1's unit. Its layout measures 118.42 mW, 0.90 mW under release 4.1 and
 8.42 mW over the limit (run 050). It is not signed off, and its fill leaves Metal2 at
-34.34%, under the kit's 35%. Plans 2 and 3 are not built yet.
+34.34%, under the kit's 35%. Plan 2, the normalizer control's sample pipeline in
+gated rows on top of plan 1, measures 118.34 mW (run 051, an experiment from
+runs/051-plan-2.patch, kept off main because the older normalizer proof gave no
+answer on it within 30 minutes). Plan 3 is not built.
 
 | target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
