@@ -48,7 +48,7 @@ block, a timing-annotated run of the final netlist on sign-off's workload agains
 run without delays in one power engine, gives 9.80 mW of glitch power, so that
 sign-off's 108.71 mW, the glitches and the fill's 0.81 mW come to 119.32 mW against
 110 mW (run 048, on release 4.1's layout and sign-off outputs with the measurement of
-commit 5e88fae). A second layout of the same netlist gives 119.81 mW (run 049). The
+commit 7806b34). A second layout of the same netlist gives 119.81 mW (run 049). The
 glitches sit in the CORDIC (5.83 mW), the normalizer slices (2.85 mW) and the
 combiner (0.53 mW). `make signoff` now ends with that measurement (`make
 timed-power`), which fails on the figure, so no release after 4.1 passes `make
@@ -86,7 +86,11 @@ answer on it within 30 minutes). Plan 3 is not built.
 | spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (047) | same layout | same (042) | same layout |
 | top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (047) | not run | same (042) | not run |
 
-Closed: release 4.1's metal fill in the block's area with every Metal1 to Metal5
+Closed since release 4.1: the block's power with glitches counted is measured on the
+routed block by a check of `make signoff` that fails on its planted bad inputs (runs
+048 to 051).
+
+Closed in release 4.1: its metal fill in the block's area with every Metal1 to Metal5
 density rule met, its estimated cost within every margin, the keep-out checks on the
 fill, DRC and LVS clean with it, and the supply grid's current density within the
 technology's limits, signed off in both grades and three modes with sign-off judging
