@@ -87,6 +87,10 @@ What changed, and what it cost:
   margins, and the keep-out checks on the fill with their planted faults.
 - Sign-off judges the die against this outline's goal of 2,075,575 um2 beside the
   locked bar.
+- Found after the release: with glitches counted, release 4.1 draws 119.32 mW at
+  150 MHz with the fill's estimate, 9.32 mW over the limit, where sign-off's figure
+  without glitches is 108.71 mW (run 048, integration notes, Power). A top must budget
+  about 120 mW for it.
 
 The release run (run 047) built every result from a clean checkout of the commit,
 with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
