@@ -135,6 +135,14 @@ module demod_cordic #(
     assign y[0] = $signed({fold_y[16], fold_y, 2'b00});
     assign z[0] = {fold_half_turn, 19'd0};
 
+    // A step with its sign, so that two steps of one stage fold into one
+    // constant added to the angle.
+    function automatic logic [19:0] signed_step(input int iteration, input logic negative);
+        signed_step = negative ? -angle_step(iteration) : angle_step(iteration);
+    endfunction
+
+    logic [ITERATIONS-1:0] direction;
+
     for (genvar step = 0; step < ITERATIONS; step++) begin : g_step
         localparam bit HELD = step % 2 == 1;
 
@@ -161,7 +169,13 @@ module demod_cordic #(
             assign angle_negative = negative;
         end
 
-        assign z_next = angle_negative ? z[step] - angle_step(step) : z[step] + angle_step(step);
+        assign direction[step] = angle_negative;
+
+        if (HELD || step == 0) begin : g_angle_step
+            assign z_next = z[step] + signed_step(step, angle_negative);
+        end else begin : g_angle_pair
+            assign z_next = z[step - 1] + (signed_step(step - 1, direction[step - 1]) + signed_step(step, angle_negative));
+        end
 
         if (!HELD) begin : g_angle_held
             logic [19:0] z_held;
@@ -214,7 +228,7 @@ module demod_cordic #(
 
     // ROUNDING
     always_ff @(posedge stage_clock[LAST]) begin
-        out_phase <= 16'((z[ITERATIONS] + 20'd8) >> 4);
+        out_phase <= 16'((z[ITERATIONS - 1] + (signed_step(ITERATIONS - 1, direction[ITERATIONS - 1]) + 20'd8)) >> 4);
     end
 
 endmodule

@@ -44,7 +44,7 @@ sed 's/^module demod_cordic #($/module demod_cordic_old #(/' "$work/release.sv" 
 cp rtl/demod_cordic.sv "$work/demod_cordic.sv" || fail "no rtl/demod_cordic.sv"
 fault="iteration 2's angle step steered by iteration 1's direction flop"
 if [ "$mode" = fault ]; then
-    sed -i 's/^\( *assign z_next = \)angle_negative ?/\1(step == 2 ? g_step[1].g_direction_held.negative_held : angle_negative) ?/' \
+    sed -i 's/signed_step(step, angle_negative));$/signed_step(step, step == 2 ? direction[step - 1] : angle_negative));/' \
         "$work/demod_cordic.sv"
     changed=$(diff rtl/demod_cordic.sv "$work/demod_cordic.sv" | grep -c '^>')
     [ "$changed" -eq 1 ] || fail "the planted fault did not apply to rtl/demod_cordic.sv ($changed lines changed)"
