@@ -1156,8 +1156,9 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
        another.
      - unit glitch measurement against release 4.1 (make glitch-power), plan 1's layout
        (run 050)
-     - two adds kept: 0.19 to 0.37 mW in the unit, angle path 1.82 to 0.99 mW and the
-       CORDIC 0.36 mW in the block (run 050); single add not built
+     - two adds (plan 1): 0.19 to 0.37 mW in the unit, the CORDIC 0.36 mW in the block
+       (run 050); one constant add a stage (main since 2957227): a further 0.98 to
+       1.70 mW in the unit, not yet laid out
    * - G2
      - Lever A cycle by cycle: stage 1 holds z0 plus or minus atan 0 (one of four
        constants), the rounding stage forms (z + 7 or 9) >> 4. The regrouping commutes

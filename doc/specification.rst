@@ -152,12 +152,14 @@ at 18 iterations (see Power).
 The angle runs one iteration behind x and y, so that every angle step is steered by
 a register (lever A of Power of release 5.0). Stage ``s + 1`` holds the angle after
 iteration ``2s`` and, in a flop on its own clock gate, the direction of iteration
-``2s + 1``, which is the sign of the first iteration's y sum. Stage ``s + 2`` applies
-that step and then step ``2s + 2``, steered by the sign of its own y register, and
-the rounding stage applies the last step (``atan_17`` = 1) before it rounds. The
-regrouped sum is the same modulo ``2^20`` for every input, the phase leaves in the
-same cycle, and nine direction flops are added. In release 4.1 the second angle step
-of each stage followed the late sign of the first y sum.
+``2s + 1``, which is the sign of the first iteration's y sum. Stage ``s + 2`` adds
+both that step and step ``2s + 2``, steered by the sign of its own y register, as one
+constant chosen from four by the two directions, so that no angle add follows
+another. The rounding stage adds the last step (``atan_17`` = 1) with the rounding
+constant, 7 or 9, before it shifts. The regrouped sum is the same modulo ``2^20`` for
+every input, the phase leaves in the same cycle, and nine direction flops are added.
+In release 4.1 the second angle step of each stage followed the late sign of the
+first y sum.
 
 ``CORDIC_ITERATIONS`` was 16 in the plan. The requirements allow 14 to 18. The first
 synthesis placed about 25,100 cells, below the planned 31,000, so it is 18, the
@@ -2028,6 +2030,8 @@ What the levers gave so far:
 lever                                         unit alone          block
 ============================================= =================== ====================
 A, angle steered by registered directions     -0.19 to -0.37 mW   plan 1, run 050
+A, as one constant add a stage                -0.98 to -1.70 mW   plan 3, not laid out
+                                              against plan 1
 D, gain target from a trailing generator      -43 flops           plan 1, run 050
 D, sample pipeline in gated rows              60 of 70 flops      plan 2, run 051
                                               gated
@@ -2045,8 +2049,14 @@ B, CORDIC's context in row buffers            -0.10 mW            not taken
   measures 118.34 mW, 0.08 mW under plan 1, inside the spread between layouts.
 - Lever F was not built: the input stage's accept glitches because both sides of its
   sensor compare change at the same edge, not through its enable.
-- Plan 3 is to take lever E and the single constant add of lever A. With what the
-  levers gave, the block stays about 8 mW over the limit.
+- Lever A as the review proposed it (row G1), both angle steps of a stage folded
+  into one constant, is on main since commit 2957227. Against plan 1's CORDIC
+  alone (``make glitch-power GLITCH_RELEASE=4595028``, a pair every cycle) the unit
+  draws 0.98 mW (rotating stream) to 1.70 mW (uniform) less with delays, 0.54 to
+  1.06 mW of it glitch power, with 4,732 cells against 5,416 and setup at slow
+  +0.521 ns against +0.426 ns. Its block layout (plan 3, with lever E to come) is
+  not built yet. With what the levers gave, the block stays about 7 mW over the
+  limit.
 
 Size
 ~~~~

@@ -64,7 +64,10 @@ release 4.1's unit. Its layout measures 118.42 mW, 0.90 mW under release 4.1 and
 34.34%, under the kit's 35%. Plan 2, the normalizer control's sample pipeline in
 gated rows on top of plan 1, measures 118.34 mW (run 051, an experiment from
 runs/051-plan-2.patch, kept off main because the older normalizer proof gave no
-answer on it within 30 minutes). Plan 3 is not built.
+answer on it within 30 minutes). Since commit 2957227 the CORDIC on main adds
+both angle steps of a stage as one constant, as the review proposed, which draws 0.98
+to 1.70 mW less than plan 1's CORDIC in the unit alone; the block has not been laid
+out with it yet (plan 3, with the narrowed late iterations still to build).
 
 | target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
 |---|---|---|---|---|---|
