@@ -165,8 +165,8 @@ through synthesis, floorplan, power grid, global placement, spares and scan stit
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. The metal fill follows routing, so CI leaves it out.
-It took 19 minutes (1,113 s) with an empty HOME on a clean clone of 0fad17e, plan 1's
-RTL, beside the layout runs of plans 1 and 2, with the proofs four at a time (483 s);
+It took 19 minutes (1,160 s) with an empty HOME on a clean clone of a094ceb, whose
+RTL is main's, and 1,113 s on 0fad17e, plan 1's RTL, with the proofs four at a time;
 one at a time on c9c21b1 they took 1,132 s of 1,824 s. Release 4.1's CI took 20
 minutes (1,194 s) alone on 51ee23d.
 
