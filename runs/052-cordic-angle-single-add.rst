@@ -55,4 +55,7 @@ Checks
   fault caught in 41 s.
 - ``make bench-periods``: pass at 7.5, 6.667, 7.1 and 6.666 ns; ``make cordic-range
   test-cordic-range``: pass, 5 of 5 planted faults.
-- Not run: the block's layout and its measurement with this unit (plan 3).
+- The block's flow on a clean clone of 65da647 passes global route with this unit:
+  no overflow, setup +0.278 ns at slow (plan 1: +0.262 ns), hold +0.063 ns at fast,
+  29,542 cells at global route against plan 1's 31,231.
+- Not run: the block's detailed routing and its measurement with this unit (plan 3).
