@@ -536,6 +536,9 @@ def main():
     report.append("")
     if failed:
         report.append(f"timed_power: FAIL {', '.join(failed)}")
+    elif over:
+        report.append(f"timed_power: OPEN, judged figure {judged:.3f} mW over the {limit:.0f} mW limit, "
+                      f"listed in {args.pending} ({args.pending_key}); every other check of the measurement passed")
     else:
         report.append(f"timed_power: pass, judged figure {judged:.3f} mW against {limit:.0f} mW")
     with open(args.out, "w") as handle:

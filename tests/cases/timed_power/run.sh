@@ -147,7 +147,7 @@ copy_case over_limit > /dev/null
 expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_low.toml"
 copy_case pending > /dev/null
 printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending_rows"
-expect pending 0 "figure: pass: OPEN" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_rows"
+expect pending 0 "timed_power: OPEN, judged figure" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_rows"
 
 echo "test-timed-power: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
