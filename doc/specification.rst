@@ -1195,6 +1195,11 @@ Metal2 about 25% over the die, so we use the kit's spacings and smaller boxes:
   5 by 2, 5 by 1, 2 by 2, 2 by 1 and 1 by 1 um on Metal3 and Metal5, the same upright
   on Metal2 and Metal4. Metal2 and Metal3 start with 5 um squares and also take the
   crosswise sizes, which they need to reach 35%. Boxes are shrunk onto the 5 nm grid.
+- Since release 5.0, Metal2 and Metal3 also take boxes 4 and 3 um wide (5 by 4,
+  5 by 3, 4 by 4 and 3 by 3 um, each way), between the 5 um and the 2 um sizes, for the
+  gaps that a 5 um box misses. Plan 3's routing (run 053) left Metal2 at 34.87% with
+  release 4.1's sizes, by the fill's own count, and 35.80% with these, by the kit's
+  deck, with the same spacings and guard set; Metal3 went from 35.74% to 36.49%.
 - Metal1 rows are 3.78 um apart with 0.44 um rails, which leave 2.5 um between the
   rails at 0.42 um spacing. Metal1 boxes are 2.4 um tall, 4.8, 2.4 and 1 um wide, and
   stand where filler cells leave the row empty.
@@ -2030,8 +2035,9 @@ What the levers gave so far:
 lever                                         unit alone          block
 ============================================= =================== ====================
 A, angle steered by registered directions     -0.19 to -0.37 mW   plan 1, run 050
-A, as one constant add a stage                -0.98 to -1.70 mW   plan 3, not laid out
-                                              against plan 1
+A, as one constant add a stage                -0.98 to -1.70 mW   plan 3, run 053:
+                                              against plan 1      -2.12 mW against
+                                                                  plan 1
 D, gain target from a trailing generator      -43 flops           plan 1, run 050
 D, sample pipeline in gated rows              60 of 70 flops      plan 2, run 051
                                               gated
@@ -2054,9 +2060,21 @@ B, CORDIC's context in row buffers            -0.10 mW            not taken
   alone (``make glitch-power GLITCH_RELEASE=4595028``, a pair every cycle) the unit
   draws 0.98 mW (rotating stream) to 1.70 mW (uniform) less with delays, 0.54 to
   1.06 mW of it glitch power, with 4,732 cells against 5,416 and setup at slow
-  +0.521 ns against +0.426 ns. Its block layout (plan 3, with lever E to come) is
-  not built yet. With what the levers gave, the block stays about 7 mW over the
-  limit.
+  +0.521 ns against +0.426 ns.
+- Plan 3 (lever A as one constant add a stage and D's gain target, commit e6bb39a)
+  measures 116.30 mW (run 053): sign-off's 107.28 mW, glitches 8.18 mW (the CORDIC's
+  4.12 mW against plan 1's 5.47 mW) and the fill's 0.83 mW. It is 3.02 mW under
+  release 4.1, six times the spread between layouts, 2.12 mW under plan 1, and 6.30 mW
+  over the limit. Lever E (about 0.5 mW) was not built for it, since no lever left in
+  the plan closes the rest.
+
+Three plans, each laid out and measured, bring the judged figure from 119.32 to
+116.30 mW, and none reaches 110 mW. The miss stands in signoff/pending as the
+project's row ``timed_power`` with the figure and its cause, and the measurement
+reads the row, reports the figure as open and exits 0. Release 5.0 is plan 3's
+layout, the best of the three, which draws less than release 4.1 by more than the
+spread, signed off in every other check. It is not signed off at its power budget
+with glitches counted: at 150 MHz it is about 6.3 mW over.
 
 Size
 ~~~~
