@@ -61,7 +61,7 @@ timing-check violations, all before the first reset's release, and 0.60% of the
 block's changes within 50 ps of the previous one (none at the hold cells' outputs).
 Our engine's zero-delay total is 7.98% under sign-off's, the flops' clock-pin power as
 in run 048. The timed run at 133 MHz fails the same power-up reset check as in runs
-048, 050 and 051, so its figure stays information. Over the streaming window the
+048, 050 and 051 (traced below), so its figure stays information. Over the streaming window the
 block draws 117.23 mW timed by our engine, 126.63 mW with sign-off's engine
 difference and the fill.
 
@@ -90,6 +90,21 @@ largest part sits in the CORDIC's x and y paths, for which the specification fou
 change that keeps the function and the latency. The miss is listed in
 signoff/pending as the project's row ``timed_power`` with this figure and its cause,
 and the measurement reports it as open.
+
+The timed run at 133 MHz
+------------------------
+
+Its one failure, traced on this layout: the testbench drives ``rst_n`` low at
+14.3 ns, 1 ns after a ``pclk`` edge, and judges ``m_axis_tvalid`` at the next falling
+``clk`` edge, which at 7.5 ns comes at 15.0 ns, 0.7 ns later (at 6.667 ns it comes at
+20.0 ns, 5.7 ns later). ``scripts/reset_output_delay.tcl`` on the measurement's
+netlist and SDF (the typical corner) times the assertion through the input buffer, the
+reset tree and the output register's clear arc: ``m_axis_tvalid`` falls 2.51 to
+2.75 ns after ``rst_n``. Before that it still holds the unknown value of power-up, so
+the check fails. The block is not at fault; a testbench without delays sees the
+clear at once. The testbench is the locked one and stays as it is, so the
+measurement still reports the 133 MHz figure as information only, and the
+integration notes give the chip the delay.
 
 Not run here
 ------------
