@@ -52,3 +52,6 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 051,2026-12-27,0fad17e with runs/051-plan-2.patch (experiment),power with glitches,0.246,0.000,0.067,0,,2024771,30813,118.34,"plan 2 of release 5.0 (plan 1 and the normalizer control's sample pipeline in six gated rows): sign-off (slack and power only) 107.81 mW, glitch 9.68 mW, fill 0.85 mW, judged 118.34 mW, 0.08 mW under plan 1, inside the 0.48 mW spread; tracker loop +0.311 ns; the older normalizer proof gave no answer in 30 minutes on it, so it is not on main; not signed off; power column is the judged figure"
 052,2026-12-27,2957227 (CORDIC alone),unit power with glitches,0.521,0.000,,,,,4732,12.16,"the CORDIC's angle as one constant add a stage, unit alone at 6.667 ns with a pair every cycle (make glitch-power against plan 1's unit): timed 12.16 mW against 13.86 (uniform stream) and 9.21 against 10.19 (rotating), 684 fewer cells, setup at slow +0.521 ns; proved against release 4.1's unit; not laid out in the block; slack and cells are the unit's, power column is the unit's timed power, uniform stream"
 053,2026-12-27,e6bb39a,power with glitches,0.270,0.000,0.064,0,,2024771,29542,116.30,"plan 3 of release 5.0 (CORDIC angle steps of a stage as one constant add chosen by the registered directions, gain target from a trailing dither generator): sign-off (slack and power only) 107.28 mW, glitch 8.18 mW (CORDIC 4.12), fill 0.83 mW, judged 116.30 mW, 3.02 mW under release 4.1 and 2.12 under plan 1, 6.30 over the limit; tracker loop +0.444 ns; Metal2 34.87% with the old fill boxes, 35.80% with boxes 3 and 4 um wide (3a34dfb); power column is the judged figure"
+054,2026-12-27,86b624e (run 053's clone),signoff,0.270,0.000,0.064,0,0,2024771,29542,107.28,"make signoff SIGNOFF_FLAGS=--record on plan 3's layout with the fill's 3 and 4 um boxes: both grades SIGNOFF PASS with the DRC's extra rules (lock not compared, none beside); runs/signoff.csv renewed; every project check and planted fault passed; power with glitches 116.301 mW reported OPEN against the listed row; 81 minutes"
+055,2026-12-27,fb2160a,release,0.270,0.000,0.064,0,0,2024771,29542,107.28,"release 5.0: make signoff SIGNOFF_FLAGS=--release on a clean clone with the lock beside it, 73 minutes: demod150 and demod SIGNOFF PASS, record 17 of 17, every project check passed; power with glitches 116.301 mW, 6.30 over the limit, OPEN as listed in signoff/pending; views equal run 054's but the timing summaries"
+056,2026-12-27,run 054's build,trial,0.270,0.000,0.064,0,0,2024771,29542,107.29,"trial of a metal-only change on release 5.0's database (87 nets, 32 spare mux2 and a spare register): SIGNOFF FAIL on the spares' list alone, as a real change renews it; frozen, DRC (main and extra) and LVS pass; 13 of 39 layers differ, no base layer; trial rows of runs/signoff.csv renewed"

@@ -31,16 +31,16 @@ demod150,timed_endpoints,35936
 demod150,wire_length_um,1.63796e+06
 demod150-trial,bench_outputs_per_kcycle,125
 demod150-trial,bench_samples_per_kcycle,1000
-demod150-trial,cell_area_um2,593038
+demod150-trial,cell_area_um2,580969
 demod150-trial,core_area_um2,2.02477e+06
 demod150-trial,die_area_um2,2.07372e+06
-demod150-trial,excepted_endpoints,7192
+demod150-trial,excepted_endpoints,7256
 demod150-trial,exceptions,14
-demod150-trial,hold_slack_ns,0.072395
+demod150-trial,hold_slack_ns,0.064107
 demod150-trial,max_delays_ns,66.667
 demod150-trial,period_ns,6.667
-demod150-trial,power_mw,108.726
-demod150-trial,setup_slack_ns,0.232165
-demod150-trial,synth_cells,22817
-demod150-trial,timed_endpoints,36119
-demod150-trial,wire_length_um,1.64345e+06
+demod150-trial,power_mw,107.287
+demod150-trial,setup_slack_ns,0.269601
+demod150-trial,synth_cells,22243
+demod150-trial,timed_endpoints,35942
+demod150-trial,wire_length_um,1.64197e+06
