@@ -12,19 +12,27 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. Release 4.1 is release 4.0's layout with metal fill on Metal1
-to Metal5 in the GDS (Metal fill). Its layout was signed off in both grades and in
-the three modes with the filled GDS by the release run 047 (commit 2fe305d), which
-repeated every figure of release 4.0's runs 042 and 043 and placed the abstract at a
-top level of our own at 150 MHz. Run 045 signed off the same layout with an earlier
-fill. Figures without fill are therefore those of runs 042 and 045 alike, and
-release 4.0 is release 3.1's function in an outline four fifths of the size, for the
-next chip.
+run that produced it. Release 5.0 is release 4.1's function, ports, outline, pins,
+grid and macro places with a new netlist of lower power: the CORDIC adds both angle
+steps of a stage as one constant chosen by registered directions, and the
+normalizer's gain target comes from a trailing dither generator (specification,
+Power of release 5.0). Its layout was signed off in both grades and in the three
+modes with the filled GDS by the release run 055 (commit fb2160a), which repeated
+the figures of the sign-off run 054 and placed the abstract at a top level of our
+own at 150 MHz. Release 4.1 (commit 2fe305d, run 047) is release 4.0's layout with
+metal fill, and release 4.0 is release 3.1's function in an outline four fifths of
+the size. Where a table gives 4.0 or 4.1 beside 5.0, the two share one layout and
+its figures are those of runs 042 and 047.
 
-The section Release 4.1 gives what changes for a top that placed release 4.0, and
-Release 4.0 what changed from release 3.1. The sections after them are kept as
-history: Release 3.1 gives what changed from release 3.0, and so on back to Speed
-grades, which gives what changed from release 1.1.
+Release 5.0 is not within its power limit at 150 MHz once glitches are counted: our
+measurement gives 116.3 mW against 110 mW (Power). Sign-off's own power check,
+without glitches, passes.
+
+The section Release 5.0 gives what changes for a top that placed release 4.1,
+Release 4.1 what changed from release 4.0, and Release 4.0 what changed from release
+3.1. The sections after them are kept as history: Release 3.1 gives what changed
+from release 3.0, and so on back to Speed grades, which gives what changed from
+release 1.1.
 
 Views
 -----
@@ -64,7 +72,8 @@ file                     content
 The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
 with the abstract and the final layout and reports every port whose name, edge, layer
 or position differs between them. On the views of run 042 the 209 signal ports agree,
-with the edges and the order along each edge of release 3.1.
+with the edges and the order along each edge of release 3.1. Release 5.0's pin order
+file equals release 4.1's byte for byte (runs 054 and 055).
 
 The views of the release run (run 043) name commit 01496a3 in their timing
 summaries and equal run 042's in every other file. Run 042 built a checkout of
@@ -185,18 +194,20 @@ The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
 drop, from the strap crossings to its cells, at the workload is:
 
 ========== ================== ================== ================== ==================
-grade      VDD, 3.1           VDD, 4.0           VSS, 3.1           VSS, 4.0
+grade      VDD, 4.1           VDD, 5.0           VSS, 4.1           VSS, 5.0
 ========== ================== ================== ================== ==================
-150 MHz    0.145% (1.74 mV)   0.112% (1.34 mV)   0.122% (1.46 mV)   0.177% (2.12 mV)
-133 MHz    0.129% (1.54 mV)   0.099% (1.19 mV)   0.109% (1.30 mV)   0.158% (1.89 mV)
+150 MHz    0.112% (1.34 mV)   0.124% (1.49 mV)   0.177% (2.12 mV)   0.206% (2.48 mV)
+133 MHz    0.099% (1.19 mV)   0.111% (1.33 mV)   0.158% (1.89 mV)   0.183% (2.20 mV)
 ========== ================== ================== ================== ==================
 
-Release 3.1's figures are run 038's and release 4.0's run 042's. The worst VSS point
-of release 4.0 is a leaf clock buffer at the west edge, near (23, 840) um, and the
-worst VDD point a clock buffer near (1664, 344) um. The chip's drop up to the
-crossings adds to the block's, and it must stay within 2.888% on VDD and 2.823% on
-VSS at 150 MHz, where release 3.1 left 2.855% and 2.878%, so the chip's share on VSS
-is 0.055 points smaller than for release 3.1.
+Release 4.1's figures are run 042's (its layout is release 4.0's) and release 5.0's
+run 055's. The worst VSS point of release 5.0 is a clock buffer in the middle of the
+block, near (830, 409) um (``clkbuf_6_7__f_clk``), and the worst VDD point an input
+buffer at the west edge, near (11, 699) um. Release 4.0's were a leaf clock buffer at
+the west edge, near (23, 840) um, on VSS and a clock buffer near (1664, 344) um on
+VDD. The chip's drop up to the crossings adds to the block's, and it must stay within
+2.876% on VDD and 2.794% on VSS at 150 MHz, where release 4.1 left 2.888% and 2.823%,
+so the chip's share on VSS is 0.029 points smaller than for release 4.1.
 
 The top-level run of run 042 joined straps at these offsets to every crossing with a
 full stripe, 169 on each net, each with a via (171 vias on VDD and 170 on VSS). Its
@@ -209,67 +220,80 @@ Power
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 4.0 (run 042) beside release 3.1 (run 038):
+mW, for release 5.0 (run 055) beside release 4.1, whose layout is release 4.0's
+(runs 042 and 047):
 
 =============================== ========= ========= ========= =========
-class                            3.1,      4.0,      3.1,      4.0,
+class                            4.1,      5.0,      4.1,      5.0,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
-SRAM macros                      56.68     56.71     50.57     50.59
-flops                            31.80     31.99     28.32     28.49
-clock tree buffers and gates     9.65      9.83      8.60      8.76
-combinational logic              6.57      6.87      5.86      6.12
-other buffers, hold cells        3.01      3.22      2.68      2.87
-spare cells                      0.09      0.09      0.08      0.08
-whole run                        107.80    108.71    96.10     96.91
+SRAM macros                      56.71     56.70     50.59     50.59
+flops                            31.99     31.64     28.49     28.17
+clock tree buffers and gates     9.83      9.42      8.76      8.39
+combinational logic              6.87      6.37      6.12      5.67
+other buffers, hold cells        3.22      3.09      2.87      2.75
+spare cells                      0.09      0.07      0.08      0.07
+whole run                        108.71    107.28    96.91     95.64
 =============================== ========= ========= ========= =========
 
-Both columns come from the per-instance tables of the two runs' power checks, sorted
-by ``scripts/power_table.py``. Release 3.1's column is release 3.0's (run 035) but for
-0.01 mW more in the spares, which hold ECO 2's cells, and 0.01 mW less in the other
-buffers at 133 MHz. The whole run is 11,360 cycles at 150 MHz with the reset, the
-memory clear and the idle cycles in it. At 150 MHz the block draws about 91 mA from
-the 1.2 V supply over the whole run. Leakage is below 0.01 mW. Run 042 has no
-figure for the streaming window, the span in which the 10,496 samples are accepted,
-which release 3.0 gave as information (117.79 mW at 150 MHz, run 035).
-
-Release 4.0 draws 0.91 mW more than release 3.1 at 150 MHz, spread over the classes:
-logic +0.29 mW, buffers and hold cells +0.22 mW, flops +0.20 mW, the clock tree
-+0.18 mW and the SRAMs +0.03 mW. The wires are longer where a unit now straddles a
-pair of macros (the unwrapper between its two memories on either side of the centre
-passage, the comb 700 um from the integrators), and the cells stand at a higher
-density (run records 040 and 041).
+Both columns come from the per-instance tables of the runs' power checks, sorted by
+``scripts/power_table.py``. The whole run is 11,360 cycles at 150 MHz with the reset,
+the memory clear and the idle cycles in it. At 150 MHz the block draws about 89 mA
+from the 1.2 V supply over the whole run by sign-off's figure. Leakage is below
+0.01 mW. Release 5.0 draws 1.43 mW less than release 4.1 by this figure: its CORDIC
+has about 650 fewer cells and its normalizer control 43 fewer flops.
 
 The activity comes from a simulation without cell delays, so sign-off's figures leave
-out glitches. We measured them on the whole routed block (specification, Power with
+out glitches. We measure them on the whole routed block (specification, Power with
 glitches counted): a timing-annotated run of the final netlist on the same workload
 at the typical corner, against a run without delays, both read by one power engine
-on sign-off's typical parasitics. These are the project's figures, not sign-off's
-(run 048, release 4.1's layout, 150 MHz):
+on sign-off's typical parasitics. These are the project's figures, not sign-off's,
+at 150 MHz (``make timed-power``, release 5.0 in runs 054 and 055, which repeat run
+053's figures; release 4.1 in run 048):
 
-================================ ========== ============ ========== ==========
-class                            sign-off   zero delay   timed      glitches
-================================ ========== ============ ========== ==========
-SRAM macros                      56.71      56.72        56.72      +0.00
-flops                            31.99      23.39        26.18      +2.79
-clock tree buffers and gates     9.83       9.83         9.84       +0.00
-combinational logic              6.87       6.78         13.19      +6.41
-other buffers, hold cells        3.23       3.23         3.82       +0.59
-spare cells                      0.09       0.09         0.09       +0.00
-total                            108.71     100.02       109.82     +9.80
-================================ ========== ============ ========== ==========
+================================ ========== ============ ========== ========== ==========
+class                            sign-off   zero delay   timed      glitches,  glitches,
+                                 5.0        5.0          5.0        5.0        4.1
+================================ ========== ============ ========== ========== ==========
+SRAM macros                      56.70      56.71        56.71      +0.00      +0.00
+flops                            31.64      23.13        25.53      +2.40      +2.79
+clock tree buffers and gates     9.42       9.42         9.42       +0.00      +0.00
+combinational logic              6.37       6.30         11.69      +5.39      +6.41
+other buffers, hold cells        3.09       3.09         3.47       +0.38      +0.59
+spare cells                      0.07       0.07         0.07       +0.00      +0.00
+total                            107.28     98.72        106.90     +8.18      +9.80
+================================ ========== ============ ========== ========== ==========
 
-Our engine charges a flop whose data holds about half of what sign-off's does, which
-is the whole of the 8.69 mW between the two zero-delay totals. The glitch power is
-added to sign-off's figure: 108.71 mW, plus 9.80 mW of glitches, plus 0.81 mW for the
-metal fill (Metal fill), gives 119.32 mW at 150 MHz, 9.32 mW over the 110 mW limit.
-A second layout of the same netlist gives 119.81 mW (run 049). A chip's supply and
-thermal budget for this block should take about 120 mW at 150 MHz over the workload,
-and about 130 mW while samples stream without pause (the streaming window of the same
-run: 10.59 mW of glitches). At 133 MHz the same sum is 106.36 mW, from a timed run that
-fails the testbench's check of ``m_axis_tvalid`` once during the power-up reset
-(run 048). The simulator drops pulses narrower than a cell's delay, so the real
-figures may be somewhat higher.
+By unit, release 5.0's glitches sit in the CORDIC (4.12 mW, against 5.83 mW in
+release 4.1), the three normalizer slices (3.01 mW) and the combiner (0.50 mW). Our
+engine charges a flop whose data holds about half of what sign-off's does, which is
+the whole of the 8.57 mW between the two zero-delay totals. The glitch power is added
+to sign-off's figure:
+
+================================ ================ ================
+figure, mW                       release 5.0      release 4.1
+================================ ================ ================
+sign-off at 150 MHz              107.28           108.71
+glitches                         +8.18            +9.80
+metal fill, estimate             +0.84            +0.81
+with glitches and fill           116.30           119.32
+the same at 133 MHz              103.67           106.36
+streaming window, 150 MHz        126.63           about 130
+================================ ================ ================
+
+At 150 MHz release 5.0 is 6.30 mW over the 110 mW limit, and the project lists the
+miss as open (specification, Power of release 5.0). A second layout of release
+4.1's netlist gave 0.48 mW more than the first (run 049), so a figure moves by about
+half a milliwatt between layouts. A chip's supply and thermal budget for this block
+should take about 117 mW at 150 MHz over the workload, and about 127 mW while samples
+stream without pause (the streaming window of the same run, 10,496 samples accepted
+from 2.6 to 72.6 us, with sign-off's engine difference and the fill added), about
+104 mW at 133 MHz over the workload. The 133 MHz figures come from a timed run that
+fails the testbench's check of ``m_axis_tvalid`` 0.7 ns after ``rst_n`` falls during
+the power-up reset, where the port still holds its unknown power-up value since the
+clear takes 2.5 to 2.8 ns (Resets); the rest of that run matches the model. The
+simulator drops pulses narrower than a cell's delay, so the real figures may be
+somewhat higher.
 
 Clocks and budgets
 ------------------
@@ -305,16 +329,22 @@ The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block'
 registers, taken at a reference register whose clock pin the constraints name. The
 timing models give the earliest and latest register clock (their minimum and maximum
 clock tree paths, read at zero input transition), to which a top balances its tree,
-and sign-off gives the mean. For release 4.0 (run 042) beside release 3.1 (run 038):
+and sign-off gives the mean. For release 5.0 (run 055) beside release 4.1, whose
+layout and views are release 4.0's (run 042):
 
 ======== ======== ================== ================== ========== ==========
-clock    corner   model, 3.1         model, 4.0         mean, 3.1  mean, 4.0
+clock    corner   model, 4.1         model, 5.0         mean, 4.1  mean, 5.0
 ======== ======== ================== ================== ========== ==========
-``clk``  slow     1.280 to 1.549 ns  1.183 to 1.413 ns  1.599 ns   1.509 ns
-``clk``  fast     0.535 to 0.647 ns  0.484 to 0.581 ns  0.674 ns   0.637 ns
-``pclk`` slow     0.816 to 0.903 ns  0.686 to 0.815 ns  1.042 ns   0.926 ns
-``pclk`` fast     0.344 to 0.385 ns  0.289 to 0.347 ns  0.434 ns   0.388 ns
+``clk``  slow     1.183 to 1.413 ns  1.310 to 1.589 ns  1.509 ns   1.536 ns
+``clk``  fast     0.484 to 0.581 ns  0.534 to 0.648 ns  0.637 ns   0.660 ns
+``pclk`` slow     0.686 to 0.815 ns  0.842 to 0.936 ns  0.926 ns   1.100 ns
+``pclk`` fast     0.289 to 0.347 ns  0.359 to 0.399 ns  0.388 ns   0.457 ns
 ======== ======== ================== ================== ========== ==========
+
+Release 5.0's tree is new, and its insertion delays are later than release 4.1's:
+the earliest ``clk`` by 0.127 ns at slow and 0.050 ns at fast, the latest by
+0.176 ns and 0.067 ns, and ``pclk`` by up to 0.156 ns. A top balanced to release
+4.1's models must be balanced again to release 5.0's.
 
 The means are sign-off's clock arrival figures, without the on-chip variation. The
 setup reports show the reference pins 5% later, with the late derate, at the start of
@@ -324,29 +354,29 @@ these. The timing models already contain the insertion delay, so a top that time
 with them needs no latency of its own for the block.
 
 The sign-off timed the three modes at three corners with 5% on-chip variation, once
-for each grade. Its worst figures in run 042 are these, beside release 3.1's of run
-038 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt`` at
-133 MHz):
+for each grade. Its worst figures in run 055 are these, beside release 4.1's of runs
+042 and 047 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt``
+at 133 MHz):
 
 ================= ================= ========== ========== ========== ==========
-check             mode and corner   3.1,       4.0,       3.1,       4.0,
+check             mode and corner   4.1,       5.0,       4.1,       5.0,
                                     150 MHz    150 MHz    133 MHz    133 MHz
 ================= ================= ========== ========== ========== ==========
-setup             ``func``, slow    +0.196     +0.232     +1.029     +1.065
-hold              every mode, fast  +0.076     +0.072     +0.076     +0.072
-``tracker_loop``  ``func``, slow    +0.572     +0.269     +1.405     +1.102
+setup             ``func``, slow    +0.232     +0.270     +1.065     +1.103
+hold              every mode, fast  +0.072     +0.064     +0.072     +0.064
+``tracker_loop``  ``func``, slow    +0.269     +0.444     +1.102     +1.277
 setup
-setup             capture, slow     +25.017    +24.838    +25.017    +24.838
-removal           capture, fast     +0.157     +0.135     +0.157     +0.135
+setup             capture, slow     +24.838    +24.044    +24.838    +24.044
+removal           capture, fast     +0.135     +0.107     +0.135     +0.107
 ================= ================= ========== ========== ========== ==========
 
 Figures are in ns. The worst setup path at 150 MHz is still a self-test compare
-register taking a macro's read data through one AND gate, now at ``u_mem_norm1``
-(release 3.1's was at ``u_mem_run``, run 038). The tracker loop's worst path is
-slice 0's multiply (``u_norm0.trk_diff_4[2]`` to ``u_norm0.trk_product_low_5[24]``),
-0.303 ns tighter than in release 3.1. The worst capture setup is a path from
-``presetn`` into the APB read data under its 40 ns bound, and the worst removal
-``presetn`` at ``u_rst_apb``'s second flop.
+register taking ``u_mem_norm1``'s read data through one AND gate, as in release 4.1.
+The tracker loop's worst path is slice 2's multiply (``u_norm2.trk_gain_4[11]`` to
+``u_norm2.trk_product_high_5[24]``), 0.175 ns looser than in release 4.1. The worst
+capture setup is a path from ``presetn`` into the APB read data under its 40 ns
+bound, and the worst removal now ``rst_n`` at ``u_rst_core``'s first flop (release
+4.1: ``presetn`` at ``u_rst_apb``'s second flop).
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
 so it is the same figure in both.
@@ -359,13 +389,14 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run of run 042 timed the ports at 150 MHz through both models in
+The top-level run of run 055 timed the ports at 150 MHz through both models in
 sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
 and took every other port from the chip's registers on a tree balanced to the
 block's, as virtual clocks whose latency is the block's earliest and latest register
-clock from the model. Setup passed at slow with +0.541 ns (``scan_in``) and hold at
-fast with +0.129 ns (``scan_out``), and the next figures were +0.677 ns
-(``m_axis_tready``) and +0.141 ns (the APB outputs). Release 3.1 gave +0.323 ns
+clock from the model. Setup passed at slow with +0.521 ns (``scan_in``) and hold at
+fast with +0.148 ns (the APB outputs), and the next figures were +0.571 ns
+(``m_axis_tready``) and +0.153 ns (``m_axis_*`` out). Release 4.1 gave +0.541 ns
+(``scan_in``) and +0.129 ns (``scan_out``) in runs 042 and 047. Release 3.1 gave +0.323 ns
 (``m_axis_tready``) and +0.154 ns (the APB outputs) in run 038, release 2.2 +0.651 ns
 and +0.149 ns (run 031), and release 2.0 +0.610 ns and +0.083 ns (run 020). In run
 031, counted from the top's clock ports with no chip tree, the models missed hold on
@@ -422,30 +453,37 @@ The Liberty views carry the recovery arcs of ``func`` on both pins and no remova
 arcs, since ``func`` takes hold off the reset pins. In capture the pins clear the
 registers directly, and the top must check their removal itself, from the block's
 figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
-run 042) the pins' worst figures are:
+run 055) the pins' worst figures are:
 
 ========= =========== ========== =============== ====================================
 mode      pin         corner     recovery (ns)   removal (ns)
 ========= =========== ========== =============== ====================================
-``func``  ``rst_n``   slow       +0.548          not timed
-``func``  ``presetn`` slow       +9.194          not timed
-capture   ``rst_n``   slow       +26.335         +0.428 (``u_rst_hsc``'s first flop)
-capture   ``rst_n``   fast       +29.752         +0.161 (``u_rst_hsc``'s first flop)
-capture   ``presetn`` slow       +26.330         +0.397 (``u_rst_apb``'s second flop)
-capture   ``presetn`` fast       +29.751         +0.135 (``u_rst_apb``'s second flop)
+``func``  ``rst_n``   slow       +0.361          not timed
+``func``  ``presetn`` slow       +8.142          not timed
+capture   ``rst_n``   slow       +25.979         +0.359 (``u_rst_core``'s first flop)
+capture   ``rst_n``   fast       +29.628         +0.116 (``u_rst_core``'s first flop)
+capture   ``presetn`` slow       +25.342         +0.542 (``u_rst_apb``'s first flop)
+capture   ``presetn`` fast       +29.410         +0.194 (``u_rst_apb``'s first flop)
 ========= =========== ========== =============== ====================================
 
 In ``func`` the worst recovery of both pins is at ``u_rst_hsc``, the core end of the
 handshakes, which stands in the south-west corner. ``rst_n`` was moved to the west
-edge's south band to reach it (specification, Floorplan of release 4.0). Release 3.0
-gave +0.440 ns for ``rst_n`` (run 035).
+edge's south band to reach it (specification, Floorplan of release 4.0). Release 4.1
+gave +0.548 ns for ``rst_n`` (run 042) and release 3.0 +0.440 ns (run 035).
 
 The block's budgets count from the mean register clock with a minimum input delay of
 0, so a removal figure is how much earlier than that clock a pin's release may come.
 A top that releases a reset pin in capture no earlier than the mean register clock
-meets removal with at least 0.135 ns to spare. Sign-off's own worst removal in
-capture is the same +0.135 ns at fast (``presetn`` at ``u_rst_apb``'s second flop,
-run 042), against +0.157 ns in releases 3.0 and 3.1 (runs 035 and 038).
+meets removal with at least 0.116 ns to spare. Sign-off's own worst removal in
+capture is +0.107 ns at fast (``rst_n`` at ``u_rst_core``'s first flop, run 055),
+against +0.135 ns in releases 4.0 and 4.1 (runs 042 and 047) and +0.157 ns in
+releases 3.0 and 3.1 (runs 035 and 038).
+
+An assertion reaches the outputs through the reset tree: ``m_axis_tvalid`` goes low
+2.51 to 2.75 ns after ``rst_n`` falls at the typical corner (release 5.0's layout,
+``scripts/reset_output_delay.tcl``, run record 053), and more at slow. Until then it
+holds its previous value, or an unknown one at power-up, so a receiver that samples
+``m_axis_tvalid`` in the first cycle of a reset must allow for that delay.
 
 Test
 ----
@@ -461,26 +499,26 @@ chains are:
 ========= ================= ================== ======== =====
 chain     input             output             clock    flops
 ========= ================= ================== ======== =====
-0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  613
-1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  613
-2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  613
-3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  614
-4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  613
-5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  613
-6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  613
-7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  614
+0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  609
+1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  609
+2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  609
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  610
+4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  609
+5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  609
+6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  609
+7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  610
 8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 411
 ========= ================= ================== ======== =====
 
-The chains hold all 5,317 functional flops of the final netlist, the memory
+The chains hold all 5,285 functional flops of the final netlist, the memory
 self-test's among them, and no chain crosses a clock domain. The lengths are those of
-the stitched netlist of run 042, and the scan shift simulation of that run flushed all
-nine through the final netlist with no wrong bit. They are release 3.1's lengths, but
-the chains were stitched anew on release 4.0's placement, so their flops and order
-differ and the patterns must be generated from release 4.0's netlist. Release 2.2's
-chains held 4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
+the stitched netlist of run 055, and the scan shift simulation of that run flushed all
+nine through the final netlist with no wrong bit. Release 5.0 has 32 fewer flops on
+``clk`` than release 4.1, whose ``clk`` chains held 613 or 614 (run 042), so the
+patterns must be generated from release 5.0's netlist. Release 2.2's chains held
+4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
 
-The 43 spare registers are in no chain. Each stands behind a spare clock gate whose
+The 36 spare registers of release 5.0 (43 in release 4.1) are in no chain. Each stands behind a spare clock gate whose
 enable is tied low, so it is clocked only in shift, where it loads its tied scan
 input, and holds its value in capture and in ``func``. A pattern generator sees it as
 a non-scan cell that drives nothing, and the spare gates' faults as untestable. A
@@ -569,6 +607,44 @@ macro, and 419 are the functional address, write data and enables, whose logic c
 end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
+
+Release 5.0
+-----------
+
+Release 5.0 is release 4.1's function, ports, registers, outline, keep-out, pins and
+pin order, grid and macro places, with a new netlist whose power is lower: the
+CORDIC adds both angle steps of a stage as one constant chosen by the two registered
+directions, and the normalizer's gain target comes from a trailing copy of the dither
+generator (specification, Power of release 5.0). Each changed unit is proved equal to
+release 4.1's. Software sees nothing new. The layout is new, from the same flow and
+floorplan. What changes for a top that placed release 4.1:
+
+- The power. Sign-off's figure is 107.28 mW at 150 MHz against 108.71 mW, and
+  95.64 mW at 133 MHz against 96.91 mW. With glitches and the fill, by our
+  measurement, it is 116.3 mW at 150 MHz against 119.3 mW, still over the 110 mW
+  limit (Power).
+- The abstract keeps release 4.1's outline, pins, pin shapes, supply pins and
+  obstructions line for line. Only the antenna figures of the pins change (their
+  partial metal and cut areas), since the nets inside are routed anew, so a top must
+  run its antenna check again with the new LEF.
+- The Liberty views, netlist, SPEF and constraints are new. The clock insertion
+  delays are later by up to 0.176 ns on ``clk`` at slow, so the top's tree must be
+  balanced again (Clocks and budgets).
+- The drop at 150 MHz is 0.124% on VDD and 0.206% on VSS against 0.112% and 0.177%
+  (Supply). The stripes and feed points are release 4.1's.
+- The scan chains hold 609 or 610 flops on each ``clk`` chain and 411 on ``pclk``
+  (Test), and the patterns come from the new netlist.
+- The spares. 32 groups hold 1,028 cells with 36 registers, against 37 groups, 1,256
+  cells and 43 registers, and every register of the block has a group of its own
+  region within 300 um. ``demod.spares.tsv`` lists them anew.
+- The metal fill is drawn for the new routing, with boxes 3 and 4 um wide added on
+  Metal2 and Metal3. The kit's density deck finds Metal2 at 35.80% and every Metal1
+  to Metal5 rule met; Activ, TopMetal1 and TopMetal2 stay the chip's to fill (Metal
+  fill).
+- The top-level run of run 055 placed the abstract with the monitor stand-in, joined
+  straps to 169 stripe crossings of each net, routed the 209 port nets with no
+  violation and timed the ports at 150 MHz on a tree balanced to release 5.0's
+  models: setup +0.521 ns at slow and hold +0.148 ns at fast.
 
 Release 4.1
 -----------
@@ -852,20 +928,26 @@ release 1.1's function, ports, outline and pin order, so a top that placed relea
 Metal fill
 ----------
 
-Release 4.1 carries metal fill on Metal1 to Metal5 in its own area, drawn into the GDS
-alone (specification, Metal fill of release 4.1). The fill shapes are boxes on the
-kit's filler datatype (22) of each layer in the block's top cell, 335,450 of them:
+Releases 4.1 and 5.0 carry metal fill on Metal1 to Metal5 in their own area, drawn
+into the GDS alone (specification, Metal fill of release 4.1). The fill shapes are
+boxes on the kit's filler datatype (22) of each layer in the block's top cell,
+326,518 of them in release 5.0 (run 055) and 335,450 in release 4.1 (run 047):
 
 ========== ========= ================================= ================================
 layer      boxes     sizes (um), largest first          spacing to other metal
 ========== ========= ================================= ================================
-Metal1     35,501    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
+Metal1     36,636    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
                                                          rails
-Metal2     63,588    5x5, then 2 to 1 by 5 to 1          0.42 um
-Metal3     51,141    5x5, then 5 to 1 by 2 to 1          0.42 um
-Metal4     81,825    2 to 1 wide, 5 to 1 tall            0.42 um
-Metal5     103,395   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
+Metal2     56,608    5x5, 4x5, 3x5, 4x4, 3x3, then 2     0.42 um
+                     to 1 by 5 to 1
+Metal3     45,121    5x5, 5x4, 5x3, 4x4, 3x3, then 5     0.42 um
+                     to 1 by 2 to 1
+Metal4     82,910    2 to 1 wide, 5 to 1 tall            0.42 um
+Metal5     105,243   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
 ========== ========= ================================= ================================
+
+Release 5.0 adds the boxes 4 and 3 um wide on Metal2 and Metal3, both ways, which
+its routing needed for Metal2's 35% (34.87% without them, by the fill's own count).
 
 Boxes stand 0.42 um apart. Clock nets and the nets of the paths closest to the clock
 keep fill 1.2 um away on their layer and 0.5 um beyond their edges on the layers
@@ -875,27 +957,28 @@ corner, with 1 um beyond it. The database, the DEF, the netlist, the SPEF and th
 Liberty views hold no fill, so the chip's extraction of the block's SPEF and our
 timing and power figures leave it out (Effect of the fill below).
 
-The kit's density deck on release 4.1's GDS, taking the die with its keep-out as the
-chip (``make density``, run 044, repeated by the release run 047), finds every
-Metal1 to Metal5 rule met:
+The kit's density deck on release 5.0's GDS, taking the die with its keep-out as the
+chip (``make density``, runs 054 and 055), finds every Metal1 to Metal5 rule met, as
+on release 4.1's (run 044, repeated by the release run 047):
 
-========== ========= ================ ============================ ==================
-layer      global    kit's global     800 um windows, lowest to     kit's window
-                     limits           highest                       limits
-========== ========= ================ ============================ ==================
-Metal1     41.00%    35% to 60%       32.74% to 44.59%              25% to 75%
-Metal2     35.14%    35% to 60%       28.41% to 39.36%              25% to 75%
-Metal3     36.12%    35% to 60%       29.57% to 40.85%              25% to 75%
-Metal4     39.03%    35% to 60%       31.71% to 43.73%              25% to 75%
-Metal5     48.64%    35% to 60%       40.03% to 55.05%              25% to 75%
-Activ      33.15%    35% to 55%       26.17% to 36.94%              25% to 65%
-GatPoly    19.01%    at least 15%
-TopMetal1  5.29%     25% to 70%
-TopMetal2  0%        25% to 70%
-========== ========= ================ ============================ ==================
+========== ========= ========= ================ ============================ ==================
+layer      5.0       4.1       kit's global     5.0's 800 um windows, lowest  kit's window
+                               limits           to highest                    limits
+========== ========= ========= ================ ============================ ==================
+Metal1     40.99%    41.00%    35% to 60%       32.65% to 44.62%              25% to 75%
+Metal2     35.80%    35.14%    35% to 60%       28.78% to 40.14%              25% to 75%
+Metal3     36.49%    36.12%    35% to 60%       29.69% to 41.61%              25% to 75%
+Metal4     38.99%    39.03%    35% to 60%       31.98% to 44.04%              25% to 75%
+Metal5     48.44%    48.64%    35% to 60%       39.75% to 55.89%              25% to 75%
+Activ      33.05%    33.15%    35% to 55%       26.10% to 36.88%              25% to 65%
+GatPoly    19.11%    19.01%    at least 15%
+TopMetal1  5.29%     5.29%     25% to 70%
+TopMetal2  0%        0%        25% to 70%
+========== ========= ========= ================ ============================ ==================
 
 The lowest window of every metal is the north-east one, from (964, 375.58) um, which
-holds most of the keep-out. Metal2 meets its global minimum by 0.14 points. Release
+holds most of the keep-out. Metal2 meets its global minimum by 0.80 points (release
+4.1: 0.14). Release
 4.0 had 13 rules unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and
 Metal5 13.16% over the die, and 27 windows under 25%). The slit rules do not apply,
 since no box is wider than 5 um. The fill is a measurement for the chip, not a check
@@ -910,7 +993,7 @@ What is left to the chip:
   chip's routing and fill. The chip must keep its TopMetal1 fill at least 3 um from
   the stripes (the kit's TM1Fil.c), as the estimate below assumes.
 - TopMetal2 (0%) is the chip's, with no shape of the block on it.
-- Activ (33.15%, under the global 35%) and GatPoly (19.01%) are not filled, since every
+- Activ (33.05%, under the global 35%) and GatPoly (19.11%) are not filled, since every
   window meets Activ and a device layer may not lie over a cell. The chip's Activ fill
   around the block must bring the chip's global figure to 35%.
 
@@ -921,24 +1004,27 @@ We estimate the fill's effect on a copy of the final database with the fill's bo
 added as grounded metal, the most that floating fill can add, and a TopMetal1 fill as
 the chip will draw it (5 by 10 um boxes 3 um apart and at least 3 um from the stripes,
 to the kit's minimum of 25%). Each figure is sign-off's plus the change in the flow's
-own extraction and timing (``make fill-estimate``, run 044):
+own extraction and timing (``make fill-estimate``, run 055 for release 5.0, run 044
+for release 4.1):
 
-================================ ============ ========= ==============
-figure                           sign-off     change    estimate
-================================ ============ ========= ==============
-setup at 150 MHz, slow           +0.232 ns    -0.112    +0.121 ns
-tracker loop at 150 MHz, slow    +0.269 ns    -0.112    +0.157 ns
-hold, fast                       +0.072 ns    +0.003    +0.072 ns
-hold, slow                       +0.285 ns    +0.010    +0.285 ns
-setup at 133 MHz, slow           +1.065 ns    -0.112    +0.954 ns
-tracker loop at 133 MHz, slow    +1.102 ns    -0.112    +0.990 ns
-power at 150 MHz                 108.71 mW    +0.81     109.52 mW
-================================ ============ ========= ==============
+================================ ============ ========= ========== =============
+figure                           sign-off,    change    estimate,  estimate,
+                                 5.0                    5.0        4.1
+================================ ============ ========= ========== =============
+setup at 150 MHz, slow           +0.270 ns    -0.060    +0.210 ns  +0.121 ns
+tracker loop at 150 MHz, slow    +0.444 ns    -0.052    +0.392 ns  +0.157 ns
+hold, fast                       +0.064 ns    +0.002    +0.064 ns  +0.072 ns
+hold, slow                       +0.288 ns    +0.029    +0.288 ns  +0.285 ns
+setup at 133 MHz, slow           +1.103 ns    -0.060    +1.043 ns  +0.954 ns
+tracker loop at 133 MHz, slow    +1.277 ns    -0.052    +1.225 ns  +0.990 ns
+power at 150 MHz                 107.28 mW    +0.84     108.12 mW  109.52 mW
+================================ ============ ========= ========== =============
 
-The fill adds 39.4 pF at slow over the block, 0.97 pF of it on the 1,244 clock nets.
-The registers' ``clk`` arrives later by 0.046 ns at slow and 0.015 to 0.018 ns at
-fast, and ``pclk`` by 0.012 to 0.015 ns and 0.004 to 0.005 ns, so a top balanced to
-the Liberty views sees the block's clocks a little late with fill. The estimate takes
+On release 5.0 the fill adds 40.2 pF at slow over the block, 1.07 pF of it on the
+1,176 clock nets (release 4.1: 39.4 pF and 0.97 pF on 1,244). The registers' ``clk``
+arrives later by 0.026 to 0.030 ns at slow and 0.010 to 0.011 ns at fast, and
+``pclk`` by 0.012 to 0.015 ns and 0.004 to 0.005 ns, so a top balanced to the
+Liberty views sees the block's clocks a little late with fill. The estimate takes
 the chip's TopMetal1 fill over the block at the kit's minimum of 25%. A chip that
 fills TopMetal1 more densely over the block adds capacitance to the block's Metal5
 wires beyond the estimate, so it must keep to about that density there or time the
@@ -952,20 +1038,21 @@ Current density
 Each segment and via of VDD and VSS in sign-off's drop analysis at the workload at
 150 MHz, at the typical corner, is held to the technology LEF's DC limit, mA per um of
 width on wires and mA per cut on vias, with the limits used as given
-(``make current-density``, runs 045 and 047). Every one is within its limit:
+(``make current-density``, run 055 for release 5.0, runs 045 and 047 for release
+4.1). Every one is within its limit:
 
-=========== ============== =========================================================
-layer       worst share    where
-=========== ============== =========================================================
-Metal1      22.99%         a cell's own VSS pin, 0.16 um wide, 0.037 mA
-Metal1      13.91%         the followpin rails
-Via1-Via4   5.23%          the VSS stack at (66.30, 839.16) um, 0.105 mA on 5 cuts
-TopVia1     5.07%          VDD at (708.90, 788.56) um, 0.142 mA on 2 cuts
-Metal5      3.22%          a VSS stripe
-Metal4      2.33%          VDD
-TopMetal1   2.04%          a VSS stripe, 0.673 mA
-SRAM pins   0.23%          ``VDD!`` of ``u_mem_integ2``, by the cuts that feed it
-=========== ============== =========================================================
+=========== ============ ============ =================================================
+layer       5.0          4.1          where, release 5.0
+=========== ============ ============ =================================================
+Metal1      22.68%       22.99%       VSS: a followpin rail (4.1: a cell's own VSS pin)
+Via1-Via4   5.99%        5.23%        the VSS stack at (897.90, 408.24) um
+TopVia1     5.06%        5.07%        VDD at (708.90, 788.56) um
+Metal5      3.22%        3.22%        a VSS stripe
+Metal4      2.33%        2.33%        VDD
+TopMetal1   1.96%        2.04%        a VSS stripe
+SRAM pins   0.23%        0.23%        ``VDD!`` of ``u_mem_integ2``, by the cuts that
+                                      feed it
+=========== ============ ============ =================================================
 
 The LEF gives each cut layer one value, which we read as mA per cut. Read as mA per
 um2 of cut, a Via1 cut would carry 0.014 mA, under a tenth of what the narrowest
@@ -986,8 +1073,8 @@ Open items
   figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
   at all.
 - The layout flow does not repair removal on the reset pins, since its own mode takes
-  hold off them, so capture's removal margins (+0.135 ns at fast in run 042,
-  +0.157 ns in run 035) are sign-off's alone.
+  hold off them, so capture's removal margins (+0.107 ns at fast in run 055,
+  +0.135 ns in run 042, +0.157 ns in run 035) are sign-off's alone.
 - The spare registers' recovery and removal are not timed until a change clocks
   them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
@@ -995,17 +1082,17 @@ Open items
 - Sign-off's timing, power and extraction, and the SPEF and Liberty views, leave the
   metal fill out. Its effect is our estimate with grounded fill, which leaves out the
   coupling between signals through it (Effect of the fill). The chip's own fill must
-  bring Activ (33.15%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
+  bring Activ (33.05%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
   (Metal fill).
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 4.0 has 30,309
-  placed cells against the plan's 27,500, 1,256 of them spares (run 042). Release 3.0
-  had 30,064, of them about 2,600 for the memory self-test and 1,106 spares. No logic
-  was added to meet a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 5.0 has 29,542
+  placed cells against the plan's 27,500, 1,028 of them spares (run 055); release
+  4.0 had 30,309 with 1,256 spares (run 042). No logic was added to meet a size.
 - Sign-off's power figures come from a simulation without cell delays and leave out
-  glitches. Release 4.1 draws 108.71 mW at 150 MHz by sign-off (runs 042 and 045),
-  and 119.32 mW with glitches and the fill by our measurement (run 048, see Power),
-  9.32 mW over the 110 mW limit. The block is not within its power budget at 150 MHz,
-  and a top must budget about 120 mW for it.
+  glitches. Release 5.0 draws 107.28 mW at 150 MHz by sign-off (runs 054 and 055),
+  and 116.30 mW with glitches and the fill by our measurement (runs 053 to 055, see
+  Power), 6.30 mW over the 110 mW limit, after three recovery plans (release 4.1:
+  119.32 mW, run 048). The block is not within its power budget at 150 MHz, and a
+  top must budget about 117 mW for it, 127 mW while streaming.
 - Three mutants of the RTL survive, within the bars of the verification plan (run
   035, in both grades). Two are in the self-test: its drain's second idle cycle,
   which a start meets only with the core stopped, so that no sample enters after the
@@ -1038,11 +1125,11 @@ Open items
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.
-- The tracker loop has +0.269 ns at slow at 150 MHz (run 042), beside the block's
-  worst path at +0.232 ns. The three layouts of the same RTL in runs 040 and 041 gave
-  +0.316, +0.601 and +0.269 ns, so the margin moves by about 0.3 ns with placement
-  alone, and a new layout of release 4.0 could lose it. The specification (Timing at
-  150 MHz) gives the change that would widen it.
+- The tracker loop has +0.444 ns at slow at 150 MHz (run 055; release 4.1: +0.269 ns,
+  run 042), beside the block's worst path at +0.270 ns. The three layouts of release
+  4.0's RTL in runs 040 and 041 gave +0.316, +0.601 and +0.269 ns, so the margin moves
+  by about 0.3 ns with placement alone. The specification (Timing at 150 MHz) gives
+  the change that would widen it.
 - The floorplan and GDS checks of run 042 look for the block's shapes from the
   monitor's planned corner at (1363.78, 734.58) um, not in the 1 um clearance
   between it and the OVERLAP rectangle's west and south edges, where the floorplan's
