@@ -8,11 +8,14 @@ for metal-only changes and signs off the capture mode of full scan, and release 
 adds the memory built-in self-test of the eight SRAMs. Release 3.1 is release 3.0
 with one change of function made in metal alone (ECO 2). Release 4.0 is release
 3.1's function, with ECO 2 folded into the RTL, in an outline four fifths of the
-size, and release 4.1 is release 4.0 with metal fill on Metal1 to Metal5.
+size, and release 4.1 is release 4.0 with metal fill on Metal1 to Metal5. Release
+5.0 is release 4.1's function with a netlist of lower power, laid out anew in the
+same outline, pins and grid.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+5.0          fb2160a   run 055      all of build/demod/views but the two timing summaries
 4.1          2fe305d   run 047      all of build/demod/views but the two timing summaries
 4.0          01496a3   run 043      all of build/demod/views but the two timing summaries
 3.1          51084d2   run 039      all of build/eco2/views but the two timing summaries
@@ -46,7 +49,7 @@ checkout, and run::
 
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=NNN
 
-with the tools of that commit's tools/README.rst and the ``signoff`` command. At
+with the tools of that commit's tools/README.rst and the ``signoff`` command.
 At 029659f this builds the 150 MHz layout and signs it off in both grades. At 51084d2
 it builds and signs off release 3.0 first, and then ECO 2 on its routed database,
 so it repeats and signs off both releases. At
@@ -55,6 +58,102 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 5.0
+-----------
+
+Release 5.0 is commit fb2160a. It is release 4.1's function, ports, registers,
+outline, keep-out, pins and pin order, supply grid and macro places with a new
+netlist of lower power, laid out anew by the same flow. Two units change, each proved
+equal to release 4.1's unit (specification, RTL freeze): the CORDIC adds both angle
+steps of a stage as one constant chosen by the two registered directions, and the
+normalizer control takes its gain target from a trailing copy of the dither
+generator. Software sees nothing new.
+
+Release 5.0 is not signed off at its power budget with glitches counted. Sign-off's
+power check, whose activity comes from a run without cell delays, passes with
+107.28 mW at 150 MHz. The project's measurement of the routed block with glitches
+and the fill's estimate gives 116.30 mW, 6.30 mW over the 110 mW limit. Three
+recovery plans were laid out and measured (runs 050, 051 and 053); none reached the
+limit, and release 5.0 is the best of them, 3.02 mW under release 4.1's 119.32 mW
+(run 048), more than the 0.48 mW between two layouts of one netlist (run 049). The
+miss stands in signoff/pending as the project's own row ``timed_power``, and the
+measurement at the end of ``make signoff`` reports it as OPEN and exits 0.
+
+What changed, and what it cost:
+
+- Power at 150 MHz: sign-off's 107.28 mW against 108.71 mW; with glitches and fill,
+  by our measurement, 116.30 mW against 119.32 mW. At 133 MHz 95.64 mW against
+  96.91 mW by sign-off.
+- Timing at 150 MHz: setup +0.270 ns (4.1: +0.232 ns), hold +0.064 ns (+0.072 ns),
+  the tracker loop +0.444 ns (+0.269 ns), removal in capture +0.107 ns (+0.135 ns).
+  With the fill, by our estimate, setup +0.210 ns and the tracker loop +0.392 ns.
+- Size: 29,542 placed cells against 30,309, 5,285 functional flops against 5,317,
+  1,028 spare cells in 32 groups against 1,256 in 37.
+- Metal fill: boxes 3 and 4 um wide on Metal2 and Metal3 join the sizes, which this
+  routing needed for Metal2's 35% (35.80% against 34.87% without them). Every Metal1
+  to Metal5 density rule is met; Activ, TopMetal1 and TopMetal2 stay the chip's.
+- ``make signoff`` ends with the measurement of the power with glitches and its ten
+  planted faults (about 25 minutes), and runs the CORDIC's proof against release
+  4.1's unit (about 10 minutes).
+
+Views that change for a top that placed release 4.1: the pin order file and the feed
+points equal release 4.1's byte for byte. The LEF keeps release 4.1's outline, pins,
+pin shapes and obstructions line for line, and only the pins' antenna figures differ,
+since the nets inside are routed anew, so the top's antenna check must run again.
+The Liberty views (clock insertion up to 0.176 ns later), the netlist, the SPEF, the
+constraints, the GDS, the spares' list and the density summary are new. The
+integration notes (Release 5.0) give what the top must redo.
+
+The release run (run 055) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=055``, in 73 minutes, and signed off both grades with the release
+bars::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those of run 054, which runs/signoff.csv holds, and every view but
+the two timing summaries equals run 054's byte for byte. The project's own checks, the
+fill's estimate, the current density, the top-level run (setup +0.521 ns at slow, hold
++0.148 ns at fast) and every planted fault passed in the same run, and the
+measurement of the power with glitches reported 116.301 mW, OPEN as listed, with its
+planted faults passing 10 of 10. DRC ran the main rules, as a release of over 10,000
+cells does; the extra rules passed on the same GDS in run 054. The trial of a
+metal-only change on release 5.0's database (run 056) fails sign-off on the spares'
+list alone, as a real change would renew it, and passes DRC and LVS.
+
+The views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            57,833,634 11991da4bc22971d6fc126b74c3ac98110588bc70df3fb95413d1110d6434cdc
+``demod.lef``               300,869 405e4fad6e19015b7fb219c2743bd4da2c833aa29b75d0e60b86a16d1914e4ee
+``demod.pins``               13,230 a62998cd150059b127ca444874472fedc0984f16dcdea90eae646b682014f8ea
+``demod.slow.lib``          654,014 483a229f1fc0d5c57819b7cdc3faa3db56c0e7183335a6ef2174bab86cff08ba
+``demod.fast.lib``          658,767 b1d12fc75380a679acd6702129ad3f9e8699129642384e1ce7764609668d3b1a
+``demod.func.sdc``          219,529 cc6f663bb415150bcf434835a59b6ccdede908e8d83c6def9ac3343892258d22
+``demod.func133.sdc``       219,529 cece7fb472c65ed289cd4d96720b58892d7d7f95acd35fff1093ece9dc59ba8d
+``demod.shift.sdc``         224,170 d88665d95ae29b21569392aea1b3d128b629fdd0bdf6b9925cb655c6f6d04d48
+``demod.capture.sdc``       225,323 9e339f67e8382b1aaab89b4a3ba15902abf516ea9fc57623302972cceac1a03b
+``demod.v``               4,442,231 a4691b14b580aa77740d7f5a42ff18f7157ef97c501bb42a6ef8e73994adab3d
+``demod.slow.spef``      39,668,099 085a506dd8e7c051637fe23088009e35de9f92b9e2ffda3230105c62a8f0be4a
+``demod.fast.spef``      39,668,099 f30cd803c5b66f1ec18be6d57e92703aa67bbbd2b27599d8d22bd44a6059b59c
+``demod.png``             2,487,164 0ecddc497cf168adf39b3a32fbbe9832a6984799f68ed49905b9ed98d6e430a7
+``demod.timing.txt``          5,055 b8677317ac9caeeffdd23cbbce20755babd749f5262593cf3d2ec7d36791bd9b
+``demod.timing133.txt``       5,052 4806968b2cb199ae677ff75e638f2a1cc8c83073dc07325e79309862a423cf81
+``demod.feeds.toml``         12,853 93bfef24e34a5ce23cdedc5b3841f2a11ed0a1217d3b3e07907dcf1fd1e03156
+``demod.density.txt``         4,414 10094acaf5f505a7abad25c882e174a00e99c127baa32d9be964838f615f36cd
+======================= =========== ================================================================
+
 
 Release 4.1
 -----------
