@@ -437,7 +437,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= unnumbered
 
 # Both grades are judged even when the first fails.
-# The CORDIC's proof against release 4.1's unit takes about 16 minutes, so it
+# The CORDIC's proof against release 4.1's unit takes about 10 minutes, so it
 # runs here and not in CI.
 signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top \
         cordic-angle-equivalence test-cordic-angle-equivalence

@@ -2223,6 +2223,12 @@ catches:
   proof, since the trailing generator reproduces that sequence. Its fault steps the
   trailing generator a stage late. It runs in CI.
 
+Plan 3, release 5.0's RTL (commit 2957227), adds both angle steps of a CORDIC stage
+as one constant chosen by the two registered directions. ``make
+cordic-angle-equivalence`` proves that unit equal to release 4.1's in the same way
+(600 s in run 052), with its planted fault moved to the new form, and ``make
+cordic-equivalence`` proves it against release 2.0's unit.
+
 The older proofs follow the moved registers. ``make cordic-equivalence`` names the
 new unit's angle after iteration ``2s - 1`` where it named the old register.
 ``make norm-equivalence`` now drives the dither from the same generator copy, leaves

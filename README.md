@@ -22,76 +22,69 @@ that decided something has a record in runs/.
 
 ## Status
 
-Release 4.1 is release 4.0 with metal fill on Metal1 to Metal5 in the block's own
-area, drawn into the GDS alone after the last layout stage. The RTL, netlist, cells,
-routing, grid, pins, outline (die 1764.00 by 1175.58 um, 2,073,723 um2, against a
-goal of 2,075,575 um2 and the locked 2,594,469 um2) and abstract are release 4.0's,
-and the merged GDS without fill is release 4.0's byte for byte. The kit's density
-deck finds every Metal1 to Metal5 rule met, where release 4.0 left 13 of 37 rules
-unmet. Release 4.1 is commit 2fe305d: `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of it, with the locked limits beside it, gave SIGNOFF PASS for both
-grades (`demod150`, `demod`) in the three modes with the filled GDS and nothing open,
-with the project's own checks passing, the supply grid's current density and the
-fill's estimate among them (run 047). Run 045, a `--record` sign-off of a1e5113 with
-an earlier fill that guarded fewer clock nets, gave the same figures, and DRC with the
-kit's extra rules and LVS passed on the release's filled GDS (run 044). Sign-off
-reads the database without the fill, so its timing, power and parasitics leave the
-fill out; the fill's effect is our estimate, marked as such below (run 044). The
-density is a figure for the chip's own density run: sign-off's density check, made
-for a filled chip that also judges TopMetal1, TopMetal2 and global Activ, stays off.
-Release 4.0 (commit 01496a3, runs 042 and 043) and the releases before it stay
-released (doc/release.rst).
+Release 5.0 is release 4.1's function, ports, outline (die 1764.00 by 1175.58 um,
+2,073,723 um2, against a goal of 2,075,575 um2 and the locked 2,594,469 um2), pins,
+grid and macro places with a new netlist of lower power, laid out anew by the same
+flow, with metal fill on Metal1 to Metal5. Release 5.0 is commit fb2160a: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it, with the locked limits beside it,
+gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three modes with the
+filled GDS, with the project's own checks passing (run 055). Run 054, a `--record`
+sign-off of the same layout, gave the same figures and passed DRC with the kit's extra
+rules too.
 
-Release 4.1 is over its power limit once glitches are counted. Sign-off's power check
-takes its activity from a run without cell delays. Our own measurement of the routed
-block, a timing-annotated run of the final netlist on sign-off's workload against a
-run without delays in one power engine, gives 9.80 mW of glitch power, so that
-sign-off's 108.71 mW, the glitches and the fill's 0.81 mW come to 119.32 mW against
-110 mW (run 048, on release 4.1's layout and sign-off outputs with the measurement of
-commit 7806b34). A second layout of the same netlist gives 119.81 mW (run 049). The
-glitches sit in the CORDIC (5.83 mW), the normalizer slices (2.85 mW) and the
-combiner (0.53 mW). `make signoff` now ends with that measurement (`make
-timed-power`), which fails on the figure, so no release after 4.1 passes `make
-signoff` until the block is brought under its limit or the miss is listed. The
-recovery plan of release 5.0 is in the specification (Power of release 5.0), with
-its review (design review, rows G1 to G13). It finds levers worth about 3 to 5 mW
-against the 11.3 mW needed, so it is built as three plans before the miss may be
-listed. The RTL on main is plan 1 (commit c9c21b1, with the router's Metal4 setting
-of fe51cec): the CORDIC's angle steered only by registered directions and the
-normalizer's gain target from a trailing dither generator, each proved equal to
-release 4.1's unit. Its layout measures 118.42 mW, 0.90 mW under release 4.1 and
-8.42 mW over the limit (run 050). It is not signed off, and its fill leaves Metal2 at
-34.34%, under the kit's 35%. Plan 2, the normalizer control's sample pipeline in
-gated rows on top of plan 1, measures 118.34 mW (run 051, an experiment from
-runs/051-plan-2.patch, kept off main because the older normalizer proof gave no
-answer on it within 30 minutes). Since commit 2957227 the CORDIC on main adds
-both angle steps of a stage as one constant, as the review proposed, which draws 0.98
-to 1.70 mW less than plan 1's CORDIC in the unit alone; the block has not been laid
-out with it yet (plan 3, with the narrowed late iterations still to build).
+Release 5.0 is not signed off at its power budget with glitches counted. Sign-off's
+power check takes its activity from a run without cell delays and passes (107.28 mW at
+150 MHz against 110 mW). Our own measurement of the routed block, a timing-annotated
+run of the final netlist on sign-off's workload against a run without delays in one
+power engine, adds 8.18 mW of glitches and the fill's 0.83 mW: 116.30 mW, 6.30 mW over
+the limit (run 053, plan 3; run 055 repeats it on the release's fill, see the table).
+Release 4.1 measures 119.32 mW (run 048), and a second layout of its netlist 119.81 mW
+(run 049). The recovery plan (specification, Power of release 5.0, reviewed in rows G1
+to G13 of the design review) was built as three plans, each laid out and measured:
+plan 1, the CORDIC's angle steered by registered directions and the normalizer's gain
+target from a trailing dither generator, 118.42 mW (run 050); plan 2, plan 1 with the
+normalizer control's sample pipeline in gated rows, 118.34 mW (run 051, an experiment
+from runs/051-plan-2.patch); plan 3, the CORDIC's two angle steps a stage as one
+constant add (the review's form of the first lever) with plan 1's gain target,
+116.30 mW (run 053). None reaches 110 mW. The SRAMs draw 56.7 mW and the flops, clock
+tree and clock gates 41.1 mW of sign-off's figure, and most of the remaining glitch
+power is in the CORDIC's x and y paths. The miss is listed in signoff/pending as the
+project's own row `timed_power`, and the measurement at the end of `make signoff`
+(`make timed-power`) reads it and reports the figure as OPEN. Release 5.0 is plan 3's
+layout, 3.0 mW under release 4.1, more than the 0.48 mW between two layouts of one
+netlist. A chip's supply budget should take about 117 mW at 150 MHz over the workload
+and about 127 mW while samples stream (integration notes, Power).
 
-| target | limit | 4.1 at 6.667 ns | 4.1 at 7.5 ns | 4.0 at 6.667 ns | 4.0 at 7.5 ns |
+Releases 4.1 (commit 2fe305d, run 047) and 4.0 (01496a3, runs 042 and 043) and the
+releases before them stay released (doc/release.rst).
+
+| target | limit | 5.0 at 6.667 ns | 5.0 at 7.5 ns | 4.1 at 6.667 ns | 4.1 at 7.5 ns |
 |---|---|---|---|---|---|
-| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (047) | same layout | 2,073,723 um2 (042) | same layout |
-| cells in the area beside macros and keep-out | <= 60% final | 54.5% (047) | same layout | 54.5% (042) | same layout |
-| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (047) | same layout | 0 (042) | same layout |
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.232 ns (047); +0.121 ns with fill, estimate (044) | +1.065 ns (047); +0.954 ns estimate | +0.232 ns (042) | +1.065 ns (042) |
-| hold at fast, three modes | >= 0 | +0.072 ns (047); +0.072 ns estimate | same layout | +0.072 ns (042) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.269 ns (047); +0.157 ns estimate | +1.102 ns (047); +0.990 ns estimate | +0.269 ns (042) | +1.102 ns (042) |
-| power at the workload, typical corner, sign-off's (no glitches) | <= 110 mW at 6.667 ns | 108.71 mW (047); 109.52 mW with fill, estimate (044) | 96.91 mW (047) | 108.71 mW (042) | 96.91 mW (042) |
-| power with glitches and fill, our measurement | <= 110 mW at 6.667 ns | 119.32 mW, over (048); 119.81 mW on a second layout (049) | not run | not run | not run |
-| static IR drop per rail | <= 3% | 0.11% VDD, 0.18% VSS (047) | 0.10%, 0.16% (047) | same (042) | same (042) |
-| current density of VDD and VSS | <= the LEF's DC limits | worst 22.99% of the limit (045, 047) | not run | not checked | not checked |
-| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout | 13.16% to 28.54%, 27 windows under 25% | same layout |
-| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (047) | match (047) | match; 1000, 125 (042) | match (042) |
-| lines and branches covered | >= 90% | 99.9%, 98.6% (047) | 99.9%, 98.6% (047) | same (042) | same (042) |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (047) | 29 of 30, 19 of 20 (047) | same (042) | same (042) |
-| DRC, LVS, antennas, router | clean | 0 and clean with fill, main rules (047), extra rules too (044); 0, 0 (047) | same layout | 0, clean, 0, 0 without fill (042) | same layout |
-| spare registers within reach of a group | 300 um | 37 groups, farthest 281.1 um (047) | same layout | same (042) | same layout |
-| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.541 ns slow, hold +0.129 ns fast (047) | not run | same (042) | not run |
+| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (055) | same layout | 2,073,723 um2 (047) | same layout |
+| cells in the area beside macros and keep-out | <= 60% final | 53.4% (055) | same layout | 54.5% (047) | same layout |
+| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (055) | same layout | 0 (047) | same layout |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.270 ns (055); +0.210 ns with fill, estimate (055) | +1.103 ns (055); +1.043 ns estimate | +0.232 ns (047); +0.121 ns estimate (044) | +1.065 ns (047) |
+| hold at fast, three modes | >= 0 | +0.064 ns (055); +0.064 ns estimate | same layout | +0.072 ns (047) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.444 ns (055); +0.392 ns estimate | +1.277 ns (055); +1.225 ns estimate | +0.269 ns (047); +0.157 ns estimate | +1.102 ns (047) |
+| power at the workload, typical corner, sign-off's (no glitches) | <= 110 mW at 6.667 ns | 107.28 mW (055); 108.12 mW with fill, estimate (055) | 95.64 mW (055) | 108.71 mW (047); 109.52 mW estimate (044) | 96.91 mW (047) |
+| power with glitches and fill, our measurement | <= 110 mW at 6.667 ns | 116.30 mW (053, 055), over, listed as open | 103.67 mW (053), information only | 119.32 mW, over (048) | not run |
+| static IR drop per rail | <= 3% | 0.124% VDD, 0.206% VSS (055) | 0.111%, 0.183% (055) | 0.11%, 0.18% (047) | 0.10%, 0.16% (047) |
+| current density of VDD and VSS | <= the LEF's DC limits | worst 22.68% of the limit (055) | not run | worst 22.99% (047) | not run |
+| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.80% to 48.44%, windows 28.78% to 55.89% (055) | same layout | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout |
+| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (055) | match (055) | match; 1000, 125 (047) | match (047) |
+| lines and branches covered | >= 90% | 99.9%, 98.6% (055) | 99.9%, 98.6% (055) | same (047) | same (047) |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (055) | 29 of 30, 19 of 20 (055) | same (047) | same (047) |
+| DRC, LVS, antennas, router | clean | 0 and clean with fill, main rules (055), extra rules too (054); 0, 0 (055) | same layout | 0 and clean with fill (047) | same layout |
+| spare registers within reach of a group | 300 um | 32 groups, farthest 289.4 um (055) | same layout | 37 groups, farthest 281.1 um (047) | same layout |
+| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.521 ns slow, hold +0.148 ns fast (055) | not run | setup +0.541 ns, hold +0.129 ns (047) | not run |
 
-Closed since release 4.1: the block's power with glitches counted is measured on the
-routed block by a check of `make signoff` that fails on its planted bad inputs (runs
-048 to 051).
+Closed in release 5.0: the block's power with glitches counted is measured on the
+routed block by a check at the end of `make signoff` that fails on its planted bad
+inputs (runs 048 to 055); three recovery plans laid out and measured, the best taking
+3.0 mW off release 4.1's figure; the fill's Metal2 margin restored (35.80%) with boxes
+3 and 4 um wide; the 133 MHz timed run's one failure traced to the testbench's check
+0.7 ns after the reset's assertion, which the block clears in 2.5 to 2.8 ns (record
+053).
 
 Closed in release 4.1: its metal fill in the block's area with every Metal1 to Metal5
 density rule met, its estimated cost within every margin, the keep-out checks on the
@@ -101,24 +94,30 @@ the die against this outline's goal.
 
 Open, each with its reason in the integration notes (Open items):
 
-- Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
-  with the fill taken as grounded: 0.112 ns off the worst setup path at both grades
-  and 0.81 mW at 150 MHz, 0.97 pF of its 39.4 pF on the clock nets (run 044). It
-  takes the chip's TopMetal1 fill over the block at the kit's minimum of 25%. Metal2
-  meets its 35% by 0.14 points, and no step but the density summary, which sign-off
-  holds, shows a change of it. A metal-only change draws the fill again on all five
-  metal layers (run 046).
-- The chip must fill Activ (33.15%, under 35% over the die), TopMetal1 (5.29%) and
-  TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
-- Power with glitches and fill is 119.32 mW at 150 MHz against the 110 mW limit, by
-  our measurement (run 048), 9.32 mW over, and `make signoff` fails on it. Sign-off's
-  own figure, without glitches, is 108.71 mW. The measurement's simulator drops
+- Power with glitches and fill is 116.30 mW at 150 MHz against the 110 mW limit, by
+  our measurement (runs 053 to 055), 6.30 mW over after three recovery plans, and
+  listed as the project's open row `timed_power`. Sign-off's own figure, without
+  glitches, is 107.28 mW. Lever E of the plan (the CORDIC's late iterations at
+  proven widths, about 0.5 mW) was not built. The measurement's simulator drops
   pulses narrower than a cell's delay, so the figure may be low, and its engine
   charges a steady flop's clock pin half what sign-off's does (integration notes,
-  Power). While samples stream without pause the block draws about 130 mW at
-  150 MHz, and at 133 MHz 106.36 mW, from a timed run that fails the testbench once
-  during the power-up reset (run 048).
-- The tracker loop's margin at 150 MHz is +0.269 ns (release 3.1: +0.572 ns), +0.157
+  Power). While samples stream without pause the block draws about 127 mW at
+  150 MHz. The 133 MHz figure (103.67 mW) stays information, since its timed run
+  fails the locked testbench's check of `m_axis_tvalid` 0.7 ns after the reset's
+  assertion, before the block's clear reaches the port (record 053).
+- The older normalizer proof (`make norm-equivalence`) runs with conditions weaker
+  than release 2.1's since plan 1 (specification, RTL freeze); the new
+  units are each proved against release 4.1's.
+- Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
+  with the fill taken as grounded: 0.060 ns off the worst setup path at both grades
+  and 0.84 mW at 150 MHz, 1.07 pF of its 40.2 pF on the clock nets (run 055). It
+  takes the chip's TopMetal1 fill over the block at the kit's minimum of 25%. Metal2
+  meets its 35% by 0.80 points, and no step but the density summary, which sign-off
+  holds, shows a change of it. A metal-only change draws the fill again on all five
+  metal layers (runs 046 and 056).
+- The chip must fill Activ (33.05%, under 35% over the die), TopMetal1 (5.29%) and
+  TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
+- The tracker loop's margin at 150 MHz is +0.444 ns (release 4.1: +0.269 ns), +0.392
   ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
   and 041).
 - The current density check reads the technology LEF's single value for a cut layer
@@ -136,7 +135,7 @@ Open, each with its reason in the integration notes (Open items):
 - A start that meets a clear just begun in the core waits for it. Simulation never
   reaches that case, and the rule that names the lowest of several memories failing
   in one cycle is tested in the model alone.
-- Two mutants survive (run 045), within the bars: the second idle cycle of the
+- Two mutants survive (runs 045 and 055), within the bars: the second idle cycle of the
   self-test's drain and the reset of the self-test's first-fail flag. Two planted
   faults of the owed clear are caught by the clear-hold wrapper alone, not by the
   bench, and the traffic before a test with the frame count going on through the owed
@@ -173,7 +172,7 @@ minutes (1,194 s) alone on 51ee23d.
 | target | result |
 |---|---|
 | `make views` | GDS with its metal fill, LEF, Liberty at slow and fast, netlist, SPEF, the SDC of each mode and grade, pin order, spares' list, density summary and timing summary |
-| `make signoff` | every result from a clean checkout, the CORDIC's proof against release 4.1's unit (about 16 minutes, too long for CI), then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate, the hand-off timing summaries and, last, the power with glitches counted with its planted faults (about 25 minutes more, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | every result from a clean checkout, the CORDIC's proof against release 4.1's unit (about 10 minutes, too long for CI), then the whole sign-off of both grades, the project's own checks, the top-level run, the supply grid's current density, the fill's estimate, the hand-off timing summaries and, last, the power with glitches counted with its planted faults (about 25 minutes more, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make fill-estimate`, `make current-density` | the fill's estimated effect on timing and power, and the current density of the supply grid, each on sign-off's outputs, with `test-` targets that plant faults |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
