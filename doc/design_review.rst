@@ -1158,7 +1158,8 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
        (run 050)
      - two adds (plan 1): 0.19 to 0.37 mW in the unit, the CORDIC 0.36 mW in the block
        (run 050); one constant add a stage (main since 2957227): a further 0.98 to
-       1.70 mW in the unit, not yet laid out
+       1.70 mW in the unit, and in the block (plan 3, run 053) the CORDIC's glitches
+       1.35 mW under plan 1's, the judged figure 2.12 mW under
    * - G2
      - Lever A cycle by cycle: stage 1 holds z0 plus or minus atan 0 (one of four
        constants), the rounding stage forms (z + 7 or 9) >> 4. The regrouping commutes
