@@ -56,7 +56,7 @@ netlist. A chip's supply budget should take about 117 mW at 150 MHz over the wor
 and about 127 mW while samples stream (integration notes, Power).
 
 Releases 4.1 (commit 2fe305d, run 047) and 4.0 (01496a3, runs 042 and 043) and the
-releases before them stay released (doc/release.rst).
+releases before them stay released (release notes).
 
 | target | limit | 5.0 at 6.667 ns | 5.0 at 7.5 ns | 4.1 at 6.667 ns | 4.1 at 7.5 ns |
 |---|---|---|---|---|---|
@@ -164,10 +164,10 @@ through synthesis, floorplan, power grid, global placement, spares and scan stit
 with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
 range and four-period checks. The metal fill follows routing, so CI leaves it out.
-It took 19 minutes (1,160 s) with an empty HOME on a clean clone of a094ceb, whose
-RTL is main's, and 1,113 s on 0fad17e, plan 1's RTL, with the proofs four at a time;
-one at a time on c9c21b1 they took 1,132 s of 1,824 s. Release 4.1's CI took 20
-minutes (1,194 s) alone on 51ee23d.
+It took 13 minutes (755 s, the proofs 312 s of it) with an empty HOME on a clean
+clone of 93fdb6b, release 5.0's design with the documents of this README, after the
+release run had ended; 1,160 s on a094ceb, whose RTL is release 5.0's, beside other
+runs. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
 
 | target | result |
 |---|---|
