@@ -362,9 +362,10 @@ cycle work
 
 The shared control forms ``A_REF + r_g`` in cycle 6 from a copy of the input stage's
 dither generator that trails it: reset to the same seed by the core reset, it steps as
-each sample passes cycle 4, so that it holds the dither of the sample in cycle 6. The
-gain shift rides five stages with the sample, so the mask is the one that was set
-when the sample entered, as before. A six-stage delay line carried the target in
+each sample passes cycle 4, so that it holds the dither of the sample in cycle 6.
+Both shifts travel with the sample from cycle 1, the offset shift in three registers
+to the offset step and the gain shift in six to the gain step, so each update's mask
+and shift are the value that was set when the sample entered. A six-stage delay line carried the target in
 release 4.1 (see Power of release 5.0). In the five cycles after a core reset the
 target differs from release 4.1's, which still held values from before the reset,
 and no sample reaches cycle 7 in that time.
@@ -2236,7 +2237,11 @@ the gain target and the tracker relations unchecked for a few cycles after a res
 while it shows that no bypass select or valid bit is set, compares the memory's
 write data only while a write is enabled in the seven cycles after a reset, and takes
 the generator copy as in step at power-up. Its conditions are therefore weaker than
-they were for release 2.1.
+they were for release 2.1. It also holds both shifts constant, because release 2.0's
+slices read each shift twice in a sample's path, once for the mask and once for the
+step, while the control now carries the mask's shift with the sample (see The
+tracker loop). A shift changed while samples stream is the shift-change testbench's
+case.
 
 Verification plan
 -----------------

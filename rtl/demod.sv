@@ -90,7 +90,9 @@ module demod #(
   logic              norm_select_held_1;
   logic              norm_select_held_2;
   logic [15:0]       norm_offset_dither;
+  logic [3:0]        norm_offset_shift;
   logic [15:0]       norm_gain_target;
+  logic [3:0]        norm_gain_shift;
   logic              norm_update_valid;
   logic [7:0]        norm_update_sensor;
   logic [2:0]        norm_rd_en;
@@ -343,7 +345,9 @@ module demod #(
     .select_held_1    (norm_select_held_1),
     .select_held_2    (norm_select_held_2),
     .offset_dither    (norm_offset_dither),
+    .offset_shift     (norm_offset_shift),
     .gain_target      (norm_gain_target),
+    .gain_shift       (norm_gain_shift),
     .update_valid     (norm_update_valid),
     .update_sensor    (norm_update_sensor),
     .out_valid        (norm_valid),
@@ -357,8 +361,6 @@ module demod #(
     .in_valid         (s_valid),
     .in_sensor        (s_sensor),
     .in_x             (s_sample0),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[0]),
     .cfg_gain_en      (cfg_gain_en[0]),
     .select_memory    (norm_select_memory),
@@ -366,7 +368,9 @@ module demod #(
     .select_held_1    (norm_select_held_1),
     .select_held_2    (norm_select_held_2),
     .offset_dither    (norm_offset_dither),
+    .offset_shift     (norm_offset_shift),
     .gain_target      (norm_gain_target),
+    .gain_shift       (norm_gain_shift),
     .update_valid     (norm_update_valid),
     .update_sensor    (norm_update_sensor),
     .clear_active     (clear_active),
@@ -387,8 +391,6 @@ module demod #(
     .in_valid         (s_valid),
     .in_sensor        (s_sensor),
     .in_x             (s_sample1),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[1]),
     .cfg_gain_en      (cfg_gain_en[1]),
     .select_memory    (norm_select_memory),
@@ -396,7 +398,9 @@ module demod #(
     .select_held_1    (norm_select_held_1),
     .select_held_2    (norm_select_held_2),
     .offset_dither    (norm_offset_dither),
+    .offset_shift     (norm_offset_shift),
     .gain_target      (norm_gain_target),
+    .gain_shift       (norm_gain_shift),
     .update_valid     (norm_update_valid),
     .update_sensor    (norm_update_sensor),
     .clear_active     (clear_active),
@@ -417,8 +421,6 @@ module demod #(
     .in_valid         (s_valid),
     .in_sensor        (s_sensor),
     .in_x             (s_sample2),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[2]),
     .cfg_gain_en      (cfg_gain_en[2]),
     .select_memory    (norm_select_memory),
@@ -426,7 +428,9 @@ module demod #(
     .select_held_1    (norm_select_held_1),
     .select_held_2    (norm_select_held_2),
     .offset_dither    (norm_offset_dither),
+    .offset_shift     (norm_offset_shift),
     .gain_target      (norm_gain_target),
+    .gain_shift       (norm_gain_shift),
     .update_valid     (norm_update_valid),
     .update_sensor    (norm_update_sensor),
     .clear_active     (clear_active),

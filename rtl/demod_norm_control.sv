@@ -18,7 +18,9 @@ module demod_norm_control #(
     output logic             select_held_1,
     output logic             select_held_2,
     output logic [15:0]      offset_dither,    // r_o, in cycle 2
+    output logic [3:0]       offset_shift,     // shift of r_o's mask, in cycle 3
     output logic [15:0]      gain_target,      // A_REF + r_g, in cycle 7
+    output logic [3:0]       gain_shift,       // shift of r_g's mask, in cycle 7
     output logic             update_valid,
     output logic [7:0]       update_sensor,
 
@@ -57,12 +59,19 @@ module demod_norm_control #(
     assign out_ctx    = ctx[7];
 
     // OFFSET DITHER
-    // Each slice adds r_o to its sample on the way into cycle 3.
+    // Each slice adds r_o to its sample on the way into cycle 3 and shifts
+    // the sum in cycle 4. The shift travels with the sample from the cycle
+    // that masks r_o, so a new image never gives one sample two values.
     logic [15:0] offset_dither_1;
+    logic [3:0]  offset_shift_1;
+    logic [3:0]  offset_shift_2;
 
     always_ff @(posedge clk) begin
         offset_dither_1 <= in_dither & ~(16'hFFFF << cfg_offset_shift);
         offset_dither   <= offset_dither_1;
+        offset_shift_1  <= cfg_offset_shift;
+        offset_shift_2  <= offset_shift_1;
+        offset_shift    <= offset_shift_2;
     end
 
     // GAIN TARGET
@@ -76,7 +85,7 @@ module demod_norm_control #(
     logic [15:0] trail_lfsr;
     logic        trail_dropped;
     logic [15:0] trail_dither;
-    logic [3:0]  gain_shift [1:5];  // cfg_gain_shift of cycles 1 to 5
+    logic [3:0]  gain_shift_stage [1:5];  // cfg_gain_shift of cycles 1 to 5
     logic [15:0] dither_reversed;
     logic [15:0] gain_dither;
 
@@ -92,12 +101,13 @@ module demod_norm_control #(
 
     assign trail_dither = {trail_dropped, trail_lfsr[15:1]};
 
-    // The mask takes the shift of cycle 1, as before, because a configuration
-    // image can change the shift while samples are in flight.
+    // The mask and the gain step's shift both take the value of cycle 1,
+    // because a configuration image can change it while samples are in
+    // flight.
     always_ff @(posedge clk) begin
-        gain_shift[1] <= cfg_gain_shift;
+        gain_shift_stage[1] <= cfg_gain_shift;
         for (int stage = 2; stage <= 5; stage++) begin
-            gain_shift[stage] <= gain_shift[stage - 1];
+            gain_shift_stage[stage] <= gain_shift_stage[stage - 1];
         end
     end
 
@@ -107,10 +117,11 @@ module demod_norm_control #(
         end
     end
 
-    assign gain_dither = dither_reversed & ~(16'hFFFF << gain_shift[5]);
+    assign gain_dither = dither_reversed & ~(16'hFFFF << gain_shift_stage[5]);
 
     always_ff @(posedge clk) begin
         gain_target <= A_REF + gain_dither;
+        gain_shift  <= gain_shift_stage[5];
     end
 
     // BYPASS SELECTS

@@ -6,8 +6,6 @@ module demod_norm_slice (
     input  logic [7:0]       in_sensor,
     input  logic [15:0]      in_x,
 
-    input  logic [3:0]       cfg_offset_shift,
-    input  logic [3:0]       cfg_gain_shift,
     input  logic             cfg_offset_en,
     input  logic             cfg_gain_en,
 
@@ -16,7 +14,9 @@ module demod_norm_slice (
     input  logic             select_held_1,
     input  logic             select_held_2,
     input  logic [15:0]      offset_dither,
+    input  logic [3:0]       offset_shift,
     input  logic [15:0]      gain_target,
+    input  logic [3:0]       gain_shift,
     input  logic             update_valid,
     input  logic [7:0]       update_sensor,
 
@@ -37,7 +37,8 @@ module demod_norm_slice (
 
     // CYCLE 1: READ
     // The dither terms come from the shared control, r_o for the add on the
-    // way into cycle 3 and A_REF + r_g for cycle 7.
+    // way into cycle 3 and A_REF + r_g for cycle 7, each with the shift that
+    // masked it.
     logic [15:0] x_1;
     logic [15:0] x_2;
     logic [15:0] x_3;
@@ -84,8 +85,8 @@ module demod_norm_slice (
 
     // CYCLE 4: SUBTRACT OFFSET, OFFSET STEP
     // The shift follows the subtract here rather than leading the add in
-    // cycle 5, so its selects, which come from the configuration registers,
-    // are not at the front of a loop cycle.
+    // cycle 5, so its selects, which come from registers, are not at the
+    // front of a loop cycle.
     logic signed [17:0] offset_diff;       // (x + r_o) - o
 
     assign offset_diff = $signed({1'b0, x_dithered_3}) - $signed({2'b00, trk_offset_3});
@@ -97,15 +98,14 @@ module demod_norm_slice (
 
     always_ff @(posedge clk) begin
         trk_diff_4        <= {1'b0, x_3} - {1'b0, trk_offset_3};
-        trk_offset_step_4 <= cfg_offset_en ? 17'(offset_diff >>> cfg_offset_shift) : 17'd0;
+        trk_offset_step_4 <= cfg_offset_en ? 17'(offset_diff >>> offset_shift) : 17'd0;
         trk_offset_4      <= trk_offset_3;
         trk_gain_4        <= trk_gain_3;
     end
 
     // CYCLE 5: OFFSET UPDATE, PARTIAL PRODUCTS
-    // The offset sum can't go negative because (x + r_o) - o >= -o. It passes
-    // 65535 only when OFFSET_SHIFT changes while the sample is between cycles
-    // 1 and 4.
+    // The offset sum stays within 0 to 65535, because (x + r_o) - o >= -o and
+    // r_o < 2^offset_shift, so the clamp below is only a guard.
     logic [16:0]        offset_sum;
     logic signed [24:0] product_low;
     logic signed [24:0] product_high;
@@ -176,7 +176,7 @@ module demod_norm_slice (
     always_ff @(posedge clk) begin
         out_n           <= normalized;
         out_sat         <= positive_overflow || negative_overflow;
-        trk_gain_step_7 <= cfg_gain_en ? gain_error >>> cfg_gain_shift : 17'sd0;
+        trk_gain_step_7 <= cfg_gain_en ? gain_error >>> gain_shift : 17'sd0;
         trk_offset_7    <= trk_offset_6;
         trk_gain_7      <= trk_gain_6;
     end

@@ -172,7 +172,9 @@ module norm_control_miter (
   logic        select_held_1;
   logic        select_held_2;
   logic [15:0] offset_dither;
+  logic [3:0]  offset_shift;
   logic [15:0] gain_target;
+  logic [3:0]  gain_shift;
   logic        update_valid;
   logic [7:0]  update_sensor;
 
@@ -193,7 +195,9 @@ module norm_control_miter (
     .select_held_1    (select_held_1),
     .select_held_2    (select_held_2),
     .offset_dither    (offset_dither),
+    .offset_shift     (offset_shift),
     .gain_target      (gain_target),
+    .gain_shift       (gain_shift),
     .update_valid     (update_valid),
     .update_sensor    (update_sensor),
     .out_valid        (new_valid),
@@ -207,8 +211,6 @@ module norm_control_miter (
     .in_valid         (in_valid),
     .in_sensor        (in_sensor),
     .in_x             (in_x0),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[0]),
     .cfg_gain_en      (cfg_gain_en[0]),
     .select_memory    (select_memory),
@@ -216,7 +218,9 @@ module norm_control_miter (
     .select_held_1    (select_held_1),
     .select_held_2    (select_held_2),
     .offset_dither    (offset_dither),
+    .offset_shift     (offset_shift),
     .gain_target      (gain_target),
+    .gain_shift       (gain_shift),
     .update_valid     (update_valid),
     .update_sensor    (update_sensor),
     .clear_active     (clear_active),
@@ -237,8 +241,6 @@ module norm_control_miter (
     .in_valid         (in_valid),
     .in_sensor        (in_sensor),
     .in_x             (in_x1),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[1]),
     .cfg_gain_en      (cfg_gain_en[1]),
     .select_memory    (select_memory),
@@ -246,7 +248,9 @@ module norm_control_miter (
     .select_held_1    (select_held_1),
     .select_held_2    (select_held_2),
     .offset_dither    (offset_dither),
+    .offset_shift     (offset_shift),
     .gain_target      (gain_target),
+    .gain_shift       (gain_shift),
     .update_valid     (update_valid),
     .update_sensor    (update_sensor),
     .clear_active     (clear_active),
@@ -267,8 +271,6 @@ module norm_control_miter (
     .in_valid         (in_valid),
     .in_sensor        (in_sensor),
     .in_x             (in_x2),
-    .cfg_offset_shift (cfg_offset_shift),
-    .cfg_gain_shift   (cfg_gain_shift),
     .cfg_offset_en    (cfg_offset_en[2]),
     .cfg_gain_en      (cfg_gain_en[2]),
     .select_memory    (select_memory),
@@ -276,7 +278,9 @@ module norm_control_miter (
     .select_held_1    (select_held_1),
     .select_held_2    (select_held_2),
     .offset_dither    (offset_dither),
+    .offset_shift     (offset_shift),
     .gain_target      (gain_target),
+    .gain_shift       (gain_shift),
     .update_valid     (update_valid),
     .update_sensor    (update_sensor),
     .clear_active     (clear_active),
@@ -291,6 +295,29 @@ module norm_control_miter (
     .out_n            (new_n2),
     .out_sat          (new_sat[2])
   );
+
+  // CONSTANT SHIFTS
+  // The release slices read each shift twice, as the sample enters and
+  // again three or six cycles later, so they give a sample in flight two
+  // values when a shift changes. The new control carries the shift of
+  // entry with the sample, so the two agree only while the shifts hold,
+  // and the proof takes them constant. A shift change is the shift-change
+  // testbench's case.
+  logic [3:0] previous_offset_shift;
+  logic [3:0] previous_gain_shift;
+
+  always_ff @(posedge clk) begin
+    previous_offset_shift <= cfg_offset_shift;
+    previous_gain_shift   <= cfg_gain_shift;
+  end
+
+  logic same_shifts;
+
+  assign same_shifts = u_ctrl.offset_shift_1 == cfg_offset_shift
+      && u_ctrl.offset_shift_2 == cfg_offset_shift && u_ctrl.offset_shift == cfg_offset_shift
+      && u_ctrl.gain_shift_stage[1] == cfg_gain_shift && u_ctrl.gain_shift_stage[2] == cfg_gain_shift
+      && u_ctrl.gain_shift_stage[3] == cfg_gain_shift && u_ctrl.gain_shift_stage[4] == cfg_gain_shift
+      && u_ctrl.gain_shift_stage[5] == cfg_gain_shift && u_ctrl.gain_shift == cfg_gain_shift;
 
   // CYCLES SINCE RESET
   // The count reads 0 in the reset cycles and the first cycle after them.
@@ -361,11 +388,11 @@ module norm_control_miter (
       && slice.sensor[3] == u_ctrl.sensor[3] && slice.sensor[4] == u_ctrl.sensor[4] \
       && slice.sensor[5] == u_ctrl.sensor[5] && slice.sensor[6] == u_ctrl.sensor[6] \
       && slice.sensor[7] == u_ctrl.sensor[7] \
-      && (!rst_n || slice.gain_target[1] == target_of(trail[4], u_ctrl.gain_shift[1])) \
-      && (since_reset < 4'd1 || slice.gain_target[2] == target_of(trail[3], u_ctrl.gain_shift[2])) \
-      && (since_reset < 4'd2 || slice.gain_target[3] == target_of(trail[2], u_ctrl.gain_shift[3])) \
-      && (since_reset < 4'd3 || slice.gain_target[4] == target_of(trail[1], u_ctrl.gain_shift[4])) \
-      && (since_reset < 4'd4 || slice.gain_target[5] == target_of(trail[0], u_ctrl.gain_shift[5])) \
+      && (!rst_n || slice.gain_target[1] == target_of(trail[4], u_ctrl.gain_shift_stage[1])) \
+      && (since_reset < 4'd1 || slice.gain_target[2] == target_of(trail[3], u_ctrl.gain_shift_stage[2])) \
+      && (since_reset < 4'd2 || slice.gain_target[3] == target_of(trail[2], u_ctrl.gain_shift_stage[3])) \
+      && (since_reset < 4'd3 || slice.gain_target[4] == target_of(trail[1], u_ctrl.gain_shift_stage[4])) \
+      && (since_reset < 4'd4 || slice.gain_target[5] == target_of(trail[0], u_ctrl.gain_shift_stage[5])) \
       && (since_reset < 4'd5 || slice.gain_target[6] == u_ctrl.gain_target) \
       && slice.select_memory == u_ctrl.select_memory && slice.select_update == u_ctrl.select_update \
       && slice.select_held_1 == u_ctrl.select_held_1 && slice.select_held_2 == u_ctrl.select_held_2 \
@@ -410,7 +437,7 @@ module norm_control_miter (
   assign same_data2 = `SAME_DATA(u_old2, u_new2);
   assign registers_match = same_context && same_control0 && same_control1 && same_control2
       && same_data0 && same_data1 && same_data2 && trail[4] == {lfsr, lfsr_dropped}
-      && quiet_after_reset;
+      && quiet_after_reset && same_shifts;
 
   // POWER-UP
   // Until the first clock edge both sides hold their power-up values, taken
@@ -427,6 +454,9 @@ module norm_control_miter (
   always_comb begin
     if (first) begin
       assume (registers_match);
+    end else begin
+      assume (cfg_offset_shift == previous_offset_shift);
+      assume (cfg_gain_shift == previous_gain_shift);
     end
   end
 
@@ -457,6 +487,7 @@ module norm_control_miter (
     // Register correspondence, the lemmas that the induction rests on.
     assert (trail[4] == {lfsr, lfsr_dropped});
     assert (quiet_after_reset);
+    assert (same_shifts);
     assert (same_context);
     assert (same_control0);
     assert (same_control1);

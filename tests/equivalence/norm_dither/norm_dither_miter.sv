@@ -93,7 +93,9 @@ module norm_dither_miter (
     .select_held_1    (new_select_held_1),
     .select_held_2    (new_select_held_2),
     .offset_dither    (new_offset_dither),
+    .offset_shift     (),
     .gain_target      (new_gain_target),
+    .gain_shift       (),
     .update_valid     (new_update_valid),
     .update_sensor    (new_update_sensor),
     .out_valid        (new_valid),
@@ -168,11 +170,11 @@ module norm_dither_miter (
   // that the new unit keeps for that stage, once the line has filled since
   // the reset.
   assign same_targets =
-      (!rst_n || u_old.target[1] == target_of(trail[4], u_new.gain_shift[1]))
-      && (since_reset < 3'd1 || u_old.target[2] == target_of(trail[3], u_new.gain_shift[2]))
-      && (since_reset < 3'd2 || u_old.target[3] == target_of(trail[2], u_new.gain_shift[3]))
-      && (since_reset < 3'd3 || u_old.target[4] == target_of(trail[1], u_new.gain_shift[4]))
-      && (since_reset < 3'd4 || u_old.target[5] == target_of(trail[0], u_new.gain_shift[5]));
+      (!rst_n || u_old.target[1] == target_of(trail[4], u_new.gain_shift_stage[1]))
+      && (since_reset < 3'd1 || u_old.target[2] == target_of(trail[3], u_new.gain_shift_stage[2]))
+      && (since_reset < 3'd2 || u_old.target[3] == target_of(trail[2], u_new.gain_shift_stage[3]))
+      && (since_reset < 3'd3 || u_old.target[4] == target_of(trail[1], u_new.gain_shift_stage[4]))
+      && (since_reset < 3'd4 || u_old.target[5] == target_of(trail[0], u_new.gain_shift_stage[5]));
 
   // POWER-UP
   // The proof starts with a core reset. The registers without a reset that
@@ -234,7 +236,7 @@ module norm_dither_miter (
   always_comb begin
     cover (rst_n && u_old.valid[6] && !u_old.valid[7] && old_update_valid);
     cover (rst_n && u_old.valid[6] && u_old.valid[5] && u_old.valid[4]);
-    cover (rst_n && u_old.valid[6] && u_new.gain_shift[5] != cfg_gain_shift);
+    cover (rst_n && u_old.valid[6] && u_new.gain_shift_stage[5] != cfg_gain_shift);
     cover (rst_n && u_old.valid[6] && reset_in_traffic && since_reset == 3'd5);
   end
 
