@@ -45,6 +45,7 @@ module demod #(
   // INPUT AND CONTROL
   logic              accept_enable;
   logic              clearing;
+  logic              status_clearing;
   logic              clear_active;
   logic [7:0]        clear_addr;
   logic [31:0]       clear_word;
@@ -162,7 +163,7 @@ module demod #(
   logic [11:0]       mbist_hold;
   logic              mbist_ack;
   logic [23:0]       mbist_result;
-  logic              mbist_accept_hold;
+  logic              mbist_busy_next;
   logic              mbist_tail_phase;
   logic              bist_select;
   logic              bist_read;
@@ -234,7 +235,7 @@ module demod #(
     .mbist_ack     (mbist_ack),
     .mbist_result  (mbist_result),
     .core_running  (running),
-    .core_clearing (clearing)
+    .core_clearing (status_clearing)
   );
 
   assign unit_idle = {cic_idle, unwrap_idle, cordic_idle, comb_idle, {3{norm_idle}}};
@@ -266,10 +267,11 @@ module demod #(
     .sample_valid     (s_valid),
     .unit_idle        (unit_idle),
     .mbist_select     (bist_select),
-    .mbist_busy       (mbist_accept_hold),
+    .mbist_busy_next  (mbist_busy_next),
     .mbist_tail       (mbist_tail_phase),
     .accept_enable    (accept_enable),
     .clearing         (clearing),
+    .status_clearing  (status_clearing),
     .clear_active     (clear_active),
     .clear_addr       (clear_addr),
     .clear_word       (clear_word)
@@ -286,7 +288,7 @@ module demod #(
     .clearing        (clearing),
     .sample_valid    (s_valid),
     .unit_idle       (unit_idle),
-    .accept_hold     (mbist_accept_hold),
+    .busy_next       (mbist_busy_next),
     .tail_phase      (mbist_tail_phase),
     .bist_select     (bist_select),
     .bist_read       (bist_read),
@@ -308,7 +310,7 @@ module demod #(
     .fe_sample0     (fe_sample0),
     .fe_sample1     (fe_sample1),
     .fe_sample2     (fe_sample2),
-    .accept_enable  (accept_enable & ~mbist_accept_hold),
+    .accept_enable  (accept_enable),
     .cfg_run        (cfg_run),
     .cfg_frame_len  (cfg_frame_len),
     .s_valid        (s_valid),

@@ -90,8 +90,12 @@ module demod_apb_regs (
 
   logic         snap_ack_sync;
   logic         snap_ack_seen_q;
-  logic         snap_pending_q;
-  logic         snap_flight_q;
+  logic         snap_sent_q;
+  logic         snap_owed_q;
+  logic         snap_again_q;
+  logic         snap_copied_q;
+  logic         snap_copy_seen_q;
+  logic         snap_copy;
   logic         snap_idle;
   logic         snap_send;
   logic         snap_done;
@@ -317,9 +321,10 @@ module demod_apb_regs (
   end
 
   // SNAPSHOT HANDSHAKE
-  // A request waits until no image is dirty or in flight. The pending and
-  // flight bits are cleared only by the APB reset, so a snapshot cut off by
-  // a core reset is sent again after the image.
+  // A request waits until no image is dirty or in flight. The owed flag is
+  // cleared by the APB reset and by a completed copy alone, so a snapshot cut
+  // off by a core reset is sent again after the image. Whether it has been
+  // sent is kept at the handshake's end, which either reset clears.
   demod_sync u_snap_ack_sync (
     .clk   (pclk),
     .rst_n (rst_hs_n),
@@ -329,32 +334,27 @@ module demod_apb_regs (
 
   assign snap_idle = (snap_req == snap_ack_seen_q);
   assign snap_done = snap_ack_sync ^ snap_ack_seen_q;
-  assign snap_send = (snap_pending_q | snap_flight_q) & snap_idle & ~cfg_busy;
-  assign snap_busy = snap_pending_q | snap_flight_q;
+  assign snap_send = snap_owed_q & ~snap_sent_q & snap_idle & ~cfg_busy;
+  assign snap_busy = snap_owed_q;
 
   always_ff @(posedge pclk or negedge rst_hs_n) begin
     if (!rst_hs_n) begin
       snap_req <= 1'b0;
       snap_ack_seen_q <= 1'b0;
+      snap_sent_q <= 1'b0;
     end else begin
       if (snap_send) begin
         snap_req <= ~snap_req;
       end
       snap_ack_seen_q <= snap_ack_sync;
-    end
-  end
-
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_pending_q <= 1'b0;
-      snap_flight_q <= 1'b0;
-    end else begin
-      snap_pending_q <= write_snapshot | (snap_pending_q & ~snap_send);
-      snap_flight_q <= snap_send | (snap_flight_q & ~snap_done);
+      snap_sent_q <= snap_send | (snap_sent_q & ~snap_copy);
     end
   end
 
   // COUNTER COPIES
+  // A core reset clears the handshake's end at once, so snap_done can fall at
+  // any time. Only this gate samples it: the copies and the toggle that
+  // records the copy are taken by one pulse or none.
   demod_clock_gate u_counters_gate (
     .clk_in      (pclk),
     .enable      (snap_done | ~rst_n),
@@ -365,8 +365,27 @@ module demod_apb_regs (
   always_ff @(posedge counters_clk or negedge rst_n) begin
     if (!rst_n) begin
       counters_q <= '0;
+      snap_copied_q <= 1'b0;
     end else begin
       counters_q <= snap_hold;
+      snap_copied_q <= ~snap_copied_q;
+    end
+  end
+
+  // OWED SNAPSHOTS
+  // The flags see a copy in the cycle after it. A request made once the owed
+  // snapshot has been sent needs one more, and a later one joins that.
+  assign snap_copy = snap_copied_q ^ snap_copy_seen_q;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_copy_seen_q <= 1'b0;
+      snap_owed_q <= 1'b0;
+      snap_again_q <= 1'b0;
+    end else begin
+      snap_copy_seen_q <= snap_copied_q;
+      snap_owed_q <= write_snapshot | (snap_owed_q & ~(snap_copy & ~snap_again_q));
+      snap_again_q <= (write_snapshot & snap_owed_q & snap_sent_q & ~snap_copy) | (snap_again_q & ~snap_copy);
     end
   end
 

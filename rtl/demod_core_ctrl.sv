@@ -31,10 +31,11 @@ module demod_core_ctrl (
   input  logic         sample_valid,
   input  logic [6:0]   unit_idle,
   input  logic         mbist_select,     // self-test holds the memories
-  input  logic         mbist_busy,       // self-test running in the core
+  input  logic         mbist_busy_next,  // self-test running in the core from the next edge
   input  logic         mbist_tail,       // self-test in its last phase or ended with its result
   output logic         accept_enable,
   output logic         clearing,
+  output logic         status_clearing,  // clearing_q, for the APB status
   output logic         clear_active,
   output logic [7:0]   clear_addr,
   output logic [31:0]  clear_word
@@ -45,11 +46,15 @@ module demod_core_ctrl (
   logic        cfg_clk;
   logic [6:0]  ctrl_q;
   logic [31:0] init_q;
-  logic        clear_request;
   logic        init_load;
   logic        clear_owed_q;
   logic        clear_owed;
   logic        clear_image;
+  logic        clear_toggle_q;
+  logic        clear_seen_q;
+  logic        clear_started;
+  logic        mbist_busy_q;
+  logic        mbist_tail_q;
 
   logic        snap_req_sync;
   logic        snap_take;
@@ -64,6 +69,7 @@ module demod_core_ctrl (
   logic [31:0] saturations_q;
 
   logic        clearing_q;
+  logic        clearing_now;
   logic        active_q;
   logic [7:0]  addr_q;
   logic        drained_q;
@@ -128,11 +134,24 @@ module demod_core_ctrl (
 
   // The clear that follows a core reset waits for the first image, so that it
   // writes the initial values that APB reads back.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       image_pending_q <= 1'b1;
-    end else if (cfg_take) begin
+    end else begin
       image_pending_q <= 1'b0;
+    end
+  end
+
+  // TAKE OF A CLEAR
+  // presetn clears the handshake's core end at once, so cfg_take can fall at
+  // any time. Only the gate above samples it. The image, INIT, the pending
+  // flag and this toggle are all taken by one pulse of cfg_clk or none, and
+  // the sequencer learns of a clear from the toggle.
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_toggle_q <= 1'b0;
+    end else if (clear_image) begin
+      clear_toggle_q <= ~clear_toggle_q;
     end
   end
 
@@ -140,7 +159,6 @@ module demod_core_ctrl (
   assign cfg_offset_en = ctrl_q[3:1];
   assign cfg_gain_en = ctrl_q[6:4];
   assign clear_word = init_q;
-  assign clear_request = cfg_take & clear_image;
 
   // CLEAR AFTER A SELF-TEST
   // A test that has selected the memories owes a clear until one runs, so the
@@ -149,17 +167,31 @@ module demod_core_ctrl (
   // last phase, which it leaves only at a handshake reset or the next start.
   // The wrappers hold the memories for a few cycles after the select falls,
   // and after a result the register file's own image carries the request.
+  // The unit's busy and tail flags are taken into registers of the core
+  // reset, since presetn clears them at once. busy_q's copy follows it at the
+  // same edges, and the tail's copy a cycle late, which is harmless because
+  // busy covers the tail's rise and its fall at a start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_busy_q <= 1'b0;
+      mbist_tail_q <= 1'b0;
+    end else begin
+      mbist_busy_q <= mbist_busy_next;
+      mbist_tail_q <= mbist_tail;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_owed_q <= 1'b0;
-    end else if (clearing_q & ~mbist_busy) begin
+    end else if (clearing_now & ~mbist_busy_q) begin
       clear_owed_q <= 1'b0;
     end else if (mbist_select) begin
       clear_owed_q <= 1'b1;
     end
   end
 
-  assign clear_owed = clear_owed_q & ~mbist_busy & ~mbist_tail;
+  assign clear_owed = clear_owed_q & ~mbist_busy_q & ~mbist_tail_q;
   assign clear_image = cfg_hold[0] | clear_owed;
 
   // EVENT COUNTERS
@@ -258,9 +290,21 @@ module demod_core_ctrl (
   // MEMORY CLEAR
   // The sequencer leaves reset waiting to clear. A request that finds it
   // waiting is absorbed, and one that finds it sweeping starts the sweep again
-  // at address 0, so every entry ends with the newest initial values.
-  assign waiting = clearing_q & ~active_q;
-  assign sweep_last = active_q & (addr_q == 8'd255) & ~clear_request;
+  // at address 0, so every entry ends with the newest initial values. It
+  // sees a request in the cycle after the take, from the toggle, and the
+  // clearing flag's view covers that cycle, so acceptance stops at the take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_seen_q <= 1'b0;
+    end else begin
+      clear_seen_q <= clear_toggle_q;
+    end
+  end
+
+  assign clear_started = clear_toggle_q ^ clear_seen_q;
+  assign clearing_now = clearing_q | clear_started;
+  assign waiting = clearing_now & ~active_q;
+  assign sweep_last = active_q & (addr_q == 8'd255) & ~clear_started;
 
   assign pipe_idle = ~sample_valid & (&unit_idle);
 
@@ -282,7 +326,7 @@ module demod_core_ctrl (
       active_q <= 1'b0;
       addr_q <= 8'd0;
     end else begin
-      if (clear_request) begin
+      if (clear_started) begin
         clearing_q <= 1'b1;
       end else if (sweep_last) begin
         clearing_q <= 1'b0;
@@ -294,7 +338,7 @@ module demod_core_ctrl (
         active_q <= 1'b0;
       end
 
-      if (active_q & ~clear_request) begin
+      if (active_q & ~clear_started) begin
         addr_q <= addr_q + 8'd1;
       end else begin
         addr_q <= 8'd0;
@@ -302,8 +346,10 @@ module demod_core_ctrl (
     end
   end
 
-  assign accept_enable = ~clearing_q;
-  assign clearing = clearing_q;
+  // Acceptance also stops for the self-test from its take until its result.
+  assign accept_enable = ~clearing_now & ~mbist_busy_q;
+  assign clearing = clearing_now;
+  assign status_clearing = clearing_q;
   assign clear_active = active_q;
   assign clear_addr = addr_q;
 

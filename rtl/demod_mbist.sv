@@ -12,7 +12,7 @@ module demod_mbist (
   input  logic        clearing,
   input  logic        sample_valid,
   input  logic [6:0]  unit_idle,
-  output logic        accept_hold,
+  output logic        busy_next,        // busy_q at the next edge, for the core's own copy
   output logic        tail_phase,       // last phase of a test, kept after the result
 
   output logic        bist_select,
@@ -171,7 +171,7 @@ module demod_mbist (
     end
   end
 
-  assign accept_hold = busy_q;
+  assign busy_next = take | (busy_q & ~finish);
   assign tail_phase = (phase_q == PHASE_TAIL);
 
   // MARCH SEQUENCE

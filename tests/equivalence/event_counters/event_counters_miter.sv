@@ -17,7 +17,7 @@ module event_counters_miter (
   input logic        sample_valid,
   input logic [6:0]  unit_idle,
   input logic        mbist_select,
-  input logic        mbist_busy,
+  input logic        mbist_busy_next,
   input logic        mbist_tail
 );
 
@@ -97,10 +97,11 @@ module event_counters_miter (
     .sample_valid     (sample_valid),
     .unit_idle        (unit_idle),
     .mbist_select     (mbist_select),
-    .mbist_busy       (mbist_busy),
+    .mbist_busy_next  (mbist_busy_next),
     .mbist_tail       (mbist_tail),
     .accept_enable    (new_accept_enable),
     .clearing         (new_clearing),
+    .status_clearing  (),
     .clear_active     (new_clear_active),
     .clear_addr       (new_clear_addr),
     .clear_word       (new_clear_word)
@@ -109,7 +110,10 @@ module event_counters_miter (
   // REGISTER CORRESPONDENCE
   // Each new counter is its two gated halves. The other registers and the
   // configuration and snapshot gates' latches are unchanged copies. The new
-  // unit's owed-clear flag has no partner and must stay at 0.
+  // unit's owed-clear flag and its copies of the self-test's flags have no
+  // partner and must stay at 0. The new sequencer sees a clear request from a
+  // toggle in the cycle after the take, where the release's clearing flag is
+  // the new one's or the toggle's.
   logic same_counters, same_handshakes, same_configuration, same_clear;
   logic same_gates, no_clear_owed, registers_match;
 
@@ -129,12 +133,14 @@ module event_counters_miter (
       && u_old.cfg_offset_shift == u_new.cfg_offset_shift
       && u_old.cfg_frame_len == u_new.cfg_frame_len && u_old.ctrl_q == u_new.ctrl_q
       && u_old.init_q == u_new.init_q && u_old.image_pending_q == u_new.image_pending_q;
-  assign same_clear = u_old.drained_q == u_new.drained_q && u_old.clearing_q == u_new.clearing_q
-      && u_old.active_q == u_new.active_q && u_old.addr_q == u_new.addr_q;
+  assign same_clear = u_old.drained_q == u_new.drained_q
+      && u_old.clearing_q == (u_new.clearing_q || u_new.clear_started)
+      && u_old.active_q == u_new.active_q && u_old.addr_q == u_new.addr_q
+      && (!u_new.clear_started || !u_new.active_q);
   assign same_gates =
       u_old.u_cfg_gate.u_cell.enable_latched == u_new.u_cfg_gate.u_cell.enable_latched
       && u_old.u_snap_gate.u_cell.enable_latched == u_new.u_snap_gate.u_cell.enable_latched;
-  assign no_clear_owed = !u_new.clear_owed_q;
+  assign no_clear_owed = !u_new.clear_owed_q && !u_new.mbist_busy_q && !u_new.mbist_tail_q;
   assign registers_match = same_counters && same_handshakes && same_configuration && same_clear
       && same_gates && no_clear_owed;
 
@@ -169,7 +175,16 @@ module event_counters_miter (
   // correspondence takes as its start and the lemma below keeps. Without that
   // start the base case fails at the first step.
   always_comb begin
-    assume (!mbist_select && !mbist_busy && !mbist_tail);
+    assume (!mbist_select && !mbist_busy_next && !mbist_tail);
+  end
+
+  // NO CLEAR REQUEST IN A SWEEP
+  // The release's sequencer restarts a sweep at the take of a request and the
+  // new one a cycle later, so the two differ for a request that meets a sweep
+  // or its start. The proof leaves those requests out. The testbench's runs
+  // with CMD.CLEAR in mid-sweep judge the new sequencer.
+  always_comb begin
+    assume (!(u_old.clear_request && (u_old.active_q || u_old.drained_q)));
   end
 
   // CHECKS
