@@ -36,11 +36,14 @@ for file in $files; do
 done
 
 # The checker wants the same ports on both sides, so the release unit gains
-# the self-test inputs, which nothing in it reads.
-sed -i 's/^\(  input  logic \[6:0\]   unit_idle,\)$/\1\n  input  logic         mbist_select,\n  input  logic         mbist_busy,\n  input  logic         mbist_tail,/' \
+# the self-test inputs, which nothing in it reads, and the clearing flag's
+# status output.
+sed -i -e 's/^\(  input  logic \[6:0\]   unit_idle,\)$/\1\n  input  logic         mbist_select,\n  input  logic         mbist_busy_next,\n  input  logic         mbist_tail,/' \
+    -e 's/^\(  output logic         clearing,\)$/\1\n  output logic         status_clearing,/' \
+    -e 's/^\(  assign clearing = clearing_q;\)$/\1\n  assign status_clearing = clearing_q;/' \
     "$work/release/demod_core_ctrl.sv"
-added=$(git show "$release:rtl/demod_core_ctrl.sv" | diff - "$work/release/demod_core_ctrl.sv" | grep -c '^> *input  logic *mbist_')
-[ "$added" -eq 3 ] || fail "the self-test inputs were not added to the release unit ($added of 3)"
+added=$(git show "$release:rtl/demod_core_ctrl.sv" | diff - "$work/release/demod_core_ctrl.sv" | grep -c -e '^> *input  logic *mbist_' -e '^> *output logic *status_clearing' -e '^> *assign status_clearing')
+[ "$added" -eq 5 ] || fail "the self-test inputs and the status output were not added to the release unit ($added of 5 lines)"
 
 # UNIT UNDER CHECK
 for file in $files; do
