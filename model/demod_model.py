@@ -187,6 +187,11 @@ class Demod:
     def gain_shift(self):
         return self.registers[SHIFTS] >> 8 & 0xF
 
+    def sample_shifts(self, sensor):
+        """OFFSET_SHIFT and GAIN_SHIFT of the accepted sample in self.cycle. A sample in the normalizer when a new
+        image arrives may take the old or the new value of each field, which a subclass can choose here."""
+        return self.offset_shift, self.gain_shift
+
     # resets and clear
     def reset_core(self):
         self.lfsr = LFSR_RESET
@@ -270,14 +275,15 @@ class Demod:
         dither = self.lfsr
         self.lfsr = lfsr_next(self.lfsr)
 
+        offset_shift, gain_shift = self.sample_shifts(sensor)
         normalized = []
         saturated = False
         for k, x in enumerate(samples):
             d, n, clipped = normalize(x, state.offset[k], state.gain[k])
             if self.offset_enabled(k):
-                state.offset[k] = offset_update(state.offset[k], d, dither, self.offset_shift)
+                state.offset[k] = offset_update(state.offset[k], d, dither, offset_shift)
             if self.gain_enabled(k):
-                state.gain[k] = gain_update(state.gain[k], n, dither, self.gain_shift)
+                state.gain[k] = gain_update(state.gain[k], n, dither, gain_shift)
             normalized.append(n)
             saturated |= clipped
         if saturated:

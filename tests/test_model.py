@@ -10,6 +10,7 @@ import tomllib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import demod_model as model  # noqa: E402
+import shift_change  # noqa: E402
 
 results = []
 
@@ -635,6 +636,61 @@ def check_stall_limit(outputs_wanted):
 
 # MEMORY SELF-TEST
 
+# LIVE SHIFTS CHANGE
+# A trace of the model itself, with the take in the middle of 24-sensor
+# frames, goes through the check of the shift-change testbench.
+SHIFT_TAKE = 1000
+SHIFT_BEFORE = 0x040F
+SHIFT_AFTER = 0x0400
+
+
+def in_flight(cycle):
+    return SHIFT_TAKE - shift_change.FLIGHT_FIRST <= cycle < SHIFT_TAKE
+
+
+class ChosenShifts(model.Demod):
+    """Samples in flight of even sensors use the old SHIFTS and those of odd sensors the new one."""
+
+    def sample_shifts(self, sensor):
+        old = shift_change.split_shifts(SHIFT_BEFORE)
+        new = shift_change.split_shifts(SHIFT_AFTER)
+        if in_flight(self.cycle):
+            return new if sensor % 2 else old
+        return new if self.cycle >= SHIFT_TAKE else old
+
+
+class MixedShifts(ChosenShifts):
+    """Samples in flight mask r_o with the old OFFSET_SHIFT and shift with the new one, as release 5.0 did."""
+
+    def _process(self, sensor, samples):
+        if not in_flight(self.cycle):
+            return super()._process(sensor, samples)
+        mask = (1 << (SHIFT_BEFORE & 0xF)) - 1
+        with patched({"offset_update": lambda offset, d, dither, shift:
+                      model.clamp(offset + ((d + (dither & mask)) >> shift), 0, 65535)}):
+            return super()._process(sensor, samples)
+
+
+def check_shift_change(cls):
+    demod = cls()
+    for address, data in ((model.CTRL, 0x7F), (model.FRAME_LEN, 24), (model.SHIFTS, SHIFT_BEFORE)):
+        demod.write(address, data)
+    samples = []
+    for frame in range(84):
+        for sensor in range(24):
+            edge = 100 + 24 * frame + sensor
+            values = coupler(wandering(sensor)(frame))
+            samples.append(shift_change.Sample(edge, int(sensor == 0), sensor, values))
+            demod.cycle = edge - 1
+            demod.step(1, int(sensor == 0), sensor, values)
+    trace = {"period": 7.5, "ctrl": 0x7F, "frame_len": 24, "before": SHIFT_BEFORE, "after": SHIFT_AFTER,
+             "stream": 99, "takes": [SHIFT_TAKE], "samples": samples,
+             "words": [(output.cycle, output.word) for output in demod.outputs],
+             "counters": demod.counter_values()}
+    ok, lines = shift_change.judge(trace, "model")
+    return ok, lines[-1]
+
+
 def random_contents(rng, number):
     return [rng.getrandbits(model.MEMORY_WIDTHS[number]) for _ in range(model.WORDS)]
 
@@ -830,6 +886,8 @@ def main():
            "a check in the solid background only")
     expect("planted memory faults", check_planted_faults, model.MARCH, MARCH_ALL_UP,
            "a March with every element ascending")
+    expect("live SHIFTS change, old or new in flight", check_shift_change, ChosenShifts, MixedShifts,
+           "release 5.0's mask of the old and shift of the new value")
 
     passed = results.count(True)
     failed = results.count(False)

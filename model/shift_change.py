@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import os
+import sys
+from collections import namedtuple
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import demod_model as model  # noqa: E402
+
+# A sample taken at the pin register at edge E enters the normalizer after the checker register at E + 1 and
+# leaves the tracker loop's cycle 8 at E + 9, so samples from E = T - 8 to T - 2 are in flight at a take at edge T.
+# The window is one edge wider on each side, so a miscount here can only widen the choice. Every sample after it
+# uses the new value.
+FLIGHT_FIRST = 10
+FLIGHT_LAST = 1
+FIELDS = ("OFFSET_SHIFT", "GAIN_SHIFT")
+MAX_PRINTED = 12
+
+Sample = namedtuple("Sample", "edge frame_start sensor values")
+
+
+class TraceError(Exception):
+    pass
+
+
+def split_shifts(word):
+    return word & 0xF, word >> 8 & 0xF
+
+
+# TRACE
+
+def read_trace(path):
+    trace = {"samples": [], "takes": [], "words": [], "stream": None, "counters": None, "end": None}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                key = fields[0]
+                if key == "period":
+                    trace["period"] = float(fields[1])
+                elif key == "ctrl":
+                    trace["ctrl"] = int(fields[1], 16)
+                elif key == "frame_len":
+                    trace["frame_len"] = int(fields[1])
+                elif key == "shifts":
+                    trace["before"], trace["after"] = int(fields[1], 16), int(fields[2], 16)
+                elif key == "stream":
+                    trace["stream"] = int(fields[1])
+                elif key == "take":
+                    trace["takes"].append(int(fields[1]))
+                elif key == "sample":
+                    values = tuple(int(field, 16) for field in fields[4:7])
+                    trace["samples"].append(Sample(int(fields[1]), int(fields[2]), int(fields[3]), values))
+                elif key == "word":
+                    trace["words"].append((int(fields[1]), int(fields[2], 16)))
+                elif key == "write":
+                    trace["write"] = (float(fields[1]), float(fields[2]))
+                elif key == "counters":
+                    trace["counters"] = [int(field) for field in fields[1:7]]
+                elif key == "end":
+                    trace["end"] = int(fields[1])
+                else:
+                    raise ValueError("unknown line")
+            except (ValueError, IndexError):
+                raise TraceError("line %d of %s is not understood: %s" % (number, path, line.strip()))
+    for key in ("period", "ctrl", "frame_len", "before", "stream", "counters", "end"):
+        if trace.get(key) is None:
+            raise TraceError("%s has no %s line, so the run did not finish" % (path, key))
+    return trace
+
+
+# MODEL WITH A CHOICE FOR THE SAMPLES IN FLIGHT
+
+class ChoiceDemod(model.Demod):
+    """The model with every sample in flight at the take using the old or the new value of each field, as `new`
+    says, and the saturations counted per sensor."""
+
+    def __init__(self, take, before, after, new):
+        super().__init__()
+        self.take = take
+        self.before = split_shifts(before)
+        self.after = split_shifts(after)
+        self.new = new
+        self.flight = []
+        self.sensor_saturations = [0] * model.SENSORS
+
+    def sample_shifts(self, sensor):
+        if self.cycle >= self.take:
+            return self.after
+        if self.cycle < self.take - FLIGHT_FIRST:
+            return self.before
+        self.flight.append((self.cycle, sensor))
+        return tuple(after if new else before for before, after, new in zip(self.before, self.after, self.new))
+
+    def _process(self, sensor, samples):
+        saturations = self.counters["saturations"]
+        super()._process(sensor, samples)
+        self.sensor_saturations[sensor] += self.counters["saturations"] - saturations
+
+
+def run_model(trace, take, new):
+    demod = ChoiceDemod(take, trace["before"], trace["after"], new)
+    demod.write(model.CTRL, trace["ctrl"])
+    demod.write(model.FRAME_LEN, trace["frame_len"])
+    demod.write(model.SHIFTS, trace["before"])
+    for sample in trace["samples"]:
+        demod.cycle = sample.edge - 1
+        demod.step(1, sample.frame_start, sample.sensor, sample.values)
+    return demod
+
+
+def choice_name(changed, new):
+    """old or new for one field, and offset/gain, such as old/new, for two."""
+    return "/".join("new" if new[field] else "old" for field in changed)
+
+
+def reachable_sums(options):
+    """Every total of one value from each set."""
+    totals = {0}
+    for values in options:
+        totals = {total + value for total in totals for value in values}
+    return totals
+
+
+# JUDGEMENT
+
+def judge(trace, name):
+    before, after = split_shifts(trace["before"]), split_shifts(trace["after"])
+    changed = [field for field in range(2) if before[field] != after[field]]
+    if not changed:
+        return False, ["SHIFTS 0x%08x is written again unchanged, so nothing is tested" % trace["before"]]
+
+    takes = [edge for edge in trace["takes"] if edge > trace["stream"]]
+    if len(takes) != 1:
+        return False, ["%d takes of an image while samples stream, not one" % len(takes)]
+    take = takes[0]
+
+    # one model run for each choice, every sample in flight taking it
+    choices = []
+    for flags in itertools.product((False, True), repeat=len(changed)):
+        new = [False, False]
+        for field, flag in zip(changed, flags):
+            new[field] = flag
+        choices.append(tuple(new))
+    runs = {new: run_model(trace, take, new) for new in choices}
+    reference = runs[choices[0]]
+    order = [(output.cycle, output.sensor) for output in reference.outputs]
+    for new, demod in runs.items():
+        if [(output.cycle, output.sensor) for output in demod.outputs] != order:
+            return False, ["the model's word order depends on the choice %s" % choice_name(changed, new)]
+
+    flight = reference.flight
+    flight_sensors = [sensor for _, sensor in flight]
+    if len(set(flight_sensors)) != len(flight_sensors):
+        return False, ["a sensor has two samples in flight, which this check does not cover"]
+
+    # each sensor keeps the choices that every one of its words so far agrees with
+    alive = {sensor: set(choices) for sensor in range(model.SENSORS)}
+    failed = set()
+    lines = []
+    mismatches = 0
+    received = trace["words"]
+    for index, (edge, word) in enumerate(received):
+        if index >= len(order):
+            mismatches += 1
+            if mismatches <= MAX_PRINTED:
+                lines.append("word %d at edge %d: got 0x%012x beyond the model's %d words" % (index, edge, word, len(order)))
+            continue
+        sensor = order[index][1]
+        candidates = {new: runs[new].outputs[index].word for new in alive[sensor]}
+        matching = {new for new, expected in candidates.items() if expected == word}
+        if matching:
+            alive[sensor] = matching
+            continue
+        mismatches += 1
+        failed.add(sensor)
+        if mismatches <= MAX_PRINTED:
+            expected = {}
+            for new in choices:
+                expected.setdefault(runs[new].outputs[index].word, []).append(choice_name(changed, new))
+            described = " or ".join("0x%012x (%s)" % (value, ", ".join(names)) for value, names in expected.items())
+            lines.append("sensor %d, word %d at edge %d: got 0x%012x, model %s" % (sensor, index, edge, word, described))
+    if len(received) < len(order):
+        mismatches += len(order) - len(received)
+        lines.append("%d of the model's %d words never left the stream" % (len(order) - len(received), len(order)))
+    if mismatches > MAX_PRINTED:
+        lines.append("%d further mismatches not printed" % (mismatches - MAX_PRINTED))
+
+    # counters, with the saturations of the choices that each sensor kept
+    problems = []
+    got = trace["counters"]
+    want = reference.counter_values()
+    for position, counter in enumerate(model.COUNTERS[:5]):
+        if got[position] != want[position]:
+            problems.append("%s reads %d, the model gives %d" % (counter.upper(), got[position], want[position]))
+    saturations = reachable_sums({runs[new].sensor_saturations[sensor] for new in alive[sensor]}
+                                 for sensor in range(model.SENSORS))
+    if got[5] not in saturations:
+        problems.append("SATURATIONS reads %d, the model gives %s" % (got[5], sorted(saturations)))
+
+    # what the samples in flight chose
+    shown = 0
+    summary = []
+    for edge, sensor in flight:
+        words = {new: [output.word for output in runs[new].outputs if output.sensor == sensor] for new in choices}
+        if len(set(map(tuple, words.values()))) > 1:
+            shown += 1
+        kept = alive[sensor]
+        if sensor in failed:
+            taken = "neither"
+        elif len(kept) == 1:
+            taken = choice_name(changed, next(iter(kept)))
+        else:
+            taken = "either"
+        summary.append("%d:%s" % (sensor, taken))
+    after_take = sum(1 for edge, _ in received if edge > take)
+
+    field_text = ", ".join("%s %d -> %d" % (FIELDS[field], before[field], after[field]) for field in changed)
+    if len(changed) > 1:
+        field_text += " (choices offset/gain)"
+    head = "%s at %0.3f ns, %s, take at edge %d" % (name, trace["period"], field_text, take)
+    lines.append("%s: %d samples in flight (sensor:choice %s), the choice shows in the words of %d" % (
+        head, len(flight), " ".join(summary) or "none", shown))
+    for problem in problems:
+        lines.append(problem)
+
+    if mismatches:
+        lines.append("FAIL %s: %d of %d words differ from the model" % (head, mismatches, max(len(order), len(received))))
+        return False, lines
+    if not received:
+        lines.append("FAIL %s: no word judged" % head)
+        return False, lines
+    if problems:
+        lines.append("FAIL %s: counters differ from the model" % head)
+        return False, lines
+    if not after_take:
+        lines.append("FAIL %s: no word after the take" % head)
+        return False, lines
+    if not shown:
+        lines.append("FAIL %s: no choice of a sample in flight shows in a word" % head)
+        return False, lines
+    lines.append("PASS %s: %d words judged, %d after the take" % (head, len(received), after_take))
+    return True, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge a live SHIFTS change's trace against the reference model.")
+    parser.add_argument("trace")
+    parser.add_argument("--name", default="shift_change")
+    arguments = parser.parse_args()
+    try:
+        ok, lines = judge(read_trace(arguments.trace), arguments.name)
+    except (OSError, TraceError, ArithmeticError, RuntimeError) as error:
+        ok, lines = False, ["FAIL %s: %s" % (arguments.name, error)]
+    for line in lines:
+        print("shift_change: %s" % line)
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
