@@ -440,7 +440,7 @@ SIGNOFF_RUN ?= unnumbered
 # The CORDIC's proof against release 4.1's unit takes about 10 minutes, so it
 # runs here and not in CI.
 signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top \
-        cordic-angle-equivalence test-cordic-angle-equivalence
+        cordic-angle-equivalence test-cordic-angle-equivalence shift-change test-shift-change
 	@status=0; \
 	for grade in $(GRADES); do \
 	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
@@ -475,9 +475,11 @@ ci:
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \
-	    "periods=$(MAKE) --no-print-directory bench-periods"
+	    "periods=$(MAKE) --no-print-directory bench-periods" \
+	    "shift-change=$(MAKE) --no-print-directory shift-change test-shift-change"
 include mk/checks.mk
 include mk/bench.mk
+include mk/shift_change.mk
 include mk/mbist.mk
 include mk/top.mk
 include mk/equivalence.mk

@@ -2280,3 +2280,13 @@ description. It compares every output word with the reference model. Its runs:
   clear, both resets, and a refused start during the clear. The clear-hold wrapper
   around every run asserts that no clear write leaves the core control while a
   wrapper's select chain is set.
+
+A testbench of its own writes ``SHIFTS`` while frames of 24 sensors stream in every
+cycle, from large to small shifts (``OFFSET_SHIFT`` 15 to 0, ``GAIN_SHIFT`` 12 to 0,
+both fields at once) and from small to large. It finds the core's take of the image
+from the core control's take strobe, which must fall between the write and the read
+that finds ``CFG_BUSY`` low. Every word is compared with the model, in which each
+sample taken at the pin register from ten edges to one edge before the take uses the
+old or the new value of each changed field, a choice of each sensor's own, and every
+later sample the new value. Release 5.0's RTL, which masked the dither with one value
+and shifted with the other, fails every case.
