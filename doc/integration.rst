@@ -536,7 +536,9 @@ description, Memory self-test). A production test runs it over APB in ``func``, 
 both clocks at their functional periods:
 
 1. Stop the core: write ``CTRL`` with ``RUN`` = 0 and poll ``STATUS`` until
-   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` read 0.
+   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` read 0. The block stops
+   at the front-end's next frame start. Where the front-end may be idle, write
+   ``CMD.CLEAR`` after ``RUN`` = 0, which stops it at once.
 2. Write 0x00000001 to ``MBIST_CTRL`` (0x44). The write completes with
    ``apb_slverr`` low if the test starts.
 3. Poll ``MBIST_STATUS`` (0x48) until ``BUSY`` (bit 0) is 0. The test takes 5,137

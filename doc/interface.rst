@@ -59,8 +59,9 @@ accepted before the previous frame was complete each count one ``FRAME_ERRORS``.
 any of these but the last the block drops samples until the next frame start.
 
 Changes of ``FRAME_LEN`` take effect at the next accepted frame start. A frame start
-seen while ``CTRL.RUN`` is 0 stops the block, so a stop always falls on a frame
-boundary; it starts again at the first frame start after ``CTRL.RUN`` is set.
+seen while ``CTRL.RUN`` is 0 stops the block, so a stop by ``RUN`` falls on a frame
+boundary. A memory clear or a core reset also stops it. The block starts again at the
+first frame start after ``CTRL.RUN`` is set.
 
 Output stream
 -------------
@@ -100,10 +101,15 @@ Such a word may differ from 64 times the running phase, and the settling bit mar
 both words after a discontinuity even when the second happens to be exact. Every
 word equals the CIC output of the specification exactly.
 
+A result enters the FIFO at the 39th ``clk`` edge after the pin register takes its
+sample, or three edges after the previous result where the CIC's comb served that
+one first (specification, Comb queue). With the FIFO empty, the word is on
+``m_axis_*`` from that edge.
+
 The FIFO holds eight words, counting the one on the stream. When a result finds it
-full and no word leaves in the same cycle, the result is lost and counted in
-``LOST``, and the next word written carries the overflow bit. A word that leaves in
-the same cycle makes room for the result.
+full and no word is taken at the edge at which it enters, the result is lost and
+counted in ``LOST``, and the next word written carries the overflow bit. A word taken
+at that edge makes room for the result.
 
 Registers
 ---------
@@ -141,13 +147,17 @@ addr  name               access reset        fields
 
 - Reserved bits read as zero and ignore writes.
 - A write to ``FRAME_LEN`` whose whole 32-bit word is outside 6 to 256 completes with
-  ``apb_slverr`` high and leaves the register unchanged.
+  ``apb_slverr`` high, leaves the register unchanged and sends no image.
 - A read of ``CMD`` returns zero. A write to ``STATUS`` or a counter, and any access to
   an address not in the table, completes with ``apb_slverr`` high, changes nothing and
   reads zero.
-- ``RUNNING`` is high while the checker accepts frames. ``CLEARING`` is high from a
-  clear request reaching the core until the clear ends. Both cross from the core
-  through synchronizers and lag it by up to three ``pclk`` cycles.
+- ``RUNNING`` is high from an accepted frame start until the block stops (a frame
+  start seen while ``RUN`` is 0, a memory clear, a self-test or a core reset). A frame
+  error leaves it high. ``CLEARING`` is high from a clear request reaching the core
+  until the clear ends. Both cross from the core through synchronizers and lag it by
+  up to three ``pclk`` cycles. Their synchronizers restart with either reset, so both
+  read 0 until the fourth ``pclk`` edge after the reset ends (the later one where
+  both assert), while ``CFG_BUSY`` reads 1.
 - ``CFG_BUSY`` is high while the register image is on its way to the core, and
   ``SNAP_BUSY`` while a snapshot is. ``CORE_RESET`` is high while the core is in reset,
   as seen through its synchronizer. While ``rst_n`` is low ``STATUS`` reads 0x00000014,
@@ -181,7 +191,9 @@ normalizer's seven cycles.
 ``CMD.CLEAR`` travels with the next image. ``CMD.SNAPSHOT`` waits until any image in
 flight has reached the core, so a snapshot requested after a write sees the new
 configuration in force. Writing both bits at once makes the snapshot follow the
-clear request; the counters then show the state at the start of the clear.
+clear request. It is taken after the clear has stopped acceptance, so ``ACCEPTED``
+shows its count at the start of the clear, and the other counters may include events
+since.
 
 Resets
 ------
@@ -226,8 +238,9 @@ every core reset.
 
 A transfer on a handshake that either reset interrupts is abandoned at both ends, and
 the image is sent again once both resets have ended. A clear request that has not
-reached the core when a reset asserts is dropped, and a snapshot request that has not
-completed waits for the resent image and then completes.
+reached the core when a reset asserts is dropped. A snapshot request that has not
+completed when ``rst_n`` asserts waits for the resent image and then completes.
+``presetn`` drops it.
 
 Memory clear after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +355,9 @@ Procedure
 ~~~~~~~~~
 
 1. Stop the core: write ``CTRL.RUN`` = 0 and wait until ``STATUS`` reads
-   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` all 0.
+   ``RUNNING``, ``CLEARING``, ``CFG_BUSY`` and ``CORE_RESET`` all 0. The block stops
+   at the front-end's next frame start. Where the front-end may be idle, write
+   ``CMD.CLEAR`` after ``RUN`` = 0, which stops it at once.
 2. Write ``MBIST_CTRL`` with ``START`` = 1, and with ``CHECK`` = 0 for a production
    test. The write completes with ``apb_slverr`` low if the test starts.
 3. Poll ``MBIST_STATUS`` until ``BUSY`` is 0. A test takes at most 5,144 ``clk``
@@ -556,7 +571,8 @@ Where requests meet
   first image after a ``presetn`` that ended a self-test, an image without a request
   never changes the values of a clear.
 - A snapshot request while another is in flight is queued, and ``SNAP_BUSY`` stays high
-  until the second snapshot has been copied.
+  until the second snapshot has been copied. A request made while one is queued joins
+  it.
 - Samples that arrive during a clear are dropped and counted.
 - A read of a counter while its snapshot is in flight returns the old copy, or the new
   one from the cycle that ``SNAP_BUSY`` falls.

@@ -311,10 +311,12 @@ CIC integrators and comb        10           ``u_cic``, with ``u_mem_integ1``, `
 output FIFO                     2            ``u_fifo``, 8 entries of 48 bits
 =============================== ============ =====================================
 
-From the pin register to the output FIFO's register a sample takes 40 cycles at 18
-CORDIC iterations, nine fewer than in release 2.0, whose CORDIC held one iteration
-per stage. The interface description states no such latency, only the waits of the
-memory clear and the first acceptance, which do not depend on it.
+At 18 CORDIC iterations the table's cycles add up to 40 registers, from the pin
+register to the output FIFO's entry. With the comb free, a sample's result therefore
+enters the FIFO 30 + ceil(N/2) ``clk`` edges after the pin register takes the sample,
+nine fewer than in release 2.0, whose CORDIC held one iteration per stage. The
+interface description gives the figure at 18 iterations (Output stream). The waits of
+the memory clear and the first acceptance do not depend on it.
 
 Every read-modify-write unit (normalizer slices, unwrapper, integrators) follows one
 pattern. The read address goes to port A from a register. Read data is captured in a
