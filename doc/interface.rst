@@ -219,7 +219,7 @@ event                        effect
                              cycles after release. The core keeps running with its last configuration
                              until the defaults arrive after release, and keeps its
                              ``INIT`` until the next clear. ``CTRL.RUN`` is then
-                             0, so the core stops at the next frame start. The memories
+                             0, so the core stops at the front-end's next frame start. The memories
                              are not cleared, unless a self-test had selected them
                              (release 3.1, see Memory self-test).
 both                         as both rows above. The memory clear runs once, after both
@@ -469,8 +469,8 @@ Other cases:
   may differ by one ``pclk`` cycle), waits in the core until the clear has ended and
   then runs. ``BUSY`` covers the wait.
 - In the first cycle after ``rst_n`` ends, APB accesses complete as usual, and a start
-  is refused while ``CORE_RESET`` or ``CLEARING`` reads 1 (the clear after the core
-  reset). After ``presetn`` ends, the first access completes once ``apb_ready`` is
+  is refused while ``CORE_RESET``, ``CFG_BUSY`` or ``CLEARING`` reads 1 (the image
+  after the core reset and its clear). After ``presetn`` ends, the first access completes once ``apb_ready`` is
   high, and a start is refused while ``CFG_BUSY`` reads 1 (the image that follows the
   reset).
 - A completed test is followed by a clear that the register file sends with the
@@ -575,7 +575,7 @@ Where requests meet
   it.
 - Samples that arrive during a clear are dropped and counted.
 - A read of a counter while its snapshot is in flight returns the old copy, or the new
-  one from the cycle that ``SNAP_BUSY`` falls.
+  one from one ``pclk`` cycle before ``SNAP_BUSY`` falls.
 - A memory self-test and the core never meet on a memory: a test starts only with the
   core stopped and idle, holds acceptance off while it runs, and refuses a clear and
   ``RUN`` (see Memory self-test).

@@ -409,7 +409,8 @@ acceptance at once, waits until every unit and the comb queue are idle, invalida
 the held bypass entries, then writes all 256 entries of all eight memories in 256
 cycles. Acceptance resumes at the next frame start while ``CTRL.RUN`` is 1. A request
 that arrives while the clear waits is absorbed, and one that arrives during the sweep
-restarts it at sensor 0. The clear after a core reset also waits for the first
+restarts it at sensor 0 in the cycle after the take (Resets of one side below). The
+clear after a core reset also waits for the first
 register image to arrive, so it writes the ``OFFSET_INIT`` and ``GAIN_INIT`` that APB
 reads back. The core takes the initial values only from an image that starts a
 clear, so an image without a request never changes a clear under way. Release 1.0
@@ -447,6 +448,49 @@ the APB side sends its whole register image once, so the core copy always equals
 APB reads back. The held configuration and snapshot words have no reset. They are
 loaded only while their handshake is idle, and the other side copies them only on a
 synchronized request, so a reset can never change a word while it is being captured.
+
+Resets of one side
+~~~~~~~~~~~~~~~~~~
+
+Some registers must keep their state through a reset of the other side: on the core
+side the configuration copy and the clear sequencer through ``presetn``, on the APB
+side the snapshot flags and the counter and result copies through ``rst_n``. The
+handshake ends that feed them are cleared at once by either pin, between clock edges.
+A register of one reset that took several of those inputs on its own could capture a
+mix at the edge that meets the assertion, so each group of them takes the
+handshake's state through exactly one element, which decides for the whole group:
+
+============================= ===================== ===================================
+group                         deciding element      what follows from it
+============================= ===================== ===================================
+core configuration copy,      the copy's clock gate image, ``INIT``, the pending flag
+``INIT``, image-pending flag, (``u_cfg_gate``)      and a toggle of each clear are
+clear toggle                                        taken by one pulse or none
+clear sequencer               the clear toggle      sees a clear in the cycle after the
+                                                    take, while the clearing flag's
+                                                    view (flag or toggle) stops
+                                                    acceptance at the take
+acceptance hold and owed      ``mbist_busy_q``,     copies of the unit's busy flag (from
+clear                         ``mbist_tail_q``,     its next state, so it follows
+                              ``clear_owed_q``      ``busy_q`` edge for edge) and tail
+                                                    flag (a cycle late); the owed flag
+                                                    samples the select
+counter copies and their      the copy's clock gate the owed-snapshot flag falls a
+record                        (``u_counters_gate``) cycle after a recorded copy
+self-test result copy         its clock gate        ``DONE`` and the result together
+queued snapshot               ``snap_again_q``      whether the owed snapshot was sent
+APB read data and error       ``rdata_q``,          status bits, from before or after
+                              ``slverr_q``          the assertion
+============================= ===================== ===================================
+
+Whether the owed snapshot has been sent is kept at the handshake's APB end, which
+either reset clears, so a core reset sends it again after the image. A single
+element that samples an input in its capture window gives the old or the new value
+and settles within the cycle, and nothing else of its group sees the input. ``make
+reset-domains`` lists every register of one reset whose data or clock gate enable
+comes from a register that the other reset clears, and fails on any that is not one
+of the elements above. Its planted fault is release 5.0's RTL, where the sequencer,
+the snapshot flags and the copy gate each took the take or the send on their own.
 
 Each reset must be held low for at least 4 cycles of ``pclk`` (80 ns) with both clocks
 running. That covers the two-stage synchronizers in both domains with margin.
@@ -732,9 +776,9 @@ The test needs the core stopped, and it must not meet the memory clear or a samp
   before it raises the select. A clear that started in the core just before the
   request arrived (the status bits cross separately and may lag by one ``pclk``
   cycle) is therefore finished first.
-- The core control is unchanged in release 3.0. The unit's acceptance hold is
-  combined with the core control's in the top, and the unit reads the same idle
-  signals. Release 3.1 adds the clear that a test owes (Clear after every test in
+- The core control combines the unit's acceptance hold, through its own copy of the
+  unit's busy flag (Resets of one side), with the clear's, and the unit reads the
+  same idle signals. Release 3.1 adds the clear that a test owes (Clear after every test in
   release 3.1).
 - When the result reaches APB, the register file sends the register image with a
   clear request, as a ``CMD.CLEAR`` write does, so the memories are cleared after
@@ -772,17 +816,17 @@ alone:
   edge, so a test that has selected a memory always owes a clear, and one that a
   reset ends before that edge owes none.
 - It is cleared by ``rst_n``, and at the edge after a clear is seen running with the
-  unit idle (``clearing_q`` high and ``u_mbist.busy_q`` low).
+  unit idle (the clearing flag's view high and the busy copy ``mbist_busy_q`` low).
 - While it is set, with the unit idle and out of its last phase, the core treats
   bit 0 of every image that it takes as set. That image then both loads ``INIT`` and
   starts the clear, as an image with ``CMD.CLEAR`` does.
 
-The unit's busy flag is its acceptance hold (``accept_hold``, the same register as
-``busy_q``). Its last phase (``phase_q`` = 3, the tail) runs from the last March
+The core control's copy of the unit's busy flag (``mbist_busy_q``) is the acceptance
+hold. The unit's last phase (``phase_q`` = 3, the tail) runs from the last March
 operation to the result, and the unit stays in it after the result until the next
 start or a handshake reset. The flag's next state is (select or flag) and not
 (clearing and not busy), and the image's clear bit is bit 0 or (flag and not busy
-and not tail).
+and not tail), with the core control's copies of busy and tail.
 
 ``presetn`` resets the unit, its phase and the handshake ends, but not the flag, so
 the first image after the reset, which carries the APB reset values, starts the
