@@ -470,6 +470,7 @@ ci:
 	    "model=$(PYTHON) tests/test_model.py" \
 	    "cases=$(PYTHON) model/gen_cases.py --check" \
 	    "function=$(MAKE) --no-print-directory -j 4 function" \
+	    "reset-domains=$(MAKE) --no-print-directory reset-domains test-reset-domains" \
 	    "clear-hold=$(MAKE) --no-print-directory clear-hold test-clear-hold" \
 	    "proofs=$(MAKE) --no-print-directory -j 4 cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
@@ -478,6 +479,7 @@ ci:
 	    "periods=$(MAKE) --no-print-directory bench-periods" \
 	    "shift-change=$(MAKE) --no-print-directory shift-change test-shift-change"
 include mk/checks.mk
+include mk/reset_domains.mk
 include mk/bench.mk
 include mk/shift_change.mk
 include mk/mbist.mk
