@@ -1,7 +1,8 @@
 # RESET DOMAINS
 # On the synthesized netlist, every flop that a reset clears at once must
 # take its data and its clock gates' enables only from flops of its clock
-# that no other reset clears at once. Scan is held off.
+# that no other reset clears at once, or through one of the deciding
+# registers and clock gates of the allow list. Scan is held off.
 .PHONY: reset-domains test-reset-domains
 
 RESET_DOMAINS_ALLOW := tests/reset_domains/allowed.txt

@@ -669,18 +669,32 @@ def cone_path(net, step):
 
 
 # ALLOW LIST
+# Each line names a deciding element with its reason: "register PATTERN" lets
+# the matching flops take such inputs at all, "gate PATTERN" lets the flops
+# behind a matching clock gate take them through its enable alone.
 def read_allow_list(path):
     allowed = []
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        fields = line.split(None, 1)
-        if len(fields) < 2 or not fields[1].strip():
-            raise CheckError(f"{path}:{number}: pattern {fields[0]} has no written reason")
-        pattern = re.compile(".*".join(re.escape(part) for part in fields[0].split("*")) + "$")
-        allowed.append((fields[0], pattern, fields[1].strip()))
+        fields = line.split(None, 2)
+        if fields[0] not in ("register", "gate"):
+            raise CheckError(f"{path}:{number}: {fields[0]} is neither register nor gate")
+        if len(fields) < 3 or not fields[2].strip():
+            raise CheckError(f"{path}:{number}: pattern {fields[1] if len(fields) > 1 else ''} has no written reason")
+        pattern = re.compile(".*".join(re.escape(part) for part in fields[1].split("*")) + "$")
+        allowed.append((f"{fields[0]} {fields[1]}", fields[0], pattern, fields[2].strip()))
     return allowed
+
+
+def allowing_entry(allowed, destination, route):
+    for name, kind, regex, _ in allowed:
+        if kind == "register" and regex.match(destination):
+            return name
+        if kind == "gate" and route != "data" and regex.match(route):
+            return name
+    return None
 
 
 def check(arguments):
@@ -727,52 +741,55 @@ def check(arguments):
     crossing = 0
     for instance in checked:
         bits, gates = clock[id(instance)]
-        starts = [(net, f"{register_name(instance)} data") for net in instance["data"]]
+        routes = [("data", [(net, f"{register_name(instance)} data") for net in instance["data"]])]
         for gate in gates:
-            starts += [(net, f"{gate['name']} enable") for net in gate["enable"]]
-        sources, step = cone_sources(starts, driver, fanin)
-        for source, net in sources.values():
-            extra = resets[id(source)] & ~resets[id(instance)]
-            if not extra:
-                continue
-            if clock[id(source)][0] != bits:
-                crossing += 1
-                continue
-            pairs.append((register_name(instance), register_name(source), instance, source, cone_path(net, step)))
+            routes.append((gate["name"], [(net, f"{gate['name']} enable") for net in gate["enable"]]))
+        for route, starts in routes:
+            sources, step = cone_sources(starts, driver, fanin)
+            for source, net in sources.values():
+                extra = resets[id(source)] & ~resets[id(instance)]
+                if not extra:
+                    continue
+                if clock[id(source)][0] != bits:
+                    crossing += 1
+                    continue
+                pairs.append((register_name(instance), register_name(source), instance, source,
+                               cone_path(net, step), route))
 
     # REPORT
     destinations = defaultdict(list)
     for pair in sorted(pairs, key=lambda pair: (pair[0], pair[1])):
         destinations[pair[0]].append(pair)
-    used = {pattern: 0 for pattern, _, _ in allowed}
+    used = {name: 0 for name, _, _, _ in allowed}
     allowed_pairs = 0
     failing = set()
     for destination, group in destinations.items():
-        match = next((pattern for pattern, regex, _ in allowed if regex.match(destination)), None)
-        for name, source_name, instance, source, path in group:
+        for name, source_name, instance, source, path, route in group:
+            match = allowing_entry(allowed, destination, route)
             clock_names = port_names(ports, clock[id(instance)][0])
             mark = f"allowed by {match}: " if match else ""
+            through = "data" if route == "data" else f"enable of {route}"
             print(f"{mark}{name} ({port_names(ports, resets[id(instance)])}) from {source_name} "
-                  f"({port_names(ports, resets[id(source)])}), {clock_names}")
+                  f"({port_names(ports, resets[id(source)])}), {clock_names}, {through}")
             if arguments.paths:
                 print(f"    {source['name']} -> {path}")
-        if match:
-            used[match] += 1
-            allowed_pairs += len(group)
-        else:
-            failing.add(destination)
-    unused = [pattern for pattern, count in used.items() if count == 0]
+            if match:
+                used[match] += 1
+                allowed_pairs += 1
+            else:
+                failing.add(destination)
+    unused = [name for name, count in used.items() if count == 0]
     failing_pairs = len(pairs) - allowed_pairs
     print(f"reset_domains: {len(checked)} flops with an asynchronous clear or preset checked, "
           f"{len(flops) - len(checked)} without one skipped")
     print(f"reset_domains: {len(pairs)} pairs into {len(destinations)} flops, {allowed_pairs} of them allowed "
-          f"by {len(allowed) - len(unused)} patterns; {crossing} pairs between clocks left to the crossing checks")
+          f"by {len(allowed) - len(unused)} entries; {crossing} pairs between clocks left to the crossing checks")
     problems = []
     if failing_pairs:
         problems.append(f"{failing_pairs} pairs into {len(failing)} flops take data or a clock enable "
                         f"from a flop that another reset clears")
     if unused:
-        problems.append(f"allowed patterns match no violating flop: {', '.join(unused)}")
+        problems.append(f"allowed entries match no pair: {', '.join(unused)}")
     if problems:
         print(f"reset_domains: FAIL {'; '.join(problems)}")
         return 1
@@ -786,7 +803,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=0 or NAME=1 for an input port")
-    parser.add_argument("--allow", help="destination patterns, each with a written reason")
+    parser.add_argument("--allow", help="deciding registers and clock gates, each with a written reason")
     parser.add_argument("--paths", action="store_true", help="print one path through each pair's cone")
     arguments = parser.parse_args()
     try:

@@ -10,9 +10,11 @@ sed '0,/\.D([^)]*)/s//.D(undriven_net)/' "$NETLIST" > "$FAULT_DIR/undriven.v"
 awk '/cell \(sg13g2_nand2_1\)/ { inside = 1 } inside && /^ *function :/ { inside = 0; next } { print }' \
     "$CELL_LIBERTY" > "$FAULT_DIR/cells.lib"
 cp tests/reset_domains/allowed.txt "$FAULT_DIR/unused.txt"
-echo "u_regs.no_such_q spare pattern" >> "$FAULT_DIR/unused.txt"
+echo "register u_regs.no_such_q spare pattern" >> "$FAULT_DIR/unused.txt"
 cp tests/reset_domains/allowed.txt "$FAULT_DIR/no_reason.txt"
-echo "u_regs.snap_flight_q" >> "$FAULT_DIR/no_reason.txt"
+echo "register u_regs.snap_flight_q" >> "$FAULT_DIR/no_reason.txt"
+cp tests/reset_domains/allowed.txt "$FAULT_DIR/no_kind.txt"
+echo "u_regs.snap_flight_q any reason" >> "$FAULT_DIR/no_kind.txt"
 
 passed=0
 failed=0
@@ -36,10 +38,10 @@ expect() {
 }
 
 expect release "$NETLIST" "$RESET_DOMAINS_CHECK" \
-    "^u_regs.snap_flight_q (presetn) from u_regs.cfg_dirty_q (rst_n, presetn), pclk$" \
-    "^u_regs.snap_pending_q (presetn) from u_regs.cfg_dirty_q (rst_n, presetn), pclk$" \
-    "^u_ctrl.clearing_q (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk$" \
-    "^u_ctrl.active_q (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk$" \
+    "^u_regs.snap_flight_q (presetn) from u_regs.cfg_dirty_q (rst_n, presetn), pclk, data$" \
+    "^u_regs.snap_pending_q (presetn) from u_regs.cfg_dirty_q (rst_n, presetn), pclk, data$" \
+    "^u_ctrl.clearing_q (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk, data$" \
+    "^u_ctrl.active_q (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk, data$" \
     "^reset_domains: [0-9]* flops with an asynchronous clear or preset checked" \
     "^reset_domains: FAIL [0-9]* pairs into [0-9]* flops take data or a clock enable"
 expect garbled "$FAULT_DIR/garbled.v" "$RESET_DOMAINS_CHECK" "FAIL .*garbled.v:[0-9]*: unparsed netlist line"
@@ -48,8 +50,10 @@ expect undriven "$FAULT_DIR/undriven.v" "$RESET_DOMAINS_CHECK" "FAIL net undrive
 expect no_function "$NETLIST" "${RESET_DOMAINS_CHECK/$CELL_LIBERTY/$FAULT_DIR/cells.lib}" \
     "FAIL .*cells.lib: cell sg13g2_nand2_1 output Y has no function"
 expect unused_pattern "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/unused.txt" \
-    "FAIL .*allowed patterns match no violating flop: u_regs.no_such_q"
+    "FAIL .*allowed entries match no pair: .*register u_regs.no_such_q"
 expect no_reason "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/no_reason.txt" \
-    "FAIL .*no_reason.txt:3: pattern u_regs.snap_flight_q has no written reason"
+    "FAIL .*no_reason.txt:[0-9]*: pattern u_regs.snap_flight_q has no written reason"
+expect no_kind "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/no_kind.txt" \
+    "FAIL .*no_kind.txt:[0-9]*: u_regs.snap_flight_q is neither register nor gate"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

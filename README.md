@@ -178,7 +178,7 @@ runs. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
 | `make fill-estimate`, `make current-density` | the fill's estimated effect on timing and power, and the current density of the supply grid, each on sign-off's outputs, with `test-` targets that plant faults |
 | `make mbist-test` | the self-test alone on the testbench's own SRAM models, which the planted memory faults patch |
 | `make mbist-window`, `make stream-window` | the power windows of the self-test and of the streaming workload, as sign-off configurations |
-| `make reset-domains`, `make test-reset-domains` | the synthesized netlist in functional mode, checked for flops that one reset clears at once and that take data or a clock gate's enable from a flop of the same clock that another reset clears at once. tests/reset_domains/allowed.txt names the allowed destinations with their reasons. The test synthesizes release 5.0 (96bd0b2), on which the check must fail, and plants faults in copies of its inputs |
+| `make reset-domains`, `make test-reset-domains` | the synthesized netlist in functional mode, checked for flops that one reset clears at once and that take data or a clock gate's enable from a flop of the same clock that another reset clears at once. tests/reset_domains/allowed.txt names the deciding registers and clock gates through which such inputs may pass, each with its reason. The test synthesizes release 5.0 (96bd0b2), on which the check must fail, and plants faults in copies of its inputs |
 | `make clear-hold`, `make test-clear-hold` | every bench run in a wrapper that fails on a clear write under a set select chain, and the same on the planted fault |
 | `make bench-periods` | every testbench run at 7.5, 6.667, 7.1 and 6.666 ns, with a planted fault |
 | `make shift-change`, `make test-shift-change` | `SHIFTS` written while 24 sensors stream, in four cases at 7.5 and 6.667 ns, every word against the model with each sample in flight on the old or the new value of each field, and the same on release 5.0's RTL, which must fail |
