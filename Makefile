@@ -440,7 +440,7 @@ SIGNOFF_RUN ?= unnumbered
 # The CORDIC's proof against release 4.1's unit takes about 10 minutes, so it
 # runs here and not in CI.
 signoff: views layout-checks scan-shift xcheck random-start bench-periods cordic-range clear-hold test-clear-hold composition macro-inputs top \
-        cordic-angle-equivalence test-cordic-angle-equivalence shift-change test-shift-change
+        cordic-angle-equivalence test-cordic-angle-equivalence shift-change test-shift-change reset-domains test-reset-domains
 	@status=0; \
 	for grade in $(GRADES); do \
 	    env -u CORE_PERIOD_NS signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
