@@ -47,7 +47,7 @@ global_route -start_incremental
 # route, past the single-port macro's 64 fF limit (run 041), so repair keeps
 # a margin below every capacitance limit.
 repair_design -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.0
 
 # TIE CELLS
