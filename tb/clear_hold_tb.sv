@@ -50,7 +50,7 @@ module clear_hold_tb;
                               bench.dut.clear_addr, hold));
         end
       end
-      if (bench.dut.u_ctrl.cfg_take === 1'b1 && bench.dut.bist_select === 1'b0 && bench.dut.mbist_accept_hold === 1'b1
+      if (bench.dut.u_ctrl.cfg_take === 1'b1 && bench.dut.bist_select === 1'b0 && bench.dut.u_mbist.busy_q === 1'b1
           && selected) begin
         window_images++;
       end
@@ -73,17 +73,17 @@ module clear_hold_tb;
     end
 
     // where the last test stands
-    if (bench.dut.mbist_accept_hold === 1'b1 && !busy_now) begin
+    if (bench.dut.u_mbist.busy_q === 1'b1 && !busy_now) begin
       selected = 1'b0;
       held = 1'b0;
     end
     if (bench.dut.bist_select === 1'b1) selected = 1'b1;
     if (hold !== 8'h00) held = 1'b1;
-    if (busy_now && bench.dut.mbist_accept_hold !== 1'b1 && bench.presetn === 1'b1 && bench.rst_n === 1'b1) begin
+    if (busy_now && bench.dut.u_mbist.busy_q !== 1'b1 && bench.presetn === 1'b1 && bench.rst_n === 1'b1) begin
       result_sent = 1'b1;
     end
     if (bench.dut.clearing === 1'b1 || bench.rst_n !== 1'b1) result_sent = 1'b0;
-    busy_now = bench.dut.mbist_accept_hold === 1'b1;
+    busy_now = bench.dut.u_mbist.busy_q === 1'b1;
     select_now = bench.dut.bist_select === 1'b1;
     clearing_now = bench.dut.clearing === 1'b1;
     take_now = bench.dut.u_ctrl.cfg_take === 1'b1;
