@@ -333,7 +333,7 @@ module demod_apb_regs (
   );
 
   assign snap_idle = (snap_req == snap_ack_seen_q);
-  assign snap_done = snap_ack_sync ^ snap_ack_seen_q;
+  assign snap_done = (snap_ack_sync ^ snap_ack_seen_q) & rst_hs_n;
   assign snap_send = snap_owed_q & ~snap_sent_q & snap_idle & ~cfg_busy;
   assign snap_busy = snap_owed_q;
 
@@ -354,7 +354,8 @@ module demod_apb_regs (
   // COUNTER COPIES
   // A core reset clears the handshake's end at once, so snap_done can fall at
   // any time. Only this gate samples it: the copies and the toggle that
-  // records the copy are taken by one pulse or none.
+  // records the copy are taken by one pulse or none. The handshake reset
+  // masks snap_done, as both flops of its comparison clear with it.
   demod_clock_gate u_counters_gate (
     .clk_in      (pclk),
     .enable      (snap_done | ~rst_n),
@@ -444,7 +445,7 @@ module demod_apb_regs (
   // Busy falls in the cycle that the result is copied, not when the
   // acknowledge arrives, so no read sees it low before DONE is set.
   assign mbist_busy = mbist_req ^ mbist_ack_seen_q;
-  assign mbist_done = mbist_ack_sync ^ mbist_ack_seen_q;
+  assign mbist_done = (mbist_ack_sync ^ mbist_ack_seen_q) & rst_hs_n;
 
   always_ff @(posedge pclk or negedge rst_hs_n) begin
     if (!rst_hs_n) begin

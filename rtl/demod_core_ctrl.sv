@@ -35,7 +35,7 @@ module demod_core_ctrl (
   input  logic         mbist_tail,       // self-test in its last phase or ended with its result
   output logic         accept_enable,
   output logic         clearing,
-  output logic         status_clearing,  // clearing_q, for the APB status
+  output logic         status_clearing,  // the clearing view a cycle late, for the APB status
   output logic         clear_active,
   output logic [7:0]   clear_addr,
   output logic [31:0]  clear_word
@@ -70,6 +70,7 @@ module demod_core_ctrl (
 
   logic        clearing_q;
   logic        clearing_now;
+  logic        clearing_status_q;
   logic        active_q;
   logic [7:0]  addr_q;
   logic        drained_q;
@@ -86,7 +87,9 @@ module demod_core_ctrl (
     .q     (cfg_req_sync)
   );
 
-  assign cfg_take = cfg_req_sync ^ cfg_ack;
+  // Either reset clears both flops of the comparison, so the handshake
+  // reset masks it: a skew between their clears must not open the gate.
+  assign cfg_take = (cfg_req_sync ^ cfg_ack) & rst_hs_n;
 
   always_ff @(posedge clk or negedge rst_hs_n) begin
     if (!rst_hs_n) begin
@@ -170,13 +173,14 @@ module demod_core_ctrl (
   // The unit's busy and tail flags are taken into registers of the core
   // reset, since presetn clears them at once. busy_q's copy follows it at the
   // same edges, and the tail's copy a cycle late, which is harmless because
-  // busy covers the tail's rise and its fall at a start.
+  // busy covers the tail's rise and its fall at a start. The busy copy's
+  // input is masked by the handshake reset like the takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_busy_q <= 1'b0;
       mbist_tail_q <= 1'b0;
     end else begin
-      mbist_busy_q <= mbist_busy_next;
+      mbist_busy_q <= mbist_busy_next & rst_hs_n;
       mbist_tail_q <= mbist_tail;
     end
   end
@@ -263,7 +267,7 @@ module demod_core_ctrl (
     .q     (snap_req_sync)
   );
 
-  assign snap_take = snap_req_sync ^ snap_ack;
+  assign snap_take = (snap_req_sync ^ snap_ack) & rst_hs_n;
 
   always_ff @(posedge clk or negedge rst_hs_n) begin
     if (!rst_hs_n) begin
@@ -319,7 +323,6 @@ module demod_core_ctrl (
     end
   end
 
-  // The clearing flag crosses to APB straight from its flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing_q <= 1'b1;
@@ -346,10 +349,22 @@ module demod_core_ctrl (
     end
   end
 
+  // STATUS
+  // The clearing flag crosses to APB from a register of its own, which
+  // follows the view a cycle late. The view has no gap where a take meets
+  // the sweep's last address, while the sequencer's flag does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_status_q <= 1'b1;
+    end else begin
+      clearing_status_q <= clearing_now;
+    end
+  end
+
   // Acceptance also stops for the self-test from its take until its result.
   assign accept_enable = ~clearing_now & ~mbist_busy_q;
   assign clearing = clearing_now;
-  assign status_clearing = clearing_q;
+  assign status_clearing = clearing_status_q;
   assign clear_active = active_q;
   assign clear_addr = addr_q;
 

@@ -114,7 +114,7 @@ reason = "in test mode the reset pins bypass their synchronizers and drive the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_req", "u_ctrl.cfg_ack", "u_regs.snap_req", "u_ctrl.snap_ack", "u_regs.mbist_req", "u_mbist.mbist_ack", "u_input.running", "u_ctrl.clearing_q"]
+from = ["u_regs.cfg_req", "u_ctrl.cfg_ack", "u_regs.snap_req", "u_ctrl.snap_ack", "u_regs.mbist_req", "u_mbist.mbist_ack", "u_input.running", "u_ctrl.clearing_status_q"]
 reason = "request and acknowledge toggles of the three handshakes and the two status levels, each through a two-flop synchronizer"
 
 [[crossing]]
