@@ -39,8 +39,27 @@ $(RESET_DOMAINS_FAULT_NETLIST): $(call hashes,tools/synth.tcl tools/tools.mk flo
 	    || (tail -30 $(RESET_DOMAINS_FAULT_DIR)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(RESET_DOMAINS_FAULT_DIR)/synth.log
 
-# The release's netlist must fail with its known pairs, and copies of its
-# inputs with one fault each must fail with their own message.
-test-reset-domains: $(RESET_DOMAINS_FAULT_NETLIST)
+# UNMASKED TAKE
+# This RTL with the configuration take left unmasked, synthesized alike, on
+# which the check must find the copy gate's enable not masked.
+RESET_DOMAINS_UNMASKED_PATCH := tests/reset_domains/unmasked_take.patch
+RESET_DOMAINS_UNMASKED_DIR := $(CHECKS)/reset_domains_unmasked
+RESET_DOMAINS_UNMASKED_NETLIST := $(RESET_DOMAINS_UNMASKED_DIR)/synth/$(DESIGN).v
+
+$(RESET_DOMAINS_UNMASKED_NETLIST): $(call hashes,$(RTL_FILES) $(SDC) $(RESET_DOMAINS_UNMASKED_PATCH) tools/synth.tcl tools/tools.mk flow/demod/setup.tcl mk/reset_domains.mk)
+	@rm -rf $(RESET_DOMAINS_UNMASKED_DIR) && mkdir -p $(RESET_DOMAINS_UNMASKED_DIR)/synth $(RESET_DOMAINS_UNMASKED_DIR)/constraints
+	@cp -r rtl $(RESET_DOMAINS_UNMASKED_DIR)/ && cp $(SDC) $(RESET_DOMAINS_UNMASKED_DIR)/$(SDC)
+	@patch -p1 -s --no-backup-if-mismatch -d $(RESET_DOMAINS_UNMASKED_DIR) < $(RESET_DOMAINS_UNMASKED_PATCH) \
+	    || { echo "reset_domains: FAIL $(RESET_DOMAINS_UNMASKED_PATCH) does not apply"; exit 1; }
+	$(SYNTH) $(RESET_DOMAINS_UNMASKED_DIR)/synth $(SYNTH_THREADS) $(RESET_DOMAINS_UNMASKED_DIR)/$(SDC) \
+	    $(addprefix $(RESET_DOMAINS_UNMASKED_DIR)/,$(RTL_FILES)) > $(RESET_DOMAINS_UNMASKED_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(RESET_DOMAINS_UNMASKED_DIR)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(RESET_DOMAINS_UNMASKED_DIR)/synth.log
+
+# The release's netlist must fail with its known pairs, the unmasked take
+# with its gate, and copies of the release's inputs with one fault each with
+# their own message.
+test-reset-domains: $(RESET_DOMAINS_FAULT_NETLIST) $(RESET_DOMAINS_UNMASKED_NETLIST)
 	RESET_DOMAINS_CHECK="$(RESET_DOMAINS_CHECK)" NETLIST=$(RESET_DOMAINS_FAULT_NETLIST) \
+	    UNMASKED_NETLIST=$(RESET_DOMAINS_UNMASKED_NETLIST) \
 	    CELL_LIBERTY=$(firstword $(SLOW_LIBS)) FAULT_DIR=$(RESET_DOMAINS_FAULT_DIR)/faults tests/reset_domains/run.sh

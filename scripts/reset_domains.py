@@ -279,12 +279,14 @@ def cell_model(name, group, bus_types, path):
         attributes = state["attributes"]
         cell["kind"] = "flop" if state["kind"] == "ff" else "latch"
         cell["state"] = set(state["arguments"])
+        cell["state_order"] = list(state["arguments"])
         clock_key, data_key = ("clocked_on", "next_state") if state["kind"] == "ff" else ("enable", "data_in")
         if clock_key not in attributes or data_key not in attributes:
             raise CheckError(f"{path}: cell {name} has no {clock_key} or {data_key}")
         cell["clock"] = parse_function(attributes[clock_key])
         cell["data"] = parse_function(attributes[data_key])
         cell["asynchronous"] = [parse_function(attributes[key]) for key in ("clear", "preset") if key in attributes]
+        cell["asynchronous_kinds"] = [key for key in ("clear", "preset") if key in attributes]
     elif children(group, "statetable"):
         raise CheckError(f"{path}: cell {name} has a state table that is no clock gate")
     for pin_name in cell["outputs"]:
@@ -668,10 +670,117 @@ def cone_path(net, step):
         net = later
 
 
+# MASKS
+# A deciding element whose input compares several flops that a reset clears
+# at once can see a pulse while they clear with some skew, unless that reset
+# masks the input. With the given ports asserted and the others released,
+# reset synchronizers (flops whose outputs reach a clear or preset) take their
+# reset or released state and every other flop is free. The input is masked
+# where no flop that those ports clear can then change it.
+def reset_synchronizers(design, driver, fanin):
+    found = set()
+    queue = deque(net for instance in design["instances"] if instance["cell"]["kind"] in ("flop", "latch")
+                  for net in instance["asynchronous"])
+    seen = set(queue)
+    while queue:
+        net = queue.popleft()
+        kind, instance, _ = driver[net]
+        if kind != "cell":
+            continue
+        if instance["cell"]["kind"] == "comb":
+            for source in fanin.get(net, []):
+                if source not in seen:
+                    seen.add(source)
+                    queue.append(source)
+        elif instance["cell"]["kind"] in ("flop", "latch"):
+            found.add(id(instance))
+    return found
+
+
+def masked_values(design, order, base, synchronizers, ports, asserted):
+    value = dict(base)
+    for port in ports:
+        if port not in value:
+            value[port] = 0 if port in asserted else 1
+    flops = [instance for instance in design["instances"] if id(instance) in synchronizers]
+    changed = True
+    while changed:
+        changed = False
+        for instance in flops:
+            cell = instance["cell"]
+            fixed = {pin: value[net] for pin, net in instance["pins"].items()
+                     if pin in cell["inputs"] and net in value}
+            active = dict(zip(cell["asynchronous_kinds"],
+                              (sensitivity(tree, fixed)[0] for tree in cell["asynchronous"])))
+            if active.get("clear") == 1:
+                state = 0
+            elif active.get("preset") == 1:
+                state = 1
+            elif all(level == 0 for level in active.values()):
+                state = 0 if "preset" in active else 1
+            else:
+                continue
+            names = cell["state_order"]
+            levels = {names[0]: state}
+            if len(names) > 1:
+                levels[names[1]] = 1 - state
+            for pin, tree in cell["functions"].items():
+                net = instance["pins"].get(pin)
+                level = evaluate(tree, levels)
+                if net is not None and value.get(net) != level:
+                    value[net] = level
+                    changed = True
+        for instance in order:
+            fixed = {pin: value[net] for pin, net in instance["pins"].items()
+                     if pin in instance["cell"]["inputs"] and net in value}
+            for pin, tree in instance["cell"]["functions"].items():
+                net = instance["pins"].get(pin)
+                if net is None or net in value:
+                    continue
+                constant = sensitivity(tree, fixed)[0]
+                if constant is not None:
+                    value[net] = constant
+                    changed = True
+    return value
+
+
+def scenario_fanin(order, value):
+    fanin = {}
+    for instance in order:
+        fixed = {pin: value[net] for pin, net in instance["pins"].items()
+                 if pin in instance["cell"]["inputs"] and net in value}
+        for pin, tree in instance["cell"]["functions"].items():
+            net = instance["pins"].get(pin)
+            if net is not None:
+                fanin[net] = [instance["pins"][name] for name in sorted(sensitivity(tree, fixed)[1])]
+    return fanin
+
+
+def masked_sources(fanin, value, nets, driver):
+    reached = set()
+    queue = deque(net for net in nets if net not in value)
+    seen = set(queue)
+    while queue:
+        net = queue.popleft()
+        kind, instance, _ = driver[net]
+        if kind != "cell":
+            continue
+        if instance["cell"]["kind"] == "comb":
+            for source in fanin.get(net, []):
+                if source not in seen and source not in value:
+                    seen.add(source)
+                    queue.append(source)
+        elif instance["cell"]["kind"] in ("flop", "latch"):
+            reached.add(id(instance))
+    return reached
+
+
 # ALLOW LIST
 # Each line names a deciding element with its reason: "register PATTERN" lets
-# the matching flops take such inputs at all, "gate PATTERN" lets the flops
-# behind a matching clock gate take them through its enable alone.
+# the matching flops take such inputs at all, "masked PATTERN" the same where
+# the reset that clears the sources masks the flop's data, and "gate PATTERN"
+# lets the flops behind a matching clock gate take them through its enable
+# alone, which that reset must mask.
 def read_allow_list(path):
     allowed = []
     for number, line in enumerate(open(path), 1):
@@ -679,8 +788,8 @@ def read_allow_list(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split(None, 2)
-        if fields[0] not in ("register", "gate"):
-            raise CheckError(f"{path}:{number}: {fields[0]} is neither register nor gate")
+        if fields[0] not in ("register", "masked", "gate"):
+            raise CheckError(f"{path}:{number}: {fields[0]} is not register, masked or gate")
         if len(fields) < 3 or not fields[2].strip():
             raise CheckError(f"{path}:{number}: pattern {fields[1] if len(fields) > 1 else ''} has no written reason")
         pattern = re.compile(".*".join(re.escape(part) for part in fields[1].split("*")) + "$")
@@ -690,11 +799,11 @@ def read_allow_list(path):
 
 def allowing_entry(allowed, destination, route):
     for name, kind, regex, _ in allowed:
-        if kind == "register" and regex.match(destination):
-            return name
+        if kind in ("register", "masked") and regex.match(destination):
+            return name, kind
         if kind == "gate" and route != "data" and regex.match(route):
-            return name
-    return None
+            return name, kind
+    return None, None
 
 
 def check(arguments):
@@ -736,6 +845,9 @@ def check(arguments):
             resets[id(instance)] |= mask.get(net, 0)
 
     # PAIRS
+    synchronizers = reset_synchronizers(design, driver, fanin)
+    reset_ports = [port for index, port in enumerate(ports)
+                   if any(resets[id(instance)] >> index & 1 for instance in flops)]
     checked = [instance for instance in flops if instance["asynchronous"]]
     pairs = []
     crossing = 0
@@ -753,8 +865,10 @@ def check(arguments):
                 if clock[id(source)][0] != bits:
                     crossing += 1
                     continue
+                route_nets = instance["data"] if route == "data" else \
+                    next(gate["enable"] for gate in gates if gate["name"] == route)
                 pairs.append((register_name(instance), register_name(source), instance, source,
-                               cone_path(net, step), route))
+                               cone_path(net, step), route, extra, route_nets))
 
     # REPORT
     destinations = defaultdict(list)
@@ -763,14 +877,32 @@ def check(arguments):
     used = {name: 0 for name, _, _, _ in allowed}
     allowed_pairs = 0
     failing = set()
+    mask_memo = {}
+    unmasked = 0
     for destination, group in destinations.items():
-        for name, source_name, instance, source, path, route in group:
-            match = allowing_entry(allowed, destination, route)
+        for name, source_name, instance, source, path, route, extra, route_nets in group:
+            match, kind = allowing_entry(allowed, destination, route)
             clock_names = port_names(ports, clock[id(instance)][0])
-            mark = f"allowed by {match}: " if match else ""
             through = "data" if route == "data" else f"enable of {route}"
+            note = ""
+            if kind in ("masked", "gate"):
+                if extra not in mask_memo:
+                    asserted = {port for index, port in enumerate(ports) if extra >> index & 1}
+                    scenario = masked_values(design, order, value, synchronizers, reset_ports, asserted)
+                    mask_memo[extra] = (scenario, scenario_fanin(order, scenario))
+                key = (extra, id(instance), route)
+                if key not in mask_memo:
+                    scenario, scenario_fanins = mask_memo[extra]
+                    mask_memo[key] = masked_sources(scenario_fanins, scenario, route_nets, driver)
+                if id(source) not in mask_memo[key]:
+                    note = ", masked"
+                else:
+                    note = f", NOT MASKED by {port_names(ports, extra)}"
+                    unmasked += 1
+                    match = None
+            mark = f"allowed by {match}: " if match else ""
             print(f"{mark}{name} ({port_names(ports, resets[id(instance)])}) from {source_name} "
-                  f"({port_names(ports, resets[id(source)])}), {clock_names}, {through}")
+                  f"({port_names(ports, resets[id(source)])}), {clock_names}, {through}{note}")
             if arguments.paths:
                 print(f"    {source['name']} -> {path}")
             if match:
@@ -788,6 +920,8 @@ def check(arguments):
     if failing_pairs:
         problems.append(f"{failing_pairs} pairs into {len(failing)} flops take data or a clock enable "
                         f"from a flop that another reset clears")
+    if unmasked:
+        problems.append(f"{unmasked} of them through an input that the reset does not mask")
     if unused:
         problems.append(f"allowed entries match no pair: {', '.join(unused)}")
     if problems:

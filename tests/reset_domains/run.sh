@@ -1,6 +1,6 @@
 #!/bin/bash
 set -uo pipefail
-: "${RESET_DOMAINS_CHECK:?}" "${NETLIST:?}" "${CELL_LIBERTY:?}" "${FAULT_DIR:?}"
+: "${RESET_DOMAINS_CHECK:?}" "${NETLIST:?}" "${UNMASKED_NETLIST:?}" "${CELL_LIBERTY:?}" "${FAULT_DIR:?}"
 rm -rf "$FAULT_DIR" && mkdir -p "$FAULT_DIR"
 
 # FAULTY COPIES
@@ -44,6 +44,9 @@ expect release "$NETLIST" "$RESET_DOMAINS_CHECK" \
     "^u_ctrl.active_q (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk, data$" \
     "^reset_domains: [0-9]* flops with an asynchronous clear or preset checked" \
     "^reset_domains: FAIL [0-9]* pairs into [0-9]* flops take data or a clock enable"
+expect unmasked "$UNMASKED_NETLIST" "$RESET_DOMAINS_CHECK" \
+    "^u_ctrl.ctrl_q\[0\] (rst_n) from u_ctrl.cfg_ack (rst_n, presetn), clk, enable of u_ctrl.u_cfg_gate.u_cell, NOT MASKED by presetn$" \
+    "^reset_domains: FAIL .* through an input that the reset does not mask"
 expect garbled "$FAULT_DIR/garbled.v" "$RESET_DOMAINS_CHECK" "FAIL .*garbled.v:[0-9]*: unparsed netlist line"
 expect unknown_cell "$FAULT_DIR/unknown_cell.v" "$RESET_DOMAINS_CHECK" "FAIL .*unknown cell sg13g2_nand2_9"
 expect undriven "$FAULT_DIR/undriven.v" "$RESET_DOMAINS_CHECK" "FAIL net undriven_net .* has no driver"
@@ -54,6 +57,6 @@ expect unused_pattern "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/unused
 expect no_reason "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/no_reason.txt" \
     "FAIL .*no_reason.txt:[0-9]*: pattern u_regs.snap_flight_q has no written reason"
 expect no_kind "$NETLIST" "$RESET_DOMAINS_CHECK --allow $FAULT_DIR/no_kind.txt" \
-    "FAIL .*no_kind.txt:[0-9]*: u_regs.snap_flight_q is neither register nor gate"
+    "FAIL .*no_kind.txt:[0-9]*: u_regs.snap_flight_q is not register, masked or gate"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
