@@ -9,8 +9,9 @@ the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, the
 memory self-test of release 3.0 another, rows M1 to M11, and the clear after every
 self-test of release 3.1 (ECO 2) another, rows E1 to E7, and the floorplan of
 release 4.0 another, rows L1 to L14, the fill plan of release 4.1 rows F1 to F9,
-and the power plan of release 5.0 rows G1 to G13. Each row gives the failing case as found, the fix that the
-specification now carries, and the test or run that covers it. The result names the
+the power plan of release 5.0 rows G1 to G13, and the reset and shift mends of
+release 5.1 rows H1 to H13. Each row gives the failing case as found, the fix that
+the specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
 
@@ -1278,3 +1279,290 @@ scripts of its own. It ran no simulation, proof or layout. The rows are G1 to G1
      - As G8, and B touches no SRAM path.
      - bench reset runs, clear after a core reset, four-state reset run, scan shift
      - open
+
+Review of the reset and shift mends of release 5.1
+--------------------------------------------------
+
+Release 5.1 mends two faults of release 5.0 in the RTL. The normalizer carries each
+tracker shift with its sample from the cycle that masks its dither term (5d3f2be), and
+the registers that one reset alone clears take the handshake state through one
+deciding element for each group (1882412, specification, Resets of one side). We read
+both against the specification (The tracker loop, Resets of one side, Memory clear,
+Clear after every test in release 3.1) and the interface description (Resets,
+Registers, Where requests meet), and worked cases through the RTL cycle by cycle:
+clear images at each point of a sweep, each reset at the edges of the three
+handshakes, snapshot requests in a row, the self-test's start and result at
+``presetn``, and ``SHIFTS`` and ``CTRL`` written while samples stream. For each line of
+the reset-domain check's allow list we asked whether its element is the only one that
+samples the racing input, whether that input is a single flop, and whether either
+value is safe.
+
+Cases that only a simulation could settle were run as short probes on the simulator,
+of the core control or the register file alone or of the block. The probes are not
+kept in the repository. RTL simulation clears two flops of one reset at the same
+instant, so where a probe needed the skew of the reset tree it forced the later flop
+to its old value for 150 ps after the assertion, with the assertion 100 ps before a
+clock edge. At 6c108fc we ran ``make shift-change`` (8 of 8 runs pass, 3,024 words
+judged), ``make test-shift-change`` (release 5.0 mismatches in all four cases at both
+periods), ``make clear-hold`` (12 of 12 runs pass, no clear write under a set chain)
+and ``make reset-domains`` (pass, 829 allowed pairs into 313 flops, 4,300 flops
+without a reset skipped). No proof, layout or sign-off was run. The rows are H1 to
+H13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - H1
+     - ``SHIFTS`` written while samples stream. ``offset_dither_1`` and
+       ``offset_shift_1`` take ``cfg_offset_shift`` at the edge where a sample enters
+       cycle 1, and ``offset_shift`` reaches the offset step beside ``x_dithered_3``.
+       ``gain_shift_stage[1]`` takes ``cfg_gain_shift`` at the same edge, stage 5 masks
+       ``r_g``, and ``gain_shift``, registered beside ``gain_target``, sets the gain
+       step. A sample in flight at a take therefore uses the value of each field that it
+       entered with, for its mask and its step alike. Since ``r_o`` is below 2^s for the
+       shift s that masked it, the offset sum stays within 0 to 65535 and the clamp in
+       cycle 5 can no longer act. It holds.
+     - none
+     - As in the specification (The tracker loop).
+     - ``make shift-change`` (four cases at 7.5 and 6.667 ns, every word against the
+       model), ``make test-shift-change`` on release 5.0, the normalizer proofs with
+       both shifts held constant
+     - holds, both checks pass at 6c108fc, proofs not run again
+   * - H2
+     - ``CTRL`` written while samples stream. Each slice reads its ``OFFSET_EN`` bit
+       once, into ``trk_offset_step_4``, and its ``GAIN_EN`` bit once, into
+       ``trk_gain_step_7``, so a sample in flight takes one value of each enable,
+       possibly the new enable with the old shifts, as the interface allows. The RTL
+       holds, but no test changes an enable while words are judged. The shift-change
+       testbench writes ``SHIFTS`` alone and its model offers choices for the two shift
+       fields only, and the bench's ``CTRL`` writes in traffic keep the enables.
+     - minor
+     - We propose two more cases for ``make shift-change``, ``OFFSET_EN`` and
+       ``GAIN_EN`` cleared while 24 sensors stream (``CTRL`` 0x7F to 0x71 and to 0x0F),
+       with the model's choice extended to the enable fields.
+     - reading of the slice only
+     - open, the cases are not written
+   * - H3
+     - A clear image taken at the edge E at which a sweep takes its last address
+       (``active_q`` = 1 and ``addr_q`` = 255 before E). ``clear_toggle_q`` flips at E,
+       so ``sweep_last`` is still true there and ``clearing_q`` and ``active_q`` fall.
+       ``clear_started`` holds acceptance in the next cycle and sets ``clearing_q`` at
+       E + 1, and the new sweep writes every entry with the new ``INIT``. But
+       ``status_clearing``, which is ``clearing_q``, is low for that one ``clk`` cycle.
+       When the first ``pclk`` edge after E falls in it, about one time in three at
+       150 MHz, ``STATUS`` reads ``CLEARING`` = 0 for one ``pclk`` cycle from the edge
+       at which ``CFG_BUSY`` falls for that image, although a clear has just started. A
+       poll that waits for both to read 0 (interface description, Procedure, step 5) can
+       end there, and a start is then accepted and waits in the core, as for a clear
+       just begun. Release 5.0 set ``clearing_q`` at the take.
+     - minor
+     - We propose to cross ``STATUS.CLEARING`` from a flop of the core reset that copies
+       ``clearing_now`` (reset to 1). It has no dip and lags by one ``clk`` cycle.
+     - a probe of the core control with the take at each sweep address from 250 to 255
+       and in the two cycles after the sweep, in which the dip appears at 255 alone.
+       Bench test ``clear_request`` accepts two rises of ``CLEARING``, so it cannot see
+       the dip.
+     - open, the status flop is not built
+   * - H4
+     - A clear image taken in the middle of a sweep, or while the sequencer waits with
+       ``drained_q`` set. At address k, ``addr_q`` steps to k + 1 at the take edge E
+       while ``init_q`` takes the new ``INIT``, so entry k + 1 gets the new value, and
+       ``clear_started`` restarts the sweep at entry 0 from E + 1. In the wait,
+       ``active_q`` rises at E with the new ``INIT`` already in ``init_q``, so entry 0
+       is written with the new value at once and again after the restart. Acceptance
+       stays held throughout, and every entry ends with the new ``INIT``. It holds.
+     - none
+     - As in the specification (Memory clear), a restart one cycle after the take.
+     - bench test ``clear_request`` (a ``CMD.CLEAR`` at every ``pclk`` step through the
+       wait, the drain and both ends of the sweep), a probe of the core control with
+       takes at addresses 250 to 255, after the sweep and in the wait with ``drained_q``
+       set (all 256 entries hold the new ``INIT``). The counter proof of 1882412 leaves
+       out requests that meet a sweep, so only simulation covers the restart.
+     - holds, ``make clear-hold`` 12 of 12 runs at 6c108fc and the probe
+   * - H5
+     - ``presetn`` asserted at the edge of a pending take (``cfg_req_sync`` differs from
+       ``cfg_ack``). Only the flop that is 1 clears, so ``cfg_take`` falls once and
+       ``u_cfg_gate`` gives one pulse or none. The image, ``INIT``, ``image_pending_q``
+       and ``clear_toggle_q`` go together, and the APB end reloads the held image with
+       the reset values only at the first ``pclk`` edge after the assertion. A clear
+       taken there sweeps with the image's ``INIT`` and the default image that follows
+       starts none (interface, ``presetn`` after the image has arrived), and one not
+       taken is dropped with its image. It holds.
+     - none
+     - As in the specification (Resets of one side).
+     - bench tests ``reset_sweep`` (each reset in each ``clk`` cycle of a handshake,
+       after odd and even write counts) and ``clear_apb_reset``
+     - holds, ``make clear-hold`` 12 of 12 runs at 6c108fc
+   * - H6
+     - ``presetn`` with no take pending, after an odd number of images since both resets
+       ended, so that ``cfg_req_sync`` = ``cfg_ack`` = 1. ``u_cfg_gate``'s enable is
+       their XNOR in the netlist (``make reset-domains`` lists both as its sources), and
+       each clears at its own reset pin, so ``cfg_take`` pulses for the skew between
+       them. A pulse that covers the ``clk`` edge E at which the gate's latch closes
+       gives ``cfg_clk`` a pulse, and the copy takes the held image again. Its fields
+       are the copy's own, but ``clear_image`` is ``cfg_hold[0] | clear_owed``. When the
+       last image carried ``CMD.CLEAR`` (software that writes ``INIT`` and then
+       ``CMD.CLEAR``, or the register file's image after a result), ``clear_toggle_q``
+       flips and a whole clear runs in ``presetn`` alone, dropping samples and resetting
+       every tracker while the core streams. In a self-test the pulse starts the owed
+       clear with that image's ``INIT`` and clears ``clear_owed_q`` at E + 1, so the
+       image after ``presetn`` starts no clear and the memories keep the programmed
+       ``INIT`` while APB reads back the reset values. Where a wrapper's ``select_q``
+       clears after that edge, its chain still holds the memory at the first sweep
+       write, and entry 0 keeps a March word.
+     - major
+     - We propose that ``u_cfg_gate`` take its enable from one flop of the handshake
+       reset, which a reset can only clear, such as a flop that registers
+       ``cfg_req_sync ^ cfg_ack``, with the acknowledge kept in order with the copy. The
+       take then comes one ``clk`` edge later and *W* in the interface's table grows by
+       one. The allow list and the specification's table must then name that flop as the
+       element's only input.
+     - probes with ``cfg_ack`` cleared 150 ps late and ``presetn`` 100 ps before a
+       ``clk`` edge. The core control alone makes 256 clear writes in ``presetn`` (none
+       without the skew). The block, in a March element after ``INIT`` 0x20004000 and
+       ``CMD.CLEAR``, ends with entry 0 of ``u_mem_norm0`` at 0x20004000 and no clear
+       after ``presetn`` (0x10008000 without the skew), and with ``select_q`` of
+       ``u_mem_norm0`` also late, one clear write under a set chain and entry 0 at
+       0xFFFFFFFF. ``make reset-domains`` passes (H13).
+     - open, the RTL change is not made
+   * - H7
+     - ``rst_n`` while a snapshot is owed and not yet taken by the core, after an odd
+       number of completed snapshots, so that
+       ``u_snap_ack_sync.q`` = ``snap_ack_seen_q`` = 1 and ``snap_again_q`` = 0. The
+       counter gate's enable is their XNOR and can pulse at a ``pclk`` edge as the two
+       clear, as in H6. ``counters_q`` then takes ``snap_hold``, which still holds the
+       previous snapshot, ``snap_copied_q`` toggles, and ``snap_copy`` clears
+       ``snap_owed_q`` at the next edge. ``SNAP_BUSY`` falls during the core reset and
+       the six counters read values taken before the request, where the interface has
+       the request wait for the resent image and then complete.
+     - major
+     - As H6 for ``u_counters_gate``, with its enable from one flop that holds
+       ``snap_ack_sync ^ snap_ack_seen_q``. The copy comes one ``pclk`` edge later and
+       the owed flag falls one edge after it, as now.
+     - a probe of the register file with ``snap_ack_seen_q`` cleared 150 ps late, in
+       which ``SNAP_BUSY`` falls and ``ACCEPTED`` reads 100, the previous snapshot,
+       where it reads 200, taken after the request, without the skew
+     - open, the RTL change is not made
+   * - H8
+     - ``rst_n`` during a second self-test, the first having ended with its result, so
+       that ``u_mbist_ack_sync.q`` = ``mbist_ack_seen_q`` = 1 while ``BUSY`` reads 1.
+       The result gate's enable holds their XNOR and can pulse as they clear.
+       ``mbist_done_q`` is then set and ``mbist_result_q`` takes
+       ``u_mbist.mbist_result``, which has no reset and still holds the first test's
+       result. ``MBIST_STATUS`` reads ``DONE`` with the first test's ``PASS``, ``FAIL``
+       and ``MBIST_FIRST`` for a test that the reset ended. The interface has ``DONE``
+       stay 0, and the procedure then does not run the test again.
+     - major
+     - As H6 for ``u_mbist_result_gate``, its enable taken from one flop that holds the
+       acknowledge's difference. ``BUSY`` must then be held by that flop until the copy,
+       so that no read sees ``BUSY`` low before ``DONE``.
+     - a probe of the register file, in which a second test with ``CHECK`` set, which a
+       good part must fail, ended by ``rst_n`` reads ``MBIST_STATUS`` 0x00000006
+       (``DONE``, ``PASS``) with ``mbist_ack_seen_q`` cleared 150 ps late, and 0 without
+       the skew
+     - open, the RTL change is not made
+   * - H9
+     - ``presetn`` with the self-test unit idle after an odd number of tests
+       (``u_req_sync.q`` = ``mbist_ack`` = 1). ``busy_next`` is
+       ``take | (busy_q & ~finish)`` with ``take = (req_sync ^ mbist_ack) & ~busy_q``,
+       so it pulses as the two clear, and ``mbist_busy_q`` can take 1 at one edge though
+       ``busy_q`` is 0 before and after. ``accept_enable`` then falls for one cycle
+       while the core streams, ``synced`` and ``running`` clear, and the rest of the
+       frame is dropped and counted in ``DROPPED``, with the gap bit on the next frame.
+       The allow list and the specification's table say that the copy gives the old or
+       the new value. During a test ``busy_next`` can only fall, since ``finish`` cannot
+       rise while ``count_q`` and ``phase_q`` clear.
+     - minor
+     - We propose to state the one-cycle hold in the specification's table and in the
+       allow list. After ``presetn`` the core stops at the next frame start anyway, so
+       the cost is the rest of one frame. Taking ``pending`` from one flop would remove
+       it at one ``clk`` edge of start latency.
+     - reading, and ``make reset-domains``, which lists nine sources for
+       ``mbist_busy_q`` (``u_req_sync.q``, ``mbist_ack``, ``busy_q``, ``phase_q``,
+       ``count_q``)
+     - open, the wording is not changed
+   * - H10
+     - Snapshots at a core reset and in a row. A ``rst_n`` that meets a send clears
+       ``snap_req`` and ``snap_sent_q`` together, and ``snap_owed_q``, on ``presetn``
+       alone, keeps the request for the resend after the image. A ``rst_n`` at a copy
+       edge, while ``snap_done`` is 1, clears the one flop of the two that is 1, so the
+       gate gives one copy of a snapshot taken after the request, with its toggle, or
+       none and a resend. A ``CMD.SNAPSHOT`` written in the cycle of a copy sets
+       ``snap_again_q``, since ``snap_copy`` comes a cycle later, and one written in the
+       ``snap_copy`` cycle sets ``snap_owed_q`` again, so both get one more snapshot. Of
+       three or four requests in a row the first is sent, the second after the send sets
+       ``snap_again_q`` and later ones join it, and ``SNAP_BUSY`` falls only after a
+       copy sent after the last. ``snap_again_q`` samples ``snap_sent_q`` alone, and
+       either value serves a request that meets a ``rst_n``, the 1 by one more snapshot
+       and the 0 by the resend, which follows the write. It holds.
+     - none
+     - As in the specification (Resets of one side).
+     - bench tests ``registers``, ``reset_sweep`` and ``reset_traffic``, and a probe of
+       the register file with two to four requests 0 to 14 idle ``pclk`` cycles apart
+       (45 cases, each served by a snapshot taken after the last request). No bench test
+       queues a snapshot.
+     - holds, ``make clear-hold`` 12 of 12 runs at 6c108fc and the probe
+   * - H11
+     - The self-test at ``presetn`` and the owed clear's registers. A start that meets
+       ``presetn`` clears the unit and both handshake ends, ``mbist_busy_q`` holds
+       acceptance for at most one cycle of a stopped core, and the select never rose, so
+       no clear is owed. A result that meets ``presetn`` leaves ``DONE`` at 0 after the
+       reset, and ``clear_owed_q`` stays set unless the register file's clear image was
+       taken, so the image after ``presetn`` starts the owed clear. ``mbist_tail_q``
+       copies ``phase_q`` = 3, an AND of two flops that a reset only clears, so it can
+       fall but never rise at the assertion. ``clear_owed_q`` samples ``bist_select``
+       alone, and at a ``presetn`` that meets the select's first edge the wrappers'
+       ``select_q`` clears before ``settle_q`` samples it, so ``BIST_EN`` never rises
+       and either value is safe. It holds, apart from the take at the assertion of H6,
+       which the specification's sentence that no image can be taken until two ``clk``
+       edges after the reset ends (Clear after every test in release 3.1) leaves out.
+     - none
+     - As in the specification. The sentence on the take is mended with H6.
+     - ``make clear-hold`` (``presetn`` 4 times in the drain, 31 in the March elements,
+       6 after the select's fall and 13 with the result in flight), bench tests
+       ``mbist_resets`` and ``owed_*``
+     - holds, ``make clear-hold`` 12 of 12 runs at 6c108fc
+   * - H12
+     - An APB access whose capture edge meets ``rst_n``. ``rdata_q`` and ``slverr_q``
+       take ``BUSY`` and the refusals from ``mbist_req ^ mbist_ack_seen_q``. After an
+       odd number of tests both flops are 1 while idle, and as they clear a read can
+       show ``BUSY`` = 1 though it is 0 before and after, and a write of ``CTRL`` with
+       ``RUN`` set or of ``CMD`` with ``CLEAR`` can be refused with ``PSLVERR`` once.
+       The allow list says that a status bit reads its value from before or after the
+       assertion.
+     - minor
+     - We propose to say so in the allow list and in the specification's table. The
+       refused write changes nothing and ends with ``PSLVERR``, which software handles
+       already.
+     - reading, and ``make reset-domains``, which lists the sources of ``rdata_q`` and
+       ``slverr_q``
+     - open, the wording is not changed
+   * - H13
+     - The reset-domain check lets a listed gate or register take any cone of flops that
+       the other reset clears, so the XNOR enables of H6 to H8 and the function behind
+       ``mbist_busy_q`` pass as single deciding elements. It also skips the flops
+       without a reset as destinations and stops at them as sources. ``snap_hold`` is
+       such a word. ``u_snap_gate``'s enable is ``snap_req_sync ^ snap_ack``, which
+       pulses at either reset as in H6, so the held snapshot can change at a reset with
+       no request (at ``rst_n`` to a mix of cleared and running counts), although the
+       specification says that a reset can never change it. The counter copy takes it
+       only on its own acknowledge, so harm needs that copy and this pulse at the same
+       instant. Macros are opaque to the check. The memories' read data enters registers
+       without a reset, and what a self-test leaves in the memories is the owed clear's
+       concern (specification, Clear after every test in release 3.1).
+     - moderate
+     - We propose that the check fail where a deciding element's cone is not unate in
+       the flops that the other reset clears (an XNOR is not, the AND behind
+       ``mbist_tail_q`` is), unless its reason accepts a third value for one access (the
+       read registers), with release 5.1's netlist as its planted fault until H6 to H8
+       are mended. Held words loaded through a take of two handshake flops should be
+       named in the specification's crossing argument.
+     - ``make reset-domains`` at 6c108fc
+     - open, the check passes on release 5.1 with 829 allowed pairs
