@@ -37,13 +37,13 @@ done
 
 # The checker wants the same ports on both sides, so the release unit gains
 # the self-test inputs, which nothing in it reads, and the clearing flag's
-# status output.
+# status output through a register, as the unit has it.
 sed -i -e 's/^\(  input  logic \[6:0\]   unit_idle,\)$/\1\n  input  logic         mbist_select,\n  input  logic         mbist_busy_next,\n  input  logic         mbist_tail,/' \
     -e 's/^\(  output logic         clearing,\)$/\1\n  output logic         status_clearing,/' \
-    -e 's/^\(  assign clearing = clearing_q;\)$/\1\n  assign status_clearing = clearing_q;/' \
+    -e 's/^\(  assign clearing = clearing_q;\)$/\1\n\n  logic status_clearing_q;\n\n  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      status_clearing_q <= 1'"'"'b1;\n    end else begin\n      status_clearing_q <= clearing_q;\n    end\n  end\n\n  assign status_clearing = status_clearing_q;/' \
     "$work/release/demod_core_ctrl.sv"
-added=$(git show "$release:rtl/demod_core_ctrl.sv" | diff - "$work/release/demod_core_ctrl.sv" | grep -c -e '^> *input  logic *mbist_' -e '^> *output logic *status_clearing' -e '^> *assign status_clearing')
-[ "$added" -eq 5 ] || fail "the self-test inputs and the status output were not added to the release unit ($added of 5 lines)"
+added=$(git show "$release:rtl/demod_core_ctrl.sv" | diff - "$work/release/demod_core_ctrl.sv" | grep -c -e '^> *input  logic *mbist_' -e '^> *output logic *status_clearing' -e '^> *assign status_clearing' -e '^> *status_clearing_q <= ')
+[ "$added" -eq 7 ] || fail "the self-test inputs and the status register were not added to the release unit ($added of 7 lines)"
 
 # UNIT UNDER CHECK
 for file in $files; do
