@@ -1363,13 +1363,14 @@ H13.
        end there, and a start is then accepted and waits in the core, as for a clear
        just begun. Release 5.0 set ``clearing_q`` at the take.
      - minor
-     - We propose to cross ``STATUS.CLEARING`` from a flop of the core reset that copies
-       ``clearing_now`` (reset to 1). It has no dip and lags by one ``clk`` cycle.
+     - ``STATUS.CLEARING`` crosses from ``clearing_status_q``, a flop of the core reset
+       that copies ``clearing_now`` and resets to 1 (d393098). It has no dip and lags by
+       one ``clk`` cycle.
      - a probe of the core control with the take at each sweep address from 250 to 255
        and in the two cycles after the sweep, in which the dip appears at 255 alone.
        Bench test ``clear_request`` accepts two rises of ``CLEARING``, so it cannot see
        the dip.
-     - open, the status flop is not built
+     - mended in d393098, the locked testbench and ``make clear-hold`` pass on it
    * - H4
      - A clear image taken in the middle of a sweep, or while the sequencer waits with
        ``drained_q`` set. At address k, ``addr_q`` steps to k + 1 at the take edge E
@@ -1418,12 +1419,14 @@ H13.
        clears after that edge, its chain still holds the memory at the first sweep
        write, and entry 0 keeps a March word.
      - major
-     - We propose that ``u_cfg_gate`` take its enable from one flop of the handshake
-       reset, which a reset can only clear, such as a flop that registers
-       ``cfg_req_sync ^ cfg_ack``, with the acknowledge kept in order with the copy. The
-       take then comes one ``clk`` edge later and *W* in the interface's table grows by
-       one. The allow list and the specification's table must then name that flop as the
-       element's only input.
+     - We proposed that the gate take its enable from one flop that registers
+       ``cfg_req_sync ^ cfg_ack``. That moves the take one ``clk`` edge later, which the
+       locked testbench's wait after a core reset does not allow (interface description,
+       Memory clear after a core reset). Instead the comparison is ANDed with the
+       handshake reset (d393098), which is low from the assertion until both flops have
+       cleared, and ``make reset-domains`` requires that mask (9c5a58b). The mask holds
+       where the reset reaches the AND before the earlier clear reaches the comparison,
+       through that flop's clear arc, and no check measures that margin.
      - probes with ``cfg_ack`` cleared 150 ps late and ``presetn`` 100 ps before a
        ``clk`` edge. The core control alone makes 256 clear writes in ``presetn`` (none
        without the skew). The block, in a March element after ``INIT`` 0x20004000 and
@@ -1431,7 +1434,7 @@ H13.
        after ``presetn`` (0x10008000 without the skew), and with ``select_q`` of
        ``u_mem_norm0`` also late, one clear write under a set chain and entry 0 at
        0xFFFFFFFF. ``make reset-domains`` passes (H13).
-     - open, the RTL change is not made
+     - mended in d393098 but for the margin of the mask, which is listed
    * - H7
      - ``rst_n`` while a snapshot is owed and not yet taken by the core, after an odd
        number of completed snapshots, so that
@@ -1443,13 +1446,12 @@ H13.
        the six counters read values taken before the request, where the interface has
        the request wait for the resent image and then complete.
      - major
-     - As H6 for ``u_counters_gate``, with its enable from one flop that holds
-       ``snap_ack_sync ^ snap_ack_seen_q``. The copy comes one ``pclk`` edge later and
-       the owed flag falls one edge after it, as now.
+     - As H6, ``snap_done`` is ANDed with the APB end's handshake reset (d393098), and
+       the check requires the mask.
      - a probe of the register file with ``snap_ack_seen_q`` cleared 150 ps late, in
        which ``SNAP_BUSY`` falls and ``ACCEPTED`` reads 100, the previous snapshot,
        where it reads 200, taken after the request, without the skew
-     - open, the RTL change is not made
+     - mended in d393098 but for the margin of the mask, which is listed
    * - H8
      - ``rst_n`` during a second self-test, the first having ended with its result, so
        that ``u_mbist_ack_sync.q`` = ``mbist_ack_seen_q`` = 1 while ``BUSY`` reads 1.
@@ -1460,14 +1462,13 @@ H13.
        and ``MBIST_FIRST`` for a test that the reset ended. The interface has ``DONE``
        stay 0, and the procedure then does not run the test again.
      - major
-     - As H6 for ``u_mbist_result_gate``, its enable taken from one flop that holds the
-       acknowledge's difference. ``BUSY`` must then be held by that flop until the copy,
-       so that no read sees ``BUSY`` low before ``DONE``.
+     - As H6, ``mbist_done`` is ANDed with the APB end's handshake reset (d393098), and
+       the check requires the mask. ``BUSY`` still falls at the copy's edge.
      - a probe of the register file, in which a second test with ``CHECK`` set, which a
        good part must fail, ended by ``rst_n`` reads ``MBIST_STATUS`` 0x00000006
        (``DONE``, ``PASS``) with ``mbist_ack_seen_q`` cleared 150 ps late, and 0 without
        the skew
-     - open, the RTL change is not made
+     - mended in d393098 but for the margin of the mask, which is listed
    * - H9
      - ``presetn`` with the self-test unit idle after an odd number of tests
        (``u_req_sync.q`` = ``mbist_ack`` = 1). ``busy_next`` is
@@ -1480,14 +1481,13 @@ H13.
        the new value. During a test ``busy_next`` can only fall, since ``finish`` cannot
        rise while ``count_q`` and ``phase_q`` clear.
      - minor
-     - We propose to state the one-cycle hold in the specification's table and in the
-       allow list. After ``presetn`` the core stops at the next frame start anyway, so
-       the cost is the rest of one frame. Taking ``pending`` from one flop would remove
-       it at one ``clk`` edge of start latency.
+     - The busy copy's input is ANDed with the handshake reset (d393098), so the copy
+       takes the old value or 0 at the assertion. The allow list names it as a masked
+       register, and the check requires the mask.
      - reading, and ``make reset-domains``, which lists nine sources for
        ``mbist_busy_q`` (``u_req_sync.q``, ``mbist_ack``, ``busy_q``, ``phase_q``,
        ``count_q``)
-     - open, the wording is not changed
+     - mended in d393098 but for the margin of the mask, which is listed
    * - H10
      - Snapshots at a core reset and in a row. A ``rst_n`` that meets a send clears
        ``snap_req`` and ``snap_sent_q`` together, and ``snap_owed_q``, on ``presetn``
@@ -1538,12 +1538,11 @@ H13.
        The allow list says that a status bit reads its value from before or after the
        assertion.
      - minor
-     - We propose to say so in the allow list and in the specification's table. The
-       refused write changes nothing and ends with ``PSLVERR``, which software handles
-       already.
+     - The allow list and the specification's table say so. The refused write changes
+       nothing and ends with ``PSLVERR``, which software handles already.
      - reading, and ``make reset-domains``, which lists the sources of ``rdata_q`` and
        ``slverr_q``
-     - open, the wording is not changed
+     - mended in the documents
    * - H13
      - The reset-domain check lets a listed gate or register take any cone of flops that
        the other reset clears, so the XNOR enables of H6 to H8 and the function behind
@@ -1558,11 +1557,13 @@ H13.
        without a reset, and what a self-test leaves in the memories is the owed clear's
        concern (specification, Clear after every test in release 3.1).
      - moderate
-     - We propose that the check fail where a deciding element's cone is not unate in
-       the flops that the other reset clears (an XNOR is not, the AND behind
-       ``mbist_tail_q`` is), unless its reason accepts a third value for one access (the
-       read registers), with release 5.1's netlist as its planted fault until H6 to H8
-       are mended. Held words loaded through a take of two handshake flops should be
-       named in the specification's crossing argument.
+     - The check now fails where a gate's enable, or the data of a register listed as
+       masked, can still be changed by a source flop with the sources' reset asserted
+       and the others released (9c5a58b). A copy of the RTL with the take unmasked is its
+       planted fault. ``u_snap_gate``'s take is masked as well (d393098), so the held
+       snapshot no longer changes at a reset. Flops without a reset stay outside the
+       check as destinations, and the held words are argued in the specification
+       (Resets of one side).
      - ``make reset-domains`` at 6c108fc
-     - open, the check passes on release 5.1 with 829 allowed pairs
+     - mended in 9c5a58b for the gates and masked registers; flops without a reset are
+       not checked

@@ -472,25 +472,39 @@ clear sequencer               the clear toggle      sees a clear in the cycle af
                                                     acceptance at the take
 acceptance hold and owed      ``mbist_busy_q``,     copies of the unit's busy flag (from
 clear                         ``mbist_tail_q``,     its next state, so it follows
-                              ``clear_owed_q``      ``busy_q`` edge for edge) and tail
-                                                    flag (a cycle late); the owed flag
-                                                    samples the select
+                              ``clear_owed_q``      ``busy_q`` edge for edge, masked)
+                                                    and tail flag (a cycle late); the
+                                                    owed flag samples the select
 counter copies and their      the copy's clock gate the owed-snapshot flag falls a
 record                        (``u_counters_gate``) cycle after a recorded copy
 self-test result copy         its clock gate        ``DONE`` and the result together
 queued snapshot               ``snap_again_q``      whether the owed snapshot was sent
-APB read data and error       ``rdata_q``,          status bits, from before or after
-                              ``slverr_q``          the assertion
+APB read data and error       ``rdata_q``,          status bits from before or after
+                              ``slverr_q``          the assertion, or once a pulse of
+                                                    ``BUSY`` or a refusal
 ============================= ===================== ===================================
 
 Whether the owed snapshot has been sent is kept at the handshake's APB end, which
 either reset clears, so a core reset sends it again after the image. A single
 element that samples an input in its capture window gives the old or the new value
-and settles within the cycle, and nothing else of its group sees the input. ``make
-reset-domains`` lists every register of one reset whose data or clock gate enable
-comes from a register that the other reset clears, and fails on any that is not one
-of the elements above. Its planted fault is release 5.0's RTL, where the sequencer,
-the snapshot flags and the copy gate each took the take or the send on their own.
+and settles within the cycle, and nothing else of its group sees the input.
+
+A take or an acknowledge compares two flops that either reset clears at once, and
+a skew between their clears could pulse the comparison with no transfer. Each
+comparison that a deciding gate or the busy copy samples is therefore ANDed with its
+handshake reset, which stays low from the assertion until both flops have cleared.
+This holds where the reset reaches the AND before the earlier clear reaches the
+comparison through that flop's clear arc. No check measures that margin. The read
+registers are not masked, so a read at the assertion can show a pulse of ``BUSY`` or
+refuse a write once with ``PSLVERR``, and changes nothing.
+
+``make reset-domains`` lists every register of one reset whose data or clock gate
+enable comes from a register that the other reset clears, and fails on any that is
+not one of the elements above, and on a gate or masked register whose input such a
+register can still change while that reset is asserted. Its planted faults are
+release 5.0's RTL, where the sequencer, the snapshot flags and the copy gate each
+took the take or the send on their own, and a copy of this RTL with the take
+unmasked.
 
 Each reset must be held low for at least 4 cycles of ``pclk`` (80 ns) with both clocks
 running. That covers the two-stage synchronizers in both domains with margin.
