@@ -1,9 +1,9 @@
-# LIVE SHIFTS CHANGE
-# Frames of 24 sensors stream in every clk cycle while SHIFTS is written,
-# and every word of the run is judged against the reference model, where
-# each sample in the normalizer at the take may use the old or the new value
-# of each field. Each case runs at both grades' periods, four runs side by
-# side with one thread each.
+# LIVE SHIFTS AND CTRL CHANGES
+# Frames of 24 sensors stream in every clk cycle while SHIFTS or CTRL is
+# written, and every word of the run is judged against the reference model,
+# where each sample in the normalizer at the take may use the old or the new
+# value of each field. Each case runs at both grades' periods, four runs side
+# by side with one thread each.
 ifndef SHIFT_CHANGE_MK
 SHIFT_CHANGE_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -14,9 +14,12 @@ SHIFT_RTL ?= $(RTL_FILES)
 SHIFT_PERIODS := 7.5 6.667
 SHIFT_JOBS := 4
 
-# name:SHIFTS before:SHIFTS after:samples before the write
-SHIFT_CASES := offset_down:0000040F:00000400:1512 gain_down:00000C08:00000008:1519 both_down:00000C0A:00000402:1526 \
-    both_up:00000402:00000C0A:1533
+# name:CTRL before:CTRL after:SHIFTS before:SHIFTS after:samples before the write
+SHIFT_FIELD_CASES := offset_down:7F:7F:40F:400:1512 gain_down:7F:7F:C08:008:1519 both_down:7F:7F:C0A:402:1526 \
+    both_up:7F:7F:402:C0A:1533
+SHIFT_ENABLE_CASES := offset_off:7F:71:806:806:1540 gain_off:7F:0F:806:806:1547 tracking_on:01:7F:806:806:1554 \
+    offset_on:71:7F:806:806:1561 mixed_off:7F:2B:806:806:1568
+SHIFT_CASES = $(SHIFT_FIELD_CASES) $(SHIFT_ENABLE_CASES)
 
 SHIFT_RUNS = $(foreach period,$(SHIFT_PERIODS),$(foreach case,$(SHIFT_CASES),$(firstword $(subst :, ,$(case)))_$(period)))
 SHIFT_RESULTS = $(patsubst %,$(SHIFT_DIR)/%.result,$(SHIFT_RUNS))
@@ -45,13 +48,15 @@ shift-change-runs: $(SHIFT_RESULTS)
 $(SHIFT_DIR)/%.result: FORCE
 	@run=$*; name=$${run%_*}; period=$${run##*_}; \
 	for case in $(SHIFT_CASES); do \
-	    IFS=: read case_name before after samples <<< "$$case"; \
+	    IFS=: read case_name ctrl_before ctrl_after before after samples <<< "$$case"; \
 	    [ "$$case_name" = "$$name" ] && break; \
 	done; \
+	[ "$$case_name" = "$$name" ] || { echo "shift_change: $$name at $$period ns: FAIL no such case" | tee $@; exit 0; }; \
 	log=$(SHIFT_DIR)/$$run.log; trace=$(SHIFT_DIR)/$$run.trace; check=$(SHIFT_DIR)/$$run.check; \
 	start=$$EPOCHREALTIME; \
 	timeout $(CHECK_SECONDS) $(call sim_check,$(SHIFT_DIR)/files.f,shift_change_tb,$(CHECK_SEED)) \
-	    +period_ns=$$period +shifts_before=$$before +shifts_after=$$after +change_samples=$$samples +trace=$$trace \
+	    +period_ns=$$period +ctrl_before=$$ctrl_before +ctrl_after=$$ctrl_after +shifts_before=$$before \
+	    +shifts_after=$$after +change_samples=$$samples +trace=$$trace \
 	    > $$log 2>&1; \
 	status=$$?; \
 	if [ "$$status" -eq 124 ]; then verdict="FAIL stopped after $(CHECK_SECONDS) s"; \
@@ -72,19 +77,53 @@ $(SHIFT_DIR)/%.result: FORCE
 	seconds=$$(awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%.1f", end - start }'); \
 	echo "shift_change: $$name at $$period ns: $$verdict, $$seconds s, $$log" | tee $@
 
-# RELEASE 5.0
+# RELEASE 5.0 AND THE PLANTED FAULT
 # The release's RTL masks each dither term with the shift of the sample's
-# entry and shifts with the live value, so every case must end on MISMATCH
-# at both periods. From small to large shifts a tracker is one code off,
-# which the words of these cases still show. A run that stops, crashes or
-# fails for any other reason makes the test fail, since it says nothing of
-# the fault.
+# entry and shifts with the live value, so every SHIFTS case must end on
+# MISMATCH at both periods. From small to large shifts a tracker is one code
+# off, which the words of these cases still show. The release reads each
+# enable once, as the RTL does, so its CTRL cases are listed and not judged.
+# The planted fault gives slice 2 the enables of the sample's entry while
+# the other slices read them live, so every CTRL case must end on MISMATCH
+# there. A run that stops, crashes or fails for any other reason makes the
+# test fail, since it says nothing of the fault.
 SHIFT_RELEASE := fb2160a
 SHIFT_RELEASE_DIR := $(CHECKS)/shift_change_release
-SHIFT_FAULT_CASES = $(foreach case,$(SHIFT_CASES),$(firstword $(subst :, ,$(case))))
+SHIFT_FAULT := tests/faults/slice_enables_at_entry.patch
+SHIFT_FAULT_DIR := $(CHECKS)/shift_change_fault
+SHIFT_ENABLE_RUNS = $(words $(foreach period,$(SHIFT_PERIODS),$(SHIFT_ENABLE_CASES)))
+
+shift_names = $(foreach case,$(1),$(firstword $(subst :, ,$(case))))
+
+# $(call shift_caught,OUT,RUNS,CASES,DESIGN)
+# OUT must hold RUNS results, each ending on pass or MISMATCH, and every run
+# of CASES must end on MISMATCH. The results and the first mismatches are
+# printed.
+define shift_caught
+results=$$(ls $(1)/*.result 2>/dev/null | wc -l); \
+broken=$$(cat /dev/null $(1)/*.result 2>/dev/null | grep -v -c -e ": pass," -e ": FAIL MISMATCH"); \
+missed=; \
+for name in $(call shift_names,$(3)); do \
+    for period in $(SHIFT_PERIODS); do \
+        grep -q ": FAIL MISMATCH" $(1)/$${name}_$$period.result 2>/dev/null || missed="$$missed $$name@$$period"; \
+    done; \
+done; \
+if [ "$$results" -ne $(2) ]; then \
+    echo "test-shift-change: FAIL $$results results for $(2) runs on $(4)"; exit 1; \
+elif [ "$$broken" -ne 0 ]; then \
+    grep -h -v -e ": pass," -e ": FAIL MISMATCH" $(1)/*.result; \
+    echo "test-shift-change: FAIL $$broken runs on $(4) ended without the words judged"; exit 1; \
+elif [ -n "$$missed" ]; then \
+    echo "test-shift-change: FAIL no mismatch on $(4) in$$missed"; exit 1; \
+fi; \
+cat $(1)/*.result | sed 's/^shift_change: /    /; s/, [0-9.]* s, [^ ]*$$//'; \
+for name in $(call shift_names,$(3)); do \
+    grep -h -m 2 "^shift_change: sensor" $(1)/$${name}_$(firstword $(SHIFT_PERIODS)).check | sed "s/^shift_change: /    $$name: /"; \
+done
+endef
 
 test-shift-change:
-	@rm -rf $(SHIFT_RELEASE_DIR) && mkdir -p $(SHIFT_RELEASE_DIR)/rtl
+	@rm -rf $(SHIFT_RELEASE_DIR) $(SHIFT_FAULT_DIR) && mkdir -p $(SHIFT_RELEASE_DIR)/rtl $(SHIFT_FAULT_DIR)
 	@files=$$(git show $(SHIFT_RELEASE):design.json | $(PYTHON) -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))") \
 	    || { echo "test-shift-change: FAIL no design description in $(SHIFT_RELEASE)"; exit 1; }; \
 	for file in $$files; do \
@@ -92,31 +131,22 @@ test-shift-change:
 	        || { echo "test-shift-change: FAIL no $$file in $(SHIFT_RELEASE)"; exit 1; }; \
 	done; \
 	printf '$(SHIFT_RELEASE_DIR)/%s ' $$files > $(SHIFT_RELEASE_DIR)/rtl_files.txt
+	@cp -r rtl $(SHIFT_FAULT_DIR)/
+	@patch -p1 --no-backup-if-mismatch -s -d $(SHIFT_FAULT_DIR) < $(SHIFT_FAULT) \
+	    || { echo "test-shift-change: FAIL $(SHIFT_FAULT) does not apply"; exit 1; }
 	@$(SHIFT_MAKE) shift-change SHIFT_DIR=$(SHIFT_RELEASE_DIR)/out \
 	    SHIFT_RTL="$$(cat $(SHIFT_RELEASE_DIR)/rtl_files.txt)" > $(SHIFT_RELEASE_DIR).log 2>&1; \
 	status=$$?; \
-	grep -E "^shift_change: (PASS|FAIL)" $(SHIFT_RELEASE_DIR).log | tail -1; \
-	out=$(SHIFT_RELEASE_DIR)/out; \
-	results=$$(ls $$out/*.result 2>/dev/null | wc -l); \
-	broken=$$(cat /dev/null $$out/*.result 2>/dev/null | grep -v -c -e ": pass," -e ": FAIL MISMATCH"); \
-	missed=; \
-	for name in $(SHIFT_FAULT_CASES); do \
-	    for period in $(SHIFT_PERIODS); do \
-	        grep -q ": FAIL MISMATCH" $$out/$${name}_$$period.result 2>/dev/null || missed="$$missed $$name@$$period"; \
-	    done; \
-	done; \
-	if [ "$$results" -ne $(words $(SHIFT_RUNS)) ]; then \
-	    echo "test-shift-change: FAIL $$results results for $(words $(SHIFT_RUNS)) runs"; exit 1; \
-	elif [ "$$broken" -ne 0 ]; then \
-	    grep -h -v -e ": pass," -e ": FAIL MISMATCH" $$out/*.result; \
-	    echo "test-shift-change: FAIL $$broken runs on release 5.0 ended without the words judged"; exit 1; \
-	elif [ -n "$$missed" ] || [ "$$status" -eq 0 ]; then \
-	    echo "test-shift-change: FAIL no mismatch on release 5.0 in$${missed:- the summary}"; exit 1; \
-	fi; \
-	cat $$out/*.result | sed 's/^shift_change: /    /; s/, [0-9.]* s, [^ ]*$$//'; \
-	for name in $(SHIFT_FAULT_CASES); do \
-	    grep -h -m 3 "^shift_change: sensor" $$out/$${name}_$(firstword $(SHIFT_PERIODS)).check | sed "s/^shift_change: /    $$name: /"; \
-	done; \
-	echo "test-shift-change: pass, release 5.0 ($(SHIFT_RELEASE)) fails on its words in $(words $(SHIFT_FAULT_CASES)) cases at $(SHIFT_PERIODS) ns"
+	grep -E "^shift_change: (PASS|FAIL)" $(SHIFT_RELEASE_DIR).log | tail -1 | sed 's/^shift_change: /release 5.0: /'; \
+	test "$$status" -ne 0 || { echo "test-shift-change: FAIL release 5.0 passes"; exit 1; }; \
+	$(call shift_caught,$(SHIFT_RELEASE_DIR)/out,$(words $(SHIFT_RUNS)),$(SHIFT_FIELD_CASES),release 5.0)
+	@$(SHIFT_MAKE) shift-change SHIFT_DIR=$(SHIFT_FAULT_DIR)/out SHIFT_CASES="$(SHIFT_ENABLE_CASES)" \
+	    SHIFT_RTL="$(patsubst rtl/%,$(SHIFT_FAULT_DIR)/rtl/%,$(RTL_FILES))" > $(SHIFT_FAULT_DIR).log 2>&1; \
+	status=$$?; \
+	grep -E "^shift_change: (PASS|FAIL)" $(SHIFT_FAULT_DIR).log | tail -1 | sed 's/^shift_change: /planted fault: /'; \
+	test "$$status" -ne 0 || { echo "test-shift-change: FAIL the planted fault passes"; exit 1; }; \
+	$(call shift_caught,$(SHIFT_FAULT_DIR)/out,$(SHIFT_ENABLE_RUNS),$(SHIFT_ENABLE_CASES),$(SHIFT_FAULT))
+	@echo "test-shift-change: pass, release 5.0 ($(SHIFT_RELEASE)) fails on its words in $(words $(SHIFT_FIELD_CASES))" \
+	    "SHIFTS cases and $(SHIFT_FAULT) in $(words $(SHIFT_ENABLE_CASES)) CTRL cases at $(SHIFT_PERIODS) ns"
 
 endif

@@ -42,6 +42,7 @@ END_CYCLES = 400
 STALL_OUTPUTS = 6
 
 Output = namedtuple("Output", "cycle sensor phase settling word")
+SampleConfig = namedtuple("SampleConfig", "offset_shift gain_shift offset_en gain_en")
 
 
 # ARITHMETIC
@@ -173,11 +174,13 @@ class Demod:
     def run(self):
         return self.registers[CTRL] & 1
 
-    def offset_enabled(self, slice_index):
-        return self.registers[CTRL] >> (1 + slice_index) & 1
+    @property
+    def offset_en(self):
+        return self.registers[CTRL] >> 1 & 0x7
 
-    def gain_enabled(self, slice_index):
-        return self.registers[CTRL] >> (4 + slice_index) & 1
+    @property
+    def gain_en(self):
+        return self.registers[CTRL] >> 4 & 0x7
 
     @property
     def offset_shift(self):
@@ -187,10 +190,11 @@ class Demod:
     def gain_shift(self):
         return self.registers[SHIFTS] >> 8 & 0xF
 
-    def sample_shifts(self, sensor):
-        """OFFSET_SHIFT and GAIN_SHIFT of the accepted sample in self.cycle. A sample in the normalizer when a new
-        image arrives may take the old or the new value of each field, which a subclass can choose here."""
-        return self.offset_shift, self.gain_shift
+    def sample_config(self, sensor):
+        """OFFSET_SHIFT, GAIN_SHIFT, OFFSET_EN and GAIN_EN of the accepted sample in self.cycle, the enables with
+        one bit per slice. A sample in the normalizer when a new image arrives may take the old or the new value of
+        each field, which a subclass can choose here."""
+        return SampleConfig(self.offset_shift, self.gain_shift, self.offset_en, self.gain_en)
 
     # resets and clear
     def reset_core(self):
@@ -275,15 +279,15 @@ class Demod:
         dither = self.lfsr
         self.lfsr = lfsr_next(self.lfsr)
 
-        offset_shift, gain_shift = self.sample_shifts(sensor)
+        config = self.sample_config(sensor)
         normalized = []
         saturated = False
         for k, x in enumerate(samples):
             d, n, clipped = normalize(x, state.offset[k], state.gain[k])
-            if self.offset_enabled(k):
-                state.offset[k] = offset_update(state.offset[k], d, dither, offset_shift)
-            if self.gain_enabled(k):
-                state.gain[k] = gain_update(state.gain[k], n, dither, gain_shift)
+            if config.offset_en >> k & 1:
+                state.offset[k] = offset_update(state.offset[k], d, dither, config.offset_shift)
+            if config.gain_en >> k & 1:
+                state.gain[k] = gain_update(state.gain[k], n, dither, config.gain_shift)
             normalized.append(n)
             saturated |= clipped
         if saturated:

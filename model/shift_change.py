@@ -11,10 +11,10 @@ import demod_model as model  # noqa: E402
 # A sample taken at the pin register at edge E enters the normalizer after the checker register at E + 1 and
 # leaves the tracker loop's cycle 8 at E + 9, so samples from E = T - 8 to T - 2 are in flight at a take at edge T.
 # The window is one edge wider on each side, so a miscount here can only widen the choice. Every sample after it
-# uses the new value.
+# uses the new value. The enables are read later in the same window, OFFSET_EN in cycle 4 and GAIN_EN in cycle 7.
 FLIGHT_FIRST = 10
 FLIGHT_LAST = 1
-FIELDS = ("OFFSET_SHIFT", "GAIN_SHIFT")
+FIELDS = ("OFFSET_SHIFT", "GAIN_SHIFT", "OFFSET_EN", "GAIN_EN")
 MAX_PRINTED = 12
 
 Sample = namedtuple("Sample", "edge frame_start sensor values")
@@ -24,8 +24,12 @@ class TraceError(Exception):
     pass
 
 
-def split_shifts(word):
-    return word & 0xF, word >> 8 & 0xF
+def split_config(ctrl, shifts):
+    return model.SampleConfig(shifts & 0xF, shifts >> 8 & 0xF, ctrl >> 1 & 0x7, ctrl >> 4 & 0x7)
+
+
+def field_value(field, value):
+    return format(value, "03b") if FIELDS[field].endswith("_EN") else str(value)
 
 
 # TRACE
@@ -42,7 +46,7 @@ def read_trace(path):
                 if key == "period":
                     trace["period"] = float(fields[1])
                 elif key == "ctrl":
-                    trace["ctrl"] = int(fields[1], 16)
+                    trace["ctrl_before"], trace["ctrl_after"] = int(fields[1], 16), int(fields[2], 16)
                 elif key == "frame_len":
                     trace["frame_len"] = int(fields[1])
                 elif key == "shifts":
@@ -66,7 +70,7 @@ def read_trace(path):
                     raise ValueError("unknown line")
             except (ValueError, IndexError):
                 raise TraceError("line %d of %s is not understood: %s" % (number, path, line.strip()))
-    for key in ("period", "ctrl", "frame_len", "before", "stream", "counters", "end"):
+    for key in ("period", "ctrl_before", "frame_len", "before", "stream", "counters", "end"):
         if trace.get(key) is None:
             raise TraceError("%s has no %s line, so the run did not finish" % (path, key))
     return trace
@@ -76,24 +80,26 @@ def read_trace(path):
 
 class ChoiceDemod(model.Demod):
     """The model with every sample in flight at the take using the old or the new value of each field, as `new`
-    says, and the saturations counted per sensor."""
+    says, and the saturations counted per sensor. An enable field is taken whole, all three slices old or all
+    three new."""
 
     def __init__(self, take, before, after, new):
         super().__init__()
         self.take = take
-        self.before = split_shifts(before)
-        self.after = split_shifts(after)
+        self.before = before
+        self.after = after
         self.new = new
         self.flight = []
         self.sensor_saturations = [0] * model.SENSORS
 
-    def sample_shifts(self, sensor):
+    def sample_config(self, sensor):
         if self.cycle >= self.take:
             return self.after
         if self.cycle < self.take - FLIGHT_FIRST:
             return self.before
         self.flight.append((self.cycle, sensor))
-        return tuple(after if new else before for before, after, new in zip(self.before, self.after, self.new))
+        return model.SampleConfig(*(after if new else before
+                                    for before, after, new in zip(self.before, self.after, self.new)))
 
     def _process(self, sensor, samples):
         saturations = self.counters["saturations"]
@@ -102,8 +108,10 @@ class ChoiceDemod(model.Demod):
 
 
 def run_model(trace, take, new):
-    demod = ChoiceDemod(take, trace["before"], trace["after"], new)
-    demod.write(model.CTRL, trace["ctrl"])
+    before = split_config(trace["ctrl_before"], trace["before"])
+    after = split_config(trace["ctrl_after"], trace["after"])
+    demod = ChoiceDemod(take, before, after, new)
+    demod.write(model.CTRL, trace["ctrl_before"])
     demod.write(model.FRAME_LEN, trace["frame_len"])
     demod.write(model.SHIFTS, trace["before"])
     for sample in trace["samples"]:
@@ -113,7 +121,7 @@ def run_model(trace, take, new):
 
 
 def choice_name(changed, new):
-    """old or new for one field, and offset/gain, such as old/new, for two."""
+    """old or new for one field, and old/new and the like for two, in the order of FIELDS."""
     return "/".join("new" if new[field] else "old" for field in changed)
 
 
@@ -128,10 +136,14 @@ def reachable_sums(options):
 # JUDGEMENT
 
 def judge(trace, name):
-    before, after = split_shifts(trace["before"]), split_shifts(trace["after"])
-    changed = [field for field in range(2) if before[field] != after[field]]
+    before = split_config(trace["ctrl_before"], trace["before"])
+    after = split_config(trace["ctrl_after"], trace["after"])
+    if (trace["ctrl_before"] ^ trace["ctrl_after"]) & 1:
+        return False, ["RUN changes with the write, which this check does not cover"]
+    changed = [field for field in range(len(FIELDS)) if before[field] != after[field]]
     if not changed:
-        return False, ["SHIFTS 0x%08x is written again unchanged, so nothing is tested" % trace["before"]]
+        return False, ["CTRL 0x%08x and SHIFTS 0x%08x are written again unchanged, so nothing is tested" % (
+            trace["ctrl_before"], trace["before"])]
 
     takes = [edge for edge in trace["takes"] if edge > trace["stream"]]
     if len(takes) != 1:
@@ -141,7 +153,7 @@ def judge(trace, name):
     # one model run for each choice, every sample in flight taking it
     choices = []
     for flags in itertools.product((False, True), repeat=len(changed)):
-        new = [False, False]
+        new = [False] * len(FIELDS)
         for field, flag in zip(changed, flags):
             new[field] = flag
         choices.append(tuple(new))
@@ -218,9 +230,10 @@ def judge(trace, name):
         summary.append("%d:%s" % (sensor, taken))
     after_take = sum(1 for edge, _ in received if edge > take)
 
-    field_text = ", ".join("%s %d -> %d" % (FIELDS[field], before[field], after[field]) for field in changed)
+    field_text = ", ".join("%s %s -> %s" % (FIELDS[field], field_value(field, before[field]),
+                                            field_value(field, after[field])) for field in changed)
     if len(changed) > 1:
-        field_text += " (choices offset/gain)"
+        field_text += " (choices %s)" % "/".join(FIELDS[field] for field in changed)
     head = "%s at %0.3f ns, %s, take at edge %d" % (name, trace["period"], field_text, take)
     lines.append("%s: %d samples in flight (sensor:choice %s), the choice shows in the words of %d" % (
         head, len(flight), " ".join(summary) or "none", shown))
@@ -247,7 +260,8 @@ def judge(trace, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge a live SHIFTS change's trace against the reference model.")
+    parser = argparse.ArgumentParser(
+        description="Judge the trace of a live SHIFTS or CTRL change against the reference model.")
     parser.add_argument("trace")
     parser.add_argument("--name", default="shift_change")
     arguments = parser.parse_args()

@@ -30,7 +30,8 @@ module shift_change_tb;
 
   // SETTINGS
   real         clk_period_ns = 7.5;
-  logic [31:0] ctrl = 32'h0000_007F;
+  logic [31:0] ctrl_before = 32'h0000_007F;
+  logic [31:0] ctrl_after = 32'h0000_007F;
   int          frame_len = 24;
   logic [31:0] shifts_before = 32'h0000_040F;
   logic [31:0] shifts_after = 32'h0000_0400;
@@ -274,10 +275,17 @@ module shift_change_tb;
   endtask
 
   // MAIN SEQUENCE
-  real write_end_ns;
-  real busy_clear_ns;
+  // Exactly one register changes in a run, so the stream meets one image.
+  real         write_end_ns;
+  real         busy_clear_ns;
+  logic [7:0]  change_address;
+  logic [31:0] change_before;
+  logic [31:0] change_after;
+  string       change_name;
 
   initial begin
+    void'($value$plusargs("ctrl_before=%h", ctrl_before));
+    void'($value$plusargs("ctrl_after=%h", ctrl_after));
     void'($value$plusargs("shifts_before=%h", shifts_before));
     void'($value$plusargs("shifts_after=%h", shifts_after));
     void'($value$plusargs("frame_len=%d", frame_len));
@@ -289,9 +297,25 @@ module shift_change_tb;
       $display("shift_change_tb: FAIL cannot write %s", trace_name);
       $finish;
     end
+    if (ctrl_after != ctrl_before && shifts_after != shifts_before) begin
+      fail("CTRL and SHIFTS both change, which needs two images");
+      finish_run();
+    end
+    if (ctrl_after != ctrl_before) begin
+      change_address = ADDR_CTRL;
+      change_name = "CTRL";
+      change_before = ctrl_before;
+      change_after = ctrl_after;
+    end
+    else begin
+      change_address = ADDR_SHIFTS;
+      change_name = "SHIFTS";
+      change_before = shifts_before;
+      change_after = shifts_after;
+    end
     wait (clk_ready);
     $fdisplay(trace, "period %0.3f", clk_period_ns);
-    $fdisplay(trace, "ctrl %08h", ctrl);
+    $fdisplay(trace, "ctrl %08h %08h", ctrl_before, ctrl_after);
     $fdisplay(trace, "frame_len %0d", frame_len);
     $fdisplay(trace, "shifts %08h %08h", shifts_before, shifts_after);
 
@@ -302,7 +326,7 @@ module shift_change_tb;
     presetn = 1'b1;
     write_register(ADDR_FRAME_LEN, frame_len);
     write_register(ADDR_SHIFTS, shifts_before);
-    write_register(ADDR_CTRL, ctrl);
+    write_register(ADDR_CTRL, ctrl_before);
     repeat (CLEAR_WAIT_CYCLES) @(posedge clk);
     wait_status_clear(STATUS_CLEARING | STATUS_CFG_BUSY | STATUS_CORE_RESET, "clear after the resets");
     $fdisplay(trace, "stream %0d", edge_count);
@@ -311,17 +335,19 @@ module shift_change_tb;
       send_frames(0, frames);
       begin
         wait (samples_sent >= change_samples);
-        write_register(ADDR_SHIFTS, shifts_after);
+        write_register(change_address, change_after);
         write_end_ns = access_end_ns;
         read_register(ADDR_STATUS);
-        if ((read_data & STATUS_CFG_BUSY) == 0) fail("CFG_BUSY is low in the read after the SHIFTS write");
-        wait_status_clear(STATUS_CFG_BUSY, "SHIFTS write");
+        if ((read_data & STATUS_CFG_BUSY) == 0) begin
+          fail($sformatf("CFG_BUSY is low in the read after the %s write", change_name));
+        end
+        wait_status_clear(STATUS_CFG_BUSY, $sformatf("%s write", change_name));
         busy_clear_ns = access_end_ns;
         $fdisplay(trace, "write %0.3f %0.3f", write_end_ns, busy_clear_ns);
       end
     join
 
-    // the take of the SHIFTS image
+    // the take of the changed image
     begin
       int taken;
       taken = 0;
@@ -333,13 +359,13 @@ module shift_change_tb;
                            take_edges[index], take_times_ns[index], busy_clear_ns));
           end
           else begin
-            $display("shift_change_tb: SHIFTS 0x%08h -> 0x%08h taken at edge %0d (%0.3f ns), %0.1f ns after the write and %0.1f ns before CFG_BUSY read low",
-                     shifts_before, shifts_after, take_edges[index], take_times_ns[index],
+            $display("shift_change_tb: %s 0x%08h -> 0x%08h taken at edge %0d (%0.3f ns), %0.1f ns after the write and %0.1f ns before CFG_BUSY read low",
+                     change_name, change_before, change_after, take_edges[index], take_times_ns[index],
                      take_times_ns[index] - write_end_ns, busy_clear_ns - take_times_ns[index]);
           end
         end
       end
-      if (taken != 1) fail($sformatf("%0d takes after the SHIFTS write, not one", taken));
+      if (taken != 1) fail($sformatf("%0d takes after the %s write, not one", taken, change_name));
     end
 
     // drain, then the counters

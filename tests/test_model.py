@@ -636,27 +636,31 @@ def check_stall_limit(outputs_wanted):
 
 # MEMORY SELF-TEST
 
-# LIVE SHIFTS CHANGE
+# LIVE CONFIGURATION CHANGE
 # A trace of the model itself, with the take in the middle of 24-sensor
 # frames, goes through the check of the shift-change testbench.
-SHIFT_TAKE = 1000
-SHIFT_BEFORE = 0x040F
-SHIFT_AFTER = 0x0400
+LIVE_TAKE = 1000
 
 
 def in_flight(cycle):
-    return SHIFT_TAKE - shift_change.FLIGHT_FIRST <= cycle < SHIFT_TAKE
+    return LIVE_TAKE - shift_change.FLIGHT_FIRST <= cycle < LIVE_TAKE
 
 
 class ChosenShifts(model.Demod):
-    """Samples in flight of even sensors use the old SHIFTS and those of odd sensors the new one."""
+    """Samples in flight of even sensors use the old configuration and those of odd sensors the new one."""
 
-    def sample_shifts(self, sensor):
-        old = shift_change.split_shifts(SHIFT_BEFORE)
-        new = shift_change.split_shifts(SHIFT_AFTER)
+    ctrl = (0x7F, 0x7F)
+    shifts = (0x040F, 0x0400)
+
+    def configs(self):
+        return (shift_change.split_config(self.ctrl[0], self.shifts[0]),
+                shift_change.split_config(self.ctrl[1], self.shifts[1]))
+
+    def sample_config(self, sensor):
+        old, new = self.configs()
         if in_flight(self.cycle):
             return new if sensor % 2 else old
-        return new if self.cycle >= SHIFT_TAKE else old
+        return new if self.cycle >= LIVE_TAKE else old
 
 
 class MixedShifts(ChosenShifts):
@@ -665,15 +669,30 @@ class MixedShifts(ChosenShifts):
     def _process(self, sensor, samples):
         if not in_flight(self.cycle):
             return super()._process(sensor, samples)
-        mask = (1 << (SHIFT_BEFORE & 0xF)) - 1
+        mask = (1 << (self.shifts[0] & 0xF)) - 1
         with patched({"offset_update": lambda offset, d, dither, shift:
                       model.clamp(offset + ((d + (dither & mask)) >> shift), 0, 65535)}):
             return super()._process(sensor, samples)
 
 
-def check_shift_change(cls):
+class ChosenEnables(ChosenShifts):
+    ctrl = (0x01, 0x7F)
+    shifts = (0x0806, 0x0806)
+
+
+class SplitEnables(ChosenEnables):
+    """Samples in flight take slice 2's GAIN_EN from before the take and the other slices' from after it."""
+
+    def sample_config(self, sensor):
+        if not in_flight(self.cycle):
+            return super().sample_config(sensor)
+        old, new = self.configs()
+        return new._replace(gain_en=new.gain_en & 0b011 | old.gain_en & 0b100)
+
+
+def check_live_change(cls):
     demod = cls()
-    for address, data in ((model.CTRL, 0x7F), (model.FRAME_LEN, 24), (model.SHIFTS, SHIFT_BEFORE)):
+    for address, data in ((model.CTRL, cls.ctrl[0]), (model.FRAME_LEN, 24), (model.SHIFTS, cls.shifts[0])):
         demod.write(address, data)
     samples = []
     for frame in range(84):
@@ -683,8 +702,8 @@ def check_shift_change(cls):
             samples.append(shift_change.Sample(edge, int(sensor == 0), sensor, values))
             demod.cycle = edge - 1
             demod.step(1, int(sensor == 0), sensor, values)
-    trace = {"period": 7.5, "ctrl": 0x7F, "frame_len": 24, "before": SHIFT_BEFORE, "after": SHIFT_AFTER,
-             "stream": 99, "takes": [SHIFT_TAKE], "samples": samples,
+    trace = {"period": 7.5, "ctrl_before": cls.ctrl[0], "ctrl_after": cls.ctrl[1], "frame_len": 24,
+             "before": cls.shifts[0], "after": cls.shifts[1], "stream": 99, "takes": [LIVE_TAKE], "samples": samples,
              "words": [(output.cycle, output.word) for output in demod.outputs],
              "counters": demod.counter_values()}
     ok, lines = shift_change.judge(trace, "model")
@@ -886,8 +905,10 @@ def main():
            "a check in the solid background only")
     expect("planted memory faults", check_planted_faults, model.MARCH, MARCH_ALL_UP,
            "a March with every element ascending")
-    expect("live SHIFTS change, old or new in flight", check_shift_change, ChosenShifts, MixedShifts,
+    expect("live SHIFTS change, old or new in flight", check_live_change, ChosenShifts, MixedShifts,
            "release 5.0's mask of the old and shift of the new value")
+    expect("live CTRL change, old or new enables in flight", check_live_change, ChosenEnables, SplitEnables,
+           "the old GAIN_EN in slice 2 and the new one in slices 0 and 1")
 
     passed = results.count(True)
     failed = results.count(False)
