@@ -2341,12 +2341,25 @@ description. It compares every output word with the reference model. Its runs:
   around every run asserts that no clear write leaves the core control while a
   wrapper's select chain is set.
 
-A testbench of its own writes ``SHIFTS`` while frames of 24 sensors stream in every
-cycle, from large to small shifts (``OFFSET_SHIFT`` 15 to 0, ``GAIN_SHIFT`` 12 to 0,
-both fields at once) and from small to large. It finds the core's take of the image
-from the core control's take strobe, which must fall between the write and the read
-that finds ``CFG_BUSY`` low. Every word is compared with the model, in which each
-sample taken at the pin register from ten edges to one edge before the take uses the
-old or the new value of each changed field, a choice of each sensor's own, and every
-later sample the new value. Release 5.0's RTL, which masked the dither with one value
-and shifted with the other, fails every case.
+A testbench of its own writes ``SHIFTS`` or ``CTRL`` while frames of 24 sensors stream
+in every cycle. ``SHIFTS`` goes from large to small shifts (``OFFSET_SHIFT`` 15 to 0,
+``GAIN_SHIFT`` 12 to 0, both fields at once) and from small to large. ``CTRL`` changes
+the tracker enables with ``RUN`` held at 1, in five cases:
+
+- offset tracking off in all three slices (0x7F to 0x71)
+- gain tracking off (0x7F to 0x0F)
+- both turned on (0x01 to 0x7F)
+- offset tracking on (0x71 to 0x7F)
+- a different pattern in each slice (0x7F to 0x2B)
+
+It finds the core's take of the image from the core control's take strobe, which
+must fall between the write and the read that finds ``CFG_BUSY`` low. Every word is
+compared with the model, in which each sample taken at the pin register from ten
+edges to one edge before the take uses the old or the new value of each changed
+field, a choice of each sensor's own, and every later sample the new value. An
+enable field is taken whole, so a sample whose slices see two values of
+``OFFSET_EN`` or of ``GAIN_EN`` fails. Release 5.0's RTL, which masked the dither with
+one value and shifted with the other, fails every ``SHIFTS`` case. It reads each
+enable once, as the RTL does, and passes the ``CTRL`` cases. These fail on a planted
+fault in which one slice takes the enables of the sample's entry while the other two
+read them live.

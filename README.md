@@ -164,7 +164,8 @@ wrapper with its planted fault, the unit proofs with their planted faults, takes
 block through synthesis, floorplan, power grid, global placement, spares and scan
 stitching with equivalence to the RTL and the early sign-off of both grades, checks the
 floorplan and scan targets, and runs the unknowns-after-reset, random-start, CORDIC
-range and four-period checks and the live `SHIFTS` change against release 5.0's RTL.
+range and four-period checks and the live `SHIFTS` and `CTRL` changes against release
+5.0's RTL and a planted fault.
 The metal fill follows routing, so CI leaves it out.
 It took 13 minutes (755 s, the proofs 312 s of it) with an empty HOME on a clean
 clone of 93fdb6b, release 5.0's design with the documents of this README, after the
@@ -181,7 +182,7 @@ runs. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
 | `make reset-domains`, `make test-reset-domains` | the synthesized netlist in functional mode, checked for flops that one reset clears at once and that take data or a clock gate's enable from a flop of the same clock that another reset clears at once. tests/reset_domains/allowed.txt names the deciding registers and clock gates through which such inputs may pass, each with its reason. The test synthesizes release 5.0 (96bd0b2), on which the check must fail, and plants faults in copies of its inputs |
 | `make clear-hold`, `make test-clear-hold` | every bench run in a wrapper that fails on a clear write under a set select chain, and the same on the planted fault |
 | `make bench-periods` | every testbench run at 7.5, 6.667, 7.1 and 6.666 ns, with a planted fault |
-| `make shift-change`, `make test-shift-change` | `SHIFTS` written while 24 sensors stream, in four cases at 7.5 and 6.667 ns, every word against the model with each sample in flight on the old or the new value of each field, and the same on release 5.0's RTL, which must fail |
+| `make shift-change`, `make test-shift-change` | `SHIFTS` (four cases) or the tracker enables of `CTRL` (five cases) written while 24 sensors stream, at 7.5 and 6.667 ns, every word against the model with each sample in flight on the old or the new value of each field. The test runs the same on release 5.0's RTL, which must fail the `SHIFTS` cases, and the `CTRL` cases on a planted fault, which must fail them |
 | `make top` | the top-level run of the abstract, in build/top |
 | `make trial`, `make signoff-trial` | the metal-only ECO stage's trial change and its frozen sign-off |
 | `make compare-layers OLD=GDS NEW=GDS`, `make final-chains` | checks of a metal-only change: the two GDS files layer by layer, which fails when a base layer differs (`LAYER_REPORT=FILE` writes a table of the changed layers), and the scan chains traced from the final database into final/chains.txt, for `make scan-shift SCAN_CHAINS=...` |
