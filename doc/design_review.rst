@@ -1344,11 +1344,14 @@ H13.
        testbench writes ``SHIFTS`` alone and its model offers choices for the two shift
        fields only, and the bench's ``CTRL`` writes in traffic keep the enables.
      - minor
-     - We propose two more cases for ``make shift-change``, ``OFFSET_EN`` and
-       ``GAIN_EN`` cleared while 24 sensors stream (``CTRL`` 0x7F to 0x71 and to 0x0F),
-       with the model's choice extended to the enable fields.
-     - reading of the slice only
-     - open, the cases are not written
+     - We proposed two more cases for ``make shift-change``, ``OFFSET_EN`` and
+       ``GAIN_EN`` cleared while 24 sensors stream, with the model's choice extended to
+       the enable fields. Five were added, turning tracking off and on.
+     - ``make shift-change``, five ``CTRL`` cases (0x7F to 0x71 and to 0x0F, 0x01 and
+       0x71 to 0x7F, 0x7F to 0x2B), each in-flight sample on the old or the new value of
+       each enable field, with a planted fault in which one slice takes both enables
+       as the sample enters (dfe5e19)
+     - mended, 18 of 18 runs pass and the fault fails all 10 of its runs
    * - H3
      - A clear image taken at the edge E at which a sweep takes its last address
        (``active_q`` = 1 and ``addr_q`` = 255 before E). ``clear_toggle_q`` flips at E,
