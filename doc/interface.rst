@@ -155,7 +155,7 @@ addr  name               access reset        fields
   start seen while ``RUN`` is 0, a memory clear, a self-test or a core reset). A frame
   error leaves it high. ``CLEARING`` is high from a clear request reaching the core
   until the clear ends. Both cross from the core through synchronizers and lag it by
-  up to three ``pclk`` cycles. Their synchronizers restart with either reset, so both
+  up to three ``pclk`` cycles, ``CLEARING`` by one ``clk`` cycle more. Their synchronizers restart with either reset, so both
   read 0 until the fourth ``pclk`` edge after the reset ends (the later one where
   both assert), while ``CFG_BUSY`` reads 1.
 - ``CFG_BUSY`` is high while the register image is on its way to the core, and
@@ -566,7 +566,8 @@ Where requests meet
   acknowledge.
 - A clear request while a clear waits for its image or for the pipeline to drain is
   absorbed by it. One that arrives during the 256-cycle sweep restarts the sweep at
-  sensor 0, so every entry gets the ``INIT`` of the newest request. Apart from the
+  sensor 0 in the cycle after the core takes it, so every entry gets the ``INIT`` of
+  the newest request. Apart from the
   first image after a core reset, which starts its clear, and in release 3.1 the
   first image after a ``presetn`` that ended a self-test, an image without a request
   never changes the values of a clear.
