@@ -17,6 +17,13 @@ FLIGHT_LAST = 1
 FIELDS = ("OFFSET_SHIFT", "GAIN_SHIFT", "OFFSET_EN", "GAIN_EN")
 MAX_PRINTED = 12
 
+# A sample taken at the pin register at edge E reaches the event register at E + 2 and its counter at E + 3, so a
+# snapshot taken at edge T holds the samples up to T - 4. A word that leaves the stream at edge W entered the FIFO at
+# W - 1, since m_axis_tready stays high, and is counted at W + 1, so the take holds the words up to T - 2.
+SAMPLE_COUNT_LAG = 4
+WORD_COUNT_LAG = 2
+SNAPSHOT_COUNTERS = ("accepted", "dropped", "frame_errors", "outputs", "lost")
+
 Sample = namedtuple("Sample", "edge frame_start sensor values")
 
 
@@ -35,7 +42,8 @@ def field_value(field, value):
 # TRACE
 
 def read_trace(path):
-    trace = {"samples": [], "takes": [], "words": [], "stream": None, "counters": None, "end": None}
+    trace = {"samples": [], "takes": [], "words": [], "stream": None, "counters": None, "end": None,
+             "snap_takes": [], "snap_copies": [], "snapshot": None}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -64,13 +72,21 @@ def read_trace(path):
                     trace["write"] = (float(fields[1]), float(fields[2]))
                 elif key == "counters":
                     trace["counters"] = [int(field) for field in fields[1:7]]
+                elif key == "snap_take":
+                    trace["snap_takes"].append(int(fields[1]))
+                elif key == "snap_copy":
+                    trace["snap_copies"].append(int(fields[1]))
+                elif key == "snapshot":
+                    trace["snapshot"] = (int(fields[1]), int(fields[2]), [int(field) for field in fields[3:9]])
+                    if len(trace["snapshot"][2]) != 6:
+                        raise ValueError("six counters")
                 elif key == "end":
                     trace["end"] = int(fields[1])
                 else:
                     raise ValueError("unknown line")
             except (ValueError, IndexError):
                 raise TraceError("line %d of %s is not understood: %s" % (number, path, line.strip()))
-    for key in ("period", "ctrl_before", "frame_len", "before", "stream", "counters", "end"):
+    for key in ("period", "ctrl_before", "frame_len", "before", "stream", "snapshot", "counters", "end"):
         if trace.get(key) is None:
             raise TraceError("%s has no %s line, so the run did not finish" % (path, key))
     return trace
@@ -91,6 +107,7 @@ class ChoiceDemod(model.Demod):
         self.new = new
         self.flight = []
         self.sensor_saturations = [0] * model.SENSORS
+        self.sample_counts = []
 
     def sample_config(self, sensor):
         if self.cycle >= self.take:
@@ -117,7 +134,57 @@ def run_model(trace, take, new):
     for sample in trace["samples"]:
         demod.cycle = sample.edge - 1
         demod.step(1, sample.frame_start, sample.sensor, sample.values)
+        demod.sample_counts.append((sample.edge, demod.counters["accepted"], demod.counters["dropped"],
+                                    demod.counters["frame_errors"]))
     return demod
+
+
+def counts_at(reference, words, edge):
+    """The counters that a snapshot taken at the edge holds, from the model's count of the samples and the words
+    that left the stream."""
+    accepted = dropped = frame_errors = 0
+    for sample_edge, *counts in reference.sample_counts:
+        if sample_edge > edge - SAMPLE_COUNT_LAG:
+            break
+        accepted, dropped, frame_errors = counts
+    outputs = sum(1 for word_edge, _ in words if word_edge <= edge - WORD_COUNT_LAG)
+    return {"accepted": accepted, "dropped": dropped, "frame_errors": frame_errors, "outputs": outputs, "lost": 0}
+
+
+def judge_snapshot(trace, reference):
+    """A summary of the snapshot taken while samples stream, the counters that differ from the counts at its take,
+    and the reason why it cannot be judged or proves nothing, if any."""
+    write_edge, read_edge, got = trace["snapshot"]
+    strobes = [edge for edge in trace["snap_takes"] if write_edge < edge <= read_edge]
+    if not strobes:
+        return None, [], "no take of the snapshot between its write at edge %d and the read at edge %d that " \
+            "finds SNAP_BUSY low" % (write_edge, read_edge)
+    take = strobes[0]
+    copies = [edge for edge in trace["snap_copies"] if take <= edge <= read_edge]
+    if not copies:
+        return None, [], "no copy of the snapshot between its take at edge %d and the read at edge %d" % (
+            take, read_edge)
+    copy = copies[0]
+
+    # SATURATIONS is left out, since its event comes late in the normalizer from samples that may use either image.
+    at_take = counts_at(reference, trace["words"], take)
+    at_copy = counts_at(reference, trace["words"], copy)
+    summary = "ACCEPTED %d at the snapshot's take (edge %d) and %d at its copy (edge %d)" % (
+        at_take["accepted"], take, at_copy["accepted"], copy)
+    differ = []
+    for counter in SNAPSHOT_COUNTERS:
+        value = got[model.COUNTERS.index(counter)]
+        if value != at_take[counter]:
+            differ.append("snapshot %s reads %d, the count is %d at the take (edge %d) and %d at the copy (edge %d)"
+                          % (counter.upper(), value, at_take[counter], take, at_copy[counter], copy))
+    if differ:
+        return summary, differ, None
+    if at_copy["accepted"] == at_take["accepted"]:
+        return summary, [], "ACCEPTED is %d at both the snapshot's take and its copy, so a late copy would pass" % (
+            at_take["accepted"])
+    if len(strobes) != 1:
+        return summary, [], "%d strobes of the snapshot's take, not one" % len(strobes)
+    return summary, [], None
 
 
 def choice_name(changed, new):
@@ -239,6 +306,10 @@ def judge(trace, name):
         head, len(flight), " ".join(summary) or "none", shown))
     for problem in problems:
         lines.append(problem)
+    snapshot, snapshot_differ, snapshot_failure = judge_snapshot(trace, reference)
+    if snapshot:
+        lines.append("%s: %s" % (head, snapshot))
+    lines.extend(snapshot_differ)
 
     if mismatches:
         lines.append("FAIL %s: %d of %d words differ from the model" % (head, mismatches, max(len(order), len(received))))
@@ -249,13 +320,20 @@ def judge(trace, name):
     if problems:
         lines.append("FAIL %s: counters differ from the model" % head)
         return False, lines
+    if snapshot_differ:
+        lines.append("FAIL %s: %d of %d snapshot counters differ from the counts at its take" % (
+            head, len(snapshot_differ), len(SNAPSHOT_COUNTERS)))
+        return False, lines
+    if snapshot_failure:
+        lines.append("FAIL %s: %s" % (head, snapshot_failure))
+        return False, lines
     if not after_take:
         lines.append("FAIL %s: no word after the take" % head)
         return False, lines
     if not shown:
         lines.append("FAIL %s: no choice of a sample in flight shows in a word" % head)
         return False, lines
-    lines.append("PASS %s: %d words judged, %d after the take" % (head, len(received), after_take))
+    lines.append("PASS %s: %d words judged, %d after the take, %s" % (head, len(received), after_take, snapshot))
     return True, lines
 
 

@@ -144,6 +144,7 @@ module shift_change_tb;
   // APB MASTER
   logic [31:0] read_data;
   real         access_end_ns;
+  longint      access_end_edge;
 
   task automatic bus_access(bit write, logic [7:0] address, logic [31:0] data);
     int waits;
@@ -172,6 +173,7 @@ module shift_change_tb;
     if (!write && $isunknown(apb_rdata)) fail($sformatf("apb_rdata is unknown in a read of 0x%02h", address));
     @(posedge pclk);
     access_end_ns = $realtime;
+    access_end_edge = edge_count;
     #(DRIVE_DELAY_NS);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -184,6 +186,15 @@ module shift_change_tb;
 
   task automatic read_register(logic [7:0] address);
     bus_access(1'b0, address, 32'h0);
+  endtask
+
+  logic [31:0] counters[6];
+
+  task automatic read_counters();
+    for (int index = 0; index < 6; index++) begin
+      read_register(ADDR_COUNTERS + 8'(4 * index));
+      counters[index] = read_data;
+    end
   endtask
 
   task automatic wait_status_clear(logic [31:0] mask, string what);
@@ -213,6 +224,26 @@ module shift_change_tb;
       take_times_ns.push_back($realtime + clk_period_ns / 2.0);
       if (trace != 0) $fdisplay(trace, "take %0d", edge_count + 1);
     end
+  end
+
+  // TAKE AND COPY OF A SNAPSHOT
+  // The take is probed at the core control's take strobe, as for the image.
+  // The copy is probed at the enable of the APB side's copy gate, which the
+  // gate samples while pclk is low, and logged with the last clk edge before
+  // the pclk edge that copies. No pclk edge meets a clk edge at 7.5 or
+  // 6.667 ns, so edge_count is settled there.
+  bit copy_next = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && dut.u_ctrl.snap_take === 1'b1 && trace != 0) begin
+      $fdisplay(trace, "snap_take %0d", edge_count + 1);
+    end
+  end
+
+  always @(negedge pclk) copy_next = presetn === 1'b1 && dut.u_regs.snap_done === 1'b1;
+
+  always @(posedge pclk) begin
+    if (copy_next && trace != 0) $fdisplay(trace, "snap_copy %0d", edge_count);
   end
 
   // OUTPUT STREAM
@@ -282,6 +313,8 @@ module shift_change_tb;
   logic [31:0] change_before;
   logic [31:0] change_after;
   string       change_name;
+  longint      snapshot_write_edge;
+  longint      snapshot_read_edge;
 
   initial begin
     void'($value$plusargs("ctrl_before=%h", ctrl_before));
@@ -344,6 +377,15 @@ module shift_change_tb;
         wait_status_clear(STATUS_CFG_BUSY, $sformatf("%s write", change_name));
         busy_clear_ns = access_end_ns;
         $fdisplay(trace, "write %0.3f %0.3f", write_end_ns, busy_clear_ns);
+
+        // snapshot while the stream runs
+        write_register(ADDR_CMD, CMD_SNAPSHOT);
+        snapshot_write_edge = access_end_edge;
+        wait_status_clear(STATUS_SNAP_BUSY, "snapshot while samples stream");
+        snapshot_read_edge = access_end_edge;
+        read_counters();
+        $fdisplay(trace, "snapshot %0d %0d %0d %0d %0d %0d %0d %0d", snapshot_write_edge, snapshot_read_edge,
+                  counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]);
       end
     join
 
@@ -372,15 +414,9 @@ module shift_change_tb;
     repeat (DRAIN_CYCLES) @(posedge clk);
     write_register(ADDR_CMD, CMD_SNAPSHOT);
     wait_status_clear(STATUS_SNAP_BUSY, "snapshot");
-    begin
-      logic [31:0] counters[6];
-      for (int index = 0; index < 6; index++) begin
-        read_register(ADDR_COUNTERS + 8'(4 * index));
-        counters[index] = read_data;
-      end
-      $fdisplay(trace, "counters %0d %0d %0d %0d %0d %0d", counters[0], counters[1], counters[2], counters[3],
-                counters[4], counters[5]);
-    end
+    read_counters();
+    $fdisplay(trace, "counters %0d %0d %0d %0d %0d %0d", counters[0], counters[1], counters[2], counters[3],
+              counters[4], counters[5]);
     if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid still high after the drain");
     $display("shift_change_tb: %0d samples sent, %0d words received", samples_sent, words);
     finish_run();

@@ -640,6 +640,10 @@ def check_stall_limit(outputs_wanted):
 # A trace of the model itself, with the take in the middle of 24-sensor
 # frames, goes through the check of the shift-change testbench.
 LIVE_TAKE = 1000
+SNAPSHOT_WRITE = 1300
+SNAPSHOT_TAKE = 1304
+SNAPSHOT_COPY = 1310
+SNAPSHOT_READ = 1330
 
 
 def in_flight(cycle):
@@ -690,7 +694,9 @@ class SplitEnables(ChosenEnables):
         return new._replace(gain_en=new.gain_en & 0b011 | old.gain_en & 0b100)
 
 
-def check_live_change(cls):
+def live_trace(cls, snapshot_shift=0, snapshot_write=SNAPSHOT_WRITE, strobes=(0,)):
+    """The model's trace of a live change with a snapshot, whose copy holds the counts of snapshot_shift edges
+    after its take, and with its take strobes at the given edges from the take."""
     demod = cls()
     for address, data in ((model.CTRL, cls.ctrl[0]), (model.FRAME_LEN, 24), (model.SHIFTS, cls.shifts[0])):
         demod.write(address, data)
@@ -702,11 +708,43 @@ def check_live_change(cls):
             samples.append(shift_change.Sample(edge, int(sensor == 0), sensor, values))
             demod.cycle = edge - 1
             demod.step(1, int(sensor == 0), sensor, values)
-    trace = {"period": 7.5, "ctrl_before": cls.ctrl[0], "ctrl_after": cls.ctrl[1], "frame_len": 24,
-             "before": cls.shifts[0], "after": cls.shifts[1], "stream": 99, "takes": [LIVE_TAKE], "samples": samples,
-             "words": [(output.cycle, output.word) for output in demod.outputs],
-             "counters": demod.counter_values()}
-    ok, lines = shift_change.judge(trace, "model")
+    words = [(output.cycle, output.word) for output in demod.outputs]
+
+    # every sample accepted, none lost
+    take = snapshot_write + SNAPSHOT_TAKE - SNAPSHOT_WRITE
+    copied = take + snapshot_shift
+    held = [sum(1 for sample in samples if sample.edge <= copied - shift_change.SAMPLE_COUNT_LAG), 0, 0,
+            sum(1 for edge, _ in words if edge <= copied - shift_change.WORD_COUNT_LAG), 0, 0]
+    snapshot = (snapshot_write, snapshot_write + SNAPSHOT_READ - SNAPSHOT_WRITE, held)
+
+    return {"period": 7.5, "ctrl_before": cls.ctrl[0], "ctrl_after": cls.ctrl[1], "frame_len": 24,
+            "before": cls.shifts[0], "after": cls.shifts[1], "stream": 99, "takes": [LIVE_TAKE], "samples": samples,
+            "words": words, "counters": demod.counter_values(), "snapshot": snapshot,
+            "snap_takes": [take + strobe for strobe in strobes],
+            "snap_copies": [snapshot_write + SNAPSHOT_COPY - SNAPSHOT_WRITE]}
+
+
+def check_live_change(cls):
+    ok, lines = shift_change.judge(live_trace(cls), "model")
+    return ok, lines[-1]
+
+
+def check_live_snapshot(snapshot_shift):
+    ok, lines = shift_change.judge(live_trace(ChosenShifts, snapshot_shift), "model")
+    if not ok and not lines[-1].endswith("snapshot counters differ from the counts at its take"):
+        raise AssertionError("the snapshot check fails on something else: %s" % lines[-1])
+    return ok, lines[-1]
+
+
+def check_snapshot_strobes(strobes):
+    ok, lines = shift_change.judge(live_trace(ChosenShifts, strobes=strobes), "model")
+    return ok, lines[-1]
+
+
+def check_snapshot_moves(snapshot_write):
+    ok, lines = shift_change.judge(live_trace(ChosenShifts, 0, snapshot_write), "model")
+    if not ok and not lines[-1].endswith("so a late copy would pass"):
+        raise AssertionError("the snapshot check fails on something else: %s" % lines[-1])
     return ok, lines[-1]
 
 
@@ -909,6 +947,13 @@ def main():
            "release 5.0's mask of the old and shift of the new value")
     expect("live CTRL change, old or new enables in flight", check_live_change, ChosenEnables, SplitEnables,
            "the old GAIN_EN in slice 2 and the new one in slices 0 and 1")
+    expect("snapshot while samples stream holds the counts of its take", check_live_snapshot, 0, 6,
+           "a copy of the counts six edges after the take")
+    expect("snapshot taken by one strobe", check_snapshot_strobes, (0,), (0, 3),
+           "a second strobe three edges after the take")
+    expect("snapshot taken by a strobe", check_snapshot_strobes, (0,), (), "no strobe")
+    expect("snapshot while samples stream sees the counters move", check_snapshot_moves, SNAPSHOT_WRITE, 2400,
+           "a snapshot after the last sample")
 
     passed = results.count(True)
     failed = results.count(False)
