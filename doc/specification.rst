@@ -2363,3 +2363,13 @@ one value and shifted with the other, fails every ``SHIFTS`` case. It reads each
 enable once, as the RTL does, and passes the ``CTRL`` cases. These fail on a planted
 fault in which one slice takes the enables of the sample's entry while the other two
 read them live.
+
+After the change, while the stream still runs, the testbench takes a snapshot. Its
+take is found from the core control's take strobe, and ``ACCEPTED``, ``DROPPED``,
+``FRAME_ERRORS``, ``OUTPUTS`` and ``LOST`` must read their counts at that edge: the
+samples taken at the pin register up to four edges before it and the words that left
+the stream up to two edges before it. ``ACCEPTED`` must move between the take and the
+APB side's copy, or a late copy would pass. ``SATURATIONS`` is not compared, because
+its event comes late in the normalizer from samples that may use either image. A
+planted fault that holds the take strobe open, which every run of the locked
+testbench passes at both periods, fails every case on the snapshot.

@@ -182,7 +182,7 @@ runs. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
 | `make reset-domains`, `make test-reset-domains` | the synthesized netlist in functional mode, checked for flops that one reset clears at once and that take data or a clock gate's enable from a flop of the same clock that another reset clears at once. tests/reset_domains/allowed.txt names the deciding registers and clock gates through which such inputs may pass, each with its reason. The test synthesizes release 5.0 (96bd0b2), on which the check must fail, and plants faults in copies of its inputs |
 | `make clear-hold`, `make test-clear-hold` | every bench run in a wrapper that fails on a clear write under a set select chain, and the same on the planted fault |
 | `make bench-periods` | every testbench run at 7.5, 6.667, 7.1 and 6.666 ns, with a planted fault |
-| `make shift-change`, `make test-shift-change` | `SHIFTS` (four cases) or the tracker enables of `CTRL` (five cases) written while 24 sensors stream, at 7.5 and 6.667 ns, every word against the model with each sample in flight on the old or the new value of each field. The test runs the same on release 5.0's RTL, which must fail the `SHIFTS` cases, and the `CTRL` cases on a planted fault, which must fail them |
+| `make shift-change`, `make test-shift-change` | `SHIFTS` (four cases) or the tracker enables of `CTRL` (five cases) written while 24 sensors stream, at 7.5 and 6.667 ns, every word against the model with each sample in flight on the old or the new value of each field, then a snapshot while they still stream, whose copy must hold the counters of the core's take. The test runs the same on release 5.0's RTL, which must fail the `SHIFTS` cases, the `CTRL` cases on a planted fault, which must fail them, and every case on a planted fault that reloads the held snapshot in every core cycle, which must fail on the snapshot |
 | `make top` | the top-level run of the abstract, in build/top |
 | `make trial`, `make signoff-trial` | the metal-only ECO stage's trial change and its frozen sign-off |
 | `make compare-layers OLD=GDS NEW=GDS`, `make final-chains` | checks of a metal-only change: the two GDS files layer by layer, which fails when a base layer differs (`LAYER_REPORT=FILE` writes a table of the changed layers), and the scan chains traced from the final database into final/chains.txt, for `make scan-shift SCAN_CHAINS=...` |
