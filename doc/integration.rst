@@ -12,27 +12,38 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. Release 5.0 is release 4.1's function, ports, outline, pins,
-grid and macro places with a new netlist of lower power: the CORDIC adds both angle
-steps of a stage as one constant chosen by registered directions, and the
-normalizer's gain target comes from a trailing dither generator (specification,
-Power of release 5.0). Its layout was signed off in both grades and in the three
-modes with the filled GDS by the release run 055 (commit fb2160a), which repeated
-the figures of the sign-off run 054 and placed the abstract at a top level of our
-own at 150 MHz. Release 4.1 (commit 2fe305d, run 047) is release 4.0's layout with
-metal fill, and release 4.0 is release 3.1's function in an outline four fifths of
-the size. Where a table gives 4.0 or 4.1 beside 5.0, the two share one layout and
-its figures are those of runs 042 and 047.
+run that produced it. Release 5.1 is release 5.0's function, ports, registers,
+outline, keep-out, pins and pin order, supply grid, feed points and macro places,
+with two mends of the RTL. The normalizer carries each tracker shift with its sample,
+so a ``SHIFTS`` write while samples stream no longer gives a sample two values of one
+field (specification, The tracker loop). Each group of registers that one reset alone
+clears takes the handshakes' state through one deciding gate or register, and each take
+and acknowledge that such an element samples is masked by the handshake reset
+(specification, Resets of one side). The layout is new, from the same flow, whose
+repair after global route now keeps 0.45 ns of setup in hand. It was signed off in
+both grades and in the three modes with the filled GDS by run 058 (commit 4aa4219),
+which also placed the abstract at a top level of our own at 150 MHz. Run 058 renewed
+the table of sign-off figures. It is not a release run, and sign-off's lock check was
+not applicable in it.
 
-Release 5.0 is not within its power limit at 150 MHz once glitches are counted: our
-measurement gives 116.3 mW against 110 mW (Power). Sign-off's own power check,
-without glitches, passes.
+Release 5.0 (commit fb2160a, release run 055) is release 4.1's function, ports,
+outline, pins, grid and macro places with a new netlist of lower power: the CORDIC
+adds both angle steps of a stage as one constant chosen by registered directions, and
+the normalizer's gain target comes from a trailing dither generator (specification,
+Power of release 5.0). Release 4.1 (commit 2fe305d, run 047) is release 4.0's layout
+with metal fill, and release 4.0 is release 3.1's function in an outline four fifths
+of the size. Where a table gives 5.0 beside 5.1, release 5.0's figures are those of
+run 055.
 
-The section Release 5.0 gives what changes for a top that placed release 4.1,
-Release 4.1 what changed from release 4.0, and Release 4.0 what changed from release
-3.1. The sections after them are kept as history: Release 3.1 gives what changed
-from release 3.0, and so on back to Speed grades, which gives what changed from
-release 1.1.
+Release 5.1, like release 5.0, is not within its power limit at 150 MHz once glitches
+are counted: our measurement gives 116.84 mW against 110 mW (Power). Sign-off's own
+power check, without glitches, passes.
+
+The section Release 5.1 gives what changes for a top that placed release 5.0, Release
+5.0 what changed from release 4.1, Release 4.1 what changed from release 4.0, and
+Release 4.0 what changed from release 3.1. The sections after them are kept as
+history: Release 3.1 gives what changed from release 3.0, and so on back to Speed
+grades, which gives what changed from release 1.1.
 
 Views
 -----
@@ -71,23 +82,24 @@ file                     content
 
 The pin order file gives the centre of each pin shape. ``make check-pins`` compares it
 with the abstract and the final layout and reports every port whose name, edge, layer
-or position differs between them. On the views of run 042 the 209 signal ports agree,
-with the edges and the order along each edge of release 3.1. Release 5.0's pin order
-file equals release 4.1's byte for byte (runs 054 and 055).
+or position differs between them. On the views of run 058 the 209 signal ports agree,
+with the edges and the order along each edge of release 3.1. Release 5.1's
+``demod.pins`` equals the committed pin order and release 5.0's file byte for byte,
+and its ``demod.feeds.toml`` equals the committed feed points, which are release 5.0's
+(run 058).
 
-The views of the release run (run 043) name commit 01496a3 in their timing
-summaries and equal run 042's in every other file. Run 042 built a checkout of
-12289ac, whose layout and sign-off inputs are those of the release commit, and its
-summaries name 12289ac-dirty, since sign-off's record renews the committed table of
-sign-off figures before they are written.
+The timing summaries of run 058 name that run and commit 4aa4219-dirty. Run 058
+built a clean clone of 4aa4219, and sign-off's record renews the committed table of
+sign-off figures before the summaries are written. Run 058's ``demod.manifest.txt``
+gives the size and checksum of each view.
 
 Outline and keep-out
 --------------------
 
 The die is 1764.00 um wide and 1175.58 um high (2,073,723 um2), with a core of 1744.80
-by 1160.46 um from (9.60, 7.56) um (run 042). Release 3.1's die was 1972.32 by
-1315.44 um. The outline is set by the room that the next chip has for the block, and
-the eight SRAMs stand in five rows where release 3.1 had four (specification,
+by 1160.46 um from (9.60, 7.56) um (runs 042 and 058). Release 3.1's die was 1972.32
+by 1315.44 um. The outline is set by the room that the next chip has for the block,
+and the eight SRAMs stand in five rows where release 3.1 had four (specification,
 Floorplan of release 4.0).
 
 The block is an L. Its north-east corner is kept out for the chip's process and
@@ -100,15 +112,15 @@ blocks it with 1 um of clearance, rounded out to whole sites and rows, up to the
 edge, which gives the rectangle. The block itself covers 1,896,253 um2, against
 2,416,999 um2 in release 3.1.
 
-The floorplan and GDS checks of run 042 find no cell, macro, wire, via or grid shape
-of the block on any layer from the monitor's planned corner to the die's corner, and
-the floorplan blocks the whole rectangle for placement and routing. The chip may place
-the monitor in the rectangle and route its wires there on every layer, TopMetal2
-included. The block's rows end on the rectangle's west and south edges, 1.06 um and
-1.26 um short of the monitor's planned place. The cells' wells reach 0.24 um past
-their outlines, so they enter the rectangle by up to 0.24 um and end at least 0.82 um
-short of the monitor. A monitor placed elsewhere in the rectangle keeps that clearance
-only if it stays at least 1 um inside the rectangle's west and south edges.
+The floorplan and GDS checks of run 058, as of run 042, find no cell, macro, wire, via
+or grid shape of the block on any layer from the monitor's planned corner to the die's
+corner, and the floorplan blocks the whole rectangle for placement and routing. The
+chip may place the monitor in the rectangle and route its wires there on every layer,
+TopMetal2 included. The block's rows end on the rectangle's west and south edges,
+1.06 um and 1.26 um short of the monitor's planned place. The cells' wells reach
+0.24 um past their outlines, so they enter the rectangle by up to 0.24 um and end at
+least 0.82 um short of the monitor. A monitor placed elsewhere in the rectangle keeps that
+clearance only if it stays at least 1 um inside the rectangle's west and south edges.
 
 Outside the keep-out the abstract blocks Metal1 to Metal5 over the whole block. The
 block's only shapes on TopMetal1 are its supply stripes, which the abstract gives as
@@ -116,11 +128,12 @@ pins, and the via pads on them, which it gives as obstructions, so the chip may 
 on TopMetal1 between the stripes. TopMetal2 is the chip's everywhere, and the block
 has no shape on it.
 
-The top-level run of run 042 placed release 4.0's abstract beside a stand-in of 390.62
+The top-level run of run 058 placed release 5.1's abstract beside a stand-in of 390.62
 by 433.44 um at the die's north-east corner, and the router's placement check accepted
-the pair. In run 009, on the outline of releases 1.0 to 3.1, the same check failed
-with the stand-in moved 1 um into the block or with the OVERLAP obstructions taken out
-of the abstract. Run 042 did not repeat those two cases.
+the pair, as it did for release 4.0's in run 042. In run 009, on the outline of
+releases 1.0 to 3.1, the same check failed with the stand-in moved 1 um into the block
+or with the OVERLAP obstructions taken out of the abstract. Neither run 042 nor run 058
+repeated those two cases.
 
 Pins
 ----
@@ -130,7 +143,7 @@ The 209 signal pins lie on the west, south and east edges. Each pin is a rectang
 the keep-out carry no pin. Each edge keeps release 3.1's order of its pins, and every
 coordinate is new. Spans below run from the south-west corner, along y on the west and
 east edges and along x on the south edge, between pin centres (``demod.pins`` of run
-042):
+042, which run 058's equals byte for byte):
 
 ======= ======================================= ======= ===================
 edge    ports                                    layer   span (um)
@@ -186,114 +199,119 @@ y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a vi
 array at every crossing with a stripe of the same net. The block must therefore be
 placed so that the chip's straps fall at these offsets from its lower edge. Eight
 straps of each net cross the block. The drop analysis fed the grid at exactly these
-crossings (``demod.feeds.toml``, 170 points on each net in run 042). Of each net's
-170, 169 lie on the full stripes and one on the short stripe, at (1023.08, 37.5) um
-for VDD and (1029.92, 112.5) um for VSS.
+crossings (``demod.feeds.toml``, 170 points on each net in runs 042 and 058). Of each
+net's 170, 169 lie on the full stripes and one on the short stripe, at
+(1023.08, 37.5) um for VDD and (1029.92, 112.5) um for VSS.
 
 The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
 drop, from the strap crossings to its cells, at the workload is:
 
 ========== ================== ================== ================== ==================
-grade      VDD, 4.1           VDD, 5.0           VSS, 4.1           VSS, 5.0
+grade      VDD, 5.0           VDD, 5.1           VSS, 5.0           VSS, 5.1
 ========== ================== ================== ================== ==================
-150 MHz    0.112% (1.34 mV)   0.124% (1.49 mV)   0.177% (2.12 mV)   0.206% (2.48 mV)
-133 MHz    0.099% (1.19 mV)   0.111% (1.33 mV)   0.158% (1.89 mV)   0.183% (2.20 mV)
+150 MHz    0.124% (1.49 mV)   0.100% (1.20 mV)   0.206% (2.48 mV)   0.185% (2.22 mV)
+133 MHz    0.111% (1.33 mV)   0.089% (1.07 mV)   0.183% (2.20 mV)   0.165% (1.97 mV)
 ========== ================== ================== ================== ==================
 
-Release 4.1's figures are run 042's (its layout is release 4.0's) and release 5.0's
-run 055's. The worst VSS point of release 5.0 is a clock buffer in the middle of the
-block, near (830, 409) um (``clkbuf_6_7__f_clk``), and the worst VDD point an input
-buffer at the west edge, near (11, 699) um. Release 4.0's were a leaf clock buffer at
-the west edge, near (23, 840) um, on VSS and a clock buffer near (1664, 344) um on
-VDD. The chip's drop up to the crossings adds to the block's, and it must stay within
-2.876% on VDD and 2.794% on VSS at 150 MHz, where release 4.1 left 2.888% and 2.823%,
-so the chip's share on VSS is 0.029 points smaller than for release 4.1.
+Release 5.0's figures are run 055's and release 5.1's run 058's, from sign-off's drop
+analysis. The worst VSS point of release 5.1 is a leaf clock buffer in the middle of
+the block, near (860, 446) um (``clkbuf_leaf_257_clk``), and the worst VDD point a
+leaf clock buffer near the east edge below the keep-out, near (1662, 473) um
+(``clkbuf_leaf_116_clk``). Release 5.0's were a clock buffer near (830, 409) um on VSS
+and an input buffer at the west edge, near (11, 699) um, on VDD. The chip's drop up to
+the crossings adds to the block's, and it must stay within 2.900% on VDD and 2.815% on
+VSS at 150 MHz, where release 5.0 left 2.876% and 2.794%.
 
-The top-level run of run 042 joined straps at these offsets to every crossing with a
-full stripe, 169 on each net, each with a via (171 vias on VDD and 170 on VSS). Its
-crossing check counts a crossing only where one pin shape spans the whole strap. Each
-short stripe meets its strap at a joint between two of its segments, so the check does
-not look at the feed points on the short stripes.
+The top-level run of run 058, as that of run 042, joined straps at these offsets to
+every crossing with a full stripe, 169 on each net, each with a via (171 vias on VDD
+and 170 on VSS). Its crossing check counts a crossing only where one pin shape spans
+the whole strap. Each short stripe meets its strap at a joint between two of its
+segments, so the check does not look at the feed points on the short stripes.
 
 Power
 -----
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 5.0 (run 055) beside release 4.1, whose layout is release 4.0's
-(runs 042 and 047):
+mW, for release 5.1 (run 058) beside release 5.0 (run 055):
 
 =============================== ========= ========= ========= =========
-class                            4.1,      5.0,      4.1,      5.0,
+class                            5.0,      5.1,      5.0,      5.1,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
-SRAM macros                      56.71     56.70     50.59     50.59
-flops                            31.99     31.64     28.49     28.17
-clock tree buffers and gates     9.83      9.42      8.76      8.39
-combinational logic              6.87      6.37      6.12      5.67
-other buffers, hold cells        3.22      3.09      2.87      2.75
-spare cells                      0.09      0.07      0.08      0.07
-whole run                        108.71    107.28    96.91     95.64
+SRAM macros                      56.70     56.60     50.59     50.51
+flops                            31.64     31.80     28.17     28.32
+clock tree buffers and gates     9.42      9.59      8.39      8.54
+combinational logic              6.37      6.28      5.67      5.59
+other buffers, hold cells        3.09      3.12      2.75      2.78
+spare cells                      0.07      0.08      0.07      0.07
+whole run                        107.28    107.47    95.64     95.81
 =============================== ========= ========= ========= =========
 
 Both columns come from the per-instance tables of the runs' power checks, sorted by
-``scripts/power_table.py``. The whole run is 11,360 cycles at 150 MHz with the reset,
-the memory clear and the idle cycles in it. At 150 MHz the block draws about 89 mA
-from the 1.2 V supply over the whole run by sign-off's figure. Leakage is below
-0.01 mW. Release 5.0 draws 1.43 mW less than release 4.1 by this figure: its CORDIC
-has about 650 fewer cells and its normalizer control 43 fewer flops.
+``scripts/power_table.py``. The whole run is 75.8 us at 150 MHz and 85.1 us at
+133 MHz (run 058), with the reset, the memory clear and the idle cycles in it. At
+150 MHz the block draws about 90 mA from the 1.2 V supply over the whole run by
+sign-off's figure. Leakage is below 0.01 mW. Release 5.1 draws 0.19 mW more than
+release 5.0 by this figure at 150 MHz. Its flops and clock tree draw 0.33 mW more,
+with 24 more flops, and its SRAMs and logic 0.19 mW less.
 
 The activity comes from a simulation without cell delays, so sign-off's figures leave
 out glitches. We measure them on the whole routed block (specification, Power with
 glitches counted): a timing-annotated run of the final netlist on the same workload
 at the typical corner, against a run without delays, both read by one power engine
 on sign-off's typical parasitics. These are the project's figures, not sign-off's,
-at 150 MHz (``make timed-power``, release 5.0 in runs 054 and 055, which repeat run
-053's figures; release 4.1 in run 048):
+at 150 MHz (``make timed-power``, release 5.1 in run 058, release 5.0 in runs 054 and
+055, which repeat run 053's figures):
 
 ================================ ========== ============ ========== ========== ==========
 class                            sign-off   zero delay   timed      glitches,  glitches,
-                                 5.0        5.0          5.0        5.0        4.1
+                                 5.1        5.1          5.1        5.1        5.0
 ================================ ========== ============ ========== ========== ==========
-SRAM macros                      56.70      56.71        56.71      +0.00      +0.00
-flops                            31.64      23.13        25.53      +2.40      +2.79
-clock tree buffers and gates     9.42       9.42         9.42       +0.00      +0.00
-combinational logic              6.37       6.30         11.69      +5.39      +6.41
-other buffers, hold cells        3.09       3.09         3.47       +0.38      +0.59
-spare cells                      0.07       0.07         0.07       +0.00      +0.00
-total                            107.28     98.72        106.90     +8.18      +9.80
+SRAM macros                      56.60      56.61        56.61      -0.01      +0.00
+flops                            31.80      23.23        25.67      +2.44      +2.40
+clock tree buffers and gates     9.59       9.59         9.59       +0.00      +0.00
+combinational logic              6.28       6.21         11.93      +5.71      +5.39
+other buffers, hold cells        3.12       3.12         3.48       +0.36      +0.38
+spare cells                      0.08       0.08         0.08       +0.00      +0.00
+total                            107.47     98.84        107.35     +8.50      +8.18
 ================================ ========== ============ ========== ========== ==========
 
-By unit, release 5.0's glitches sit in the CORDIC (4.12 mW, against 5.83 mW in
-release 4.1), the three normalizer slices (3.01 mW) and the combiner (0.50 mW). Our
-engine charges a flop whose data holds about half of what sign-off's does, which is
-the whole of the 8.57 mW between the two zero-delay totals. The glitch power is added
-to sign-off's figure:
+By unit, release 5.1's glitches sit in the CORDIC (4.12 mW, as in release 5.0), the
+three normalizer slices (3.37 mW, against 3.01 mW) and the combiner (0.49 mW, against
+0.50 mW), with 0.24 mW in the input and 0.14 mW each in the unwrapper and the CIC.
+Our engine charges a flop whose data holds about half of what sign-off's does, which
+is 8.57 mW of the 8.63 mW between the two zero-delay totals. The glitch power is
+added to sign-off's figure:
 
 ================================ ================ ================
-figure, mW                       release 5.0      release 4.1
+figure, mW                       release 5.1      release 5.0
 ================================ ================ ================
-sign-off at 150 MHz              107.28           108.71
-glitches                         +8.18            +9.80
-metal fill, estimate             +0.84            +0.81
-with glitches and fill           116.30           119.32
-the same at 133 MHz              103.67           106.36
-streaming window, 150 MHz        126.63           about 130
+sign-off at 150 MHz              107.47           107.28
+glitches                         +8.50            +8.18
+metal fill, estimate             +0.87            +0.84
+with glitches and fill           116.84           116.30
+the same at 133 MHz              104.16           103.67
+streaming window, 150 MHz        127.31           126.63
 ================================ ================ ================
 
-At 150 MHz release 5.0 is 6.30 mW over the 110 mW limit, and the project lists the
-miss as open (specification, Power of release 5.0). A second layout of release
-4.1's netlist gave 0.48 mW more than the first (run 049), so a figure moves by about
-half a milliwatt between layouts. A chip's supply and thermal budget for this block
-should take about 117 mW at 150 MHz over the workload, and about 127 mW while samples
-stream without pause (the streaming window of the same run, 10,496 samples accepted
-from 2.6 to 72.6 us, with sign-off's engine difference and the fill added), about
-104 mW at 133 MHz over the workload. The 133 MHz figures come from a timed run that
-fails the testbench's check of ``m_axis_tvalid`` 0.7 ns after ``rst_n`` falls during
-the power-up reset, where the port still holds its unknown power-up value since the
-clear takes 2.5 to 2.8 ns (Resets); the rest of that run matches the model. The
-simulator drops pulses narrower than a cell's delay, so the real figures may be
-somewhat higher.
+At 150 MHz release 5.1 is 6.84 mW over the 110 mW limit (release 5.0: 6.30 mW), and
+the project lists the miss as open (specification, Power of release 5.0). A second
+layout of release 4.1's netlist gave 0.48 mW more than the first (run 049), so a
+figure moves by about half a milliwatt between layouts. A chip's supply and thermal
+budget for this block should take about 117 mW at 150 MHz over the workload, about
+128 mW while samples stream without pause and about 105 mW at 133 MHz over the
+workload.
+The streaming figure is the same run's power over the committed window in which the
+10,496 samples are accepted, from 2.6 to 72.6 us, with sign-off's engine difference
+and the fill added. That window was taken from an earlier workload run and was not
+derived again for release 5.1, whose timed run accepted all 10,496 samples in 10,496
+cycles. The 133 MHz figures come from a timed run that fails the testbench's check
+that ``m_axis_tvalid`` is low during the power-up core reset (at 15.0 ns of the run),
+as release 5.0's did. The port still holds its unknown power-up value there, since the
+clear takes 2.5 to 2.8 ns on release 5.0's layout (Resets), and the measurement marks
+these figures as not trusted. The simulator drops pulses narrower than a cell's delay,
+so the real figures may be somewhat higher.
 
 Clocks and budgets
 ------------------
@@ -329,54 +347,57 @@ The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block'
 registers, taken at a reference register whose clock pin the constraints name. The
 timing models give the earliest and latest register clock (their minimum and maximum
 clock tree paths, read at zero input transition), to which a top balances its tree,
-and sign-off gives the mean. For release 5.0 (run 055) beside release 4.1, whose
-layout and views are release 4.0's (run 042):
+and sign-off gives the mean. For release 5.1 (run 058) beside release 5.0 (run 055):
 
 ======== ======== ================== ================== ========== ==========
-clock    corner   model, 4.1         model, 5.0         mean, 4.1  mean, 5.0
+clock    corner   model, 5.0         model, 5.1         mean, 5.0  mean, 5.1
 ======== ======== ================== ================== ========== ==========
-``clk``  slow     1.183 to 1.413 ns  1.310 to 1.589 ns  1.509 ns   1.536 ns
-``clk``  fast     0.484 to 0.581 ns  0.534 to 0.648 ns  0.637 ns   0.660 ns
-``pclk`` slow     0.686 to 0.815 ns  0.842 to 0.936 ns  0.926 ns   1.100 ns
-``pclk`` fast     0.289 to 0.347 ns  0.359 to 0.399 ns  0.388 ns   0.457 ns
+``clk``  slow     1.310 to 1.589 ns  1.369 to 1.719 ns  1.536 ns   1.746 ns
+``clk``  fast     0.534 to 0.648 ns  0.557 to 0.699 ns  0.660 ns   0.719 ns
+``pclk`` slow     0.842 to 0.936 ns  0.747 to 0.861 ns  1.100 ns   0.932 ns
+``pclk`` fast     0.359 to 0.399 ns  0.306 to 0.362 ns  0.457 ns   0.388 ns
 ======== ======== ================== ================== ========== ==========
 
-Release 5.0's tree is new, and its insertion delays are later than release 4.1's:
-the earliest ``clk`` by 0.127 ns at slow and 0.050 ns at fast, the latest by
-0.176 ns and 0.067 ns, and ``pclk`` by up to 0.156 ns. A top balanced to release
-4.1's models must be balanced again to release 5.0's.
+Release 5.1's tree is new. Its ``clk`` insertion delays are later than release 5.0's,
+the earliest by 0.059 ns at slow and 0.023 ns at fast and the latest by 0.130 ns and
+0.051 ns, and its ``pclk`` ones are earlier, by up to 0.095 ns at slow and 0.053 ns at
+fast. A top balanced to release 5.0's models must be balanced again to release 5.1's.
 
 The means are sign-off's clock arrival figures, without the on-chip variation. The
 setup reports show the reference pins 5% later, with the late derate, at the start of
-every path from an input port (1.585 ns for ``clk`` and 0.972 ns for ``pclk`` at slow
-in run 042), so a figure read there must be divided by 1.05 before it is set beside
+every path from an input port (1.833 ns for ``clk`` and 0.979 ns for ``pclk`` at slow
+in run 058), so a figure read there must be divided by 1.05 before it is set beside
 these. The timing models already contain the insertion delay, so a top that times
 with them needs no latency of its own for the block.
 
 The sign-off timed the three modes at three corners with 5% on-chip variation, once
-for each grade. Its worst figures in run 055 are these, beside release 4.1's of runs
-042 and 047 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt``
-at 133 MHz):
+for each grade. Its worst figures in run 058 are these, beside release 5.0's of run
+055 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt`` at
+133 MHz):
 
 ================= ================= ========== ========== ========== ==========
-check             mode and corner   4.1,       5.0,       4.1,       5.0,
+check             mode and corner   5.0,       5.1,       5.0,       5.1,
                                     150 MHz    150 MHz    133 MHz    133 MHz
 ================= ================= ========== ========== ========== ==========
-setup             ``func``, slow    +0.232     +0.270     +1.065     +1.103
-hold              every mode, fast  +0.072     +0.064     +0.072     +0.064
-``tracker_loop``  ``func``, slow    +0.269     +0.444     +1.102     +1.277
+setup             ``func``, slow    +0.270     +0.133     +1.103     +0.966
+hold              every mode, fast  +0.064     +0.077     +0.064     +0.077
+``tracker_loop``  ``func``, slow    +0.444     +0.440     +1.277     +1.273
 setup
-setup             capture, slow     +24.838    +24.044    +24.838    +24.044
-removal           capture, fast     +0.135     +0.107     +0.135     +0.107
+setup             capture, slow     +24.044    +25.738    +24.044    +25.738
+removal           capture, fast     +0.107     +0.087     +0.107     +0.087
 ================= ================= ========== ========== ========== ==========
 
-Figures are in ns. The worst setup path at 150 MHz is still a self-test compare
-register taking ``u_mem_norm1``'s read data through one AND gate, as in release 4.1.
-The tracker loop's worst path is slice 2's multiply (``u_norm2.trk_gain_4[11]`` to
-``u_norm2.trk_product_high_5[24]``), 0.175 ns looser than in release 4.1. The worst
-capture setup is a path from ``presetn`` into the APB read data under its 40 ns
-bound, and the worst removal now ``rst_n`` at ``u_rst_core``'s first flop (release
-4.1: ``presetn`` at ``u_rst_apb``'s second flop).
+Figures are in ns. The worst setup path at 150 MHz is now an unwrapper register
+(``u_unwrap.delta_running[0]``) taking ``u_mem_run``'s read data through one buffer,
+of which the SRAM's read takes 5.59 ns at slow. Release 5.0's was a self-test compare
+register on ``u_mem_norm1``'s read data. The tracker loop's worst path is slice 1's
+multiply (``u_norm1.trk_diff_4[6]`` to ``u_norm1.trk_product_high_5[24]``), 0.004 ns
+tighter than release 5.0's on slice 2. The worst hold is a scan input in the CORDIC
+(``u_cordic.g_ctx[9].held[9]`` to the scan input of
+``u_cordic.g_step[14].g_angle_held.z_held[6]``). The worst capture setup is
+``presetn`` into the enable of ``u_mem_norm0``'s self-test clock gate under its 40 ns
+bound (release 5.0: ``presetn`` into the APB read data), and the worst removal is
+still ``rst_n`` at ``u_rst_core``'s first flop.
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
 so it is the same figure in both.
@@ -389,18 +410,19 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run of run 055 timed the ports at 150 MHz through both models in
+The top-level run of run 058 timed the ports at 150 MHz through both models in
 sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
-and took every other port from the chip's registers on a tree balanced to the
-block's, as virtual clocks whose latency is the block's earliest and latest register
-clock from the model. Setup passed at slow with +0.521 ns (``scan_in``) and hold at
-fast with +0.148 ns (the APB outputs), and the next figures were +0.571 ns
-(``m_axis_tready``) and +0.153 ns (``m_axis_*`` out). Release 4.1 gave +0.541 ns
-(``scan_in``) and +0.129 ns (``scan_out``) in runs 042 and 047. Release 3.1 gave +0.323 ns
-(``m_axis_tready``) and +0.154 ns (the APB outputs) in run 038, release 2.2 +0.651 ns
-and +0.149 ns (run 031), and release 2.0 +0.610 ns and +0.083 ns (run 020). In run
-031, counted from the top's clock ports with no chip tree, the models missed hold on
-the scan and APB inputs, as the budgets predict, and run 042 did not repeat that case.
+and took every other port from the chip's registers on a tree balanced to the block's,
+as virtual clocks whose latency is the block's earliest and latest register clock from
+the model. Setup passed at slow with +0.576 ns (``m_axis_tready``) and hold at fast
+with +0.135 ns (``m_axis_tready``), and the next figures were +0.587 ns (``scan_in``)
+and +0.139 ns (``m_axis_*`` out). Release 5.0 gave +0.521 ns (``scan_in``) and
++0.148 ns (the APB outputs) in run 055, and release 4.1 +0.541 ns (``scan_in``) and
++0.129 ns (``scan_out``) in runs 042 and 047. Release 3.1 gave +0.323 ns (``m_axis_tready``) and
++0.154 ns (the APB outputs) in run 038, release 2.2 +0.651 ns and +0.149 ns (run 031),
+and release 2.0 +0.610 ns and +0.083 ns (run 020). In run 031, counted from the top's
+clock ports with no chip tree, the models missed hold on the scan and APB inputs, as
+the budgets predict, and neither run 042 nor run 058 repeated that case.
 ``m_axis_tdata[47:42]`` have no arcs in the models and were not timed.
 
 To time scan shift or capture at the top, the chip reads ``demod.v`` with
@@ -453,35 +475,38 @@ The Liberty views carry the recovery arcs of ``func`` on both pins and no remova
 arcs, since ``func`` takes hold off the reset pins. In capture the pins clear the
 registers directly, and the top must check their removal itself, from the block's
 figures. On the final layout at 150 MHz (``make reset-ports``, the flow's extraction,
-run 055) the pins' worst figures are:
+run 058) the pins' worst figures are:
 
 ========= =========== ========== =============== ====================================
 mode      pin         corner     recovery (ns)   removal (ns)
 ========= =========== ========== =============== ====================================
-``func``  ``rst_n``   slow       +0.361          not timed
-``func``  ``presetn`` slow       +8.142          not timed
-capture   ``rst_n``   slow       +25.979         +0.359 (``u_rst_core``'s first flop)
-capture   ``rst_n``   fast       +29.628         +0.116 (``u_rst_core``'s first flop)
-capture   ``presetn`` slow       +25.342         +0.542 (``u_rst_apb``'s first flop)
-capture   ``presetn`` fast       +29.410         +0.194 (``u_rst_apb``'s first flop)
+``func``  ``rst_n``   slow       +0.359          not timed
+``func``  ``presetn`` slow       +8.638          not timed
+capture   ``rst_n``   slow       +26.149         +0.292 (``u_rst_core``'s first flop)
+capture   ``rst_n``   fast       +29.751         +0.084 (``u_rst_core``'s first flop)
+capture   ``presetn`` slow       +26.488         +0.405 (``u_rst_apb``'s first flop)
+capture   ``presetn`` fast       +29.843         +0.143 (``u_rst_apb``'s first flop)
 ========= =========== ========== =============== ====================================
 
 In ``func`` the worst recovery of both pins is at ``u_rst_hsc``, the core end of the
 handshakes, which stands in the south-west corner. ``rst_n`` was moved to the west
-edge's south band to reach it (specification, Floorplan of release 4.0). Release 4.1
-gave +0.548 ns for ``rst_n`` (run 042) and release 3.0 +0.440 ns (run 035).
+edge's south band to reach it (specification, Floorplan of release 4.0). Release 5.0
+gave +0.361 ns for ``rst_n`` (run 055), release 4.1 +0.548 ns (run 042) and release
+3.0 +0.440 ns (run 035).
 
 The block's budgets count from the mean register clock with a minimum input delay of
 0, so a removal figure is how much earlier than that clock a pin's release may come.
 A top that releases a reset pin in capture no earlier than the mean register clock
-meets removal with at least 0.116 ns to spare. Sign-off's own worst removal in
-capture is +0.107 ns at fast (``rst_n`` at ``u_rst_core``'s first flop, run 055),
-against +0.135 ns in releases 4.0 and 4.1 (runs 042 and 047) and +0.157 ns in
-releases 3.0 and 3.1 (runs 035 and 038).
+meets removal with at least 0.084 ns to spare (release 5.0: 0.116 ns, run 055).
+Sign-off's own worst removal in capture is +0.087 ns at fast (``rst_n`` at
+``u_rst_core``'s first flop, run 058), against +0.107 ns in release 5.0 (run 055),
++0.135 ns in releases 4.0 and 4.1 (runs 042 and 047) and +0.157 ns in releases 3.0
+and 3.1 (runs 035 and 038).
 
 An assertion reaches the outputs through the reset tree: ``m_axis_tvalid`` goes low
-2.51 to 2.75 ns after ``rst_n`` falls at the typical corner (release 5.0's layout,
-``scripts/reset_output_delay.tcl``, run record 053), and more at slow. Until then it
+2.51 to 2.75 ns after ``rst_n`` falls at the typical corner on release 5.0's layout
+(``scripts/reset_output_delay.tcl``, run record 053), and more at slow. That delay
+was not measured again on release 5.1's layout. Until then it
 holds its previous value, or an unknown one at power-up, so a receiver that samples
 ``m_axis_tvalid`` in the first cycle of a reset must allow for that delay.
 
@@ -499,33 +524,35 @@ chains are:
 ========= ================= ================== ======== =====
 chain     input             output             clock    flops
 ========= ================= ================== ======== =====
-0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  609
-1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  609
-2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  609
-3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  610
-4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  609
-5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  609
-6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  609
-7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  610
-8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 411
+0         ``scan_in[0]``    ``scan_out[0]``    ``clk``  611
+1         ``scan_in[1]``    ``scan_out[1]``    ``clk``  612
+2         ``scan_in[2]``    ``scan_out[2]``    ``clk``  612
+3         ``scan_in[3]``    ``scan_out[3]``    ``clk``  612
+4         ``scan_in[4]``    ``scan_out[4]``    ``clk``  612
+5         ``scan_in[5]``    ``scan_out[5]``    ``clk``  612
+6         ``scan_in[6]``    ``scan_out[6]``    ``clk``  612
+7         ``scan_in[7]``    ``scan_out[7]``    ``clk``  612
+8         ``scan_in[8]``    ``scan_out[8]``    ``pclk`` 414
 ========= ================= ================== ======== =====
 
-The chains hold all 5,285 functional flops of the final netlist, the memory
+The chains hold all 5,309 functional flops of the final netlist, the memory
 self-test's among them, and no chain crosses a clock domain. The lengths are those of
-the stitched netlist of run 055, and the scan shift simulation of that run flushed all
-nine through the final netlist with no wrong bit. Release 5.0 has 32 fewer flops on
-``clk`` than release 4.1, whose ``clk`` chains held 613 or 614 (run 042), so the
-patterns must be generated from release 5.0's netlist. Release 2.2's chains held
-4,592 flops, 529 or 530 on each ``clk`` chain and 358 on ``pclk``.
+the stitched netlist of run 058, and the scan shift simulation of that run flushed all
+nine through the final netlist with no wrong bit. Release 5.1 has 21 more flops on
+``clk`` than release 5.0, whose ``clk`` chains held 609 or 610, and 3 more on
+``pclk``, where release 5.0 had 411 (run 055), so the patterns must be generated from
+release 5.1's netlist. Release 2.2's chains held 4,592 flops, 529 or 530 on each
+``clk`` chain and 358 on ``pclk``.
 
-The 36 spare registers of release 5.0 (43 in release 4.1) are in no chain. Each stands behind a spare clock gate whose
-enable is tied low, so it is clocked only in shift, where it loads its tied scan
-input, and holds its value in capture and in ``func``. A pattern generator sees it as
+The 39 spare registers of release 5.1 (36 in release 5.0) are in no chain. Each
+stands behind a spare clock gate whose enable is tied low, so it is clocked only in
+shift, where it loads its tied scan input, and holds its value in capture and in
+``func``. A pattern generator sees it as
 a non-scan cell that drives nothing, and the spare gates' faults as untestable. A
 metal-only change that uses a spare register splices it into a chain of its clock,
 which grows that chain by one flop.
 
-The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 042).
+The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 058).
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -569,7 +596,8 @@ usual. All eight macros run at once, one read or write a cycle each. On release
 3.0's layout the block draws 62.55 mW at 150 MHz over the test at the typical corner
 (sign-off's power check over the select's window of the bench run that holds the
 test, configuration ``demod150-mbist``, run 035), against 107.79 mW at the workload.
-Run 042 did not run that configuration, so release 4.0 has no figure for it. Like
+Runs 042 and 058 did not run that configuration, so releases 4.0 and 5.1 have no
+figure for it. Like
 sign-off's other figures it leaves out glitches.
 
 In shift and capture the wrappers hold every memory enable and ``*_BIST_EN`` off, so
@@ -581,9 +609,9 @@ Memory inputs
 ~~~~~~~~~~~~~
 
 The count below takes every input pin of the eight macros in the final layout of run
-042, with the pin directions of the macros' LEF, and sorts it by what drives it
-(``make macro-inputs``). A pin is tied when a tie cell drives it, directly or through
-buffers.
+058, which gives run 042's figures again, with the pin directions of the macros' LEF,
+and sorts it by what drives it (``make macro-inputs``). A pin is tied when a tie cell
+drives it, directly or through buffers.
 
 ======================== ======== ========== =========== ========= =======
 macro                    inputs   tied BIST  tied other  logic     clock
@@ -609,6 +637,71 @@ macro, and 419 are the functional address, write data and enables, whose logic c
 end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0's function, ports, registers, outline, keep-out, pins and
+pin order, supply grid, feed points and macro places, with two mends of the RTL. The
+normalizer carries each tracker shift with its sample from the cycle that masks its
+dither term (specification, The tracker loop). Each group of registers that one reset
+alone clears takes the handshakes' state through one deciding gate or register, and
+each take and acknowledge that it samples is masked by the handshake reset
+(specification, Resets of one side). The layout is new, from the same flow and
+floorplan, with the repair after global route keeping 0.45 ns of setup in hand. What
+changes for a top that placed release 5.0:
+
+- Software. ``STATUS.CLEARING`` lags the core by one ``clk`` cycle more than before.
+  ``SNAP_BUSY`` falls one ``pclk`` cycle after the counters are copied, so the new
+  copy can be read one cycle before it falls. A clear request that arrives during the
+  sweep restarts it in the cycle after the core takes it (interface description,
+  Registers and Where requests meet). A ``SHIFTS`` write while samples stream now
+  gives every sample one value of each field.
+- The power. Sign-off's figure is 107.47 mW at 150 MHz against 107.28 mW, and
+  95.81 mW at 133 MHz against 95.64 mW. With glitches and the fill, by our
+  measurement, it is 116.84 mW at 150 MHz against 116.30 mW, still over the 110 mW
+  limit (Power).
+- The abstract keeps release 5.0's outline, pins, pin shapes, supply pins and
+  obstructions line for line. Only the antenna figures of 152 of its 211 pins change,
+  since the nets inside are routed anew, so a top must run its antenna check again
+  with the new LEF.
+- The Liberty views, netlist, SPEF and constraints are new. The constraints keep
+  release 5.0's clocks and port budgets and name new reference registers for the mean
+  register clock. The ``clk`` insertion delays are later by up to 0.130 ns at slow and
+  the ``pclk`` ones earlier by up to 0.095 ns, so the top's tree must be balanced
+  again (Clocks and budgets).
+- The timing. The worst setup at 150 MHz is +0.133 ns against +0.270 ns, on an
+  unwrapper register that takes ``u_mem_run``'s read data. Hold is +0.077 ns against
+  +0.064 ns, and the tracker loop keeps +0.440 ns against +0.444 ns (Clocks and
+  budgets). With the fill, by our estimate, the worst setup at 150 MHz is +0.108 ns
+  against +0.210 ns (Effect of the fill).
+- The drop at 150 MHz is 0.100% on VDD and 0.185% on VSS against 0.124% and 0.206%
+  (Supply). The stripes and feed points are release 5.0's.
+- The scan chains hold 611 or 612 flops on each ``clk`` chain and 414 on ``pclk``,
+  5,309 in all against 5,285 (Test), and the patterns come from the new netlist.
+- The spares. 34 groups hold 1,129 cells with 39 registers, against 32 groups, 1,028
+  cells and 36 registers, and every register of the block has a group of its own
+  region within 300 um (farthest 288.1 um). ``demod.spares.tsv`` lists them anew.
+- The metal fill is drawn for the new routing with release 5.0's boxes. The kit's
+  density deck finds Metal2 at 35.76% and every Metal1 to Metal5 rule met. Activ,
+  TopMetal1 and TopMetal2 stay the chip's to fill (Metal fill).
+- The top-level run of run 058 placed the abstract with the monitor stand-in, joined
+  straps to 169 stripe crossings of each net, routed the 209 port nets with no
+  violation and timed the ports at 150 MHz on a tree balanced to release 5.1's
+  models: setup +0.576 ns at slow and hold +0.135 ns at fast, both on
+  ``m_axis_tready``, against +0.521 ns and +0.148 ns.
+
+Every figure above is run 058's for release 5.1 and run 055's for release 5.0. We
+compared the views with release 5.0's as laid out again from commit 96bd0b2 in run
+057, whose layout inputs are fb2160a's and whose GDS, LEF, Liberty views, netlist,
+``demod.func.sdc``, ``demod.pins`` and ``demod.feeds.toml`` match release 5.0's
+manifest byte for byte (release notes, Release 5.0). With its ``ANTENNA`` lines left
+out the LEF equals that one line for line, and the constraints differ only in their
+reference pins. ``demod.pins`` and ``demod.feeds.toml`` also equal the pin order and
+feed points committed in fb2160a. The GDS, netlist and SPEF were not compared beyond
+their checksums, which differ as a new layout's must. The output delay of
+``m_axis_tvalid`` after ``rst_n`` and the self-test's power were not measured on
+release 5.1's layout (Resets, Memory self-test).
 
 Release 5.0
 -----------
@@ -930,26 +1023,29 @@ release 1.1's function, ports, outline and pin order, so a top that placed relea
 Metal fill
 ----------
 
-Releases 4.1 and 5.0 carry metal fill on Metal1 to Metal5 in their own area, drawn
-into the GDS alone (specification, Metal fill of release 4.1). The fill shapes are
-boxes on the kit's filler datatype (22) of each layer in the block's top cell,
-326,518 of them in release 5.0 (run 055) and 335,450 in release 4.1 (run 047):
+Releases 4.1, 5.0 and 5.1 carry metal fill on Metal1 to Metal5 in their own area,
+drawn into the GDS alone (specification, Metal fill of release 4.1). The fill shapes
+are boxes on the kit's filler datatype (22) of each layer in the block's top cell,
+326,715 of them in release 5.1 (run 058), 326,518 in release 5.0 (run 055) and 335,450
+in release 4.1 (run 047):
 
-========== ========= ================================= ================================
-layer      boxes     sizes (um), largest first          spacing to other metal
-========== ========= ================================= ================================
-Metal1     36,636    4.8, 2.4 and 1 wide, 2.4 tall       0.42 um, in the rows between the
-                                                         rails
-Metal2     56,608    5x5, 4x5, 3x5, 4x4, 3x3, then 2     0.42 um
-                     to 1 by 5 to 1
-Metal3     45,121    5x5, 5x4, 5x3, 4x4, 3x3, then 5     0.42 um
-                     to 1 by 2 to 1
-Metal4     82,910    2 to 1 wide, 5 to 1 tall            0.42 um
-Metal5     105,243   5 to 1 wide, 2 to 1 tall            0.42 um, also over the SRAMs
-========== ========= ================================= ================================
+========== ========= ========= ============================== ============================
+layer      boxes,    boxes,    sizes (um), largest first      spacing to other metal
+           5.1       5.0
+========== ========= ========= ============================== ============================
+Metal1     35,752    36,636    4.8, 2.4 and 1 wide, 2.4 tall  0.42 um, in the rows between
+                                                              the rails
+Metal2     55,454    56,608    5x5, 4x5, 3x5, 4x4, 3x3, then  0.42 um
+                               2 to 1 by 5 to 1
+Metal3     45,830    45,121    5x5, 5x4, 5x3, 4x4, 3x3, then  0.42 um
+                               5 to 1 by 2 to 1
+Metal4     82,605    82,910    2 to 1 wide, 5 to 1 tall       0.42 um
+Metal5     107,074   105,243   5 to 1 wide, 2 to 1 tall       0.42 um, also over the SRAMs
+========== ========= ========= ============================== ============================
 
-Release 5.0 adds the boxes 4 and 3 um wide on Metal2 and Metal3, both ways, which
+Release 5.0 added the boxes 4 and 3 um wide on Metal2 and Metal3, both ways, which
 its routing needed for Metal2's 35% (34.87% without them, by the fill's own count).
+Release 5.1's fill is drawn for its own routing with the same boxes and spacings.
 
 Boxes stand 0.42 um apart. Clock nets and the nets of the paths closest to the clock
 keep fill 1.2 um away on their layer and 0.5 um beyond their edges on the layers
@@ -959,33 +1055,33 @@ corner, with 1 um beyond it. The database, the DEF, the netlist, the SPEF and th
 Liberty views hold no fill, so the chip's extraction of the block's SPEF and our
 timing and power figures leave it out (Effect of the fill below).
 
-The kit's density deck on release 5.0's GDS, taking the die with its keep-out as the
-chip (``make density``, runs 054 and 055), finds every Metal1 to Metal5 rule met, as
-on release 4.1's (run 044, repeated by the release run 047):
+The kit's density deck on release 5.1's GDS, taking the die with its keep-out as the
+chip (``make density``, run 058, whose summary equals the one committed in 4aa4219),
+finds every Metal1 to Metal5 rule met, as on release 5.0's (runs 054 and 055):
 
 ========== ========= ========= ================ ============================ ==================
-layer      5.0       4.1       kit's global     5.0's 800 um windows, lowest  kit's window
+layer      5.1       5.0       kit's global     5.1's 800 um windows, lowest  kit's window
                                limits           to highest                    limits
 ========== ========= ========= ================ ============================ ==================
-Metal1     40.99%    41.00%    35% to 60%       32.65% to 44.62%              25% to 75%
-Metal2     35.80%    35.14%    35% to 60%       28.78% to 40.14%              25% to 75%
-Metal3     36.49%    36.12%    35% to 60%       29.69% to 41.61%              25% to 75%
-Metal4     38.99%    39.03%    35% to 60%       31.98% to 44.04%              25% to 75%
-Metal5     48.44%    48.64%    35% to 60%       39.75% to 55.89%              25% to 75%
-Activ      33.05%    33.15%    35% to 55%       26.10% to 36.88%              25% to 65%
-GatPoly    19.11%    19.01%    at least 15%
+Metal1     40.94%    40.99%    35% to 60%       32.88% to 44.42%              25% to 75%
+Metal2     35.76%    35.80%    35% to 60%       29.36% to 40.34%              25% to 75%
+Metal3     36.60%    36.49%    35% to 60%       30.49% to 41.75%              25% to 75%
+Metal4     38.96%    38.99%    35% to 60%       32.54% to 43.77%              25% to 75%
+Metal5     48.74%    48.44%    35% to 60%       40.88% to 55.93%              25% to 75%
+Activ      33.12%    33.05%    35% to 55%       26.14% to 36.94%              25% to 65%
+GatPoly    19.05%    19.11%    at least 15%
 TopMetal1  5.29%     5.29%     25% to 70%
 TopMetal2  0%        0%        25% to 70%
 ========== ========= ========= ================ ============================ ==================
 
-The lowest window of every metal is the north-east one, from (964, 375.58) um, which
-holds most of the keep-out. Metal2 meets its global minimum by 0.80 points (release
-4.1: 0.14). Release
-4.0 had 13 rules unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and
-Metal5 13.16% over the die, and 27 windows under 25%). The slit rules do not apply,
-since no box is wider than 5 um. The fill is a measurement for the chip, not a check
-of the block, and sign-off's own density check stays off, since it judges a filled
-chip with its TopMetal1, TopMetal2 and global Activ.
+By the fill's own count of run 058 the lowest window of every metal is still the
+north-east one, from (964, 375.58) um, which holds most of the keep-out. Metal2 meets
+its global minimum by 0.76 points (release 5.0: 0.80). Release 4.0 had 13 rules
+unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and Metal5 13.16%
+over the die, and 27 windows under 25%). The slit rules do not apply, since no box is
+wider than 5 um. The fill is a measurement for the chip, not a check of the block, and
+sign-off's own density check stays off, since it judges a filled chip with its
+TopMetal1, TopMetal2 and global Activ.
 
 What is left to the chip:
 
@@ -995,7 +1091,7 @@ What is left to the chip:
   chip's routing and fill. The chip must keep its TopMetal1 fill at least 3 um from
   the stripes (the kit's TM1Fil.c), as the estimate below assumes.
 - TopMetal2 (0%) is the chip's, with no shape of the block on it.
-- Activ (33.05%, under the global 35%) and GatPoly (19.11%) are not filled, since every
+- Activ (33.12%, under the global 35%) and GatPoly (19.05%) are not filled, since every
   window meets Activ and a device layer may not lie over a cell. The chip's Activ fill
   around the block must bring the chip's global figure to 35%.
 
@@ -1006,31 +1102,36 @@ We estimate the fill's effect on a copy of the final database with the fill's bo
 added as grounded metal, the most that floating fill can add, and a TopMetal1 fill as
 the chip will draw it (5 by 10 um boxes 3 um apart and at least 3 um from the stripes,
 to the kit's minimum of 25%). Each figure is sign-off's plus the change in the flow's
-own extraction and timing (``make fill-estimate``, run 055 for release 5.0, run 044
-for release 4.1):
+own extraction and timing (``make fill-estimate``, run 058 for release 5.1, run 055
+for release 5.0):
 
 ================================ ============ ========= ========== =============
 figure                           sign-off,    change    estimate,  estimate,
-                                 5.0                    5.0        4.1
+                                 5.1                    5.1        5.0
 ================================ ============ ========= ========== =============
-setup at 150 MHz, slow           +0.270 ns    -0.060    +0.210 ns  +0.121 ns
-tracker loop at 150 MHz, slow    +0.444 ns    -0.052    +0.392 ns  +0.157 ns
-hold, fast                       +0.064 ns    +0.002    +0.064 ns  +0.072 ns
-hold, slow                       +0.288 ns    +0.029    +0.288 ns  +0.285 ns
-setup at 133 MHz, slow           +1.103 ns    -0.060    +1.043 ns  +0.954 ns
-tracker loop at 133 MHz, slow    +1.277 ns    -0.052    +1.225 ns  +0.990 ns
-power at 150 MHz                 107.28 mW    +0.84     108.12 mW  109.52 mW
+setup at 150 MHz, slow           +0.133 ns    -0.025    +0.108 ns  +0.210 ns
+tracker loop at 150 MHz, slow    +0.439 ns    -0.041    +0.398 ns  +0.392 ns
+hold, fast                       +0.077 ns    +0.019    +0.077 ns  +0.064 ns
+hold, slow                       +0.205 ns    +0.072    +0.205 ns  +0.288 ns
+setup at 133 MHz, slow           +0.966 ns    -0.025    +0.941 ns  +1.043 ns
+tracker loop at 133 MHz, slow    +1.272 ns    -0.041    +1.231 ns  +1.225 ns
+power at 150 MHz                 107.47 mW    +0.87     108.33 mW  108.12 mW
 ================================ ============ ========= ========== =============
 
-On release 5.0 the fill adds 40.2 pF at slow over the block, 1.07 pF of it on the
-1,176 clock nets (release 4.1: 39.4 pF and 0.97 pF on 1,244). The registers' ``clk``
-arrives later by 0.026 to 0.030 ns at slow and 0.010 to 0.011 ns at fast, and
-``pclk`` by 0.012 to 0.015 ns and 0.004 to 0.005 ns, so a top balanced to the
-Liberty views sees the block's clocks a little late with fill. The estimate takes
-the chip's TopMetal1 fill over the block at the kit's minimum of 25%. A chip that
-fills TopMetal1 more densely over the block adds capacitance to the block's Metal5
-wires beyond the estimate, so it must keep to about that density there or time the
-block with its own fill. The
+The tracker loop's sign-off figure here is the group's slack on sign-off's slow
+parasitics as the router's timer gives it, 0.001 ns under sign-off's own report. The
+estimate takes a change in hold only where it is negative, so the unfilled layout
+stays the hold case.
+
+On release 5.1 the fill adds 39.0 pF at slow over the block, 1.06 pF of it on the
+1,181 clock nets (release 5.0: 40.2 pF and 1.07 pF on 1,176). The registers' ``clk``
+arrives later by 0.042 to 0.053 ns at slow and 0.013 to 0.017 ns at fast, and
+``pclk`` by 0.012 to 0.018 ns and 0.006 to 0.007 ns (release 5.0: ``clk`` 0.026 to
+0.030 ns and 0.010 to 0.011 ns), so a top balanced to the Liberty views sees the
+block's clocks a little late with fill. The estimate takes the chip's TopMetal1 fill
+over the block at the kit's minimum of 25%. A chip that fills TopMetal1 more densely
+over the block adds capacitance to the block's Metal5 wires beyond the estimate, so
+it must keep to about that density there or time the block with its own fill. The
 SPEF and Liberty views leave the fill out, so a chip that extracts the block with
 its fill will see these changes.
 
@@ -1040,18 +1141,18 @@ Current density
 Each segment and via of VDD and VSS in sign-off's drop analysis at the workload at
 150 MHz, at the typical corner, is held to the technology LEF's DC limit, mA per um of
 width on wires and mA per cut on vias, with the limits used as given
-(``make current-density``, run 055 for release 5.0, runs 045 and 047 for release
-4.1). Every one is within its limit:
+(``make current-density``, run 058 for release 5.1, run 055 for release 5.0). Every
+one is within its limit:
 
 =========== ============ ============ =================================================
-layer       5.0          4.1          where, release 5.0
+layer       5.1          5.0          where, release 5.1
 =========== ============ ============ =================================================
-Metal1      22.68%       22.99%       VSS: a followpin rail (4.1: a cell's own VSS pin)
-Via1-Via4   5.99%        5.23%        the VSS stack at (897.90, 408.24) um
-TopVia1     5.06%        5.07%        VDD at (708.90, 788.56) um
-Metal5      3.22%        3.22%        a VSS stripe
+Metal1      22.23%       22.68%       VSS: a cell's own VSS pin (5.0: a followpin rail)
+Via1-Via4   5.56%        5.99%        the VSS stack at (897.90, 446.04) um
+TopVia1     5.06%        5.06%        VDD at (708.90, 788.56) um
+Metal5      3.21%        3.22%        a VSS stripe
 Metal4      2.33%        2.33%        VDD
-TopMetal1   1.96%        2.04%        a VSS stripe
+TopMetal1   1.86%        1.96%        a VSS stripe
 SRAM pins   0.23%        0.23%        ``VDD!`` of ``u_mem_integ2``, by the cuts that
                                       feed it
 =========== ============ ============ =================================================
@@ -1075,8 +1176,9 @@ Open items
   figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
   at all.
 - The layout flow does not repair removal on the reset pins, since its own mode takes
-  hold off them, so capture's removal margins (+0.107 ns at fast in run 055,
-  +0.135 ns in run 042, +0.157 ns in run 035) are sign-off's alone.
+  hold off them, so capture's removal margins (+0.087 ns at fast in run 058,
+  +0.107 ns in run 055, +0.135 ns in run 042, +0.157 ns in run 035) are sign-off's
+  alone.
 - The spare registers' recovery and removal are not timed until a change clocks
   them, and the spare gates' faults are untestable until used.
 - The top-level run merged no top GDS, so the kit's DRC, antenna and LVS decks were
@@ -1084,24 +1186,31 @@ Open items
 - Sign-off's timing, power and extraction, and the SPEF and Liberty views, leave the
   metal fill out. Its effect is our estimate with grounded fill, which leaves out the
   coupling between signals through it (Effect of the fill). The chip's own fill must
-  bring Activ (33.05%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
+  bring Activ (33.12%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
   (Metal fill).
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 5.0 has 29,542
-  placed cells against the plan's 27,500, 1,028 of them spares (run 055); release
-  4.0 had 30,309 with 1,256 spares (run 042). No logic was added to meet a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 5.1 has 30,425
+  placed cells against the plan's 27,500, 1,129 of them spares (run 058). Release 5.0
+  had 29,542 with 1,028 spares (run 055) and release 4.0 30,309 with 1,256 spares
+  (run 042). No logic was added to meet a size.
 - Sign-off's power figures come from a simulation without cell delays and leave out
-  glitches. Release 5.0 draws 107.28 mW at 150 MHz by sign-off (runs 054 and 055),
-  and 116.30 mW with glitches and the fill by our measurement (runs 053 to 055, see
-  Power), 6.30 mW over the 110 mW limit, after three recovery plans (release 4.1:
-  119.32 mW, run 048). The block is not within its power budget at 150 MHz, and a
-  top must budget about 117 mW for it, 127 mW while streaming.
-- Three mutants of the RTL survive, within the bars of the verification plan (run
-  035, in both grades). Two are in the self-test: its drain's second idle cycle,
-  which a start meets only with the core stopped, so that no sample enters after the
-  take, and the reset of its first-fail flag, which every start clears before use.
-  The third, the removed reset of ``u_ctrl.cfg_ack``, whose input holds its reset
-  value through any reset of the specified length, also survived in release 2.2. No
-  test from the specification tells them apart.
+  glitches. Release 5.1 draws 107.47 mW at 150 MHz by sign-off and 116.84 mW with
+  glitches and the fill by our measurement (run 058, see Power), 6.84 mW over the
+  110 mW limit. Release 5.0 drew 116.30 mW (runs 053 to 055), after three recovery
+  plans (release 4.1: 119.32 mW, run 048). The block is not within its power budget
+  at 150 MHz, and a top must budget about 117 mW for it, 128 mW while streaming. The
+  measurement ended as open, since the project's list of open items holds the power
+  miss, but that row still gives release 5.0's 116.30 mW.
+- Four mutants of the RTL survive in run 058, in both grades, within the bars of the
+  verification plan: 28 of 30 are caught in the whole block and 18 of 20 in the
+  control, against 29 of 30 and 19 of 20 on release 5.0 (run 054). Two are in the
+  self-test: its drain's second idle cycle (``count_q == DRAIN_LAST``), which a start
+  meets only with the core stopped, so that no sample enters after the take, and the
+  reset of its first-fail flag, which every start clears before use. The third is the
+  removed reset of ``u_ctrl.cfg_ack``, which also survived in release 2.2 and was
+  caught by release 3.1's tests. The fourth is new in release 5.1: the snapshot
+  take's comparison ``snap_req_sync ^ snap_ack`` held at 1 under its handshake-reset
+  mask (``u_ctrl.snap_take``). Neither of the last two was analysed for these notes,
+  and no test yet tells them apart.
 - A start of the self-test that meets a clear just begun in the core waits for the
   clear. Simulation does not reach that case, since the two status crossings resolve
   in one order there, and the rule that names the lowest of several memories
@@ -1110,16 +1219,16 @@ Open items
   40 s that it advises, which slows its gate-level and mutant runs. The three runs of
   the memory clear and reset sweeps, as in release 2.2, take 40 s of it. Release
   3.1's tests add about 74,000 ``clk`` cycles to eleven of the runs. In run 042 the
-  runs took 40 s at 150 MHz and 53 s at 133 MHz, and the check printed its note in
-  both grades.
+  runs took 40 s at 150 MHz and 53 s at 133 MHz, and in run 058 87 s and 85 s. The
+  check printed its note in both grades of both runs.
 - Two planted faults of release 3.1's clear logic, the owed clear held back by the
   select alone and the tail-phase term removed, are caught by the clear-hold check
   (``make clear-hold``, a wrapper around every bench run), not by the bench's
   own checks or its mutants. The traffic before a test, with the frame count going
   on through the owed clear, is not run.
-- In release 3.1's configurations two mutants survive (the self-test's drain count
-  and the reset of its first-fail flag). The reset of ``u_ctrl.cfg_ack`` is caught
-  there by the new tests. Run 042 leaves the same two survivors on release 4.0.
+- In release 3.1's configurations two mutants survived (the self-test's drain count
+  and the reset of its first-fail flag), and the reset of ``u_ctrl.cfg_ack`` was
+  caught there by the new tests. Run 042 left the same two survivors on release 4.0.
 - The trial of a metal-only change (run 030, on release 2.2) moved every load of a
   spliced net to its ``mux2``, scan inputs included, so three of its muxes sit in
   chains 1, 2 and 8. The chain tracing of release 3.1 finds that; ECO 2's edit
@@ -1127,13 +1236,20 @@ Open items
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.
-- The tracker loop has +0.444 ns at slow at 150 MHz (run 055; release 4.1: +0.269 ns,
-  run 042), beside the block's worst path at +0.270 ns. The three layouts of release
+- The tracker loop has +0.440 ns at slow at 150 MHz (run 058; release 5.0: +0.444 ns,
+  run 055), beside the block's worst path at +0.133 ns. The three layouts of release
   4.0's RTL in runs 040 and 041 gave +0.316, +0.601 and +0.269 ns, so the margin moves
-  by about 0.3 ns with placement alone. The specification (Timing at 150 MHz) gives
-  the change that would widen it.
-- The floorplan and GDS checks of run 042 look for the block's shapes from the
-  monitor's planned corner at (1363.78, 734.58) um, not in the 1 um clearance
+  by about 0.3 ns with placement alone. The first layouts of release 5.1's RTL kept
+  +0.014 and +0.078 ns by the flow's extraction (run 057), before the repair after
+  global route kept 0.45 ns in hand. The specification (Timing at 150 MHz) gives the
+  change that would widen it.
+- The worst setup path at 150 MHz keeps +0.133 ns in run 058, about half of release
+  5.0's +0.270 ns, and +0.108 ns with the fill by our estimate (Effect of the
+  fill). It runs from ``u_mem_run``'s read data through one buffer into
+  ``u_unwrap.delta_running[0]``. The SRAM's read takes 5.59 ns of it at slow, and the
+  register's clock arrives 0.34 ns before the macro's.
+- The floorplan and GDS checks of runs 042 and 058 look for the block's shapes from
+  the monitor's planned corner at (1363.78, 734.58) um, not in the 1 um clearance
   between it and the OVERLAP rectangle's west and south edges, where the floorplan's
   blockage alone keeps wires out and the cells' wells reach 0.24 um in (Outline and
   keep-out).
@@ -1144,4 +1260,13 @@ Open items
 - Run 042 has no streaming-window power and no power figure for
   the memory self-test on release 4.0's layout, and its top-level run did not repeat
   the placement check's failing cases of run 009 or the timing with no chip tree of
-  run 031.
+  run 031. Run 058 has no power figure for the memory self-test on release 5.1's
+  layout either, did not repeat those top-level cases and did not measure the delay
+  from ``rst_n`` to ``m_axis_tvalid`` again (Resets).
+- The masks of release 5.1's deciding elements hold where the handshake reset
+  reaches each AND before the earlier of the two clears reaches the comparison,
+  through that flop's clear arc. No check measures that margin (specification, Resets
+  of one side).
+- Run 058 is a sign-off run with the record of figures, not a release run. Sign-off's
+  lock check was not applicable in it, so release 5.1's limits were not compared with
+  the locked ones.
