@@ -2135,7 +2135,11 @@ project's row ``timed_power`` with the figure and its cause, and the measurement
 reads the row, reports the figure as open and exits 0. Release 5.0 is plan 3's
 layout, the best of the three, which draws less than release 4.1 by more than the
 spread, signed off in every other check. It is not signed off at its power budget
-with glitches counted: at 150 MHz it is about 6.3 mW over.
+with glitches counted: at 150 MHz it is about 6.3 mW over. Release 5.1's layout of
+the mended RTL measures 116.84 mW (run 058): sign-off's 107.47 mW, glitches 8.50 mW
+and the fill's 0.87 mW, 0.54 mW over release 5.0, about the spread between two
+layouts, with 883 more placed cells, most of them buffers that the repair after
+global route added under its larger margin (records 057 and 058).
 
 Size
 ~~~~

@@ -22,61 +22,72 @@ that decided something has a record in runs/.
 
 ## Status
 
-Release 5.0 is release 4.1's function, ports, outline (die 1764.00 by 1175.58 um,
-2,073,723 um2, against a goal of 2,075,575 um2 and the locked 2,594,469 um2), pins,
-grid and macro places with a new netlist of lower power, laid out anew by the same
-flow, with metal fill on Metal1 to Metal5. Release 5.0 is commit fb2160a: `make signoff
+Release 5.1 is release 5.0's function, ports, registers, outline (die 1764.00 by
+1175.58 um, 2,073,723 um2, against a goal of 2,075,575 um2 and the locked
+2,594,469 um2), pins, grid and macro places, with two mends of its RTL laid out anew
+by the same flow, with metal fill on Metal1 to Metal5. The normalizer carries each
+tracker shift with its sample, so that a `SHIFTS` write while samples stream gives
+no sample two values of one field, and every register that one reset alone clears
+takes the handshakes' state through one deciding gate or register, masked by the
+handshake reset, so that a reset of the other side never splits a transfer
+(specification, The tracker loop and Resets of one side). Software sees
+`STATUS.CLEARING` one `clk` cycle later, `SNAP_BUSY` falling one `pclk` cycle after
+the counters' copy, and a clear request during a sweep restarting it one cycle after
+the take (interface description). Release 5.1 is commit ba1c656: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of it, with the locked limits beside it,
-gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three modes with the
-filled GDS, with the project's own checks passing (run 055). Run 054, a `--record`
-sign-off of the same layout, gave the same figures and passed DRC with the kit's extra
-rules too.
+«RELEASE» Run 058, a `--record` sign-off of the same layout on 4aa4219, gave both
+grades SIGNOFF PASS with the kit's extra DRC rules too.
 
-Release 5.0 is not signed off at its power budget with glitches counted. Sign-off's
-power check takes its activity from a run without cell delays and passes (107.28 mW at
-150 MHz against 110 mW). Our own measurement of the routed block, a timing-annotated
-run of the final netlist on sign-off's workload against a run without delays in one
-power engine, adds 8.18 mW of glitches and the fill's 0.83 mW: 116.30 mW, 6.30 mW over
-the limit (run 053, plan 3; run 055 repeats it on the release's fill, see the table).
-Release 4.1 measures 119.32 mW (run 048), and a second layout of its netlist 119.81 mW
-(run 049). The recovery plan (specification, Power of release 5.0, reviewed in rows G1
-to G13 of the design review) was built as three plans, each laid out and measured:
-plan 1, the CORDIC's angle steered by registered directions and the normalizer's gain
-target from a trailing dither generator, 118.42 mW (run 050); plan 2, plan 1 with the
-normalizer control's sample pipeline in gated rows, 118.34 mW (run 051, an experiment
-from runs/051-plan-2.patch); plan 3, the CORDIC's two angle steps a stage as one
-constant add (the review's form of the first lever) with plan 1's gain target,
-116.30 mW (run 053). None reaches 110 mW. The SRAMs draw 56.7 mW and the flops, clock
-tree and clock gates 41.1 mW of sign-off's figure, and most of the remaining glitch
-power is in the CORDIC's x and y paths. The miss is listed in signoff/pending as the
+Release 5.1, like release 5.0, is not signed off at its power budget with glitches
+counted. Sign-off's power check takes its activity from a run without cell delays
+and passes (107.47 mW at 150 MHz against 110 mW). Our own measurement of the routed
+block, a timing-annotated run of the final netlist on sign-off's workload against a
+run without delays in one power engine, adds 8.50 mW of glitches and the fill's
+0.87 mW: 116.84 mW, 6.84 mW over the limit (run 058). Release 5.0 measured
+116.30 mW (run 053), release 4.1 119.32 mW (run 048), and a second layout of one
+netlist differs by about 0.5 mW (run 049). The recovery plan of release 5.0
+(specification, Power of release 5.0, reviewed in rows G1 to G13 of the design
+review) was built as three plans, each laid out and measured (runs 050, 051 and 053),
+and none reaches 110 mW: the SRAMs draw 56.6 mW and the flops, clock tree and clock
+gates 41.4 mW of sign-off's figure (run 058). The miss is listed in signoff/pending as the
 project's own row `timed_power`, and the measurement at the end of `make signoff`
-(`make timed-power`) reads it and reports the figure as OPEN. Release 5.0 is plan 3's
-layout, 3.0 mW under release 4.1, more than the 0.48 mW between two layouts of one
-netlist. A chip's supply budget should take about 117 mW at 150 MHz over the workload
-and about 127 mW while samples stream (integration notes, Power).
+(`make timed-power`) reads it and reports the figure as OPEN. A chip's supply budget
+should take about 117 mW at 150 MHz over the workload and about 128 mW while
+samples stream (integration notes, Power).
 
-Releases 4.1 (commit 2fe305d, run 047) and 4.0 (01496a3, runs 042 and 043) and the
-releases before them stay released (release notes).
+Releases 5.0 (commit fb2160a, run 055), 4.1 (2fe305d, run 047) and 4.0 (01496a3, runs
+042 and 043) and the releases before them stay released (release notes).
 
-| target | limit | 5.0 at 6.667 ns | 5.0 at 7.5 ns | 4.1 at 6.667 ns | 4.1 at 7.5 ns |
+| target | limit | 5.1 at 6.667 ns | 5.1 at 7.5 ns | 5.0 at 6.667 ns | 5.0 at 7.5 ns |
 |---|---|---|---|---|---|
-| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (055) | same layout | 2,073,723 um2 (047) | same layout |
-| cells in the area beside macros and keep-out | <= 60% final | 53.4% (055) | same layout | 54.5% (047) | same layout |
-| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (055) | same layout | 0 (047) | same layout |
-| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.270 ns (055); +0.210 ns with fill, estimate (055) | +1.103 ns (055); +1.043 ns estimate | +0.232 ns (047); +0.121 ns estimate (044) | +1.065 ns (047) |
-| hold at fast, three modes | >= 0 | +0.064 ns (055); +0.064 ns estimate | same layout | +0.072 ns (047) | same layout |
-| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.444 ns (055); +0.392 ns estimate | +1.277 ns (055); +1.225 ns estimate | +0.269 ns (047); +0.157 ns estimate | +1.102 ns (047) |
-| power at the workload, typical corner, sign-off's (no glitches) | <= 110 mW at 6.667 ns | 107.28 mW (055); 108.12 mW with fill, estimate (055) | 95.64 mW (055) | 108.71 mW (047); 109.52 mW estimate (044) | 96.91 mW (047) |
-| power with glitches and fill, our measurement | <= 110 mW at 6.667 ns | 116.30 mW (053, 055), over, listed as open | 103.67 mW (053), information only | 119.32 mW, over (048) | not run |
-| static IR drop per rail | <= 3% | 0.124% VDD, 0.206% VSS (055) | 0.111%, 0.183% (055) | 0.11%, 0.18% (047) | 0.10%, 0.16% (047) |
-| current density of VDD and VSS | <= the LEF's DC limits | worst 22.68% of the limit (055) | not run | worst 22.99% (047) | not run |
-| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.80% to 48.44%, windows 28.78% to 55.89% (055) | same layout | 35.14% to 48.64%, windows 28.41% to 55.05% (044) | same layout |
-| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (055) | match (055) | match; 1000, 125 (047) | match (047) |
-| lines and branches covered | >= 90% | 99.9%, 98.6% (055) | 99.9%, 98.6% (055) | same (047) | same (047) |
-| mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (055) | 29 of 30, 19 of 20 (055) | same (047) | same (047) |
-| DRC, LVS, antennas, router | clean | 0 and clean with fill, main rules (055), extra rules too (054); 0, 0 (055) | same layout | 0 and clean with fill (047) | same layout |
-| spare registers within reach of a group | 300 um | 32 groups, farthest 289.4 um (055) | same layout | 37 groups, farthest 281.1 um (047) | same layout |
-| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.521 ns slow, hold +0.148 ns fast (055) | not run | setup +0.541 ns, hold +0.129 ns (047) | not run |
+| die area | goal <= 2,075,575 um2 (locked <= 2,594,469) | 2,073,723 um2 (058) | same layout | 2,073,723 um2 (055) | same layout |
+| cells in the area beside macros and keep-out | <= 60% final | 54.1% (058) | same layout | 53.4% (055) | same layout |
+| monitor keep-out, 390.62 by 433.44 um | no cell, wire, grid or fill shape | 0, and no fill in the blocked area with its band (058) | same layout | 0 (055) | same layout |
+| setup at slow (1.08 V, 125 C), 5% OCV, three modes | >= 0 | +0.133 ns (058); +0.108 ns with fill, estimate (058) | +0.966 ns (058); +0.941 ns estimate | +0.270 ns (055); +0.210 ns estimate | +1.103 ns (055); +1.043 ns estimate |
+| hold at fast, three modes | >= 0 | +0.077 ns (058); +0.077 ns estimate | same layout | +0.064 ns (055) | same layout |
+| `tracker_loop` at slow, sign-off's parasitics | > 0 | +0.439 ns (058); +0.398 ns estimate | +1.272 ns (058); +1.231 ns estimate | +0.444 ns (055); +0.392 ns estimate | +1.277 ns (055); +1.225 ns estimate |
+| power at the workload, typical corner, sign-off's (no glitches) | <= 110 mW at 6.667 ns | 107.47 mW (058); 108.33 mW with fill, estimate (058) | 95.81 mW (058) | 107.28 mW (055); 108.12 mW estimate | 95.64 mW (055) |
+| power with glitches and fill, our measurement | <= 110 mW at 6.667 ns | 116.84 mW (058), over, listed as open | 104.16 mW (058), information only | 116.30 mW (053, 055), over | 103.67 mW (053) |
+| static IR drop per rail | <= 3% | 0.100% VDD, 0.185% VSS (058) | 0.089%, 0.165% (058) | 0.124%, 0.206% (055) | 0.111%, 0.183% (055) |
+| current density of VDD and VSS | <= the LEF's DC limits | worst 22.23% of the limit (058) | not run | worst 22.68% (055) | not run |
+| Metal1 to Metal5 density | 35% to 60% global, 25% to 75% per 800 um window | 35.76% to 48.74%, windows 29.36% to 55.93% (058) | same layout | 35.80% to 48.44%, windows 28.78% to 55.89% (055) | same layout |
+| six sensors bit for bit with the model, throughput | match; 1000 and 125 per kcycle | match; 1000, 125 (058) | match (058) | match; 1000, 125 (055) | match (055) |
+| lines and branches covered | >= 90% | 99.9%, 98.7% (058) | 99.9%, 98.7% (058) | 99.9%, 98.6% (055) | same (055) |
+| mutants caught, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (058) | 28 of 30, 18 of 20 (058) | 29 of 30, 19 of 20 (055) | same (055) |
+| DRC, LVS, antennas, router | clean | 0 and clean with fill, main and extra rules (058); 0, 0 (058) | same layout | 0 and clean with fill (055) | same layout |
+| spare registers within reach of a group | 300 um | 34 groups, farthest 288.1 um (058) | same layout | 32 groups, farthest 289.4 um (055) | same layout |
+| top level at 150 MHz: placement, supply, routing, port timing | pass | setup +0.576 ns slow, hold +0.135 ns fast (058) | not run | setup +0.521 ns, hold +0.148 ns (055) | not run |
+
+Closed in release 5.1: a `SHIFTS` write while samples stream no longer gives a
+sample in flight the dither mask of one value and the step's shift of the other
+(`make shift-change`, with release 5.0's RTL as the planted fault, and live `CTRL`
+enable changes beside it); the registers that one reset alone clears take the
+handshakes' state through one deciding gate or register each, masked by the
+handshake reset, and the reset-domain check of the synthesized netlist holds that,
+with release 5.0's netlist and an unmasked take as its planted faults (specification,
+Resets of one side); `STATUS.CLEARING` has no gap where a clear request meets the
+sweep's last address. A review of the mends (design review, rows H1 to H13) found the
+unmasked comparisons, which are mended.
 
 Closed in release 5.0: the block's power with glitches counted is measured on the
 routed block by a check at the end of `make signoff` that fails on its planted bad
@@ -94,32 +105,50 @@ the die against this outline's goal.
 
 Open, each with its reason in the integration notes (Open items):
 
-- Power with glitches and fill is 116.30 mW at 150 MHz against the 110 mW limit, by
-  our measurement (runs 053 to 055), 6.30 mW over after three recovery plans, and
-  listed as the project's open row `timed_power`. Sign-off's own figure, without
-  glitches, is 107.28 mW. Lever E of the plan (the CORDIC's late iterations at
+- Power with glitches and fill is 116.84 mW at 150 MHz against the 110 mW limit, by
+  our measurement (run 058), 6.84 mW over after three recovery plans of release 5.0,
+  and listed as the project's open row `timed_power`. Sign-off's own figure, without
+  glitches, is 107.47 mW. Lever E of the plan (the CORDIC's late iterations at
   proven widths, about 0.5 mW) was not built. The measurement's simulator drops
   pulses narrower than a cell's delay, so the figure may be low, and its engine
   charges a steady flop's clock pin half what sign-off's does (integration notes,
-  Power). While samples stream without pause the block draws about 127 mW at
-  150 MHz. The 133 MHz figure (103.67 mW) stays information, since its timed run
+  Power). While samples stream without pause the block draws about 128 mW at
+  150 MHz. The 133 MHz figure (104.16 mW) stays information, since its timed run
   fails the locked testbench's check of `m_axis_tvalid` 0.7 ns after the reset's
   assertion, before the block's clear reaches the port (record 053).
 - The older normalizer proof (`make norm-equivalence`) runs with conditions weaker
-  than release 2.1's since plan 1 (specification, RTL freeze); the new
-  units are each proved against release 4.1's.
+  than release 2.1's since plan 1, and since release 5.1 with both shifts held
+  constant, since release 2.0's slices read each shift twice (specification, RTL
+  freeze); the new units are each proved against release 4.1's. The counter proof
+  against release 2.0's core control leaves out clear requests that meet a sweep,
+  which now restart it a cycle later, and its netlist check holds the image's clear
+  bit at 0, so only simulation covers those restarts.
+- The masks on the takes and acknowledges (specification, Resets of one side) hold
+  where the handshake reset reaches each mask before the earlier of the two compared
+  flops' clears reaches it, through that flop's clear arc. No check measures that
+  margin. The APB read registers are not masked, so a read at a reset's assertion can
+  show a pulse of `BUSY` or refuse a write once. The reset-domain check leaves flops
+  without a reset (the held crossing words) out as destinations, and the macros'
+  insides out.
+- The live configuration-change bench accepts either value for a sample one edge
+  beyond each end of the in-flight window, reads an enable's three bits as one field,
+  finds the take from the core control's take strobe (so it runs on the RTL alone),
+  and changes neither `RUN` nor both registers in one image.
 - Sign-off's timing, power and SPEF leave the fill out. Its effect is our estimate,
-  with the fill taken as grounded: 0.060 ns off the worst setup path at both grades
-  and 0.84 mW at 150 MHz, 1.07 pF of its 40.2 pF on the clock nets (run 055). It
-  takes the chip's TopMetal1 fill over the block at the kit's minimum of 25%. Metal2
-  meets its 35% by 0.80 points, and no step but the density summary, which sign-off
+  with the fill taken as grounded: 0.025 ns off the worst setup path and 0.041 ns off
+  the tracker loop at both grades, and 0.87 mW at 150 MHz, 1.06 pF of its 39.0 pF on
+  the clock nets (run 058). It takes the chip's TopMetal1 fill over the block at the
+  kit's minimum of 25%. Metal2 meets its 35% by 0.76 points, and no step but the density summary, which sign-off
   holds, shows a change of it. A metal-only change draws the fill again on all five
   metal layers (runs 046 and 056).
-- The chip must fill Activ (33.05%, under 35% over the die), TopMetal1 (5.29%) and
+- The chip must fill Activ (33.12%, under 35% over the die), TopMetal1 (5.29%) and
   TopMetal2 (0%), and keep its TopMetal1 fill 3 um from the block's stripes.
-- The tracker loop's margin at 150 MHz is +0.444 ns (release 4.1: +0.269 ns), +0.392
+- The tracker loop's margin at 150 MHz is +0.439 ns (release 5.0: +0.444 ns), +0.398
   ns with fill by the estimate. It moves with placement by about 0.3 ns (records 040
-  and 041).
+  and 041), and in release 5.1's layouts it held only with the repair after global
+  route keeping 0.45 ns in hand (record 057). The worst setup path is a memory's read
+  data into its capture register (+0.133 ns, record 058), which moves with the clock
+  tree.
 - The current density check reads the technology LEF's single value for a cut layer
   as mA per cut, since read as mA per um2 of cut a Via1 cut would carry a tenth of
   what the narrowest Metal1 wire may. It takes the typical corner's current, which
@@ -135,18 +164,23 @@ Open, each with its reason in the integration notes (Open items):
 - A start that meets a clear just begun in the core waits for it. Simulation never
   reaches that case, and the rule that names the lowest of several memories failing
   in one cycle is tested in the model alone.
-- Two mutants survive (runs 045 and 055), within the bars: the second idle cycle of the
-  self-test's drain and the reset of the self-test's first-fail flag. Two planted
-  faults of the owed clear are caught by the clear-hold wrapper alone, not by the
-  bench, and the traffic before a test with the frame count going on through the owed
-  clear is not run. The testbench is locked, so these stay.
+- Four mutants survive (run 058), within the bars: the second idle cycle of the
+  self-test's drain and the reset of the self-test's first-fail flag, as in release
+  5.0; the snapshot's take comparison stuck at 1, which the locked testbench does not
+  see and the live configuration-change testbench now catches (`make
+  test-shift-change`); and the removed reset of `u_ctrl.cfg_ack`, whose input holds
+  its reset value through any reset of the specified length. Three planted faults of
+  the owed clear and the snapshot are caught by the project's own wrapper and bench
+  alone, not by the locked bench, and the traffic before a test with the frame count
+  going on through the owed clear is not run. The testbench is locked, so these stay.
 - The top-level run merged no top GDS, ran no drop analysis or clock tree of its
   own, and checks the reset pins' removal in capture from the figures in the
   integration notes (Resets). The flow does not repair that removal.
 - Spare registers are untimed until a change clocks them, and spare gates' faults
-  are untestable until used. The trial of a metal-only change on release 4.1's
-  database fails `rebuilt` on the spares' list alone, as a real change would renew
-  it (run 046).
+  are untestable until used. The trial of a metal-only change ran on release 5.0's
+  database (run 056, whose rows runs/signoff.csv keeps) and failed `rebuilt` on the
+  spares' list alone, as a real change would renew it; it was not run on release
+  5.1's.
 - The memory clear runs read one clear or two from polled `STATUS.CLEARING`, and the
   case of both resets with `INIT` written between their ends is not run. The random
   start of the CORDIC range check starts from unknowns.
