@@ -10,11 +10,13 @@ with one change of function made in metal alone (ECO 2). Release 4.0 is release
 3.1's function, with ECO 2 folded into the RTL, in an outline four fifths of the
 size, and release 4.1 is release 4.0 with metal fill on Metal1 to Metal5. Release
 5.0 is release 4.1's function with a netlist of lower power, laid out anew in the
-same outline, pins and grid.
+same outline, pins and grid, and release 5.1 is release 5.0 with two mends of its
+RTL, laid out anew.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+5.1          ba1c656   run 059      all of build/demod/views but the two timing summaries
 5.0          fb2160a   run 055      all of build/demod/views but the two timing summaries
 4.1          2fe305d   run 047      all of build/demod/views but the two timing summaries
 4.0          01496a3   run 043      all of build/demod/views but the two timing summaries
@@ -58,6 +60,56 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 5.1
+-----------
+
+Release 5.1 is commit ba1c656. It is release 5.0's function, ports, registers,
+outline, keep-out, pins and pin order, supply grid, feed points and macro places with
+two mends of the RTL, laid out anew by the same flow:
+
+- The normalizer carries each tracker shift with its sample from the cycle that masks
+  its dither term, so a ``SHIFTS`` write while samples stream gives no sample in
+  flight two values of one field (specification, The tracker loop).
+- Every register that one reset alone clears takes the handshakes' state through one
+  deciding gate or register, and each take and acknowledge that such an element
+  samples is masked by the handshake reset, so a reset of the other side does not
+  split a transfer (specification, Resets of one side). ``STATUS.CLEARING`` crosses
+  from a register of the clearing view.
+
+Software sees ``STATUS.CLEARING`` one ``clk`` cycle later, ``SNAP_BUSY`` falling one
+``pclk`` cycle after the counters' copy, and a clear request during a sweep
+restarting it one cycle after the take (interface description).
+
+Release 5.1 is not signed off at its power budget with glitches counted, as release
+5.0 was not. Sign-off's power check passes with 107.47 mW at 150 MHz, and the
+project's measurement with glitches and the fill's estimate gives 116.84 mW, 6.84 mW
+over the 110 mW limit, 0.54 mW over release 5.0's, about the spread between two
+layouts. The miss stays in signoff/pending as the row ``timed_power``.
+
+What changed, and what it cost:
+
+- Timing at 150 MHz: setup +0.133 ns (5.0: +0.270 ns), now a memory's read data into
+  its capture register, hold +0.077 ns (+0.064 ns), the tracker loop +0.439 ns
+  (+0.444 ns), removal in capture +0.087 ns (+0.107 ns). With the fill, by our
+  estimate, setup +0.108 ns and the tracker loop +0.398 ns.
+- Size: 30,425 placed cells against 29,542, 5,309 functional flops against 5,285,
+  1,129 spare cells in 34 groups against 1,028 in 32. The repair after global route
+  keeps 0.45 ns in hand (record 057), and buffers, inverters and delay cells are 648
+  of the 883 new cells.
+- Power at 150 MHz: sign-off's 107.47 mW against 107.28 mW; with glitches and fill
+  116.84 mW against 116.30 mW. At 133 MHz 95.81 mW against 95.64 mW by sign-off.
+- Tests: the live configuration-change testbench (``SHIFTS``, the ``CTRL`` enables
+  and a snapshot in traffic, each with a planted fault), the reset-domain check of
+  the synthesized netlist, and the counter proofs adapted to the new sequencer.
+
+Views that change for a top that placed release 5.0: the pin order file and the feed
+points equal release 5.0's byte for byte, and the LEF keeps its outline, pins, pin
+shapes and obstructions, with only pin antenna figures changed. The Liberty views,
+the netlist, the SPEF, the constraints, the GDS, the spares' list and the density
+summary are new. The integration notes (Release 5.1) give what the top must redo.
+
+«RELEASE RUN»
 
 Release 5.0
 -----------

@@ -2307,6 +2307,13 @@ step, while the control now carries the mask's shift with the sample (see The
 tracker loop). A shift changed while samples stream is the shift-change testbench's
 case.
 
+Release 5.1's core control sees a clear request from a toggle behind its copy gate,
+a cycle after the take (Resets of one side). ``make counter-equivalence`` relates its
+sequencer to release 2.0's, whose clearing flag is the new flag or the toggle, and
+leaves out requests that meet a sweep or its start, where the new sequencer restarts
+a cycle later. ``make counter-netlist-equivalence`` holds the image's clear bit at 0.
+The testbench's runs with ``CMD.CLEAR`` in the sweep judge those restarts.
+
 Verification plan
 -----------------
 

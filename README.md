@@ -29,7 +29,7 @@ by the same flow, with metal fill on Metal1 to Metal5. The normalizer carries ea
 tracker shift with its sample, so that a `SHIFTS` write while samples stream gives
 no sample two values of one field, and every register that one reset alone clears
 takes the handshakes' state through one deciding gate or register, masked by the
-handshake reset, so that a reset of the other side never splits a transfer
+handshake reset, so that a reset of the other side does not split a transfer
 (specification, The tracker loop and Resets of one side). Software sees
 `STATUS.CLEARING` one `clk` cycle later, `SNAP_BUSY` falling one `pclk` cycle after
 the counters' copy, and a clear request during a sweep restarting it one cycle after
@@ -81,7 +81,7 @@ Releases 5.0 (commit fb2160a, run 055), 4.1 (2fe305d, run 047) and 4.0 (01496a3,
 Closed in release 5.1: a `SHIFTS` write while samples stream no longer gives a
 sample in flight the dither mask of one value and the step's shift of the other
 (`make shift-change`, with release 5.0's RTL as the planted fault, and live `CTRL`
-enable changes beside it); the registers that one reset alone clears take the
+enable changes and a snapshot in traffic beside it); the registers that one reset alone clears take the
 handshakes' state through one deciding gate or register each, masked by the
 handshake reset, and the reset-domain check of the synthesized netlist holds that,
 with release 5.0's netlist and an unmasked take as its planted faults (specification,
