@@ -22,9 +22,9 @@ and acknowledge that such an element samples is masked by the handshake reset
 (specification, Resets of one side). The layout is new, from the same flow, whose
 repair after global route now keeps 0.45 ns of setup in hand. It was signed off in
 both grades and in the three modes with the filled GDS by run 058 (commit 4aa4219),
-which also placed the abstract at a top level of our own at 150 MHz. Run 058 renewed
-the table of sign-off figures. It is not a release run, and sign-off's lock check was
-not applicable in it.
+which renewed the table of sign-off figures and placed the abstract at a top level of
+our own at 150 MHz, and by the release run 059 (commit ba1c656), which repeated run
+058's figures and views with the locked limits beside it.
 
 Release 5.0 (commit fb2160a, release run 055) is release 4.1's function, ports,
 outline, pins, grid and macro places with a new netlist of lower power: the CORDIC

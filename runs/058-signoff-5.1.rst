@@ -19,6 +19,8 @@ clone, so the lock was not compared.
 Layout
 ------
 
+.. image:: 058-signoff-5.1.png
+
 Global route had no overflow, and the router left no violation and no antenna
 fault. A first build of the same inputs, in a clone of its own, gave the same
 figures.

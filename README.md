@@ -35,8 +35,10 @@ handshake reset, so that a reset of the other side does not split a transfer
 the counters' copy, and a clear request during a sweep restarting it one cycle after
 the take (interface description). Release 5.1 is commit ba1c656: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of it, with the locked limits beside it,
-«RELEASE» Run 058, a `--record` sign-off of the same layout on 4aa4219, gave both
-grades SIGNOFF PASS with the kit's extra DRC rules too.
+gave SIGNOFF PASS for both grades (`demod150`, `demod`) in the three modes with the
+filled GDS, with the project's own checks passing (run 059). Run 058, a `--record`
+sign-off of the same layout on 4aa4219, gave the same figures and passed DRC with the
+kit's extra rules too.
 
 Release 5.1, like release 5.0, is not signed off at its power budget with glitches
 counted. Sign-off's power check takes its activity from a run without cell delays
@@ -201,10 +203,10 @@ floorplan and scan targets, and runs the unknowns-after-reset, random-start, COR
 range and four-period checks and the live `SHIFTS` and `CTRL` changes against release
 5.0's RTL and a planted fault.
 The metal fill follows routing, so CI leaves it out.
-It took 13 minutes (755 s, the proofs 312 s of it) with an empty HOME on a clean
-clone of 93fdb6b, release 5.0's design with the documents of this README, after the
-release run had ended; 1,160 s on a094ceb, whose RTL is release 5.0's, beside other
-runs. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
+It took 34 minutes (2,023 s, the proofs 635 s of it) with an empty HOME on a clean
+clone of 50fc4a9, release 5.1's design with the figures of run 058, beside the
+release run; 1,576 s on 4aa4219 beside the record run. Release 5.0's CI took 755 s
+alone on 93fdb6b. Release 4.1's CI took 20 minutes (1,194 s) alone on 51ee23d.
 
 | target | result |
 |---|---|
