@@ -109,7 +109,53 @@ shapes and obstructions, with only pin antenna figures changed. The Liberty view
 the netlist, the SPEF, the constraints, the GDS, the spares' list and the density
 summary are new. The integration notes (Release 5.1) give what the top must redo.
 
-«RELEASE RUN»
+The release run (run 059) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=059``, in 115 minutes beside CI, and signed off both grades with
+the release bars::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those of run 058, which runs/signoff.csv holds, and every view but
+the two timing summaries equals run 058's byte for byte. The project's own checks, the
+fill's estimate, the current density, the top-level run (setup +0.576 ns at slow, hold
++0.135 ns at fast) and every planted fault passed in the same run, and the
+measurement of the power with glitches reported 116.836 mW, OPEN as listed, with its
+planted faults passing. DRC ran the main rules (1,048 s at 150 MHz), as a release of
+over 10,000 cells does; the extra rules passed on the same GDS in run 058. The trial
+of a metal-only change was not run on release 5.1's database.
+
+The views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            57,844,974 934918de6803a6993b1e8a29b5c44a20ffb9389d9d23da3855fdd86070bb5179
+``demod.lef``               305,652 41d2c30dd608f9bb0891bc4ce9830c0df882e11f389415de7fa662476ae610b6
+``demod.pins``               13,230 a62998cd150059b127ca444874472fedc0984f16dcdea90eae646b682014f8ea
+``demod.slow.lib``          655,688 b8701b2644d56f6d536a9da29bdd460319250558fed75717f7125c3a4ac9504b
+``demod.fast.lib``          654,295 1c156e093c509336f2f12795ce6a53e768f4372bffe0e5eca5462f4c5b3cfdec
+``demod.func.sdc``          218,977 655d78539965dd9e6aca37897c600483fccb14d7bdaf5548e0bd5c6851079633
+``demod.func133.sdc``       218,977 46b39d30f2e960a8a50827441a9e3be781701f7359c2fc929b0fdf625338ba58
+``demod.shift.sdc``         223,752 ca9bcce01f8c94a85e55a68d1b7688ede33d62caf93bd2cbc15c7e5068e0687f
+``demod.capture.sdc``       224,299 c7cfa785f09d0f3d98823020f36ac5b2cfef0d755bafb417d7b86ae1ff70d500
+``demod.v``               4,531,238 16c7c3901d1da0f2e30b0e2d6c34d5400ad73e309608fa5658c23f1279aff3eb
+``demod.slow.spef``      39,218,869 416fb542f2c17dfedabdea13b32f18b47f6e06458e69d6ded0c9f3792dc173e8
+``demod.fast.spef``      39,218,869 240c00c8a39d19bc025d87b90423c549a63ead7423dff2c6f7eaa9116f1487cb
+``demod.png``             2,481,086 acdcc1549e11136ccd43a934568a0eb728e99899ce5f7490d478ccb164b27845
+``demod.timing.txt``          5,055 8b3ebb80bbfc1c223b0c3857e3c177a2df7765286f8f13807752511af025126b
+``demod.timing133.txt``       5,052 718685dc47ce8def7ccdc60b9a5286b678bc2a8bf51e3f30fe6a3352eae1c70d
+``demod.feeds.toml``         12,853 93bfef24e34a5ce23cdedc5b3841f2a11ed0a1217d3b3e07907dcf1fd1e03156
+``demod.density.txt``         4,414 d571a0fa6dc3a86f48e6ce26a39bb73580c9dbb8109a3f46f5627b00a83c440c
+======================= =========== ================================================================
 
 Release 5.0
 -----------

@@ -57,3 +57,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 056,2026-12-27,run 054's build,trial,0.270,0.000,0.064,0,0,2024771,29542,107.29,"trial of a metal-only change on release 5.0's database (87 nets, 32 spare mux2 and a spare register): SIGNOFF FAIL on the spares' list alone, as a real change renews it; frozen, DRC (main and extra) and LVS pass; 13 of 39 layers differ, no base layer; trial rows of runs/signoff.csv renewed"
 057,2026-12-27,a18b4f8 (release 5.1 RTL),route,0.171,0.000,0.061,0,0,2024771,29939,,"first layouts of release 5.1 (tracker shifts carried with the sample, one deciding element for each group of registers of one reset), flow only, flow extraction: repair margin at global route 0, 0.2 and 0.45 ns gave +0.014, +0.078 and +0.171 ns (tracker loop +0.31 ns; worst path test_mode into a self-test gate, flow only); 29,651, 29,633 and 29,939 cells; the 0.45 ns margin is kept (a18b4f8); a first form of the reset mend (far end reset through a synchronizer) failed the locked testbench in two runs and was dropped"
 058,2026-12-28,4aa4219,signoff,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1 layout (masked takes and acknowledges, CLEARING from a register of the view, repair margin 0.45 ns at global route) and make signoff SIGNOFF_FLAGS=--record on a clean clone: both grades SIGNOFF PASS with the DRC's extra rules (lock not compared, none beside); runs/signoff.csv renewed; tracker loop +0.439 ns; every project check and planted fault passed; power with glitches 116.836 mW (glitches 8.50, fill 0.87) OPEN against the listed row; four mutant survivors; 143 minutes"
+059,2026-12-28,ba1c656,release,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1: make signoff SIGNOFF_FLAGS=--release on a clean clone with the lock beside it, 115 minutes beside CI: demod150 and demod SIGNOFF PASS, record 17 of 17, DRC main rules 1,048 s, every project check and planted fault passed; power with glitches 116.836 mW, 6.84 over the limit, OPEN as listed in signoff/pending; views equal run 058's but the timing summaries"
