@@ -472,7 +472,7 @@ ci:
 	    "function=$(MAKE) --no-print-directory -j 4 function" \
 	    "reset-domains=$(MAKE) --no-print-directory reset-domains test-reset-domains" \
 	    "clear-hold=$(MAKE) --no-print-directory clear-hold test-clear-hold" \
-	    "proofs=$(MAKE) --no-print-directory -j 4 cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
+	    "proofs=$(MAKE) --no-print-directory -j 4 cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence norm-dither-equivalence test-norm-dither-equivalence norm-shift-gate test-norm-shift-gate counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence counter-netlist-equivalence test-counter-netlist-equivalence" \
 	    "layout=$(MAKE) --no-print-directory ci-flow" \
 	    "unknowns=$(MAKE) --no-print-directory xcheck test-xcheck random-start test-random-start" \
 	    "cordic=$(MAKE) --no-print-directory cordic-range test-cordic-range" \

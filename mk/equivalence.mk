@@ -11,7 +11,7 @@ EQUIVALENCE_MK := $(lastword $(MAKEFILE_LIST))
 .PHONY: cic-equivalence test-cic-equivalence norm-equivalence test-norm-equivalence \
         counter-equivalence test-counter-equivalence cordic-equivalence test-cordic-equivalence \
         cordic-angle-equivalence test-cordic-angle-equivalence \
-        norm-dither-equivalence test-norm-dither-equivalence
+        norm-dither-equivalence test-norm-dither-equivalence norm-shift-gate test-norm-shift-gate
 
 # CIC UNIT
 # rtl/demod_cic.sv against the mainline unit of commit 3b335df, whose comb
@@ -61,6 +61,20 @@ norm-dither-equivalence:
 
 test-norm-dither-equivalence:
 	@NORM_DITHER_EQ_DIR=$(NORM_DITHER_EQ_DIR) NORM_DITHER_RELEASE=$(NORM_DITHER_RELEASE) tests/equivalence/norm_dither/run.sh fault
+
+# NORMALIZER SHIFT GATE
+# The control with its shift gate as the clock gate cell behaves against the
+# same control with the gate open in every cycle, as the two normalizer
+# proofs above take it, with every input free and the clock and latch
+# stepped apart. Both hold the same value in every register, so the gate
+# changes no value.
+NORM_GATE_DIR := build/equivalence/norm_shift_gate
+
+norm-shift-gate:
+	@NORM_GATE_DIR=$(NORM_GATE_DIR) tests/equivalence/norm_shift_gate/run.sh proof
+
+test-norm-shift-gate:
+	@NORM_GATE_DIR=$(NORM_GATE_DIR) tests/equivalence/norm_shift_gate/run.sh fault
 
 # EVENT COUNTERS
 # The core control with clock-gated event counters against release 2.0's

@@ -335,6 +335,7 @@ module demod #(
   ) u_norm_ctrl (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .in_valid         (s_valid),
     .in_sensor        (s_sensor),
     .in_dither        (s_dither),

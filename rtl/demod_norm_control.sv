@@ -4,6 +4,7 @@ module demod_norm_control #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             in_valid,
     input  logic [7:0]       in_sensor,
@@ -58,6 +59,10 @@ module demod_norm_control #(
     assign out_sensor = sensor[7];
     assign out_ctx    = ctx[7];
 
+    // The registers that carry the shifts run on the shift gate's clock
+    // (SHIFT GATE below).
+    logic shift_clk;
+
     // OFFSET DITHER
     // Each slice adds r_o to its sample on the way into cycle 3 and shifts
     // the sum in cycle 4. The shift travels with the sample from the cycle
@@ -69,6 +74,9 @@ module demod_norm_control #(
     always_ff @(posedge clk) begin
         offset_dither_1 <= in_dither & ~(16'hFFFF << cfg_offset_shift);
         offset_dither   <= offset_dither_1;
+    end
+
+    always_ff @(posedge shift_clk) begin
         offset_shift_1  <= cfg_offset_shift;
         offset_shift_2  <= offset_shift_1;
         offset_shift    <= offset_shift_2;
@@ -104,7 +112,7 @@ module demod_norm_control #(
     // The mask and the gain step's shift both take the value of cycle 1,
     // because a configuration image can change it while samples are in
     // flight.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shift_clk) begin
         gain_shift_stage[1] <= cfg_gain_shift;
         for (int stage = 2; stage <= 5; stage++) begin
             gain_shift_stage[stage] <= gain_shift_stage[stage - 1];
@@ -121,8 +129,36 @@ module demod_norm_control #(
 
     always_ff @(posedge clk) begin
         gain_target <= A_REF + gain_dither;
+    end
+
+    always_ff @(posedge shift_clk) begin
         gain_shift  <= gain_shift_stage[5];
     end
+
+    // SHIFT GATE
+    // OFFSET_SHIFT and GAIN_SHIFT change only when an image arrives, so the
+    // 36 registers that carry them with the samples take a clock only while
+    // one of them differs from its input. While the gate is closed each one
+    // already holds its input, so the gate changes no value. It is also open
+    // in reset, so that simulation starts them from the reset values.
+    logic shifts_moving;
+
+    always_comb begin
+        shifts_moving = !rst_n
+            || offset_shift_1 != cfg_offset_shift || offset_shift_2 != offset_shift_1
+            || offset_shift != offset_shift_2
+            || gain_shift_stage[1] != cfg_gain_shift || gain_shift != gain_shift_stage[5];
+        for (int stage = 2; stage <= 5; stage++) begin
+            shifts_moving = shifts_moving || gain_shift_stage[stage] != gain_shift_stage[stage - 1];
+        end
+    end
+
+    demod_clock_gate u_shift_gate (
+        .clk_in      (clk),
+        .enable      (shifts_moving),
+        .test_enable (scan_en),
+        .clk_out     (shift_clk)
+    );
 
     // BYPASS SELECTS
     // The update register and its two copies in each slice hold the updates

@@ -26,7 +26,7 @@ git rev-parse --verify --quiet "$release^{commit}" > /dev/null \
 
 work=$out/$mode
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
-cp "$here/norm_control.sby" "$here/norm_control_miter.sv" rtl/demod_norm_control.sv rtl/demod_norm_slice.sv "$work/" \
+cp "$here/norm_control.sby" "$here/norm_control_miter.sv" tests/equivalence/norm_shift_gate/open_clock_gate.sv rtl/demod_norm_control.sv rtl/demod_norm_slice.sv "$work/" \
     || fail "cannot copy the sources"
 
 # RELEASE SLICE

@@ -81,6 +81,7 @@ module norm_dither_miter (
   ) u_new (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .in_valid         (in_valid),
     .in_sensor        (in_sensor),
     .in_dither        (in_dither),

@@ -26,7 +26,7 @@ git rev-parse --verify --quiet "$release^{commit}" > /dev/null \
 
 work=$out/$mode
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
-cp "$here/norm_dither.sby" "$here/norm_dither_miter.sv" rtl/demod_norm_control.sv "$work/" \
+cp "$here/norm_dither.sby" "$here/norm_dither_miter.sv" tests/equivalence/norm_shift_gate/open_clock_gate.sv rtl/demod_norm_control.sv "$work/" \
     || fail "cannot copy the sources"
 
 # RELEASE CONTROL
