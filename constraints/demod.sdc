@@ -125,12 +125,13 @@ if {$scan_mode} {
 
 # TEST PORTS
 # test_mode is held by case analysis in every mode that sign-off times, and
-# the tester sets it before a test starts. Paths that start at the pin
-# (through the reset bypass into the APB read data, for one) are never
-# exercised, so the layout, where the pin is free, launches it at the clock
-# edge rather than repair them within the core period. Synthesis keeps the
-# 3.75 ns under which it built release 2.1's netlist, since with the pin at
-# the edge it built 4% more cells and the layout overflowed (run 029).
+# the tester sets it before a test starts. scan_en is held in func and
+# capture, and moves only in shift, on the 40 ns scan clocks with the
+# tester's 8 ns budget. The layout, where both pins are free, launches
+# test_mode at the clock edge and bounds the paths from both pins below
+# (Layout bounds). Synthesis keeps the 3.75 ns under which it built release
+# 2.1's netlist, since with test_mode at the edge it built 4% more cells and
+# the layout overflowed (run 029).
 set layout [info exists ::layout_constraints]
 set test_mode_max [expr {$sdc_mode eq "flow" && $layout ? 0.0 : $test_max}]
 set_input_delay {*}$core_clock -max $test_mode_max [get_ports test_mode]
@@ -151,6 +152,17 @@ set_input_delay {*}$apb_clock -max $test_max [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max $test_max [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
+
+if {$sdc_mode eq "flow" && $layout} {
+    # Layout bounds: sign-off times no path from test_mode, which is
+    # constant in every mode, and paths from scan_en only in shift, on the
+    # 40 ns scan clock less the tester's 8 ns. Within the core period,
+    # repair would spend buffers on the paths from both pins into the clock
+    # gates' enables, whose clocks arrive early. The layout bounds both
+    # pins' paths to the shift budget instead; their hold stays repaired
+    # against the launch below.
+    set_max_delay 32.0 -from [get_ports {test_mode scan_en}]
+}
 
 if {$sdc_mode eq "flow"} {
     # A top balanced to the block may launch these inputs from registers as
