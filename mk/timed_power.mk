@@ -66,7 +66,8 @@ timed-power: $(if $(filter timed-power-runs,$(MAKECMDGOALS)),,timed-power-runs)
 # matches the model, on a register clock or a macro's read data that the
 # run does not show at the timer's delay, on a timing-check violation
 # outside a synchronizer, on an unreadable report line and on a figure over
-# the limit, and report an open figure only with a pending row. It reads the
+# the limit, and report an open figure only with a pending row that lists a
+# figure the judged one does not exceed. It reads the
 # files of timed-power and runs the simulator only where the fault needs it.
 TIMED_FAULTS = $(TIMED_DIR)/faults
 test-timed-power:

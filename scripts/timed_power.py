@@ -14,6 +14,11 @@ Every input that is missing, cannot be read or cannot be trusted ends the
 measurement with FAIL: annotation under 99% of the SDF's entries, a macro
 left unannotated, pins without activity, a bench run that failed or did not
 end, or a timing-check violation outside a synchronizer's first stage.
+
+A figure over the limit is OPEN only where the project's pending row for the
+measurement lists a figure that the judged one does not exceed, at the row's
+decimal places; above it, or with a row that lists none, the measurement
+fails, so that a listed miss can only shrink.
 """
 
 import argparse
@@ -215,6 +220,15 @@ def read_pending(path, key):
     except OSError:
         return None
     return None
+
+
+def listed_figure(row, key):
+    """The figure that a pending row lists, in mW, with its decimal places:
+    the row's reason starts with it. None where the row gives none."""
+    match = re.match(re.escape(key) + r"\s+([0-9]+(?:\.([0-9]+))?) mW\b", row)
+    if not match:
+        return None
+    return float(match.group(1)), len(match.group(2) or "")
 
 
 def unit_name(unit):
@@ -518,10 +532,24 @@ def main():
         report.append("  no record of the runs' times")
     report.append("")
     report.append("CHECKS")
+    # A listed miss can only shrink: the row states the figure that the
+    # measurement met, and a judged figure above it, at the row's decimal
+    # places, fails.
     pending = read_pending(args.pending, args.pending_key)
     over = judged > limit
     if over and pending:
-        check("figure", True, f"OPEN: {judged:.3f} mW over the {limit:.0f} mW limit, listed as pending: {pending}")
+        listed = listed_figure(pending, args.pending_key)
+        if listed is None:
+            check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit, and the pending row "
+                  f"{args.pending_key} states no figure in mW after its key: {pending}")
+        else:
+            figure, places = listed
+            if round(judged, places) > figure:
+                check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit and above the "
+                      f"{figure:.{places}f} mW that the pending row {args.pending_key} lists")
+            else:
+                check("figure", True, f"OPEN: {judged:.3f} mW over the {limit:.0f} mW limit, within the "
+                      f"{figure:.{places}f} mW that the pending row lists: {pending}")
     else:
         check("figure", not over, f"{judged:.3f} mW (sign-off {signoff_mw:.3f} + glitch {glitch:+.3f} + fill {fill_change:+.3f}), limit {limit:.0f} mW")
     for name, ok, text in verdicts:
@@ -538,7 +566,8 @@ def main():
         report.append(f"timed_power: FAIL {', '.join(failed)}")
     elif over:
         report.append(f"timed_power: OPEN, judged figure {judged:.3f} mW over the {limit:.0f} mW limit, "
-                      f"listed in {args.pending} ({args.pending_key}); every other check of the measurement passed")
+                      f"within the figure listed in {args.pending} ({args.pending_key}); "
+                      f"every other check of the measurement passed")
     else:
         report.append(f"timed_power: pass, judged figure {judged:.3f} mW against {limit:.0f} mW")
     with open(args.out, "w") as handle:

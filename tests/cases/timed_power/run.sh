@@ -143,11 +143,25 @@ sed -i '8s/^\( *\)[0-9.e+-]*/\1lost/' "$folder/timed.instances.txt"
 expect bad_line 1 "cannot read the power line"
 
 # A FIGURE OVER THE LIMIT, AND THE SAME FIGURE WITH A PENDING ROW
+# A row that lists the judged figure, at its two decimal places, gives OPEN;
+# one that lists 0.01 mW less, or no figure, fails, so a listed miss can
+# only shrink.
 copy_case over_limit > /dev/null
 expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_low.toml"
+judged=$(sed -n 's/^ *judged figure *\([0-9.]*\) mW.*/\1/p' "$FAULT_DIR/good.report.txt" | head -1)
+[ -n "$judged" ] || { echo "FAIL: no judged figure in $FAULT_DIR/good.report.txt"; exit 1; }
+met=$(awk -v f="$judged" 'BEGIN { printf "%.2f", f }')
+below=$(awk -v f="$met" 'BEGIN { printf "%.2f", f - 0.01 }')
 copy_case pending > /dev/null
-printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending_rows"
+printf 'timed_power   %s mW planted row for the test\n' "$met" > "$FAULT_DIR/pending_rows"
 expect pending 0 "timed_power: OPEN, judged figure" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_rows"
+copy_case pending_below > /dev/null
+printf 'timed_power   %s mW planted row for the test\n' "$below" > "$FAULT_DIR/pending_below_rows"
+expect pending_below 1 "above the $below mW that the pending row" --limits "$FAULT_DIR/limits_low.toml" \
+    --pending "$FAULT_DIR/pending_below_rows"
+copy_case pending_bare > /dev/null
+printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending_bare_rows"
+expect pending_bare 1 "states no figure in mW" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_bare_rows"
 
 echo "test-timed-power: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
