@@ -24,6 +24,13 @@ done
 git rev-parse --verify --quiet "$release^{commit}" > /dev/null \
     || fail "no commit $release in git"
 
+# The open gate model stands in for the control's shift gate alone, which
+# make norm-shift-gate proves to change no value.
+gates=$(cat rtl/demod_norm_control.sv | grep -c '^ *demod_clock_gate ')
+shift_gate=$(grep -c '^ *demod_clock_gate u_shift_gate ($' rtl/demod_norm_control.sv)
+[ "$gates" -eq 1 ] && [ "$shift_gate" -eq 1 ] \
+    || fail "the open gate model stands for u_shift_gate alone, but the units under proof hold $gates clock gates"
+
 work=$out/$mode
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
 cp "$here/norm_dither.sby" "$here/norm_dither_miter.sv" tests/equivalence/norm_shift_gate/open_clock_gate.sv rtl/demod_norm_control.sv "$work/" \
