@@ -15,10 +15,10 @@ measurement with FAIL: annotation under 99% of the SDF's entries, a macro
 left unannotated, pins without activity, a bench run that failed or did not
 end, or a timing-check violation outside a synchronizer's first stage.
 
-A figure over the limit is OPEN only where the project's pending row for the
-measurement lists a figure that the judged one does not exceed, at the row's
-decimal places; above it, or with a row that lists none, the measurement
-fails, so that a listed miss can only shrink.
+A figure over the limit is OPEN only where the project's one pending row for
+the measurement starts its reason with a figure in mW that the judged one does
+not exceed; above it, with a row that lists none or with two rows, the
+measurement fails, so that a listed miss can only shrink.
 """
 
 import argparse
@@ -211,24 +211,25 @@ def read_limit(path):
 
 
 def read_pending(path, key):
-    """The project's own pending row for this measurement, if any."""
+    """The project's own pending rows for this measurement."""
+    rows = []
     try:
         with open(path) as handle:
             for line in handle:
                 if line.startswith(key + "\t") or line.startswith(key + " "):
-                    return line.strip()
+                    rows.append(line.strip())
     except OSError:
-        return None
-    return None
+        return []
+    return rows
 
 
 def listed_figure(row, key):
-    """The figure that a pending row lists, in mW, with its decimal places:
-    the row's reason starts with it. None where the row gives none."""
-    match = re.match(re.escape(key) + r"\s+([0-9]+(?:\.([0-9]+))?) mW\b", row)
+    """The figure in mW with which a pending row's reason starts, as written,
+    or None where the row gives none."""
+    match = re.match(re.escape(key) + r"\s+([0-9]+(?:\.[0-9]+)?) mW\b", row)
     if not match:
         return None
-    return float(match.group(1)), len(match.group(2) or "")
+    return match.group(1)
 
 
 def unit_name(unit):
@@ -533,23 +534,24 @@ def main():
     report.append("")
     report.append("CHECKS")
     # A listed miss can only shrink: the row states the figure that the
-    # measurement met, and a judged figure above it, at the row's decimal
-    # places, fails.
-    pending = read_pending(args.pending, args.pending_key)
+    # measurement met, rounded up, and a judged figure above it fails.
+    pending_rows = read_pending(args.pending, args.pending_key)
     over = judged > limit
-    if over and pending:
+    if over and len(pending_rows) > 1:
+        check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit, and {args.pending} holds "
+              f"{len(pending_rows)} rows {args.pending_key}, where one must list the figure")
+    elif over and pending_rows:
+        pending = pending_rows[0]
         listed = listed_figure(pending, args.pending_key)
         if listed is None:
             check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit, and the pending row "
                   f"{args.pending_key} states no figure in mW after its key: {pending}")
+        elif judged > float(listed):
+            check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit and above the "
+                  f"{listed} mW that the pending row {args.pending_key} lists")
         else:
-            figure, places = listed
-            if round(judged, places) > figure:
-                check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit and above the "
-                      f"{figure:.{places}f} mW that the pending row {args.pending_key} lists")
-            else:
-                check("figure", True, f"OPEN: {judged:.3f} mW over the {limit:.0f} mW limit, within the "
-                      f"{figure:.{places}f} mW that the pending row lists: {pending}")
+            check("figure", True, f"OPEN: {judged:.3f} mW over the {limit:.0f} mW limit, within the "
+                  f"{listed} mW that the pending row lists: {pending}")
     else:
         check("figure", not over, f"{judged:.3f} mW (sign-off {signoff_mw:.3f} + glitch {glitch:+.3f} + fill {fill_change:+.3f}), limit {limit:.0f} mW")
     for name, ok, text in verdicts:

@@ -143,14 +143,14 @@ sed -i '8s/^\( *\)[0-9.e+-]*/\1lost/' "$folder/timed.instances.txt"
 expect bad_line 1 "cannot read the power line"
 
 # A FIGURE OVER THE LIMIT, AND THE SAME FIGURE WITH A PENDING ROW
-# A row that lists the judged figure, at its two decimal places, gives OPEN;
-# one that lists 0.01 mW less, or no figure, fails, so a listed miss can
-# only shrink.
+# A row that lists the judged figure rounded up to 0.01 mW gives OPEN; one
+# that lists 0.01 mW less, one without a figure, and a second row fail, so
+# a listed miss can only shrink.
 copy_case over_limit > /dev/null
 expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_low.toml"
 judged=$(sed -n 's/^ *judged figure *\([0-9.]*\) mW.*/\1/p' "$FAULT_DIR/good.report.txt" | head -1)
 [ -n "$judged" ] || { echo "FAIL: no judged figure in $FAULT_DIR/good.report.txt"; exit 1; }
-met=$(awk -v f="$judged" 'BEGIN { printf "%.2f", f }')
+met=$(awk -v f="$judged" 'BEGIN { m = int(f * 100); if (m < f * 100) m++; printf "%.2f", m / 100 }')
 below=$(awk -v f="$met" 'BEGIN { printf "%.2f", f - 0.01 }')
 copy_case pending > /dev/null
 printf 'timed_power   %s mW planted row for the test\n' "$met" > "$FAULT_DIR/pending_rows"
@@ -162,6 +162,9 @@ expect pending_below 1 "above the $below mW that the pending row" --limits "$FAU
 copy_case pending_bare > /dev/null
 printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending_bare_rows"
 expect pending_bare 1 "states no figure in mW" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_bare_rows"
+copy_case pending_twice > /dev/null
+cat "$FAULT_DIR/pending_rows" "$FAULT_DIR/pending_rows" > "$FAULT_DIR/pending_twice_rows"
+expect pending_twice 1 "holds 2 rows" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_twice_rows"
 
 echo "test-timed-power: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
