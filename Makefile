@@ -59,6 +59,15 @@ $(SYNTH_NETLIST): $(call hashes,$(RTL_FILES) $(SDC) $(DESIGN_JSON) tools/synth.t
 	    || (tail -30 $(BUILD)/logs/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(BUILD)/logs/synth.log
 
+# WORKLOAD OF THE PORTS
+# The placement and repair stages price power by a dump of the ports over the
+# start of the testbench's workload test, where the router can (its hook in
+# tools/); mk/workload.mk writes it.
+WORKLOAD_DIR := $(BUILD)/workload
+WORKLOAD_VCD := $(WORKLOAD_DIR)/ports.vcd
+export FLOW_WORKLOAD_VCD := $(WORKLOAD_VCD)
+export FLOW_WORKLOAD_SCOPE = $(BENCH_TOP)/dut
+
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with
 # a DEF beside it, so a change reruns the flow from the stage it touches.
@@ -83,7 +92,7 @@ $(call stage_db,scan_swap): $(call stage_db,floorplan) $(call hashes,flow/demod/
 $(call stage_db,pdn): $(call stage_db,scan_swap) $(call hashes,flow/demod/pdn.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,pdn)
 
-$(call stage_db,global_place): $(call stage_db,pdn) $(call hashes,flow/demod/global_place.tcl) $(LAYOUT_SETUP)
+$(call stage_db,global_place): $(call stage_db,pdn) $(call hashes,flow/demod/global_place.tcl) $(call hashes,$(WORKLOAD_VCD)) $(LAYOUT_SETUP)
 	$(call run_stage,global_place)
 
 $(call stage_db,spares): $(call stage_db,global_place) $(call hashes,flow/demod/spares.tcl) $(LAYOUT_SETUP)
@@ -92,13 +101,13 @@ $(call stage_db,spares): $(call stage_db,global_place) $(call hashes,flow/demod/
 $(call stage_db,scan_stitch): $(call stage_db,spares) $(call hashes,flow/demod/scan_stitch.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,scan_stitch)
 
-$(call stage_db,place): $(call stage_db,scan_stitch) $(call hashes,flow/demod/place.tcl) $(LAYOUT_SETUP)
+$(call stage_db,place): $(call stage_db,scan_stitch) $(call hashes,flow/demod/place.tcl) $(call hashes,$(WORKLOAD_VCD)) $(LAYOUT_SETUP)
 	$(call run_stage,place)
 
-$(call stage_db,clock): $(call stage_db,place) $(call hashes,flow/demod/clock.tcl) $(LAYOUT_SETUP)
+$(call stage_db,clock): $(call stage_db,place) $(call hashes,flow/demod/clock.tcl) $(call hashes,$(WORKLOAD_VCD)) $(LAYOUT_SETUP)
 	$(call run_stage,clock)
 
-$(call stage_db,global_route): $(call stage_db,clock) $(call hashes,flow/demod/global_route.tcl) $(LAYOUT_SETUP)
+$(call stage_db,global_route): $(call stage_db,clock) $(call hashes,flow/demod/global_route.tcl) $(call hashes,$(WORKLOAD_VCD)) $(LAYOUT_SETUP)
 	$(call run_stage,global_route)
 
 $(call stage_db,route): $(call stage_db,global_route) $(call hashes,flow/demod/route.tcl) $(LAYOUT_SETUP)
@@ -479,6 +488,7 @@ ci:
 	    "periods=$(MAKE) --no-print-directory bench-periods" \
 	    "shift-change=$(MAKE) --no-print-directory shift-change test-shift-change"
 include mk/checks.mk
+include mk/workload.mk
 include mk/reset_domains.mk
 include mk/bench.mk
 include mk/shift_change.mk

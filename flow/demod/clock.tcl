@@ -3,6 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 
 load_stage place
+price_workload_power
 add_macro_hold_margin
 
 # Options that only the project's router takes come from its hook in tools/.

@@ -2,6 +2,7 @@ source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 
 load_stage pdn
+price_workload_power
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -5,6 +5,7 @@ source flow/lib/ties.tcl
 
 set ::clock_tree_built 1
 load_stage clock
+price_workload_power
 set_propagated_clock [all_clocks]
 add_macro_hold_margin
 set dir [stage_dir global_route]

@@ -3,6 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 
 load_stage scan_stitch
+price_workload_power
 
 add_macro_hold_margin
 

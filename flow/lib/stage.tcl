@@ -185,3 +185,24 @@ proc count_markers {file} {
     close $handle
     return $count
 }
+
+# POWER OF THE WORKLOAD
+# Where the router can price the power of a test, its hook in tools/ has the
+# steps of this session do so by the ports' dump of the workload (Makefile,
+# Workload of the ports), glitches included. Without a hook the steps go by
+# the timer's own estimate.
+proc price_workload_power {} {
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)]
+    }
+    if {![llength [info procs ::hook_workload_power]]} {
+        return
+    }
+    set vcd [flow_env FLOW_WORKLOAD_VCD ""]
+    set scope [flow_env FLOW_WORKLOAD_SCOPE ""]
+    if {$vcd eq "" || ![file exists $vcd] || $scope eq ""} {
+        flow_fail "no dump of the workload's ports (FLOW_WORKLOAD_VCD '$vcd', FLOW_WORKLOAD_SCOPE '$scope')"
+    }
+    ::hook_workload_power $vcd $scope
+}
+
