@@ -16,9 +16,10 @@ left unannotated, pins without activity, a bench run that failed or did not
 end, or a timing-check violation outside a synchronizer's first stage.
 
 A figure over the limit is OPEN only where the project's one pending row for
-the measurement starts its reason with a figure in mW that the judged one does
-not exceed; above it, with a row that lists none or with two rows, the
-measurement fails, so that a listed miss can only shrink.
+the measurement starts its reason with the judged figure rounded up to 0.01 mW.
+A judged figure above the row's, or 0.01 mW or more under it, a row without
+such a figure and two rows fail, so that a listed miss can only shrink and the
+row follows it down.
 """
 
 import argparse
@@ -226,7 +227,7 @@ def read_pending(path, key):
 def listed_figure(row, key):
     """The figure in mW with which a pending row's reason starts, as written,
     or None where the row gives none."""
-    match = re.match(re.escape(key) + r"\s+([0-9]+(?:\.[0-9]+)?) mW\b", row)
+    match = re.match(re.escape(key) + r"\s+([0-9]+\.[0-9]{2}) mW\b", row)
     if not match:
         return None
     return match.group(1)
@@ -534,7 +535,8 @@ def main():
     report.append("")
     report.append("CHECKS")
     # A listed miss can only shrink: the row states the figure that the
-    # measurement met, rounded up, and a judged figure above it fails.
+    # measurement met, rounded up to 0.01 mW, so a judged figure above it
+    # fails, and so does one 0.01 mW or more below it, until the row is renewed.
     pending_rows = read_pending(args.pending, args.pending_key)
     over = judged > limit
     if over and len(pending_rows) > 1:
@@ -545,10 +547,14 @@ def main():
         listed = listed_figure(pending, args.pending_key)
         if listed is None:
             check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit, and the pending row "
-                  f"{args.pending_key} states no figure in mW after its key: {pending}")
+                  f"{args.pending_key} states no figure in mW with two decimal places after its key: {pending}")
         elif judged > float(listed):
             check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit and above the "
                   f"{listed} mW that the pending row {args.pending_key} lists")
+        elif float(listed) - judged >= 0.01 - 1e-9:
+            check("figure", False, f"{judged:.3f} mW over the {limit:.0f} mW limit and 0.01 mW or more under "
+                  f"the {listed} mW that the pending row {args.pending_key} lists: renew the row with the "
+                  f"figure rounded up to 0.01 mW")
         else:
             check("figure", True, f"OPEN: {judged:.3f} mW over the {limit:.0f} mW limit, within the "
                   f"{listed} mW that the pending row lists: {pending}")

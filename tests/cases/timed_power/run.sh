@@ -144,14 +144,15 @@ expect bad_line 1 "cannot read the power line"
 
 # A FIGURE OVER THE LIMIT, AND THE SAME FIGURE WITH A PENDING ROW
 # A row that lists the judged figure rounded up to 0.01 mW gives OPEN; one
-# that lists 0.01 mW less, one without a figure, and a second row fail, so
-# a listed miss can only shrink.
+# that lists 0.01 mW less or more, one without a figure and a second row
+# fail, so a listed miss can only shrink and its row follows it down.
 copy_case over_limit > /dev/null
 expect over_limit 1 "figure: FAIL" --limits "$FAULT_DIR/limits_low.toml"
 judged=$(sed -n 's/^ *judged figure *\([0-9.]*\) mW.*/\1/p' "$FAULT_DIR/good.report.txt" | head -1)
 [ -n "$judged" ] || { echo "FAIL: no judged figure in $FAULT_DIR/good.report.txt"; exit 1; }
 met=$(awk -v f="$judged" 'BEGIN { m = int(f * 100); if (m < f * 100) m++; printf "%.2f", m / 100 }')
 below=$(awk -v f="$met" 'BEGIN { printf "%.2f", f - 0.01 }')
+above=$(awk -v f="$met" 'BEGIN { printf "%.2f", f + 0.01 }')
 copy_case pending > /dev/null
 printf 'timed_power   %s mW planted row for the test\n' "$met" > "$FAULT_DIR/pending_rows"
 expect pending 0 "timed_power: OPEN, judged figure" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_rows"
@@ -159,9 +160,12 @@ copy_case pending_below > /dev/null
 printf 'timed_power   %s mW planted row for the test\n' "$below" > "$FAULT_DIR/pending_below_rows"
 expect pending_below 1 "above the $below mW that the pending row" --limits "$FAULT_DIR/limits_low.toml" \
     --pending "$FAULT_DIR/pending_below_rows"
+copy_case pending_above > /dev/null
+printf 'timed_power   %s mW planted row for the test\n' "$above" > "$FAULT_DIR/pending_above_rows"
+expect pending_above 1 "renew the row" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_above_rows"
 copy_case pending_bare > /dev/null
 printf 'timed_power   planted row for the test\n' > "$FAULT_DIR/pending_bare_rows"
-expect pending_bare 1 "states no figure in mW" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_bare_rows"
+expect pending_bare 1 "states no figure in mW with two decimal places" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_bare_rows"
 copy_case pending_twice > /dev/null
 cat "$FAULT_DIR/pending_rows" "$FAULT_DIR/pending_rows" > "$FAULT_DIR/pending_twice_rows"
 expect pending_twice 1 "holds 2 rows" --limits "$FAULT_DIR/limits_low.toml" --pending "$FAULT_DIR/pending_twice_rows"
