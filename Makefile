@@ -114,8 +114,9 @@ $(call stage_db,route): $(call stage_db,global_route) $(call hashes,flow/demod/r
 	$(call run_stage,route)
 
 # An ECO round runs on the routed database when ECO names a script of
-# edits, and the final stage then starts from it.
-ECO ?=
+# edits, and the final stage then starts from it. The release flow pads hold
+# there; ECO= leaves the round out.
+ECO ?= flow/demod/eco_hold.tcl
 export FLOW_ECO_SCRIPT := $(ECO)
 export FLOW_FINAL_FROM := $(if $(ECO),eco,route)
 

@@ -179,15 +179,17 @@ set ir_toggle_rate 0.1
 # PLACEMENT
 set place_density 0.65
 set setup_margin 0.0
-# The repair after global route keeps 0.45 ns in hand. The tracker loop's
+# The repair after global route keeps 0.3 ns in hand. The tracker loop's
 # multiplier operand crosses its slice from the offset side, and detailed
-# routing took 0.20 to 0.23 ns off that path's global route estimate in
-# release 5.1's first layouts, while the metal fill costs about 0.06 ns more
-# (run 057).
-set route_setup_margin 0.45
+# routing took 0.20 to 0.23 ns off that path's global route estimate (run
+# 057). At 0.45 ns the repair spent buffers and larger cells on the slices'
+# multiplier paths that raised their glitch power more than the margin was
+# worth (run 060).
+set route_setup_margin 0.3
 set macro_instances *.u_macro
 set hold_uncertainty 0.05
 set macro_hold_margin 0.1
+set eco_hold_cell sg13g2_dlygate4sd1_1
 
 # SPARE CELLS
 # Groups of spares are placed so that every register of a region has one
