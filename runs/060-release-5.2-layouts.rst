@@ -35,11 +35,11 @@ release 5.1 (run 058)          30,425   +0.089    +0.047  1.0488  107.47   +8.50
 A: gate and bounds             29,041   +0.331    +0.056  1.0460  107.11   +8.43    116.41   not run
 C: A priced, default           29,252   +0.177    +0.048  1.0438  107.04   +8.58    116.49   +0.230,
                                                                                              +0.064
-D: C and spend slack           GR overflow, one edge
-D2: E and spend slack          29,585   +0.184    +0.021  1.0465  not measured
+D: C and spend slack           overflow  -         -       -       -        -        -        -
+D2: E and spend slack          29,585   +0.184    +0.021  1.0465  -        -        -        -
 E: C priced at 3               29,389   +0.152    +0.057  1.0388  106.74   +8.27    115.88   +0.140,
                                                                                              +0.065
-E2: C priced at 10             GR overflow, one edge
+E2: C priced at 10             overflow  -         -       -       -        -        -        -
 F: E, 0.3 ns at GR             29,603   +0.166    +0.056  1.0356  106.88   +7.74    115.49   +0.154,
                                                                                              +0.067
 ============================== ======== ========= ======= ======= ======== ======== ======== ==========
@@ -51,9 +51,9 @@ dumped, and the router plays them through the netlist with delays, 1% of that po
 worth 1% of cell area by default, 3% or 10% as set. "Spend slack" lets repair give
 setup slack beyond its margin to area and power.
 
-A, C, D and E2 overflowed, or nearly, at one gcell edge, (820.8, 756.0) to (828.0,
-763.2) um, at the south-east corner of ``u_mem_norm1``, capacity 12 and usage 13 on
-the vertical layers. A was routed with the flow's overflow check relaxed by one edge,
+A, D and E2 overflowed at one gcell edge, (820.8, 756.0) to (828.0, 763.2) um, at the
+south-east corner of ``u_mem_norm1``, capacity 12 and usage 13 on the vertical
+layers, after the repair's incremental route; the flow stops there. A was routed with the flow's overflow check relaxed by one edge,
 for this measurement alone. The detailed router left no violation there.
 
 At the router's default price the pricing moved the figure by +0.08 mW, less than
@@ -130,6 +130,20 @@ slices (3.02 mW against 3.37 mW); by class the combinational logic's fell from 5
 to 5.11 mW and the flops' from 2.44 to 2.30 mW. The tracker loop, sign-off's setup
 and hold are figures of the fill estimate's unfilled extraction, which equals the
 final SPEF; sign-off's own ``tracker_loop`` figure comes from the release run.
+
+The measurement's rule
+----------------------
+
+The measurement now fails where its judged figure is above the one that the pending
+row lists (fd0b80c, fe482a5, e38c7d9). Judged on run 058's files, release 5.1's
+layout, with a row at release 5.0's 116.30 mW::
+
+   timed_power: figure: FAIL: 116.836 mW over the 110 mW limit and above the 116.30 mW
+     that the pending row timed_power lists
+   timed_power: FAIL figure
+
+``make test-timed-power`` on the same files passed 14 of 14 cases, among them rows
+0.01 mW under and over the judged figure, a row without a figure and a second row.
 
 Not run here: DRC and LVS, the whole sign-off, the top-level run and the current
 density, which the release run does.

@@ -58,3 +58,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 057,2026-12-27,a18b4f8 (release 5.1 RTL),route,0.171,0.000,0.061,0,0,2024771,29939,,"first layouts of release 5.1 (tracker shifts carried with the sample, one deciding element for each group of registers of one reset), flow only, flow extraction: repair margin at global route 0, 0.2 and 0.45 ns gave +0.014, +0.078 and +0.171 ns (tracker loop +0.31 ns; worst path test_mode into a self-test gate, flow only); 29,651, 29,633 and 29,939 cells; the 0.45 ns margin is kept (a18b4f8); a first form of the reset mend (far end reset through a synchronizer) failed the locked testbench in two runs and was dropped"
 058,2026-12-28,4aa4219,signoff,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1 layout (masked takes and acknowledges, CLEARING from a register of the view, repair margin 0.45 ns at global route) and make signoff SIGNOFF_FLAGS=--record on a clean clone: both grades SIGNOFF PASS with the DRC's extra rules (lock not compared, none beside); runs/signoff.csv renewed; tracker loop +0.439 ns; every project check and planted fault passed; power with glitches 116.836 mW (glitches 8.50, fill 0.87) OPEN against the listed row; four mutant survivors; 143 minutes"
 059,2026-12-28,ba1c656,release,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1: make signoff SIGNOFF_FLAGS=--release on a clean clone with the lock beside it, 115 minutes beside CI: demod150 and demod SIGNOFF PASS, record 17 of 17, DRC main rules 1,048 s, every project check and planted fault passed; power with glitches 116.836 mW, 6.84 over the limit, OPEN as listed in signoff/pending; views equal run 058's but the timing summaries"
+060,2026-12-28,1a38950 (release 5.2 layout) and experiments on b218e3e to 1a38950,power with glitches,0.154,0.000,0.078,0,0,2024771,29609,106.88,"layouts of release 5.2 (normalizer shift registers on a gate of their own, test pins bounded at 32 ns in the flow): without pricing 116.41 mW judged (one gcell edge over, routed for the measurement), router's pricing at its default 116.49, at 3% of area 115.88, with 0.3 ns at global route 115.49; hold ECO of six named scan inputs (a margin repair left sign-off's hold unchanged); clean build of 1a38950: sign-off 106.88 mW, glitches 7.74, fill 0.83, judged 115.444 mW; setup +0.154/+0.987 ns, hold +0.078 ns; 29,609 cells; flow figures of the chosen layout"
