@@ -9,8 +9,8 @@ the spare cells and capture mode of release 2.2 another, rows Q1 to Q13, the
 memory self-test of release 3.0 another, rows M1 to M11, and the clear after every
 self-test of release 3.1 (ECO 2) another, rows E1 to E7, and the floorplan of
 release 4.0 another, rows L1 to L14, the fill plan of release 4.1 rows F1 to F9,
-the power plan of release 5.0 rows G1 to G13, and the reset and shift mends of
-release 5.1 rows H1 to H13. Each row gives the failing case as found, the fix that
+the power plan of release 5.0 rows G1 to G13, the reset and shift mends of
+release 5.1 rows H1 to H13, and the power mends of release 5.2 rows J1 to J17. Each row gives the failing case as found, the fix that
 the specification now carries, and the test or run that covers it. The result names the
 run that gave it. Testbench runs are numbered in the order of the bench's run list in
 the design description.
@@ -1570,3 +1570,326 @@ H13.
      - ``make reset-domains`` at 6c108fc
      - mended in 9c5a58b for the gates and masked registers; flops without a reset are
        not checked
+
+Review of the power mends of release 5.2
+----------------------------------------
+
+Release 5.2 mends the power regression of release 5.1. The normalizer control's 36
+shift registers run on a clock gate of their own, ``u_shift_gate``, with a new proof
+``make norm-shift-gate`` (b218e3e). The layout's own mode bounds the paths from
+``test_mode`` and ``scan_en`` at 32 ns (71a1b9f), and the power measurement with
+glitches reports OPEN only while the pending row lists a figure that the judged one
+does not exceed (fd0b80c). The working tree adds, uncommitted, a dump of the ports over
+the workload's first 2,048 cycles, by which placement and repair price power. We read
+these against the specification (The tracker loop, Test and clock gating, Timing,
+Power with glitches counted, Power of release 5.0), the README and the RTL. We worked
+through ``demod_norm_control`` edge by edge, with the cell's latch open while ``clk``
+is low: an image in traffic, images back to back, a core reset in traffic, power-up
+without a reset, scan shift and capture, and ``offset_dither_1`` against
+``offset_shift_1``. We compared the flow's requirement on each test pin with shift
+mode's for setup and hold, took each overlapping exception in turn, and fed the
+measurement's row parser rows that could let a listed miss grow.
+
+Probes ran in a clone at fd0b80c and are not kept. ``make norm-shift-gate`` passed
+(k-induction in 2 of 3 steps, cover reached, 20 s), ``make test-norm-shift-gate``
+failed its fault at step 1, ``make norm-dither-equivalence`` passed in 44 s, ``make
+shift-change`` passed 18 of 18 runs (6,804 words), ``make xcheck-rtl`` passed both
+starts, ``make random-start`` passed 8 seeds, and ``make reset-domains`` passed
+(1,009 flops checked, 4,300 without a reset skipped, 1,106 allowed pairs). Its
+synthesized netlist holds 60 ``sg13g2_slgcp_1`` cells and 5,309 flops. Our own
+probes were a monitor of the 36 registers in the unknowns testbench (on fd0b80c, on
+ffba44d's control, and without the enable's reset term), the proof's fault through
+``make shift-change``, three variants of the proof, the timer on a one-flop netlist
+with ``set_max_delay -from`` an input port at a reference pin, and the row parser on
+written rows. For the flow we applied the working tree as a patch, ran ``make
+workload``, and had the router play the dump on fd0b80c's synthesized netlist
+(``report_power_profile -input_vcd ... -glitch``, both clocks only, twice at 4
+threads and once at 2). ``make norm-equivalence``, ``make test-shift-change``,
+``make test-reset-domains``, ``make test-xcheck``, ``make xcheck-netlist``, ``make
+test-timed-power``, a layout, CI and sign-off were not run, so no sign-off check saw
+the gated control and the pricing was not tried in a layout. The rows are J1 to J17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - J1
+     - An image taken while samples stream. ``cfg_offset_shift`` and
+       ``cfg_gain_shift`` change only at a rising edge of ``cfg_clk``, a gated copy of
+       ``clk``. During the following low phase the latch passes ``shifts_moving``,
+       which compares each of the nine 4-bit registers with its input. At the next
+       edge the gate is open exactly when some register would change. Closed, every
+       register already equals its D input, so the edge would change nothing. Images
+       back to back, at the handshake's fastest rate, follow the same rule each cycle.
+       No sample gets a stale shift while the enable path meets the gate's setup. That
+       path runs from ``cfg_clk`` and ``shift_clk`` registers through the 44-bit
+       compare into a gate whose clock arrives early. It holds.
+     - none
+     - As in the RTL. The enable's setup at the gate is sign-off's clock-gating check
+       in ``func``.
+     - ``make norm-shift-gate`` (every input free, clock and latch stepped apart),
+       ``make shift-change``. With the proof's fault (enable without ``offset_shift !=
+       offset_shift_2``), ``offset_down`` fails at both periods (185 of 378 words).
+       ``both_up`` and ``both_down`` pass, because the gain line holds the gate open
+       longer.
+     - holds, both pass at fd0b80c. Sign-off not run.
+   * - J2
+     - A core reset in traffic, and power-up without a reset. The assertion clears
+       ``valid`` and sets the configuration copy to 8 and 10 between edges. The enable
+       holds the gate open through ``!rst_n``. An assertion inside the latch's window
+       can give ``shift_clk`` a runt pulse, as at ``u_cfg_gate``. The 36 registers have
+       no reset and reload in six edges, within the 12 ``clk`` cycles of the shortest
+       reset, and no sample flows until the clear after the first image. From any
+       power-up state the gated control steps exactly like the open one, so the
+       registers need no reset. In RTL simulation the registers are known 56 ns after
+       time zero from a low start. From an unknown start they are unknown for 11 edges
+       after the core reset, exactly as with ffba44d's ungated control. Without
+       ``!rst_n`` the simulator gives the same result, because an unknown enable still
+       gives the gated clock an edge. It holds.
+     - none
+     - None needed. The reset term keeps the rule that a gate is open in reset
+       (specification, Test and clock gating), although no check depends on it.
+     - The proof with ``rst_n`` free and asynchronous; ``make xcheck-rtl`` and ``make
+       random-start``; the monitor probe on fd0b80c, ffba44d and the copy without the
+       term
+     - holds
+   * - J3
+     - Scan shift and capture. In shift ``SCE`` holds the gate open, so the 36 flops
+       shift on their chains (5,309 flops, as in release 5.1). In capture the gate
+       follows the enable from the loaded state, and closed it holds flops that equal
+       their D input, so each capture matches the ungated control's. ``test_mode``
+       reaches the enable only through ``rst_core_n``'s bypass, which capture times
+       at 40 ns, like every gate that opens in reset. The cell's latch is the kit's
+       model (``ihp_latch`` on the inverted clock behind ``GATE | SCE``), the model
+       that the proof uses. It holds.
+     - none
+     - As in the RTL.
+     - The proof with ``scan_en`` free. Scan shift simulation and sign-off's
+       ``shift`` and ``capture`` were not run.
+     - holds by reading
+   * - J4
+     - ``offset_dither_1`` masks ``in_dither`` with ``cfg_offset_shift`` on the free
+       clock, and ``offset_shift_1`` takes the same field through the gate. At every
+       edge both see the same value of the field, which changes only at a ``clk``
+       edge or at a reset's assertion (where the gate is open). Either the gate is
+       open or ``offset_shift_1`` already holds that value, so mask and shift agree
+       for every sample. The gain side is the same: ``gain_target`` and
+       ``gain_shift`` both follow ``gain_shift_stage[5]``. It holds.
+     - none
+     - As in the RTL.
+     - The miter's lemma on ``offset_dither_1`` and ``gain_target``; ``make
+       shift-change`` (``offset_down``, ``gain_down``)
+     - holds
+   * - J5
+     - The open gate model in ``make norm-equivalence`` and ``make
+       norm-dither-equivalence``. It replaces the module ``demod_clock_gate`` by
+       name. Of the files those proofs read, only ``u_shift_gate`` instantiates it.
+       Release 2.0's and 4.1's units and the slices have no gate. The new proof shows
+       the gated control equal to the open one at every register and output, for
+       every input sequence with asynchronous reset. The older proofs show the open
+       one equal to the older units. The two compose, with ``scan_en`` tied low in
+       the older proofs, a case of the new one. Nothing is hidden today. A gate
+       added later to a slice would be opened silently by the same file, with no
+       proof behind it.
+     - none
+     - Each of the two proofs now fails unless the units under proof hold exactly
+       one clock gate, ``u_shift_gate`` (1187d62), seen to fail on a copy with a
+       second gate.
+     - ``make norm-shift-gate``; ``make norm-dither-equivalence`` (pass, 44 s);
+       ``make norm-equivalence`` not run
+     - holds; the guard added
+   * - J6
+     - The miter. ``same_shifts`` and ``same_rest`` name every register of the
+       control, since ``checks_on`` is left out by ``SYNTHESIS``, so the induction has
+       complete lemmas. The cover needs a change of both shifts after a reset with
+       ``scan_en`` low at the sampled edges, both values through the gate, and then
+       ``clk`` high with the latch closed. That last state follows a skipped edge, so
+       the cover shows the gate closing. The planted fault (last offset compare
+       removed) fails at step 1. In our variants, a one-cycle-late enable fails at
+       step 1. The enable without ``!rst_n`` passes, because that term changes no
+       value. The cell as an AND without its latch was refused by the proof tool
+       (logic loop), so that variant gave no verdict. It holds.
+     - none
+     - None. The reset term is covered by the simulation of J2, not by the proof.
+     - ``make norm-shift-gate``, ``make test-norm-shift-gate`` and the variants
+     - holds, at fd0b80c
+   * - J7
+     - Scan faults of the gate's enable. In fd0b80c's synthesized netlist the
+       enable cone is 72 cells (30 XOR and XNOR, 13 inverters, NAND and NOR trees and
+       the bypass mux), fed by the 36 registers, the 8 configuration bits,
+       ``u_rst_core`` and ``rst_n``. Any fault that holds the enable or a compare at
+       "different" leaves the gate open, and with the gate open no value changes, as
+       the proof shows. A pattern generator therefore finds those stuck-at faults
+       untestable, about half of the cone's. The integration notes name only the
+       spare gates' faults as untestable.
+     - minor
+     - Name these faults in the integration notes (Test, Open items) beside the spare
+       gates', so that a top's coverage target allows for them. The design stays as
+       it is.
+     - reading of the netlist. No pattern generation was run.
+     - named in the integration notes (Test, Open items)
+   * - J8
+     - Other readers of the 36 registers. The shift-change testbench reads only the
+       take strobe and the stream. ``scripts/reset_domains.py`` skips flops without
+       a reset as destinations (4,300 skipped, as at 6c108fc), and the gate's enable
+       comes from the core reset's flops and ``u_rst_core``, so the allow list needs
+       no entry. The chains keep 5,309 flops. The flow's 40 ns bypass bound picks up
+       the new gate, because it collects every ``sg13g2_slgcp_1``. The power tables
+       file the cell under clock gates. No script counts gates or expects these
+       registers on the free clock. Sign-off's crossing and structure checks were not
+       run.
+     - none
+     - None
+     - ``make reset-domains`` (pass), ``make shift-change`` (18 of 18), reading
+     - holds, sign-off not run
+   * - J9
+     - Sentences made untrue. At fd0b80c the specification (Test and clock gating)
+       counts 59 gates and leaves the shift gate out of its list. Timing lists three
+       settings of the flow's own mode without the 32 ns bound. Power with glitches
+       counted says that any pending row of the key makes the figure open. The
+       uncommitted working tree mends these four. Still untrue there: Power of
+       release 5.0 ("the measurement reads the row, reports the figure as open and
+       exits 0") and the README's Status ("reads it and reports the figure as OPEN"),
+       both now true only while the judged figure does not exceed the row's. No
+       document names ``make norm-shift-gate``. The specification's RTL freeze does
+       not say that the two normalizer proofs take the gate as open, and the tools
+       README's step table has no row for the new proof. Already untrue before this
+       change: the integration notes (Open items) say that the row "still gives
+       release 5.0's 116.30 mW", but since 50fc4a9 it gives 116.84 mW.
+     - minor
+     - Make the two OPEN sentences conditional on the listed figure. Name ``make
+       norm-shift-gate`` and the open model under RTL freeze, and add its row to the
+       tools README. Give the row's present figure in the integration notes.
+     - reading at fd0b80c and of the working tree
+     - mended in the specification, README, integration notes and tools README
+   * - J10
+     - The 32 ns bound against shift mode. The timer, on a one-flop probe with an
+       input delay at a reference pin, still adds the external delay and the
+       reference pin's clock arrival to the arrival under ``set_max_delay -from`` the
+       port. It takes the capture clock's latency, uncertainty and setup as usual.
+       With the same ``at_mean_arrival`` reference, the flow's requirement for
+       ``scan_en`` is 32 ns less its 3.75 ns input delay. Shift mode's is 40 ns less
+       8 ns, on both clocks. So every setup path that sign-off times from ``scan_en``
+       is held 3.75 ns tighter in the layout. Across clocks, shift mode bounds
+       ``scan_en`` at 40 ns less 8 ns without latency, and the flow's same-clock
+       launch on ``pclk`` is again tighter, by about its 3.75 ns input delay. Hold is untouched by
+       ``set_max_delay`` and keeps the -0.2 ns launch, 0.2 ns stricter than shift's 0.
+       It holds.
+     - none
+     - None needed. The specification might note that the pins' own input delay still
+       counts, so the flow's budget for ``scan_en`` is 28.25 ns.
+     - the timer probe and reading of the constraints
+     - holds; the specification (Timing) gives the 28.25 ns
+   * - J11
+     - What the bound could hide or meet. ``func`` and ``capture`` hold both pins by
+       case analysis, and ``shift`` holds ``test_mode``, so no path that sign-off times
+       starts at ``test_mode``, and only shift times ``scan_en``. The 40 ns bypass
+       bound starts at ``rst_n`` and ``presetn``, so it cannot overlap. The
+       ``test_mode`` paths into the bypass select, once the flow's worst within the
+       core period, are untimed in every sign-off mode. The flow's false paths from
+       one clock through the pins to the other outrank a path delay in the timer, so
+       those pairs stay false. Each endpoint keeps the bound through its own clock's
+       launch. The -0.2 ns hold launch is unchanged. It holds.
+     - none
+     - None
+     - reading of the constraints
+     - holds
+   * - J12
+     - The pending row's rule lets a listed miss grow in four ways.
+
+       - Rounding: 116.845 mW is OPEN against a row of 116.84, and a row written
+         ``117 mW`` passes 117.49 mW.
+       - Duplicates: ``read_pending`` takes the first row of the key, so an old row at
+         120.00 mW above a new one at 116.84 mW allows 120 mW.
+       - The first figure: the parser takes the first figure after the key, so a row
+         that opened with the streaming figure (127.31 mW) would allow that.
+       - The row does not follow the figure down: once a layout measures under the
+         row, a later one can rise back to it unseen, which is release 5.1's
+         0.54 mW rise again.
+
+       A figure in another unit, a figure without its space, and a longer key such as
+       ``timed_power_133`` find no figure and fail, which is safe.
+     - minor
+     - Compare the judged figure unrounded with the listed one. Refuse a second row of
+       the key and a row with fewer than two decimal places. Fail, asking for the row
+       to be renewed, when the judged figure is more than 0.01 mW under it, so the row
+       always states the last measured figure.
+     - the parser probe; ``make test-timed-power`` after the mend, with cases for a
+       second row and rows 0.01 mW under and over the figure
+     - mended as proposed (fe482a5, e38c7d9); 14 of 14 cases pass on run 058's
+       files
+   * - J13
+     - The planted pending case in ``tests/cases/timed_power/run.sh`` rounds twice.
+       It reads the report's 3-place figure and writes the row through awk ``%.2f``,
+       while the rule rounds the unrounded figure. For a judged 116.8354 mW the
+       report gives 116.835, awk gives 116.83 (the binary value lies under the half),
+       and ``round(116.8354, 2)`` is 116.84 > 116.83. The case that must be OPEN then
+       fails. This happens for about one layout in forty.
+     - minor
+     - Write the planted row rounded up, or have the judgement print the figure at
+       full precision for the test to read.
+     - reading, with awk and Python on the values above
+     - mended: the rule and the planted row both round up (fe482a5)
+   * - J14
+     - The flow's pricing (uncommitted), for the SRAMs' read data. The SRAM views give
+       no function for the macro outputs. On fd0b80c's netlist the router reports
+       "Outputs with no function: 512. They move at random, 0.100 times a cycle at
+       duty 0.50". In the workload a state word changes at nearly every sample. All
+       logic behind the capture registers is therefore priced on invented activity:
+       the normalizer slices, combiner, CORDIC, unwrapper and CIC. That logic holds
+       the glitch power that the plan went after (the CORDIC's 4.12 mW, the slices'
+       2.9 mW). The played netlist without a tree drew 76.0 mW, macros 65%,
+       glitches 4.7%. Repair that trades 1% of power for 1% of area may therefore
+       shrink or delay cells on the tracker loop, whose margin is 0.439 ns.
+     - major
+     - Do not commit the pricing until a layout with it and one without are measured
+       on the judged figure and the tracker loop. Compare the router's energy by unit
+       with the timed measurement of run 058 over the same cycles. State in the
+       specification that the macros' outputs are random in the pricing.
+     - run 060: layouts without the pricing, at the router's default price and at
+       3% of area, each measured on the judged figure
+     - measured: at the default price +0.08 mW, within the spread between layouts;
+       at 3% -0.53 mW, and the tracker loop +0.347 ns on the flow's extraction. The
+       specification (Power of release 5.2) states the random macro outputs. The
+       router's energy by unit was not compared with run 058's
+   * - J15
+     - The dump's span. Over its 2,048 cycles the dump holds the core reset
+       (``rst_core_n`` high from edge 17), the image and the clear (256 cycles from
+       edge 29), and samples from edge 388: 1,659 samples, 81% of the cycles.
+       Sign-off's workload streams 10,496 samples in 11,360 cycles (92%), from
+       2,597 ns on. The dump is its first 18%, so reset, APB and clear activity carry
+       about five times their weight.
+     - minor
+     - Given the router's limit of 2,048 cycles and its play from the dump's start,
+       state the span and the weights in the specification beside J14's measurement.
+     - the dump probe (``make workload`` on the working tree)
+     - stated in the specification (Power of release 5.2); the span stays
+   * - J16
+     - Reproducibility of the dump. The file's ``$date`` is "unknown" and it holds no
+       path. Its content depends on the RTL, the testbench, ``tb/workload_ports.sv``,
+       the design description and the simulator, which its rule hashes. The router's
+       play gave 1.0613e-06 J at 4 threads twice and at 2 threads. The layout stays
+       reproducible from committed files, once ``mk/workload.mk`` and
+       ``tb/workload_ports.sv`` are committed with the Makefile that includes them.
+     - none
+     - Commit the untracked files with the Makefile change.
+     - the dump and router probes
+     - holds
+   * - J17
+     - ``price_workload_power`` fails each stage without a dump, even where no hook
+       prices it, so the open flow now depends on the simulator's run. Its own
+       comment says that without a hook the steps use the timer's estimate. The
+       pricing is not described outside the tools README.
+     - minor
+     - Check for the dump only where the hook exists, or say that the dump is
+       required. Describe the pricing with J14 and J15 in the specification's Timing
+       or Power once it is committed.
+     - reading
+     - mended: the dump is needed only where the hook prices (75ec983), and the
+       specification describes the pricing

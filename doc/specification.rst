@@ -367,7 +367,10 @@ dither generator that trails it: reset to the same seed by the core reset, it st
 each sample passes cycle 4, so that it holds the dither of the sample in cycle 6.
 Both shifts travel with the sample from cycle 1, the offset shift in three registers
 to the offset step and the gain shift in six to the gain step, so each update's mask
-and shift are the value that was set when the sample entered. A six-stage delay line carried the target in
+and shift are the value that was set when the sample entered. The shifts change only
+with an image, so these 36 registers run on a clock gate of their own, which is open
+while any of them differs from its input and in reset. With the gate closed each
+register already holds its input, so the gate changes no value. A six-stage delay line carried the target in
 release 4.1 (see Power of release 5.0). In the five cycles after a core reset the
 target differs from release 4.1's, which still held values from before the reset,
 and no sample reaches cycle 7 in that time.
@@ -553,12 +556,13 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind ``demod_clock_gate``, with the t
 enable on ``scan_en``. They gate the combiner and CORDIC stages on valid, the comb
 memory's data registers and the FIFO entries on their write enables, the APB
 registers and counter copies on their write strobes, the held crossing words and
-the core's copy of the configuration on their loads, and each event counter's low
-four bits on its event and upper 28 bits on a wrap of the low bits. The memory
-self-test adds one gate for its unit, one in each SRAM wrapper and three in the
-register file (its check fields, held word and result copy). There are 59 gates (47
-in release 2.2, 44 in release 2.0, whose CORDIC had nine more stages and whose
-counters had none). A counter gate is open in reset, so its flops see the clock edge at which
+the core's copy of the configuration on their loads, the normalizer control's shift
+registers while a new shift moves through them, and each event counter's low four
+bits on its event and upper 28 bits on a wrap of the low bits. The memory self-test
+adds one gate for its unit, one in each SRAM wrapper and three in the register file
+(its check fields, held word and result copy). There are 60 gates (59 in release
+5.1, 47 in release 2.2, 44 in release 2.0, whose CORDIC had nine more stages and
+whose counters had none). A counter gate is open in reset, so its flops see the clock edge at which
 the core reset is released. They stay at zero because that release meets the flops'
 removal time after the gated edge, which sign-off checks (the ``asynchronous`` path
 group, +0.291 ns at the fast corner in run 026). The counter proof models the reset
@@ -1627,16 +1631,27 @@ modes keep the budgets above:
 - The test and APB inputs take a minimum input delay of -0.2 ns, so repair leaves
   their hold a margin for a top that launches them from the block's earliest register
   clock (run 024). This tightens the flow's checks and relaxes none.
-- ``test_mode`` launches at the clock edge in the layout stages. Its paths into the
-  APB read data and the resets' recovery through a bypass were the flow's worst
-  (-0.003 ns in run 026 and -0.45 ns once the spare cells moved the placement, run
-  029), yet no mode ever launches them, since the pin is static. Synthesis keeps the
-  3.75 ns budget, under which it builds release 2.1's netlist byte for byte. Those
-  paths were synthesis's worst (its own report names ``test_mode`` into a counter's
-  clock gate), and with the pin at the edge it rebuilt the next ones for speed: 783
-  more cells, after which global routing overflowed by one track in the centre
-  passage (run 029). The layout stages set the flag that the constraints read, as
-  they add the macros' hold margin, so no sign-off mode sees it.
+- In the layout stages ``test_mode`` launches at the clock edge, and the paths from
+  ``test_mode`` and ``scan_en`` are bounded at 32 ns, the shift mode's 40 ns less the
+  tester's 8 ns. The pins' input delays still count under the bound, so ``scan_en``
+  has 28.25 ns, tighter than in shift. Sign-off times no path from ``test_mode``,
+  which is static in every mode, and paths from ``scan_en`` only in shift. Within the
+  core period their paths into the APB read data, the resets' recovery through a
+  bypass and the clock gates' test enables, whose clocks arrive early, were the
+  flow's worst (-0.45 ns in run 029, +0.118 ns at global route in run 058), and
+  repair spent buffers on them. Synthesis keeps the 3.75 ns budget, under which it
+  builds release 2.1's netlist byte for byte. Those paths were synthesis's worst,
+  and with ``test_mode`` at the edge it rebuilt the next ones for speed: 783 more
+  cells, after which global routing overflowed by one track in the centre passage
+  (run 029). The layout stages set the flag that the constraints read, as they add
+  the macros' hold margin, so no sign-off mode sees it. Hold from both pins stays
+  repaired against the launch 0.2 ns before the mean clock.
+
+After routing, an ECO round on the routed database puts a delay cell in front of
+each scan input that sign-off's fast corner reads under 0.078 ns of hold, six in
+release 5.2's layout, named in the round's script. On these inputs, fed from flops
+on gated clocks, the router's timer reads about 0.02 ns more hold than sign-off, so
+its own repair, even at a margin, leaves them alone (run 060).
 
 Timing at 150 MHz
 ~~~~~~~~~~~~~~~~~
@@ -1944,8 +1959,13 @@ timed-power``, in ``make signoff`` after the fill's estimate):
   SDF applied at the testbench's top, the activity of another netlist (the
   synthesized one), a timed run of a netlist with one output bit inverted, a
   clock insertion 30 ps off, an SRAM read arc 25 ps off, a violation after the
-  reset, an unreadable power line, and a figure over a lowered limit. With a
-  pending row of its own key the figure is reported as open.
+  reset, an unreadable power line, and a figure over a lowered limit. A figure
+  over the limit is reported as open only where the one pending row of its own
+  key starts with the judged figure rounded up to 0.01 mW. A judged figure above
+  the row's fails, so a listed miss can only shrink, and one 0.01 mW or more under
+  it fails until the row is renewed, so the row follows the miss down. Rows
+  0.01 mW under and over the judged figure, a row without a figure and a second
+  row must fail.
 
 The simulator drops a pulse shorter than the delay of the cell that it would pass
 through, and charges every pulse that it keeps as a full transition. The probe gives
@@ -2141,6 +2161,51 @@ and the fill's 0.87 mW, 0.54 mW over release 5.0, about the spread between two
 layouts, with 883 more placed cells, most of them buffers that the repair after
 global route added under its larger margin (records 057 and 058).
 
+Power of release 5.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 5.2 takes the judged figure back under release 5.0's 116.30 mW with release
+5.1's function, and the listed miss may only shrink from there. Three causes of
+release 5.1's 0.54 mW rise were mended:
+
+- The 36 registers that carry the tracker shifts took every clock edge, though their
+  value changes only with an image. They now run on a gate of their own (The
+  tracker loop). Release 5.2's flops and clock tree draw 0.84 mW less than release
+  5.1's by sign-off's figure.
+- The layout's repair worked on paths from ``test_mode`` and ``scan_en`` into the
+  clock gates' test enables within the core period, which sign-off never times. The
+  layout now bounds them at the shift mode's 32 ns (Timing).
+- The repair after global route kept 0.45 ns in hand and could not reach it on the
+  slices' multiplier paths, where its larger cells and buffers raised the glitch
+  power. It now keeps 0.3 ns, which the tracker loop still clears.
+
+Placement and repair also price power by the workload where the router can: a dump
+of the ports over the first 2,048 ``clk`` cycles of the testbench's workload test
+(reset, configuration, clear and 1,659 samples, against sign-off's run of 11,360
+cycles of which 92% stream) is played through the netlist with its delays, and 1%
+of that power is worth 3% of cell area. The router simulates no SRAM, so the 512
+macro outputs move at random in that play (0.1 a cycle, where a state word changes
+at nearly every sample). The measured figure judges the result (run 060):
+
+=============================================== =========== ========= ========== ==========
+layout                                          sign-off    glitches  judged     setup
+=============================================== =========== ========= ========== ==========
+release 5.1 (run 058)                           107.47      +8.50     116.84     +0.133
+gate and bounds, no pricing (a)                 107.11      +8.43     116.41     not run
+the same, priced at the router's default        107.04      +8.58     116.49     +0.230
+priced at 3% of area for 1% of power            106.74      +8.27     115.88     +0.140
+the same, 0.3 ns at global route, hold ECO      106.88      +7.74     115.44     +0.154
+=============================================== =========== ========= ========== ==========
+
+Note (a): global route left one gcell edge over its capacity by one track, so this
+layout was routed for the measurement alone. The fill's change is taken as 0.87 mW
+in the judged column but for the last row, which is measured.
+
+Pricing at the router's default moved the figure no more than two layouts of one
+netlist differ (run 049). The last row is release 5.2 (runs 060 and 061). The pending
+row ``timed_power`` lists its figure rounded up, and the measurement fails on a judged
+figure above the row's or 0.01 mW or more under it (Power with glitches counted).
+
 Size
 ~~~~
 
@@ -2313,6 +2378,15 @@ sequencer to release 2.0's, whose clearing flag is the new flag or the toggle, a
 leaves out requests that meet a sweep or its start, where the new sequencer restarts
 a cycle later. ``make counter-netlist-equivalence`` holds the image's clear bit at 0.
 The testbench's runs with ``CMD.CLEAR`` in the sweep judge those restarts.
+
+Release 5.2 puts the control's 36 shift registers behind a clock gate of their own
+(The tracker loop). ``make norm-equivalence`` and ``make norm-dither-equivalence``
+take that gate as open in every cycle, through a model of the gate that passes the
+clock, and each fails unless the units under proof hold that one gate alone. ``make
+norm-shift-gate`` shows the model sound: the control with the gate as the cell
+behaves, latch and clock stepped apart, equals the control with the gate open, for
+every input sequence, ``scan_en`` and the reset included. Its planted fault leaves
+the last offset register out of the gate's enable. It runs in CI.
 
 Verification plan
 -----------------
