@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # The first rule that matches an instance gives its class: a pattern on the
 # master, or on the leaf of the instance name, which the repair and clock
 # tree steps begin with a word of their own, and a functional ECO's cells
-# with eco and its number, and the spares with spare. Cells of synthesis have names
+# with eco and its number, and the spares with spare. Where repair prices the
+# workload's power it holds early inputs back behind buffers and delay cells
+# named even. Cells of synthesis have names
 # from the RTL or numbers, and count as logic unless their master says
 # otherwise.
 set rules {
@@ -25,6 +27,7 @@ set rules {
     hold       name     {hold*}
     port       name     {input* output*}
     repair     name     {rebuffer* fanout* load_slew* max_cap* split* wire* max_length*}
+    balance    name     {even*}
     eco        name     {eco[0-9]*}
     logic      name     {_* remap* *$* *.*}
 }
@@ -39,6 +42,7 @@ set labels {
     tie        "tie cells"
     port       "port buffers"
     repair     "other repair buffers"
+    balance    "buffers holding early inputs back"
     diode      "antenna diodes"
     eco        "cells of a functional ECO"
     spare      "spare cells"
