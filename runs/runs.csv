@@ -59,3 +59,6 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 058,2026-12-28,4aa4219,signoff,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1 layout (masked takes and acknowledges, CLEARING from a register of the view, repair margin 0.45 ns at global route) and make signoff SIGNOFF_FLAGS=--record on a clean clone: both grades SIGNOFF PASS with the DRC's extra rules (lock not compared, none beside); runs/signoff.csv renewed; tracker loop +0.439 ns; every project check and planted fault passed; power with glitches 116.836 mW (glitches 8.50, fill 0.87) OPEN against the listed row; four mutant survivors; 143 minutes"
 059,2026-12-28,ba1c656,release,0.133,0.000,0.077,0,0,2024771,30425,107.47,"release 5.1: make signoff SIGNOFF_FLAGS=--release on a clean clone with the lock beside it, 115 minutes beside CI: demod150 and demod SIGNOFF PASS, record 17 of 17, DRC main rules 1,048 s, every project check and planted fault passed; power with glitches 116.836 mW, 6.84 over the limit, OPEN as listed in signoff/pending; views equal run 058's but the timing summaries"
 060,2026-12-28,1a38950 (release 5.2 layout) and experiments on b218e3e to 1a38950,power with glitches,0.154,0.000,0.078,0,0,2024771,29609,106.88,"layouts of release 5.2 (normalizer shift registers on a gate of their own, test pins bounded at 32 ns in the flow): without pricing 116.41 mW judged (one gcell edge over, routed for the measurement), router's pricing at its default 116.49, at 3% of area 115.88, with 0.3 ns at global route 115.49; hold ECO of six named scan inputs (a margin repair left sign-off's hold unchanged); clean build of 1a38950: sign-off 106.88 mW, glitches 7.74, fill 0.83, judged 115.444 mW; setup +0.154/+0.987 ns, hold +0.078 ns; 29,609 cells; flow figures of the chosen layout"
+061,2026-12-28,b355faf,layout checks,0.154,0.000,0.078,0,0,2024771,29609,,"release flow on a clean clone with the lock beside it, stopped after 27 minutes at the cell composition check: 247 buffers and delay cells named even* that the router's power pricing puts in front of early inputs matched no class; the check gained the class in 9739d55, and run 062 is the release run"
+062,2026-12-28,9739d55,stopped,,,,,,,,,"release flow on a clean clone with the lock beside it, stopped by hand after 50 minutes: run 061's build, resumed with the composition fix, had failed sign-off of demod150 on the record check alone (excepted_endpoints 7,282 against the recorded 7,150), so this run would have failed too"
+063,2026-12-28,run 061's build (b355faf with 9739d55's composition check),record,0.154,0.000,0.078,0,0,2024771,29609,106.88,"signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,bench for both grades: runs/signoff.csv renewed with release 5.2's figures (excepted endpoints 7,282, timed 36,104, synth cells 22,341, cell area 581,653 um2, wire 1.626 m, power 106.876 and 95.289 mW, setup +0.154 and +0.987 ns, hold +0.078 ns); the same build's sign-off of demod150 had passed every other check (DRC main rules 951 s, LVS, drop 0.113% and 0.180%, 28 of 30 and 18 of 20 mutants)"

@@ -1,34 +1,34 @@
 name,figure,value
 demod,bench_outputs_per_kcycle,125
 demod,bench_samples_per_kcycle,1000
-demod,cell_area_um2,589116
+demod,cell_area_um2,581653
 demod,core_area_um2,2.02477e+06
 demod,die_area_um2,2.07372e+06
-demod,excepted_endpoints,7150
+demod,excepted_endpoints,7282
 demod,exceptions,14
-demod,hold_slack_ns,0.076541
+demod,hold_slack_ns,0.078236
 demod,max_delays_ns,67.5
 demod,period_ns,7.5
-demod,power_mw,95.8122
-demod,setup_slack_ns,0.966371
-demod,synth_cells,22245
-demod,timed_endpoints,36101
-demod,wire_length_um,1.60851e+06
+demod,power_mw,95.2894
+demod,setup_slack_ns,0.987172
+demod,synth_cells,22341
+demod,timed_endpoints,36104
+demod,wire_length_um,1.62581e+06
 demod150,bench_outputs_per_kcycle,125
 demod150,bench_samples_per_kcycle,1000
-demod150,cell_area_um2,589116
+demod150,cell_area_um2,581653
 demod150,core_area_um2,2.02477e+06
 demod150,die_area_um2,2.07372e+06
-demod150,excepted_endpoints,7150
+demod150,excepted_endpoints,7282
 demod150,exceptions,14
-demod150,hold_slack_ns,0.076541
+demod150,hold_slack_ns,0.078236
 demod150,max_delays_ns,66.667
 demod150,period_ns,6.667
-demod150,power_mw,107.468
-demod150,setup_slack_ns,0.133372
-demod150,synth_cells,22245
-demod150,timed_endpoints,36101
-demod150,wire_length_um,1.60851e+06
+demod150,power_mw,106.876
+demod150,setup_slack_ns,0.154173
+demod150,synth_cells,22341
+demod150,timed_endpoints,36104
+demod150,wire_length_um,1.62581e+06
 demod150-trial,bench_outputs_per_kcycle,125
 demod150-trial,bench_samples_per_kcycle,1000
 demod150-trial,cell_area_um2,580969
