@@ -1450,7 +1450,10 @@ How a change reaches them
 - Outputs are open, so a spare drives nothing until a change connects it.
 - The spare register's clock and reset loads are in place from the start. Its clock
   gate's ``CLK`` pin is a sink of the clock tree, which the tree builder balances
-  with the other gated branches. The register's ``RESET_B`` is on the reset net of
+  with the other gated branches. The gate's output drives the register alone: the
+  clock stage takes out any buffer that the tree builder puts on it, fixes the net
+  against repair, and stops, as the global route and final stages do, where the net
+  reaches any other cell. The register's ``RESET_B`` is on the reset net of
   the nearest register of its domain that is reset from the domain's main reset, and
   repair buffers that net with the spare counted. The tree and repair fill their nets
   toward the fanout limit of 8, and a metal change cannot add a buffer, so these two

@@ -1,6 +1,7 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 set ::clock_tree_built 1
 load_stage [flow_env FLOW_FINAL_FROM route]
@@ -24,6 +25,7 @@ if {$markers > 0} {
     flow_fail "$markers routing violations, see $dir/drc.rpt"
 }
 
+check_spare_clocks
 save_stage final
 write_verilog -remove_cells $fill_cells $dir/$design_top.v
 

@@ -265,3 +265,88 @@ proc build_spare_group {region group site insts clocks kit} {
     }
     return $cells
 }
+
+# SPARE CLOCKS
+# A spare clock gate drives its own register alone, so that a metal-only
+# change finds every net of an unused spare inside its group. The tree
+# builder buffers a gated clock whose register the legalizer put far from
+# its gate. Such cells are taken out, their loads go back onto the gate's
+# net, and the nets are then fixed against repair.
+proc spare_clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match spare_*_gclk [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    if {[llength $nets] == 0} {
+        flow_fail "spare clocks: no gated clock net of a spare"
+    }
+    return $nets
+}
+
+# The cells on a net that are neither the group's gate nor its register.
+proc spare_clock_strays {net} {
+    set group [string range [$net getName] 0 end-[string length _gclk]]
+    set strays {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni [list ${group}_gate ${group}_reg]} {
+            lappend strays $inst
+        }
+    }
+    return $strays
+}
+
+proc keep_spare_clocks_free {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach net [spare_clock_nets] {
+        set strays [spare_clock_strays $net]
+        while {[llength $strays]} {
+            set inst [lindex $strays 0]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} {
+                flow_fail "spare clocks: [$inst getName] ($master) on [$net getName] is not a tree buffer"
+            }
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            if {$output ne "NULL" && $output ne ""} {
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] ne $inst} {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL" && $output ne ""} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set strays [spare_clock_strays $net]
+        }
+        $net setDoNotTouch 1
+    }
+    puts "spare clocks: $removed tree cells taken out of [llength [spare_clock_nets]] gated clocks of spares"
+}
+
+# Stops the flow where a spare's gated clock reaches a cell outside its gate
+# and register.
+proc check_spare_clocks {} {
+    set faults {}
+    set nets [spare_clock_nets]
+    foreach net $nets {
+        foreach inst [spare_clock_strays $net] {
+            lappend faults "[$net getName] reaches [$inst getName]"
+        }
+    }
+    if {[llength $faults]} {
+        flow_fail "spare clocks: [llength $faults] cells outside their group: [lrange $faults 0 9]"
+    }
+    puts "spare clocks: [llength $nets] gated clocks of spares reach their gate and register alone"
+}
