@@ -1451,11 +1451,12 @@ How a change reaches them
 - The spare register's clock and reset loads are in place from the start. Its clock
   gate's ``CLK`` pin is a sink of the clock tree, which the tree builder balances
   with the other gated branches. The gate's output drives the register alone: the
-  clock stage takes out any buffer that the tree builder puts on it, fixes the net
-  against repair, and stops, as the global route and final stages do, where the net
-  reaches any other cell. The register's ``RESET_B`` is on the reset net of
-  the nearest register of its domain that is reset from the domain's main reset, and
-  repair buffers that net with the spare counted. The tree and repair fill their nets
+  ECO round on the routed database takes out any buffer that the tree builder or
+  repair put on it, routes the net again and fixes it against repair, and the round
+  and the final stage stop where the net reaches any other cell. The register's
+  ``RESET_B`` is on the reset net of the nearest register of its domain that is
+  reset from the domain's main reset, and repair buffers that net with the spare
+  counted. The tree and repair fill their nets
   toward the fanout limit of 8, and a metal change cannot add a buffer, so these two
   loads could not be added later.
 - The gate's enable is tied low, so the register is never clocked in ``func`` and in
@@ -1654,7 +1655,8 @@ After routing, an ECO round on the routed database puts a delay cell in front of
 each scan input that sign-off's fast corner reads under 0.078 ns of hold, six in
 release 5.2's layout, named in the round's script. On these inputs, fed from flops
 on gated clocks, the router's timer reads about 0.02 ns more hold than sign-off, so
-its own repair, even at a margin, leaves them alone (run 060).
+its own repair, even at a margin, leaves them alone (run 060). The round also takes
+out any buffer on a spare's gated clock (Spare cells, How a change reaches them).
 
 Timing at 150 MHz
 ~~~~~~~~~~~~~~~~~

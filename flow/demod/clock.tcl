@@ -1,7 +1,6 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
-source flow/lib/spares.tcl
 
 load_stage place
 price_workload_power
@@ -15,7 +14,6 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size {*}$cts_router_options
-keep_spare_clocks_free
 
 # A clock of a few registers can be left without a tree, which sign-off
 # fails, so each clock port must drive a tree cell.
@@ -122,7 +120,6 @@ report_clock_skew > $dir/skew.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $dir/setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $dir/hold_fast.rpt
 
-check_spare_clocks
 save_stage clock
 report_stage clock
 

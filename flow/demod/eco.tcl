@@ -1,6 +1,7 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 # An ECO round on the routed database. The edits come from a script that make
 # names, which may add, resize or reconnect cells and appends every net whose
@@ -34,7 +35,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-set eco_nets {}
+# A spare clock gate drives its own register alone. Buffers that the tree
+# builder or repair put on such a net are taken out here, whichever group
+# they are in, and the net is routed again.
+set eco_nets [lmap net [spare_clock_nets] {
+    if {[llength [spare_clock_strays $net]] == 0} {
+        continue
+    }
+    $net getName
+}]
+keep_spare_clocks_free
 source $edits
 detailed_placement
 foreach name $locked {
@@ -58,6 +68,7 @@ detailed_route -output_drc $dir/drc.rpt \
 set violations [check_antennas -report_file $dir/antennas.rpt]
 puts "eco: $violations antenna violations"
 
+check_spare_clocks
 save_stage eco
 
 extract_corners $dir

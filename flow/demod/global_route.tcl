@@ -1,7 +1,6 @@
 source flow/demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
-source flow/lib/spares.tcl
 source flow/lib/ties.tcl
 
 set ::clock_tree_built 1
@@ -76,7 +75,6 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 report_checks -corner slow -path_delay min -group_path_count 5 > $dir/hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
 
-check_spare_clocks
 save_stage global_route
 report_stage global_route
 
