@@ -113,12 +113,13 @@ $(call stage_db,global_route): $(call stage_db,clock) $(call hashes,flow/demod/g
 $(call stage_db,route): $(call stage_db,global_route) $(call hashes,flow/demod/route.tcl) $(LAYOUT_SETUP)
 	$(call run_stage,route)
 
-# An ECO round runs on the routed database when ECO names a script of
-# edits, and the final stage then starts from it. The release flow pads hold
-# there; ECO= leaves the round out.
+# The layout ends with an ECO round on the routed database, and the final
+# stage starts from it. The round takes buffers off the spares' gated clocks,
+# then runs the edits of the script that ECO names: the release flow pads
+# hold there, and ECO= runs no edits.
 ECO ?= flow/demod/eco_hold.tcl
 export FLOW_ECO_SCRIPT := $(ECO)
-export FLOW_FINAL_FROM := $(if $(ECO),eco,route)
+export FLOW_FINAL_FROM := eco
 
 $(call stage_db,eco): $(call stage_db,route) $(call hashes,flow/demod/eco.tcl $(ECO)) $(LAYOUT_SETUP)
 	$(call run_stage,eco)

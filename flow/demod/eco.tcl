@@ -3,13 +3,13 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
 
-# An ECO round on the routed database. The edits come from a script that make
-# names, which may add, resize or reconnect cells and appends every net whose
-# pins it changed to eco_nets.
+# An ECO round on the routed database. Besides its standing edit, the edits
+# come from a script that make may name, which may add, resize or reconnect
+# cells and appends every net whose pins it changed to eco_nets.
 set from [flow_env FLOW_ECO_FROM route]
 set edits [flow_env FLOW_ECO_SCRIPT ""]
-if {$edits eq ""} {
-    flow_fail "no ECO script given"
+if {$edits ne "" && ![file exists $edits]} {
+    flow_fail "no ECO script $edits"
 }
 
 set ::clock_tree_built 1
@@ -45,7 +45,9 @@ set eco_nets [lmap net [spare_clock_nets] {
     $net getName
 }]
 keep_spare_clocks_free
-source $edits
+if {$edits ne ""} {
+    source $edits
+}
 detailed_placement
 foreach name $locked {
     set inst [$block findInst $name]
