@@ -2207,7 +2207,9 @@ layout was routed for the measurement alone. The fill's change is taken as 0.87 
 in the judged column but for the last row, which is measured.
 
 Pricing at the router's default moved the figure no more than two layouts of one
-netlist differ (run 049). The last row is release 5.2 (runs 060 and 061). The pending
+netlist differ (run 049). The last row is release 5.2, whose ECO round also takes
+two buffers off the spares' gated clocks with no change to these figures (runs 060,
+065 and 066). The pending
 row ``timed_power`` lists its figure rounded up, and the measurement fails on a judged
 figure above the row's or 0.01 mW or more under it (Power with glitches counted).
 
