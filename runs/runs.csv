@@ -64,3 +64,4 @@ run,date,commit or state,stage reached,setup WNS ns,TNS ns,hold WNS ns,overflow,
 063,2026-12-28,run 061's build (b355faf with 9739d55's composition check),record,0.154,0.000,0.078,0,0,2024771,29609,106.88,"signoff run --record --only size,placement,routing,power,slack,constrained,exceptions,bench for both grades: runs/signoff.csv renewed with release 5.2's figures (excepted endpoints 7,282, timed 36,104, synth cells 22,341, cell area 581,653 um2, wire 1.626 m, power 106.876 and 95.289 mW, setup +0.154 and +0.987 ns, hold +0.078 ns); the same build's sign-off of demod150 had passed every other check (DRC main rules 951 s, LVS, drop 0.113% and 0.180%, 28 of 30 and 18 of 20 mutants)"
 064,2026-12-28,565a1d6,stopped after sign-off,0.154,0.000,0.078,0,0,2024771,29609,106.88,"release flow on a clean clone with the lock beside it, 68 minutes: demod150 and demod SIGNOFF PASS with the release bars (record 17 of 17, DRC main rules 823 s, LVS, drop, mutants), tracker loop +0.432 ns, current density and fill estimate passed; make test-check-final failed 2 of 43 cases: the tree builder had buffered both gated clocks of spare group control_5, so a metal-only change with a claims list fails the floorplan check; timing summaries, manifest and power measurement not run (by hand: 115.444 mW, OPEN)"
 065,2026-12-28,5f4a3ab and its next commit,record,0.154,0.000,0.078,0,0,2024771,29607,106.88,"release 5.2's layout with the ECO round taking the tree's two buffers off spare group control_5's gated clocks (a first mend in the clock stage, 835e8a1, moved the layout: 107.29 mW, hold +0.057 ns); stages to routing equal run 060's; final floorplan check 43 of 43; signoff run --record on both grades renewed runs/signoff.csv (cell area 581,635 um2, wire 1.6257 m, other figures as run 063); fill estimate as run 060; power with glitches 115.444 mW OPEN within the row's 115.45 mW; CI 12 of 12 in 1,205 s"
+066,2026-12-28,b34b48f,release,0.154,0.000,0.078,0,0,2024771,29607,106.88,"release 5.2: make signoff SIGNOFF_FLAGS=--release on a clean clone with the lock beside it, 78 minutes: demod150 and demod SIGNOFF PASS, record 17 of 17, DRC main rules 608 s, drop 0.113%/0.180% and 0.100%/0.160%, 28 of 30 and 18 of 20 mutants; tracker loop +0.432 ns; final floorplan check 43 of 43; top level +0.398/+0.130 ns; power with glitches 115.444 mW OPEN within the row's 115.45 mW; views equal run 065's but the timing summaries"
