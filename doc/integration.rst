@@ -12,35 +12,35 @@ in the specification.
 
 Every coordinate below is in the block's own frame, with the origin at the south-west
 corner of the die and the block placed in orientation N. Every figure names the layout
-run that produced it. Release 5.1 is release 5.0's function, ports, registers,
+run that produced it. Release 5.2 is release 5.1's function, ports, registers,
 outline, keep-out, pins and pin order, supply grid, feed points and macro places,
-with two mends of the RTL. The normalizer carries each tracker shift with its sample,
-so a ``SHIFTS`` write while samples stream no longer gives a sample two values of one
-field (specification, The tracker loop). Each group of registers that one reset alone
-clears takes the handshakes' state through one deciding gate or register, and each take
-and acknowledge that such an element samples is masked by the handshake reset
-(specification, Resets of one side). The layout is new, from the same flow, whose
-repair after global route now keeps 0.45 ns of setup in hand. It was signed off in
-both grades and in the three modes with the filled GDS by run 058 (commit 4aa4219),
-which renewed the table of sign-off figures and placed the abstract at a top level of
-our own at 150 MHz, and by the release run 059 (commit ba1c656), which repeated run
-058's figures and views with the locked limits beside it.
+laid out anew to take back the power that release 5.1's layout had added. The
+normalizer control's 36 shift registers run on a clock gate of their own
+(specification, The tracker loop), and the flow bounds the test pins' paths at the
+shift budget, keeps 0.3 ns in hand at global route, prices power by the workload in
+placement and repair, and pads the hold of six scan inputs in an ECO round on the
+routed database (specification, Power of release 5.2), which also takes the clock
+tree's buffers off the spares' gated clocks (specification, Spare cells). Its layouts
+were measured in run 060, and the release run 066 (commit b34b48f) signed the
+release layout off in both grades and the three modes with the filled GDS and the
+locked limits beside it.
 
-Release 5.0 (commit fb2160a, release run 055) is release 4.1's function, ports,
-outline, pins, grid and macro places with a new netlist of lower power: the CORDIC
-adds both angle steps of a stage as one constant chosen by registered directions, and
-the normalizer's gain target comes from a trailing dither generator (specification,
-Power of release 5.0). Release 4.1 (commit 2fe305d, run 047) is release 4.0's layout
-with metal fill, and release 4.0 is release 3.1's function in an outline four fifths
-of the size. Where a table gives 5.0 beside 5.1, release 5.0's figures are those of
-run 055.
+Release 5.1 (commit ba1c656, release run 059) is release 5.0's function with two
+mends of the RTL: the normalizer carries each tracker shift with its sample, and each
+group of registers that one reset alone clears takes the handshakes' state through
+one deciding gate or register (specification, Resets of one side). Release 5.0
+(commit fb2160a, release run 055) is release 4.1's function, ports, outline, pins,
+grid and macro places with a new netlist of lower power (specification, Power of
+release 5.0). Release 4.1 (commit 2fe305d, run 047) is release 4.0's layout with metal
+fill, and release 4.0 is release 3.1's function in an outline four fifths of the
+size. Where a table gives 5.1 beside 5.2, release 5.1's figures are those of run 058.
 
-Release 5.1, like release 5.0, is not within its power limit at 150 MHz once glitches
-are counted: our measurement gives 116.84 mW against 110 mW (Power). Sign-off's own
-power check, without glitches, passes.
+Release 5.2, like releases 5.0 and 5.1, is not within its power limit at 150 MHz once
+glitches are counted: our measurement gives 115.44 mW against 110 mW (Power).
+Sign-off's own power check, without glitches, passes.
 
-The section Release 5.1 gives what changes for a top that placed release 5.0, Release
-5.0 what changed from release 4.1, Release 4.1 what changed from release 4.0, and
+The section Release 5.2 gives what changes for a top that placed release 5.1, Release
+5.1 what changed from release 5.0, Release 5.0 what changed from release 4.1, Release 4.1 what changed from release 4.0, and
 Release 4.0 what changed from release 3.1. The sections after them are kept as
 history: Release 3.1 gives what changed from release 3.0, and so on back to Speed
 grades, which gives what changed from release 1.1.
@@ -128,12 +128,12 @@ pins, and the via pads on them, which it gives as obstructions, so the chip may 
 on TopMetal1 between the stripes. TopMetal2 is the chip's everywhere, and the block
 has no shape on it.
 
-The top-level run of run 058 placed release 5.1's abstract beside a stand-in of 390.62
+The top-level run of run 066 placed release 5.2's abstract beside a stand-in of 390.62
 by 433.44 um at the die's north-east corner, and the router's placement check accepted
-the pair, as it did for release 4.0's in run 042. In run 009, on the outline of
-releases 1.0 to 3.1, the same check failed with the stand-in moved 1 um into the block
-or with the OVERLAP obstructions taken out of the abstract. Neither run 042 nor run 058
-repeated those two cases.
+the pair, as it did for release 5.1's in run 058 and release 4.0's in run 042. In run
+009, on the outline of releases 1.0 to 3.1, the same check failed with the stand-in
+moved 1 um into the block or with the OVERLAP obstructions taken out of the abstract.
+None of runs 042, 058 and 066 repeated those two cases.
 
 Pins
 ----
@@ -199,7 +199,7 @@ y = 37.5 um + k x 150 um for VDD and y = 112.5 um + k x 150 um for VSS, and a vi
 array at every crossing with a stripe of the same net. The block must therefore be
 placed so that the chip's straps fall at these offsets from its lower edge. Eight
 straps of each net cross the block. The drop analysis fed the grid at exactly these
-crossings (``demod.feeds.toml``, 170 points on each net in runs 042 and 058). Of each
+crossings (``demod.feeds.toml``, 170 points on each net in runs 042, 058 and 066). Of each
 net's 170, 169 lie on the full stripes and one on the short stripe, at
 (1023.08, 37.5) um for VDD and (1029.92, 112.5) um for VSS.
 
@@ -207,22 +207,20 @@ The limit on the static drop is 3% of the 1.2 V supply per rail. The block's own
 drop, from the strap crossings to its cells, at the workload is:
 
 ========== ================== ================== ================== ==================
-grade      VDD, 5.0           VDD, 5.1           VSS, 5.0           VSS, 5.1
+grade      VDD, 5.1           VDD, 5.2           VSS, 5.1           VSS, 5.2
 ========== ================== ================== ================== ==================
-150 MHz    0.124% (1.49 mV)   0.100% (1.20 mV)   0.206% (2.48 mV)   0.185% (2.22 mV)
-133 MHz    0.111% (1.33 mV)   0.089% (1.07 mV)   0.183% (2.20 mV)   0.165% (1.97 mV)
+150 MHz    0.100% (1.20 mV)   0.113% (1.35 mV)   0.185% (2.22 mV)   0.180% (2.16 mV)
+133 MHz    0.089% (1.07 mV)   0.100% (1.20 mV)   0.165% (1.97 mV)   0.160% (1.92 mV)
 ========== ================== ================== ================== ==================
 
-Release 5.0's figures are run 055's and release 5.1's run 058's, from sign-off's drop
-analysis. The worst VSS point of release 5.1 is a leaf clock buffer in the middle of
-the block, near (860, 446) um (``clkbuf_leaf_257_clk``), and the worst VDD point a
-leaf clock buffer near the east edge below the keep-out, near (1662, 473) um
-(``clkbuf_leaf_116_clk``). Release 5.0's were a clock buffer near (830, 409) um on VSS
-and an input buffer at the west edge, near (11, 699) um, on VDD. The chip's drop up to
-the crossings adds to the block's, and it must stay within 2.900% on VDD and 2.815% on
-VSS at 150 MHz, where release 5.0 left 2.876% and 2.794%.
+Release 5.1's figures are run 058's and release 5.2's run 066's, from sign-off's drop
+analysis. The worst VSS point of release 5.2 is a repair buffer in the middle of the
+block, near (832, 506) um (``rebuffer8068``), and the worst VDD point a cell at the
+west edge, near (87, 933) um. Release 5.1's were leaf clock buffers near (860, 446) um
+on VSS and (1662, 473) um on VDD. The chip's drop up to the crossings adds to the
+block's, and it must stay within 2.887% on VDD and 2.820% on VSS at 150 MHz.
 
-The top-level run of run 058, as that of run 042, joined straps at these offsets to
+The top-level run of run 066, as those of runs 042 and 058, joined straps at these offsets to
 every crossing with a full stripe, 169 on each net, each with a via (171 vias on VDD
 and 170 on VSS). Its crossing check counts a crossing only where one pin shape spans
 the whole strap. Each short stripe meets its strap at a joint between two of its
@@ -233,85 +231,82 @@ Power
 
 At the workload (256 sensors, a sample every ``clk`` cycle, ``pclk`` at 20 ns) in
 mode ``func`` at the typical corner (1.20 V, 25 C), sign-off's power check gives, in
-mW, for release 5.1 (run 058) beside release 5.0 (run 055):
+mW, for release 5.2 (run 066) beside release 5.1 (run 058):
 
 =============================== ========= ========= ========= =========
-class                            5.0,      5.1,      5.0,      5.1,
+class                            5.1,      5.2,      5.1,      5.2,
                                  150 MHz   150 MHz   133 MHz   133 MHz
 =============================== ========= ========= ========= =========
-SRAM macros                      56.70     56.60     50.59     50.51
-flops                            31.64     31.80     28.17     28.32
-clock tree buffers and gates     9.42      9.59      8.39      8.54
-combinational logic              6.37      6.28      5.67      5.59
-other buffers, hold cells        3.09      3.12      2.75      2.78
-spare cells                      0.07      0.08      0.07      0.07
-whole run                        107.28    107.47    95.64     95.81
+SRAM macros                      56.60     56.65     50.51     50.55
+flops                            31.80     31.41     28.32     27.97
+clock tree buffers and gates     9.59      9.14      8.54      8.14
+combinational logic              6.28      6.14      5.59      5.47
+other buffers, hold cells        3.12      3.46      2.78      3.09
+spare cells                      0.08      0.08      0.07      0.07
+whole run                        107.47    106.88    95.81     95.29
 =============================== ========= ========= ========= =========
 
 Both columns come from the per-instance tables of the runs' power checks, sorted by
 ``scripts/power_table.py``. The whole run is 75.8 us at 150 MHz and 85.1 us at
-133 MHz (run 058), with the reset, the memory clear and the idle cycles in it. At
-150 MHz the block draws about 90 mA from the 1.2 V supply over the whole run by
-sign-off's figure. Leakage is below 0.01 mW. Release 5.1 draws 0.19 mW more than
-release 5.0 by this figure at 150 MHz. Its flops and clock tree draw 0.33 mW more,
-with 24 more flops, and its SRAMs and logic 0.19 mW less.
+133 MHz, with the reset, the memory clear and the idle cycles in it. At 150 MHz the
+block draws about 89 mA from the 1.2 V supply over the whole run by sign-off's
+figure. Leakage is below 0.01 mW. Release 5.2's flops and clock tree draw 0.84 mW
+less than release 5.1's: the normalizer control's 36 shift registers now take a
+clock only after an image, and the tree has 13 fewer buffers.
 
 The activity comes from a simulation without cell delays, so sign-off's figures leave
 out glitches. We measure them on the whole routed block (specification, Power with
 glitches counted): a timing-annotated run of the final netlist on the same workload
 at the typical corner, against a run without delays, both read by one power engine
 on sign-off's typical parasitics. These are the project's figures, not sign-off's,
-at 150 MHz (``make timed-power``, release 5.1 in run 058, release 5.0 in runs 054 and
-055, which repeat run 053's figures):
+at 150 MHz (``make timed-power``, release 5.2 in run 066, release 5.1 in run 058):
 
 ================================ ========== ============ ========== ========== ==========
 class                            sign-off   zero delay   timed      glitches,  glitches,
-                                 5.1        5.1          5.1        5.1        5.0
+                                 5.2        5.2          5.2        5.2        5.1
 ================================ ========== ============ ========== ========== ==========
-SRAM macros                      56.60      56.61        56.61      -0.01      +0.00
-flops                            31.80      23.23        25.67      +2.44      +2.40
-clock tree buffers and gates     9.59       9.59         9.59       +0.00      +0.00
-combinational logic              6.28       6.21         11.93      +5.71      +5.39
-other buffers, hold cells        3.12       3.12         3.48       +0.36      +0.38
+SRAM macros                      56.65      56.66        56.67      +0.01      -0.01
+flops                            31.41      22.95        25.25      +2.30      +2.44
+clock tree buffers and gates     9.13       9.13         9.14       +0.00      +0.00
+combinational logic              6.14       6.07         11.18      +5.11      +5.71
+other buffers, hold cells        3.46       3.47         3.79       +0.32      +0.36
 spare cells                      0.08       0.08         0.08       +0.00      +0.00
-total                            107.47     98.84        107.35     +8.50      +8.18
+total                            106.88     98.35        106.09     +7.74      +8.50
 ================================ ========== ============ ========== ========== ==========
 
-By unit, release 5.1's glitches sit in the CORDIC (4.12 mW, as in release 5.0), the
-three normalizer slices (3.37 mW, against 3.01 mW) and the combiner (0.49 mW, against
-0.50 mW), with 0.24 mW in the input and 0.14 mW each in the unwrapper and the CIC.
-Our engine charges a flop whose data holds about half of what sign-off's does, which
-is 8.57 mW of the 8.63 mW between the two zero-delay totals. The glitch power is
-added to sign-off's figure:
+By unit, release 5.2's glitches sit in the CORDIC (3.82 mW, against 4.12 mW in
+release 5.1), the three normalizer slices (3.02 mW, against 3.37 mW) and the combiner
+(0.49 mW, as before), with 0.15 mW each in the input and the CIC and 0.09 mW in the
+unwrapper. Our engine charges a flop whose data holds about half of what sign-off's
+does, which is 8.46 mW of the 8.52 mW between the two zero-delay totals. The glitch power is added to sign-off's figure:
 
-================================ ================ ================
-figure, mW                       release 5.1      release 5.0
-================================ ================ ================
-sign-off at 150 MHz              107.47           107.28
-glitches                         +8.50            +8.18
-metal fill, estimate             +0.87            +0.84
-with glitches and fill           116.84           116.30
-the same at 133 MHz              104.16           103.67
-streaming window, 150 MHz        127.31           126.63
-================================ ================ ================
+================================ ================ ================ ================
+figure, mW                       release 5.2      release 5.1      release 5.0
+================================ ================ ================ ================
+sign-off at 150 MHz              106.88           107.47           107.28
+glitches                         +7.74            +8.50            +8.18
+metal fill, estimate             +0.83            +0.87            +0.84
+with glitches and fill           115.44           116.84           116.30
+the same at 133 MHz              102.92           104.16           103.67
+streaming window, 150 MHz        125.86           127.31           126.63
+================================ ================ ================ ================
 
-At 150 MHz release 5.1 is 6.84 mW over the 110 mW limit (release 5.0: 6.30 mW), and
-the project lists the miss as open (specification, Power of release 5.0). A second
+At 150 MHz release 5.2 is 5.44 mW over the 110 mW limit (release 5.1: 6.84 mW,
+release 5.0: 6.30 mW), and the project lists the miss as open with the measured
+figure (specification, Power of release 5.0 and Power of release 5.2). A second
 layout of release 4.1's netlist gave 0.48 mW more than the first (run 049), so a
 figure moves by about half a milliwatt between layouts. A chip's supply and thermal
-budget for this block should take about 117 mW at 150 MHz over the workload, about
-128 mW while samples stream without pause and about 105 mW at 133 MHz over the
-workload.
+budget for this block should take about 116 mW at 150 MHz over the workload,
+about 126 mW while samples stream without pause and about 103 mW
+at 133 MHz over the workload.
 The streaming figure is the same run's power over the committed window in which the
 10,496 samples are accepted, from 2.6 to 72.6 us, with sign-off's engine difference
-and the fill added. That window was taken from an earlier workload run and was not
-derived again for release 5.1, whose timed run accepted all 10,496 samples in 10,496
-cycles. The 133 MHz figures come from a timed run that fails the testbench's check
-that ``m_axis_tvalid`` is low during the power-up core reset (at 15.0 ns of the run),
-as release 5.0's did. The port still holds its unknown power-up value there, since the
-clear takes 2.5 to 2.8 ns on release 5.0's layout (Resets), and the measurement marks
-these figures as not trusted. The simulator drops pulses narrower than a cell's delay,
-so the real figures may be somewhat higher.
+and the fill added. The 133 MHz figures come from a timed run that fails the
+testbench's check that ``m_axis_tvalid`` is low during the power-up core reset (at
+15.0 ns of the run), as release 5.0's did. The port still holds its unknown power-up
+value there, since the clear takes 2.5 to 2.8 ns on release 5.0's layout (Resets),
+and the measurement marks these figures as not trusted. The simulator drops pulses
+narrower than a cell's delay, so the real figures may be somewhat higher.
 
 Clocks and budgets
 ------------------
@@ -347,57 +342,56 @@ The mean register clock is the mean arrival of ``clk`` or ``pclk`` at the block'
 registers, taken at a reference register whose clock pin the constraints name. The
 timing models give the earliest and latest register clock (their minimum and maximum
 clock tree paths, read at zero input transition), to which a top balances its tree,
-and sign-off gives the mean. For release 5.1 (run 058) beside release 5.0 (run 055):
+and sign-off gives the mean. For release 5.2 (run 066) beside release 5.1 (run 058):
 
 ======== ======== ================== ================== ========== ==========
-clock    corner   model, 5.0         model, 5.1         mean, 5.0  mean, 5.1
+clock    corner   model, 5.1         model, 5.2         mean, 5.1  mean, 5.2
 ======== ======== ================== ================== ========== ==========
-``clk``  slow     1.310 to 1.589 ns  1.369 to 1.719 ns  1.536 ns   1.746 ns
-``clk``  fast     0.534 to 0.648 ns  0.557 to 0.699 ns  0.660 ns   0.719 ns
-``pclk`` slow     0.842 to 0.936 ns  0.747 to 0.861 ns  1.100 ns   0.932 ns
-``pclk`` fast     0.359 to 0.399 ns  0.306 to 0.362 ns  0.457 ns   0.388 ns
+``clk``  slow     1.369 to 1.719 ns  1.532 to 1.851 ns  1.746 ns   1.809 ns
+``clk``  fast     0.557 to 0.699 ns  0.621 to 0.750 ns  0.719 ns   0.757 ns
+``pclk`` slow     0.747 to 0.861 ns  0.719 to 0.837 ns  0.932 ns   0.957 ns
+``pclk`` fast     0.306 to 0.362 ns  0.301 to 0.354 ns  0.388 ns   0.399 ns
 ======== ======== ================== ================== ========== ==========
 
-Release 5.1's tree is new. Its ``clk`` insertion delays are later than release 5.0's,
-the earliest by 0.059 ns at slow and 0.023 ns at fast and the latest by 0.130 ns and
-0.051 ns, and its ``pclk`` ones are earlier, by up to 0.095 ns at slow and 0.053 ns at
-fast. A top balanced to release 5.0's models must be balanced again to release 5.1's.
+Release 5.2's tree is new. Its ``clk`` insertion delays are later than release 5.1's,
+the earliest by 0.163 ns at slow and 0.064 ns at fast and the latest by 0.132 ns and
+0.051 ns, and its ``pclk`` ones are earlier, by up to 0.028 ns at slow and 0.008 ns at
+fast. A top balanced to release 5.1's models must be balanced again to release 5.2's.
 
 The means are sign-off's clock arrival figures, without the on-chip variation. The
 setup reports show the reference pins 5% later, with the late derate, at the start of
-every path from an input port (1.833 ns for ``clk`` and 0.979 ns for ``pclk`` at slow
-in run 058), so a figure read there must be divided by 1.05 before it is set beside
+every path from an input port (1.899 ns for ``clk`` and 1.005 ns for ``pclk`` at slow
+in run 066), so a figure read there must be divided by 1.05 before it is set beside
 these. The timing models already contain the insertion delay, so a top that times
 with them needs no latency of its own for the block.
 
 The sign-off timed the three modes at three corners with 5% on-chip variation, once
-for each grade. Its worst figures in run 058 are these, beside release 5.0's of run
-055 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt`` at
+for each grade. Its worst figures in run 066 are these, beside release 5.1's of run
+058 (``demod.timing.txt`` gives them all at 150 MHz and ``demod.timing133.txt`` at
 133 MHz):
 
 ================= ================= ========== ========== ========== ==========
-check             mode and corner   5.0,       5.1,       5.0,       5.1,
+check             mode and corner   5.1,       5.2,       5.1,       5.2,
                                     150 MHz    150 MHz    133 MHz    133 MHz
 ================= ================= ========== ========== ========== ==========
-setup             ``func``, slow    +0.270     +0.133     +1.103     +0.966
-hold              every mode, fast  +0.064     +0.077     +0.064     +0.077
-``tracker_loop``  ``func``, slow    +0.444     +0.440     +1.277     +1.273
+setup             ``func``, slow    +0.133     +0.154     +0.966     +0.987
+hold              every mode, fast  +0.077     +0.078     +0.077     +0.078
+``tracker_loop``  ``func``, slow    +0.440     +0.432     +1.273     +1.265
 setup
-setup             capture, slow     +24.044    +25.738    +24.044    +25.738
-removal           capture, fast     +0.107     +0.087     +0.107     +0.087
+setup             capture, slow     +25.738    +25.204    +25.738    +25.204
+removal           capture, fast     +0.087     +0.104     +0.087     +0.104
 ================= ================= ========== ========== ========== ==========
 
-Figures are in ns. The worst setup path at 150 MHz is now an unwrapper register
-(``u_unwrap.delta_running[0]``) taking ``u_mem_run``'s read data through one buffer,
-of which the SRAM's read takes 5.59 ns at slow. Release 5.0's was a self-test compare
-register on ``u_mem_norm1``'s read data. The tracker loop's worst path is slice 1's
-multiply (``u_norm1.trk_diff_4[6]`` to ``u_norm1.trk_product_high_5[24]``), 0.004 ns
-tighter than release 5.0's on slice 2. The worst hold is a scan input in the CORDIC
-(``u_cordic.g_ctx[9].held[9]`` to the scan input of
-``u_cordic.g_step[14].g_angle_held.z_held[6]``). The worst capture setup is
-``presetn`` into the enable of ``u_mem_norm0``'s self-test clock gate under its 40 ns
-bound (release 5.0: ``presetn`` into the APB read data), and the worst removal is
-still ``rst_n`` at ``u_rst_core``'s first flop.
+Figures are in ns. The worst setup path at 150 MHz is now ``u_mem_integ1``'s read
+data into its self-test's capture register (``u_mem_integ1.u_bist.read_word_q[8]``),
+set by the macro's read and the clock tree's arrival at the macro and the register.
+Release 5.1's was an unwrapper register on ``u_mem_run``'s read data. The tracker
+loop's worst path is slice 1's multiply (``u_norm1.trk_gain_4[2]`` to
+``u_norm1.trk_product_low_5[24]``). The worst hold is a scan input of
+``u_mem_integ2``'s self-test (``u_fifo.g_entry[6].entry_held[25]`` to the scan input
+of ``u_mem_integ2.u_bist.read_word_q[18]``), after the hold ECO round padded the six
+below it. The worst capture setup is ``presetn`` into the APB read data, and the
+worst removal is still ``rst_n`` at ``u_rst_core``'s first flop.
 
 No endpoint has negative slack in either grade. Hold does not depend on the period,
 so it is the same figure in both.
@@ -410,19 +404,20 @@ was written in a session with only its own corner loaded, from the final layout 
 its extracted parasitics and propagated clocks. ``test_mode`` and ``scan_en`` have no
 timing arcs in them, so the models do not time scan shift.
 
-The top-level run of run 058 timed the ports at 150 MHz through both models in
+The top-level run of run 066 timed the ports at 150 MHz through both models in
 sessions of their own. It launched ``fe_*`` 3.0 ns after ``clk`` at the block's pin
 and took every other port from the chip's registers on a tree balanced to the block's,
 as virtual clocks whose latency is the block's earliest and latest register clock from
-the model. Setup passed at slow with +0.576 ns (``m_axis_tready``) and hold at fast
-with +0.135 ns (``m_axis_tready``), and the next figures were +0.587 ns (``scan_in``)
-and +0.139 ns (``m_axis_*`` out). Release 5.0 gave +0.521 ns (``scan_in``) and
+the model. Setup passed at slow with +0.398 ns (``m_axis_tready``) and hold at fast
+with +0.130 ns (``m_axis_*`` out), and the next figures were +0.448 ns (``scan_in``)
+and +0.132 ns (``scan_out``). Release 5.1 gave +0.576 ns and +0.135 ns, both on
+``m_axis_tready``, in run 058, release 5.0 +0.521 ns (``scan_in``) and
 +0.148 ns (the APB outputs) in run 055, and release 4.1 +0.541 ns (``scan_in``) and
 +0.129 ns (``scan_out``) in runs 042 and 047. Release 3.1 gave +0.323 ns (``m_axis_tready``) and
 +0.154 ns (the APB outputs) in run 038, release 2.2 +0.651 ns and +0.149 ns (run 031),
 and release 2.0 +0.610 ns and +0.083 ns (run 020). In run 031, counted from the top's
 clock ports with no chip tree, the models missed hold on the scan and APB inputs, as
-the budgets predict, and neither run 042 nor run 058 repeated that case.
+the budgets predict, and none of runs 042, 058 and 066 repeated that case.
 ``m_axis_tdata[47:42]`` have no arcs in the models and were not timed.
 
 To time scan shift or capture at the top, the chip reads ``demod.v`` with
@@ -537,14 +532,14 @@ chain     input             output             clock    flops
 
 The chains hold all 5,309 functional flops of the final netlist, the memory
 self-test's among them, and no chain crosses a clock domain. The lengths are those of
-the stitched netlist of run 058, and the scan shift simulation of that run flushed all
-nine through the final netlist with no wrong bit. Release 5.1 has 21 more flops on
+the stitched netlist of run 066, as of run 058, and the scan shift simulation of that
+run flushed all nine through the final netlist with no wrong bit. Release 5.1 has 21 more flops on
 ``clk`` than release 5.0, whose ``clk`` chains held 609 or 610, and 3 more on
 ``pclk``, where release 5.0 had 411 (run 055), so the patterns must be generated from
 release 5.1's netlist. Release 2.2's chains held 4,592 flops, 529 or 530 on each
 ``clk`` chain and 358 on ``pclk``.
 
-The 39 spare registers of release 5.1 (36 in release 5.0) are in no chain. Each
+The 38 spare registers of release 5.2 (39 in release 5.1) are in no chain. Each
 stands behind a spare clock gate whose enable is tied low, so it is clocked only in
 shift, where it loads its tied scan input, and holds its value in capture and in
 ``func``. A pattern generator sees it as
@@ -552,7 +547,13 @@ a non-scan cell that drives nothing, and the spare gates' faults as untestable. 
 metal-only change that uses a spare register splices it into a chain of its clock,
 which grows that chain by one flop.
 
-The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 058).
+The normalizer control's shift gate is open while any of its 36 registers differs
+from its input. A fault that holds the enable, or one of its compares, at "differs"
+leaves the gate open, which changes no value, so about half the stuck-at faults of
+the enable's cone of about 72 cells are untestable by any pattern (design review,
+row J7). A coverage target for the block must allow for them.
+
+The signed-off modes are ``func``, ``shift`` and capture, in both grades (run 066).
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -637,6 +638,55 @@ macro, and 419 are the functional address, write data and enables, whose logic c
 end at the macros and are not observed by scan. The 30 clock pins, ``*_CLK`` and
 ``*_BIST_CLK`` of every port, are fed from the clock tree. Release 2.2 tied all 1,219
 BIST inputs and had 15 clock pins.
+
+Release 5.2
+-----------
+
+Release 5.2 is release 5.1's function, ports, registers, outline, keep-out, pins and
+pin order, supply grid, feed points and macro places. Its RTL differs in one clock
+gate, for the normalizer control's 36 shift registers, and its layout is new, from
+the same floorplan with the flow's changes of Power of release 5.2 in the
+specification. What changes for a top that placed release 5.1:
+
+- Software sees no change.
+- The power. Sign-off's figure is 106.88 mW at 150 MHz against 107.47 mW, and
+  95.29 mW at 133 MHz against 95.81 mW. With glitches and the fill, by our
+  measurement, it is 115.44 mW at 150 MHz against 116.84 mW, still over the 110 mW
+  limit (Power).
+- The abstract keeps release 5.1's outline, pins, pin shapes, supply pins and
+  obstructions line for line. Only the antenna figures of 180 of its 211 pins
+  change, so a top must run its antenna check again with the new LEF.
+- The Liberty views, netlist, SPEF and constraints are new. The constraints keep
+  release 5.1's clocks and port budgets and name new reference registers for the
+  mean register clock. The ``clk`` insertion delays are later by up to 0.163 ns at
+  slow and the ``pclk`` ones earlier by up to 0.028 ns, so the top's tree must be
+  balanced again (Clocks and budgets).
+- The timing. The worst setup at 150 MHz is +0.154 ns against +0.133 ns, hold
+  +0.078 ns against +0.077 ns, and the tracker loop +0.432 ns against +0.439 ns.
+  With the fill, by our estimate, setup is +0.137 ns against +0.108 ns and the
+  tracker loop +0.372 ns (Effect of the fill).
+- The drop at 150 MHz is 0.113% on VDD and 0.180% on VSS against 0.100% and 0.185%
+  (Supply). The stripes and feed points are release 5.1's.
+- The scan chains hold 611 or 612 flops on each ``clk`` chain and 414 on ``pclk``,
+  5,309 flops as in release 5.1 (Test), and the patterns come
+  from the new netlist. About half the stuck-at faults of the shift gate's enable
+  are untestable (Test).
+- The spares. 32 groups hold 1,126 cells with 38 registers, against 34 groups,
+  1,129 cells and 39 registers, and every register of the block has a group of its
+  own region within 300 um (farthest 287.5 um). Each spare clock gate drives its
+  register alone. ``demod.spares.tsv`` lists them anew.
+- The metal fill is drawn for the new routing with the same boxes. The kit's density
+  deck finds Metal2 at 37.03% (release 5.1: 35.76%) and every Metal1 to Metal5 rule
+  met.
+- The top-level run of run 066 placed the abstract with the monitor stand-in, joined
+  straps to 169 stripe crossings of each net, routed the 209 port nets with no
+  violation and timed the ports at 150 MHz on a tree balanced to release 5.2's
+  models: setup +0.398 ns at slow on ``m_axis_tready`` and hold +0.130 ns at fast on
+  the stream outputs, against +0.576 ns and +0.135 ns (Clocks and budgets).
+
+Every figure above is the release run 066's for release 5.2 and run 058's for
+release 5.1. ``demod.pins`` and ``demod.feeds.toml`` equal release 5.1's
+byte for byte, and with its ``ANTENNA`` lines left out the LEF equals release 5.1's.
 
 Release 5.1
 -----------
@@ -1055,28 +1105,28 @@ corner, with 1 um beyond it. The database, the DEF, the netlist, the SPEF and th
 Liberty views hold no fill, so the chip's extraction of the block's SPEF and our
 timing and power figures leave it out (Effect of the fill below).
 
-The kit's density deck on release 5.1's GDS, taking the die with its keep-out as the
-chip (``make density``, run 058, whose summary equals the one committed in 4aa4219),
-finds every Metal1 to Metal5 rule met, as on release 5.0's (runs 054 and 055):
+The kit's density deck on release 5.2's GDS, taking the die with its keep-out as the
+chip (``make density``, run 066, whose summary equals the committed one),
+finds every Metal1 to Metal5 rule met, as on release 5.1's (run 058):
 
 ========== ========= ========= ================ ============================ ==================
-layer      5.1       5.0       kit's global     5.1's 800 um windows, lowest  kit's window
+layer      5.2       5.1       kit's global     5.2's 800 um windows, lowest  kit's window
                                limits           to highest                    limits
 ========== ========= ========= ================ ============================ ==================
-Metal1     40.94%    40.99%    35% to 60%       32.88% to 44.42%              25% to 75%
-Metal2     35.76%    35.80%    35% to 60%       29.36% to 40.34%              25% to 75%
-Metal3     36.60%    36.49%    35% to 60%       30.49% to 41.75%              25% to 75%
-Metal4     38.96%    38.99%    35% to 60%       32.54% to 43.77%              25% to 75%
-Metal5     48.74%    48.44%    35% to 60%       40.88% to 55.93%              25% to 75%
-Activ      33.12%    33.05%    35% to 55%       26.14% to 36.94%              25% to 65%
-GatPoly    19.05%    19.11%    at least 15%
+Metal1     41.40%    40.94%    35% to 60%       33.29% to 44.94%              25% to 75%
+Metal2     37.03%    35.76%    35% to 60%       30.54% to 41.10%              25% to 75%
+Metal3     37.78%    36.60%    35% to 60%       31.63% to 42.23%              25% to 75%
+Metal4     39.91%    38.96%    35% to 60%       33.42% to 44.48%              25% to 75%
+Metal5     49.30%    48.74%    35% to 60%       41.09% to 55.85%              25% to 75%
+Activ      33.05%    33.12%    35% to 55%       26.09% to 36.88%              25% to 65%
+GatPoly    19.13%    19.05%    at least 15%
 TopMetal1  5.29%     5.29%     25% to 70%
 TopMetal2  0%        0%        25% to 70%
 ========== ========= ========= ================ ============================ ==================
 
-By the fill's own count of run 058 the lowest window of every metal is still the
-north-east one, from (964, 375.58) um, which holds most of the keep-out. Metal2 meets
-its global minimum by 0.76 points (release 5.0: 0.80). Release 4.0 had 13 rules
+The lowest window of every metal is the north-east one, from (964, 375.58) um, which
+holds most of the keep-out (run 058's count). Metal2 meets its global minimum by 2.03
+points (release 5.1: 0.76). Release 4.0 had 13 rules
 unmet (Metal1 28.54%, Metal2 18.40%, Metal3 22.27%, Metal4 19.93% and Metal5 13.16%
 over the die, and 27 windows under 25%). The slit rules do not apply, since no box is
 wider than 5 um. The fill is a measurement for the chip, not a check of the block, and
@@ -1091,7 +1141,7 @@ What is left to the chip:
   chip's routing and fill. The chip must keep its TopMetal1 fill at least 3 um from
   the stripes (the kit's TM1Fil.c), as the estimate below assumes.
 - TopMetal2 (0%) is the chip's, with no shape of the block on it.
-- Activ (33.12%, under the global 35%) and GatPoly (19.05%) are not filled, since every
+- Activ (33.05%, under the global 35%) and GatPoly (19.13%) are not filled, since every
   window meets Activ and a device layer may not lie over a cell. The chip's Activ fill
   around the block must bring the chip's global figure to 35%.
 
@@ -1102,38 +1152,37 @@ We estimate the fill's effect on a copy of the final database with the fill's bo
 added as grounded metal, the most that floating fill can add, and a TopMetal1 fill as
 the chip will draw it (5 by 10 um boxes 3 um apart and at least 3 um from the stripes,
 to the kit's minimum of 25%). Each figure is sign-off's plus the change in the flow's
-own extraction and timing (``make fill-estimate``, run 058 for release 5.1, run 055
-for release 5.0):
+own extraction and timing (``make fill-estimate``, run 066 for release 5.2, run 058
+for release 5.1):
 
 ================================ ============ ========= ========== =============
 figure                           sign-off,    change    estimate,  estimate,
-                                 5.1                    5.1        5.0
+                                 5.2                    5.2        5.1
 ================================ ============ ========= ========== =============
-setup at 150 MHz, slow           +0.133 ns    -0.025    +0.108 ns  +0.210 ns
-tracker loop at 150 MHz, slow    +0.439 ns    -0.041    +0.398 ns  +0.392 ns
-hold, fast                       +0.077 ns    +0.019    +0.077 ns  +0.064 ns
-hold, slow                       +0.205 ns    +0.072    +0.205 ns  +0.288 ns
-setup at 133 MHz, slow           +0.966 ns    -0.025    +0.941 ns  +1.043 ns
-tracker loop at 133 MHz, slow    +1.272 ns    -0.041    +1.231 ns  +1.225 ns
-power at 150 MHz                 107.47 mW    +0.87     108.33 mW  108.12 mW
+setup at 150 MHz, slow           +0.154 ns    -0.017    +0.137 ns  +0.108 ns
+tracker loop at 150 MHz, slow    +0.432 ns    -0.060    +0.372 ns  +0.398 ns
+hold, fast                       +0.078 ns    +0.006    +0.078 ns  +0.077 ns
+hold, slow                       +0.225 ns    +0.014    +0.225 ns  +0.205 ns
+setup at 133 MHz, slow           +0.987 ns    -0.017    +0.970 ns  +0.941 ns
+tracker loop at 133 MHz, slow    +1.265 ns    -0.060    +1.205 ns  +1.231 ns
+power at 150 MHz                 106.88 mW    +0.83     107.70 mW  108.33 mW
 ================================ ============ ========= ========== =============
 
 The tracker loop's sign-off figure here is the group's slack on sign-off's slow
-parasitics as the router's timer gives it, 0.001 ns under sign-off's own report. The
-estimate takes a change in hold only where it is negative, so the unfilled layout
-stays the hold case.
+parasitics as the router's timer gives it. The estimate takes a change in hold only
+where it is negative, so the unfilled layout stays the hold case.
 
-On release 5.1 the fill adds 39.0 pF at slow over the block, 1.06 pF of it on the
-1,181 clock nets (release 5.0: 40.2 pF and 1.07 pF on 1,176). The registers' ``clk``
-arrives later by 0.042 to 0.053 ns at slow and 0.013 to 0.017 ns at fast, and
-``pclk`` by 0.012 to 0.018 ns and 0.006 to 0.007 ns (release 5.0: ``clk`` 0.026 to
-0.030 ns and 0.010 to 0.011 ns), so a top balanced to the Liberty views sees the
-block's clocks a little late with fill. The estimate takes the chip's TopMetal1 fill
-over the block at the kit's minimum of 25%. A chip that fills TopMetal1 more densely
-over the block adds capacitance to the block's Metal5 wires beyond the estimate, so
-it must keep to about that density there or time the block with its own fill. The
-SPEF and Liberty views leave the fill out, so a chip that extracts the block with
-its fill will see these changes.
+On release 5.2 the fill adds 41.8 pF at slow over the block, 1.03 pF of it on the
+1,168 clock nets (release 5.1: 39.0 pF and 1.06 pF on 1,181). The registers' ``clk``
+arrives later by 0.038 to 0.041 ns at slow and 0.015 to 0.017 ns at fast, and
+``pclk`` by 0.014 ns and 0.005 ns (release 5.1: ``clk`` 0.042 to 0.053 ns and 0.013
+to 0.017 ns), so a top balanced to the Liberty views sees the block's clocks a
+little late with fill. The estimate takes the chip's TopMetal1 fill over the block at
+the kit's minimum of 25%. A chip that fills TopMetal1 more densely over the block adds
+capacitance to the block's Metal5 wires beyond the estimate, so it must keep to about
+that density there or time the block with its own fill. The SPEF and Liberty views
+leave the fill out, so a chip that extracts the block with its fill will see these
+changes.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -1141,21 +1190,24 @@ Current density
 Each segment and via of VDD and VSS in sign-off's drop analysis at the workload at
 150 MHz, at the typical corner, is held to the technology LEF's DC limit, mA per um of
 width on wires and mA per cut on vias, with the limits used as given
-(``make current-density``, run 058 for release 5.1, run 055 for release 5.0). Every
+(``make current-density``, run 066 for release 5.2, run 058 for release 5.1). Every
 one is within its limit:
 
 =========== ============ ============ =================================================
-layer       5.1          5.0          where, release 5.1
+layer       5.2          5.1          where, release 5.2
 =========== ============ ============ =================================================
-Metal1      22.23%       22.68%       VSS: a cell's own VSS pin (5.0: a followpin rail)
-Via1-Via4   5.56%        5.99%        the VSS stack at (897.90, 446.04) um
-TopVia1     5.06%        5.06%        VDD at (708.90, 788.56) um
-Metal5      3.21%        3.22%        a VSS stripe
+Metal1      28.05%       22.23%       VSS: a cell's own VSS pin near (128, 696) um
+Via1-Via4   5.12%        5.56%        the VSS stack at (897.90, 506.52) um
+TopVia1     5.07%        5.06%        VDD at (708.90, 788.56) um
+Metal5      3.22%        3.21%        a VSS stripe
 Metal4      2.33%        2.33%        VDD
-TopMetal1   1.86%        1.96%        a VSS stripe
+TopMetal1   1.97%        1.86%        a VSS stripe
 SRAM pins   0.23%        0.23%        ``VDD!`` of ``u_mem_integ2``, by the cuts that
                                       feed it
 =========== ============ ============ =================================================
+
+The worst Metal1 figure is the current of one cell's pin, which moves with the
+placement: the next VSS pins read 21.00% and 19.41%, and the worst VDD pin 16.65%.
 
 The LEF gives each cut layer one value, which we read as mA per cut. Read as mA per
 um2 of cut, a Via1 cut would carry 0.014 mA, under a tenth of what the narrowest
@@ -1176,7 +1228,8 @@ Open items
   figures under Resets. ``m_axis_tdata[47:42]`` and ``apb_addr[1:0]`` have no arcs
   at all.
 - The layout flow does not repair removal on the reset pins, since its own mode takes
-  hold off them, so capture's removal margins (+0.087 ns at fast in run 058,
+  hold off them, so capture's removal margins (+0.104 ns at fast in run 066,
+  +0.087 ns in run 058,
   +0.107 ns in run 055, +0.135 ns in run 042, +0.157 ns in run 035) are sign-off's
   alone.
 - The spare registers' recovery and removal are not timed until a change clocks
@@ -1186,21 +1239,31 @@ Open items
 - Sign-off's timing, power and extraction, and the SPEF and Liberty views, leave the
   metal fill out. Its effect is our estimate with grounded fill, which leaves out the
   coupling between signals through it (Effect of the fill). The chip's own fill must
-  bring Activ (33.12%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
+  bring Activ (33.05%), TopMetal1 (5.29%) and TopMetal2 (0%) to their global minima
   (Metal fill).
-- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 5.1 has 30,425
-  placed cells against the plan's 27,500, 1,129 of them spares (run 058). Release 5.0
-  had 29,542 with 1,028 spares (run 055) and release 4.0 30,309 with 1,256 spares
-  (run 042). No logic was added to meet a size.
+- ``CORDIC_ITERATIONS`` is at 18, the top of its range. Release 5.2 has 29,607
+  placed cells against the plan's 27,500, 1,126 of them spares (run 066). Release 5.1
+  had 30,425 with 1,129 spares (run 058), release 5.0 29,542 with 1,028 spares (run
+  055) and release 4.0 30,309 with 1,256 spares (run 042). No logic was added to meet
+  a size.
 - Sign-off's power figures come from a simulation without cell delays and leave out
-  glitches. Release 5.1 draws 107.47 mW at 150 MHz by sign-off and 116.84 mW with
-  glitches and the fill by our measurement (run 058, see Power), 6.84 mW over the
-  110 mW limit. Release 5.0 drew 116.30 mW (runs 053 to 055), after three recovery
-  plans (release 4.1: 119.32 mW, run 048). The block is not within its power budget
-  at 150 MHz, and a top must budget about 117 mW for it, 128 mW while streaming. The
-  measurement ended as open, since the project's list of open items holds the power
-  miss, but that row still gives release 5.0's 116.30 mW.
-- Four mutants of the RTL survive in run 058, in both grades, within the bars of the
+  glitches. Release 5.2 draws 106.88 mW at 150 MHz by sign-off and 115.44 mW with
+  glitches and the fill by our measurement (run 066, see Power), 5.44 mW over the
+  110 mW limit. Release 5.1 drew 116.84 mW (run 058) and release 5.0 116.30 mW (runs
+  053 to 055), after three recovery plans (release 4.1: 119.32 mW, run 048). The block
+  is not within its power budget at 150 MHz, and a top must budget about 116 mW
+  for it, 126 mW while streaming. The measurement ends as open while the
+  project's row ``timed_power`` lists its figure rounded up, and fails on a higher
+  figure.
+- The layout's placement and repair price power by the router's play of the first
+  2,048 cycles of the workload, in which the SRAMs' 512 outputs move at random and
+  the reset, configuration and clear weigh five times their share of sign-off's run
+  (specification, Power of release 5.2). The measured figure judges the result.
+- The hold ECO round names six scan inputs of release 5.2's layout, on which the
+  router's timer reads about 0.02 ns more hold than sign-off does. A new layout needs
+  the round's list renewed from its sign-off, and the round fails where a pin is
+  missing.
+- Four mutants of the RTL survive in run 066, as in run 058, in both grades, within the bars of the
   verification plan: 28 of 30 are caught in the whole block and 18 of 20 in the
   control, against 29 of 30 and 19 of 20 on release 5.0 (run 054). Two are in the
   self-test: its drain's second idle cycle (``count_q == DRAIN_LAST``), which a start
@@ -1236,18 +1299,18 @@ Open items
 - The kit's DRC deck flags spacing between two abutting SRAMs (run 002), which
   sign-off does not count because it takes the macros as black boxes. The layout keeps
   the macros apart, and nothing is flagged now.
-- The tracker loop has +0.440 ns at slow at 150 MHz (run 058; release 5.0: +0.444 ns,
-  run 055), beside the block's worst path at +0.133 ns. The three layouts of release
+- The tracker loop has +0.432 ns at slow at 150 MHz (run 066; release 5.1: +0.440 ns,
+  run 058), beside the block's worst path at +0.154 ns. The three layouts of release
   4.0's RTL in runs 040 and 041 gave +0.316, +0.601 and +0.269 ns, so the margin moves
   by about 0.3 ns with placement alone. The first layouts of release 5.1's RTL kept
-  +0.014 and +0.078 ns by the flow's extraction (run 057), before the repair after
-  global route kept 0.45 ns in hand. The specification (Timing at 150 MHz) gives the
-  change that would widen it.
-- The worst setup path at 150 MHz keeps +0.133 ns in run 058, about half of release
-  5.0's +0.270 ns, and +0.108 ns with the fill by our estimate (Effect of the
-  fill). It runs from ``u_mem_run``'s read data through one buffer into
-  ``u_unwrap.delta_running[0]``. The SRAM's read takes 5.59 ns of it at slow, and the
-  register's clock arrives 0.34 ns before the macro's.
+  +0.014 and +0.078 ns by the flow's extraction (run 057) before the repair after
+  global route kept a margin in hand, 0.45 ns in release 5.1 and 0.3 ns in release
+  5.2 (run 060). The specification (Timing at 150 MHz) gives the change that would
+  widen it.
+- The worst setup path at 150 MHz keeps +0.154 ns in run 066, and +0.137 ns with the
+  fill by our estimate (Effect of the fill). It runs from ``u_mem_integ1``'s read data
+  into its self-test's capture register, and moves with the clock tree's arrival at
+  the macro and the register.
 - The floorplan and GDS checks of runs 042 and 058 look for the block's shapes from
   the monitor's planned corner at (1363.78, 734.58) um, not in the 1 um clearance
   between it and the OVERLAP rectangle's west and south edges, where the floorplan's
@@ -1260,13 +1323,14 @@ Open items
 - Run 042 has no streaming-window power and no power figure for
   the memory self-test on release 4.0's layout, and its top-level run did not repeat
   the placement check's failing cases of run 009 or the timing with no chip tree of
-  run 031. Run 058 has no power figure for the memory self-test on release 5.1's
-  layout either, did not repeat those top-level cases and did not measure the delay
-  from ``rst_n`` to ``m_axis_tvalid`` again (Resets).
+  run 031. Runs 058 and 066 have no power figure for the memory self-test on
+  releases 5.1 and 5.2, did not repeat those top-level cases and did not measure the
+  delay from ``rst_n`` to ``m_axis_tvalid`` again (Resets).
 - The masks of release 5.1's deciding elements hold where the handshake reset
   reaches each AND before the earlier of the two clears reaches the comparison,
   through that flop's clear arc. No check measures that margin (specification, Resets
   of one side).
-- Run 058 is a sign-off run with the record of figures, not a release run. Sign-off's
-  lock check was not applicable in it, so release 5.1's limits were not compared with
-  the locked ones.
+- Run 060 measured release 5.2's layout with sign-off's power and timing alone, and
+  run 063 renewed the record of figures from that layout's build with sign-off's
+  ``--only``; the whole sign-off of release 5.2, with the lock compared, is the
+  release run 066.

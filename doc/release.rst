@@ -10,12 +10,14 @@ with one change of function made in metal alone (ECO 2). Release 4.0 is release
 3.1's function, with ECO 2 folded into the RTL, in an outline four fifths of the
 size, and release 4.1 is release 4.0 with metal fill on Metal1 to Metal5. Release
 5.0 is release 4.1's function with a netlist of lower power, laid out anew in the
-same outline, pins and grid, and release 5.1 is release 5.0 with two mends of its
-RTL, laid out anew.
+same outline, pins and grid, release 5.1 is release 5.0 with two mends of its RTL,
+laid out anew, and release 5.2 is release 5.1's function laid out anew at lower
+power.
 
 ============ ========= ============ ==========================================================
 release      commit    signed off   views that a rebuild repeats byte for byte
 ============ ========= ============ ==========================================================
+5.2          b34b48f   run 066      all of build/demod/views but the two timing summaries
 5.1          ba1c656   run 059      all of build/demod/views but the two timing summaries
 5.0          fb2160a   run 055      all of build/demod/views but the two timing summaries
 4.1          2fe305d   run 047      all of build/demod/views but the two timing summaries
@@ -60,6 +62,106 @@ repeats both releases and signs off both. At 9ec7d9e it builds release 1.0 alone
 timing summary names the run and the commit that wrote it, so it differs by that
 line. Runs 011 to 013 rebuilt release 1.0 with the GDS checksum below, and run 013
 rebuilt release 1.1 with the checksums of its table.
+
+Release 5.2
+-----------
+
+Release 5.2 is commit b34b48f. It is release 5.1's function, ports, registers,
+outline, keep-out, pins and pin order, supply grid, feed points and macro places,
+laid out anew to take back the power that release 5.1's layout had added
+(specification, Power of release 5.2; run 060):
+
+- The normalizer control's 36 registers that carry the tracker shifts run on a
+  clock gate of their own, open while any of them differs from its input, with a
+  proof that the gate changes no value (``make norm-shift-gate``).
+- The layout bounds the paths from ``test_mode`` and ``scan_en`` at the shift mode's
+  32 ns, since sign-off never times them within the core period, and its repair
+  after global route keeps 0.3 ns in hand where it kept 0.45 ns.
+- Placement and repair price power by the router's play of the workload's ports,
+  and an ECO round on the routed database pads the hold of six scan inputs and
+  takes the clock tree's buffers off the spares' gated clocks, so that a metal-only
+  change with its claims list passes the floorplan check.
+- The measurement of the power with glitches fails on a figure above the one that
+  signoff/pending lists, or 0.01 mW or more under it.
+
+Software sees no change.
+
+Release 5.2 is not signed off at its power budget with glitches counted, as
+releases 5.0 and 5.1 were not. Sign-off's power check passes with 106.88 mW at
+150 MHz, and the project's measurement with glitches and the fill's estimate gives
+115.44 mW, 5.44 mW over the 110 mW limit, 0.86 mW under release 5.0's and 1.39 mW
+under release 5.1's. The miss stays in signoff/pending as the row ``timed_power``,
+now at 115.45 mW.
+
+What changed, and what it cost:
+
+- Timing at 150 MHz: setup +0.154 ns (5.1: +0.133 ns), hold +0.078 ns (+0.077 ns),
+  the tracker loop +0.432 ns (+0.439 ns). With the fill, by our estimate, setup
+  +0.137 ns and the tracker loop +0.372 ns. At 133 MHz setup +0.987 ns (+0.966 ns).
+- Size: 29,607 placed cells against 30,425, 5,309 functional flops as before, 60
+  clock gates against 59, 1,126 spare cells in 32 groups against 1,129 in 34.
+- Power at 150 MHz: sign-off's 106.88 mW against 107.47 mW; with glitches and fill
+  115.44 mW against 116.84 mW. At 133 MHz 95.29 mW against 95.81 mW by sign-off.
+- Tests: the proof of the shift gate, the older normalizer proofs' guard on their
+  open gate model, and the measurement's rule with cases for rows under and over the
+  figure, without one and twice.
+
+Views that change for a top that placed release 5.1: the pin order file and the feed
+points equal release 5.1's byte for byte, and the LEF keeps its outline, pins, pin
+shapes and obstructions, with only pin antenna figures changed. The Liberty views,
+the netlist, the SPEF, the constraints, the GDS, the spares' list and the density
+summary are new. The integration notes (Release 5.2) give what the top must redo.
+
+The release run (run 066) built every result from a clean checkout of the commit,
+with the locked limits beside it, with ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RUN=066``, in 78 minutes, and signed off both grades with the release
+bars::
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS demod150: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS demod: 32 passed; not applicable: frozen, levels
+
+The figures equal those that runs/signoff.csv holds (run 065), and every view but the
+two timing summaries equals run 065's build byte for byte. The project's own checks
+(the final floorplan check with the planted metal-only change among its 43 cases),
+the fill's estimate, the current density, the top-level run (setup +0.398 ns at slow,
+hold +0.130 ns at fast) and every planted fault passed in the same run, and the
+measurement of the power with glitches reported 115.444 mW, OPEN as listed, with its
+planted faults passing. DRC ran the main rules (608 s at 150 MHz), as a release of
+over 10,000 cells does; the main and extra rules passed on the same GDS in a DRC run
+of its own (1,461 s). The trial of a metal-only change was not run on release 5.2's
+database.
+
+The views, from the release run:
+
+======================= =========== ================================================================
+view                    bytes       SHA-256
+======================= =========== ================================================================
+``demod.gds``            57,109,902 7f357cde44eb41cf521af4c2a7e44b0b098a3fd2bcdbb66d9c532de1e8da37ff
+``demod.lef``               311,199 93ef31f606f8224475f2ca0a42d062fb3784611a54bc8b8480dd223740903808
+``demod.pins``               13,230 a62998cd150059b127ca444874472fedc0984f16dcdea90eae646b682014f8ea
+``demod.slow.lib``          661,440 dbc15f8d9ade7966a0a4035f6dac4d2145838f4f9dff7c6309e0885906d373f7
+``demod.fast.lib``          661,403 64374aab20976b948a431b9e28d56f3fb8f7e7989dddc71cbf32304c62df1467
+``demod.func.sdc``          219,659 b4ede2cf6153f85a5f26451dd4655c6d9a59399b06df6e569ea16750af19e009
+``demod.func133.sdc``       219,659 fd0e2f2c2663ab95123e38f8e49cf8383cbcc4898c794b7de50cebd7b59dac5d
+``demod.shift.sdc``         224,482 974bd757ba2849f393ddb6aed516bbc4ccc3ba00c95deccdfa9474ba93e438ab
+``demod.capture.sdc``       224,873 4e7fd5427531f3240782003c5ae554ca24ecefd439f7d3a1930153207e1f2219
+``demod.v``               4,448,229 0cf3aed649632a65a864ba122cea1a31f10d8803bf0cfcf613116fc0ca807ffb
+``demod.slow.spef``      38,337,013 b11dcbf799ca369852433cfb61f2d1352cba7f1a7652a732d7a681bc69e74ae9
+``demod.fast.spef``      38,337,013 865279ec748b9dde1e7755966e2ec00a32f484028a749849c49aed7b8aa37255
+``demod.png``             2,485,006 8cbc44884b5d8f00eb60b1045846a5cf3e9190d4c2d2803b8ec9dd6b8735d5b0
+``demod.timing.txt``          5,055 9c1a6d3011942b99f3d704d7947fa516b64001995e014217e481ea872920f3f6
+``demod.timing133.txt``       5,052 d9b9796470c0506ba18dff780233d45ae677d557b65ee64d7317df206635c702
+``demod.feeds.toml``         12,853 93bfef24e34a5ce23cdedc5b3841f2a11ed0a1217d3b3e07907dcf1fd1e03156
+``demod.density.txt``         4,414 d509cfe3ed10c229e31d192a88ed26dae6c48c6cad8320cd31313b6c867bb516
+======================= =========== ================================================================
 
 Release 5.1
 -----------
